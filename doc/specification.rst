@@ -1,0 +1,756 @@
+gangtok-hdr specification
+=========================
+
+The hub sits between four 1.2-megapixel sensors and the surround-view ECU. It
+receives four sensor links on the left edge of an LFE5U-85F-8 in CABGA554,
+keeps the two previous exposures of each camera in that camera's own
+HyperRAM, merges every new frame with them as it arrives, tone-maps the result
+and sends four output links from the right edge. A host MCU configures it over
+SPI and each sensor is programmed over its own I2C bus.
+
+The pixel arithmetic is defined here to the bit. The NumPy model in
+``model/`` implements these rules and is the reference for the RTL. Where a
+rule below and the model disagree, the model is wrong and is fixed.
+
+Units and data flow
+-------------------
+
+Each camera has a receiver, a frame store with its HyperRAM controller, a
+normalization unit, a tone unit and an output framer. Two merge lanes each
+serve two cameras (lane 0 serves cameras 0 and 1, lane 1 serves cameras 2 and
+3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Count
+     - Function
+   * - Receiver
+     - cam_clk[n]
+     - 4
+     - IDDRX1F capture, DELAYF eye training, word alignment, sync decode,
+       line CRC, asynchronous FIFO into merge_clk
+   * - Camera controller
+     - merge_clk
+     - 4
+     - frame parsing, slot table, loss and rejoin state, parameter sets,
+       pixel triples for the lane
+   * - Frame store
+     - mem_clk
+     - 4
+     - packer, one write and two read streams, HyperRAM controller and PHY
+   * - Merge lane
+     - merge_clk
+     - 2
+     - normalization (one per camera), weighting and deghost, 3x3 vote and
+       dilation, merge and divide
+   * - Tone unit
+     - merge_clk
+     - 4
+     - frame statistics, tone curve
+   * - Output framer
+     - pix_clk, bit_clk
+     - 4
+     - output FIFO, line completeness check, link encoder, ODDRX1F
+       serializer
+   * - Control
+     - ctrl_clk
+     - 1
+     - SPI slave, register file, four I2C masters, exposure sequencer
+
+Link line protocol
+------------------
+
+Sensor links and output links use the same protocol. A link carries one
+12-bit word per pixel clock (49.5 MHz) on two pairs. Pair 0 carries bits
+[11:6] of the word and pair 1 carries bits [5:0], each most significant bit
+first, two bits per 148.5 MHz bit clock cycle (DDR, the bit sent on the rising
+edge first). A word therefore takes three bit clock cycles on each pair.
+
+Word values 0x000 and 0xFFF are reserved for sync codes. Pixel codes on a link
+are limited to 0x001 to 0xFFE. A sensor that produces 0x000 or 0xFFF is
+clipped to this range by the sensor model before transmission.
+
+Sync codes
+~~~~~~~~~~
+
+A sync code is four words: 0xFFF, 0x000, 0x000 and a code word C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C bits
+     - Name
+     - Meaning
+   * - 11
+     - one
+     - always 1
+   * - 10:8
+     - type
+     - 000 SOL, 001 EOL, 010 SOF, 011 EOF, 100 SOH (start of header line),
+       others reserved
+   * - 7:6
+     - status
+     - output links: 00 live, 01 gray, 10 rejoining; sensor links send 00
+   * - 5:4
+     - zero
+     - always 00
+   * - 3:0
+     - protection
+     - P[3:0] computed from V = C[10:6]
+
+The protection bits are P3 = V4 ^ V3 ^ V2, P2 = V4 ^ V1 ^ V0,
+P1 = V3 ^ V2 ^ V1 ^ V0 ^ V4 and P0 = V3 ^ V1. A receiver accepts a code word
+only if bit 11 is set, bits 5:4 are zero and the protection bits match. Any
+other word in the fourth position is a code error.
+
+Payload words
+~~~~~~~~~~~~~
+
+Header bytes and CRC bytes are sent as payload words 0x400 | byte, which never
+collide with a sync code. The line CRC is CRC-16/CCITT (polynomial 0x1021,
+initial value 0xFFFF, no reflection, no final XOR) computed over the 12-bit
+words of the line's pixels, most significant bit first, and sent as two
+payload words, high byte first. For the header line the CRC is computed over
+the header payload words (12 bits each, as sent).
+
+Line and frame structure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame period is FRAME_LINES lines of LINE_LENGTH words (1000 and 1650 at
+full size). Words that carry nothing are the idle training word 0xAAA, which
+gives each pair the pattern 101010 used for eye training.
+
+* Line 0 of the frame period holds the header: SOF, SOH, 16 header payload
+  words, two CRC words, EOL.
+* Lines 1 to ACTIVE_HEIGHT hold the active rows 0 to ACTIVE_HEIGHT-1: SOL,
+  ACTIVE_WIDTH pixel words, two CRC words, EOL.
+* Line ACTIVE_HEIGHT+1 begins with EOF.
+* Every other word of the period is 0xAAA.
+
+Sync codes start at word 0 of their line, so an active line occupies
+ACTIVE_WIDTH + 10 words (1290 at full size) of LINE_LENGTH. The header line
+places SOF at word 0 and SOH at word 4.
+
+Header bytes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Sensor link
+     - Output link
+   * - 0, 1
+     - frame counter (big-endian)
+     - output frame counter (big-endian)
+   * - 2
+     - exposure context (0 long, 1 middle, 2 short)
+     - exposure context of the live exposure
+   * - 3
+     - status (0)
+     - camera state (0 live, 1 gray, 2 rejoining)
+   * - 4, 5
+     - integration time in microseconds
+     - sensor frame counter of the live exposure
+   * - 6, 7
+     - analog gain, unsigned 8.8
+     - integration time of the live exposure
+   * - 8, 9
+     - ACTIVE_WIDTH
+     - ACTIVE_WIDTH
+   * - 10, 11
+     - ACTIVE_HEIGHT
+     - ACTIVE_HEIGHT
+   * - 12, 13
+     - zero
+     - tone range minimum used, Q5.10 (two's complement)
+   * - 14, 15
+     - zero
+     - tone range maximum used, Q5.10 (two's complement)
+
+Pixel arithmetic
+----------------
+
+Number formats
+~~~~~~~~~~~~~~
+
+All log quantities are base-2 logarithms held as 16-bit two's complement
+numbers with 10 fractional bits (Q5.10, range -32.0 to +31.999). One LSB is
+2^-10 of a stop, a relative step of 0.068 %. Every addition or subtraction
+that produces a Q5.10 result saturates to [-32768, 32767]. ``sat16`` below
+denotes this saturation.
+
+Constant tables
+~~~~~~~~~~~~~~~
+
+Three constant tables are generated by ``model/tables.py`` and used by both
+the model and the RTL. Rounding is round half up, ``floor(v + 0.5)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entries
+     - Value of entry i
+   * - LOG2_MANT
+     - 1024
+     - round(1024 * log2(1 + i / 1024)), 0 to 1023
+   * - EXP2_FRAC
+     - 1024
+     - round(32768 * 2^(-i / 1024)), 16395 to 32768
+   * - LNS_ADD
+     - 1024
+     - round(1024 * log2(1 + 2^(-(i + 0.5) / 64))), 1020 down to 0
+
+Helper functions
+~~~~~~~~~~~~~~~~
+
+``log2u(v)`` for an unsigned integer v >= 1 returns a Q5.10 value. With n the
+bit position of the leading one of v, m is the 10 bits below the leading one
+(for n < 10 the bits below are shifted up and padded with zeros, that is
+m = ((v << 10) >> n) & 1023). The result is (n << 10) + LOG2_MANT[m].
+``log2u(0)`` is defined as 0.
+
+``lnsadd(a, b)`` approximates log2(2^a + 2^b) for Q5.10 a and b. With
+d = |a - b| and i = d >> 4, the result is sat16(max(a, b) + (i < 1024 ?
+LNS_ADD[i] : 0)).
+
+``exp2neg(d)`` for a Q5.10 value d >= 0 returns an unsigned value in
+(0, 32768]: with n = d >> 10 and f = d & 1023, the result is
+EXP2_FRAC[f] >> n, and 0 for n >= 16.
+
+Per-frame parameter set
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every exposure is processed with the parameter set that was in force when
+that exposure was received, recorded in its slot entry. A parameter set
+contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Format
+     - Meaning
+   * - black
+     - unsigned 12
+     - black level in codes
+   * - hat_low
+     - unsigned 12
+     - black margin, in codes above black
+   * - hat_high
+     - unsigned 12
+     - saturation code, raw
+   * - log_gain
+     - Q5.10
+     - log2 of conversion gain in codes per electron
+   * - log_read_var
+     - Q5.10
+     - log2 of read noise variance in codes squared
+   * - table
+     - 1 bit
+     - response table copy in use
+   * - log_time
+     - Q5.10
+     - log2u of the integration time echoed in the header, in microseconds
+
+The merge parameters are taken from the live exposure's set: deghost_k2
+(Q5.10, log2 of K^2 / ln(2)^2 for a threshold of K sigma), vote (3 bits,
+1 to 9), log_tau (Q5.10), tone_floor (Q5.10, at least 64), and the default
+tone range tone_min_default and tone_max_default (Q5.10).
+
+Normalization
+~~~~~~~~~~~~~
+
+For each exposure k with raw code z (12 bits) and its parameter set:
+
+1. zb = max(z - black, 0).
+2. l = G[table][zb], the response table entry (Q5.10, log2 of the linearized
+   signal in codes). The table is calibrated offline and loaded by the host.
+3. x = sat16(l - log_time), the log2 radiance in codes per microsecond.
+4. h = clamp(min(zb - hat_low, hat_high - z), 0, 256), the hat weight.
+5. sat = (z >= hat_high), black = (zb <= hat_low). h is zero exactly where
+   sat or black is set.
+6. lv = lnsadd(sat16(log_gain - l), sat16(log_read_var - 2 * l)), the log2 of
+   the relative variance (gain / S + read_var / S^2, with S = 2^l). The
+   product 2 * l is formed at 17 bits before the subtraction.
+
+Exposure order
+~~~~~~~~~~~~~~
+
+The three exposures of a pixel are the live frame (age 0) and the two stored
+frames (ages 1 and 2). They are ranked by log_time. The middle exposure is the
+one of median log_time, the long one has the largest and the short one the
+smallest. Equal log_time values are ranked by age, the newer frame counting as
+the longer one. The ranking is made once per frame.
+
+Deghost
+~~~~~~~
+
+The long and short exposures are each compared with the middle exposure m.
+For exposure k (long or short):
+
+1. If h_k is zero, the raw flag f_k is 0.
+2. d = x_k - x_m (17 bits). If d is zero, f_k is 0.
+3. big = 2 * log2u(|d|) > deghost_k2 + lnsadd(lv_k, lv_m) + 20480. The left
+   side is formed at 17 bits, the right side at 18 bits. The constant 20480
+   removes the Q5.10 scaling of d.
+4. If the middle is saturated, f_k = big and d < 0. If the middle is black,
+   f_k = big and d > 0. Otherwise f_k = big.
+
+A clipped middle exposure is only a bound on the radiance, so an exposure is
+flagged only where it lies on the wrong side of that bound by more than its
+noise.
+
+Vote and dilation
+~~~~~~~~~~~~~~~~~
+
+The raw flags of the long and short exposures are filtered separately. For
+each, the vote output at a pixel is 1 when at least ``vote`` of the nine raw
+flags of its 3x3 neighbourhood are set. The mask at a pixel is the OR of the
+vote outputs of its 3x3 neighbourhood. Positions outside the active frame
+count as 0 in both windows.
+
+Weights
+~~~~~~~
+
+With r the smallest lv among the exposures whose h is nonzero, each exposure
+gets e_k = exp2neg(lv_k - r) and w_k = (h_k * e_k) >> 5 (19 bits unsigned).
+Exposures with h zero have w zero. The weight of a masked exposure is then set
+to zero. The middle exposure is never masked.
+
+Merge and divide
+~~~~~~~~~~~~~~~~
+
+The log radiances are offset to unsigned values u_k = x_k + 32768. With
+N = sum(w_k * u_k) and D = sum(w_k):
+
+* If D > 0, q = floor((2N + D) / (2D)) - 32768.
+* If D is zero and the middle exposure is saturated, q is the largest x_k of
+  the three. This is the clip level of the shortest exposure wherever all
+  three are saturated.
+* If D is zero otherwise, q is the smallest x_k of the three. This is the
+  floor of the longest exposure wherever all three are black.
+
+q is the merged log2 radiance in Q5.10.
+
+Frame statistics
+~~~~~~~~~~~~~~~~
+
+The minimum and maximum of q over the active pixels of each merged frame are
+kept per camera. They set the tone range of that camera's next merged frame.
+The first merged frame after power-up or after a rejoin uses
+tone_min_default and tone_max_default instead.
+
+Tone curve
+~~~~~~~~~~
+
+The curve follows the global logarithmic operator of the reference paper,
+"High Dynamic Range Real-time Vision System for Robotic Applications",
+Section II-B, with Dmin = 1 and Dmax = 4094 so that no output code is
+reserved. Once per frame, in vertical blanking:
+
+* amin = lnsadd(qmin, log_tau), amax = lnsadd(qmax, log_tau), where qmin and
+  qmax are the tone range in force.
+* den = max(amax - amin, tone_floor) (17 bits).
+* K = floor((4093 << 20) / den).
+
+Per pixel, a = lnsadd(q, log_tau) and
+D = 1 + clamp((((a - amin) * K) + 2^19) >> 20, 0, 4093), an arithmetic
+shift. The clamp is needed because q can leave the previous frame's range.
+
+Gray frames
+~~~~~~~~~~~
+
+A gray line carries the pixel code 0x800 in every position. Its sync codes
+carry the camera's status, gray in LOST and rejoining in STORE1. A gray
+frame's header carries the state byte (1 in LOST, 2 in STORE1) and zero in the
+context, sensor frame counter, integration time and tone range fields.
+
+Default response table
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both copies of every camera's response table are initialized in the
+bitstream to the linear response G[zb] = log2u(zb) for zb >= 1 and
+G[0] = -1024 (half a code). The host loads a calibrated table before the
+cameras are enabled.
+
+Frame-level behaviour
+---------------------
+
+Frame store and slots
+~~~~~~~~~~~~~~~~~~~~~
+
+Each camera's HyperRAM holds three slots of 2 MiB. Line y of slot s starts at
+byte address s * 2 MiB + y * 2 KiB. Pixels are packed two to three bytes:
+byte 0 = p0[7:0], byte 1 = {p1[3:0], p0[11:8]}, byte 2 = p1[11:4], where p0
+is the pixel with the even column index. A line is written in bursts of 256
+bytes, the last one shorter (7.5 bursts at full width). Slots are used in
+rotation: the frame received after a frame in slot s is written to slot
+(s + 1) mod 3, whether the earlier frame was complete or not.
+
+The slot table in merge_clk holds, per slot: valid (the frame was complete
+and every write burst reached memory), sensor frame counter, exposure
+context, integration time, and the frame's parameter set. The table copy that
+a valid slot names is locked: host writes to it are dropped and counted.
+
+A received frame is complete when its header line and all ACTIVE_HEIGHT
+active lines arrive with valid code words and CRC, every active line has
+exactly ACTIVE_WIDTH pixels, EOF follows the last line, the link stays locked
+and the clock heartbeat stays alive throughout, and no write burst of the
+frame is dropped.
+
+Camera state
+~~~~~~~~~~~~
+
+Each camera controller has four states. Frame n of a camera means the frame
+that its sensor sends after trigger n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Output
+     - Leaves on
+   * - LOST
+     - gray frames, gray status
+     - a complete frame: to STORE1
+   * - STORE1
+     - gray frames, rejoining status
+     - a complete frame: to MERGE; an incomplete frame: to LOST
+   * - MERGE
+     - merged frames, live status (rejoining for the first one)
+     - any loss criterion: to LOST
+   * - (reset)
+     - gray frames, gray status
+     - reset release: to LOST
+
+After reset a camera is in LOST. The first complete frame moves it to STORE1
+and the second to MERGE, so the third frame is the first one merged and sent.
+A camera is therefore live within three frames of its first complete frame,
+without help from the host. Its first merged frame uses the default tone
+range.
+
+A camera in MERGE is lost when any of these holds:
+
+* the receiver loses word lock or reports a code error,
+* the clock heartbeat (a toggle in cam_clk seen in merge_clk) is quiet for
+  256 merge_clk cycles (2.8 us),
+* a line has the wrong pixel count or a CRC error, or a frame has the wrong
+  line count,
+* a merged line is not complete in the output FIFO when its output line
+  starts,
+* a stored exposure that the frame needs is not valid.
+
+From the output line at which the loss is seen, every further line of that
+output frame and every later frame until rejoin is gray. Lines already sent
+stay as they were.
+
+Output timing and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One timing generator in pix_clk drives all four outputs, so they are
+frame-aligned exactly. Output frame n starts at word 0 of its line 0 (SOF).
+Trigger n is a pulse of 16 pix_clk cycles on every camera's trigger pin,
+TRIGGER_LEAD lines before output frame n starts. Output active row y is sent
+in output line y + 1, the same position as on the sensor link.
+
+Output line y + 1 sends merged row y only if all ACTIVE_WIDTH pixels of that
+row are in the output FIFO when the line starts. Otherwise it sends a gray
+line and the camera is lost.
+
+Parameter updates
+~~~~~~~~~~~~~~~~~
+
+Every per-camera register that the pixel path uses is shadowed. A write to
+the commit bit of CAM_CONTROL copies all shadow registers of that camera,
+including the table selection, into a staged set in ctrl_clk and passes it to
+merge_clk by request and acknowledge. The staged set becomes the camera's
+parameter set at the first frame start of that camera after the request
+arrives in merge_clk. Every frame is therefore processed with exactly one
+complete parameter set, and a frame start between two register writes cannot
+split an update. Shadow writes while a commit is pending change only the
+shadow registers and are taken by the next commit.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Contents
+   * - cam_clk[0..3]
+     - 148.5 MHz
+     - sensor bit clock on a PCLK pin, primary clock
+     - capture, eye training, alignment, sync decode, CRC, FIFO write
+   * - mem_clk
+     - 150 MHz
+     - system PLL CLKOP
+     - HyperRAM controllers and PHYs
+   * - mem_clk90
+     - 150 MHz, 90 degrees late
+     - system PLL CLKOS
+     - HyperRAM CK and CK# output registers only
+   * - merge_clk
+     - 90 MHz
+     - system PLL CLKOS2
+     - camera controllers, lanes, tone units, FIFO ports
+   * - ctrl_clk
+     - 50 MHz
+     - system PLL CLKOS3
+     - SPI, registers, I2C, sequencer, flash bridge
+   * - pix_clk
+     - 49.5 MHz
+     - video PLL CLKOS
+     - output timing, triggers, output FIFO read, link encoders
+   * - bit_clk
+     - 148.5 MHz
+     - video PLL CLKOP
+     - output serializers and forwarded clocks
+
+The system PLL runs its VCO at 450 MHz from the 50 MHz oscillator and the
+video PLL at 594 MHz from the 49.5 MHz oscillator. Two of the four PLLs and
+ten primary clocks are used, and no edge clock.
+
+Every crossing between domains is asynchronous except one. It goes through a
+gray-pointer FIFO, a two-flop synchronizer of a level or quasi-static value,
+or a request and acknowledge handshake. The exception is the HyperRAM clock
+enable, which is made in mem_clk and gates the CK output register in
+mem_clk90. Both clocks come from one PLL with a fixed 90 degree relation, and
+a synchronizer would only move the uncertainty of one cycle between CK and
+CS#. The enable is therefore launched on the falling edge of mem_clk, which
+leaves 5 ns (three quarters of a period less a quarter) to the next mem_clk90
+rising edge, and the crossing is checked for setup and hold on the routed
+delays of all four ports.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released
+synchronously. The hub reset pin and the loss of system PLL lock reset every
+domain. The loss of video PLL lock resets pix_clk and bit_clk. RESET_CONTROL
+holds single domains in reset. Every FIFO and handshake across a boundary
+resets both of its sides when either side is reset and reopens its ports only
+after both sides are released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain reset alone
+     - Effect
+   * - cam_clk[n]
+     - Receiver n retrains. Camera n is lost and rejoins three frames after
+       its first complete frame. The other cameras are not affected.
+   * - mem_clk
+     - Every frame store closes its ports and drops its bursts in flight.
+       The read ports reopen only after a training pass. Every camera's
+       current frame is incomplete, its remaining lines are gray, and every
+       camera rejoins.
+   * - merge_clk
+     - Every camera controller, lane and tone unit restarts in LOST with the
+       default tone range. Every output is gray until its camera rejoins.
+   * - pix_clk and bit_clk
+     - The outputs and the triggers stop during the reset. The timing
+       generator restarts at frame start. Every camera is lost and rejoins.
+   * - ctrl_clk
+     - The SPI slave, register file, I2C masters and sequencer restart, and
+       every I2C master clears its bus. The other domains keep running with
+       the settings they last received, because every setting reaches them
+       as a transfer when it is written rather than as a level.
+
+A receiver is also reset from the merge domain whenever its camera is lost.
+Its reset is released only after a clock monitor, which runs in cam_clk
+outside that reset, has measured a frequency within 1 % of 148.5 MHz for 64
+consecutive windows of 256 merge_clk cycles (182 us). A clock that fails with
+runt pulses can leave any register of the receiver in a state that its own
+logic would never reach, so the receiver is not trusted to recover by itself.
+After the release the receiver must train and lock within 250 us. The model
+treats every sensor frame that starts within 432 us of a loss, a clock stop
+or a reset as incomplete, so the first complete frame after a loss is the
+first one to start after that bound.
+
+Field update
+------------
+
+The shipping image and the field update are both kept in the configuration
+flash. The host writes the update through the flash bridge registers, which
+run SPI transfers on the configuration flash pins after configuration (the
+clock through USRMCLK). The reload pin is wired to PROGRAMN on the board, and
+a write to the reload register pulses it low, so the device reconfigures from
+the multiboot address that the shipping bitstream names. If the update image
+fails to load, the device falls back to the shipping image.
+
+Sizes
+-----
+
+* The receiver FIFO grows by 1280 x (1 - 45 / 49.5) = 116 words during an
+  active line, because the lane takes one pixel per 22.2 ns from a camera
+  and the link delivers one per 20.2 ns. It drains in the blanking. 512 words
+  leave room for a header line and for a late start of the stored reads.
+* A 256-byte burst is 128 data clocks, 3 command clocks and 12 latency
+  clocks, 0.953 us with CS# low at 150 MHz, inside the 1 us tCSM (an assumed
+  device figure). With about 10 clocks of recovery a burst takes 1.02 us.
+* Per active line a camera writes 1920 bytes (8 bursts, the last one half
+  long) and reads 3840 (16 bursts), 24.5 us of bursts in a 33.33 us line
+  (74 % occupancy).
+* Three slots of 1,843,200 bytes use 5.53 MB of the 8 MB device.
+* The vote and dilation windows each need two lines of flags, and the
+  exposures and weights wait two lines and two pixels for the mask, 106 bits
+  per pixel (three of x at 16 bits and w at 19 bits, and the middle
+  saturation flag).
+* The output FIFO holds two lines, 854 words of 36 bits, in 2 EBR per camera.
+* Latency: row y leaves the hub TRIGGER_LEAD lines less the sensor's own
+  trigger delay after it arrived. Row y is merged about 2.2 lines after it
+  arrives (the two window lines and the lane's slower rate), so the lag must
+  be at least 3 lines and the limit is 32. The default TRIGGER_LEAD of 8
+  gives a lag of 6 lines with a sensor that starts its frame 2 lines after
+  the trigger.
+
+Vector files
+------------
+
+The model writes, and the top-level testbench reads, one folder per test
+case. All numbers are hexadecimal without prefix, except in config.txt and
+regs.txt, where frame, line and the settings are decimal and only address and
+data are hexadecimal. In expect_c<n>.txt and events.txt the frame and line
+numbers are hexadecimal too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - config.txt
+     - one ``key value`` pair a line (decimal): active_width, active_height,
+       line_length, frame_lines, frames, trigger_lead, seed
+   * - sensor_c<n>.hex
+     - the link words of camera n, one 3-digit word a line, frames
+       concatenated, each exactly line_length * frame_lines words; frame k is
+       sent after trigger k
+   * - regs.txt
+     - ``frame line address data``: SPI writes made when output frame
+       ``frame`` (decimal, -1 before the first trigger) reaches line
+       ``line`` (decimal)
+   * - events.txt
+     - ``frame line kind args``: stimulus events (clock stop and start, reset
+       of one domain, link error, memory round-trip change)
+   * - expect_c<n>.txt
+     - one record a line for every output line that is not all idle:
+       ``frame line mode word ...`` with mode X (exact), G (gray, exact) or E
+       (either the given words or the gray line of the same frame and line);
+       the words run from the first word of the line's first sync code to the
+       last word of its last sync code
+
+Internal interfaces
+-------------------
+
+Units exchange data through the streams below. A stream moves a word on a
+clock edge where valid and ready are both high. Streams without a ready
+signal cannot be held back.
+
+Receiver output (merge_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_valid``, ``rx_ready``, ``rx_token[15:0]`` from the receiver FIFO. The
+token is {tag[3:0], data[11:0]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Name
+     - Data
+   * - 0
+     - PIXEL
+     - pixel code
+   * - 1
+     - SOL
+     - 0
+   * - 2
+     - EOL_GOOD
+     - 0 (CRC matched)
+   * - 3
+     - EOL_BAD
+     - 0 (CRC mismatch or wrong word count)
+   * - 4
+     - SOF
+     - 0
+   * - 5
+     - HEADER
+     - header byte in data[7:0]
+   * - 6
+     - EOF
+     - 0
+   * - 7
+     - ERROR
+     - 1 code error, 2 lock lost, 3 FIFO overflow
+
+Beside the stream, ``rx_locked`` and ``rx_heartbeat`` (a toggle) are brought
+into merge_clk by two-flop synchronizers.
+
+Frame store port (merge_clk side)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - wcmd_valid, wcmd_ready, wcmd_slot[1:0], wcmd_line[9:0]
+     - in
+     - start writing line wcmd_line of slot wcmd_slot
+   * - wdat_valid, wdat_ready, wdat_pixel[11:0], wdat_last
+     - in
+     - pixels of the line being written, last marks the final one
+   * - rcmd_valid, rcmd_ready, rcmd_slot[1:0], rcmd_line[9:0], rcmd_port
+     - in
+     - prefetch line rcmd_line of slot rcmd_slot into read port rcmd_port
+   * - rdat0_valid, rdat0_ready, rdat0_pixel[11:0]
+     - out
+     - pixels of read port 0 in column order
+   * - rdat1_valid, rdat1_ready, rdat1_pixel[11:0]
+     - out
+     - pixels of read port 1
+   * - mem_open
+     - out
+     - the memory domain is out of reset and trained; the ports accept
+       transfers only while it is high
+   * - wr_dropped
+     - out
+     - pulse: a write burst was dropped
+
+The number of pixels per line is ACTIVE_WIDTH, given to the frame store as a
+quasi-static input.
+
+Camera controller to lane (merge_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per camera, a triple stream ``tri_valid``, ``tri_ready``, ``tri_z0[11:0]``
+(live), ``tri_z1[11:0]`` (age 1), ``tri_z2[11:0]`` (age 2), with markers
+``tri_first_col``, ``tri_last_col``, ``tri_first_row``, ``tri_last_row``. The
+frame's parameters arrive beside it as a bundle that is stable from the
+frame's first triple to its last: the three exposures' parameter sets, the
+ranking (index of the long, middle and short exposure by age), and the merge
+parameters.
+
+Lane to tone unit (merge_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per camera, ``q_valid``, ``q[15:0]``, ``q_first_col``, ``q_last_col``,
+``q_first_row``, ``q_last_row``. The lane never holds back the tone unit and
+the tone unit never holds back the lane.
+
+Tone unit to output FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per camera, ``d_valid``, ``d[11:0]``, ``d_row[9:0]``, ``d_last_col``, with the
+frame's header fields (tone range used, live exposure's frame counter,
+context and integration time). The output FIFO packs three pixels to a 36-bit
+word and crosses into pix_clk.

@@ -1,0 +1,647 @@
+import functools
+import math
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+from model import link
+from model.pixel import (MergeParams, ParamSet, frame_stats, log2u, merge_frame, tone_pixels,
+                         tone_setup, default_table)
+
+# REGISTER MAP
+
+ACTIVE_WIDTH = 0x0010
+ACTIVE_HEIGHT = 0x0011
+LINE_LENGTH = 0x0012
+FRAME_LINES = 0x0013
+TRIGGER_LEAD = 0x0014
+OUTPUT_ENABLE = 0x0015
+
+CAMERA_BASE = 0x0100
+CAMERA_STRIDE = 0x0040
+TABLE_BASE = 0x4000
+TABLE_STRIDE = 0x1000
+
+CAM_CONTROL = 0x00
+BLACK_LEVEL = 0x02
+HAT_LOW = 0x03
+HAT_HIGH = 0x04
+LOG_GAIN = 0x05
+LOG_READ_VAR = 0x06
+DEGHOST_K2 = 0x07
+VOTE = 0x08
+LOG_TAU = 0x09
+TONE_FLOOR = 0x0A
+TONE_MIN_DEFAULT = 0x0B
+TONE_MAX_DEFAULT = 0x0C
+EXPOSURE_LONG = 0x10
+EXPOSURE_MIDDLE = 0x11
+EXPOSURE_SHORT = 0x12
+
+CONTROL_ENABLE = 0x1
+CONTROL_COMMIT = 0x2
+CONTROL_TABLE = 0x4
+
+CAMERA_REGISTERS = {
+    "CAM_CONTROL": CAM_CONTROL, "BLACK_LEVEL": BLACK_LEVEL, "HAT_LOW": HAT_LOW,
+    "HAT_HIGH": HAT_HIGH, "LOG_GAIN": LOG_GAIN, "LOG_READ_VAR": LOG_READ_VAR,
+    "DEGHOST_K2": DEGHOST_K2, "VOTE": VOTE, "LOG_TAU": LOG_TAU, "TONE_FLOOR": TONE_FLOOR,
+    "TONE_MIN_DEFAULT": TONE_MIN_DEFAULT, "TONE_MAX_DEFAULT": TONE_MAX_DEFAULT,
+    "EXPOSURE_LONG": EXPOSURE_LONG, "EXPOSURE_MIDDLE": EXPOSURE_MIDDLE,
+    "EXPOSURE_SHORT": EXPOSURE_SHORT,
+}
+GLOBAL_REGISTERS = {
+    "ACTIVE_WIDTH": ACTIVE_WIDTH, "ACTIVE_HEIGHT": ACTIVE_HEIGHT, "LINE_LENGTH": LINE_LENGTH,
+    "FRAME_LINES": FRAME_LINES, "TRIGGER_LEAD": TRIGGER_LEAD, "OUTPUT_ENABLE": OUTPUT_ENABLE,
+}
+
+# Reset values of the camera registers that the pixel path uses. The Q5.10 ones suit a
+# linear 12-bit sensor with 0.3125 codes per electron and 4 electrons of read noise.
+CAMERA_RESET = {
+    CAM_CONTROL: 0x0000,
+    BLACK_LEVEL: 168,
+    HAT_LOW: 16,
+    HAT_HIGH: 3900,
+    LOG_GAIN: -1718,
+    LOG_READ_VAR: 659,
+    DEGHOST_K2: 5179,      # K = 4
+    VOTE: 4,
+    LOG_TAU: -11264,
+    TONE_FLOOR: 1024,
+    TONE_MIN_DEFAULT: -14336,
+    TONE_MAX_DEFAULT: 3072,
+    EXPOSURE_LONG: 8000,
+    EXPOSURE_MIDDLE: 2000,
+    EXPOSURE_SHORT: 500,
+}
+SIGNED_REGISTERS = {LOG_GAIN, LOG_READ_VAR, DEGHOST_K2, LOG_TAU, TONE_FLOOR,
+                    TONE_MIN_DEFAULT, TONE_MAX_DEFAULT}
+EXPOSURE_REGISTERS = (EXPOSURE_LONG, EXPOSURE_MIDDLE, EXPOSURE_SHORT)
+
+LOST, STORE1, MERGE = 0, 1, 2
+STATE_NAMES = {LOST: "LOST", STORE1: "STORE1", MERGE: "MERGE"}
+
+# TIMING ASSUMPTIONS
+
+PIXEL_MHZ = 49.5
+WRITE_US = 5.0             # one SPI write of 40 bits at 10 MHz, with chip select gaps
+CROSSING_US = 1.0          # handshake into merge_clk
+HEARTBEAT_US = 256 / 90.0
+MONITOR_US = 64 * 256 / 90.0
+RECOVERY_US = 250.0        # receiver training and lock after its reset is released
+
+# Frames that arrive while a receiver may still be recovering are sent with a bad header
+# CRC. Either way they are incomplete, so the camera state does not depend on when the
+# receiver locks again.
+GUARD_FAULT = ("crc", -1)
+
+
+class ModelError(ValueError):
+    pass
+
+
+def camera_address(camera, offset):
+    return CAMERA_BASE + CAMERA_STRIDE * camera + offset
+
+
+def to_signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+@dataclass
+class SensorFrame:
+    counter: int
+    context: int
+    time_us: int
+    gain: int
+    image: np.ndarray
+    fault: tuple = None    # ("crc" | "code" | "short", row), row -1 is the header line
+
+
+@dataclass
+class Write:
+    frame: int
+    line: int
+    address: int
+    data: int
+
+
+@dataclass
+class Event:
+    frame: int
+    line: int
+    kind: str
+    args: tuple = ()
+
+
+@dataclass
+class Record:
+    frame: int
+    line: int
+    mode: str
+    words: list
+
+
+@dataclass
+class CameraTrace:
+    states: list = field(default_factory=list)
+    records: list = field(default_factory=list)
+    merged: dict = field(default_factory=dict)
+    dropped_table_writes: int = 0
+    losses: list = field(default_factory=list)
+    exposures: list = field(default_factory=list)
+    guards: list = field(default_factory=list)
+
+
+# SENSOR LINK WORDS
+
+def sensor_frame_words(frame, geometry):
+    header = link.sensor_header(frame.counter, frame.context, frame.time_us, frame.gain, geometry)
+    lines = link.frame_lines(header, frame.image, geometry)
+    if frame.fault is None:
+        return link.frame_words(lines, geometry)
+
+    kind, row = frame.fault
+    line = row + 1
+    if kind == "crc":
+        content = list(lines[line])
+        position = link.HEADER_LINE_WORDS - 6 if line == 0 else geometry.active_width + 4
+        content[position] ^= 0x001
+        lines[line] = content
+    elif kind == "code":
+        content = list(lines[line])
+        content[3] ^= 0x001
+        lines[line] = content
+    elif kind == "short":
+        if not 1 <= row < geometry.active_height:
+            raise ModelError("a short frame ends inside the active rows")
+        for index in range(line, geometry.eof_line + 1):
+            del lines[index]
+        lines[line] = link.eof_line()
+    else:
+        raise ModelError(f"unknown sensor fault {kind}")
+    return link.frame_words(lines, geometry)
+
+
+def intact_rows(fault, geometry):
+    """Rows that arrive intact before a content fault, and whether the header does."""
+    kind, row = fault
+    if not -1 <= row < geometry.active_height:
+        raise ModelError(f"fault row {row} is outside the frame")
+    if kind == "crc":
+        return max(row + 1, 0), row >= 0
+    if kind == "code":
+        return max(row, 0), row >= 0
+    if kind == "short":
+        return row, True
+    raise ModelError(f"unknown sensor fault {kind}")
+
+
+def fault_line(fault):
+    return fault[1] + 1
+
+
+def state_line(geometry, frame, line, state):
+    """Output line of a gray frame, with gray (LOST) or rejoining (STORE1) status."""
+    status = link.GRAY if state == LOST else link.REJOINING
+    if line == 0:
+        header = link.output_header(frame, 0, status, 0, 0, geometry, 0, 0)
+        return link.header_line(header, status)
+    if line == geometry.eof_line:
+        return link.eof_line(status)
+    return list(_gray_row(geometry.active_width, status))
+
+
+@functools.lru_cache(maxsize=16)
+def _gray_row(width, status):
+    return tuple(link.active_line([link.GRAY_CODE] * width, status))
+
+
+def output_frame_words(records, frame, geometry):
+    """One output frame period as a flat word array, taking the given words of E records."""
+    lines = {r.line: r.words for r in records if r.frame == frame}
+    if not lines:
+        raise ModelError(f"no records for output frame {frame}")
+    return link.frame_words(lines, geometry)
+
+
+# HUB MODEL
+
+class Hub:
+    def __init__(self, geometry, frames, trigger_lead, sensors, writes, events=(), cameras=4):
+        self.geometry = geometry
+        self.frames = frames
+        self.lead = trigger_lead
+        self.sensors = sensors
+        self.cameras = cameras
+        self.writes = sorted(writes, key=lambda w: (w.frame, w.line)) if writes else []
+        self.events = list(events)
+        self.line_us = geometry.line_length / PIXEL_MHZ
+        if not 3 <= trigger_lead <= 31:
+            raise ModelError("the model needs a trigger lead of 3 to 31 lines")
+        if len(sensors) != cameras:
+            raise ModelError("one list of sensor frames per camera is needed")
+
+    # ABSOLUTE TIME IN OUTPUT LINES
+
+    def sensor_start(self, index):
+        return index * self.geometry.frame_lines - self.lead
+
+    def sof_window(self, index):
+        # The sensor may start its frame up to lead - 3 lines after the trigger.
+        start = self.sensor_start(index)
+        return start, start + self.lead - 3
+
+    def eof_window(self, index):
+        start, end = self.sof_window(index)
+        eof = self.geometry.eof_line
+        return start + eof, end + eof + 1
+
+    def _overlaps(self, low, high, windows):
+        return any(low <= end and start <= high for start, end in windows)
+
+    # REGISTER WRITES
+
+    def _write_times(self):
+        timed = []
+        done = -math.inf
+        for write in self.writes:
+            if write.frame < 0:
+                timed.append((write, -math.inf, -math.inf))
+                continue
+            request = write.frame * self.geometry.frame_lines + write.line
+            start = max(request, done)
+            done = start + WRITE_US / self.line_us
+            timed.append((write, request, done + CROSSING_US / self.line_us))
+        return timed
+
+    def _check_global(self, write):
+        expected = {ACTIVE_WIDTH: self.geometry.active_width,
+                    ACTIVE_HEIGHT: self.geometry.active_height,
+                    LINE_LENGTH: self.geometry.line_length,
+                    FRAME_LINES: self.geometry.frame_lines, TRIGGER_LEAD: self.lead}
+        if write.address in expected:
+            if write.frame >= 0 or write.data != expected[write.address]:
+                raise ModelError(f"geometry register {write.address:04x} must be set once "
+                                 "before the first trigger, to the case geometry")
+        elif write.address == OUTPUT_ENABLE:
+            if write.frame >= 0 and not write.data & 1:
+                raise ModelError("stopping the output timing is not modelled")
+        elif write.address < CAMERA_BASE:
+            raise ModelError(f"write to {write.address:04x} is not modelled")
+
+    def _camera_plan(self, camera, received, complete):
+        """Parameter sets, table snapshots and dropped table writes per sensor frame."""
+        shadow = dict(CAMERA_RESET)
+        tables = np.stack([default_table(), default_table()]).astype(np.int64)
+        current = self._settings_from(shadow)
+        pending = None
+        settings = {}
+        enabled = False
+        dropped = 0
+        next_frame = 0
+        sof_windows = [self.sof_window(k) for k in range(self.frames + 1)]
+        eof_windows = [self.eof_window(k) for k in range(self.frames)]
+
+        def advance(until):
+            nonlocal current, pending, next_frame
+            while next_frame < self.frames and self.sensor_start(next_frame) < until:
+                if pending is not None and pending[1] < self.sensor_start(next_frame):
+                    current, pending = pending[0], None
+                pset = current[0]
+                settings[next_frame] = (pset, current[1], tables[pset.table].copy())
+                next_frame += 1
+
+        def locked(copy, time):
+            started = [k for k in received if self.sof_window(k)[1] < time][-3:]
+            valid = [k for k in started[:-1] if complete[k]]
+            if started and complete[started[-1]] and self.eof_window(started[-1])[1] < time:
+                valid.append(started[-1])
+            return any(settings[k][0].table == copy for k in valid)
+
+        resets = sorted(e.frame * self.geometry.frame_lines + e.line for e in self.events
+                        if e.kind == "reset_start" and e.args[0] == "ctrl")
+        for write, low, high in self._write_times():
+            while resets and resets[0] <= low:
+                time = resets.pop(0)
+                advance(time)
+                if pending is not None and pending[1] >= time:
+                    raise ModelError("a control reset while a commit is in flight is not modelled")
+                shadow = dict(CAMERA_RESET)
+            if write.address < CAMERA_BASE:
+                self._check_global(write)
+                continue
+            if write.address >= TABLE_BASE:
+                target, entry = divmod(write.address - TABLE_BASE, TABLE_STRIDE)
+                if target != camera:
+                    continue
+                advance(low)
+                if self._overlaps(low, high, sof_windows + eof_windows):
+                    raise ModelError(f"table write at frame {write.frame} line {write.line} "
+                                     "falls where the slot table may change")
+                copy = 1 - current[0].table
+                if locked(copy, low):
+                    dropped += 1
+                else:
+                    tables[copy, entry] = to_signed16(write.data)
+                continue
+
+            target, offset = divmod(write.address - CAMERA_BASE, CAMERA_STRIDE)
+            if target >= self.cameras:
+                raise ModelError(f"write to {write.address:04x} is not modelled")
+            if target != camera:
+                continue
+            advance(low)
+            if offset in EXPOSURE_REGISTERS and write.frame >= 0:
+                raise ModelError("exposure changes after the first trigger are not modelled")
+            if offset == CAM_CONTROL:
+                if write.frame >= 0 and bool(write.data & CONTROL_ENABLE) != enabled:
+                    raise ModelError("enable changes after the first trigger are not modelled")
+                enabled = bool(write.data & CONTROL_ENABLE)
+                shadow[CAM_CONTROL] = write.data & (CONTROL_ENABLE | CONTROL_TABLE)
+                if write.data & CONTROL_COMMIT:
+                    if pending is not None:
+                        raise ModelError("a commit while another is pending is not modelled")
+                    if self._overlaps(low, high, sof_windows):
+                        raise ModelError(f"commit at frame {write.frame} line {write.line} "
+                                         "is too close to a sensor frame start")
+                    pending = (self._settings_from(shadow), high)
+            elif offset in CAMERA_RESET:
+                shadow[offset] = write.data & 0xFFFF
+            else:
+                raise ModelError(f"write to {write.address:04x} is not modelled")
+        advance(math.inf)
+        exposures = [shadow[offset] for offset in EXPOSURE_REGISTERS]
+        return settings, enabled, dropped, exposures
+
+    def _settings_from(self, shadow):
+        def value(offset):
+            raw = shadow[offset] & 0xFFFF
+            return to_signed16(raw) if offset in SIGNED_REGISTERS else raw
+
+        pset = ParamSet(black=value(BLACK_LEVEL) & 0xFFF, hat_low=value(HAT_LOW) & 0xFFF,
+                        hat_high=value(HAT_HIGH) & 0xFFF, log_gain=value(LOG_GAIN),
+                        log_read_var=value(LOG_READ_VAR),
+                        table=1 if shadow[CAM_CONTROL] & CONTROL_TABLE else 0, log_time=0)
+        merge = MergeParams(deghost_k2=value(DEGHOST_K2), vote=value(VOTE),
+                            log_tau=value(LOG_TAU), tone_floor=value(TONE_FLOOR),
+                            tone_min_default=value(TONE_MIN_DEFAULT),
+                            tone_max_default=value(TONE_MAX_DEFAULT))
+        return pset, merge
+
+    # CLOCK STOPS
+
+    def _outages(self, camera):
+        """Intervals in which the camera path of one camera receives nothing."""
+        outages = []
+        open_at = {}
+        for event in sorted(self.events, key=lambda e: (e.frame, e.line)):
+            time = event.frame * self.geometry.frame_lines + event.line
+            if event.kind == "mem_delay":
+                continue
+            if event.kind in ("clock_stop", "clock_start"):
+                if event.args[0] != camera:
+                    continue
+                key, starting = "clock", event.kind == "clock_stop"
+            elif event.kind in ("reset_start", "reset_end"):
+                domain = event.args[0]
+                if domain == "ctrl":
+                    continue
+                if domain not in ("mem", "merge") + tuple(f"cam{n}" for n in range(self.cameras)):
+                    raise ModelError(f"reset of domain {domain} is not modelled")
+                if domain.startswith("cam") and domain != f"cam{camera}":
+                    continue
+                key, starting = domain, event.kind == "reset_start"
+            else:
+                raise ModelError(f"event {event.kind} is not modelled")
+
+            if starting:
+                if key in open_at:
+                    raise ModelError(f"{key} outage started twice")
+                open_at[key] = time
+            else:
+                if key not in open_at:
+                    raise ModelError(f"{key} outage ended before it started")
+                outages.append((open_at.pop(key), time))
+        outages += [(time, math.inf) for time in open_at.values()]
+
+        # Overlapping outages act as one.
+        merged = []
+        for stop, start in sorted(outages):
+            if merged and stop <= merged[-1][1]:
+                merged[-1] = (merged[-1][0], max(merged[-1][1], start))
+            else:
+                merged.append((stop, start))
+        return merged
+
+    def _clock_plan(self, camera):
+        stops = self._outages(camera)
+        cut = {}
+        missing = set()
+        frame_lines = self.geometry.frame_lines
+        for stop, start in stops:
+            for index in range(self.frames):
+                first, last = self.sof_window(index)
+                period_end = self.sensor_start(index) + frame_lines
+                if stop <= first and last <= start:
+                    missing.add(index)
+                elif first < stop < period_end:
+                    if stop <= last:
+                        raise ModelError(f"camera {camera} clock stop is too close to a frame start")
+                    if stop > period_end - 2:
+                        raise ModelError(f"camera {camera} clock stop is too close to a frame end")
+                    cut[index] = stop
+        return cut, missing, stops
+
+    # CAMERA MODEL
+
+    def _frame_fault(self, index, fault, cut):
+        """Loss band, intact rows, header and completeness of one received frame."""
+        geometry = self.geometry
+        band, rows_ok, header_ok = None, geometry.active_height, True
+        if fault is not None:
+            rows_ok, header_ok = intact_rows(fault, geometry)
+            line = fault_line(fault)
+            band = (self.sensor_start(index) + line, index * geometry.frame_lines + line + 1)
+        complete = fault is None
+        if index in cut:
+            stop = cut[index]
+            line = stop - self.sensor_start(index)
+            if line <= geometry.eof_line:
+                complete = False
+                rows_ok = min(rows_ok, max(min(line - 1, geometry.active_height), 0))
+                header_ok = header_ok and line >= 1
+            if band is None:
+                band = (stop, stop + math.ceil(HEARTBEAT_US / self.line_us) + 1)
+        return band, rows_ok, header_ok, complete
+
+    def _guard_frames(self, frames, cut, missing, stops):
+        """Frames that may or may not be received while the receiver recovers."""
+        recovery = (MONITOR_US + RECOVERY_US) / self.line_us
+        unreliable = [(stop, start + recovery, -1) for stop, start in stops]
+        guards = set()
+        state = LOST
+        for index in range(min(self.frames, len(frames))):
+            if index in missing:
+                continue
+            first, last = self.sof_window(index)
+            fault = frames[index].fault
+            if fault is None and any(last >= low and first <= high and index > owner
+                                     for low, high, owner in unreliable):
+                guards.add(index)
+                fault = GUARD_FAULT
+            band, _, _, complete = self._frame_fault(index, fault, cut)
+            before = state
+            if complete:
+                state = STORE1 if state == LOST else MERGE
+            if band is not None:
+                if before != LOST or complete:
+                    restart = max([start for stop, start in stops if stop <= band[1]] + [band[1]])
+                    unreliable.append((band[0], restart + recovery, index))
+                state = LOST
+        return guards
+
+    def run_camera(self, camera):
+        geometry = self.geometry
+        cut, missing, stops = self._clock_plan(camera)
+        frames = self.sensors[camera]
+        guards = self._guard_frames(frames, cut, missing, stops)
+        for index in guards:
+            frames[index].fault = GUARD_FAULT
+
+        received = [k for k in range(self.frames) if k < len(frames) and k not in missing]
+        faults = {k: self._frame_fault(k, frames[k].fault, cut) for k in received}
+        complete = {k: faults[k][3] for k in received}
+        settings, enabled, dropped, exposures = self._camera_plan(camera, received, complete)
+        if not enabled:
+            received = []
+
+        trace = CameraTrace(dropped_table_writes=dropped, guards=sorted(guards))
+        state, first, tone_range = LOST, False, None
+        stored = []
+        plans = []
+        for index in range(self.frames):
+            plan = {"index": index, "state": state, "first": first, "band": None,
+                    "header_ok": True, "rows_ok": geometry.active_height}
+            plans.append(plan)
+            if index not in received:
+                if state != LOST:
+                    raise ModelError(f"camera {camera} frame {index} is missing while live")
+                continue
+
+            sensor = frames[index]
+            band, plan["rows_ok"], plan["header_ok"], _ = faults[index]
+            pset, merge_params, table = settings[index]
+            stored.append({"index": index, "complete": complete[index],
+                           "pset": replace(pset, log_time=int(log2u(sensor.time_us))),
+                           "merge": merge_params, "table": table, "sensor": sensor})
+            stored = stored[-3:]
+
+            if state == MERGE:
+                plan["merge"] = self._merge(stored, tone_range, first)
+                trace.merged[index] = plan["merge"]
+                if complete[index]:
+                    tone_range = plan["merge"]["stats"]
+
+            if complete[index]:
+                if state == LOST:
+                    state = STORE1
+                elif state == STORE1:
+                    state, first = MERGE, True
+                else:
+                    first = False
+            if band is not None:
+                if plan["state"] != LOST or complete[index]:
+                    plan["band"] = band
+                    trace.losses.append((index, band))
+                state, first, tone_range = LOST, False, None
+
+        trace.states = [STATE_NAMES[p["state"]] for p in plans]
+        trace.exposures = exposures
+        trace.records = self._records(plans)
+        return trace
+
+    def _merge(self, stored, tone_range, first):
+        if len(stored) < 3 or not all(e["complete"] for e in stored[:2]):
+            raise ModelError("merge without two valid stored exposures")
+        by_age = stored[::-1]
+        live = by_age[0]
+        mp = live["merge"]
+        z = np.stack([e["sensor"].image for e in by_age]).astype(np.int64)
+
+        # Each exposure keeps the table contents of its own frame start.
+        tables = np.stack([e["table"] for e in by_age])
+        psets = [replace(e["pset"], table=age) for age, e in enumerate(by_age)]
+        merged = merge_frame(z, psets, tables, mp)
+
+        used = (mp.tone_min_default, mp.tone_max_default) if first or tone_range is None \
+            else tone_range
+        amin, k = tone_setup(used, mp)
+        tone = tone_pixels(merged["q"], amin, k, mp.log_tau)
+        merged.update({"tone_range": used, "amin": amin, "K": k, "a": tone["a"],
+                       "code": tone["code"], "stats": frame_stats(merged["q"]),
+                       "live": live["sensor"], "first": first,
+                       "psets": [e["pset"] for e in by_age]})
+        return merged
+
+    # OUTPUT RECORDS
+
+    def _records(self, plans):
+        geometry = self.geometry
+        frame_lines = geometry.frame_lines
+        records = []
+        for plan in plans:
+            index = plan["index"]
+            bands = [p["band"] for p in plans[index:index + 2] if p["band"] is not None]
+            nominal = self._nominal_lines(plan)
+            for line, (words, ready) in nominal.items():
+                time = index * frame_lines + line
+                gray = state_line(self.geometry, index, line, LOST)
+                mode = "X"
+                for low, high in bands:
+                    if time > high:
+                        mode = "G"
+                    elif time >= low and mode == "X":
+                        mode = "E"
+                if not ready or words == gray:
+                    mode = "G"
+                records.append(Record(index, line, mode, gray if mode == "G" else words))
+        return records
+
+    def _nominal_lines(self, plan):
+        geometry = self.geometry
+        height = geometry.active_height
+        index = plan["index"]
+        lines = {}
+        state = plan["state"]
+        if state != MERGE:
+            for line in [0] + list(range(1, height + 1)) + [geometry.eof_line]:
+                lines[line] = (state_line(self.geometry, index, line, state), True)
+            return lines
+
+        merged = plan.get("merge")
+        status = link.REJOINING if plan["first"] else link.LIVE
+        rows_ok = plan["rows_ok"]
+        complete_rows = [min(r + 2, height - 1) <= rows_ok - 1 for r in range(height)]
+        live = merged["live"] if merged else None
+        if plan["header_ok"] and live is not None:
+            low, high = merged["tone_range"]
+            header = link.output_header(index, live.context, status, live.counter,
+                                        live.time_us, geometry, low, high)
+            lines[0] = (link.header_line(header, status), True)
+        else:
+            lines[0] = (None, False)
+        checks = link.crc16_rows(merged["code"]) if merged is not None else None
+        for row in range(height):
+            if merged is not None and complete_rows[row]:
+                words = link.active_line(merged["code"][row], status, int(checks[row]))
+                lines[row + 1] = (words, True)
+            else:
+                lines[row + 1] = (None, False)
+        lines[geometry.eof_line] = (link.eof_line(status), all(complete_rows))
+        return lines
+
+    def run(self):
+        return [self.run_camera(camera) for camera in range(self.cameras)]
+

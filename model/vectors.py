@@ -1,0 +1,273 @@
+import argparse
+import importlib
+import json
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from model import hub, link
+from model.tables import DEFAULT_RESPONSE
+
+CONFIG_KEYS = ("active_width", "active_height", "line_length", "frame_lines", "frames",
+               "trigger_lead", "seed")
+GAIN_UNITY = 0x0100
+HEX_WORDS = [f"{value:03x}" for value in range(4096)]
+
+
+class CaseError(ValueError):
+    pass
+
+
+# BUILT-IN SCENE
+
+SENSOR = {"full_well": 12000.0, "codes_per_electron": 0.3125, "read_noise": 4.0,
+          "black": 168}
+
+
+def gradient_square(geometry, camera, index, time_us, seed, options):
+    """Radiance in electrons per microsecond: a log ramp with a bright square moving right."""
+    height, width = geometry.active_height, geometry.active_width
+    low, high = options.get("log2_range", [-7.0, 6.0])
+    columns = np.arange(width) / max(width - 1, 1)
+    rows = np.arange(height) / max(height - 1, 1)
+    radiance = 2.0 ** (low + (high - low) * (0.8 * columns[None, :] + 0.2 * rows[:, None]))
+
+    size = max(2, min(height, width) // 3)
+    step = options.get("square_step", 3)
+    left = (options.get("square_left", 4) + step * index + 5 * camera) % max(width - size, 1)
+    top = (height - size) // 2
+    radiance[top:top + size, left:left + size] = options.get("square_radiance", 20.0)
+
+    generator = np.random.default_rng([seed, camera, index])
+    electrons = generator.poisson(np.minimum(radiance * time_us, 4 * SENSOR["full_well"]))
+    electrons = np.minimum(electrons, SENSOR["full_well"])
+    noise = generator.normal(0.0, SENSOR["read_noise"], electrons.shape)
+    codes = SENSOR["black"] + SENSOR["codes_per_electron"] * (electrons + noise)
+    return np.clip(np.rint(codes), 0x001, 0xFFE).astype(np.uint16)
+
+
+def scene_function(spec):
+    name = spec.get("kind", "gradient_square")
+    if name == "gradient_square":
+        return gradient_square
+    if ":" in name:
+        module, function = name.split(":", 1)
+        return getattr(importlib.import_module(module), function)
+    raise CaseError(f"unknown scene {name}")
+
+
+# CASE FILE
+
+def load_case(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CaseError(f"{path} is missing")
+    try:
+        case = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise CaseError(f"{path}: {error}") from error
+    for key in ("geometry", "frames", "trigger_lead", "seed"):
+        if key not in case:
+            raise CaseError(f"{path}: '{key}' is missing")
+    return case
+
+
+def register_address(item):
+    if "address" in item:
+        return int(str(item["address"]), 16)
+    name = item["register"]
+    if name in hub.GLOBAL_REGISTERS:
+        return hub.GLOBAL_REGISTERS[name]
+    if name in hub.CAMERA_REGISTERS:
+        return hub.camera_address(item["camera"], hub.CAMERA_REGISTERS[name])
+    raise CaseError(f"unknown register {name}")
+
+
+def table_writes(item, frame, line):
+    start, count = item["first"], item["count"]
+    values = DEFAULT_RESPONSE[start:start + count] + item.get("offset", 0)
+    values = np.clip(values, -32768, 32767)
+    base = hub.TABLE_BASE + hub.TABLE_STRIDE * item["camera"]
+    return [hub.Write(frame, line, base + start + i, int(v) & 0xFFFF)
+            for i, v in enumerate(values)]
+
+
+def build_writes(case, geometry, cameras):
+    writes = []
+    initial = case.get("initial", {})
+    for name, value in [("ACTIVE_WIDTH", geometry.active_width),
+                        ("ACTIVE_HEIGHT", geometry.active_height),
+                        ("LINE_LENGTH", geometry.line_length),
+                        ("FRAME_LINES", geometry.frame_lines),
+                        ("TRIGGER_LEAD", case["trigger_lead"])]:
+        writes.append(hub.Write(-1, 0, hub.GLOBAL_REGISTERS[name], value))
+    for camera in range(cameras):
+        for name, value in initial.get("camera", {}).items():
+            address = hub.camera_address(camera, hub.CAMERA_REGISTERS[name])
+            writes.append(hub.Write(-1, 0, address, int(value) & 0xFFFF))
+    for item in initial.get("tables", []):
+        writes += table_writes(item, -1, 0)
+    for camera in range(cameras):
+        control = hub.CONTROL_ENABLE | hub.CONTROL_COMMIT
+        writes.append(hub.Write(-1, 0, hub.camera_address(camera, hub.CAM_CONTROL), control))
+    writes.append(hub.Write(-1, 0, hub.OUTPUT_ENABLE, 1))
+
+    for item in case.get("writes", []):
+        frame, line = item["frame"], item["line"]
+        if "table" in item:
+            writes += table_writes(item["table"], frame, line)
+        else:
+            writes.append(hub.Write(frame, line, register_address(item), int(item["data"]) & 0xFFFF))
+    return writes
+
+
+def build_events(case):
+    events = []
+    for item in case.get("events", []):
+        args = tuple(item.get("args", [item["camera"]] if "camera" in item else []))
+        events.append(hub.Event(item["frame"], item["line"], item["kind"], args))
+    return events
+
+
+def build_sensors(case, geometry, cameras, exposures):
+    scene = case.get("scene", {})
+    render = scene_function(scene)
+    faults = {(f["camera"], f["frame"]): (f["kind"], f["row"]) for f in case.get("faults", [])}
+    sensors = []
+    for camera in range(cameras):
+        frames = []
+        for index in range(case["frames"]):
+            context = index % 3
+            time_us = exposures[camera][context]
+            image = render(geometry, camera, index, time_us, case["seed"], scene)
+            frames.append(hub.SensorFrame(counter=(1000 * camera + index) & 0xFFFF,
+                                          context=context, time_us=time_us, gain=GAIN_UNITY,
+                                          image=image, fault=faults.get((camera, index))))
+        sensors.append(frames)
+    return sensors
+
+
+def exposure_times(writes, cameras):
+    times = []
+    for camera in range(cameras):
+        values = {offset: hub.CAMERA_RESET[offset] for offset in hub.EXPOSURE_REGISTERS}
+        for write in writes:
+            for offset in hub.EXPOSURE_REGISTERS:
+                if write.frame < 0 and write.address == hub.camera_address(camera, offset):
+                    values[offset] = write.data
+        times.append([values[offset] for offset in hub.EXPOSURE_REGISTERS])
+    return times
+
+
+def run_case(case):
+    geometry = link.Geometry(**case["geometry"])
+    cameras = case.get("cameras", 4)
+    writes = build_writes(case, geometry, cameras)
+    sensors = build_sensors(case, geometry, cameras, exposure_times(writes, cameras))
+    model = hub.Hub(geometry, case["frames"], case["trigger_lead"], sensors, writes,
+                    build_events(case), cameras)
+    return geometry, sensors, writes, model.run()
+
+
+# OUTPUT FILES
+
+def write_vectors(case, folder, dump=False):
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    geometry, sensors, writes, traces = run_case(case)
+
+    config = dict(case["geometry"], frames=case["frames"], trigger_lead=case["trigger_lead"],
+                  seed=case["seed"])
+    (folder / "config.txt").write_text("".join(f"{key} {config[key]}\n" for key in CONFIG_KEYS))
+
+    for camera, frames in enumerate(sensors):
+        with open(folder / f"sensor_c{camera}.hex", "w") as handle:
+            for frame in frames:
+                words = hub.sensor_frame_words(frame, geometry)
+                handle.write("\n".join(map(HEX_WORDS.__getitem__, words.tolist())) + "\n")
+
+    (folder / "regs.txt").write_text("".join(
+        f"{w.frame} {w.line} {w.address:04x} {w.data & 0xFFFF:04x}\n" for w in writes))
+    (folder / "events.txt").write_text("".join(
+        f"{e.frame:x} {e.line:x} {e.kind}" + "".join(
+            f" {a:x}" if isinstance(a, int) else f" {a}" for a in e.args) + "\n"
+        for e in build_events(case)))
+
+    for camera, trace in enumerate(traces):
+        with open(folder / f"expect_c{camera}.txt", "w") as handle:
+            for record in trace.records:
+                handle.write(f"{record.frame:x} {record.line:x} {record.mode} "
+                             + " ".join(map(HEX_WORDS.__getitem__, record.words)) + "\n")
+        if dump:
+            write_dump(folder / f"dump_c{camera}.txt", trace)
+    return traces
+
+
+def write_dump(path, trace):
+    with open(path, "w") as handle:
+        handle.write(f"states {' '.join(trace.states)}\n")
+        handle.write(f"dropped_table_writes {trace.dropped_table_writes}\n")
+        handle.write(f"guard_frames {' '.join(map(str, trace.guards))}\n")
+        for index, band in trace.losses:
+            handle.write(f"loss frame {index} lines {band[0]} {band[1]}\n")
+        for index, merged in sorted(trace.merged.items()):
+            low, high = merged["tone_range"]
+            handle.write(f"frame {index} order {' '.join(map(str, merged['order']))} "
+                         f"tone {low} {high} amin {merged['amin']} K {merged['K']} "
+                         f"stats {merged['stats'][0]} {merged['stats'][1]}\n")
+            for row in range(merged["q"].shape[0]):
+                handle.write(f"q {index} {row} " + " ".join(str(v) for v in merged["q"][row]) + "\n")
+                handle.write(f"d {index} {row} " + " ".join(str(v) for v in merged["code"][row]) + "\n")
+
+
+# READ BACK
+
+def read_expect(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CaseError(f"{path} is missing")
+    records = []
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        parts = text.split()
+        if len(parts) < 4 or parts[2] not in ("X", "G", "E"):
+            raise CaseError(f"{path}:{number}: unparsed record")
+        try:
+            words = [int(w, 16) for w in parts[3:]]
+            records.append(hub.Record(int(parts[0], 16), int(parts[1], 16), parts[2], words))
+        except ValueError as error:
+            raise CaseError(f"{path}:{number}: unparsed record") from error
+    if not records:
+        raise CaseError(f"{path} holds no records")
+    return records
+
+
+def compare_output(expected, frame, line, words, geometry):
+    """Check one received output line against its expected record."""
+    words = [int(w) for w in words]
+    if expected.frame != frame or expected.line != line:
+        raise CaseError(f"record for frame {expected.frame} line {expected.line} "
+                        f"compared with frame {frame} line {line}")
+    if words == expected.words:
+        return True
+    if expected.mode == "E":
+        return words == hub.state_line(geometry, frame, line, hub.LOST)
+    return False
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the top-level test vectors of one case.")
+    parser.add_argument("case")
+    parser.add_argument("folder")
+    parser.add_argument("--dump", action="store_true", help="also write q and D per line")
+    arguments = parser.parse_args(argv)
+    try:
+        write_vectors(load_case(arguments.case), arguments.folder, arguments.dump)
+    except (CaseError, hub.ModelError, ValueError) as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

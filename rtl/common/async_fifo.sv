@@ -1,0 +1,121 @@
+// Dual-clock FIFO with gray-coded pointers, first-word fall-through.
+module async_fifo #(
+    parameter int WIDTH      = 16,
+    parameter int DEPTH_LOG2 = 9
+) (
+    input  logic                  write_clock,
+    input  logic                  write_reset,
+    input  logic                  write_valid,
+    output logic                  write_ready,
+    input  logic [WIDTH-1:0]      write_data,
+    output logic [DEPTH_LOG2:0]   write_level,
+
+    input  logic                  read_clock,
+    input  logic                  read_reset,
+    output logic                  read_valid,
+    input  logic                  read_ready,
+    output logic [WIDTH-1:0]      read_data,
+    output logic [DEPTH_LOG2:0]   read_level
+);
+
+    localparam int DEPTH = 1 << DEPTH_LOG2;
+
+    function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] value);
+        logic [DEPTH_LOG2:0] result;
+        result[DEPTH_LOG2] = value[DEPTH_LOG2];
+        for (int i = DEPTH_LOG2 - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+        return result;
+    endfunction
+
+    logic [WIDTH-1:0] storage [DEPTH];
+
+    logic [DEPTH_LOG2:0] write_pointer, write_gray;
+    logic [DEPTH_LOG2:0] read_pointer, read_gray;
+
+    // RESET CROSSING
+    // A reset on either side clears both pointer sets at once, and each side
+    // is released on its own clock. A port reopens only after it has seen the
+    // other side released, so no transfer is accepted while either side is in
+    // reset.
+    logic any_reset, write_side_reset, read_side_reset;
+    assign any_reset = write_reset | read_reset;
+
+    reset_sync write_reset_bridge (.clock(write_clock), .reset_in(any_reset), .reset_out(write_side_reset));
+    reset_sync read_reset_bridge  (.clock(read_clock),  .reset_in(any_reset), .reset_out(read_side_reset));
+
+    logic write_open, read_open;
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) read_release_sync (
+        .clock(write_clock), .reset(write_side_reset), .in(~read_side_reset), .out(write_open));
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) write_release_sync (
+        .clock(read_clock), .reset(read_side_reset), .in(~write_side_reset), .out(read_open));
+
+    // WRITE SIDE
+    logic [DEPTH_LOG2:0] read_gray_at_write, read_pointer_at_write;
+
+    sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(2)) read_pointer_sync (
+        .clock(write_clock), .reset(write_side_reset), .in(read_gray), .out(read_gray_at_write));
+
+    assign read_pointer_at_write = from_gray(read_gray_at_write);
+    assign write_level = write_pointer - read_pointer_at_write;
+    assign write_ready = write_open && !write_level[DEPTH_LOG2];
+
+    always_ff @(posedge write_clock or posedge write_side_reset) begin
+        if (write_side_reset) begin
+            write_pointer <= '0;
+            write_gray    <= '0;
+        end else if (write_valid && write_ready) begin
+            write_pointer <= write_pointer + 1'b1;
+            write_gray    <= to_gray(write_pointer + 1'b1);
+        end
+    end
+
+    always_ff @(posedge write_clock) begin
+        if (write_open && write_valid && write_ready)
+            storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
+    end
+
+    // READ SIDE
+    logic [DEPTH_LOG2:0] write_gray_at_read, write_pointer_at_read;
+
+    sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(2)) write_pointer_sync (
+        .clock(read_clock), .reset(read_side_reset), .in(write_gray), .out(write_gray_at_read));
+
+    assign write_pointer_at_read = from_gray(write_gray_at_read);
+    assign read_level = write_pointer_at_read - read_pointer;
+
+    // OUTPUT REGISTER
+    logic             output_full;
+    logic [WIDTH-1:0] output_data;
+    logic             fetch;
+
+    assign fetch      = read_open && (read_level != 0) && (!output_full || read_ready);
+    assign read_valid = read_open && output_full;
+    assign read_data  = output_data;
+
+    always_ff @(posedge read_clock or posedge read_side_reset) begin
+        if (read_side_reset) begin
+            read_pointer <= '0;
+            read_gray    <= '0;
+            output_full  <= 1'b0;
+        end else begin
+            if (fetch) begin
+                read_pointer <= read_pointer + 1'b1;
+                read_gray    <= to_gray(read_pointer + 1'b1);
+                output_full  <= 1'b1;
+            end else if (read_ready) begin
+                output_full <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge read_clock) begin
+        if (fetch) output_data <= storage[read_pointer[DEPTH_LOG2-1:0]];
+    end
+
+endmodule

@@ -1,0 +1,388 @@
+import json
+import time
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+from model import hub, link, vectors
+from model.hub import ModelError
+
+CASES = Path(__file__).parent / "cases"
+SHORT = {"active_width": 48, "active_height": 8, "line_length": 120, "frame_lines": 16}
+
+
+def make_case(**extra):
+    case = {"geometry": dict(SHORT), "frames": 8, "trigger_lead": 8, "seed": 11}
+    case.update(extra)
+    return case
+
+
+def run(case):
+    return vectors.run_case(case)[3]
+
+
+def modes(trace, frame):
+    return "".join(r.mode for r in trace.records if r.frame == frame)
+
+
+def header_fields(trace, frame):
+    record = next(r for r in trace.records if r.frame == frame and r.line == 0)
+    return link.unpack_output_header([w & 0xFF for w in record.words[8:24]])
+
+
+# NORMAL OPERATION
+
+def test_start_up_sequence():
+    traces = run(make_case())
+    for trace in traces:
+        assert trace.states == ["LOST", "STORE1"] + ["MERGE"] * 6
+        assert modes(trace, 0) == "G" * 10
+        assert modes(trace, 1) == "X" * 10
+        assert header_fields(trace, 0)["state"] == 1
+        assert header_fields(trace, 1)["state"] == 2
+        first = header_fields(trace, 2)
+        assert first["state"] == 2
+        assert (first["tone_min"], first["tone_max"]) == (-14336, 3072)
+        later = header_fields(trace, 3)
+        assert later["state"] == 0
+        assert (later["tone_min"], later["tone_max"]) == trace.merged[2]["stats"]
+
+
+def test_every_record_is_well_formed():
+    geometry = link.Geometry(**SHORT)
+    for trace in run(make_case()):
+        for record in trace.records:
+            found = link.tokens(record.words)
+            assert found[0][0] in ("SOF", "SOL", "EOF")
+            if record.line in range(1, 9):
+                pixels = record.words[4:52]
+                assert record.words[52:54] == link.crc_words(pixels)
+                assert len(record.words) == geometry.active_width + 10
+
+
+def test_output_codes_follow_model():
+    traces = run(make_case())
+    merged = traces[0].merged[5]
+    record = next(r for r in traces[0].records if r.frame == 5 and r.line == 3)
+    assert record.words[4:52] == [int(v) for v in merged["code"][2]]
+    assert header_fields(traces[0], 5)["sensor_counter"] == 5
+    assert header_fields(traces[0], 5)["context"] == 2
+
+
+def test_output_frames_decode():
+    geometry = link.Geometry(**SHORT)
+    trace = run(make_case())[2]
+    decoded = link.decode_frame(hub.output_frame_words(trace.records, 4, geometry), geometry)
+    assert set(decoded["status"].values()) == {link.LIVE}
+    assert np.array_equal(decoded["image"], trace.merged[4]["code"])
+    gray = link.decode_frame(hub.output_frame_words(trace.records, 0, geometry), geometry)
+    assert set(gray["status"].values()) == {link.GRAY}
+    rejoining = link.decode_frame(hub.output_frame_words(trace.records, 1, geometry), geometry)
+    assert set(rejoining["status"].values()) == {link.REJOINING}
+    with pytest.raises(ModelError):
+        hub.output_frame_words(trace.records, 99, geometry)
+
+
+def test_slot_order_by_age():
+    trace = run(make_case())[1]
+    merged = trace.merged[4]
+    assert merged["order"] == (1, 0, 2)
+    assert [p.log_time for p in merged["psets"]] == [int(hub.log2u(t)) for t in (2000, 8000, 500)]
+
+
+# CAMERA LOSS AND REJOIN
+
+def loss_case():
+    return vectors.load_case(CASES / "top_loss.json")
+
+
+def test_loss_and_rejoin_states():
+    trace = run(loss_case())[1]
+    guards = list(range(7, 18))
+    assert trace.guards == guards
+    assert trace.states == ["LOST", "STORE1", "MERGE", "MERGE", "MERGE"] + ["LOST"] * 14 + \
+        ["STORE1", "MERGE", "MERGE"]
+    assert modes(trace, 4) == "EEE" + "G" * 7
+    for frame in range(5, 19):
+        assert modes(trace, frame) == "G" * 10
+    assert modes(trace, 19) == "X" * 10 and header_fields(trace, 19)["state"] == 2
+    rejoin = header_fields(trace, 20)
+    assert rejoin["state"] == 2 and (rejoin["tone_min"], rejoin["tone_max"]) == (-14336, 3072)
+    assert header_fields(trace, 21)["state"] == 0
+
+
+def test_guard_frames_cover_receiver_recovery():
+    case = loss_case()
+    trace = run(case)[1]
+    model = hub.Hub(link.Geometry(**SHORT), 22, 8, [[]] * 4, [])
+    restart = 5 * 16 + 14
+    recovery = (hub.MONITOR_US + hub.RECOVERY_US) / model.line_us
+    first_clean = trace.guards[-1] + 1
+    assert model.sof_window(first_clean)[0] > restart + recovery
+    assert model.sof_window(first_clean - 1)[0] <= restart + recovery
+    sensors = vectors.run_case(case)[1]
+    assert all(sensors[1][k].fault == hub.GUARD_FAULT for k in trace.guards)
+    assert all(sensors[0][k].fault is None for k in range(22))
+
+
+def test_lost_camera_does_not_disturb_others():
+    with_loss = run(loss_case())
+    quiet = loss_case()
+    quiet.pop("events")
+    without = run(quiet)
+    for camera in (0, 2, 3):
+        assert [(r.mode, r.words) for r in with_loss[camera].records] == \
+            [(r.mode, r.words) for r in without[camera].records]
+
+
+# With an 8-line trigger lead the sensor is far enough ahead that a fault in row 4 may be
+# seen before the output header of the same frame is sent.
+@pytest.mark.parametrize("kind,row,expect", [
+    ("crc", 4, "E" * 4 + "G" * 6),
+    ("code", 4, "E" * 3 + "G" * 7),
+    ("short", 5, "E" * 4 + "G" * 6),
+    ("crc", -1, "G" * 10),
+])
+def test_content_faults(kind, row, expect):
+    traces = run(make_case(frames=20, faults=[{"camera": 3, "frame": 4, "kind": kind,
+                                                "row": row}]))
+    trace = traces[3]
+    assert modes(trace, 4) == expect
+    assert trace.guards and trace.guards[0] == 5
+    rejoin = trace.guards[-1] + 1
+    assert trace.states[5:rejoin + 1] == ["LOST"] * (rejoin - 4)
+    assert trace.states[rejoin + 1:rejoin + 3] == ["STORE1", "MERGE"]
+    assert modes(trace, 5) == "G" * 10
+    assert modes(traces[2], 4) == "X" * 10
+
+
+def test_fault_seen_in_previous_output_frame():
+    # A bad header CRC on frame 5 may be seen while output frame 4 still sends rows 3 to 7.
+    case = make_case(trigger_lead=12, faults=[{"camera": 0, "frame": 5, "kind": "crc", "row": -1}])
+    trace = run(case)[0]
+    assert modes(trace, 4) == "X" * 4 + "E" * 6
+    assert modes(trace, 5) == "G" * 10
+
+
+def test_incomplete_frame_in_store1_returns_to_lost():
+    trace = run(make_case(frames=20, faults=[{"camera": 2, "frame": 1, "kind": "crc",
+                                              "row": 6}]))[2]
+    assert trace.states[:3] == ["LOST", "STORE1", "LOST"]
+    assert trace.guards[0] == 2
+    rejoin = trace.guards[-1] + 1
+    assert trace.states[rejoin + 1:rejoin + 3] == ["STORE1", "MERGE"]
+    assert "E" in modes(trace, 1)
+
+
+def test_clock_stop_near_frame_start_is_refused():
+    case = make_case(events=[{"frame": 3, "line": 9, "kind": "clock_stop", "camera": 1}])
+    with pytest.raises(ModelError, match="frame start"):
+        run(case)
+
+
+def test_clock_stop_while_lost_still_guards_frames():
+    case = make_case(frames=20, events=[{"frame": 0, "line": 2, "kind": "clock_stop", "camera": 1},
+                                        {"frame": 2, "line": 0, "kind": "clock_start", "camera": 1}])
+    trace = run(case)[1]
+    assert trace.states[:2] == ["LOST", "LOST"] and trace.guards[0] == 3
+    assert all(modes(trace, frame) == "G" * 10 for frame in range(trace.guards[-1] + 2))
+
+
+def test_unmodelled_event_is_refused():
+    with pytest.raises(ModelError):
+        run(make_case(events=[{"frame": 2, "line": 3, "kind": "merge_reset"}]))
+    with pytest.raises(ModelError, match="pix"):
+        run(make_case(events=[{"frame": 2, "line": 3, "kind": "reset_start", "args": ["pix"]},
+                              {"frame": 2, "line": 5, "kind": "reset_end", "args": ["pix"]}]))
+
+
+# RESETS OF ONE DOMAIN
+
+def reset_case(domain, frames=20):
+    return make_case(frames=frames, events=[
+        {"frame": 3, "line": 15, "kind": "reset_start", "args": [domain]},
+        {"frame": 4, "line": 2, "kind": "reset_end", "args": [domain]}])
+
+
+@pytest.mark.parametrize("domain,hit", [("cam2", [2]), ("merge", [0, 1, 2, 3]),
+                                        ("mem", [0, 1, 2, 3])])
+def test_domain_reset_loses_cameras(domain, hit):
+    traces = run(reset_case(domain))
+    clean = run(make_case(frames=20))
+    for camera in range(4):
+        if camera in hit:
+            assert modes(traces[camera], 4) == "EEE" + "G" * 7
+            assert traces[camera].states[5] == "LOST" and traces[camera].guards[0] == 5
+            rejoin = traces[camera].guards[-1] + 1
+            assert traces[camera].states[rejoin + 1:rejoin + 3] == ["STORE1", "MERGE"]
+        else:
+            assert [r.words for r in traces[camera].records] == \
+                [r.words for r in clean[camera].records]
+
+
+def test_control_reset_returns_shadows_to_reset_values():
+    case = make_case(writes=[
+        {"frame": 3, "line": 0, "register": "CAM_CONTROL", "camera": 0, "data": 3}],
+        events=[{"frame": 2, "line": 2, "kind": "reset_start", "args": ["ctrl"]},
+                {"frame": 2, "line": 3, "kind": "reset_end", "args": ["ctrl"]}])
+    case["initial"] = {"camera": {"BLACK_LEVEL": 150}}
+    trace = run(case)[0]
+    assert [p.black for p in trace.merged[3]["psets"]] == [150, 150, 150]
+    assert [p.black for p in trace.merged[4]["psets"]] == [168, 150, 150]
+    assert modes(trace, 4) == "X" * 10
+
+
+# PARAMETER UPDATES
+
+def params_case():
+    return vectors.load_case(CASES / "top_params.json")
+
+
+def test_commit_applies_at_next_frame_start():
+    trace = run(params_case())[2]
+    blacks = {index: [p.black for p in merged["psets"]] for index, merged in trace.merged.items()}
+    assert blacks[4] == [168, 168, 168]
+    assert blacks[5] == [176, 168, 168]
+    assert blacks[7] == [176, 176, 176]
+    assert trace.merged[5]["psets"][0].log_gain == -1600
+    others = run(params_case())[1]
+    assert all(p.black == 168 for m in others.merged.values() for p in m["psets"])
+
+
+def test_table_swap_and_lock():
+    trace = run(params_case())[2]
+    tables_used = {index: [p.table for p in merged["psets"]] for index, merged in trace.merged.items()}
+    assert tables_used[8] == [1, 0, 0]
+    assert tables_used[10] == [0, 1, 1]
+    assert trace.dropped_table_writes == 1
+
+
+def test_table_swap_changes_dark_pixels():
+    case = params_case()
+    swapped = run(case)[2]
+    case["initial"]["tables"][0]["offset"] = 0
+    plain = run(case)[2]
+    assert np.array_equal(swapped.merged[7]["q"], plain.merged[7]["q"])
+    assert not np.array_equal(swapped.merged[9]["q"], plain.merged[9]["q"])
+
+
+def test_commit_near_frame_start_is_refused():
+    case = make_case(writes=[{"frame": 3, "line": 9, "register": "CAM_CONTROL", "camera": 0,
+                              "data": 3}])
+    with pytest.raises(ModelError, match="frame start"):
+        run(case)
+
+
+def test_shadow_write_without_commit_changes_nothing():
+    case = make_case(writes=[{"frame": 3, "line": 2, "register": "BLACK_LEVEL", "camera": 0,
+                              "data": 200}])
+    trace = run(case)[0]
+    assert all(p.black == 168 for m in trace.merged.values() for p in m["psets"])
+
+
+# VECTOR FILES
+
+def test_vector_files(tmp_path):
+    case = vectors.load_case(CASES / "top_smoke.json")
+    start = time.monotonic()
+    vectors.write_vectors(case, tmp_path)
+    assert time.monotonic() - start < 5
+    config = dict(line.split() for line in (tmp_path / "config.txt").read_text().splitlines())
+    assert list(config) == list(vectors.CONFIG_KEYS) and config["active_width"] == "48"
+    geometry = link.Geometry(**case["geometry"])
+
+    words = [int(w, 16) for w in (tmp_path / "sensor_c2.hex").read_text().split()]
+    assert len(words) == case["frames"] * geometry.frame_words
+    decoded = link.decode_frame(words[3 * geometry.frame_words:4 * geometry.frame_words], geometry)
+    assert decoded["header"][:3] == [0x07, 0xD3, 0]
+
+    regs = (tmp_path / "regs.txt").read_text().splitlines()
+    assert regs[0] == "-1 0 0010 0030" and regs[-1] == "-1 0 0015 0001"
+    records = vectors.read_expect(tmp_path / "expect_c0.txt")
+    assert len(records) == case["frames"] * 10
+    assert records[0].mode == "G" and records[-1].mode == "X"
+
+
+def test_checker_rejects_wrong_q(tmp_path):
+    vectors.write_vectors(vectors.load_case(CASES / "top_smoke.json"), tmp_path)
+    geometry = link.Geometry(**SHORT)
+    record = vectors.read_expect(tmp_path / "expect_c0.txt")[55]
+    assert record.mode == "X"
+    assert vectors.compare_output(record, record.frame, record.line, record.words, geometry)
+    wrong = list(record.words)
+    wrong[10] ^= 1
+    assert not vectors.compare_output(record, record.frame, record.line, wrong, geometry)
+    gray = hub.state_line(geometry, record.frame, record.line, hub.LOST)
+    assert not vectors.compare_output(record, record.frame, record.line, gray, geometry)
+    with pytest.raises(vectors.CaseError):
+        vectors.compare_output(record, record.frame + 1, record.line, record.words, geometry)
+
+
+def test_checker_takes_gray_for_either_mode(tmp_path):
+    vectors.write_vectors(loss_case(), tmp_path)
+    geometry = link.Geometry(**SHORT)
+    either = [r for r in vectors.read_expect(tmp_path / "expect_c1.txt") if r.mode == "E"]
+    assert either
+    for record in either:
+        gray = hub.state_line(geometry, record.frame, record.line, hub.LOST)
+        assert vectors.compare_output(record, record.frame, record.line, gray, geometry)
+        assert vectors.compare_output(record, record.frame, record.line, record.words, geometry)
+
+
+def test_missing_or_unparsed_inputs_fail(tmp_path):
+    with pytest.raises(vectors.CaseError, match="missing"):
+        vectors.load_case(tmp_path / "none.json")
+    bad = tmp_path / "bad.json"
+    bad.write_text("{ not json")
+    with pytest.raises(vectors.CaseError):
+        vectors.load_case(bad)
+    bad.write_text(json.dumps({"frames": 3}))
+    with pytest.raises(vectors.CaseError, match="geometry"):
+        vectors.load_case(bad)
+    with pytest.raises(vectors.CaseError, match="missing"):
+        vectors.read_expect(tmp_path / "expect_c9.txt")
+    expect = tmp_path / "expect.txt"
+    expect.write_text("0 1 X fff 000\n0 2 Q fff\n")
+    with pytest.raises(vectors.CaseError, match=":2: unparsed"):
+        vectors.read_expect(expect)
+    expect.write_text("")
+    with pytest.raises(vectors.CaseError, match="no records"):
+        vectors.read_expect(expect)
+
+
+def test_command_line_reports_errors(tmp_path, capsys):
+    assert vectors.main([str(tmp_path / "none.json"), str(tmp_path / "out")]) == 1
+    assert "missing" in capsys.readouterr().err
+    assert vectors.main([str(CASES / "top_loss.json"), str(tmp_path / "out"), "--dump"]) == 0
+    assert (tmp_path / "out" / "dump_c1.txt").read_text().startswith("states LOST STORE1")
+    assert (tmp_path / "out" / "events.txt").read_text() == "3 f clock_stop 1\n5 e clock_start 1\n"
+
+
+TOP_CASES = sorted(path.stem for path in CASES.glob("top_*.json"))
+
+
+def test_required_cases_exist():
+    assert {"top_smoke", "top_loss", "top_params", "top_full"} <= set(TOP_CASES)
+
+
+@pytest.mark.parametrize("name", TOP_CASES)
+def test_case_files_generate(name):
+    case = vectors.load_case(CASES / f"{name}.json")
+    geometry = link.Geometry(**case["geometry"])
+    if geometry.frame_lines > 100:
+        pytest.skip("full-size vectors are generated outside CI")
+    traces = run(case)
+    assert all(len(t.records) == case["frames"] * (geometry.active_height + 2) for t in traces)
+
+
+@pytest.mark.parametrize("kind", ["crc", "code", "short"])
+def test_fault_modes_only_worsen_along_the_frame(kind):
+    rank = {"X": 0, "E": 1, "G": 2}
+    rows = range(1, 8) if kind == "short" else range(-1, 8)
+    for row in rows:
+        trace = run(make_case(faults=[{"camera": 0, "frame": 5, "kind": kind, "row": row}]))[0]
+        sequence = modes(trace, 4) + modes(trace, 5)
+        assert all(rank[a] <= rank[b] for a, b in zip(sequence, sequence[1:])), (row, sequence)
+        assert modes(trace, 6) == "G" * 10
+        assert len(trace.records) == 8 * 10
