@@ -199,7 +199,7 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
    * - 0x08
      - VOTE
      - RW
-     - 4
+     - 3
      - frame
      - 1 to 9
    * - 0x09

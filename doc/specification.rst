@@ -329,11 +329,14 @@ The log radiances are offset to unsigned values u_k = x_k + 32768. With
 N = sum(w_k * u_k) and D = sum(w_k):
 
 * If D > 0, q = floor((2N + D) / (2D)) - 32768.
-* If D is zero and the middle exposure is saturated, q is the largest x_k of
-  the three. This is the clip level of the shortest exposure wherever all
-  three are saturated.
-* If D is zero otherwise, q is the smallest x_k of the three. This is the
-  floor of the longest exposure wherever all three are black.
+* If D is zero and the middle exposure is saturated, q is x of the short
+  exposure, its clip level wherever all three are saturated.
+* If D is zero otherwise (the middle is black), q is x of the long exposure,
+  its floor wherever all three are black. The long exposure has the least
+  noise of the three there, so it is taken rather than the smallest x, which
+  would follow the noisiest exposure downwards.
+* In both cases the middle's x is taken instead where the named exposure is
+  masked, because a masked exposure saw something else.
 
 q is the merged log2 radiance in Q5.10.
 

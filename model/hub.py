@@ -65,7 +65,7 @@ CAMERA_RESET = {
     LOG_GAIN: -1718,
     LOG_READ_VAR: 659,
     DEGHOST_K2: 5179,      # K = 4
-    VOTE: 4,
+    VOTE: 3,
     LOG_TAU: -11264,
     TONE_FLOOR: 1024,
     TONE_MIN_DEFAULT: -14336,

@@ -148,15 +148,19 @@ def weights(norms, order, mask_long, mask_short):
     return {"r": r, "e": e, "w": w}
 
 
-def merge(norms, order, w):
+def merge(norms, order, w, mask_long, mask_short):
     x = np.stack([n["x"] for n in norms])
-    middle_sat = norms[order[1]]["sat"]
+    long_index, middle_index, short_index = order
+    middle_sat = norms[middle_index]["sat"]
     numerator = np.sum(w * (x + 32768), axis=0)
     denominator = np.sum(w, axis=0)
 
     safe = np.maximum(denominator, 1)
     quotient = (2 * numerator + denominator) // (2 * safe) - 32768
-    fallback = np.where(middle_sat, np.max(x, axis=0), np.min(x, axis=0))
+    # A masked exposure never serves as the clip level or floor.
+    high = np.where(mask_short, x[middle_index], x[short_index])
+    low = np.where(mask_long, x[middle_index], x[long_index])
+    fallback = np.where(middle_sat, high, low)
     q = np.where(denominator > 0, quotient, fallback)
     return {"N": numerator, "D": denominator, "q": q}
 
@@ -174,7 +178,7 @@ def _front(z, psets, tables, mp):
 
 def _back(order, norms, flags, votes, mask):
     weight = weights(norms, order, mask[0], mask[1])
-    result = merge(norms, order, weight["w"])
+    result = merge(norms, order, weight["w"], mask[0], mask[1])
     for key in ("zb", "l", "x", "h", "lv", "sat", "black"):
         result[key] = np.stack([n[key] for n in norms])
     result.update(weight)

@@ -160,7 +160,7 @@ def test_clipped_middle_flags_exposure_below_bound():
     masked = pixel.merge_pixels(np.array([[codes(0.2, 500)], [4000], [4000]]), PSETS, TABLES,
                                 MERGE, mask=np.array([[False], [True]]))
     assert masked["D"][0] == 0
-    assert masked["q"][0] == masked["x"][:, 0].max()
+    assert masked["q"][0] == masked["x"][masked["order"][1], 0]
 
 
 def test_black_middle_flags_exposure_above_bound():

@@ -1,0 +1,50 @@
+#!/bin/sh
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build="$root/build/camera"
+tables="$root/rtl/tables"
+test="${1:-all}"
+mkdir -p "$build"
+cd "$root"
+
+if [ ! -f "$tables/lns_add.hex" ] || [ ! -f "$tables/log2_mant.hex" ]; then
+    echo "missing ROM tables in $tables" >&2
+    exit 1
+fi
+
+run_tone() {
+    vectors="${VECTORS:-$build/tone_vectors.txt}"
+    if [ -z "${VECTORS:-}" ]; then
+        python3 tb/unit/camera/tone_vectors.py "$vectors" --seed "${SEED:-1}" --frames 60
+    fi
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+        --top-module tone_unit_tb -Mdir "$build/tone_obj" -o tone_unit_tb \
+        -GVECTORS="\"$vectors\"" -GLNS_ADD_FILE="\"$tables/lns_add.hex\"" -GSEED="${SEED:-1}" \
+        rtl/lane/lane_pkg.sv rtl/camera/camera_pkg.sv rtl/camera/tone_unit.sv \
+        tb/unit/camera/tone_unit_tb.sv > "$build/tone_build.log" 2>&1 \
+        || { grep -A3 '%Error' "$build/tone_build.log" >&2; exit 1; }
+    "$build/tone_obj/tone_unit_tb"
+}
+
+run_controller() {
+    vectors="${VECTORS:-$build/controller_vectors}"
+    if [ -z "${VECTORS:-}" ]; then
+        python3 tb/unit/camera/controller_vectors.py "$vectors" --seed "${SEED:-1}"
+    fi
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+        --top-module camera_controller_tb -Mdir "$build/controller_obj" -o camera_controller_tb \
+        -GVECTORS="\"$vectors\"" -GLOG2_MANT_FILE="\"$tables/log2_mant.hex\"" -GSTALLS="${STALLS:-1}" -GSEED="${SEED:-1}" \
+        rtl/lane/lane_pkg.sv rtl/camera/camera_pkg.sv \
+        rtl/camera/small_fifo.sv rtl/camera/camera_controller.sv \
+        tb/unit/camera/camera_controller_tb.sv > "$build/controller_build.log" 2>&1 \
+        || { grep -A3 '%Error' "$build/controller_build.log" >&2; exit 1; }
+    "$build/controller_obj/camera_controller_tb"
+}
+
+case "$test" in
+    tone) run_tone ;;
+    controller) run_controller ;;
+    all) run_tone; run_controller ;;
+    *) echo "unknown test $test" >&2; exit 2 ;;
+esac
