@@ -87,29 +87,38 @@ module async_fifo #(
         .clock(read_clock), .reset(read_side_reset), .in(write_gray), .out(write_gray_at_read));
 
     assign write_pointer_at_read = from_gray(write_gray_at_read);
-    assign read_level = write_pointer_at_read - read_pointer;
 
     // OUTPUT REGISTER
+    // The pointer sent to the write side advances when a word leaves the
+    // output register, not when it enters it, so the levels count that word
+    // and the capacity is exactly DEPTH.
     logic             output_full;
     logic [WIDTH-1:0] output_data;
-    logic             fetch;
+    logic             fetch, take;
+    logic [DEPTH_LOG2:0] consumed_pointer;
 
-    assign fetch      = read_open && (read_level != 0) && (!output_full || read_ready);
+    assign read_level = write_pointer_at_read - consumed_pointer;
+    assign take       = read_valid && read_ready;
+    assign fetch      = read_open && (write_pointer_at_read != read_pointer) && (!output_full || read_ready);
     assign read_valid = read_open && output_full;
     assign read_data  = output_data;
 
     always_ff @(posedge read_clock or posedge read_side_reset) begin
         if (read_side_reset) begin
-            read_pointer <= '0;
-            read_gray    <= '0;
-            output_full  <= 1'b0;
+            read_pointer     <= '0;
+            consumed_pointer <= '0;
+            read_gray        <= '0;
+            output_full      <= 1'b0;
         end else begin
             if (fetch) begin
                 read_pointer <= read_pointer + 1'b1;
-                read_gray    <= to_gray(read_pointer + 1'b1);
                 output_full  <= 1'b1;
             end else if (read_ready) begin
                 output_full <= 1'b0;
+            end
+            if (take) begin
+                consumed_pointer <= consumed_pointer + 1'b1;
+                read_gray        <= to_gray(consumed_pointer + 1'b1);
             end
         end
     end
