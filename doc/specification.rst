@@ -329,14 +329,19 @@ The log radiances are offset to unsigned values u_k = x_k + 32768. With
 N = sum(w_k * u_k) and D = sum(w_k):
 
 * If D > 0, q = floor((2N + D) / (2D)) - 32768.
-* If D is zero and the middle exposure is saturated, q is x of the short
-  exposure, its clip level wherever all three are saturated.
+* If D is zero and the middle exposure is saturated, q is the larger of x
+  of the short exposure and x of the middle. This is the short exposure's
+  clip level wherever all three are saturated.
 * If D is zero otherwise (the middle is black), q is x of the long exposure,
-  its floor wherever all three are black. The long exposure has the least
-  noise of the three there, so it is taken rather than the smallest x, which
-  would follow the noisiest exposure downwards.
-* In both cases the middle's x is taken instead where the named exposure is
-  masked, because a masked exposure saw something else.
+  its floor wherever all three are black, or x of the middle where the long
+  exposure is masked.
+
+A saturated middle is an exact lower bound on the radiance, so a short
+exposure below it saw something else and yields the bound. This holds also
+where the short exposure is masked only by the dilation, and is still the
+better value there. Black codes are dominated by noise, so in the black case
+only the mask decides. The long exposure is taken rather than the smallest of
+the three, because it has the least noise there.
 
 q is the merged log2 radiance in Q5.10.
 

@@ -148,7 +148,7 @@ def weights(norms, order, mask_long, mask_short):
     return {"r": r, "e": e, "w": w}
 
 
-def merge(norms, order, w, mask_long, mask_short):
+def merge(norms, order, w, mask_long):
     x = np.stack([n["x"] for n in norms])
     long_index, middle_index, short_index = order
     middle_sat = norms[middle_index]["sat"]
@@ -157,8 +157,9 @@ def merge(norms, order, w, mask_long, mask_short):
 
     safe = np.maximum(denominator, 1)
     quotient = (2 * numerator + denominator) // (2 * safe) - 32768
-    # A masked exposure never serves as the clip level or floor.
-    high = np.where(mask_short, x[middle_index], x[short_index])
+    # A saturated middle is an exact lower bound, so a short exposure below it
+    # saw something else. Black codes are noise, so there only the mask decides.
+    high = np.maximum(x[short_index], x[middle_index])
     low = np.where(mask_long, x[middle_index], x[long_index])
     fallback = np.where(middle_sat, high, low)
     q = np.where(denominator > 0, quotient, fallback)
@@ -178,7 +179,7 @@ def _front(z, psets, tables, mp):
 
 def _back(order, norms, flags, votes, mask):
     weight = weights(norms, order, mask[0], mask[1])
-    result = merge(norms, order, weight["w"], mask[0], mask[1])
+    result = merge(norms, order, weight["w"], mask[0])
     for key in ("zb", "l", "x", "h", "lv", "sat", "black"):
         result[key] = np.stack([n[key] for n in norms])
     result.update(weight)
