@@ -61,9 +61,16 @@ module async_fifo #(
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(2)) read_pointer_sync (
         .clock(write_clock), .reset(write_side_reset), .in(read_gray), .out(read_gray_at_write));
 
-    assign read_pointer_at_write = from_gray(read_gray_at_write);
+    // The decoded pointers are registered to keep the gray decode out of
+    // the ready and fetch paths. This adds one cycle to each direction.
+    always_ff @(posedge write_clock or posedge write_side_reset) begin
+        if (write_side_reset) read_pointer_at_write <= '0;
+        else                  read_pointer_at_write <= from_gray(read_gray_at_write);
+    end
+
     assign write_level = write_pointer - read_pointer_at_write;
-    assign write_ready = write_open && !write_level[DEPTH_LOG2];
+    assign write_ready = write_open
+        && write_pointer != {~read_pointer_at_write[DEPTH_LOG2], read_pointer_at_write[DEPTH_LOG2-1:0]};
 
     always_ff @(posedge write_clock or posedge write_side_reset) begin
         if (write_side_reset) begin
@@ -86,7 +93,10 @@ module async_fifo #(
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(2)) write_pointer_sync (
         .clock(read_clock), .reset(read_side_reset), .in(write_gray), .out(write_gray_at_read));
 
-    assign write_pointer_at_read = from_gray(write_gray_at_read);
+    always_ff @(posedge read_clock or posedge read_side_reset) begin
+        if (read_side_reset) write_pointer_at_read <= '0;
+        else                 write_pointer_at_read <= from_gray(write_gray_at_read);
+    end
 
     // OUTPUT REGISTER
     // The pointer sent to the write side advances when a word leaves the

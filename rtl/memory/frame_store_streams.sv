@@ -1,0 +1,445 @@
+// Write and read streams of one frame store, scheduled as HyperRAM bursts.
+module frame_store_streams (
+    input  logic        mem_clock,
+    input  logic        mem_reset,
+    input  logic        merge_closed,         // merge side in reset
+    input  logic [10:0] active_width,
+
+    // WRITE FIFO
+    input  logic        write_valid,
+    output logic        write_ready,
+    input  logic [25:0] write_data,           // [25] command, [24] last, [23:0] pair or {slot, line}
+
+    // READ COMMANDS
+    input  logic        command0_valid,
+    output logic        command0_ready,
+    input  logic [11:0] command0_data,        // {slot, line}
+    input  logic        command1_valid,
+    output logic        command1_ready,
+    input  logic [11:0] command1_data,
+
+    // READ FIFOS
+    output logic        pair0_valid,
+    output logic [23:0] pair0_data,
+    input  logic [9:0]  pair0_level,
+    output logic        pair1_valid,
+    output logic [23:0] pair1_data,
+    input  logic [9:0]  pair1_level,
+
+    output logic [3:0]  lines_written,        // gray count of write lines that reached memory
+
+    // CONTROLLER
+    output logic        write_waiting,
+    output logic        request_valid,
+    input  logic        request_ready,
+    output logic        request_write,
+    output logic [21:0] request_address,
+    output logic [7:0]  request_words,
+    input  logic        write_fetch,          // write_word follows two cycles later
+    output logic [15:0] write_word,
+    input  logic        read_valid,
+    input  logic [15:0] read_word,
+    input  logic        burst_done
+);
+
+    // A burst unpacks to at most 86 pairs. The rest covers the cycles by
+    // which the FIFO level trails the last pushes of the previous burst.
+    localparam int FIFO_SPACE = 512 - 96;
+
+    typedef enum logic [1:0] {WRITE, READ0, READ1, NONE} grant_t;
+
+    // LINE SIZE
+    logic [10:0] line_bytes;
+    logic [9:0]  line_words;
+    logic        line_odd;
+
+    always_ff @(posedge mem_clock) begin
+        line_bytes <= active_width + (active_width >> 1);
+        line_words <= 10'((line_bytes + 11'd1) >> 1);
+        line_odd   <= line_bytes[0];
+    end
+
+    // BURST STATE
+    grant_t granted, last_grant, choice, pending;
+    logic   busy, cancelled, armed;
+    logic [9:0] left_after;               // words still to request once the pending burst is taken
+    logic       more_after;
+    logic   write_burst_done;
+
+    assign write_burst_done = burst_done && granted == WRITE;
+
+    // WRITE INPUT BUFFER
+    logic        word_valid, word_ready;
+    logic [25:0] word_data;
+
+    skid_buffer #(.WIDTH(26)) write_input (
+        .clock(mem_clock), .reset(mem_reset), .flush(merge_closed),
+        .in_valid(write_valid), .in_ready(write_ready), .in_data(write_data),
+        .out_valid(word_valid), .out_ready(word_ready), .out_data(word_data));
+
+    // BURST BUFFER
+    // Two halves of 128 words. The assembler fills one while the other is
+    // sent, so a write burst never waits on the FIFO once it has started.
+    logic [15:0] buffer [256];
+    logic        fill_half, send_half;
+    logic [1:0]  half_full;
+    logic [7:0]  half_words [2];
+    logic [21:0] half_address [2];
+    logic [1:0]  half_line_end;
+    logic [6:0]  fill_index, send_index;
+    logic        buffer_write;
+    logic [15:0] buffer_word;
+
+    // The read runs every cycle without an enable and is registered once
+    // more, so a word arrives two cycles after its fetch.
+    logic [15:0] buffer_read;
+
+    always_ff @(posedge mem_clock) begin
+        if (buffer_write) buffer[{fill_half, fill_index}] <= buffer_word;
+        buffer_read <= buffer[{send_half, send_index}];
+        write_word  <= buffer_read;
+    end
+
+    // WRITE ASSEMBLER
+    // A pair is three bytes {b2, b1, b0} and a memory word two, with the lower
+    // byte address in bits 15:8. Up to two bytes are held between words.
+    logic [1:0]  held_count;
+    logic [15:0] held_bytes;
+    logic        line_open, line_ending;
+    logic [21:0] burst_address;
+    logic        close_half, closing_empty, take_pair;
+    logic        is_command, is_last;
+    logic [23:0] payload;
+
+    assign is_command = word_data[25];
+    assign is_last    = word_data[24];
+    assign payload    = word_data[23:0];
+
+    always_comb begin
+        buffer_write  = 1'b0;
+        buffer_word   = '0;
+        word_ready    = 1'b0;
+        take_pair     = 1'b0;
+        close_half    = 1'b0;
+        closing_empty = 1'b0;
+
+        if (!merge_closed && !half_full[fill_half]) begin
+            if (held_count == 2'd2) begin
+                buffer_write = 1'b1;
+                buffer_word  = held_bytes;
+            end else if (line_ending || (line_open && word_valid && is_command)) begin
+                // a line ends, or a new line starts before the old one saw its last pixel
+                if (held_count == 2'd1) begin
+                    buffer_write = 1'b1;
+                    buffer_word  = {held_bytes[15:8], 8'h00};
+                end else begin
+                    close_half    = 1'b1;
+                    closing_empty = fill_index == 0;
+                end
+            end else if (word_valid) begin
+                word_ready = 1'b1;
+                if (!is_command && line_open) begin
+                    take_pair    = 1'b1;
+                    buffer_write = 1'b1;
+                    buffer_word  = held_count == 2'd0 ? {payload[7:0], payload[15:8]}
+                                                      : {held_bytes[15:8], payload[7:0]};
+                end
+            end
+        end
+
+        if (buffer_write && fill_index == 7'd127) close_half = 1'b1;
+    end
+
+    // A half closed while the line is ending holds the end of that line.
+    logic close_line_end;
+    assign close_line_end = close_half && (line_ending || !buffer_write);
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) begin
+            held_count      <= '0;
+            held_bytes      <= '0;
+            line_open       <= 1'b0;
+            line_ending     <= 1'b0;
+            burst_address   <= '0;
+            fill_half       <= 1'b0;
+            fill_index      <= '0;
+            half_full       <= '0;
+            half_line_end   <= '0;
+            half_words[0]   <= '0;
+            half_words[1]   <= '0;
+            half_address[0] <= '0;
+            half_address[1] <= '0;
+        end else begin
+            // byte holding
+            if (take_pair) begin
+                if (held_count == 2'd0) begin
+                    held_bytes <= {payload[23:16], 8'h00};
+                    held_count <= 2'd1;
+                end else begin
+                    held_bytes <= {payload[15:8], payload[23:16]};
+                    held_count <= 2'd2;
+                end
+                if (is_last) line_ending <= 1'b1;
+            end else if (buffer_write) begin
+                held_count <= 2'd0;
+            end
+
+            if (word_ready && is_command) begin
+                line_open     <= 1'b1;
+                burst_address <= {payload[11:0], 10'd0};
+            end
+
+            if (buffer_write) fill_index <= fill_index + 1'b1;
+
+            if (close_half) begin
+                half_full[fill_half]     <= !closing_empty;
+                half_words[fill_half]    <= buffer_write ? 8'd128 : {1'b0, fill_index};
+                half_address[fill_half]  <= burst_address;
+                half_line_end[fill_half] <= close_line_end;
+                fill_index               <= '0;
+                burst_address            <= burst_address + 22'd128;
+                if (!closing_empty) fill_half <= ~fill_half;
+                if (close_line_end) begin
+                    line_open   <= 1'b0;
+                    line_ending <= 1'b0;
+                end
+            end
+
+            if (write_burst_done) half_full[send_half] <= 1'b0;
+
+            // ABORT
+            // Closed halves are dropped, and the assembler restarts on the
+            // half that follows a write burst still in flight.
+            if (merge_closed) begin
+                held_count  <= '0;
+                line_open   <= 1'b0;
+                line_ending <= 1'b0;
+                fill_index  <= '0;
+                half_full   <= '0;
+                fill_half   <= (busy && granted == WRITE) ? ~send_half : send_half;
+            end
+        end
+    end
+
+    // READ PORTS
+    // Lines are counted in memory words. The last word of a line with an
+    // odd byte count carries one byte and a pad.
+    logic [1:0]  port_active;
+    logic [21:0] port_address [2];
+    logic [9:0]  port_request_left [2];   // words not yet requested
+    logic [1:0]  port_requesting;
+    logic [1:0]  port_final_word;         // the next word to unpack ends the line
+    logic [9:0]  port_unpack_left [2];
+    logic [1:0]  port_held_count [2];
+    logic [15:0] port_held [2];
+    logic [1:0]  port_room;
+
+    assign command0_ready = !merge_closed && !port_active[0];
+    assign command1_ready = !merge_closed && !port_active[1];
+
+    // UNPACKER
+    logic        unpack, unpack_port;
+    logic [1:0]  take, held_now;
+    logic [2:0]  unpack_count;
+    logic [15:0] held_word;
+    logic        push;
+    logic [23:0] push_pair;
+
+    always_comb begin
+        unpack_port  = granted == READ1;
+        unpack       = read_valid && (granted == READ0 || granted == READ1) && !cancelled && !merge_closed;
+        held_now     = port_held_count[unpack_port];
+        held_word    = port_held[unpack_port];
+        take         = port_final_word[unpack_port] && line_odd ? 2'd1 : 2'd2;
+        unpack_count = {1'b0, held_now} + {1'b0, take};
+        push         = unpack && unpack_count >= 3'd3;
+        push_pair    = held_now == 2'd1 ? {read_word[7:0], read_word[15:8], held_word[15:8]}
+                                        : {read_word[15:8], held_word[7:0], held_word[15:8]};
+    end
+
+    // The pair is registered on its way to the FIFO.
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) begin
+            pair0_valid <= 1'b0;
+            pair1_valid <= 1'b0;
+        end else begin
+            pair0_valid <= push && !unpack_port;
+            pair1_valid <= push && unpack_port;
+        end
+    end
+
+    logic [9:0] level0, level1;
+
+    always_ff @(posedge mem_clock) begin
+        pair0_data <= push_pair;
+        pair1_data <= push_pair;
+        level0     <= pair0_level;
+        level1     <= pair1_level;
+        port_room  <= {level1 <= 10'(FIFO_SPACE), level0 <= 10'(FIFO_SPACE)};
+    end
+
+    // SCHEDULER
+    // Round robin over the write stream and the two read ports. The choice is
+    // registered, and the request is built from it a cycle later. Both stay
+    // valid while they wait, because only this block's own bursts fill a read
+    // FIFO or empty a write half.
+    logic       write_candidate;
+    logic [1:0] read_candidate;
+    logic       chosen_read1;
+
+    assign write_candidate   = half_full[send_half];
+    assign read_candidate[0] = port_active[0] && port_requesting[0] && port_room[0];
+    assign read_candidate[1] = port_active[1] && port_requesting[1] && port_room[1];
+    assign write_waiting     = write_candidate;
+    assign chosen_read1      = pending == READ1;
+
+    always_comb begin
+        choice = NONE;
+        case (last_grant)
+            WRITE: begin
+                if (read_candidate[0])      choice = READ0;
+                else if (read_candidate[1]) choice = READ1;
+                else if (write_candidate)   choice = WRITE;
+            end
+            READ0: begin
+                if (read_candidate[1])      choice = READ1;
+                else if (write_candidate)   choice = WRITE;
+                else if (read_candidate[0]) choice = READ0;
+            end
+            default: begin
+                if (write_candidate)        choice = WRITE;
+                else if (read_candidate[0]) choice = READ0;
+                else if (read_candidate[1]) choice = READ1;
+            end
+        endcase
+    end
+
+    assign request_valid = armed;
+    assign request_write = pending == WRITE;
+
+    // PORT AND BURST STATE
+    logic [3:0] written_count, written_gray;
+    logic [1:0] written_step;
+
+    always_comb begin
+        written_step = 2'd0;
+        if (write_burst_done && half_line_end[send_half] && !cancelled) written_step = written_step + 2'd1;
+        if (close_half && closing_empty) written_step = written_step + 2'd1;
+    end
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) begin
+            busy            <= 1'b0;
+            cancelled       <= 1'b0;
+            armed           <= 1'b0;
+            granted         <= NONE;
+            pending         <= NONE;
+            last_grant      <= READ1;
+            request_address <= '0;
+            request_words   <= '0;
+            left_after      <= '0;
+            more_after      <= 1'b0;
+            send_half       <= 1'b0;
+            send_index      <= '0;
+            written_count   <= '0;
+            written_gray    <= '0;
+            port_active     <= '0;
+            port_requesting <= '0;
+            port_final_word <= '0;
+            for (int p = 0; p < 2; p++) begin
+                port_address[p]      <= '0;
+                port_request_left[p] <= '0;
+                port_unpack_left[p]  <= '0;
+                port_held_count[p]   <= '0;
+                port_held[p]         <= '0;
+            end
+        end else begin
+            if (write_fetch) send_index <= send_index + 1'b1;
+
+            // choice, request and grant
+            if (pending == NONE && !busy && !merge_closed) pending <= choice;
+
+            if (pending != NONE && !armed) begin
+                armed           <= 1'b1;
+                request_address <= pending == WRITE ? half_address[send_half] : port_address[chosen_read1];
+                request_words   <= pending == WRITE ? half_words[send_half]
+                                 : port_request_left[chosen_read1] >= 10'd128 ? 8'd128
+                                 : port_request_left[chosen_read1][7:0];
+                left_after      <= port_request_left[chosen_read1] >= 10'd128 ? port_request_left[chosen_read1] - 10'd128 : 10'd0;
+                more_after      <= port_request_left[chosen_read1] > 10'd128;
+            end
+
+            if (request_valid && request_ready) begin
+                armed      <= 1'b0;
+                pending    <= NONE;
+                busy       <= 1'b1;
+                granted    <= pending;
+                last_grant <= pending;
+                send_index <= '0;
+                if (pending != WRITE) begin
+                    port_request_left[chosen_read1] <= left_after;
+                    port_requesting[chosen_read1]   <= more_after;
+                    port_address[chosen_read1]      <= port_address[chosen_read1] + 22'd128;
+                end
+            end
+
+            if (burst_done) begin
+                busy      <= 1'b0;
+                cancelled <= 1'b0;
+                granted   <= NONE;
+                if (granted == WRITE) send_half <= ~send_half;
+            end
+
+            written_count <= written_count + {2'd0, written_step};
+            written_gray  <= written_count ^ (written_count >> 1);
+
+            // unpacking
+            if (unpack) begin
+                port_unpack_left[unpack_port] <= port_unpack_left[unpack_port] - 1'b1;
+                port_final_word[unpack_port]  <= port_unpack_left[unpack_port] == 10'd2;
+                if (port_final_word[unpack_port]) port_active[unpack_port] <= 1'b0;
+                if (unpack_count >= 3'd3) begin
+                    port_held_count[unpack_port] <= 2'(unpack_count - 3'd3);
+                    port_held[unpack_port]       <= {read_word[7:0], 8'h00};
+                end else begin
+                    port_held_count[unpack_port] <= unpack_count[1:0];
+                    port_held[unpack_port]       <= held_now == 2'd0 ? read_word : {held_word[15:8], read_word[15:8]};
+                end
+            end
+
+            // line commands
+            if (command0_valid && command0_ready) begin
+                port_active[0]       <= 1'b1;
+                port_requesting[0]   <= 1'b1;
+                port_final_word[0]   <= 1'b0;
+                port_address[0]      <= {command0_data, 10'd0};
+                port_request_left[0] <= line_words;
+                port_unpack_left[0]  <= line_words;
+                port_held_count[0]   <= '0;
+            end
+            if (command1_valid && command1_ready) begin
+                port_active[1]       <= 1'b1;
+                port_requesting[1]   <= 1'b1;
+                port_final_word[1]   <= 1'b0;
+                port_address[1]      <= {command1_data, 10'd0};
+                port_request_left[1] <= line_words;
+                port_unpack_left[1]  <= line_words;
+                port_held_count[1]   <= '0;
+            end
+
+            // ABORT
+            // The burst in flight runs to its end with its data ignored.
+            if (merge_closed) begin
+                pending       <= NONE;
+                armed         <= 1'b0;
+                port_active   <= '0;
+                written_count <= '0;
+                written_gray  <= '0;
+                if (busy && !burst_done) cancelled <= 1'b1;
+            end
+        end
+    end
+
+    assign lines_written = written_gray;
+
+endmodule

@@ -1,0 +1,460 @@
+// HyperRAM burst engine with strobe-trained read capture.
+module hyperram_controller #(
+    // ASSUMED DEVICE FIGURES
+    // A 64-Mbit HyperRAM of the extended temperature range at 150 MHz, to be
+    // confirmed when a part is chosen. The device keeps its default
+    // configuration (fixed latency, so always twice LATENCY_CLOCKS).
+    parameter int LATENCY_CLOCKS  = 6,
+    parameter int RECOVERY_CYCLES = 7,     // tRWR 40 ns, CS# high between bursts
+    parameter int RESET_CYCLES    = 32,    // tRP 200 ns, RESET# low
+    parameter int WAKE_CYCLES     = 64,    // tRH 400 ns, RESET# high to first CS#
+
+    // CAPTURE
+    parameter int HALF_BIT_TAPS   = 67,    // 1.667 ns at 25 ps a DELAYF tap
+    parameter int TRAIN_WORDS     = 4
+) (
+    input  logic        mem_clock,
+    input  logic        mem_reset,
+
+    // TRAINING
+    input  logic        train_request,     // pulse
+    input  logic        write_waiting,     // a write burst is ready and goes first
+    output logic        trained,
+    output logic        training,
+    output logic [6:0]  taps,
+    output logic [8:0]  read_latency,      // half cycles from CS# to the first strobe
+    output logic        capture_error,
+
+    // BURSTS
+    input  logic        request_valid,
+    output logic        request_ready,
+    input  logic        request_write,
+    input  logic [21:0] request_address,   // 16-bit word address
+    input  logic [7:0]  request_words,     // 1 to 128
+    output logic        write_fetch,       // write_word follows two cycles later
+    input  logic [15:0] write_word,
+    output logic        read_valid,
+    output logic [15:0] read_word,
+    output logic        burst_done,
+
+    // PHY
+    output logic        ck_enable,
+    output logic        cs_active,
+    output logic        ram_reset_active,
+    output logic [15:0] dq_out,
+    output logic        dq_drive,
+    output logic [1:0]  rwds_out,
+    output logic        rwds_drive,
+    input  logic [15:0] dq_in,
+    input  logic [1:0]  rwds_in,
+    output logic        delay_load,
+    output logic        delay_step
+);
+
+    localparam int DATA_STEP    = 4 + 2 * LATENCY_CLOCKS;   // first data clock
+    localparam int SEARCH_FIRST = 10;
+    localparam int SEARCH_LAST  = DATA_STEP + 24;
+    localparam logic [21:0] TRAIN_ADDRESS = 22'h30_0000;    // outside the three slots
+
+    typedef enum logic [3:0] {
+        WAKE_RESET, WAKE_WAIT, IDLE, BURST,
+        SWEEP_LOAD, SWEEP_READ, SWEEP_NEXT, EDGE, CENTRE, MOVE, CHECK_READ, CHECK_DONE
+    } state_t;
+
+    state_t state, dummy_return;
+
+    // POWER-UP FLAG
+    // Set once after configuration and never cleared by mem_reset, so RESET#
+    // is pulsed only at power-up. A later domain reset must not lose the
+    // stored frames.
+    logic powered = 1'b0;
+
+    // BURST PARAMETERS
+    // Every step at which a pin changes is worked out when the burst starts,
+    // so the sequencer only compares step with registers.
+    logic        burst_write, burst_dummy;
+    logic [21:0] burst_address;
+    logic [8:0]  step, steps_left;
+    logic [8:0]  last_data_step, last_fetch_step, last_cs_step;
+    logic [47:0] command;
+    logic        in_burst;
+
+    assign in_burst = state == BURST;
+    assign command  = {~burst_write, 1'b0, 1'b1, 10'd0, burst_address[21:3], 13'd0, burst_address[2:0]};
+
+    // CAPTURE
+    // Word n of a read sits at half-cycle read_latency + 2n, counted in
+    // samples of the IDDRX1F pair against step. An odd latency takes the
+    // falling-edge sample of one cycle and the rising-edge sample of the next.
+    logic [7:0]  previous_dq;
+    logic        previous_rwds;
+    logic        align_odd, in_window, capture_pending, search_open, found;
+    logic [8:0]  capture_wait, first_step, found_latency;
+    logic [7:0]  capture_left;
+    logic [15:0] aligned_word;
+    logic [1:0]  aligned_strobe;
+    logic        search_hit;
+
+    always_ff @(posedge mem_clock) begin
+        previous_dq   <= dq_in[7:0];
+        previous_rwds <= rwds_in[0];
+    end
+
+    assign aligned_word   = align_odd ? {previous_dq, dq_in[15:8]} : dq_in;
+    assign aligned_strobe = align_odd ? {previous_rwds, rwds_in[1]} : rwds_in;
+    assign read_valid     = in_burst && in_window && !burst_dummy;
+    assign read_word      = aligned_word;
+    assign search_hit     = in_burst && burst_dummy && search_open && !found && rwds_in != 2'b00;
+
+    // SWEEP RECORD
+    logic [8:0] reference_latency, sweep_latency;
+    logic       pattern_good, edge_seen;
+    logic [6:0] first_change, last_same, target_taps, saved_taps;
+    logic [7:0] edge_position;
+    logic       refresh;                  // periodic training, the old setting is kept on failure
+    logic       train_pending;
+
+    assign sweep_latency = found ? found_latency : 9'h1FF;
+
+    function automatic logic [6:0] centre_of(input logic [7:0] edge_tap, input logic seen);
+        int value;
+        if (!seen)
+            return 7'd64;
+        value = edge_tap >= 64 ? int'(edge_tap) - HALF_BIT_TAPS : int'(edge_tap) + HALF_BIT_TAPS;
+        if (value < 0) value = 0;
+        if (value > 127) value = 127;
+        return 7'(value);
+    endfunction
+
+    // SEQUENCER
+    // at_target and write_pending are registered copies. The taps move only
+    // on odd wait counts, and a write that waits one cycle longer behind a
+    // training pass does no harm.
+    logic [7:0] wait_count;
+    logic       at_target, write_pending;
+    logic       burst_finished, launch_dummy, start_user;
+
+    assign burst_finished = in_burst && steps_left == 0 && !capture_pending;
+    assign start_user     = request_valid && request_ready;
+    assign training       = state != IDLE && state != WAKE_RESET && state != WAKE_WAIT
+                         && (state != BURST || burst_dummy);
+    assign launch_dummy   = state == SWEEP_LOAD || state == SWEEP_NEXT
+                         || (state == MOVE && at_target && wait_count[0]);
+
+    always_ff @(posedge mem_clock) begin
+        if (state == WAKE_RESET && wait_count == 8'(RESET_CYCLES - 1)) powered <= 1'b1;
+    end
+
+    // The controller offers to take a burst from the cycle after it becomes
+    // idle, so that request_ready comes from a register. A training request
+    // seen while the offer stands waits for the next idle cycle.
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) request_ready <= 1'b0;
+        else           request_ready <= state == IDLE && trained && !start_user && !(train_pending && !write_pending);
+    end
+
+    always_ff @(posedge mem_clock) begin
+        at_target     <= taps == target_taps;
+        write_pending <= write_waiting;
+    end
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) begin
+            state             <= WAKE_RESET;
+            dummy_return      <= SWEEP_READ;
+            step              <= '0;
+            steps_left        <= '0;
+            last_data_step    <= '0;
+            last_fetch_step   <= '0;
+            last_cs_step      <= '0;
+            wait_count        <= '0;
+            burst_write       <= 1'b0;
+            burst_dummy       <= 1'b0;
+            burst_address     <= '0;
+            align_odd         <= 1'b0;
+            in_window         <= 1'b0;
+            capture_pending   <= 1'b0;
+            search_open       <= 1'b0;
+            capture_wait      <= '0;
+            capture_left      <= '0;
+            found             <= 1'b0;
+            found_latency     <= '0;
+            first_step        <= '0;
+            trained           <= 1'b0;
+            taps              <= '0;
+            target_taps       <= '0;
+            saved_taps        <= '0;
+            read_latency      <= '0;
+            reference_latency <= '0;
+            pattern_good      <= 1'b0;
+            edge_seen         <= 1'b0;
+            edge_position     <= '0;
+            first_change      <= '0;
+            last_same         <= '0;
+            refresh           <= 1'b0;
+            train_pending     <= 1'b0;
+            burst_done        <= 1'b0;
+            capture_error     <= 1'b0;
+            delay_load        <= 1'b0;
+            delay_step        <= 1'b0;
+            ram_reset_active  <= 1'b0;
+        end else begin
+            burst_done    <= 1'b0;
+            capture_error <= 1'b0;
+            delay_load    <= 1'b0;
+            delay_step    <= 1'b0;
+
+            if (train_request) train_pending <= 1'b1;
+
+            case (state)
+                // WAKE-UP
+                WAKE_RESET: begin
+                    ram_reset_active <= !powered;
+                    wait_count       <= wait_count + 1'b1;
+                    if (powered || wait_count == 8'(RESET_CYCLES - 1)) begin
+                        ram_reset_active <= 1'b0;
+                        wait_count       <= '0;
+                        state            <= WAKE_WAIT;
+                    end
+                end
+
+                WAKE_WAIT: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == 8'(WAKE_CYCLES - 1)) begin
+                        refresh <= 1'b0;
+                        state   <= SWEEP_LOAD;
+                    end
+                end
+
+                // SERVICE
+                IDLE: begin
+                    if (train_pending && !write_pending && !start_user) begin
+                        refresh    <= 1'b1;
+                        saved_taps <= taps;
+                        state      <= SWEEP_LOAD;
+                    end
+                end
+
+                BURST: begin
+                    step       <= step + 1'b1;
+                    steps_left <= steps_left - (steps_left != 0 ? 9'd1 : 9'd0);
+
+                    // capture window
+                    if (capture_wait != 0) capture_wait <= capture_wait - 1'b1;
+                    in_window <= (capture_wait == 9'd1 && capture_left != 0) || (in_window && capture_left > 8'd1);
+                    if (in_window) capture_left <= capture_left - 1'b1;
+                    if (in_window && capture_left == 8'd1) capture_pending <= 1'b0;
+                    if (in_window && aligned_strobe != 2'b10) begin
+                        if (burst_dummy) pattern_good <= 1'b0;
+                        else             capture_error <= 1'b1;
+                    end
+
+                    // strobe search of a dummy read
+                    if (step == 9'(SEARCH_FIRST - 1)) search_open <= 1'b1;
+                    if (step == 9'(SEARCH_LAST)) begin
+                        search_open <= 1'b0;
+                        if (!found && !search_hit) capture_pending <= 1'b0;
+                    end
+                    if (search_hit) begin
+                        found         <= 1'b1;
+                        found_latency <= {step[7:0], !rwds_in[1]};
+                        align_odd     <= !rwds_in[1];
+                        capture_left  <= 8'(TRAIN_WORDS - 1);
+                        in_window     <= rwds_in[1];
+                        capture_wait  <= rwds_in[1] ? 9'd0 : 9'd1;
+                    end
+
+                    if (burst_finished) begin
+                        in_window <= 1'b0;
+                        if (burst_dummy) begin
+                            state <= dummy_return;
+                        end else begin
+                            burst_done <= 1'b1;
+                            state      <= IDLE;
+                        end
+                    end
+                end
+
+                // TAP SWEEP
+                SWEEP_LOAD: begin
+                    train_pending <= 1'b0;
+                    delay_load    <= 1'b1;
+                    taps          <= '0;
+                    edge_seen     <= 1'b0;
+                    first_change  <= '0;
+                    last_same     <= '0;
+                end
+
+                SWEEP_READ: begin
+                    if (taps == 0) begin
+                        reference_latency <= sweep_latency;
+                    end else if (sweep_latency == reference_latency) begin
+                        last_same <= taps;
+                    end else if (!edge_seen) begin
+                        edge_seen    <= 1'b1;
+                        first_change <= taps;
+                    end
+                    if (taps == 7'd127) state <= EDGE;
+                    else                state <= SWEEP_NEXT;
+                end
+
+                SWEEP_NEXT: begin
+                    delay_step <= 1'b1;
+                    taps       <= taps + 1'b1;
+                end
+
+                EDGE: begin
+                    edge_position <= ({1'b0, first_change} + {1'b0, last_same} + 8'd1) >> 1;
+                    state         <= CENTRE;
+                end
+
+                CENTRE: begin
+                    target_taps <= centre_of(edge_position, edge_seen);
+                    delay_load  <= 1'b1;
+                    taps        <= '0;
+                    wait_count  <= '0;
+                    state       <= MOVE;
+                end
+
+                MOVE: begin
+                    // one tap every second cycle
+                    wait_count <= wait_count + 1'b1;
+                    if (taps != target_taps && wait_count[0]) begin
+                        delay_step <= 1'b1;
+                        taps       <= taps + 1'b1;
+                    end
+                end
+
+                CHECK_READ: begin
+                    if (found && pattern_good) begin
+                        trained       <= 1'b1;
+                        read_latency  <= found_latency;
+                        first_step    <= (found_latency + 9'd1) >> 1;
+                        train_pending <= refresh && train_pending;
+                        state         <= IDLE;
+                    end else if (refresh) begin
+                        capture_error <= 1'b1;
+                        target_taps   <= saved_taps;
+                        delay_load    <= 1'b1;
+                        taps          <= '0;
+                        wait_count    <= '0;
+                        state         <= CHECK_DONE;
+                    end else begin
+                        state <= SWEEP_LOAD;
+                    end
+                end
+
+                CHECK_DONE: begin
+                    // restore the previous taps after a failed refresh
+                    wait_count <= wait_count + 1'b1;
+                    if (taps == target_taps) begin
+                        state <= IDLE;
+                    end else if (wait_count[0]) begin
+                        delay_step <= 1'b1;
+                        taps       <= taps + 1'b1;
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+
+            // BURST START
+            if (start_user || launch_dummy) begin
+                burst_write     <= start_user && request_write;
+                burst_dummy     <= !start_user;
+                burst_address   <= start_user ? request_address : TRAIN_ADDRESS;
+                step            <= '0;
+                found           <= 1'b0;
+                pattern_good    <= 1'b1;
+                search_open     <= 1'b0;
+                in_window       <= 1'b0;
+                capture_pending <= !(start_user && request_write);
+                capture_wait    <= start_user && !request_write ? first_step : 9'd0;
+                capture_left    <= start_user && !request_write ? request_words : 8'd0;
+                align_odd       <= read_latency[0];
+                state           <= BURST;
+            end
+
+            if (start_user) begin
+                last_data_step  <= {1'b0, request_words} + 9'(DATA_STEP - 1);
+                last_fetch_step <= {1'b0, request_words} + 9'(DATA_STEP - 3);
+                last_cs_step    <= {1'b0, request_words} + 9'(request_write ? DATA_STEP - 1 : DATA_STEP);
+                steps_left      <= {1'b0, request_words} + 9'(request_write ? DATA_STEP + RECOVERY_CYCLES - 1
+                                                                           : DATA_STEP + RECOVERY_CYCLES);
+            end else if (launch_dummy) begin
+                if (state == MOVE) dummy_return <= CHECK_READ;
+                else               dummy_return <= SWEEP_READ;
+                last_data_step  <= 9'(DATA_STEP + TRAIN_WORDS - 1);
+                last_fetch_step <= '0;
+                last_cs_step    <= 9'(DATA_STEP + TRAIN_WORDS);
+                steps_left      <= 9'(DATA_STEP + TRAIN_WORDS + RECOVERY_CYCLES);
+            end
+        end
+    end
+
+    // PIN SEQUENCE
+    // Each phase flag is true during the steps of its phase, and the pin
+    // registers copy the flags, so CK, CS#, DQ and RWDS all lag step by the
+    // same cycle.
+    logic clock_phase, select_phase, command_phase, data_phase, fetch_phase;
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) begin
+            clock_phase   <= 1'b0;
+            select_phase  <= 1'b0;
+            command_phase <= 1'b0;
+            data_phase    <= 1'b0;
+            fetch_phase   <= 1'b0;
+        end else if (start_user || launch_dummy) begin
+            clock_phase   <= 1'b0;
+            select_phase  <= 1'b1;
+            command_phase <= 1'b0;
+            data_phase    <= 1'b0;
+            fetch_phase   <= 1'b0;
+        end else if (in_burst) begin
+            if (step == 9'd0)                  clock_phase <= 1'b1;
+            else if (step == last_data_step)   clock_phase <= 1'b0;
+            if (step == last_cs_step)          select_phase <= 1'b0;
+            command_phase <= step <= 9'd2;
+            if (step == 9'(DATA_STEP - 1))     data_phase <= 1'b1;
+            else if (step == last_data_step)   data_phase <= 1'b0;
+            if (step == 9'(DATA_STEP - 3) && burst_write) fetch_phase <= 1'b1;
+            else if (step == last_fetch_step)  fetch_phase <= 1'b0;
+        end else begin
+            clock_phase   <= 1'b0;
+            select_phase  <= 1'b0;
+            command_phase <= 1'b0;
+            data_phase    <= 1'b0;
+            fetch_phase   <= 1'b0;
+        end
+    end
+
+    assign write_fetch = fetch_phase;
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) begin
+            ck_enable  <= 1'b0;
+            cs_active  <= 1'b0;
+            dq_out     <= '0;
+            dq_drive   <= 1'b0;
+            rwds_out   <= '0;
+            rwds_drive <= 1'b0;
+        end else begin
+            ck_enable  <= clock_phase;
+            cs_active  <= select_phase;
+            rwds_out   <= 2'b00;
+            rwds_drive <= burst_write && (data_phase || (clock_phase && step >= 9'(DATA_STEP - 2)));
+            dq_drive   <= select_phase && (burst_write ? clock_phase || step == 9'd0 : step < 9'd4);
+            if (command_phase) begin
+                case (step[1:0])
+                    2'd1:    dq_out <= command[47:32];
+                    2'd2:    dq_out <= command[31:16];
+                    default: dq_out <= command[15:0];
+                endcase
+            end else begin
+                dq_out <= burst_write && data_phase ? write_word : 16'd0;
+            end
+        end
+    end
+
+endmodule

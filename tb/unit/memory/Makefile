@@ -1,0 +1,32 @@
+ROOT    := $(abspath ../../..)
+BUILD   := $(ROOT)/build/memory
+BINARY  := $(BUILD)/sim/Vframe_store_tb
+CASES   := basic basic_narrow delay_step mem_reset merge_reset first_cycle bandwidth train_overflow
+
+SOURCES := $(ROOT)/sim/ecp5/oddrx1f.v $(ROOT)/sim/ecp5/iddrx1f.v $(ROOT)/sim/ecp5/delayf.v \
+           $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/async_fifo.sv \
+           $(ROOT)/rtl/memory/skid_buffer.sv $(ROOT)/rtl/memory/hyperram_phy.sv $(ROOT)/rtl/memory/hyperram_controller.sv \
+           $(ROOT)/rtl/memory/frame_store_streams.sv $(ROOT)/rtl/memory/frame_store.sv \
+           hyperram_model.sv frame_store_tb.sv
+
+.PHONY: all test check-fails timing clean
+
+all: test check-fails
+
+$(BINARY): $(SOURCES)
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module frame_store_tb -Mdir $(BUILD)/sim -o Vframe_store_tb $(SOURCES)
+
+test: $(BINARY)
+	./run_cases.sh $(BINARY) $(BUILD)/logs $(CASES)
+
+# A corrupted stored byte and a missing case file must both fail.
+check-fails: $(BINARY)
+	./run_cases.sh --expect-fail $(BINARY) $(BUILD)/logs bad_corrupt missing_case
+
+timing:
+	./timing.sh $(BUILD)/timing
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/logs

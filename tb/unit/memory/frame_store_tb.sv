@@ -1,0 +1,635 @@
+// Self-checking testbench of one frame store against the HyperRAM model.
+`timescale 1ns / 1ps
+
+module frame_store_tb;
+
+    // CLOCKS
+    logic merge_clock = 1'b0;
+    logic mem_clock = 1'b0;
+    logic mem_clock90 = 1'b0;
+
+    always #5.556 merge_clock = ~merge_clock;          // 90 MHz
+    always begin                                        // 150 MHz
+        #3.333 mem_clock = 1'b1;
+        #3.334 mem_clock = 1'b0;
+    end
+    always @(mem_clock) mem_clock90 <= #1.667 mem_clock;
+
+    // DUT
+    logic        merge_reset = 1'b1, mem_reset = 1'b1;
+    logic [10:0] active_width = 11'd1280;
+    logic        train_request = 1'b0;
+    logic        wcmd_valid = 1'b0, wdat_valid = 1'b0, wdat_last = 1'b0, rcmd_valid = 1'b0, rcmd_port = 1'b0;
+    logic [1:0]  wcmd_slot = '0, rcmd_slot = '0;
+    logic [9:0]  wcmd_line = '0, rcmd_line = '0;
+    logic [11:0] wdat_pixel = '0;
+    logic        rdat0_ready = 1'b0, rdat1_ready = 1'b0;
+    logic        wcmd_ready, wdat_ready, rcmd_ready, rdat0_valid, rdat1_valid, mem_open, wr_dropped;
+    logic [11:0] rdat0_pixel, rdat1_pixel;
+    wire         ram_ck, ram_ck_n, ram_cs_n, ram_reset_n, ram_rwds;
+    wire  [7:0]  ram_dq;
+
+    frame_store dut (.*);
+
+    hyperram_model ram (
+        .ck(ram_ck), .ck_n(ram_ck_n), .cs_n(ram_cs_n), .reset_n(ram_reset_n), .rwds(ram_rwds), .dq(ram_dq));
+
+    // CASE FILE
+    string   test_name = "";
+    int      width = 1280, lines = 4, seed = 1, corrupt = 0;
+    real     delays [$];
+    int      errors = 0;
+
+    function automatic void error(input string message);
+        errors++;
+        if (errors <= 30) $display("%t ERROR %s", $realtime, message);
+    endfunction
+
+    task automatic read_case();
+        string path, key, text;
+        int    file, code;
+        real   number;
+        if (!$value$plusargs("case=%s", path)) $fatal(1, "RESULT FAIL no +case=<file> given");
+        file = $fopen(path, "r");
+        if (file == 0) $fatal(1, "RESULT FAIL case file %s cannot be opened", path);
+        while (!$feof(file)) begin
+            code = $fscanf(file, "%s %s\n", key, text);
+            if (code <= 0) continue;
+            if (code != 2) $fatal(1, "RESULT FAIL unreadable line in %s", path);
+            number = text.atoreal();
+            case (key)
+                "test":    test_name = text;
+                "width":   width     = int'(number);
+                "lines":   lines     = int'(number);
+                "seed":    seed      = int'(number);
+                "corrupt": corrupt   = int'(number);
+                "delay":   delays.push_back(number);
+                default:   $fatal(1, "RESULT FAIL unknown key %s in %s", key, path);
+            endcase
+        end
+        $fclose(file);
+        if (test_name == "") $fatal(1, "RESULT FAIL %s names no test", path);
+        if (delays.size() == 0) delays.push_back(2.0);
+        $display("case %s: test %s width %0d lines %0d seed %0d delays %p", path, test_name, width, lines, seed, delays);
+    endtask
+
+    // REFERENCE
+    int generation [int];
+
+    function automatic int line_key(input int slot, input int line);
+        return slot * 1024 + line;
+    endfunction
+
+    function automatic logic [11:0] pixel_value(input int slot, input int line, input int column, input int version);
+        int unsigned h;
+        h = 32'(seed) * 32'h9E3779B1 ^ 32'(slot) * 32'h85EBCA77 ^ 32'(line) * 32'hC2B2AE3D
+          ^ 32'(column) * 32'h27D4EB2F ^ 32'(version) * 32'h165667B1;
+        h = h ^ (h >> 15);
+        h = h * 32'h2C1B3C6D;
+        h = h ^ (h >> 12);
+        return 12'(h);
+    endfunction
+
+    task automatic cycle(input int count = 1);
+        repeat (count) @(posedge merge_clock);
+        #1;
+    endtask
+
+    // PORT MONITOR
+    int dropped = 0;
+    int closed_transfers = 0;
+
+    int capture_errors = 0;
+
+    always @(posedge mem_clock) if (dut.controller.capture_error) capture_errors++;
+
+    always @(posedge merge_clock) begin
+        if (wr_dropped) dropped++;
+        if (!mem_open && ((wcmd_valid && wcmd_ready) || (wdat_valid && wdat_ready) || (rcmd_valid && rcmd_ready)
+                          || (rdat0_valid && rdat0_ready) || (rdat1_valid && rdat1_ready)))
+            closed_transfers++;
+    end
+
+    // WRITER
+    // cadence 0 offers a pixel every cycle, 1 at the sensor rate of 49.5 MHz.
+    task automatic write_line(input int slot, input int line, input int cadence, output bit done);
+        int version, column, phase, dropped_at_start;
+        done = 1'b0;
+        dropped_at_start = dropped;
+        version = generation.exists(line_key(slot, line)) ? generation[line_key(slot, line)] + 1 : 1;
+        wcmd_valid = 1'b1;
+        wcmd_slot  = 2'(slot);
+        wcmd_line  = 10'(line);
+        while (!wcmd_ready) begin
+            cycle();
+            if (!mem_open) begin
+                wcmd_valid = 1'b0;
+                return;
+            end
+        end
+        cycle();
+        wcmd_valid = 1'b0;
+        generation[line_key(slot, line)] = version;
+        column = 0;
+        phase = 0;
+        while (column < width) begin
+            phase += 495;
+            if (cadence == 0 || phase >= 900) begin
+                if (phase >= 900) phase -= 900;
+                wdat_valid = 1'b1;
+                wdat_pixel = pixel_value(slot, line, column, version);
+                wdat_last  = column == width - 1;
+                while (!wdat_ready) begin
+                    cycle();
+                    if (!mem_open) begin
+                        wdat_valid = 1'b0;
+                        generation[line_key(slot, line)] = -1;
+                        return;
+                    end
+                end
+                column++;
+            end else begin
+                wdat_valid = 1'b0;
+            end
+            cycle();
+            if (!mem_open) begin
+                wdat_valid = 1'b0;
+                generation[line_key(slot, line)] = -1;
+                return;
+            end
+        end
+        wdat_valid = 1'b0;
+        wdat_last  = 1'b0;
+        done = 1'b1;
+        cycle(3);
+        if (dropped != dropped_at_start) generation[line_key(slot, line)] = -1;
+    endtask
+
+    // READERS
+    typedef struct { int slot; int line; int version; } expect_t;
+    expect_t expected [2][$];
+    int      column_of [2];
+    int      pixels_checked [2];
+    int      lines_checked [2];
+    bit      paced = 1'b1;          // one pixel every second cycle
+    bit      lockstep = 1'b0;       // both ports together, as the lane takes them
+    int      stall_cycles = 0;
+    int      gap [2];
+
+    task automatic read_line(input int port, input int slot, input int line, output bit done);
+        done = 1'b0;
+        rcmd_valid = 1'b1;
+        rcmd_slot  = 2'(slot);
+        rcmd_line  = 10'(line);
+        rcmd_port  = port[0];
+        while (!rcmd_ready) begin
+            cycle();
+            if (!mem_open) begin
+                rcmd_valid = 1'b0;
+                return;
+            end
+        end
+        expected[port].push_back('{slot, line, generation.exists(line_key(slot, line)) ? generation[line_key(slot, line)] : 0});
+        cycle();
+        rcmd_valid = 1'b0;
+        done = 1'b1;
+    endtask
+
+    function automatic void take_pixel(input int port, input logic [11:0] value);
+        expect_t head;
+        logic [11:0] want;
+        if (expected[port].size() == 0) begin
+            error($sformatf("port %0d delivered a pixel that was never asked for", port));
+            return;
+        end
+        head = expected[port][0];
+        if (head.version > 0) begin
+            want = pixel_value(head.slot, head.line, column_of[port], head.version);
+            if (value !== want)
+                error($sformatf("port %0d slot %0d line %0d column %0d: read %h, wrote %h",
+                                port, head.slot, head.line, column_of[port], value, want));
+        end
+        pixels_checked[port]++;
+        column_of[port]++;
+        if (column_of[port] == width) begin
+            column_of[port] = 0;
+            lines_checked[port]++;
+            void'(expected[port].pop_front());
+        end
+    endfunction
+
+    initial begin
+        column_of = '{0, 0};
+        pixels_checked = '{0, 0};
+        lines_checked = '{0, 0};
+        gap = '{0, 0};
+        @(negedge merge_reset);
+        forever begin
+            cycle();
+            if (!mem_open) begin
+                // a closed port loses every line in flight
+                expected[0].delete();
+                expected[1].delete();
+                column_of = '{0, 0};
+                rdat0_ready = 1'b0;
+                rdat1_ready = 1'b0;
+                continue;
+            end
+            if (lockstep) begin
+                logic want;
+                want = expected[0].size() > 0 && expected[1].size() > 0 && gap[0] == 0;
+                rdat0_ready = want && rdat0_valid && rdat1_valid;
+                rdat1_ready = rdat0_ready;
+                if (want && !rdat0_ready && (column_of[0] > 0 || column_of[1] > 0)) stall_cycles++;
+                if (rdat0_ready) begin
+                    take_pixel(0, rdat0_pixel);
+                    take_pixel(1, rdat1_pixel);
+                    gap[0] = paced ? 1 : 0;
+                end else if (gap[0] > 0) begin
+                    gap[0]--;
+                end
+            end else begin
+                rdat0_ready = gap[0] == 0;
+                rdat1_ready = gap[1] == 0;
+                if (rdat0_valid && rdat0_ready) begin
+                    take_pixel(0, rdat0_pixel);
+                    gap[0] = paced ? 1 : 0;
+                end else if (gap[0] > 0) gap[0]--;
+                if (rdat1_valid && rdat1_ready) begin
+                    take_pixel(1, rdat1_pixel);
+                    gap[1] = paced ? 1 : 0;
+                end else if (gap[1] > 0) gap[1]--;
+            end
+        end
+    end
+
+    // HELPERS
+    task automatic wait_open(input int limit_cycles);
+        int waited = 0;
+        while (!mem_open) begin
+            cycle();
+            waited++;
+            if (waited > limit_cycles) $fatal(1, "RESULT FAIL port did not open within %0d cycles", limit_cycles);
+        end
+    endtask
+
+    task automatic wait_drained(input int limit_cycles);
+        int waited = 0;
+        while (expected[0].size() > 0 || expected[1].size() > 0 || dut.line_active
+               || dut.lines_pushed != dut.lines_written_at_merge) begin
+            cycle();
+            waited++;
+            if (waited > limit_cycles) begin
+                error($sformatf("traffic not drained after %0d cycles (%0d and %0d lines left)",
+                                limit_cycles, expected[0].size(), expected[1].size()));
+                return;
+            end
+        end
+    endtask
+
+    task automatic fill_slot(input int slot, input int first, input int count);
+        bit done;
+        for (int line = first; line < first + count; line++) begin
+            write_line(slot, line, 0, done);
+            if (!done) error($sformatf("write of slot %0d line %0d was refused", slot, line));
+        end
+    endtask
+
+    task automatic read_back(input int slot, input int first, input int count);
+        bit done;
+        for (int line = first; line < first + count; line++) begin
+            read_line(line % 2, slot, line, done);
+            if (!done) error($sformatf("read of slot %0d line %0d was refused", slot, line));
+        end
+        wait_drained(200000);
+    endtask
+
+    task automatic check_layout(input int slot, input int line);
+        int version, base;
+        logic [11:0] p0, p1;
+        version = generation[line_key(slot, line)];
+        base = slot * 2097152 + line * 2048;
+        for (int pair = 0; pair < width / 2; pair++) begin
+            p0 = pixel_value(slot, line, 2 * pair, version);
+            p1 = pixel_value(slot, line, 2 * pair + 1, version);
+            if (ram.peek_byte(base + 3 * pair) != p0[7:0]
+                || ram.peek_byte(base + 3 * pair + 1) != {p1[3:0], p0[11:8]}
+                || ram.peek_byte(base + 3 * pair + 2) != p1[11:4]) begin
+                error($sformatf("packed bytes of slot %0d line %0d pair %0d differ from the layout", slot, line, pair));
+                return;
+            end
+        end
+    endtask
+
+    task automatic pulse_train_request();
+        train_request = 1'b1;
+        cycle();
+        train_request = 1'b0;
+    endtask
+
+    // Waits for a training pass and returns its length in mem_clk cycles.
+    task automatic wait_training(output int length);
+        int waited = 0;
+        length = 0;
+        while (!dut.controller.training) begin
+            @(posedge mem_clock);
+            waited++;
+            if (waited > 100000) begin
+                error("training did not start");
+                return;
+            end
+        end
+        while (dut.controller.training) begin
+            @(posedge mem_clock);
+            length++;
+            if (length > 100000) begin
+                error("training did not end");
+                return;
+            end
+        end
+    endtask
+
+    // TESTS
+    task automatic test_basic();
+        for (int slot = 0; slot < 3; slot++) fill_slot(slot, 0, lines);
+        wait_drained(200000);
+        for (int slot = 0; slot < 3; slot++) check_layout(slot, lines - 1);
+        if (corrupt != 0) begin
+            ram.poke_byte(1 * 2097152 + 0 * 2048 + 7, ram.peek_byte(1 * 2097152 + 7) ^ 8'h10);
+            $display("corrupted one stored byte of slot 1 line 0");
+        end
+        for (int slot = 0; slot < 3; slot++) read_back(slot, 0, lines);
+    endtask
+
+    task automatic test_delay_step();
+        int length, first_taps, changes;
+        $display("frame  delay_ns  taps  latency  training_us");
+        first_taps = -1;
+        changes = 0;
+        for (int frame = 0; frame < delays.size(); frame++) begin
+            ram.output_delay_ns = delays[frame];
+            pulse_train_request();
+            wait_training(length);
+            $display("%5d  %8.2f  %4d  %7d  %11.2f", frame, delays[frame], dut.controller.taps,
+                     dut.controller.read_latency, length * 6.667 / 1000.0);
+            if (length * 6.667 > 1300000.0 / 10) error("training longer than a tenth of the vertical blanking");
+            if (first_taps >= 0 && dut.controller.taps != 7'(first_taps)) changes++;
+            if (first_taps < 0) first_taps = dut.controller.taps;
+            fill_slot(frame % 3, 0, lines);
+            read_back(frame % 3, 0, lines);
+        end
+        if (delays.size() > 1 && changes == 0) error("the taps never followed the delay steps");
+    endtask
+
+    // Traffic for the reset tests: lines of slot 0 are written at the sensor
+    // rate while lines of slot 1 are read on both ports. An interrupted line
+    // is done again once the port reopens.
+    bit traffic_stop;
+
+    task automatic traffic();
+        fork
+            begin
+                bit done;
+                for (int line = 0; line < lines && !traffic_stop; line++) begin
+                    write_line(0, line, 1, done);
+                    if (!done) begin
+                        wait_open(200000);
+                        line--;
+                    end
+                end
+            end
+            begin
+                bit done0, done1;
+                for (int line = 0; line < lines && !traffic_stop; line++) begin
+                    read_line(0, 1, line, done0);
+                    read_line(1, 1, line, done1);
+                    while ((expected[0].size() > 0 || expected[1].size() > 0) && mem_open) cycle();
+                    if (!done0 || !done1 || !mem_open) begin
+                        wait_open(200000);
+                        line--;
+                    end
+                end
+            end
+        join
+    endtask
+
+    task automatic test_mem_reset();
+        int writes_before, reads_before, training_before, length;
+        fill_slot(1, 0, lines);
+        wait_drained(200000);
+        fork
+            traffic();
+            begin
+                // reset in the middle of a burst, with a new round trip
+                cycle(3000);
+                wait (dut.controller.in_burst && dut.controller.step == 9'd60);
+                mem_reset = 1'b1;
+                ram.output_delay_ns = delays.size() > 1 ? delays[1] : delays[0] + 2.5;
+                $display("%t memory domain reset, output delay now %0.2f ns", $realtime, ram.output_delay_ns);
+                repeat (30) @(posedge mem_clock);
+                writes_before   = ram.write_count;
+                reads_before    = ram.read_count - ram.training_reads;
+                training_before = ram.training_reads;
+                #1 mem_reset = 1'b0;
+                wait_open(200000);
+                if (ram.write_count != writes_before || ram.read_count - ram.training_reads != reads_before)
+                    error("the memory was accessed before the port reopened");
+                if (ram.training_reads - training_before < 129)
+                    error($sformatf("port reopened after only %0d training reads", ram.training_reads - training_before));
+                if (ram_reset_n !== 1'b1) error("RESET# pulsed by a domain reset");
+                $display("%t port reopened after %0d training reads, taps %0d latency %0d", $realtime,
+                         ram.training_reads - training_before, dut.controller.taps, dut.controller.read_latency);
+            end
+        join
+        wait_drained(200000);
+        if (dropped == 0) error("no dropped write was reported for the reset in mid-traffic");
+        read_back(0, 0, lines);
+        read_back(1, 0, lines);
+    endtask
+
+    task automatic test_merge_reset();
+        int training_before;
+        fill_slot(1, 0, lines);
+        wait_drained(200000);
+        training_before = ram.training_reads;
+        fork
+            traffic();
+            begin
+                cycle(3000);
+                wait (dut.controller.in_burst && dut.controller.step == 9'd60);
+                #2 merge_reset = 1'b1;
+                $display("%t merge domain reset", $realtime);
+                cycle(12);
+                merge_reset = 1'b0;
+                cycle(2);
+                if (mem_open) error("port open two cycles after a merge reset");
+                wait_open(1000);
+                $display("%t port reopened", $realtime);
+            end
+        join
+        wait_drained(200000);
+        if (ram.training_reads != training_before) error("a merge reset caused a memory retraining");
+        read_back(0, 0, lines);
+        read_back(1, 0, lines);
+    endtask
+
+    // An access is offered in the first cycle after each reset and held.
+    task automatic test_first_cycle();
+        bit done;
+        fill_slot(1, 0, 2);
+        wait_drained(200000);
+
+        #3 merge_reset = 1'b1;
+        cycle(8);
+        merge_reset = 1'b0;
+        offer_after_reset(2, 5, 0, 1, 0);
+
+        #3 mem_reset = 1'b1;
+        repeat (10) @(posedge mem_clock);
+        #1 mem_reset = 1'b0;
+        cycle();
+        offer_after_reset(2, 6, 1, 1, 1);
+    endtask
+
+    // Both commands are raised in the current cycle and held until the port takes them.
+    task automatic offer_after_reset(input int slot, input int line, input int port, input int read_slot, input int read_line_number);
+        bit done, read_done;
+        wcmd_valid = 1'b1;
+        wcmd_slot  = 2'(slot);
+        wcmd_line  = 10'(line);
+        rcmd_valid = 1'b1;
+        rcmd_slot  = 2'(read_slot);
+        rcmd_line  = 10'(read_line_number);
+        rcmd_port  = port[0];
+        if (mem_open) error("port open in the first cycle after a reset");
+        wait_open(200000);
+        fork
+            write_line(slot, line, 0, done);
+            read_line(port, read_slot, read_line_number, read_done);
+        join
+        if (!done || !read_done) error($sformatf("access offered after the reset was refused"));
+        wait_drained(200000);
+        read_back(slot, line, 1);
+    endtask
+
+    // Lines start every 3000 merge cycles (33.33 us). Each line writes 1280
+    // pixels at the sensor rate and reads two stored lines, taken in lockstep
+    // at most one pixel every second cycle.
+    task automatic test_bandwidth();
+        int worst_read, worst_write, start_time, read_done_at, write_done_at;
+        real busy_before;
+        fill_slot(1, 0, lines);
+        fill_slot(2, 0, lines);
+        wait_drained(400000);
+        lockstep = 1'b1;
+        stall_cycles = 0;
+        busy_before = ram.cs_low_total;
+        worst_read = 0;
+        worst_write = 0;
+        $display("line  reads_done_cycles  write_accepted_cycles");
+        for (int line = 0; line < lines; line++) begin
+            bit done0, done1, write_done;
+            start_time = $rtoi($realtime / 11.112);
+            read_done_at = 0;
+            write_done_at = 0;
+            fork
+                begin
+                    read_line(0, 1, line, done0);
+                    read_line(1, 2, line, done1);
+                    while (expected[0].size() > 0 || expected[1].size() > 0) cycle();
+                    read_done_at = $rtoi($realtime / 11.112) - start_time;
+                end
+                begin
+                    write_line(0, line, 1, write_done);
+                    write_done_at = $rtoi($realtime / 11.112) - start_time;
+                end
+                begin
+                    cycle(3000);
+                end
+            join
+            if (!done0 || !done1 || !write_done) error($sformatf("line %0d was refused", line));
+            if (read_done_at > 3000 || write_done_at > 3000) error($sformatf("line %0d overran its line period", line));
+            if (read_done_at > worst_read) worst_read = read_done_at;
+            if (write_done_at > worst_write) worst_write = write_done_at;
+            $display("%4d  %17d  %21d", line, read_done_at, write_done_at);
+        end
+        lockstep = 1'b0;
+        $display("CS# low for %0.1f %% of the %0d line periods", 100.0 * (ram.cs_low_total - busy_before) / (lines * 33333.0), lines);
+        wait_drained(400000);
+        $display("worst read line %0d cycles, worst write line %0d cycles of 3000, %0d stall cycles after the first pixel",
+                 worst_read, worst_write, stall_cycles);
+        if (dropped != 0) error("writes were dropped at full rate");
+        read_back(0, 0, lines);
+    endtask
+
+    // A training pass forced in the middle of fast writes stalls the memory
+    // for longer than the write buffer lasts. The damaged lines must be
+    // reported, the port must stay open and every other line must be intact.
+    task automatic test_train_overflow();
+        int damaged = 0;
+        fork
+            begin
+                bit done;
+                for (int line = 0; line < lines; line++) begin
+                    write_line(0, line, 0, done);
+                    if (!done) error($sformatf("write of line %0d was refused", line));
+                end
+            end
+            begin
+                cycle(2000);
+                pulse_train_request();
+            end
+        join
+        wait_drained(400000);
+        for (int line = 0; line < lines; line++) if (generation[line_key(0, line)] < 0) damaged++;
+        $display("%0d drops reported, %0d of %0d lines damaged", dropped, damaged, lines);
+        if (dropped == 0) error("no drop reported for an overflowing write buffer");
+        if (damaged == lines) error("every line was damaged");
+        read_back(0, 0, lines);
+    endtask
+
+    // MAIN
+    initial begin
+        read_case();
+        active_width = 11'(width);
+        ram.output_delay_ns = delays[0];
+        traffic_stop = 1'b0;
+
+        #100 mem_reset = 1'b0;
+        @(posedge merge_clock);
+        #1 merge_reset = 1'b0;
+        wait_open(100000);
+        $display("%t port open, taps %0d latency %0d", $realtime, dut.controller.taps, dut.controller.read_latency);
+
+        case (test_name)
+            "basic":       test_basic();
+            "delay_step":  test_delay_step();
+            "mem_reset":   test_mem_reset();
+            "merge_reset": test_merge_reset();
+            "first_cycle": test_first_cycle();
+            "bandwidth":   test_bandwidth();
+            "train_overflow": test_train_overflow();
+            default:       $fatal(1, "RESULT FAIL unknown test %s", test_name);
+        endcase
+
+        cycle(100);
+        if (closed_transfers != 0) error($sformatf("%0d transfers while the port was closed", closed_transfers));
+        if (capture_errors != 0) error($sformatf("%0d capture errors", capture_errors));
+        errors += ram.errors;
+        $display("pixels checked %0d and %0d, lines %0d and %0d, drops reported %0d",
+                 pixels_checked[0], pixels_checked[1], lines_checked[0], lines_checked[1], dropped);
+        $display("memory: %0d writes, %0d reads (%0d for training), longest CS# low %0.1f ns, model errors %0d",
+                 ram.write_count, ram.read_count, ram.training_reads, ram.cs_low_longest, ram.errors);
+        if (pixels_checked[0] + pixels_checked[1] == 0) error("no pixel was checked");
+        if (errors != 0) $fatal(1, "RESULT FAIL %0d errors", errors);
+        $display("RESULT PASS");
+        $finish;
+    end
+
+    // WATCHDOG
+    initial begin
+        #50ms;
+        $fatal(1, "RESULT FAIL time limit reached before the test ended");
+    end
+
+endmodule
