@@ -578,10 +578,15 @@ outside that reset, has measured a frequency within 1 % of 148.5 MHz for 64
 consecutive windows of 256 merge_clk cycles (182 us). A clock that fails with
 runt pulses can leave any register of the receiver in a state that its own
 logic would never reach, so the receiver is not trusted to recover by itself.
-After the release the receiver must train and lock within 250 us. The model
-treats every sensor frame that starts within 432 us of a loss, a clock stop
-or a reset as incomplete, so the first complete frame after a loss is the
-first one to start after that bound.
+The divider in cam_clk is a 3-bit counter without reset, whose top bit gives
+105.6 edges per window at 148.5 MHz. One window resolves only one edge, so
+each window must count 104 to 107 edges and the sum over 64 windows must be
+6691 to 6825 (6758.4 within 1 %). Entering LOST restarts the windows. While
+a camera is LOST, a failing window asserts the reset again. After the
+release the receiver must train and lock within 250 us. The model treats
+every sensor frame that starts within 432 us of a loss or a reset, or within
+435 us of a clock restart (one more window), as incomplete, so the first
+complete frame after a loss is the first one to start after that bound.
 
 Field update
 ------------
@@ -619,6 +624,64 @@ Sizes
   be at least 3 lines and the limit is 32. The default TRIGGER_LEAD of 8
   gives a lag of 6 lines with a sensor that starts its frame 2 lines after
   the trigger.
+
+Accuracy
+--------
+
+Accuracy is measured on the model with synthetic bursts of known radiance.
+The merged q is compared with 1024 * log2(g * E), where E is the true radiance
+in e-/us and g the conversion gain in codes per electron, that is the response
+at unit analog gain. A pixel passes when abs(2^((q - q_true) / 1024) - 1) is
+at most its tolerance, max(1 %, 2 sigma). An exposure is unsaturated when its
+noise-free charge is below the full well.
+
+The bar covers every static pixel with at least one unsaturated exposure, and
+99 % of them must pass. The requirements leave open which noise is meant by
+"the noise expected from their exposures". The root sum of squares over the
+unsaturated exposures grows as noisier exposures are added, and would let a
+merge with a constant error of 20 % pass where the short exposure carries
+11 % shot noise. We therefore bind the bar to the least noisy exposure. Under the binding reading (a), sigma is the relative
+shot and read noise of the least noisy unsaturated exposure at the true
+radiance. Reading (b), the root sum of squares of that noise over every
+unsaturated exposure, is printed for information.
+
+A Gaussian estimate lies within 2 sigma for 95.45 % of pixels, and 99 % needs
+2.576 sigma. The best possible merge of three shot-limited exposures at ratio
+r has sigma_long / sqrt(1 + 1/r + 1/r^2), so reading (a) allows 2.29 sigma
+(97.8 %) at ratio 4 and 2.14 sigma (96.7 %) at ratio 8. The bar under reading
+(a) is therefore out of reach for this sensor, and every miss is listed with
+the pass rate that a Gaussian merge with the hub's own weights would give.
+
+Ghosts are judged on a merge of noise-free exposures: the expected code of
+each pixel, rounded and clipped to 1 to 4094, merged with the same table and
+registers. A pixel of the moving region (the union of the moving objects'
+footprints in the three exposures) whose middle exposure is unsaturated is a
+ghost when that q is outside the reading (a) tolerance of the true radiance at
+the middle exposure's time. At most 0.5 % of these pixels may be ghosts. The
+checker also prints double images (q nearer another exposure's scene state
+than the middle one's) and the same rule applied to the noisy merge.
+
+The sensor figures of the bursts are assumed:
+
+======================  ============================================
+Figure                  Value
+======================  ============================================
+full well               12,000 e-
+read noise              4 e- rms, added after the knee
+black level             168 codes
+conversion gain         0.34062 codes/e- (full well at code 4000)
+response                linear, then a knee over the top 20 %
+codes                   1 to 4094
+exposures, ratio 4      8000, 2000, 500 us
+exposures, ratio 8      16000, 2000, 250 us
+======================  ============================================
+
+The bursts (``tests/cases/burst_*.json``, 1280x960, one seed each) are a wide
+dynamic range scene, a noise-limited scene, saturated lamps seen unsaturated
+only by the short exposure, motion over a clipped area, moving objects at 1,
+4 and 16 pixels per frame over texture, an all-black frame and an
+all-saturated frame. The motion over a clipped area and the two flat frames
+are run at ratio 4 only, the others at both ratios.
 
 Vector files
 ------------

@@ -71,6 +71,7 @@ module camera_controller
 
     // STATUS
     output logic [1:0]     state,
+    output logic           lost,            // state is LOST, for the receiver guard
     output logic           frame_start,
     output logic [15:0]    frames_received,
     output logic [15:0]    frames_incomplete,
@@ -341,6 +342,8 @@ module camera_controller
 
     // FAULTS AND LOSS
     // A fault makes the open frame incomplete. Loss events only end merging.
+    // A closed memory port loses the camera even between frames, because the
+    // stored exposures may have lost bursts in the memory reset.
     logic link_fault, memory_fault, late_drop, fault, merge_refused, loss, frame_complete;
     logic slots_ready, reads_idle;
 
@@ -353,7 +356,8 @@ module camera_controller
     assign reads_idle    = !rcmd_valid && read0_empty && read1_empty
                         && outstanding0 == '0 && outstanding1 == '0;
     assign merge_refused = start_frame && camera_state == STATE_MERGE && !(slots_ready && reads_idle);
-    assign loss          = fault || merge_refused || (line_missed && camera_state == STATE_MERGE);
+    assign loss          = fault || merge_refused || !mem_open
+                        || (line_missed && camera_state == STATE_MERGE);
 
     assign frame_complete = !frame_bad && !fault && header_ok && eof_seen;
 
@@ -601,13 +605,14 @@ module camera_controller
                     loss_count   <= loss_count + 16'd1;
                 end
             end
-            if (!enable) begin
+            if (!enable || !mem_open) begin
                 for (int slot = 0; slot < 3; slot++) slot_valid[slot] <= 1'b0;
             end
         end
     end
 
     assign state = camera_state;
+    assign lost  = camera_state == STATE_LOST;
 
     // PREFETCH
 

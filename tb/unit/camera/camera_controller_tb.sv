@@ -44,6 +44,7 @@ module camera_controller_tb;
     logic           merge_start;
     frame_info_t    frame_info;
     logic [1:0]     state;
+    logic           lost;
     logic           frame_start;
     logic [15:0]    frames_received, frames_incomplete, crc_errors, code_errors, loss_count;
     logic           echo_valid;
@@ -324,7 +325,10 @@ module camera_controller_tb;
     int received [int];
     longint cycle = 0, last_triple = 0, widest_gap = 0;
 
-    always @(posedge clock) cycle++;
+    always @(posedge clock) begin
+        cycle++;
+        if (!reset && lost != (state == STATE_LOST)) fail("lost differs from the state");
+    end
 
     always @(posedge clock) begin
         lane_phase <= !lane_phase;

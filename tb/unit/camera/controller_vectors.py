@@ -143,6 +143,13 @@ def scenario(rng):
         frames.append(Frame(fault=criterion, fault_line=int(rng.integers(0, HEIGHT))))
         clean(3)
 
+    # The memory port closing between frames loses the camera and every stored
+    # exposure, first in MERGE and then in STORE1.
+    memory_reset = [("mem_open", 0), ("wait", 30), ("mem_open", 1)]
+    frames.append(Frame(before=list(memory_reset)))
+    frames.append(Frame(before=list(memory_reset)))
+    clean(3)
+
     # A fault while one exposure is stored sends the camera back to LOST.
     frames.append(Frame(fault="crc", fault_line=1))
     clean(1)
@@ -226,6 +233,9 @@ def run(seed):
                 staged = Params(*words[1:])
             elif words[0] == "enable":
                 enabled = bool(words[1])
+            elif words[0] == "mem_open" and not words[1]:
+                lose()
+                valid = [False] * 3
         if frame.sent_while_disabled and not enabled:
             continue
 
@@ -262,6 +272,8 @@ def run(seed):
         if fault == "disable":
             valid = [False] * 3
             enabled = False
+        if fault == "mem_close":
+            valid = [False] * 3
 
         if complete:
             counts["received"] += 1
