@@ -1,0 +1,225 @@
+// Merge lane serving two cameras on alternate cycles of the merge clock.
+module merge_lane
+    import lane_pkg::*;
+#(
+    parameter TABLE_DIRECTORY = "rtl/tables/"
+) (
+    input  logic          clock,
+    input  logic          reset,
+    input  logic [10:0]   active_width,        // quasi-static
+
+    // TRIPLES, per camera
+    input  logic          tri_valid [2],
+    output logic          tri_ready [2],
+    input  logic [11:0]   tri_z [2][3],        // by age
+    input  logic          tri_first_col [2],
+    input  logic          tri_last_col [2],
+    input  logic          tri_first_row [2],
+    input  logic          tri_last_row [2],
+    input  frame_params_t frame_params [2],
+
+    // RESPONSE TABLE WRITES
+    input  logic          table_write_valid,
+    output logic          table_write_ready,
+    input  logic          table_write_camera,
+    input  logic          table_write_copy,
+    input  logic [11:0]   table_write_index,
+    input  logic [15:0]   table_write_data,
+
+    // MERGED PIXELS, per camera
+    output logic          q_valid [2],
+    output logic [15:0]   q [2],
+    output logic          q_first_col [2],
+    output logic          q_last_col [2],
+    output logic          q_first_row [2],
+    output logic          q_last_row [2]
+);
+
+    // SLOT RHYTHM
+    // Even cycles belong to camera 0 and odd cycles to camera 1.
+    logic phase;
+
+    always_ff @(posedge clock) begin
+        if (reset)
+            phase <= 1'b0;
+        else
+            phase <= !phase;
+    end
+
+    logic slot_open [2];
+
+    always_ff @(posedge clock) begin
+        for (int c = 0; c < 2; c++)
+            slot_open[c] <= !reset && (phase != c[0]);
+    end
+
+    always_comb begin
+        for (int c = 0; c < 2; c++)
+            tri_ready[c] = slot_open[c] && !reset;
+    end
+
+    // FRAME TRACKING
+    // Flush steps are inserted only between frames. Inside an open frame they
+    // would break the raster order of the windows, so a new frame that starts
+    // early pushes the previous one out with its own pixels instead.
+    logic        accept;
+    logic        frame_start;
+    logic        frame_end;
+    logic [11:0] flush_count [2];
+    logic        frame_open [2];
+    logic [1:0]  frame_tag [2];
+    logic [3:0]  vote_threshold [2][2];
+    logic [1:0]  pixel_tag;
+
+    assign accept      = tri_valid[phase] && tri_ready[phase];
+    assign frame_start = accept && tri_first_row[phase] && tri_first_col[phase];
+    assign frame_end   = accept && tri_last_row[phase] && tri_last_col[phase];
+    assign pixel_tag   = frame_start ? frame_tag[phase] + 2'd1 : frame_tag[phase];
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            for (int c = 0; c < 2; c++) begin
+                flush_count[c] <= '0;
+                frame_open[c]  <= 1'b0;
+                frame_tag[c]   <= '0;
+            end
+        end else begin
+            if (frame_end)
+                flush_count[phase] <= {active_width, 1'b0} + 12'd2;
+            else if (flush_count[phase] != '0 && (accept || !frame_open[phase]))
+                flush_count[phase] <= flush_count[phase] - 1'b1;
+
+            if (frame_start)
+                frame_tag[phase] <= pixel_tag;
+
+            if (frame_end)
+                frame_open[phase] <= 1'b0;
+            else if (frame_start)
+                frame_open[phase] <= 1'b1;
+        end
+
+        if (accept)
+            vote_threshold[phase][pixel_tag[0]] <= frame_params[phase].merge.vote;
+    end
+
+    // INPUT STAGE
+    slot_t            input_slot;
+    logic [2:0][11:0] input_z;
+    frame_params_t    input_params;
+
+    always_ff @(posedge clock) begin
+        input_slot.valid      <= !reset && (accept || (flush_count[phase] != '0 && !frame_open[phase]));
+        input_slot.camera     <= phase;
+        input_slot.real_pixel <= accept;
+        input_slot.tag        <= pixel_tag;
+        input_slot.first_col  <= accept && tri_first_col[phase];
+        input_slot.last_col   <= accept && tri_last_col[phase];
+        input_slot.first_row  <= accept && tri_first_row[phase];
+        input_slot.last_row   <= accept && tri_last_row[phase];
+        for (int k = 0; k < 3; k++)
+            input_z[k] <= tri_z[phase][k];
+        input_params <= frame_params[phase];
+    end
+
+    // NORMALIZATION
+    slot_t              normal_slot;
+    exposure_t [2:0]    normal_exposure;
+    logic signed [15:0] normal_k2;
+
+    lane_normalize #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) normalize (
+        .clock              (clock),
+        .reset              (reset),
+        .in_slot            (input_slot),
+        .in_z               (input_z),
+        .in_params          (input_params),
+        .table_write_valid  (table_write_valid),
+        .table_write_ready  (table_write_ready),
+        .table_write_camera (table_write_camera),
+        .table_write_copy   (table_write_copy),
+        .table_write_index  (table_write_index),
+        .table_write_data   (table_write_data),
+        .out_slot           (normal_slot),
+        .out_exposure       (normal_exposure),
+        .out_deghost_k2     (normal_k2));
+
+    // WEIGHTING AND DEGHOST
+    slot_t            weight_slot;
+    logic             weight_flag_long;
+    logic             weight_flag_short;
+    logic [2:0][15:0] weight_x;
+    logic [2:0][18:0] weight_value;
+    logic             weight_middle_saturated;
+
+    lane_weight #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) weight (
+        .clock                (clock),
+        .reset                (reset),
+        .in_slot              (normal_slot),
+        .in_exposure          (normal_exposure),
+        .in_deghost_k2        (normal_k2),
+        .out_slot             (weight_slot),
+        .out_flag_long        (weight_flag_long),
+        .out_flag_short       (weight_flag_short),
+        .out_x                (weight_x),
+        .out_weight           (weight_value),
+        .out_middle_saturated (weight_middle_saturated));
+
+    // VOTE, DILATION AND DELAY
+    slot_t            window_slot;
+    logic             window_mask_long;
+    logic             window_mask_short;
+    logic [2:0][15:0] window_x;
+    logic [2:0][18:0] window_weight;
+    logic             window_middle_saturated;
+
+    lane_window window (
+        .clock                (clock),
+        .reset                (reset),
+        .active_width         (active_width),
+        .vote_threshold       (vote_threshold),
+        .in_slot              (weight_slot),
+        .in_flag_long         (weight_flag_long),
+        .in_flag_short        (weight_flag_short),
+        .in_x                 (weight_x),
+        .in_weight            (weight_value),
+        .in_middle_saturated  (weight_middle_saturated),
+        .out_slot             (window_slot),
+        .out_mask_long        (window_mask_long),
+        .out_mask_short       (window_mask_short),
+        .out_x                (window_x),
+        .out_weight           (window_weight),
+        .out_middle_saturated (window_middle_saturated));
+
+    // MERGE AND DIVIDE
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t       merged_slot;              // the frame tag is spent in the windows
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] merged_q;
+
+    lane_merge merge (
+        .clock               (clock),
+        .reset               (reset),
+        .in_slot             (window_slot),
+        .in_mask_long        (window_mask_long),
+        .in_mask_short       (window_mask_short),
+        .in_x                (window_x),
+        .in_weight           (window_weight),
+        .in_middle_saturated (window_middle_saturated),
+        .out_slot            (merged_slot),
+        .out_q               (merged_q));
+
+    // OUTPUT
+    always_ff @(posedge clock) begin
+        for (int c = 0; c < 2; c++) begin
+            q_valid[c] <= !reset && merged_slot.valid && merged_slot.real_pixel
+                       && merged_slot.camera == c[0];
+            if (merged_slot.valid && merged_slot.camera == c[0]) begin
+                q[c]           <= merged_q;
+                q_first_col[c] <= merged_slot.first_col;
+                q_last_col[c]  <= merged_slot.last_col;
+                q_first_row[c] <= merged_slot.first_row;
+                q_last_row[c]  <= merged_slot.last_row;
+            end
+        end
+    end
+
+endmodule
