@@ -250,7 +250,7 @@ contains:
    * - log_read_var
      - Q5.10
      - log2 of read noise variance in codes squared
-   * - table
+   * - table_copy
      - 1 bit
      - response table copy in use
    * - log_time
@@ -258,7 +258,7 @@ contains:
      - log2u of the integration time echoed in the header, in microseconds
 
 The merge parameters are taken from the live exposure's set: deghost_k2
-(Q5.10, log2 of K^2 / ln(2)^2 for a threshold of K sigma), vote (3 bits,
+(Q5.10, log2 of K^2 / ln(2)^2 for a threshold of K sigma), vote (4 bits,
 1 to 9), log_tau (Q5.10), tone_floor (Q5.10, at least 64), and the default
 tone range tone_min_default and tone_max_default (Q5.10).
 
@@ -624,6 +624,132 @@ Sizes
   be at least 3 lines and the limit is 32. The default TRIGGER_LEAD of 8
   gives a lag of 6 lines with a sensor that starts its frame 2 lines after
   the trigger.
+
+Unit behaviour
+--------------
+
+The rules below are fixed in the RTL and are needed to verify it.
+
+Receiver
+~~~~~~~~
+
+* The DELAYF chain has 128 taps of about 25 ps, 3.2 ns in all, which is less
+  than one 3.37 ns bit. Training on the idle word usually finds only one eye
+  edge, and the sampling point is then set 60 taps from it. Where both edges
+  are found it is their midpoint, and where neither is found it is tap 64.
+* Lock is declared after 4 consecutive valid sync codes. It is lost on a code
+  error, on a slip (the sync pattern seen at another bit phase on both pairs
+  within 3 words) and after 2^17 words without a valid code. Every loss of
+  lock retrains.
+* Tokens start at the first sync code after lock, and after every reset the
+  stream opens with ERROR 2. A code error gives ERROR 1 then ERROR 2. ERROR 3
+  follows any dropped tokens, and tokens are discarded until it is written.
+* SOH gives no token. EOL_BAD is sent for a CRC mismatch, a line with fewer
+  than two payload words, CRC words that are not payload words, a header line
+  that is not exactly 16 payload words, and an EOL outside a line. A code
+  inside an open line closes it with EOL_BAD first. The receiver does not
+  check the pixel count, the camera controller does.
+* Inside a line every word is payload, 0xAAA included.
+* rx_heartbeat toggles every 8 cam_clk cycles.
+
+Camera controller
+~~~~~~~~~~~~~~~~~
+
+* The frame start is the SOF token. The slot always rotates, and the new slot
+  is invalid until the frame completes. A staged commit is applied at the
+  frame start, also when it arrives in the same cycle.
+* A frame is merged only in MERGE with both older slots valid. Otherwise the
+  camera goes to LOST.
+* Short lines are padded with zeros towards memory, and extra pixels and lines
+  are dropped, so the frame store always sees whole lines. Such a frame is
+  incomplete.
+* A missing line is seen only at EOF, because SOL carries no line number.
+  Rows after it are merged against the wrong stored rows until then, and the
+  model does not predict those rows.
+* Reads of the two stored frames are issued up to two lines ahead of the live
+  line (read port 0 for age 1, port 1 for age 2).
+* A low CAM_CONTROL enable aborts the open frame, drains the receiver FIFO
+  and clears every slot.
+
+Frame store
+~~~~~~~~~~~
+
+* wcmd_ready is high only while no line is open, and wdat_ready only between
+  a command and its last pixel. While mem_open is high the write port always
+  accepts. Data that overflows the write buffer is dropped and wr_dropped
+  pulses once at the end of that line, and once when mem_open falls with an
+  accepted line not yet in memory.
+* Each read port queues up to four line commands beside the one in progress.
+* Training takes 26 to 27 us of dummy reads at word address 0x300000,
+  outside the three slots. It is requested only in vertical blanking. RESET#
+  is pulsed once after configuration, and a memory-domain reset leaves it
+  high.
+
+Merge lane
+~~~~~~~~~~
+
+* tri_ready is high only in the camera's own cycle. A pixel's q leaves the
+  lane 48 cycles after the camera's step two lines and two pixels later, 4W +
+  52 cycles at full rate (1.72 lines at W = 1280).
+* After a frame's last triple the lane inserts flush steps in that camera's
+  free cycles, so the last q of a frame does not wait for the next frame.
+* A frame start while the camera's previous frame is still open abandons that
+  frame. The lane emits its first n - (2W + 2) pixels and drops the rest.
+* The response tables are read without a read-during-write check, so the
+  host must never write a copy that a frame in flight uses. The lock rule of
+  the table window ensures this.
+
+Tone unit and output framer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The tone setup of a frame starts at the later of the frame's merge start
+  and the previous frame's last q, and needs about 50 cycles before the
+  frame's first q.
+* The output framer samples the frame's header fields at word 0 of line 0.
+* The first trigger fires when OUTPUT_ENABLE is seen, and frame 0 starts
+  TRIGGER_LEAD lines later. The frame counter restarts at 0 on every enable,
+  and the geometry is latched at each frame start.
+* After a missed line, that line, every later line of the frame and its EOF
+  are gray with gray status, and line_missed pulses once per frame.
+
+External interface budgets
+--------------------------
+
+Figures marked (assumed) are not yet taken from a chosen part's data sheet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Figures
+   * - Sensor link input
+     - 3.37 ns bit at 297 Mb/s. The eye is centred by DELAYF training, so
+       only the eye width matters, not the phase.
+     - sensor data valid window 2.0 ns (assumed), board skew within a pair
+       0.1 ns (assumed), DELAYF step 25 ps
+   * - Output link
+     - 3.37 ns bit, data and forwarded clock from ODDRX1F in the same bank
+       and clock, so skew is the ODDRX1F and board mismatch only
+     - ECU receiver setup and hold 0.5 ns each (assumed)
+   * - HyperRAM command and write data
+     - CK is 90 degrees late, so CA and data are centred with 1.67 ns each
+       side at 150 MHz
+     - tIS and tIH 0.5 ns (assumed), board skew 0.2 ns (assumed)
+   * - HyperRAM read data
+     - captured against RWDS by DELAYF training, first word found from RWDS
+     - tCKD up to 7 ns (assumed), RWDS to DQ skew 0.4 ns (assumed)
+   * - HyperRAM burst
+     - CS# low at most 0.967 us measured in simulation
+     - tCSM 1 us, latency 6 fixed, tRWR 40 ns, tRP 200 ns, tRH 400 ns (all
+       assumed)
+   * - SPI slave
+     - MISO changes about 60 ns after the rising SCK edge, 40 ns before the
+       next one at 10 MHz
+     - host setup 5 ns (assumed)
+   * - I2C masters
+     - 400 kHz, open drain with board pull-ups
+     - sensor timing per the I2C fast mode
 
 Accuracy
 --------

@@ -223,6 +223,7 @@ def tokens(words):
     position = 0
     run = []
     run_start = 0
+    in_line = False
     while position < len(words):
         if words[position:position + 3] == list(SYNC_PREFIX):
             if position + 3 >= len(words):
@@ -232,12 +233,14 @@ def tokens(words):
                 run = []
             kind, status = parse_code_word(words[position + 3])
             result.append((CODE_NAMES[kind], position, status))
+            in_line = CODE_NAMES[kind] in ("SOL", "SOH")
             position += 4
             continue
         word = words[position]
         if word in (0x000, 0xFFF):
             raise LinkError(f"stray reserved word {word:03x} at word {position}")
-        if word != IDLE or run:
+        # Inside a line every word is payload, 0xAAA included.
+        if in_line or word != IDLE or run:
             if not run:
                 run_start = position
             run.append(word)

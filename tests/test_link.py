@@ -150,3 +150,13 @@ def test_geometry_limits():
     with pytest.raises(ValueError):
         Geometry(48, 8, 120, 15)
     assert link.FULL_SIZE.frame_words == 1650 * 1000
+
+
+def test_idle_word_inside_a_line_is_a_pixel():
+    geometry = link.Geometry(active_width=16, active_height=4, line_length=80, frame_lines=12)
+    image = np.full((4, 16), 0x555, dtype=np.uint16)
+    image[1, 0] = link.IDLE
+    image[2, 5] = link.IDLE
+    header = link.sensor_header(1, 0, 8000, 256, geometry)
+    decoded = link.decode_frame(link.encode_frame(header, image, geometry), geometry)
+    assert np.array_equal(decoded["image"], image)

@@ -1,0 +1,253 @@
+// Receiver logic behind the capture cells: training, word lock, sync decode and token FIFO.
+module link_receiver_core
+    import link_pkg::*;
+#(
+    parameter int LOCK_CODES        = 4,
+    parameter int SYNC_TIMEOUT_LOG2 = 17,    // words without a good code before lock is dropped
+    parameter int DWELL_MAX         = 8192,
+    parameter int HALF_EYE          = 60
+) (
+    input  logic        cam_clock,
+    input  logic        cam_reset,
+    input  logic [1:0]  capture0,            // IDDRX1F {Q0, Q1} of pair 0
+    input  logic [1:0]  capture1,
+    output logic        delay_loadn,
+    output logic [1:0]  delay_move,
+    output logic [1:0]  delay_direction,
+    output logic        cam_locked,
+    output logic [6:0]  cam_taps0,
+    output logic [6:0]  cam_taps1,
+
+    input  logic        merge_clock,
+    input  logic        merge_reset,
+    output logic        rx_valid,
+    input  logic        rx_ready,
+    output logic [15:0] rx_token,
+    output logic        rx_locked,
+    output logic        rx_heartbeat
+);
+
+    logic [1:0] sample0, sample1;
+
+    always_ff @(posedge cam_clock) begin
+        sample0 <= capture0;
+        sample1 <= capture1;
+    end
+
+    // EYE TRAINING
+    logic train_start, train_done, train_failed;
+
+    link_eye_trainer #(.DWELL_MAX(DWELL_MAX), .HALF_EYE(HALF_EYE)) trainer (
+        .clock(cam_clock), .reset(cam_reset), .start(train_start),
+        .sample0(sample0), .sample1(sample1),
+        .done(train_done), .failed(train_failed),
+        .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+        .tap0(cam_taps0), .tap1(cam_taps1));
+
+    // WORD ALIGNMENT
+    logic        realign, aligned, strobe, word_valid, slip;
+    logic [11:0] word;
+
+    link_word_aligner aligner (
+        .clock(cam_clock), .reset(cam_reset), .restart(realign),
+        .sample0(sample0), .sample1(sample1),
+        .aligned(aligned), .strobe(strobe), .word_valid(word_valid), .word(word), .slip(slip));
+
+    // SYNC DECODE
+    logic        flush, code_good, code_error;
+    logic        first_valid, second_valid;
+    logic [15:0] first_token, second_token;
+
+    link_sync_decoder decoder (
+        .clock(cam_clock), .reset(cam_reset), .flush(flush),
+        .word_valid(word_valid), .word(word),
+        .code_good(code_good), .code_error(code_error),
+        .first_valid(first_valid), .first_token(first_token),
+        .second_valid(second_valid), .second_token(second_token));
+
+    // LOCK STATE
+    typedef enum logic [1:0] {TRAIN, HUNT, VERIFY, LOCKED} lock_t;
+
+    lock_t                        lock_state;
+    logic                         training;
+    logic [2:0]                   good_codes;
+    logic [SYNC_TIMEOUT_LOG2-1:0] quiet_words;
+    logic                         quiet_over;
+    logic                         lock_lost;
+
+    assign quiet_over = &quiet_words;
+    assign cam_locked = (lock_state == LOCKED);
+
+    always_ff @(posedge cam_clock) begin
+        if (cam_reset) begin
+            lock_state  <= TRAIN;
+            training    <= 1'b0;
+            train_start <= 1'b0;
+            realign     <= 1'b0;
+            flush       <= 1'b1;
+            good_codes  <= '0;
+            quiet_words <= '0;
+            lock_lost   <= 1'b0;
+        end else begin
+            train_start <= 1'b0;
+            realign     <= 1'b0;
+            flush       <= 1'b0;
+            lock_lost   <= 1'b0;
+
+            if (code_good || lock_state == TRAIN)
+                quiet_words <= '0;
+            else if (strobe && !quiet_over)
+                quiet_words <= quiet_words + 1'b1;
+
+            case (lock_state)
+                TRAIN:
+                    if (!training) begin
+                        training    <= 1'b1;
+                        train_start <= 1'b1;
+                    end else if (train_done) begin
+                        training   <= 1'b0;
+                        realign    <= 1'b1;
+                        lock_state <= HUNT;
+                    end else if (train_failed) begin
+                        training <= 1'b0;
+                    end
+
+                HUNT:
+                    if (aligned && !realign) begin
+                        lock_state <= VERIFY;
+                        good_codes <= '0;
+                        flush      <= 1'b1;
+                    end else if (quiet_over) begin
+                        lock_state <= TRAIN;
+                    end
+
+                VERIFY:
+                    if (code_error || slip || quiet_over) begin
+                        lock_state <= TRAIN;
+                    end else if (code_good) begin
+                        good_codes <= good_codes + 1'b1;
+                        if (good_codes == 3'(LOCK_CODES - 1)) begin
+                            lock_state <= LOCKED;
+                            flush      <= 1'b1;
+                        end
+                    end
+
+                LOCKED:
+                    if (code_error || slip || quiet_over) begin
+                        lock_state <= TRAIN;
+                        lock_lost  <= 1'b1;
+                        flush      <= 1'b1;
+                    end
+
+                default: lock_state <= TRAIN;
+            endcase
+        end
+    end
+
+    // TOKEN WRITER
+    // Tokens of one word go out in the three cycles before the next word: the first
+    // token, the second, then a pending lock or overflow error. While an overflow is
+    // pending, tokens are dropped so that its ERROR comes before anything newer. A reset
+    // leaves a lock error pending, which marks the break in the stream for the reader.
+    logic        emit;
+    logic [1:0]  slot;
+    logic        word_seen;
+    logic [15:0] second_held;
+    logic        second_pending;
+    logic        lost_pending, overflow_pending;
+    logic        want_write, write_valid, write_ready;
+    logic [15:0] write_data;
+    logic [9:0]  write_level;
+    logic        space;
+
+    // Room is judged from the level a cycle old, one word short of full, so that the
+    // FIFO's full flag stays off the token path.
+    always_ff @(posedge cam_clock)
+        space <= write_ready && !write_level[9] && !(&write_level[8:0]);
+
+    assign write_valid = want_write && space;
+
+    assign emit = (lock_state == LOCKED) && !flush;
+
+    always_comb begin
+        want_write = 1'b0;
+        write_data = first_token;
+        case (slot)
+            2'd0: begin
+                want_write = emit && first_valid && !overflow_pending;
+                write_data = first_token;
+            end
+            2'd1: begin
+                want_write = second_pending && !overflow_pending;
+                write_data = second_held;
+            end
+            default: begin
+                want_write = overflow_pending || lost_pending;
+                write_data = {TAG_ERROR, overflow_pending ? ERROR_OVERFLOW : ERROR_LOCK};
+            end
+        endcase
+    end
+
+    always_ff @(posedge cam_clock) begin
+        if (cam_reset) begin
+            slot             <= 2'd0;
+            word_seen        <= 1'b0;
+            second_pending   <= 1'b0;
+            second_held      <= '0;
+            lost_pending     <= 1'b1;
+            overflow_pending <= 1'b0;
+        end else begin
+            word_seen <= word_valid;
+            slot      <= (slot == 2'd2 || word_seen) ? 2'd0 : slot + 1'b1;
+
+            if (first_valid || second_valid) begin
+                second_pending <= emit && second_valid;
+                second_held    <= second_token;
+            end else if (slot == 2'd1) begin
+                second_pending <= 1'b0;
+            end
+
+            if (lock_lost)
+                lost_pending <= 1'b1;
+
+            // A pending error that finds no room simply waits; only lost tokens count.
+            if (want_write && !space && slot != 2'd2) begin
+                overflow_pending <= 1'b1;
+            end else if (want_write && space && slot == 2'd2) begin
+                if (overflow_pending)
+                    overflow_pending <= 1'b0;
+                else
+                    lost_pending <= 1'b0;
+            end
+        end
+    end
+
+    // TOKEN FIFO
+    logic [15:0] read_token;
+
+    async_fifo #(.WIDTH(16), .DEPTH_LOG2(9)) token_fifo (
+        .write_clock(cam_clock), .write_reset(cam_reset),
+        .write_valid(write_valid), .write_ready(write_ready), .write_data(write_data),
+        .write_level(write_level),
+        .read_clock(merge_clock), .read_reset(merge_reset),
+        .read_valid(rx_valid), .read_ready(rx_ready), .read_data(read_token),
+        .read_level());
+
+    assign rx_token = read_token;
+
+    // STATUS INTO MERGE_CLK
+    // The heartbeat toggles every eight cam_clk cycles, slow enough for a 90 MHz sampler.
+    logic [3:0] beat;
+
+    always_ff @(posedge cam_clock) begin
+        if (cam_reset)
+            beat <= '0;
+        else
+            beat <= beat + 1'b1;
+    end
+
+    sync_bits #(.WIDTH(2), .STAGES(2)) status_sync (
+        .clock(merge_clock), .reset(merge_reset),
+        .in({cam_locked, beat[3]}), .out({rx_locked, rx_heartbeat}));
+
+endmodule

@@ -1,0 +1,492 @@
+// Output line buffer, line completeness check and link encoder of one camera.
+module output_framer
+    import link_pkg::*;
+(
+    input  logic        merge_clock,
+    input  logic        merge_reset,
+    input  logic        d_valid,
+    input  logic [11:0] d,
+    input  logic [9:0]  d_row,
+    input  logic        d_last_col,
+    input  logic        camera_merged,         // the next output frame carries merged rows
+    input  logic [1:0]  camera_status,         // 0 live, 1 gray, 2 rejoining
+    input  logic [1:0]  header_context,
+    input  logic [15:0] header_sensor_frame,
+    input  logic [15:0] header_time,
+    input  logic [15:0] header_tone_min,
+    input  logic [15:0] header_tone_max,
+    output logic        line_missed,           // merge_clk pulse
+
+    input  logic        pix_clock,
+    input  logic        pix_reset,
+    input  logic        running,
+    input  logic        frame_start,
+    input  logic        line_start,
+    input  logic [15:0] line_number,
+    input  logic [15:0] word_number,
+    input  logic [15:0] frame_number,
+    input  logic [15:0] frame_width,
+    input  logic [15:0] frame_height,
+    output logic [11:0] out_word
+);
+
+    // LINE BUFFER
+    // Two slots of 512 words, three pixels to a word. Row y goes to slot y[0].
+    logic [35:0] buffer [1024];
+    logic        buffer_write;
+    logic [9:0]  write_address;
+    logic [35:0] write_word;
+    logic [9:0]  read_address;
+    logic [35:0] read_word;
+
+    always_ff @(posedge merge_clock)
+        if (buffer_write)
+            buffer[write_address] <= write_word;
+
+    always_ff @(posedge pix_clock)
+        read_word <= buffer[read_address];
+
+    // ==== MERGE_CLK SIDE ====
+
+    // SLOT OWNERSHIP
+    // A slot is taken at the first pixel of a row and given back by the reader. A release
+    // that arrives while the slot is still being written takes effect after the row ends.
+    logic [1:0]  slot_free, release_late;
+    logic        release_valid;
+    logic        release_slot;
+    logic        pix_in_reset;
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) pix_reset_sync (
+        .clock(merge_clock), .reset(1'b0), .in(pix_reset), .out(pix_in_reset));
+
+    // ROW WRITER
+    logic        row_open, row_writing, row_slot;
+    logic [9:0]  row_number;
+    logic [10:0] row_count;
+    logic [8:0]  row_address;
+    logic [1:0]  pack_count;
+    logic [23:0] pack_low;
+    logic        publish_request, publish_ready;
+    logic [20:0] publish_data;
+
+    always_ff @(posedge merge_clock) begin
+        if (merge_reset || pix_in_reset) begin
+            slot_free       <= 2'b11;
+            release_late    <= 2'b00;
+            row_open        <= 1'b0;
+            row_writing     <= 1'b0;
+            row_slot        <= 1'b0;
+            row_number      <= '0;
+            row_count       <= '0;
+            row_address     <= '0;
+            pack_count      <= '0;
+            pack_low        <= '0;
+            buffer_write    <= 1'b0;
+            write_address   <= '0;
+            write_word      <= '0;
+            publish_request <= 1'b0;
+            publish_data    <= '0;
+        end else begin
+            buffer_write <= 1'b0;
+
+            if (publish_request && publish_ready)
+                publish_request <= 1'b0;
+
+            if (release_valid) begin
+                if (row_writing && row_slot == release_slot)
+                    release_late[release_slot] <= 1'b1;
+                else
+                    slot_free[release_slot] <= 1'b1;
+            end
+
+            if (d_valid) begin
+                logic       writing, slot;
+                logic [1:0] count;
+                logic [8:0] address;
+                writing = row_writing;
+                slot    = row_slot;
+                count   = pack_count;
+                address = row_address;
+
+                // First pixel of a row: take its slot, or drop the row if the slot is busy.
+                if (!row_open) begin
+                    slot    = d_row[0];
+                    writing = slot_free[slot];
+                    count   = 2'd0;
+                    address = '0;
+                    if (writing)
+                        slot_free[slot] <= 1'b0;
+                    row_open    <= 1'b1;
+                    row_slot    <= slot;
+                    row_number  <= d_row;
+                    row_count   <= 11'd1;
+                end else begin
+                    row_count <= row_count + 1'b1;
+                end
+                row_writing <= writing;
+
+                // Pack and write
+                case (count)
+                    2'd0: pack_low[11:0]  <= d;
+                    2'd1: pack_low[23:12] <= d;
+                    default: ;
+                endcase
+                if (count == 2'd2 || d_last_col) begin
+                    buffer_write  <= writing;
+                    write_address <= {slot, address};
+                    write_word    <= {d, (count == 2'd1) ? d : pack_low[23:12],
+                                      (count == 2'd0) ? d : pack_low[11:0]};
+                    row_address   <= address + 1'b1;
+                    pack_count    <= 2'd0;
+                end else begin
+                    row_address   <= address;
+                    pack_count    <= count + 1'b1;
+                end
+
+                // Row end: publish what was written, or hand a late release back.
+                if (d_last_col) begin
+                    row_open    <= 1'b0;
+                    row_writing <= 1'b0;
+                    if (writing) begin
+                        publish_request <= 1'b1;
+                        publish_data    <= {row_open ? row_number : d_row,
+                                            row_open ? row_count + 1'b1 : 11'd1};
+                        if (release_late[slot] || (release_valid && release_slot == slot)) begin
+                            slot_free[slot]    <= 1'b1;
+                            release_late[slot] <= 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // CROSSINGS
+    logic        publish_valid;
+    logic [20:0] publish_received;
+    logic        bundle_valid;
+    logic [68:0] bundle_received;
+    logic        release_request, release_ready, release_data;
+    logic        miss_request, miss_ready;
+
+    handshake_sync #(.WIDTH(21)) publish_crossing (
+        .source_clock(merge_clock), .source_reset(merge_reset),
+        .source_valid(publish_request), .source_ready(publish_ready), .source_data(publish_data),
+        .destination_clock(pix_clock), .destination_reset(pix_reset),
+        .destination_valid(publish_valid), .destination_data(publish_received));
+
+    // The frame fields are resent without pause, so the pix_clk copy is never older
+    // than one round trip when the output frame starts.
+    handshake_sync #(.WIDTH(69)) bundle_crossing (
+        .source_clock(merge_clock), .source_reset(merge_reset),
+        .source_valid(1'b1), .source_ready(),
+        .source_data({camera_merged, camera_status, header_context, header_sensor_frame,
+                      header_time, header_tone_min, header_tone_max}),
+        .destination_clock(pix_clock), .destination_reset(pix_reset),
+        .destination_valid(bundle_valid), .destination_data(bundle_received));
+
+    handshake_sync #(.WIDTH(1)) release_crossing (
+        .source_clock(pix_clock), .source_reset(pix_reset),
+        .source_valid(release_request), .source_ready(release_ready), .source_data(release_data),
+        .destination_clock(merge_clock), .destination_reset(merge_reset),
+        .destination_valid(release_valid), .destination_data(release_slot));
+
+    handshake_sync #(.WIDTH(1)) miss_crossing (
+        .source_clock(pix_clock), .source_reset(pix_reset),
+        .source_valid(miss_request), .source_ready(miss_ready), .source_data(1'b0),
+        .destination_clock(merge_clock), .destination_reset(merge_reset),
+        .destination_valid(line_missed), .destination_data());
+
+    // ==== PIX_CLK SIDE ====
+
+    // FRAME FIELDS
+    logic [68:0] bundle;
+    logic        frame_merged, frame_gray;
+    logic [1:0]  frame_status;
+    logic [15:0] frame_counter;
+    logic [1:0]  frame_context;
+    logic [15:0] frame_sensor, frame_time, frame_tone_min, frame_tone_max;
+
+    always_ff @(posedge pix_clock) begin
+        if (pix_reset)
+            bundle <= {1'b0, STATUS_GRAY, 66'd0};
+        else if (bundle_valid)
+            bundle <= bundle_received;
+    end
+
+    // SLOT TABLE
+    logic [1:0]  slot_full;
+    logic [9:0]  slot_row [2];
+    logic [10:0] slot_count [2];
+
+    // ENCODER STAGE 1: POSITION
+    typedef enum logic [2:0] {IDLE, CODE, HEADER_BYTE, PIXEL, CRC_HIGH, CRC_LOW} kind_t;
+
+    kind_t       kind1;
+    logic [11:0] code1;
+    logic [1:0]  code_position1;
+    logic [3:0]  byte_index1;
+    logic [1:0]  sub_index1;
+    logic        line_gray;            // pixels of this line are gray
+    logic        status_gray;          // codes of this line carry the gray status
+    logic        line_slot;
+    logic [1:0]  pixel_sub;
+    logic [8:0]  pixel_word;
+    logic        release_pending, miss_pending;
+    logic        release_after_read;
+
+    logic        header_line, active_line, eof_line, pixel_position;
+    logic [15:0] row_index;
+    logic [15:0] pixel_end;
+    assign header_line    = running && line_number == 16'd0;
+    assign active_line    = running && line_number != 16'd0 && line_number <= frame_height;
+    assign eof_line       = running && line_number == frame_height + 1'b1;
+    assign row_index      = line_number - 1'b1;
+    assign pixel_end      = frame_width + 16'd4;
+    assign pixel_position = active_line && word_number >= 16'd4 && word_number < pixel_end;
+
+    // LINE DECISION
+    // A merged frame sends row y only if all of it is in the buffer when line y + 1 starts.
+    logic hit, send_row, miss;
+    assign hit = slot_full[row_index[0]] && slot_row[row_index[0]] == row_index[9:0]
+              && {5'd0, slot_count[row_index[0]]} == frame_width;
+    assign send_row = hit && frame_merged && !frame_gray;
+    assign miss     = frame_merged && !frame_gray && !hit;
+
+    function automatic logic [1:0] status_of(input logic gray, input logic [1:0] status);
+        return gray ? STATUS_GRAY : status;
+    endfunction
+
+    always_ff @(posedge pix_clock) begin
+        if (pix_reset) begin
+            kind1              <= IDLE;
+            code1              <= '0;
+            code_position1     <= '0;
+            byte_index1        <= '0;
+            sub_index1         <= '0;
+            line_gray          <= 1'b1;
+            status_gray        <= 1'b0;
+            line_slot          <= 1'b0;
+            pixel_sub          <= '0;
+            pixel_word         <= '0;
+            read_address       <= '0;
+            release_pending    <= 1'b0;
+            release_data       <= 1'b0;
+            release_after_read <= 1'b0;
+            miss_pending       <= 1'b0;
+            slot_full          <= 2'b00;
+            slot_row[0]        <= '0;
+            slot_row[1]        <= '0;
+            slot_count[0]      <= '0;
+            slot_count[1]      <= '0;
+            frame_merged       <= 1'b0;
+            frame_gray         <= 1'b0;
+            frame_status       <= STATUS_GRAY;
+            frame_counter      <= '0;
+            frame_context      <= '0;
+            frame_sensor       <= '0;
+            frame_time         <= '0;
+            frame_tone_min     <= '0;
+            frame_tone_max     <= '0;
+        end else begin
+            if (release_request && release_ready)
+                release_pending <= 1'b0;
+            if (miss_request && miss_ready)
+                miss_pending <= 1'b0;
+
+            if (publish_valid) begin
+                slot_full[publish_received[11]]  <= 1'b1;
+                slot_row[publish_received[11]]   <= publish_received[20:11];
+                slot_count[publish_received[11]] <= publish_received[10:0];
+            end
+
+            // Frame fields, taken once at the start of each output frame
+            if (frame_start) begin
+                frame_merged   <= bundle[68];
+                frame_status   <= bundle[67:66];
+                frame_gray     <= 1'b0;
+                frame_counter  <= frame_number;
+                frame_context  <= bundle[68] ? bundle[65:64] : 2'd0;
+                frame_sensor   <= bundle[68] ? bundle[63:48] : 16'd0;
+                frame_time     <= bundle[68] ? bundle[47:32] : 16'd0;
+                frame_tone_min <= bundle[68] ? bundle[31:16] : 16'd0;
+                frame_tone_max <= bundle[68] ? bundle[15:0]  : 16'd0;
+            end
+
+            // Every active line empties its slot: a row that missed its line is stale.
+            if (line_start && active_line) begin
+                line_slot   <= row_index[0];
+                line_gray   <= !send_row;
+                status_gray <= frame_gray || miss;
+                if (miss) begin
+                    frame_gray   <= 1'b1;
+                    miss_pending <= 1'b1;
+                end
+                slot_full[row_index[0]] <= publish_valid && publish_received[11] == row_index[0];
+                if (send_row) begin
+                    release_after_read <= 1'b1;
+                end else begin
+                    release_pending <= 1'b1;
+                    release_data    <= row_index[0];
+                end
+            end
+
+            // Word kind at this position
+            kind1          <= IDLE;
+            code_position1 <= word_number[1:0];
+            if (header_line) begin
+                if (word_number < 16'd8) begin
+                    kind1 <= CODE;
+                    code1 <= code_word(word_number < 16'd4 ? CODE_SOF : CODE_SOH, frame_status);
+                end else if (word_number < 16'd24) begin
+                    kind1       <= HEADER_BYTE;
+                    byte_index1 <= 4'(word_number - 16'd8);
+                end else if (word_number == 16'd24) begin
+                    kind1 <= CRC_HIGH;
+                end else if (word_number == 16'd25) begin
+                    kind1 <= CRC_LOW;
+                end else if (word_number < 16'd30) begin
+                    kind1          <= CODE;
+                    code1          <= code_word(CODE_EOL, frame_status);
+                    code_position1 <= 2'(word_number - 16'd26);
+                end
+            end else if (active_line) begin
+                if (word_number < 16'd4) begin
+                    kind1 <= CODE;
+                    code1 <= code_word(CODE_SOL, status_of(status_gray, frame_status));
+                end else if (word_number < pixel_end) begin
+                    kind1 <= PIXEL;
+                end else if (word_number == pixel_end) begin
+                    kind1 <= CRC_HIGH;
+                end else if (word_number == pixel_end + 16'd1) begin
+                    kind1 <= CRC_LOW;
+                end else if (word_number < pixel_end + 16'd6) begin
+                    kind1          <= CODE;
+                    code1          <= code_word(CODE_EOL, status_of(status_gray, frame_status));
+                    code_position1 <= 2'(word_number - pixel_end - 16'd2);
+                end
+            end else if (eof_line) begin
+                if (word_number < 16'd4) begin
+                    kind1 <= CODE;
+                    code1 <= code_word(CODE_EOF, status_of(frame_gray, frame_status));
+                end
+            end
+
+            // Buffer address, three pixels to a word
+            if (line_start) begin
+                pixel_sub  <= '0;
+                pixel_word <= '0;
+            end else if (pixel_position) begin
+                read_address <= {line_slot, pixel_word};
+                sub_index1   <= pixel_sub;
+                if (pixel_sub == 2'd2) begin
+                    pixel_sub  <= '0;
+                    pixel_word <= pixel_word + 1'b1;
+                end else begin
+                    pixel_sub <= pixel_sub + 1'b1;
+                end
+
+                // The writer is slower than the reader, so once the third word is being
+                // fetched the slot can go back without the writer overtaking.
+                if (release_after_read && pixel_word == 9'd2) begin
+                    release_after_read <= 1'b0;
+                    release_pending    <= 1'b1;
+                    release_data       <= line_slot;
+                end
+            end
+        end
+    end
+
+    // ENCODER STAGE 2: BUFFER READ
+    kind_t       kind2;
+    logic [11:0] code2;
+    logic [1:0]  code_position2;
+    logic [3:0]  byte_index2;
+    logic [1:0]  sub_index2;
+    logic        gray2;
+
+    always_ff @(posedge pix_clock) begin
+        if (pix_reset) begin
+            kind2          <= IDLE;
+            code2          <= '0;
+            code_position2 <= '0;
+            byte_index2    <= '0;
+            sub_index2     <= '0;
+            gray2          <= 1'b1;
+        end else begin
+            kind2          <= kind1;
+            code2          <= code1;
+            code_position2 <= code_position1;
+            byte_index2    <= byte_index1;
+            sub_index2     <= sub_index1;
+            gray2          <= line_gray;
+        end
+    end
+
+    // ENCODER STAGE 3: OUTPUT WORD AND CRC
+    logic [7:0]  header_byte;
+    logic [11:0] pixel;
+    logic [15:0] crc;
+
+    always_comb begin
+        case (byte_index2)
+            4'd0:    header_byte = frame_counter[15:8];
+            4'd1:    header_byte = frame_counter[7:0];
+            4'd2:    header_byte = {6'd0, frame_context};
+            4'd3:    header_byte = {6'd0, frame_status};
+            4'd4:    header_byte = frame_sensor[15:8];
+            4'd5:    header_byte = frame_sensor[7:0];
+            4'd6:    header_byte = frame_time[15:8];
+            4'd7:    header_byte = frame_time[7:0];
+            4'd8:    header_byte = frame_width[15:8];
+            4'd9:    header_byte = frame_width[7:0];
+            4'd10:   header_byte = frame_height[15:8];
+            4'd11:   header_byte = frame_height[7:0];
+            4'd12:   header_byte = frame_tone_min[15:8];
+            4'd13:   header_byte = frame_tone_min[7:0];
+            4'd14:   header_byte = frame_tone_max[15:8];
+            default: header_byte = frame_tone_max[7:0];
+        endcase
+
+        case (sub_index2)
+            2'd0:    pixel = read_word[11:0];
+            2'd1:    pixel = read_word[23:12];
+            default: pixel = read_word[35:24];
+        endcase
+        if (gray2)
+            pixel = GRAY_PIXEL;
+    end
+
+    always_ff @(posedge pix_clock) begin
+        if (pix_reset) begin
+            out_word <= IDLE_WORD;
+            crc      <= 16'hFFFF;
+        end else begin
+            case (kind2)
+                CODE: begin
+                    crc <= 16'hFFFF;
+                    case (code_position2)
+                        2'd0:    out_word <= SYNC_FIRST;
+                        2'd3:    out_word <= code2;
+                        default: out_word <= SYNC_ZERO;
+                    endcase
+                end
+                HEADER_BYTE: begin
+                    out_word <= {PAYLOAD_HIGH, header_byte};
+                    crc      <= crc_update(crc, {PAYLOAD_HIGH, header_byte});
+                end
+                PIXEL: begin
+                    out_word <= pixel;
+                    crc      <= crc_update(crc, pixel);
+                end
+                CRC_HIGH: out_word <= {PAYLOAD_HIGH, crc[15:8]};
+                CRC_LOW:  out_word <= {PAYLOAD_HIGH, crc[7:0]};
+                default:  out_word <= IDLE_WORD;
+            endcase
+        end
+    end
+
+    assign release_request = release_pending;
+    assign miss_request    = miss_pending;
+
+endmodule

@@ -1,0 +1,227 @@
+import argparse
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
+
+from model import link  # noqa: E402
+
+BUILD = ROOT / "build" / "link" / "output"
+SOURCES = ["sim/ecp5/oddrx1f.v", "rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv",
+           "rtl/common/async_fifo.sv", "rtl/common/handshake_sync.sv", "rtl/link/link_pkg.sv",
+           "rtl/link/output_timing.sv", "rtl/link/output_framer.sv", "rtl/link/link_serializer_core.sv", "rtl/link/link_serializer.sv",
+           "tb/unit/link/link_output_tb.sv"]
+
+GEOMETRY = link.Geometry(16, 4, 96, 12)
+LEAD = 4
+FRAMES = 6
+LOST, STORE1, MERGE = "lost", "store1", "merge"
+
+# CAMERA PLANS
+# Per frame: state, and for merged frames the rows that are late, cut short or early.
+# A late row starts during its own output line, a short row has 10 pixels, and an early
+# row is written two lines ahead, while its slot still holds an unread row.
+PLANS = {
+    0: {k: (MERGE, {}) for k in range(FRAMES)},
+    1: {0: (LOST, {}), 1: (LOST, {}), 2: (STORE1, {}), 3: (MERGE, {}), 4: (MERGE, {}), 5: (MERGE, {})},
+    2: {0: (MERGE, {}), 1: (MERGE, {}), 2: (MERGE, {2: "missing"}), 3: (LOST, {}), 4: (MERGE, {}),
+        5: (MERGE, {})},
+    3: {0: (MERGE, {}), 1: (MERGE, {1: "late"}), 2: (MERGE, {}), 3: (MERGE, {2: "short"}),
+        4: (MERGE, {3: "early"}), 5: (MERGE, {})},
+}
+
+
+def pix_time(frame, line, word=0):
+    return (LEAD + frame * GEOMETRY.frame_lines + line) * GEOMETRY.line_length + word
+
+
+def build(seed):
+    rng = random.Random(seed)
+    stimulus, expected, missed = {}, {}, {}
+    for camera, plan in PLANS.items():
+        records = []
+        frames = []
+        misses = 0
+        first_merge = True
+        for frame in range(FRAMES):
+            state, faults = plan[frame]
+            merged = state == MERGE
+            status = {LOST: link.GRAY, STORE1: link.REJOINING}.get(state, link.LIVE)
+            if merged and first_merge:
+                status = link.REJOINING
+            first_merge = first_merge and not merged
+            context, sensor, time_us = frame % 3, 200 + 7 * camera + frame, 8000 >> (frame % 3)
+            tone_min, tone_max = -12000 + camera * 100 + frame, 3000 + frame
+            records.append((frame * GEOMETRY.frame_lines * GEOMETRY.line_length + 5,
+                            f"B {{}} {int(merged)} {status} {context} {sensor} {time_us} "
+                            f"{tone_min & 0xFFFF} {tone_max & 0xFFFF}"))
+
+            image = [[rng.randint(1, 0xFFE) for _ in range(GEOMETRY.active_width)]
+                     for _ in range(GEOMETRY.active_height)]
+            for row in range(GEOMETRY.active_height):
+                fault = faults.get(row)
+                if fault == "missing":
+                    continue
+                start = pix_time(frame, row, 20)
+                pixels = image[row]
+                if fault == "late":
+                    start = pix_time(frame, row + 1, 20)
+                elif fault == "short":
+                    pixels = pixels[:10]
+                elif fault == "early":
+                    start = pix_time(frame, row - 2, 40)
+                records.append((start, f"R {{}} {row} {len(pixels)} " + " ".join(f"{p:03x}" for p in pixels)))
+
+            # Expected lines of this output frame
+            if merged:
+                header = link.output_header(frame, context, status, sensor, time_us, GEOMETRY,
+                                            tone_min, tone_max)
+                lines = {0: link.header_line(header, status)}
+                gray_from = min((row for row in faults), default=None)
+                for row in range(GEOMETRY.active_height):
+                    if gray_from is not None and row >= gray_from:
+                        lines[row + 1] = link.active_line([0x800] * GEOMETRY.active_width, link.GRAY)
+                    else:
+                        lines[row + 1] = link.active_line(image[row], status)
+                lines[GEOMETRY.eof_line] = link.eof_line(link.GRAY if gray_from is not None else status)
+                misses += gray_from is not None
+            else:
+                header = link.output_header(frame, 0, status, 0, 0, GEOMETRY, 0, 0)
+                lines = link.frame_lines(header, [[0x800] * GEOMETRY.active_width] * GEOMETRY.active_height,
+                                         GEOMETRY, status)
+            frames += [int(w) for w in link.frame_words(lines, GEOMETRY)]
+
+        # The camera is lost after the last planned frame, so the run ends without misses.
+        records.append((FRAMES * GEOMETRY.frame_lines * GEOMETRY.line_length + 5,
+                        f"B {{}} 0 {link.GRAY} 0 0 0 0 0"))
+        records.sort(key=lambda r: r[0])
+        stimulus[camera] = "".join(f"{text.split(' ', 1)[0]} {start} {text.split(' ', 2)[2]}\n"
+                                   for start, text in records)
+        expected[camera] = frames
+        missed[camera] = misses
+    return stimulus, expected, missed
+
+
+# DECODE
+def decode(capture, output):
+    pair0, pair1 = [], []
+    for line in capture:
+        nibble = int(line[output], 16)
+        pair0 += [(nibble >> 3) & 1, (nibble >> 2) & 1]
+        pair1 += [(nibble >> 1) & 1, nibble & 1]
+    streams = []
+    for phase in range(3):
+        words = []
+        for start in range(phase * 2, len(pair0) - 5, 6):
+            high = int("".join(map(str, pair0[start:start + 6])), 2)
+            low = int("".join(map(str, pair1[start:start + 6])), 2)
+            words.append((high << 6) | low)
+        streams.append(words)
+    sof = link.sync(link.SOF, link.REJOINING)[:3]
+    for phase, words in enumerate(streams):
+        for index in range(len(words) - 3):
+            if words[index:index + 3] == sof and words[index + 3] & 0xF00 == 0xA00:
+                return phase, index, words
+    return None, None, None
+
+
+def check(capture, expected, missed, log):
+    problems = []
+    starts = []
+    for output in range(4):
+        phase, start, words = decode(capture, output)
+        if words is None:
+            problems.append(f"output {output}: no SOF found")
+            continue
+        starts.append(phase + 3 * start)
+        if any(w != link.IDLE for w in words[:start]):
+            problems.append(f"output {output}: words before frame 0 are not all idle")
+        received = words[start:start + len(expected[output])]
+        if len(received) < len(expected[output]):
+            problems.append(f"output {output}: only {len(received)} of {len(expected[output])} words")
+        mismatches = [i for i, (a, b) in enumerate(zip(received, expected[output])) if a != b]
+        if mismatches:
+            first = mismatches[0]
+            frame, rest = divmod(first, GEOMETRY.frame_words)
+            line, word = divmod(rest, GEOMETRY.line_length)
+            problems.append(f"output {output}: {len(mismatches)} words differ, first at frame {frame} "
+                            f"line {line} word {word}: {received[first]:03x} against {expected[output][first]:03x}")
+    if len(set(starts)) > 1:
+        problems.append(f"outputs start frame 0 at different bit cycles: {starts}")
+
+    totals = {int(c): int(n) for c, n in re.findall(r"MISSED_TOTAL (\d) (\d+)", log)}
+    for camera in range(4):
+        if totals.get(camera) != missed[camera]:
+            problems.append(f"camera {camera}: {totals.get(camera)} line_missed pulses, expected {missed[camera]}")
+    if "CLOCK_ERRORS 0" not in log:
+        problems.append("forwarded clock is not high then low in every bit cycle")
+
+    triggers = [(int(t), int(w)) for t, w in re.findall(r"TRIGGER (-?\d+) (\d+)", log)]
+    wanted = [(k * GEOMETRY.frame_lines * GEOMETRY.line_length, 16) for k in range(len(triggers))]
+    if len(triggers) < FRAMES or triggers != wanted:
+        problems.append(f"triggers {triggers[:4]}..., expected {wanted[:4]}...")
+    frame_starts = [(int(t), int(k)) for t, k in re.findall(r"FRAME_START (\d+) (\d+)", log)]
+    wanted = [(pix_time(k, 0), k) for k in range(len(frame_starts))]
+    if len(frame_starts) < FRAMES or frame_starts != wanted:
+        problems.append(f"frame starts {frame_starts[:3]}..., expected {wanted[:3]}...")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="output framer and serializer unit test")
+    parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--break-expectation", action="store_true",
+                        help="alter one expected word, so that the check must fail")
+    options = parser.parse_args()
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    stimulus, expected, missed = build(options.seed)
+    if options.break_expectation:
+        expected[0][GEOMETRY.frame_words + GEOMETRY.line_length * 2 + 7] ^= 0x010
+    for camera, text in stimulus.items():
+        (BUILD / f"stimulus_c{camera}.txt").write_text(text)
+    capture_file = BUILD / "capture.txt"
+    if capture_file.exists():
+        capture_file.unlink()
+
+    sources = [str(ROOT / s) for s in SOURCES]
+    if options.simulator == "icarus":
+        binary = BUILD / "output.vvp"
+        subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "link_output_tb"] + sources,
+                       check=True, stderr=subprocess.DEVNULL)
+        command = ["vvp", "-n", str(binary)]
+    else:
+        subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                        "--top-module", "link_output_tb", "-Mdir", str(BUILD / "verilator"),
+                        "-o", "output_tb"] + sources, check=True, stdout=subprocess.DEVNULL)
+        command = [str(BUILD / "verilator" / "output_tb")]
+    arguments = [f"+stimulus={BUILD}/stimulus_c", f"+capture={capture_file}",
+                 f"+width={GEOMETRY.active_width}", f"+height={GEOMETRY.active_height}",
+                 f"+line_length={GEOMETRY.line_length}", f"+frame_lines={GEOMETRY.frame_lines}",
+                 f"+lead={LEAD}", f"+frames={FRAMES}"]
+    result = subprocess.run(command + arguments, capture_output=True, text=True, timeout=1800)
+    log = result.stdout + result.stderr
+    (BUILD / "output.log").write_text(log)
+
+    problems = []
+    if result.returncode != 0 or "DONE" not in log:
+        problems.append(f"simulation did not finish (exit {result.returncode})")
+    capture = capture_file.read_text().split() if capture_file.exists() else []
+    if not capture:
+        problems.append("no capture written")
+    else:
+        problems += check(capture, expected, missed, log)
+    for problem in problems:
+        print(f"    {problem}")
+    print(f"{'PASS' if not problems else 'FAIL'} output: {FRAMES} frames on 4 outputs, "
+          f"line_missed {[missed[c] for c in range(4)]}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
