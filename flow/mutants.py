@@ -145,7 +145,7 @@ def run(rows, work, timeout):
             shutil.copy2(ROOT / name, target)
 
         path = copy / row["file"]
-        lines = path.read_text().split("\n")
+        lines = path.read_text().split("\n") if path.exists() else []
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index] != row["original"]:
             print(f"FAIL {row['id']}: line {row['line']} of {row['file']} is gone or changed")

@@ -20,7 +20,12 @@ def random_params(rng):
                              tone_min_default=low, tone_max_default=high)
 
 
-def random_q(rng, height, width, kind):
+def random_q(rng, height, width, kind, tau):
+    if kind == "lns_edge":
+        # Distances of 16368 to 16415 from tau reach both sides of the LNS table's end
+        distance = rng.integers(16368, 16416, size=(height, width))
+        sign = rng.choice([-1, 1], size=(height, width))
+        return np.clip(tau + sign * distance, -32768, 32767).astype(np.int64)
     if kind == "flat":
         return np.full((height, width), int(rng.integers(-12000, 8000)), dtype=np.int64)
     if kind == "extreme":
@@ -40,10 +45,12 @@ def build(seed, count):
         height = int(rng.choice([1, 3, 6]))
         first = rejoin or rng.random() < 0.15
         abort = index < count - 1 and rng.random() < 0.1
+        mp = random_params(rng)
+        kind = str(rng.choice(["noise", "noise", "flat", "extreme", "lns_edge"]))
         frames.append({
             "width": width, "height": height, "first": first, "abort": abort,
-            "mp": random_params(rng),
-            "q": random_q(rng, height, width, str(rng.choice(["noise", "noise", "flat", "extreme"]))),
+            "mp": mp,
+            "q": random_q(rng, height, width, kind, mp.log_tau),
             "counter": int(rng.integers(0, 65536)), "context": index % 3,
             "time": int(rng.integers(1, 65536)), "early_setup": rng.random() < 0.3,
             "sent": int(rng.integers(1, width * height)) if abort else width * height})
