@@ -135,7 +135,7 @@ module camera_controller
 
     // SLOT TABLE
     logic           slot_valid [3];
-    param_set_t     slot_params [3];
+    param_set_t [2:0] slot_params;
 
     // PARAMETER SETS
     camera_params_t current_params, staged_params;
@@ -284,7 +284,7 @@ module camera_controller
             PARSE_LINE: begin
                 if (!enable) begin
                     parser_fault = 1'b1;
-                    parse_next   = line_short ? PARSE_PAD : PARSE_GAP;
+                    parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
                 end else if (rx_valid) begin
                     case (tag)
                         TAG_PIXEL: begin
@@ -302,11 +302,11 @@ module camera_controller
                             take         = 1'b1;
                             crc_bad      = tag == TAG_EOL_BAD;
                             parser_fault = tag == TAG_EOL_BAD || pixel_in_range;
-                            parse_next   = line_short ? PARSE_PAD : PARSE_GAP;
+                            parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
                         end
                         TAG_SOL, TAG_SOF, TAG_EOF: begin
                             parser_fault = 1'b1;
-                            parse_next   = line_short ? PARSE_PAD : PARSE_GAP;
+                            parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
                         end
                         TAG_ERROR: begin
                             take        = 1'b1;

@@ -26,19 +26,19 @@ package camera_pkg;
 
     // Register reset values, used until the first commit arrives.
     localparam camera_params_t DEFAULT_PARAMS = '{
-        black:        12'd168,
-        hat_low:      12'd16,
-        hat_high:     12'd3900,
-        log_gain:     -16'sd1718,
-        log_read_var: 16'sd659,
-        table_copy:   1'b0,
-        merge: '{
-            deghost_k2:       16'sd5179,
-            vote:             4'd4,
-            log_tau:          -16'sd11264,
-            tone_floor:       16'sd1024,
-            tone_min_default: -16'sd14336,
-            tone_max_default: 16'sd3072
+        12'd168,
+        12'd16,
+        12'd3900,
+        -16'sd1718,
+        16'sd659,
+        1'b0,
+        '{
+            16'sd5179,
+            4'd4,
+            -16'sd11264,
+            16'sd1024,
+            -16'sd14336,
+            16'sd3072
         }
     };
 

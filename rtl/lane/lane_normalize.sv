@@ -196,9 +196,11 @@ module lane_normalize
             else
                 level_h[k] <= (pick_low[k] < pick_high[k]) ? pick_low[k] : pick_high[k];
         end
-        level_saturated <= pick_saturated;
-        level_black     <= pick_black;
-        level_set       <= pick_set;
+        for (int k = 0; k < 3; k++) begin
+            level_saturated[k] <= pick_saturated[k];
+            level_black[k]     <= pick_black[k];
+        end
+        level_set <= pick_set;
         if (reset)
             level_slot.valid <= 1'b0;
     end
@@ -215,10 +217,10 @@ module lane_normalize
     always_ff @(posedge clock) begin
         term_slot      <= level_slot;
         term_k2        <= level_k2;
-        term_h         <= level_h;
-        term_saturated <= level_saturated;
-        term_black     <= level_black;
         for (int k = 0; k < 3; k++) begin
+            term_h[k]         <= level_h[k];
+            term_saturated[k] <= level_saturated[k];
+            term_black[k]     <= level_black[k];
             term_x[k]     <= sat16(19'(level[k]) - 19'(level_set[k].log_time));
             term_gain[k]  <= sat16(19'(level_set[k].log_gain) - 19'(level[k]));
             term_noise[k] <= sat16(19'(level_set[k].log_read_var) - 19'(level[k]) - 19'(level[k]));
@@ -240,11 +242,11 @@ module lane_normalize
     always_ff @(posedge clock) begin
         index_slot      <= term_slot;
         index_k2        <= term_k2;
-        index_x         <= term_x;
-        index_h         <= term_h;
-        index_saturated <= term_saturated;
-        index_black     <= term_black;
         for (int k = 0; k < 3; k++) begin
+            index_x[k]          <= term_x[k];
+            index_h[k]          <= term_h[k];
+            index_saturated[k]  <= term_saturated[k];
+            index_black[k]      <= term_black[k];
             index_difference[k] <= 17'(term_gain[k]) - 17'(term_noise[k]);
             index_larger[k]     <= (term_gain[k] > term_noise[k]) ? term_gain[k] : term_noise[k];
         end
@@ -287,12 +289,14 @@ module lane_normalize
     always_ff @(posedge clock) begin
         table_slot      <= index_slot;
         table_k2        <= index_k2;
-        table_x         <= index_x;
-        table_larger    <= index_larger;
-        table_far       <= lns_far;
-        table_h         <= index_h;
-        table_saturated <= index_saturated;
-        table_black     <= index_black;
+        for (int k = 0; k < 3; k++) begin
+            table_x[k]         <= index_x[k];
+            table_larger[k]    <= index_larger[k];
+            table_far[k]       <= lns_far[k];
+            table_h[k]         <= index_h[k];
+            table_saturated[k] <= index_saturated[k];
+            table_black[k]     <= index_black[k];
+        end
         if (reset)
             table_slot.valid <= 1'b0;
     end
@@ -311,13 +315,14 @@ module lane_normalize
     always_ff @(posedge clock) begin
         sum_slot      <= table_slot;
         sum_k2        <= table_k2;
-        sum_x         <= table_x;
-        sum_larger    <= table_larger;
-        sum_h         <= table_h;
-        sum_saturated <= table_saturated;
-        sum_black     <= table_black;
-        for (int k = 0; k < 3; k++)
-            sum_lns[k] <= table_far[k] ? 10'd0 : lns_value[k];
+        for (int k = 0; k < 3; k++) begin
+            sum_x[k]         <= table_x[k];
+            sum_larger[k]    <= table_larger[k];
+            sum_lns[k]       <= table_far[k] ? 10'd0 : lns_value[k];
+            sum_h[k]         <= table_h[k];
+            sum_saturated[k] <= table_saturated[k];
+            sum_black[k]     <= table_black[k];
+        end
         if (reset)
             sum_slot.valid <= 1'b0;
     end
@@ -326,11 +331,13 @@ module lane_normalize
         out_slot       <= sum_slot;
         out_deghost_k2 <= sum_k2;
         for (int k = 0; k < 3; k++) begin
-            out_exposure[k].x         <= sum_x[k];
-            out_exposure[k].lv        <= sat16(19'(sum_larger[k]) + 19'(sum_lns[k]));
-            out_exposure[k].h         <= sum_h[k];
-            out_exposure[k].saturated <= sum_saturated[k];
-            out_exposure[k].black     <= sum_black[k];
+            exposure_t result;
+            result.x         = sum_x[k];
+            result.lv        = sat16(19'(sum_larger[k]) + 19'(sum_lns[k]));
+            result.h         = sum_h[k];
+            result.saturated = sum_saturated[k];
+            result.black     = sum_black[k];
+            out_exposure[k] <= result;
         end
         if (reset)
             out_slot.valid <= 1'b0;

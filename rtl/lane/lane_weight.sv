@@ -34,23 +34,42 @@ module lane_weight
     carry_t carry [STAGES + 1];
 
     always_comb begin
-        carry[0].slot             = in_slot;
-        carry[0].k2               = in_deghost_k2;
-        carry[0].middle_saturated = in_exposure[MIDDLE].saturated;
-        carry[0].middle_black     = in_exposure[MIDDLE].black;
-        for (int k = 0; k < 3; k++) begin
-            carry[0].x[k] = in_exposure[k].x;
-            carry[0].h[k] = in_exposure[k].h;
-        end
+        carry_t start;
+        start.slot             = in_slot;
+        start.x                = {in_exposure[SHORT].x, in_exposure[MIDDLE].x, in_exposure[LONG].x};
+        start.h                = {in_exposure[SHORT].h, in_exposure[MIDDLE].h, in_exposure[LONG].h};
+        start.middle_saturated = in_exposure[MIDDLE].saturated;
+        start.middle_black     = in_exposure[MIDDLE].black;
+        start.k2               = in_deghost_k2;
+        carry[0] = start;
     end
 
     for (genvar stage = 0; stage < STAGES; stage++) begin : carry_stages
         always_ff @(posedge clock) begin
-            carry[stage + 1] <= carry[stage];
+            carry_t next;
+            next = carry[stage];
             if (reset)
-                carry[stage + 1].slot.valid <= 1'b0;
+                next.slot.valid = 1'b0;
+            carry[stage + 1] <= next;
         end
     end
+
+    // Whole-word taps of the carry chain, because Icarus cannot select a member
+    // of an unpacked array element.
+    /* verilator lint_off UNUSEDSIGNAL */
+    carry_t carry_5;
+    carry_t carry_6;
+    carry_t carry_7;
+    carry_t carry_last;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign carry_5    = carry[5];
+    assign carry_6    = carry[6];
+    assign carry_7    = carry[7];
+    assign carry_last = carry[STAGES];
+
+    logic [2:0][8:0] h_6;
+    assign h_6 = carry_6.h;
 
     // Index 0 is the long exposure against the middle, 1 the short one
     function automatic int other(input int j);
@@ -79,7 +98,8 @@ module lane_weight
             lv_larger[j]     <= (value[other(j)] > value[MIDDLE]) ? value[other(j)] : value[MIDDLE];
         end
 
-        lv <= value;
+        for (int k = 0; k < 3; k++)
+            lv[k] <= value[k];
 
         if (nonzero[LONG] && (!nonzero[MIDDLE] || value[LONG] <= value[MIDDLE])
                           && (!nonzero[SHORT] || value[LONG] <= value[SHORT]))
@@ -190,8 +210,10 @@ module lane_weight
             lns_larger_4[j]     <= lns_larger_3[j];
             lns_term[j]         <= lns_far_3[j] ? 10'd0 : lns_value[j];
         end
-        exp_shift_4 <= exp_shift;
-        exp_zero_4  <= exp_zero;
+        for (int k = 0; k < 3; k++) begin
+            exp_shift_4[k] <= exp_shift[k];
+            exp_zero_4[k]  <= exp_zero[k];
+        end
     end
 
     logic [9:0] mantissa [2];
@@ -217,9 +239,11 @@ module lane_weight
             negative_5[j] <= negative_4[j];
             positive_5[j] <= positive_4[j];
         end
-        exp_value_5 <= exp_value;
-        exp_shift_5 <= exp_shift_4;
-        exp_zero_5  <= exp_zero_4;
+        for (int k = 0; k < 3; k++) begin
+            exp_value_5[k] <= exp_value[k];
+            exp_shift_5[k] <= exp_shift_4[k];
+            exp_zero_5[k]  <= exp_zero_4[k];
+        end
     end
 
     // STAGE 6: THRESHOLD, LOG OF THE DIFFERENCE AND EXPONENTIAL
@@ -232,7 +256,7 @@ module lane_weight
     always_ff @(posedge clock) begin
         for (int j = 0; j < 2; j++) begin
             twice_log[j]   <= 17'({leading_5[j], mantissa[j], 1'b0});
-            threshold_6[j] <= 18'(carry[5].k2) + 18'(lns_sum[j]) + 18'sd20480;
+            threshold_6[j] <= 18'(carry_5.k2) + 18'(lns_sum[j]) + 18'sd20480;
             negative_6[j]  <= negative_5[j];
             positive_6[j]  <= positive_5[j];
         end
@@ -248,29 +272,29 @@ module lane_weight
         for (int j = 0; j < 2; j++) begin
             logic big;
             big = $signed({1'b0, twice_log[j]}) > threshold_6[j];
-            if (carry[6].h[other(j)] == 9'd0 || !(negative_6[j] || positive_6[j]))
+            if (h_6[other(j)] == 9'd0 || !(negative_6[j] || positive_6[j]))
                 flag[j] <= 1'b0;
-            else if (carry[6].middle_saturated)
+            else if (carry_6.middle_saturated)
                 flag[j] <= big && negative_6[j];
-            else if (carry[6].middle_black)
+            else if (carry_6.middle_black)
                 flag[j] <= big && positive_6[j];
             else
                 flag[j] <= big;
         end
         for (int k = 0; k < 3; k++)
-            product[k] <= carry[6].h[k] * scale[k];
+            product[k] <= h_6[k] * scale[k];
     end
 
     // STAGE 8: OUTPUT
     always_ff @(posedge clock) begin
-        out_flag_long  <= flag[0] && carry[7].slot.real_pixel;
-        out_flag_short <= flag[1] && carry[7].slot.real_pixel;
+        out_flag_long  <= flag[0] && carry_7.slot.real_pixel;
+        out_flag_short <= flag[1] && carry_7.slot.real_pixel;
         for (int k = 0; k < 3; k++)
             out_weight[k] <= 19'(product[k] >> 5);
-        out_x                <= carry[7].x;
-        out_middle_saturated <= carry[7].middle_saturated;
+        out_x                <= carry_7.x;
+        out_middle_saturated <= carry_7.middle_saturated;
     end
 
-    assign out_slot = carry[STAGES].slot;
+    assign out_slot = carry_last.slot;
 
 endmodule

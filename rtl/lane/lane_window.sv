@@ -175,10 +175,13 @@ module lane_window
 
     for (genvar camera_index = 0; camera_index < 2; camera_index++) begin : memories
         flag_word_t flag_data;
+        logic       flag_write_here;
+
+        assign flag_write_here = c_slot.valid && c_slot.camera == camera_index;
 
         lane_delay_ram #(.WIDTH($bits(flag_word_t)), .DEPTH(MAX_WIDTH)) flag_line (
             .clock         (clock),
-            .write         (c_slot.valid && c_slot.camera == camera_index),
+            .write         (flag_write_here),
             .write_address (c_line_address),
             .write_data    (flag_write),
             .read_address  (line_pointer[camera_index]),
@@ -259,12 +262,16 @@ module lane_window
         centre_t    centre;
         logic [2:0] right [2];
         logic [2:0] rows;
+        logic [1:0] row_above;
+        logic [1:0] row_centre;
 
-        centre = vote_centre[c_slot.camera];
+        centre     = vote_centre[c_slot.camera];
+        row_above  = c_word.flags_above;
+        row_centre = c_word.flags;
         rows   = {!centre.first_row, 1'b1, !centre.last_row};
         for (int f = 0; f < 2; f++) begin
             logic [2:0] left, middle;
-            right[f] = {c_word.flags_above[1 - f], c_word.flags[1 - f], c_flags[1 - f]};
+            right[f] = {row_above[1 - f], row_centre[1 - f], c_flags[1 - f]};
             left     = vote_left[c_slot.camera][f];
             middle   = vote_middle[c_slot.camera][f];
             d_count[f] <= count_ones({left & rows & {3{!centre.first_col}},
@@ -345,10 +352,13 @@ module lane_window
 
     for (genvar camera_index = 0; camera_index < 2; camera_index++) begin : vote_lines
         logic [3:0] vote_data;
+        logic       vote_write_here;
+
+        assign vote_write_here = g_slot.valid && g_slot.camera == camera_index;
 
         lane_delay_ram #(.WIDTH(4), .DEPTH(MAX_WIDTH)) vote_line (
             .clock         (clock),
-            .write         (g_slot.valid && g_slot.camera == camera_index),
+            .write         (vote_write_here),
             .write_address (g_line_address),
             .write_data    (vote_write),
             .read_address  (e_line_address),

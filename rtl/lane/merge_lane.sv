@@ -62,19 +62,21 @@ module merge_lane
     // Flush steps are inserted only between frames. Inside an open frame they
     // would break the raster order of the windows, so a new frame that starts
     // early pushes the previous one out with its own pixels instead.
-    logic        accept;
-    logic        frame_start;
-    logic        frame_end;
-    logic [11:0] flush_count [2];
-    logic        frame_open [2];
-    logic [1:0]  frame_tag [2];
-    logic [3:0]  vote_threshold [2][2];
-    logic [1:0]  pixel_tag;
+    logic          accept;
+    logic          frame_start;
+    logic          frame_end;
+    logic [11:0]   flush_count [2];
+    logic          frame_open [2];
+    logic [1:0]    frame_tag [2];
+    logic [3:0]    vote_threshold [2][2];
+    logic [1:0]    pixel_tag;
+    frame_params_t phase_params;
 
-    assign accept      = tri_valid[phase] && tri_ready[phase];
-    assign frame_start = accept && tri_first_row[phase] && tri_first_col[phase];
-    assign frame_end   = accept && tri_last_row[phase] && tri_last_col[phase];
-    assign pixel_tag   = frame_start ? frame_tag[phase] + 2'd1 : frame_tag[phase];
+    assign accept       = tri_valid[phase] && tri_ready[phase];
+    assign frame_start  = accept && tri_first_row[phase] && tri_first_col[phase];
+    assign frame_end    = accept && tri_last_row[phase] && tri_last_col[phase];
+    assign pixel_tag    = frame_start ? frame_tag[phase] + 2'd1 : frame_tag[phase];
+    assign phase_params = frame_params[phase];
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -99,7 +101,7 @@ module merge_lane
         end
 
         if (accept)
-            vote_threshold[phase][pixel_tag[0]] <= frame_params[phase].merge.vote;
+            vote_threshold[phase][pixel_tag[0]] <= phase_params.merge.vote;
     end
 
     // INPUT STAGE
@@ -118,7 +120,7 @@ module merge_lane
         input_slot.last_row   <= accept && tri_last_row[phase];
         for (int k = 0; k < 3; k++)
             input_z[k] <= tri_z[phase][k];
-        input_params <= frame_params[phase];
+        input_params <= phase_params;
     end
 
     // NORMALIZATION
