@@ -1,0 +1,106 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR := /tmp
+
+BUILD := build
+TOP := gangtok_hdr_top
+LPF := constraints/gangtok_hdr.lpf
+DEVICE := --85k --package CABGA554 --speed 8
+SEED ?= 1
+
+# SOURCES
+# Packages in the order that they import each other
+PACKAGES := rtl/lane/lane_pkg.sv rtl/camera/camera_pkg.sv rtl/link/link_pkg.sv rtl/control/control_pkg.sv
+PACKAGES += $(filter-out $(PACKAGES), $(sort $(wildcard rtl/*/*_pkg.sv)))
+RTL := $(PACKAGES) $(filter-out $(PACKAGES), $(sort $(wildcard rtl/common/*.sv rtl/link/*.sv rtl/memory/*.sv \
+    rtl/camera/*.sv rtl/lane/*.sv rtl/control/*.sv rtl/top/*.sv)))
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
+
+.PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean
+
+all: lint pinplan synth
+
+# LINT
+lint:
+	verilator --lint-only -Wall --timing -Irtl/tables --top-module $(TOP) flow/lint_waivers.vlt $(SIM_MODELS) $(RTL)
+
+pinplan:
+	python3 flow/pinplan.py --top rtl/top/$(TOP).sv --lpf $(LPF)
+
+# SYNTHESIS
+synth: $(BUILD)/synth/gangtok_hdr.json
+
+$(BUILD)/synth/gangtok_hdr.json: $(RTL) flow/ecp5_cells.sv
+	mkdir -p $(BUILD)/synth
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang --top $(TOP) flow/ecp5_cells.sv $(RTL); \
+	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.txt stat"
+	python3 flow/utilization.py --yosys $(BUILD)/synth/stat.txt
+
+# PLACE AND ROUTE
+pnr: $(BUILD)/synth/gangtok_hdr.json
+	mkdir -p $(BUILD)/pnr/seed$(SEED)
+	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
+	    --textcfg $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config --write $(BUILD)/pnr/seed$(SEED)/routed.json \
+	    --report $(BUILD)/pnr/seed$(SEED)/report.json -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q || status=$$?; \
+	python3 flow/timing_table.py --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log --report $(BUILD)/pnr/seed$(SEED)/report.json \
+	    | tee $(BUILD)/pnr/seed$(SEED)/timing.txt && exit $$status
+	python3 flow/utilization.py --nextpnr $(BUILD)/pnr/seed$(SEED)/report.json | tee $(BUILD)/pnr/seed$(SEED)/utilization.txt
+
+release:
+	$(MAKE) synth
+	$(MAKE) -k -j4 release-seed1 release-seed2 release-seed3 release-seed4; \
+	    python3 flow/seed_summary.py $(BUILD)/pnr/seed1 $(BUILD)/pnr/seed2 $(BUILD)/pnr/seed3 $(BUILD)/pnr/seed4
+
+release-seed%:
+	$(MAKE) pnr SEED=$*
+
+placement:
+	python3 flow/placement_png.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+
+# BITSTREAM
+# The shipping image sits at address 0 and names the update slot at 4 MiB as
+# its multiboot address, so a PROGRAMN pulse loads the update and a failed
+# update falls back to the shipping image.
+BOOT_ADDRESS := 0x400000
+
+pack: $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config
+	mkdir -p $(BUILD)/pack
+	ecppack --compress --spimode fast-read --freq 38.8 --usercode 256 --bootaddr $(BOOT_ADDRESS) \
+	    $< $(BUILD)/pack/gangtok_hdr.bit
+	ls -l $(BUILD)/pack/gangtok_hdr.bit
+
+$(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config:
+	$(MAKE) pnr SEED=$(SEED)
+
+# OUT OF CONTEXT
+UNIT ?= control_unit
+FREQ ?= 67
+
+ooc:
+	mkdir -p $(BUILD)/ooc/$(UNIT)
+	yosys -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -p "read_slang --top $(UNIT) flow/ecp5_cells.sv $(RTL); \
+	    synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/ooc/$(UNIT)/unit.json; tee -q -o $(BUILD)/ooc/$(UNIT)/stat.txt stat"
+	status=0; nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT)/unit.json --out-of-context --freq $(FREQ) \
+	    --placer static --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)/report.json \
+	    -l $(BUILD)/ooc/$(UNIT)/nextpnr.log -q || status=$$?; \
+	python3 flow/timing_table.py --out-of-context --log $(BUILD)/ooc/$(UNIT)/nextpnr.log \
+	    --report $(BUILD)/ooc/$(UNIT)/report.json | tee $(BUILD)/ooc/$(UNIT)/timing.txt && exit $$status
+	python3 flow/utilization.py --nextpnr $(BUILD)/ooc/$(UNIT)/report.json
+
+# CONTROL UNIT TESTS
+CONTROL_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
+    rtl/lane/lane_pkg.sv $(CAMERA_PKG) rtl/control/control_pkg.sv rtl/control/spi_slave.sv rtl/control/register_file.sv rtl/control/i2c_master.sv \
+    rtl/control/exposure_sequencer.sv rtl/control/flash_bridge.sv rtl/control/control_unit.sv
+CAMERA_PKG ?= rtl/camera/camera_pkg.sv
+CONTROL_TESTS := spi_read commit i2c_sequence i2c_clear
+
+test-control: $(addprefix test-control-, $(CONTROL_TESTS))
+
+test-control-%:
+	mkdir -p $(BUILD)/control/$*
+	iverilog -g2012 -o $(BUILD)/control/$*/sim -s $*_tb $(CONTROL_RTL) tb/unit/control/control_models.sv tb/unit/control/$*_tb.sv
+	vvp -n $(BUILD)/control/$*/sim $(PLUSARGS) | tee $(BUILD)/control/$*/sim.log
+	grep -q "^PASS" $(BUILD)/control/$*/sim.log
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/ooc $(BUILD)/control

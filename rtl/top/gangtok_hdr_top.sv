@@ -1,0 +1,159 @@
+// Chip top: pins, PLLs and reset synchronizers around hub_core.
+module gangtok_hdr_top (
+  input  logic        osc50_clock,
+  input  logic        osc49_clock,
+  input  logic        hub_reset_n,
+  input  logic [3:0]  cam_clock,
+  input  logic [3:0]  cam_data0,
+  input  logic [3:0]  cam_data1,
+  output logic [3:0]  cam_trigger,
+  output logic [3:0]  cam_reset_n,
+  inout  wire  [3:0]  cam_scl,
+  inout  wire  [3:0]  cam_sda,
+  output logic [3:0]  out_clock,
+  output logic [3:0]  out_data0,
+  output logic [3:0]  out_data1,
+  output logic [3:0]  ram_ck,
+  output logic [3:0]  ram_ck_n,
+  output logic [3:0]  ram_cs_n,
+  output logic [3:0]  ram_reset_n,
+  inout  wire  [3:0]  ram_rwds,
+  inout  wire  [31:0] ram_dq,
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+  output logic        irq,
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso,
+  output logic        reload_n
+);
+
+    // SYSTEM PLL
+    // 50 MHz in, VCO 450 MHz. CLKOS is CLKOP delayed by 0.75 VCO periods (90 degrees).
+    logic mem_clock, mem_clock90, merge_clock, ctrl_clock, system_locked;
+
+    (* FREQUENCY_PIN_CLKI = "50" *)
+    (* FREQUENCY_PIN_CLKOP = "150" *)
+    (* FREQUENCY_PIN_CLKOS = "150" *)
+    (* FREQUENCY_PIN_CLKOS2 = "90" *)
+    (* FREQUENCY_PIN_CLKOS3 = "50" *)
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
+        .DPHASE_SOURCE("DISABLED"),
+        .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
+        .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+        .CLKI_DIV(1), .CLKFB_DIV(3), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(3),  .CLKOP_CPHASE(2),  .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(3),  .CLKOS_CPHASE(2),  .CLKOS_FPHASE(6),
+        .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(5), .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(0),
+        .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(9), .CLKOS3_CPHASE(8), .CLKOS3_FPHASE(0)
+    ) system_pll (
+        .CLKI(osc50_clock), .CLKFB(mem_clock),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+        .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(mem_clock), .CLKOS(mem_clock90), .CLKOS2(merge_clock), .CLKOS3(ctrl_clock),
+        .LOCK(system_locked), .INTLOCK(), .REFCLK(), .CLKINTFB());
+
+    // VIDEO PLL
+    // 49.5 MHz in, VCO 594 MHz.
+    logic bit_clock, pix_clock, video_locked;
+
+    (* FREQUENCY_PIN_CLKI = "49.5" *)
+    (* FREQUENCY_PIN_CLKOP = "148.5" *)
+    (* FREQUENCY_PIN_CLKOS = "49.5" *)
+    (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+    EHXPLLL #(
+        .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
+        .DPHASE_SOURCE("DISABLED"),
+        .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
+        .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
+        .CLKI_DIV(1), .CLKFB_DIV(3), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"),   .CLKOP_DIV(4),   .CLKOP_CPHASE(3),  .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),   .CLKOS_DIV(12),  .CLKOS_CPHASE(11), .CLKOS_FPHASE(0),
+        .CLKOS2_ENABLE("DISABLED"), .CLKOS2_DIV(1),  .CLKOS2_CPHASE(0), .CLKOS2_FPHASE(0),
+        .CLKOS3_ENABLE("DISABLED"), .CLKOS3_DIV(1),  .CLKOS3_CPHASE(0), .CLKOS3_FPHASE(0)
+    ) video_pll (
+        .CLKI(osc49_clock), .CLKFB(bit_clock),
+        .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+        .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+        .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+        .CLKOP(bit_clock), .CLKOS(pix_clock), .CLKOS2(), .CLKOS3(),
+        .LOCK(video_locked), .INTLOCK(), .REFCLK(), .CLKINTFB());
+
+    // RESETS
+    // Each domain is released on its own clock. The hub reset pin and the lock
+    // of the PLL that feeds the domain reset it, and so does its RESET_CONTROL
+    // bit, which comes from a control clock register.
+    logic [6:0] reset_control;
+    logic       system_down, video_down;
+    logic       ctrl_reset, mem_reset, merge_reset, pix_reset, bit_reset;
+    logic [3:0] cam_reset;
+
+    assign system_down = !hub_reset_n || !system_locked;
+    assign video_down  = !hub_reset_n || !video_locked;
+
+    reset_sync ctrl_reset_sync  (.clock(ctrl_clock),  .reset_in(system_down),                    .reset_out(ctrl_reset));
+    reset_sync mem_reset_sync   (.clock(mem_clock),   .reset_in(system_down || reset_control[4]), .reset_out(mem_reset));
+    reset_sync merge_reset_sync (.clock(merge_clock), .reset_in(system_down || reset_control[5]), .reset_out(merge_reset));
+    reset_sync pix_reset_sync   (.clock(pix_clock),   .reset_in(video_down || reset_control[6]),  .reset_out(pix_reset));
+    reset_sync bit_reset_sync   (.clock(bit_clock),   .reset_in(video_down || reset_control[6]),  .reset_out(bit_reset));
+
+    for (genvar camera = 0; camera < 4; camera++) begin : camera_reset
+        reset_sync cam_reset_sync (
+            .clock(cam_clock[camera]), .reset_in(!hub_reset_n || reset_control[camera]),
+            .reset_out(cam_reset[camera]));
+    end
+
+    // CLOCK STATUS
+    logic [1:0] pll_locked;
+    logic [3:0] camera_clock_present;
+
+    sync_bits #(.WIDTH(2), .STAGES(2)) lock_sync (
+        .clock(ctrl_clock), .reset(ctrl_reset), .in({video_locked, system_locked}), .out(pll_locked));
+
+    for (genvar camera = 0; camera < 4; camera++) begin : clock_monitor
+        clock_monitor monitor (
+            .monitored_clock(cam_clock[camera]),
+            .clock(ctrl_clock), .reset(ctrl_reset),
+            .present(camera_clock_present[camera]));
+    end
+
+    // I2C PINS
+    logic [3:0] scl_drive_low, sda_drive_low;
+
+    for (genvar camera = 0; camera < 4; camera++) begin : i2c_pins
+        assign cam_scl[camera] = scl_drive_low[camera] ? 1'b0 : 1'bz;
+        assign cam_sda[camera] = sda_drive_low[camera] ? 1'b0 : 1'bz;
+    end
+
+    // Sensors are held in reset with the control domain, so they restart
+    // together with the I2C masters that program them.
+    assign cam_reset_n = {4{!ctrl_reset}};
+
+    // FLASH CLOCK
+    // The configuration clock pin is reached only through USRMCLK.
+    logic flash_sck;
+
+    USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
+
+    // HUB CORE
+    hub_core core (
+        .cam_clock, .cam_reset,
+        .mem_clock, .mem_clock90, .mem_reset,
+        .merge_clock, .merge_reset,
+        .pix_clock, .pix_reset,
+        .bit_clock, .bit_reset,
+        .ctrl_clock, .ctrl_reset,
+        .cam_data0, .cam_data1, .cam_trigger,
+        .scl_drive_low, .sda_drive_low, .scl_pin(cam_scl), .sda_pin(cam_sda),
+        .out_clock, .out_data0, .out_data1,
+        .ram_ck, .ram_ck_n, .ram_cs_n, .ram_reset_n, .ram_rwds, .ram_dq,
+        .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
+        .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso, .reload_n,
+        .pll_locked, .camera_clock_present, .reset_control);
+
+endmodule

@@ -1,0 +1,161 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cases=()
+simulator=verilator
+netlist=""
+coverage=0
+dump=0
+design=()
+plusargs=()
+
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --sim) simulator=$2; shift 2 ;;
+        --netlist) netlist=$2; shift 2 ;;
+        --coverage) coverage=1; shift ;;
+        --dump) dump=1; shift ;;
+        --design) design+=("$2"); shift 2 ;;
+        --plusarg) plusargs+=("$2"); shift 2 ;;
+        -*) echo "run.sh: unknown option $1" >&2; exit 2 ;;
+        *) cases+=("$1"); shift ;;
+    esac
+done
+
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run.sh CASE_DIR... [--sim verilator|icarus] [--netlist FILE] [--coverage] [--dump]" >&2; exit 2; }
+for index in "${!cases[@]}"; do
+    [ -d "${cases[$index]}" ] || { echo "run.sh: case folder '${cases[$index]}' not found" >&2; exit 2; }
+    cases[$index]=$(cd "${cases[$index]}" && pwd)
+done
+case "$simulator" in verilator|icarus) ;; *) echo "run.sh: unknown simulator $simulator" >&2; exit 2 ;; esac
+if [ "$coverage" = 1 ] && [ "$simulator" != verilator ]; then
+    echo "run.sh: coverage needs Verilator" >&2
+    exit 2
+fi
+
+# SOURCES
+testbench=("$root"/tb/top/sensor_model.sv "$root"/tb/top/hyperram_model.sv \
+           "$root"/tb/top/output_decoder.sv "$root"/tb/top/tb_top.sv)
+if [ ${#design[@]} -gt 0 ]; then
+    sources=("${design[@]}")
+    variant=design
+elif [ -n "$netlist" ]; then
+    [ -f "$netlist" ] || { echo "run.sh: netlist $netlist not found" >&2; exit 2; }
+    cells=/usr/local/share/yosys/ecp5/cells_sim.v
+    sources=("$netlist" "$cells" "$root"/tb/top/netlist_cells.v $(ls "$root"/sim/ecp5/*.v))
+    variant=netlist
+else
+    # The Makefile keeps the one source list, with packages in import order.
+    listed=$(cd "$root" && make -s --no-print-directory -f Makefile -f - print-sources \
+             <<< 'print-sources: ; @echo $(RTL) $(SIM_MODELS)') \
+        || { echo "run.sh: cannot read the source list from the Makefile" >&2; exit 2; }
+    sources=()
+    for file in $listed; do sources+=("$root/$file"); done
+    [ ${#sources[@]} -gt 0 ] || { echo "run.sh: the Makefile lists no sources" >&2; exit 2; }
+    variant=rtl
+fi
+for file in "${sources[@]}" "${testbench[@]}"; do
+    [ -f "$file" ] || { echo "run.sh: source $file missing" >&2; exit 2; }
+done
+
+build="$root/build/tb/$simulator-$variant"
+[ "$coverage" = 1 ] && build="$build-coverage"
+mkdir -p "$build"
+
+# BUILD
+# One build serves every case, and a lock keeps two runs from building the
+# same variant at once.
+exec 9> "$build/lock"
+flock 9
+if [ "$simulator" = verilator ]; then
+    flags=(--binary --timing -j 0 --timescale 1ns/1ps --top-module tb_top -I"$root"/tb/top -I"$root"/rtl/tables
+           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
+           --x-assign unique --x-initial unique -Mdir "$build/obj" -o tb_top
+           -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2")
+    [ "$coverage" = 1 ] && flags+=(--coverage-line)
+    [ "$variant" = netlist ] && flags+=(-I/usr/local/share/yosys/ecp5)
+    verilator "${flags[@]}" "${sources[@]}" "${testbench[@]}" > "$build/build.log" 2>&1 \
+        || { tail -40 "$build/build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
+    simulation=("$build/obj/tb_top" +verilator+seed+1 "${plusargs[@]}")
+else
+    # Icarus does not parse every construct of the RTL, so the RTL is first
+    # elaborated by yosys into plain Verilog, with the ECP5 primitives kept
+    # as black boxes for the behavioral models.
+    if [ "$variant" = rtl ]; then
+        rtl_sources=()
+        for file in "${sources[@]}"; do case "$file" in *.sv) rtl_sources+=("$file") ;; esac; done
+        (cd "$root" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang --top gangtok_hdr_top \
+            $root/flow/ecp5_cells.sv ${rtl_sources[*]}; hierarchy -top gangtok_hdr_top; proc; bwmuxmap; opt_clean; \
+            write_verilog -noattr $build/elaborated.v") > "$build/build.log" 2>&1 \
+            || { tail -40 "$build/build.log"; echo "run.sh: yosys elaboration failed" >&2; exit 1; }
+        sources=("$build/elaborated.v" $(ls "$root"/sim/ecp5/*.v))
+    fi
+    iverilog -g2012 -o "$build/tb_top.vvp" -s tb_top -I"$root"/tb/top -I"$root"/rtl/tables -I/usr/local/share/yosys/ecp5 \
+        "${testbench[@]}" "${sources[@]}" >> "$build/build.log" 2>&1 \
+        || { tail -40 "$build/build.log"; echo "run.sh: Icarus build failed" >&2; exit 1; }
+    simulation=(vvp -n "$build/tb_top.vvp" "${plusargs[@]}")
+fi
+
+# RUN
+run_case() {
+    local case_dir=$1
+    local run_dir="$root/build/tb/runs/$(basename "$case_dir")-$simulator-$variant"
+    [ "$coverage" = 1 ] && run_dir="$run_dir-coverage"
+    mkdir -p "$run_dir"
+    local command=("${simulation[@]}" +case="$case_dir")
+    [ "$dump" = 1 ] && command+=(+dump="$run_dir")
+    [ "$coverage" = 1 ] && command+=(+verilator+coverage+file+"$run_dir/coverage.dat")
+    local start status summary
+    start=$(date +%s)
+    status=0
+    (cd "$root" && "${command[@]}") > "$run_dir/sim.log" 2>&1 || status=$?
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$run_dir/sim.log" | tail -1 || true)
+    if [ -z "$summary" ]; then
+        summary="no summary, simulator exit status $status"
+    elif [ "$status" != 0 ]; then
+        summary="$summary, simulator exit status $status"
+    fi
+    echo "$summary ($(basename "$case_dir"), $simulator, $variant, $(( $(date +%s) - start )) s)" > "$run_dir/summary.txt"
+}
+
+pids=()
+for case_dir in "${cases[@]}"; do
+    run_case "$case_dir" &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do wait "$pid" || true; done
+
+failed=0
+for case_dir in "${cases[@]}"; do
+    run_dir="$root/build/tb/runs/$(basename "$case_dir")-$simulator-$variant"
+    [ "$coverage" = 1 ] && run_dir="$run_dir-coverage"
+    grep -E '^(MISMATCH|MISSING|ERROR)' "$run_dir/sim.log" | head -20 || true
+    grep -E '^FAIL' "$run_dir/sim.log" || true
+    summary=$(cat "$run_dir/summary.txt" 2>/dev/null || echo "no summary ($(basename "$case_dir"))")
+    echo "$summary, log in $run_dir/sim.log"
+    case "$summary" in
+        *" 0 failed ("*) ;;
+        *) failed=1 ;;
+    esac
+done
+
+# COVERAGE
+if [ "$coverage" = 1 ]; then
+    data=()
+    for case_dir in "${cases[@]}"; do
+        file="$root/build/tb/runs/$(basename "$case_dir")-$simulator-$variant-coverage/coverage.dat"
+        [ -f "$file" ] || { echo "run.sh: no coverage data in $file" >&2; exit 1; }
+        data+=("$file")
+    done
+    verilator_coverage --write-info "$build/coverage.info" "${data[@]}"
+    awk -v root="$root/rtl/" '
+        /^SF:/ { keep = index(substr($0, 4), root) == 1 }
+        keep && /^DA:/ { split(substr($0, 4), field, ","); total++; if (field[2] > 0) hit++ }
+        END {
+            if (total == 0) { print "run.sh: no RTL lines in the coverage data" > "/dev/stderr"; exit 1 }
+            printf "RTL line coverage: %d of %d lines, %.1f %%\n", hit, total, 100 * hit / total
+        }' "$build/coverage.info" | tee "$build/coverage.txt"
+fi
+
+exit $failed

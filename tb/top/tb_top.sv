@@ -1,0 +1,673 @@
+// Self-checking top-level testbench of the four-camera hub.
+`timescale 1ns/1ps
+module tb_top;
+
+    `include "text_tokens.svh"
+
+    localparam int CAMERAS = 4;
+    localparam int MAX_BURST = 256;
+    localparam real PIXEL_PERIOD_NS = 1.0e9 / 49.5e6;
+
+    // REGISTER ADDRESSES
+    localparam logic [15:0] HUB_ID        = 16'h0000;
+    localparam logic [15:0] HUB_VERSION   = 16'h0001;
+    localparam logic [15:0] RESET_CONTROL = 16'h0002;
+    localparam logic [15:0] CLOCK_STATUS  = 16'h0003;
+    localparam logic [15:0] CAM_BLOCK     = 16'h0100;
+    localparam logic [15:0] CAM_STATUS    = 16'h0001;
+    localparam logic [15:0] CAM_COUNTERS  = 16'h0018;
+
+    // EVENT KINDS
+    localparam int CLOCK_STOP = 0, CLOCK_START = 1, RESET_START = 2, RESET_END = 3;
+    localparam int LINK_ERROR = 4, MEM_DELAY = 5, I2C_HOLD = 6;
+    localparam int CONTROL_DOMAIN = 7;
+
+    string case_dir;
+    int active_width, active_height, line_length, frame_lines, frames, trigger_lead, seed;
+    int sensor_delay = 2;
+    logic config_ready = 0;
+    logic configured = 0;
+    int config_errors, regs_errors, events_errors;
+    int last_frame;
+
+    // PINS
+    logic        osc50_clock = 0;
+    logic        osc49_clock = 0;
+    logic        hub_reset_n = 0;
+    wire  [3:0]  cam_clock, cam_data0, cam_data1;
+    wire  [3:0]  cam_trigger, cam_reset_n;
+    wire  [3:0]  cam_scl, cam_sda;
+    wire  [3:0]  out_clock, out_data0, out_data1;
+    wire  [3:0]  ram_ck, ram_ck_n, ram_cs_n, ram_reset_n;
+    wire  [3:0]  ram_rwds;
+    wire  [31:0] ram_dq;
+    logic        spi_sck = 0;
+    logic        spi_cs_n = 1;
+    logic        spi_mosi = 0;
+    wire         spi_miso, irq;
+    wire         flash_cs_n, flash_mosi, reload_n;
+    logic        flash_miso = 1;
+
+    gangtok_hdr_top dut (
+        .osc50_clock(osc50_clock), .osc49_clock(osc49_clock), .hub_reset_n(hub_reset_n),
+        .cam_clock(cam_clock), .cam_data0(cam_data0), .cam_data1(cam_data1),
+        .cam_trigger(cam_trigger), .cam_reset_n(cam_reset_n), .cam_scl(cam_scl), .cam_sda(cam_sda),
+        .out_clock(out_clock), .out_data0(out_data0), .out_data1(out_data1),
+        .ram_ck(ram_ck), .ram_ck_n(ram_ck_n), .ram_cs_n(ram_cs_n), .ram_reset_n(ram_reset_n),
+        .ram_rwds(ram_rwds), .ram_dq(ram_dq),
+        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .irq(irq),
+        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso), .reload_n(reload_n)
+    );
+
+    // BOARD OSCILLATORS
+    initial forever #(10.0 * (1.0 - 20.0e-6)) osc50_clock = ~osc50_clock;
+    initial forever #(PIXEL_PERIOD_NS / 2.0 * (1.0 + 30.0e-6)) osc49_clock = ~osc49_clock;
+
+    // MODEL CONTROLS
+    logic [3:0] clock_run = 4'hF;
+    int link_error_words [CAMERAS];
+    int hold_requests [CAMERAS];
+    int hold_pulses [CAMERAS];
+    int disturb_count [CAMERAS];
+    int round_trip_ps [CAMERAS];
+    int offset_ppm [CAMERAS], drift_ppm [CAMERAS], drift_period_ns [CAMERAS];
+    int phase_ps [CAMERAS], skew0_ps [CAMERAS], skew1_ps [CAMERAS];
+
+    // MODEL RESULTS
+    int sensor_file_errors [CAMERAS], sensor_overruns [CAMERAS], frames_started [CAMERAS], frames_in_file [CAMERAS];
+    int triggers [CAMERAS], exposure_writes [CAMERAS], exposure_errors [CAMERAS], exposure_excused [CAMERAS];
+    int holds_released [CAMERAS], i2c_errors [CAMERAS];
+    int memory_errors [CAMERAS], memory_reads [CAMERAS], memory_writes [CAMERAS];
+    int memory_bytes_written [CAMERAS], memory_bytes_read [CAMERAS];
+    int frame_number [CAMERAS], line_number [CAMERAS];
+    longint sof_time_ps [CAMERAS];
+    logic [3:0] decoder_done, decoder_finished;
+    int matched [CAMERAS], mismatched [CAMERAS], missing [CAMERAS], expected_lines [CAMERAS];
+    int realigns [CAMERAS], preframe_words [CAMERAS], expect_errors [CAMERAS];
+    logic [2:0] allowed_states [CAMERAS];
+    logic run_end = 0;
+
+    // CAMERA MODELS
+    for (genvar n = 0; n < CAMERAS; n++) begin : camera
+        pullup (cam_scl[n]);
+        pullup (cam_sda[n]);
+
+        sensor_model #(.CAMERA(n)) sensor (
+            .config_ready(config_ready), .line_length(line_length), .frame_lines(frame_lines),
+            .delay_lines(sensor_delay), .offset_ppm(offset_ppm[n]), .drift_ppm(drift_ppm[n]),
+            .drift_period_ns(drift_period_ns[n]), .phase_ps(phase_ps[n]),
+            .skew0_ps(skew0_ps[n]), .skew1_ps(skew1_ps[n]),
+            .clock_run(clock_run[n]), .link_error_words(link_error_words[n]),
+            .hold_requests(hold_requests[n]), .hold_pulses(hold_pulses[n]), .disturb_count(disturb_count[n]),
+            .trigger(cam_trigger[n]), .bit_clock(cam_clock[n]), .data0(cam_data0[n]), .data1(cam_data1[n]),
+            .scl(cam_scl[n]), .sda(cam_sda[n]),
+            .file_errors(sensor_file_errors[n]), .overruns(sensor_overruns[n]),
+            .frames_started(frames_started[n]), .frames_in_file(frames_in_file[n]), .triggers(triggers[n]),
+            .exposure_writes(exposure_writes[n]), .exposure_errors(exposure_errors[n]),
+            .exposure_excused(exposure_excused[n]), .holds_released(holds_released[n]),
+            .i2c_errors(i2c_errors[n])
+        );
+
+        hyperram_model #(.CAMERA(n)) memory (
+            .ck(ram_ck[n]), .ck_n(ram_ck_n[n]), .cs_n(ram_cs_n[n]), .reset_n(ram_reset_n[n]),
+            .rwds(ram_rwds[n]), .dq(ram_dq[8 * n +: 8]), .round_trip_ps(round_trip_ps[n]),
+            .errors(memory_errors[n]), .reads(memory_reads[n]), .writes(memory_writes[n]),
+            .bytes_written(memory_bytes_written[n]), .bytes_read(memory_bytes_read[n])
+        );
+
+        output_decoder #(.CAMERA(n)) decoder (
+            .config_ready(config_ready), .line_length(line_length), .frame_lines(frame_lines),
+            .active_height(active_height), .frames(frames), .run_end(run_end),
+            .out_clock(out_clock[n]), .out_data0(out_data0[n]), .out_data1(out_data1[n]),
+            .frame_number(frame_number[n]), .line_number(line_number[n]), .sof_time_ps(sof_time_ps[n]),
+            .done(decoder_done[n]), .finished(decoder_finished[n]),
+            .matched(matched[n]), .mismatched(mismatched[n]), .missing(missing[n]),
+            .expected_lines(expected_lines[n]), .realigns(realigns[n]), .preframe_words(preframe_words[n]),
+            .parse_errors(expect_errors[n]), .allowed_states(allowed_states[n])
+        );
+    end
+
+    // OUTPUT ALIGNMENT
+    // Every start of frame of cameras 1 to 3 is compared with that of
+    // camera 0, which may come up to one line later.
+    longint worst_sof_skew_ps = 0;
+    int sof_compared = 0;
+
+    for (genvar n = 1; n < CAMERAS; n++) begin : alignment
+        always @(sof_time_ps[n]) begin
+            int frame, waited;
+            longint skew;
+            frame = frame_number[n];
+            for (waited = 0; frame_number[0] < frame && waited < line_length; waited++) #(PIXEL_PERIOD_NS);
+            if (frame >= 0) begin
+                skew = sof_time_ps[n] - sof_time_ps[0];
+                if (frame_number[0] != frame) skew = longint'(PIXEL_PERIOD_NS * line_length * 1000.0);
+                if (skew < 0) skew = -skew;
+                if (skew > worst_sof_skew_ps) worst_sof_skew_ps = skew;
+                sof_compared++;
+            end
+        end
+    end
+
+    int reload_pulses = 0;
+    always @(negedge reload_n) if (configured) reload_pulses++;
+
+    // UNKNOWN OUTPUTS
+    // Control outputs are sampled every microsecond from the end of
+    // bring-up. Only a four-state simulator can see an unknown here.
+    int unknown_samples = 0;
+    int output_samples = 0;
+    logic bring_up_done = 0;
+
+    initial begin
+        wait (bring_up_done);
+        forever begin
+            #1000;
+            output_samples++;
+            if ($isunknown({cam_trigger, cam_reset_n, ram_cs_n, ram_reset_n, ram_ck, out_clock, irq,
+                            flash_cs_n, reload_n})) begin
+                unknown_samples++;
+                if (unknown_samples <= 5)
+                    $display("ERROR: unknown control output at %0.3f us: trigger %b reset %b cs %b ram reset %b ck %b out clock %b irq %b flash %b reload %b",
+                             $realtime / 1000.0, cam_trigger, cam_reset_n, ram_cs_n, ram_reset_n, ram_ck, out_clock,
+                             irq, flash_cs_n, reload_n);
+            end
+        end
+    end
+
+    // RANDOM SETTINGS
+    int unsigned random_state;
+
+    function automatic int unsigned next_random();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'(next_random() % (high - low + 1));
+    endfunction
+
+    task automatic randomize_models();
+        random_state = seed ^ 32'h9E3779B9;
+        if (random_state == 0) random_state = 1;
+        for (int n = 0; n < CAMERAS; n++) begin
+            offset_ppm[n]      = random_range(-200, 200);
+            drift_ppm[n]       = random_range(20, 100);
+            drift_period_ns[n] = random_range(50_000, 250_000);
+            phase_ps[n]        = random_range(0, 6733);
+            skew0_ps[n]        = random_range(-500, 500);
+            skew1_ps[n]        = random_range(-500, 500);
+            round_trip_ps[n]   = random_range(2000, 6000);
+            hold_pulses[n]     = 3;
+            $display("camera %0d: clock %0d ppm, drift %0d ppm over %0d ns, phase %0d ps, skew %0d/%0d ps, memory round trip %0d ps",
+                     n, offset_ppm[n], drift_ppm[n], drift_period_ns[n], phase_ps[n], skew0_ps[n], skew1_ps[n],
+                     round_trip_ps[n]);
+        end
+    endtask
+
+    // VECTOR FILES
+    int write_total;
+    int write_frame [$], write_line [$], write_address [$], write_data [$];
+    int event_total;
+    int event_frame [$], event_line [$], event_kind [$], event_target [$], event_value [$];
+
+    function automatic int open_vector(string name);
+        int handle;
+        handle = $fopen({case_dir, "/", name}, "r");
+        if (handle == 0) $display("ERROR: cannot open %s/%s", case_dir, name);
+        return handle;
+    endfunction
+
+    task automatic read_config();
+        int handle, value;
+        string text, key;
+        logic [6:0] seen;
+        seen = 0;
+        handle = open_vector("config.txt");
+        if (handle == 0) begin
+            config_errors++;
+            return;
+        end
+        while ($fgets(text, handle) != 0) begin
+            split_tokens(text);
+            if (token_count == 0) continue;
+            if (token_count != 2 || !is_decimal(tokens[1])) begin
+                $display("ERROR: unparsed config line: %s", text);
+                config_errors++;
+                continue;
+            end
+            value = decimal_value(tokens[1]);
+            key = tokens[0];
+            if      (key == "active_width")  begin active_width  = value; seen[0] = 1; end
+            else if (key == "active_height") begin active_height = value; seen[1] = 1; end
+            else if (key == "line_length")   begin line_length   = value; seen[2] = 1; end
+            else if (key == "frame_lines")   begin frame_lines   = value; seen[3] = 1; end
+            else if (key == "frames")        begin frames        = value; seen[4] = 1; end
+            else if (key == "trigger_lead")  begin trigger_lead  = value; seen[5] = 1; end
+            else if (key == "seed")          begin seed          = value; seen[6] = 1; end
+            else if (key == "sensor_delay")  sensor_delay = value;
+            else $display("NOTE: config key %s ignored", key);
+        end
+        $fclose(handle);
+        if (seen != 7'h7F) begin
+            $display("ERROR: config.txt lacks keys (found mask %b)", seen);
+            config_errors++;
+        end
+        if (line_length < 16 || line_length > 4096 || frame_lines < 4 || frames < 1 ||
+            active_height < 1 || active_height + 2 > frame_lines) begin
+            $display("ERROR: config.txt geometry out of range");
+            config_errors++;
+        end
+    endtask
+
+    task automatic read_regs();
+        int handle;
+        string text;
+        handle = open_vector("regs.txt");
+        if (handle == 0) begin
+            regs_errors++;
+            return;
+        end
+        while ($fgets(text, handle) != 0) begin
+            split_tokens(text);
+            if (token_count == 0) continue;
+            if (token_count != 4 || !is_decimal(tokens[0]) || !is_decimal(tokens[1]) ||
+                !is_hex(tokens[2]) || !is_hex(tokens[3]) || hex_value(tokens[2]) > 32'h7FFF ||
+                hex_value(tokens[3]) > 32'hFFFF) begin
+                $display("ERROR: unparsed regs line: %s", text);
+                regs_errors++;
+                continue;
+            end
+            write_frame.push_back(decimal_value(tokens[0]));
+            write_line.push_back(decimal_value(tokens[1]));
+            write_address.push_back(hex_value(tokens[2]));
+            write_data.push_back(hex_value(tokens[3]));
+            write_total++;
+        end
+        $fclose(handle);
+    endtask
+
+    function automatic int camera_argument(string text);
+        if (!is_hex(text) || hex_value(text) >= CAMERAS) return -1;
+        return int'(hex_value(text));
+    endfunction
+
+    // The control domain has no RESET_CONTROL bit, so its reset is the hub
+    // reset pin, which takes every other domain down with it.
+    function automatic int domain_argument(string text);
+        if (text == "cam0")  return 0;
+        if (text == "cam1")  return 1;
+        if (text == "cam2")  return 2;
+        if (text == "cam3")  return 3;
+        if (text == "mem")   return 4;
+        if (text == "merge") return 5;
+        if (text == "pix")   return 6;
+        if (text == "ctrl")  return CONTROL_DOMAIN;
+        return -1;
+    endfunction
+
+    task automatic read_events();
+        int handle, kind, target, value, arguments;
+        logic ok;
+        string text, key;
+        handle = open_vector("events.txt");
+        if (handle == 0) begin
+            events_errors++;
+            return;
+        end
+        while ($fgets(text, handle) != 0) begin
+            split_tokens(text);
+            if (token_count == 0) continue;
+            ok = token_count >= 4 && is_signed_hex(tokens[0]) && is_hex(tokens[1]);
+            arguments = token_count - 3;
+            kind = -1;
+            target = -1;
+            value = 0;
+            if (ok) begin
+                key = tokens[2];
+                if (key == "clock_stop")       begin kind = CLOCK_STOP;  target = camera_argument(tokens[3]); ok = arguments == 1; end
+                else if (key == "clock_start") begin kind = CLOCK_START; target = camera_argument(tokens[3]); ok = arguments == 1; end
+                else if (key == "reset_start") begin kind = RESET_START; target = domain_argument(tokens[3]); ok = arguments == 1; end
+                else if (key == "reset_end")   begin kind = RESET_END;   target = domain_argument(tokens[3]); ok = arguments == 1; end
+                else if (key == "link_error")  begin kind = LINK_ERROR;  target = camera_argument(tokens[3]); ok = arguments <= 2; value = 1; end
+                else if (key == "mem_delay")   begin kind = MEM_DELAY;   target = camera_argument(tokens[3]); ok = arguments == 2; end
+                else if (key == "i2c_hold")    begin kind = I2C_HOLD;    target = camera_argument(tokens[3]); ok = arguments <= 2; value = 3; end
+                else ok = 0;
+                if (ok && arguments == 2) begin
+                    ok = is_hex(tokens[4]);
+                    value = int'(hex_value(tokens[4]));
+                end
+                if (target < 0) ok = 0;
+            end
+            if (!ok) begin
+                $display("ERROR: unparsed events line: %s", text);
+                events_errors++;
+                continue;
+            end
+            event_frame.push_back(signed_hex_value(tokens[0]));
+            event_line.push_back(signed_hex_value(tokens[1]));
+            event_kind.push_back(kind);
+            event_target.push_back(target);
+            event_value.push_back(value);
+            event_total++;
+        end
+        $fclose(handle);
+    endtask
+
+    // OUTPUT TIMELINE
+    function automatic logic reached(int frame, int line);
+        if (frame < 0) return 1;
+        return frame_number[0] > frame || (frame_number[0] == frame && line_number[0] >= line);
+    endfunction
+
+    // Polling keeps the wait independent of how a simulator tracks array
+    // elements in a wait expression.
+    task automatic wait_for(int frame, int line);
+        while (!reached(frame, line)) #(PIXEL_PERIOD_NS * 8);
+    endtask
+
+    function automatic logic earlier(int frame_a, int line_a, int frame_b, int line_b);
+        return frame_a < frame_b || (frame_a == frame_b && line_a < line_b);
+    endfunction
+
+    // SPI MASTER
+    // Mode 0 at 10 MHz. MOSI changes 5 ns before each rising SCK edge, MISO
+    // is taken at the rising edge, and every transaction starts at a random
+    // fraction of a nanosecond to stay asynchronous to the hub clocks.
+    logic [15:0] burst_words [MAX_BURST];
+
+    task automatic spi_transaction(logic read, logic [14:0] address, int count);
+        logic [23:0] command;
+        logic [15:0] word;
+        command = {read, address, 8'h00};
+        #(random_range(0, 20000) / 1000.0);
+        spi_cs_n = 0;
+        for (int i = 0; i < 24 + 16 * count; i++) begin
+            #45;
+            if (i < 24) spi_mosi = command[23 - i];
+            else        spi_mosi = read ? 1'b0 : burst_words[(i - 24) / 16][15 - (i - 24) % 16];
+            #5;
+            spi_sck = 1;
+            if (i >= 24) begin
+                word = {word[14:0], spi_miso === 1'b1};
+                if ((i - 24) % 16 == 15) burst_words[(i - 24) / 16] = word;
+            end
+            #50;
+            spi_sck = 0;
+        end
+        #50;
+        spi_cs_n = 1;
+        spi_mosi = 0;
+        #150;
+    endtask
+
+    task automatic spi_write(logic [15:0] address, logic [15:0] data);
+        burst_words[0] = data;
+        spi_transaction(0, address[14:0], 1);
+    endtask
+
+    task automatic spi_read(logic [15:0] address, output logic [15:0] data);
+        spi_transaction(1, address[14:0], 1);
+        data = burst_words[0];
+    endtask
+
+    // BRING-UP
+    logic [15:0] hub_id_value, hub_version_value, clock_status_value;
+    logic [15:0] reset_control_value = 0;
+    int bring_up_failures = 0;
+    int after_reset_reads = 0, after_reset_failures = 0;
+    int hub_resets = 0;
+
+    task automatic bring_up();
+        logic [15:0] value;
+        real started;
+        started = $realtime;
+        value = 0;
+        while (value != 16'h4844 && $realtime - started < 2_000_000.0) begin
+            spi_read(HUB_ID, value);
+            if (value != 16'h4844) #2000;
+        end
+        hub_id_value = value;
+        if (value != 16'h4844) bring_up_failures++;
+        spi_read(HUB_VERSION, hub_version_value);
+        spi_read(CLOCK_STATUS, clock_status_value);
+        for (int n = 0; n < CAMERAS; n++) begin
+            spi_read(CAM_BLOCK + 16'h40 * n + CAM_STATUS, value);
+            $display("bring-up: camera %0d CAM_STATUS %h", n, value);
+        end
+        $display("bring-up at %0.3f us: HUB_ID %h HUB_VERSION %h CLOCK_STATUS %h", $realtime / 1000.0,
+                 hub_id_value, hub_version_value, clock_status_value);
+        reset_control_value = 0;
+        bring_up_done = 1;
+    endtask
+
+    // Consecutive writes to consecutive addresses at one point of the
+    // timeline go out as one burst, so a table load costs 16 bits a word.
+    task automatic apply_writes(inout int index);
+        int count, address;
+        count = 1;
+        address = write_address[index];
+        burst_words[0] = write_data[index];
+        while (index + count < write_total && count < MAX_BURST &&
+               write_frame[index + count] == write_frame[index] && write_line[index + count] == write_line[index] &&
+               write_address[index + count] == write_address[index] + count) begin
+            burst_words[count] = write_data[index + count];
+            count++;
+        end
+        spi_transaction(0, address[14:0], count);
+        index += count;
+    endtask
+
+    function automatic logic spi_event(int index);
+        return event_kind[index] == RESET_START || event_kind[index] == RESET_END;
+    endfunction
+
+    task automatic apply_reset(int kind, int domain);
+        logic [15:0] value;
+        if (domain == CONTROL_DOMAIN) begin
+            if (kind == RESET_START) begin
+                hub_resets++;
+                for (int n = 0; n < CAMERAS; n++) disturb_count[n]++;
+                hub_reset_n = 0;
+                return;
+            end
+            hub_reset_n = 1;
+            bring_up();
+            for (int index = 0; index < write_total && write_frame[index] < 0; ) apply_writes(index);
+        end else begin
+            if (kind == RESET_START) reset_control_value |= 16'(1) << domain;
+            else                     reset_control_value &= ~(16'(1) << domain);
+            spi_write(RESET_CONTROL, reset_control_value);
+            if (kind == RESET_START) return;
+        end
+
+        // First access after the reset ends
+        spi_read(HUB_ID, value);
+        after_reset_reads++;
+        if (value != 16'h4844) begin
+            after_reset_failures++;
+            $display("ERROR: HUB_ID read %h right after the reset of domain %0d", value, domain);
+        end
+    endtask
+
+    // HOST
+    logic [15:0] final_status [CAMERAS];
+    logic status_read = 0;
+
+    task automatic read_final_status();
+        logic [15:0] value;
+        for (int n = 0; n < CAMERAS; n++) begin
+            spi_read(CAM_BLOCK + 16'h40 * n + CAM_STATUS, value);
+            final_status[n] = value;
+        end
+        status_read = 1;
+    endtask
+
+    initial begin : host
+        int write_index, event_index;
+        if (!$value$plusargs("case=%s", case_dir)) case_dir = ".";
+        $display("case %s", case_dir);
+        read_config();
+        read_regs();
+        read_events();
+        last_frame = frames - 1;
+        randomize_models();
+        config_ready = 1;
+
+        #500;
+        hub_reset_n = 1;
+        bring_up();
+
+        write_index = 0;
+        event_index = 0;
+        forever begin
+            while (event_index < event_total && !spi_event(event_index)) event_index++;
+            if (!status_read &&
+                (write_index >= write_total || !earlier(write_frame[write_index], write_line[write_index], last_frame, 1)) &&
+                (event_index >= event_total || !earlier(event_frame[event_index], event_line[event_index], last_frame, 1))) begin
+                configured = 1;
+                wait_for(last_frame, 1);
+                read_final_status();
+                break;
+            end else if (write_index < write_total &&
+                         (event_index >= event_total ||
+                          !earlier(event_frame[event_index], event_line[event_index],
+                                   write_frame[write_index], write_line[write_index]))) begin
+                if (write_frame[write_index] >= 0) configured = 1;
+                wait_for(write_frame[write_index], write_line[write_index]);
+                apply_writes(write_index);
+            end else if (event_index < event_total) begin
+                if (event_frame[event_index] >= 0) configured = 1;
+                wait_for(event_frame[event_index], event_line[event_index]);
+                apply_reset(event_kind[event_index], event_target[event_index]);
+                event_index++;
+            end else begin
+                break;
+            end
+        end
+    end
+
+    // DIRECT EVENTS
+    initial begin : direct_events
+        wait (configured);
+        for (int index = 0; index < event_total; index++) begin
+            if (spi_event(index)) continue;
+            wait_for(event_frame[index], event_line[index]);
+            $display("event at %0.3f us: frame %0d line %0d kind %0d target %0d value %0d", $realtime / 1000.0,
+                     event_frame[index], event_line[index], event_kind[index], event_target[index], event_value[index]);
+            case (event_kind[index])
+                CLOCK_STOP:  clock_run[event_target[index]] = 0;
+                CLOCK_START: clock_run[event_target[index]] = 1;
+                LINK_ERROR:  link_error_words[event_target[index]] += event_value[index];
+                MEM_DELAY:   round_trip_ps[event_target[index]] = event_value[index];
+                I2C_HOLD: begin
+                    hold_pulses[event_target[index]] = event_value[index];
+                    hold_requests[event_target[index]]++;
+                    disturb_count[event_target[index]]++;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    // CHECKS
+    int checks_passed = 0, checks_failed = 0;
+
+    task automatic check(string name, logic ok, string detail);
+        if (ok === 1'b1) checks_passed++;
+        else             checks_failed++;
+        $display("%s %s: %s", ok === 1'b1 ? "PASS" : "FAIL", name, detail);
+    endtask
+
+    logic timed_out = 0;
+
+    task automatic finish_run();
+        string name;
+        logic [1:0] state;
+        logic state_ok;
+
+        run_end = 1;
+        wait (&decoder_finished);
+        $display("");
+        check("config.txt", config_errors == 0, $sformatf("%0d errors", config_errors));
+        check("regs.txt", regs_errors == 0, $sformatf("%0d writes, %0d errors", write_total, regs_errors));
+        check("events.txt", events_errors == 0, $sformatf("%0d events, %0d errors", event_total, events_errors));
+        check("run length", !timed_out,
+              $sformatf("output frame %0d line %0d reached of frame %0d", frame_number[0], line_number[0], last_frame));
+        check("hub identity", bring_up_failures == 0 && hub_id_value == 16'h4844 && hub_version_value[15:8] == 8'h01,
+              $sformatf("HUB_ID %h HUB_VERSION %h", hub_id_value, hub_version_value));
+        check("clocks locked", clock_status_value[1:0] == 2'b11, $sformatf("CLOCK_STATUS %h", clock_status_value));
+        if (after_reset_reads > 0)
+            check("access after reset", after_reset_failures == 0,
+                  $sformatf("%0d of %0d reads failed", after_reset_failures, after_reset_reads));
+        check("output alignment", sof_compared > 0 && worst_sof_skew_ps <= longint'(PIXEL_PERIOD_NS * 1000.0),
+              $sformatf("worst start-of-frame skew %0d ps over %0d frames", worst_sof_skew_ps, sof_compared));
+        check("reload pin", reload_pulses == 0, $sformatf("%0d pulses", reload_pulses));
+        check("known outputs", output_samples > 0 && unknown_samples == 0,
+              $sformatf("%0d of %0d samples unknown", unknown_samples, output_samples));
+
+        for (int n = 0; n < CAMERAS; n++) begin
+            check($sformatf("sensor_c%0d.hex", n), sensor_file_errors[n] == 0 && sensor_overruns[n] == 0,
+                  $sformatf("%0d frames in file, %0d sent, %0d triggers, %0d errors, %0d overruns",
+                            frames_in_file[n], frames_started[n], triggers[n], sensor_file_errors[n], sensor_overruns[n]));
+            check($sformatf("expect_c%0d.txt", n), expect_errors[n] == 0 && expected_lines[n] > 0,
+                  $sformatf("%0d lines, %0d errors", expected_lines[n], expect_errors[n]));
+            check($sformatf("output %0d", n), matched[n] > 0 && mismatched[n] == 0 && missing[n] == 0 &&
+                  preframe_words[n] == 0,
+                  $sformatf("%0d matched, %0d mismatched, %0d missing, %0d words before the first frame, %0d realignments",
+                            matched[n], mismatched[n], missing[n], preframe_words[n], realigns[n]));
+            check($sformatf("memory %0d", n), memory_errors[n] == 0,
+                  $sformatf("%0d errors, %0d writes (%0d bytes), %0d reads (%0d bytes)", memory_errors[n],
+                            memory_writes[n], memory_bytes_written[n], memory_reads[n], memory_bytes_read[n]));
+            check($sformatf("exposure writes %0d", n), exposure_errors[n] == 0 && i2c_errors[n] == 0 &&
+                  (triggers[n] < 2 || exposure_writes[n] > 0),
+                  $sformatf("%0d writes, %0d errors, %0d excused, %0d bus errors", exposure_writes[n],
+                            exposure_errors[n], exposure_excused[n], i2c_errors[n]));
+            if (hold_requests[n] > 0)
+                check($sformatf("bus clear %0d", n), holds_released[n] == hold_requests[n],
+                      $sformatf("%0d of %0d holds released", holds_released[n], hold_requests[n]));
+            state = final_status[n][1:0];
+            state_ok = status_read && allowed_states[n][state] &&
+                       (allowed_states[n] != 3'b100 || (final_status[n][2] && final_status[n][6]));
+            check($sformatf("state %0d", n), state_ok,
+                  $sformatf("CAM_STATUS %h, allowed states %b", final_status[n], allowed_states[n]));
+        end
+
+        $display("");
+        $display("%0d passed, %0d failed", checks_passed, checks_failed);
+        $finish;
+    endtask
+
+    initial begin : supervisor
+        real limit_ns, frame_ns;
+        wait (config_ready);
+        frame_ns = PIXEL_PERIOD_NS * line_length * frame_lines;
+        limit_ns = 3_000_000.0 + (frames + 3) * frame_ns * 1.2;
+        for (int index = 0; index < event_total; index++)
+            if (event_kind[index] == RESET_START && event_target[index] == CONTROL_DOMAIN) limit_ns += 3_000_000.0;
+        fork
+            begin
+                wait (configured && status_read && &decoder_done);
+                #(PIXEL_PERIOD_NS * line_length);
+            end
+            begin
+                #(limit_ns);
+                timed_out = 1;
+                $display("ERROR: run stopped by the time limit at %0.3f us", $realtime / 1000.0);
+            end
+        join_any
+        disable fork;
+        if (!timed_out) begin
+            for (int n = 0; n < CAMERAS; n++) begin
+                spi_transaction(1, CAM_BLOCK[14:0] + 15'h40 * n + CAM_COUNTERS[14:0], 8);
+                $display("camera %0d counters: received %0d incomplete %0d crc %0d code %0d loss %0d mismatch %0d taps %h dropped %0d",
+                         n, burst_words[0], burst_words[1], burst_words[2], burst_words[3], burst_words[4],
+                         burst_words[5], burst_words[6], burst_words[7]);
+            end
+        end
+        finish_run();
+    end
+
+endmodule
