@@ -16,7 +16,9 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES), $(sort $(wildcard rtl/common/*.sv r
     rtl/camera/*.sv rtl/lane/*.sv rtl/control/*.sv rtl/top/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean
+.PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean ci pnr-ci pack-ci \
+    test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
+    test-planted test-top
 
 all: lint pinplan synth
 
@@ -88,10 +90,10 @@ ooc:
 	python3 flow/utilization.py --nextpnr $(BUILD)/ooc/$(UNIT)/report.json
 
 # CONTROL UNIT TESTS
+CAMERA_PKG ?= rtl/camera/camera_pkg.sv
 CONTROL_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
     rtl/lane/lane_pkg.sv $(CAMERA_PKG) rtl/control/control_pkg.sv rtl/control/spi_slave.sv rtl/control/register_file.sv rtl/control/i2c_master.sv \
     rtl/control/exposure_sequencer.sv rtl/control/flash_bridge.sv rtl/control/control_unit.sv
-CAMERA_PKG ?= rtl/camera/camera_pkg.sv
 CONTROL_TESTS := spi_read commit i2c_sequence i2c_clear
 
 test-control: $(addprefix test-control-, $(CONTROL_TESTS))
@@ -104,3 +106,57 @@ test-control-%:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/ooc $(BUILD)/control
+
+# CONTINUOUS INTEGRATION
+# CI routes with router2, which takes about a quarter of router1's time on this
+# design. Its timing figures are for information; the release runs use router1.
+# A missed clock is reported by flow/pnr_status.py and listed, any other error fails.
+CI_PNR := $(BUILD)/pnr/ci
+
+ci:
+	python3 flow/run_ci.py
+
+pnr-ci: $(BUILD)/synth/gangtok_hdr.json
+	mkdir -p $(CI_PNR)
+	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --router router2 --seed $(SEED) \
+	    --textcfg $(CI_PNR)/gangtok_hdr.config --report $(CI_PNR)/report.json -l $(CI_PNR)/nextpnr.log -q || status=$$?; \
+	python3 flow/pnr_status.py --log $(CI_PNR)/nextpnr.log --exit-code $$status --config $(CI_PNR)/gangtok_hdr.config
+	python3 flow/timing_table.py --misses-listed --log $(CI_PNR)/nextpnr.log --report $(CI_PNR)/report.json | tee $(CI_PNR)/timing.txt
+	python3 flow/utilization.py --nextpnr $(CI_PNR)/report.json | tee $(CI_PNR)/utilization.txt
+
+pack-ci:
+	mkdir -p $(BUILD)/pack
+	ecppack --compress --spimode fast-read --freq 38.8 --usercode 256 --bootaddr $(BOOT_ADDRESS) \
+	    $(CI_PNR)/gangtok_hdr.config $(BUILD)/pack/gangtok_hdr_ci.bit
+	test -s $(BUILD)/pack/gangtok_hdr_ci.bit
+
+test-model:
+	python3 -m model.tables --check rtl/tables
+	python3 -m pytest -q tests
+
+test-common:
+	bash tb/unit/common/run.sh
+
+test-lane:
+	bash tb/unit/lane/run.sh
+
+test-camera:
+	bash tb/unit/camera/run.sh all
+
+test-guard:
+	bash tb/unit/guard/run.sh
+
+test-memory:
+	$(MAKE) -C tb/unit/memory test check-fails
+
+test-link-receiver:
+	python3 tb/unit/link/receiver_test.py
+
+test-link-output:
+	python3 tb/unit/link/output_test.py
+
+test-planted:
+	python3 flow/mutants.py run
+
+test-top:
+	python3 flow/run_top_cases.py

@@ -12,6 +12,7 @@ CLOCKS = ["cam_clock[0]", "cam_clock[1]", "cam_clock[2]", "cam_clock[3]",
 # mem_clock90 clocks only the CK output registers, so it has no path of its
 # own and is checked through its crossing from mem_clock.
 CROSSING_ONLY = ["mem_clock90"]
+CK_ENABLE_LIMIT = 4.5
 
 FMAX = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSSING = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns")
@@ -55,9 +56,12 @@ def main():
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--out-of-context", action="store_true",
                         help="accept whatever clocks the unit has, at least one")
+    parser.add_argument("--misses-listed", action="store_true",
+                        help="report clocks below target as listed misses instead of failing")
     arguments = parser.parse_args()
 
     errors = []
+    misses = []
     for path in (arguments.log, arguments.report):
         if not path.exists():
             print(f"FAIL: {path} not found")
@@ -89,11 +93,26 @@ def main():
         if abs(report_fmax[clock]["achieved"] - achieved) > 0.01:
             errors.append(f"{clock}: log and report disagree ({achieved} against {report_fmax[clock]['achieved']:.2f})")
         if result != "PASS":
-            errors.append(f"{clock}: {achieved:.2f} MHz against {target:.2f} MHz")
+            (misses if arguments.misses_listed else errors).append(
+                f"{clock}: {achieved:.2f} MHz against {target:.2f} MHz")
         print(f"{clock:<16} {target:>10.2f} {achieved:>10.2f} {result:>7}")
     extra = sorted(set(fmax) - set(clocks))
     for clock in extra:
         errors.append(f"{clock}: clock not in the plan")
+
+    # CK ENABLE CROSSING
+    # The enable leaves on the falling edge of mem_clock and is taken by the
+    # next rising edge of mem_clock90, 5 ns later. 0.5 ns is kept for setup
+    # and skew. Hold has 1.67 ns before the launch and is not reported.
+    if not arguments.out_of_context:
+        launch = crossings.get(("mem_clock", "mem_clock90"))
+        if launch is None:
+            errors.append("mem_clock -> mem_clock90: CK enable crossing not reported")
+        else:
+            verdict = "PASS" if launch <= CK_ENABLE_LIMIT else "FAIL"
+            print(f"CK enable crossing {launch:.2f} ns against {CK_ENABLE_LIMIT:.2f} ns {verdict}")
+            if verdict == "FAIL":
+                errors.append(f"CK enable crossing {launch:.2f} ns above {CK_ENABLE_LIMIT:.2f} ns")
 
     if not arguments.out_of_context:
         for clock in CROSSING_ONLY:
@@ -118,6 +137,8 @@ def main():
     for (source, sink), delay in sorted(crossings.items()):
         print(f"{source + ' -> ' + sink:<42} {delay:>8.2f}")
 
+    for miss in misses:
+        print(f"MISSED (listed): {miss}")
     for error in errors:
         print(f"FAIL: {error}")
     if not errors:

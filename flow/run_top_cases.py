@@ -1,0 +1,78 @@
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ["top_smoke", "top_loss", "top_params", "top_reset_cam", "top_reset_mem",
+         "top_reset_merge", "top_reset_ctrl"]
+LISTED = ROOT / "tb" / "top" / "listed_misses.txt"
+CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+def read_listed():
+    listed = {}
+    for number, line in enumerate(LISTED.read_text().splitlines(), start=1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        name, _, reason = line.partition(" ")
+        if name not in CASES or not reason:
+            raise SystemExit(f"{LISTED}:{number}: needs a known case and a reason")
+        listed[name] = reason
+    return listed
+
+
+def closing_line(log):
+    if not log.exists():
+        return None
+    for line in reversed(log.read_text(errors="replace").splitlines()):
+        found = CLOSING.match(line.strip())
+        if found:
+            return int(found[1]), int(found[2])
+    return None
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=CASES)
+    parser.add_argument("--sim", default="verilator")
+    args = parser.parse_args(argv)
+
+    listed = read_listed()
+    folders = []
+    for name in args.cases:
+        folder = ROOT / "build" / "top-cases" / name
+        subprocess.run([sys.executable, "-m", "model.vectors", f"tests/cases/{name}.json", str(folder)],
+                       cwd=ROOT, check=True)
+        folders.append(folder)
+    subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim], cwd=ROOT)
+
+    good = bad = 0
+    for name in args.cases:
+        result = closing_line(ROOT / "build" / "tb" / "runs" / f"{name}-{args.sim}-rtl" / "sim.log")
+        if result is None:
+            print(f"FAIL {name}: no closing line, the run did not finish")
+            bad += 1
+            continue
+        passed, failed = result
+        if name in listed:
+            if failed:
+                print(f"XFAIL {name}: {passed} passed, {failed} failed, listed: {listed[name]}")
+                good += 1
+            else:
+                print(f"FAIL {name}: passes but is listed as a miss, update {LISTED.name}")
+                bad += 1
+        elif failed or not passed:
+            print(f"FAIL {name}: {passed} passed, {failed} failed")
+            bad += 1
+        else:
+            print(f"PASS {name}: {passed} checks")
+            good += 1
+    print(f"{good} passed, {bad} failed")
+    return 0 if bad == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
