@@ -1,5 +1,9 @@
 # First place and route runs
 
+These runs were made on the working tree before the top level was first
+committed. The first run from a commit is recorded in `README.rst` beside this
+file.
+
 ## Pins, PLLs and captures
 
 Before the units were wired, we placed and routed the chip top with the LPF,
@@ -58,11 +62,10 @@ nextpnr printed no hold violation. It prints hold results only when a path
 fails, so the worst positive hold slack is not known.
 
 The largest crossing delays were 4.47 ns (cam_clock[3] to merge_clock) and
-4.08 ns (merge_clock to mem_clock). The path from mem_clock to mem_clock90,
-which feeds the CK output registers, was 2.19 ns. That is longer than the
-1.67 ns between a mem_clock edge and the next mem_clock90 edge, so the CK
-enable is taken one mem_clock90 edge later than a zero-delay reading suggests.
-nextpnr treats the two PLL outputs as unrelated and does not check this path.
+4.08 ns (merge_clock to mem_clock). The CK enable path runs from the falling
+edge of mem_clock to the next rising edge of mem_clock90, 5 ns later, and was
+routed at 2.19 ns. nextpnr treats the two PLL outputs as unrelated, so
+`flow/timing_table.py` now checks this path against 4.5 ns.
 
 ## Cause and fix
 
