@@ -29,6 +29,7 @@ module control_unit
     input  logic [1:0]            pll_locked,
     input  logic [3:0]            camera_clock_present,
     output logic [6:0]            reset_control,
+    output logic                  control_reset_request,
 
     // Merge domain
     output timing_config_t        merge_timing,
@@ -64,7 +65,8 @@ module control_unit
 
     // REGISTER FILE
     timing_config_t       timing_config;
-    logic [3:0]           camera_enable;
+    logic                 timing_written;
+    logic [3:0]           camera_enable, enable_written;
     camera_pkg::camera_params_t [3:0] staged;
     logic [3:0]           commit_request, commit_accept;
     camera_status_t [3:0] camera_status;
@@ -83,9 +85,9 @@ module control_unit
         .clock(ctrl_clock), .reset(ctrl_reset),
         .read_strobe, .read_address, .read_data,
         .write_strobe, .write_address, .write_data,
-        .reset_control, .pll_locked, .camera_clock_present, .irq,
-        .timing_config,
-        .camera_enable, .staged, .commit_request, .commit_accept,
+        .reset_control, .control_reset_request, .pll_locked, .camera_clock_present, .irq,
+        .timing_config, .timing_written,
+        .camera_enable, .enable_written, .staged, .commit_request, .commit_accept,
         .camera_status, .rx_delay_taps(delay_taps),
         .exposure_time, .sensor_address, .sensor_register,
         .exposure_mismatch, .mismatch_event,
@@ -94,22 +96,53 @@ module control_unit
         .reload_request);
 
     // TIMING CONFIGURATION CROSSINGS
-    // The set is sent again and again, so a reset of either receiving domain
-    // is followed by the current values within a few cycles.
-    handshake_sync #(.WIDTH($bits(timing_config_t))) timing_to_merge (
+    // The settings are sent again and again, so a reset of either receiving
+    // domain is followed by the current values within a few cycles. A
+    // receiving domain keeps a setting until it arrives marked as written,
+    // so a reset of the control domain alone, which returns the registers to
+    // their reset values, leaves the other domains running as they were.
+    logic [$bits(timing_config_t):0] merge_timing_arrived, pix_timing_arrived;
+    logic                            merge_timing_valid, pix_timing_valid;
+    logic [7:0]                      enable_arrived;
+    logic                            enable_valid;
+
+    handshake_sync #(.WIDTH($bits(timing_config_t) + 1)) timing_to_merge (
         .source_clock(ctrl_clock), .source_reset(ctrl_reset),
-        .source_valid(1'b1), .source_ready(), .source_data(timing_config),
+        .source_valid(1'b1), .source_ready(), .source_data({timing_written, timing_config}),
         .destination_clock(merge_clock), .destination_reset(merge_reset),
-        .destination_valid(), .destination_data(merge_timing));
+        .destination_valid(merge_timing_valid), .destination_data(merge_timing_arrived));
 
-    handshake_sync #(.WIDTH($bits(timing_config_t))) timing_to_pix (
+    handshake_sync #(.WIDTH($bits(timing_config_t) + 1)) timing_to_pix (
         .source_clock(ctrl_clock), .source_reset(ctrl_reset),
-        .source_valid(1'b1), .source_ready(), .source_data(timing_config),
+        .source_valid(1'b1), .source_ready(), .source_data({timing_written, timing_config}),
         .destination_clock(pix_clock), .destination_reset(pix_reset),
-        .destination_valid(), .destination_data(pix_timing));
+        .destination_valid(pix_timing_valid), .destination_data(pix_timing_arrived));
 
-    sync_bits #(.WIDTH(4), .STAGES(2)) enable_sync (
-        .clock(merge_clock), .reset(merge_reset), .in(camera_enable), .out(merge_camera_enable));
+    handshake_sync #(.WIDTH(8)) enable_to_merge (
+        .source_clock(ctrl_clock), .source_reset(ctrl_reset),
+        .source_valid(1'b1), .source_ready(), .source_data({enable_written, camera_enable}),
+        .destination_clock(merge_clock), .destination_reset(merge_reset),
+        .destination_valid(enable_valid), .destination_data(enable_arrived));
+
+    always_ff @(posedge merge_clock or posedge merge_reset) begin
+        if (merge_reset) begin
+            merge_timing        <= '0;
+            merge_camera_enable <= '0;
+        end else begin
+            if (merge_timing_valid && merge_timing_arrived[$bits(timing_config_t)])
+                merge_timing <= merge_timing_arrived[$bits(timing_config_t)-1:0];
+            if (enable_valid)
+                for (int camera = 0; camera < 4; camera++)
+                    if (enable_arrived[4 + camera]) merge_camera_enable[camera] <= enable_arrived[camera];
+        end
+    end
+
+    always_ff @(posedge pix_clock or posedge pix_reset) begin
+        if (pix_reset)
+            pix_timing <= '0;
+        else if (pix_timing_valid && pix_timing_arrived[$bits(timing_config_t)])
+            pix_timing <= pix_timing_arrived[$bits(timing_config_t)-1:0];
+    end
 
     // PER-CAMERA CROSSINGS
     logic [3:0] echo_pending, echo_ready, echo_arrived;
@@ -220,7 +253,7 @@ module control_unit
             reload_timer <= '0;
             reload_n     <= 1'b1;
         end else begin
-            if (reload_request) reload_timer <= 11'd1024;
+            if (reload_request) reload_timer <= 11'd1023;
             else if (reload_timer != 0) reload_timer <= reload_timer - 1'b1;
             reload_n <= reload_timer == 0 && !reload_request;
         end
