@@ -94,7 +94,7 @@ CAMERA_PKG ?= rtl/camera/camera_pkg.sv
 CONTROL_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
     rtl/lane/lane_pkg.sv $(CAMERA_PKG) rtl/control/control_pkg.sv rtl/control/spi_slave.sv rtl/control/register_file.sv rtl/control/i2c_master.sv \
     rtl/control/exposure_sequencer.sv rtl/control/flash_bridge.sv rtl/control/control_unit.sv
-CONTROL_TESTS := spi_read commit i2c_sequence i2c_clear
+CONTROL_TESTS := spi_read commit i2c_sequence i2c_clear flash_reload
 
 test-control: $(addprefix test-control-, $(CONTROL_TESTS))
 
@@ -108,9 +108,8 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/ooc $(BUILD)/control
 
 # CONTINUOUS INTEGRATION
-# CI routes with router2, which takes about a quarter of router1's time on this
-# design. Its timing figures are for information; the release runs use router1.
-# A missed clock is reported by flow/pnr_status.py and listed, any other error fails.
+# CI places and routes seed 1 as the release does. A missed clock is reported
+# by flow/pnr_status.py and listed, any other error fails.
 CI_PNR := $(BUILD)/pnr/ci
 
 ci:
@@ -118,7 +117,7 @@ ci:
 
 pnr-ci: $(BUILD)/synth/gangtok_hdr.json
 	mkdir -p $(CI_PNR)
-	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --router router2 --seed $(SEED) \
+	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
 	    --textcfg $(CI_PNR)/gangtok_hdr.config --report $(CI_PNR)/report.json -l $(CI_PNR)/nextpnr.log -q || status=$$?; \
 	python3 flow/pnr_status.py --log $(CI_PNR)/nextpnr.log --exit-code $$status --config $(CI_PNR)/gangtok_hdr.config
 	python3 flow/timing_table.py --misses-listed --log $(CI_PNR)/nextpnr.log --report $(CI_PNR)/report.json | tee $(CI_PNR)/timing.txt
