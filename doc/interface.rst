@@ -349,7 +349,7 @@ Global registers
    * - 0x0014
      - TRIGGER_LEAD
      - RW
-     - 8
+     - 6
      - output frame
      - lines between a trigger and its output frame start, 1 to 31
    * - 0x0015

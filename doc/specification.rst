@@ -442,6 +442,15 @@ A camera is therefore live within three frames of its first complete frame,
 without help from the host. Its first merged frame uses the default tone
 range.
 
+Frame 0 is never complete. Before trigger 0 the sensor sends only idle words,
+and the receiver needs four sync codes to lock, so it locks inside frame 0 and
+never sees that frame's SOF. Frame 1 is the first complete frame and frame 3
+the first merged one. This holds because the host sets OUTPUT_ENABLE no
+earlier than 432 us after the merge domain leaves reset, by which time the
+receiver guard has released the receiver (182 us) and the receiver has
+trained on the idle words. Frames that started earlier would fall under the
+recovery bound given under Resets.
+
 A camera in MERGE is lost when any of these holds:
 
 * the receiver loses word lock or reports a code error,
@@ -619,11 +628,16 @@ Sizes
   saturation flag).
 * The output FIFO holds two lines, 854 words of 36 bits, in 2 EBR per camera.
 * Latency: row y leaves the hub TRIGGER_LEAD lines less the sensor's own
-  trigger delay after it arrived. Row y is merged about 2.2 lines after it
-  arrives (the two window lines and the lane's slower rate), so the lag must
-  be at least 3 lines and the limit is 32. The default TRIGGER_LEAD of 8
-  gives a lag of 6 lines with a sensor that starts its frame 2 lines after
-  the trigger.
+  trigger delay after it arrived. The last pixels of row y are merged only
+  when row y + 2 has arrived (the two window lines), and the output FIFO
+  holds two rows, dropping a row whose slot still holds an unread one. At
+  full size this leaves a window of 3.03 to 4.01 lines for the lag, so
+  TRIGGER_LEAD must be the sensor's trigger delay plus 4 lines, well inside
+  the limit of 32. The reset value of 6 suits a sensor that starts its frame
+  2 lines after the trigger. The window is narrow, and a deeper output FIFO
+  would widen it.
+* The HyperRAM retraining in every vertical blanking takes 26 to 27 us, so
+  the blanking must last at least 30 us. At full size it lasts 1.3 ms.
 
 Unit behaviour
 --------------
@@ -691,8 +705,10 @@ Merge lane
 * tri_ready is high only in the camera's own cycle. A pixel's q leaves the
   lane 48 cycles after the camera's step two lines and two pixels later, 4W +
   52 cycles at full rate (1.72 lines at W = 1280).
-* After a frame's last triple the lane inserts flush steps in that camera's
-  free cycles, so the last q of a frame does not wait for the next frame.
+* After a frame's last triple the lane inserts the flush steps of the last
+  two rows one and two row intervals after the last row started, measured
+  from the row starts, so the last rows of a frame do not wait for the next
+  frame and do not reach the output FIFO ahead of their slots.
 * A frame start while the camera's previous frame is still open abandons that
   frame. The lane emits its first n - (2W + 2) pixels and drops the rest.
 * The response tables are read without a read-during-write check, so the

@@ -148,6 +148,13 @@ def run(rows, work, timeout):
         lines = path.read_text().split("\n") if path.exists() else []
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index] != row["original"]:
+            # A line that moved with an edit above it is the same line; one that
+            # changed or appears twice is gone.
+            matches = [number for number, text in enumerate(lines) if text == row["original"]]
+            if len(matches) == 1:
+                print(f"NOTE {row['id']}: line moved from {row['line']} to {matches[0] + 1}")
+                index = matches[0]
+        if index >= len(lines) or lines[index] != row["original"]:
             print(f"FAIL {row['id']}: line {row['line']} of {row['file']} is gone or changed")
             survived += 1
             continue

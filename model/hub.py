@@ -505,6 +505,12 @@ class Hub:
     def run_camera(self, camera):
         geometry = self.geometry
         cut, missing, stops = self._clock_plan(camera)
+
+        # The sensor sends only idle words before trigger 0, and the receiver needs four sync
+        # codes to lock, so it locks inside frame 0 and never sees that frame's SOF. This
+        # holds when the host enables the output at least MONITOR_US + RECOVERY_US (432 us)
+        # after the merge domain starts.
+        missing.add(0)
         frames = self.sensors[camera]
         guards = self._guard_frames(frames, cut, missing, stops)
         for index in guards:

@@ -34,19 +34,21 @@ def header_fields(trace, frame):
 # NORMAL OPERATION
 
 def test_start_up_sequence():
+    # The receiver locks inside frame 0, so frame 1 is the first complete frame.
     traces = run(make_case())
     for trace in traces:
-        assert trace.states == ["LOST", "STORE1"] + ["MERGE"] * 6
-        assert modes(trace, 0) == "G" * 10
-        assert modes(trace, 1) == "X" * 10
-        assert header_fields(trace, 0)["state"] == 1
-        assert header_fields(trace, 1)["state"] == 2
-        first = header_fields(trace, 2)
+        assert trace.states == ["LOST", "LOST", "STORE1"] + ["MERGE"] * 5
+        assert modes(trace, 0) == modes(trace, 1) == "G" * 10
+        assert modes(trace, 2) == "X" * 10
+        assert header_fields(trace, 1)["state"] == 1
+        assert header_fields(trace, 2)["state"] == 2
+        first = header_fields(trace, 3)
         assert first["state"] == 2
         assert (first["tone_min"], first["tone_max"]) == (-14336, 3072)
-        later = header_fields(trace, 3)
+        later = header_fields(trace, 4)
         assert later["state"] == 0
-        assert (later["tone_min"], later["tone_max"]) == trace.merged[2]["stats"]
+        assert (later["tone_min"], later["tone_max"]) == trace.merged[3]["stats"]
+        assert 0 not in trace.merged
 
 
 def test_every_record_is_well_formed():
@@ -78,7 +80,7 @@ def test_output_frames_decode():
     assert np.array_equal(decoded["image"], trace.merged[4]["code"])
     gray = link.decode_frame(hub.output_frame_words(trace.records, 0, geometry), geometry)
     assert set(gray["status"].values()) == {link.GRAY}
-    rejoining = link.decode_frame(hub.output_frame_words(trace.records, 1, geometry), geometry)
+    rejoining = link.decode_frame(hub.output_frame_words(trace.records, 2, geometry), geometry)
     assert set(rejoining["status"].values()) == {link.REJOINING}
     with pytest.raises(ModelError):
         hub.output_frame_words(trace.records, 99, geometry)
@@ -98,32 +100,35 @@ def loss_case():
 
 
 def test_loss_and_rejoin_states():
+    # The clock stops in row 6 of frame 4 and restarts before frame 7. Frames 5 and 6 are
+    # not received, and frames 7 to 11 start within the recovery bound of the restart.
     trace = run(loss_case())[1]
-    guards = list(range(7, 18))
-    assert trace.guards == guards
-    assert trace.states == ["LOST", "STORE1", "MERGE", "MERGE", "MERGE"] + ["LOST"] * 14 + \
-        ["STORE1", "MERGE", "MERGE"]
-    assert modes(trace, 4) == "EEE" + "G" * 7
-    for frame in range(5, 19):
+    assert trace.guards == list(range(7, 12))
+    assert trace.states == ["LOST", "LOST", "STORE1", "MERGE", "MERGE"] + ["LOST"] * 8 + \
+        ["STORE1"] + ["MERGE"] * 8
+    assert modes(trace, 4) == "XEEE" + "G" * 6
+    for frame in range(5, 13):
         assert modes(trace, frame) == "G" * 10
-    assert modes(trace, 19) == "X" * 10 and header_fields(trace, 19)["state"] == 2
-    rejoin = header_fields(trace, 20)
+    assert modes(trace, 13) == "X" * 10 and header_fields(trace, 13)["state"] == 2
+    rejoin = header_fields(trace, 14)
     assert rejoin["state"] == 2 and (rejoin["tone_min"], rejoin["tone_max"]) == (-14336, 3072)
-    assert header_fields(trace, 21)["state"] == 0
+    assert header_fields(trace, 15)["state"] == 0
 
 
 def test_guard_frames_cover_receiver_recovery():
     case = loss_case()
     trace = run(case)[1]
-    model = hub.Hub(link.Geometry(**SHORT), 22, 8, [[]] * 4, [])
-    restart = 5 * 16 + 14
+    geometry = link.Geometry(**case["geometry"])
+    model = hub.Hub(geometry, case["frames"], case["trigger_lead"], [[]] * 4, [])
+    start = next(e for e in case["events"] if e["kind"] == "clock_start")
+    restart = start["frame"] * geometry.frame_lines + start["line"]
     recovery = (hub.MONITOR_US + hub.RECOVERY_US) / model.line_us
     first_clean = trace.guards[-1] + 1
     assert model.sof_window(first_clean)[0] > restart + recovery
     assert model.sof_window(first_clean - 1)[0] <= restart + recovery
     sensors = vectors.run_case(case)[1]
     assert all(sensors[1][k].fault == hub.GUARD_FAULT for k in trace.guards)
-    assert all(sensors[0][k].fault is None for k in range(22))
+    assert all(sensors[0][k].fault is None for k in range(case["frames"]))
 
 
 def test_lost_camera_does_not_disturb_others():
@@ -166,13 +171,13 @@ def test_fault_seen_in_previous_output_frame():
 
 
 def test_incomplete_frame_in_store1_returns_to_lost():
-    trace = run(make_case(frames=20, faults=[{"camera": 2, "frame": 1, "kind": "crc",
+    trace = run(make_case(frames=20, faults=[{"camera": 2, "frame": 2, "kind": "crc",
                                               "row": 6}]))[2]
-    assert trace.states[:3] == ["LOST", "STORE1", "LOST"]
-    assert trace.guards[0] == 2
+    assert trace.states[:4] == ["LOST", "LOST", "STORE1", "LOST"]
+    assert trace.guards[0] == 3
     rejoin = trace.guards[-1] + 1
     assert trace.states[rejoin + 1:rejoin + 3] == ["STORE1", "MERGE"]
-    assert "E" in modes(trace, 1)
+    assert "E" in modes(trace, 2)
 
 
 def test_clock_stop_near_frame_start_is_refused():
@@ -355,8 +360,8 @@ def test_command_line_reports_errors(tmp_path, capsys):
     assert vectors.main([str(tmp_path / "none.json"), str(tmp_path / "out")]) == 1
     assert "missing" in capsys.readouterr().err
     assert vectors.main([str(CASES / "top_loss.json"), str(tmp_path / "out"), "--dump"]) == 0
-    assert (tmp_path / "out" / "dump_c1.txt").read_text().startswith("states LOST STORE1")
-    assert (tmp_path / "out" / "events.txt").read_text() == "3 f clock_stop 1\n5 e clock_start 1\n"
+    assert (tmp_path / "out" / "dump_c1.txt").read_text().startswith("states LOST LOST STORE1")
+    assert (tmp_path / "out" / "events.txt").read_text() == "4 1 clock_stop 1\n6 0 clock_start 1\n"
 
 
 TOP_CASES = sorted(path.stem for path in CASES.glob("top_*.json"))

@@ -65,9 +65,12 @@ module exposure_sequencer (
                 pending_context <= next_context;
             end
 
+            // A request that the master has not taken yet is replaced by the
+            // newer trigger's, because short frames can bring two triggers
+            // within one bus write.
             if (write_valid && write_ready) begin
                 write_valid <= 1'b0;
-            end else if (pending && !write_valid) begin
+            end else if (pending) begin
                 pending          <= trigger_end;
                 write_valid      <= 1'b1;
                 device_address   <= sensor_address;

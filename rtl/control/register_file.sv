@@ -15,13 +15,16 @@ module register_file
 
     // Global
     output logic [6:0]            reset_control,
+    output logic                  control_reset_request,   // pulse, RESET_CONTROL bit 7
     input  logic [1:0]            pll_locked,
     input  logic [3:0]            camera_clock_present,
     output logic                  irq,
     output timing_config_t        timing_config,
+    output logic                  timing_written,          // a timing register was written since reset
 
     // Per camera
     output logic [3:0]            camera_enable,
+    output logic [3:0]            enable_written,          // CAM_CONTROL was written since reset
     output camera_pkg::camera_params_t [3:0] staged,
     output logic [3:0]            commit_request,    // held until commit_accept
     input  logic [3:0]            commit_accept,
@@ -80,6 +83,8 @@ module register_file
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             reset_control  <= '0;
+            control_reset_request <= 1'b0;
+            timing_written <= 1'b0;
             irq_status     <= '0;
             irq_enable     <= '0;
             irq            <= 1'b0;
@@ -92,12 +97,16 @@ module register_file
         end else begin
             flash_start    <= 1'b0;
             reload_request <= 1'b0;
+            control_reset_request <= 1'b0;
             for (int camera = 0; camera < 4; camera++) state_previous[camera] <= camera_status[camera].state;
 
             irq_status <= irq_status | irq_set;
             if (write_strobe) begin
                 case (write_address)
-                    RESET_CONTROL_ADDRESS: reset_control <= write_data[6:0];
+                    RESET_CONTROL_ADDRESS: begin
+                        reset_control         <= write_data[6:0];
+                        control_reset_request <= write_data[7];
+                    end
                     IRQ_STATUS_ADDRESS:    irq_status    <= (irq_status & ~write_data[7:0]) | irq_set;
                     IRQ_ENABLE_ADDRESS:    irq_enable    <= write_data[7:0];
                     15'h0010: timing_config.active_width  <= write_data[10:0];
@@ -115,6 +124,8 @@ module register_file
                     default: ;
                 endcase
             end
+            if (write_strobe && write_address >= 15'h0010 && write_address <= 15'h0015)
+                timing_written <= 1'b1;
             irq <= |(irq_status & irq_enable);
         end
     end
@@ -147,6 +158,7 @@ module register_file
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             camera_enable  <= '0;
+            enable_written <= '0;
             table_select   <= '0;
             commit_request <= '0;
             for (int camera = 0; camera < 4; camera++) begin
@@ -174,7 +186,8 @@ module register_file
             if (write_strobe && is_camera_block(write_address[14:8])) begin
                 case (write_offset)
                     6'h00: begin
-                        camera_enable[write_camera] <= write_data[0];
+                        camera_enable[write_camera]  <= write_data[0];
+                        enable_written[write_camera] <= 1'b1;
                         table_select[write_camera]  <= write_data[2];
                         // Commit takes the table bit written together with it
                         if (write_data[1]) begin

@@ -78,6 +78,42 @@ module merge_lane
     assign pixel_tag    = frame_start ? frame_tag[phase] + 2'd1 : frame_tag[phase];
     assign phase_params = frame_params[phase];
 
+    // FLUSH PACING
+    // The flush steps that finish the last two rows are spaced like the rows
+    // they stand for, one and two row intervals after the last row started.
+    // Sent at once, the two rows would reach the output buffer while the
+    // rows sharing its slots are still unread.
+    localparam int TIMER_BITS = 14;
+
+    logic [TIMER_BITS-1:0] row_timer [2];
+    logic [TIMER_BITS-1:0] row_interval [2];
+    logic [TIMER_BITS:0]   two_intervals;
+    logic [11:0]           width_steps;
+    logic                  flush_allowed, flush_step;
+
+    assign width_steps   = {1'b0, active_width};
+    assign two_intervals = {row_interval[phase], 1'b0};
+    assign flush_allowed = flush_count[phase] > {width_steps[10:0], 1'b0} ? 1'b1
+                         : flush_count[phase] > width_steps ? row_timer[phase] >= row_interval[phase]
+                         : {1'b0, row_timer[phase]} >= two_intervals;
+    assign flush_step    = flush_count[phase] != '0 && !frame_open[phase] && flush_allowed;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            for (int c = 0; c < 2; c++) begin
+                row_timer[c]    <= '0;
+                row_interval[c] <= '0;
+            end
+        end else begin
+            for (int c = 0; c < 2; c++)
+                if (row_timer[c] != '1) row_timer[c] <= row_timer[c] + 1'b1;
+            if (accept && tri_first_col[phase]) begin
+                row_timer[phase] <= '0;
+                if (!tri_first_row[phase]) row_interval[phase] <= row_timer[phase];
+            end
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (reset) begin
             for (int c = 0; c < 2; c++) begin
@@ -88,8 +124,8 @@ module merge_lane
         end else begin
             if (frame_end)
                 flush_count[phase] <= {active_width, 1'b0} + 12'd2;
-            else if (flush_count[phase] != '0 && (accept || !frame_open[phase]))
-                flush_count[phase] <= flush_count[phase] - 1'b1;
+            else if (accept || flush_step)
+                if (flush_count[phase] != '0) flush_count[phase] <= flush_count[phase] - 1'b1;
 
             if (frame_start)
                 frame_tag[phase] <= pixel_tag;
@@ -110,7 +146,7 @@ module merge_lane
     frame_params_t    input_params;
 
     always_ff @(posedge clock) begin
-        input_slot.valid      <= !reset && (accept || (flush_count[phase] != '0 && !frame_open[phase]));
+        input_slot.valid      <= !reset && (accept || flush_step);
         input_slot.camera     <= phase;
         input_slot.real_pixel <= accept;
         input_slot.tag        <= pixel_tag;

@@ -109,9 +109,15 @@ module output_framer
                 address = row_address;
 
                 // First pixel of a row: take its slot, or drop the row if the slot is busy.
-                if (!row_open) begin
+                // A row cut short by an abandoned frame never ends, so a pixel of
+                // another row gives its slot back and starts the new row.
+                if (!row_open || d_row != row_number) begin
+                    if (row_open && row_writing) begin
+                        slot_free[row_slot]    <= 1'b1;
+                        release_late[row_slot] <= 1'b0;
+                    end
                     slot    = d_row[0];
-                    writing = slot_free[slot];
+                    writing = slot_free[slot] || (row_open && row_writing && row_slot == slot);
                     count   = 2'd0;
                     address = '0;
                     if (writing)

@@ -89,6 +89,7 @@ module gangtok_hdr_top (
     // of the PLL that feeds the domain reset it, and so does its RESET_CONTROL
     // bit, which comes from a control clock register.
     logic [6:0] reset_control;
+    logic       control_reset_request;
     logic       system_down, video_down;
     logic       ctrl_reset, mem_reset, merge_reset, pix_reset, bit_reset;
     logic [3:0] cam_reset;
@@ -96,7 +97,18 @@ module gangtok_hdr_top (
     assign system_down = !hub_reset_n || !system_locked;
     assign video_down  = !hub_reset_n || !video_locked;
 
-    reset_sync ctrl_reset_sync  (.clock(ctrl_clock),  .reset_in(system_down),                    .reset_out(ctrl_reset));
+    // A write of RESET_CONTROL bit 7 resets the control domain alone. The
+    // request comes from a register inside that domain, so it is stretched
+    // here by a shift register that only the hub reset clears.
+    logic [3:0] control_reset_hold;
+
+    always_ff @(posedge ctrl_clock or posedge system_down) begin
+        if (system_down)                control_reset_hold <= '0;
+        else if (control_reset_request) control_reset_hold <= '1;
+        else                            control_reset_hold <= control_reset_hold >> 1;
+    end
+
+    reset_sync ctrl_reset_sync  (.clock(ctrl_clock),  .reset_in(system_down || control_reset_hold[0]), .reset_out(ctrl_reset));
     reset_sync mem_reset_sync   (.clock(mem_clock),   .reset_in(system_down || reset_control[4]), .reset_out(mem_reset));
     reset_sync merge_reset_sync (.clock(merge_clock), .reset_in(system_down || reset_control[5]), .reset_out(merge_reset));
     reset_sync pix_reset_sync   (.clock(pix_clock),   .reset_in(video_down || reset_control[6]),  .reset_out(pix_reset));
@@ -130,9 +142,13 @@ module gangtok_hdr_top (
         assign cam_sda[camera] = sda_drive_low[camera] ? 1'b0 : 1'bz;
     end
 
-    // Sensors are held in reset with the control domain, so they restart
-    // together with the I2C masters that program them.
-    assign cam_reset_n = {4{!ctrl_reset}};
+    // Sensors are held in reset with the hub, but not by a reset of the
+    // control domain alone, which must leave the cameras running.
+    logic sensor_reset;
+
+    reset_sync sensor_reset_sync (.clock(ctrl_clock), .reset_in(system_down), .reset_out(sensor_reset));
+
+    assign cam_reset_n = {4{!sensor_reset}};
 
     // FLASH CLOCK
     // The configuration clock pin is reached only through USRMCLK.
@@ -154,6 +170,6 @@ module gangtok_hdr_top (
         .ram_ck, .ram_ck_n, .ram_cs_n, .ram_reset_n, .ram_rwds, .ram_dq,
         .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
         .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso, .reload_n,
-        .pll_locked, .camera_clock_present, .reset_control);
+        .pll_locked, .camera_clock_present, .reset_control, .control_reset_request);
 
 endmodule

@@ -53,7 +53,8 @@ module hub_core
     output logic        reload_n,
     input  logic [1:0]  pll_locked,
     input  logic [3:0]  camera_clock_present,
-    output logic [6:0]  reset_control
+    output logic [6:0]  reset_control,
+    output logic        control_reset_request
 );
 
     // CONTROL
@@ -75,7 +76,7 @@ module hub_core
         .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
         .scl_drive_low, .sda_drive_low, .scl_pin, .sda_pin,
         .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso, .reload_n,
-        .pll_locked, .camera_clock_present, .reset_control,
+        .pll_locked, .camera_clock_present, .reset_control, .control_reset_request,
         .merge_timing, .merge_camera_enable(camera_enable),
         .merge_commit_valid(commit_valid), .merge_commit_config(commit_params),
         .merge_table_valid(table_valid), .merge_table_ready(table_ready), .merge_table_write(table_write),
@@ -97,13 +98,27 @@ module hub_core
     logic [3:0][1:0]       camera_state;
 
     for (genvar camera = 0; camera < 4; camera++) begin : unit
+        // RECEIVER GUARD
+        // A lost camera's receiver is held in reset until its clock has been
+        // measured good, and the hold is released in cam_clk.
+        logic camera_lost, guard_reset, guard_reset_at_camera, receiver_reset;
+
+        receiver_guard guard (
+            .cam_clock(cam_clock[camera]), .merge_clock, .merge_reset,
+            .camera_lost, .receiver_reset(guard_reset), .clock_good());
+
+        reset_sync guard_reset_sync (
+            .clock(cam_clock[camera]), .reset_in(guard_reset), .reset_out(guard_reset_at_camera));
+
+        assign receiver_reset = cam_reset[camera] || guard_reset_at_camera;
+
         // RECEIVER
         logic        rx_valid, rx_ready, rx_locked, rx_heartbeat;
         logic [15:0] rx_token;
         logic [6:0]  taps0, taps1;
 
         link_receiver receiver (
-            .cam_clock(cam_clock[camera]), .cam_reset(cam_reset[camera]),
+            .cam_clock(cam_clock[camera]), .cam_reset(receiver_reset),
             .cam_data0(cam_data0[camera]), .cam_data1(cam_data1[camera]),
             .cam_locked(), .cam_taps0(taps0), .cam_taps1(taps1),
             .merge_clock, .merge_reset,
@@ -149,7 +164,7 @@ module hub_core
         logic [7:0]  header_context;
         logic [15:0] header_time;
 
-        camera_controller controller (
+        camera_controller #(.RESET_PARAMS(camera_params_t'(PARAMS_RESET))) controller (
             .clock(merge_clock), .reset(merge_reset),
             .enable(camera_enable[camera]),
             .active_width(merge_timing.active_width), .active_height(merge_timing.active_height),
@@ -169,7 +184,7 @@ module hub_core
             .tri_first_row(tri_first_row[camera]), .tri_last_row(tri_last_row[camera]),
             .frame_params(frame_params[camera]),
             .merge_start(merge_start[camera]), .frame_info(frame_info[camera]),
-            .state, .lost(), .frame_start(),
+            .state, .lost(camera_lost), .frame_start(),
             .frames_received, .frames_incomplete, .crc_errors, .code_errors, .loss_count,
             .echo_valid(header_valid), .echo_frame_counter(), .echo_context(header_context),
             .echo_integration_time(header_time), .echo_gain());

@@ -11,6 +11,7 @@ module hyperram_model #(
     input  logic ck_n,
     input  logic cs_n,
     input  logic reset_n,
+    input  logic abort_allowed,
     inout  wire  rwds,
     inout  wire  [7:0] dq,
     input  int   round_trip_ps,
@@ -96,7 +97,8 @@ module hyperram_model #(
 
     always @(posedge cs_n) begin
         if (active) begin
-            if (edge_count < CA_EDGES) report($sformatf("transaction ended after %0d CA edges", edge_count));
+            if (edge_count < CA_EDGES && !abort_allowed)
+                report($sformatf("transaction ended after %0d CA edges", edge_count));
             active = 0;
             drive(0, 8'h00, 0, 0);
         end

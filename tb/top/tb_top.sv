@@ -13,6 +13,7 @@ module tb_top;
     localparam logic [15:0] HUB_VERSION   = 16'h0001;
     localparam logic [15:0] RESET_CONTROL = 16'h0002;
     localparam logic [15:0] CLOCK_STATUS  = 16'h0003;
+    localparam logic [15:0] OUTPUT_ENABLE = 16'h0015;
     localparam logic [15:0] CAM_BLOCK     = 16'h0100;
     localparam logic [15:0] CAM_STATUS    = 16'h0001;
     localparam logic [15:0] CAM_COUNTERS  = 16'h0018;
@@ -21,11 +22,13 @@ module tb_top;
     localparam int CLOCK_STOP = 0, CLOCK_START = 1, RESET_START = 2, RESET_END = 3;
     localparam int LINK_ERROR = 4, MEM_DELAY = 5, I2C_HOLD = 6;
     localparam int CONTROL_DOMAIN = 7;
+    localparam int MEMORY_DOMAIN  = 4;
 
     string case_dir;
     int active_width, active_height, line_length, frame_lines, frames, trigger_lead, seed;
     int sensor_delay = 2;
     logic config_ready = 0;
+    logic memory_reset_window = 0;    // a memory-domain reset may cut a command short
     logic configured = 0;
     int config_errors, regs_errors, events_errors;
     int last_frame;
@@ -110,6 +113,7 @@ module tb_top;
 
         hyperram_model #(.CAMERA(n)) memory (
             .ck(ram_ck[n]), .ck_n(ram_ck_n[n]), .cs_n(ram_cs_n[n]), .reset_n(ram_reset_n[n]),
+            .abort_allowed(memory_reset_window),
             .rwds(ram_rwds[n]), .dq(ram_dq[8 * n +: 8]), .round_trip_ps(round_trip_ps[n]),
             .errors(memory_errors[n]), .reads(memory_reads[n]), .writes(memory_writes[n]),
             .bytes_written(memory_bytes_written[n]), .bytes_read(memory_bytes_read[n])
@@ -294,8 +298,8 @@ module tb_top;
         return int'(hex_value(text));
     endfunction
 
-    // The control domain has no RESET_CONTROL bit, so its reset is the hub
-    // reset pin, which takes every other domain down with it.
+    // The control domain is reset alone through RESET_CONTROL bit 7, which
+    // pulses its reset. The hub reset pin would take every domain down.
     function automatic int domain_argument(string text);
         if (text == "cam0")  return 0;
         if (text == "cam1")  return 1;
@@ -418,7 +422,12 @@ module tb_top;
     logic [15:0] reset_control_value = 0;
     int bring_up_failures = 0;
     int after_reset_reads = 0, after_reset_failures = 0;
-    int hub_resets = 0;
+
+    // The receivers are held in reset for 182 us after the merge domain
+    // starts and then train on idle words, so the first trigger waits until
+    // 432 us after HUB_ID first reads back.
+    localparam real START_DELAY_NS = 432_000.0;
+    real enable_allowed_ns = 0.0;
 
     task automatic bring_up();
         logic [15:0] value;
@@ -429,6 +438,7 @@ module tb_top;
             spi_read(HUB_ID, value);
             if (value != 16'h4844) #2000;
         end
+        enable_allowed_ns = $realtime + START_DELAY_NS;
         hub_id_value = value;
         if (value != 16'h4844) bring_up_failures++;
         spi_read(HUB_VERSION, hub_version_value);
@@ -456,6 +466,9 @@ module tb_top;
             burst_words[count] = write_data[index + count];
             count++;
         end
+        if (write_frame[index] < 0 && address <= int'(OUTPUT_ENABLE) && int'(OUTPUT_ENABLE) < address + count &&
+            $realtime < enable_allowed_ns)
+            #(enable_allowed_ns - $realtime);
         spi_transaction(0, address[14:0], count);
         index += count;
     endtask
@@ -468,18 +481,19 @@ module tb_top;
         logic [15:0] value;
         if (domain == CONTROL_DOMAIN) begin
             if (kind == RESET_START) begin
-                hub_resets++;
                 for (int n = 0; n < CAMERAS; n++) disturb_count[n]++;
-                hub_reset_n = 0;
+                spi_write(RESET_CONTROL, reset_control_value | 16'h0080);
                 return;
             end
-            hub_reset_n = 1;
-            bring_up();
-            for (int index = 0; index < write_total && write_frame[index] < 0; ) apply_writes(index);
         end else begin
             if (kind == RESET_START) reset_control_value |= 16'(1) << domain;
             else                     reset_control_value &= ~(16'(1) << domain);
+            // The reset ends the memory transaction in flight wherever it is,
+            // so a short command is excused from the write until 2 us after release.
+            if (domain == MEMORY_DOMAIN && kind == RESET_START) memory_reset_window = 1;
             spi_write(RESET_CONTROL, reset_control_value);
+            if (domain == MEMORY_DOMAIN && kind == RESET_END)
+                fork begin #2000; memory_reset_window = 0; end join_none
             if (kind == RESET_START) return;
         end
 

@@ -26,7 +26,7 @@ class Params:
     log_read_var: int = 659
     table: int = 0
     deghost_k2: int = 5179
-    vote: int = 4
+    vote: int = 3
     log_tau: int = -11264
     tone_floor: int = 1024
     tone_min_default: int = -14336
