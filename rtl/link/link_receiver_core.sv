@@ -27,6 +27,19 @@ module link_receiver_core
     output logic        rx_heartbeat
 );
 
+    // LOCAL RESET
+    // The camera reset is released by flops near the middle of the die, far
+    // from this receiver. It passes through a synchronizer and one more flop
+    // here, so that the long route ends at a flop and the wide fan-out starts
+    // inside the receiver. The synchronizer asserts at once, and the rest of
+    // the receiver enters reset on the next cam_clk edge.
+    logic reset_released, reset;
+
+    reset_sync local_reset_sync (.clock(cam_clock), .reset_in(cam_reset), .reset_out(reset_released));
+
+    always_ff @(posedge cam_clock)
+        reset <= reset_released;
+
     logic [1:0] sample0, sample1;
 
     always_ff @(posedge cam_clock) begin
@@ -38,7 +51,7 @@ module link_receiver_core
     logic train_start, train_done, train_failed;
 
     link_eye_trainer #(.DWELL_MAX(DWELL_MAX), .HALF_EYE(HALF_EYE)) trainer (
-        .clock(cam_clock), .reset(cam_reset), .start(train_start),
+        .clock(cam_clock), .reset(reset), .start(train_start),
         .sample0(sample0), .sample1(sample1),
         .done(train_done), .failed(train_failed),
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
@@ -49,7 +62,7 @@ module link_receiver_core
     logic [11:0] word;
 
     link_word_aligner aligner (
-        .clock(cam_clock), .reset(cam_reset), .restart(realign),
+        .clock(cam_clock), .reset(reset), .restart(realign),
         .sample0(sample0), .sample1(sample1),
         .aligned(aligned), .strobe(strobe), .word_valid(word_valid), .word(word), .slip(slip));
 
@@ -59,7 +72,7 @@ module link_receiver_core
     logic [15:0] first_token, second_token;
 
     link_sync_decoder decoder (
-        .clock(cam_clock), .reset(cam_reset), .flush(flush),
+        .clock(cam_clock), .reset(reset), .flush(flush),
         .word_valid(word_valid), .word(word),
         .code_good(code_good), .code_error(code_error),
         .first_valid(first_valid), .first_token(first_token),
@@ -78,69 +91,69 @@ module link_receiver_core
     assign quiet_over = &quiet_words;
     assign cam_locked = (lock_state == LOCKED);
 
+    // The reset comes last and covers only the state and the pulses. The word
+    // counters are cleared in TRAIN and on entry to VERIFY, before they are read.
     always_ff @(posedge cam_clock) begin
-        if (cam_reset) begin
+        train_start <= 1'b0;
+        realign     <= 1'b0;
+        flush       <= 1'b0;
+        lock_lost   <= 1'b0;
+
+        if (code_good || lock_state == TRAIN)
+            quiet_words <= '0;
+        else if (strobe && !quiet_over)
+            quiet_words <= quiet_words + 1'b1;
+
+        case (lock_state)
+            TRAIN:
+                if (!training) begin
+                    training    <= 1'b1;
+                    train_start <= 1'b1;
+                end else if (train_done) begin
+                    training   <= 1'b0;
+                    realign    <= 1'b1;
+                    lock_state <= HUNT;
+                end else if (train_failed) begin
+                    training <= 1'b0;
+                end
+
+            HUNT:
+                if (aligned && !realign) begin
+                    lock_state <= VERIFY;
+                    good_codes <= '0;
+                    flush      <= 1'b1;
+                end else if (quiet_over) begin
+                    lock_state <= TRAIN;
+                end
+
+            VERIFY:
+                if (code_error || slip || quiet_over) begin
+                    lock_state <= TRAIN;
+                end else if (code_good) begin
+                    good_codes <= good_codes + 1'b1;
+                    if (good_codes == 3'(LOCK_CODES - 1)) begin
+                        lock_state <= LOCKED;
+                        flush      <= 1'b1;
+                    end
+                end
+
+            LOCKED:
+                if (code_error || slip || quiet_over) begin
+                    lock_state <= TRAIN;
+                    lock_lost  <= 1'b1;
+                    flush      <= 1'b1;
+                end
+
+            default: lock_state <= TRAIN;
+        endcase
+
+        if (reset) begin
             lock_state  <= TRAIN;
             training    <= 1'b0;
             train_start <= 1'b0;
             realign     <= 1'b0;
             flush       <= 1'b1;
-            good_codes  <= '0;
-            quiet_words <= '0;
             lock_lost   <= 1'b0;
-        end else begin
-            train_start <= 1'b0;
-            realign     <= 1'b0;
-            flush       <= 1'b0;
-            lock_lost   <= 1'b0;
-
-            if (code_good || lock_state == TRAIN)
-                quiet_words <= '0;
-            else if (strobe && !quiet_over)
-                quiet_words <= quiet_words + 1'b1;
-
-            case (lock_state)
-                TRAIN:
-                    if (!training) begin
-                        training    <= 1'b1;
-                        train_start <= 1'b1;
-                    end else if (train_done) begin
-                        training   <= 1'b0;
-                        realign    <= 1'b1;
-                        lock_state <= HUNT;
-                    end else if (train_failed) begin
-                        training <= 1'b0;
-                    end
-
-                HUNT:
-                    if (aligned && !realign) begin
-                        lock_state <= VERIFY;
-                        good_codes <= '0;
-                        flush      <= 1'b1;
-                    end else if (quiet_over) begin
-                        lock_state <= TRAIN;
-                    end
-
-                VERIFY:
-                    if (code_error || slip || quiet_over) begin
-                        lock_state <= TRAIN;
-                    end else if (code_good) begin
-                        good_codes <= good_codes + 1'b1;
-                        if (good_codes == 3'(LOCK_CODES - 1)) begin
-                            lock_state <= LOCKED;
-                            flush      <= 1'b1;
-                        end
-                    end
-
-                LOCKED:
-                    if (code_error || slip || quiet_over) begin
-                        lock_state <= TRAIN;
-                        lock_lost  <= 1'b1;
-                        flush      <= 1'b1;
-                    end
-
-                default: lock_state <= TRAIN;
-            endcase
         end
     end
 
@@ -188,12 +201,14 @@ module link_receiver_core
         endcase
     end
 
+    always_ff @(posedge cam_clock)
+        if (first_valid || second_valid) second_held <= second_token;
+
     always_ff @(posedge cam_clock) begin
-        if (cam_reset) begin
+        if (reset) begin
             slot             <= 2'd0;
             word_seen        <= 1'b0;
             second_pending   <= 1'b0;
-            second_held      <= '0;
             lost_pending     <= 1'b1;
             overflow_pending <= 1'b0;
         end else begin
@@ -202,7 +217,6 @@ module link_receiver_core
 
             if (first_valid || second_valid) begin
                 second_pending <= emit && second_valid;
-                second_held    <= second_token;
             end else if (slot == 2'd1) begin
                 second_pending <= 1'b0;
             end
@@ -223,24 +237,55 @@ module link_receiver_core
     end
 
     // TOKEN FIFO
-    logic [15:0] read_token;
+    logic        fifo_valid, fifo_ready;
+    logic [15:0] fifo_token;
 
     async_fifo #(.WIDTH(16), .DEPTH_LOG2(9)) token_fifo (
         .write_clock(cam_clock), .write_reset(cam_reset),
         .write_valid(write_valid), .write_ready(write_ready), .write_data(write_data),
         .write_level(write_level),
         .read_clock(merge_clock), .read_reset(merge_reset),
-        .read_valid(rx_valid), .read_ready(rx_ready), .read_data(read_token),
+        .read_valid(fifo_valid), .read_ready(fifo_ready), .read_data(fifo_token),
         .read_level());
 
-    assign rx_token = read_token;
+    // TOKEN OUTPUT BUFFER
+    // The FIFO data comes straight from the block RAM output, late in the cycle
+    // and at the left edge. Two registers give the camera controller a flop
+    // source and keep its ready off the FIFO pointers. Their reset is built
+    // like the FIFO read side reset, so both empty and reopen together.
+    logic        output_reset;
+    logic [1:0]  held_tokens;
+    logic [15:0] token_head, token_tail;
+    logic        token_in, token_out;
+
+    reset_sync output_reset_sync (
+        .clock(merge_clock), .reset_in(cam_reset || merge_reset), .reset_out(output_reset));
+
+    assign fifo_ready = held_tokens != 2'd2;
+    assign rx_valid   = held_tokens != 2'd0;
+    assign rx_token   = token_head;
+    assign token_in   = fifo_valid && fifo_ready;
+    assign token_out  = rx_valid && rx_ready;
+
+    always_ff @(posedge merge_clock or posedge output_reset) begin
+        if (output_reset) held_tokens <= '0;
+        else              held_tokens <= held_tokens + {1'b0, token_in} - {1'b0, token_out};
+    end
+
+    always_ff @(posedge merge_clock) begin
+        if (token_out) token_head <= token_tail;
+        if (token_in) begin
+            if (held_tokens == 2'd0 || (held_tokens == 2'd1 && token_out)) token_head <= fifo_token;
+            else                                                            token_tail <= fifo_token;
+        end
+    end
 
     // STATUS INTO MERGE_CLK
     // The heartbeat toggles every eight cam_clk cycles, slow enough for a 90 MHz sampler.
     logic [3:0] beat;
 
     always_ff @(posedge cam_clock) begin
-        if (cam_reset)
+        if (reset)
             beat <= '0;
         else
             beat <= beat + 1'b1;

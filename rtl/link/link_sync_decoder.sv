@@ -55,120 +55,116 @@ module link_sync_decoder
     logic [3:0] close_tag;
     assign close_tag = line_good ? TAG_EOL_GOOD : TAG_EOL_BAD;
 
+    // Only the line state and the pulses are reset. The CRC and the header
+    // check are loaded by the code word that opens a line, the held words are
+    // read only once two have arrived, and the tokens only with their valid flags.
     always_ff @(posedge clock) begin
+        code_good    <= 1'b0;
+        code_error   <= 1'b0;
+        first_valid  <= 1'b0;
+        second_valid <= 1'b0;
+
+        if (flush) begin
+            line_mode <= OUTSIDE;
+            prefix    <= '0;
+        end else if (stage_valid) begin
+            case (prefix)
+                // PAYLOAD OR START OF PREFIX
+                2'd0:
+                    if (stage_first) begin
+                        prefix <= 2'd1;
+                    end else if (stage_zero) begin
+                        code_error  <= 1'b1;
+                        first_valid <= 1'b1;
+                        first_token <= {TAG_ERROR, ERROR_CODE};
+                    end else if (in_line) begin
+                        held[0] <= stage_word;
+                        held[1] <= held[0];
+                        if (held_count == 2'd2) begin
+                            crc         <= crc_update(crc, held[1]);
+                            first_valid <= 1'b1;
+                            if (line_mode == HEADER) begin
+                                first_token  <= {TAG_HEADER, 4'h0, held[1][7:0]};
+                                header_count <= header_count + 1'b1;
+                                if (held[1][11:8] != PAYLOAD_HIGH || header_count == 5'd16)
+                                    header_bad <= 1'b1;
+                            end else begin
+                                first_token <= {TAG_PIXEL, held[1]};
+                            end
+                        end else begin
+                            held_count <= held_count + 1'b1;
+                        end
+                    end
+
+                // ZERO WORDS OF THE PREFIX
+                2'd1, 2'd2:
+                    if (stage_zero) begin
+                        prefix <= prefix + 1'b1;
+                    end else begin
+                        prefix      <= stage_first ? 2'd1 : 2'd0;
+                        code_error  <= 1'b1;
+                        first_valid <= 1'b1;
+                        first_token <= {TAG_ERROR, ERROR_CODE};
+                    end
+
+                // CODE WORD
+                default: begin
+                    prefix <= '0;
+                    if (!stage_code_ok) begin
+                        code_error  <= 1'b1;
+                        first_valid <= 1'b1;
+                        first_token <= {TAG_ERROR, ERROR_CODE};
+                    end else begin
+                        code_good <= 1'b1;
+
+                        // A line left open by a lost EOL is closed as bad first.
+                        if (in_line && stage_word[10:8] != CODE_EOL) begin
+                            first_valid <= 1'b1;
+                            first_token <= {TAG_EOL_BAD, 12'd0};
+                        end
+
+                        held_count   <= '0;
+                        header_count <= '0;
+                        header_bad   <= 1'b0;
+                        crc          <= 16'hFFFF;
+
+                        case (stage_word[10:8])
+                            CODE_SOL: begin
+                                line_mode    <= ACTIVE;
+                                second_valid <= 1'b1;
+                                second_token <= {TAG_SOL, 12'd0};
+                            end
+                            CODE_EOL: begin
+                                line_mode    <= OUTSIDE;
+                                second_valid <= 1'b1;
+                                second_token <= {in_line ? close_tag : TAG_EOL_BAD, 12'd0};
+                            end
+                            CODE_SOF: begin
+                                line_mode    <= HEADER_WAIT;
+                                second_valid <= 1'b1;
+                                second_token <= {TAG_SOF, 12'd0};
+                            end
+                            CODE_EOF: begin
+                                line_mode    <= OUTSIDE;
+                                second_valid <= 1'b1;
+                                second_token <= {TAG_EOF, 12'd0};
+                            end
+                            default:
+                                line_mode <= HEADER;
+                        endcase
+                    end
+                end
+            endcase
+        end
+
         if (reset) begin
             line_mode    <= OUTSIDE;
             prefix       <= '0;
             held_count   <= '0;
-            header_count <= '0;
-            header_bad   <= 1'b0;
-            crc          <= 16'hFFFF;
             code_good    <= 1'b0;
             code_error   <= 1'b0;
             first_valid  <= 1'b0;
             second_valid <= 1'b0;
-            first_token  <= '0;
-            second_token <= '0;
-            held[0]      <= '0;
-            held[1]      <= '0;
-        end else begin
-            code_good    <= 1'b0;
-            code_error   <= 1'b0;
-            first_valid  <= 1'b0;
-            second_valid <= 1'b0;
-
-            if (flush) begin
-                line_mode <= OUTSIDE;
-                prefix    <= '0;
-            end else if (stage_valid) begin
-                case (prefix)
-                    // PAYLOAD OR START OF PREFIX
-                    2'd0:
-                        if (stage_first) begin
-                            prefix <= 2'd1;
-                        end else if (stage_zero) begin
-                            code_error  <= 1'b1;
-                            first_valid <= 1'b1;
-                            first_token <= {TAG_ERROR, ERROR_CODE};
-                        end else if (in_line) begin
-                            held[0] <= stage_word;
-                            held[1] <= held[0];
-                            if (held_count == 2'd2) begin
-                                crc         <= crc_update(crc, held[1]);
-                                first_valid <= 1'b1;
-                                if (line_mode == HEADER) begin
-                                    first_token  <= {TAG_HEADER, 4'h0, held[1][7:0]};
-                                    header_count <= header_count + 1'b1;
-                                    if (held[1][11:8] != PAYLOAD_HIGH || header_count == 5'd16)
-                                        header_bad <= 1'b1;
-                                end else begin
-                                    first_token <= {TAG_PIXEL, held[1]};
-                                end
-                            end else begin
-                                held_count <= held_count + 1'b1;
-                            end
-                        end
-
-                    // ZERO WORDS OF THE PREFIX
-                    2'd1, 2'd2:
-                        if (stage_zero) begin
-                            prefix <= prefix + 1'b1;
-                        end else begin
-                            prefix      <= stage_first ? 2'd1 : 2'd0;
-                            code_error  <= 1'b1;
-                            first_valid <= 1'b1;
-                            first_token <= {TAG_ERROR, ERROR_CODE};
-                        end
-
-                    // CODE WORD
-                    default: begin
-                        prefix <= '0;
-                        if (!stage_code_ok) begin
-                            code_error  <= 1'b1;
-                            first_valid <= 1'b1;
-                            first_token <= {TAG_ERROR, ERROR_CODE};
-                        end else begin
-                            code_good <= 1'b1;
-
-                            // A line left open by a lost EOL is closed as bad first.
-                            if (in_line && stage_word[10:8] != CODE_EOL) begin
-                                first_valid <= 1'b1;
-                                first_token <= {TAG_EOL_BAD, 12'd0};
-                            end
-
-                            held_count   <= '0;
-                            header_count <= '0;
-                            header_bad   <= 1'b0;
-                            crc          <= 16'hFFFF;
-
-                            case (stage_word[10:8])
-                                CODE_SOL: begin
-                                    line_mode    <= ACTIVE;
-                                    second_valid <= 1'b1;
-                                    second_token <= {TAG_SOL, 12'd0};
-                                end
-                                CODE_EOL: begin
-                                    line_mode    <= OUTSIDE;
-                                    second_valid <= 1'b1;
-                                    second_token <= {in_line ? close_tag : TAG_EOL_BAD, 12'd0};
-                                end
-                                CODE_SOF: begin
-                                    line_mode    <= HEADER_WAIT;
-                                    second_valid <= 1'b1;
-                                    second_token <= {TAG_SOF, 12'd0};
-                                end
-                                CODE_EOF: begin
-                                    line_mode    <= OUTSIDE;
-                                    second_valid <= 1'b1;
-                                    second_token <= {TAG_EOF, 12'd0};
-                                end
-                                default:
-                                    line_mode <= HEADER;
-                            endcase
-                        end
-                    end
-                endcase
-            end
         end
     end
 

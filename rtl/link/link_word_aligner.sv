@@ -41,23 +41,38 @@ module link_word_aligner (
     assign strobe = (phase == 2'd2);
 
     // PATTERN MATCH
-    // Matches are registered, so the hunt and slip checks act one cycle after the strobe
-    // on the history as it stood at the strobe.
+    // Matches are registered and then summed up in a second stage, so the hunt
+    // and slip checks act two cycles after the strobe, on the history as it
+    // stood at the strobe and still before the next strobe.
     logic [5:0] match [2];
+    logic       matched;
     logic       decide;
-
-    always_ff @(posedge clock) begin
-        decide <= strobe;
-        for (int pair = 0; pair < 2; pair++)
-            for (int offset = 0; offset < 6; offset++)
-                match[pair][offset] <= (history[pair][offset +: 18] == PATTERN);
-    end
+    logic       any_match [2];
+    logic [2:0] earliest_match [2];
+    logic       off_phase [2];
+    logic [2:0] phase_offset [2];      // offset modulo 6, where a genuine pattern ends
 
     function automatic logic [2:0] first_set(input logic [5:0] bits);
         for (int offset = 0; offset < 6; offset++)
             if (bits[offset]) return 3'(offset);
         return 3'd0;
     endfunction
+
+    always_ff @(posedge clock) begin
+        matched <= strobe;
+        for (int pair = 0; pair < 2; pair++)
+            for (int offset = 0; offset < 6; offset++)
+                match[pair][offset] <= (history[pair][offset +: 18] == PATTERN);
+    end
+
+    always_ff @(posedge clock) begin
+        decide <= matched;
+        for (int pair = 0; pair < 2; pair++) begin
+            any_match[pair]      <= match[pair] != 6'd0;
+            earliest_match[pair] <= first_set(match[pair]);
+            off_phase[pair]      <= (match[pair] & ~(6'd1 << phase_offset[pair])) != 6'd0;
+        end
+    end
 
     function automatic logic [4:0] word_bits(input logic [1:0] age);
         case (age)
@@ -74,7 +89,6 @@ module link_word_aligner (
     logic [2:0] found_offset [2];
     logic [1:0] found_age [2];
     logic [4:0] offset [2];
-    logic [2:0] phase_offset [2];      // offset modulo 6, where a genuine pattern ends
     logic       found_now [2];
     logic [2:0] offset_now [2];
     logic [1:0] age_now [2];
@@ -84,25 +98,18 @@ module link_word_aligner (
             found_now[pair]  = found[pair];
             offset_now[pair] = found_offset[pair];
             age_now[pair]    = found[pair] ? found_age[pair] + 1'b1 : 2'd0;
-            if (match[pair] != 6'd0 && !found[pair]) begin
+            if (any_match[pair] && !found[pair]) begin
                 found_now[pair]  = 1'b1;
-                offset_now[pair] = first_set(match[pair]);
+                offset_now[pair] = earliest_match[pair];
                 age_now[pair]    = 2'd0;
             end
         end
     end
 
+    // The offsets and ages are read only while their found or aligned flag is
+    // set, so the reset and the restart clear the flags alone.
     always_ff @(posedge clock) begin
-        if (reset || restart) begin
-            aligned <= 1'b0;
-            for (int pair = 0; pair < 2; pair++) begin
-                found[pair]        <= 1'b0;
-                found_offset[pair] <= '0;
-                found_age[pair]    <= '0;
-                offset[pair]       <= '0;
-                phase_offset[pair] <= '0;
-            end
-        end else if (decide && !aligned) begin
+        if (decide && !aligned) begin
             if (found_now[0] && found_now[1]) begin
                 aligned <= 1'b1;
                 for (int pair = 0; pair < 2; pair++) begin
@@ -118,33 +125,37 @@ module link_word_aligner (
                 end
             end
         end
+
+        if (reset || restart) begin
+            aligned  <= 1'b0;
+            found[0] <= 1'b0;
+            found[1] <= 1'b0;
+        end
     end
 
     // WORD EXTRACTION
     always_ff @(posedge clock) begin
-        if (reset) begin
-            word_valid <= 1'b0;
-            word       <= '0;
-        end else begin
-            word_valid <= strobe && aligned;
-            if (strobe)
-                word <= {history[0][offset[0] +: 6], history[1][offset[1] +: 6]};
-        end
+        if (reset) word_valid <= 1'b0;
+        else       word_valid <= strobe && aligned;
     end
+
+    always_ff @(posedge clock)
+        if (strobe) word <= {history[0][offset[0] +: 6], history[1][offset[1] +: 6]};
 
     // SLIP DETECTION
     // A pattern away from the locked bit phase on one pair alone can come from pixel
-    // data, so a slip needs both pairs within three strobes.
+    // data, so a slip needs both pairs within three strobes. The reset clears
+    // aligned, which clears this check in turn, so the reset stays out of its logic.
     logic [1:0] recent [2];
 
     always_ff @(posedge clock) begin
-        if (reset || restart || !aligned) begin
+        if (restart || !aligned) begin
             recent[0] <= '0;
             recent[1] <= '0;
             slip      <= 1'b0;
         end else if (decide) begin
             for (int pair = 0; pair < 2; pair++) begin
-                if ((match[pair] & ~(6'd1 << phase_offset[pair])) != 6'd0)
+                if (off_phase[pair])
                     recent[pair] <= 2'd3;
                 else if (recent[pair] != 2'd0)
                     recent[pair] <= recent[pair] - 1'b1;

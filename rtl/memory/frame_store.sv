@@ -46,6 +46,19 @@ module frame_store (
     inout  wire  [7:0]  ram_dq
 );
 
+    // LOCAL MEMORY RESET
+    // The four frame stores get one memory reset, and synthesis merges their
+    // identical release flops and synchronizers into one copy that then
+    // drives all four ports across the die. The kept flop gives each store a
+    // release of its own, which keeps everything behind it apart as well.
+    logic local_reset;
+
+    (* keep *)
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) local_reset <= 1'b1;
+        else           local_reset <= 1'b0;
+    end
+
     // STATUS CROSSINGS
     // The written-line count passes through more stages than the ready flag,
     // so the merge side sees a memory reset close the port before it sees the
@@ -177,18 +190,18 @@ module frame_store (
     end
 
     sync_bits #(.WIDTH(1), .STAGES(2)) closed_sync (
-        .clock(mem_clock), .reset(mem_reset), .in(merge_reset), .out(merge_closed));
+        .clock(mem_clock), .reset(local_reset), .in(merge_reset), .out(merge_closed));
 
     sync_bits #(.WIDTH(11), .STAGES(2)) width_sync (
-        .clock(mem_clock), .reset(mem_reset), .in(active_width), .out(width_at_mem));
+        .clock(mem_clock), .reset(local_reset), .in(active_width), .out(width_at_mem));
 
     sync_bits #(.WIDTH(1), .STAGES(2)) train_sync (
-        .clock(mem_clock), .reset(mem_reset), .in(train_toggle), .out(train_toggle_at_mem));
+        .clock(mem_clock), .reset(local_reset), .in(train_toggle), .out(train_toggle_at_mem));
 
     logic trained;
 
-    always_ff @(posedge mem_clock or posedge mem_reset) begin
-        if (mem_reset) begin
+    always_ff @(posedge mem_clock or posedge local_reset) begin
+        if (local_reset) begin
             train_toggle_seen <= 1'b0;
             mem_ready         <= 1'b0;
         end else begin
@@ -205,7 +218,7 @@ module frame_store (
         .write_clock(merge_clock), .write_reset(merge_reset),
         .write_valid(stage_valid && mem_open), .write_ready(write_fifo_ready), .write_data(stage_word),
         .write_level(),
-        .read_clock(mem_clock), .read_reset(mem_reset),
+        .read_clock(mem_clock), .read_reset(local_reset),
         .read_valid(write_out_valid), .read_ready(write_out_ready), .read_data(write_out_data),
         .read_level());
 
@@ -216,7 +229,7 @@ module frame_store (
         .write_clock(merge_clock), .write_reset(merge_reset),
         .write_valid(rcmd_valid && rcmd_ready && !rcmd_port), .write_ready(command0_ready_in),
         .write_data({rcmd_slot, rcmd_line}), .write_level(),
-        .read_clock(mem_clock), .read_reset(mem_reset),
+        .read_clock(mem_clock), .read_reset(local_reset),
         .read_valid(command0_valid), .read_ready(command0_ready), .read_data(command0_data),
         .read_level());
 
@@ -224,7 +237,7 @@ module frame_store (
         .write_clock(merge_clock), .write_reset(merge_reset),
         .write_valid(rcmd_valid && rcmd_ready && rcmd_port), .write_ready(command1_ready_in),
         .write_data({rcmd_slot, rcmd_line}), .write_level(),
-        .read_clock(mem_clock), .read_reset(mem_reset),
+        .read_clock(mem_clock), .read_reset(local_reset),
         .read_valid(command1_valid), .read_ready(command1_ready), .read_data(command1_data),
         .read_level());
 
@@ -235,7 +248,7 @@ module frame_store (
     logic [23:0] pair0_out, pair1_out;
 
     async_fifo #(.WIDTH(24), .DEPTH_LOG2(9)) read0_fifo (
-        .write_clock(mem_clock), .write_reset(mem_reset),
+        .write_clock(mem_clock), .write_reset(local_reset),
         .write_valid(pair0_push), .write_ready(), .write_data(pair0_data),
         .write_level(pair0_level),
         .read_clock(merge_clock), .read_reset(merge_reset),
@@ -243,7 +256,7 @@ module frame_store (
         .read_level());
 
     async_fifo #(.WIDTH(24), .DEPTH_LOG2(9)) read1_fifo (
-        .write_clock(mem_clock), .write_reset(mem_reset),
+        .write_clock(mem_clock), .write_reset(local_reset),
         .write_valid(pair1_push), .write_ready(), .write_data(pair1_data),
         .write_level(pair1_level),
         .read_clock(merge_clock), .read_reset(merge_reset),
@@ -296,8 +309,28 @@ module frame_store (
     logic        write_fetch, read_valid, burst_done;
     logic [15:0] write_data_word, read_word;
 
+    // READ DATA REGISTER
+    // The captured words are registered on their way to the unpacker, which
+    // decodes its port and count in the same cycle. The burst end is delayed
+    // with them, so the last word of a read still finds its port granted.
+    logic        read_valid_held, burst_done_held;
+    logic [15:0] read_word_held;
+
+    always_ff @(posedge mem_clock or posedge local_reset) begin
+        if (local_reset) begin
+            read_valid_held <= 1'b0;
+            burst_done_held <= 1'b0;
+        end else begin
+            read_valid_held <= read_valid;
+            burst_done_held <= burst_done;
+        end
+    end
+
+    always_ff @(posedge mem_clock)
+        read_word_held <= read_word;
+
     frame_store_streams streams (
-        .mem_clock(mem_clock), .mem_reset(mem_reset),
+        .mem_clock(mem_clock), .mem_reset(local_reset),
         .merge_closed(merge_closed), .active_width(width_at_mem),
         .write_valid(write_out_valid), .write_ready(write_out_ready), .write_data(write_out_data),
         .command0_valid(command0_valid), .command0_ready(command0_ready), .command0_data(command0_data),
@@ -309,7 +342,7 @@ module frame_store (
         .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
         .request_address(request_address), .request_words(request_words),
         .write_fetch(write_fetch), .write_word(write_data_word),
-        .read_valid(read_valid), .read_word(read_word), .burst_done(burst_done));
+        .read_valid(read_valid_held), .read_word(read_word_held), .burst_done(burst_done_held));
 
     logic        ck_enable, cs_active, ram_reset_active, dq_drive, rwds_drive;
     logic        delay_load, delay_step;
@@ -317,7 +350,7 @@ module frame_store (
     logic [1:0]  rwds_out, rwds_in;
 
     hyperram_controller controller (
-        .mem_clock(mem_clock), .mem_reset(mem_reset),
+        .mem_clock(mem_clock), .mem_reset(local_reset),
         .train_request(train_toggle_at_mem != train_toggle_seen), .write_waiting(write_waiting),
         .trained(trained), .training(), .taps(), .read_latency(), .capture_error(),
         .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
@@ -329,7 +362,7 @@ module frame_store (
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step));
 
     hyperram_phy phy (
-        .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(mem_reset),
+        .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(local_reset),
         .ck_enable(ck_enable), .cs_active(cs_active), .ram_reset_active(ram_reset_active),
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step),

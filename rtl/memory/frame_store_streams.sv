@@ -80,22 +80,41 @@ module frame_store_streams (
     // BURST BUFFER
     // Two halves of 128 words. The assembler fills one while the other is
     // sent, so a write burst never waits on the FIFO once it has started.
-    logic [15:0] buffer [256];
-    logic        fill_half, send_half;
-    logic [1:0]  half_full;
-    logic [7:0]  half_words [2];
-    logic [21:0] half_address [2];
-    logic [1:0]  half_line_end;
-    logic [6:0]  fill_index, send_index;
-    logic        buffer_write;
-    logic [15:0] buffer_word;
+    (* no_rw_check *) logic [15:0] buffer [256];
+    logic             fill_half, send_half;
+    logic [1:0]       half_full;
+    logic [1:0][7:0]  half_words;
+    logic [1:0][21:0] half_address;
+    logic [1:0]       half_line_end;
+    logic [6:0]       fill_index, send_index;
+    logic             buffer_write;
+    logic [15:0]      buffer_word;
+
+    // The assembler output is registered before the RAM, so a word is
+    // written a cycle after the assembler takes it. A half is closed with its
+    // last word, and its burst fetches the first word many cycles later.
+    logic        store_valid;
+    logic [7:0]  store_address;
+    logic [15:0] store_word;
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) store_valid <= 1'b0;
+        else           store_valid <= buffer_write;
+    end
+
+    always_ff @(posedge mem_clock) begin
+        store_address <= {fill_half, fill_index};
+        store_word    <= buffer_word;
+    end
 
     // The read runs every cycle without an enable and is registered once
-    // more, so a word arrives two cycles after its fetch.
+    // more, so a word arrives two cycles after its fetch. A burst reads only
+    // a closed half while the assembler writes the other one, so the RAM
+    // needs no logic for a read and a write of one address.
     logic [15:0] buffer_read;
 
     always_ff @(posedge mem_clock) begin
-        if (buffer_write) buffer[{fill_half, fill_index}] <= buffer_word;
+        if (store_valid) buffer[store_address] <= store_word;
         buffer_read <= buffer[{send_half, send_index}];
         write_word  <= buffer_read;
     end
@@ -154,50 +173,49 @@ module frame_store_streams (
     logic close_line_end;
     assign close_line_end = close_half && (line_ending || !buffer_write);
 
+    // The held bytes and the burst fields of a half are read only while the
+    // held count or the half's full flag says they were loaded, so they have
+    // no reset.
+    always_ff @(posedge mem_clock) begin
+        if (take_pair)
+            held_bytes <= held_count == 2'd0 ? {payload[23:16], 8'h00} : {payload[15:8], payload[23:16]};
+
+        if (word_ready && is_command)
+            burst_address <= {payload[11:0], 10'd0};
+
+        if (close_half) begin
+            half_words[fill_half]    <= buffer_write ? 8'd128 : {1'b0, fill_index};
+            half_address[fill_half]  <= burst_address;
+            half_line_end[fill_half] <= close_line_end;
+            burst_address            <= burst_address + 22'd128;
+        end
+    end
+
     always_ff @(posedge mem_clock or posedge mem_reset) begin
         if (mem_reset) begin
-            held_count      <= '0;
-            held_bytes      <= '0;
-            line_open       <= 1'b0;
-            line_ending     <= 1'b0;
-            burst_address   <= '0;
-            fill_half       <= 1'b0;
-            fill_index      <= '0;
-            half_full       <= '0;
-            half_line_end   <= '0;
-            half_words[0]   <= '0;
-            half_words[1]   <= '0;
-            half_address[0] <= '0;
-            half_address[1] <= '0;
+            held_count  <= '0;
+            line_open   <= 1'b0;
+            line_ending <= 1'b0;
+            fill_half   <= 1'b0;
+            fill_index  <= '0;
+            half_full   <= '0;
         end else begin
             // byte holding
             if (take_pair) begin
-                if (held_count == 2'd0) begin
-                    held_bytes <= {payload[23:16], 8'h00};
-                    held_count <= 2'd1;
-                end else begin
-                    held_bytes <= {payload[15:8], payload[23:16]};
-                    held_count <= 2'd2;
-                end
+                held_count <= held_count == 2'd0 ? 2'd1 : 2'd2;
                 if (is_last) line_ending <= 1'b1;
             end else if (buffer_write) begin
                 held_count <= 2'd0;
             end
 
-            if (word_ready && is_command) begin
-                line_open     <= 1'b1;
-                burst_address <= {payload[11:0], 10'd0};
-            end
+            if (word_ready && is_command)
+                line_open <= 1'b1;
 
             if (buffer_write) fill_index <= fill_index + 1'b1;
 
             if (close_half) begin
-                half_full[fill_half]     <= !closing_empty;
-                half_words[fill_half]    <= buffer_write ? 8'd128 : {1'b0, fill_index};
-                half_address[fill_half]  <= burst_address;
-                half_line_end[fill_half] <= close_line_end;
-                fill_index               <= '0;
-                burst_address            <= burst_address + 22'd128;
+                half_full[fill_half] <= !closing_empty;
+                fill_index           <= '0;
                 if (!closing_empty) fill_half <= ~fill_half;
                 if (close_line_end) begin
                     line_open   <= 1'b0;
@@ -224,15 +242,15 @@ module frame_store_streams (
     // READ PORTS
     // Lines are counted in memory words. The last word of a line with an
     // odd byte count carries one byte and a pad.
-    logic [1:0]  port_active;
-    logic [21:0] port_address [2];
-    logic [9:0]  port_request_left [2];   // words not yet requested
-    logic [1:0]  port_requesting;
-    logic [1:0]  port_final_word;         // the next word to unpack ends the line
-    logic [9:0]  port_unpack_left [2];
-    logic [1:0]  port_held_count [2];
-    logic [15:0] port_held [2];
-    logic [1:0]  port_room;
+    logic [1:0]       port_active;
+    logic [1:0][21:0] port_address;
+    logic [1:0][9:0]  port_request_left;  // words not yet requested
+    logic [1:0]       port_requesting;
+    logic [1:0]       port_final_word;    // the next word to unpack ends the line
+    logic [1:0][9:0]  port_unpack_left;
+    logic [1:0]       port_held_count [2];
+    logic [1:0][15:0] port_held;
+    logic [1:0]       port_room;
 
     assign command0_ready = !merge_closed && !port_active[0];
     assign command1_ready = !merge_closed && !port_active[1];
@@ -327,6 +345,60 @@ module frame_store_streams (
         if (close_half && closing_empty) written_step = written_step + 2'd1;
     end
 
+    // NEXT BURST OF EACH PORT
+    // Worked out a cycle ahead, from a count that has been still since the
+    // port's last grant or line command, so the request is loaded through a
+    // plain multiplexer.
+    logic [1:0][7:0] port_burst_words;
+    logic [1:0][9:0] port_left_after;
+    logic [1:0] port_more_after;
+
+    always_ff @(posedge mem_clock) begin
+        for (int p = 0; p < 2; p++) begin
+            port_burst_words[p] <= port_request_left[p] >= 10'd128 ? 8'd128 : port_request_left[p][7:0];
+            port_left_after[p]  <= port_request_left[p] >= 10'd128 ? port_request_left[p] - 10'd128 : 10'd0;
+            port_more_after[p]  <= port_request_left[p] > 10'd128;
+        end
+    end
+
+    // The request fields, addresses and word counts are read only with armed,
+    // port_active or a held count that says they were loaded, so they have no
+    // reset.
+    always_ff @(posedge mem_clock) begin
+        if (pending != NONE && !armed) begin
+            request_address <= pending == WRITE ? half_address[send_half] : port_address[chosen_read1];
+            request_words   <= pending == WRITE ? half_words[send_half] : port_burst_words[chosen_read1];
+            left_after      <= port_left_after[chosen_read1];
+            more_after      <= port_more_after[chosen_read1];
+        end
+
+        if (request_valid && request_ready && pending != WRITE) begin
+            port_request_left[chosen_read1] <= left_after;
+            port_address[chosen_read1]      <= port_address[chosen_read1] + 22'd128;
+        end
+
+        // Each port counts down from its own register, so the carry chain
+        // does not wait for the port select.
+        for (int p = 0; p < 2; p++)
+            if (unpack && unpack_port == 1'(p)) port_unpack_left[p] <= port_unpack_left[p] - 1'b1;
+
+        if (unpack) begin
+            if (unpack_count >= 3'd3) port_held[unpack_port] <= {read_word[7:0], 8'h00};
+            else port_held[unpack_port] <= held_now == 2'd0 ? read_word : {held_word[15:8], read_word[15:8]};
+        end
+
+        if (command0_valid && command0_ready) begin
+            port_address[0]      <= {command0_data, 10'd0};
+            port_request_left[0] <= line_words;
+            port_unpack_left[0]  <= line_words;
+        end
+        if (command1_valid && command1_ready) begin
+            port_address[1]      <= {command1_data, 10'd0};
+            port_request_left[1] <= line_words;
+            port_unpack_left[1]  <= line_words;
+        end
+    end
+
     always_ff @(posedge mem_clock or posedge mem_reset) begin
         if (mem_reset) begin
             busy            <= 1'b0;
@@ -335,10 +407,6 @@ module frame_store_streams (
             granted         <= NONE;
             pending         <= NONE;
             last_grant      <= READ1;
-            request_address <= '0;
-            request_words   <= '0;
-            left_after      <= '0;
-            more_after      <= 1'b0;
             send_half       <= 1'b0;
             send_index      <= '0;
             written_count   <= '0;
@@ -346,28 +414,15 @@ module frame_store_streams (
             port_active     <= '0;
             port_requesting <= '0;
             port_final_word <= '0;
-            for (int p = 0; p < 2; p++) begin
-                port_address[p]      <= '0;
-                port_request_left[p] <= '0;
-                port_unpack_left[p]  <= '0;
-                port_held_count[p]   <= '0;
-                port_held[p]         <= '0;
-            end
+            port_held_count[0] <= '0;
+            port_held_count[1] <= '0;
         end else begin
             if (write_fetch) send_index <= send_index + 1'b1;
 
             // choice, request and grant
             if (pending == NONE && !busy && !merge_closed) pending <= choice;
 
-            if (pending != NONE && !armed) begin
-                armed           <= 1'b1;
-                request_address <= pending == WRITE ? half_address[send_half] : port_address[chosen_read1];
-                request_words   <= pending == WRITE ? half_words[send_half]
-                                 : port_request_left[chosen_read1] >= 10'd128 ? 8'd128
-                                 : port_request_left[chosen_read1][7:0];
-                left_after      <= port_request_left[chosen_read1] >= 10'd128 ? port_request_left[chosen_read1] - 10'd128 : 10'd0;
-                more_after      <= port_request_left[chosen_read1] > 10'd128;
-            end
+            if (pending != NONE && !armed) armed <= 1'b1;
 
             if (request_valid && request_ready) begin
                 armed      <= 1'b0;
@@ -376,11 +431,7 @@ module frame_store_streams (
                 granted    <= pending;
                 last_grant <= pending;
                 send_index <= '0;
-                if (pending != WRITE) begin
-                    port_request_left[chosen_read1] <= left_after;
-                    port_requesting[chosen_read1]   <= more_after;
-                    port_address[chosen_read1]      <= port_address[chosen_read1] + 22'd128;
-                end
+                if (pending != WRITE) port_requesting[chosen_read1] <= more_after;
             end
 
             if (burst_done) begin
@@ -394,37 +445,26 @@ module frame_store_streams (
             written_gray  <= written_count ^ (written_count >> 1);
 
             // unpacking
+            for (int p = 0; p < 2; p++)
+                if (unpack && unpack_port == 1'(p)) port_final_word[p] <= port_unpack_left[p] == 10'd2;
+
             if (unpack) begin
-                port_unpack_left[unpack_port] <= port_unpack_left[unpack_port] - 1'b1;
-                port_final_word[unpack_port]  <= port_unpack_left[unpack_port] == 10'd2;
                 if (port_final_word[unpack_port]) port_active[unpack_port] <= 1'b0;
-                if (unpack_count >= 3'd3) begin
-                    port_held_count[unpack_port] <= 2'(unpack_count - 3'd3);
-                    port_held[unpack_port]       <= {read_word[7:0], 8'h00};
-                end else begin
-                    port_held_count[unpack_port] <= unpack_count[1:0];
-                    port_held[unpack_port]       <= held_now == 2'd0 ? read_word : {held_word[15:8], read_word[15:8]};
-                end
+                port_held_count[unpack_port] <= unpack_count >= 3'd3 ? 2'(unpack_count - 3'd3) : unpack_count[1:0];
             end
 
             // line commands
             if (command0_valid && command0_ready) begin
-                port_active[0]       <= 1'b1;
-                port_requesting[0]   <= 1'b1;
-                port_final_word[0]   <= 1'b0;
-                port_address[0]      <= {command0_data, 10'd0};
-                port_request_left[0] <= line_words;
-                port_unpack_left[0]  <= line_words;
-                port_held_count[0]   <= '0;
+                port_active[0]     <= 1'b1;
+                port_requesting[0] <= 1'b1;
+                port_final_word[0] <= 1'b0;
+                port_held_count[0] <= '0;
             end
             if (command1_valid && command1_ready) begin
-                port_active[1]       <= 1'b1;
-                port_requesting[1]   <= 1'b1;
-                port_final_word[1]   <= 1'b0;
-                port_address[1]      <= {command1_data, 10'd0};
-                port_request_left[1] <= line_words;
-                port_unpack_left[1]  <= line_words;
-                port_held_count[1]   <= '0;
+                port_active[1]     <= 1'b1;
+                port_requesting[1] <= 1'b1;
+                port_final_word[1] <= 1'b0;
+                port_held_count[1] <= '0;
             end
 
             // ABORT

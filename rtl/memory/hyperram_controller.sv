@@ -208,10 +208,12 @@ module hyperram_controller #(
 
             case (state)
                 // WAKE-UP
+                // The wait does not depend on the power-up flag, which a
+                // four-state simulation sees unknown until the first pulse ends.
                 WAKE_RESET: begin
                     ram_reset_active <= !powered;
                     wait_count       <= wait_count + 1'b1;
-                    if (powered || wait_count == 8'(RESET_CYCLES - 1)) begin
+                    if (wait_count == 8'(RESET_CYCLES - 1)) begin
                         ram_reset_active <= 1'b0;
                         wait_count       <= '0;
                         state            <= WAKE_WAIT;
@@ -435,25 +437,28 @@ module hyperram_controller #(
         if (mem_reset) begin
             ck_enable  <= 1'b0;
             cs_active  <= 1'b0;
-            dq_out     <= '0;
             dq_drive   <= 1'b0;
-            rwds_out   <= '0;
             rwds_drive <= 1'b0;
         end else begin
             ck_enable  <= clock_phase;
             cs_active  <= select_phase;
-            rwds_out   <= 2'b00;
             rwds_drive <= burst_write && (data_phase || (clock_phase && step >= 9'(DATA_STEP - 2)));
             dq_drive   <= select_phase && (burst_write ? clock_phase || step == 9'd0 : step < 9'd4);
-            if (command_phase) begin
-                case (step[1:0])
-                    2'd1:    dq_out <= command[47:32];
-                    2'd2:    dq_out <= command[31:16];
-                    default: dq_out <= command[15:0];
-                endcase
-            end else begin
-                dq_out <= burst_write && data_phase ? write_word : 16'd0;
-            end
+        end
+    end
+
+    // The pins carry DQ and RWDS only while their drive flags are set, so the
+    // data registers have no reset.
+    always_ff @(posedge mem_clock) begin
+        rwds_out <= 2'b00;
+        if (command_phase) begin
+            case (step[1:0])
+                2'd1:    dq_out <= command[47:32];
+                2'd2:    dq_out <= command[31:16];
+                default: dq_out <= command[15:0];
+            endcase
+        end else begin
+            dq_out <= burst_write && data_phase ? write_word : 16'd0;
         end
     end
 

@@ -28,13 +28,13 @@ module hyperram_phy (
     // The enable is relaunched on the falling edge of mem_clock so that it
     // reaches the CK registers in mem_clock90 with 5 ns of setup. This is the
     // only synchronous path between the two PLL outputs and is checked from
-    // the routed timing report.
+    // the routed timing report. The flop has no reset, because a reset from a
+    // rising-edge flop would get half a cycle across the port. The controller
+    // clears ck_enable at once, so CK stops half a cycle into a memory reset.
     (* keep *) logic ck_enable_fall;
 
-    always_ff @(negedge mem_clock or posedge mem_reset) begin
-        if (mem_reset) ck_enable_fall <= 1'b0;
-        else           ck_enable_fall <= ck_enable;
-    end
+    always_ff @(negedge mem_clock)
+        ck_enable_fall <= ck_enable;
 
     ODDRX1F ck_register (
         .SCLK(mem_clock90), .RST(1'b0), .D0(ck_enable_fall), .D1(1'b0), .Q(ram_ck));

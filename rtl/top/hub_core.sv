@@ -127,9 +127,8 @@ module hub_core
         assign delay_taps[camera] = {1'b0, taps1, 1'b0, taps0};
 
         // FRAME STORE
-        // Each port releases its own copy of the memory reset. The four ports
-        // sit at three edges of the die, and one shared release net was the
-        // slowest mem_clock path of the first full run.
+        // yosys merges these four identical synchronizers into one, so the
+        // frame store keeps a local release flop of its own beside its port.
         logic store_reset;
 
         reset_sync store_reset_sync (.clock(mem_clock), .reset_in(mem_reset), .reset_out(store_reset));
