@@ -54,7 +54,7 @@ run does not exist yet.
        starts, otherwise a gray line, and the camera is lost.
      - tb/unit/link/output_test.py (missing, late, short and early rows
        give gray lines and line_missed), camera controller loss cases,
-       model case top_loss; top level open
+       top-level case top_loss (camera 1's clock stopped mid-frame, merged or gray on every line, other cameras exact)
    * - DR-5
      - A memory reset at line 300 reopens the read ports untrained and
        marks the slot complete.
@@ -63,23 +63,21 @@ run does not exist yet.
        dropped write burst is invalid. A closed memory port loses every
        camera.
      - tb/unit/memory cases mem_reset and first_cycle, camera controller
-       memory-close frames, model case top_reset_mem; top level open
+       memory-close frames, top-level case top_reset_mem (memory domain reset alone in mid-traffic, all four outputs against the model)
    * - DR-6
      - A tau write at line 200 or a table reload in mid-frame changes the
        curve within a frame.
      - major
      - Shadow registers with a commit, double-buffered tables with a
        lock, applied at a frame start.
-     - tb/unit/control/commit_tb.sv, camera controller commit cases,
-       tests/test_hub.py commit and table tests, model case top_params
+     - tb/unit/control/commit_tb.sv, camera controller commit cases, tests/test_hub.py commit and table tests, top-level case top_params
    * - DR-7
      - A control reset during a sensor ACK leaves SDA held low and the
        sequencer stalls.
      - major
      - Bus clear after a control reset and on SDA held low when idle.
        Exposure mismatch counter.
-     - tb/unit/control/i2c_clear_tb.sv; model case top_reset_ctrl, top
-       level open
+     - tb/unit/control/i2c_clear_tb.sv; top-level case top_reset_ctrl (control domain reset alone, cameras keep running)
    * - DR-8
      - At 10 MHz an oversampled slave that changes MISO after the
        detected falling edge misses the master's sampling point.
@@ -131,7 +129,10 @@ run does not exist yet.
      - A flash bridge on the configuration flash pins (clock through
        USRMCLK), a reload pin to PROGRAMN, and the multiboot address in
        the shipping bitstream.
-     - open
+     - tb/unit/control/flash_reload_tb.sv (flash ID and status read through the
+       bridge, 12.5 MHz clock, reload pulse of 1024 clocks); the reconfiguration
+       and fallback happen in the device's configuration logic and are not
+       simulated
    * - R2-4
      - A tolerance from the root sum of squares of every unsaturated
        exposure's noise lets a merge with a constant 20 % error pass

@@ -1,5 +1,8 @@
-Place and route of commit 424b04f
-=================================
+Place and route records
+=======================
+
+Commit 424b04f
+--------------
 
 We exported commit 424b04f with ``git archive`` and ran ``make synth`` and
 ``make pnr SEED=1`` on the export (yosys 0.69 ``synth_ecp5 -nowidelut``,
@@ -51,8 +54,8 @@ the two merge lanes take 120 (the two-line delay of the exposures and weights
 is 34 per lane, against the 40 estimated for weighting and deghost together),
 the output FIFOs 8 (DR-9) and the frame stores 16.
 
-Timing
-------
+Timing of 424b04f
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +126,64 @@ All four worst paths are reset or block RAM outputs that cross a large part
 of the die. The fixes are a reset synchronizer beside each receiver and each
 PHY, no reset on the falling-edge enable flop, and an output register on the
 receiver FIFO. Seeds 2 to 4 were not run on this commit.
+
+Commit ee5c87b
+--------------
+
+CI ran on a clean clone of commit ee5c87b (``bash .ci/run``, 16 steps, all
+passed). Its place and route step is the same command as ``make pnr`` on seed
+1 with router1, and took 1237 s with placement (router1 alone 763 s). The
+receivers and frame stores now release their resets through local flops, and
+only control state is reset (``runs/timing/README.rst``). The bitstream packed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target MHz
+     - 424b04f MHz
+     - ee5c87b MHz
+   * - cam_clock[0]
+     - 148.5
+     - 147.3
+     - 191.3
+   * - cam_clock[1]
+     - 148.5
+     - 161.3
+     - 175.4
+   * - cam_clock[2]
+     - 148.5
+     - 152.7
+     - 179.1
+   * - cam_clock[3]
+     - 148.5
+     - 116.8
+     - 165.9
+   * - mem_clock
+     - 150.0
+     - 89.2
+     - 142.9 (fails)
+   * - merge_clock
+     - 90.0
+     - 81.1
+     - 92.9
+   * - pix_clock
+     - 49.5
+     - 109.2
+     - 104.3
+   * - bit_clock
+     - 148.5
+     - 207.4
+     - 195.7
+   * - ctrl_clock
+     - 50.0
+     - 104.4
+     - 115.8
+
+mem_clock is limited by the write assembler of the frame store (seven LUT
+levels from the input buffer count to the line flags, 7.0 ns), and
+merge_clock passes by 3 %, limited by the camera controller's end-of-frame
+logic. The CK enable crossing routed at 2.18 ns against 4.5 ns. No hold
+violation was printed. The design used 39,243 logic cells (27,087 LUT4 after
+synthesis), 40,304 flip-flops, 156 DP16KD and 20 MULT18X18D. Seeds 2 to 4
+were not run.

@@ -55,8 +55,106 @@ rebuilds from committed files.
 
 ## Status
 
-STATUS_TABLE
+Figures name the commit of the tree they were run on.
+
+| Item | Target | Result | Run |
+|---|---|---|---|
+| Bit-exact model of the pixel path, link, frame store rules, loss and rejoin, commits | specification | 152 model tests pass, 11 listed misses (below) | `python3 -m pytest -q tests` at CI_COMMIT |
+| Accuracy, reading (a): least noisy unsaturated exposure | 99 % within max(1 %, 2 sigma) | **missed**: 95.33 to 98.01 % over the ten lit bursts, each within 0.2 % of its noise expectation | e886044, `runs/accuracy` |
+| Accuracy, reading (b): root sum of squares, for information | 99 % | 99.05 to 100 %, except motion_clipped 97.59 % | e886044, `runs/accuracy` |
+| Ghost pixels in moving regions (noise-free merge) | at most 0.5 % | met: worst 0.362 % (moving, live long exposure) | e886044, `runs/accuracy` |
+| Top-level testbench, short frames, four cameras bit-exact | every case passes | 7 of 7 cases pass (smoke, loss, parameter commit, and a reset of each of cam, mem, merge and ctrl domains alone) | CI_COMMIT |
+| Unit testbenches | pass | common, lane, camera, guard, memory, link receiver and output, control: all pass | CI_COMMIT |
+| Planted faults | every fault caught | 4 of 4 caught (3 in RTL, 1 in the pin constraints) | CI_COMMIT |
+| Pins and I/O standards | every port on its pin | 104 port bits on 128 pins, checked against the Trellis database | CI_COMMIT |
+| Resources | about 50,200 LUT, 146 EBR, 80 multipliers (estimates) | PNR_RESOURCES | PNR_COMMIT |
+| Timing, seed 1, router1 | every clock | PNR_TIMING | PNR_COMMIT |
+| Timing, seeds 2 to 4 | every clock on at least one | not run | - |
+| Bitstream | packs | packs (ecppack, compressed, multiboot address 4 MiB) | PNR_COMMIT |
+| Line coverage of the RTL by the top-level testbench | 90 % | 95.1 % measured on an earlier tree with failing cases; not rerun | - |
+| Netlist smoke test | passes | NETLIST_STATUS | - |
+| Four-state Icarus run | no unknown control output after reset | FOURSTATE_STATUS | - |
+| Full-length Verilator frames | stated rates | not run (top_full takes about 100 minutes) | - |
 
 ## Known issues
 
-KNOWN_ISSUES
+Each entry gives the reason. Listed misses stay in the tests as strict
+expected failures or in `tb/top/listed_misses.txt`.
+
+1. **Accuracy bar, reading (a), missed in every lit burst.** A Gaussian
+   estimate lies within 2 sigma for 95.45 % of pixels and 99 % needs 2.576
+   sigma. The best possible merge of three shot-limited exposures allows 2.29
+   sigma (97.8 %) at ratio 4 and 2.14 sigma (96.7 %) at ratio 8, and 2 sigma
+   where only one exposure is unsaturated. Every lit burst is within 0.2 % of
+   the rate that a Gaussian merge with the hub's own weights would give, so
+   the shortfall is statistical. The bar is not eased. The best figure is
+   98.01 % (all_black), the worst 95.33 % (wide_range_r8). The bar tests are
+   strict expected failures in `tests/test_accuracy.py`.
+2. **Reading (b) misses on motion_clipped** (97.59 %): half of that frame has
+   only the short exposure unsaturated, where any reading allows exactly 2
+   sigma. Reading (b) is printed for information only.
+3. **mem_clock misses 150 MHz** on seed 1 (see Status). The limit is the
+   frame store's write assembler. Seeds 2 to 4 were not run, so the release
+   criterion of every clock on the committed seed and one other is open.
+4. **Hold slack is not reported.** nextpnr 0.11 prints hold results only for
+   failing paths. No hold violation was printed, but no worst positive slack
+   is known. The hold margin of the CK enable crossing (launched on the
+   falling edge of mem_clock, 1.67 ns before it can be taken) is argued, not
+   reported.
+5. **Out-of-context targets a third above the clock** are missed by the
+   receiver (cam_clk 177.6 to 202.1 MHz against 200) and the frame store
+   (mem_clk 168.4 to 196.5 MHz against 200). The placed frame-store unit run
+   uses `--lpf-allow-unconstrained` for its non-pin ports; the full design
+   never does.
+6. **The output lag window is narrow.** The last pixels of row y are merged
+   only when row y + 2 has arrived, and the output FIFO holds two rows, so
+   the lag between a row's arrival and its output line must lie between 3.03
+   and 4.01 lines. TRIGGER_LEAD must be the sensor's trigger delay plus 4. A
+   deeper output FIFO would widen the window.
+7. **Block RAM above the estimate:** 156 DP16KD against 146 estimated. The
+   two lanes take 120 (the two-line delay of the exposures and weights alone
+   is 34 per lane).
+8. **A missing line is seen only at EOF**, because SOL carries no line
+   number. The rows after it are merged against the wrong stored rows until
+   then, and the model does not predict those rows.
+9. **Receiver eye training** sees only one eye edge in most cases, because
+   the 128 DELAYF taps span 3.2 ns, less than one 3.37 ns bit. The sampling
+   point is then set 60 taps from that edge.
+10. **Clock monitor limits.** The receiver guard judges 1 % on the average of
+    64 windows, so a clock 1.1 % off that recovers partway through a sum can
+    be released early. Runt pulses that replace full pulses one for one
+    cannot be told from a good clock by counting.
+11. **HyperRAM capture** uses one tap setting for all nine input pins (no
+    per-pin deskew). The path that restores the old taps after a failed
+    periodic training is never exercised.
+12. **The HyperRAM latency count, tCSM, tRWR, tRP, tRH, tIS/tIH and tCKD are
+    assumed figures** until a part is chosen; so are the sensor figures of the
+    synthetic bursts and the interface budgets marked (assumed) in the
+    specification.
+13. **Not modelled:** a reset of the pix_clk domain, enable or exposure
+    changes after the first trigger, geometry changes, and a late output line
+    without a loss. The model refuses such cases. After a merge reset the RTL
+    controller returns to the reset parameter set while the model keeps the
+    last committed set; they are equal in every current case.
+14. **Recovery bound at full size.** The 432 us recovery rule assumes a frame
+    is on the link while the receiver locks. A clock restart inside the
+    vertical blanking at full size would make the first frame after the bound
+    incomplete, and the model would mispredict it.
+15. **The offline calibration** (least-squares fit of the response from a
+    bracketed static burst) loses 5.2 % of reading (a) on wide_range at
+    640x480 against the known table. The cause was not traced; the bursts use
+    the known table.
+16. **Flash bridge:** MISO is sampled without a synchronizer on the edge that
+    drops SCK, and its margin on hardware is not checked. A host over SPI can
+    never observe busy, because a byte takes 640 ns and an SPI frame at least
+    4 us. The reconfiguration and fallback themselves are not simulated.
+17. **Response tables** are read without a read-during-write check. The lock
+    rule of the table window keeps the host off a copy that a frame in flight
+    uses.
+18. **The lane's frame tag is 2 bits**, so four or more abandoned frames
+    within 2W + 2 pixels would be misclassified.
+19. **`tests/test_hub.py` skips the full-size vector generation** (top_full)
+    to keep CI short; it runs outside CI.
+20. **After a control-domain reset** the host must rewrite all six timing
+    registers before changing any one of them, because the domains keep their
+    last settings while the register file returns to reset values.
