@@ -117,6 +117,41 @@ module camera_controller
 
     assign heartbeat_dead = quiet_cycles == $bits(quiet_cycles)'(HEARTBEAT_LIMIT);
 
+    // LOCAL GEOMETRY
+    // All four controllers see the same width and height, and synthesis
+    // merges identical registers into one copy that then drives every unit
+    // across the die. The kept register gives each controller its own copy.
+    logic [10:0] width_copy, width_minus_two;
+    logic [9:0]  height_copy, height_minus_one;
+    logic        width_nonzero, width_is_one, height_nonzero;
+
+    (* keep *)
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            width_copy  <= '0;
+            height_copy <= '0;
+        end else begin
+            width_copy  <= active_width;
+            height_copy <= active_height;
+        end
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            width_minus_two  <= '0;
+            height_minus_one <= '0;
+            width_nonzero    <= 1'b0;
+            width_is_one     <= 1'b0;
+            height_nonzero   <= 1'b0;
+        end else begin
+            width_minus_two  <= width_copy - 11'd2;
+            height_minus_one <= height_copy - 10'd1;
+            width_nonzero    <= width_copy != '0;
+            width_is_one     <= width_copy == 11'd1;
+            height_nonzero   <= height_copy != '0;
+        end
+    end
+
     // PARSER REGISTERS
     parse_t         parse;
     logic [1:0]     camera_state;
@@ -127,11 +162,12 @@ module camera_controller
     logic [10:0]    line_count;
     logic [9:0]     line_number;
     logic [10:0]    pixel_count;
+    logic           pixel_in_range, pixel_last;   // pixel_count < width, pixel_count == width - 1
     logic           line_write;
     logic           merging, rejoin_pending, frame_first_merged, load_bundle;
     logic [1:0]     write_slot, age1_slot, age2_slot;
-    logic [10:0]    width_minus_one;
-    logic [9:0]     height_minus_one;
+    logic [10:0]    prefetch_limit;      // line_count + PREFETCH_LINES
+    logic           line_beyond, line_exact;
 
     // SLOT TABLE
     logic           slot_valid [3];
@@ -153,22 +189,23 @@ module camera_controller
 
     // PREFETCH STATE
     logic [9:0]  prefetch_line;
-    logic        prefetch_port;
+    logic        prefetch_port, prefetch_in_height;
     logic [13:0] outstanding0, outstanding1;
     logic        prefetch_allowed;
 
     // TOKEN DECODE
     logic [3:0]  tag;
     logic [11:0] tag_data;
-    logic        pixel_in_range, pixel_last, line_short, write_space, merge_space;
+    logic        line_short, write_space, merge_space;
 
-    assign tag            = rx_token[15:12];
-    assign tag_data       = rx_token[11:0];
-    assign pixel_in_range = pixel_count < active_width;
-    assign pixel_last     = pixel_count == width_minus_one;
-    assign line_short     = line_write && pixel_in_range;
-    assign write_space    = !wcmd_valid && !write_full;
-    assign merge_space    = !triple_full && !read0_empty && !read1_empty;
+    logic        merge_active, token_fault;
+
+    assign tag          = rx_token[15:12];
+    assign tag_data     = rx_token[11:0];
+    assign line_short   = line_write && pixel_in_range;
+    assign write_space  = !wcmd_valid && !write_full;
+    assign merge_space  = !triple_full && !read0_empty && !read1_empty;
+    assign merge_active = merging && !token_fault;
 
     logic   take, start_frame, header_byte, header_close, start_line, end_of_frame;
     logic   pixel_write, pad_push, parser_fault, error_token, crc_bad;
@@ -255,14 +292,14 @@ module camera_controller
                             if (!wcmd_valid) begin
                                 take         = 1'b1;
                                 start_line   = 1'b1;
-                                parser_fault = line_count >= {1'b0, active_height};
+                                parser_fault = line_beyond;
                                 parse_next   = PARSE_LINE;
                             end
                         end
                         TAG_EOF: begin
                             take         = 1'b1;
                             end_of_frame = 1'b1;
-                            parser_fault = line_count != {1'b0, active_height};
+                            parser_fault = !line_exact;
                             parse_next   = PARSE_END;
                         end
                         TAG_SOF: begin
@@ -293,7 +330,7 @@ module camera_controller
                                 parser_fault = 1'b1;
                             end else if (!line_write) begin
                                 take = 1'b1;
-                            end else if (write_space && (!merging || merge_space)) begin
+                            end else if (write_space && (!merge_active || merge_space)) begin
                                 take        = 1'b1;
                                 pixel_write = 1'b1;
                             end
@@ -344,13 +381,22 @@ module camera_controller
     // A fault makes the open frame incomplete. Loss events only end merging.
     // A closed memory port loses the camera even between frames, because the
     // stored exposures may have lost bursts in the memory reset.
+    // Parser faults and error tokens act one cycle late, to keep the token
+    // decode off the state and counter enables. The late fault still counts
+    // at a frame start or frame end in that cycle, and merge_active hides it
+    // from the pixel path and the prefetch.
     logic link_fault, memory_fault, late_drop, fault, merge_refused, loss, frame_complete;
     logic slots_ready, reads_idle;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) token_fault <= 1'b0;
+        else       token_fault <= parser_fault || error_token;
+    end
 
     assign link_fault   = enable && (!rx_locked || heartbeat_dead);
     assign memory_fault = frame_open && !mem_open;
     assign late_drop    = wr_dropped && !frame_open;
-    assign fault        = parser_fault || error_token || link_fault || memory_fault || wr_dropped;
+    assign fault        = token_fault || link_fault || memory_fault || wr_dropped;
 
     assign slots_ready   = slot_valid[write_slot] && slot_valid[age1_slot];
     assign reads_idle    = !rcmd_valid && read0_empty && read1_empty
@@ -443,8 +489,9 @@ module camera_controller
             write_slot         <= 2'd2;
             age1_slot          <= 2'd1;
             age2_slot          <= 2'd0;
-            width_minus_one    <= '0;
-            height_minus_one   <= '0;
+            pixel_in_range     <= 1'b0;
+            pixel_last         <= 1'b0;
+            prefetch_limit     <= 11'(PREFETCH_LINES);
             current_params     <= RESET_PARAMS;
             staged_params      <= RESET_PARAMS;
             staged_pending     <= 1'b0;
@@ -473,13 +520,11 @@ module camera_controller
             end
             for (int index = 0; index < 8; index++) header_bytes[index] <= '0;
         end else begin
-            parse            <= parse_next;
-            width_minus_one  <= active_width - 11'd1;
-            height_minus_one <= active_height - 10'd1;
-            frame_start      <= start_frame;
-            train_request    <= 1'b0;
-            merge_start      <= 1'b0;
-            echo_valid       <= 1'b0;
+            parse         <= parse_next;
+            frame_start   <= start_frame;
+            train_request <= 1'b0;
+            merge_start   <= 1'b0;
+            echo_valid    <= 1'b0;
 
             // Commit staging
             if (commit_valid) begin
@@ -493,11 +538,12 @@ module camera_controller
                 frame_bad    <= link_fault;
                 header_ok    <= 1'b0;
                 eof_seen     <= 1'b0;
-                header_count <= '0;
-                line_count   <= '0;
-                write_slot   <= next_slot;
-                age1_slot    <= write_slot;
-                age2_slot    <= age1_slot;
+                header_count   <= '0;
+                line_count     <= '0;
+                prefetch_limit <= 11'(PREFETCH_LINES);
+                write_slot     <= next_slot;
+                age1_slot      <= write_slot;
+                age2_slot      <= age1_slot;
                 slot_valid[next_slot] <= 1'b0;
                 if (staged_pending || commit_valid) begin
                     current_params <= commit_valid ? commit_params : staged_params;
@@ -547,11 +593,17 @@ module camera_controller
             end
 
             // Lines
+            // The pixel flags follow pixel_count, which only counts while in range.
             if (start_line) begin
-                line_number <= line_count[9:0];
-                pixel_count <= '0;
-                if (line_count != 11'h7ff) line_count <= line_count + 11'd1;
-                if (line_count < {1'b0, active_height} && mem_open) begin
+                line_number    <= line_count[9:0];
+                pixel_count    <= '0;
+                pixel_in_range <= width_nonzero;
+                pixel_last     <= width_is_one;
+                if (line_count != 11'h7ff) begin
+                    line_count     <= line_count + 11'd1;
+                    prefetch_limit <= prefetch_limit + 11'd1;
+                end
+                if (!line_beyond && mem_open) begin
                     line_write <= 1'b1;
                     wcmd_valid <= 1'b1;
                     wcmd_slot  <= write_slot;
@@ -560,7 +612,9 @@ module camera_controller
                     line_write <= 1'b0;
                 end
             end else if ((take && tag == TAG_PIXEL && parse == PARSE_LINE && pixel_in_range) || pad_push) begin
-                pixel_count <= pixel_count + 11'd1;
+                pixel_count    <= pixel_count + 11'd1;
+                pixel_in_range <= !pixel_last;
+                pixel_last     <= pixel_count == width_minus_two;
             end
             if (wcmd_valid && wcmd_ready) wcmd_valid <= 1'b0;
             if (end_of_frame) eof_seen <= 1'b1;
@@ -614,11 +668,22 @@ module camera_controller
     assign state = camera_state;
     assign lost  = camera_state == STATE_LOST;
 
-    // PREFETCH
+    // LINE FLAGS
+    // line_count moves only on SOL and SOF, and the flags are read two or
+    // more cycles later on SOL or EOF, so registered compares are current.
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            line_beyond <= 1'b0;
+            line_exact  <= 1'b0;
+        end else begin
+            line_beyond <= line_count >= {1'b0, height_copy};
+            line_exact  <= line_count == {1'b0, height_copy};
+        end
+    end
 
-    assign prefetch_allowed = merging
-                           && prefetch_line < active_height
-                           && {1'b0, prefetch_line} < line_count + 11'(PREFETCH_LINES);
+    // PREFETCH
+    assign prefetch_allowed = merge_active && prefetch_in_height
+                           && {1'b0, prefetch_line} < prefetch_limit;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -628,6 +693,7 @@ module camera_controller
             rcmd_port     <= 1'b0;
             prefetch_line <= '0;
             prefetch_port <= 1'b0;
+            prefetch_in_height <= 1'b0;
             outstanding0  <= '0;
             outstanding1  <= '0;
         end else if (!mem_open) begin
@@ -636,8 +702,9 @@ module camera_controller
             outstanding1 <= '0;
         end else begin
             if (start_frame) begin
-                prefetch_line <= '0;
-                prefetch_port <= 1'b0;
+                prefetch_line      <= '0;
+                prefetch_port      <= 1'b0;
+                prefetch_in_height <= height_nonzero;
             end else if (!rcmd_valid || rcmd_ready) begin
                 rcmd_valid <= prefetch_allowed;
                 if (prefetch_allowed) begin
@@ -645,15 +712,18 @@ module camera_controller
                     rcmd_slot     <= prefetch_port ? age2_slot : age1_slot;
                     rcmd_line     <= prefetch_line;
                     prefetch_port <= !prefetch_port;
-                    if (prefetch_port) prefetch_line <= prefetch_line + 10'd1;
+                    if (prefetch_port) begin
+                        prefetch_line      <= prefetch_line + 10'd1;
+                        prefetch_in_height <= prefetch_line != height_minus_one;
+                    end
                 end
             end
 
             outstanding0 <= outstanding0
-                          + (rcmd_valid && rcmd_ready && !rcmd_port ? 14'(active_width) : 14'd0)
+                          + (rcmd_valid && rcmd_ready && !rcmd_port ? 14'(width_copy) : 14'd0)
                           - (read0_push ? 14'd1 : 14'd0);
             outstanding1 <= outstanding1
-                          + (rcmd_valid && rcmd_ready && rcmd_port ? 14'(active_width) : 14'd0)
+                          + (rcmd_valid && rcmd_ready && rcmd_port ? 14'(width_copy) : 14'd0)
                           - (read1_push ? 14'd1 : 14'd0);
         end
     end
@@ -666,9 +736,9 @@ module camera_controller
     assign rdat1_ready = mem_open && !read1_full && !reset;
     assign read0_push  = rdat0_valid && rdat0_ready;
     assign read1_push  = rdat1_valid && rdat1_ready;
-    assign triple_push = pixel_write && merging;
-    assign read0_pop   = triple_push || !merging;
-    assign read1_pop   = triple_push || !merging;
+    assign triple_push = pixel_write && merge_active;
+    assign read0_pop   = triple_push || !merge_active;
+    assign read1_pop   = triple_push || !merge_active;
 
     assign write_push = pixel_write || pad_push;
     assign write_in   = {pixel_last, pad_push ? 12'd0 : tag_data};
