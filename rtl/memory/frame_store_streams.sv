@@ -69,12 +69,28 @@ module frame_store_streams (
     assign write_burst_done = burst_done && granted == WRITE;
 
     // WRITE INPUT BUFFER
+    // The FIFO output comes straight from block RAM and is registered
+    // without a multiplexer before the skid buffer.
+    logic        input_valid, input_ready;
+    logic [25:0] input_data;
     logic        word_valid, word_ready;
     logic [25:0] word_data;
 
+    assign write_ready = !input_valid || input_ready;
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset)         input_valid <= 1'b0;
+        else if (merge_closed) input_valid <= 1'b0;
+        else if (write_ready)  input_valid <= write_valid;
+    end
+
+    always_ff @(posedge mem_clock) begin
+        if (write_ready) input_data <= write_data;
+    end
+
     skid_buffer #(.WIDTH(26)) write_input (
         .clock(mem_clock), .reset(mem_reset), .flush(merge_closed),
-        .in_valid(write_valid), .in_ready(write_ready), .in_data(write_data),
+        .in_valid(input_valid), .in_ready(input_ready), .in_data(input_data),
         .out_valid(word_valid), .out_ready(word_ready), .out_data(word_data));
 
     // BURST BUFFER
@@ -86,13 +102,15 @@ module frame_store_streams (
     logic [1:0][7:0]  half_words;
     logic [1:0][21:0] half_address;
     logic [1:0]       half_line_end;
-    logic [6:0]       fill_index, send_index;
+    logic [7:0]       fill_index;          // 128 once the half is full
+    logic [6:0]       send_index;
     logic             buffer_write;
     logic [15:0]      buffer_word;
 
     // The assembler output is registered before the RAM, so a word is
-    // written a cycle after the assembler takes it. A half is closed with its
-    // last word, and its burst fetches the first word many cycles later.
+    // written a cycle after the assembler takes it. A half is closed in the
+    // cycle its last word is written, and its burst fetches the first word
+    // many cycles later.
     logic        store_valid;
     logic [7:0]  store_address;
     logic [15:0] store_word;
@@ -103,7 +121,7 @@ module frame_store_streams (
     end
 
     always_ff @(posedge mem_clock) begin
-        store_address <= {fill_half, fill_index};
+        store_address <= {fill_half, fill_index[6:0]};
         store_word    <= buffer_word;
     end
 
@@ -124,9 +142,9 @@ module frame_store_streams (
     // byte address in bits 15:8. Up to two bytes are held between words.
     logic [1:0]  held_count;
     logic [15:0] held_bytes;
-    logic        line_open, line_ending;
+    logic        line_open, line_ending, line_break;
     logic [21:0] burst_address;
-    logic        close_half, closing_empty, take_pair;
+    logic        close_half, closing_empty, close_line_end, take_pair;
     logic        is_command, is_last;
     logic [23:0] payload;
 
@@ -134,60 +152,77 @@ module frame_store_streams (
     assign is_last    = word_data[24];
     assign payload    = word_data[23:0];
 
-    always_comb begin
-        buffer_write  = 1'b0;
-        buffer_word   = '0;
-        word_ready    = 1'b0;
-        take_pair     = 1'b0;
-        close_half    = 1'b0;
-        closing_empty = 1'b0;
+    // a line ends, or a new line starts before the old one saw its last pixel
+    assign line_break = line_ending || (line_open && word_valid && is_command);
 
-        if (!merge_closed && !half_full[fill_half]) begin
+    // The word is picked by the held count alone. The store stage ignores it
+    // when nothing is written.
+    always_comb begin
+        case (held_count)
+            2'd2:    buffer_word = held_bytes;
+            2'd1:    buffer_word = {held_bytes[15:8], line_break ? 8'h00 : payload[7:0]};
+            default: buffer_word = {payload[7:0], payload[15:8]};
+        endcase
+    end
+
+    // A full half is closed on the cycle after its 128th word and takes
+    // nothing in that cycle. Closing it with the word itself put the write
+    // decision, the close and the line flags in one long path.
+    always_comb begin
+        buffer_write   = 1'b0;
+        word_ready     = 1'b0;
+        take_pair      = 1'b0;
+        close_half     = 1'b0;
+        closing_empty  = 1'b0;
+        close_line_end = 1'b0;
+
+        if (!merge_closed && fill_index[7]) begin
+            close_half     = 1'b1;
+            close_line_end = line_ending && held_count == 2'd0;
+        end else if (!merge_closed && !half_full[fill_half]) begin
             if (held_count == 2'd2) begin
                 buffer_write = 1'b1;
-                buffer_word  = held_bytes;
-            end else if (line_ending || (line_open && word_valid && is_command)) begin
-                // a line ends, or a new line starts before the old one saw its last pixel
+            end else if (line_break) begin
                 if (held_count == 2'd1) begin
                     buffer_write = 1'b1;
-                    buffer_word  = {held_bytes[15:8], 8'h00};
                 end else begin
-                    close_half    = 1'b1;
-                    closing_empty = fill_index == 0;
+                    close_half     = 1'b1;
+                    closing_empty  = fill_index == 8'd0;
+                    close_line_end = 1'b1;
                 end
             end else if (word_valid) begin
                 word_ready = 1'b1;
                 if (!is_command && line_open) begin
                     take_pair    = 1'b1;
                     buffer_write = 1'b1;
-                    buffer_word  = held_count == 2'd0 ? {payload[7:0], payload[15:8]}
-                                                      : {held_bytes[15:8], payload[7:0]};
                 end
             end
         end
-
-        if (buffer_write && fill_index == 7'd127) close_half = 1'b1;
     end
-
-    // A half closed while the line is ending holds the end of that line.
-    logic close_line_end;
-    assign close_line_end = close_half && (line_ending || !buffer_write);
 
     // The held bytes and the burst fields of a half are read only while the
     // held count or the half's full flag says they were loaded, so they have
-    // no reset.
+    // no reset. The held bytes load on every pop, and the low byte only
+    // matters once two bytes are held.
     always_ff @(posedge mem_clock) begin
-        if (take_pair)
-            held_bytes <= held_count == 2'd0 ? {payload[23:16], 8'h00} : {payload[15:8], payload[23:16]};
+        if (word_ready)
+            held_bytes <= held_count == 2'd0 ? payload[23:8] : {payload[15:8], payload[23:16]};
 
         if (word_ready && is_command)
             burst_address <= {payload[11:0], 10'd0};
+        else if (close_half)
+            burst_address <= burst_address + 22'd128;
+    end
 
-        if (close_half) begin
-            half_words[fill_half]    <= buffer_write ? 8'd128 : {1'b0, fill_index};
+    // The fields of the half being filled follow the assembler on every
+    // cycle and freeze when it closes. Their enables then come straight from
+    // flops. A half closed before it is full always ends its line, and a full
+    // one ends it only when no bytes are left over.
+    always_ff @(posedge mem_clock) begin
+        if (!half_full[fill_half]) begin
+            half_words[fill_half]    <= fill_index;
             half_address[fill_half]  <= burst_address;
-            half_line_end[fill_half] <= close_line_end;
-            burst_address            <= burst_address + 22'd128;
+            half_line_end[fill_half] <= !fill_index[7] || (line_ending && held_count == 2'd0);
         end
     end
 
@@ -339,10 +374,15 @@ module frame_store_streams (
     logic [3:0] written_count, written_gray;
     logic [1:0] written_step;
 
-    always_comb begin
-        written_step = 2'd0;
-        if (write_burst_done && half_line_end[send_half] && !cancelled) written_step = written_step + 2'd1;
-        if (close_half && closing_empty) written_step = written_step + 2'd1;
+    // The step is registered on its way to the count. A line is counted a
+    // cycle after its burst ends.
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset)
+            written_step <= 2'd0;
+        else
+            written_step <= merge_closed ? 2'd0
+                          : 2'(write_burst_done && half_line_end[send_half] && !cancelled)
+                          + 2'(close_half && closing_empty);
     end
 
     // NEXT BURST OF EACH PORT

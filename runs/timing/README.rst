@@ -304,3 +304,139 @@ What was not checked
   leaves it four edges after the camera reset is released. Its merge side
   holds two more tokens than the FIFO. The unit and top-level tests pass
   with both, but the specification does not state them yet.
+
+Write assembler
+---------------
+
+The full run above left mem_clock at 142.9 MHz, limited by the write
+assembler in ``frame_store_streams``. The decision to write a word, the close
+of a full half and the line flags were worked out in one cycle, because a
+half was closed together with its 128th word. Out of context the same logic
+showed up as the written-line count and as the held bytes, which yosys had
+given a synchronous clear from the pair decision::
+
+    Info:   clk-to-q  0.40  0.40 Source streams.write_input.push_LUT4_Z_B_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  5.84 Source streams.written_gray_TRELLIS_FF_Q_DI_LUT4_Z_B_TRELLIS_FF_Q.DI
+    Info: 1.65 ns logic, 4.19 ns routing
+
+Once that was fixed, the next path went from the write FIFO block RAM through
+the skid buffer multiplexer::
+
+    Info:   clk-to-q  4.26  4.26 Source write_fifo.storage.0.0.DOB5
+    Info:      setup  0.00  5.54 Source streams.write_input.head_TRELLIS_FF_Q_23.DI
+
+Changes in ``frame_store_streams``:
+
+* A full half is closed on the cycle after its 128th word. The fill index is
+  8 bits wide and bit 7 marks the full half. The assembler takes nothing in
+  that cycle, which costs one cycle per 256 bytes written.
+* The memory word is chosen by the held count alone, and the held bytes load
+  on every pop. The store stage ignores the word when nothing is written.
+* The address, length and line-end flag of the half being filled are
+  captured on every cycle while that half is free, so their enables come
+  from flops and not from the close.
+* The written-line step is registered. ``lines_written`` now moves one mem_clk
+  cycle after the burst end.
+* The write FIFO output is registered once without a multiplexer before the
+  skid buffer. This adds one cycle and one word of buffering on the memory
+  side.
+
+The frame store ports behave as before, apart from the added cycles on the
+write path. The bandwidth case still
+ends its worst read line at 2679 and its worst write line at 2332 of 3000
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Before
+     - After
+   * - ``make -C tb/unit/memory test check-fails``
+     - 8 pass, 2 fail as they must
+     - 8 pass, 2 fail as they must
+   * - ``flow/run_top_cases.py top_smoke top_reset_mem`` (Verilator)
+     - 2 passed, 0 failed
+     - 2 passed, 0 failed
+
+The out-of-context runs used ``tb/unit/memory/timing.sh`` on seeds 1, 2 and
+3, in a scratch copy with the seed made a variable. The last row times ``frame_store_streams``
+alone, in a scratch variant that drives ``write_word`` straight from the
+buffer read register, to show the logic behind the block RAM path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock
+     - Target MHz
+     - Before
+     - After
+   * - memory side
+     - mem_clk
+     - 200
+     - 185.1, 196.5, 196.5
+     - 196.2, 195.7, 188.9
+   * - frame_store with pins
+     - mem_clk
+     - 200
+     - 171.1, 172.2, 168.4
+     - 176.1, 181.5, 182.4
+   * - frame_store with pins
+     - merge_clk
+     - 120
+     - 140.4, 141.7, 147.4
+     - 166.2, 141.6, 141.4
+   * - streams alone, buffer output unregistered
+     - mem_clk
+     - 200
+     - 204.6, 209.7, 203.6
+     - 229.1, 231.2, 228.2
+
+The 200 MHz target is still missed on every seed. Two kinds of path remain:
+
+* Block RAM outputs into fabric registers. The DP16KD is inferred without its
+  output register, and its 4.26 ns clock to output plus the shortest route
+  leaves 5.03 to 5.16 ns from the burst buffer to ``write_word``. This path
+  alone holds the memory side under 200 MHz. yosys does not infer the output
+  register, so we would have to instantiate the DP16KD with REGMODE set to
+  OUTREG and write a model for it::
+
+      Info:   clk-to-q  4.26  4.26 Source streams.buffer.0.0.DOB11
+      Info:      setup  0.00  5.10 Source streams.write_word_TRELLIS_FF_Q_11.M
+
+* Controller paths into ``sweep_latency``, ``at_target`` and ``rwds_drive``
+  (5.3 to 5.7 ns). They set the pinned-unit figure on seeds 2 and 3::
+
+      Info:   clk-to-q  0.40  0.40 Source train_sync.out_LUT4_D_Z_LUT4_Z_C_TRELLIS_FF_Q.Q
+      Info:      setup  0.00  5.51 Source controller.sweep_latency_..._TRELLIS_FF_Q.CE
+      Info: 1.48 ns logic, 4.03 ns routing
+
+On seed 1 the pinned unit is still limited by the assembler at 5.68 ns,
+through six LUTs from the skid buffer count to ``line_ending``. Placed alone,
+the streams have no path longer than 4.4 ns. A version that wrote the close
+and the line flags as separate equations gave 184.1, 187.7 and 177.4 MHz on
+the pinned unit and was not kept, because the difference was within the
+spread between seeds.
+
+The whole design was placed and routed once more with this change (pnr
+target, router1, seed 1, 499 s of routing). The tree also held camera
+controller changes that were in progress at the time. mem_clock rose from
+142.9 to 146.0 MHz and still misses 150 MHz. The write assembler is no longer
+at the top. The worst path is now in the HyperRAM controller, eight LUTs into
+``at_target``::
+
+    Info:   clk-to-q  0.40  0.40 Source core.unit[0].store.controller.at_target_..._TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.85 Source core.unit[0].store.controller.at_target_..._TRELLIS_FF_Q.CE
+    Info: 1.84 ns logic, 5.02 ns routing
+
+Every other clock passed in that run, and nextpnr reported no hold
+violation. The CK enable crossing was 1.91 ns against 4.50 ns.
+
+What was not checked:
+
+* Only seed 1 of the full design was run, and without a reference run on
+  the same tree.
+* Hold slack is not known, as before.
+* The one-cycle pause at a full half was not measured separately. It is
+  covered only by the bandwidth case.
