@@ -159,3 +159,17 @@ test-planted:
 
 test-top:
 	python3 flow/run_top_cases.py
+
+# NETLIST SIMULATION
+NETLIST := $(BUILD)/netlist
+
+.PHONY: netlist-smoke
+
+$(NETLIST)/gangtok_hdr.v: $(RTL) flow/ecp5_cells.sv
+	mkdir -p $(NETLIST)
+	yosys -q -l $(NETLIST)/yosys.log -p "read_slang --top $(TOP) flow/ecp5_cells.sv $(RTL); \
+	    synth_ecp5 -nowidelut -top $(TOP); write_verilog -noattr $@"
+
+netlist-smoke: $(NETLIST)/gangtok_hdr.v
+	python3 -m model.vectors tests/cases/top_smoke.json $(NETLIST)/cases/top_smoke
+	tb/top/run.sh $(NETLIST)/cases/top_smoke --netlist $<

@@ -51,6 +51,16 @@ module hyperram_model #(
         at_ns = $realtime + round_trip_ps / 1000.0;
         if (at_ns < last_launch) at_ns = last_launch;
         last_launch = at_ns;
+`ifdef __ICARUS__
+        // Icarus lets a forked thread see the arguments of the latest call of
+        // this task, so each update is a delayed assignment there instead.
+        dq_enable   <= #(at_ns - $realtime) data_on;
+        dq_out      <= #(at_ns - $realtime) data;
+        rwds_enable <= #(at_ns - $realtime) strobe_on;
+        rwds_out    <= #(at_ns - $realtime) strobe;
+`else
+        // One thread per update, because overlapping delayed assignments
+        // are dropped by the Verilator scheduler.
         fork
             begin
                 #(at_ns - $realtime);
@@ -60,6 +70,7 @@ module hyperram_model #(
                 rwds_out    = strobe;
             end
         join_none
+`endif
     endtask
 
     // TRANSACTIONS
@@ -85,7 +96,18 @@ module hyperram_model #(
         watch_select(transaction);
     end
 
+`ifdef __ICARUS__
+    int expired_transaction;
+
+    always @(expired_transaction)
+        if (active && transaction == expired_transaction)
+            report($sformatf("CS# low longer than %0.0f ns", MAX_SELECT_NS));
+`endif
+
     task automatic watch_select(int this_transaction);
+`ifdef __ICARUS__
+        expired_transaction <= #(MAX_SELECT_NS) this_transaction;
+`else
         fork
             begin
                 #(MAX_SELECT_NS);
@@ -93,6 +115,7 @@ module hyperram_model #(
                     report($sformatf("CS# low longer than %0.0f ns", MAX_SELECT_NS));
             end
         join_none
+`endif
     endtask
 
     always @(posedge cs_n) begin

@@ -87,3 +87,243 @@ endmodule
 module \$_TBUF_ (input A, input E, output Y);
     assign Y = E ? A : 1'bz;
 endmodule
+
+// Block RAM, which the yosys cell library declares without behaviour.
+module DP16KD (
+    input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+    input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+    input  CEA, OCEA, CLKA, WEA, RSTA,
+    input  CSA2, CSA1, CSA0,
+    output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+
+    input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+    input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+    input  CEB, OCEB, CLKB, WEB, RSTB,
+    input  CSB2, CSB1, CSB0,
+    output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+    parameter DATA_WIDTH_A = 18;
+    parameter DATA_WIDTH_B = 18;
+    parameter REGMODE_A = "NOREG";
+    parameter REGMODE_B = "NOREG";
+    parameter RESETMODE = "SYNC";
+    parameter ASYNC_RESET_RELEASE = "SYNC";
+    parameter CSDECODE_A = "0b000";
+    parameter CSDECODE_B = "0b000";
+    parameter WRITEMODE_A = "NORMAL";
+    parameter WRITEMODE_B = "NORMAL";
+    parameter CLKAMUX = "CLKA";
+    parameter CLKBMUX = "CLKB";
+    parameter WID = 0;
+    parameter GSR = "ENABLED";
+    parameter INIT_DATA = "STATIC";
+    parameter INITVAL_00 = 320'h0;
+    parameter INITVAL_01 = 320'h0;
+    parameter INITVAL_02 = 320'h0;
+    parameter INITVAL_03 = 320'h0;
+    parameter INITVAL_04 = 320'h0;
+    parameter INITVAL_05 = 320'h0;
+    parameter INITVAL_06 = 320'h0;
+    parameter INITVAL_07 = 320'h0;
+    parameter INITVAL_08 = 320'h0;
+    parameter INITVAL_09 = 320'h0;
+    parameter INITVAL_0A = 320'h0;
+    parameter INITVAL_0B = 320'h0;
+    parameter INITVAL_0C = 320'h0;
+    parameter INITVAL_0D = 320'h0;
+    parameter INITVAL_0E = 320'h0;
+    parameter INITVAL_0F = 320'h0;
+    parameter INITVAL_10 = 320'h0;
+    parameter INITVAL_11 = 320'h0;
+    parameter INITVAL_12 = 320'h0;
+    parameter INITVAL_13 = 320'h0;
+    parameter INITVAL_14 = 320'h0;
+    parameter INITVAL_15 = 320'h0;
+    parameter INITVAL_16 = 320'h0;
+    parameter INITVAL_17 = 320'h0;
+    parameter INITVAL_18 = 320'h0;
+    parameter INITVAL_19 = 320'h0;
+    parameter INITVAL_1A = 320'h0;
+    parameter INITVAL_1B = 320'h0;
+    parameter INITVAL_1C = 320'h0;
+    parameter INITVAL_1D = 320'h0;
+    parameter INITVAL_1E = 320'h0;
+    parameter INITVAL_1F = 320'h0;
+    parameter INITVAL_20 = 320'h0;
+    parameter INITVAL_21 = 320'h0;
+    parameter INITVAL_22 = 320'h0;
+    parameter INITVAL_23 = 320'h0;
+    parameter INITVAL_24 = 320'h0;
+    parameter INITVAL_25 = 320'h0;
+    parameter INITVAL_26 = 320'h0;
+    parameter INITVAL_27 = 320'h0;
+    parameter INITVAL_28 = 320'h0;
+    parameter INITVAL_29 = 320'h0;
+    parameter INITVAL_2A = 320'h0;
+    parameter INITVAL_2B = 320'h0;
+    parameter INITVAL_2C = 320'h0;
+    parameter INITVAL_2D = 320'h0;
+    parameter INITVAL_2E = 320'h0;
+    parameter INITVAL_2F = 320'h0;
+    parameter INITVAL_30 = 320'h0;
+    parameter INITVAL_31 = 320'h0;
+    parameter INITVAL_32 = 320'h0;
+    parameter INITVAL_33 = 320'h0;
+    parameter INITVAL_34 = 320'h0;
+    parameter INITVAL_35 = 320'h0;
+    parameter INITVAL_36 = 320'h0;
+    parameter INITVAL_37 = 320'h0;
+    parameter INITVAL_38 = 320'h0;
+    parameter INITVAL_39 = 320'h0;
+    parameter INITVAL_3A = 320'h0;
+    parameter INITVAL_3B = 320'h0;
+    parameter INITVAL_3C = 320'h0;
+    parameter INITVAL_3D = 320'h0;
+    parameter INITVAL_3E = 320'h0;
+    parameter INITVAL_3F = 320'h0;
+
+    // PINS
+    wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+    wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+    wire [17:0] data_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+    wire [13:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+    wire select_a = {CSA2, CSA1, CSA0} == decode(CSDECODE_A);
+    wire select_b = {CSB2, CSB1, CSB0} == decode(CSDECODE_B);
+    wire async_reset_a = RESETMODE == "ASYNC" && RSTA;
+    wire async_reset_b = RESETMODE == "ASYNC" && RSTB;
+
+    reg [17:0] read_a;
+    reg [35:0] read_b;
+
+    // The B port in 36-bit mode also drives the A outputs with its lower half.
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? read_b[17:0] : read_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? read_b[35:18] : read_b[17:0];
+
+    // ARRAY AND LANES
+    // Every mode sees the array as 1024 rows of 18 bits, with the 36-bit word
+    // spread over an even and an odd row. The 1, 2 and 4-bit modes skip the
+    // ninth bit of each byte, as the INITVAL layout of yosys does.
+    reg [17:0] rows [0:1023];
+
+    localparam [20479:0] IMAGE = {
+        INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
+        INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
+        INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+        INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
+        INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
+        INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+        INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
+        INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00
+    };
+
+    integer row;
+    initial begin
+        for (row = 0; row < 1024; row = row + 1)
+            rows[row] = IMAGE[row * 20 +: 18];
+        read_a = 0;
+        read_b = 0;
+    end
+
+    function automatic [2:0] decode(input [39:0] text);
+        decode = {text[16], text[8], text[0]};
+    endfunction
+
+    function automatic [4:0] offset(input integer width, input [13:0] address);
+        reg [3:0] first;
+        begin
+            first = address[3:0] & ~(width - 1);
+            case (width)
+                1, 2, 4: offset = first + (first >= 8);
+                9:       offset = address[3] ? 9 : 0;
+                default: offset = 0;
+            endcase
+        end
+    endfunction
+
+    function automatic [17:0] lanes(input integer width, input [13:0] address, input upper);
+        case (width)
+            1, 2, 4, 9: lanes = ((18'd1 << width) - 1) << offset(width, address);
+            18:         lanes = {{9{address[1]}}, {9{address[0]}}};
+            default:    lanes = upper ? {{9{address[3]}}, {9{address[2]}}} : {{9{address[1]}}, {9{address[0]}}};
+        endcase
+    endfunction
+
+    function automatic [9:0] index(input integer width, input [13:0] address, input upper);
+        index = width == 36 ? {address[13:5], upper} : address[13:4];
+    endfunction
+
+    function automatic [17:0] merge(input [17:0] old, input [17:0] data, input [17:0] mask);
+        merge = (old & ~mask) | (data & mask);
+    endfunction
+
+    function automatic [17:0] extract(input integer width, input [13:0] address, input [17:0] word);
+        extract = width >= 18 ? word : (word >> offset(width, address)) & ((18'd1 << width) - 1);
+    endfunction
+
+    // PORT A
+    wire write_a = select_a && CEA && WEA && !RSTA;
+    wire [9:0] row_a = index(DATA_WIDTH_A, address_a, 1'b0);
+    wire [17:0] mask_a = lanes(DATA_WIDTH_A, address_a, 1'b0);
+    wire [17:0] next_a = merge(rows[row_a], data_a << offset(DATA_WIDTH_A, address_a), write_a ? mask_a : 18'd0);
+
+    always @(posedge CLKA)
+        if (write_a) begin
+            rows[row_a] <= next_a;
+            if (DATA_WIDTH_A == 36)
+                rows[row_a | 10'd1] <= merge(rows[row_a | 10'd1], data_b, lanes(36, address_a, 1'b1));
+        end
+
+    always @(posedge CLKA or posedge async_reset_a)
+        if (RSTA)
+            read_a <= 0;
+        else if (select_a && CEA && DATA_WIDTH_A != 36 && !(WEA && WRITEMODE_A == "NORMAL"))
+            read_a <= extract(DATA_WIDTH_A, address_a, WRITEMODE_A == "WRITETHROUGH" ? next_a : rows[row_a]);
+
+    // PORT B
+    wire write_b = select_b && CEB && WEB && !RSTB;
+    wire [9:0] row_b = index(DATA_WIDTH_B, address_b, 1'b0);
+    wire [17:0] mask_b = lanes(DATA_WIDTH_B, address_b, 1'b0);
+    wire [17:0] next_b = merge(rows[row_b], data_b << offset(DATA_WIDTH_B, address_b), write_b ? mask_b : 18'd0);
+
+    always @(posedge CLKB)
+        if (write_b)
+            rows[row_b] <= next_b;
+
+    always @(posedge CLKB or posedge async_reset_b)
+        if (RSTB)
+            read_b <= 0;
+        else if (select_b && CEB && !(WEB && WRITEMODE_B == "NORMAL"))
+            read_b <= DATA_WIDTH_B == 36 ? {rows[row_b | 10'd1], rows[row_b]}
+                                         : extract(DATA_WIDTH_B, address_b, WRITEMODE_B == "WRITETHROUGH" ? next_b : rows[row_b]);
+
+    // UNMODELLED MODES
+    // A netlist that needs any of these must not pass on this model.
+    function automatic offered(input integer width);
+        case (width)
+            1, 2, 4, 9, 18, 36: offered = 1;
+            default:            offered = 0;
+        endcase
+    endfunction
+
+    initial begin
+        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB") begin
+            $display("ERROR: DP16KD %m uses an output register or an inverted clock, which this model lacks");
+            $finish;
+        end
+        if (!offered(DATA_WIDTH_A) || !offered(DATA_WIDTH_B)) begin
+            $display("ERROR: DP16KD %m has a data width that the block RAM does not offer");
+            $finish;
+        end
+        if (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36) begin
+            $display("ERROR: DP16KD %m reads 36 bits on port B without writing 36 bits on port A");
+            $finish;
+        end
+    end
+
+    always @(posedge CLKB)
+        if (DATA_WIDTH_A == 36 && write_b) begin
+            $display("ERROR: DP16KD %m writes on port B in 36-bit mode");
+            $finish;
+        end
+
+endmodule

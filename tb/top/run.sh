@@ -42,8 +42,7 @@ if [ ${#design[@]} -gt 0 ]; then
     variant=design
 elif [ -n "$netlist" ]; then
     [ -f "$netlist" ] || { echo "run.sh: netlist $netlist not found" >&2; exit 2; }
-    cells=/usr/local/share/yosys/ecp5/cells_sim.v
-    sources=("$netlist" "$cells" "$root"/tb/top/netlist_cells.v $(ls "$root"/sim/ecp5/*.v))
+    sources=("$netlist" "$root"/tb/top/netlist_cells.v $(ls "$root"/sim/ecp5/*.v))
     variant=netlist
 else
     # The Makefile keeps the one source list, with packages in import order.
@@ -68,6 +67,23 @@ mkdir -p "$build"
 # same variant at once.
 exec 9> "$build/lock"
 flock 9
+
+# The yosys DP16KD is an empty black box that reads 0, so the cell models are
+# copied without it and netlist_cells.v gives the block RAM its behaviour.
+# The second include of the flip-flop and I/O cells is dropped as well,
+# because common_sim.vh already has them and Icarus rejects the repeat.
+if [ "$variant" = netlist ]; then
+    awk '/^`include "cells_(ff|io)\.vh"$/ { next }
+         /^\(\* blackbox \*\)$/ { held = $0; next }
+         held != "" && /^module DP16KD\(/ { skip = 1; removed++ }
+         held != "" { if (!skip) print held; held = "" }
+         skip { if (/^endmodule/) skip = 0; next }
+         { print }
+         END { exit removed != 1 }' /usr/local/share/yosys/ecp5/cells_sim.v > "$build/ecp5_cells_sim.v" \
+        || { echo "run.sh: no DP16KD to take out of the yosys cell models" >&2; exit 1; }
+    sources+=("$build/ecp5_cells_sim.v")
+fi
+
 if [ "$simulator" = verilator ]; then
     flags=(--binary --timing -j 0 --timescale 1ns/1ps --top-module tb_top -I"$root"/tb/top -I"$root"/rtl/tables
            -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
@@ -77,6 +93,12 @@ if [ "$simulator" = verilator ]; then
     [ "$variant" = netlist ] && flags+=(-I/usr/local/share/yosys/ecp5)
     verilator "${flags[@]}" "${sources[@]}" "${testbench[@]}" > "$build/build.log" 2>&1 \
         || { tail -40 "$build/build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
+    # Verilator keeps the first of two modules with one name and only warns.
+    if [ "$variant" = netlist ] && grep -F -f <(sed -n "s/^module \\\\\{0,1\}\([^ (]*\).*/Duplicate declaration of module: '\1'/p" \
+            "$root"/tb/top/netlist_cells.v) "$build/build.log"; then
+        echo "run.sh: a model of netlist_cells.v is also defined elsewhere" >&2
+        exit 1
+    fi
     simulation=("$build/obj/tb_top" +verilator+seed+1 "${plusargs[@]}")
 else
     # Icarus does not parse every construct of the RTL, so the RTL is first

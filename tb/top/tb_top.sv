@@ -162,14 +162,15 @@ module tb_top;
     int unknown_samples = 0;
     int output_samples = 0;
     logic bring_up_done = 0;
+    logic [26:0] controls;
 
     initial begin
         wait (bring_up_done);
         forever begin
             #1000;
             output_samples++;
-            if ($isunknown({cam_trigger, cam_reset_n, ram_cs_n, ram_reset_n, ram_ck, out_clock, irq,
-                            flash_cs_n, reload_n})) begin
+            controls = {cam_trigger, cam_reset_n, ram_cs_n, ram_reset_n, ram_ck, out_clock, irq, flash_cs_n, reload_n};
+            if ($isunknown(controls)) begin
                 unknown_samples++;
                 if (unknown_samples <= 5)
                     $display("ERROR: unknown control output at %0.3f us: trigger %b reset %b cs %b ram reset %b ck %b out clock %b irq %b flash %b reload %b",
