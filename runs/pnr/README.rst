@@ -187,3 +187,64 @@ logic. The CK enable crossing routed at 2.18 ns against 4.5 ns. No hold
 violation was printed. The design used 39,243 logic cells (27,087 LUT4 after
 synthesis), 40,304 flip-flops, 156 DP16KD and 20 MULT18X18D. Seeds 2 to 4
 were not run.
+
+Commit 40f4d31
+--------------
+
+CI on a clean clone of 40f4d31 passed all 16 steps. Place and route took
+1167 s (router1 518 s). The camera controller now keeps local geometry copies
+and registered compares, and the frame store's write assembler closes a full
+half one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target MHz
+     - ee5c87b MHz
+     - 40f4d31 MHz
+   * - cam_clock[0]
+     - 148.5
+     - 191.3
+     - 183.6
+   * - cam_clock[1]
+     - 148.5
+     - 175.4
+     - 180.9
+   * - cam_clock[2]
+     - 148.5
+     - 179.1
+     - 166.8
+   * - cam_clock[3]
+     - 148.5
+     - 165.9
+     - 166.4
+   * - mem_clock
+     - 150.0
+     - 142.9
+     - 146.0 (fails)
+   * - merge_clock
+     - 90.0
+     - 92.9
+     - 97.1
+   * - pix_clock
+     - 49.5
+     - 104.3
+     - 108.6
+   * - bit_clock
+     - 148.5
+     - 195.7
+     - 245.6
+   * - ctrl_clock
+     - 50.0
+     - 115.8
+     - 119.5
+
+The mem_clock path now starts in the HyperRAM controller's training compare::
+
+    Info:   clk-to-q  0.40  0.40 Source core.unit[0].store.controller.at_target_..._TRELLIS_FF_Q.Q
+    Info: 1.84 ns logic, 5.02 ns routing
+
+The CK enable crossing routed at 1.91 ns against 4.5 ns, and no hold
+violation was printed. The design used 39,414 logic cells (27,246 LUT4),
+40,651 flip-flops, 156 DP16KD and 20 MULT18X18D. Seeds 2 to 4 were not run.

@@ -59,22 +59,22 @@ Figures name the commit of the tree they were run on.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact model of the pixel path, link, frame store rules, loss and rejoin, commits | specification | 152 model tests pass, 11 listed misses (below) | `python3 -m pytest -q tests` at CI_COMMIT |
+| Bit-exact model of the pixel path, link, frame store rules, loss and rejoin, commits | specification | 152 model tests pass, 11 listed misses (below) | `python3 -m pytest -q tests` at 40f4d31 |
 | Accuracy, reading (a): least noisy unsaturated exposure | 99 % within max(1 %, 2 sigma) | **missed**: 95.33 to 98.01 % over the ten lit bursts, each within 0.2 % of its noise expectation | e886044, `runs/accuracy` |
 | Accuracy, reading (b): root sum of squares, for information | 99 % | 99.05 to 100 %, except motion_clipped 97.59 % | e886044, `runs/accuracy` |
 | Ghost pixels in moving regions (noise-free merge) | at most 0.5 % | met: worst 0.362 % (moving, live long exposure) | e886044, `runs/accuracy` |
-| Top-level testbench, short frames, four cameras bit-exact | every case passes | 7 of 7 cases pass (smoke, loss, parameter commit, and a reset of each of cam, mem, merge and ctrl domains alone) | CI_COMMIT |
-| Unit testbenches | pass | common, lane, camera, guard, memory, link receiver and output, control: all pass | CI_COMMIT |
-| Planted faults | every fault caught | 4 of 4 caught (3 in RTL, 1 in the pin constraints) | CI_COMMIT |
-| Pins and I/O standards | every port on its pin | 104 port bits on 128 pins, checked against the Trellis database | CI_COMMIT |
-| Resources | about 50,200 LUT, 146 EBR, 80 multipliers (estimates) | PNR_RESOURCES | PNR_COMMIT |
-| Timing, seed 1, router1 | every clock | PNR_TIMING | PNR_COMMIT |
+| Top-level testbench, short frames, four cameras bit-exact | every case passes | 7 of 7 cases pass (smoke, loss, parameter commit, and a reset of each of cam, mem, merge and ctrl domains alone) | 40f4d31 |
+| Unit testbenches | pass | common, lane, camera, guard, memory, link receiver and output, control: all pass | 40f4d31 |
+| Planted faults | every fault caught | 4 of 4 caught (3 in RTL, 1 in the pin constraints) | 40f4d31 |
+| Pins and I/O standards | every port on its pin | 104 port bits on 128 pins, checked against the Trellis database | 40f4d31 |
+| Resources | about 50,200 LUT, 146 EBR, 80 multipliers (estimates) | 39,414 logic cells (47.1 %; 27,246 LUT4 after synthesis), 40,651 flip-flops, 156 DP16KD (75 %), 20 MULT18X18D (12.8 %), 2 PLLs, 10 primary clocks | 40f4d31 (CI on a clean clone, `runs/pnr`) |
+| Timing, seed 1, router1 | every clock | eight of nine clocks met: cam_clock 166.4 to 183.6 MHz (148.5), merge_clock 97.1 (90), pix 108.6, bit 245.6, ctrl 119.5; **mem_clock 146.0 MHz against 150, missed**; CK enable crossing 1.91 ns against 4.5 ns; no hold violation printed | 40f4d31 (CI on a clean clone, `runs/pnr`) |
 | Timing, seeds 2 to 4 | every clock on at least one | not run | - |
-| Bitstream | packs | packs (ecppack, compressed, multiboot address 4 MiB) | PNR_COMMIT |
-| Line coverage of the RTL by the top-level testbench | 90 % | 95.1 % measured on an earlier tree with failing cases; not rerun | - |
-| Netlist smoke test | passes | NETLIST_STATUS | - |
-| Four-state Icarus run | no unknown control output after reset | FOURSTATE_STATUS | - |
-| Full-length Verilator frames | stated rates | not run (top_full takes about 100 minutes) | - |
+| Bitstream | packs | packs (ecppack, compressed, multiboot address 4 MiB) | 40f4d31 (CI on a clean clone, `runs/pnr`) |
+| Line coverage of the RTL by the top-level testbench | 90 % | 94.8 % (2872 of 3030 lines, seven short cases, `tb/top/run.sh --coverage`) | 40f4d31 |
+| Netlist smoke test | passes | met: top_smoke 33 of 33 checks on the `synth_ecp5` netlist (`make netlist-smoke`) | 40f4d31 |
+| Four-state Icarus run | no unknown control output after reset | met: top_smoke 33 of 33 checks, 0 of 1107 control output samples unknown | 40f4d31 |
+| Full-length Verilator frames | stated rates | not completed: a top_full run (four 1280x960 frames) was still running at landing, at about 1.3 ms of simulated time per minute | - |
 
 ## Known issues
 
@@ -93,19 +93,27 @@ expected failures or in `tb/top/listed_misses.txt`.
 2. **Reading (b) misses on motion_clipped** (97.59 %): half of that frame has
    only the short exposure unsaturated, where any reading allows exactly 2
    sigma. Reading (b) is printed for information only.
-3. **mem_clock misses 150 MHz** on seed 1 (see Status). The limit is the
-   frame store's write assembler. Seeds 2 to 4 were not run, so the release
-   criterion of every clock on the committed seed and one other is open.
+3. **mem_clock misses 150 MHz** on seed 1 (146.0 MHz, see Status). The
+   worst path runs through the HyperRAM controller's training compare
+   (`at_target`, 6.85 ns, 5.02 ns of it routing), and the next ones are block
+   RAM outputs without their output register (4.26 ns clock to output). Three
+   fixes were made (local reset release, write assembler, registered FIFO
+   output); the next is a DP16KD with its output register and a shorter
+   training compare. A run of an intermediate tree reached 153.3 MHz on the
+   same seed, so the figure also moves with placement. Seeds 2 to 4 were not
+   run, so the release criterion of every clock on the committed seed and one
+   other is open.
 4. **Hold slack is not reported.** nextpnr 0.11 prints hold results only for
    failing paths. No hold violation was printed, but no worst positive slack
    is known. The hold margin of the CK enable crossing (launched on the
    falling edge of mem_clock, 1.67 ns before it can be taken) is argued, not
    reported.
 5. **Out-of-context targets a third above the clock** are missed by the
-   receiver (cam_clk 177.6 to 202.1 MHz against 200) and the frame store
-   (mem_clk 168.4 to 196.5 MHz against 200). The placed frame-store unit run
-   uses `--lpf-allow-unconstrained` for its non-pin ports; the full design
-   never does.
+   receiver (cam_clk 177.6 to 202.1 MHz against 200 over three seeds) and the
+   frame store (memory side 188.9 to 196.2 MHz, placed unit 176.1 to 182.4 MHz
+   against 200). The placed frame-store unit run uses
+   `--lpf-allow-unconstrained` for its non-pin ports; the full design never
+   does.
 6. **The output lag window is narrow.** The last pixels of row y are merged
    only when row y + 2 has arrived, and the output FIFO holds two rows, so
    the lag between a row's arrival and its output line must lie between 3.03
@@ -158,3 +166,10 @@ expected failures or in `tb/top/listed_misses.txt`.
 20. **After a control-domain reset** the host must rewrite all six timing
     registers before changing any one of them, because the domains keep their
     last settings while the register file returns to reset values.
+21. **CI takes about 25 minutes**, against the 20-minute aim: synthesis takes
+    5 minutes and place and route of the whole design 19 to 21 minutes, with
+    every test running beside them.
+22. **Simulation-only findings:** the lane and camera unit testbenches did
+    not catch two planted changes found while tuning the controller (the
+    gate that stops triples in the cycle after a fault, and the flag on an
+    extra SOL); the top-level cases and a side-by-side comparison did.
