@@ -31,10 +31,17 @@ a line `N passed, N failed`:
 - synthesis of the whole design, place and route of seed 1 and packing
   with `ecppack`.
 
-Full-size runs are outside CI. `make release` places and routes the design
-with router1 on seeds 1 to 4 side by side and summarizes every clock.
-`python3 -m model.run_accuracy --all --jobs 11 --out build/accuracy` runs the
-accuracy and ghost checkers on every burst at 1280x960.
+Full-size and release runs are outside CI:
+
+- `make release` places and routes the design with router1 on seeds 1 to 4
+  side by side and summarizes every clock.
+- `python3 -m model.run_accuracy --all --jobs 11 --out build/accuracy` runs
+  the accuracy and ghost checkers on every burst at 1280x960.
+- `make netlist-smoke` synthesizes the netlist and runs top_smoke on it.
+- `tb/top/run.sh CASE --sim icarus` is the four-state run, and
+  `tb/top/run.sh CASE... --coverage` measures line coverage.
+- `python3 -m model.vectors tests/cases/top_full.json DIR` and
+  `tb/top/run.sh DIR` run four full-size frames.
 
 The build folder `build/` can be a link to a cache folder; every stage
 rebuilds from committed files.
