@@ -102,13 +102,13 @@ def report_case(runs, case, window):
         if lag.get("lines", 0) > 0:
             ok = window[0] <= lag["min_lines"] and lag["max_lines"] <= window[1]
             rows.append((case, f"lag {camera}",
-                         f"{lag['min_lines']:.3f} to {lag['max_lines']:.3f} lines over {lag['lines']:.0f} live lines "
+                         f"{lag['min_lines']:.3f} to {lag['max_lines']:.3f} lines over {lag['lines']:.0f} merged lines "
                          f"({lag['unpaired']:.0f} unpaired)",
                          "" if ok else f"outside {window[0]} to {window[1]}"))
             if not ok:
                 problems.append(f"{case}: camera {camera} lag outside the window {window[0]} to {window[1]} lines")
         else:
-            problems.append(f"{case}: camera {camera} has no live output line to measure the lag on")
+            problems.append(f"{case}: camera {camera} has no merged output line to measure the lag on")
 
         output = measures.get(("output", camera), {})
         if output:

@@ -18,6 +18,7 @@ module output_decoder #(
     output int     line_number,
     output longint sof_time_ps,
     output logic [1:0] frame_status,    // status field of the latest SOF code
+    output logic   frame_merged,        // the latest header names a live exposure (merged frame)
     output logic   done,
     output logic   finished,
 
@@ -209,6 +210,7 @@ module output_decoder #(
             frame_number++;
             sof_time_ps = longint'($realtime * 1000.0);
             frame_status = word[7:6];
+            frame_merged = 0;
             if (CAMERA == 0) begin
                 $display("output frame %0d at %0.3f us", frame_number, $realtime / 1000.0);
                 $fflush();
@@ -230,6 +232,9 @@ module output_decoder #(
         end
 
         line_words[(word_index / line_length) % 2][word_index % line_length] = word;
+        // Header payload bytes 4 to 7 (sensor frame counter and integration
+        // time) are zero in a gray frame and not in a merged one.
+        if (word_index >= 12 && word_index <= 15 && word[11:10] == 2'b01 && word[7:0] != 8'd0) frame_merged = 1;
         word_index++;
         if (word_index >= longint'(lines_closed + 1) * line_length + 3) begin
             close_line(lines_closed, line_length);
@@ -429,6 +434,7 @@ module output_decoder #(
         line_number = 0;
         done = 0;
         finished = 0;
+        frame_merged = 0;
         last_header_state = -1;
         wait (config_ready);
         last_frame = frames - 1;

@@ -89,6 +89,7 @@ module tb_top;
     int frame_number [CAMERAS], line_number [CAMERAS];
     longint sof_time_ps [CAMERAS];
     logic [1:0] frame_status [CAMERAS];
+    logic       frame_merged [CAMERAS];
     logic [3:0] decoder_done, decoder_finished;
     int matched [CAMERAS], mismatched [CAMERAS], missing [CAMERAS], expected_lines [CAMERAS];
     int realigns [CAMERAS], preframe_words [CAMERAS], expect_errors [CAMERAS];
@@ -129,7 +130,7 @@ module tb_top;
             .active_height(active_height), .frames(frames), .run_end(run_end),
             .out_clock(out_clock[n]), .out_data0(out_data0[n]), .out_data1(out_data1[n]),
             .frame_number(frame_number[n]), .line_number(line_number[n]), .sof_time_ps(sof_time_ps[n]),
-            .frame_status(frame_status[n]),
+            .frame_status(frame_status[n]), .frame_merged(frame_merged[n]),
             .done(decoder_done[n]), .finished(decoder_finished[n]),
             .matched(matched[n]), .mismatched(mismatched[n]), .missing(missing[n]),
             .expected_lines(expected_lines[n]), .realigns(realigns[n]), .preframe_words(preframe_words[n]),
@@ -271,8 +272,9 @@ module tb_top;
 
     // FULL-SIZE MEASUREMENTS
     // Memory occupancy is binned by the output lines of camera 0, and the
-    // lag pairs each output line with the latest start of the same line
-    // number on the camera's link.
+    // lag pairs each output line of a merged frame (live status, or the
+    // first merged frame with rejoining status) with the latest start of the
+    // same line number on the camera's link.
     localparam real LAG_LIMIT_LINES = 32.0;
     logic   progress;                 // +progress prints the figures at every output frame
     initial progress = $test$plusargs("progress");
@@ -332,7 +334,7 @@ module tb_top;
             real lag;
             int line;
             line = line_number[n];
-            if (frame_number[n] >= 0 && frame_number[n] <= last_frame && frame_status[n] == 2'd0 &&
+            if (frame_number[n] >= 0 && frame_number[n] <= last_frame && (frame_status[n] == 2'd0 || frame_merged[n]) &&
                 line >= 1 && line <= active_height) begin
                 lag = (now_ps() - camera[n].sensor.line_start_ps[line]) / line_period_ps;
                 if (camera[n].sensor.line_start_ps[line] > 0 && lag > 0.0 && lag < LAG_LIMIT_LINES) begin
