@@ -72,146 +72,193 @@ is the camera number.
    :header-rows: 1
 
    * - Port
+     - Direction
      - Bank
      - Pins
      - Complement pins
      - I/O type
    * - osc50_clock
+     - input
      - 2
      - C25 (URC_GPLL0T_IN)
      -
      - LVCMOS33
    * - osc49_clock
+     - input
      - 3
      - W25 (LRC_GPLL0T_IN)
      -
      - LVCMOS25
    * - cam_clock[3:0]
+     - input
      - 7, 7, 6, 6
      - K4 (PCLKT7_1), N6 (PCLKT7_0), H3 (PCLKT6_1), H2 (PCLKT6_0)
      - L4, N5, J3, H1
      - LVDS, 100 ohm on die
    * - cam_data0[3:0]
+     - input
      - 7, 7, 6, 6
      - K5, J6, K2, L2
      - J4, K6, J1, M1
      - LVDS, 100 ohm on die
    * - cam_data1[3:0]
+     - input
      - 7, 7, 6, 6
      - M6, H4, K3, K1
      - M4, L5, L3, L1
      - LVDS, 100 ohm on die
    * - out_clock[3:0]
+     - output
      - 3
      - H24, N26, V23, P25
      - J24, N25, U22, P26
      - LVDS
    * - out_data0[3:0]
+     - output
      - 3
      - K25, P23, W23, V26
      - J26, P22, V21, U25
      - LVDS
    * - out_data1[3:0]
+     - output
      - 3
      - L25, R23, T24, V24
      - M26, T22, U24, W26
      - LVDS
    * - ram_ck[3:0]
+     - output
      - 0, 0, 1, 4
      - A2, E8, E13, AA22
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - ram_ck_n[3:0]
+     - output
      - 0, 0, 1, 4
      - A3, D8, E14, AA23
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - ram_cs_n[3:0]
+     - output
      - 0, 0, 1, 4
      - B4, D9, D13, AB24
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - ram_reset_n[3:0]
+     - output
      - 0, 0, 1, 4
      - A4, C9, D14, AA24
      -
      - LVCMOS18
    * - ram_rwds[3:0]
+     - inout
      - 0, 0, 1, 4
      - D5, E10, C13, AB25
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - ram_dq[7:0]
+     - inout
      - 0
      - C5, E6, D6, C6, B6, A5, A6, A8
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - ram_dq[15:8]
+     - inout
      - 0
      - D10, C10, B10, A10, A11, C11, B11, E11
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - ram_dq[23:16]
+     - inout
      - 1
      - C14, B13, B14, A14, A15, D16, E16, B16
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - ram_dq[31:24]
+     - inout
      - 4
      - AA25, AE25, AD25, AF25, AE26, AD26, AC26, AB26
      -
-     - LVCMOS18
+     - LVCMOS18, fast slew
    * - hub_reset_n
+     - input
      - 2
      - C23
      -
      - LVCMOS33, pull-up
-   * - spi_sck, spi_cs_n, spi_mosi, spi_miso
+   * - spi_sck
+     - input
      - 2
-     - D23, D24, B26, B24
+     - D23
+     -
+     - LVCMOS33, pull-down, hysteresis
+   * - spi_cs_n
+     - input
+     - 2
+     - D24
+     -
+     - LVCMOS33, pull-up
+   * - spi_mosi
+     - input
+     - 2
+     - B26
      -
      - LVCMOS33
+   * - spi_miso
+     - output
+     - 2
+     - B24
+     -
+     - LVCMOS33, 8 mA
    * - irq
+     - output
      - 2
      - C24
      -
-     - LVCMOS33
+     - LVCMOS33, 8 mA
    * - reload_n
+     - output
      - 2
      - F22
      -
-     - LVCMOS33
+     - LVCMOS33, pull-up
    * - cam_trigger[3:0]
+     - output
      - 2
      - D25, F25, J21, K22
      -
-     - LVCMOS33
+     - LVCMOS33, 8 mA
    * - cam_reset_n[3:0]
+     - output
      - 2
      - E26, F26, K21, J23
      -
-     - LVCMOS33
+     - LVCMOS33, 8 mA
    * - cam_scl[3:0]
+     - inout
      - 2
      - E24, E23, H23, M21
      -
-     - LVCMOS33, open drain
+     - LVCMOS33, open drain, 8 mA, weak pull-up
    * - cam_sda[3:0]
+     - inout
      - 2
      - D26, F24, L22, M23
      -
-     - LVCMOS33, open drain
+     - LVCMOS33, open drain, 8 mA, weak pull-up
    * - flash_cs_n
+     - output
      - 8
      - AA2 (CSSPIN)
      -
-     - LVCMOS33
+     - LVCMOS33, pull-up
    * - flash_mosi
+     - output
      - 8
      - AE2 (MOSI)
      -
      - LVCMOS33
    * - flash_miso
+     - input
      - 8
      - AD2 (MISO)
      -
