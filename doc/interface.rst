@@ -312,12 +312,24 @@ nothing. A burst ends cleanly at any 16-bit boundary.
 Register map
 ------------
 
-Addresses are 16-bit word addresses. Unused addresses read 0 and ignore
-writes. RW registers read back the written value. The Reset column gives
-the value after a full reset (hub reset pin or loss of system PLL lock).
-"Frame" in the Effect column means the register takes effect at that
-camera's first frame start after a commit (see Parameter updates in the
-specification).
+Addresses are 15-bit addresses of 16-bit words. A register holds only the
+bits that its Fields column names. Its other bits read 0 and are ignored on a
+write, and unused addresses read 0 and ignore writes. The access types are:
+
+* RW, read back as written within the bits held,
+* RO, writes are ignored,
+* WO, reads give 0,
+* W1C, a write of 1 clears a bit, and an event that sets the bit in the same
+  ctrl_clk cycle as the clear leaves it set,
+* split, where a write and a read reach different fields, as given.
+
+The Reset column gives the value after a full reset (hub reset pin or loss of
+system PLL lock). Signed fields are two's complement, so LOG_GAIN reads
+0xF94A after a full reset. "Frame" in the Effect column means that the
+register takes effect at that camera's first frame start after a commit (see
+Parameter updates in the specification). The Fields column gives the legal
+range of a value where there is one. The hub does not check these ranges, and
+the outcome of a value outside them is not specified.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -336,14 +348,14 @@ Global registers
      - RO
      - 0x4844
      - -
-     - identifier
+     - [15:0] identifier
    * - 0x0001
      - HUB_VERSION
      - RO
      - 0x0100
      - -
-     - release of the loaded image, major number in [15:8] and minor in
-       [7:0] (0x0100 is release 1.0)
+     - [15:8] major and [7:0] minor release of the loaded image (0x0100 is
+       release 1.0)
    * - 0x0002
      - RESET_CONTROL
      - RW
@@ -370,45 +382,44 @@ Global registers
      - RW
      - 0x0000
      - at once
-     - mask for IRQ_STATUS; the interrupt pin is high while any enabled bit
-       is set
+     - [7:0] mask for IRQ_STATUS. The irq pin is high while any enabled bit
+       is set, one ctrl_clk cycle after the bit
    * - 0x0010
      - ACTIVE_WIDTH
      - RW
      - 1280
      - output frame
-     - even, 16 to 1280
+     - [10:0], even, 16 to 1280
    * - 0x0011
      - ACTIVE_HEIGHT
      - RW
      - 960
      - output frame
-     - 4 to 960
+     - [9:0], 4 to 960
    * - 0x0012
      - LINE_LENGTH
      - RW
      - 1650
      - output frame
-     - at least ACTIVE_WIDTH + 64
+     - [10:0], at least ACTIVE_WIDTH + 64
    * - 0x0013
      - FRAME_LINES
      - RW
      - 1000
      - output frame
-     - at least ACTIVE_HEIGHT + 8
+     - [9:0], at least ACTIVE_HEIGHT + 8
    * - 0x0014
      - TRIGGER_LEAD
      - RW
      - 8
      - output frame
-     - lines between a trigger and its output frame start, 1 to 31
+     - [4:0] lines between a trigger and its output frame start, 1 to 31
    * - 0x0015
      - OUTPUT_ENABLE
      - RW
      - 0x0000
-     - output frame
-     - [0] run the timing generator and triggers
-
+     - see below
+     - [0] run the timing generator and the triggers
    * - 0x0020
      - FLASH_CONTROL
      - RW
@@ -417,20 +428,20 @@ Global registers
      - [0] hold the configuration flash chip select low
    * - 0x0021
      - FLASH_DATA
-     - RW
+     - split
      - 0x0000
      - at once
      - a write of [7:0] sends one byte in SPI mode 0, most significant bit
-       first, at 12.5 MHz through USRMCLK, and is ignored while busy; a read
+       first, at 12.5 MHz through USRMCLK, and is ignored while busy. A read
        gives [7:0] the last byte received and [8] busy
    * - 0x0022
      - RELOAD
      - WO
-     - 0x0000
+     - -
      - at once
-     - writing 0x5244 holds reload_n low for 1024 ctrl_clk cycles, which
-       reconfigures the device from the multiboot address; other values do
-       nothing, and reads give 0
+     - a write of 0x5244 holds reload_n low for 1024 ctrl_clk cycles, which
+       reconfigures the device from the multiboot address. Other values do
+       nothing
 
 Per-camera registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -451,8 +462,8 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
      - RW
      - 0x0000
      - see fields
-     - [0] enable (at once), [1] commit (write 1, self-clearing), [2] table
-       selection (frame)
+     - [0] enable (at once), [1] commit (write 1, reads 0), [2] table
+       selection (frame). Every write sets [0] and [2]
    * - 0x01
      - CAM_STATUS
      - RO
@@ -466,133 +477,134 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
      - RW
      - 168
      - frame
-     - unsigned 12
+     - [11:0] unsigned
    * - 0x03
      - HAT_LOW
      - RW
      - 16
      - frame
-     - unsigned 12
+     - [11:0] unsigned
    * - 0x04
      - HAT_HIGH
      - RW
      - 3900
      - frame
-     - unsigned 12
+     - [11:0] unsigned
    * - 0x05
      - LOG_GAIN
      - RW
      - -1718
      - frame
-     - Q5.10
+     - [15:0] Q5.10
    * - 0x06
      - LOG_READ_VAR
      - RW
      - 659
      - frame
-     - Q5.10
+     - [15:0] Q5.10
    * - 0x07
      - DEGHOST_K2
      - RW
      - 5179
      - frame
-     - Q5.10
+     - [15:0] Q5.10
    * - 0x08
      - VOTE
      - RW
      - 3
      - frame
-     - 1 to 9
+     - [3:0], 1 to 9
    * - 0x09
      - LOG_TAU
      - RW
      - -11264
      - frame
-     - Q5.10
+     - [15:0] Q5.10
    * - 0x0A
      - TONE_FLOOR
      - RW
      - 1024
      - frame
-     - Q5.10, values below 64 are taken as 64
+     - [15:0] Q5.10, values below 64 are taken as 64
    * - 0x0B
      - TONE_MIN_DEFAULT
      - RW
      - -14336
      - frame
-     - Q5.10
+     - [15:0] Q5.10
    * - 0x0C
      - TONE_MAX_DEFAULT
      - RW
      - 3072
      - frame
-     - Q5.10
+     - [15:0] Q5.10
    * - 0x10
      - EXPOSURE_LONG
      - RW
      - 8000
      - next trigger
-     - integration time in microseconds
+     - [15:0] integration time in microseconds
    * - 0x11
      - EXPOSURE_MIDDLE
      - RW
      - 2000
      - next trigger
-     - integration time in microseconds
+     - [15:0] integration time in microseconds
    * - 0x12
      - EXPOSURE_SHORT
      - RW
      - 500
      - next trigger
-     - integration time in microseconds
+     - [15:0] integration time in microseconds
    * - 0x13
      - SENSOR_ADDRESS
      - RW
      - 0x10
      - next trigger
-     - 7-bit I2C address of the sensor
+     - [6:0] I2C address of the sensor
    * - 0x14
      - SENSOR_EXPOSURE_REGISTER
      - RW
      - 0x3012
      - next trigger
-     - 16-bit sensor register that takes the integration time
+     - [15:0] sensor register that takes the integration time
    * - 0x18
      - FRAMES_RECEIVED
      - RO
      - 0
      - -
-     - complete frames, wraps
+     - [15:0] complete frames, wraps
    * - 0x19
      - FRAMES_INCOMPLETE
      - RO
      - 0
      - -
-     - incomplete frames, wraps
+     - [15:0] incomplete frames, wraps
    * - 0x1A
      - CRC_ERRORS
      - RO
      - 0
      - -
-     - lines with a CRC mismatch, saturates
+     - [15:0] lines with a CRC mismatch, saturates
    * - 0x1B
      - CODE_ERRORS
      - RO
      - 0
      - -
-     - code word errors, saturates
+     - [15:0] code word errors, saturates
    * - 0x1C
      - LOSS_COUNT
      - RO
      - 0
      - -
-     - transitions to LOST, wraps
+     - [15:0] transitions to LOST, wraps
    * - 0x1D
      - EXPOSURE_MISMATCH
      - RO
      - 0
      - -
-     - frames whose echoed integration time differs from the programmed one
+     - [15:0] frames whose echoed integration time differs from the one
+       programmed for their exposure context (see Sensor I2C), wraps
    * - 0x1E
      - RX_DELAY_TAPS
      - RO
@@ -604,7 +616,30 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
      - RO
      - 0
      - -
-     - table writes dropped because the copy was in use, saturates
+     - [15:0] table writes dropped because the copy was in use, saturates
+
+The status registers (CAM_STATUS and offsets 0x18 to 0x1C and 0x1F) are a
+copy of the camera's status in merge_clk, sent to ctrl_clk by a handshake
+that repeats without pause. Every field of one camera comes from the same
+merge_clk cycle. A read gives a copy less than 0.3 us old, which is one
+handshake round trip and one transfer, each a few two-flop synchronizer
+stages. Two reads, also within one burst, can come from different copies. CAM_STATUS
+[5] also reads 1 while a commit waits in ctrl_clk for its handshake.
+
+The timing generator in pix_clk reads OUTPUT_ENABLE at two points. While it
+is stopped, a 1 sends the first trigger at once and starts output frame 0
+TRIGGER_LEAD lines later. At the trigger line of every running frame, a 0
+sends no trigger, and the outputs stop once that frame has ended. Stopped
+outputs carry the idle word 0xAAA. The generator takes the other timing
+registers at every output frame start.
+
+The camera controllers take ACTIVE_WIDTH, ACTIVE_HEIGHT and LINE_LENGTH in
+the merge_clk cycle in which they arrive, a few cycles after the write, and
+check the frame in flight against them. The host therefore changes these
+three only while the outputs are stopped, and the outcome of a change while
+frames arrive is not specified. The timing registers reach merge_clk and
+pix_clk only once one of them has been written since the full reset, so the
+host writes at least OUTPUT_ENABLE before it relies on the reset values.
 
 Response table window
 ~~~~~~~~~~~~~~~~~~~~~
