@@ -307,7 +307,28 @@ CS# high.
      - further data words for address + 1, + 2, and so on
 
 A transaction that ends before its first 16 data bits are complete writes
-nothing. A burst ends cleanly at any 16-bit boundary.
+nothing. A burst ends cleanly at any 16-bit boundary, and a partial last word
+is dropped. MISO is 0 throughout a write and outside the data words of a
+read, and SCK edges while CS# is high are ignored.
+
+A write takes effect a few ctrl_clk cycles after the rising SCK edge of the
+last bit of its data word. A read takes the register's value once, before
+the word is sent:
+
+* the first word in the ctrl_clk cycles after the last address bit,
+* the second word at the end of the turnaround,
+* every further word at the end of the data word two places before it.
+
+Every word after the first is therefore taken 17 SCK periods before the host
+samples its first bit.
+
+A reset of the ctrl_clk domain clears the slave, so a transfer that it cuts
+is lost, and SCK edges that follow it with CS# still low would be framed from
+the wrong bit. The host must then raise CS# and start again. A write of
+RESET_CONTROL [7] therefore ends its transfer, and the host starts the next
+one no earlier than 0.3 us after the last SCK edge of that word. The reset
+ends at most 13 ctrl_clk cycles after that edge, and the CS# synchronizer
+needs two more.
 
 Register map
 ------------
@@ -624,7 +645,11 @@ that repeats without pause. Every field of one camera comes from the same
 merge_clk cycle. A read gives a copy less than 0.3 us old, which is one
 handshake round trip and one transfer, each a few two-flop synchronizer
 stages. Two reads, also within one burst, can come from different copies. CAM_STATUS
-[5] also reads 1 while a commit waits in ctrl_clk for its handshake.
+[5] also reads 1 while a commit waits in ctrl_clk for its handshake. The
+commit reaches merge_clk and its pending flag is back in the copy less than
+0.5 us after the write, and a read in a later transfer comes at least 1.6 us
+after it, so that read sees [5] set until the frame start that applies the
+set.
 
 The timing generator in pix_clk reads OUTPUT_ENABLE at two points. While it
 is stopped, a 1 sends the first trigger at once and starts output frame 0
@@ -648,6 +673,43 @@ Writes to 0x4000 + 0x1000 * n + i load entry i (0 to 4095) of camera n's
 inactive table copy, the one that the camera's current parameter set does not select. A write is
 dropped and counted in TABLE_WRITES_DROPPED while any valid slot of the camera
 uses that copy. Reads of the window return 0.
+
+Sensor I2C and exposure sequence
+--------------------------------
+
+Each camera has its own I2C master on cam_scl[n] and cam_sda[n], driven by
+that camera's exposure sequencer in ctrl_clk. The host has no direct access
+to the sensor buses. Bit timing is given in the Timing note (I2C masters).
+
+Trigger n asks for sensor frame n, and the sequencer then programs the
+integration time of frame n + 1 in every sensor. The context of frame k is
+k mod 3 (0 long, 1 middle, 2 short), counted from trigger 0, the first after
+OUTPUT_ENABLE is set or after a pix_clk reset. Frame 0 runs with whatever
+the sensor held before, so its context is not programmed.
+
+* In the ctrl_clk cycle after the sequencer sees the trigger pulse end, it
+  takes SENSOR_ADDRESS, SENSOR_EXPOSURE_REGISTER and EXPOSURE_LONG,
+  EXPOSURE_MIDDLE or EXPOSURE_SHORT for the context of frame n + 1. A
+  register written later is used from the next trigger on.
+* The message is START, the address byte with the write bit 0, the register
+  address high and low byte, the integration time high and low byte, and
+  STOP. Every byte is sent most significant bit first and is followed by an
+  acknowledge bit from the sensor.
+* A byte that is not acknowledged ends the message with a STOP at once, and
+  the write counts as failed.
+* The master starts a message only while SDA reads high, and it waits for a
+  sensor that holds SCL low (clock stretching).
+* After every ctrl_clk reset, and whenever SDA reads low for eight quarter
+  bits (5.6 us) while the master is idle, the master clears the bus. It sends
+  SCL pulses until SDA reads high at the end of a pulse, at least one and at
+  most nine, and then a STOP.
+
+The sequencer keeps, per context, the integration time of the last write that
+every byte acknowledged. Every frame header that the camera controller parses
+sends its context and integration time to ctrl_clk. If a time is kept for
+that context and differs from the header's, EXPOSURE_MISMATCH counts up and
+IRQ_STATUS [4 + n] is set. The kept times are cleared by a ctrl_clk reset, so
+no header is compared until the next acknowledged write of its context.
 
 Reads after a single-domain reset
 ---------------------------------
@@ -748,7 +810,7 @@ their order is free.
      - The staged set is applied to the frame that starts
    * - A shadow register write while a commit is pending
      - The write changes the shadow register only and is taken by the next
-       commit; the pending staged set is unchanged
+       commit. The pending staged set is unchanged
    * - A second commit before the camera's next frame start
      - The newer staged set replaces the older one, and the frame start
        applies the newest set that has reached merge_clk
@@ -782,3 +844,48 @@ their order is free.
      - The lane abandons the older frame (see the specification, Merge lane)
    * - Host SPI bursts that run past 0x7FFF
      - The address wraps to 0x0000
+   * - An IRQ_STATUS write clears a bit in the ctrl_clk cycle in which an
+       event sets it
+     - The bit stays set
+   * - A camera status or counter changes while the host reads it
+     - The read gives the last copy that has crossed to ctrl_clk (see
+       Per-camera registers), and the order is free
+   * - A table window write leaves the table FIFO in the merge_clk cycle in
+       which a frame start applies a set with another table selection
+     - The copy and its lock are taken from the set in force in the cycle
+       in which the write leaves the FIFO. The host waits until CAM_STATUS
+       [5] reads 0 after a commit that changes the table selection before it
+       writes a table
+   * - A commit to a camera whose enable is 0
+     - The set waits in merge_clk and is applied at the first frame start
+       after the camera is enabled again
+   * - An exposure, SENSOR_ADDRESS or SENSOR_EXPOSURE_REGISTER write in the
+       ctrl_clk cycle in which the sequencer takes the values
+     - The old value is sent, and the new one from the next trigger on
+   * - A trigger pulse ends while the previous I2C message is still waiting
+       to start (bus busy or being cleared)
+     - The newer request replaces the waiting one. A message that has
+       started always runs to its STOP, and the newer one follows it
+   * - A frame header's integration time reaches ctrl_clk while the write
+       for that context is still on the bus
+     - It is compared with the time kept from the last acknowledged write of
+       that context
+   * - FLASH_DATA written while FLASH_CONTROL [0] is 0
+     - The byte is clocked out with the chip select high, so the flash
+       ignores it
+   * - RELOAD written with 0x5244 while a flash byte is in progress or the
+       flash chip select is held low
+     - The reload pulse starts anyway, and the device stops driving the
+       flash pins when it begins to reconfigure. The host raises the chip
+       select and waits until the flash has finished any program or erase
+       before it writes RELOAD
+   * - RELOAD written with 0x5244 while reload_n is already low
+     - reload_n stays low for 1024 ctrl_clk cycles from the newer write
+   * - RESET_CONTROL holds several domains and releases them in one write
+     - Each domain leaves reset on its own clock, and the order is free.
+       Every crossing between two of them reopens only after both sides are
+       out of reset
+   * - A ctrl_clk reset, from RESET_CONTROL [7] or otherwise, during an SPI
+       transfer
+     - The transfer is lost, and the host raises CS# and starts again (see
+       SPI slave)
