@@ -565,7 +565,9 @@ Clocks and crossings
      - forwarded output clock registers only, with constant inputs, so no
        crossing
 
-The system PLL runs its VCO at 450 MHz from the 50 MHz oscillator and the
+The RTL and the Timing note spell the clock nets out in full (cam_clock,
+mem_clock, mem_clock90, merge_clock, ctrl_clock, pix_clock, bit_clock and
+bit_clock90). The system PLL runs its VCO at 450 MHz from the 50 MHz oscillator and the
 video PLL at 594 MHz from the 49.5 MHz oscillator. Two of the four PLLs and
 eleven primary clocks are used, and no edge clock.
 
@@ -585,10 +587,11 @@ Resets
 
 Every domain has its own reset, asserted asynchronously and released
 synchronously. The hub reset pin and the loss of system PLL lock reset
-mem_clk, merge_clk and ctrl_clk directly, and the cam_clk domains through the
-merge reset, which holds every receiver in its guard reset for at least
-182 us. The loss of video PLL lock resets pix_clk and bit_clk. RESET_CONTROL
-holds single domains in reset. Every FIFO and handshake across a boundary
+mem_clk, merge_clk and ctrl_clk directly. The hub reset pin also resets the
+cam_clk domains directly, while the loss of system PLL lock reaches them only
+through the merge reset, which holds every receiver in its guard reset for
+at least 182 us. The hub reset pin and the loss of video PLL lock reset
+pix_clk and bit_clk. RESET_CONTROL holds single domains in reset. Every FIFO and handshake across a boundary
 resets both of its sides when either side is reset and reopens its ports only
 after both sides are released.
 

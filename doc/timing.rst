@@ -186,7 +186,8 @@ Two monitors count the camera clocks against PLL clocks:
   present while its divided toggle has moved within the last 255 control
   clocks (5.1 us). This is CLOCK_STATUS [7:4].
 * ``receiver_guard`` (merge_clock) holds a lost camera's receiver in reset
-  until its clock is within 1 % of 148.5 MHz (specification, Resets).
+  until its clock is within 0.1 % of 148.5 MHz over 64 windows, each window
+  within 1 % (specification, Resets).
 
 Reset plan
 ----------
@@ -287,11 +288,12 @@ domain in reset.
        ``receiver_reset``, then ``local_reset_sync`` and one flop in
        ``link_receiver_core``. The receiver logic enters reset on the next
        cam_clock edge and leaves it seven edges after the source clears.
-   * - sensors
-     - ``sensor_reset_sync`` (top)
+   * - sensors and settings
+     - ``settings_reset_sync`` (top)
      - ctrl_clock
      - ``system_down`` only
-     - drives all four cam_reset_n
+     - drives all four cam_reset_n and the settings reset of the register
+       file
 
 ``async_fifo`` and ``handshake_sync`` hold one more pair of ``reset_sync``
 bridges, one on each side, both set by either side's reset. Each port
@@ -716,6 +718,9 @@ updates MISO on the next control clock edge.
    * - CS# low before the first SCK rise and after the last
      - needs 20 ns plus the routing difference
      - derived
+   * - CS# high between transfers
+     - needs 20 ns plus the routing difference
+     - derived
    * - SCK high and low time
      - needs 20 ns plus the routing difference, 10 MHz gives 50 ns
      - derived
@@ -1057,4 +1062,8 @@ Assumed figures
    * - Sensor trigger to frame start
      - 2 lines
      - triggers
+     - specification
+   * - Oscillator accuracy, 50 MHz and 49.5 MHz
+     - 50 ppm each
+     - triggers (lag drift), receiver guard acceptance
      - specification
