@@ -2,6 +2,8 @@ gangtok-hdr interface
 =====================
 
 This note gives everything that is seen at the hub's pins and registers.
+Cycle counts and times derived here from the RTL refer to release 1.0
+(8b4f353), whose RTL and constraints are unchanged since.
 
 Pins and banks
 --------------
@@ -300,7 +302,7 @@ CS# high.
    * - 15
      - word address
    * - 8
-     - turnaround, ignored; MISO is 0
+     - turnaround, ignored, with MISO at 0
    * - 16
      - data, written on MOSI or read on MISO
    * - 16 each, optional
@@ -309,7 +311,9 @@ CS# high.
 A transaction that ends before its first 16 data bits are complete writes
 nothing. A burst ends cleanly at any 16-bit boundary, and a partial last word
 is dropped. MISO is 0 throughout a write and outside the data words of a
-read, and SCK edges while CS# is high are ignored.
+read, and SCK edges while CS# is high are ignored. MISO is driven at all
+times, also while CS# is high, so the hub needs a MISO line of its own and
+cannot share one with another slave.
 
 A write takes effect a few ctrl_clk cycles after the rising SCK edge of the
 last bit of its data word. A read takes the register's value once, before
@@ -705,8 +709,9 @@ the sensor held before, so its context is not programmed.
   most nine, and then a STOP.
 
 The sequencer keeps, per context, the integration time of the last write that
-every byte acknowledged. Every frame header that the camera controller parses
-sends its context and integration time to ctrl_clk. If a time is kept for
+every byte acknowledged. The camera controller sends the context and
+integration time of every frame header that it reads to ctrl_clk, also of a
+header that fails its CRC or word count. If a time is kept for
 that context and differs from the header's, EXPOSURE_MISMATCH counts up and
 IRQ_STATUS [4 + n] is set. The kept times are cleared by a ctrl_clk reset, so
 no header is compared until the next acknowledged write of its context.
