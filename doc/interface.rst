@@ -716,6 +716,29 @@ that context and differs from the header's, EXPOSURE_MISMATCH counts up and
 IRQ_STATUS [4 + n] is set. The kept times are cleared by a ctrl_clk reset, so
 no header is compared until the next acknowledged write of its context.
 
+HyperRAM
+--------
+
+Each camera's HyperRAM keeps its default configuration, and the hub writes
+no configuration register. The controller relies on the fixed latency of 6
+clocks of that configuration, which is always doubled, so data start 12 CK
+cycles after the command. These device figures are assumed (see the Timing
+note). Every access is one linear burst in memory space under its own CS#
+low:
+
+* the command takes the first three CK cycles, with CA[47] 1 for a read and
+  0 for a write, CA[46] 0, CA[45] 1, the word address in CA[34:16] (bits
+  21:3) and CA[2:0] (bits 2:0), and every other bit 0,
+* write data go with RWDS driven low, so every byte is written,
+* CK runs only while CS# is low and rests low (CK# high), and CS# stays high
+  for at least 7 mem_clk cycles between bursts.
+
+The slot layout and burst lengths are given in the specification (Frame
+store and slots and Frame store). RESET# is held low for 32 mem_clk cycles
+once after configuration, and the first CS# falls no earlier than 64 cycles
+after it rises.
+The training reads four words at word address 0x300000, outside the slots.
+
 Reads after a single-domain reset
 ---------------------------------
 
