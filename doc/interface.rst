@@ -269,6 +269,36 @@ is the camera number.
 The flash clock has no port. It leaves on the dedicated configuration clock
 pin through the USRMCLK primitive.
 
+Control pins
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Active level
+     - Meaning
+   * - hub_reset_n
+     - low
+     - full reset, asynchronous (see Resets in the specification)
+   * - irq
+     - high
+     - an enabled IRQ_STATUS bit is set
+   * - reload_n
+     - low
+     - to PROGRAMN, a 1024-cycle pulse after a RELOAD write
+   * - cam_trigger[n]
+     - high
+     - frame start request, 16 pix_clk cycles (see Output timing and
+       latency in the specification)
+   * - cam_reset_n[n]
+     - low
+     - sensor reset, low while the hub reset pin is low or the system PLL
+       is unlocked, and three ctrl_clk cycles after that
+   * - flash_cs_n
+     - low
+     - configuration flash select, FLASH_CONTROL [0]
+
 Notes for the board
 ~~~~~~~~~~~~~~~~~~~
 
