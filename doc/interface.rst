@@ -678,12 +678,13 @@ copy of the camera's status in merge_clk, sent to ctrl_clk by a handshake
 that repeats without pause. Every field of one camera comes from the same
 merge_clk cycle. A read gives a copy less than 0.3 us old, which is one
 handshake round trip and one transfer, each a few two-flop synchronizer
-stages. Two reads, also within one burst, can come from different copies. CAM_STATUS
-[5] also reads 1 while a commit waits in ctrl_clk for its handshake. The
-commit reaches merge_clk and its pending flag is back in the copy less than
-0.5 us after the write, and a read in a later transfer comes at least 1.6 us
-after it, so that read sees [5] set until the frame start that applies the
-set.
+stages. Two reads, also within one burst, can come from different copies.
+
+CAM_STATUS [5] also reads 1 while a commit waits in ctrl_clk for its
+handshake. The commit reaches merge_clk and its pending flag is back in the
+copy less than 0.5 us after the write, and a read in a later transfer comes
+at least 1.6 us after it, so that read sees [5] set until the frame start
+that applies the set.
 
 The timing generator in pix_clk reads OUTPUT_ENABLE at two points. While it
 is stopped, a 1 sends the first trigger at once and starts output frame 0
