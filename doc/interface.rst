@@ -2,8 +2,7 @@ gangtok-hdr interface
 =====================
 
 This note gives everything that is seen at the hub's pins and registers.
-Cycle counts and times derived here from the RTL refer to release 1.0
-(8b4f353), whose RTL and constraints are unchanged since.
+Cycle counts and times derived here from the RTL refer to release 1.0.
 
 Pins and banks
 --------------
