@@ -237,3 +237,20 @@ expected failures or in `tb/top/listed_misses.txt` (empty at present).
     them.
 26. **Memory bandwidth figures** of the full-size report include the training
     dummy reads.
+27. **SPI slave limits.** MISO is driven while CS# is high, so the hub
+    cannot share a MISO line with another slave. A control-domain reset with
+    CS# held low leaves the slave counting bits from the wrong place, so a
+    burst that goes on after it can write to unintended addresses; only the
+    host rule of the interface note prevents it.
+28. **Register values are not range-checked** (even width, VOTE 1 to 9 and
+    others). The outcome of a value outside the ranges of the interface note
+    is not specified. ACTIVE_WIDTH, ACTIVE_HEIGHT and LINE_LENGTH reach the
+    camera controllers at once, not at a frame start, so the host changes
+    them only while the outputs are stopped.
+29. **EXPOSURE_MISMATCH** also compares sensor headers that failed their CRC
+    or word count, so a corrupted header can count as a mismatch.
+30. **Derived host timing not simulated:** the age of a status copy
+    (under 0.3 us), the return of the commit-pending flag (under 0.5 us) and
+    the 0.3 us gap after a RESET_CONTROL [7] write are arithmetic on the RTL.
+    CAM_STATUS [5] reads correctly only because the host's SPI clock is at
+    most 10 MHz. The sensor's smallest reset pulse is not known.
