@@ -79,7 +79,7 @@ module camera_controller_tb;
         int merge[6];
     } merged_t;
 
-    int            token_count, width, height, words_per_line, missing_lines = 0;
+    int            token_count, width, height, words_per_line, missing_lines = 0, heartbeat_holds = 0;
     int            tokens[$];
     event_t        events[$];
     frame_record_t frame_records[$];
@@ -120,10 +120,12 @@ module camera_controller_tb;
             event_entry.index = word.atoi();
             if ($fscanf(file, "%s", event_entry.kind) != 1) $fatal(1, "bad event line");
             count = event_entry.kind == "commit" ? 12
+                  : event_entry.kind == "heartbeat_quiet" ? 2
                   : (event_entry.kind == "drop" || event_entry.kind == "line_missed") ? 0 : 1;
             for (int field = 0; field < count; field++)
                 if ($fscanf(file, "%d", event_entry.values[field]) != 1) $fatal(1, "bad event values");
             if (event_entry.kind == "line" && event_entry.values[0] != 0) missing_lines++;
+            if (event_entry.kind == "heartbeat_quiet") heartbeat_holds++;
             events.push_back(event_entry);
         end
         $fclose(file);
@@ -183,7 +185,7 @@ module camera_controller_tb;
     // its slot in the schedule, as the receiver FIFO would.
     int     token_index = 0, event_index = 0, wait_cycles = 0, reset_cycles = 0;
     bit     running = 0, heartbeat_run = 1;
-    int     heartbeat_count = 0;
+    int     heartbeat_count = 0, hold_request = -1, hold_left = 0;
     real    line_period, line_due = 0.0;
     longint cycle = 0, restart_cycle = 0;
     bit     in_header = 0;
@@ -225,7 +227,20 @@ module camera_controller_tb;
             end
         end
 
-        if (heartbeat_run) begin
+        // A hold toggles the heartbeat, keeps it for quiet + 1 samples and
+        // toggles it again, so the controller sees exactly quiet cycles
+        // without a toggle between the two.
+        if (hold_request >= 0) begin
+            rx_heartbeat <= !rx_heartbeat;
+            hold_left    = hold_request + 1;
+            hold_request = -1;
+        end else if (hold_left > 0) begin
+            hold_left--;
+            if (hold_left == 0) begin
+                rx_heartbeat <= !rx_heartbeat;
+                heartbeat_count = 0;
+            end
+        end else if (heartbeat_run) begin
             heartbeat_count++;
             if (heartbeat_count % 8 == 0) rx_heartbeat <= !rx_heartbeat;
         end
@@ -240,6 +255,10 @@ module camera_controller_tb;
             end
             "lock":        rx_locked <= entry.values[0][0];
             "heartbeat":   heartbeat_run = entry.values[0] != 0;
+            "heartbeat_quiet": begin
+                hold_request = entry.values[0];
+                watch_hold(entry.values[0], entry.values[1] != 0);
+            end
             "mem_open":    mem_open <= entry.values[0][0];
             "enable":      enable <= entry.values[0][0];
             "drop":        wr_dropped <= 1'b1;
@@ -310,6 +329,38 @@ module camera_controller_tb;
             end else if (cycle > watch_due) begin
                 watching = 0;
                 fail("missing line not found by the start of the next line");
+            end
+        end
+    end
+
+    // HEARTBEAT HOLD WATCH
+    // The camera is in MERGE when a hold starts. It must be lost by four
+    // cycles after the hold ends if the hold reached the limit, and kept
+    // otherwise.
+    bit  hold_watching = 0, hold_expect_lost, hold_lost;
+    int  hold_quiet, holds_checked = 0;
+    int  hold_after = 0;
+
+    task automatic watch_hold(input int quiet, input bit expect_lost);
+        if (state != STATE_MERGE) fail($sformatf("heartbeat hold starts in state %0d, not MERGE", state));
+        hold_watching    = 1;
+        hold_quiet       = quiet;
+        hold_expect_lost = expect_lost;
+        hold_lost        = 0;
+        hold_after       = 0;
+    endtask
+
+    always @(posedge clock) begin
+        if (hold_watching && hold_request < 0) begin
+            if (lost) hold_lost = 1;
+            if (hold_left == 0) hold_after++;
+            if (hold_after == 4) begin
+                hold_watching = 0;
+                holds_checked++;
+                $display("heartbeat quiet for %0d cycles: camera %s", hold_quiet, hold_lost ? "lost" : "kept");
+                if (hold_lost != hold_expect_lost)
+                    fail($sformatf("heartbeat quiet for %0d cycles %s the camera", hold_quiet,
+                                   hold_lost ? "lost" : "kept"));
             end
         end
     end
@@ -397,6 +448,18 @@ module camera_controller_tb;
     always @(posedge clock) begin
         cycle++;
         if (!reset && lost != (state == STATE_LOST)) fail("lost differs from the state");
+    end
+
+    int merge_starts = 0;
+
+    // A refused frame must not start a merge, so its output stays gray.
+    always @(posedge clock) begin
+        if (!reset && merge_start) begin
+            merge_starts++;
+            if (!merged_by_counter.exists(frame_info.frame_counter))
+                fail($sformatf("merge started for frame counter %0d, which is not merged",
+                               frame_info.frame_counter));
+        end
     end
 
     always @(posedge clock) begin
@@ -555,10 +618,14 @@ module camera_controller_tb;
                  widest_gap, slots_checked);
         $display("%0d missing lines found, the latest %0.3f lines after the SOL before the gap",
                  missing_seen, latest_lines);
+        $display("%0d merge starts, %0d heartbeat holds checked", merge_starts, holds_checked);
         if (missing_seen != missing_lines)
             fail($sformatf("%0d missing lines found of %0d", missing_seen, missing_lines));
+        if (holds_checked != heartbeat_holds)
+            fail($sformatf("%0d heartbeat holds checked of %0d", holds_checked, heartbeat_holds));
         if (!STALLS && widest_gap > 2) fail("triples slower than one per two cycles at full rate");
-        $display("%0d passed, %0d failed", frames_checked + triples_checked + missing_seen - errors, errors);
+        $display("%0d passed, %0d failed", frames_checked + triples_checked + missing_seen + holds_checked - errors,
+                 errors);
         if (errors != 0) $fatal(1, "camera_controller_tb FAILED");
         $finish;
     endtask

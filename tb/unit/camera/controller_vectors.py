@@ -17,6 +17,7 @@ BLANK_LINES = 2
 PIXEL, SOL, EOL_GOOD, EOL_BAD, SOF, HEADER, EOF, ERROR = range(8)
 LOST, STORE1, MERGE = range(3)
 TIMES = (8000, 2000, 500)
+HEARTBEAT_LIMIT = 256    # quiet merge_clk cycles that lose the camera
 
 
 @dataclass(frozen=True)
@@ -50,6 +51,7 @@ class Frame:
     during: list = field(default_factory=list)   # events in the middle of line 2
     late_drop: bool = False
     reset: bool = False      # merge-domain reset in the middle of line 2
+    quiet: int = 0           # heartbeat_quiet: merge_clk cycles without a toggle
 
 
 def token(tag, data=0):
@@ -115,6 +117,8 @@ def emit_frame(stream, frame, counter, context, pixels):
                     stream.event("mem_open", 1)
                 elif frame.fault in ("drop", "line_missed"):
                     stream.event(frame.fault)
+                elif frame.fault == "heartbeat_quiet":
+                    stream.event("heartbeat_quiet", frame.quiet, int(frame.quiet >= HEARTBEAT_LIMIT))
                 elif frame.fault == "disable":
                     stream.event("enable", 0)
             stream.add(PIXEL, value)
@@ -195,6 +199,19 @@ def scenario(rng):
     frames.append(Frame(before=[("enable", 1)]))
     clean(5)
 
+    # Disabled between frames in MERGE. Every slot is cleared but no loss is
+    # taken, so the next frame start finds the stored exposures invalid and
+    # must refuse the merge.
+    frames.append(Frame(before=[("enable", 0), ("wait", 30), ("enable", 1)]))
+    clean(4)
+
+    # Heartbeat quiet for one cycle less than the limit, then for the limit.
+    # The hold starts in line 1, so a loss falls inside the frame.
+    frames.append(Frame(fault="heartbeat_quiet", fault_line=1, quiet=HEARTBEAT_LIMIT - 1))
+    clean(1)
+    frames.append(Frame(fault="heartbeat_quiet", fault_line=1, quiet=HEARTBEAT_LIMIT))
+    clean(4)
+
     # Equal and zero integration times.
     for index, frame in enumerate(frames):
         frame.time = TIMES[index % 3]
@@ -247,6 +264,8 @@ def run(seed):
                 staged = Params(*words[1:])
             elif words[0] == "enable":
                 enabled = bool(words[1])
+                if not enabled:
+                    valid = [False] * 3
             elif words[0] == "mem_open" and not words[1]:
                 lose()
                 valid = [False] * 3
@@ -270,6 +289,8 @@ def run(seed):
                 lose()
 
         fault = frame.fault
+        if fault == "heartbeat_quiet" and frame.quiet < HEARTBEAT_LIMIT:
+            fault = ""
         complete = fault in ("", "line_missed")
         if fault:
             lose()
