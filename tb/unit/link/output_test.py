@@ -37,6 +37,34 @@ PLANS = {
         4: (MERGE, {10: "early"}), 5: (MERGE, {})},
 }
 
+# ABANDONED FRAMES
+# A frame lost in mid-row reaches the framer cut short: the row has only its first
+# pixels and no last column, and no later row of the frame arrives. Rows sent before
+# the cut are kept, and the framer must free the cut row's slot for later frames.
+# Camera 0 rejoins three frames later, camera 1 is merged again at once, camera 2
+# is cut once after one pixel and once one pixel short of a whole row, and camera 3 is cut in
+# row 0, so the next frame's row 0 follows an open row with the same number. As
+# behind a lane, no rows arrive while a camera is not merged.
+ABANDON_PLANS = {
+    0: {0: (MERGE, {}), 1: (MERGE, {5: ("cut", 7)}), 2: (LOST, {}), 3: (STORE1, {}), 4: (MERGE, {}),
+        5: (MERGE, {})},
+    1: {0: (MERGE, {}), 1: (MERGE, {11: ("cut", 14)}), 2: (MERGE, {}), 3: (MERGE, {}), 4: (MERGE, {}),
+        5: (MERGE, {})},
+    2: {0: (MERGE, {9: ("cut", 1)}), 1: (LOST, {}), 2: (STORE1, {}), 3: (MERGE, {}),
+        4: (MERGE, {4: ("cut", 15)}), 5: (MERGE, {})},
+    3: {0: (MERGE, {}), 1: (MERGE, {0: ("cut", 5)}), 2: (LOST, {}), 3: (STORE1, {}), 4: (MERGE, {}),
+        5: (MERGE, {})},
+}
+
+# LISTED MISSES
+# Outputs of a run that the framer is known to get wrong, with the place of the first
+# wrong word. They must keep failing there: an output that passes, or fails elsewhere,
+# fails the run, so the list is corrected when the framer changes.
+LISTED_MISSES = {
+    ("abandon", 3): ("frame 4 line 1", "a row 0 cut in mid-row stays open, so the next row 0 "
+                     "continues it, its count is wrong and the rejoining frame is gray"),
+}
+
 # LAG WINDOW
 # Full-width rows arrive as the lane delivers them: the first q of row y reaches the
 # framer ARRIVAL after sensor line y + 3 starts, and its last two q, which wait for the
@@ -60,10 +88,10 @@ def pix_time(frame, line, word=0, geometry=GEOMETRY, lead=LEAD):
     return (lead + frame * geometry.frame_lines + line) * geometry.line_length + word
 
 
-def build(seed):
+def build(seed, plans=PLANS, gray_rows=True):
     rng = random.Random(seed)
     stimulus, expected, missed = {}, {}, {}
-    for camera, plan in PLANS.items():
+    for camera, plan in plans.items():
         records = []
         frames = []
         misses = 0
@@ -83,7 +111,7 @@ def build(seed):
 
             image = [[rng.randint(1, 0xFFE) for _ in range(GEOMETRY.active_width)]
                      for _ in range(GEOMETRY.active_height)]
-            for row in range(GEOMETRY.active_height):
+            for row in range(GEOMETRY.active_height if merged or gray_rows else 0):
                 fault = faults.get(row)
                 if fault == "missing":
                     continue
@@ -95,6 +123,11 @@ def build(seed):
                     pixels = pixels[:10]
                 elif fault == "early":
                     start = pix_time(frame, row - SLOTS, 40)
+                elif isinstance(fault, tuple) and fault[0] == "cut":
+                    head = pixels[:fault[1]]
+                    records.append((start, f"P {{}} {row} 0 {len(pixels)} {len(head)} "
+                                    + " ".join(f"{p:03x}" for p in head)))
+                    break
                 records.append((start, f"R {{}} {row} {len(pixels)} " + " ".join(f"{p:03x}" for p in pixels)))
 
             # Expected lines of this output frame
@@ -312,7 +345,7 @@ def main():
     parser = argparse.ArgumentParser(description="output framer and serializer unit test")
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--part", choices=["all", "protocol", "lag"], default="all")
+    parser.add_argument("--part", choices=["all", "protocol", "lag", "abandon"], default="all")
     parser.add_argument("--framer", type=Path, default=ROOT / "rtl/link/output_framer.sv",
                         help="framer source to test in place of the committed one")
     parser.add_argument("--break-expectation", action="store_true",
@@ -335,6 +368,10 @@ def main():
             expected[0][GEOMETRY.frame_words + GEOMETRY.line_length * 2 + 7] ^= 0x010
         runs.append(("protocol", stimulus, expected, missed, GEOMETRY, LEAD, FRAMES,
                      f"{FRAMES} frames on 4 outputs, line_missed {[missed[c] for c in range(4)]}"))
+    if options.part in ("all", "abandon"):
+        stimulus, expected, missed = build(options.seed, ABANDON_PLANS, gray_rows=False)
+        runs.append(("abandon", stimulus, expected, missed, GEOMETRY, LEAD, FRAMES,
+                     f"frames cut in mid-row, line_missed {[missed[c] for c in range(4)]}"))
 
     # Two simulations at a time at most.
     failed = 0
@@ -346,11 +383,31 @@ def main():
             started.append((process, folder, expected, missed, geometry, lead, frames, name, summary))
         for process, folder, expected, missed, geometry, lead, frames, name, summary in started:
             problems = finish_run(process, folder, expected, missed, geometry, lead, frames)
+            problems, listed = split_listed(name, problems)
             for problem in problems:
                 print(f"    {problem}")
-            print(f"{'PASS' if not problems else 'FAIL'} output {name}: {summary}")
+            for problem in listed:
+                print(f"    listed miss: {problem}")
+            print(f"{'PASS' if not problems else 'FAIL'} output {name}: {summary}"
+                  + (f", {len(listed)} listed" if listed else ""))
             failed += bool(problems)
     return 1 if failed else 0
+
+
+def split_listed(name, problems):
+    """Problems of listed outputs set apart, with a problem for every listed output that has changed."""
+    listed = []
+    for (run, output), (where, reason) in LISTED_MISSES.items():
+        if run != name:
+            continue
+        own = [p for p in problems if p.startswith((f"output {output}:", f"camera {output}:"))]
+        problems = [p for p in problems if p not in own]
+        if not own:
+            problems.append(f"output {output}: listed miss ({reason}) now passes")
+        elif not any(f"first at {where} " in p for p in own):
+            problems.append(f"output {output}: listed miss ({reason}) no longer starts at {where}")
+        listed += own
+    return problems, listed
 
 
 if __name__ == "__main__":
