@@ -41,9 +41,9 @@ PLANS = {
 # A frame lost in mid-row reaches the framer cut short: the row has only its first
 # pixels and no last column, and no later row of the frame arrives. Rows sent before
 # the cut are kept, and the framer must free the cut row's slot for later frames.
-# Camera 0 rejoins three frames later, camera 1 is merged again at once, camera 2
-# is cut once after one pixel and once one pixel short of a whole row, and camera 3 is cut in
-# row 0, so the next frame's row 0 follows an open row with the same number. As
+# Camera 0 rejoins three frames later and camera 1 is merged again at once. Camera 2
+# is cut once after one pixel and once one pixel short of a whole row. Camera 3 is cut
+# in row 0, so the next frame's row 0 follows an open row with the same number. As
 # behind a lane, no rows arrive while a camera is not merged.
 ABANDON_PLANS = {
     0: {0: (MERGE, {}), 1: (MERGE, {5: ("cut", 7)}), 2: (LOST, {}), 3: (STORE1, {}), 4: (MERGE, {}),
@@ -62,7 +62,7 @@ ABANDON_PLANS = {
 # fails the run, so the list is corrected when the framer changes.
 LISTED_MISSES = {
     ("abandon", 3): ("frame 4 line 1", "a row 0 cut in mid-row stays open, so the next row 0 "
-                     "continues it, its count is wrong and the rejoining frame is gray"),
+                     "continues it, its count is wrong and the first merged frame after the loss is gray"),
 }
 
 # LAG WINDOW
