@@ -406,11 +406,10 @@ Global registers
    * - 0x0001
      - HUB_VERSION
      - RO
-     - 0x0101
+     - 0x0100
      - -
      - [15:8] major and [7:0] minor release of the loaded image (0x0100 is
-       release 1.0, 0x0101 the image that adds the output framer's cut-row
-       fix)
+       release 1.0)
    * - 0x0002
      - RESET_CONTROL
      - RW
