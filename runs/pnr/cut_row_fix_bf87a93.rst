@@ -22,7 +22,8 @@ bf87a93 netlist router2 did not converge. The overused wires fell to about
     Info:     iter=106 wires=898443 overused=3397 overuse=3426 archfail=NA
 
 The run was stopped after 26 minutes of routing. The release 1.0 netlist
-routes in CI in about six minutes with the same settings.
+goes through CI's place and route step in 477 s with the same settings
+(CI of 6f43b66).
 
 Release runs
 ------------

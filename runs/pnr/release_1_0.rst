@@ -148,6 +148,11 @@ meet every clock and pass the crossing and hold table, so the release
 criterion is met on 8b4f353. Seed 3 took 77 minutes in router1, against
 about 20 for the others.
 
+The release commit 6945adc changes only the full-size testbench. Its
+``make release`` on a clean clone synthesized a netlist with the same MD5
+sum as 8b4f353 and gave the same routed configuration on all four seeds,
+with the figures of the 8b4f353 rows above (``runs/release_1_0.rst``).
+
 Resources of 8b4f353, seed 1
 ----------------------------
 

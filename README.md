@@ -50,7 +50,8 @@ files:
 - `make full` runs the full-size cases (top_full, full_tolerance,
   full_stops, full_restart) side by side in Verilator and writes the rate,
   memory, lag and alignment table (`flow/full_report.py`). A simulated
-  millisecond takes about 0.75 minutes, so full_stops needs about three hours.
+  millisecond takes about 0.9 minutes, so full_stops needs about three and a
+  half hours.
 - `make accuracy` runs the accuracy and ghost checkers on every burst at
   1280x960.
 
@@ -73,33 +74,35 @@ rebuilds from committed files.
 
 ## Status
 
-Release 1.0 is 8b4f353 for the design, flow and every place-and-route
-figure. Later commits add records and documents only, except where a row
-names another commit. Figures name the commit of the tree they were run on;
-"clean clone" means a fresh clone with an empty HOME.
+Release 1.0 is 6945adc. Its RTL, constraints and flow settings are those of
+8b4f353 (the same synthesized netlist and the same routing on all four
+seeds), and every release figure below was run on a clean clone of 6945adc
+(`runs/release_1_0.rst`). Later commits add tests, records and documents
+and leave the RTL, constraints and flow settings unchanged. "Clean clone"
+means a fresh clone with an empty HOME.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact model of the pixel path, link, frame store rules, loss and rejoin, commits, resets of every domain | specification | 227 model tests pass, 11 listed misses (below), 1 skipped (full-size generation) | `python3 -m pytest -q tests` at 8b4f353 |
-| Accuracy, reading (a): least noisy unsaturated exposure | 99 % within max(1 %, 2 sigma) | **missed**: 95.33 to 98.01 % over the ten lit bursts, each within 0.2 % of its noise expectation | e886044, `runs/accuracy` (the pixel path of the model is unchanged since) |
-| Accuracy, reading (b): root sum of squares, for information | 99 % | 99.05 to 100 %, except motion_clipped 97.59 % | e886044, `runs/accuracy` |
-| Ghost pixels in moving regions (noise-free merge) | at most 0.5 % | met: worst 0.362 % (moving, live long exposure) | e886044, `runs/accuracy` |
-| Top-level testbench, short frames, four cameras bit-exact | every case passes | 17 of 17 cases pass: smoke, loss, parameter commit, a reset of each of cam, mem, merge, pix/bit and ctrl alone, non-default set through a merge reset, read-back after a ctrl reset, missing line, code error, I2C bus held, HyperRAM round trip at 2 and 6 ns, two losses in one lane and one in each, flash ID and status from the host, sensors at +-1000 ppm | 8b4f353 (and CI on a clean clone of 5039ad7) |
-| First access after each domain's reset | a transfer in the first cycle after release | cam, pix, bit and ctrl at the top level (reset probes of `tb_top`), mem and merge by the async_fifo, handshake_sync and memory unit cases `first_cycle`; table in the specification's Resets section | 8b4f353 |
-| Unit testbenches | pass | common, lane, camera, guard, memory, link receiver and output, control (with domain_reset and I2C fast-mode timing): all pass | 8b4f353 (lane, common, memory, receiver, control) and CI clean clone of ad02096, 18 of 18 CI steps |
-| Planted faults | every fault caught | 4 of 4 live faults caught (M3, M4, M6, M7); M1 and M2 gone with their lines, M5 equivalent | clean clone of ad02096, 18 of 18 CI steps |
-| Pins and I/O standards | every port on its pin | 104 port bits on 128 pins, and the clock constraints, checked against the Trellis database | 8b4f353 |
-| Resources | about 50,200 LUT, 146 EBR, 80 multipliers (estimates) | 41,594 logic cells (49.7 %), 42,085 flip-flops, **180 DP16KD (86.5 %)**, 20 MULT18X18D, 2 PLLs, 11 primary clocks | 8b4f353 seed 1, `runs/pnr/release_1_0.rst` |
-| Timing, every clock on seed 1 and one other seed, router1, no allow-fail option | every clock | met: all four seeds meet every clock; seed 1: cam_clock 178.8 to 201.9 MHz (148.5), mem_clock 182.2 (150), merge_clock 103.7 (90), pix 85.9, bit 190.7, ctrl 123.4 | clean clone of 8b4f353, `make release`, `runs/pnr/release_1_0.rst` |
-| Hold | no violation | met: no violation printed by nextpnr, worst slack +0.317 ns over 92,884 endpoints in fast and slow corners from the routed delays (`flow/crossings.py`); a planted hold fault is reported by both | 8b4f353 seeds 1 to 4, `runs/timing/crossings_and_hold.rst` |
-| Clock crossings | every crossing listed, synchronized and bounded | met on every seed: 256 groups, 2298 bits; worst gray pointer skew 1.23 ns, handshake data skew 4.23 ns against 11.11 ns, CK enable 1.88 ns against 4.5 ns with 2.40 ns hold slack; a planted unsynchronized crossing fails the check | 8b4f353, `doc/timing.rst` |
+| Bit-exact model of the pixel path, link, frame store rules, loss and rejoin, commits, resets of every domain | specification | 228 model tests pass, 11 listed misses (below), 1 skipped (full-size generation) | CI on a clean clone of 6f43b66 |
+| Accuracy, reading (a): least noisy unsaturated exposure | 99 % within max(1 %, 2 sigma) | **missed**: 95.33 to 98.01 % over the ten lit bursts, each within 0.2 % of its noise expectation | clean clone of 6945adc, `make accuracy` (every figure equals e886044, `runs/accuracy`) |
+| Accuracy, reading (b): root sum of squares, for information | 99 % | 99.05 to 100 %, except motion_clipped 97.59 % | clean clone of 6945adc, `make accuracy` |
+| Ghost pixels in moving regions (noise-free merge) | at most 0.5 % | met: worst 0.362 % (moving, live long exposure) | clean clone of 6945adc, `make accuracy` |
+| Top-level testbench, short frames, four cameras bit-exact | every case passes | 17 of 17 cases pass: smoke, loss, parameter commit, a reset of each of cam, mem, merge, pix/bit and ctrl alone, non-default set through a merge reset, read-back after a ctrl reset, missing line, code error, I2C bus held, HyperRAM round trip at 2 and 6 ns, two losses in one lane and one in each, flash ID and status from the host, sensors at +-1000 ppm. **top_cut_row0 fails** (known issue 31) and is kept out of the list | clean clone of 6945adc, `make coverage`; CI |
+| First access after each domain's reset | a transfer in the first cycle after release | cam, pix, bit and ctrl at the top level (reset probes of `tb_top`), mem and merge by the async_fifo, handshake_sync and memory unit cases `first_cycle`; table in the specification's Resets section | 8b4f353, and CI |
+| Unit testbenches | pass | common, lane, camera (with the merge refusal and the heartbeat limit at 255 and 256 quiet cycles), guard, memory, link receiver and output (with frames cut in mid-row; the row 0 case is a listed miss), control: all pass | CI |
+| Planted faults | every fault caught | 9 of 9 live faults caught (M3, M4, M6 to M12); M1 and M2 gone with their lines, M5, M13 and M14 equivalent | CI |
+| Pins and I/O standards | every port on its pin | 104 port bits on 128 pins, and the clock constraints, checked against the Trellis database | clean clone of 6945adc, `make pinplan` |
+| Resources | about 50,200 LUT, 146 EBR, 80 multipliers (estimates) | 41,594 logic cells (49.7 %), 42,085 flip-flops, **180 DP16KD (86.5 %)**, 20 MULT18X18D, 2 PLLs, 11 primary clocks | clean clone of 6945adc, seed 1, `runs/pnr/release_1_0.rst` |
+| Timing, every clock on seed 1 and one other seed, router1, no allow-fail option | every clock | met: all four seeds meet every clock; seed 1: cam_clock 178.8 to 201.9 MHz (148.5), mem_clock 182.2 (150), merge_clock 103.7 (90), pix 85.9, bit 190.7, ctrl 123.4; thinnest: merge_clock 93.0 on seed 2 | clean clone of 6945adc, `make release`, `runs/release_1_0.rst` |
+| Hold | no violation | met: no violation printed by nextpnr, worst slack +0.317 ns over 92,884 endpoints in fast and slow corners from the routed delays (`flow/crossings.py`); a planted hold fault is reported by both | clean clone of 6945adc, seeds 1 to 4, `runs/timing/crossings_and_hold.rst` |
+| Clock crossings | every crossing listed, synchronized and bounded | met on every seed: 256 groups, 2298 bits; worst gray pointer skew 1.23 ns, handshake data skew 4.23 ns against 11.11 ns, CK enable 1.88 ns against 4.5 ns with 2.40 ns hold slack; a planted unsynchronized crossing fails the check | clean clone of 6945adc, `make release`, `doc/timing.rst` |
 | Interface budgets | every interface, assumed figures marked | sensor link, output link, HyperRAM command, write and read capture (trained margins at 2 and 6 ns), SPI, I2C, flash bridge, triggers and resets, with the device's own I/O cell figures | `doc/timing.rst` |
-| Bitstream | packs | 1,455,604 bytes, compressed, multiboot address 4 MiB | 8b4f353 seed 1, `make pack` |
-| Line coverage of the RTL by the top-level testbench | 90 % | 96.7 % (3072 of 3176 lines, 17 short cases) | clean clone of 8b4f353, `make coverage` steps |
-| Netlist smoke test | passes | met: top_smoke 33 of 33 checks on the `synth_ecp5` netlist | clean clone of 8b4f353, `make netlist-smoke` |
-| Four-state Icarus run | no unknown control output after reset | met: top_smoke 33 of 33 checks, 0 of 1115 control output samples unknown | clean clone of 8b4f353, `make fourstate` |
-| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | met on 5039ad7: top_full, full_tolerance (sensors at +-1000 ppm) and full_restart (clock restarts in the blanking and in the active rows) pass every check and match every line (3848 or 4810 per camera); 30.0000 frames per second on every output; a merging camera moves 166.8 MB/s with CS# low 63 % of the frame (usable 210 MB/s); lag 5.96 to 6.03 lines on the live frame of full_restart (limit 32, window 3.03 to 10.02); SOF skew 0. full_stops did not finish (stopped in frame 5, every line matched so far). Not rerun on 8b4f353 | clean clone of 5039ad7, `make full`, `runs/full` |
-| CI | about 20 minutes | met: 14.2 minutes (18 of 18 steps) | clean clone of ad02096, 18 of 18 CI steps |
+| Bitstream | packs | 1,455,604 bytes, compressed, multiboot address 4 MiB | clean clone of 6945adc, seed 1, `make pack` |
+| Line coverage of the RTL by the top-level testbench | 90 % | 96.7 % (3072 of 3176 lines, 17 short cases) | clean clone of 6945adc, `make coverage` |
+| Netlist smoke test | passes | met: top_smoke 33 of 33 checks on the `synth_ecp5` netlist | clean clone of 6945adc, `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | met: top_smoke 33 of 33 checks, 0 of 1115 control output samples unknown | clean clone of 6945adc, `make fourstate` |
+| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | met: top_full, full_tolerance (sensors at +-1000 ppm), full_restart (clock restarts in the blanking and in the active rows) and full_stops (two losses and rejoins over seven frames) pass every check and match every line; 30.0000 frames per second on every output; a merging camera moves 166.85 MB/s with CS# low 63.0 % of the frame (usable 210 MB/s); lag 5.04 to 6.97 lines over all merged frames (limit 32, window 3.03 to 10.02); SOF skew 0 | clean clone of 6945adc, `make full`, `runs/full` |
+| CI | about 20 minutes | met: 15.8 minutes, 18 of 18 steps, with two full-size runs and a place and route beside it | clean clone of 6f43b66 |
 
 ## Known issues
 
@@ -118,15 +121,16 @@ expected failures or in `tb/top/listed_misses.txt` (empty at present).
 2. **Reading (b) misses on motion_clipped** (97.59 %): half of that frame has
    only the short exposure unsaturated, where any reading allows exactly 2
    sigma. Reading (b) is printed for information only.
-3. **Timing margins move with placement.** On 8b4f353 merge_clock has
+3. **Timing margins move with placement.** On release 1.0 merge_clock has
    93.0 MHz on seed 2 and 94.5 MHz on seed 4 against 90, and cam_clock[3]
    153.3 MHz on seed 2 against 148.5. The tree before (5039ad7) missed seed 1
    on mem_clock (143.0) and merge_clock (89.8) and seed 4 on merge_clock
-   (84.9) by the paths fixed in 8b4f353. Seed 3 took 77 minutes in router1
-   against about 20 for the others. The full-length runs were made on
-   5039ad7; the two changes of 8b4f353 (the lane's flush compare one cycle
-   ahead and the FIFO gray decode) are cycle-identical by argument and by
-   the 17 short cases, not by a full-size rerun.
+   (84.9) by the paths fixed in 8b4f353. A one-line change in the output
+   framer (bf87a93) moved the placement enough for seed 4 to miss mem_clock
+   at 138.5 MHz on a frame store write FIFO, whose read side sends its
+   block RAM clock enable across the die from three LUTs of logic; the fix
+   at the cause (a registered clock enable) is not made. Seed 3 takes 77
+   minutes in router1 against about 20 for the others.
 4. **Hold is bounded by our own check.** nextpnr 0.11.1 prints hold only for
    failing paths, relates no two PLL outputs, and gets the sign of
    derived-clock offsets wrong (shown on the planted designs of
@@ -181,13 +185,12 @@ expected failures or in `tb/top/listed_misses.txt` (empty at present).
     every camera once (the restarted triggers bring the next sensor frame while
     the cut one is still in the lane); the model refuses it and no case covers
     it.
-14. **Full-length runs** were made on 5039ad7, not on the release tree
-    8b4f353 (see known issue 3). top_full and full_tolerance (four frames)
-    matched every line and ran at 30.0000 frames per second, but their only
-    merged frame carries the rejoining status, and the testbench takes the
-    lag only on live lines, so the lag at the ends of the sensor clock
-    tolerance is shown by the absence of any dropped row, not as a figure.
-    The lag figure comes from the live frame of full_restart (5.96 to 6.03 lines on cameras 0 and 3, sensors at their random offsets). full_stops (seven frames, about 3.6 hours) did not finish before landing; it had matched every line up to frame 4. A simulated millisecond takes about 0.93 minutes.
+14. **Full-length runs** take 3.7 hours for the seven frames of full_stops,
+    so they run outside CI and cover four cases. The lag is taken on every
+    line of a frame whose header names a live exposure, so the gray lines
+    after a loss inside such a frame count as well; it measures output
+    timing, not merged content. The memory figures of the four-frame cases
+    cover only the frames before the first merge.
 15. **The offline calibration** (least-squares fit of the response from a
     bracketed static burst) loses 5.2 % of reading (a) on wide_range at
     640x480 against the known table. The cause was not traced; the bursts use
@@ -211,17 +214,24 @@ expected failures or in `tb/top/listed_misses.txt` (empty at present).
 20. **A control-domain reset** clears RESET_CONTROL, so a hold that the host
     set on another domain ends, and it cuts a reload pulse short. hub_reset_n
     has no glitch filter.
-21. **CI** takes 14.2 minutes for 18 of 18 steps on a clean clone of ad02096, while four full-size simulations ran beside it. It places without timing drive and routes with router2,
-    so its clock figures are for information only.
+21. **CI** places without timing drive and routes with router2, so its clock
+    figures are for information only. Router2 did not converge on the
+    netlist of the framer trial (bf87a93), whose overused wires fell to
+    about 100 and then grew, so a small change to the design can make CI
+    fail in routing although the release flow (router1) routes it.
 22. **Findings of planted changes.** The lane and camera unit testbenches did
     not catch two planted changes found while tuning the controller (the gate
     that stops triples in the cycle after a fault, and the flag on an extra
-    SOL); the top-level cases did. A merge refusal tied off (MERGE with an
-    invalid slot or reads outstanding at a frame start) is caught by no test,
-    a heartbeat limit one cycle early is not caught by the controller
-    testbench, and the framer unit test has no frame abandoned mid-row.
-    Planted faults M1 and M2 are gone with their lines and M5 is equivalent
-    (`flow/mutants.tsv`).
+    SOL); the top-level cases did. A merge refusal tied off, a merge taken
+    with invalid slots, the heartbeat limit moved one cycle either way and a
+    cut row's slot never given back are caught by the controller and framer
+    unit tests (M8 to M12). The read half of the refusal and the check of one
+    stored slot alone cannot be reached while the frame store keeps its
+    protocol (M13 and M14, equivalent). A frame store that returned more read
+    pixels than asked would leave the outstanding count above zero and refuse
+    every later merge until a memory reset; this is outside the specification
+    and not tested. Planted faults M1 and M2 are gone with their lines and M5
+    is equivalent (`flow/mutants.tsv`).
 23. **I2C and output clock margins** depend on the board: tLOW keeps 100 ns
     and tVD;DAT 200 ns at the driver, and the bus clear always sends one SCL
     pulse. The output clock centring check (0.3 ns) cannot see one fine-phase
@@ -254,3 +264,18 @@ expected failures or in `tb/top/listed_misses.txt` (empty at present).
     the 0.3 us gap after a RESET_CONTROL [7] write are arithmetic on the RTL.
     CAM_STATUS [5] reads correctly only because the host's SPI clock is at
     most 10 MHz. The sensor's smallest reset pulse is not known.
+31. **A cut row 0 is continued by the next frame's row 0.** The output
+    framer keeps a row open that a loss cut short. When the loss falls near
+    sensor row 2 (the lane then cuts merged row 0), the next frame's row 0
+    is taken as its rest, the first merged frame after the rejoin is sent
+    gray and the camera is lost once more before it rejoins. The framer
+    test's abandon run keeps it as a listed miss, and top_cut_row0 (59 of 200
+    lines mismatched on camera 1) is kept out of the short-case list because
+    it fails. Closing the row when the camera enters MERGE again passed both
+    in a trial (bf87a93), but it moved the placement so that CI's router2 did
+    not converge and seed 4 missed mem_clock at 138.5 MHz on a write FIFO's
+    clock enable path, so it waits for the next release
+    (`runs/pnr/cut_row_fix_bf87a93.rst`).
+32. **A camera disabled between frames** stays in MERGE with live status and
+    every slot cleared until its next frame start, where the merge is
+    refused. The specification does not give the state of a disabled camera.
