@@ -40,11 +40,11 @@ Release runs
      - pix / bit / ctrl
      - Crossings and hold
    * - 1
-     - not finished, stopped with the trial
-     -
-     -
-     -
-     -
+     - 188.2
+     - 175.7
+     - 95.6
+     - 75.6 / 231.2 / 122.6
+     - PASS
    * - 2
      - 178.3
      - 161.5
@@ -64,7 +64,10 @@ Release runs
      - 82.1 / 243.3 / 116.2
      - PASS
 
-Seed 4 missed mem_clock by a path that the framer change does not touch. The
+``make release`` reported 3 of 4 seeds passing, so the tree would have met
+the release criterion, but seed 1 took 110 minutes in router1 (6589 s)
+against about 20 for release 1.0, and CI could not route it. Seed 4 missed
+mem_clock by a path that the framer change does not touch. The
 read side of frame store 2's write FIFO decides ``fetch`` in three LUTs and
 sends it across the die to the clock enable of its DP16KD::
 

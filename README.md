@@ -272,8 +272,9 @@ expected failures or in `tb/top/listed_misses.txt` (empty at present).
     test's abandon run keeps it as a listed miss, and top_cut_row0 (59 of 200
     lines mismatched on camera 1) is kept out of the short-case list because
     it fails. Closing the row when the camera enters MERGE again passed both
-    in a trial (bf87a93), but it moved the placement so that CI's router2 did
-    not converge and seed 4 missed mem_clock at 138.5 MHz on a write FIFO's
+    in a trial (bf87a93), and seeds 1 to 3 met every clock, but it moved the
+    placement so that CI's router2 did not converge, seed 1 took 110 minutes
+    in router1 and seed 4 missed mem_clock at 138.5 MHz on a write FIFO's
     clock enable path, so it waits for the next release
     (`runs/pnr/cut_row_fix_bf87a93.rst`).
 32. **A camera disabled between frames** stays in MERGE with live status and
