@@ -215,9 +215,10 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 	tb/top/run.sh $(NETLIST)/cases/top_smoke --netlist $<
 
 # RELEASE CHECKS
-# The four-state run and the coverage run use the short cases of CI. Coverage
-# must reach 90 % of the RTL lines.
-SHORT_CASES := $(shell python3 -c "import sys; sys.path.insert(0, 'flow'); import run_top_cases; print(' '.join(run_top_cases.CASES))")
+# The four-state run and the coverage run use the short cases of CI except
+# the listed misses. Coverage must reach 90 % of the RTL lines.
+SHORT_CASES := $(shell python3 -c "import sys; sys.path.insert(0, 'flow'); import run_top_cases as r; \
+    print(' '.join(c for c in r.CASES if c not in r.read_listed()))")
 CHECKS := $(BUILD)/checks
 
 .PHONY: fourstate coverage accuracy signoff

@@ -27,7 +27,7 @@ a line `N passed, N failed`:
 - Verilator lint of the whole design and the pin plan check against the
   Trellis database,
 - the unit testbenches of every RTL unit (`tb/unit/*`),
-- the top-level testbench on 17 short-frame cases (`flow/run_top_cases.py`),
+- the top-level testbench on 18 short-frame cases, one of them a listed miss (`flow/run_top_cases.py`),
 - the planted faults of `flow/mutants.tsv`, each of which its check must catch,
 - the self-test of the crossing and hold check on small planted designs
   (`make test-flow`),
@@ -45,7 +45,7 @@ files:
 - `make pack` packs seed 1 with the multiboot address.
 - `make netlist-smoke` synthesizes the netlist and runs top_smoke on it.
 - `make fourstate` is the four-state Icarus run of top_smoke.
-- `make coverage` measures the RTL line coverage of the 17 short cases and
+- `make coverage` measures the RTL line coverage of the short cases that are not listed misses and
   fails below 90 %.
 - `make full` runs the full-size cases (top_full, full_tolerance,
   full_stops, full_restart) side by side in Verilator and writes the rate,
@@ -87,7 +87,7 @@ means a fresh clone with an empty HOME.
 | Accuracy, reading (a): least noisy unsaturated exposure | 99 % within max(1 %, 2 sigma) | **missed**: 95.33 to 98.01 % over the ten lit bursts, each within 0.2 % of its noise expectation | clean clone of 6945adc, `make accuracy` (every figure equals e886044, `runs/accuracy`) |
 | Accuracy, reading (b): root sum of squares, for information | 99 % | 99.05 to 100 %, except motion_clipped 97.59 % | clean clone of 6945adc, `make accuracy` |
 | Ghost pixels in moving regions (noise-free merge) | at most 0.5 % | met: worst 0.362 % (moving, live long exposure) | clean clone of 6945adc, `make accuracy` |
-| Top-level testbench, short frames, four cameras bit-exact | every case passes | 17 of 17 cases pass: smoke, loss, parameter commit, a reset of each of cam, mem, merge, pix/bit and ctrl alone, non-default set through a merge reset, read-back after a ctrl reset, missing line, code error, I2C bus held, HyperRAM round trip at 2 and 6 ns, two losses in one lane and one in each, flash ID and status from the host, sensors at +-1000 ppm. **top_cut_row0 fails** (known issue 31) and is kept out of the list | clean clone of 6945adc, `make coverage`; CI |
+| Top-level testbench, short frames, four cameras bit-exact | every case passes | 17 of 17 cases pass: smoke, loss, parameter commit, a reset of each of cam, mem, merge, pix/bit and ctrl alone, non-default set through a merge reset, read-back after a ctrl reset, missing line, code error, I2C bus held, HyperRAM round trip at 2 and 6 ns, two losses in one lane and one in each, flash ID and status from the host, sensors at +-1000 ppm. **top_cut_row0 fails** as a listed miss (known issue 31) | clean clone of 6945adc, `make coverage`; CI |
 | First access after each domain's reset | a transfer in the first cycle after release | cam, pix, bit and ctrl at the top level (reset probes of `tb_top`), mem and merge by the async_fifo, handshake_sync and memory unit cases `first_cycle`; table in the specification's Resets section | 8b4f353, and CI |
 | Unit testbenches | pass | common, lane, camera (with the merge refusal and the heartbeat limit at 255 and 256 quiet cycles), guard, memory, link receiver and output (with frames cut in mid-row; the row 0 case is a listed miss), control: all pass | CI |
 | Planted faults | every fault caught | 9 of 9 live faults caught (M3, M4, M6 to M12); M1 and M2 gone with their lines, M5, M13 and M14 equivalent | CI |
@@ -107,7 +107,7 @@ means a fresh clone with an empty HOME.
 ## Known issues
 
 Each entry gives the reason. Listed misses stay in the tests as strict
-expected failures or in `tb/top/listed_misses.txt` (empty at present).
+expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
 
 1. **Accuracy bar, reading (a), missed in every lit burst.** A Gaussian
    estimate lies within 2 sigma for 95.45 % of pixels and 99 % needs 2.576
@@ -269,9 +269,9 @@ expected failures or in `tb/top/listed_misses.txt` (empty at present).
     sensor row 2 (the lane then cuts merged row 0), the next frame's row 0
     is taken as its rest, the first merged frame after the rejoin is sent
     gray and the camera is lost once more before it rejoins. The framer
-    test's abandon run keeps it as a listed miss, and top_cut_row0 (59 of 200
-    lines mismatched on camera 1) is kept out of the short-case list because
-    it fails. Closing the row when the camera enters MERGE again passed both
+    test's abandon run and the short case top_cut_row0 (59 of 200 lines
+    mismatched on camera 1) keep it as listed misses, and coverage leaves the
+    listed case out. Closing the row when the camera enters MERGE again passed both
     in a trial (bf87a93), and seeds 1 to 3 met every clock, but it moved the
     placement so that CI's router2 did not converge, seed 1 took 110 minutes
     in router1 and seed 4 missed mem_clock at 138.5 MHz on a write FIFO's
