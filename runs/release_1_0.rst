@@ -115,7 +115,9 @@ CI
 
 CI (``bash .ci/run``) passed 18 of 18 steps in 15.8 minutes on a clean
 clone of 6f43b66, whose RTL, constraints and flow settings are those of
-6945adc, while two full-size runs and a place and route ran beside it.
+6945adc, while two full-size runs and a place and route ran beside it. On a
+clean clone of f5405b1, which adds top_cut_row0 to the short cases as a
+listed miss, it passed 18 of 18 steps in 14.4 minutes.
 
 What was not run
 ----------------

@@ -83,7 +83,7 @@ means a fresh clone with an empty HOME.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Bit-exact model of the pixel path, link, frame store rules, loss and rejoin, commits, resets of every domain | specification | 228 model tests pass, 11 listed misses (below), 1 skipped (full-size generation) | CI on a clean clone of 6f43b66 |
+| Bit-exact model of the pixel path, link, frame store rules, loss and rejoin, commits, resets of every domain | specification | 228 model tests pass, 11 listed misses (below), 1 skipped (full-size generation) | CI on a clean clone of f5405b1 |
 | Accuracy, reading (a): least noisy unsaturated exposure | 99 % within max(1 %, 2 sigma) | **missed**: 95.33 to 98.01 % over the ten lit bursts, each within 0.2 % of its noise expectation | clean clone of 6945adc, `make accuracy` (every figure equals e886044, `runs/accuracy`) |
 | Accuracy, reading (b): root sum of squares, for information | 99 % | 99.05 to 100 %, except motion_clipped 97.59 % | clean clone of 6945adc, `make accuracy` |
 | Ghost pixels in moving regions (noise-free merge) | at most 0.5 % | met: worst 0.362 % (moving, live long exposure) | clean clone of 6945adc, `make accuracy` |
@@ -102,7 +102,7 @@ means a fresh clone with an empty HOME.
 | Netlist smoke test | passes | met: top_smoke 33 of 33 checks on the `synth_ecp5` netlist | clean clone of 6945adc, `make netlist-smoke` |
 | Four-state Icarus run | no unknown control output after reset | met: top_smoke 33 of 33 checks, 0 of 1115 control output samples unknown | clean clone of 6945adc, `make fourstate` |
 | Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | met: top_full, full_tolerance (sensors at +-1000 ppm), full_restart (clock restarts in the blanking and in the active rows) and full_stops (two losses and rejoins over seven frames) pass every check and match every line; 30.0000 frames per second on every output; a merging camera moves 166.85 MB/s with CS# low 63.0 % of the frame (usable 210 MB/s); lag 5.04 to 6.97 lines over all merged frames (limit 32, window 3.03 to 10.02); SOF skew 0 | clean clone of 6945adc, `make full`, `runs/full` |
-| CI | about 20 minutes | met: 15.8 minutes, 18 of 18 steps, with two full-size runs and a place and route beside it | clean clone of 6f43b66 |
+| CI | about 20 minutes | met: 14.4 minutes, 18 of 18 steps, top_cut_row0 reported as a listed miss | clean clone of f5405b1 |
 
 ## Known issues
 
