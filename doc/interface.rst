@@ -406,10 +406,11 @@ Global registers
    * - 0x0001
      - HUB_VERSION
      - RO
-     - 0x0100
+     - 0x0101
      - -
      - [15:8] major and [7:0] minor release of the loaded image (0x0100 is
-       release 1.0)
+       release 1.0, 0x0101 the image that adds the output framer's cut-row
+       fix)
    * - 0x0002
      - RESET_CONTROL
      - RW

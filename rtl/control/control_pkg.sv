@@ -3,7 +3,7 @@ package control_pkg;
 
     // IDENTIFICATION
     localparam logic [15:0] HUB_ID      = 16'h4844;
-    localparam logic [15:0] HUB_VERSION = 16'h0100;
+    localparam logic [15:0] HUB_VERSION = 16'h0101;
 
     // Writing any other value to RELOAD does nothing
     localparam logic [15:0] RELOAD_KEY = 16'h5244;

@@ -64,6 +64,7 @@ module output_framer
     // writer picks the slot and its free flag from registers.
     logic        input_open;
     logic [9:0]  input_row;
+    logic        merged_before;
     logic        pixel_valid, pixel_new_row, pixel_last_col;
     logic [11:0] pixel_data;
     logic [9:0]  pixel_row;
@@ -72,13 +73,15 @@ module output_framer
         if (merge_reset || pix_in_reset) begin
             input_open     <= 1'b0;
             input_row      <= '0;
+            merged_before  <= 1'b0;
             pixel_valid    <= 1'b0;
             pixel_new_row  <= 1'b0;
             pixel_last_col <= 1'b0;
             pixel_data     <= '0;
             pixel_row      <= '0;
         end else begin
-            pixel_valid <= d_valid;
+            pixel_valid   <= d_valid;
+            merged_before <= camera_merged;
             if (d_valid) begin
                 input_open     <= !d_last_col;
                 input_row      <= d_row;
@@ -86,6 +89,11 @@ module output_framer
                 pixel_last_col <= d_last_col;
                 pixel_data     <= d;
                 pixel_row      <= d_row;
+            end else if (camera_merged && !merged_before) begin
+                // A row cut by a loss never ends, and the next merge period starts
+                // at row 0, which may be the cut row's number. Close it on entry to
+                // MERGE, when no pixel of the camera is in flight.
+                input_open <= 1'b0;
             end
         end
     end

@@ -60,10 +60,7 @@ ABANDON_PLANS = {
 # Outputs of a run that the framer is known to get wrong, with the place of the first
 # wrong word. They must keep failing there: an output that passes, or fails elsewhere,
 # fails the run, so the list is corrected when the framer changes.
-LISTED_MISSES = {
-    ("abandon", 3): ("frame 4 line 1", "a row 0 cut in mid-row stays open, so the next row 0 "
-                     "continues it, its count is wrong and the first merged frame after the loss is gray"),
-}
+LISTED_MISSES = {}
 
 # LAG WINDOW
 # Full-width rows arrive as the lane delivers them: the first q of row y reaches the
