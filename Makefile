@@ -182,7 +182,7 @@ test-flow:
 # Each case is one Verilator process on one core, all four side by side.
 # FULL_THREADS builds the simulation with that many threads per case.
 FULL := $(BUILD)/full
-FULL_CASES := top_full full_tolerance full_stops full_restart
+FULL_CASES := top_full full_tolerance full_stops full_restart full_cut_row0
 FULL_THREADS ?= 1
 
 .PHONY: full full-report

@@ -13,10 +13,15 @@ RATE_TOLERANCE = 100e-6
 LINE_US = 1650 / 49.5
 LAG_LIMIT = 32.0
 
+# Status field of an output sync code
+STATUS_LIVE = 0
+STATUS_REJOINING = 2
+
 
 def parse_log(path):
     """Last figures of every MEASURE kind and camera, the closing line and the failed checks."""
     measures, failures, errors = {}, [], []
+    measures["frame_state"] = []
     closing = None
     for number, line in enumerate(path.read_text(errors="replace").splitlines(), start=1):
         line = line.strip()
@@ -30,6 +35,13 @@ def parse_log(path):
                     continue
                 fields[found[1]] = float(found[2])
             camera = int(fields.pop("camera")) if "camera" in fields else None
+            if words[1] == "frame_state":
+                if set(fields) != {"frame", "status", "merged"} or camera is None:
+                    errors.append(f"{path}:{number}: frame_state line without camera, frame, status and merged")
+                else:
+                    measures["frame_state"].append((camera, int(fields["frame"]), int(fields["status"]),
+                                                    int(fields["merged"])))
+                continue
             measures[(words[1], camera)] = fields
         elif line.startswith("FAIL "):
             failures.append(line[5:])
@@ -51,6 +63,55 @@ def newest_run(runs, case):
     folders = sorted(runs.glob(f"{case}-verilator-*"), key=lambda folder: (folder / "sim.log").stat().st_mtime
                      if (folder / "sim.log").exists() else 0)
     return folders[-1] if folders else None
+
+
+def rejoin_rows(case, camera, states):
+    """Every stretch of gray output frames, from the start or after a loss, and where the camera is live again.
+
+    A gray frame with rejoining status follows the first complete sensor frame, so that frame is the first
+    complete one, and the camera must send a merged frame within three frames of it.
+    """
+    problems, rows = [], []
+    frames = sorted((frame, status, merged) for number, frame, status, merged in states if number == camera)
+    if not frames:
+        return [f"{case}: camera {camera} has no frame_state lines"], rows
+    live = [status == STATUS_LIVE or merged == 1 for _, status, merged in frames]
+    index = 0
+    while index < len(frames):
+        if live[index]:
+            index += 1
+            continue
+        gray_from = frames[index][0]
+        start = index
+        while index < len(frames) and not live[index]:
+            index += 1
+        rejoining = [frame for frame, status, merged in frames[start:index] if status == STATUS_REJOINING]
+        first_complete = rejoining[0] - 1 if rejoining else None
+        cause = "start" if start == 0 else "loss"
+        if index == len(frames):
+            last = frames[-1][0]
+            if first_complete is not None and last >= first_complete + 2:
+                problems.append(f"{case}: camera {camera} not live by frame {last}, first complete frame {first_complete}")
+                rows.append((case, f"rejoin {camera}", f"{cause}, gray from frame {gray_from}, first complete frame "
+                             f"{first_complete}, not live by frame {last}", "miss"))
+            else:
+                rows.append((case, f"rejoin {camera}", f"{cause}, gray from frame {gray_from} to the last frame {last}",
+                             "run ends first"))
+            break
+        live_from = frames[index][0]
+        if first_complete is None:
+            problems.append(f"{case}: camera {camera} live again in frame {live_from} without a rejoining frame")
+            rows.append((case, f"rejoin {camera}", f"{cause}, gray from frame {gray_from}, live from frame {live_from} "
+                         "with no rejoining frame", "miss"))
+            continue
+        ok = live_from - first_complete <= 2
+        rows.append((case, f"rejoin {camera}", f"{cause}, gray from frame {gray_from}, first complete frame "
+                     f"{first_complete}, live from frame {live_from} ({live_from - first_complete + 1} frames)",
+                     "" if ok else "later than three frames"))
+        if not ok:
+            problems.append(f"{case}: camera {camera} live {live_from - first_complete + 1} frames after its first "
+                            "complete frame")
+    return problems, rows
 
 
 def report_case(runs, case, window):
@@ -120,6 +181,15 @@ def report_case(runs, case, window):
                 problems.append(f"{case}: camera {camera} output differs from the model")
         else:
             problems.append(f"{case}: camera {camera} has no output figures")
+
+        cut = measures.get(("cut_rows", camera), {})
+        if cut.get("closed", 0) > 0:
+            rows.append((case, f"cut rows {camera}", f"{cut['closed']:.0f} rows left open by a loss and closed on "
+                         "entry to MERGE", ""))
+
+        camera_problems, camera_rows = rejoin_rows(case, camera, measures["frame_state"])
+        problems += camera_problems
+        rows += camera_rows
 
     alignment = measures.get(("alignment", None), {})
     if alignment.get("frames", 0) > 0:

@@ -327,6 +327,28 @@ module tb_top;
             previous_sof = sof_time_ps[n];
         end
 
+        // Each output frame's status and merged flag, printed once the
+        // next frame starts or the run ends
+        int         held_frame = -1;
+        logic [1:0] held_status;
+        logic       held_merged;
+
+        always @(line_number[n]) begin
+            if (frame_number[n] != held_frame) begin
+                if (held_frame >= 0) print_frame_state();
+                held_frame = frame_number[n];
+            end
+            held_status = frame_status[n];
+            held_merged = frame_merged[n];
+        end
+
+        always @(posedge run_end) if (held_frame >= 0) print_frame_state();
+
+        task automatic print_frame_state();
+            $display("MEASURE frame_state camera=%0d frame=%0d status=%0d merged=%0d", n, held_frame, held_status,
+                     held_merged);
+        endtask
+
         always @(negedge ram_cs_n[n]) select_fall_ps[n] = now_ps();
         always @(posedge ram_cs_n[n]) if (select_fall_ps[n] > 0) select_low_ps[n] += now_ps() - select_fall_ps[n];
 
@@ -399,6 +421,23 @@ module tb_top;
         end
     end
 
+    // A row that a loss left open and that the output framer closes when
+    // its camera enters MERGE again, counted to show that a case cut a row
+`ifdef VERILATOR
+`ifndef NETLIST
+    int cut_rows_closed [CAMERAS];
+
+    for (genvar n = 0; n < CAMERAS; n++) begin : cut_row_probe
+        always @(posedge dut.merge_clock)
+            if (!dut.merge_reset && dut.core.framer[n].link_framer.input_open &&
+                    !dut.core.framer[n].link_framer.d_valid && dut.core.framer[n].link_framer.camera_merged &&
+                    !dut.core.framer[n].link_framer.merged_before)
+                cut_rows_closed[n]++;
+    end
+`define CUT_ROW_PROBE
+`endif
+`endif
+
     // Every figure is printed on one line of key=value fields for the
     // full-size report.
     task automatic print_measurements();
@@ -424,6 +463,9 @@ module tb_top;
                 $display("MEASURE lag camera=%0d lines=0 unpaired=%0d", n, lag_unpaired[n]);
             $display("MEASURE output camera=%0d matched=%0d mismatched=%0d missing=%0d", n, matched[n], mismatched[n],
                      missing[n]);
+`ifdef CUT_ROW_PROBE
+            $display("MEASURE cut_rows camera=%0d closed=%0d", n, cut_rows_closed[n]);
+`endif
         end
         $display("MEASURE alignment frames=%0d worst_skew_ns=%0.3f", sof_compared, worst_sof_skew_ps / 1000.0);
         if (flash_commands > 0)
