@@ -179,7 +179,7 @@ test-flow:
 	python3 flow/flow_selftest.py
 
 # FULL-SIZE RUNS
-# Each case is one Verilator process on one core, all four side by side.
+# Each case is one Verilator process on one core, all five side by side.
 # FULL_THREADS builds the simulation with that many threads per case.
 FULL := $(BUILD)/full
 FULL_CASES := top_full full_tolerance full_stops full_restart full_cut_row0
@@ -193,7 +193,7 @@ full:
 	done
 	mkdir -p $(FULL)
 	for name in $(FULL_CASES); do python3 -m model.vectors tests/cases/$$name.json $(FULL)/$$name || exit 1; done
-	status=0; tb/top/run.sh $(addprefix $(FULL)/,$(FULL_CASES)) --out $(FULL)/runs --build full --jobs 4 \
+	status=0; tb/top/run.sh $(addprefix $(FULL)/,$(FULL_CASES)) --out $(FULL)/runs --build full --jobs 5 \
 	    --threads $(FULL_THREADS) --plusarg +progress || status=$$?; \
 	python3 flow/full_report.py --runs $(FULL)/runs $(FULL_CASES) | tee $(FULL)/report.txt && exit $$status
 
