@@ -27,3 +27,7 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/link/output_framer.sv" -match "*row_index
 
 // The power-up flag starts at zero in the bitstream and is never reset afterwards
 lint_off -rule PROCASSINIT -file "rtl/memory/hyperram_controller.sv" -match "*powered*"
+
+// The block RAM output register of async_fifo is a synthesis choice, and
+// simulation models both read paths with the same two stages
+lint_off -rule UNUSEDPARAM -file "rtl/common/async_fifo.sv" -match "*RAM_OUTPUT_REGISTER*"

@@ -214,7 +214,7 @@ module frame_store (
     logic        write_out_valid, write_out_ready;
     logic [25:0] write_out_data;
 
-    async_fifo #(.WIDTH(26), .DEPTH_LOG2(9)) write_fifo (
+    async_fifo #(.WIDTH(26), .DEPTH_LOG2(9), .RAM_OUTPUT_REGISTER(1)) write_fifo (
         .write_clock(merge_clock), .write_reset(merge_reset),
         .write_valid(stage_valid && mem_open), .write_ready(write_fifo_ready), .write_data(stage_word),
         .write_level(),

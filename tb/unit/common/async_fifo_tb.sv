@@ -39,6 +39,7 @@ module async_fifo_tb;
   int write_resets = 0, read_resets = 0;
   int write_reopens = 0, read_reopens = 0, first_cycle_writes = 0, first_cycle_reads = 0;
   int full_seen = 0, empty_seen = 0;
+  int streaming_edges = 0, gaps = 0, ready_run = 0, level_before = 0;
 
   // far-side edge counts since each reset was asserted
   int write_edges_since_read_reset = 1000, read_edges_since_write_reset = 1000;
@@ -162,6 +163,20 @@ module async_fifo_tb;
       read_waiting_edges++;
       if (read_waiting_edges == read_reopen_edges) fail("read port did not reopen after both resets ended");
     end else read_waiting_edges = 0;
+
+    // THROUGHPUT
+    // A reader that has taken a word on each of the last four edges, with at
+    // least six words left behind the last one, finds a word on this edge too.
+    // A write reset short enough to fall between two read edges is left out.
+    if (!either_reset && read_edges_since_write_reset > 4 && ready_run >= 4 && level_before >= 7) begin
+      streaming_edges++;
+      if (!read_valid) begin
+        gaps++;
+        fail($sformatf("no word offered while streaming, level %0d", level_before));
+      end
+    end
+    ready_run = (read_valid && read_ready && !either_reset) ? ready_run + 1 : 0;
+    level_before = read_level;
 
     // accept and compare
     if (read_valid && read_ready && !read_reset) begin
@@ -351,11 +366,13 @@ module async_fifo_tb;
              words_written, words_read, words_dropped, stale_reads);
     $display("write resets %0d, read resets %0d, reopens %0d/%0d, first-cycle accesses %0d/%0d",
              write_resets, read_resets, write_reopens, read_reopens, first_cycle_writes, first_cycle_reads);
+    $display("streaming edges %0d, gaps %0d", streaming_edges, gaps);
     $display("first cycle after own reset: writes offered %0d of %0d, reads offered %0d of %0d",
              write_first_offers, write_releases, read_first_offers, read_releases);
     if (write_releases < 14 || read_releases < 14) fail("fewer releases than resets");
     if (words_read < 2000) fail("too little traffic");
     if (full_seen < 3 || empty_seen < 5) fail("fill and drain checks did not all run");
+    if (streaming_edges < 100) fail("too few streaming edges to judge throughput");
     if (write_reopens < 18 || read_reopens < 18) fail("fewer reopens than resets");
     if (errors == 0) $display("TEST PASSED");
     else $display("TEST FAILED: %0d errors", errors);

@@ -59,9 +59,12 @@ if compile async_fifo async_fifo_tb; then
     run fifo_short_reset_fast_write async_fifo +write_period_ps=6730 +read_period_ps=11100 +seed=5 +short_resets=1
     run fifo_short_reset_fast_read async_fifo +write_period_ps=11100 +read_period_ps=6730 +seed=6 +short_resets=1
     run fifo_exact_depth async_fifo +write_period_ps=6730 +read_period_ps=11100 +seed=8 +exact_depth=1
+    run fifo_slow_read async_fifo +write_period_ps=6730 +read_period_ps=67300 +seed=9
 fi
-compile async_fifo_512 async_fifo_tb -Pasync_fifo_tb.DEPTH_LOG2=9 \
-    && run fifo_depth_512 async_fifo_512 +write_period_ps=6730 +read_period_ps=11100 +seed=7
+if compile async_fifo_512 async_fifo_tb -Pasync_fifo_tb.DEPTH_LOG2=9; then
+    run fifo_depth_512 async_fifo_512 +write_period_ps=6730 +read_period_ps=11100 +seed=7
+    run fifo_depth_512_slow_read async_fifo_512 +write_period_ps=6730 +read_period_ps=67300 +seed=10
+fi
 
 # HANDSHAKE
 if compile handshake_sync handshake_sync_tb; then
