@@ -48,6 +48,18 @@ module frame_store_streams (
 
     typedef enum logic [1:0] {WRITE, READ0, READ1, NONE} grant_t;
 
+    // MERGE SIDE CLOSED
+    // The synchronized merge reset is registered once more next to the
+    // blocks that it stops. The abort then starts a cycle after mem_ready
+    // falls and ends with the edge that raises it again, long before the
+    // merge side reopens its ports.
+    logic closed;
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) closed <= 1'b1;
+        else           closed <= merge_closed;
+    end
+
     // LINE SIZE
     logic [10:0] line_bytes;
     logic [9:0]  line_words;
@@ -80,7 +92,7 @@ module frame_store_streams (
 
     always_ff @(posedge mem_clock or posedge mem_reset) begin
         if (mem_reset)         input_valid <= 1'b0;
-        else if (merge_closed) input_valid <= 1'b0;
+        else if (closed)       input_valid <= 1'b0;
         else if (write_ready)  input_valid <= write_valid;
     end
 
@@ -89,7 +101,7 @@ module frame_store_streams (
     end
 
     skid_buffer #(.WIDTH(26)) write_input (
-        .clock(mem_clock), .reset(mem_reset), .flush(merge_closed),
+        .clock(mem_clock), .reset(mem_reset), .flush(closed),
         .in_valid(input_valid), .in_ready(input_ready), .in_data(input_data),
         .out_valid(word_valid), .out_ready(word_ready), .out_data(word_data));
 
@@ -172,10 +184,10 @@ module frame_store_streams (
         closing_empty  = 1'b0;
         close_line_end = 1'b0;
 
-        if (!merge_closed && fill_index[7]) begin
+        if (!closed && fill_index[7]) begin
             close_half     = 1'b1;
             close_line_end = line_ending && held_count == 2'd0;
-        end else if (!merge_closed && !fill_full) begin
+        end else if (!closed && !fill_full) begin
             if (held_count == 2'd2) begin
                 buffer_write = 1'b1;
             end else if (line_break) begin
@@ -204,7 +216,10 @@ module frame_store_streams (
         if (word_ready)
             held_bytes <= held_count == 2'd0 ? payload[23:8] : {payload[15:8], payload[23:16]};
 
-        if (word_ready && is_command)
+        // A command waiting between lines loads its address before it is
+        // taken, so the load does not wait for the take decision. Between
+        // lines the half being filled holds no word, and no half closes.
+        if (word_valid && is_command && !line_open)
             burst_address <= {payload[11:0], 10'd0};
         else if (close_half)
             burst_address <= burst_address + 22'd128;
@@ -273,7 +288,7 @@ module frame_store_streams (
             // ABORT
             // Closed halves are dropped, and the assembler restarts on the
             // half that follows a write burst still in flight.
-            if (merge_closed) begin
+            if (closed) begin
                 held_count  <= '0;
                 line_open   <= 1'b0;
                 line_ending <= 1'b0;
@@ -299,8 +314,8 @@ module frame_store_streams (
     logic [1:0][15:0] port_held;
     logic [1:0]       port_room;
 
-    assign command0_ready = !merge_closed && !port_active[0];
-    assign command1_ready = !merge_closed && !port_active[1];
+    assign command0_ready = !closed && !port_active[0];
+    assign command1_ready = !closed && !port_active[1];
 
     // UNPACKER
     logic        unpack, unpack_port;
@@ -312,7 +327,7 @@ module frame_store_streams (
 
     always_comb begin
         unpack_port  = granted == READ1;
-        unpack       = read_valid && (granted == READ0 || granted == READ1) && !cancelled && !merge_closed;
+        unpack       = read_valid && (granted == READ0 || granted == READ1) && !cancelled && !closed;
         held_now     = port_held_count[unpack_port];
         held_word    = port_held[unpack_port];
         take         = port_final_word[unpack_port] && line_odd ? 2'd1 : 2'd2;
@@ -392,7 +407,7 @@ module frame_store_streams (
         if (mem_reset)
             written_step <= 2'd0;
         else
-            written_step <= merge_closed ? 2'd0
+            written_step <= closed ? 2'd0
                           : 2'(write_burst_done && half_line_end[send_half] && !cancelled)
                           + 2'(close_half && closing_empty);
     end
@@ -472,7 +487,7 @@ module frame_store_streams (
             if (write_fetch) send_index <= send_index + 1'b1;
 
             // choice, request and grant
-            if (pending == NONE && !busy && !merge_closed) pending <= choice;
+            if (pending == NONE && !busy && !closed) pending <= choice;
 
             if (pending != NONE && !armed) armed <= 1'b1;
 
@@ -521,7 +536,7 @@ module frame_store_streams (
 
             // ABORT
             // The burst in flight runs to its end with its data ignored.
-            if (merge_closed) begin
+            if (closed) begin
                 pending       <= NONE;
                 armed         <= 1'b0;
                 port_active   <= '0;

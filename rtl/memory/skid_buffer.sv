@@ -16,22 +16,26 @@ module skid_buffer #(
 );
 
     logic [WIDTH-1:0] head, tail;
-    logic [1:0]       count;
+    logic [1:0]       count, count_next;
     logic             push, pop;
+    logic             room, filled;          // count != 2 and count != 0, kept as flops
 
-    assign in_ready  = count != 2'd2;
-    assign out_valid = count != 2'd0;
-    assign out_data  = head;
-    assign push      = in_valid && in_ready;
-    assign pop       = out_valid && out_ready;
+    assign in_ready   = room;
+    assign out_valid  = filled;
+    assign out_data   = head;
+    assign push       = in_valid && in_ready;
+    assign pop        = out_valid && out_ready;
+    assign count_next = flush ? 2'd0 : count + {1'b0, push} - {1'b0, pop};
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            count <= '0;
-        end else if (flush) begin
-            count <= '0;
+            count  <= '0;
+            room   <= 1'b1;
+            filled <= 1'b0;
         end else begin
-            count <= count + {1'b0, push} - {1'b0, pop};
+            count  <= count_next;
+            room   <= count_next != 2'd2;
+            filled <= count_next != 2'd0;
         end
     end
 
