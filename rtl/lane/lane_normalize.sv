@@ -35,20 +35,28 @@ module lane_normalize
     assign age[MIDDLE] = in_params.ranking.middle_age;
     assign age[SHORT]  = in_params.ranking.short_age;
 
+    param_set_t [2:0] ranked_set;
+    logic [11:0]      ranked_z [3];
+    logic [11:0]      ranked_zb [3];
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            case (age[k])
+                2'd0:    begin ranked_set[k] = in_params.exposure[0]; ranked_z[k] = in_z[0]; end
+                2'd1:    begin ranked_set[k] = in_params.exposure[1]; ranked_z[k] = in_z[1]; end
+                default: begin ranked_set[k] = in_params.exposure[2]; ranked_z[k] = in_z[2]; end
+            endcase
+            ranked_zb[k] = (ranked_z[k] > ranked_set[k].black) ? ranked_z[k] - ranked_set[k].black : 12'd0;
+        end
+    end
+
     always_ff @(posedge clock) begin
         rank_slot <= in_slot;
         rank_k2   <= in_params.merge.deghost_k2;
         for (int k = 0; k < 3; k++) begin
-            param_set_t set;
-            logic [11:0] z;
-            case (age[k])
-                2'd0:    begin set = in_params.exposure[0]; z = in_z[0]; end
-                2'd1:    begin set = in_params.exposure[1]; z = in_z[1]; end
-                default: begin set = in_params.exposure[2]; z = in_z[2]; end
-            endcase
-            rank_set[k] <= set;
-            rank_z[k]   <= z;
-            rank_zb[k]  <= (z > set.black) ? z - set.black : 12'd0;
+            rank_set[k] <= ranked_set[k];
+            rank_z[k]   <= ranked_z[k];
+            rank_zb[k]  <= ranked_zb[k];
         end
         if (reset)
             rank_slot.valid <= 1'b0;
@@ -86,20 +94,32 @@ module lane_normalize
     end
 
     slot_t        read_slot;
-    logic [11:0]  read_zb_middle;
     logic [3:0][15:0] table_a;   // indexed by {camera, copy}
     logic [3:0][15:0] table_b;
 
-    logic [1:0][11:0] a_address;   // by camera
-    logic [1:0][11:0] b_address;
+    // TABLE PORTS
+    // While the rank stage holds a pixel of a camera, both copies of that
+    // camera are read at its short exposure on port A and its long one on
+    // port B. Otherwise port A carries the held host write and port B reads
+    // the middle exposure of the pixel that has moved on to the read stage.
+    // Each copy gets these addresses and its write enable from flops of its
+    // own, loaded a cycle ahead from the values that the rank stage and the
+    // write hold take at the same edge, so no table pin sees logic. The lane
+    // testbench checks them against the rank stage and the hold every cycle.
+    logic [1:0]  here_next;          // the rank stage will hold a pixel of camera c
+    logic        hold_valid_next, hold_camera_next, hold_copy_next;
+    logic [11:0] hold_index_next;
 
     always_comb begin
-        for (int c = 0; c < 2; c++) begin
-            logic rank_here;
-            rank_here    = rank_slot.valid && rank_slot.camera == c[0];
-            a_address[c] = rank_here ? rank_zb[SHORT] : hold_index;
-            b_address[c] = rank_here ? rank_zb[LONG]  : read_zb_middle;
-        end
+        for (int c = 0; c < 2; c++)
+            here_next[c] = !reset && in_slot.valid && in_slot.camera == c[0];
+        if (reset)                                         hold_valid_next = 1'b0;
+        else if (table_write_valid && table_write_ready)   hold_valid_next = 1'b1;
+        else if (hold_write)                               hold_valid_next = 1'b0;
+        else                                               hold_valid_next = hold_valid;
+        hold_camera_next = table_write_valid && table_write_ready ? table_write_camera : hold_camera;
+        hold_copy_next   = table_write_valid && table_write_ready ? table_write_copy : hold_copy;
+        hold_index_next  = table_write_valid && table_write_ready ? table_write_index : hold_index;
     end
 
     for (genvar table_index = 0; table_index < 4; table_index++) begin : response_tables
@@ -108,16 +128,25 @@ module lane_normalize
 
         logic [15:0] a_data;
         logic [15:0] b_data;
+        logic [11:0] port_a_address, port_b_address;
+        logic        port_write;
+
+        always_ff @(posedge clock) begin
+            port_a_address <= here_next[CAMERA] ? ranked_zb[SHORT] : hold_index_next;
+            port_b_address <= here_next[CAMERA] ? ranked_zb[LONG] : rank_zb[MIDDLE];
+            port_write     <= hold_valid_next && !here_next[hold_camera_next]
+                           && hold_camera_next == CAMERA[0] && hold_copy_next == COPY[0];
+        end
 
         lane_table_ram #(
             .INIT_FILE({TABLE_DIRECTORY, "default_response.hex"})
         ) response (
             .clock        (clock),
-            .a_write      (hold_write && hold_camera == CAMERA[0] && hold_copy == COPY[0]),
-            .a_address    (a_address[CAMERA]),
+            .a_write      (port_write),
+            .a_address    (port_a_address),
             .a_write_data (hold_data),
             .a_read_data  (a_data),
-            .b_address    (b_address[CAMERA]),
+            .b_address    (port_b_address),
             .b_read_data  (b_data)
         );
 
@@ -136,7 +165,6 @@ module lane_normalize
     always_ff @(posedge clock) begin
         read_slot      <= rank_slot;
         read_k2        <= rank_k2;
-        read_zb_middle <= rank_zb[MIDDLE];
         for (int k = 0; k < 3; k++) begin
             read_set[k]       <= rank_set[k];
             read_low[k]       <= $signed({1'b0, rank_zb[k]}) - $signed({1'b0, rank_set[k].hat_low});
@@ -233,7 +261,7 @@ module lane_normalize
     slot_t              index_slot;
     logic signed [15:0] index_k2;
     logic signed [15:0] index_x [3];
-    logic signed [16:0] index_difference [3];
+    logic [16:0]        index_magnitude [3];   // |gain - noise|, straight into the table address
     logic signed [15:0] index_larger [3];
     logic [8:0]         index_h [3];
     logic               index_saturated [3];
@@ -247,7 +275,8 @@ module lane_normalize
             index_h[k]          <= term_h[k];
             index_saturated[k]  <= term_saturated[k];
             index_black[k]      <= term_black[k];
-            index_difference[k] <= 17'(term_gain[k]) - 17'(term_noise[k]);
+            index_magnitude[k]  <= (term_gain[k] > term_noise[k]) ? 17'(17'(term_gain[k]) - 17'(term_noise[k]))
+                                                                  : 17'(17'(term_noise[k]) - 17'(term_gain[k]));
             index_larger[k]     <= (term_gain[k] > term_noise[k]) ? term_gain[k] : term_noise[k];
         end
         if (reset)
@@ -259,12 +288,8 @@ module lane_normalize
     logic [9:0] lns_value [3];
 
     for (genvar k = 0; k < 3; k++) begin : lns_index
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [16:0] magnitude;
-        /* verilator lint_on UNUSEDSIGNAL */
-        assign magnitude      = index_difference[k][16] ? 17'(-index_difference[k]) : 17'(index_difference[k]);
-        assign lns_address[k] = magnitude[13:4];
-        assign lns_far[k]     = |magnitude[16:14];
+        assign lns_address[k] = index_magnitude[k][13:4];
+        assign lns_far[k]     = |index_magnitude[k][16:14];
     end
 
     lane_rom #(.WIDTH(10), .INIT_FILE({TABLE_DIRECTORY, "lns_add.hex"})) lns_first (

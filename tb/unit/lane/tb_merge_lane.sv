@@ -305,6 +305,46 @@ module tb_merge_lane
         end
     end
 
+    // TABLE PORT COPIES
+    // The response tables take their addresses and write enables from flops
+    // loaded a cycle ahead. Each must equal, in every cycle, what the rank
+    // stage and the write hold ask for.
+    int port_mismatches = 0, port_checks = 0;
+    logic [11:0] middle_before;
+    logic        started = 1'b0;
+
+    always @(posedge clock) begin
+        middle_before <= dut.normalize.rank_zb[2'd1];
+        started       <= 1'b1;
+    end
+
+    for (genvar t = 0; t < 4; t++) begin : port_copies
+        always @(negedge clock) begin
+            logic        here;
+            logic [11:0] want_a, want_b;
+            logic        want_write;
+            here       = dut.normalize.rank_slot.valid && dut.normalize.rank_slot.camera == 1'(t / 2);
+            want_a     = here ? dut.normalize.rank_zb[2'd2] : dut.normalize.hold_index;
+            want_b     = here ? dut.normalize.rank_zb[2'd0] : middle_before;
+            want_write = dut.normalize.hold_write && dut.normalize.hold_camera == 1'(t / 2)
+                      && dut.normalize.hold_copy == 1'(t % 2);
+            if (started && !reset && tables_loaded) begin
+                port_checks++;
+                if (dut.normalize.response_tables[t].port_write !== want_write
+                        || dut.normalize.response_tables[t].port_a_address !== want_a
+                        || dut.normalize.response_tables[t].port_b_address !== want_b) begin
+                    port_mismatches++;
+                    errors++;
+                    if (port_mismatches <= 5)
+                        $display("table %0d ports: write %b a %03h b %03h, expected %b %03h %03h", t,
+                                 dut.normalize.response_tables[t].port_write,
+                                 dut.normalize.response_tables[t].port_a_address,
+                                 dut.normalize.response_tables[t].port_b_address, want_write, want_a, want_b);
+                end
+            end
+        end
+    end
+
     // RUN
     initial begin
         int drain;
@@ -356,6 +396,7 @@ module tb_merge_lane
 
         if (errors != 0)
             $fatal(1, "FAIL: %0d errors", errors);
+        $display("table port copies: %0d checks, %0d mismatches", port_checks, port_mismatches);
         $display("PASS: %0d and %0d pixels match", received[0], received[1]);
         $finish;
     end
