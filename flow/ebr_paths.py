@@ -17,8 +17,9 @@ GROUPS = [("CE", re.compile(r"^CE[AB]$")), ("OCE", re.compile(r"^OCE[AB]$")), ("
           ("AD", re.compile(r"^AD[AB]\d+$")), ("DI", re.compile(r"^DI[AB]\d+$")), ("RST", re.compile(r"^RST[AB]$")),
           ("CS", re.compile(r"^CS[AB]\d$"))]
 
-# A pin is flagged when its path holds more than one LUT, or when its routed
-# delay with setup comes within MARGIN of the clock period.
+# A pin is flagged when its path holds more than one logic cell (LUTs and
+# carry cells), or when its routed delay with setup comes within MARGIN of the
+# clock period.
 MARGIN = 0.15
 LEVELS = 1
 
@@ -31,7 +32,7 @@ def pin_group(port):
 
 
 def trace_back(pin, domain, arrival, driver, arcs_back, launch_of, cells):
-    """Worst path into a pin: launching register, LUT count, longest wire and the wire into the pin."""
+    """Worst path into a pin: launching register, logic cells, longest wire and the wire into the pin."""
     levels, longest, last, steps = 0, 0.0, None, 0
     while pin not in launch_of and steps < 10000:
         steps += 1
@@ -62,7 +63,7 @@ def kind_of(ram):
 
 
 def summary(paths):
-    """Worst row of each block RAM kind and pin group over several runs, with the LUT count range."""
+    """Worst row of each block RAM kind and pin group over several runs, with the range of logic cells."""
     worst, levels, missing = {}, defaultdict(set), []
     for path in paths:
         if not path.exists():
@@ -75,7 +76,7 @@ def summary(paths):
             share = row["delay"] / row["period"]
             if key not in worst or share > worst[key][0]:
                 worst[key] = (share, row, path.stem)
-    print(f"{'Block RAM':<58} {'Pins':<4} {'Clock':<12} {'LUTs':>5} {'Delay':>6} {'Share':>6}  Worst run")
+    print(f"{'Block RAM':<58} {'Pins':<4} {'Clock':<12} {'Cells':>5} {'Delay':>6} {'Share':>6}  Worst run")
     for (kind, group), (share, row, run) in sorted(worst.items(), key=lambda item: -item[1][0]):
         found = sorted(levels[(kind, group)])
         span = "-" if not found else (f"{found[0]}" if found[0] == found[-1] else f"{found[0]}-{found[-1]}")
@@ -193,7 +194,7 @@ def main(argv=None):
                     key=lambda row: (row["delay"] / row["period"]), reverse=True)
     flagged = 0
     print(f"Block RAM pins of {args.routed}")
-    print(f"{'Block RAM':<58} {'Pins':<4} {'Clock':<13} {'Delay':>6} {'Share':>6} {'LUTs':>4} {'Wire':>5} {'Last':>5} "
+    print(f"{'Block RAM':<58} {'Pins':<4} {'Clock':<13} {'Delay':>6} {'Share':>6} {'Cells':>5} {'Wire':>5} {'Last':>5} "
           f"{'Flag':<6} Worst pin, source")
     for row in listed:
         share = row["delay"] / row["period"]
@@ -205,13 +206,13 @@ def main(argv=None):
         flagged += bool(flags)
         if not (flags or args.all):
             continue
-        levels = f"{row['levels']:>4}" if row["levels"] is not None else f"{'-':>4}"
+        levels = f"{row['levels']:>5}" if row["levels"] is not None else f"{'-':>5}"
         longest = f"{row['longest']:5.2f}" if row["longest"] is not None else f"{'-':>5}"
         last = f"{row['last']:5.2f}" if row["last"] is not None else f"{'-':>5}"
         print(f"{row['ram']:<58} {row['group']:<4} {row['clock']:<13} {row['delay']:6.2f} {share:6.1%} {levels} "
               f"{longest} {last} {','.join(flags) or '-':<6} {row['pin']} {row['source']}")
     print(f"{len(rams)} block RAMs, {len(rows)} input pin groups, {flagged} flagged "
-          f"(more than {LEVELS} LUT or within {MARGIN:.0%} of the period)")
+          f"(more than {LEVELS} logic cell or within {MARGIN:.0%} of the period)")
 
     if args.json_out:
         args.json_out.write_text(json.dumps({"rows": listed, "errors": errors}, indent=1))
