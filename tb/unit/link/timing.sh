@@ -2,8 +2,8 @@
 # Out-of-context timing of the link units on LFE5U-85F-8 CABGA554.
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/link/timing
 SEED=${SEED:-1}
+OUT=$ROOT/build/link/timing/seed$SEED
 mkdir -p "$OUT"
 cd "$OUT" || exit 1
 export TMPDIR=/tmp
@@ -20,7 +20,7 @@ run() {
         echo "ctx.addClock(\"${clock%%:*}\", ${clock##*:})" >> "${unit}_clocks.py"
     done
 
-    yosys -q -l "${unit}_yosys.log" -p "read_slang $COMMON $sources --top $unit; synth_ecp5 -nowidelut -top $unit -json $unit.json; tee -q -o ${unit}_stat.txt stat" \
+    yosys -q -l "${unit}_yosys.log" -p "read_slang $ROOT/flow/ecp5_cells.sv $COMMON $sources --top $unit; synth_ecp5 -nowidelut -top $unit -json $unit.json; tee -q -o ${unit}_stat.txt stat" \
         || { echo "FAIL $unit: yosys"; status=1; return; }
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$SEED" \
         --json "$unit.json" --pre-pack "${unit}_clocks.py" --log "${unit}_pnr_seed$SEED.log" > /dev/null 2>&1
