@@ -18,7 +18,7 @@ SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
     test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
-    test-planted test-top test-flow
+    test-planted test-top test-flow ram-pins ebr-paths
 
 all: lint pinplan synth
 
@@ -54,6 +54,17 @@ pnr: $(BUILD)/synth/gangtok_hdr.json
 	    | tee $(SEED_DIR)/crossings.txt || status=1; \
 	python3 flow/utilization.py --nextpnr $(SEED_DIR)/report.json | tee $(SEED_DIR)/utilization.txt || status=1; \
 	exit $$status
+
+# Every control pin of every block RAM must come straight from a flop or a
+# constant, so that no placement can put logic between them.
+ram-pins: $(BUILD)/synth/gangtok_hdr.json
+	python3 flow/ram_pins.py $< | tee $(BUILD)/synth/ram_pins.txt
+
+# Routed block RAM pin paths of one seed, for the record. It is not part of a
+# seed's pass, because the flag at 15 % of the period is a margin of ours.
+ebr-paths:
+	python3 flow/ebr_paths.py --sdf $(SEED_DIR)/routed.sdf --routed $(SEED_DIR)/routed.json \
+	    --json-out $(SEED_DIR)/block_ram_paths.json | tee $(SEED_DIR)/block_ram_paths.txt
 
 release:
 	$(MAKE) synth

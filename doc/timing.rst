@@ -940,6 +940,16 @@ Four kinds of path cross the die, and each is broken as listed:
 * lane to tone unit to output framer stays in merge_clk across the right
   half; the framer takes its pixels through an input register.
 
+Every CE, OCE, WE, address, chip select and reset pin of every DP16KD is
+driven straight from a flop or a constant, so a block RAM placed away from
+its logic costs one wire and no logic. FIFOs read their block RAM on every
+edge at a registered address and hold the word in output slots, and tables
+load their address a cycle ahead. ``make ram-pins`` checks the rule on the
+synthesized netlist and is a CI step. ``make ebr-paths SEED=N`` lists the
+routed path into every pin group and out of every block RAM of a release
+seed. Block RAM outputs may still feed logic (the lane tables and the
+framer's line buffer).
+
 We decided against region constraints. Every path that failed a release run
 was a logic-depth or fan-out cause that an RTL register removed, and the
 placer already keeps each unit beside its bank. nextpnr-ecp5 takes regions

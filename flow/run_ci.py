@@ -15,6 +15,7 @@ BUILD_CHAIN = [
     ("pnr", "make pnr-ci"),
     ("pack", "make pack-ci"),
     ("crossings", "make crossings-ci"),
+    ("ram-pins", "make ram-pins"),
 ]
 TESTS = [
     ("model", "make test-model"),

@@ -32,19 +32,32 @@ module output_framer
 
     // LINE BUFFER
     // Eight slots of 512 words, three pixels to a word. Row y goes to slot y[2:0].
-    logic [35:0] buffer [4096];
-    logic        buffer_write;
-    logic [11:0] write_address;
+    // Slots 0 to 3 and 4 to 7 are two arrays with a write enable flop each.
+    // As one array, yosys decoded the half from the address in a LUT between
+    // the write flop and every block RAM.
+    logic [1:0]  half_write;
+    logic [10:0] write_address;
     logic [35:0] write_word;
     logic [11:0] read_address;
+    logic        read_half;
     logic [35:0] read_word;
 
-    always_ff @(posedge merge_clock)
-        if (buffer_write)
-            buffer[write_address] <= write_word;
+    for (genvar h = 0; h < 2; h++) begin : half_buffer
+        logic [35:0] words [2048];
+        logic [35:0] word;
+
+        always_ff @(posedge merge_clock)
+            if (half_write[h])
+                words[write_address] <= write_word;
+
+        always_ff @(posedge pix_clock)
+            word <= words[read_address[10:0]];
+    end
 
     always_ff @(posedge pix_clock)
-        read_word <= buffer[read_address];
+        read_half <= read_address[11];
+
+    assign read_word = read_half ? half_buffer[1].word : half_buffer[0].word;
 
     // ==== MERGE_CLK SIDE ====
 
@@ -122,14 +135,14 @@ module output_framer
             row_address     <= '0;
             pack_count      <= '0;
             pack_low        <= '0;
-            buffer_write    <= 1'b0;
+            half_write      <= '0;
             write_address   <= '0;
             write_word      <= '0;
             publish_request <= 1'b0;
             publish_data    <= '0;
             writer_closed   <= 1'b1;
         end else begin
-            buffer_write <= 1'b0;
+            half_write <= '0;
 
             if (publish_request && publish_ready)
                 publish_request <= 1'b0;
@@ -187,8 +200,8 @@ module output_framer
                     default: ;
                 endcase
                 if (count == 2'd2 || pixel_last_col) begin
-                    buffer_write  <= writing;
-                    write_address <= {slot, address};
+                    half_write    <= writing ? 2'(1) << slot[2] : '0;
+                    write_address <= {slot[1:0], address};
                     write_word    <= {pixel_data, (count == 2'd1) ? pixel_data : pack_low[23:12],
                                       (count == 2'd0) ? pixel_data : pack_low[11:0]};
                     row_address   <= address + 1'b1;

@@ -217,6 +217,9 @@ def video_pll_settings():
 
 
 # DECODE
+HEX_DIGITS = set("0123456789abcdefABCDEF")
+
+
 def decode(capture, output):
     pair0, pair1 = [], []
     for line in capture:
@@ -243,6 +246,10 @@ def check(capture, expected, missed, log, geometry, lead, frames):
     problems = []
     starts = []
     for output in range(4):
+        unknown = next((number for number, line in enumerate(capture) if line[output] not in HEX_DIGITS), None)
+        if unknown is not None:
+            problems.append(f"output {output}: X or Z in capture line {unknown + 1}")
+            continue
         phase, start, words = decode(capture, output)
         if words is None:
             problems.append(f"output {output}: no SOF found")
