@@ -122,6 +122,14 @@ def main(argv=None):
     errors = []
     fanout, driver, arcs, launches, edges = crossings.build_graph(cells, wires)
     clocks = crossings.ClockTree(cells, driver, routed["cells"], crossings.bit_names(routed))
+
+    def clock_root(cell, port):
+        # Out of context a clock is a top-level port with no driving cell in
+        # the delay file, so its net name is taken instead.
+        root = clocks.trace(cell, port)
+        if root is None and not args.clock:
+            return None
+        return root or (clocks.root_name(cell, port), (0.0, 0.0))
     arcs_back = defaultdict(list)
     for source, targets in arcs.items():
         for sink, delay in targets:
@@ -132,7 +140,7 @@ def main(argv=None):
     # launches in a domain of its own, so that its cone can be followed alone.
     starts, launch_of, ram_starts = [], {}, []
     for cell, clock_port, out_port, (early, late) in launches:
-        root = clocks.trace(cell, clock_port)
+        root = clock_root(cell, clock_port)
         if root is None or root[0] not in crossings.CLOCK_MHZ:
             continue
         domain = (root[0], edges.get((cell, clock_port), "posedge"))
@@ -157,7 +165,7 @@ def main(argv=None):
             if group is None:
                 errors.append(f"{name}.{data_port}: pin of no known group")
                 continue
-            root = clocks.trace(name, clock_port)
+            root = clock_root(name, clock_port)
             if root is None or root[0] not in crossings.CLOCK_MHZ:
                 errors.append(f"{name}.{clock_port}: capture clock not in the plan")
                 continue
@@ -173,6 +181,12 @@ def main(argv=None):
             rows[key] = {"ram": name, "group": group, "pin": data_port, "clock": root[0],
                          "period": 1000.0 / crossings.CLOCK_MHZ[root[0]], "delay": delay,
                          "levels": levels, "longest": longest, "last": last, "source": source or "?"}
+
+    # A block RAM with no timed input pin was cut off from its registers in
+    # the delay file, because every block RAM has a varying address.
+    for name in rams:
+        if not any(key[0] == name for key in rows):
+            errors.append(f"{name}: no timed input pin")
 
     # OUTPUT PINS
     # The worst register or block RAM pin reached from each block RAM output.
@@ -214,6 +228,7 @@ def main(argv=None):
     print(f"{len(rams)} block RAMs, {len(rows)} input pin groups, {flagged} flagged "
           f"(more than {LEVELS} logic cell or within {MARGIN:.0%} of the period)")
 
+    errors = list(dict.fromkeys(errors))
     if args.json_out:
         args.json_out.write_text(json.dumps({"rows": listed, "errors": errors}, indent=1))
     for error in errors:
