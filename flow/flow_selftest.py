@@ -30,6 +30,9 @@ EXPECTED = {
                           "crossings": "PASS", "nextpnr_hold": None},
 }
 
+# Block RAM control pin check on synthesis alone: verdict of flow/ram_pins.py.
+RAM_PIN_CASES = {"ram_pins_good": "PASS", "ram_pins_bad": "FAIL"}
+
 
 def run(command, log):
     with log.open("w") as handle:
@@ -86,15 +89,35 @@ def check(name, expected, build):
     return errors
 
 
+def check_ram_pins(name, expected, build):
+    folder = build / name
+    folder.mkdir(parents=True, exist_ok=True)
+    synth = folder / "synth.json"
+    if run(["yosys", "-q", "-p", f"read_slang --top {name} {CASES / (name + '.sv')}; "
+            f"synth_ecp5 -nowidelut -top {name} -json {synth}"], folder / "yosys.log") != 0:
+        return [f"{name}: synthesis failed"]
+    report = folder / "ram_pins.txt"
+    code = run(["python3", "flow/ram_pins.py", str(synth)], report)
+    lines = report.read_text().splitlines()
+    verdict = lines[-1] if lines else ""
+    print(f"{name:<18} block RAM control pins: {verdict}")
+    if verdict != expected or (code == 0) != (expected == "PASS"):
+        return [f"{name}: block RAM pin check gave '{verdict}' (exit {code}), expected {expected}"]
+    return []
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "flow_selftest")
-    parser.add_argument("cases", nargs="*", default=list(EXPECTED))
+    parser.add_argument("cases", nargs="*", default=list(EXPECTED) + list(RAM_PIN_CASES))
     args = parser.parse_args(argv)
 
     errors = []
     for name in args.cases:
-        errors += check(name, EXPECTED[name], args.build)
+        if name in RAM_PIN_CASES:
+            errors += check_ram_pins(name, RAM_PIN_CASES[name], args.build)
+        else:
+            errors += check(name, EXPECTED[name], args.build)
     for error in errors:
         print(f"FAIL: {error}")
     print("PASS" if not errors else f"{len(errors)} failed")
