@@ -100,3 +100,67 @@ change for the LED flicker update, so we leave them to that change. The
 output framer's buffer output (65 % of pix_clock out of context) and the
 read FIFOs of the frame store (65 % of merge_clock) have more than a third
 of their period to spare.
+
+After, full design
+------------------
+
+The synthesis of 9377c3d was placed and routed with ``make pnr SEED=1``
+(router1, the release settings) and tabled with ``make ebr-paths SEED=1``
+(43 s). Every input pin group of every block RAM now has 0 logic cells,
+where the before table had up to 6 on clock enables and up to 14 on
+addresses. Two pin groups are still flagged, both by delay alone::
+
+    core.unit[1].store.streams.buffer.ram  AD  mem_clock  6.10  91.4%  0  5.53  5.53  near  ADB11 ...streams.send_half_TRELLIS_FF_Q
+    core.unit[1].store.streams.buffer.ram  WE  mem_clock  5.68  85.3%  0  5.16  5.16  near  WEA ...streams.store_valid_TRELLIS_FF_Q
+    184 block RAMs, 488 input pin groups, 2 flagged (more than 1 logic cell or within 15% of the period)
+
+The burst buffer of ``core.unit[1].store`` was placed at X109/Y70, while its stream
+registers sit at X57/Y6 and its controller at X46/Y5, so each pin is one
+wire of more than 5 ns from its flop. 184 of the 208 DP16KD are in use, so
+the placer can run out of free block RAM sites beside a unit. The same unit
+limits mem_clock on this seed, on a path from the controller's step counter
+through four cells and a 4.00 ns wire into the DQ register beside its pin::
+
+    Info:   clk-to-q  0.40  0.40 Source core.unit[1].store.controller.step_TRELLIS_FF_Q_1.Q
+    Info:    routing  4.00  7.17 Net ... (50,5) -> (102,33)
+    Info:      setup  0.00  7.47 Source core.unit[1].store.phy.pin[2].second_bit_TRELLIS_FF_Q.DI
+    Info: 1.58 ns logic, 5.88 ns routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, MHz
+     - Target
+     - 8b4f353 seed 1 (release 1.0 routing)
+     - 9377c3d seed 1
+   * - worst cam_clock
+     - 148.5
+     - 178.8
+     - 196.46
+   * - mem_clock
+     - 150
+     - 182.2
+     - **133.96**
+   * - merge_clock
+     - 90
+     - 103.7
+     - 107.69
+   * - pix / bit / ctrl
+     - 49.5 / 148.5 / 50
+     - 85.9 / 190.7 / 123.3
+     - 88.29 / 185.15 / 106.96
+
+The crossing table of 9377c3d seed 1 passes, the CK enable crossing is
+1.91 ns against 4.50 ns, and nextpnr reported no hold violation. The design
+uses 43,304 logic cells, 44,164 flip-flops and 184 DP16KD (180 at release
+1.0; the frame store write FIFOs take one more each for their output
+register).
+
+Open
+----
+
+* The burst buffer pins and the controller's DQ data would need a register
+  stage beside the block RAM and beside the PHY to stand a far placement.
+  Both shift the burst timing of the controller by a cycle, which was not
+  done here.
+* Only seed 1 of the full design was tabled for this note.
