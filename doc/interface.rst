@@ -296,7 +296,8 @@ Control pins
        is unlocked, and three ctrl_clk cycles after that
    * - flash_cs_n
      - low
-     - configuration flash select, FLASH_CONTROL [0]
+     - configuration flash select, FLASH_CONTROL [0] unless a command is
+       refused
 
 Notes for the board
 ~~~~~~~~~~~~~~~~~~~
@@ -477,10 +478,12 @@ Global registers
      - [0] run the timing generator and the triggers
    * - 0x0020
      - FLASH_CONTROL
-     - RW
+     - RW, [1] W1C
      - 0x0000
      - at once
-     - [0] hold the configuration flash chip select low
+     - [0] hold the configuration flash chip select low (taken at the next
+       byte boundary), [1] a flash command was refused (see Configuration
+       flash)
    * - 0x0021
      - FLASH_DATA
      - split
@@ -770,6 +773,125 @@ once after configuration, and the first CS# falls no earlier than 64 cycles
 after it rises.
 The training reads four words at word address 0x300000, outside the slots.
 
+Configuration flash
+-------------------
+
+The host reaches the configuration flash through FLASH_CONTROL and
+FLASH_DATA. The flash chip select follows FLASH_CONTROL [0], but it changes
+only between bytes, so a write of FLASH_CONTROL during a byte takes effect
+when that byte ends. Every FLASH_DATA write sends one byte and the byte
+received in exchange can then be read from FLASH_DATA [7:0]. A byte takes
+0.64 us and an SPI frame of the host at least 4 us, so the host can send one
+byte per SPI frame without reading busy. A command is the bytes sent between
+a falling and the next rising edge of FLASH_CONTROL [0], and its first byte
+is the opcode.
+
+The flash is taken to be a serial NOR flash of 16 MiB with 3-byte addresses,
+256-byte pages, 4 KiB sectors and 64 KiB blocks (JEDEC ID EF4018 in the
+testbench). The shipping image sits at address 0 and the update slot
+occupies 0x400000 to 0x7FFFFF.
+
+Write protection
+~~~~~~~~~~~~~~~~
+
+The bridge checks every byte before it sends it. Only the commands below
+reach the flash, and a program or erase must address the update slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Treatment
+   * - 0x06, 0x04
+     - write enable, write disable
+     - passed
+   * - 0x05, 0x35, 0x15
+     - read status registers 1 to 3
+     - passed
+   * - 0x03, 0x0B
+     - read data, fast read
+     - passed at any address
+   * - 0x9F, 0x90, 0xAB, 0x4B, 0x5A
+     - JEDEC ID, device ID, release from power-down, unique ID, SFDP
+     - passed
+   * - 0x02
+     - page program
+     - passed if the first address byte is 0x40 to 0x7F, refused otherwise
+   * - 0x20, 0x52, 0xD8
+     - erase of a 4 KiB sector, a 32 KiB block or a 64 KiB block
+     - passed if the first address byte is 0x40 to 0x7F, refused otherwise
+   * - 0xC7, 0x60
+     - chip erase
+     - refused
+   * - any other
+     - status register writes (0x01, 0x31, 0x11, 0x50), security register
+       erase and program, 4-byte address mode, dual and quad commands,
+       power-down, reset and all others
+     - refused
+
+Because the slot starts on a 64 KiB boundary and a page program wraps within
+its page, a passed program or erase never reaches below 0x400000. Writes
+above the slot are refused as well, because a flash of 8 MiB that ignores
+address bit 23 would take 0x800000 as address 0. Status register writes are
+refused because they can set the flash's block protection and, on many
+parts, one-time lock bits. The block protection bits must therefore be left
+clear when the board's flash is first programmed. Dual and quad commands
+would make the flash drive MOSI against the bridge, and 4-byte address mode
+would move the address byte that the check reads.
+
+A refused command is withheld as follows:
+
+* An opcode that is not passed is never sent. The chip select rises before
+  its first bit.
+* A program or erase outside the slot sends its opcode only. The chip select
+  rises before the first address byte, and the flash drops a program or
+  erase whose command was not complete when CS# rose.
+* The chip select then stays high until the host writes FLASH_CONTROL [0]
+  to 0. FLASH_DATA writes in the meantime are clocked out with the chip
+  select high, so the flash ignores them.
+* FLASH_CONTROL [1] is set and stays set until the host writes 1 to it or
+  the control domain is reset.
+
+A refused command leaves the flash's write enable latch as the previous
+write enable set it. The next program or erase that is passed takes it, or
+the host sends a write disable (0x04).
+
+Update procedure
+~~~~~~~~~~~~~~~~
+
+"Select" below is a write of 0x0001 to FLASH_CONTROL and "deselect" a write
+of 0x0000. Every byte is a FLASH_DATA write. The host writes the update
+bitstream from address 0x400000 on as follows:
+
+1. Write 0x0002 to FLASH_CONTROL to clear an old refusal, and read the flash
+   status (select, 0x05, 0x00, deselect). FLASH_DATA [7:0] after the second
+   byte is the status, and its bit 0 (busy) must be 0.
+2. Erase every 64 KiB block that the bitstream will occupy, from 0x400000
+   up. For each block: select, 0x06, deselect. Select, 0xD8 and the three
+   address bytes, deselect. Then read the status as in step 1 until bit 0
+   reads 0.
+3. Program the bitstream in pages of 256 bytes, each starting at an address
+   that is a multiple of 256. For each page: select, 0x06, deselect. Select,
+   0x02, the three address bytes and the page's data bytes, deselect. Then
+   read the status until bit 0 reads 0.
+4. Read the bitstream back and compare it: select, 0x03 and the address
+   bytes of the start. Then for each byte write 0x00 to FLASH_DATA and read
+   FLASH_DATA [7:0]. Deselect at the end.
+5. Read FLASH_CONTROL. Bit 1 must read 0, because a refusal during the
+   update means that some command did not reach the flash. If it reads 1, or
+   any byte differed in step 4, the host clears the bit and starts again
+   from step 2. The shipping image at address 0 is never touched.
+6. With the flash deselected and not busy, write 0x5244 to RELOAD. The
+   device reconfigures from 0x400000, and it falls back to the shipping
+   image if the update does not load. HUB_VERSION then tells which image
+   runs (0x0101 shipping, 0x0200 update).
+
+Each FLASH_DATA write costs one 40-bit SPI frame, so at 10 MHz a byte takes
+about 4 us to program and about 8 us to read back (a write and a read). The
+reconfiguration from the update slot and the fallback to the shipping image
+are done by the device's configuration logic and are not simulated.
+
 Reads after a single-domain reset
 ---------------------------------
 
@@ -929,6 +1051,11 @@ their order is free.
        for that context is still on the bus
      - It is compared with the time kept from the last acknowledged write of
        that context
+   * - FLASH_CONTROL [0] written while a flash byte is in progress
+     - The chip select changes when the byte ends
+   * - FLASH_CONTROL written with [1] = 1 in the ctrl_clk cycle in which a
+       refusal sets the bit
+     - The bit stays set
    * - FLASH_DATA written while FLASH_CONTROL [0] is 0
      - The byte is clocked out with the chip select high, so the flash
        ignores it

@@ -698,6 +698,13 @@ a write to the reload register pulses it low, so the device reconfigures from
 the multiboot address that the shipping bitstream names. If the update image
 fails to load, the device falls back to the shipping image.
 
+The flash bridge protects the shipping image. It passes a page program or an
+erase only when its address lies in the update slot (0x400000 to
+0x7FFFFF), passes only a listed set of other commands, and refuses the rest,
+chip erase and status register writes among them. A refused command is cut
+before the byte that would complete it and sets FLASH_CONTROL [1] (see
+Configuration flash in the interface note).
+
 Sizes
 -----
 

@@ -20,6 +20,7 @@ CHECKS = [
     ("rtl/memory/", "make -C tb/unit/memory test"),
     ("rtl/common/", "bash tb/unit/common/run.sh"),
     ("rtl/link/output", "python3 tb/unit/link/output_test.py"),
+    ("rtl/control/flash_bridge", "make test-control-flash_protect"),
     ("constraints/", "python3 flow/pinplan.py --lpf constraints/gangtok_hdr.lpf"),
 ]
 

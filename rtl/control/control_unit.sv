@@ -82,6 +82,7 @@ module control_unit
     logic                 table_write_valid;
     table_write_t         table_write;
     logic                 flash_select, flash_start, flash_busy, reload_request;
+    logic                 flash_refused, flash_refused_clear;
     logic [7:0]           flash_transmit, flash_receive;
 
     register_file registers (
@@ -96,7 +97,7 @@ module control_unit
         .exposure_mismatch, .mismatch_event,
         .table_write_valid, .table_write,
         .flash_select, .flash_start, .flash_transmit, .flash_busy, .flash_receive,
-        .reload_request);
+        .flash_refused, .flash_refused_clear, .reload_request);
 
     // TIMING CONFIGURATION CROSSINGS
     // The settings are sent again and again, so a reset of either receiving
@@ -247,6 +248,7 @@ module control_unit
         .clock(ctrl_clock), .reset(ctrl_reset),
         .select(flash_select), .start(flash_start), .transmit(flash_transmit),
         .busy(flash_busy), .receive(flash_receive),
+        .refused_clear(flash_refused_clear), .refused(flash_refused),
         .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso);
 
     // RELOAD

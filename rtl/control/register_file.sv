@@ -49,6 +49,8 @@ module register_file
     output logic [7:0]            flash_transmit,
     input  logic                  flash_busy,
     input  logic [7:0]            flash_receive,
+    input  logic                  flash_refused,
+    output logic                  flash_refused_clear,     // pulse, FLASH_CONTROL bit 1
     output logic                  reload_request
 );
 
@@ -121,10 +123,12 @@ module register_file
             flash_select   <= 1'b0;
             flash_start    <= 1'b0;
             flash_transmit <= '0;
+            flash_refused_clear <= 1'b0;
             reload_request <= 1'b0;
             for (int camera = 0; camera < 4; camera++) state_previous[camera] <= '0;
         end else begin
             flash_start    <= 1'b0;
+            flash_refused_clear <= 1'b0;
             reload_request <= 1'b0;
             control_reset_request <= 1'b0;
             status_seen <= status_seen | camera_status_valid;
@@ -138,7 +142,10 @@ module register_file
                         control_reset_request <= write_data[7];
                     end
                     IRQ_STATUS_ADDRESS:    irq_status <= (irq_status & ~write_data[7:0]) | irq_set;
-                    FLASH_CONTROL_ADDRESS: flash_select <= write_data[0];
+                    FLASH_CONTROL_ADDRESS: begin
+                        flash_select        <= write_data[0];
+                        flash_refused_clear <= write_data[1];
+                    end
                     FLASH_DATA_ADDRESS: if (!flash_busy) begin
                         flash_start    <= 1'b1;
                         flash_transmit <= write_data[7:0];
@@ -345,7 +352,7 @@ module register_file
                     15'h0013:              read_data <= {6'd0, timing_config.frame_lines};
                     15'h0014:              read_data <= {11'd0, timing_config.trigger_lead};
                     15'h0015:              read_data <= {15'd0, timing_config.output_enable};
-                    FLASH_CONTROL_ADDRESS: read_data <= {15'd0, flash_select};
+                    FLASH_CONTROL_ADDRESS: read_data <= {14'd0, flash_refused, flash_select};
                     FLASH_DATA_ADDRESS:    read_data <= {7'd0, flash_busy, flash_receive};
                     default:               read_data <= '0;
                 endcase
