@@ -16,7 +16,7 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES), $(sort $(wildcard rtl/common/*.sv r
     rtl/camera/*.sv rtl/lane/*.sv rtl/control/*.sv rtl/top/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
+.PHONY: all lint pinplan synth pnr pack flash-image ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
     test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
     test-planted test-top test-flow
 
@@ -81,6 +81,15 @@ pack: $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config
 $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config:
 	$(MAKE) pnr SEED=$(SEED)
 
+# FLASH IMAGE
+# Both bitstreams are taken as packed, so the target builds neither of them.
+SHIPPING_BIT ?= $(BUILD)/pack/gangtok_hdr.bit
+UPDATE_BIT ?= $(BUILD)/update/pack/gangtok_hdr.bit
+
+flash-image:
+	python3 flow/flash_image.py --shipping $(SHIPPING_BIT) --update $(UPDATE_BIT) --boot-address $(BOOT_ADDRESS) \
+	    --out $(BUILD)/flash/gangtok_hdr_flash.bin
+
 # OUT OF CONTEXT
 UNIT ?= control_unit
 FREQ ?= 67
@@ -112,7 +121,7 @@ test-control-%:
 	grep -q "^PASS" $(BUILD)/control/$*/sim.log
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/ooc $(BUILD)/control
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/flash $(BUILD)/ooc $(BUILD)/control
 
 # CONTINUOUS INTEGRATION
 # CI places and routes seed 1 to prove that the whole design fits, routes and

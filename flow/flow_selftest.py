@@ -86,15 +86,81 @@ def check(name, expected, build):
     return errors
 
 
+# FLASH IMAGE
+# Small bitstreams of crossing_good stand for the two images. Each bad case
+# must fail with its own message.
+FLASH_CASES = {
+    "good": ({}, "PASS"),
+    "wrong_boot": ({"shipping": "boot_low"}, "names multiboot address 0x100000"),
+    "no_boot": ({"shipping": "no_boot"}, "has no multiboot address"),
+    "overlap": ({"shipping": "shipping_padded"}, "shipping bitstream of 4194305 bytes ends at 0x400001"),
+    "update_large": ({"update": "update_padded"}, "update bitstream of 4194305 bytes ends at 0x800001"),
+    "missing": ({"update": "absent"}, "is missing or empty"),
+    "wrong_part": ({"shipping": "other_part"}, "is not packed for LFE5U-85F-8CABGA554"),
+}
+
+
+def check_flash_image(build):
+    folder = build / "flash_image"
+    folder.mkdir(parents=True, exist_ok=True)
+    synth = folder / "synth.json"
+    config = folder / "design.config"
+    if run(["yosys", "-q", "-p", f"read_slang --top crossing_good {' '.join(COMMON)} "
+            f"{CASES / 'crossing_good.sv'}; synth_ecp5 -top crossing_good -json {synth}"], folder / "yosys.log") != 0:
+        return ["flash_image: synthesis failed"]
+    if run(["nextpnr-ecp5", *DEVICE, "--json", str(synth), "--lpf", str(CASES / "flow.lpf"), "--lpf-allow-unconstrained",
+            "--seed", "1", "--textcfg", str(config), "-q"], folder / "nextpnr.log") != 0:
+        return ["flash_image: nextpnr failed"]
+
+    bits = {}
+    for name, boot in (("shipping", ["--bootaddr", "0x400000"]), ("update", ["--bootaddr", "0x400000"]),
+                       ("boot_low", ["--bootaddr", "0x100000"]), ("no_boot", [])):
+        bits[name] = folder / f"{name}.bit"
+        if run(["ecppack", "--compress", "--spimode", "fast-read", "--freq", "38.8", *boot, str(config),
+                str(bits[name])], folder / f"ecppack_{name}.log") != 0:
+            return [f"flash_image: ecppack failed for {name}"]
+    for name in ("shipping", "update"):
+        bits[f"{name}_padded"] = folder / f"{name}_padded.bit"
+        data = bits[name].read_bytes()
+        bits[f"{name}_padded"].write_bytes(data + b"\xff" * (0x400001 - len(data)))
+    bits["other_part"] = folder / "other_part.bit"
+    bits["other_part"].write_bytes(bits["shipping"].read_bytes().replace(b"LFE5U-85F", b"LFE5U-45F", 1))
+    bits["absent"] = folder / "absent.bit"
+
+    errors = []
+    for case, (inputs, expected) in FLASH_CASES.items():
+        chosen = {"shipping": bits["shipping"], "update": bits["update"]}
+        chosen.update({role: bits[name] for role, name in inputs.items()})
+        result = subprocess.run([sys.executable, str(ROOT / "flow" / "flash_image.py"),
+                                 "--shipping", str(chosen["shipping"]), "--update", str(chosen["update"]),
+                                 "--out", str(folder / f"{case}.bin")], capture_output=True, text=True)
+        (folder / f"{case}.log").write_text(result.stdout + result.stderr)
+        passed = result.returncode == 0
+        if expected == "PASS":
+            ok = passed and "PASS:" in result.stdout
+        else:
+            ok = not passed and "FAIL: " in result.stdout and expected in result.stdout
+        print(f"flash_image {case:<13} {'exit 0' if passed else 'exit 1'}, expected "
+              f"{'a pass' if expected == 'PASS' else repr(expected)}")
+        if not ok:
+            errors.append(f"flash_image {case}: exit {result.returncode}, see {folder / (case + '.log')}")
+    return errors
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "flow_selftest")
-    parser.add_argument("cases", nargs="*", default=list(EXPECTED))
+    parser.add_argument("cases", nargs="*", default=[*EXPECTED, "flash_image"])
     args = parser.parse_args(argv)
 
     errors = []
     for name in args.cases:
-        errors += check(name, EXPECTED[name], args.build)
+        if name == "flash_image":
+            errors += check_flash_image(args.build)
+        elif name in EXPECTED:
+            errors += check(name, EXPECTED[name], args.build)
+        else:
+            errors.append(f"{name}: no such case")
     for error in errors:
         print(f"FAIL: {error}")
     print("PASS" if not errors else f"{len(errors)} failed")

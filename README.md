@@ -29,7 +29,8 @@ a line `N passed, N failed`:
 - the unit testbenches of every RTL unit (`tb/unit/*`),
 - the top-level testbench on 18 short-frame cases, one of them a listed miss (`flow/run_top_cases.py`),
 - the planted faults of `flow/mutants.tsv`, each of which its check must catch,
-- the self-test of the crossing and hold check on small planted designs
+- the self-test of the crossing and hold check on small planted designs,
+  and of the flash image check on small bitstreams of one of them
   (`make test-flow`),
 - synthesis of the whole design, place and route of seed 1 (router2 without
   timing-driven placement, so its clock figures are for information only),
@@ -43,6 +44,12 @@ files:
   clock and the crossing and hold table of each seed (`flow/crossings.py` on
   the routed delay file). It fails unless seed 1 and one other seed pass.
 - `make pack` packs seed 1 with the multiboot address.
+- `make flash-image` writes `build/flash/gangtok_hdr_flash.bin` with the
+  shipping bitstream at address 0 and the update bitstream at 0x400000
+  (`SHIPPING_BIT` and `UPDATE_BIT`, by default `build/pack/gangtok_hdr.bit`
+  and `build/update/pack/gangtok_hdr.bit`). It fails unless the shipping
+  bitstream names 0x400000 as its multiboot address and fits below it, and
+  the update fits the 4 MiB slot. It builds neither bitstream.
 - `make netlist-smoke` synthesizes the netlist and runs top_smoke on it.
 - `make fourstate` is the four-state Icarus run of top_smoke.
 - `make coverage` measures the RTL line coverage of the short cases that are not listed misses and
