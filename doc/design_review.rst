@@ -134,9 +134,12 @@ run does not exist yet.
        USRMCLK), a reload pin to PROGRAMN, and the multiboot address in
        the shipping bitstream.
      - tb/unit/control/flash_reload_tb.sv (flash ID and status read through the
-       bridge, 12.5 MHz clock, reload pulse of 1024 clocks); the reconfiguration
-       and fallback happen in the device's configuration logic and are not
-       simulated
+       bridge, 12.5 MHz clock, reload pulse of 1024 clocks),
+       tb/unit/control/flash_protect_tb.sv (every opcode and every first
+       address byte of a program or erase), top_flash and top_flash_update
+       (refused writes below the slot, the update procedure up to the reload
+       pulse); the reconfiguration and fallback happen in the device's
+       configuration logic and are not simulated
    * - R2-4
      - A tolerance from the root sum of squares of every unsaturated
        exposure's noise lets a merge with a constant 20 % error pass

@@ -1130,11 +1130,35 @@ Events
      - read the flash JEDEC ID and status register, check "flash" fails
        unless both match
      - none
+   * - flash_refused
+     - opcode (2 digits), address (6 digits)
+     - send a write enable and the command, which the bridge must refuse,
+       check "flash refusals" fails unless FLASH_CONTROL [1] is set and the
+       flash is unchanged
+     - none
+   * - flash_update
+     - address (6 digits), length (1 to 4096)
+     - write that many bytes into the update slot by the update procedure
+       of the interface note, check "flash update" fails unless they read
+       back equal and nothing was refused
+     - none
+   * - reload
+     - none
+     - write 0x5244 to RELOAD once the flash is idle
+     - none, because the reconfiguration is not simulated
 
 For flash_check the host selects the flash with FLASH_CONTROL, sends 0x9F
 and reads three ID bytes through FLASH_DATA, and deselects it. It then reads
 the status register in the same way (0x05, one byte). The flash model on the
 configuration flash pins has the JEDEC ID EF4018 and a status register of 00.
+
+A flash_refused event takes a program or erase whose address lies outside
+the update slot, a chip erase or a status register write, and the model
+refuses any other. A flash_update must lie inside the slot. In the testbench
+the flash model carries out programs and erases, and the reload pulse is
+checked for its length and for an idle, deselected flash. What the device
+does after the pulse is not simulated, so the hub runs on with its outputs
+unchanged.
 
 The model computes the data of every read_check from regs.txt. A setting
 register reads the last value written to it at or before the check's frame

@@ -848,6 +848,11 @@ SCK, so the flash drives each bit from the previous falling edge.
    * - CS# to the first SCK edge
      - set by host register writes, microseconds
      - RTL
+   * - Last SCK edge to CS# high
+     - set by host register writes, microseconds, also when a refused
+       command raises CS#, because that happens at the start of the next
+       byte
+     - RTL
 
 The delay of the USRMCLK path to the configuration clock pin is not in the
 database, so the 80 ns is left for it and for the flash and board. The

@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ["top_smoke", "top_loss", "top_params", "top_reset_cam", "top_reset_mem",
          "top_reset_merge", "top_reset_ctrl", "top_reset_pix", "top_merge_params", "top_ctrl_readback",
          "top_missing_line", "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss",
-         "top_flash", "top_drift", "top_cut_row0"]
+         "top_flash", "top_flash_update", "top_drift", "top_cut_row0"]
 LISTED = ROOT / "tb" / "top" / "listed_misses.txt"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
@@ -62,6 +62,10 @@ def main(argv=None):
             bad += 1
             continue
         folders.append(folder)
+    # A log left by an earlier run must not stand for this one, whose build
+    # may fail before the simulation starts.
+    for folder in folders:
+        (ROOT / "build" / "tb" / "runs" / f"{folder.name}-{args.sim}-rtl" / "sim.log").unlink(missing_ok=True)
     if folders:
         subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs)],
                        cwd=ROOT)

@@ -228,11 +228,38 @@ def read_checks(item, writes, cameras):
     return events
 
 
-def hex_digits(text, count, what):
+def hex_digits(text, count, what, kind="flash_check"):
     text = str(text)
     if len(text) != count or any(c not in "0123456789abcdefABCDEF" for c in text):
-        raise CaseError(f"flash_check {what} must be {count} hexadecimal digits, not {text}")
+        raise CaseError(f"{kind} {what} must be {count} hexadecimal digits, not {text}")
     return text.lower()
+
+
+# The update slot and the commands that the flash bridge refuses there
+FLASH_SLOT = (0x400000, 0x800000)
+FLASH_ADDRESSED_WRITES = {0x02, 0x20, 0x52, 0xD8}
+FLASH_REFUSED_ALWAYS = {0x01, 0x60, 0xC7}
+FLASH_UPDATE_MAX = 4096
+
+
+def flash_refused(item):
+    opcode = hex_digits(item.get("opcode"), 2, "opcode", "flash_refused")
+    address = hex_digits(item.get("address"), 6, "address", "flash_refused")
+    inside = FLASH_SLOT[0] <= int(address, 16) < FLASH_SLOT[1]
+    if int(opcode, 16) not in FLASH_REFUSED_ALWAYS | FLASH_ADDRESSED_WRITES or \
+            (int(opcode, 16) in FLASH_ADDRESSED_WRITES and inside):
+        raise CaseError(f"flash_refused of opcode {opcode} at {address}, which the bridge passes")
+    return opcode, address
+
+
+def flash_update(item):
+    address = hex_digits(item.get("address"), 6, "address", "flash_update")
+    length = item.get("length")
+    if not isinstance(length, int) or not 1 <= length <= FLASH_UPDATE_MAX:
+        raise CaseError(f"flash_update takes 1 to {FLASH_UPDATE_MAX} bytes, not {length}")
+    if int(address, 16) < FLASH_SLOT[0] or int(address, 16) + length > FLASH_SLOT[1]:
+        raise CaseError(f"flash_update of {length} bytes at {address} leaves the update slot")
+    return address, f"{length:x}"
 
 
 def camera_argument(item, cameras):
@@ -253,6 +280,12 @@ def build_events(case, writes=(), cameras=4):
 
         if kind == "flash_check":
             args = (hex_digits(item.get("id"), 6, "id"), hex_digits(item.get("status"), 2, "status"))
+        elif kind == "flash_refused":
+            args = flash_refused(item)
+        elif kind == "flash_update":
+            args = flash_update(item)
+        elif kind == "reload":
+            args = ("5244",)
         elif kind == "mem_delay":
             camera = camera_argument(item, cameras)
             delay = item["args"][1] if "args" in item else item.get("picoseconds")

@@ -12,7 +12,7 @@ from model.vectors import CaseError
 CASES = Path(__file__).parent / "cases"
 SHORT = {"active_width": 48, "active_height": 8, "line_length": 120, "frame_lines": 16}
 NEW_CASES = ["top_missing_line", "top_drift", "top_ctrl_readback", "top_flash", "top_merge_params",
-             "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss"]
+             "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss", "top_flash_update"]
 
 
 def make_case(**extra):
@@ -186,11 +186,23 @@ def test_read_check_refuses_what_it_cannot_predict(item, message):
 
 # EVENTS WITHOUT EFFECT ON THE OUTPUTS
 
-@pytest.mark.parametrize("name", ["top_flash", "top_i2c_hold", "top_mem_delay"])
+@pytest.mark.parametrize("name", ["top_flash", "top_flash_update", "top_i2c_hold", "top_mem_delay"])
 def test_side_events_leave_the_outputs_unchanged(name):
     case = load(name)
     assert [outputs(t) for t in run(case)] == [outputs(t) for t in run(without(case, "events"))]
     assert all(t.states[3:] == ["MERGE"] * (case["frames"] - 3) for t in run(case))
+
+
+def test_flash_event_lines(tmp_path):
+    case = make_case(events=[
+        {"frame": 4, "line": 2, "kind": "flash_refused", "opcode": "D8", "address": "800000"},
+        {"frame": 4, "line": 3, "kind": "flash_refused", "opcode": "C7", "address": "400000"},
+        {"frame": 4, "line": 4, "kind": "flash_update", "address": "400000", "length": 272},
+        {"frame": 6, "line": 0, "kind": "reload"}])
+    vectors.write_vectors(case, tmp_path)
+    assert (tmp_path / "events.txt").read_text().splitlines() == [
+        "4 2 flash_refused d8 800000", "4 3 flash_refused c7 400000", "4 4 flash_update 400000 110",
+        "6 0 reload 5244"]
 
 
 def test_event_lines(tmp_path):
@@ -209,6 +221,13 @@ def test_event_lines(tmp_path):
 @pytest.mark.parametrize("item,message", [
     ({"kind": "flash_check", "id": "EF401", "status": "00"}, "id must be 6"),
     ({"kind": "flash_check", "id": "EF4018", "status": "0x"}, "status must be 2"),
+    ({"kind": "flash_refused", "opcode": "20", "address": "400000"}, "which the bridge passes"),
+    ({"kind": "flash_refused", "opcode": "02", "address": "7FFF00"}, "which the bridge passes"),
+    ({"kind": "flash_refused", "opcode": "03", "address": "000000"}, "which the bridge passes"),
+    ({"kind": "flash_refused", "opcode": "2", "address": "000000"}, "opcode must be 2"),
+    ({"kind": "flash_update", "address": "3FFF00", "length": 16}, "leaves the update slot"),
+    ({"kind": "flash_update", "address": "7FFFF0", "length": 17}, "leaves the update slot"),
+    ({"kind": "flash_update", "address": "400000", "length": 4097}, "1 to 4096"),
     ({"kind": "mem_delay", "args": [0, 1999]}, "2000 to 6000"),
     ({"kind": "mem_delay", "args": [0, 6001]}, "2000 to 6000"),
     ({"kind": "mem_delay", "args": [4, 3000]}, "camera"),

@@ -16,6 +16,7 @@ module tb_top;
     localparam logic [15:0] OUTPUT_ENABLE = 16'h0015;
     localparam logic [15:0] FLASH_CONTROL = 16'h0020;
     localparam logic [15:0] FLASH_DATA    = 16'h0021;
+    localparam logic [15:0] RELOAD        = 16'h0022;
     localparam logic [15:0] CAM_BLOCK     = 16'h0100;
     localparam logic [15:0] CAM_STATUS    = 16'h0001;
     localparam logic [15:0] CAM_COUNTERS  = 16'h0018;
@@ -24,6 +25,7 @@ module tb_top;
     localparam int CLOCK_STOP = 0, CLOCK_START = 1, RESET_START = 2, RESET_END = 3;
     localparam int LINK_ERROR = 4, MEM_DELAY = 5, I2C_HOLD = 6;
     localparam int READ_CHECK = 7, FLASH_CHECK = 8;
+    localparam int FLASH_REFUSED = 9, FLASH_UPDATE = 10, RELOAD_PULSE = 11;
     localparam int CONTROL_DOMAIN = 7;
     localparam int MEMORY_DOMAIN  = 4;
 
@@ -148,12 +150,16 @@ module tb_top;
     `define FLASH_CLOCK dut.flash_clock.mclk
 `endif
     int flash_commands, flash_errors, flash_unsupported;
+    int flash_programs, flash_erases, flash_protected_changes, flash_status_writes, flash_dropped;
+    logic flash_busy;
     int flash_setup_ps, flash_hold_ps, flash_high_ps, flash_low_ps, flash_period_ps;
     int flash_select_setup_ps, flash_select_hold_ps, flash_miso_valid_ps;
 
     flash_model flash (
         .cs_n(flash_cs_n), .sck(`FLASH_CLOCK), .mosi(flash_mosi), .miso(flash_miso),
         .commands(flash_commands), .errors(flash_errors), .unsupported(flash_unsupported),
+        .programs(flash_programs), .erases(flash_erases), .protected_changes(flash_protected_changes),
+        .status_writes(flash_status_writes), .dropped(flash_dropped), .busy(flash_busy),
         .min_setup_ps(flash_setup_ps), .min_hold_ps(flash_hold_ps),
         .min_high_ps(flash_high_ps), .min_low_ps(flash_low_ps), .min_period_ps(flash_period_ps),
         .min_select_setup_ps(flash_select_setup_ps), .min_select_hold_ps(flash_select_hold_ps),
@@ -182,8 +188,25 @@ module tb_top;
         end
     end
 
-    int reload_pulses = 0;
-    always @(negedge reload_n) if (configured) reload_pulses++;
+    // A reload is the device's cue to reconfigure, which is not simulated,
+    // so the hub runs on and only the pulse and the flash state are checked.
+    int reload_pulses = 0, reload_faults = 0;
+    real reload_fall_ns;
+    always @(negedge reload_n) if (configured) begin
+        reload_pulses++;
+        reload_fall_ns = $realtime;
+        if (flash_busy || flash_cs_n !== 1'b1) begin
+            reload_faults++;
+            $display("ERROR: reload pulse with the flash selected or busy");
+        end
+    end
+    always @(posedge reload_n) if (configured && reload_pulses > 0) begin
+        $display("reload pulse low for %0.3f us", ($realtime - reload_fall_ns) / 1000.0);
+        if ($realtime - reload_fall_ns < 1024 * 20.0 * 0.999 || $realtime - reload_fall_ns > 1025 * 20.0) begin
+            reload_faults++;
+            $display("ERROR: reload pulse low for %0.3f us, not 1024 control clocks", ($realtime - reload_fall_ns) / 1000.0);
+        end
+    end
 
     // UNKNOWN OUTPUTS
     // Control outputs are sampled every microsecond from the end of
@@ -653,9 +676,20 @@ module tb_top;
                 else if (key == "i2c_hold")    begin kind = I2C_HOLD;    target = camera_argument(tokens[3]); ok = arguments <= 2; value = 3; end
                 else if (key == "read_check")  begin kind = READ_CHECK;  ok = arguments == 2 && is_hex(tokens[3]) && hex_value(tokens[3]) <= 32'h7FFF; end
                 else if (key == "flash_check") begin kind = FLASH_CHECK; ok = arguments == 2 && is_hex(tokens[3]) && hex_value(tokens[3]) <= 32'hFFFFFF; end
+                else if (key == "flash_refused" || key == "flash_update") begin
+                    kind = key == "flash_refused" ? FLASH_REFUSED : FLASH_UPDATE;
+                    ok = arguments == 2 && is_hex(tokens[3]) && is_hex(tokens[4]);
+                    if (ok) begin
+                        target = int'(hex_value(tokens[3]));
+                        value = int'(hex_value(tokens[4]));
+                        ok = kind == FLASH_REFUSED ? target <= 'hFF && value <= 'hFFFFFF
+                                                   : target <= 'hFFFFFF && value >= 1 && value <= 'h1000;
+                    end
+                end
+                else if (key == "reload") begin kind = RELOAD_PULSE; target = 0; ok = arguments == 1 && tokens[3] == "5244"; end
                 else ok = 0;
                 if (ok && (kind == READ_CHECK || kind == FLASH_CHECK)) target = int'(hex_value(tokens[3]));
-                if (ok && arguments == 2) begin
+                if (ok && arguments == 2 && kind != FLASH_REFUSED && kind != FLASH_UPDATE) begin
                     ok = is_hex(tokens[4]) && hex_value(tokens[4]) <= (kind == FLASH_CHECK ? 32'hFF : 32'hFFFF);
                     value = int'(hex_value(tokens[4]));
                 end
@@ -792,7 +826,9 @@ module tb_top;
 
     function automatic logic spi_event(int index);
         return event_kind[index] == RESET_START || event_kind[index] == RESET_END ||
-               event_kind[index] == READ_CHECK || event_kind[index] == FLASH_CHECK;
+               event_kind[index] == READ_CHECK || event_kind[index] == FLASH_CHECK ||
+               event_kind[index] == FLASH_REFUSED || event_kind[index] == FLASH_UPDATE ||
+               event_kind[index] == RELOAD_PULSE;
     endfunction
 
     task automatic apply_reset(int kind, int domain);
@@ -918,10 +954,198 @@ module tb_top;
         end
     endtask
 
+    // FLASH UPDATE
+    // These follow the update procedure of the interface note. A byte is one
+    // FLASH_DATA write, and a received byte is read back after it. Commands
+    // and read data go through fixed buffers, which the four-state
+    // simulator handles where it would not take dynamic array arguments.
+    localparam int FLASH_BUFFER = 4 + 4096;
+    int flash_refusals = 0, flash_refusal_failures = 0;
+    int flash_updates = 0, flash_update_failures = 0, reload_requests = 0;
+    logic [7:0] flash_out [FLASH_BUFFER];
+    logic [7:0] flash_in [FLASH_BUFFER];
+
+    task automatic flash_command(int count);
+        spi_write(FLASH_CONTROL, 16'h0001);
+        for (int i = 0; i < count; i++) spi_write(FLASH_DATA, {8'h00, flash_out[i]});
+        spi_write(FLASH_CONTROL, 16'h0000);
+    endtask
+
+    task automatic flash_opcode(logic [7:0] opcode);
+        flash_out[0] = opcode;
+        flash_command(1);
+    endtask
+
+    task automatic flash_addressed(logic [7:0] opcode, int address);
+        flash_out[0] = opcode;
+        for (int i = 0; i < 3; i++) flash_out[1 + i] = 8'(address >> (16 - 8 * i));
+    endtask
+
+    task automatic flash_status(output logic [7:0] status, inout int faults);
+        logic [7:0] received;
+        spi_write(FLASH_CONTROL, 16'h0001);
+        flash_byte(8'h05, received, faults);
+        flash_byte(8'h00, status, faults);
+        spi_write(FLASH_CONTROL, 16'h0000);
+    endtask
+
+    task automatic flash_wait_ready(inout int faults);
+        logic [7:0] status;
+        int polls;
+        polls = 0;
+        do begin
+            flash_status(status, faults);
+            polls++;
+        end while (status[0] && polls < 200);
+        if (status[0]) begin
+            faults++;
+            $display("ERROR: flash still busy after %0d status reads", polls);
+        end
+    endtask
+
+    task automatic flash_read(int address, int count, inout int faults);
+        spi_write(FLASH_CONTROL, 16'h0001);
+        spi_write(FLASH_DATA, 16'h0003);
+        for (int i = 2; i >= 0; i--) spi_write(FLASH_DATA, {8'h00, 8'(address >> (8 * i))});
+        for (int i = 0; i < count; i++) flash_byte(8'h00, flash_in[i], faults);
+        spi_write(FLASH_CONTROL, 16'h0000);
+    endtask
+
+    function automatic logic [7:0] update_byte(int index);
+        return 8'(index * 29 + 8'h3C) ^ 8'(index >> 8);
+    endfunction
+
+    // A write enable, the refused command, the status bit set and cleared,
+    // a write disable, and the bytes at the address unchanged.
+    task automatic flash_refused(int opcode, int address);
+        logic [7:0] kept [4];
+        logic [7:0] status;
+        logic [15:0] control;
+        int count, faults, changed;
+        faults = 0;
+        flash_read(address, 4, faults);
+        for (int i = 0; i < 4; i++) kept[i] = flash_in[i];
+        spi_write(FLASH_CONTROL, 16'h0002);
+        flash_opcode(8'h06);
+
+        flash_addressed(8'(opcode), address);
+        for (int i = 4; i < 8; i++) flash_out[i] = 8'h00;
+        count = opcode == 'hC7 || opcode == 'h60 ? 1 : opcode == 'h02 ? 8 : opcode == 'h01 ? 3 : 4;
+        flash_command(count);
+
+        spi_read(FLASH_CONTROL, control);
+        if (control[1] !== 1'b1) begin
+            faults++;
+            $display("ERROR: FLASH_CONTROL %h after command %h at %06h, refusal not reported", control, 8'(opcode),
+                     address);
+        end
+        spi_write(FLASH_CONTROL, 16'h0002);
+        spi_read(FLASH_CONTROL, control);
+        if (control !== 16'h0000) begin
+            faults++;
+            $display("ERROR: FLASH_CONTROL %h after the clear", control);
+        end
+        flash_opcode(8'h04);
+        flash_status(status, faults);
+        if (status !== 8'h00) begin
+            faults++;
+            $display("ERROR: flash status %h after a refused command and a write disable", status);
+        end
+        flash_read(address, 4, faults);
+        changed = 0;
+        for (int i = 0; i < 4; i++) if (flash_in[i] !== kept[i]) changed++;
+        if (changed > 0) begin
+            faults++;
+            $display("ERROR: flash bytes at %06h changed from %h %h %h %h to %h %h %h %h", address, kept[0], kept[1],
+                     kept[2], kept[3], flash_in[0], flash_in[1], flash_in[2], flash_in[3]);
+        end
+
+        flash_refusals++;
+        if (faults > 0) flash_refusal_failures++;
+        else $display("flash: command %h at %06h refused, bytes %h %h %h %h kept", 8'(opcode), address,
+                      kept[0], kept[1], kept[2], kept[3]);
+    endtask
+
+    task automatic flash_update(int address, int length);
+        logic [7:0] status;
+        logic [15:0] control;
+        int faults, page_end, count, differ;
+        faults = 0;
+        $display("flash update at %0.3f us: %0d bytes at %06h", $realtime / 1000.0, length, address);
+
+        // Old refusal and idle flash
+        spi_write(FLASH_CONTROL, 16'h0002);
+        flash_status(status, faults);
+        if (status[0]) begin
+            faults++;
+            $display("ERROR: flash busy before the update");
+        end
+
+        // Erase
+        for (int block = address & ~'hFFFF; block < address + length; block += 'h10000) begin
+            flash_opcode(8'h06);
+            flash_addressed(8'hD8, block);
+            flash_command(4);
+            flash_wait_ready(faults);
+        end
+
+        // Program
+        for (int page_start = address; page_start < address + length; page_start = page_end) begin
+            page_end = (page_start | 255) + 1;
+            if (page_end > address + length) page_end = address + length;
+            count = page_end - page_start;
+            flash_opcode(8'h06);
+            flash_addressed(8'h02, page_start);
+            for (int i = 0; i < count; i++) flash_out[4 + i] = update_byte(page_start - address + i);
+            flash_command(4 + count);
+            flash_wait_ready(faults);
+        end
+
+        // Read back and compare
+        flash_read(address, length, faults);
+        differ = 0;
+        for (int i = 0; i < length; i++) begin
+            if (flash_in[i] !== update_byte(i)) begin
+                differ++;
+                if (differ <= 4) $display("ERROR: flash byte %06h reads %h, programmed %h", address + i, flash_in[i],
+                                          update_byte(i));
+            end
+        end
+        if (differ > 0) faults++;
+
+        // Status check
+        spi_read(FLASH_CONTROL, control);
+        if (control[1] !== 1'b0) begin
+            faults++;
+            $display("ERROR: FLASH_CONTROL %h, a command of the update was refused", control);
+        end
+
+        flash_updates++;
+        if (faults > 0) flash_update_failures++;
+        else $display("flash update at %0.3f us: %0d bytes at %06h read back equal", $realtime / 1000.0, length, address);
+    endtask
+
+    task automatic reload_request();
+        logic [7:0] status;
+        int faults;
+        faults = 0;
+        flash_status(status, faults);
+        if (status[0] || faults > 0) begin
+            flash_update_failures++;
+            $display("ERROR: flash status %h before the reload", status);
+        end
+        $display("reload at %0.3f us", $realtime / 1000.0);
+        spi_write(RELOAD, 16'h5244);
+        reload_requests++;
+    endtask
+
     task automatic apply_host_event(int index);
         case (event_kind[index])
-            READ_CHECK:  read_check(event_target[index], event_value[index]);
-            FLASH_CHECK: flash_check(event_target[index], event_value[index]);
+            READ_CHECK:    read_check(event_target[index], event_value[index]);
+            FLASH_CHECK:   flash_check(event_target[index], event_value[index]);
+            FLASH_REFUSED: flash_refused(event_target[index], event_value[index]);
+            FLASH_UPDATE:  flash_update(event_target[index], event_value[index]);
+            RELOAD_PULSE:  reload_request();
             default:     apply_reset(event_kind[index], event_target[index]);
         endcase
     endtask
@@ -1065,12 +1289,25 @@ module tb_top;
             check("read back", read_check_failures == 0,
                   $sformatf("%0d of %0d reads differ", read_check_failures, read_checks));
         if (flash_checks > 0 || flash_commands > 0)
-            check("flash", flash_checks > 0 && flash_check_failures == 0 && flash_errors == 0 && flash_unsupported == 0,
+            check("flash", flash_checks + flash_refusals + flash_updates > 0 && flash_check_failures == 0 &&
+                  flash_errors == 0 && flash_unsupported == 0,
                   $sformatf("%0d of %0d checks failed, %0d commands, %0d timing or protocol errors",
                             flash_check_failures, flash_checks, flash_commands, flash_errors));
+        if (flash_refusals > 0)
+            check("flash refusals", flash_refusal_failures == 0 && flash_protected_changes == 0 &&
+                  flash_status_writes == 0,
+                  $sformatf("%0d of %0d failed, %0d programs or erases below the slot, %0d status writes, %0d commands dropped by the flash",
+                            flash_refusal_failures, flash_refusals, flash_protected_changes, flash_status_writes,
+                            flash_dropped));
+        if (flash_updates > 0)
+            check("flash update", flash_update_failures == 0 && flash_protected_changes == 0 && flash_programs > 0 &&
+                  flash_erases > 0,
+                  $sformatf("%0d of %0d failed, %0d erases and %0d page programs carried out",
+                            flash_update_failures, flash_updates, flash_erases, flash_programs));
         check("output alignment", sof_compared > 0 && worst_sof_skew_ps <= longint'(PIXEL_PERIOD_NS * 1000.0),
               $sformatf("worst start-of-frame skew %0d ps over %0d frames", worst_sof_skew_ps, sof_compared));
-        check("reload pin", reload_pulses == 0, $sformatf("%0d pulses", reload_pulses));
+        check("reload pin", reload_pulses == reload_requests && reload_faults == 0,
+              $sformatf("%0d pulses for %0d requests, %0d faults", reload_pulses, reload_requests, reload_faults));
         check("known outputs", output_samples > 0 && unknown_samples == 0,
               $sformatf("%0d of %0d samples unknown", unknown_samples, output_samples));
 
