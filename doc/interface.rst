@@ -782,8 +782,8 @@ only between bytes, so a write of FLASH_CONTROL during a byte takes effect
 when that byte ends. Every FLASH_DATA write sends one byte and the byte
 received in exchange can then be read from FLASH_DATA [7:0]. A byte takes
 0.64 us and an SPI frame of the host at least 4 us, so the host can send one
-byte per SPI frame without reading busy. A command is the bytes sent between
-a falling and the next rising edge of FLASH_CONTROL [0], and its first byte
+byte per SPI frame without reading busy. A command is the bytes sent from a
+write of 1 to FLASH_CONTROL [0] to the next write of 0, and its first byte
 is the opcode.
 
 The flash is taken to be a serial NOR flash of 16 MiB with 3-byte addresses,
@@ -843,7 +843,7 @@ would move the address byte that the check reads.
 A refused command is withheld as follows:
 
 * An opcode that is not passed is never sent. The chip select rises before
-  its first bit.
+  its first bit, so the flash sees a selection without a clock edge.
 * A program or erase outside the slot sends its opcode only. The chip select
   rises before the first address byte, and the flash drops a program or
   erase whose command was not complete when CS# rose.
@@ -872,7 +872,7 @@ bitstream from address 0x400000 on as follows:
    address bytes, deselect. Then read the status as in step 1 until bit 0
    reads 0.
 3. Program the bitstream in pages of 256 bytes, each starting at an address
-   that is a multiple of 256. For each page: select, 0x06, deselect. Select,
+   that is a multiple of 256 (the last page can be shorter). For each page: select, 0x06, deselect. Select,
    0x02, the three address bytes and the page's data bytes, deselect. Then
    read the status until bit 0 reads 0.
 4. Read the bitstream back and compare it: select, 0x03 and the address
