@@ -279,7 +279,8 @@ Control pins
      - Meaning
    * - hub_reset_n
      - low
-     - full reset, asynchronous (see Resets in the specification)
+     - full reset once the pin has been low for 0.66 us, filtered in ctrl_clk
+       (see Resets in the specification and Hub reset filter in the Timing note)
    * - irq
      - high
      - an enabled IRQ_STATUS bit is set
@@ -292,8 +293,8 @@ Control pins
        latency in the specification)
    * - cam_reset_n[n]
      - low
-     - sensor reset, low while the hub reset pin is low or the system PLL
-       is unlocked, and three ctrl_clk cycles after that
+     - sensor reset, low while the filtered hub reset is asserted or the
+       system PLL is unlocked, and three ctrl_clk cycles after that
    * - flash_cs_n
      - low
      - configuration flash select, FLASH_CONTROL [0]
@@ -313,13 +314,21 @@ SPI slave
 ---------
 
 The host reaches the hub through an SPI slave in mode 0 (SCK idle low, data
-sampled on the rising edge) at up to 10 MHz. The slave oversamples SCK with
-the 50 MHz control clock and updates MISO on the rising SCK edge that it
-detects, so a MISO bit is stable from about 60 ns after one rising edge until
-the next one.
+sampled on the rising edge) at up to 10 MHz. The slave oversamples SCK, CS#
+and MOSI with the 50 MHz control clock and updates MISO on the rising SCK
+edge that it detects, so a MISO bit is stable from about 60 ns after one
+rising edge until the next one.
+
+MISO is driven only while CS# is low and is high impedance while CS# is
+high, so the hub can share its MISO line with other slaves. The output enable
+is taken from the CS# pin without a clock, and the Timing note (SPI slave)
+gives how soon MISO is released and driven. The board keeps the shared line
+at a defined level between transfers.
 
 A transaction is CS# low, a 40-bit frame, optional further 16-bit data words,
-CS# high.
+CS# high. Every fall of CS# starts a new frame at its first bit, provided
+that CS# was high at a control clock edge in between (20 ns, see the Timing
+note).
 
 .. list-table::
    :header-rows: 1
@@ -340,13 +349,13 @@ CS# high.
 A transaction that ends before its first 16 data bits are complete writes
 nothing. A burst ends cleanly at any 16-bit boundary, and a partial last word
 is dropped. MISO is 0 throughout a write and outside the data words of a
-read, and SCK edges while CS# is high are ignored. MISO is driven at all
-times, also while CS# is high, so the hub needs a MISO line of its own and
-cannot share one with another slave.
+read, and SCK edges while CS# is high are ignored. After a CS# high time of
+less than 60 ns, MISO can still show the last bit of the previous transfer
+until 60 ns after CS# rose, which is long before the first data bit.
 
 A write takes effect a few ctrl_clk cycles after the rising SCK edge of the
-last bit of its data word. A read takes the register's value once, before
-the word is sent:
+last bit of its data word, at the fourth control clock edge after it (60 to
+80 ns). A read takes the register's value once, before the word is sent:
 
 * the first word in the ctrl_clk cycles after the last address bit,
 * the second word at the end of the turnaround,
@@ -355,13 +364,33 @@ the word is sent:
 Every word after the first is therefore taken 17 SCK periods before the host
 samples its first bit.
 
-A reset of the ctrl_clk domain clears the slave, so a transfer that it cuts
-is lost, and SCK edges that follow it with CS# still low would be framed from
-the wrong bit. The host must then raise CS# and start again. A write of
-RESET_CONTROL [7] therefore ends its transfer, and the host starts the next
-one no earlier than 0.3 us after the last SCK edge of that word. The reset
-ends at most 13 ctrl_clk cycles after that edge, and the CS# synchronizer
-needs two more.
+Transfers and control resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the ctrl_clk domain clears the slave at once. For the transfer
+that it cuts:
+
+* a word is written only if the rising SCK edge of its last bit came at
+  least 80 ns before the reset began, so the word in progress and every later
+  word of the transfer write nothing,
+* MISO is driven to 0 from the reset until CS# rises, so every later read bit
+  of the transfer is 0.
+
+After the reset the slave takes no SCK edge until it has sampled CS# high.
+Its CS# synchronizer is not reset and keeps sampling the pin, so:
+
+* a transfer whose CS# falls after the reset has ended is taken, also when
+  CS# falls in the first ctrl_clk cycle after the reset,
+* a transfer whose CS# fell during the reset, more than one control clock
+  cycle (20 ns) before its end, or that was in progress when the reset
+  began, is ignored to its end as above,
+* a CS# that falls in the last cycle of the reset can go either way.
+
+A write of RESET_CONTROL [7] resets the domain a few cycles after the last
+SCK edge of that word, so the word is written and its transfer ends there.
+The reset ends at most 13 ctrl_clk cycles (0.26 us) after that edge. The host
+raises CS# after the word and lets it fall again no earlier than 0.3 us after
+that edge, and a transfer that starts earlier is ignored.
 
 Register map
 ------------
@@ -381,9 +410,10 @@ The Reset column gives the value after a full reset (hub reset pin or loss of
 system PLL lock). Signed fields are two's complement, so LOG_GAIN reads
 0xF94A after a full reset. "Frame" in the Effect column means that the
 register takes effect at that camera's first frame start after a commit (see
-Parameter updates in the specification). The Fields column gives the legal
-range of a value where there is one. The hub does not check these ranges, and
-the outcome of a value outside them is not specified.
+Parameter updates in the specification), and "output start" that it takes
+effect when the outputs are next started (see Output start and geometry). The
+Fields column gives the range of a value where there is one, and Register
+ranges below gives what the hub does with a value outside it.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -443,32 +473,33 @@ Global registers
      - ACTIVE_WIDTH
      - RW
      - 1280
-     - output frame
+     - output start
      - [10:0], even, 16 to 1280
    * - 0x0011
      - ACTIVE_HEIGHT
      - RW
      - 960
-     - output frame
+     - output start
      - [9:0], 4 to 960
    * - 0x0012
      - LINE_LENGTH
      - RW
      - 1650
-     - output frame
+     - output start
      - [10:0], at least ACTIVE_WIDTH + 64
    * - 0x0013
      - FRAME_LINES
      - RW
      - 1000
-     - output frame
+     - output start
      - [9:0], at least ACTIVE_HEIGHT + 8
    * - 0x0014
      - TRIGGER_LEAD
      - RW
      - 8
-     - output frame
+     - output start
      - [4:0] lines between a trigger and its output frame start, 1 to 31
+       and at most FRAME_LINES - 1
    * - 0x0015
      - OUTPUT_ENABLE
      - RW
@@ -517,16 +548,16 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
      - RW
      - 0x0000
      - see fields
-     - [0] enable (at once), [1] commit (write 1, reads 0), [2] table
-       selection (frame). Every write sets [0] and [2]
+     - [0] enable (at once, see Camera enable), [1] commit (write 1, reads
+       0), [2] table selection (frame). Every write sets [0] and [2]
    * - 0x01
      - CAM_STATUS
      - RO
      - -
      - -
-     - [1:0] state (0 LOST, 1 STORE1, 2 MERGE), [2] receiver locked, [3]
-       table copy in use, [4] inactive copy writable, [5] commit pending, [6]
-       memory trained
+     - [1:0] state (0 LOST, 1 STORE1, 2 MERGE; a disabled camera is in
+       LOST), [2] receiver locked, [3] table copy in use, [4] inactive copy
+       writable, [5] commit pending, [6] memory trained
    * - 0x02
      - BLACK_LEVEL
      - RW
@@ -580,7 +611,7 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
      - RW
      - 1024
      - frame
-     - [15:0] Q5.10, values below 64 are taken as 64
+     - [15:0] Q5.10, at least 64
    * - 0x0B
      - TONE_MIN_DEFAULT
      - RW
@@ -652,7 +683,8 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
      - RO
      - 0
      - -
-     - [15:0] transitions to LOST, wraps
+     - [15:0] losses, the transitions to LOST other than by a disable or a
+       geometry change, wraps
    * - 0x1D
      - EXPOSURE_MISMATCH
      - RO
@@ -686,20 +718,114 @@ copy less than 0.5 us after the write, and a read in a later transfer comes
 at least 1.6 us after it, so that read sees [5] set until the frame start
 that applies the set.
 
+Output start and geometry
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The timing generator in pix_clk reads OUTPUT_ENABLE at two points. While it
 is stopped, a 1 sends the first trigger at once and starts output frame 0
 TRIGGER_LEAD lines later. At the trigger line of every running frame, a 0
-sends no trigger, and the outputs stop once that frame has ended. Stopped
-outputs carry the idle word 0xAAA. The generator takes the other timing
-registers at every output frame start.
+sends no trigger, and the outputs stop once that frame has ended, at most two
+frame periods after the write. Stopped outputs carry the idle word 0xAAA.
 
-The camera controllers take ACTIVE_WIDTH, ACTIVE_HEIGHT and LINE_LENGTH in
-the merge_clk cycle in which they arrive, a few cycles after the write, and
-check the frame in flight against them. The host therefore changes these
-three only while the outputs are stopped, and the outcome of a change while
-frames arrive is not specified. The timing registers reach merge_clk and
-pix_clk only once one of them has been written since the full reset, so the
-host writes at least OUTPUT_ENABLE before it relies on the reset values.
+The timing registers (ACTIVE_WIDTH, ACTIVE_HEIGHT, LINE_LENGTH, FRAME_LINES
+and TRIGGER_LEAD) are taken only while the outputs are stopped. A write while
+they run reads back at once and takes effect when they are next started, and
+until then every unit keeps the values of the last start. The values are
+taken in pix_clk for as long as the generator is stopped, up to and including
+its last cycle before it starts, and passed on from there to the camera
+controllers, lanes and frame stores in merge_clk within 1 us. A burst that
+writes the timing registers and then OUTPUT_ENABLE therefore starts the
+outputs with the values written. A pix_clk reset stops the outputs, so the
+restart after it takes the registers as they are then.
+
+When the geometry that reaches the camera controllers differs from the one
+they hold, every camera leaves STORE1 or MERGE for LOST, as after a disable
+(see Camera enable), because its stored exposures have the old size.
+
+The timing registers reach merge_clk and pix_clk only once one of them has
+been written since the full reset, so the host writes at least OUTPUT_ENABLE
+before it relies on the reset values.
+
+Camera enable
+~~~~~~~~~~~~~
+
+CAM_CONTROL [0] reaches the camera controller in merge_clk less than 1 us
+after the last SCK edge of its word and acts there at once. What the camera
+then sends, and when it rejoins after the enable is set again, is given under
+Camera state in the specification. At the registers:
+
+* a disabled camera reads LOST in CAM_STATUS [1:0], and every slot is freed,
+  so no table copy is locked for it,
+* LOSS_COUNT counts neither the disable nor the gray rows of a frame that it
+  aborts,
+* IRQ_STATUS [n] is set when the disable moves the camera from STORE1 or
+  MERGE to LOST, as for every change of state,
+* a frame that the disable aborts counts in FRAMES_INCOMPLETE. A frame that
+  starts while the camera is disabled is drained unparsed and counts in no
+  register, and its header is not compared with the programmed exposure,
+* the camera's trigger, I2C master and exposure sequencer run on as before.
+
+Register ranges
+~~~~~~~~~~~~~~~
+
+A value outside the range of its register is clamped to the nearest value in
+range, and the register reads back the value that the hub uses. No write is
+refused. We clamp because the outcome of a write then depends only on the
+values written and not on earlier writes, which a refusal would keep in
+force. A bound that names another register is applied whenever either
+register is read or taken, from the values last written to both, so the host
+can write them in any order. For example, LINE_LENGTH written as 200 reads
+704 while ACTIVE_WIDTH is 640, whether the width was written before or after
+it, and reads 200 again once ACTIVE_WIDTH is 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Range
+     - Value outside it
+     - Why
+   * - ACTIVE_WIDTH
+     - even, 16 to 1280
+     - an odd value is rounded down, then clamped to 16 or 1280
+     - pixels are stored in pairs, and the line buffers hold 1280 pixels
+   * - ACTIVE_HEIGHT
+     - 4 to 960
+     - clamped to 4 or 960
+     - the slots hold 960 rows
+   * - LINE_LENGTH
+     - at least ACTIVE_WIDTH + 64
+     - raised to ACTIVE_WIDTH + 64
+     - the bound names ACTIVE_WIDTH, so a refusal would depend on the order
+       of the writes
+   * - FRAME_LINES
+     - at least ACTIVE_HEIGHT + 8
+     - raised to ACTIVE_HEIGHT + 8
+     - as for LINE_LENGTH
+   * - TRIGGER_LEAD
+     - 1 to 31, and at most FRAME_LINES - 1
+     - 0 reads 1, and a lead above FRAME_LINES - 1 reads FRAME_LINES - 1
+     - a lead of FRAME_LINES or more leaves no trigger line in a frame
+   * - VOTE
+     - 1 to 9
+     - 0 reads 1, and 10 to 15 read 9
+     - a vote of 0 would mask every long and short pixel
+   * - TONE_FLOOR
+     - at least 64, signed
+     - raised to 64
+     - the tone unit has always used 64 for such a value, and the register
+       now shows it
+
+The values are those of the registers as read, so the clamp of ACTIVE_WIDTH
+comes before the bound of LINE_LENGTH, and the bound of FRAME_LINES before
+the clamp of TRIGGER_LEAD. Every other register takes any value of its field.
+The hub has no range for the integration times, which are the sensor's.
+
+Several limits are not register ranges, and the hub does not check them:
+TRIGGER_LEAD must keep the lag window for the sensor's own trigger delay
+(specification, Output timing and latency), LINE_LENGTH must equal the
+sensor's line length, and the HyperRAM training needs a vertical blanking of
+at least 30 us (specification, Sizes).
 
 Response table window
 ~~~~~~~~~~~~~~~~~~~~~
@@ -741,11 +867,13 @@ the sensor held before, so its context is not programmed.
 
 The sequencer keeps, per context, the integration time of the last write that
 every byte acknowledged. The camera controller sends the context and
-integration time of every frame header that it reads to ctrl_clk, also of a
-header that fails its CRC or word count. If a time is kept for
-that context and differs from the header's, EXPOSURE_MISMATCH counts up and
-IRQ_STATUS [4 + n] is set. The kept times are cleared by a ctrl_clk reset, so
-no header is compared until the next acknowledged write of its context.
+integration time of a frame header to ctrl_clk only if the header line has
+exactly 16 payload words and passes its CRC. If a time is kept for that
+context and differs from the header's, EXPOSURE_MISMATCH counts up and
+IRQ_STATUS [4 + n] is set. A header that fails its CRC or word count is never
+compared, and neither is one cut short by a code error. The kept times are cleared
+by a ctrl_clk reset, so no header is compared until the next acknowledged
+write of its context.
 
 HyperRAM
 --------
@@ -776,7 +904,9 @@ Reads after a single-domain reset
 The setting registers are cleared only by a full reset. A reset of one
 domain, the control domain included, leaves every setting as written, and
 the other domains keep running with exactly the values that the host reads
-back. The table below gives what a read returns once the reset has ended.
+back, except timing registers written while the outputs run, which wait for
+the next start. The table below gives what a read returns once the reset has
+ended.
 "Kept" means the value before the reset, and "live" means the current
 value of the source.
 
@@ -918,6 +1048,27 @@ their order is free.
    * - A commit to a camera whose enable is 0
      - The set waits in merge_clk and is applied at the first frame start
        after the camera is enabled again
+   * - CAM_CONTROL [0] cleared in the merge_clk cycle in which the camera
+       takes a SOF
+     - The frame is not started, or it is started and aborted at once and
+       counts in FRAMES_INCOMPLETE. Its output frame is gray either way,
+       because that output frame starts later
+   * - CAM_CONTROL [0] set while a sensor frame is on the link
+     - The rest of that frame is drained, and the camera takes the next SOF
+   * - A loss criterion in the merge_clk cycle in which a disable arrives
+     - The loss is counted in LOSS_COUNT. The link criteria are gated by the
+       enable and cannot fire in that cycle
+   * - A timing register written while the outputs run
+     - It reads back at once and takes effect at the next start of the
+       outputs (see Output start and geometry)
+   * - OUTPUT_ENABLE written 0 and then 1 while the outputs run
+     - If the 1 reaches pix_clk before the trigger line, the outputs run on
+       with their geometry. Otherwise they stop when the frame ends and start
+       again in the next pix_clk cycle, with the timing registers as they are
+       then
+   * - LINE_LENGTH or FRAME_LINES written before or after the ACTIVE_WIDTH or
+       ACTIVE_HEIGHT that bounds it
+     - The order is free. Both read back as given under Register ranges
    * - An exposure, SENSOR_ADDRESS or SENSOR_EXPOSURE_REGISTER write in the
        ctrl_clk cycle in which the sequencer takes the values
      - The old value is sent, and the new one from the next trigger on
@@ -946,5 +1097,13 @@ their order is free.
        out of reset
    * - A ctrl_clk reset, from RESET_CONTROL [7] or otherwise, during an SPI
        transfer
-     - The transfer is lost, and the host raises CS# and starts again (see
-       SPI slave)
+     - The rest of the transfer writes nothing and reads 0, and the next
+       transfer is taken after CS# has been high (see Transfers and control
+       resets)
+   * - CS# falls in the last ctrl_clk cycle of a control reset
+     - The transfer is taken whole or ignored whole
+   * - hub_reset_n falls while the system PLL is unlocked
+     - The pin is not sampled until the PLL locks again, so pix_clk and
+       bit_clk are not reset by it. Every other domain is in reset through
+       the lock. A pin still low once the PLL has locked resets the hub as
+       usual

@@ -425,13 +425,14 @@ that its sensor sends after trigger n.
      - Leaves on
    * - LOST
      - gray frames, gray status
-     - a complete frame: to STORE1
+     - a complete frame while enabled: to STORE1
    * - STORE1
      - gray frames, rejoining status
-     - a complete frame: to MERGE; an incomplete frame: to LOST
+     - a complete frame: to MERGE; an incomplete frame, a disable or a
+       geometry change: to LOST
    * - MERGE
      - merged frames, live status (rejoining for the first one)
-     - any loss criterion: to LOST
+     - any loss criterion, a disable or a geometry change: to LOST
    * - (reset)
      - gray frames, gray status
      - reset release: to LOST
@@ -472,6 +473,40 @@ holds for a merge reset too, because the rows already handed to pix_clk stay
 in the buffer. The model expects either form for each line whose row may have
 been merged before the loss.
 
+Disabled camera
+~~~~~~~~~~~~~~~
+
+A camera whose CAM_CONTROL enable is cleared goes to LOST in the merge_clk
+cycle in which the bit arrives, and behaves as a lost camera from then on.
+The disable is not a loss, and LOSS_COUNT does not count it (see Camera
+enable in the interface note for the registers). Every slot of the camera is
+freed, its receiver FIFO is drained without parsing, and, unless the camera
+was already in LOST, its receiver is held and retrained as after a loss (see
+Resets). Where the disable arrives decides what the output shows:
+
+* Between frames, after the EOF of sensor frame k and before the SOF of frame
+  k + 1 reach the camera controller, output frame k is merged and sent
+  whole, and every output frame from k + 1 on is gray with gray status.
+* Inside frame k, from the cycle after its SOF is taken to its EOF, the frame
+  is aborted and is incomplete. Output frame k then shows the disable as it
+  would a loss at the same moment: rows merged before it are sent, and the
+  first row that is not complete when its line starts is gray, with every
+  later line of the frame. A disable that arrives before output frame k
+  starts makes the whole of it gray.
+
+When the enable is set again, the camera takes the first SOF that reaches the
+controller after the bit and rejoins as a lost camera does. The first
+complete frame moves it to STORE1 and the second to MERGE, and the third is
+merged and sent with rejoining status and the default tone range. Sensor
+frames that start within the recovery bound after the disable (432 us and the
+lock, as after a loss under Resets) can be incomplete. A commit made while the
+camera is disabled waits and is applied at its first frame start.
+
+A change of ACTIVE_WIDTH, ACTIVE_HEIGHT or LINE_LENGTH at the camera
+controllers, which comes only at a start of the outputs (interface note,
+Output start and geometry), acts on every camera in STORE1 or MERGE as a
+disable and an immediate enable.
+
 Output timing and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -504,7 +539,11 @@ parameter set at the first frame start of that camera after the request
 arrives in merge_clk. Every frame is therefore processed with exactly one
 complete parameter set, and a frame start between two register writes cannot
 split an update. Shadow writes while a commit is pending change only the
-shadow registers and are taken by the next commit.
+shadow registers and are taken by the next commit. VOTE and TONE_FLOOR are
+clamped as they are written (interface note, Register ranges), so a staged
+set holds only values in range. The timing registers are common to all
+cameras and belong to no parameter set. They are taken when the outputs
+start (interface note, Output start and geometry).
 
 The staged set is kept in ctrl_clk until the next full reset. Every camera
 that has had at least one commit sends it again after every reset of the
@@ -586,14 +625,17 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously. The hub reset pin and the loss of system PLL lock reset
-mem_clk, merge_clk and ctrl_clk directly. The hub reset pin also resets the
-cam_clk domains directly, while the loss of system PLL lock reaches them only
-through the merge reset, which holds every receiver in its guard reset for
-at least 182 us. The hub reset pin and the loss of video PLL lock reset
-pix_clk and bit_clk. RESET_CONTROL holds single domains in reset. Every FIFO and handshake across a boundary
-resets both of its sides when either side is reset and reopens its ports only
-after both sides are released.
+synchronously. The hub reset pin passes a filter in ctrl_clk, which asserts
+the hub reset once the pin has been low for 0.66 us and ignores a low pulse
+shorter than 0.62 us (Timing note, Hub reset filter). The filtered hub reset
+and the loss of system PLL lock reset mem_clk, merge_clk and ctrl_clk
+directly. The filtered hub reset also resets the cam_clk domains directly,
+while the loss of system PLL lock reaches them only through the merge reset,
+which holds every receiver in its guard reset for at least 182 us. The
+filtered hub reset and the loss of video PLL lock reset pix_clk and bit_clk.
+RESET_CONTROL holds single domains in reset. Every FIFO and handshake across a
+boundary resets both of its sides when either side is reset and reopens its
+ports only after both sides are released.
 
 .. list-table::
    :header-rows: 1
@@ -625,18 +667,21 @@ after both sides are released.
        few cycles. On release the first trigger leaves as soon as
        OUTPUT_ENABLE arrives, and the next output frame starts TRIGGER_LEAD
        lines later with frame counter 0 and the exposure cycle from its
-       start. The cameras keep their states, so a merged camera sends its
-       next frame merged.
+       start. This restart takes the timing registers as they are then. The
+       cameras keep their states, so a merged camera sends its next frame
+       merged, unless the restart changes the geometry.
      - top_reset_pix; trigger and output pairs driven at the first pix_clk and bit_clk edges (reset probes)
    * - ctrl_clk
      - The SPI slave, IRQ status, RESET_CONTROL, clock monitors, I2C
        masters, sequencers, flash bridge and reload timer restart, and every
-       I2C master clears its bus. Every setting register keeps its value,
-       because settings are cleared only by the hub reset pin and the loss
-       of system PLL lock. The other domains keep running, with exactly the
-       settings that the host reads back, and the last committed set of
-       every camera is sent again.
-     - top_reset_ctrl, top_ctrl_readback; HUB_ID read with CS# low at the first ctrl_clk edge, tb/unit/control/domain_reset_tb.sv
+       I2C master clears its bus. The SPI slave takes no transfer until it
+       has seen CS# high, so a transfer cut by the reset writes nothing more
+       (interface note, Transfers and control resets). Every setting
+       register keeps its value, because settings are cleared only by the
+       hub reset pin and the loss of system PLL lock. The other domains keep
+       running, with exactly the settings that the host reads back, and the
+       last committed set of every camera is sent again.
+     - top_reset_ctrl, top_ctrl_readback; HUB_ID read whose CS# falls at the release and is low at the first ctrl_clk edge, tb/unit/control/domain_reset_tb.sv
 
 A receiver is also reset from the merge domain whenever its camera is lost.
 Its reset is released only after a clock monitor, which runs in cam_clk
@@ -838,7 +883,8 @@ Camera controller
   the stored frames outstanding. Otherwise the camera goes to LOST. Both
   checks are taken in the SOF cycle, one cycle before the frame start, to
   keep the receiver FIFO output and the read counters off the camera state.
-  Slots lose their valid flag between frames only through a loss, and no
+  Slots lose their valid flag between frames only through a loss, a disable
+  or a geometry change, each of which also leaves MERGE, and no
   read is issued between frames, so the one-cycle-old check differs only
   when the last read of the previous frame ends in the SOF cycle itself.
   That frame is then refused and the camera rejoins as after any loss, the
@@ -862,8 +908,15 @@ Camera controller
   false loss.
 * Reads of the two stored frames are issued up to two lines ahead of the live
   line (read port 0 for age 1, port 1 for age 2).
-* A low CAM_CONTROL enable aborts the open frame, drains the receiver FIFO
-  and clears every slot.
+* A low CAM_CONTROL enable aborts the open frame, drains the receiver FIFO,
+  clears every slot and holds the camera in LOST, with no count in
+  LOSS_COUNT. The parser acts on the enable of the current cycle, so an
+  enable that falls in the SOF cycle keeps the frame from starting, and one
+  that falls in the cycle in which an EOF is taken aborts that frame.
+* A change of the geometry at the controller's input (ACTIVE_WIDTH,
+  ACTIVE_HEIGHT or LINE_LENGTH) acts for one cycle as a low enable.
+* Only a header line of exactly 16 payload words that passes its CRC is sent
+  to ctrl_clk for the exposure check.
 
 The line timeout must not fire between two lines that both arrive, and must
 fire before the row after the gap is taken as the missing one. Both limits
@@ -970,8 +1023,10 @@ Tone unit and output framer
   Every active line empties its slot entry, so a row that missed its line is
   never sent later.
 * The first trigger fires when OUTPUT_ENABLE is seen, and frame 0 starts
-  TRIGGER_LEAD lines later. The frame counter restarts at 0 on every enable,
-  and the geometry is latched at each frame start.
+  TRIGGER_LEAD lines later. The frame counter restarts at 0 on every enable.
+  The timing registers are taken while the generator is stopped and held
+  from its first trigger to the end of its last frame, which ends TRIGGER_LEAD
+  + FRAME_LINES lines after the last trigger starts.
 * After a missed line, that line, every later line of the frame and its EOF
   are gray with gray status, and line_missed pulses once per frame.
 
@@ -1131,7 +1186,8 @@ configuration flash pins has the JEDEC ID EF4018 and a status register of 00.
 
 The model computes the data of every read_check from regs.txt. A setting
 register reads the last value written to it at or before the check's frame
-and line, within the field width of the register map, or its reset value.
+and line, within the field width of the register map, or its reset value,
+clamped as the interface note's Register ranges give.
 CAM_CONTROL reads only the enable and table bits. Writes at the same frame
 and line as a check come before it, as in the host. A reset of the control
 domain does not change what a setting reads. Status registers and counters
@@ -1203,6 +1259,16 @@ seed, and optionally:
 The model refuses a case that it cannot predict with a message and exit
 status 1. Besides its timing rules for clock stops, commits and table
 writes, it refuses:
+
+* a change of a camera's enable after the first trigger whose window (the
+  SPI write and 1 us of crossing) overlaps the window in which a sensor frame
+  of that camera can start, a disable whose window overlaps the window in
+  which a frame can end, a change during a clock stop or a domain reset of
+  that camera, and a disable inside a frame that has a sensor fault,
+* a table write whose window overlaps a disable of its camera,
+* timing registers written before the first trigger that do not give the
+  case geometry, a write of 0 to OUTPUT_ENABLE after it, and a change of the
+  geometry while the outputs run that a later pix_clk reset would take,
 
 * link_error events, because the event acts when the testbench sees the
   output line on camera 0, so the word it hits in a sensor stream depends on

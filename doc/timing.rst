@@ -201,10 +201,11 @@ Reset sources
    * - Source
      - Domains reset
      - Wiring
-   * - hub_reset_n pin, low
+   * - hub_reset_n pin, low for 0.66 us
      - every domain, and the sensors through cam_reset_n
-     - ``system_down`` and ``video_down``, and directly into each
-       cam_clock synchronizer
+     - filtered in ctrl_clock to the register ``hub_running`` (chip top),
+       whose low level drives ``system_down`` and ``video_down`` and goes
+       directly into each cam_clock synchronizer
    * - system PLL not locked
      - ctrl, mem, merge, sensors
      - ``system_down``
@@ -231,10 +232,73 @@ Reset sources
      - both sides of that crossing
      - ``any_reset`` inside ``async_fifo`` and ``handshake_sync``
 
-The RESET_CONTROL bits are flop outputs in ctrl_clock, so they are
-glitch-free on the asynchronous inputs that they drive. hub_reset_n has a
-pull-up and no filter. Any low pulse that reaches the synchronizers resets
-them, so the board should keep the pin clean.
+The RESET_CONTROL bits and the filtered hub reset are flop outputs in
+ctrl_clock, so they are glitch-free on the asynchronous inputs that they
+drive.
+
+Hub reset filter
+~~~~~~~~~~~~~~~~
+
+Without a filter, hub_reset_n would set nine domain reset synchronizers
+(ctrl, mem, merge, pix, bit and four cam), the settings synchronizer and
+``control_reset_hold`` asynchronously, each through its own route across the
+die. The plan above defines a full reset as all of
+them together, and its figures leave no room for a part of them:
+
+* A low pulse near the least width that sets a flop can set some
+  synchronizers and miss others. If it sets ``settings_reset_sync`` but not
+  merge_clk or pix_clk, the settings are back at their reset values while the
+  cameras and outputs keep running with the old ones, which contradicts the
+  rule that the other domains run with the settings that the host reads back.
+* Every synchronizer stretches what it sees to three edges of its own clock,
+  so a glitch that sets ``settings_reset_sync`` drives cam_reset_n low for 40
+  to 60 ns, below any likely sensor reset minimum (which is not known, see
+  Triggers and sensor resets).
+* Every internal source of a reset is a flop output for the same reason
+  (RESET_CONTROL, ``control_reset_hold``).
+
+The pin therefore passes a filter in ctrl_clock, and only its output, the
+register ``hub_running``, reaches the synchronizers. The pin goes through a
+two-flop ``sync_bits`` without reset, and a 5-bit counter changes
+``hub_running`` only after 32 consecutive samples that disagree with it, in
+either direction. A low pulse of T ns holds between floor(T / 20) and
+floor(T / 20) + 1 samples, and at most the first and last of them can be
+unresolved, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Control clocks
+     - Time
+   * - Shortest low pulse that always resets the hub
+     - 33
+     - 0.66 us
+   * - Longest low pulse that never resets it
+     - 31
+     - 0.62 us
+   * - Pin low to ``hub_running`` low, so every domain enters reset
+     - 33 to 35
+     - 0.66 to 0.70 us
+   * - Pin high to ``hub_running`` high, after which each domain leaves
+       reset on its own synchronizer
+     - 33 to 35
+     - 0.66 to 0.70 us
+   * - Longest high pulse during a reset that never ends it
+     - 31
+     - 0.62 us
+
+A pulse between 0.62 and 0.66 us may or may not reset the hub. The 50 ppm of
+the oscillator moves these figures by less than 0.1 ns. Board noise on the
+pin is far shorter, and a supervisor or host output holds a reset for much
+longer than 0.66 us.
+
+The filter runs on the system PLL. At configuration it starts with
+``hub_running`` low, so the hub stays in reset until that PLL has locked and
+the pin has read high for 32 samples. While the system PLL is unlocked the
+pin is not sampled. ctrl_clk, mem_clk, merge_clk and the sensors are then in
+reset through the lock, but pix_clk and bit_clk are not reset by the pin
+until the PLL has locked again and the pin is still low.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -283,7 +347,7 @@ domain in reset.
    * - cam[n]
      - ``camera_reset[n].cam_reset_sync`` (top)
      - cam_clock[n]
-     - hub_reset_n low, RESET_CONTROL [n]
+     - ``hub_running`` low, RESET_CONTROL [n]
      - ORed with ``guard_reset_sync`` (hub_core, cam_clock[n]) into
        ``receiver_reset``, then ``local_reset_sync`` and one flop in
        ``link_receiver_core``. The receiver logic enters reset on the next
@@ -680,10 +744,12 @@ controller parameters above.
 SPI slave
 ~~~~~~~~~
 
-SCK, CS# and MOSI pass one two-flop ``sync_bits`` in ctrl_clock
-(``spi_slave``). The slave acts in the control clock after it sees SCK high
+SCK, CS# and MOSI pass two-flop ``sync_bits`` in ctrl_clock (``spi_slave``),
+and the one of CS# has no reset, so it keeps sampling the pin through a
+control reset. The slave acts in the control clock after it sees SCK high
 through the synchronizer, takes MOSI from the same synchronizer stage, and
-updates MISO on the next control clock edge.
+updates MISO on the next control clock edge. The MISO output enable is the
+CS# pin itself, inverted in the chip top, with no clock in the path.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +790,14 @@ updates MISO on the next control clock edge.
    * - SCK high and low time
      - needs 20 ns plus the routing difference, 10 MHz gives 50 ns
      - derived
+   * - MISO high impedance after CS# rises
+     - 0.92 to 0.97 ns (CS# pad) + routing + 2.11 to 2.54 ns (PADDT to pad),
+       3.0 to 3.5 ns plus routing
+     - database, routing not reported
+   * - MISO driven after CS# falls
+     - the same path, 3.0 to 3.5 ns plus routing, with the level of the
+       MISO register (0, see SPI slave in the interface note)
+     - database, routing not reported
 
 The routed delays from the pins to the synchronizer are not reported. The
 spi_read unit testbench runs the slave at 10 MHz with MOSI 5 ns before each
@@ -891,15 +965,19 @@ A sensor whose trigger delay differs from the programmed one moves the lag
 by the difference, so the host must know the delay to within about 1.6 lines
 late or 2.7 lines early.
 
-cam_reset_n is low while hub_reset_n is low or the system PLL is unlocked and
-rises three control clocks (60 ns) later. The sensor's least reset pulse is
-not given, so hub_reset_n must be held low at least that long by the host.
+cam_reset_n is low while the filtered hub reset is asserted or the system PLL
+is unlocked and rises three control clocks (60 ns) after both have cleared.
+A pin pulse of T (at least 0.66 us) gives a sensor reset pulse of T + 20 to
+T + 100 ns. The sensor's least reset pulse is not given, so the host must hold
+hub_reset_n low at least that long.
 
 Hub reset input and reload pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-hub_reset_n is asynchronous and needs no setup to any clock. Its low level
-resets every domain at once, and each domain leaves reset on its own clock as
+hub_reset_n is asynchronous and needs no setup to any clock. It is sampled in
+ctrl_clock, and a low level of 0.66 us or more resets every domain at once
+0.66 to 0.70 us after it begins, while a pulse shorter than 0.62 us is
+ignored (Hub reset filter). Each domain leaves reset on its own clock as
 given under Reset plan. reload_n is driven low for exactly 1024 control clocks
 (20.48 us) by a write of 0x5244 to RELOAD and is wired to PROGRAMN on the
 board. Its pull-up keeps PROGRAMN high while the device configures. We did

@@ -81,6 +81,46 @@ EXPOSURE_REGISTERS = (EXPOSURE_LONG, EXPOSURE_MIDDLE, EXPOSURE_SHORT)
 LOST, STORE1, MERGE = 0, 1, 2
 STATE_NAMES = {LOST: "LOST", STORE1: "STORE1", MERGE: "MERGE"}
 
+# REGISTER RANGES
+# A value outside its range is clamped, and the register reads back what the hub uses.
+# The bounds that name another register are applied whenever either is read or used,
+# so the result does not depend on the order of the writes.
+TIMING_REGISTERS = (ACTIVE_WIDTH, ACTIVE_HEIGHT, LINE_LENGTH, FRAME_LINES, TRIGGER_LEAD,
+                    OUTPUT_ENABLE)
+TIMING_RESET = {ACTIVE_WIDTH: 1280, ACTIVE_HEIGHT: 960, LINE_LENGTH: 1650, FRAME_LINES: 1000,
+                TRIGGER_LEAD: 8, OUTPUT_ENABLE: 0}
+WIDTH_RANGE = (16, 1280)
+HEIGHT_RANGE = (4, 960)
+LINE_MARGIN = 64           # LINE_LENGTH at least ACTIVE_WIDTH + 64
+FRAME_MARGIN = 8           # FRAME_LINES at least ACTIVE_HEIGHT + 8
+LEAD_RANGE = (1, 31)       # and at most FRAME_LINES - 1
+VOTE_RANGE = (1, 9)
+TONE_FLOOR_MIN = 64
+
+
+def clamp(value, low, high):
+    return min(max(value, low), high)
+
+
+def timing_values(written):
+    """What the timing registers read back, from the last value written to each."""
+    width = clamp(written[ACTIVE_WIDTH] & 0x7FE, *WIDTH_RANGE)
+    height = clamp(written[ACTIVE_HEIGHT] & 0x3FF, *HEIGHT_RANGE)
+    length = max(written[LINE_LENGTH] & 0x7FF, width + LINE_MARGIN)
+    lines = max(written[FRAME_LINES] & 0x3FF, height + FRAME_MARGIN)
+    lead = min(clamp(written[TRIGGER_LEAD] & 0x1F, *LEAD_RANGE), lines - 1)
+    return {ACTIVE_WIDTH: width, ACTIVE_HEIGHT: height, LINE_LENGTH: length,
+            FRAME_LINES: lines, TRIGGER_LEAD: lead, OUTPUT_ENABLE: written[OUTPUT_ENABLE] & 1}
+
+
+def camera_value(offset, value):
+    """What a camera register holds after a write of value (16 bits)."""
+    if offset == VOTE:
+        return clamp(value & 0xF, *VOTE_RANGE)
+    if offset == TONE_FLOOR and to_signed16(value) < TONE_FLOOR_MIN:
+        return TONE_FLOOR_MIN
+    return value & 0xFFFF
+
 # TIMING ASSUMPTIONS
 
 PIXEL_MHZ = 49.5
@@ -165,6 +205,15 @@ class CameraTrace:
     losses: list = field(default_factory=list)
     exposures: list = field(default_factory=list)
     guards: list = field(default_factory=list)
+    disables: list = field(default_factory=list)
+
+
+@dataclass
+class EnablePlan:
+    off: set = field(default_factory=set)       # frames whose SOF comes while disabled
+    cuts: dict = field(default_factory=dict)    # frame cut by a disable: (low, high)
+    drops: dict = field(default_factory=dict)   # disable before this frame starts: (low, high)
+    windows: list = field(default_factory=list)
 
 
 # SENSOR LINK WORDS
@@ -270,6 +319,7 @@ class Hub:
             raise ModelError("one list of sensor frames per camera is needed")
         self.restarts = []
         self._output_restarts()
+        self._check_timing()
 
     # ABSOLUTE TIME IN OUTPUT LINES
 
@@ -374,28 +424,47 @@ class Hub:
         return timed
 
     def _check_global(self, write):
+        if write.address not in TIMING_REGISTERS:
+            raise ModelError(f"write to {write.address:04x} is not modelled")
+
+    def _check_timing(self):
+        """The timing registers give the case geometry, which the outputs keep while they run."""
         expected = {ACTIVE_WIDTH: self.geometry.active_width,
                     ACTIVE_HEIGHT: self.geometry.active_height,
                     LINE_LENGTH: self.geometry.line_length,
                     FRAME_LINES: self.geometry.frame_lines, TRIGGER_LEAD: self.lead}
-        if write.address in expected:
-            if write.frame >= 0 or write.data != expected[write.address]:
-                raise ModelError(f"geometry register {write.address:04x} must be set once "
-                                 "before the first trigger, to the case geometry")
-        elif write.address == OUTPUT_ENABLE:
-            if write.frame >= 0 and not write.data & 1:
-                raise ModelError("stopping the output timing is not modelled")
-        elif write.address < CAMERA_BASE:
-            raise ModelError(f"write to {write.address:04x} is not modelled")
+        written = dict(TIMING_RESET)
+        for write in (w for w in self.writes if w.frame < 0 and w.address in TIMING_REGISTERS):
+            written[write.address] = write.data
+        values = timing_values(written)
+        if any(values[address] != expected[address] for address in expected
+               if any(w.address == address and w.frame < 0 for w in self.writes)):
+            raise ModelError("the timing registers must give the case geometry before the first "
+                             "trigger")
 
-    def _camera_plan(self, camera, received, complete):
+        # A write while the outputs run reads back at once and is taken at the next start.
+        # The outputs never stop in a case, but a pix reset restarts them.
+        pix_resets = [(e.frame, e.line) for e in self.events
+                      if e.kind == "reset_start" and e.args[0] == "pix"]
+        for write in (w for w in self.writes if w.frame >= 0 and w.address in TIMING_REGISTERS):
+            if write.address == OUTPUT_ENABLE:
+                if not write.data & 1:
+                    raise ModelError("stopping the output timing is not modelled")
+                continue
+            written[write.address] = write.data
+            changed = any(timing_values(written)[address] != value
+                          for address, value in expected.items())
+            if changed and any(reset >= (write.frame, write.line) for reset in pix_resets):
+                raise ModelError("a geometry written while the outputs run is taken at the "
+                                 "restart after a pix reset, which is not modelled")
+
+    def _camera_plan(self, camera, received, complete, disables=()):
         """Parameter sets, table snapshots and dropped table writes per sensor frame."""
         shadow = dict(CAMERA_RESET)
         tables = np.stack([default_table(), default_table()]).astype(np.int64)
         current = self._settings_from(shadow)
         pending = None
         settings = {}
-        enabled = False
         dropped = 0
         next_frame = 0
         sof_windows = [self.sof_window(k) for k in range(self.frames + 1)]
@@ -410,9 +479,11 @@ class Hub:
                 settings[next_frame] = (pset, current[1], tables[pset.table].copy())
                 next_frame += 1
 
-        # A merge or memory reset empties the slot table, and its locks with it.
+        # A merge or memory reset empties the slot table, and its locks with it. So does a
+        # disable, which may arrive anywhere in its window.
         clears = [self.time_of(e.frame, e.line) for e in self.events
                   if e.kind == "reset_start" and e.args[0] in ("merge", "mem")]
+        clears += [low for low, _ in disables]
 
         def locked(copy, time):
             cleared = max([clear for clear in clears if clear <= time], default=-math.inf)
@@ -448,7 +519,7 @@ class Hub:
                 if target != camera:
                     continue
                 advance(low)
-                if self._overlaps(low, high, sof_windows + eof_windows):
+                if self._overlaps(low, high, sof_windows + eof_windows + list(disables)):
                     raise ModelError(f"table write at frame {write.frame} line {write.line} "
                                      "falls where the slot table may change")
                 copy = 1 - current[0].table
@@ -467,9 +538,6 @@ class Hub:
             if offset in EXPOSURE_REGISTERS and write.frame >= 0:
                 raise ModelError("exposure changes after the first trigger are not modelled")
             if offset == CAM_CONTROL:
-                if write.frame >= 0 and bool(write.data & CONTROL_ENABLE) != enabled:
-                    raise ModelError("enable changes after the first trigger are not modelled")
-                enabled = bool(write.data & CONTROL_ENABLE)
                 shadow[CAM_CONTROL] = write.data & (CONTROL_ENABLE | CONTROL_TABLE)
                 if write.data & CONTROL_COMMIT:
                     if pending is not None:
@@ -479,14 +547,14 @@ class Hub:
                                          "is too close to a sensor frame start")
                     pending = (self._settings_from(shadow), high)
             elif offset in CAMERA_RESET:
-                shadow[offset] = write.data & 0xFFFF
+                shadow[offset] = camera_value(offset, write.data)
             else:
                 raise ModelError(f"write to {write.address:04x} is not modelled")
         while resets:
             resend(*resets.pop(0))
         advance(math.inf)
         exposures = [shadow[offset] for offset in EXPOSURE_REGISTERS]
-        return settings, enabled, dropped, exposures
+        return settings, dropped, exposures
 
     def _setting_resets(self):
         """Control and merge resets as (start, end of the set resend, domain)."""
@@ -584,9 +652,63 @@ class Hub:
                     cut[index] = stop
         return cut, missing, stops
 
+    def _enable_plan(self, camera, stops):
+        """Frames that a camera disabled after the first trigger does not take."""
+        address = camera_address(camera, CAM_CONTROL)
+        initial, enabled, changes = False, False, []
+        for write, low, high in self._write_times():
+            if write.address != address:
+                continue
+            value = bool(write.data & CONTROL_ENABLE)
+            if write.frame < 0:
+                initial = enabled = value
+            elif value != enabled:
+                changes.append((low, high, value))
+                enabled = value
+
+        sof_windows = [self.sof_window(k) for k in range(self.frames + 1)]
+        eof_windows = [self.eof_window(k) for k in range(self.frames)]
+        plan = EnablePlan()
+        for low, high, value in changes:
+            # The camera controller takes the enable in the merge_clk cycle in which it
+            # arrives, so a change that may arrive on either side of a SOF or EOF token has
+            # two outcomes.
+            if self._overlaps(low, high, sof_windows):
+                raise ModelError(f"camera {camera} enable change is too close to a sensor frame "
+                                 "start")
+            if not value and self._overlaps(low, high, eof_windows):
+                raise ModelError(f"camera {camera} disable is too close to a sensor frame end")
+            if self._overlaps(low, high, stops):
+                raise ModelError(f"camera {camera} enable change during a clock stop or domain "
+                                 "reset is not modelled")
+
+        def enabled_at(time):
+            state = initial
+            for low, high, value in changes:
+                if high < time:
+                    state = value
+            return state
+
+        for index in range(self.frames):
+            if not enabled_at(sof_windows[index][0]):
+                plan.off.add(index)
+        for low, high, value in changes:
+            if value:
+                continue
+            plan.windows.append((low, high))
+            following = next((k for k in range(self.frames) if sof_windows[k][0] > high),
+                             self.frames)
+            previous = following - 1
+            if previous >= 0 and previous not in plan.off and \
+                    sof_windows[previous][1] < low and high < eof_windows[previous][0]:
+                plan.cuts[previous] = (low, high)
+            elif following < self.frames:
+                plan.drops[following] = (low, high)
+        return plan
+
     # CAMERA MODEL
 
-    def _frame_fault(self, index, fault, cut):
+    def _frame_fault(self, index, fault, cut, disable=None):
         """Loss band, intact rows, header and completeness of one received frame."""
         geometry = self.geometry
         band, rows_ok, header_ok = None, geometry.active_height, True
@@ -604,10 +726,21 @@ class Hub:
                 header_ok = header_ok and line >= 1
             if band is None:
                 band = (stop, stop + math.ceil(HEARTBEAT_US / self.line_us) + 1)
+        if disable is not None:
+            # The frame is aborted when the disable arrives, at the latest at its high end.
+            if fault is not None or index in cut:
+                raise ModelError(f"a disable in faulty frame {index} is not modelled")
+            low, high = disable
+            line = math.floor(high - self.sensor_start(index))
+            complete = False
+            rows_ok = max(min(line - 1, geometry.active_height), 0)
+            header_ok = line >= 1
+            band = disable
         return band, rows_ok, header_ok, complete
 
-    def _guard_frames(self, frames, cut, missing, stops):
+    def _guard_frames(self, frames, cut, missing, stops, enable=None):
         """Frames that may or may not be received while the receiver recovers."""
+        enable = enable or EnablePlan()
         recovery = (MONITOR_US + RECOVERY_US) / self.line_us
         window = HEARTBEAT_US / self.line_us
         unreliable = [(stop, self._lock_bound(start + recovery + window), -1)
@@ -615,15 +748,22 @@ class Hub:
         guards = set()
         state = LOST
         for index in range(min(self.frames, len(frames))):
+            # A disable puts the camera in LOST, which holds its receiver as a loss does.
+            if index in enable.drops:
+                low, high = enable.drops[index]
+                if state != LOST:
+                    unreliable.append((low, self._lock_bound(high + recovery), index - 1))
+                state = LOST
             if index in missing:
                 continue
             first, last = self.sof_window(index)
             fault = frames[index].fault
-            if fault is None and any(last >= low and first <= high and index > owner
-                                     for low, high, owner in unreliable):
+            if fault is None and index not in enable.cuts and \
+                    any(last >= low and first <= high and index > owner
+                        for low, high, owner in unreliable):
                 guards.add(index)
                 fault = GUARD_FAULT
-            band, _, _, complete = self._frame_fault(index, fault, cut)
+            band, _, _, complete = self._frame_fault(index, fault, cut, enable.cuts.get(index))
             before = state
             if complete:
                 state = STORE1 if state == LOST else MERGE
@@ -655,23 +795,30 @@ class Hub:
         # holds when the host enables the output at least MONITOR_US + RECOVERY_US (432 us)
         # after the merge domain starts.
         missing.add(0)
+        enable = self._enable_plan(camera, stops)
+        missing |= enable.off
         frames = self.sensors[camera]
-        guards = self._guard_frames(frames, cut, missing, stops)
+        guards = self._guard_frames(frames, cut, missing, stops, enable)
         for index in guards:
             frames[index].fault = GUARD_FAULT
 
         received = [k for k in range(self.frames) if k < len(frames) and k not in missing]
-        faults = {k: self._frame_fault(k, frames[k].fault, cut) for k in received}
+        faults = {k: self._frame_fault(k, frames[k].fault, cut, enable.cuts.get(k))
+                  for k in received}
         complete = {k: faults[k][3] for k in received}
-        settings, enabled, dropped, exposures = self._camera_plan(camera, received, complete)
-        if not enabled:
-            received = []
+        settings, dropped, exposures = self._camera_plan(camera, received, complete,
+                                                         enable.windows)
 
-        trace = CameraTrace(dropped_table_writes=dropped, guards=sorted(guards))
+        trace = CameraTrace(dropped_table_writes=dropped, guards=sorted(guards),
+                            disables=list(enable.windows))
         state, first, tone_range = LOST, False, None
         stored = []
         plans = []
         for index in range(self.frames):
+            # A disable between frames leaves the last merged frame whole, and every later
+            # output frame is gray until the camera rejoins.
+            if index in enable.drops:
+                state, first, tone_range = LOST, False, None
             plan = {"index": index, "state": state, "first": first, "band": None,
                     "header_ok": True, "rows_ok": geometry.active_height}
             plans.append(plan)
@@ -704,7 +851,8 @@ class Hub:
             if band is not None:
                 if plan["state"] != LOST or complete[index]:
                     plan["band"] = band
-                    trace.losses.append((index, band))
+                    if index not in enable.cuts:
+                        trace.losses.append((index, band))
                 state, first, tone_range = LOST, False, None
 
         trace.states = [STATE_NAMES[p["state"]] for p in plans]

@@ -204,9 +204,18 @@ def read_value(address, writes, frame, line):
             value = hub.CAMERA_RESET[offset]
 
     # Settings are kept over a control-domain reset, so only writes count.
-    for write in writes:
-        if write.address == address and (write.frame, write.line) <= (frame, line):
-            value = write.data
+    def last_written(target, value):
+        for write in writes:
+            if write.address == target and (write.frame, write.line) <= (frame, line):
+                value = write.data
+        return value
+
+    if address in hub.TIMING_REGISTERS:
+        written = {target: last_written(target, reset) for target, reset in hub.TIMING_RESET.items()}
+        return hub.timing_values(written)[address]
+    value = last_written(address, value)
+    if address >= hub.CAMERA_BASE:
+        value = hub.camera_value(offset, value)
     return value & mask
 
 

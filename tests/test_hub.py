@@ -234,6 +234,106 @@ def test_unmodelled_event_is_refused():
                               {"frame": 2, "line": 5, "kind": "reset_end", "args": ["bit"]}]))
 
 
+# CAMERA DISABLE
+
+# With 32-line frame periods the sensor frames leave room for a write between them: frame k
+# starts on the link within lines -8 to -3 of output frame k and ends by its line 7.
+ROOMY = dict(SHORT, frame_lines=32)
+
+
+def enable_case(disable, enable=None, frames=24, geometry=ROOMY, camera=1):
+    writes = [{"frame": disable[0], "line": disable[1], "register": "CAM_CONTROL",
+               "camera": camera, "data": 0}]
+    if enable is not None:
+        writes.append({"frame": enable[0], "line": enable[1], "register": "CAM_CONTROL",
+                       "camera": camera, "data": 1})
+    return make_case(geometry=dict(geometry), frames=frames, writes=writes)
+
+
+def test_disable_between_frames_goes_gray_and_rejoins():
+    # The disable lands between sensor frames 4 and 5, so output frame 4 is merged whole
+    # and frame 5 is gray. The receiver is held as after a loss, so frames 7 to 10 start
+    # before it can lock, frame 11 is the first complete one and frame 13 the first merged.
+    traces = run(enable_case((4, 10), (6, 0)))
+    trace = traces[1]
+    assert trace.states == ["LOST", "LOST", "STORE1", "MERGE", "MERGE"] + ["LOST"] * 7 + \
+        ["STORE1"] + ["MERGE"] * 11
+    assert trace.guards == [7, 8, 9, 10] and trace.losses == []
+    assert modes(trace, 4) == "X" * 10 and header_fields(trace, 4)["state"] == 0
+    for frame in range(5, 12):
+        assert modes(trace, frame) == "G" * 10
+    assert header_fields(trace, 5)["state"] == 1
+    assert header_fields(trace, 12)["state"] == 2 and 12 not in trace.merged
+    first = header_fields(trace, 13)
+    assert first["state"] == 2 and (first["tone_min"], first["tone_max"]) == (-14336, 3072)
+    assert header_fields(trace, 14)["state"] == 0
+    for camera in (0, 2, 3):
+        assert traces[camera].states[3:] == ["MERGE"] * 21
+
+
+def test_long_disable_rejoins_without_guard_frames():
+    # Enabled again long after the receiver has recovered, the camera takes the first
+    # frame that starts after the enable arrives.
+    trace = run(enable_case((4, 10), (18, 0), frames=28))[1]
+    assert trace.guards == []
+    assert trace.states[18:22] == ["LOST", "LOST", "STORE1", "MERGE"]
+    assert modes(trace, 19) == "G" * 10 and 21 in trace.merged
+
+
+def test_disable_in_mid_frame_cuts_the_frame():
+    # Landing inside sensor frame 5, around the start of output frame 5, the disable
+    # aborts the frame: its first rows may still be merged and sent, the rest is gray.
+    trace = run(enable_case((4, 30), (6, 0)))[1]
+    assert trace.states[5:7] == ["MERGE", "LOST"] and trace.losses == []
+    assert modes(trace, 5) == "E" * 6 + "G" * 4
+    assert modes(trace, 6) == "G" * 10
+    assert trace.guards == [7, 8, 9, 10, 11]
+
+
+def test_disable_in_short_frames_cuts_the_frame_around_its_start():
+    trace = run(enable_case((4, 14), (6, 0), frames=30, geometry=SHORT))[1]
+    assert modes(trace, 4) == "X" * 10 and modes(trace, 5) == "E" * 6 + "G" * 4
+    assert trace.states[18:21] == ["LOST", "STORE1", "MERGE"]
+
+
+def test_disabled_camera_does_not_disturb_others():
+    disabled = run(enable_case((4, 10), (6, 0)))
+    clean = run(make_case(geometry=dict(ROOMY), frames=24))
+    for camera in (0, 2, 3):
+        assert [(r.mode, r.words) for r in disabled[camera].records] == \
+            [(r.mode, r.words) for r in clean[camera].records]
+    assert [(r.mode, r.words) for r in disabled[1].records if r.frame < 5] == \
+        [(r.mode, r.words) for r in clean[1].records if r.frame < 5]
+
+
+@pytest.mark.parametrize("line,message", [
+    (5, "frame end"), (7, "frame end"), (24, "frame start"), (28, "frame start"),
+    (31, "frame end"),
+])
+def test_disable_near_a_frame_boundary_is_refused(line, message):
+    with pytest.raises(ModelError, match=message):
+        run(enable_case((4, line)))
+
+
+def test_enable_near_a_frame_start_is_refused():
+    with pytest.raises(ModelError, match="frame start"):
+        run(enable_case((4, 10), (5, 26)))
+
+
+def test_disable_releases_table_locks():
+    # The commit at frame 3 selects copy 1 and the one at frame 7 swaps back to copy 0, so
+    # a write to copy 1 at frame 8 is dropped while the stored frames 6 and 7 lock it. The
+    # same commit with the enable cleared frees every slot first, and the write is taken.
+    writes = [{"frame": 3, "line": 10, "register": "CAM_CONTROL", "camera": 0, "data": 7},
+              {"frame": 7, "line": 10, "register": "CAM_CONTROL", "camera": 0, "data": 3},
+              {"frame": 8, "line": 10, "table": {"camera": 0, "first": 100, "count": 1,
+                                                 "offset": 9}}]
+    case = make_case(geometry=dict(ROOMY), frames=10, writes=writes)
+    assert run(case)[0].dropped_table_writes == 1
+    case["writes"][1]["data"] = 2
+    assert run(case)[0].dropped_table_writes == 0
+
+
 # RESETS OF ONE DOMAIN
 
 def reset_case(domain, frames=20):
@@ -443,6 +543,97 @@ def test_shadow_write_without_commit_changes_nothing():
                               "data": 200}])
     trace = run(case)[0]
     assert all(p.black == 168 for m in trace.merged.values() for p in m["psets"])
+
+
+# REGISTER RANGES
+
+def timing_read(**written):
+    values = dict(hub.TIMING_RESET)
+    values.update({getattr(hub, name): value for name, value in written.items()})
+    return hub.timing_values(values)
+
+
+@pytest.mark.parametrize("written,expected", [
+    ({"ACTIVE_WIDTH": 47}, {"ACTIVE_WIDTH": 46}),
+    ({"ACTIVE_WIDTH": 15}, {"ACTIVE_WIDTH": 16}),
+    ({"ACTIVE_WIDTH": 2047}, {"ACTIVE_WIDTH": 1280}),
+    ({"ACTIVE_HEIGHT": 0}, {"ACTIVE_HEIGHT": 4}),
+    ({"ACTIVE_HEIGHT": 1023}, {"ACTIVE_HEIGHT": 960}),
+    ({"ACTIVE_WIDTH": 1280, "LINE_LENGTH": 1300}, {"LINE_LENGTH": 1344}),
+    ({"ACTIVE_HEIGHT": 960, "FRAME_LINES": 900}, {"FRAME_LINES": 968}),
+    ({"TRIGGER_LEAD": 0}, {"TRIGGER_LEAD": 1}),
+    ({"ACTIVE_HEIGHT": 8, "FRAME_LINES": 12, "TRIGGER_LEAD": 31}, {"TRIGGER_LEAD": 15}),
+    ({"ACTIVE_HEIGHT": 4, "FRAME_LINES": 0, "TRIGGER_LEAD": 31}, {"TRIGGER_LEAD": 11}),
+])
+def test_timing_registers_are_clamped(written, expected):
+    values = timing_read(**written)
+    for name, value in expected.items():
+        assert values[getattr(hub, name)] == value
+
+
+def test_timing_bounds_hold_in_any_write_order():
+    # The bound that names another register is applied at every read, so a long line
+    # written before a wide frame reads back the same as one written after it.
+    narrow = [hub.Write(-1, 0, hub.LINE_LENGTH, 200), hub.Write(-1, 1, hub.ACTIVE_WIDTH, 640)]
+    wide = [hub.Write(-1, 0, hub.ACTIVE_WIDTH, 640), hub.Write(-1, 1, hub.LINE_LENGTH, 200)]
+    for writes in (narrow, wide):
+        assert vectors.read_value(hub.LINE_LENGTH, writes, 0, 0) == 704
+        assert vectors.read_value(hub.ACTIVE_WIDTH, writes, 0, 0) == 640
+    later = wide + [hub.Write(2, 0, hub.ACTIVE_WIDTH, 48)]
+    assert vectors.read_value(hub.LINE_LENGTH, later, 1, 0) == 704
+    assert vectors.read_value(hub.LINE_LENGTH, later, 2, 0) == 200
+
+
+@pytest.mark.parametrize("offset,written,expected", [
+    (hub.VOTE, 0, 1), (hub.VOTE, 9, 9), (hub.VOTE, 10, 9), (hub.VOTE, 0x0013, 3),
+    (hub.TONE_FLOOR, 63, 64), (hub.TONE_FLOOR, 0xFC00, 64), (hub.TONE_FLOOR, 64, 64),
+    (hub.TONE_FLOOR, 0x7FFF, 0x7FFF), (hub.BLACK_LEVEL, 0xFFFF, 0xFFFF),
+])
+def test_camera_registers_are_clamped(offset, written, expected):
+    assert hub.camera_value(offset, written) == expected
+    write = hub.Write(-1, 0, hub.camera_address(2, offset), written)
+    mask = vectors.CAMERA_SETTINGS[offset][0]
+    assert vectors.read_value(hub.camera_address(2, offset), [write], 0, 0) == expected & mask
+
+
+def test_vote_out_of_range_merges_as_its_bound():
+    # A vote of 0 taken as it is would mask every pixel of the long and short exposures.
+    case = make_case(frames=6)
+    case["initial"] = {"camera": {"VOTE": 0}}
+    clamped = run(case)[0]
+    case["initial"] = {"camera": {"VOTE": 1}}
+    bound = run(case)[0]
+    assert clamped.merged[4]["q"].tolist() == bound.merged[4]["q"].tolist()
+    assert clamped.merged[4]["psets"] == bound.merged[4]["psets"]
+
+
+def test_geometry_written_while_running_changes_nothing():
+    # A geometry write while the outputs run is taken only when they start again, which
+    # a case never does, so the outputs match a case without the write.
+    writes = [{"frame": 3, "line": 2, "register": "ACTIVE_WIDTH", "data": 640},
+              {"frame": 3, "line": 3, "register": "LINE_LENGTH", "data": 100}]
+    written = run(make_case(writes=writes))
+    clean = run(make_case())
+    for camera in range(4):
+        assert [(r.mode, r.words) for r in written[camera].records] == \
+            [(r.mode, r.words) for r in clean[camera].records]
+
+
+def test_geometry_needs_the_case_values_before_the_first_trigger():
+    case = make_case(writes=[{"frame": -1, "line": 0, "register": "ACTIVE_WIDTH", "data": 49}])
+    run(case)
+    case["writes"][0]["data"] = 50
+    with pytest.raises(ModelError, match="case geometry"):
+        run(case)
+
+
+def test_geometry_written_before_a_pix_reset_is_refused():
+    case = pix_case()
+    case["writes"] = [{"frame": 3, "line": 2, "register": "ACTIVE_HEIGHT", "data": 6}]
+    with pytest.raises(ModelError, match="restart"):
+        run(case)
+    case["writes"][0]["data"] = 8
+    run(case)
 
 
 # VECTOR FILES
