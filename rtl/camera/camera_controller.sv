@@ -160,10 +160,30 @@ module camera_controller
         end
     end
 
+    // RELEASE
+    // A low enable or a new geometry aborts the open frame, frees every slot
+    // and puts the camera in LOST without counting a loss. The geometry
+    // changes only at an output start, and the stored exposures then have the
+    // old size.
+    logic [31:0] geometry_previous;
+    logic        geometry_changed, released;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            geometry_previous <= '0;
+            geometry_changed  <= 1'b0;
+        end else begin
+            geometry_previous <= {width_copy, height_copy, length_copy};
+            geometry_changed  <= geometry_previous != {width_copy, height_copy, length_copy};
+        end
+    end
+
+    assign released = !enable || geometry_changed;
+
     // PARSER REGISTERS
     parse_t         parse;
     logic [1:0]     camera_state;
-    logic           frame_open, frame_bad, header_ok, eof_seen;
+    logic           frame_open, frame_bad, header_ok, header_clean, eof_seen;
     logic [4:0]     header_count;
     logic [7:0]     header_bytes [8];
     logic [1:0]     setup_step;
@@ -237,7 +257,7 @@ module camera_controller
             // never backs up its receiver FIFO.
             PARSE_IDLE: begin
                 take = rx_valid;
-                if (rx_valid && enable) begin
+                if (rx_valid && !released) begin
                     if (tag == TAG_SOF) begin
                         parse_next = PARSE_START;
                     end else if (tag == TAG_ERROR) begin
@@ -249,7 +269,7 @@ module camera_controller
             PARSE_START: parse_next = PARSE_HEADER;
 
             PARSE_HEADER: begin
-                if (!enable) begin
+                if (released) begin
                     parser_fault = 1'b1;
                     parse_next   = PARSE_END;
                 end else if (rx_valid) begin
@@ -291,7 +311,7 @@ module camera_controller
             end
 
             PARSE_GAP: begin
-                if (!enable) begin
+                if (released) begin
                     parser_fault = 1'b1;
                     parse_next   = PARSE_END;
                 end else if (rx_valid) begin
@@ -327,7 +347,7 @@ module camera_controller
             end
 
             PARSE_LINE: begin
-                if (!enable) begin
+                if (released) begin
                     parser_fault = 1'b1;
                     parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
                 end else if (rx_valid) begin
@@ -522,6 +542,7 @@ module camera_controller
             frame_open         <= 1'b0;
             frame_bad          <= 1'b0;
             header_ok          <= 1'b0;
+            header_clean       <= 1'b0;
             eof_seen           <= 1'b0;
             header_count       <= '0;
             setup_step         <= '0;
@@ -584,6 +605,7 @@ module camera_controller
                 frame_open   <= 1'b1;
                 frame_bad    <= link_fault;
                 header_ok    <= 1'b0;
+                header_clean <= 1'b1;
                 eof_seen     <= 1'b0;
                 header_count   <= '0;
                 line_count     <= '0;
@@ -608,7 +630,9 @@ module camera_controller
                 if (header_count < 5'd8) header_bytes[header_count[2:0]] <= tag_data[7:0];
                 if (header_count != 5'd31) header_count <= header_count + 5'd1;
             end
-            if (header_close) header_ok <= !parser_fault;
+            // A code error inside the header keeps it from the exposure check
+            if (error_token && parse == PARSE_HEADER) header_clean <= 1'b0;
+            if (header_close) header_ok <= !parser_fault && header_clean;
             if (parse != PARSE_SETUP) setup_step <= '0;
             else if (setup_step != 2'd3) setup_step <= setup_step + 2'd1;
             if (parse == PARSE_SETUP && setup_step == 2'd2)
@@ -620,7 +644,7 @@ module camera_controller
             load_bundle <= parse == PARSE_SETUP && parse_next == PARSE_GAP;
             if (load_bundle) begin
                 slot_params[write_slot] <= live_set;
-                echo_valid            <= 1'b1;
+                echo_valid            <= header_ok;
                 echo_frame_counter    <= {header_bytes[0], header_bytes[1]};
                 echo_context          <= header_bytes[2];
                 echo_integration_time <= integration_time;
@@ -692,12 +716,13 @@ module camera_controller
 
             // Faults
             if (fault && frame_open) frame_bad <= 1'b1;
+            if (released && (frame_open || start_frame)) frame_bad <= 1'b1;
             if (late_drop) slot_valid[write_slot] <= 1'b0;
             if (crc_bad && crc_errors != 16'hffff) crc_errors <= crc_errors + 16'd1;
             if (error_token && tag_data == 12'd1 && code_errors != 16'hffff)
                 code_errors <= code_errors + 16'd1;
 
-            // Loss overrides every other state change.
+            // Loss and release override every other state change.
             if (loss) begin
                 merging        <= 1'b0;
                 rejoin_pending <= 1'b0;
@@ -706,7 +731,12 @@ module camera_controller
                     loss_count   <= loss_count + 16'd1;
                 end
             end
-            if (!enable || !mem_open) begin
+            if (released) begin
+                merging        <= 1'b0;
+                rejoin_pending <= 1'b0;
+                camera_state   <= STATE_LOST;
+            end
+            if (released || !mem_open) begin
                 for (int slot = 0; slot < 3; slot++) slot_valid[slot] <= 1'b0;
             end
         end

@@ -86,6 +86,7 @@ module camera_controller_tb;
     merged_t       merged_frames[$];
     int            triple_z0[$], triple_z1[$], triple_z2[$], triple_flags[$];
     int            merged_by_counter[int];
+    int            echo_expected[$][3];
 
     function automatic int open_file(input string name);
         int file;
@@ -174,6 +175,17 @@ module camera_controller_tb;
             merged_frames.push_back(merged);
         end
         $fclose(file);
+
+        file = open_file("echoes.txt");
+        forever begin
+            int echo_entry[3];
+            if ($fscanf(file, "%s", word) != 1) $fatal(1, "echoes.txt has no end line");
+            if (word == "end") break;
+            if (word != "echo" || $fscanf(file, "%d %d %d", echo_entry[0], echo_entry[1], echo_entry[2]) != 3)
+                $fatal(1, "bad echoes.txt line");
+            echo_expected.push_back(echo_entry);
+        end
+        $fclose(file);
         if (tokens.size() == 0 || frame_records.size() == 0 || merged_frames.size() == 0)
             $fatal(1, "empty vector set in %s", VECTORS);
         if (width > MAX_WIDTH || height > MAX_LINES) $fatal(1, "frame too large for the testbench");
@@ -260,7 +272,14 @@ module camera_controller_tb;
                 watch_hold(entry.values[0], entry.values[1] != 0);
             end
             "mem_open":    mem_open <= entry.values[0][0];
-            "enable":      enable <= entry.values[0][0];
+            "enable": begin
+                enable <= entry.values[0][0];
+                if (!entry.values[0][0]) watch_release();
+            end
+            "length": begin
+                line_length <= 11'(entry.values[0]);
+                watch_release();
+            end
             "drop":        wr_dropped <= 1'b1;
             "line_missed": line_missed <= 1'b1;
             "line": begin
@@ -281,6 +300,49 @@ module camera_controller_tb;
             default: fail($sformatf("unknown event %s", entry.kind));
         endcase
     endtask
+
+    // RELEASE WATCH
+    // A disable or a new geometry puts the camera in LOST within a few cycles,
+    // frees every slot and counts no loss.
+    int     release_wait = 0, releases_checked = 0;
+    logic [15:0] release_losses;
+
+    task automatic watch_release();
+        release_wait   = 6;
+        release_losses = loss_count;
+    endtask
+
+    always @(posedge clock) begin
+        if (release_wait > 0) begin
+            release_wait--;
+            if (release_wait == 0) begin
+                releases_checked++;
+                if (state != STATE_LOST || table_locked != 2'b00 || loss_count != release_losses)
+                    fail($sformatf("release: state %0d table lock %0d loss count %0d, expected LOST, 0, %0d",
+                                   state, table_locked, loss_count, release_losses));
+            end
+        end
+    end
+
+    // EXPOSURE ECHO
+    int echoes_seen = 0;
+
+    always @(posedge clock) begin
+        if (!reset && echo_valid) begin
+            if (echoes_seen >= echo_expected.size()) begin
+                fail($sformatf("echo of frame counter %0d beyond the %0d expected", echo_frame_counter,
+                               echo_expected.size()));
+            end else if (echo_frame_counter != 16'(echo_expected[echoes_seen][0])
+                         || echo_context != 8'(echo_expected[echoes_seen][1])
+                         || echo_integration_time != 16'(echo_expected[echoes_seen][2])) begin
+                fail($sformatf("echo %0d: counter %0d context %0d time %0d, expected %0d %0d %0d", echoes_seen,
+                               echo_frame_counter, echo_context, echo_integration_time,
+                               echo_expected[echoes_seen][0], echo_expected[echoes_seen][1],
+                               echo_expected[echoes_seen][2]));
+            end
+            echoes_seen++;
+        end
+    end
 
     // MISSING LINE WATCH
     // The camera is in MERGE when its missing line is due. It must be lost
@@ -619,12 +681,18 @@ module camera_controller_tb;
         $display("%0d missing lines found, the latest %0.3f lines after the SOL before the gap",
                  missing_seen, latest_lines);
         $display("%0d merge starts, %0d heartbeat holds checked", merge_starts, holds_checked);
+        $display("%0d releases checked, %0d header echoes of %0d", releases_checked, echoes_seen,
+                 echo_expected.size());
+        if (echoes_seen != echo_expected.size())
+            fail($sformatf("%0d header echoes of %0d", echoes_seen, echo_expected.size()));
         if (missing_seen != missing_lines)
             fail($sformatf("%0d missing lines found of %0d", missing_seen, missing_lines));
         if (holds_checked != heartbeat_holds)
             fail($sformatf("%0d heartbeat holds checked of %0d", holds_checked, heartbeat_holds));
         if (!STALLS && widest_gap > 2) fail("triples slower than one per two cycles at full rate");
-        $display("%0d passed, %0d failed", frames_checked + triples_checked + missing_seen + holds_checked - errors,
+        $display("%0d passed, %0d failed",
+                 frames_checked + triples_checked + missing_seen + holds_checked + releases_checked + echoes_seen
+                 - errors,
                  errors);
         if (errors != 0) $fatal(1, "camera_controller_tb FAILED");
         $finish;

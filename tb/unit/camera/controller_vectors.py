@@ -77,8 +77,12 @@ def emit_frame(stream, frame, counter, context, pixels):
     stream.add(SOF)
     header = [counter >> 8, counter & 255, context, 0, frame.time >> 8, frame.time & 255,
               1, 0, WIDTH >> 8, WIDTH & 255, HEIGHT >> 8, HEIGHT & 255, 0, 0, 0, 0]
+    if frame.fault == "header_short":
+        header = header[:-1]
     if frame.fault != "no_header":
-        for byte in header:
+        for position, byte in enumerate(header):
+            if frame.fault == "header_code" and position == 5:
+                stream.add(ERROR, 1)
             stream.add(HEADER, byte)
         stream.add(EOL_BAD if frame.fault == "header_crc" else EOL_GOOD)
 
@@ -151,7 +155,7 @@ def scenario(rng):
     clean(5)
     criteria = ["short_line", "long_line", "crc", "code_error", "lock", "clock_stop",
                 "missing_line", "extra_line", "no_eof", "header_crc", "no_header",
-                "mem_close", "drop", "line_missed"]
+                "header_short", "header_code", "mem_close", "drop", "line_missed"]
     for criterion in criteria:
         frames.append(Frame(fault=criterion, fault_line=int(rng.integers(0, HEIGHT))))
         clean(3)
@@ -199,10 +203,16 @@ def scenario(rng):
     frames.append(Frame(before=[("enable", 1)]))
     clean(5)
 
-    # Disabled between frames in MERGE. Every slot is cleared but no loss is
-    # taken, so the next frame start finds the stored exposures invalid and
-    # must refuse the merge.
+    # Disabled between frames in MERGE. The camera goes to LOST at once with
+    # every slot cleared, and no loss is counted.
     frames.append(Frame(before=[("enable", 0), ("wait", 30), ("enable", 1)]))
+    clean(4)
+
+    # A new line length between frames acts as a disable and an enable, once
+    # to the new value and once back.
+    frames.append(Frame(before=[("length", LINE_LENGTH + 2)]))
+    clean(4)
+    frames.append(Frame(before=[("length", LINE_LENGTH)]))
     clean(4)
 
     # Heartbeat quiet for one cycle less than the limit, then for the limit.
@@ -250,6 +260,7 @@ def run(seed):
     merged_lines = []
     enabled = True
     processed = 0
+    echoes = []
 
     def lose():
         nonlocal state, rejoin
@@ -258,6 +269,12 @@ def run(seed):
             state = LOST
             counts["loss"] += 1
 
+    def release():
+        nonlocal state, rejoin, valid
+        rejoin = False
+        state = LOST
+        valid = [False] * 3
+
     for index, frame in enumerate(frames):
         for words in frame.before:
             if words[0] == "commit":
@@ -265,7 +282,9 @@ def run(seed):
             elif words[0] == "enable":
                 enabled = bool(words[1])
                 if not enabled:
-                    valid = [False] * 3
+                    release()
+            elif words[0] == "length":
+                release()
             elif words[0] == "mem_open" and not words[1]:
                 lose()
                 valid = [False] * 3
@@ -292,12 +311,18 @@ def run(seed):
         if fault == "heartbeat_quiet" and frame.quiet < HEARTBEAT_LIMIT:
             fault = ""
         complete = fault in ("", "line_missed")
-        if fault:
+        if fault == "disable":
+            release()
+        elif fault:
             lose()
         if fault in ("crc", "header_crc"):
             counts["crc"] += 1
-        if fault == "code_error":
+        if fault in ("code_error", "header_code"):
             counts["code"] += 1
+
+        # Only a header of 16 words with a good CRC and no code error is echoed.
+        if fault not in ("header_crc", "no_header", "header_short", "header_code"):
+            echoes.append(f"echo {(1000 + index) & 0xFFFF} {index % 3} {frame.time}")
 
         live = pixel.ParamSet(current.black, current.hat_low, current.hat_high, current.log_gain,
                               current.log_read_var, current.table, log_time(frame.time))
@@ -367,7 +392,7 @@ def run(seed):
             lose()
         processed += 1
 
-    return stream, frame_lines, merged_lines
+    return stream, frame_lines, merged_lines, echoes
 
 
 def main(argv=None):
@@ -377,13 +402,14 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
     folder = Path(arguments.output)
     folder.mkdir(parents=True, exist_ok=True)
-    stream, frame_lines, merged_lines = run(arguments.seed)
+    stream, frame_lines, merged_lines, echoes = run(arguments.seed)
     (folder / "config.txt").write_text(f"{WIDTH} {HEIGHT} {len(stream.tokens)} {LINE_LENGTH}\n")
     (folder / "tokens.txt").write_text("".join(f"{t:04x}\n" for t in stream.tokens))
     (folder / "events.txt").write_text(
         "".join(" ".join(str(w) for w in event) + "\n" for event in stream.events) + "end\n")
     (folder / "frames.txt").write_text("\n".join(frame_lines) + "\nend\n")
     (folder / "merged.txt").write_text("\n".join(merged_lines) + "\nend\n")
+    (folder / "echoes.txt").write_text("\n".join(echoes) + "\nend\n")
 
 
 if __name__ == "__main__":
