@@ -47,6 +47,7 @@ module control_unit
     // Pixel domain
     output timing_config_t        pix_timing,
     input  logic                  pix_trigger,
+    input  logic                  pix_idle_next,     // timing generator stopped after this cycle
     input  logic [1:0]            pix_next_context,
 
     // Receiver taps, quasi-static
@@ -102,17 +103,12 @@ module control_unit
     // The settings are sent again and again, so a reset of either receiving
     // domain is followed by the current values within a few cycles. A
     // receiving domain takes them only once they are marked as written after
-    // the full reset.
-    logic [$bits(timing_config_t):0] merge_timing_arrived, pix_timing_arrived;
-    logic                            merge_timing_valid, pix_timing_valid;
+    // the full reset. The merge domain takes its copy from the pixel domain,
+    // so both hold the geometry of the last start of the outputs.
+    logic [$bits(timing_config_t):0] pix_timing_arrived, merge_timing_arrived;
+    logic                            pix_timing_valid, merge_timing_valid;
     logic [7:0]                      enable_arrived;
     logic                            enable_valid;
-
-    handshake_sync #(.WIDTH($bits(timing_config_t) + 1)) timing_to_merge (
-        .source_clock(ctrl_clock), .source_reset(ctrl_reset),
-        .source_valid(1'b1), .source_ready(), .source_data({timing_written, timing_config}),
-        .destination_clock(merge_clock), .destination_reset(merge_reset),
-        .destination_valid(merge_timing_valid), .destination_data(merge_timing_arrived));
 
     handshake_sync #(.WIDTH($bits(timing_config_t) + 1)) timing_to_pix (
         .source_clock(ctrl_clock), .source_reset(ctrl_reset),
@@ -126,6 +122,39 @@ module control_unit
         .destination_clock(merge_clock), .destination_reset(merge_reset),
         .destination_valid(enable_valid), .destination_data(enable_arrived));
 
+    // OUTPUT START
+    // The geometry is taken only in cycles after which the timing generator
+    // is stopped, so it holds the values of its last start while it runs.
+    // OUTPUT_ENABLE passes at once, because the generator reads it while it
+    // runs to decide whether to send the next frame.
+    timing_config_t pix_latest;
+    logic           latest_written, pix_taken;   // written values in pix_latest, pix_timing
+
+    always_ff @(posedge pix_clock or posedge pix_reset) begin
+        if (pix_reset) begin
+            pix_latest     <= '0;
+            latest_written <= 1'b0;
+            pix_taken      <= 1'b0;
+            pix_timing     <= '0;
+        end else begin
+            if (pix_timing_valid && pix_timing_arrived[$bits(timing_config_t)]) begin
+                pix_latest     <= pix_timing_arrived[$bits(timing_config_t)-1:0];
+                latest_written <= 1'b1;
+            end
+            pix_timing.output_enable <= pix_latest.output_enable;
+            if (pix_idle_next) begin
+                pix_timing <= pix_latest;
+                pix_taken  <= latest_written;
+            end
+        end
+    end
+
+    handshake_sync #(.WIDTH($bits(timing_config_t) + 1)) timing_to_merge (
+        .source_clock(pix_clock), .source_reset(pix_reset),
+        .source_valid(1'b1), .source_ready(), .source_data({pix_taken, pix_timing}),
+        .destination_clock(merge_clock), .destination_reset(merge_reset),
+        .destination_valid(merge_timing_valid), .destination_data(merge_timing_arrived));
+
     always_ff @(posedge merge_clock or posedge merge_reset) begin
         if (merge_reset) begin
             merge_timing        <= '0;
@@ -137,13 +166,6 @@ module control_unit
                 for (int camera = 0; camera < 4; camera++)
                     if (enable_arrived[4 + camera]) merge_camera_enable[camera] <= enable_arrived[camera];
         end
-    end
-
-    always_ff @(posedge pix_clock or posedge pix_reset) begin
-        if (pix_reset)
-            pix_timing <= '0;
-        else if (pix_timing_valid && pix_timing_arrived[$bits(timing_config_t)])
-            pix_timing <= pix_timing_arrived[$bits(timing_config_t)-1:0];
     end
 
     // MERGE RESET SEEN IN CTRL_CLK

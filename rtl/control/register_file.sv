@@ -73,25 +73,60 @@ module register_file
     // GLOBAL SETTINGS
     // Settings are cleared by the full reset only. A reset of this domain
     // alone leaves them as the other domains last received them.
-    logic [7:0] irq_enable;
+    logic [7:0]     irq_enable;
+    timing_config_t timing_stored;     // as written, within the field
 
     always_ff @(posedge clock or posedge settings_reset) begin
         if (settings_reset) begin
-            timing_config  <= TIMING_RESET;
+            timing_stored  <= TIMING_RESET;
             timing_written <= 1'b0;
             irq_enable     <= '0;
         end else if (write_strobe) begin
             case (write_address)
                 IRQ_ENABLE_ADDRESS: irq_enable <= write_data[7:0];
-                15'h0010: timing_config.active_width  <= write_data[10:0];
-                15'h0011: timing_config.active_height <= write_data[9:0];
-                15'h0012: timing_config.line_length   <= write_data[10:0];
-                15'h0013: timing_config.frame_lines   <= write_data[9:0];
-                15'h0014: timing_config.trigger_lead  <= write_data[4:0];
-                15'h0015: timing_config.output_enable <= write_data[0];
+                15'h0010: timing_stored.active_width  <= write_data[10:0];
+                15'h0011: timing_stored.active_height <= write_data[9:0];
+                15'h0012: timing_stored.line_length   <= write_data[10:0];
+                15'h0013: timing_stored.frame_lines   <= write_data[9:0];
+                15'h0014: timing_stored.trigger_lead  <= write_data[4:0];
+                15'h0015: timing_stored.output_enable <= write_data[0];
                 default: ;
             endcase
             if (write_address >= 15'h0010 && write_address <= 15'h0015) timing_written <= 1'b1;
+        end
+    end
+
+    // TIMING LIMITS
+    // The bounds that name another register are applied to the stored values
+    // on every cycle, so the result does not depend on the order of writes.
+    // timing_config is what reads back and what the other domains take.
+    logic [10:0] width_even, width_limited, length_floor;
+    logic [9:0]  height_limited, lines_floor, lines_limited;
+    logic [4:0]  lead_least;
+
+    always_comb begin
+        width_even     = {timing_stored.active_width[10:1], 1'b0};
+        width_limited  = width_even < 11'd16 ? 11'd16 : width_even > 11'd1280 ? 11'd1280 : width_even;
+        height_limited = timing_stored.active_height < 10'd4 ? 10'd4
+                       : timing_stored.active_height > 10'd960 ? 10'd960 : timing_stored.active_height;
+        length_floor   = width_limited + 11'd64;
+        lines_floor    = height_limited + 10'd8;
+        lines_limited  = timing_stored.frame_lines < lines_floor ? lines_floor : timing_stored.frame_lines;
+        lead_least     = timing_stored.trigger_lead == 5'd0 ? 5'd1 : timing_stored.trigger_lead;
+    end
+
+    always_ff @(posedge clock or posedge settings_reset) begin
+        if (settings_reset) begin
+            timing_config <= TIMING_RESET;
+        end else begin
+            timing_config.active_width  <= width_limited;
+            timing_config.active_height <= height_limited;
+            timing_config.line_length   <= timing_stored.line_length < length_floor ? length_floor
+                                                                                    : timing_stored.line_length;
+            timing_config.frame_lines   <= lines_limited;
+            timing_config.trigger_lead  <= {5'd0, lead_least} < lines_limited ? lead_least
+                                                                              : 5'(lines_limited - 10'd1);
+            timing_config.output_enable <= timing_stored.output_enable;
         end
     end
 
@@ -177,6 +212,13 @@ module register_file
             commit_write[camera] = write_strobe && is_camera_block(write_address[14:8])
                                    && write_offset == 6'h00 && write_camera == 2'(camera) && write_data[1];
 
+    // VOTE and TONE_FLOOR are clamped as they are written
+    logic [3:0]  vote_limited;
+    logic [15:0] floor_limited;
+
+    assign vote_limited  = write_data[3:0] == 4'd0 ? 4'd1 : write_data[3:0] > 4'd9 ? 4'd9 : write_data[3:0];
+    assign floor_limited = $signed(write_data) < 16'sd64 ? 16'd64 : write_data;
+
     for (genvar camera = 0; camera < 4; camera++) begin : sequencer_outputs
         assign exposure_time[camera]   = {exposure_short[camera], exposure_middle[camera], exposure_long[camera]};
         assign sensor_address[camera]  = address_store[camera];
@@ -232,9 +274,9 @@ module register_file
                     6'h05: log_gain[write_camera]         <= write_data;
                     6'h06: log_read_var[write_camera]     <= write_data;
                     6'h07: deghost_k2[write_camera]       <= write_data;
-                    6'h08: vote[write_camera]             <= write_data[3:0];
+                    6'h08: vote[write_camera]             <= vote_limited;
                     6'h09: log_tau[write_camera]          <= write_data;
-                    6'h0A: tone_floor[write_camera]       <= write_data;
+                    6'h0A: tone_floor[write_camera]       <= floor_limited;
                     6'h0B: tone_min_default[write_camera] <= write_data;
                     6'h0C: tone_max_default[write_camera] <= write_data;
                     6'h10: exposure_long[write_camera]    <= write_data;

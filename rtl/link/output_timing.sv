@@ -10,6 +10,7 @@ module output_timing (
     input  logic        output_enable,
     output logic        trigger,           // 16 pix_clk cycles high
     output logic        running,           // a frame period is being sent
+    output logic        idle_next,         // stopped after this cycle
     output logic        frame_start,       // word 0 of line 0
     output logic        line_start,
     output logic [15:0] line_number,
@@ -36,6 +37,8 @@ module output_timing (
     assign frame_start = running && line_number == 16'd0 && word_number == 16'd0;
     assign line_start  = running && word_number == 16'd0;
     assign trigger     = (trigger_count != 5'd0);
+    assign idle_next   = state == STOPPED ? !output_enable
+                                          : state == FRAME && last_word && last_line && !next_frame;
 
     always_ff @(posedge pix_clock) begin
         if (pix_reset) begin

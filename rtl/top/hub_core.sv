@@ -69,7 +69,7 @@ module hub_core
     camera_status_t [3:0]  camera_status;
     logic [3:0]            echo_valid;
     header_echo_t [3:0]    echo;
-    logic                  trigger_level;
+    logic                  trigger_level, timing_idle_next;
     logic [1:0]            next_context;
     logic [3:0][15:0]      delay_taps;
 
@@ -83,7 +83,7 @@ module hub_core
         .merge_commit_valid(commit_valid), .merge_commit_config(commit_params),
         .merge_table_valid(table_valid), .merge_table_ready(table_ready), .merge_table_write(table_write),
         .merge_camera_status(camera_status), .merge_echo_valid(echo_valid), .merge_echo(echo),
-        .pix_timing, .pix_trigger(trigger_level), .pix_next_context(next_context),
+        .pix_timing, .pix_trigger(trigger_level), .pix_idle_next(timing_idle_next), .pix_next_context(next_context),
         .rx_delay_taps(delay_taps));
 
     // PER-CAMERA UNITS
@@ -306,7 +306,7 @@ module hub_core
         .active_width({5'd0, pix_timing.active_width}), .active_height({6'd0, pix_timing.active_height}),
         .line_length({5'd0, pix_timing.line_length}), .frame_lines({6'd0, pix_timing.frame_lines}),
         .trigger_lead(pix_timing.trigger_lead), .output_enable(pix_timing.output_enable),
-        .trigger, .running, .frame_start, .line_start,
+        .trigger, .running, .idle_next(timing_idle_next), .frame_start, .line_start,
         .line_number, .word_number, .frame_number, .frame_width, .frame_height);
 
     // TRIGGERS

@@ -378,6 +378,7 @@ module control_bench;
 
     // MERGE AND PIXEL SIDE STIMULUS
     reg                   pix_trigger = 1'b0;
+    reg                   pix_idle_next = 1'b1;
     reg  [1:0]            pix_next_context = 2'd0;
     reg  [3:0]            merge_echo_valid = 4'd0;
     header_echo_t [3:0]   merge_echo = '0;
@@ -405,7 +406,8 @@ module control_bench;
         .merge_commit_valid(merge_commit_valid), .merge_commit_config(merge_commit_config),
         .merge_table_valid(merge_table_valid), .merge_table_ready(1'b1), .merge_table_write(merge_table_write),
         .merge_camera_status(merge_camera_status), .merge_echo_valid(merge_echo_valid), .merge_echo(merge_echo),
-        .pix_timing(pix_timing), .pix_trigger(pix_trigger), .pix_next_context(pix_next_context),
+        .pix_timing(pix_timing), .pix_trigger(pix_trigger), .pix_idle_next(pix_idle_next),
+        .pix_next_context(pix_next_context),
         .rx_delay_taps(rx_delay_taps));
 
     task automatic release_resets;

@@ -106,6 +106,15 @@ module domain_reset_tb;
                 timing_value[4][4:0], timing_value[5][0]};
     endfunction
 
+    // What a camera register reads after a write: VOTE and TONE_FLOOR are clamped
+    function automatic [15:0] limited(input integer index, input [15:0] value);
+        if (camera_offset[index] == 6'h08)
+            return value[3:0] == 4'd0 ? 16'd1 : value[3:0] > 4'd9 ? 16'd9 : {12'd0, value[3:0]};
+        if (camera_offset[index] == 6'h0A && $signed(value) < 16'sd64)
+            return 16'd64;
+        return value & camera_mask[index];
+    endfunction
+
     // Value of offset 0x02 + index in the order of the packed set
     function automatic camera_pkg::camera_params_t expected_set(input integer camera, input bit table_copy);
         return {camera_value[camera][0][11:0], camera_value[camera][1][11:0], camera_value[camera][2][11:0],
@@ -137,34 +146,32 @@ module domain_reset_tb;
     endtask
 
     // FIRST-CYCLE ACCESS
-    // The control reset ends on a clock edge, and the first SCK edge of the
-    // transfer comes 2 ns later, with chip select already low in the reset.
-    realtime release_time, first_edge_time;
+    // The control reset ends on a clock edge, and chip select falls 1 ns
+    // later, in the first cycle after the release. A transfer whose chip
+    // select fell during the reset would be ignored.
+    realtime release_time, select_time;
 
     task automatic access_at_release(input bit is_read, input [14:0] address, inout reg [15:0] data);
         begin
             @(posedge bench.ctrl_clock) bench.ctrl_reset <= 1'b1;
             repeat (20) @(posedge bench.ctrl_clock);
             bench.spi.random_phase = 1'b0;
+            @(posedge bench.ctrl_clock) bench.ctrl_reset <= 1'b0;
+            release_time = $realtime;
             fork
                 begin
-                    #12;
+                    #1;
                     if (is_read) bench.spi.read_register(address, data);
                     else         bench.spi.write_register(address, data);
                 end
                 begin
-                    repeat (3) @(posedge bench.ctrl_clock);
-                    bench.ctrl_reset <= 1'b0;
-                    release_time = $realtime;
-                end
-                begin
-                    @(posedge bench.spi.sck) first_edge_time = $realtime;
+                    @(negedge bench.spi.cs_n) select_time = $realtime;
                 end
             join
             bench.spi.random_phase = 1'b1;
-            check(first_edge_time > release_time && first_edge_time < release_time + 20.0,
-                  $sformatf("first SCK edge %0.1f ns after the release, not in its first cycle",
-                            first_edge_time - release_time));
+            check(select_time > release_time && select_time < release_time + 20.0,
+                  $sformatf("chip select falls %0.1f ns after the release, not in its first cycle",
+                            select_time - release_time));
             #3000;
         end
     endtask
@@ -191,9 +198,9 @@ module domain_reset_tb;
         for (int camera = 0; camera < 4; camera++)
             for (int index = 0; index < CAMERA_SETTINGS; index++) begin
                 bench.spi.read_register(camera_block(camera) + {9'd0, camera_offset[index]}, value);
-                camera_value[camera][index] = value ^ (($urandom | 32'd1) & camera_mask[index]);
-                bench.spi.write_register(camera_block(camera) + {9'd0, camera_offset[index]},
-                                         camera_value[camera][index]);
+                value = value ^ (($urandom | 32'd1) & camera_mask[index]);
+                bench.spi.write_register(camera_block(camera) + {9'd0, camera_offset[index]}, value);
+                camera_value[camera][index] = limited(index, value);
             end
         for (int camera = 0; camera < 4; camera++)
             bench.spi.write_register(camera_block(camera), camera_control[camera]);

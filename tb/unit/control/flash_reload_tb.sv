@@ -166,7 +166,7 @@ module flash_reload_tb;
         .merge_commit_valid(merge_commit_valid), .merge_commit_config(merge_commit_config),
         .merge_table_valid(merge_table_valid), .merge_table_ready(1'b1), .merge_table_write(merge_table_write),
         .merge_camera_status('0), .merge_echo_valid(4'd0), .merge_echo('0),
-        .pix_timing(pix_timing), .pix_trigger(1'b0), .pix_next_context(2'd0),
+        .pix_timing(pix_timing), .pix_trigger(1'b0), .pix_idle_next(1'b1), .pix_next_context(2'd0),
         .rx_delay_taps('0));
 
     // FLASH CLOCK PIN AND FLASH
