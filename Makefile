@@ -18,7 +18,7 @@ SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
     test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
-    test-planted test-top test-flow
+    test-planted test-top test-flow test-pins
 
 all: lint pinplan synth
 
@@ -101,7 +101,7 @@ CAMERA_PKG ?= rtl/camera/camera_pkg.sv
 CONTROL_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
     rtl/lane/lane_pkg.sv $(CAMERA_PKG) rtl/control/control_pkg.sv rtl/control/spi_slave.sv rtl/control/register_file.sv rtl/control/i2c_master.sv \
     rtl/control/exposure_sequencer.sv rtl/control/flash_bridge.sv rtl/control/control_unit.sv
-CONTROL_TESTS := spi_read commit register_range i2c_sequence i2c_clear flash_reload domain_reset
+CONTROL_TESTS := spi_read spi_restart commit register_range i2c_sequence i2c_clear flash_reload domain_reset
 
 test-control: $(addprefix test-control-, $(CONTROL_TESTS))
 
@@ -171,6 +171,9 @@ test-link-output:
 
 test-planted:
 	python3 flow/mutants.py run
+
+test-pins:
+	bash tb/unit/top/run.sh
 
 test-top:
 	python3 flow/run_top_cases.py

@@ -681,7 +681,7 @@ ports only after both sides are released.
        hub reset pin and the loss of system PLL lock. The other domains keep
        running, with exactly the settings that the host reads back, and the
        last committed set of every camera is sent again.
-     - top_reset_ctrl, top_ctrl_readback; HUB_ID read whose CS# falls at the release and is low at the first ctrl_clk edge, tb/unit/control/domain_reset_tb.sv
+     - top_reset_ctrl, top_ctrl_readback; HUB_ID read whose CS# falls at the release and is low at the first ctrl_clk edge, tb/unit/control/domain_reset_tb.sv; transfers cut by the reset and a CS# that falls 0.1 us before its end, tb/unit/control/spi_restart_tb.sv
 
 A receiver is also reset from the merge domain whenever its camera is lost.
 Its reset is released only after a clock monitor, which runs in cam_clk

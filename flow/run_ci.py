@@ -28,6 +28,7 @@ TESTS = [
     ("link-receiver", "make test-link-receiver"),
     ("link-output", "make test-link-output"),
     ("control", "make test-control"),
+    ("pins", "make test-pins"),
     ("top", "make test-top"),
     ("planted", "make test-planted"),
     ("flow", "make test-flow"),

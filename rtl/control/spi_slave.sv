@@ -18,13 +18,26 @@ module spi_slave (
 );
 
     // PIN SYNCHRONIZERS
-    // Chip select is carried inverted so that the synchronizer, which resets
-    // to zero, reads as deselected while it fills.
-    logic sck, selected, mosi;
+    // Chip select has a synchronizer of its own without reset, so that it
+    // still samples the pin while this domain is in reset.
+    logic sck, mosi, cs_n;
 
-    sync_bits #(.WIDTH(3), .STAGES(2)) pin_sync (
-        .clock(clock), .reset(reset),
-        .in({spi_sck, ~spi_cs_n, spi_mosi}), .out({sck, selected, mosi}));
+    sync_bits #(.WIDTH(2), .STAGES(2)) pin_sync (
+        .clock(clock), .reset(reset), .in({spi_sck, spi_mosi}), .out({sck, mosi}));
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) select_sync (
+        .clock(clock), .reset(1'b0), .in(spi_cs_n), .out(cs_n));
+
+    // A transfer that a reset cut, or that began during it, is ignored to its
+    // end. The slave arms only once it has seen chip select high.
+    logic armed, selected;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) armed <= 1'b0;
+        else       armed <= armed || cs_n;
+    end
+
+    assign selected = armed && !cs_n;
 
     logic sck_previous;
     logic rising;

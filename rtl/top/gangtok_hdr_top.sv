@@ -22,7 +22,7 @@ module gangtok_hdr_top (
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
+  output wire         spi_miso,
   output logic        irq,
   output logic        flash_cs_n,
   output logic        flash_mosi,
@@ -86,18 +86,46 @@ module gangtok_hdr_top (
         .CLKOP(bit_clock), .CLKOS(pix_clock), .CLKOS2(bit_clock90), .CLKOS3(),
         .LOCK(video_locked), .INTLOCK(), .REFCLK(), .CLKINTFB());
 
+    // HUB RESET FILTER
+    // The pin would set every reset synchronizer through routes of its own, so
+    // a short pulse could reset some domains and miss others. It is taken in
+    // the control clock instead, and hub_running changes only after 32
+    // consecutive samples that disagree with it (0.66 us always, under
+    // 0.62 us never). Both registers start at zero, in reset, from configuration.
+    logic       pin_high, hub_running;
+    logic [4:0] filter_count;
+
+    initial begin
+        hub_running  = 1'b0;
+        filter_count = '0;
+    end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) hub_reset_sync (
+        .clock(ctrl_clock), .reset(1'b0), .in(hub_reset_n), .out(pin_high));
+
+    always_ff @(posedge ctrl_clock) begin
+        if (pin_high == hub_running) begin
+            filter_count <= '0;
+        end else if (filter_count == 5'd31) begin
+            hub_running  <= pin_high;
+            filter_count <= '0;
+        end else begin
+            filter_count <= filter_count + 5'd1;
+        end
+    end
+
     // RESETS
-    // Each domain is released on its own clock. The hub reset pin and the lock
-    // of the PLL that feeds the domain reset it, and so does its RESET_CONTROL
-    // bit, which comes from a control clock register.
+    // Each domain is released on its own clock. The filtered hub reset and the
+    // lock of the PLL that feeds the domain reset it, and so does its
+    // RESET_CONTROL bit, which comes from a control clock register.
     logic [6:0] reset_control;
     logic       control_reset_request;
     logic       system_down, video_down;
     logic       ctrl_reset, mem_reset, merge_reset, pix_reset, bit_reset;
     logic [3:0] cam_reset;
 
-    assign system_down = !hub_reset_n || !system_locked;
-    assign video_down  = !hub_reset_n || !video_locked;
+    assign system_down = !hub_running || !system_locked;
+    assign video_down  = !hub_running || !video_locked;
 
     // A write of RESET_CONTROL bit 7 resets the control domain alone. The
     // request comes from a register inside that domain, so it is stretched
@@ -118,7 +146,7 @@ module gangtok_hdr_top (
 
     for (genvar camera = 0; camera < 4; camera++) begin : camera_reset
         reset_sync cam_reset_sync (
-            .clock(cam_clock[camera]), .reset_in(!hub_reset_n || reset_control[camera]),
+            .clock(cam_clock[camera]), .reset_in(!hub_running || reset_control[camera]),
             .reset_out(cam_reset[camera]));
     end
 
@@ -159,6 +187,13 @@ module gangtok_hdr_top (
 
     USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
+    // SPI DATA OUT
+    // MISO is released while chip select is high, straight from the pin, so
+    // the line can be shared with other slaves.
+    logic miso_data;
+
+    assign spi_miso = spi_cs_n ? 1'bz : miso_data;
+
     // HUB CORE
     hub_core core (
         .cam_clock, .cam_reset,
@@ -171,7 +206,7 @@ module gangtok_hdr_top (
         .scl_drive_low, .sda_drive_low, .scl_pin(cam_scl), .sda_pin(cam_sda),
         .out_clock, .out_data0, .out_data1,
         .ram_ck, .ram_ck_n, .ram_cs_n, .ram_reset_n, .ram_rwds, .ram_dq,
-        .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
+        .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(miso_data), .irq,
         .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso, .reload_n,
         .pll_locked, .camera_clock_present, .reset_control, .control_reset_request);
 
