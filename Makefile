@@ -168,6 +168,10 @@ test-link-receiver:
 
 test-link-output:
 	python3 tb/unit/link/output_test.py
+	mkdir -p $(BUILD)/link
+	iverilog -g2012 -o $(BUILD)/link/output_idle.vvp -s output_idle_tb rtl/link/output_timing.sv tb/unit/link/output_idle_tb.sv
+	vvp -n $(BUILD)/link/output_idle.vvp | tee $(BUILD)/link/output_idle.log
+	grep -q "^PASS" $(BUILD)/link/output_idle.log
 
 test-planted:
 	python3 flow/mutants.py run
