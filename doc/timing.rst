@@ -295,8 +295,10 @@ longer than 0.66 us.
 
 The filter runs on the system PLL. At configuration it starts with
 ``hub_running`` low, so the hub stays in reset until that PLL has locked and
-the pin has read high for 32 samples. While the system PLL is unlocked the
-pin is not sampled. ctrl_clk, mem_clk, merge_clk and the sensors are then in
+the pin has read high for 32 samples. The PLL's lock passes the same
+synchronizer as the pin, and while it reads low the counter is held at 0, so
+the pin is not sampled while the system PLL is unlocked, even if its outputs
+already run. ctrl_clk, mem_clk, merge_clk and the sensors are then in
 reset through the lock, but pix_clk and bit_clk are not reset by the pin
 until the PLL has locked again and the pin is still low.
 
@@ -791,11 +793,12 @@ CS# pin itself, inverted in the chip top, with no clock in the path.
      - needs 20 ns plus the routing difference, 10 MHz gives 50 ns
      - derived
    * - MISO high impedance after CS# rises
-     - 0.92 to 0.97 ns (CS# pad) + routing + 2.11 to 2.54 ns (PADDT to pad),
-       3.0 to 3.5 ns plus routing
+     - 0.92 to 0.97 ns (CS# pad) + 0.15 to 0.18 ns (the LUT4 that inverts
+       it) + routing + 2.11 to 2.54 ns (PADDT to pad), 3.2 to 3.7 ns plus
+       routing
      - database, routing not reported
    * - MISO driven after CS# falls
-     - the same path, 3.0 to 3.5 ns plus routing, with the level of the
+     - the same path, 3.2 to 3.7 ns plus routing, with the level of the
        MISO register (0, see SPI slave in the interface note)
      - database, routing not reported
 

@@ -92,7 +92,9 @@ module gangtok_hdr_top (
     // the control clock instead, and hub_running changes only after 32
     // consecutive samples that disagree with it (0.66 us always, under
     // 0.62 us never). Both registers start at zero, in reset, from configuration.
-    logic       pin_high, hub_running;
+    // The PLL output may run before it locks, so the count is held at zero
+    // until the lock has been seen, and the pin is not sampled before.
+    logic       pin_high, locked_seen, hub_running;
     logic [4:0] filter_count;
 
     initial begin
@@ -100,11 +102,11 @@ module gangtok_hdr_top (
         filter_count = '0;
     end
 
-    sync_bits #(.WIDTH(1), .STAGES(2)) hub_reset_sync (
-        .clock(ctrl_clock), .reset(1'b0), .in(hub_reset_n), .out(pin_high));
+    sync_bits #(.WIDTH(2), .STAGES(2)) hub_reset_sync (
+        .clock(ctrl_clock), .reset(1'b0), .in({hub_reset_n, system_locked}), .out({pin_high, locked_seen}));
 
     always_ff @(posedge ctrl_clock) begin
-        if (pin_high == hub_running) begin
+        if (!locked_seen || pin_high == hub_running) begin
             filter_count <= '0;
         end else if (filter_count == 5'd31) begin
             hub_running  <= pin_high;

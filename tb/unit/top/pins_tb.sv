@@ -124,14 +124,20 @@ module pins_tb;
     endtask
 
     logic [15:0] value;
+    realtime     lock_time, running_time;
 
     initial begin
-        // Configuration starts in reset, and the PLLs lock meanwhile
+        // Configuration starts in reset. The pin rises before the system PLL
+        // has locked, and is counted only from the lock on.
         check(dut.hub_running === 1'b0, "hub_running not low at configuration");
-        #3000;
-        check(dut.hub_running === 1'b0, "hub_running high while the pin is low");
-        hub_reset_n = 1'b1;
-        wait (dut.hub_running);
+        #100 hub_reset_n = 1'b1;
+        fork
+            @(posedge dut.system_locked) lock_time = $realtime;
+            @(posedge dut.hub_running) running_time = $realtime;
+        join
+        $display("hub reset released %0.1f ns after the system PLL locked", running_time - lock_time);
+        check(running_time - lock_time >= 655.0 && running_time - lock_time <= 705.0,
+              $sformatf("hub reset released %0.1f ns after the lock", running_time - lock_time));
         #10000;
 
         // HOST ACCESS THROUGH THE PIN
@@ -142,9 +148,15 @@ module pins_tb;
         // stays driven low until CS# rises
         begin
             logic [63:0] in_bits;
+            bit          control_reset_seen;
+            control_reset_seen = 0;
+            fork
+                @(posedge dut.ctrl_reset) control_reset_seen = 1;
+            join_none
             select();
             clock_bits(40, {24'd0, 1'b0, 15'h0002, 8'd0, 16'h0080}, in_bits);
             clock_bits(32, 64'hFFFF_FFFF, in_bits);
+            check(control_reset_seen, "no control reset after the RESET_CONTROL [7] write");
             check(in_bits[31:0] == 32'd0, $sformatf("MISO after the control reset: 0x%08h", in_bits[31:0]));
             check(spi_miso === 1'b0, "MISO not driven low after the control reset");
             deselect();
@@ -172,6 +184,23 @@ module pins_tb;
         hub_reset_n = 1'b1;
         #2000;
         check(dut.hub_running === 1'b1, "reset not ended 2 us after the pin rose");
+
+        // The pin is not sampled while the system PLL is unlocked, and a pin
+        // still low at the lock resets the hub as usual
+        #5000;
+        force dut.system_locked = 1'b0;
+        #200 hub_reset_n = 1'b0;
+        #2000;
+        check(dut.hub_running === 1'b1, "pin sampled while the system PLL was unlocked");
+        lock_time = $realtime;
+        release dut.system_locked;
+        @(negedge dut.hub_running);
+        $display("hub reset %0.1f ns after the lock returned with the pin low", $realtime - lock_time);
+        check($realtime - lock_time >= 655.0 && $realtime - lock_time <= 705.0,
+              $sformatf("hub reset %0.1f ns after the lock returned", $realtime - lock_time));
+        hub_reset_n = 1'b1;
+        #2000;
+        check(dut.hub_running === 1'b1, "reset not ended after the lock returned");
 
         $display("%0d MISO samples while released, %0d after CS# fell", released_samples, driven_samples);
         if (released_samples < 1000) check(1'b0, "too few released MISO samples");
