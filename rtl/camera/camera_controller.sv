@@ -461,8 +461,9 @@ module camera_controller
     assign reads_idle    = !rcmd_valid && read0_empty && read1_empty
                         && outstanding0 == '0 && outstanding1 == '0;
     // The slot and read checks are taken in the SOF cycle. Slots lose their
-    // valid flag only through a loss and no read starts between frames, so
-    // only a read that ends in the SOF cycle itself still refuses the merge.
+    // valid flag only through a loss, a disable or a geometry change, each of
+    // which leaves MERGE, and no read starts between frames, so only a read
+    // that ends in the SOF cycle itself still refuses the merge.
     always_ff @(posedge clock or posedge reset) begin
         if (reset) merge_ready <= 1'b0;
         else       merge_ready <= slots_ready && reads_idle;
