@@ -2,6 +2,7 @@ import argparse
 import importlib
 import json
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -13,6 +14,11 @@ CONFIG_KEYS = ("active_width", "active_height", "line_length", "frame_lines", "f
                "trigger_lead", "seed")
 GAIN_UNITY = 0x0100
 HEX_WORDS = [f"{value:03x}" for value in range(4096)]
+
+# Host and pin stimulus of the top-level testbench and counters that it
+# checks at the end of the run, none of them used by the model
+TESTBENCH_OPTIONS = ("shared_miso", "reset_pin", "reset_glitch_frame") + tuple(
+    f"{name}_c{camera}" for name in ("loss", "mismatch") for camera in range(4))
 
 SENSOR_PPM_LIMIT = 1000
 MEM_DELAY_RANGE = (2000, 6000)
@@ -322,6 +328,13 @@ def build_sensors(case, geometry, cameras, exposures):
                                           context=context, time_us=time_us, gain=GAIN_UNITY,
                                           image=image, fault=faults.get((camera, index))))
         sensors.append(frames)
+
+    # A header that echoes another integration time than the one programmed
+    for item in case.get("echo", []):
+        camera, index = item["camera"], item["frame"]
+        if camera not in range(cameras) or index not in range(min(case["frames"], 31)):
+            raise CaseError(f"echo of camera {camera} frame {index} is outside the case")
+        sensors[camera][index] = replace(sensors[camera][index], time_us=item["time_us"])
     return sensors
 
 
@@ -360,6 +373,16 @@ def write_vectors(case, folder, dump=False):
                   seed=case["seed"])
     config = {key: config[key] for key in CONFIG_KEYS}
     config.update(sensor_ppm(case, cameras))
+    for key, value in case.get("options", {}).items():
+        if key not in TESTBENCH_OPTIONS or not isinstance(value, int):
+            raise CaseError(f"unknown testbench option {key}")
+        config[key] = value
+    for camera in range(cameras):
+        frames = [item["frame"] for item in case.get("echo", []) if item["camera"] == camera]
+        if frames:
+            config[f"echo_frames_c{camera}"] = sum(1 << frame for frame in frames)
+        if case.get("check_dropped"):
+            config[f"dropped_c{camera}"] = traces[camera].dropped_table_writes
     (folder / "config.txt").write_text("".join(f"{key} {value}\n" for key, value in config.items()))
 
     for camera, frames in enumerate(sensors):

@@ -12,7 +12,8 @@ from model.vectors import CaseError
 CASES = Path(__file__).parent / "cases"
 SHORT = {"active_width": 48, "active_height": 8, "line_length": 120, "frame_lines": 16}
 NEW_CASES = ["top_missing_line", "top_drift", "top_ctrl_readback", "top_flash", "top_merge_params",
-             "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss"]
+             "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss", "top_shared_miso",
+             "top_ctrl_cut", "top_reset_pin", "top_disable", "top_exposure_echo", "top_ranges"]
 
 
 def make_case(**extra):
@@ -115,6 +116,38 @@ def test_sensor_ppm_keys_follow_the_fixed_keys(tmp_path):
 def test_sensor_ppm_keys_are_left_out_when_not_given(tmp_path):
     vectors.write_vectors(make_case(), tmp_path)
     assert [key for key, _ in config_lines(tmp_path)] == list(vectors.CONFIG_KEYS)
+
+
+# TESTBENCH OPTIONS
+
+def test_options_follow_the_fixed_keys(tmp_path):
+    vectors.write_vectors(make_case(options={"shared_miso": 1, "mismatch_c2": 1}), tmp_path)
+    assert config_lines(tmp_path)[len(vectors.CONFIG_KEYS):] == [["shared_miso", "1"], ["mismatch_c2", "1"]]
+
+
+@pytest.mark.parametrize("options", [{"shared_miso": "yes"}, {"mismatch_c4": 1}, {"dropped_c0": 0}])
+def test_unknown_option_is_refused(options, tmp_path):
+    with pytest.raises(CaseError, match="option"):
+        vectors.write_vectors(make_case(options=options), tmp_path)
+
+
+def test_echo_changes_only_the_header_time(tmp_path):
+    case = make_case(echo=[{"camera": 1, "frame": 5, "time_us": 2100}])
+    sensors = vectors.build_sensors(case, vectors.link.Geometry(**case["geometry"]), 4,
+                                    [[8000, 2000, 500]] * 4)
+    assert sensors[1][5].time_us == 2100 and sensors[1][4].time_us == 2000
+    assert sensors[1][5].context == 2 and sensors[0][5].time_us == 500
+    vectors.write_vectors(case, tmp_path)
+    assert ["echo_frames_c1", str(1 << 5)] in config_lines(tmp_path)
+
+
+def test_dropped_table_writes_come_from_the_model(tmp_path):
+    case = load("top_disable")
+    vectors.write_vectors(case, tmp_path)
+    assert ["dropped_c0", "0"] in config_lines(tmp_path)
+    case["writes"] = [w for w in case["writes"] if not (w.get("camera") == 0 and w.get("data") in (0, 1))]
+    vectors.write_vectors(case, tmp_path)
+    assert ["dropped_c0", "1"] in config_lines(tmp_path)
 
 
 @pytest.mark.parametrize("values", [[1001, 0, 0, 0], [0, 0, -1001, 0], [0, 0, 0],

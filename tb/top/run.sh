@@ -50,7 +50,7 @@ if [ "$coverage" = 1 ] && [ "$simulator" != verilator ]; then
 fi
 
 # SOURCES
-testbench=("$root"/tb/top/sensor_model.sv "$root"/tb/top/hyperram_model.sv "$root"/tb/top/flash_model.sv \
+testbench=("$root"/tb/top/sensor_model.sv "$root"/tb/top/hyperram_model.sv "$root"/tb/top/flash_model.sv "$root"/tb/top/spi_device_model.sv \
            "$root"/tb/top/reset_probe.sv "$root"/tb/top/output_decoder.sv "$root"/tb/top/tb_top.sv)
 if [ ${#design[@]} -gt 0 ]; then
     sources=("${design[@]}")

@@ -20,6 +20,7 @@ module sensor_model #(
     input  int   hold_requests,       // running total of SDA hold requests
     input  int   hold_pulses,
     input  int   disturb_count,       // running total of events that excuse missed I2C writes
+    input  int   echo_frames,         // bit k: frame k echoes a time that was never programmed
 
     input  logic trigger,
     output logic bit_clock,
@@ -347,7 +348,9 @@ module sensor_model #(
         first = previous_write_triggers + 1;
         found = 0;
         for (int frame = first; frame <= start_triggers; frame++)
-            if (frame < frames_in_file && frame < MAX_FRAMES && data == integration_time[frame]) found = 1;
+            if (frame < frames_in_file && frame < MAX_FRAMES && (data == integration_time[frame] ||
+                                                                 (frame < 32 && echo_frames[frame])))
+                found = 1;
         if (start_triggers == 0)
             exposure_fault("exposure written before the first trigger");
         // A write may be meant for a frame past the end of the file, which has no

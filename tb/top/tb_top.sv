@@ -52,7 +52,7 @@ module tb_top;
     logic        spi_sck = 0;
     logic        spi_cs_n = 1;
     logic        spi_mosi = 0;
-    wire         spi_miso, irq;
+    wire         hub_miso, irq;
     wire         flash_cs_n, flash_mosi, flash_miso, reload_n;
 
     gangtok_hdr_top dut (
@@ -62,9 +62,32 @@ module tb_top;
         .out_clock(out_clock), .out_data0(out_data0), .out_data1(out_data1),
         .ram_ck(ram_ck), .ram_ck_n(ram_ck_n), .ram_cs_n(ram_cs_n), .ram_reset_n(ram_reset_n),
         .ram_rwds(ram_rwds), .ram_dq(ram_dq),
-        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .irq(irq),
+        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(hub_miso), .irq(irq),
         .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso), .reload_n(reload_n)
     );
+
+    // SHARED MISO LINE
+    // The hub shares its MISO line with a second slave, and the board holds
+    // the line high between transfers. The hub pin is also copied onto one
+    // net with a pull-up and one with a pull-down, which differ exactly while
+    // the pin is high impedance. Verilator keeps two states and has no z to
+    // compare with, but it resolves pulls and enables this way.
+    wire  spi_miso, hub_miso_up, hub_miso_down;
+    logic device_cs_n = 1;
+
+    pullup (spi_miso);
+    assign spi_miso = hub_miso;
+
+    pullup (hub_miso_up);
+    pulldown (hub_miso_down);
+    assign hub_miso_up = hub_miso;
+    assign hub_miso_down = hub_miso;
+
+    spi_device_model device (.cs_n(device_cs_n), .sck(spi_sck), .miso(spi_miso));
+
+    function automatic logic hub_miso_driven();
+        return hub_miso_up === hub_miso_down;
+    endfunction
 
     // BOARD OSCILLATORS
     initial forever #(10.0 * (1.0 - 20.0e-6)) osc50_clock = ~osc50_clock;
@@ -108,6 +131,7 @@ module tb_top;
             .skew0_ps(skew0_ps[n]), .skew1_ps(skew1_ps[n]),
             .clock_run(clock_run[n]), .link_error_words(link_error_words[n]),
             .hold_requests(hold_requests[n]), .hold_pulses(hold_pulses[n]), .disturb_count(disturb_count[n]),
+            .echo_frames(echo_frames[n]),
             .trigger(cam_trigger[n]), .bit_clock(cam_clock[n]), .data0(cam_data0[n]), .data1(cam_data1[n]),
             .scl(cam_scl[n]), .sda(cam_sda[n]),
             .file_errors(sensor_file_errors[n]), .overruns(sensor_overruns[n]),
@@ -206,6 +230,118 @@ module tb_top;
                              $realtime / 1000.0, cam_trigger, cam_reset_n, ram_cs_n, ram_reset_n, ram_ck, out_clock,
                              irq, flash_cs_n, reload_n);
             end
+        end
+    end
+
+    // CASE OPTIONS
+    // Set from the options of the case in config.txt. A counter expectation
+    // of -1 is not checked.
+    logic shared_miso = 0, reset_pin = 0;
+    int   reset_glitch_frame = -1;
+    int   expect_loss [CAMERAS] = '{default: -1};
+    int   expect_mismatch [CAMERAS] = '{default: -1};
+    int   expect_dropped [CAMERAS] = '{default: -1};
+    int   echo_frames [CAMERAS] = '{default: 0};
+
+    // HUB MISO RELEASE
+    // With the shared_miso option the hub pin is sampled every 20 ns and 3.5 ns after
+    // each edge of its CS#, the pad delay of the MISO enable path. It must
+    // be high impedance while CS# is high, and driven while CS# is low, at 0
+    // when CS# was high for at least 60 ns before.
+    localparam real MISO_ENABLE_NS = 3.5;
+    int  release_samples = 0, release_failures = 0;
+    int  drive_samples = 0, drive_failures = 0, contention_samples = 0;
+    real select_rise_ns = -1.0e9, select_fall_ns = -1.0e9;
+
+    always @(posedge spi_cs_n) select_rise_ns = $realtime;
+    always @(negedge spi_cs_n) select_fall_ns = $realtime;
+
+    task automatic sample_release(string when);
+        if (spi_cs_n === 1'b1 && $realtime - select_rise_ns >= MISO_ENABLE_NS - 0.001) begin
+            release_samples++;
+            if (hub_miso_driven()) begin
+                release_failures++;
+                if (release_failures <= 5)
+                    $display("ERROR: hub MISO driven to %b with CS# high at %0.3f us (%s)", hub_miso_up,
+                             $realtime / 1000.0, when);
+            end
+        end
+    endtask
+
+    initial begin
+        #1;
+        if (shared_miso) forever begin
+            #20;
+            sample_release("periodic");
+            if (device.driving === 1'b1 && hub_miso_driven() || spi_miso === 1'bx) begin
+                contention_samples++;
+                if (contention_samples <= 5)
+                    $display("ERROR: shared MISO line %b with the other slave driving at %0.3f us", spi_miso,
+                             $realtime / 1000.0);
+            end
+        end
+    end
+
+    always @(posedge spi_cs_n) if (shared_miso) begin
+        #(MISO_ENABLE_NS);
+        sample_release("after CS# rose");
+    end
+
+    always @(negedge spi_cs_n) if (shared_miso) begin
+        real high_ns;
+        high_ns = $realtime - select_rise_ns;
+        #(MISO_ENABLE_NS);
+        if (spi_cs_n === 1'b0) begin
+            drive_samples++;
+            if (!hub_miso_driven() || hub_miso_up === 1'bx || (high_ns >= 60.0 && hub_miso_up !== 1'b0)) begin
+                drive_failures++;
+                if (drive_failures <= 5)
+                    $display("ERROR: hub MISO %b%b (up, down) 3.5 ns after CS# fell at %0.3f us, CS# high for %0.1f ns before",
+                             hub_miso_up, hub_miso_down, $realtime / 1000.0, high_ns);
+            end
+        end
+    end
+
+    // SENSOR RESET PIN
+    // The four cam_reset_n pins move together, and after bring-up they stay
+    // high, because no case resets the hub once it is configured.
+    int  sensor_reset_falls = 0, sensor_reset_rises = 0, sensor_reset_splits = 0, sensor_resets_after_bring_up = 0;
+    real sensor_reset_fall_ns = 0.0, sensor_reset_rise_ns = 0.0;
+
+    always @(cam_reset_n) begin
+        if (cam_reset_n !== 4'h0 && cam_reset_n !== 4'hF) begin
+            sensor_reset_splits++;
+            $display("ERROR: cam_reset_n %b at %0.3f us", cam_reset_n, $realtime / 1000.0);
+        end else if (cam_reset_n === 4'h0) begin
+            sensor_reset_falls++;
+            sensor_reset_fall_ns = $realtime;
+            if (bring_up_done) begin
+                sensor_resets_after_bring_up++;
+                $display("ERROR: cam_reset_n fell at %0.3f us, after bring-up", $realtime / 1000.0);
+            end
+        end else begin
+            sensor_reset_rises++;
+            sensor_reset_rise_ns = $realtime;
+        end
+    end
+
+    // A low pulse of the hub reset pin in mid-run, shorter than the filter
+    // passes, at line 2 of the output frame that reset_glitch_frame names
+    localparam real PIN_IGNORED_NS = 610.0;
+    localparam real PIN_RESET_NS   = 660.0;
+    int reset_glitches = 0;
+
+    initial begin
+        #1;
+        if (reset_glitch_frame >= 0) begin
+            wait (configured);
+            wait_for(reset_glitch_frame, 2);
+            $display("hub reset pin low for %0.0f ns at %0.3f us, output frame %0d", PIN_IGNORED_NS,
+                     $realtime / 1000.0, reset_glitch_frame);
+            hub_reset_n = 0;
+            #(PIN_IGNORED_NS);
+            hub_reset_n = 1;
+            reset_glitches++;
         end
     end
 
@@ -556,6 +692,20 @@ module tb_top;
             else if (key == "trigger_lead")  begin trigger_lead  = value; seen[5] = 1; end
             else if (key == "seed")          begin seed          = value; seen[6] = 1; end
             else if (key == "sensor_delay")  sensor_delay = value;
+            else if (key == "shared_miso")   shared_miso = value != 0;
+            else if (key == "reset_pin")     reset_pin = value != 0;
+            else if (key == "reset_glitch_frame") reset_glitch_frame = value;
+            else if (key.len() > 3 && key.substr(key.len() - 3, key.len() - 2) == "_c" &&
+                     key[key.len() - 1] >= "0" && key[key.len() - 1] < "0" + CAMERAS &&
+                     (key.substr(0, key.len() - 4) == "loss" || key.substr(0, key.len() - 4) == "mismatch" ||
+                      key.substr(0, key.len() - 4) == "dropped" || key.substr(0, key.len() - 4) == "echo_frames")) begin
+                case (key.substr(0, key.len() - 4))
+                    "loss":     expect_loss[key[key.len() - 1] - "0"] = value;
+                    "mismatch": expect_mismatch[key[key.len() - 1] - "0"] = value;
+                    "dropped":  expect_dropped[key[key.len() - 1] - "0"] = value;
+                    default:    echo_frames[key[key.len() - 1] - "0"] = value;
+                endcase
+            end
             else if (key.len() == 12 && key.substr(0, 10) == "sensor_ppm_" &&
                      key[11] >= "0" && key[11] < "0" + CAMERAS) begin
                 sensor_ppm[key[11] - "0"] = value;
@@ -695,13 +845,17 @@ module tb_top;
     // SPI MASTER
     // Mode 0 at 10 MHz. MOSI changes 5 ns before each rising SCK edge, MISO
     // is taken at the rising edge, and every transaction starts at a random
-    // fraction of a nanosecond to stay asynchronous to the hub clocks.
+    // fraction of a nanosecond to stay asynchronous to the hub clocks. MISO
+    // must be 0 throughout a write and before the data words of a read.
     logic [15:0] burst_words [MAX_BURST];
+    int stray_bits = 0, stray_transfers = 0;
 
     task automatic spi_transaction(logic read, logic [14:0] address, int count, logic prompt = 0);
         logic [23:0] command;
         logic [15:0] word;
+        int stray;
         command = {read, address, 8'h00};
+        stray = 0;
         if (!prompt) #(random_range(0, 20000) / 1000.0);
         spi_cs_n = 0;
         for (int i = 0; i < 24 + 16 * count; i++) begin
@@ -710,6 +864,7 @@ module tb_top;
             else        spi_mosi = read ? 1'b0 : burst_words[(i - 24) / 16][15 - (i - 24) % 16];
             #5;
             spi_sck = 1;
+            if ((i < 24 || !read) && spi_miso !== 1'b0) stray++;
             if (i >= 24) begin
                 word = {word[14:0], spi_miso === 1'b1};
                 if ((i - 24) % 16 == 15) burst_words[(i - 24) / 16] = word;
@@ -721,6 +876,13 @@ module tb_top;
         spi_cs_n = 1;
         spi_mosi = 0;
         #150;
+        if (stray > 0) begin
+            stray_bits += stray;
+            stray_transfers++;
+            if (stray_transfers <= 5)
+                $display("ERROR: MISO not 0 on %0d bits outside the read data, %s of %h at %0.3f us", stray,
+                         read ? "read" : "write", address, $realtime / 1000.0);
+        end
     endtask
 
     task automatic spi_write(logic [15:0] address, logic [15:0] data);
@@ -731,6 +893,80 @@ module tb_top;
     task automatic spi_read(logic [15:0] address, output logic [15:0] data);
         spi_transaction(1, address[14:0], 1);
         data = burst_words[0];
+    endtask
+
+    // SECOND SLAVE
+    // The host predicts the other slave's stream with its own copy of the
+    // sequence: one step when CS# falls and one after every 16 bits.
+    localparam int DEVICE_WORDS = 2;
+    logic [15:0] device_state = 16'hACE1;
+    int device_transfers = 0, device_bit_errors = 0;
+
+    function automatic logic [15:0] device_step(logic [15:0] value);
+        value ^= value << 7;
+        value ^= value >> 9;
+        value ^= value << 8;
+        return value;
+    endfunction
+
+    task automatic device_transfer();
+        logic [15:0] expected;
+        int errors;
+        errors = 0;
+        #(random_range(0, 20000) / 1000.0);
+        device_cs_n = 0;
+        device_state = device_step(device_state);
+        expected = device_state;
+        for (int i = 0; i < 16 * DEVICE_WORDS; i++) begin
+            #50;
+            spi_sck = 1;
+            if (spi_miso !== expected[15 - i % 16]) errors++;
+            #50;
+            spi_sck = 0;
+            if (i % 16 == 15) begin
+                device_state = device_step(device_state);
+                expected = device_state;
+            end
+        end
+        #50;
+        device_cs_n = 1;
+        #150;
+        device_transfers++;
+        if (errors > 0) begin
+            device_bit_errors += errors;
+            $display("ERROR: %0d bits differ in a read of the second slave at %0.3f us", errors, $realtime / 1000.0);
+        end
+    endtask
+
+    // IDLE TRAFFIC
+    // With the shared_miso option the host fills the wait before the first
+    // OUTPUT_ENABLE write with a HUB_ID read followed by a read of the other
+    // slave, a pair every 10 us.
+    localparam real IDLE_PAIR_NS = 8_000.0;
+    real next_idle_pair_ns = 0.0;
+    int  idle_reads = 0, idle_read_failures = 0;
+
+    task automatic idle_pair();
+        logic [15:0] value;
+        spi_read(HUB_ID, value);
+        idle_reads++;
+        if (value != 16'h4844 && bring_up_done) begin
+            idle_read_failures++;
+            $display("ERROR: HUB_ID read %h between timed transfers at %0.3f us", value, $realtime / 1000.0);
+        end
+        device_transfer();
+        next_idle_pair_ns = $realtime + 10_000.0;
+    endtask
+
+    task automatic host_idle_until(real time_ns);
+        while ($realtime < time_ns) begin
+            if (shared_miso && $realtime >= next_idle_pair_ns && time_ns - $realtime >= IDLE_PAIR_NS + 1000.0)
+                idle_pair();
+            else if (time_ns - $realtime > PIXEL_PERIOD_NS * 8)
+                #(PIXEL_PERIOD_NS * 8);
+            else
+                #(time_ns - $realtime);
+        end
     endtask
 
     // BRING-UP
@@ -746,14 +982,22 @@ module tb_top;
     localparam real START_DELAY_NS = 432_000.0;
     real enable_allowed_ns = 0.0;
 
-    task automatic bring_up();
-        logic [15:0] value;
+    task automatic wait_for_hub(output logic [15:0] value);
         real started;
         started = $realtime;
         value = 0;
         while (value != 16'h4844 && $realtime - started < 2_000_000.0) begin
             spi_read(HUB_ID, value);
             if (value != 16'h4844) #2000;
+        end
+    endtask
+
+    task automatic bring_up();
+        logic [15:0] value;
+        wait_for_hub(value);
+        if (reset_pin) begin
+            reset_pin_trials();
+            wait_for_hub(value);
         end
         enable_allowed_ns = $realtime + START_DELAY_NS;
         hub_id_value = value;
@@ -770,22 +1014,121 @@ module tb_top;
         bring_up_done = 1;
     endtask
 
+    // HUB RESET PIN
+    // With the reset_pin option the host tries the pin filter before the bring-up. It
+    // writes three settings, then holds the pin low for 0.61 us, which must
+    // change nothing, for 0.66 us, which must reset the hub, and for 1 us,
+    // high for 0.61 us and low for 1 us, which must reset it once. A full
+    // reset drops cam_reset_n 0.66 to 0.70 us after the pin falls, for the
+    // low time of the pin plus 20 to 100 ns.
+    localparam int PIN_SETTINGS = 3;
+    localparam logic [15:0] PIN_ADDRESS [PIN_SETTINGS] = '{16'h0005, 16'h0011, 16'h0182};
+    localparam logic [15:0] PIN_VALUE [PIN_SETTINGS]   = '{16'h00C3, 16'h0123, 16'h0155};
+    int pin_trials = 0, pin_failures = 0;
+    logic [15:0] pin_reset_values [PIN_SETTINGS];
+
+    task automatic pin_failure(string message);
+        pin_failures++;
+        $display("ERROR: %s", message);
+    endtask
+
+    task automatic pin_settings(logic written, string when);
+        logic [15:0] value, expected;
+        for (int i = 0; i < PIN_SETTINGS; i++) begin
+            spi_read(PIN_ADDRESS[i], value);
+            expected = written ? PIN_VALUE[i] : pin_reset_values[i];
+            if (value != expected)
+                pin_failure($sformatf("register %h reads %h %s, expected %h", PIN_ADDRESS[i], value, when, expected));
+        end
+    endtask
+
+    task automatic pin_write_settings();
+        for (int i = 0; i < PIN_SETTINGS; i++) spi_write(PIN_ADDRESS[i], PIN_VALUE[i]);
+        pin_settings(1, "as written");
+    endtask
+
+    // Exactly one cam_reset_n pulse for a pin held low, high pulses inside
+    // included, from pin_fall_ns for span_ns
+    task automatic pin_reset_expected(real pin_fall_ns, real span_ns, int falls_before, int rises_before, string what);
+        real delay, width, limit_ns;
+        limit_ns = $realtime + span_ns + 5000.0;
+        while (!(sensor_reset_rises > rises_before && cam_reset_n === 4'hF) && $realtime < limit_ns) #10;
+        delay = sensor_reset_fall_ns - pin_fall_ns;
+        width = sensor_reset_rise_ns - sensor_reset_fall_ns;
+        $display("hub reset pin %s: cam_reset_n fell %0.1f ns after the pin and stayed low %0.1f ns", what, delay, width);
+        if (sensor_reset_falls != falls_before + 1)
+            pin_failure($sformatf("%s gave %0d cam_reset_n pulses", what, sensor_reset_falls - falls_before));
+        else if (delay < 659.0 || delay > 701.0 || width < span_ns + 19.0 || width > span_ns + 101.0)
+            pin_failure($sformatf("%s: cam_reset_n fell %0.1f ns after the pin for %0.1f ns, expected 660 to 700 ns and %0.0f to %0.0f ns",
+                                  what, delay, width, span_ns + 20.0, span_ns + 100.0));
+    endtask
+
+    task automatic reset_pin_trials();
+        logic [15:0] value;
+        int falls, rises;
+        real pin_fall_ns;
+        for (int i = 0; i < PIN_SETTINGS; i++) spi_read(PIN_ADDRESS[i], pin_reset_values[i]);
+
+        // Short pulse
+        pin_write_settings();
+        falls = sensor_reset_falls;
+        $display("hub reset pin low for %0.0f ns at %0.3f us", PIN_IGNORED_NS, $realtime / 1000.0);
+        hub_reset_n = 0;
+        #(PIN_IGNORED_NS);
+        hub_reset_n = 1;
+        #2000;
+        if (sensor_reset_falls != falls) pin_failure("a 0.61 us low pulse on the hub reset pin moved cam_reset_n");
+        pin_settings(1, "after a 0.61 us low pulse");
+        pin_trials++;
+
+        // Shortest reset
+        falls = sensor_reset_falls;
+        rises = sensor_reset_rises;
+        pin_fall_ns = $realtime;
+        hub_reset_n = 0;
+        #(PIN_RESET_NS);
+        hub_reset_n = 1;
+        pin_reset_expected(pin_fall_ns, PIN_RESET_NS, falls, rises, "low for 0.66 us");
+        wait_for_hub(value);
+        pin_settings(0, "after a 0.66 us low pulse");
+        pin_trials++;
+
+        // High pulse inside a reset
+        pin_write_settings();
+        falls = sensor_reset_falls;
+        rises = sensor_reset_rises;
+        pin_fall_ns = $realtime;
+        hub_reset_n = 0;
+        #1000;
+        hub_reset_n = 1;
+        #(PIN_IGNORED_NS);
+        hub_reset_n = 0;
+        #1000;
+        hub_reset_n = 1;
+        pin_reset_expected(pin_fall_ns, 2000.0 + PIN_IGNORED_NS, falls, rises, "low for 1 us around a 0.61 us high pulse");
+        wait_for_hub(value);
+        pin_settings(0, "after the reset with a high pulse inside");
+        pin_trials++;
+    endtask
+
     // Consecutive writes to consecutive addresses at one point of the
     // timeline go out as one burst, so a table load costs 16 bits a word.
     task automatic apply_writes(inout int index);
         int count, address;
         count = 1;
         address = write_address[index];
-        burst_words[0] = write_data[index];
         while (index + count < write_total && count < MAX_BURST &&
                write_frame[index + count] == write_frame[index] && write_line[index + count] == write_line[index] &&
-               write_address[index + count] == write_address[index] + count) begin
-            burst_words[count] = write_data[index + count];
+               write_address[index + count] == write_address[index] + count)
             count++;
-        end
         if (write_frame[index] < 0 && address <= int'(OUTPUT_ENABLE) && int'(OUTPUT_ENABLE) < address + count &&
-            $realtime < enable_allowed_ns)
-            #(enable_allowed_ns - $realtime);
+            $realtime < enable_allowed_ns) begin
+            if (shared_miso) host_idle_until(enable_allowed_ns);
+            else #(enable_allowed_ns - $realtime);
+        end
+
+        // Idle reads use the burst buffer as well, so it is filled last
+        for (int i = 0; i < count; i++) burst_words[i] = write_data[index + i];
         spi_transaction(0, address[14:0], count);
         index += count;
     endtask
@@ -795,43 +1138,148 @@ module tb_top;
                event_kind[index] == READ_CHECK || event_kind[index] == FLASH_CHECK;
     endfunction
 
+    // CONTROL RESET FORMS
+    // Successive control resets of a run take four forms in turn. The first
+    // times a HUB_ID read to the release, with CS# falling in the first
+    // control cycle after it. The second writes RESET_CONTROL [7] as the
+    // first word of a burst that goes on for four more words. The third and
+    // fourth let CS# fall inside the reset, at least 20 ns before its end,
+    // for a write of IRQ_ENABLE and a read of HUB_ID, which must be ignored.
+    // Each is followed by a new transfer that reads IRQ_ENABLE and HUB_ID.
+    localparam logic [15:0] IRQ_ENABLE = 16'h0005;
+    localparam logic [15:0] IGNORED_ENABLE = 16'h00A5;
+
+    // The burst runs on into CLOCK_STATUS, IRQ_STATUS, IRQ_ENABLE and a
+    // reserved address. The words are chosen so that a slave that frames
+    // them afresh from bit 1, 2, 3 or 5 of the second word reads HUB_VERSION
+    // (MISO not 0), writes RESET_CONTROL, or writes a camera setting that the
+    // read checks of the case see.
+    localparam logic [15:0] CUT_WORDS [4] = '{16'h4000, 16'hA042, 16'h085A, 16'h890B};
+
+    int control_resets = 0;
+    int cut_checks = 0, cut_failures = 0;
+    logic [15:0] irq_enable_value = 16'h0000;   // no case writes it
+
+    task automatic cut_failure(string message);
+        cut_failures++;
+        $display("ERROR: %s", message);
+    endtask
+
+    task automatic check_after_cut(string form);
+        logic [15:0] value;
+        spi_read(IRQ_ENABLE, value);
+        if (value != irq_enable_value)
+            cut_failure($sformatf("IRQ_ENABLE reads %h after the %s, %h before it", value, form, irq_enable_value));
+        spi_read(HUB_ID, value);
+        if (value != 16'h4844) cut_failure($sformatf("HUB_ID reads %h in the transfer after the %s", value, form));
+        cut_checks++;
+    endtask
+
+    task automatic control_reset_burst();
+        burst_words[0] = reset_control_value | 16'h0080;
+        for (int i = 0; i < 4; i++) burst_words[1 + i] = CUT_WORDS[i];
+        spi_transaction(0, RESET_CONTROL[14:0], 5);
+        check_after_cut("burst cut by the control reset");
+    endtask
+
+`ifndef NETLIST
+    task automatic control_reset_first_cycle();
+        // The pulse is too short to reach with a second write, so a HUB_ID
+        // read is started from the release of the domain reset itself, with
+        // CS# low before the first control clock edge after it.
+        fork
+            spi_write(RESET_CONTROL, reset_control_value | 16'h0080);
+            begin
+                fork
+                    begin
+                        @(posedge dut.ctrl_reset);
+                        @(negedge dut.ctrl_reset);
+                        if (spi_cs_n === 1'b1) begin
+                            spi_transaction(1, HUB_ID[14:0], 1, 1);
+                            first_cycle_reads++;
+                            if (burst_words[0] != 16'h4844) begin
+                                first_cycle_failures++;
+                                $display("ERROR: HUB_ID read %h in the first control cycle after its reset",
+                                         burst_words[0]);
+                            end
+                        end else begin
+                            first_cycle_failures++;
+                            $display("ERROR: the control reset ended before the write that caused it");
+                        end
+                    end
+                    #10000;
+                join_any
+                disable fork;
+            end
+        join
+    endtask
+
+    task automatic control_reset_select_inside(logic read);
+        string form;
+        form = read ? "HUB_ID read with CS# falling in the reset" : "IRQ_ENABLE write with CS# falling in the reset";
+        fork
+            spi_write(RESET_CONTROL, reset_control_value | 16'h0080);
+            begin
+                fork
+                    begin
+                        real release_ns;
+                        release_ns = -1.0;
+                        @(posedge dut.ctrl_reset);
+                        // CS# must have been seen high at a control clock edge
+                        wait (spi_cs_n === 1'b1);
+                        if ($realtime - select_rise_ns < 25.0) #(25.0 - ($realtime - select_rise_ns));
+                        if (dut.ctrl_reset !== 1'b1) begin
+                            cut_failure($sformatf("the control reset ended before the %s could start", form));
+                        end else begin
+                            fork
+                                begin
+                                    if (read) begin
+                                        spi_transaction(1, HUB_ID[14:0], 1, 1);
+                                        if (burst_words[0] != 16'h0000)
+                                            cut_failure($sformatf("HUB_ID reads %h in a transfer whose CS# fell in the reset",
+                                                                  burst_words[0]));
+                                    end else begin
+                                        burst_words[0] = IGNORED_ENABLE;
+                                        spi_transaction(0, IRQ_ENABLE[14:0], 1, 1);
+                                    end
+                                end
+                                begin
+                                    @(negedge dut.ctrl_reset);
+                                    release_ns = $realtime;
+                                end
+                            join
+                            $display("control reset released %0.1f ns after CS# fell for the %s", release_ns - select_fall_ns,
+                                     form);
+                            if (release_ns - select_fall_ns < 25.0)
+                                cut_failure($sformatf("CS# fell only %0.1f ns before the control reset ended",
+                                                      release_ns - select_fall_ns));
+                        end
+                    end
+                    #10000;
+                join_any
+                disable fork;
+            end
+        join
+        check_after_cut(form);
+    endtask
+`endif
+
     task automatic apply_reset(int kind, int domain);
         logic [15:0] value;
         if (domain == CONTROL_DOMAIN) begin
             if (kind == RESET_START) begin
                 for (int n = 0; n < CAMERAS; n++) disturb_count[n]++;
+                control_resets++;
 `ifndef NETLIST
-                // The pulse is too short to reach with a second write, so a
-                // HUB_ID read is started from the release of the domain
-                // reset itself, with CS# low before the first control clock
-                // edge after it.
-                fork
-                    spi_write(RESET_CONTROL, reset_control_value | 16'h0080);
-                    begin
-                        fork
-                            begin
-                                @(posedge dut.ctrl_reset);
-                                @(negedge dut.ctrl_reset);
-                                if (spi_cs_n === 1'b1) begin
-                                    spi_transaction(1, HUB_ID[14:0], 1, 1);
-                                    first_cycle_reads++;
-                                    if (burst_words[0] != 16'h4844) begin
-                                        first_cycle_failures++;
-                                        $display("ERROR: HUB_ID read %h in the first control cycle after its reset",
-                                                 burst_words[0]);
-                                    end
-                                end else begin
-                                    first_cycle_failures++;
-                                    $display("ERROR: the control reset ended before the write that caused it");
-                                end
-                            end
-                            #10000;
-                        join_any
-                        disable fork;
-                    end
-                join
+                case ((control_resets - 1) % 4)
+                    0: control_reset_first_cycle();
+                    1: control_reset_burst();
+                    2: control_reset_select_inside(0);
+                    default: control_reset_select_inside(1);
+                endcase
 `else
-                spi_write(RESET_CONTROL, reset_control_value | 16'h0080);
+                if (control_resets % 4 == 2) control_reset_burst();
+                else spi_write(RESET_CONTROL, reset_control_value | 16'h0080);
 `endif
                 return;
             end
@@ -1016,6 +1464,15 @@ module tb_top;
     endtask
 
     logic timed_out = 0;
+    int final_loss [CAMERAS] = '{default: -1};
+    int final_mismatch [CAMERAS] = '{default: -1};
+    int final_dropped [CAMERAS] = '{default: -1};
+
+    task automatic counter_check(string name, int camera, int expected, int value);
+        if (expected >= 0)
+            check($sformatf("%s %0d", name, camera), value == expected,
+                  $sformatf("reads %0d, expected %0d", value, expected));
+    endtask
 
     task automatic finish_run();
         string name;
@@ -1071,6 +1528,28 @@ module tb_top;
         check("output alignment", sof_compared > 0 && worst_sof_skew_ps <= longint'(PIXEL_PERIOD_NS * 1000.0),
               $sformatf("worst start-of-frame skew %0d ps over %0d frames", worst_sof_skew_ps, sof_compared));
         check("reload pin", reload_pulses == 0, $sformatf("%0d pulses", reload_pulses));
+        check("MISO outside read data", stray_bits == 0,
+              $sformatf("%0d bits not 0 in %0d transfers", stray_bits, stray_transfers));
+        check("sensor reset pins", sensor_reset_splits == 0 && sensor_resets_after_bring_up == 0,
+              $sformatf("%0d falls, %0d after bring-up, %0d with the pins apart", sensor_reset_falls,
+                        sensor_resets_after_bring_up, sensor_reset_splits));
+        if (shared_miso)
+            check("shared MISO", release_samples > 0 && release_failures == 0 && drive_samples > 0 &&
+                  drive_failures == 0 && device_transfers > 0 && device_bit_errors == 0 && idle_read_failures == 0 &&
+                  contention_samples == 0,
+                  $sformatf("%0d of %0d samples driven with CS# high, %0d of %0d wrong after CS# fell, %0d samples of contention or X, %0d bit errors in %0d reads of the other slave, %0d of %0d HUB_ID reads wrong",
+                            release_failures, release_samples, drive_failures, drive_samples, contention_samples,
+                            device_bit_errors, device_transfers, idle_read_failures, idle_reads));
+        if (reset_pin)
+            check("hub reset filter", pin_trials == 3 && pin_failures == 0,
+                  $sformatf("%0d of 3 trials run, %0d failures", pin_trials, pin_failures));
+        if (reset_glitch_frame >= 0)
+            check("hub reset glitch", reset_glitches == 1 && sensor_resets_after_bring_up == 0,
+                  $sformatf("%0d pulses of %0.0f ns applied", reset_glitches, PIN_IGNORED_NS));
+        if (control_resets > 1)
+            check("transfers cut by control resets", cut_failures == 0 && cut_checks > 0,
+                  $sformatf("%0d control resets, %0d transfers checked after them, %0d failures", control_resets,
+                            cut_checks, cut_failures));
         check("known outputs", output_samples > 0 && unknown_samples == 0,
               $sformatf("%0d of %0d samples unknown", unknown_samples, output_samples));
 
@@ -1094,6 +1573,9 @@ module tb_top;
             if (hold_requests[n] > 0)
                 check($sformatf("bus clear %0d", n), holds_released[n] == hold_requests[n],
                       $sformatf("%0d of %0d holds released", holds_released[n], hold_requests[n]));
+            counter_check("LOSS_COUNT", n, expect_loss[n], final_loss[n]);
+            counter_check("EXPOSURE_MISMATCH", n, expect_mismatch[n], final_mismatch[n]);
+            counter_check("TABLE_WRITES_DROPPED", n, expect_dropped[n], final_dropped[n]);
             state = final_status[n][1:0];
             state_ok = status_read && allowed_states[n][state] &&
                        (allowed_states[n] != 3'b100 || (final_status[n][2] && final_status[n][6]));
@@ -1133,6 +1615,9 @@ module tb_top;
                 $display("camera %0d counters: received %0d incomplete %0d crc %0d code %0d loss %0d mismatch %0d taps %h dropped %0d",
                          n, burst_words[0], burst_words[1], burst_words[2], burst_words[3], burst_words[4],
                          burst_words[5], burst_words[6], burst_words[7]);
+                final_loss[n] = burst_words[4];
+                final_mismatch[n] = burst_words[5];
+                final_dropped[n] = burst_words[7];
             end
         end
         finish_run();
