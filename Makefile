@@ -101,7 +101,7 @@ CAMERA_PKG ?= rtl/camera/camera_pkg.sv
 CONTROL_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
     rtl/lane/lane_pkg.sv $(CAMERA_PKG) rtl/control/control_pkg.sv rtl/control/spi_slave.sv rtl/control/register_file.sv rtl/control/i2c_master.sv \
     rtl/control/exposure_sequencer.sv rtl/control/flash_bridge.sv rtl/control/control_unit.sv
-CONTROL_TESTS := spi_read spi_restart commit register_range register_ranges i2c_sequence i2c_clear flash_reload domain_reset
+CONTROL_TESTS := spi_read spi_restart commit register_range range_clamps i2c_sequence i2c_clear flash_reload domain_reset
 
 test-control: $(addprefix test-control-, $(CONTROL_TESTS))
 

@@ -1,7 +1,7 @@
 // Range clamps of the timing and camera registers, read back and as taken.
 `timescale 1ns / 1ps
 
-module register_ranges_tb;
+module range_clamps_tb;
     control_bench bench ();
 
     localparam [14:0] ACTIVE_WIDTH  = 15'h0010;
@@ -161,8 +161,8 @@ module register_ranges_tb;
         camera(BLACK_LEVEL, 16'hFFFF, 16'h0FFF, "black level takes its whole field");
         camera(BLACK_LEVEL, 16'd0, 16'd0, "black level 0");
 
-        if (errors == 0) $display("PASS register_ranges: %0d checks", checks);
-        else $display("FAIL register_ranges: %0d of %0d checks missed", errors, checks);
+        if (errors == 0) $display("PASS range_clamps: %0d checks", checks);
+        else $display("FAIL range_clamps: %0d of %0d checks missed", errors, checks);
         $finish;
     end
 endmodule
