@@ -1,0 +1,98 @@
+Slow router1 seeds and the domain reset nets
+============================================
+
+Release 1.0 (6945adc) needed 77 minutes of router1 on seed 3 against about
+20 on the other seeds, and the cut-row trial (bf87a93) needed 110 minutes on
+seed 1. The machine that made those runs was replaced, so we rebuilt both
+from clean clones of the repository::
+
+    git clone <repository> c_<commit> && git -C c_<commit> checkout <commit>
+    make synth
+    make pnr SEED=<seed>
+
+Commit 1f1ef5b synthesizes the same netlist as bf87a93 (same MD5 sum), so
+its runs stand for the cut-row trial. The runs went side by side with other
+place and route jobs at a load average of 16 to 27 on 15 cores, so their
+times are only comparable with each other.
+
+Router log
+----------
+
+router1 prints only the number of arcs routed per batch of 1000 and the
+batch time, so we routed 6945adc seed 3 a second time with
+``--debug-router`` and kept the arc, rip-up and table lines::
+
+    nextpnr-ecp5 <options of make pnr> --seed 3 --debug-router 2>&1 \
+        | grep -E '^(Info|Warning|ERROR)|^ +ripup (net|wire|pip) |^ +unbind wire |^Routing arc ' \
+        | gzip -1 > router_debug.log.gz
+    python3 flow/router1_log.py router_debug.log.gz
+
+The placement and the order of the arcs are those of the plain run, because
+nextpnr is deterministic for one netlist and seed. The logging makes each
+batch about 5 % slower.
+
+The time goes into a few batches. In the first 1907 s of routing, twelve
+batches took 20 s or more and 1159 s together, and in nine of them most arcs
+belonged to pix_reset::
+
+    iteration   82000    214.1 s   926 of 1000 arcs on pix_reset
+    iteration   83000    167.9 s   945 of 1000 arcs on pix_reset
+    iteration   84000    245.4 s   989 of 1000 arcs on pix_reset
+    iteration   85000    140.2 s   668 of 1000 arcs on pix_reset
+
+    Slow batch time by the net with most arcs in the batch
+         963 s  pix_reset
+         138 s  core.control.enable_to_merge.source_side_reset
+
+Over the same 211,069 routed arcs, the nets routed most often and the nets
+whose routes ripped up other wiring were the domain resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads
+     - Arcs routed
+     - Rip-ups caused
+   * - merge_reset
+     - 8277 (8047 LSR)
+     - 19,812
+     - 4176
+   * - pix_reset
+     - 1703 (1662 LSR)
+     - 11,281
+     - 5771
+   * - core.control.enable_to_merge.source_side_reset
+     - 1216
+     - 7704
+     - 3510
+   * - settings_reset
+     - 1578
+     - 1783
+     - -
+
+The ripped-up wires were mostly LUT D inputs (10,781), hex wires (H06E 5609,
+H06W 4815) and slice LSR inputs (3972). They lie at the right edge,
+x 112 to 127 and y 56 to 71 (15,379 of 51,947), which is where the output
+framers sit beside bank 3 and where pix_reset has its 1500 framer loads, and
+along the row y 40 to 47 through the merge lanes.
+
+Cause
+-----
+
+nextpnr promotes only clock nets to the global network, so every domain
+reset is general wiring. merge_reset reaches every merge_clock flop on the
+die from one flop, and pix_reset every framer flop. router1 routes such a
+net one arc at a time, and each arc's search starts from the source and
+runs through the whole existing tree of the net. A conflict on a trunk wire
+rips up every arc behind it, so in a congested block one net is routed
+again and again. How often that happens depends on how crowded the framer
+and lane blocks come out of placement, which is why only some seeds are
+slow.
+
+The global network is not a way out with nextpnr 0.11.1. A DCCA in front of
+a reset is taken as a global, but only globals 0 to 7 can reach slice LSR
+inputs, and the 11 clock globals are allocated first and take all eight. A
+test design with 11 clocks and a DCCA on a reset finished with "Program
+finished normally" and left the reset net without any routing, so a
+bitstream would have no reset at all. We did not use it.
