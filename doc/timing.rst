@@ -269,12 +269,14 @@ domain in reset.
      - ``merge_reset_sync`` (top)
      - merge_clock
      - ``system_down``, RESET_CONTROL [5]
-     - none
+     - one kept ``reset_copy`` flop per unit (hub_core), so every merge_clock
+       flop leaves reset on the fourth edge after the source clears
    * - pix
      - ``pix_reset_sync`` (top)
      - pix_clock
      - ``video_down``, RESET_CONTROL [6]
-     - none
+     - one kept ``reset_copy`` flop per unit (hub_core), so every pix_clock
+       flop leaves reset on the fourth edge after the source clears
    * - bit
      - ``bit_reset_sync`` (top)
      - bit_clock
@@ -294,6 +296,15 @@ domain in reset.
      - ``system_down`` only
      - drives all four cam_reset_n and the settings reset of the register
        file
+
+The merge and pix resets reach no unit directly. A single net from the
+synchronizer to every flop of the domain (8277 loads for merge_clock, 1703
+for pix_clock) made router1 slow on some seeds (``runs/pnr``), and the
+global network cannot carry a reset with nextpnr 0.11.1, because the clock
+globals take every global that reaches a slice LSR input. Each unit
+therefore has its own copy, set with the domain reset and released one edge
+after it. The placer keeps a copy inside the area of its unit but not at
+its centre.
 
 ``async_fifo`` and ``handshake_sync`` hold one more pair of ``reset_sync``
 bridges, one on each side, both set by either side's reset. Each port

@@ -59,6 +59,19 @@ module hub_core
     output logic        control_reset_request
 );
 
+    // RESET COPIES
+    // No unit takes merge_reset or pix_reset itself. Each takes a kept copy
+    // of its own, because one net to every flop of the domain has thousands
+    // of loads across the die and makes router1 slow. Every flop of both
+    // domains still leaves reset on the same edge.
+    logic control_merge_reset, control_pix_reset, table_reset, timing_reset, serializer_reset;
+
+    reset_copy control_merge_copy (.clock(merge_clock), .reset_in(merge_reset), .reset_out(control_merge_reset));
+    reset_copy control_pix_copy   (.clock(pix_clock),   .reset_in(pix_reset),   .reset_out(control_pix_reset));
+    reset_copy table_reset_copy   (.clock(merge_clock), .reset_in(merge_reset), .reset_out(table_reset));
+    reset_copy timing_copy        (.clock(pix_clock),   .reset_in(pix_reset),   .reset_out(timing_reset));
+    reset_copy serializer_copy    (.clock(pix_clock),   .reset_in(pix_reset),   .reset_out(serializer_reset));
+
     // CONTROL
     timing_config_t        merge_timing, pix_timing;
     logic [3:0]            camera_enable;
@@ -74,7 +87,8 @@ module hub_core
     logic [3:0][15:0]      delay_taps;
 
     control_unit control (
-        .ctrl_clock, .ctrl_reset, .settings_reset, .merge_clock, .merge_reset, .pix_clock, .pix_reset,
+        .ctrl_clock, .ctrl_reset, .settings_reset, .merge_clock, .merge_reset(control_merge_reset),
+        .pix_clock, .pix_reset(control_pix_reset),
         .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
         .scl_drive_low, .sda_drive_low, .scl_pin, .sda_pin,
         .flash_cs_n, .flash_sck, .flash_mosi, .flash_miso, .reload_n,
@@ -104,9 +118,13 @@ module hub_core
         // A lost camera's receiver is held in reset until its clock has been
         // measured good, and the hold is released in cam_clk.
         logic camera_lost, guard_reset, guard_reset_at_camera, receiver_reset;
+        logic unit_reset, controller_reset;
+
+        reset_copy unit_copy       (.clock(merge_clock), .reset_in(merge_reset), .reset_out(unit_reset));
+        reset_copy controller_copy (.clock(merge_clock), .reset_in(merge_reset), .reset_out(controller_reset));
 
         receiver_guard guard (
-            .cam_clock(cam_clock[camera]), .merge_clock, .merge_reset,
+            .cam_clock(cam_clock[camera]), .merge_clock, .merge_reset(unit_reset),
             .camera_lost, .receiver_reset(guard_reset), .clock_good());
 
         reset_sync guard_reset_sync (
@@ -123,7 +141,7 @@ module hub_core
             .cam_clock(cam_clock[camera]), .cam_reset(receiver_reset),
             .cam_data0(cam_data0[camera]), .cam_data1(cam_data1[camera]),
             .cam_locked(), .cam_taps0(taps0), .cam_taps1(taps1),
-            .merge_clock, .merge_reset,
+            .merge_clock, .merge_reset(unit_reset),
             .rx_valid, .rx_ready, .rx_token, .rx_locked, .rx_heartbeat);
 
         assign delay_taps[camera] = {1'b0, taps1, 1'b0, taps0};
@@ -144,7 +162,7 @@ module hub_core
         logic        mem_open, wr_dropped, train_request;
 
         frame_store store (
-            .merge_clock, .merge_reset,
+            .merge_clock, .merge_reset(unit_reset),
             .active_width(merge_timing.active_width), .train_request,
             .wcmd_valid, .wcmd_ready, .wcmd_slot, .wcmd_line,
             .wdat_valid, .wdat_ready, .wdat_pixel, .wdat_last,
@@ -166,7 +184,7 @@ module hub_core
         logic [15:0] header_time;
 
         camera_controller #(.RESET_PARAMS(camera_params_t'(PARAMS_RESET))) controller (
-            .clock(merge_clock), .reset(merge_reset),
+            .clock(merge_clock), .reset(controller_reset),
             .enable(camera_enable[camera]),
             .active_width(merge_timing.active_width), .active_height(merge_timing.active_height),
             .line_length(merge_timing.line_length),
@@ -216,8 +234,8 @@ module hub_core
         lane_table_valid[table_write.camera[1]] = table_valid && !table_locked_now;
     end
 
-    always_ff @(posedge merge_clock or posedge merge_reset) begin
-        if (merge_reset) begin
+    always_ff @(posedge merge_clock or posedge table_reset) begin
+        if (table_reset) begin
             table_dropped <= '0;
         end else if (table_valid && table_locked_now && table_dropped[table_write.camera] != 16'hFFFF) begin
             table_dropped[table_write.camera] <= table_dropped[table_write.camera] + 1'b1;
@@ -265,8 +283,12 @@ module hub_core
             assign q_last_row[CAMERA]  = lane_q_last_row[side];
         end
 
+        logic lane_reset;
+
+        reset_copy lane_copy (.clock(merge_clock), .reset_in(merge_reset), .reset_out(lane_reset));
+
         merge_lane lane_unit (
-            .clock(merge_clock), .reset(merge_reset),
+            .clock(merge_clock), .reset(lane_reset),
             .active_width(merge_timing.active_width),
             .tri_valid(lane_tri_valid), .tri_ready(lane_tri_ready), .tri_z(lane_tri_z),
             .tri_first_col(lane_first_col), .tri_last_col(lane_last_col),
@@ -281,8 +303,12 @@ module hub_core
     end
 
     for (genvar camera = 0; camera < 4; camera++) begin : tone
+        logic tone_reset;
+
+        reset_copy tone_copy (.clock(merge_clock), .reset_in(merge_reset), .reset_out(tone_reset));
+
         tone_unit tone_curve (
-            .clock(merge_clock), .reset(merge_reset),
+            .clock(merge_clock), .reset(tone_reset),
             .frame_setup(merge_start[camera]),
             .merge_params(frame_params[camera].merge),
             .frame_info(frame_info[camera]),
@@ -302,7 +328,7 @@ module hub_core
     logic [15:0] line_number, word_number, frame_number, frame_width, frame_height;
 
     output_timing timing (
-        .pix_clock, .pix_reset,
+        .pix_clock, .pix_reset(timing_reset),
         .active_width({5'd0, pix_timing.active_width}), .active_height({6'd0, pix_timing.active_height}),
         .line_length({5'd0, pix_timing.line_length}), .frame_lines({6'd0, pix_timing.frame_lines}),
         .trigger_lead(pix_timing.trigger_lead), .output_enable(pix_timing.output_enable),
@@ -315,8 +341,8 @@ module hub_core
     logic       trigger_previous;
     logic [1:0] trigger_index;
 
-    always_ff @(posedge pix_clock or posedge pix_reset) begin
-        if (pix_reset) begin
+    always_ff @(posedge pix_clock or posedge timing_reset) begin
+        if (timing_reset) begin
             trigger_previous <= 1'b0;
             trigger_index    <= '0;
             next_context     <= 2'd1;
@@ -343,12 +369,16 @@ module hub_core
 
     for (genvar camera = 0; camera < 4; camera++) begin : framer
         logic [1:0] status;
+        logic       framer_merge_reset, framer_pix_reset;
+
+        reset_copy framer_merge_copy (.clock(merge_clock), .reset_in(merge_reset), .reset_out(framer_merge_reset));
+        reset_copy framer_pix_copy   (.clock(pix_clock),   .reset_in(pix_reset),   .reset_out(framer_pix_reset));
 
         assign status = (camera_state[camera] == STATE_MERGE)  ? header_status[camera]
                       : (camera_state[camera] == STATE_STORE1) ? 2'd2 : 2'd1;
 
         output_framer link_framer (
-            .merge_clock, .merge_reset,
+            .merge_clock, .merge_reset(framer_merge_reset),
             .d_valid(d_valid[camera]), .d(d[camera]), .d_row(d_row[camera]), .d_last_col(d_last_col[camera]),
             .camera_merged(camera_state[camera] == STATE_MERGE), .camera_status(status),
             .header_context(header_context[camera][1:0]),
@@ -356,14 +386,14 @@ module hub_core
             .header_time(header_integration_time[camera]),
             .header_tone_min(header_tone_min[camera]), .header_tone_max(header_tone_max[camera]),
             .line_missed(line_missed[camera]),
-            .pix_clock, .pix_reset, .running, .frame_start, .line_start,
+            .pix_clock, .pix_reset(framer_pix_reset), .running, .frame_start, .line_start,
             .line_number, .word_number, .frame_number, .frame_width, .frame_height,
             .out_word(out_word[camera]));
     end
 
     // SERIALIZERS
     link_serializer serializer (
-        .pix_clock, .pix_reset, .pix_words(out_word),
+        .pix_clock, .pix_reset(serializer_reset), .pix_words(out_word),
         .bit_clock, .bit_reset, .bit_clock90,
         .out_clock, .out_data0, .out_data1);
 

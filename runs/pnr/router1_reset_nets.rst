@@ -91,8 +91,70 @@ and lane blocks come out of placement, which is why only some seeds are
 slow.
 
 The global network is not a way out with nextpnr 0.11.1. A DCCA in front of
-a reset is taken as a global, but only globals 0 to 7 can reach slice LSR
-inputs, and the 11 clock globals are allocated first and take all eight. A
-test design with 11 clocks and a DCCA on a reset finished with "Program
-finished normally" and left the reset net without any routing, so a
-bitstream would have no reset at all. We did not use it.
+a reset is taken as a global, but nextpnr puts a global with any load other
+than a clock pin only on globals 0 to 7, and the 11 promoted clocks are
+given globals first and take all eight. A scratch design (not kept) with 11
+clocks and a DCCA on the reset of 64 flops ended with "Program finished
+normally" and left the reset net without any routing, so its bitstream
+would have had no reset at all. We did not use it.
+
+Fix
+---
+
+Every unit of the merge and pix domains now takes a kept copy of its domain
+reset (``reset_copy``, one flop set with the reset and released on the next
+edge), and merge_reset and pix_reset drive only the 27 copies. Every
+merge_clock and pix_clock flop still leaves reset on the same edge, one edge
+later than before. Separate release flops were the step that brought the
+frame stores from 2484 s to 557 s of routing in the first runs
+(``README.rst`` beside this file).
+
+The largest reset nets after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads
+   * - settings_reset
+     - 1578
+   * - core.unit[n].controller.reset, each of four
+     - 1375
+   * - ctrl_reset
+     - 1225
+   * - core.control.table_fifo read and write side resets
+     - 1218 and 1216
+   * - core.tone[n].tone_reset, each of four
+     - 455
+   * - core.framer[n].framer_pix_reset, each of four
+     - 425
+
+The placer keeps each copy inside the bounding box of its loads but not at
+their centre, because the wire length of a net does not change inside its
+box. The five pix_clock copies of the framers, the control unit and the
+serializer share tile (108,40) on seed 1, and four merge_clock copies share
+(86,65). A copy per smaller group of loads would shorten these nets further
+and was not tried.
+
+Router1 before and after
+------------------------
+
+Both runs are seed 1 of ``make pnr`` on a clean clone of 1f1ef5b and on
+1f1ef5b with the reset copies, run side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, seed 1
+     - Batches of 20 s or more
+     - router1 time
+     - Clocks, crossings and hold
+   * - 1f1ef5b
+     - 71, 2961 s, after 5000 s of routing
+     - more than 5640 s, still routing with 31,346 arcs left
+     - not finished
+   * - 1f1ef5b with reset copies
+     - 19, 574 s
+     - 2108 s
+     - every clock met (merge_clock 107.2 MHz, mem_clock 171.2 MHz, worst
+       cam_clock 158.2 MHz), crossings and hold PASS, CK enable 1.90 ns
