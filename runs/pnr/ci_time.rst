@@ -86,3 +86,55 @@ CI is about 7 minutes shorter under a heavier load than the earlier records
 had. The top-level cases took 357 s with one test job, so at four jobs the
 build chain still sets the time. Not measured: a run at four test jobs on a
 quiet machine.
+
+Router2 on the 1.1 netlists
+---------------------------
+
+The cut-row fix of bf87a93 is back on main in 1f1ef5b, whose netlist has
+the same MD5 sum as that of bf87a93, and CI's router2 did not converge on
+it. We ran the nextpnr command of ``make pnr-ci`` and ``flow/pnr_status.py``
+on clean clones, three at a time beside other jobs at a load average of 16
+to 20 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Router2
+     - Result
+     - Wall time, s
+   * - 6945adc (release 1.0)
+     - overuse 0 at iteration 37, 236 s
+     - routed, 4 clocks listed, status PASS
+     - 867
+   * - bf87a93 and 1f1ef5b (1.1 before the reset copies)
+     - overuse 104 at iteration 31, 736 at iteration 86
+     - stopped, status FAIL (nextpnr did not finish)
+     - 1009 when stopped
+   * - 1f1ef5b with the reset copies (dca933c)
+     - overuse 10 at iteration 31, 0 at iteration 61, 230 s
+     - routed, 5 clocks listed, status PASS; ``make pack-ci`` and
+       ``make crossings-ci`` PASS
+     - 820
+
+The divergence is the one recorded for bf87a93, iteration for iteration. A
+run with ``--router2-heatmap`` (same routing, stopped at iteration 95 with
+1589 overused wires) put the overuse in general wiring (H02, V02, V06 and
+tile-local wires) in one block, x 72 to 91 and y 37 to 53 of the CI
+placement. That block holds the control unit's register file, SPI slave and
+I2C masters with parts of two output framers and a camera controller, and
+the nets that were overused most were control-unit logic, settings_reset and
+the register write data. With the reset copies (``router1_reset_nets.rst``
+beside this file) the same settings converge. We did not isolate which
+change in the placement made the difference.
+
+We also tried router1 on the placement without timing drive, on the
+bf87a93 netlist. It was stopped after 825 s, when router1 had routed 11,000
+of 193,816 arcs in 296 s and was 240 s into a batch that had not ended, so
+it is no setting for CI.
+
+The CI setting stays as it is. It routes the release 1.0 netlist and the
+1.1 netlist with the reset copies, each in under 15 minutes of place and
+route under this load. Its convergence still depends on the placement of
+one seed, so a later netlist can diverge again. CI then fails on its step
+time-out (5400 s), which is slow but never a pass.
