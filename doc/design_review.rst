@@ -5,7 +5,8 @@ The plan was reviewed from the requirements and the architecture alone, by
 working concrete cases through it: rates, buffer depths, clock crossings,
 resources and pins. A second review of the plan added the R2 cases, and a review of the
 landed tree at full size and at the limits of its inputs added the R3
-cases. Every
+cases. The R4 cases come from the runs of release 1.0 and from the limits of
+its host interface, and are fixed in the shipping image 1.1. Every
 fault that could be shown with a failing case is listed below with its fix
 and the test or run that covers it. A row says "open" where that test or
 run does not exist yet.
@@ -268,3 +269,111 @@ run does not exist yet.
        merge or pix reset.
      - argued; a short pix reset loses every camera once on the old and new
        framer, so it is refused by the model and has no top-level case
+   * - R4-1
+     - A loss near sensor row 2 cut merged row 0. The output framer kept the
+       row open, continued it with the next frame's row 0, sent the first
+       merged frame after the rejoin gray and lost the camera once more.
+     - major
+     - The framer closes a row that a loss cut short when the camera enters
+       MERGE again. Planted fault M15 removes the close.
+     - top_cut_row0 (59 of 200 lines mismatched before), the framer test's
+       abandon run, full-size case full_cut_row0 with its rejoin row in the
+       full-size report (fails above three frames from the first complete
+       frame)
+   * - R4-2
+     - The read side of ``async_fifo`` sent its block RAM clock enable from
+       the empty test and the consumer's ready, up to six cells. A one-line
+       change elsewhere moved it across the die and seed 4 missed mem_clock
+       at 138.5 MHz (CE at 108 % of the period).
+     - major
+     - The FIFO reads its block RAM on every edge at a registered address
+       and writes on every edge with room. Slices of up to 18 bits use the
+       output register.
+     - async_fifo unit test (slow-read case and throughput check, each
+       failing on a planted fault), the block RAM pin tables before and
+       after in runs/timing
+   * - R4-3
+     - Other block RAM pins took address, write enable or clock enable
+       through logic: the response tables (1 to 2 cells), the addition
+       tables (4 to 14 cells of negation) and the output line buffer's block
+       select (1 LUT).
+     - major
+     - Every such pin is driven from a flop of its own. A netlist check
+       fails on any DP16KD control pin that passes through logic.
+     - make ram-pins in CI (fails on the release 1.0 framer), make
+       ebr-paths on the routed delay file, lane unit test of every table
+       port copy, planted fault M16
+   * - R4-4
+     - The receiver core and the frame store with its pins stayed a few
+       percent under 200 MHz out of context, so the full device took the
+       margin back on some seeds.
+     - major
+     - Frame store write assembler, skid buffer and command address
+       registered.
+     - out-of-context runs on seeds 1 to 3 (runs/timing)
+   * - R4-5
+     - router1 took 77 to 110 minutes on some seeds, most of it rerouting
+       the domain resets, whose single nets reach thousands of flops.
+     - major
+     - Every merge and pix unit takes a kept copy of its domain reset, so
+       merge_reset and pix_reset drive 27 flops instead of 8277 and 1703
+       loads.
+     - router1 debug log of release 1.0 seed 3 (runs/pnr), seed 1 of the
+       cut-row tree before and after the copies (more than 5640 s
+       unfinished, 2108 s)
+   * - R4-6
+     - CI's router2 diverged on the netlist of a one-line change.
+     - major
+     - The reset copies of R4-5. The CI setting is unchanged.
+     - make pnr-ci on the release 1.0 netlist, the cut-row netlist and the
+       cut-row netlist with the copies (runs/pnr). The cut-row netlist
+       without the copies still diverges (listed)
+   * - R4-7
+     - MISO was driven while CS# was high, so the hub could not share the
+       line with another slave.
+     - major
+     - The pin's output enable follows CS#.
+     - top_shared_miso (a second SPI slave on the same MISO line), pins_tb
+   * - R4-8
+     - A control reset with CS# low left the SPI slave counting from the
+       wrong bit, so a burst that went on could write unintended addresses.
+     - major
+     - The slave takes nothing after a reset until it has seen CS# high.
+     - top_ctrl_cut (four control reset forms), spi_restart_tb
+   * - R4-9
+     - A camera disabled between frames stayed in MERGE with live status
+       until its next frame start.
+     - major
+     - A disable or a geometry change puts the camera in LOST at once, with
+       every slot freed and no loss counted, and it rejoins as a lost camera
+       does.
+     - top_disable, camera controller unit test (every release)
+   * - R4-10
+     - Corrupted headers counted as exposure mismatches.
+     - minor
+     - Only headers with 16 words, a good CRC and no code error reach the
+       exposure check.
+     - top_exposure_echo, camera controller unit test
+   * - R4-11
+     - Register values outside the ranges of the interface note had no
+       specified outcome, and the geometry registers took effect at once.
+     - major
+     - Every range is clamped and reads back as used. The timing registers
+       are taken only while the output timing generator is stopped.
+     - register_range_tb, range_clamps, top_ranges, output_idle_tb
+   * - R4-12
+     - hub_reset_n had no glitch filter, so a short pulse could reset part
+       of the hub.
+     - minor
+     - A 0.66 us filter in the system clock, counting only while the PLL is
+       locked.
+     - top_reset_pin (0.58 and 0.61 us ignored, 0.67 us resets), pins_tb
+   * - R4-13
+     - The host could erase or program the shipping image through the flash
+       bridge and lose the fallback.
+     - major
+     - The bridge refuses program and erase outside the update slot, chip
+       erase, status register writes and unlisted opcodes, and sets a
+       sticky status bit.
+     - flash_protect_tb (every opcode and first address byte), top_flash,
+       top_flash_update, planted fault M17
