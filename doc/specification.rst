@@ -386,6 +386,73 @@ bitstream to the linear response G[zb] = log2u(zb) for zb >= 1 and
 G[0] = -1024 (half a code). The host loads a calibrated table before the
 cameras are enabled.
 
+Flicker rule
+~~~~~~~~~~~~
+
+The field update keeps a pulsed light (an LED driven by PWM) that only some
+exposures of a merge saw. It changes only the deghost of a flicker tile, one
+final bound on q and the frame statistics. With FLICKER_ENABLE clear every
+result equals the shipping result.
+
+For the long and the short exposure k, d and big are formed as in steps 2 and
+3 of the Deghost section, and:
+
+* k contradicts the middle on the bright side when big is set, d > 0, the
+  middle is not saturated and k is not black. A saturated k takes part with
+  its x, which is its clip bound and a lower bound on the radiance. A
+  saturated middle is itself only a lower bound, so nothing contradicts it on
+  the bright side.
+* k contradicts the middle on the dark side when big is set, d < 0, h_k is
+  nonzero and the middle is not black. This is exactly a raw flag with d < 0.
+
+A pixel is bright when the long or the short exposure contradicts on the
+bright side with d >= contrast, and dark when either contradicts on the dark
+side. A pixel can be both.
+
+Each camera has a map of tiles of 32 x 32 pixels, tile (y >> 5, x >> 5), 40 x
+30 at full size. A frame of another size uses the tiles that it covers. For
+each tile the map holds eight history bits h, the newest in bit 0, one for
+each of the camera's last eight merged frames. While a frame is merged the
+lane counts the bright pixels b and the dark pixels n of each tile of the
+current tile row (11 bits each). When the counts of tile row r + 1 are
+complete, or at the end of the frame for the last row, tile row r is
+decided. A tile is flicker-like in that frame when
+
+* b >= pixels, and
+* 16 * N < dark * b, where N is the sum of n over the tile and its eight
+  neighbours (14 bits, tiles outside the frame count 0) and the product has
+  16 bits.
+
+The decision updates the tile's history to ((h << 1) | flicker-like) & 0xFF.
+A pulsed light gives one sign over its footprint in one frame, while a moving
+lamp or moving texture gives the other sign at its far edge, which can lie in
+the next tile.
+
+A tile is a flicker tile of a frame when at least frames of its eight history
+bits are set at the frame start. Only earlier frames decide. The lane reads a
+tile's bits with the tile's first pixel in each row and carries the flicker
+bit with the pixel, and the decisions of tile row r are written after the
+last pixel of that row has been read, so a decision never reaches its own
+frame. In a flicker tile:
+
+* the raw flag of k is cleared where d > 0 before the vote, so a bright
+  contradiction is never masked, whatever its contrast. Dark contradictions
+  are voted, dilated and masked as in the shipping image,
+* after the merge, q = max(q, x_k) for each k that is saturated and
+  contradicts the middle on the bright side.
+
+The contrast register therefore only classifies tiles. Outside flicker tiles
+every shipping rule applies unchanged.
+
+The frame statistics take qmin and qmax over the pixels outside the flicker
+tiles of the frame. The tone unit counts those pixels and all pixels of the
+frame. If fewer than (all >> 4) remain, the next frame takes the tone range
+that this frame used. A kept light above the range is clamped to 4094 by the
+tone curve. Without this gate the range would follow the pulses, because a
+light that the middle caught takes the shipping path and sets qmax, while one
+that it missed is kept in a flicker tile, and the whole output would pump from
+frame to frame.
+
 Frame-level behaviour
 ---------------------
 
@@ -697,6 +764,76 @@ clock through USRMCLK). The reload pin is wired to PROGRAMN on the board, and
 a write to the reload register pulses it low, so the device reconfigures from
 the multiboot address that the shipping bitstream names. If the update image
 fails to load, the device falls back to the shipping image.
+
+Flicker map and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update image (HUB_VERSION 0x0200) adds the flicker rule of the Pixel
+arithmetic section to both lanes. Each camera has its own map (1200 tiles of
+8 bits, 9600 bits) and its own counters for three tile rows (the dark counts
+of rows r - 1 to r + 1 and the bright counts of rows r and r + 1, 2200
+bits). The two cameras of a lane use them in alternate cycles, like every
+other per-camera state of the lane.
+
+The registers are part of the camera's parameter set. They are shadowed,
+committed with CAM_CONTROL [1] and take effect at the camera's next frame
+start, and the merge takes them from the live exposure's set. The addresses
+below are proposed for the register map of the Interface note (camera block,
+offsets 0x20 to 0x24). The shipping image ignores writes to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Effect
+     - Fields
+   * - 0x20
+     - FLICKER_ENABLE
+     - RW
+     - 0
+     - frame
+     - [0] apply the flicker rule. While it is clear the map is held at zero
+   * - 0x21
+     - FLICKER_CONTRAST
+     - RW
+     - 2048
+     - frame
+     - [14:0] unsigned Q5.10, in stops
+   * - 0x22
+     - FLICKER_PIXELS
+     - RW
+     - 8
+     - frame
+     - [10:0] bright pixels of a flicker-like tile, 1 to 1024
+   * - 0x23
+     - FLICKER_DARK
+     - RW
+     - 4
+     - frame
+     - [4:0] dark fraction in sixteenths, 0 to 16
+   * - 0x24
+     - FLICKER_FRAMES
+     - RW
+     - 2
+     - frame
+     - [3:0] history bits of a flicker tile, 1 to 8
+
+The map of a camera is cleared when the camera enters LOST, when it enters
+MERGE and by a reset of the merge domain, and it is held at zero while
+FLICKER_ENABLE is clear. The first merged frame after a rejoin therefore has
+no flicker tile, and a light is kept again from the merge after frames
+flicker-like frames. An abandoned frame is always cut by a loss. The
+decisions that it made before the cut may reach the map, but the loss clears
+the map before the next merge, so no bit of an abandoned frame ever decides a
+merged frame. A frame whose rows are merged before a loss uses the map of
+the frame start, like every other parameter of the frame.
+
+The frame-level model (``model/hub.py``) holds the map of every camera and
+returns it with every merged frame, so that the top-level vectors can carry
+it.
 
 Sizes
 -----
@@ -1041,6 +1178,119 @@ only by the short exposure, motion over a clipped area, moving objects at 1,
 4 and 16 pixels per frame over texture, an all-black frame and an
 all-saturated frame. The motion over a clipped area and the two flat frames
 are run at ratio 4 only, the others at both ratios.
+
+Pulsed lights
+~~~~~~~~~~~~~
+
+The flicker rule is judged on bursts with pulsed lights
+(``tests/cases/flicker``). Each exposure of the sensor model integrates the
+radiance over its own window. Row y of frame n is read out at n * 33.333 ms
++ (y + 1) * 33.333 us (a 1650 x 1000 frame at 49.5 MHz) and is exposed for
+its integration time before that, so every row of a light sees its own share
+of the pulse, and the three exposures of a merge lie in three frames 33.3 ms
+apart. A light that is off shows the scene behind it.
+
+For exposure k of a merge (integration time T_k, clip level C_k = full well /
+T_k), E_k is the radiance of the pixel averaged over the exposure's window.
+The reference of a pixel is R = min(A, V), where
+
+* A = sum(T_k * E_k) / sum(T_k), the radiance averaged over the three
+  windows, and
+* V = max over k of min(E_k, C_k), what the exposures can show. An
+  unsaturated exposure shows its own radiance and a saturated one only its
+  clip level, so where every exposure that saw the light is saturated, V is
+  the largest of their clip levels.
+
+The margin is mu = min(max(1 %, 3 sigma_b), 50 %), with sigma_b the root sum
+of squares of the relative noise at R of every exposure unsaturated at R
+(reading (b) above). A pixel is kept when q >= 1024 * log2(g * R * (1 - mu)),
+with g the conversion gain.
+
+The margin is derived as follows. Where every exposure saw the light at the
+same share, q is an ordinary merge at R. Where they saw different shares, the
+hub's weights are close to the electron counts T_k * E_k (shot noise, hat at
+full height), and for such weights sum(w_k log2 E_k) / sum(w_k) >= log2(sum(T_k
+E_k) / sum(T_k)) = log2 A (the log-sum inequality), so a merge that masks no
+bright reading lies at or above A. Masking a dark contradiction only raises q,
+and a saturated exposure has no weight and enters through its clip bound,
+hence V. What remains is the merge's noise, which is at most that of its
+noisiest reading and so within sigma_b, allowed one-sided at 3 sigma (0.13 %
+of pixels), and the table and rounding errors, well under the 1 % floor. The
+50 % ceiling keeps the threshold within one stop of R for dim lights.
+
+A pixel is a light pixel of a merge when an exposure saw a pulsed light there
+(a nonzero share of its window) and R * (1 - mu) >= 2 * bg * (1 + 3
+sigma_a), where bg is the largest radiance that the three exposures would
+have seen there without the pulsed lights, and sigma_a the relative noise of
+the least noisy exposure unsaturated at bg (reading (a)). A merge that shows
+the unlit background lies within 3 sigma_a of bg in all but 0.13 % of pixels,
+at most bg * (1 + 3 sigma_a), which is at least one stop below the keep
+threshold. Masking the light, which leaves the background of the exposure
+that is used, therefore fails the keep bar by at least one stop. The runner
+prints the smallest gap between the threshold and bg * (1 + 3 sigma_a) on
+every merge, and on the last merge of every burst it merges the same burst
+with its pulsed lights removed and counts the light pixels that pass the keep
+bar, which must be none.
+
+The keep bar, the ghost bar and the code check apply from the ninth merged
+frame of a burst on, the classification delay of 8 merged frames (267 ms).
+By then every tile's history holds eight frames of the light. A stationary
+light that is flicker-like in every frame is in flicker tiles from its merge
+number frames + 1, and one that is flicker-like less often takes longer. Earlier merges are printed
+for information.
+
+In a moving burst, where the middle saw a pulsed light off and the short or
+the long saw it on, the ghost bar (judged at the middle's time) wants q
+within max(1 %, 2 sigma_a) of bg, and the keep bar wants q >= R * (1 - mu)
+>= 2 * bg * (1 + 3 sigma_a), so no q passes both. A pulsed light can only be
+kept where an exposure saw it. Its light pixels, which include its footprint
+at the time of every exposure that saw it on, are therefore judged by the
+keep bar, and every other pixel of the moving region by the ghost bar. The
+runner also prints how many of the light pixels the ghost bar would have
+called ghosts.
+
+A pulsed light that moves v pixels per frame enters a new tile column or row
+every 32 / v frames. Its pixels there are not in a flicker tile until the
+tile has had at least pixels bright pixels (P / h columns of a light h rows
+tall in the tile) in a frame and then frames (F) such frames, so about v * F
++ P / h columns of the light are outside flicker tiles in every such frame,
+and they are lost wherever the middle saw less of the light than another
+exposure. 99 % of a light w pixels wide then needs v <= (0.01 * w - P / h) /
+F. For a light 32 pixels wide and tall this is at most 0.29 pixels per frame
+at any legal setting (F = P = 1). A moving pulsed light is therefore kept to
+the bar only when it is practically stationary, and the speed up to which it
+is kept is this bound at the register defaults (Field update). The bursts
+move pulsed lights at 1, 4 and 16 pixels per frame, above it. Their keep
+figures are printed for information and their moving regions are judged by
+the ghost bar with the split above.
+
+The targets are:
+
+* in every judged merge of every burst with stationary pulsed lights, 99 % of
+  the light pixels are kept (noisy merge),
+* in every judged merge of every moving burst, at most 0.5 % of the judged
+  pixels of the moving region are ghosts (noise-free merge, as above),
+* on the noise-free merges, every static pixel (two pixels or more away from
+  every pulsed light and moving object in every frame of the burst) has the
+  same output code in every judged merge.
+
+Every miss of the keep bar is counted by its cause: no contradiction (no
+exposure contradicts the middle on the bright side there, so the rule cannot
+apply), history (a bright contradiction outside a flicker tile), or value
+(a bright contradiction in a flicker tile, and q still below the bar).
+
+The bursts (1280x960, both exposure ratios) are stationary LEDs from 90 Hz to
+2 kHz at duties of 5 to 50 % with random phases (two grids of 60), moving
+pulsed lights, moving steady lamps 24 to 64 pixels wide at 1, 4 and 16 pixels
+per frame, a static scene with one pulsed light, dark objects moving over an
+area that clips every exposure, and an all-saturated scene. The lamps, the
+clipped area and the saturated scene must give no flicker tile, and the last
+two no history bit at all. Every case file names two sets of seeds. The
+register defaults were chosen on the tuning seeds, and the figures are
+reported on the reporting seeds, which took no part in the choice.
+``python3 -m model.run_flicker --all --jobs 6 --out build/flicker`` runs the
+reporting seeds, prints every figure with PASS or FAIL and exits nonzero on a
+missed target.
 
 Vector files
 ------------

@@ -4,9 +4,9 @@ from dataclasses import dataclass, field, replace
 
 import numpy as np
 
-from model import link
-from model.pixel import (MergeParams, ParamSet, frame_stats, log2u, merge_frame, tone_pixels,
-                         tone_setup, default_table)
+from model import flicker, link
+from model.flicker import FlickerParams
+from model.pixel import MergeParams, ParamSet, log2u, tone_pixels, tone_setup, default_table
 
 # REGISTER MAP
 
@@ -37,6 +37,11 @@ TONE_MAX_DEFAULT = 0x0C
 EXPOSURE_LONG = 0x10
 EXPOSURE_MIDDLE = 0x11
 EXPOSURE_SHORT = 0x12
+FLICKER_ENABLE = 0x20
+FLICKER_CONTRAST = 0x21
+FLICKER_PIXELS = 0x22
+FLICKER_DARK = 0x23
+FLICKER_FRAMES = 0x24
 
 CONTROL_ENABLE = 0x1
 CONTROL_COMMIT = 0x2
@@ -48,7 +53,9 @@ CAMERA_REGISTERS = {
     "DEGHOST_K2": DEGHOST_K2, "VOTE": VOTE, "LOG_TAU": LOG_TAU, "TONE_FLOOR": TONE_FLOOR,
     "TONE_MIN_DEFAULT": TONE_MIN_DEFAULT, "TONE_MAX_DEFAULT": TONE_MAX_DEFAULT,
     "EXPOSURE_LONG": EXPOSURE_LONG, "EXPOSURE_MIDDLE": EXPOSURE_MIDDLE,
-    "EXPOSURE_SHORT": EXPOSURE_SHORT,
+    "EXPOSURE_SHORT": EXPOSURE_SHORT, "FLICKER_ENABLE": FLICKER_ENABLE,
+    "FLICKER_CONTRAST": FLICKER_CONTRAST, "FLICKER_PIXELS": FLICKER_PIXELS,
+    "FLICKER_DARK": FLICKER_DARK, "FLICKER_FRAMES": FLICKER_FRAMES,
 }
 GLOBAL_REGISTERS = {
     "ACTIVE_WIDTH": ACTIVE_WIDTH, "ACTIVE_HEIGHT": ACTIVE_HEIGHT, "LINE_LENGTH": LINE_LENGTH,
@@ -73,6 +80,11 @@ CAMERA_RESET = {
     EXPOSURE_LONG: 8000,
     EXPOSURE_MIDDLE: 2000,
     EXPOSURE_SHORT: 500,
+    FLICKER_ENABLE: flicker.FLICKER_OFF.enable,
+    FLICKER_CONTRAST: flicker.FLICKER_OFF.contrast,
+    FLICKER_PIXELS: flicker.FLICKER_OFF.pixels,
+    FLICKER_DARK: flicker.FLICKER_OFF.dark,
+    FLICKER_FRAMES: flicker.FLICKER_OFF.frames,
 }
 SIGNED_REGISTERS = {LOG_GAIN, LOG_READ_VAR, DEGHOST_K2, LOG_TAU, TONE_FLOOR,
                     TONE_MIN_DEFAULT, TONE_MAX_DEFAULT}
@@ -515,10 +527,15 @@ class Hub:
                         hat_high=value(HAT_HIGH) & 0xFFF, log_gain=value(LOG_GAIN),
                         log_read_var=value(LOG_READ_VAR),
                         table=1 if shadow[CAM_CONTROL] & CONTROL_TABLE else 0, log_time=0)
+        rule = FlickerParams(enable=value(FLICKER_ENABLE) & 1,
+                             contrast=value(FLICKER_CONTRAST) & 0x7FFF,
+                             pixels=value(FLICKER_PIXELS) & 0x7FF,
+                             dark=value(FLICKER_DARK) & 0x1F, frames=value(FLICKER_FRAMES) & 0xF)
         merge = MergeParams(deghost_k2=value(DEGHOST_K2), vote=value(VOTE),
                             log_tau=value(LOG_TAU), tone_floor=value(TONE_FLOOR),
                             tone_min_default=value(TONE_MIN_DEFAULT),
-                            tone_max_default=value(TONE_MAX_DEFAULT))
+                            tone_max_default=value(TONE_MAX_DEFAULT),
+                            flicker=rule if rule.enable else None)
         return pset, merge
 
     # CLOCK STOPS
@@ -668,7 +685,7 @@ class Hub:
             received = []
 
         trace = CameraTrace(dropped_table_writes=dropped, guards=sorted(guards))
-        state, first, tone_range = LOST, False, None
+        state, first, tone_range, history = LOST, False, None, None
         stored = []
         plans = []
         for index in range(self.frames):
@@ -689,30 +706,32 @@ class Hub:
             stored = stored[-3:]
 
             if state == MERGE:
-                plan["merge"] = self._merge(stored, tone_range, first)
+                plan["merge"] = self._merge(stored, tone_range, first, history)
                 trace.merged[index] = plan["merge"]
                 if complete[index]:
                     tone_range = plan["merge"]["stats"]
+                    history = plan["merge"]["history"]
 
+            # The flicker map is cleared on entering MERGE and on every loss.
             if complete[index]:
                 if state == LOST:
                     state = STORE1
                 elif state == STORE1:
-                    state, first = MERGE, True
+                    state, first, history = MERGE, True, None
                 else:
                     first = False
             if band is not None:
                 if plan["state"] != LOST or complete[index]:
                     plan["band"] = band
                     trace.losses.append((index, band))
-                state, first, tone_range = LOST, False, None
+                state, first, tone_range, history = LOST, False, None, None
 
         trace.states = [STATE_NAMES[p["state"]] for p in plans]
         trace.exposures = exposures
         trace.records = self._records(plans)
         return trace
 
-    def _merge(self, stored, tone_range, first):
+    def _merge(self, stored, tone_range, first, history):
         if len(stored) < 3 or not all(e["complete"] for e in stored[:2]):
             raise ModelError("merge without two valid stored exposures")
         by_age = stored[::-1]
@@ -723,14 +742,15 @@ class Hub:
         # Each exposure keeps the table contents of its own frame start.
         tables = np.stack([e["table"] for e in by_age])
         psets = [replace(e["pset"], table=age) for age, e in enumerate(by_age)]
-        merged = merge_frame(z, psets, tables, mp)
+        merged = flicker.merge_frame(z, psets, tables, mp, history)
 
         used = (mp.tone_min_default, mp.tone_max_default) if first or tone_range is None \
             else tone_range
         amin, k = tone_setup(used, mp)
         tone = tone_pixels(merged["q"], amin, k, mp.log_tau)
+        stats, fallback = flicker.frame_stats(merged["q"], merged["flicker_pixels"], used)
         merged.update({"tone_range": used, "amin": amin, "K": k, "a": tone["a"],
-                       "code": tone["code"], "stats": frame_stats(merged["q"]),
+                       "code": tone["code"], "stats": stats, "stats_fallback": fallback,
                        "live": live["sensor"], "first": first,
                        "psets": [e["pset"] for e in by_age]})
         return merged

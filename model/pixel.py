@@ -30,6 +30,7 @@ class MergeParams:
     tone_floor: int
     tone_min_default: int
     tone_max_default: int
+    flicker: object = None      # FlickerParams of model.flicker, None in the shipping image
 
 
 def default_table():

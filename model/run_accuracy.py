@@ -7,9 +7,11 @@ import time
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
+from dataclasses import replace
+
 import numpy as np
 
-from model import accuracy, pixel, scenes
+from model import accuracy, flicker, pixel, scenes
 from model.sensor import Sensor
 
 CASE_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -112,12 +114,25 @@ def read_table(path):
     return table.astype(np.int32)
 
 
-def run_case(case, size, out, stream=None, table=None):
+def merge_with_map(z, psets, tables, mp, history, every_tile):
+    if mp.flicker is None:
+        return pixel.merge_frame(z, psets, tables, mp), None
+    if every_tile:
+        history = np.full(flicker.tile_shape(z.shape[1:]), flicker.HISTORY_MASK, dtype=np.int64)
+    result = flicker.merge_frame(z, psets, tables, mp, history)
+    return result, result["history"]
+
+
+def run_case(case, size, out, stream=None, table=None, rule=None, every_tile=False):
+    # rule is a FlickerParams to merge with the field update's flicker rule, and every_tile
+    # makes every tile a flicker tile in every merge.
     started = time.time()
     stream = stream or sys.stdout
     sensor = Sensor()
     registers = case_registers(case)
     mp = merge_params(registers)
+    if rule is not None:
+        mp = replace(mp, flicker=rule)
     width, height = size
     burst = scenes.render(case, width, height)
     out.mkdir(parents=True, exist_ok=True)
@@ -138,13 +153,15 @@ def run_case(case, size, out, stream=None, table=None):
               "exposures_us": case["exposures_us"], "registers": registers, "merges": []}
     met = True
     tone_range = (mp.tone_min_default, mp.tone_max_default)
+    history = clean_history = None
     print(f"case {case['name']} at {width}x{height}", file=stream)
 
     for live in range(2, len(burst.times)):
         ages = (live, live - 1, live - 2)
         z = np.stack([frames[k] for k in ages])
         times = [burst.times[k] for k in ages]
-        result = pixel.merge_frame(z, [psets[k] for k in ages], tables, mp)
+        result, history = merge_with_map(z, [psets[k] for k in ages], tables, mp, history,
+                                         every_tile)
         q = result["q"]
         order = result["order"]
         middle_age = order[1]
@@ -156,7 +173,12 @@ def run_case(case, size, out, stream=None, table=None):
         tone = pixel.tone_frame(q, tone_range, mp)
         entry["tone_range"] = list(tone_range)
         entry["tone_codes"] = [int(tone.min()), int(tone.max())]
-        tone_range = pixel.frame_stats(q)
+        if mp.flicker is None:
+            tone_range = pixel.frame_stats(q)
+        else:
+            tone_range, entry["stats_fallback"] = flicker.frame_stats(
+                q, result["flicker_pixels"], tone_range)
+            entry["flicker_tiles"] = int(result["flicker_tiles"].sum())
         if tone.min() < 1 or tone.max() > 4094:
             print(f"{label}: tone code out of range {entry['tone_codes']}", file=stream)
             met = False
@@ -196,8 +218,9 @@ def run_case(case, size, out, stream=None, table=None):
         # Ghosts in the moving region, judged on a merge of noise-free exposures
         if moving.any():
             entry["moving_pixels"] = int(moving.sum())
-            clean_result = pixel.merge_frame(np.stack([clean[k] for k in ages]),
-                                             [psets[k] for k in ages], tables, mp)
+            clean_result, clean_history = merge_with_map(
+                np.stack([clean[k] for k in ages]), [psets[k] for k in ages], tables, mp,
+                clean_history, every_tile)
             states = [burst.radiance[k] for k in ages]
             reading = accuracy.check_ghost_noise_free(clean_result["q"], states, moving, times,
                                                       middle_age, sensor)
