@@ -75,7 +75,8 @@ class Exposure:
     time_us: int
     radiance: np.ndarray       # what the exposure integrates, per pixel
     background: np.ndarray     # the same scene without the pulsed lights
-    lit: np.ndarray            # [pulsed lights, height, width] on-share, 0 outside the light
+    lit: np.ndarray            # on-share of the pulsed light at each pixel, 0 outside the lights
+    light: np.ndarray          # index of that pulsed light, -1 outside the lights
     area: np.ndarray           # footprint of every pulsed light at this frame
     moving: np.ndarray         # footprint of every moving thing at this frame
 
@@ -117,18 +118,20 @@ class Burst:
 
         radiance = background.copy()
         pulsed = [light for light in self.lights if light.pulsed]
-        lit = np.zeros((len(pulsed), height, width))
+        lit = np.zeros((height, width))
+        which = np.full((height, width), -1, dtype=np.int16)
         area = np.zeros((height, width), dtype=bool)
         for index, light in enumerate(pulsed):
             inside = light.footprint(frame, height, width)
             area |= inside
             share = light.on_share(frame, rows, time_us)[:, None]
-            lit[index] = np.where(inside, share, 0.0)
+            lit = np.where(inside, share, lit)
+            which[inside] = index
             radiance = np.where(inside, radiance * (1.0 - share) + light.radiance * share, radiance)
             if any(light.velocity):
                 moving |= inside
-        return Exposure(frame, self.contexts[frame], time_us, radiance, background, lit, area,
-                        moving)
+        return Exposure(frame, self.contexts[frame], time_us, radiance, background, lit, which,
+                        area, moving)
 
 
 # CASE FILES

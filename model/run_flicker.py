@@ -42,8 +42,7 @@ def speed_limit(fp, width=32, height=32):
 def keep_reference(exposures, sensor):
     """Reference, margin and light pixels of one merge from the exposures, by age."""
     times = [e.time_us for e in exposures]
-    seen = np.stack([e.lit.max(axis=0) if len(e.lit) else np.zeros(e.radiance.shape)
-                     for e in exposures])
+    seen = np.stack([e.lit for e in exposures])
     radiance = np.stack([e.radiance for e in exposures])
     background = np.max(np.stack([e.background for e in exposures]), axis=0)
     weight = np.array(times, dtype=np.float64)[:, None, None]
@@ -207,9 +206,8 @@ def run_burst(case, seed, size, fp, out, stream=None):
         tiles = results["noisy"]["flicker_tiles"]
         lit_tiles = np.zeros(tiles.shape, dtype=bool)
         for exposure in by_age:
-            if len(exposure.lit):
-                area = flicker.tile_sum(exposure.lit.max(axis=0) > 0, (height, width)) > 0
-                lit_tiles |= flicker.neighbourhood_sum(area.astype(np.int64)) > 0
+            area = flicker.tile_sum(exposure.lit > 0, (height, width)) > 0
+            lit_tiles |= flicker.neighbourhood_sum(area.astype(np.int64)) > 0
         stray = int((tiles & ~lit_tiles).sum())
         entry["flicker_tiles"] = int(tiles.sum())
         entry["stray_flicker_tiles"] = stray
