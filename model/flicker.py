@@ -130,6 +130,7 @@ def merge_frame(z, psets, tables, mp, history=None):
     result = pixel._back(order, norms, gated, votes, mask)
 
     # A saturated exposure that saw the light bounds q from below.
+    result["q_merged"] = result["q"]
     q = result["q"]
     for index, (_, bright, _) in zip((long_index, short_index), found):
         bound = inside & bright & norms[index]["sat"]

@@ -43,6 +43,23 @@ def slim(result):
     return {key: result[key] for key in ("q", "x", "order", "bright", "dark")}
 
 
+def bounded(result):
+    """q of an every-tile merge under each candidate lower bound."""
+    long_index, _, short_index = result["order"]
+    q = result["q_merged"]
+    x = result["x"]
+    variants = {}
+    for name, saturated_only in (("saturated", True), ("every", False)):
+        value = q
+        for slot, index in enumerate((long_index, short_index)):
+            seen = result["bright"][slot]
+            if saturated_only:
+                seen = seen & result["sat"][index]
+            value = np.where(seen, np.maximum(value, x[index]), value)
+        variants[name] = value
+    return variants
+
+
 def tile_counts(result, shape):
     d = np.stack([result["x"][k] - result["x"][result["order"][1]]
                   for k in (result["order"][0], result["order"][2])])
@@ -89,7 +106,8 @@ def precompute(path, seed, size):
         pairs = {}
         for run, frames in (("noisy", noisy), ("clean", clean)):
             z = np.stack([frames[k] for k in ages])
-            pairs[run] = [slim(r) for r in merge_pair(z, frame_psets, tables, mp)]
+            none, every = merge_pair(z, frame_psets, tables, mp)
+            pairs[run] = [slim(none), bounded(every)]
             bright, dark, dark_contrast = tile_counts(pairs[run][0], shape)
             entry[run] = {"bright": bright, "dark": dark, "dark_contrast": dark_contrast}
 
@@ -99,7 +117,9 @@ def precompute(path, seed, size):
         entry["keep_tiles"] = index[judged]
         for run in ("noisy", "clean"):
             none, every = pairs[run]
-            entry[run]["kept"] = [(r["q"] >= reference["threshold_q"])[judged] for r in (none, every)]
+            entry[run]["kept"] = [(none["q"] >= reference["threshold_q"])[judged],
+                                  {name: (q >= reference["threshold_q"])[judged]
+                                   for name, q in every.items()}]
             entry[run]["bright_pixel"] = none["bright"].any(axis=0)[judged]
         entry["keep_light"] = np.max(np.stack([e.light for e in by_age]), axis=0)[judged]
 
@@ -114,8 +134,10 @@ def precompute(path, seed, size):
         if region.any():
             bound = accuracy.tolerances(sensor, states[middle_age], [e.time_us for e in by_age])
             true_q = sensor.true_q(states[middle_age])
-            entry["ghost"] = [np.abs(accuracy.relative_error(r["q"], true_q)) [region]
-                              > bound["a"][region] for r in pairs["clean"]]
+            none, every = pairs["clean"]
+            ghost = {name: np.abs(accuracy.relative_error(q, true_q))[region] > bound["a"][region]
+                     for name, q in dict(every, none=none["q"]).items()}
+            entry["ghost"] = [ghost.pop("none"), ghost]
 
         # Pulsed light area for stray tiles, and tile extremes of q for the tone range
         area = np.zeros(shape, dtype=bool)
@@ -141,7 +163,7 @@ def precompute(path, seed, size):
 
 # EVALUATION
 
-VARIANT = {"dark_contrast": False}
+VARIANT = {"dark_contrast": False, "bound": "saturated"}
 
 
 def classify(merges, run, fp):
@@ -169,6 +191,7 @@ def evaluate(data, fp):
         if len(entry["keep_tiles"]):
             inside = flat[entry["keep_tiles"]]
             none, every = entry["noisy"]["kept"]
+            every = every[VARIANT["bound"]]
             kept = np.where(inside, every, none)
             rate = kept.mean()
             bright = entry["noisy"]["bright_pixel"]
@@ -179,6 +202,7 @@ def evaluate(data, fp):
         if "ghost" in entry:
             inside = tiles["clean"][position].reshape(-1)[entry["ghost_tiles"]]
             none, every = entry["ghost"]
+            every = every[VARIANT["bound"]]
             figures["ghost"].append((entry["merge"], float(np.where(inside, every, none).mean())))
         stray = int((tiles["noisy"][position] & ~entry["lit_tiles"]).sum())
         figures["stray"].append(stray)
@@ -251,8 +275,10 @@ def main(argv=None):
     parser.add_argument("--frames", type=int, nargs="+", default=[1, 2, 3, 4, 5, 6])
     parser.add_argument("--show", type=int, default=10)
     parser.add_argument("--dark-contrast", action="store_true")
+    parser.add_argument("--bound", choices=("saturated", "every"), default="saturated")
     arguments = parser.parse_args(argv)
     VARIANT["dark_contrast"] = arguments.dark_contrast
+    VARIANT["bound"] = arguments.bound
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     jobs = []

@@ -90,10 +90,32 @@ def gradient_square(geometry, camera, index, time_us, seed, options):
     return np.clip(np.rint(codes), 0x001, 0xFFE).astype(np.uint16)
 
 
+def blinking_square(geometry, camera, index, time_us, seed, options):
+    """Flat background with a square that is lit only in frames of the listed contexts."""
+    height, width = geometry.active_height, geometry.active_width
+    radiance = np.full((height, width), float(options.get("background", 0.1)))
+    left, top, size_x, size_y = options.get("box", [4, 2, 8, 4])
+    if index % 3 in options.get("lit_contexts", [2]):
+        radiance[top:top + size_y, left:left + size_x] = options.get("radiance", 10.0)
+    return expose(radiance, time_us, [seed, camera, index])
+
+
+def expose(radiance, time_us, key):
+    generator = np.random.default_rng(key)
+    electrons = generator.poisson(np.minimum(radiance * time_us, 4 * SENSOR["full_well"]))
+    electrons = np.minimum(electrons, SENSOR["full_well"])
+    noise = generator.normal(0.0, SENSOR["read_noise"], electrons.shape)
+    codes = SENSOR["black"] + SENSOR["codes_per_electron"] * (electrons + noise)
+    return np.clip(np.rint(codes), 0x001, 0xFFE).astype(np.uint16)
+
+
+SCENES = {"gradient_square": gradient_square, "blinking_square": blinking_square}
+
+
 def scene_function(spec):
     name = spec.get("kind", "gradient_square")
-    if name == "gradient_square":
-        return gradient_square
+    if name in SCENES:
+        return SCENES[name]
     if ":" in name:
         module, function = name.split(":", 1)
         return getattr(importlib.import_module(module), function)
