@@ -406,27 +406,40 @@ For the long and the short exposure k, d and big are formed as in steps 2 and
   nonzero and the middle is not black. This is exactly a raw flag with d < 0.
 
 A pixel is bright when the long or the short exposure contradicts on the
-bright side with d >= contrast, and dark when either contradicts on the dark
-side. A pixel can be both.
+bright side with d >= contrast. It is dark when an exposure contradicts on the
+dark side there and the vote output of that exposure is set (Vote and
+dilation, taken after the gating of a flicker tile below), and neither
+exposure contradicts on the bright side at that pixel.
+
+The dark pixels leave out two kinds of dark flag. Noise gives isolated flags,
+one to three a tile at a threshold of 3 sigma, and these alone outweigh the 16
+bright pixels that an 8 x 8 light gives in each of four tiles when it sits on
+a tile corner. A light that the three exposures saw with three different
+shares gives both signs at one pixel (the long above the middle and the short
+below it), while a moving edge gives them at different pixels.
 
 Each camera has a map of tiles of 32 x 32 pixels, tile (y >> 5, x >> 5), 40 x
 30 at full size. A frame of another size uses the tiles that it covers. For
 each tile the map holds eight history bits h, the newest in bit 0, one for
 each of the camera's last eight merged frames. While a frame is merged the
 lane counts the bright pixels b and the dark pixels n of each tile of the
-current tile row (11 bits each). When the counts of tile row r + 1 are
-complete, or at the end of the frame for the last row, tile row r is
+current tile row (11 bits each). When the counts of tile row r + 2 are
+complete, or at the end of the frame for the last two rows, tile row r is
 decided. A tile is flicker-like in that frame when
 
 * b >= pixels, and
-* 16 * N < dark * b, where N is the sum of n over the tile and its eight
-  neighbours (14 bits, tiles outside the frame count 0) and the product has
-  16 bits.
+* 16 * N < dark * b, where N is the sum of n over the 5 x 5 tiles centred on
+  the tile (15 bits, tiles outside the frame count 0). The left side has 19
+  bits and the product 15 bits.
 
 The decision updates the tile's history to ((h << 1) | flicker-like) & 0xFF.
-A pulsed light gives one sign over its footprint in one frame, while a moving
-lamp or moving texture gives the other sign at its far edge, which can lie in
-the next tile.
+A stationary pulsed light gives mostly bright pixels over its footprint in
+one frame, while a moving lamp or moving texture gives dark pixels at its
+other edge. That edge lies the lamp's width away, in the tile two columns
+or rows away for a lamp 64 pixels wide, so N takes in two tiles on each side.
+The architecture took the eight neighbours, which reach only 32 to 63 pixels
+beyond the tile, and the 48- and 64-pixel lamps of the moving-lamp bursts
+were classified as flicker with them (flicker run record).
 
 A tile is a flicker tile of a frame when at least frames of its eight history
 bits are set at the frame start. Only earlier frames decide. The lane reads a
@@ -438,8 +451,15 @@ frame. In a flicker tile:
 * the raw flag of k is cleared where d > 0 before the vote, so a bright
   contradiction is never masked, whatever its contrast. Dark contradictions
   are voted, dilated and masked as in the shipping image,
-* after the merge, q = max(q, x_k) for each k that is saturated and
-  contradicts the middle on the bright side.
+* after the merge, q = max(q, x_k) for each k that contradicts the middle on
+  the bright side, saturated or not.
+
+A saturated k enters with its clip bound and an unsaturated one with its
+reading, so q reaches V of the keep bar (Pulsed lights) wherever the middle
+missed the light. The architecture bounded q by saturated exposures only.
+Then a light that clipped the long exposure and that the short one saw
+unsaturated is merged from the short and the middle's background, below the
+short's reading and often below the keep bar.
 
 The contrast register therefore only classifies tiles. Outside flicker tiles
 every shipping rule applies unchanged.
@@ -770,8 +790,8 @@ Flicker map and registers
 
 The update image (HUB_VERSION 0x0200) adds the flicker rule of the Pixel
 arithmetic section to both lanes. Each camera has its own map (1200 tiles of
-8 bits, 9600 bits) and its own counters for three tile rows (the dark counts
-of rows r - 1 to r + 1 and the bright counts of rows r and r + 1, 2200
+8 bits, 9600 bits) and its own counters for five tile rows (the dark counts
+of rows r - 2 to r + 2 and the bright counts of rows r to r + 2, 3520
 bits). The two cameras of a lane use them in alternate cycles, like every
 other per-camera state of the lane.
 

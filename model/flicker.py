@@ -11,6 +11,7 @@ MAP_ROWS = 30
 HISTORY_BITS = 8
 HISTORY_MASK = (1 << HISTORY_BITS) - 1
 DARK_SHIFT = 4          # dark fraction in sixteenths
+DARK_REACH = 2          # tiles on each side that the dark count takes in
 STATS_SHIFT = 4         # fallback below 1/16 of the frame's pixels
 
 
@@ -66,13 +67,14 @@ def tile_sum(pixels, shape):
     return padded.reshape(rows, TILE, columns, TILE).sum(axis=(1, 3))
 
 
-def neighbourhood_sum(counts):
+def neighbourhood_sum(counts, reach=DARK_REACH):
+    counts = np.asarray(counts, dtype=np.int64)
     rows, columns = counts.shape
-    padded = np.zeros((rows + 2, columns + 2), dtype=np.int64)
-    padded[1:-1, 1:-1] = counts
+    padded = np.zeros((rows + 2 * reach, columns + 2 * reach), dtype=np.int64)
+    padded[reach:reach + rows, reach:reach + columns] = counts
     total = np.zeros_like(counts)
-    for dy in range(3):
-        for dx in range(3):
+    for dy in range(2 * reach + 1):
+        for dx in range(2 * reach + 1):
             total += padded[dy:dy + rows, dx:dx + columns]
     return total
 
@@ -129,20 +131,24 @@ def merge_frame(z, psets, tables, mp, history=None):
     mask = np.stack([pixel.dilate_window(v) for v in votes])
     result = pixel._back(order, norms, gated, votes, mask)
 
-    # A saturated exposure that saw the light bounds q from below.
+    # Every exposure that saw the light bounds q from below, a saturated one by its clip bound.
     result["q_merged"] = result["q"]
     q = result["q"]
     for index, (_, bright, _) in zip((long_index, short_index), found):
-        bound = inside & bright & norms[index]["sat"]
-        q = np.where(bound, np.maximum(q, norms[index]["x"]), q)
+        q = np.where(inside & bright, np.maximum(q, norms[index]["x"]), q)
     result["q"] = q
 
-    # Tile counts, decided at the end of each tile row
+    # Tile counts, decided when the counts two tile rows below are complete. Noise gives
+    # isolated dark flags, so a dark pixel needs its vote, and a pixel that is also bright is
+    # a light seen in different shares rather than an edge.
     bright_pixels = np.zeros(shape, dtype=bool)
     dark_pixels = np.zeros(shape, dtype=bool)
-    for d, bright, dark in found:
+    seen = np.zeros(shape, dtype=bool)
+    for (d, bright, dark), vote in zip(found, votes):
         bright_pixels |= bright & (d >= fp.contrast)
-        dark_pixels |= dark
+        dark_pixels |= dark & vote
+        seen |= bright
+    dark_pixels &= ~seen
     bright_count = tile_sum(bright_pixels, shape)
     dark_count = tile_sum(dark_pixels, shape)
     like = flicker_like(bright_count, dark_count, fp)

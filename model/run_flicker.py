@@ -207,7 +207,7 @@ def run_burst(case, seed, size, fp, out, stream=None):
         lit_tiles = np.zeros(tiles.shape, dtype=bool)
         for exposure in by_age:
             area = flicker.tile_sum(exposure.lit > 0, (height, width)) > 0
-            lit_tiles |= flicker.neighbourhood_sum(area.astype(np.int64)) > 0
+            lit_tiles |= flicker.neighbourhood_sum(area.astype(np.int64), 1) > 0
         stray = int((tiles & ~lit_tiles).sum())
         entry["flicker_tiles"] = int(tiles.sum())
         entry["stray_flicker_tiles"] = stray

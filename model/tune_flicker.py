@@ -15,8 +15,9 @@ from model.flicker import FlickerParams
 from model.sensor import Sensor
 
 # Each register set is judged from two merges per frame, one with no flicker tile and one with
-# every tile a flicker tile, taken tile by tile. Pixels within two pixels of a tile border can
-# differ from the exact merge, so every figure of the decision comes from run_flicker.
+# every tile a flicker tile, taken tile by tile, and the tile counts of the first. Pixels within
+# two pixels of a tile border, and dark votes inside flicker tiles, can differ from the exact
+# merge, so every figure of the decision comes from run_flicker.
 
 CONTRASTS = (512, 1024, 1536, 2048, 3072)
 EVERY_TILE = FlickerParams(enable=1, contrast=0, pixels=1, dark=16, frames=0)
@@ -65,10 +66,11 @@ def tile_counts(result, shape):
                   for k in (result["order"][0], result["order"][2])])
     strongest = np.where(result["bright"], d, -1).max(axis=0)
     bright = {c: flicker.tile_sum(strongest >= c, shape) for c in CONTRASTS}
-    dark = flicker.tile_sum(result["dark"].any(axis=0), shape)
     deepest = np.where(result["dark"], -d, -1).max(axis=0)
-    dark_contrast = {c: flicker.tile_sum(deepest >= c, shape) for c in CONTRASTS}
-    return bright, dark, dark_contrast
+    dark = {"rule": result["dark_count"],
+            "every": flicker.tile_sum(result["dark"].any(axis=0), shape)}
+    dark.update({f"deeper {c}": flicker.tile_sum(deepest >= c, shape) for c in CONTRASTS})
+    return bright, dark
 
 
 def precompute(path, seed, size):
@@ -108,8 +110,8 @@ def precompute(path, seed, size):
             z = np.stack([frames[k] for k in ages])
             none, every = merge_pair(z, frame_psets, tables, mp)
             pairs[run] = [slim(none), bounded(every)]
-            bright, dark, dark_contrast = tile_counts(pairs[run][0], shape)
-            entry[run] = {"bright": bright, "dark": dark, "dark_contrast": dark_contrast}
+            bright, dark = tile_counts(none, shape)
+            entry[run] = {"bright": bright, "dark": dark}
 
         # Keep
         reference = run_flicker.keep_reference(by_age, sensor)
@@ -144,7 +146,7 @@ def precompute(path, seed, size):
         for e in by_age:
             area |= e.lit > 0
         lit = flicker.tile_sum(area, shape) > 0
-        entry["lit_tiles"] = flicker.neighbourhood_sum(lit.astype(np.int64)) > 0
+        entry["lit_tiles"] = flicker.neighbourhood_sum(lit.astype(np.int64), 1) > 0
         q = pairs["clean"][0]["q"]
         rows, columns = flicker.tile_shape(shape)
         for name, fill, reduce in (("tile_min", 32767, np.min), ("tile_max", -32768, np.max)):
@@ -163,19 +165,20 @@ def precompute(path, seed, size):
 
 # EVALUATION
 
-VARIANT = {"dark_contrast": False, "bound": "saturated"}
+VARIANT = {"dark": "rule", "reach": flicker.DARK_REACH, "bound": "every"}
 
 
 def classify(merges, run, fp):
-    shape = merges[0][run]["dark"].shape
+    shape = merges[0][run]["dark"]["rule"].shape
     history = np.zeros(shape, dtype=np.int64)
     tiles = []
     for entry in merges:
         tiles.append(flicker.popcount(history) >= fp.frames)
         bright = entry[run]["bright"][fp.contrast]
-        dark = entry[run]["dark_contrast"][fp.contrast] if VARIANT["dark_contrast"] \
-            else entry[run]["dark"]
-        like = flicker.flicker_like(bright, dark, fp)
+        name = VARIANT["dark"]
+        dark = entry[run]["dark"][f"deeper {fp.contrast}" if name == "deeper" else name]
+        near = flicker.neighbourhood_sum(dark, VARIANT["reach"])
+        like = (bright >= fp.pixels) & ((near << flicker.DARK_SHIFT) < fp.dark * bright)
         history = flicker.next_history(history, like, fp)
     return tiles
 
@@ -218,8 +221,16 @@ def evaluate(data, fp):
     return figures
 
 
+def range_changes(figures):
+    return len(set(figures["ranges"])) - 1 if figures["ranges"] else 0
+
+
 def summary(datasets, fp):
-    worst_keep, worst_ghost, stray, lamp_tiles, pumping = 1.0, 0.0, 0, 0, 0
+    # A moving burst can change its tone range with no flicker tile at all, so pumping counts
+    # only the changes beyond those of the same burst with no flicker-like tile.
+    result = {"worst_keep": 1.0, "worst_ghost_steady": 0.0, "worst_ghost_pulsed": 0.0,
+              "stray": 0, "lamp_tiles": 0, "pumping": 0}
+    never = replace(fp, pixels=1025)
     rows = []
     for data in datasets:
         figures = evaluate(data, fp)
@@ -228,30 +239,31 @@ def summary(datasets, fp):
         least = min(keep) if keep and not data["fast"] else None
         most = max(ghost) if ghost else None
         if least is not None:
-            worst_keep = min(worst_keep, least)
+            result["worst_keep"] = min(result["worst_keep"], least)
         if most is not None:
-            worst_ghost = max(worst_ghost, most)
+            key = "worst_ghost_pulsed" if data["fast"] else "worst_ghost_steady"
+            result[key] = max(result[key], most)
         if data["expect"].get("no_flicker_tiles"):
-            lamp_tiles += sum(figures["flicker"])
+            result["lamp_tiles"] += sum(figures["flicker"])
         else:
-            stray += sum(figures["stray"][run_flicker.DELAY_MERGES:])
-        changes = len(set(figures["ranges"])) - 1 if figures["ranges"] else 0
-        if data["expect"].get("static_codes", True):
-            pumping += changes
+            result["stray"] += sum(figures["stray"][run_flicker.DELAY_MERGES:])
+        changes = range_changes(figures)
+        if data["expect"].get("static_codes", True) and changes:
+            changes = max(0, changes - range_changes(evaluate(data, never)))
+            result["pumping"] += changes
         rows.append((data["case"], data["seed"], least, most, changes, figures))
-    return {"worst_keep": worst_keep, "worst_ghost": worst_ghost, "stray": stray,
-            "lamp_tiles": lamp_tiles, "pumping": pumping, "rows": rows}
+    result["rows"] = rows
+    return result
 
 
 def feasible(result):
-    return (result["worst_ghost"] <= accuracy.GHOST_FRACTION and result["lamp_tiles"] == 0
+    return (result["worst_ghost_steady"] <= accuracy.GHOST_FRACTION and result["lamp_tiles"] == 0
             and result["pumping"] == 0)
 
 
 def meets(result):
-    return (result["worst_keep"] >= run_flicker.KEEP_FRACTION
-            and result["worst_ghost"] <= accuracy.GHOST_FRACTION
-            and result["lamp_tiles"] == 0 and result["pumping"] == 0)
+    return (feasible(result) and result["worst_keep"] >= run_flicker.KEEP_FRACTION
+            and result["worst_ghost_pulsed"] <= accuracy.GHOST_FRACTION)
 
 
 # COMMAND LINE
@@ -274,11 +286,15 @@ def main(argv=None):
     parser.add_argument("--dark", type=int, nargs="+", default=[1, 2, 4, 6, 8, 12, 16])
     parser.add_argument("--frames", type=int, nargs="+", default=[1, 2, 3, 4, 5, 6])
     parser.add_argument("--show", type=int, default=10)
-    parser.add_argument("--dark-contrast", action="store_true")
-    parser.add_argument("--bound", choices=("saturated", "every"), default="saturated")
+    parser.add_argument("--dark-pixels", choices=("rule", "every", "deeper"), default="rule",
+                        help="dark pixels of the rule, every dark contradiction, or those at "
+                        "least contrast deep")
+    parser.add_argument("--reach", type=int, choices=(1, 2), default=flicker.DARK_REACH,
+                        help="tiles on each side over which the dark count is taken")
+    parser.add_argument("--bound", choices=("saturated", "every"), default="every",
+                        help="exposures whose reading bounds q from below in a flicker tile")
     arguments = parser.parse_args(argv)
-    VARIANT["dark_contrast"] = arguments.dark_contrast
-    VARIANT["bound"] = arguments.bound
+    VARIANT.update(dark=arguments.dark_pixels, reach=arguments.reach, bound=arguments.bound)
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     jobs = []
@@ -298,13 +314,23 @@ def main(argv=None):
         result = summary(datasets, fp)
         results.append((fp, result))
     results.sort(key=lambda item: (not feasible(item[1]), not meets(item[1]),
-                                   -item[1]["worst_keep"], item[1]["worst_ghost"]))
+                                   -round(item[1]["worst_keep"], 4),
+                                   item[1]["worst_ghost_pulsed"]))
     for fp, result in results[:arguments.show]:
+        verdict = "meets every bar" if meets(result) else \
+            "feasible" if feasible(result) else "infeasible"
         print(f"contrast {fp.contrast} pixels {fp.pixels} dark {fp.dark} frames {fp.frames}: "
               f"worst keep {100 * result['worst_keep']:.2f} %, worst ghost "
-              f"{100 * result['worst_ghost']:.3f} %, lamp flicker tiles {result['lamp_tiles']}, "
-              f"stray tiles {result['stray']}, tone range changes {result['pumping']}, "
-              f"{'meets every bar' if meets(result) else 'misses'}")
+              f"{100 * result['worst_ghost_steady']:.3f} % (moving pulsed lights "
+              f"{100 * result['worst_ghost_pulsed']:.3f} %), lamp flicker tiles "
+              f"{result['lamp_tiles']}, stray tiles {result['stray']}, tone range changes "
+              f"{result['pumping']}, {verdict}")
+    best = results[0][1]
+    print("worst figures of the first set by burst:")
+    for case, seed, least, most, changes, _ in best["rows"]:
+        keep = "-" if least is None else f"{100 * least:.2f} %"
+        ghost = "-" if most is None else f"{100 * most:.3f} %"
+        print(f"  {case:<20} {seed:>5} keep {keep:>8} ghost {ghost:>8} tone range changes {changes}")
     (arguments.out / "search.json").write_text(json.dumps(
         [{"flicker": fp.__dict__, **{k: v for k, v in r.items() if k != "rows"}}
          for fp, r in results], indent=1) + "\n")

@@ -100,16 +100,39 @@ def test_contrast_only_classifies():
 
 # TILE DECISION
 
-def test_dark_count_takes_the_eight_neighbours():
-    bright = np.zeros((3, 3), dtype=np.int64)
-    bright[1, 1] = 64
-    dark = np.zeros((3, 3), dtype=np.int64)
+def test_dark_count_takes_two_tiles_on_each_side():
+    bright = np.zeros((5, 5), dtype=np.int64)
+    bright[2, 2] = 64
+    dark = np.zeros((5, 5), dtype=np.int64)
     dark[0, 0] = 15
     rule = replace(RULE, pixels=8, dark=4)
-    assert flicker.flicker_like(bright, dark, rule)[1, 1]
-    dark[2, 2] = 1
-    assert not flicker.flicker_like(bright, dark, rule)[1, 1]
-    assert flicker.flicker_like(bright, dark, replace(rule, dark=5))[1, 1]
+    assert flicker.flicker_like(bright, dark, rule)[2, 2]
+    dark[4, 4] = 1
+    assert not flicker.flicker_like(bright, dark, rule)[2, 2]
+    assert flicker.flicker_like(bright, dark, replace(rule, dark=5))[2, 2]
+    beyond = np.pad(dark, ((0, 0), (0, 1)))
+    beyond[2, 5] = 40
+    assert flicker.flicker_like(np.pad(bright, ((0, 0), (0, 1))), beyond, replace(rule, dark=5))[2, 2]
+
+
+def test_isolated_and_co_located_dark_flags_are_not_counted():
+    # A lone dark flag is noise, and a pixel that is bright in the other exposure is a light
+    # seen in different shares.
+    times = (2000, 8000, 500)
+    shape = (64, 64)
+    sensor = Sensor()
+    z, psets, tables = flat_frames((1.0, 1.0, 1.0), times, shape)
+    z[1, 10, 10] = sensor.noise_free(np.full((1, 1), 0.05), 8000)[0, 0]
+    z[1, 40:48, 40:48] = sensor.noise_free(np.full((8, 8), 0.05), 8000)
+    result = flicker.merge_frame(z, psets, tables, merge_params(RULE))
+    assert result["dark"][0, 10, 10] and result["dark"][0, 40:48, 40:48].all()
+    assert result["dark_count"][0, 0] == 0
+    assert result["dark_count"][1, 1] == 64
+
+    z[2, 40:48, 40:48] = sensor.noise_free(np.full((8, 8), 10.0), 500)
+    result = flicker.merge_frame(z, psets, tables, merge_params(RULE))
+    assert result["dark"][0, 40:48, 40:48].all() and result["bright"][1, 40:48, 40:48].all()
+    assert result["dark_count"][1, 1] == 0 and result["bright_count"][1, 1] == 64
 
 
 def test_pixel_threshold():
@@ -186,7 +209,8 @@ def test_unsaturated_light_is_not_masked_in_a_flicker_tile():
     kept = flicker.merge_frame(z, psets, tables, mp, np.full((2, 2), flicker.HISTORY_MASK))
     assert plain["mask"][1].all() and not kept["mask"][1].any()
     assert (kept["w"][2] > 0).all()
-    assert (kept["q"] > plain["q"] + 2048).all()
+    assert (kept["q_merged"] < kept["x"][2]).all()
+    assert (kept["q"] == kept["x"][2]).all()
 
 
 # FRAME STATISTICS
