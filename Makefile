@@ -221,7 +221,7 @@ SHORT_CASES := $(shell python3 -c "import sys; sys.path.insert(0, 'flow'); impor
     print(' '.join(c for c in r.CASES if c not in r.read_listed()))")
 CHECKS := $(BUILD)/checks
 
-.PHONY: fourstate coverage accuracy signoff
+.PHONY: fourstate coverage accuracy accuracy-update signoff
 
 fourstate:
 	python3 -m model.vectors tests/cases/top_smoke.json $(CHECKS)/fourstate/top_smoke
@@ -235,6 +235,19 @@ coverage:
 
 accuracy:
 	python3 -m model.run_accuracy --all --jobs 11 --out $(BUILD)/accuracy
+
+# The pulsed-light bursts on their reporting seeds, then every shipping burst with the
+# flicker rule off and on. The second run goes ahead when the first misses a bar.
+UPDATE_JOBS ?= 3
+
+accuracy-update:
+	mkdir -p $(BUILD)/flicker $(BUILD)/flicker_shipping
+	status=0; \
+	python3 -m model.run_flicker --all --jobs $(UPDATE_JOBS) --out $(BUILD)/flicker \
+	    | tee $(BUILD)/flicker/report.txt || status=1; \
+	python3 -m model.run_flicker --shipping --jobs $(UPDATE_JOBS) --out $(BUILD)/flicker_shipping \
+	    | tee $(BUILD)/flicker_shipping/report.txt || status=1; \
+	exit $$status
 
 # Every release result from committed files: timing on four seeds with the
 # crossing and hold tables, the bitstream of seed 1, the netlist smoke test,

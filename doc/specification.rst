@@ -819,19 +819,19 @@ offsets 0x20 to 0x24). The shipping image ignores writes to them.
    * - 0x21
      - FLICKER_CONTRAST
      - RW
-     - 2048
+     - 512
      - frame
      - [14:0] unsigned Q5.10, in stops
    * - 0x22
      - FLICKER_PIXELS
      - RW
-     - 8
+     - 16
      - frame
      - [10:0] bright pixels of a flicker-like tile, 1 to 1024
    * - 0x23
      - FLICKER_DARK
      - RW
-     - 4
+     - 8
      - frame
      - [4:0] dark fraction in sixteenths, 0 to 16
    * - 0x24

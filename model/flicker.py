@@ -18,9 +18,9 @@ STATS_SHIFT = 4         # fallback below 1/16 of the frame's pixels
 @dataclass(frozen=True)
 class FlickerParams:
     enable: int = 0
-    contrast: int = 2048    # Q5.10 stops, unsigned
-    pixels: int = 8         # bright pixels a tile needs, 1 to 1024
-    dark: int = 4           # dark fraction in sixteenths, 0 to 16
+    contrast: int = 512     # Q5.10 stops, unsigned
+    pixels: int = 16        # bright pixels a tile needs, 1 to 1024
+    dark: int = 8           # dark fraction in sixteenths, 0 to 16
     frames: int = 2         # history bits that make a flicker tile, 1 to 8
 
 

@@ -16,7 +16,7 @@ from model.sensor import Sensor
 CASE_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases" / "flicker"
 
 # Register defaults of the field update, chosen on the tuning seeds (runs/flicker)
-DEFAULTS = FlickerParams(enable=1, contrast=2048, pixels=8, dark=4, frames=2)
+DEFAULTS = replace(flicker.FLICKER_OFF, enable=1)
 
 KEEP_FRACTION = 0.99
 DELAY_MERGES = 8            # merged frames before the keep bar and the code check apply
