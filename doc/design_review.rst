@@ -5,6 +5,7 @@ The plan was reviewed from the requirements and the architecture alone, by
 working concrete cases through it: rates, buffer depths, clock crossings,
 resources and pins. A second review of the plan added the R2 cases, and a review of the
 landed tree at full size and at the limits of its inputs added the R3
+cases, and a review of the plan of the LED-flicker update added the FU
 cases. Every
 fault that could be shown with a failing case is listed below with its fix
 and the test or run that covers it. A row says "open" where that test or
@@ -265,3 +266,60 @@ run does not exist yet.
        merge or pix reset.
      - argued; a short pix reset loses every camera once on the old and new
        framer, so it is refused by the model and has no top-level case
+   * - FU-1
+     - A lamp 40 pixels wide moving 4 pixels per frame at ratio 4 gives 128
+       bright and no dark pixels in the tile of its leading edge, because
+       its dark strip lies in the tile behind. With one to four history
+       bits the ghosts were 84 to 0 %, and four bits lost a 137 Hz light
+       at 25 % duty.
+     - critical
+     - The dark count takes in the neighbouring tiles. The eight
+       neighbours of the plan still let 48- and 64-pixel lamps through, so
+       the update takes two tiles on each side and counts only voted dark
+       flags. Defaults are chosen on tuning seeds and reported on others.
+     - lamps_moving and lamps_moving_r8 bursts (24 to 64 pixels at 1, 4 and
+       16 pixels per frame, no flicker tile allowed), make accuracy-update,
+       tests/test_flicker.py (dark count two tiles out)
+   * - FU-2
+     - At ratio 8 a static lamp clips the short and the middle exposure at
+       the same code, 3 stops apart, so every pixel of it is bright and a
+       dark object moving over it takes the short's clip bound (4.2 to
+       33.3 % ghosts).
+     - critical
+     - Nothing contradicts a saturated middle on the bright side.
+     - clipped_motion_r8 and saturated bursts (no history bit allowed),
+       tests/test_flicker.py (saturated middle)
+   * - FU-3
+     - At 250 Hz and 10 % duty the short holds the whole pulse in some rows
+       and is only 2.0 to 2.6 stops above the middle, under the contrast,
+       so it is masked. A keep bar tied to the brightest reading missed 10
+       to 64 % of the light.
+     - major
+     - The contrast only classifies tiles, no bright contradiction is
+       masked in a flicker tile, and the keep bar is referred to the
+       average over the exposure windows with a derived margin, fixed
+       before any burst was run.
+     - pulsed_low, pulsed_high and their ratio-8 bursts with every miss
+       counted by cause, tests/test_flicker.py (contrast only classifies).
+       The 99 % bar is missed (flicker run record)
+   * - FU-4
+     - An 8 x 8 light at 97 Hz and 25 % duty sets Emax only in the merges
+       where the middle caught it, so Emax moves 3.3 stops and a static
+       pixel's code moves between 1456 and 2259.
+     - major
+     - Every pixel of a flicker tile is left out of Emin and Emax, with a
+       fallback when fewer than 1/16 of the pixels remain.
+     - pulsed_single and pulsed_single_r8 bursts (every static code checked
+       in every judged merge), tests/test_flicker.py (statistics)
+   * - FU-5
+     - A 16-pixel light moving 4 pixels per frame: where the middle saw it
+       off and another exposure on, the keep bar wants the bright reading
+       and the ghost bar the background, and no q passes both on 65 to 69 %
+       of the judged pixels.
+     - major
+     - The light pixels are judged by the keep bar and the rest of the
+       moving region by the ghost bar. The speed up to which a moving
+       pulsed light is kept is stated (0 pixels per frame at the defaults).
+     - pulsed_moving and pulsed_moving_r8 bursts, which print both bars on
+       the light pixels. The ghost bar is missed on them (flicker run
+       record)

@@ -1308,9 +1308,23 @@ clipped area and the saturated scene must give no flicker tile, and the last
 two no history bit at all. Every case file names two sets of seeds. The
 register defaults were chosen on the tuning seeds, and the figures are
 reported on the reporting seeds, which took no part in the choice.
-``python3 -m model.run_flicker --all --jobs 6 --out build/flicker`` runs the
-reporting seeds, prints every figure with PASS or FAIL and exits nonzero on a
-missed target.
+
+A long window always holds part of a pulse when it is longer than the gap
+between pulses, so at ratio 8 (16 ms) no light of 90 Hz or more is missed by
+the long exposure, and at ratio 4 (8 ms) only lights below about 120 Hz at
+low duty can be. Two more grids therefore have lights at 5 and 10 % duty
+only. In pulsed_phases they run at 90, 97 and 110 Hz. A 90 Hz light is locked
+to the frame rate, and the nested windows of one row then see it in the
+short exposure only if they see it in the long one as well. In pulsed_drift
+they run at 91 to 93 Hz, so their phase drifts by 1/30 to 1/10 of a period
+per frame and the short or the middle exposure can catch a pulse that fell
+between the windows of the long one, which gives the combinations without
+the long exposure at ratio 4. Both grids were added after the defaults were
+chosen, so neither of their seed sets took part in the choice.
+``make accuracy-update`` runs the reporting seeds, prints every figure with
+PASS or FAIL and a table of the worst figures of every burst, then tables the
+shipping bursts with the rule off and on (``model/run_flicker.py --all`` and
+``--shipping``). It exits nonzero on a missed target.
 
 Vector files
 ------------

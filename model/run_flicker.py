@@ -287,12 +287,13 @@ def run_burst(case, seed, size, fp, out, stream=None):
             ok = rate <= accuracy.GHOST_FRACTION
             entry["ghost"] = {"evaluated": reading.evaluated, "failed": reading.failed,
                               "rate": rate, "doubled": reading.doubled}
-            print_line(stream, verdict_of(ok, True),
+            print_line(stream, verdict_of(ok, judged_merge),
                        f"{label} ghost {reading.failed} of {reading.evaluated}, "
                        f"{100 * rate:.3f} % against {100 * accuracy.GHOST_FRACTION:.1f} %, "
                        f"double images {reading.doubled}")
             accuracy.write_misses(out / f"ghost_merge{merge_index}.txt", reading.misses)
-            met &= ok
+            if judged_merge:
+                met &= ok
 
             # Both bars on the light pixels of the moving region
             split = moving & reference["judged"]
@@ -339,61 +340,103 @@ def run_burst(case, seed, size, fp, out, stream=None):
     return report
 
 
+def burst_figures(report):
+    judged = [m for m in report["merges"] if m["judged"]]
+    keeps = [m["keep"] for m in judged if "keep" in m]
+    worst = min(keeps, key=lambda k: k["rate"]) if keeps else None
+    ghosts = [m["ghost"]["rate"] for m in judged if "ghost" in m]
+    unlit = [m["unlit"] for m in report["merges"] if "unlit" in m]
+    seen = set()
+    for m in judged:
+        seen |= set(m.get("combinations", {}))
+    return {"keep": worst, "ghost": max(ghosts) if ghosts else None,
+            "unlit": unlit[0] if unlit else None, "codes": report.get("static_codes"),
+            "seen": seen}
+
+
+def print_summary(reports, stream):
+    print(f"{'burst':<20} {'seed':>5} {'keep':>8} {'causes':>18} {'ghost':>8} {'unlit':>12} "
+          f"{'codes':>7} {'seen by':>8}  verdict", file=stream)
+    for report in sorted(reports, key=lambda r: (r["case"], r["seed"])):
+        figures = burst_figures(report)
+        keep = figures["keep"]
+        keep_text = "-" if keep is None else f"{100 * keep['rate']:.2f}%"
+        causes = "-" if keep is None else "/".join(str(keep["causes"][c]) for c in CAUSES)
+        ghost = "-" if figures["ghost"] is None else f"{100 * figures['ghost']:.3f}%"
+        unlit = figures["unlit"]
+        unlit_text = "-" if unlit is None else f"{unlit['passed']} {unlit['least_gap_stops']:.2f}st"
+        codes = "-" if figures["codes"] is None else str(figures["codes"]["changed"])
+        speed = "info" if report["fast"] else ""
+        print(f"{report['case']:<20} {report['seed']:>5} {keep_text:>8} {causes:>18} {ghost:>8} "
+              f"{unlit_text:>12} {codes:>7} {len(figures['seen']):>8}  "
+              f"{'met' if report['met'] else 'MISSED'} {speed}", file=stream)
+    print("keep: worst judged merge (noisy), causes: no contradiction/history/value, ghost: worst "
+          "judged merge (noise-free), unlit: light pixels passing the keep bar without the lights "
+          "and the least gap, codes: static pixels that change, seen by: combinations of the "
+          "three exposures that saw a light in judged merges (of 7), info: keep of moving pulsed "
+          "lights above the speed bound", file=stream)
+
+
 # SHIPPING FIGURES WITH THE RULE ON
 
 MODES = (("shipping", None, False), ("flicker", "rule", False), ("every tile", "rule", True))
+LOWER_IS_WORSE = {"accuracy (a)", "accuracy (b)", "clip level"}
 
 
 def shipping_figures(path, size, out, fp):
+    # The bursts are lengthened so that the rule has its classification delay, and every
+    # figure is the worst over the judged merges of the same frames in each mode.
     case = scenes.load_case(path)
+    case["frames"] = max(case.get("frames", 3), DELAY_MERGES + 5)
     figures = {}
     for mode, rule, every_tile in MODES:
         report = run_accuracy.run_case(case, size, out / mode.replace(" ", "_") / case["name"],
                                        io.StringIO(), rule=fp if rule else None,
                                        every_tile=every_tile)
         for entry in report["merges"]:
-            key = entry["live_frame"]
-            row = figures.setdefault(key, {})
+            if entry["live_frame"] - 2 < DELAY_MERGES:
+                continue
+            values = {}
             if "accuracy" in entry:
-                row.setdefault("accuracy (a)", {})[mode] = entry["accuracy"]["a"]["rate"]
-                row.setdefault("accuracy (b)", {})[mode] = entry["accuracy"]["b"]["rate"]
+                values["accuracy (a)"] = entry["accuracy"]["a"]["rate"]
+                values["accuracy (b)"] = entry["accuracy"]["b"]["rate"]
             if "ghost" in entry:
-                row.setdefault("ghost", {})[mode] = entry["ghost"]["noise_free"]["ghost_rate"]
+                values["ghost"] = entry["ghost"]["noise_free"]["ghost_rate"]
             if "clip_level_exact" in entry:
-                row.setdefault("clip level", {})[mode] = float(entry["clip_level_exact"])
+                values["clip level"] = float(entry["clip_level_exact"])
             if rule and not every_tile:
-                row.setdefault("flicker tiles", {})[mode] = entry.get("flicker_tiles", 0)
+                values["flicker tiles"] = entry.get("flicker_tiles", 0)
+            for figure, value in values.items():
+                row = figures.setdefault(figure, {})
+                worse = min if figure in LOWER_IS_WORSE else max
+                row[mode] = worse(row[mode], value) if mode in row else value
     return case["name"], figures
 
 
 def print_shipping_table(results, stream):
     met = True
-    print(f"{'':5} {'burst':<18} {'merge':>5} {'figure':<14} {'shipping':>10} {'flicker':>10} "
-          f"{'every tile':>10}", file=stream)
+    print(f"{'':5} {'burst':<18} {'figure':<14} {'shipping':>10} {'flicker':>10} "
+          f"{'every tile':>10}  flicker tiles", file=stream)
     for name, figures in results:
-        for merge_index, row in sorted(figures.items()):
-            for figure, values in row.items():
-                if figure == "flicker tiles":
-                    continue
-                base = values["shipping"]
-                worse = []
-                for mode in ("flicker", "every tile"):
-                    value = values[mode]
-                    if figure == "ghost":
-                        worse.append(value > base)
-                    else:
-                        worse.append(value < base)
-                if figure == "ghost":
-                    verdict = "PASS" if values["flicker"] <= accuracy.GHOST_FRACTION else "FAIL"
-                    met &= verdict == "PASS"
-                else:
-                    verdict = "WORSE" if worse[0] else "same" if values["flicker"] == base else "info"
-                scale = 100.0
-                text = " ".join(f"{scale * values[m]:9.3f}%" for m in ("shipping", "flicker",
-                                                                      "every tile"))
-                note = "  every-tile worse" if worse[1] else ""
-                print(f"{verdict:<5} {name:<18} {merge_index:>5} {figure:<14} {text}{note}",
-                      file=stream)
+        tiles = figures.get("flicker tiles", {}).get("flicker", 0)
+        for figure, values in figures.items():
+            if figure == "flicker tiles":
+                continue
+            base, value, bound = (values[m] for m in ("shipping", "flicker", "every tile"))
+            if figure in LOWER_IS_WORSE:
+                worse = value < base
+            else:
+                worse = value > base
+            if figure == "ghost" and value > accuracy.GHOST_FRACTION:
+                verdict = "FAIL"
+                met = False
+            else:
+                verdict = "WORSE" if worse else "same" if value == base else "info"
+            text = " ".join(f"{100 * v:9.3f}%" for v in (base, value, bound))
+            print(f"{verdict:<5} {name:<18} {figure:<14} {text}  {tiles}", file=stream)
+    print(f"worst of merges {DELAY_MERGES} and later; flicker tiles: most in one merge with the "
+          "rule on; every tile: every tile a flicker tile in every merge, for information",
+          file=stream)
     return met
 
 
@@ -488,6 +531,7 @@ def main(argv=None):
             if not report["met"]:
                 missed.append(f"{report['case']}/{report['seed']}")
     pool.shutdown()
+    print_summary(reports, sys.stdout)
     (arguments.out / "index.json").write_text(json.dumps(
         {"flicker": fp.__dict__, "seeds": arguments.seeds,
          "bursts": [{"case": r["case"], "seed": r["seed"], "met": r["met"],
