@@ -136,6 +136,134 @@ short window is not a light pixel (its reference is less than twice the
 background), so it is judged by the ghost bar, which it fails. The split was
 fixed before any burst was run and is not changed here.
 
+Figures on the reporting seeds
+------------------------------
+
+``make accuracy-update`` on 513d577 runs the 34 reporting bursts in 930 s on
+three cores and the shipping bursts in 442 s, 22.9 minutes in all, and exits
+with 1 for the missed bars. Its worst figures by burst are in
+``runs/flicker/reporting_summary.txt``. Merges 8 and later are judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bar
+     - Result
+   * - Light pixels kept, stationary lights
+     - 99 % in every judged merge
+     - **missed** on 14 of 20 bursts: worst 93.48 % (pulsed_high, seed
+       1154), 100 % on every single-light burst. In the worst merge of each
+       burst the misses have the cause history, up to 35 have no
+       contradiction, and none has the cause value
+   * - Ghosts in moving regions, noise-free
+     - at most 0.5 %
+     - met without moving pulsed lights (worst 0.377 %, clipped_motion, as in
+       the shipping image). **Missed** with moving pulsed lights: 3.619 to
+       17.339 %
+   * - Flicker tiles on lamps, clipped area, saturated scene
+     - none, and no history bit on the last two
+     - met, 0 in every merge
+   * - Unlit background against the keep bar
+     - no light pixel passes, with a clear gap
+     - met, 0 light pixels pass on every burst. The least gap is 0.34 stops
+       (pulsed_low_r8, seed 1251), smaller than the 1 stop of the
+       arithmetic
+   * - Static output codes
+     - unchanged in every judged merge
+     - met on 30 of 34 bursts, including the four single-light bursts.
+       **Missed** on the four pulsed_drift bursts, where every static pixel
+       changes
+   * - Combinations of exposures that saw a light
+     - every combination
+     - all seven on pulsed_drift at ratio 4 and on every moving pulsed
+       burst. On the stationary bursts at ratio 8 the long window is longer
+       than every gap between pulses, so only the four with the long
+       exposure occur
+   * - Speed bound of a moving pulsed light
+     - stated
+     - 0 pixels per frame at the defaults. Moving lights keep 54.87 to
+       58.89 %, for information
+
+The causes of the misses:
+
+* Keep. A light above about 400 Hz is cut by the rolling shutter into bands
+  of rows, some that the middle exposure saw brighter than another exposure
+  and some darker. Its tile has as many dark pixels as bright ones, like a
+  moving lamp, and is not classified, so the bands where the middle missed
+  the pulse keep the middle's background. The misses of the 90 to 250 Hz
+  grids were not traced light by light.
+* Ghosts of moving pulsed lights. All ghost pixels of the worst merge
+  (pulsed_moving seed 1155, merge 13, 1045 of 6027 pixels) lie where an
+  exposure saw a light, mostly the 32-pixel light at 1 pixel per frame.
+  There the light's reference is less than twice the background, so the
+  pixel is not a light pixel and is judged by the ghost bar, while the rule
+  keeps the bright reading.
+* Unlit gap. In a flicker tile q takes the brightest reading that
+  contradicts the middle beyond its noise. Without the lights such a
+  reading is a noise excursion, which the arithmetic did not allow for. A
+  trial with the bound on saturated exposures only (not committed) gave a
+  gap of 1.02 stops on pulsed_low_r8 but kept 92.80 % instead of 96.99 % on
+  seed 1251, so we keep the bound.
+* Static codes on pulsed_drift. The tone range maximum moves from 251 to
+  4128 (Q5.10) between judged merges. The statistics gate leaves out only
+  flicker tiles, so a light outside them that the middle caught sets the
+  maximum through the shipping path, and with drifting phases that light
+  changes from frame to frame. We have not traced which lights set it.
+
+Attempts
+--------
+
+The keep bar and the ghost bar of moving pulsed lights are missed after
+these attempts, all judged on the tuning seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Worst keep
+     - Worst ghost, moving pulsed lights
+   * - rule of 1ca153b at its proposed registers
+     - 0.00 %
+     - 11.665 %
+   * - rule of f4a0131 at the chosen defaults
+     - 92.22 %
+     - 12.508 %
+   * - bright count over the 3 x 3 tiles as well (tool trial at contrast
+       1024, pixels 4, not committed)
+     - 93.02 %, with 978 lamp flicker tiles
+     - 12.508 %
+   * - bright contradictions kept only where the time-weighted average of
+       the three readings is a stop above the middle (model trial, not
+       committed, 12 tuning bursts)
+     - 87.09 %
+     - 7.429 %, and one burst changed its tone range
+
+The best figures are those of the committed rule: 93.48 % kept and 17.339 %
+ghosts on the reporting seeds.
+
+Shipping bursts with the rule on
+--------------------------------
+
+The shipping bursts have three to five frames, fewer than the
+classification delay, so the runner lengthens them to 13 frames and takes
+the worst figure over merges 8 to 10 in each mode
+(``runs/flicker/shipping_table.txt``). With the defaults no tile becomes a
+flicker tile in these merges, and every accuracy and ghost figure equals the
+shipping figure. With every tile forced to a flicker tile, for information,
+accuracy (a) drops by up to 0.20 % and the ghosts rise to 38 to 57 %.
+
+Not checked
+-----------
+
+* The RTL was not run on any pulsed burst. All figures are the model's.
+* The tuning tool approximates the dark votes inside flicker tiles. The
+  chosen set was run exactly on the reporting seeds only.
+* The sensor has no dark current, fixed pattern noise or motion within an
+  exposure, as in the accuracy run.
+* Lights between 2 kHz and the row rate, lights that move and change duty,
+  and scenes lit by a pulsed source throughout were not run.
+
 Commands
 --------
 
@@ -144,6 +272,8 @@ Commands
     python3 -m model.tune_flicker --out build/tune --jobs 3 --show 20
     python3 -m model.tune_flicker --out build/tune --contrast 512 --pixels 16 --dark 8 \
         --frames 2 --show 1 --dark-pixels every --reach 1 --bound saturated
+
+    make accuracy-update
 
 The first command takes 18 minutes for the merges on three cores and 12
 minutes for the search. The merges are cached in the output folder, so the
