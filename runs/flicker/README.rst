@@ -206,10 +206,15 @@ The causes of the misses:
   gap of 1.02 stops on pulsed_low_r8 but kept 92.80 % instead of 96.99 % on
   seed 1251, so we keep the bound.
 * Static codes on pulsed_drift. The tone range maximum moves from 251 to
-  4128 (Q5.10) between judged merges. The statistics gate leaves out only
-  flicker tiles, so a light outside them that the middle caught sets the
-  maximum through the shipping path, and with drifting phases that light
-  changes from frame to frame. We have not traced which lights set it.
+  4128 (Q5.10) between judged merges. On seed 1166 it is set by lights of 12
+  and 60 e-/us whose tiles have no history bit. The middle exposure catches
+  them clipped in most merges, so no exposure can contradict it on the
+  bright side, and q is the short's reading (2080) or the middle's clip
+  level (1056) as the drifting pulse falls in one window or the other. With
+  the rule off the same seed keeps one range, because the light that then
+  sets the maximum (3104) is in a flicker tile with the rule on, and seed
+  1167 changes its range with the rule off as well. A trial that left out
+  every tile with any history bit (not committed) changed nothing.
 
 Attempts
 --------
