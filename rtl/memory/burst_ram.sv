@@ -7,8 +7,25 @@ module burst_ram (
     input  logic [15:0] write_data,
 
     input  logic [7:0]  read_address,
-    output logic [15:0] read_data          // two cycles after read_address
+    output logic [15:0] read_data          // four cycles after read_address
 );
+
+    // PIN REGISTERS
+    // Every input of the block RAM and its output pass a flop of their own.
+    // The placer can then put the block RAM some distance from the streams
+    // and the controller, where a free site is, and each wire still gets a
+    // whole cycle.
+    logic        write_enable_held;
+    logic [7:0]  write_address_held, read_address_held;
+    logic [15:0] write_data_held, ram_data;
+
+    always_ff @(posedge clock) begin
+        write_enable_held  <= write_enable;
+        write_address_held <= write_address;
+        write_data_held    <= write_data;
+        read_address_held  <= read_address;
+        read_data          <= ram_data;
+    end
 
 `ifdef SYNTHESIS
     // The DP16KD is placed by hand because yosys never uses its output
@@ -16,16 +33,16 @@ module burst_ram (
     logic [17:0] data_in, data_out;
     logic [13:0] address_a, address_b;
 
-    assign data_in   = {2'b00, write_data};
-    assign address_a = {2'b00, write_address, 4'b0011};     // [1:0] are the byte enables in 18-bit mode
-    assign address_b = {2'b00, read_address, 4'b0000};
-    assign read_data = data_out[15:0];
+    assign data_in   = {2'b00, write_data_held};
+    assign address_a = {2'b00, write_address_held, 4'b0011};     // [1:0] are the byte enables in 18-bit mode
+    assign address_b = {2'b00, read_address_held, 4'b0000};
+    assign ram_data  = data_out[15:0];
 
     DP16KD #(
         .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
         .RESETMODE("SYNC"), .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .GSR("DISABLED")
     ) ram (
-        .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write_enable), .RSTA(1'b0),
+        .CLKA(clock), .CEA(1'b1), .OCEA(1'b1), .WEA(write_enable_held), .RSTA(1'b0),
         .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
         .ADA13(address_a[13]), .ADA12(address_a[12]), .ADA11(address_a[11]), .ADA10(address_a[10]),
         .ADA9(address_a[9]), .ADA8(address_a[8]), .ADA7(address_a[7]), .ADA6(address_a[6]),
@@ -58,9 +75,9 @@ module burst_ram (
     logic [15:0] latched;
 
     always_ff @(posedge clock) begin
-        if (write_enable) words[write_address] <= write_data;
-        latched   <= words[read_address];
-        read_data <= latched;
+        if (write_enable_held) words[write_address_held] <= write_data_held;
+        latched  <= words[read_address_held];
+        ram_data <= latched;
     end
 `endif
 

@@ -35,7 +35,7 @@ module frame_store_streams (
     output logic        request_write,
     output logic [21:0] request_address,
     output logic [7:0]  request_words,
-    input  logic        write_fetch,          // write_word follows two cycles later
+    input  logic        write_fetch,          // write_word follows four cycles later
     output logic [15:0] write_word,
     input  logic        read_valid,
     input  logic [15:0] read_word,
@@ -119,10 +119,10 @@ module frame_store_streams (
     logic             buffer_write;
     logic [15:0]      buffer_word;
 
-    // The assembler output is registered before the RAM, so a word is
-    // written a cycle after the assembler takes it. A half is closed in the
-    // cycle its last word is written, and its burst fetches the first word
-    // many cycles later.
+    // The assembler output is registered here and again at the RAM, so a
+    // word is written two cycles after the assembler takes it. A half is
+    // closed a cycle before its last word is written, and its burst fetches
+    // the first word many cycles later.
     logic        store_valid;
     logic [7:0]  store_address;
     logic [15:0] store_word;
@@ -137,7 +137,7 @@ module frame_store_streams (
         store_word    <= buffer_word;
     end
 
-    // The read runs every cycle and a word arrives two cycles after its
+    // The read runs every cycle and a word arrives four cycles after its
     // fetch. A burst reads only a closed half while the assembler writes the
     // other one, so a read never meets a write of the same address.
     burst_ram buffer (

@@ -31,7 +31,7 @@ module hyperram_controller #(
     input  logic        request_write,
     input  logic [21:0] request_address,   // 16-bit word address
     input  logic [7:0]  request_words,     // 1 to 128
-    output logic        write_fetch,       // write_word follows two cycles later
+    output logic        write_fetch,       // write_word follows four cycles later
     input  logic [15:0] write_word,
     output logic        read_valid,
     output logic [15:0] read_word,
@@ -417,7 +417,7 @@ module hyperram_controller #(
 
             if (start_user) begin
                 data_end_step   <= {1'b0, request_words} + 9'(DATA_STEP - 2);
-                fetch_end_step  <= {1'b0, request_words} + 9'(DATA_STEP - 4);
+                fetch_end_step  <= {1'b0, request_words} + 9'(DATA_STEP - 6);
                 cs_end_step     <= {1'b0, request_words} + 9'(request_write ? DATA_STEP - 2 : DATA_STEP - 1);
                 steps_left      <= {1'b0, request_words} + 9'(request_write ? DATA_STEP + RECOVERY_CYCLES - 1
                                                                            : DATA_STEP + RECOVERY_CYCLES);
@@ -458,7 +458,7 @@ module hyperram_controller #(
             command_mark     <= burst_start || (in_burst && step < 9'd2);
             data_start_mark  <= in_burst && step == 9'(DATA_STEP - 2);
             data_end_mark    <= in_burst && step == data_end_step;
-            fetch_start_mark <= in_burst && step == 9'(DATA_STEP - 4) && burst_write;
+            fetch_start_mark <= in_burst && step == 9'(DATA_STEP - 6) && burst_write;
             fetch_end_mark   <= in_burst && step == fetch_end_step;
             cs_end_mark      <= in_burst && step == cs_end_step;
         end

@@ -24,17 +24,47 @@ module hyperram_phy (
     inout  wire  [7:0]  ram_dq
 );
 
+    // PIN STAGE
+    // Every controller output is registered once more here, so that a flop
+    // beside the pin drives each I/O register and the controller can sit away
+    // from its bank. All pins lag the controller by the same extra cycle, and
+    // training measures the longer read round trip with it.
+    logic        ck_enable_held, cs_n_held, ram_reset_n_held, dq_drive_held, rwds_drive_held;
+    logic [15:0] dq_held;
+    logic [1:0]  rwds_held;
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) begin
+            ck_enable_held   <= 1'b0;
+            cs_n_held        <= 1'b1;
+            ram_reset_n_held <= 1'b1;
+            dq_drive_held    <= 1'b0;
+            rwds_drive_held  <= 1'b0;
+        end else begin
+            ck_enable_held   <= ck_enable;
+            cs_n_held        <= ~cs_active;
+            ram_reset_n_held <= ~ram_reset_active;
+            dq_drive_held    <= dq_drive;
+            rwds_drive_held  <= rwds_drive;
+        end
+    end
+
+    always_ff @(posedge mem_clock) begin
+        dq_held   <= dq_out;
+        rwds_held <= rwds_out;
+    end
+
     // CK ENABLE CROSSING
     // The enable is relaunched on the falling edge of mem_clock so that it
     // reaches the CK registers in mem_clock90 with 5 ns of setup. This is the
     // only synchronous path between the two PLL outputs and is checked from
     // the routed timing report. The flop has no reset, because a reset from a
-    // rising-edge flop would get half a cycle across the port. The controller
-    // clears ck_enable at once, so CK stops half a cycle into a memory reset.
+    // rising-edge flop would get half a cycle across the port. The pin stage
+    // clears its enable at once, so CK stops half a cycle into a memory reset.
     (* keep *) logic ck_enable_fall;
 
     always_ff @(negedge mem_clock)
-        ck_enable_fall <= ck_enable;
+        ck_enable_fall <= ck_enable_held;
 
     ODDRX1F ck_register (
         .SCLK(mem_clock90), .RST(1'b0), .D0(ck_enable_fall), .D1(1'b0), .Q(ram_ck));
@@ -44,10 +74,10 @@ module hyperram_phy (
 
     // CONTROL OUTPUTS
     ODDRX1F cs_register (
-        .SCLK(mem_clock), .RST(1'b0), .D0(~cs_active), .D1(~cs_active), .Q(ram_cs_n));
+        .SCLK(mem_clock), .RST(1'b0), .D0(cs_n_held), .D1(cs_n_held), .Q(ram_cs_n));
 
     ODDRX1F reset_register (
-        .SCLK(mem_clock), .RST(1'b0), .D0(~ram_reset_active), .D1(~ram_reset_active), .Q(ram_reset_n));
+        .SCLK(mem_clock), .RST(1'b0), .D0(ram_reset_n_held), .D1(ram_reset_n_held), .Q(ram_reset_n));
 
     // OUTPUT ENABLES
     // Retimed once so that they switch on the same edge as the ODDRX1F data.
@@ -58,8 +88,8 @@ module hyperram_phy (
             dq_enable   <= 1'b0;
             rwds_enable <= 1'b0;
         end else begin
-            dq_enable   <= dq_drive;
-            rwds_enable <= rwds_drive;
+            dq_enable   <= dq_drive_held;
+            rwds_enable <= rwds_drive_held;
         end
     end
 
@@ -84,13 +114,13 @@ module hyperram_phy (
         logic first_bit, second_bit;
 
         if (i < 8) begin : data
-            assign first_bit  = dq_out[8 + i];
-            assign second_bit = dq_out[i];
+            assign first_bit  = dq_held[8 + i];
+            assign second_bit = dq_held[i];
             assign ram_dq[i]  = dq_enable ? pin_out[i] : 1'bz;
             assign pin_in[i]  = ram_dq[i];
         end else begin : strobe
-            assign first_bit  = rwds_out[1];
-            assign second_bit = rwds_out[0];
+            assign first_bit  = rwds_held[1];
+            assign second_bit = rwds_held[0];
             assign ram_rwds   = rwds_enable ? pin_out[i] : 1'bz;
             assign pin_in[i]  = ram_rwds;
         end

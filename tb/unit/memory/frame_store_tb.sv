@@ -171,6 +171,50 @@ module frame_store_tb;
         delayed_before = now;
     end
 
+    // PIN TRACE
+    // With +trace=<file> every CS# low period is written as one line: its
+    // length in mem_clk cycles, the CK edges and every byte that the hub drove
+    // on DQ and RWDS at those edges. The time since the previous burst goes in
+    // a separate column, so two traces can be compared with or without it.
+    int        trace_file = 0;
+    int        trace_edges;
+    realtime   trace_cs_fall, trace_cs_rise = 0.0;
+    string     trace_bytes;
+
+    initial begin
+        string trace_path;
+        if ($value$plusargs("trace=%s", trace_path)) begin
+            trace_file = $fopen(trace_path, "w");
+            if (trace_file == 0) $fatal(1, "RESULT FAIL trace file %s cannot be opened", trace_path);
+        end
+    end
+
+    always @(negedge ram_cs_n) begin
+        trace_cs_fall = $realtime;
+        trace_edges   = 0;
+        trace_bytes   = "";
+    end
+
+    always @(ram_ck) begin
+        #0.001;
+        if (trace_file != 0 && ram_cs_n === 1'b0 && !$isunknown(ram_ck)) begin
+            trace_edges++;
+            if (dut.phy.dq_enable)
+                trace_bytes = {trace_bytes, $sformatf(" %h", ram_dq)};
+            if (dut.phy.rwds_enable)
+                trace_bytes = {trace_bytes, $sformatf("/%b", ram_rwds)};
+        end
+    end
+
+    always @(posedge ram_cs_n) begin
+        if (trace_file != 0 && trace_cs_fall > 0.0) begin
+            $fdisplay(trace_file, "gap %0d cs_low %0d edges %0d :%s",
+                      $rtoi((trace_cs_fall - trace_cs_rise) / 6.667 + 0.5),
+                      $rtoi(($realtime - trace_cs_fall) / 6.667 + 0.5), trace_edges, trace_bytes);
+        end
+        trace_cs_rise = $realtime;
+    end
+
     // WRITER
     // cadence 0 offers a pixel every cycle, 1 at the sensor rate of 49.5 MHz.
     task automatic write_line(input int slot, input int line, input int cadence, output bit done);
