@@ -328,9 +328,11 @@ domain in reset.
      - ``mem_reset_sync`` (top)
      - mem_clock
      - ``system_down``, RESET_CONTROL [4]
-     - ``store_reset_sync`` per camera (hub_core), then the kept
-       ``local_reset`` flop in ``frame_store``, so a frame store leaves
-       reset seven mem_clock edges after the source clears
+     - ``store_reset_sync`` per camera (hub_core), then two kept flops in
+       ``frame_store`` side by side, ``local_reset`` for the FIFOs and
+       crossings and ``burst_reset`` for the streams, controller and PHY,
+       so a frame store leaves reset seven mem_clock edges after the source
+       clears
    * - merge
      - ``merge_reset_sync`` (top)
      - merge_clock
@@ -1035,6 +1037,16 @@ synthesized netlist and is a CI step. ``make ebr-paths SEED=N`` lists the
 routed path into every pin group and out of every block RAM of a release
 seed. Block RAM outputs may still feed logic (the lane tables and the
 framer's line buffer).
+
+The frame stores go one step further, because 184 of the 208 DP16KD are in
+use and the placer can put a burst buffer far from its unit when the sites
+beside the bank are taken. Every input of the burst buffer and its output
+pass a flop of their own in ``burst_ram``, so its read takes four cycles
+from the fetch. Every controller output passes one more flop in
+``hyperram_phy`` before its I/O register, so a flop drives the DQ, RWDS,
+CS# and RESET# registers directly and the DQ register can no longer be
+pulled between the burst buffer and the pin. All HyperRAM pins move by the same mem_clk cycle, and
+training measures the read round trip with it.
 
 We decided against region constraints. Every path that failed a release run
 was a logic-depth or fan-out cause that an RTL register removed, and the

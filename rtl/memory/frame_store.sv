@@ -59,6 +59,18 @@ module frame_store (
         else           local_reset <= 1'b0;
     end
 
+    // A second copy resets the streams, the controller and the PHY. The
+    // first one also sets the FIFO reset bridges on the merge side, and the
+    // spread of that net let the placer put its flop far from the
+    // controller. Both copies leave reset on the same edge.
+    logic burst_reset;
+
+    (* keep *)
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) burst_reset <= 1'b1;
+        else           burst_reset <= 1'b0;
+    end
+
     // STATUS CROSSINGS
     // The written-line count passes through more stages than the ready flag,
     // so the merge side sees a memory reset close the port before it sees the
@@ -316,8 +328,8 @@ module frame_store (
     logic        read_valid_held, burst_done_held;
     logic [15:0] read_word_held;
 
-    always_ff @(posedge mem_clock or posedge local_reset) begin
-        if (local_reset) begin
+    always_ff @(posedge mem_clock or posedge burst_reset) begin
+        if (burst_reset) begin
             read_valid_held <= 1'b0;
             burst_done_held <= 1'b0;
         end else begin
@@ -330,7 +342,7 @@ module frame_store (
         read_word_held <= read_word;
 
     frame_store_streams streams (
-        .mem_clock(mem_clock), .mem_reset(local_reset),
+        .mem_clock(mem_clock), .mem_reset(burst_reset),
         .merge_closed(merge_closed), .active_width(width_at_mem),
         .write_valid(write_out_valid), .write_ready(write_out_ready), .write_data(write_out_data),
         .command0_valid(command0_valid), .command0_ready(command0_ready), .command0_data(command0_data),
@@ -350,7 +362,7 @@ module frame_store (
     logic [1:0]  rwds_out, rwds_in;
 
     hyperram_controller controller (
-        .mem_clock(mem_clock), .mem_reset(local_reset),
+        .mem_clock(mem_clock), .mem_reset(burst_reset),
         .train_request(train_toggle_at_mem != train_toggle_seen), .write_waiting(write_waiting),
         .trained(trained), .training(), .taps(), .read_latency(), .capture_error(),
         .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
@@ -362,7 +374,7 @@ module frame_store (
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step));
 
     hyperram_phy phy (
-        .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(local_reset),
+        .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(burst_reset),
         .ck_enable(ck_enable), .cs_active(cs_active), .ram_reset_active(ram_reset_active),
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step),
