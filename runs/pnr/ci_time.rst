@@ -93,8 +93,9 @@ Router2 on the 1.1 netlists
 The cut-row fix of bf87a93 is back on main in 1f1ef5b, whose netlist has
 the same MD5 sum as that of bf87a93, and CI's router2 did not converge on
 it. We ran the nextpnr command of ``make pnr-ci`` and ``flow/pnr_status.py``
-on clean clones, three at a time beside other jobs at a load average of 16
-to 20 on 15 cores:
+on clean clones of 6945adc and bf87a93, and on the working tree of dca933c,
+whose clean-clone synthesis gives the same MD5 sum. The runs went three at
+a time beside other jobs at a load average of 16 to 20 on 15 cores:
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +118,10 @@ to 20 on 15 cores:
        ``make crossings-ci`` PASS
      - 820
 
-The divergence is the one recorded for bf87a93, iteration for iteration. A
-run with ``--router2-heatmap`` (same routing, stopped at iteration 95 with
-1589 overused wires) put the overuse in general wiring (H02, V02, V06 and
+The divergence is the one recorded for bf87a93, with the same overuse at
+every iteration that we compared. A run with ``--router2-heatmap`` (the same
+overuse at iterations 1, 11, 31 and 86, stopped at iteration 95 with 1583
+overused wires) put the overuse in general wiring (H02, V02, V06 and
 tile-local wires) in one block, x 72 to 91 and y 37 to 53 of the CI
 placement. That block holds the control unit's register file, SPI slave and
 I2C masters with parts of two output framers and a camera controller, and

@@ -19,33 +19,36 @@ Router log
 ----------
 
 router1 prints only the number of arcs routed per batch of 1000 and the
-batch time, so we routed 6945adc seed 3 a second time with
-``--debug-router`` and kept the arc, rip-up and table lines::
+batch time, so we routed 6945adc seed 3 with ``--debug-router`` and kept the
+arc, rip-up and table lines::
 
     nextpnr-ecp5 <options of make pnr> --seed 3 --debug-router 2>&1 \
         | grep -E '^(Info|Warning|ERROR)|^ +ripup (net|wire|pip) |^ +unbind wire |^Routing arc ' \
         | gzip -1 > router_debug.log.gz
     python3 flow/router1_log.py router_debug.log.gz
 
-The placement and the order of the arcs are those of the plain run, because
-nextpnr is deterministic for one netlist and seed. The logging makes each
-batch about 5 % slower.
+A plain ``make pnr SEED=3`` beside it routed the same arcs in every batch up
+to iteration 132,000 (1432 s against 1422 s with the logging) and was then
+stopped to free its core. The logged run took 7026 s of router1, against
+the 77 minutes of the release record, and ended with the clocks of that
+record (worst cam_clock 178.7, mem_clock 184.5, merge_clock 100.1 MHz), so
+it is the release routing.
 
-The time goes into a few batches. In the first 1907 s of routing, twelve
-batches took 20 s or more and 1159 s together, and in nine of them most arcs
-belonged to pix_reset::
+The time goes into a few batches. Thirty-five batches took 20 s or more,
+5661 s of the 7026 s, and most of their arcs belonged to pix_reset::
 
-    iteration   82000    214.1 s   926 of 1000 arcs on pix_reset
-    iteration   83000    167.9 s   945 of 1000 arcs on pix_reset
-    iteration   84000    245.4 s   989 of 1000 arcs on pix_reset
-    iteration   85000    140.2 s   668 of 1000 arcs on pix_reset
+    iteration  227000    412.3 s   975 of 1000 arcs on pix_reset
+    iteration  230000    473.5 s   969 of 1000 arcs on pix_reset
+    iteration  231000    464.0 s   983 of 1000 arcs on pix_reset
+    iteration  232000    752.1 s   985 of 1000 arcs on pix_reset
 
     Slow batch time by the net with most arcs in the batch
-         963 s  pix_reset
+        5033 s  pix_reset
+         145 s  core.framer[0].link_framer.pack_count_LUT4_D_Z_LUT4_D_Z[1]
          138 s  core.control.enable_to_merge.source_side_reset
 
-Over the same 211,069 routed arcs, the nets routed most often and the nets
-whose routes ripped up other wiring were the domain resets:
+Over all 356,062 routed arcs, the nets routed most often and the nets whose
+routes ripped up other wiring were the domain resets:
 
 .. list-table::
    :header-rows: 1
@@ -56,26 +59,27 @@ whose routes ripped up other wiring were the domain resets:
      - Rip-ups caused
    * - merge_reset
      - 8277 (8047 LSR)
-     - 19,812
-     - 4176
+     - 23,296
+     - 5453
    * - pix_reset
      - 1703 (1662 LSR)
-     - 11,281
-     - 5771
+     - 20,299
+     - 11,042
    * - core.control.enable_to_merge.source_side_reset
      - 1216
-     - 7704
-     - 3510
+     - 8044
+     - 3684
    * - settings_reset
      - 1578
-     - 1783
+     - 2904
      - -
 
-The ripped-up wires were mostly LUT D inputs (10,781), hex wires (H06E 5609,
-H06W 4815) and slice LSR inputs (3972). They lie at the right edge,
-x 112 to 127 and y 56 to 71 (15,379 of 51,947), which is where the output
-framers sit beside bank 3 and where pix_reset has its 1500 framer loads, and
-along the row y 40 to 47 through the merge lanes.
+The ripped-up wires were mostly LUT D inputs (15,808), hex wires (H06E
+8205, H06W 6150) and double wires (H02E 8012, H02W 7228). A quarter of them
+(25,275 of 94,281) lie at the right edge, x 112 to 127 and y 56 to 71, where
+the output framers sit beside bank 3 and pix_reset has its 1500 framer
+loads. The next 13,934 lie in x 48 to 79 and y 40 to 47, where merge lane 0
+meets the control unit's register logic.
 
 Cause
 -----
@@ -139,8 +143,9 @@ and was not tried.
 Router1 before and after
 ------------------------
 
-Both runs are seed 1 of ``make pnr`` on a clean clone of 1f1ef5b and on
-1f1ef5b with the reset copies, run side by side.
+Both runs are seed 1 of ``make pnr``, on a clean clone of 1f1ef5b and on
+1f1ef5b with the reset copies (dca933c, whose clean-clone synthesis has the
+same MD5 sum), run side by side.
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +155,10 @@ Both runs are seed 1 of ``make pnr`` on a clean clone of 1f1ef5b and on
      - router1 time
      - Clocks, crossings and hold
    * - 1f1ef5b
-     - 71, 2961 s, after 5000 s of routing
-     - more than 5640 s, still routing with 31,346 arcs left
-     - not finished
-   * - 1f1ef5b with reset copies
+     - 96, 5052 s
+     - stopped at 7179 s with 22,564 arcs left
+     - not reached
+   * - dca933c
      - 19, 574 s
      - 2108 s
      - every clock met (merge_clock 107.2 MHz, mem_clock 171.2 MHz, worst
