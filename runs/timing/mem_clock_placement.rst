@@ -1,0 +1,173 @@
+mem_clock and far frame store placement
+=======================================
+
+The full design of a93d33e missed mem_clock on two of three seeds of the
+``pnr`` target (router1, ``--placer static``). Both misses were wire, not
+logic. In each, one part of a frame store was placed far from the rest of
+its unit, and a path that had been short in every earlier routing had to
+cross the die in one cycle.
+
+Cause
+-----
+
+Seed 2 is the kind seen on seed 1 of 9377c3d (Block RAM pin paths, section
+After, full design). The burst buffer of ``unit[0].store`` was placed at
+X80/Y46, in the middle of the die, while its controller sat at X15/Y8 beside
+bank 0. The DQ register in the fabric (``phy.pin[n].first_bit``) takes the
+command bytes from the controller and the write data from the burst buffer,
+and the placer put it at X51/Y41, between the two and far from its
+ODDRX1F. The path from the step counter through the command multiplexer to
+that register then held two long routes::
+
+    Info:   clk-to-q  0.40  0.40 Source core.unit[0].store.controller.step_TRELLIS_FF_Q_1.Q
+    Info:    routing  4.03  5.21 Net ...clock_phase_..._B[1] (16,8) -> (75,40)
+    Info:    routing  1.43  6.83 Net ...clock_phase_..._Z[13] (75,40) -> (51,41)
+    Info:      setup  0.00  7.13 Source core.unit[0].store.phy.pin[5].first_bit_TRELLIS_FF_Q.DI
+    Info: 0.94 ns logic, 6.19 ns routing
+
+184 of the 208 DP16KD are in use, so the sites next to a bank can be taken
+by other units, and the burst buffer, whose pins all come from flops, costs
+the placer little when it moves away.
+
+Seed 1 failed on a reset net. ``frame_store`` releases its memory reset
+through one kept flop, ``local_reset``, which also sets the reset bridges of
+its FIFOs on the merge side. Those sit near the camera controllers and the
+lanes, so the net spans much of the die, and its driver can sit anywhere in
+that span at no wire cost. On seed 1 it sat at (31,21), and the route to a
+controller flop of the same unit at the bottom right took 6.57 ns::
+
+    Info:   clk-to-q  0.40  0.40 Source core.unit[3].store.local_reset_TRELLIS_FF_Q.Q
+    Info:    routing  6.57  6.97 Net core.unit[3].store.local_reset (31,21) -> (113,87)
+    Info:      setup  0.29  7.25 Source core.unit[3].store.controller.latency_same_..._TRELLIS_FF_CE.LSR
+    Info: 0.68 ns logic, 6.57 ns routing
+
+Seed 3 met every clock. Its worst mem_clock path is the write assembler of
+``unit[0].store`` (5.89 ns, 1.48 ns logic in eight LUTs), within a few tiles.
+
+Fix
+---
+
+* ``hyperram_phy`` registers every controller output once more before the
+  I/O cells (``dq_held``, ``rwds_held``, ``cs_n_held``, ``ram_reset_n_held``,
+  ``ck_enable_held`` and both drive flags). A flop then feeds the DQ, RWDS,
+  CS# and RESET# output registers directly, and the DQ register no longer
+  has a reason to move towards the burst buffer.
+* ``burst_ram`` registers the write enable, both addresses and the write
+  data on their way into the DP16KD and the data on its way out. A burst
+  buffer placed away from its unit then costs two cycles of read latency and
+  no timing. The controller starts the write fetch two steps earlier
+  (``DATA_STEP - 6``), so the first word still reaches ``dq_out`` in the
+  first data step.
+* ``frame_store`` gains a second kept reset flop, ``burst_reset``, beside
+  ``local_reset``. It resets the streams, the controller, the PHY and the read
+  data register. ``local_reset`` keeps the FIFOs, the status crossings and
+  the merge-side bridges. Both are set by the same memory reset and leave it
+  on the same edge.
+
+Every HyperRAM pin now changes one mem_clk cycle later than before relative
+to the controller, and all of them by the same cycle. Training measures the
+read round trip with that cycle in it, so the trained latency is two half
+cycles longer (44 instead of 42 at 1 ns, 45 instead of 43 at 5.9 ns). No
+multicycle or false path was added.
+
+Registers without reset
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Why no reset is needed
+   * - PHY
+     - ``dq_held``, ``rwds_held``
+     - reach the pins only while the drive flags, which are reset, are set
+   * - burst buffer
+     - every pin register and the output register
+     - ``write_enable_held`` copies ``store_valid``, which is reset, on every
+       edge, and the buffer is read only from halves that a burst has written
+
+Pins
+----
+
+The unit testbench can write a trace of every CS# low period (``+trace=FILE``,
+one line per burst with its length in cycles, its CK edges and every byte
+that the hub drove on DQ and RWDS at those edges, and the cycles since the
+previous burst). ``tb/unit/memory/compare_traces.py`` compares two traces
+and fails when the burst count, a CS# length, a CK edge count or a driven
+byte differs. The before traces came from a93d33e with the tracing
+testbench, the after traces from 5a065d4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bursts
+     - Differing bursts
+     - Gaps moved, cycles
+     - Least gap, cycles
+   * - basic
+     - 321
+     - 0
+     - 13 (-1 to +2)
+     - 10 and 10
+   * - delay_step
+     - 773
+     - 0
+     - 9 (-1 to +2)
+     - 10 and 10
+   * - first_cycle
+     - 322
+     - 0
+     - 3 (+1)
+     - 10 and 10
+   * - bandwidth
+     - 513
+     - 0
+     - 11 (-1 to +2)
+     - 10 and 10
+   * - mem_reset
+     - 551
+     - 1
+     - 24 (-2 to +3)
+     - 10 and 10
+
+Every burst of the four cases without a reset is the same bit for bit. The
+gaps between bursts move by a cycle or two where the merge-side traffic
+meets the scheduler on another cycle. In mem_reset the reset is applied at
+step 60 of a burst, and because the pins lag the controller by one more
+cycle, that burst is one cycle shorter at the pins (58 against 59 cycles,
+114 against 116 CK edges). The compare fails on it, as it does on a trace
+with one write data byte edited. The training time (26.75 to 27.94 us), the
+bandwidth figures (worst read line 2682, worst write line 2332 of 3000
+cycles, CS# low for 65.6 % of the time), the longest CS# low time (966.7 ns)
+and the eye margins of the eye case are the same as before.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Tree
+     - Result
+   * - ``make lint``
+     - 6830e29
+     - pass
+   * - ``make test-memory``
+     - 5a065d4
+     - 9 cases pass, 2 fail as they must
+   * - ``make test-common``
+     - 6830e29
+     - 18 passed, 0 failed
+   * - ``python3 flow/run_top_cases.py --jobs 1 top_smoke top_mem_delay
+       top_reset_mem top_loss`` (Verilator)
+     - 6830e29
+     - 4 passed (35, 35, 37 and 35 checks)
+   * - ``make ram-pins`` on ``make synth`` of the tree
+     - 6830e29
+     - 184 block RAMs, 114 control pin groups, 0 driven through logic
+
+6830e29 is 5a065d4 with the domain reset copies of hub_core merged in. Those
+touch no memory file.
