@@ -171,3 +171,172 @@ Tests
 
 6830e29 is 5a065d4 with the domain reset copies of hub_core merged in. Those
 touch no memory file.
+
+Full design
+-----------
+
+Before is a93d33e, after is 6830e29. Each seed was run with ``make synth``
+and ``make pnr SEED=N`` (router1, ``--placer static``), the after runs with
+``BUILD=build/fix`` so that both trees could be routed side by side. Seeds
+1 to 3 of each ran together, three or four nextpnr at a time, on a machine
+shared with other runs (load average 18 to 37 on 15 cores). Before seed 4
+was started later on the same netlist and had not finished at this commit. Figures in MHz as ``flow/timing_table.py``
+printed them, a miss in bold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Before 1
+     - Before 2
+     - Before 3
+     - Before 4
+     - After 1
+     - After 2
+     - After 3
+     - After 4
+   * - mem_clock
+     - 150.0
+     - **137.85**
+     - **140.33**
+     - 169.78
+     - running
+     - 195.92
+     - 166.31
+     - 188.01
+     - 191.31
+   * - merge_clock
+     - 90.0
+     - 102.57
+     - **89.37**
+     - 100.68
+     - running
+     - 90.93
+     - 109.93
+     - **86.78**
+     - **88.35**
+   * - cam_clock, worst of four
+     - 148.5
+     - 170.91
+     - 185.49
+     - 172.03
+     - running
+     - 189.25
+     - 165.65
+     - 177.53
+     - **145.92**
+   * - pix_clock
+     - 49.5
+     - 84.70
+     - 76.02
+     - 80.84
+     - running
+     - 86.99
+     - 88.36
+     - 91.92
+     - 92.51
+   * - bit_clock
+     - 148.5
+     - 252.59
+     - 233.48
+     - 243.78
+     - running
+     - 241.02
+     - 229.15
+     - 255.75
+     - 252.40
+   * - ctrl_clock
+     - 50.0
+     - 102.23
+     - 106.55
+     - 103.34
+     - running
+     - 108.85
+     - 112.21
+     - 110.29
+     - 108.48
+   * - CK enable crossing, ns
+     - 4.50
+     - 2.07
+     - 2.19
+     - 1.92
+     - running
+     - 2.35
+     - 2.06
+     - 2.05
+     - 2.54
+
+``flow/seed_summary.py`` on the four after seeds::
+
+    seed1                    PASS     PASS       PASS
+    seed2                    PASS     PASS       PASS
+    seed3                    FAIL     PASS       FAIL
+        FAIL: merge_clock: 86.78 MHz against 90.00 MHz
+    seed4                    FAIL     PASS       FAIL
+        FAIL: cam_clock[3]: 145.92 MHz against 148.50 MHz
+        FAIL: merge_clock: 88.35 MHz against 90.00 MHz
+    2 of 4 seeds meet every clock, crossing and hold bound
+    PASS
+
+mem_clock passes on every seed with 11 to 31 % to spare, and seeds 1 and 2
+meet every clock, crossing and hold bound, which is the release criterion.
+The crossing tables pass on all eight runs, and nextpnr reported no hold
+violation on any of them. ``make ebr-paths`` flags no block RAM pin group on
+any of the four after seeds (0 of 488). The design uses 43,730 logic cells,
+44,895 flip-flops and 184 DP16KD on after seed 1 (43,553, 44,387 and 184
+before).
+
+The worst mem_clock paths after the change are controller and stream logic
+of five to seven LUTs, each within a few tiles::
+
+    seed 1: controller.powered..._TRELLIS_FF_Q.Q -> controller.taps_last..._TRELLIS_FF_Q_1.CE   5.10 ns, 1.48 ns logic
+    seed 2: controller.taps_last..._TRELLIS_FF_Q.Q -> train_sync.out..._TRELLIS_FF_DI.DI          6.01 ns, 1.65 ns logic
+    seed 3: controller.burst_done..._TRELLIS_FF_Q.Q -> streams.port_held_TRELLIS_FF_Q_10.M        5.32 ns, 1.29 ns logic
+    seed 4: controller.write_pending..._TRELLIS_FF_DI.Q -> controller.taps_last..._TRELLIS_FF_CE  5.23 ns, 1.48 ns logic
+
+The burst buffers still land up to 30 columns from their controllers
+(seed 2 puts ``unit[1]`` at X19/Y22 with its controller at X50/Y3, seed 4
+swaps the buffers of units 1 and 2), which the registers now absorb.
+The second reset copy did not settle beside its controller. The copies of
+the four units gather at a few spots a little inside the top edge and at
+the lower right (on seed 1 ``unit[0].store.burst_reset`` sits at X45/Y18
+with its controller at X6/Y4), and the worst mem_clock path of each after
+seed is no reset path. The split keeps the memory-side
+loads off the net that spans the merge-side bridges, but it does not keep
+a copy from being placed far from its loads.
+
+The misses that remain are outside the frame store:
+
+* merge_clock on seeds 3 and 4 (and on before seed 2) is the lane window,
+  from the control unit's quasi-static ``merge_timing`` through eight to ten
+  LUTs into the synchronous clear of ``steps_done``, 11.3 to 11.5 ns with
+  about 9 ns of routing::
+
+      Info:   clk-to-q  0.40  0.40 Source core.control.merge_timing_TRELLIS_FF_Q_4.Q
+      Info:    routing  4.93  5.32 Net core.merge_timing[41] (100,18) -> (54,73)
+      Info:      setup  0.29 11.52 Source core.merge[1].lane_unit.window.steps_done[1]_TRELLIS_FF_Q_9.LSR
+      Info: 2.12 ns logic, 9.40 ns routing
+
+* merge_clock on seed 1 passes by 1 % on a loop from the receiver token
+  buffer of ``unit[2]`` through the camera controller and back (11.00 ns,
+  8.98 ns routing).
+* cam_clock[3] on seed 4 is the receiver's eye trainer, from the sample
+  register at (3,55) to the trainer at (29,87), 6.85 ns with 5.38 ns of
+  routing.
+
+Not checked
+-----------
+
+* The after tree also holds the domain reset copies of hub_core (merge and
+  pix), so the before and after columns differ by both changes. The
+  frame store change alone was not placed and routed.
+* Every seed is a different placement of a different netlist, and the seeds
+  spread by 10 to 20 % on every clock. The figures show that the two failing
+  paths are gone, not by how much the change raises mem_clock.
+* The pin stage was checked against the HyperRAM models of both testbenches
+  and the pin trace, with ideal pin timing. No hardware was run.
+* The CK enable crossing stays a half-cycle path from the pin stage and was
+  not changed. Its hold margin is argued in the timing note, as before.
+* ``make ci``, the planted-fault runner and the top-level cases other than the
+  four named under Tests were not run on this tree.
