@@ -1063,9 +1063,11 @@ We decided against region constraints. Every path that failed a release run
 was a logic-depth or fan-out cause that an RTL register removed, and the
 placer already keeps each unit beside its bank. nextpnr-ecp5 takes regions
 only through its Python interface, not through the LPF, so a constraint
-would live outside the committed constraints file. The decision would be
-revisited if a later tree missed merge_clock or mem_clock on the release
-seeds again.
+would live outside the committed constraints file. a93d33e missed
+mem_clock on two of three seeds because a frame store's burst buffer and
+its reset flop were placed far from the rest of the unit. The frame store
+registers above removed both misses on four seeds without regions (run
+record mem_clock and far frame store placement), so the decision stands.
 
 Clock crossings
 ---------------

@@ -95,8 +95,14 @@ one line per burst with its length in cycles, its CK edges and every byte
 that the hub drove on DQ and RWDS at those edges, and the cycles since the
 previous burst). ``tb/unit/memory/compare_traces.py`` compares two traces
 and fails when the burst count, a CS# length, a CK edge count or a driven
-byte differs. The before traces came from a93d33e with the tracing
-testbench, the after traces from 5a065d4.
+byte differs. Each trace was written by the testbench binary with
+``+case=tests/cases/memory/CASE.txt +trace=FILE``. The before binary was
+built with the Verilator command of ``tb/unit/memory/Makefile`` from the
+``rtl``, ``sim`` and ``tests`` folders of a93d33e (``git archive``) and the
+testbench and model of 498d15c, the after binary by ``make test-memory`` at
+5a065d4. The traces were compared with::
+
+    python3 tb/unit/memory/compare_traces.py BEFORE/trace_CASE.txt AFTER/trace_CASE.txt
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare two HyperRAM pin traces of the frame store testbench."""
+
 import argparse
 import re
 import sys
@@ -10,13 +10,16 @@ LINE = re.compile(r"^gap (\d+) cs_low (\d+) edges (\d+) :(.*)$")
 
 def read_trace(path):
     bursts = []
-    with open(path) as file:
-        for number, text in enumerate(file, 1):
-            match = LINE.match(text.rstrip("\n"))
-            if not match:
-                raise SystemExit(f"FAIL {path}:{number} is not a trace line")
-            gap, cs_low, edges, pins = match.groups()
-            bursts.append((int(gap), int(cs_low), int(edges), pins.strip()))
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL {path} cannot be read: {error.strerror}")
+    for number, text in enumerate(lines, 1):
+        match = LINE.match(text)
+        if not match:
+            raise SystemExit(f"FAIL {path}:{number} is not a trace line")
+        gap, cs_low, edges, pins = match.groups()
+        bursts.append((int(gap), int(cs_low), int(edges), pins.strip()))
     if not bursts:
         raise SystemExit(f"FAIL {path} holds no burst")
     return bursts
