@@ -328,9 +328,11 @@ domain in reset.
      - ``mem_reset_sync`` (top)
      - mem_clock
      - ``system_down``, RESET_CONTROL [4]
-     - ``store_reset_sync`` per camera (hub_core), then the kept
-       ``local_reset`` flop in ``frame_store``, so a frame store leaves
-       reset seven mem_clock edges after the source clears
+     - ``store_reset_sync`` per camera (hub_core), then two kept flops in
+       ``frame_store`` side by side, ``local_reset`` for the FIFOs and
+       crossings and ``burst_reset`` for the streams, controller and PHY,
+       so a frame store leaves reset seven mem_clock edges after the source
+       clears
    * - merge
      - ``merge_reset_sync`` (top)
      - merge_clock
@@ -1047,13 +1049,25 @@ routed path into every pin group and out of every block RAM of a release
 seed. Block RAM outputs may still feed logic (the lane tables and the
 framer's line buffer).
 
+The frame stores go one step further, because 184 of the 208 DP16KD are in
+use and the placer can put a burst buffer far from its unit when the sites
+beside the bank are taken. Every input of the burst buffer and its output
+pass a flop of their own in ``burst_ram``, so its read takes four cycles
+from the fetch. Every controller output passes one more flop in
+``hyperram_phy`` before its I/O register, so a flop drives the DQ, RWDS,
+CS# and RESET# registers directly and the DQ register can no longer be
+pulled between the burst buffer and the pin. All HyperRAM pins move by the same mem_clk cycle, and
+training measures the read round trip with it.
+
 We decided against region constraints. Every path that failed a release run
 was a logic-depth or fan-out cause that an RTL register removed, and the
 placer already keeps each unit beside its bank. nextpnr-ecp5 takes regions
 only through its Python interface, not through the LPF, so a constraint
-would live outside the committed constraints file. The decision would be
-revisited if a later tree missed merge_clock or mem_clock on the release
-seeds again.
+would live outside the committed constraints file. a93d33e missed
+mem_clock on two of three seeds because a frame store's burst buffer and
+its reset flop were placed far from the rest of the unit. The frame store
+registers above removed both misses on four seeds without regions (run
+record mem_clock and far frame store placement), so the decision stands.
 
 Clock crossings
 ---------------
