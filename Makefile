@@ -120,6 +120,9 @@ clean:
 # and it routes with router2, which together take about a quarter of the
 # release setting's time. Timing is judged by the release runs, so a missed
 # clock is only listed here, and any other nextpnr error fails.
+# router2 runs with its alternative weights, because with the default ones
+# the overuse of some netlists falls for about 30 iterations and then grows
+# without end (see the CI time record).
 CI_PNR := $(BUILD)/pnr/ci
 
 ci:
@@ -127,8 +130,8 @@ ci:
 
 pnr-ci: $(BUILD)/synth/gangtok_hdr.json
 	mkdir -p $(CI_PNR)
-	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --no-tmdriv --router router2 --seed $(SEED) \
-	    --textcfg $(CI_PNR)/gangtok_hdr.config --write $(CI_PNR)/routed.json --sdf $(CI_PNR)/routed.sdf \
+	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --no-tmdriv --router router2 \
+	    --router2-alt-weights --seed $(SEED) --textcfg $(CI_PNR)/gangtok_hdr.config --write $(CI_PNR)/routed.json --sdf $(CI_PNR)/routed.sdf \
 	    --report $(CI_PNR)/report.json -l $(CI_PNR)/nextpnr.log -q || status=$$?; \
 	python3 flow/pnr_status.py --log $(CI_PNR)/nextpnr.log --exit-code $$status --config $(CI_PNR)/gangtok_hdr.config
 	python3 flow/timing_table.py --misses-listed --log $(CI_PNR)/nextpnr.log --report $(CI_PNR)/report.json | tee $(CI_PNR)/timing.txt

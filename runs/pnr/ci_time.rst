@@ -135,8 +135,60 @@ bf87a93 netlist. It was stopped after 825 s, when router1 had routed 11,000
 of 193,816 arcs in 296 s and was 240 s into a batch that had not ended, so
 it is no setting for CI.
 
-The CI setting stays as it is. It routes the release 1.0 netlist and the
-1.1 netlist with the reset copies, each in under 15 minutes of place and
-route under this load. Its convergence still depends on the placement of
-one seed, so a later netlist can diverge again. CI then fails on its step
-time-out (5400 s), which is slow but never a pass.
+Seed 2 of dca933c with the same settings diverged as well: the overuse
+fell to 446 at iteration 21 and grew to 1148 at iteration 41, when it was
+stopped after 1154 s. The reset copies therefore do not make the default
+weights safe.
+
+Alternative router2 weights
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every diverging run the overuse fell for 20 to 40 iterations and then
+grew, while router2's weight on present congestion doubles every iteration
+(in the router2 source it starts at 0.5 and stops at 1e9, which it reaches
+at iteration 31). Late in the run the present
+cost then outweighs the history cost that should settle the contested
+wires. ``--router2-alt-weights`` keeps the present weight fixed and lets the
+history cost do the work, so we ran the same command with that one option
+added, on the same four placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, seed
+     - Default weights
+     - Alternative weights
+     - Wall time with the alternative weights, s
+   * - 6945adc, 1
+     - routed at iteration 37
+     - routed at iteration 139, router2 220 s
+     - 704
+   * - bf87a93, 1
+     - diverged
+     - routed at iteration 398, router2 461 s
+     - 950
+   * - dca933c, 1
+     - routed at iteration 61
+     - routed at iteration 172, router2 286 s
+     - 826
+   * - dca933c, 2
+     - diverged
+     - routed at iteration 518, router2 1268 s
+     - 1820
+
+With the alternative weights the overuse fell in every run without turning
+back, and ``flow/pnr_status.py`` passed on all four with only missed clocks
+listed. The three seed 1 runs took 704 to 950 s of place and route beside
+four other jobs, against 820 to 867 s with the default weights.
+
+Decision
+~~~~~~~~
+
+``make pnr-ci`` now routes with ``--router2-alt-weights``. It routes the
+release 1.0 netlist, the 1.1 netlist of the cut-row fix and the 1.1 netlist
+with the reset copies on seed 1, where the default weights diverged on the
+netlist of the cut-row fix. Seed 2
+of dca933c shows that a placement can still need 1268 s of router2, which
+would bring CI to about 30 minutes. CI fails on its step time-out (5400 s)
+if router2 never ends, which is slow but never a pass. Not run: the changed
+target itself through ``flow/run_ci.py``, and the integrated 1.1 commit.

@@ -163,3 +163,45 @@ same MD5 sum), run side by side.
      - 2108 s
      - every clock met (merge_clock 107.2 MHz, mem_clock 171.2 MHz, worst
        cam_clock 158.2 MHz), crossings and hold PASS, CK enable 1.90 ns
+
+Seeds 2 and 3 of dca933c (seed 3 on a clean clone) ran beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dca933c
+     - Batches of 20 s or more
+     - router1 time
+     - Clocks, crossings and hold
+   * - seed 2
+     - none
+     - 696 s
+     - every clock met (merge_clock 100.1 MHz, mem_clock 172.1 MHz, worst
+       cam_clock 195.7 MHz), crossings and hold PASS
+   * - seed 3
+     - none
+     - 1241 s
+     - **merge_clock 81.2 MHz** (FAIL), the other clocks met, crossings and
+       hold PASS
+
+Seed 3 misses merge_clock on a path that starts at the lane's reset copy.
+merge_lane uses its reset in logic as well as on LSR (81 LUT loads of
+lane_reset), and the placer put the copy far from those loads::
+
+    Info:   clk-to-q  0.40  0.40 Source core.merge[0].lane_copy.reset_out_TRELLIS_FF_Q.Q
+    Info:    routing  4.01  4.41 Net core.merge[0].lane_reset (76,85) -> (48,30)
+    ...
+    Info:      setup  0.00  12.31 Source core.merge[0].lane_unit.vote_threshold_TRELLIS_FF_Q_5.CE
+    Info: 1.84 ns logic, 10.48 ns routing
+
+The release criterion (seed 1 and one other) is met by seeds 1 and 2, but
+this path is a new weakness of the copies. A copy for the lane's logic loads
+kept beside them, or a lane that does not use its reset in logic, would
+take it away. Neither was tried. Seed 4 of dca933c and seeds 2 to 4 of
+1f1ef5b were not run for this record.
+
+The copies release every merge and pix unit one edge later, so we ran the
+18 short top-level cases on dca933c (``python3 flow/run_top_cases.py --jobs
+1``, 3272 s): 18 passed, 0 failed, top_reset_merge and top_reset_pix
+included. ``make lint`` gives no warning. The four-state run, coverage and
+the netlist smoke test were not run on it.
