@@ -190,5 +190,10 @@ with the reset copies on seed 1, where the default weights diverged on the
 netlist of the cut-row fix. Seed 2
 of dca933c shows that a placement can still need 1268 s of router2, which
 would bring CI to about 30 minutes. CI fails on its step time-out (5400 s)
-if router2 never ends, which is slow but never a pass. Not run: the changed
-target itself through ``flow/run_ci.py``, and the integrated 1.1 commit.
+if router2 never ends, which is slow but never a pass.
+
+``make pnr-ci`` of f904e16 on a clone, with the synthesized netlist of
+dca933c (the RTL is the same), routed at iteration 172 in 712 s, listed six
+missed clocks and passed ``flow/pnr_status.py``; ``make pack-ci`` and
+``make crossings-ci`` passed on its routing. Not run: the whole of
+``flow/run_ci.py`` with the new setting, and the integrated 1.1 commit.
