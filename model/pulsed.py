@@ -17,8 +17,7 @@ SEED_SETS = ("tuning", "reporting")
 LIGHT_KEYS = {"shape", "center", "size", "velocity", "radiance", "pulse"}
 
 
-class CaseError(ValueError):
-    pass
+CaseError = scenes.CaseError
 
 
 @dataclass
@@ -137,23 +136,11 @@ class Burst:
 # CASE FILES
 
 def load_case(path):
-    path = Path(path)
-    if not path.is_file():
-        raise CaseError(f"{path}: case file is missing")
-    try:
-        case = json.loads(path.read_text())
-    except json.JSONDecodeError as error:
-        raise CaseError(f"{path}: not valid JSON ({error})") from error
-    check_case(case, str(path))
-    return case
+    return scenes.read_case_file(path, check_case)
 
 
 def check_case(case, where="case"):
-    if not isinstance(case, dict) or not case:
-        raise CaseError(f"{where}: empty or not an object")
-    unknown = set(case) - CASE_KEYS
-    if unknown:
-        raise CaseError(f"{where}: unknown keys {sorted(unknown)}")
+    scenes.check_keys(case, CASE_KEYS, where)
     for key in ("name", "seeds", "exposures_us", "frames", "background"):
         if key not in case:
             raise CaseError(f"{where}: {key} is missing")

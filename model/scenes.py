@@ -30,6 +30,10 @@ class Burst:
 # CASE FILES
 
 def load_case(path):
+    return read_case_file(path, check_case)
+
+
+def read_case_file(path, check):
     path = Path(path)
     if not path.is_file():
         raise CaseError(f"{path}: case file is missing")
@@ -37,16 +41,20 @@ def load_case(path):
         case = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         raise CaseError(f"{path}: not valid JSON ({error})") from error
-    check_case(case, str(path))
+    check(case, str(path))
     return case
 
 
-def check_case(case, where="case"):
+def check_keys(case, known, where):
     if not isinstance(case, dict) or not case:
         raise CaseError(f"{where}: empty or not an object")
-    unknown = set(case) - CASE_KEYS
+    unknown = set(case) - known
     if unknown:
         raise CaseError(f"{where}: unknown keys {sorted(unknown)}")
+
+
+def check_case(case, where="case"):
+    check_keys(case, CASE_KEYS, where)
     for key in ("name", "seed", "exposures_us", "background"):
         if key not in case:
             raise CaseError(f"{where}: {key} is missing")
