@@ -183,10 +183,11 @@ Full design
 
 Before is a93d33e, after is 6830e29. Each seed was run with ``make synth``
 and ``make pnr SEED=N`` (router1, ``--placer static``), the after runs with
-``BUILD=build/fix`` so that both trees could be routed side by side. Seeds
-1 to 3 of each ran together, three or four nextpnr at a time, on a machine
-shared with other runs (load average 18 to 37 on 15 cores). Before seed 4
-was started later on the same netlist and had not finished at this commit. Figures in MHz as ``flow/timing_table.py``
+``BUILD=build/fix`` so that both trees could be routed side by side. Before
+seeds 1 to 3 ran together, then after seeds 1 to 4, and before seed 4 last
+on the same netlist (``make -o build/synth/gangtok_hdr.json pnr SEED=4``),
+on a machine shared with other runs (load average 18 to 37 on 15 cores).
+Each seed took 28 to 47 minutes of wall time. Figures in MHz as ``flow/timing_table.py``
 printed them, a miss in bold.
 
 .. list-table::
@@ -207,7 +208,7 @@ printed them, a miss in bold.
      - **137.85**
      - **140.33**
      - 169.78
-     - running
+     - 185.36
      - 195.92
      - 166.31
      - 188.01
@@ -217,7 +218,7 @@ printed them, a miss in bold.
      - 102.57
      - **89.37**
      - 100.68
-     - running
+     - 99.14
      - 90.93
      - 109.93
      - **86.78**
@@ -227,7 +228,7 @@ printed them, a miss in bold.
      - 170.91
      - 185.49
      - 172.03
-     - running
+     - 174.64
      - 189.25
      - 165.65
      - 177.53
@@ -237,7 +238,7 @@ printed them, a miss in bold.
      - 84.70
      - 76.02
      - 80.84
-     - running
+     - 85.22
      - 86.99
      - 88.36
      - 91.92
@@ -247,7 +248,7 @@ printed them, a miss in bold.
      - 252.59
      - 233.48
      - 243.78
-     - running
+     - 261.44
      - 241.02
      - 229.15
      - 255.75
@@ -257,7 +258,7 @@ printed them, a miss in bold.
      - 102.23
      - 106.55
      - 103.34
-     - running
+     - 107.60
      - 108.85
      - 112.21
      - 110.29
@@ -267,7 +268,7 @@ printed them, a miss in bold.
      - 2.07
      - 2.19
      - 1.92
-     - running
+     - 2.19
      - 2.35
      - 2.06
      - 2.05
@@ -285,8 +286,12 @@ printed them, a miss in bold.
     2 of 4 seeds meet every clock, crossing and hold bound
     PASS
 
-mem_clock passes on every seed with 11 to 31 % to spare, and seeds 1 and 2
-meet every clock, crossing and hold bound, which is the release criterion.
+mem_clock passes on every seed with 11 to 31 % to spare, where it missed
+on seeds 1 and 2 before. Seeds 1 and 2 meet every clock, crossing and hold
+bound, which is the release criterion. Before, seeds 3 and 4 met every
+bound and seed 1 did not, so the criterion was missed. Two of four seeds
+pass on both trees, because the merge_clock misses below move between
+seeds.
 The crossing tables pass on all eight runs, and nextpnr reported no hold
 violation on any of them. ``make ebr-paths`` flags no block RAM pin group on
 any of the four after seeds (0 of 488). The design uses 43,730 logic cells,
@@ -314,10 +319,11 @@ a copy from being placed far from its loads.
 
 The misses that remain are outside the frame store:
 
-* merge_clock on seeds 3 and 4 (and on before seed 2) is the lane window,
-  from the control unit's quasi-static ``merge_timing`` through eight to ten
-  LUTs into the synchronous clear of ``steps_done``, 11.3 to 11.5 ns with
-  about 9 ns of routing::
+* merge_clock on seeds 3 and 4 (and on before seed 2, and the worst
+  merge_clock path of before seed 4 at 10.09 ns) is the lane window, from
+  the control unit's quasi-static ``merge_timing`` through eight to ten
+  LUTs into the synchronous clear of ``steps_done``, 11.2 to 11.5 ns with
+  about 9 ns of routing on the failing seeds::
 
       Info:   clk-to-q  0.40  0.40 Source core.control.merge_timing_TRELLIS_FF_Q_4.Q
       Info:    routing  4.93  5.32 Net core.merge_timing[41] (100,18) -> (54,73)
@@ -330,6 +336,46 @@ The misses that remain are outside the frame store:
 * cam_clock[3] on seed 4 is the receiver's eye trainer, from the sample
   register at (3,55) to the trainer at (29,87), 6.85 ns with 5.38 ns of
   routing.
+
+Out of context
+--------------
+
+``make -C tb/unit/memory timing SEED=N`` on 6830e29, seeds 1 and 2 side by
+side (the memory side at 200 MHz, and the whole frame store with its 13
+HyperRAM pins placed, mem_clock at 200 MHz and merge_clock at 120 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock
+     - Target MHz
+     - Seed 1
+     - Seed 2
+   * - memory side
+     - mem_clk
+     - 200
+     - 211.4
+     - 210.1
+   * - frame store with pins
+     - mem_clk
+     - 200
+     - **189.9**
+     - 200.4
+   * - frame store with pins
+     - merge_clk
+     - 120
+     - 191.9
+     - 171.7
+
+The pinned unit misses its 200 MHz on seed 1, as it did at 0995aaf (187.5
+and 188.5 MHz on seeds 1 and 2 in the record mem_clock at 150 MHz and
+HyperRAM read capture margin). Its worst path is the read port
+unpacker of the streams, as before::
+
+    Info:   clk-to-q  0.40  0.40 Source streams.pending_..._TRELLIS_FF_Q.Q
+    Info:      setup  0.00  5.27 Source streams.port_held_TRELLIS_FF_Q_13.M
+    Info: 1.29 ns logic, 3.97 ns routing
 
 Not checked
 -----------
