@@ -325,10 +325,12 @@ run does not exist yet.
    * - R4-6
      - CI's router2 diverged on the netlist of a one-line change.
      - major
-     - The reset copies of R4-5. The CI setting is unchanged.
+     - router2 keeps its present-congestion weight fixed
+       (``--router2-alt-weights``) in make pnr-ci, beside the reset copies
+       of R4-5.
      - make pnr-ci on the release 1.0 netlist, the cut-row netlist and the
-       cut-row netlist with the copies (runs/pnr). The cut-row netlist
-       without the copies still diverges (listed)
+       cut-row netlist with the copies, seed 1, default and alternative
+       weights (runs/pnr)
    * - R4-7
      - MISO was driven while CS# was high, so the hub could not share the
        line with another slave.
@@ -378,6 +380,20 @@ run does not exist yet.
        sticky status bit.
      - flash_protect_tb (every opcode and first address byte), top_flash,
        top_flash_update, planted fault M17
+   * - R4-14
+     - With the block RAM pins fixed, mem_clock still missed at 133.96 to
+       140.33 MHz on seeds 1 and 2 of the 1.1 tree: a frame store's burst
+       buffer placed 30 columns from its controller pulled the DQ register
+       away from its pin, and a frame store reset flop sat 6.57 ns from a
+       controller flop.
+     - major
+     - Every HyperRAM controller output passes one more flop before its I/O
+       register, the burst buffer has a flop on each side, and the streams,
+       controller and PHY leave reset from a flop of their own. Training
+       finds the extra cycle.
+     - four seeds of make pnr before and after (runs/timing), memory unit
+       cases with the pin trace compared burst by burst
+       (tb/unit/memory/compare_traces.py, fails on an edited trace)
    * - FU-1
      - A lamp 40 pixels wide moving 4 pixels per frame at ratio 4 gives 128
        bright and no dark pixels in the tile of its leading edge, because

@@ -5,7 +5,16 @@ in CABGA554. Four 1280x960 sensors cycle long, middle and short exposures at
 30 frames per second. Each camera's two previous exposures are held in its
 own HyperRAM, every new frame is merged with them as it arrives, tone-mapped,
 and sent on four frame-aligned LVDS output links. A host MCU configures the
-hub over SPI. HUB_VERSION 0x0100 identifies release 1.0.
+hub over SPI. HUB_VERSION 0x0100 identifies release 1.0 and 0x0101 the
+shipping image 1.1, which main holds as a candidate that is not yet
+released. The LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is
+specified and in the bit-exact model. Its RTL is not on main yet.
+
+The flash holds both images. The shipping image sits at address 0 and names
+the update slot at 4 MiB (0x400000) as its multiboot address, so a pulse on
+the reload pin loads the update, and a failed update falls back to the
+shipping image. The flash bridge refuses every program or erase below the
+update slot, so the host cannot overwrite the fallback.
 
 The design is described in `doc/specification.rst`, the pins and registers
 in `doc/interface.rst`, the clock and reset plan, floorplan, clock crossings
@@ -27,14 +36,17 @@ a line `N passed, N failed`:
 - Verilator lint of the whole design and the pin plan check against the
   Trellis database,
 - the unit testbenches of every RTL unit (`tb/unit/*`),
-- the top-level testbench on 18 short-frame cases, one of them a listed miss (`flow/run_top_cases.py`),
+- the chip-top pin testbench (MISO release, hub reset filter),
+- the top-level testbench on 25 short-frame cases (`flow/run_top_cases.py`),
 - the planted faults of `flow/mutants.tsv`, each of which its check must catch,
 - the self-test of the crossing and hold check on small planted designs,
   and of the flash image check on small bitstreams of one of them
   (`make test-flow`),
-- synthesis of the whole design, place and route of seed 1 (router2 without
+- synthesis of the whole design, place and route of seed 1 (router2 with its alternative weights and without
   timing-driven placement, so its clock figures are for information only),
-  the crossing and hold check on that routing, and packing with `ecppack`.
+  the crossing and hold check on that routing, packing with `ecppack`, and
+  the check that no block RAM control pin of the netlist passes through
+  logic (`make ram-pins`).
 
 Release runs are outside CI. `make signoff` runs all of them from committed
 files:
@@ -55,12 +67,16 @@ files:
 - `make coverage` measures the RTL line coverage of the short cases that are not listed misses and
   fails below 90 %.
 - `make full` runs the full-size cases (top_full, full_tolerance,
-  full_stops, full_restart) side by side in Verilator and writes the rate,
+  full_stops, full_restart, full_cut_row0) side by side in Verilator and writes the rate,
   memory, lag and alignment table (`flow/full_report.py`). A simulated
   millisecond takes about 0.9 minutes, so full_stops needs about three and a
   half hours.
 - `make accuracy` runs the accuracy and ghost checkers on every burst at
   1280x960.
+- `make accuracy-update` runs the flicker rule's keep, ghost and static-code
+  checks on the pulsed-light bursts (reporting seeds) and tables every
+  shipping burst with the rule on beside the shipping figure (about 23
+  minutes at three jobs).
 
 The build folder `build/` can be a link to a cache folder; every stage
 rebuilds from committed files.
@@ -80,6 +96,45 @@ rebuilds from committed files.
 | `runs/` | records of the runs that decided something |
 
 ## Status
+
+### Shipping image 1.1 (candidate on main)
+
+The RTL, constraints and flow settings of the 1.1 candidate are those of
+542ba6e. It is not released: the release runs from a clean checkout
+(`make signoff`, four seeds, full-size cases with full_cut_row0, coverage,
+netlist smoke, four-state run, pack, accuracy) are not yet made. The
+figures so far:
+
+| Item | Target | Result | Run |
+|---|---|---|---|
+| Cut row 0 rejoins within three frames of the first complete frame | every loss | met at short size: top_cut_row0 passes and its camera is live again at the second frame after its first complete frame (084ac8c, the rejoin row of `flow/full_report.py` on its log); the framer's abandon run passes. **Not yet run at full size** (full_cut_row0) | CI on a clean clone of d0a6bc4 |
+| Host interface limits (MISO released with CS# high, SPI restart after a control reset, disable to LOST and rejoin, exposure check of good headers, register clamps, geometry taken at an output start, hub reset filter) | specified and tested | six new short cases and four unit benches pass, each seen to fail on the release 1.0 RTL or a planted fault (`runs/cases/host_limits.md`) | CI on a clean clone of d0a6bc4 |
+| Flash bridge protects the shipping image | no program or erase below the update slot | met: flash_protect (4610 checks over every opcode and first address byte), top_flash and top_flash_update (a refused erase and program leave the flash model unchanged and set FLASH_CONTROL [1]; the update procedure runs to the reload pulse with four cameras running) | CI on a clean clone of d0a6bc4, `runs/cases/flash_protection.rst` |
+| Top-level testbench, short frames | every case passes | 25 of 25 | CI on a clean clone of d0a6bc4 |
+| Block RAM control pins | from flops | met: no DP16KD clock enable, address or write enable passes a logic cell in the netlist (`make ram-pins`), and no pin group is flagged on four routed seeds (`make ebr-paths`) | 6830e29 seeds 1 to 4, `runs/timing/block_ram_paths.rst`, `runs/timing/mem_clock_placement.rst` |
+| Out-of-context receiver core and frame store with its pins | 200 MHz on three seeds | **partly met**: receiver 226.2, 207.3, 215.2 MHz (a4e64c0); frame store 206.4, 213.5, 203.4 MHz at a4e64c0, **189.9, 200.4, 198.2 MHz at 542ba6e** after the pin stage of the full-design fix (seeds 1 and 3 miss) | `runs/timing/out_of_context.rst` |
+| router1 time | near the other seeds | the domain resets were the cause (963 of 1159 s of slow batches on pix_reset); with a reset copy per unit, seed 1 of the cut-row tree routes in 2108 s against more than 5640 s unfinished | dca933c, `runs/pnr/router1_reset_nets.rst` |
+| CI place and route routes the 1.0, bf87a93 and 1.1 netlists | all three | met with `--router2-alt-weights` (seed 1): 704, 950 and 826 s; the default weights diverged on the bf87a93 netlist | f904e16 on the netlists of 6945adc, bf87a93 and dca933c, `runs/pnr/ci_time.rst` |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1 and 2: seed 1 mem_clock 195.9 MHz (150), merge_clock 90.9 (90), worst cam_clock 189.3 (148.5), pix 87.0, bit 241.0, ctrl 108.9. **Seed 3 misses merge_clock (86.8) and seed 4 merge_clock (88.4) and cam_clock[3] (145.9)**; crossings and hold pass on all four | 6830e29 in a working tree (same RTL as 542ba6e), `make pnr SEED=1..4`, `runs/timing/mem_clock_placement.rst` |
+| CI | about 20 minutes | 20 of 20 steps pass in 27.2 minutes, beside other runs at a load average of 10 to 30 on 15 cores (synthesis 12 minutes, router2 converged at iteration 148, place and route 14 minutes) | clean clone of d0a6bc4, `bash .ci/run` with an empty HOME |
+
+### Field update 2.0 (model only)
+
+The flicker rule, its registers and the keep and ghost bars are in the
+specification and the bit-exact model, with the register defaults chosen on
+the tuning seeds of the pulsed-light bursts (`runs/flicker`). The update's
+RTL, its closure and its release are not on main.
+
+| Item | Target | Result | Run |
+|---|---|---|---|
+| Light pixels kept, stationary pulsed lights, every merge after the delay | 99 % | **missed** on 14 of 20 bursts, worst 93.48 %; 100 % on every single-light burst | 513d577, `make accuracy-update`, reporting seeds |
+| Ghost pixels in moving regions, new bursts included | at most 0.5 % | met without moving pulsed lights (worst 0.377 %); **missed** with moving pulsed lights (3.6 to 17.3 %) | as above |
+| Unlit background fails the keep bar | every burst | met, by at least 0.34 stops | as above |
+| Static pixel next to a pulsed light keeps its code | every frame | met on 30 of 34 bursts, **missed** on the four pulsed_drift bursts | d6a4217, as above |
+| Shipping accuracy and ghost figures with the rule on | tabled | identical to the shipping image at the defaults (no flicker tile on the shipping bursts) | 513d577, `runs/flicker/shipping_table.txt` |
+| Rule off gives the shipping output | bit for bit | met on every shipping and pulsed burst at 320x240 and on the hub records | model tests, CI on a clean clone of d0a6bc4 |
+
+### Release 1.0
 
 Release 1.0 is 6945adc. Its RTL, constraints and flow settings are those of
 8b4f353 (the same synthesized netlist and the same routing on all four
@@ -114,7 +169,7 @@ means a fresh clone with an empty HOME.
 ## Known issues
 
 Each entry gives the reason. Listed misses stay in the tests as strict
-expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
+expected failures or in `tb/top/listed_misses.txt`, which is empty.
 
 1. **Accuracy bar, reading (a), missed in every lit burst.** A Gaussian
    estimate lies within 2 sigma for 95.45 % of pixels and 99 % needs 2.576
@@ -128,16 +183,23 @@ expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
 2. **Reading (b) misses on motion_clipped** (97.59 %): half of that frame has
    only the short exposure unsaturated, where any reading allows exactly 2
    sigma. Reading (b) is printed for information only.
-3. **Timing margins move with placement.** On release 1.0 merge_clock has
+3. **Timing margins move with placement.** On release 1.0 merge_clock had
    93.0 MHz on seed 2 and 94.5 MHz on seed 4 against 90, and cam_clock[3]
-   153.3 MHz on seed 2 against 148.5. The tree before (5039ad7) missed seed 1
-   on mem_clock (143.0) and merge_clock (89.8) and seed 4 on merge_clock
-   (84.9) by the paths fixed in 8b4f353. A one-line change in the output
-   framer (bf87a93) moved the placement enough for seed 4 to miss mem_clock
-   at 138.5 MHz on a frame store write FIFO, whose read side sends its
-   block RAM clock enable across the die from three LUTs of logic; the fix
-   at the cause (a registered clock enable) is not made. Seed 3 takes 77
-   minutes in router1 against about 20 for the others.
+   153.3 MHz on seed 2 against 148.5. A one-line change in the output framer
+   (bf87a93) moved the placement enough for seed 4 to miss mem_clock at
+   138.5 MHz on a write FIFO whose block RAM clock enable came through three
+   LUTs. The shipping image 1.1 removes the causes that the routed paths
+   showed (block RAM pins through logic, the single domain reset nets, far
+   frame store block RAMs and reset flops, `runs/timing`, `runs/pnr`).
+   On the 1.1 candidate (6830e29, the RTL of 542ba6e) seeds 1 and 2 meet
+   every clock. Seed 3 misses merge_clock at 86.8 MHz and seed 4 at 88.4 MHz
+   on a path from the control unit's quasi-static geometry registers through
+   eight to ten LUTs into the lane window (about 9 ns of routing), seed 1
+   passes merge_clock by 1 % on a loop through unit 2's receiver token
+   buffer and camera controller, and seed 4 misses cam_clock[3] at
+   145.9 MHz between the receiver's sample register and its eye trainer
+   (5.4 ns of routing). The release runs of 1.1 from a clean checkout are
+   not yet made.
 4. **Hold is bounded by our own check.** nextpnr 0.11.1 prints hold only for
    failing paths, relates no two PLL outputs, and gets the sign of
    derived-clock offsets wrong (shown on the planted designs of
@@ -145,11 +207,16 @@ expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
    endpoint from the routed delay file in a fast and a slow corner with clock
    insertion, but takes all minimum or all maximum delays with no derate for
    variation across the die, and trusts nextpnr's fixed I/O logic figures.
-5. **Out-of-context targets a third above the clock.** The receiver core
-   reaches 197.7, 204.5 and 213.2 MHz (seeds 1 to 3, 327ab63) against 200,
-   seed 1 limited by the eye trainer. The frame store with its pins reaches
-   184.5 to 188.5 MHz against 200 (0995aaf), limited by `async_fifo` and the
-   write assembler; its memory side alone reaches 211.5 to 227.2 MHz.
+5. **Out-of-context margins.** The receiver core reaches 226.2, 207.3 and
+   215.2 MHz and the frame store with its pins 206.4, 213.5 and 203.4 MHz
+   against 200 on seeds 1 to 3 (a4e64c0, `runs/timing/out_of_context.rst`).
+   The frame store has since gained a flop stage in front of its I/O
+   registers and its burst buffer, and a reset flop of its own, which
+   brought the full-design seeds to 166 to 196 MHz on mem_clock but the
+   frame store alone to 189.9, 200.4 and 198.2 MHz (542ba6e,
+   `make -C tb/unit/memory timing SEED=N`), so seeds 1 and 3 miss. Seed 1's
+   worst path is six LUTs of stream logic from the pending flag through the
+   read FIFO's write step to the held port (5.27 ns, 3.97 ns of routing).
    `make ooc` cannot place units whose DELAYF is not on a top-level port.
 6. **Output lag window.** The output line buffer holds eight rows per camera,
    so the lag between a row's arrival and its output line must lie between
@@ -157,8 +224,11 @@ expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
    (8 at reset). A sensor within 0.1 % drifts by up to 1.31 lines over a
    frame, which leaves 1.66 lines of margin below and 2.70 above. The bounds
    were derived from delays measured on short frames.
-7. **Block RAM above the estimate:** 180 DP16KD against 146 estimated. The
-   two lanes take 120 and the output line buffers 32 (eight rows per camera).
+7. **Block RAM above the estimate:** 184 DP16KD in the 1.1 candidate
+   against 146 estimated (180 at release 1.0). The two lanes take 120 and the
+   output line buffers 32 (eight rows per camera). The write FIFOs of the
+   frame stores use the block RAM output register, one more EBR each. The
+   flicker map of the update adds about four.
 8. **A missing line is found by its gap.** The camera controller loses the
    camera 1.5 lines after the SOL before the gap. The margins (0.186 lines
    against a false loss, 0.184 lines against merging the wrong row) rest on
@@ -185,29 +255,40 @@ expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
     DELAYF step of 25 ps and the 50 ppm of the hub oscillators are assumed
     until parts are chosen (doc/timing.rst, Assumed figures). So are the sensor
     figures of the synthetic bursts.
-13. **Not modelled:** enable or exposure changes after the first trigger,
-    geometry changes, and a late output line without a loss. A pix_clk reset
-    is modelled only under the conditions of the specification's Resets
-    section. A pix reset shorter than the last merge of the cut frame loses
-    every camera once (the restarted triggers bring the next sensor frame while
-    the cut one is still in the lane); the model refuses it and no case covers
-    it.
-14. **Full-length runs** take 3.7 hours for the seven frames of full_stops,
-    so they run outside CI and cover four cases. The lag is taken on every
-    line of a frame whose header names a live exposure, so the gray lines
-    after a loss inside such a frame count as well; it measures output
-    timing, not merged content. The memory figures of the four-frame cases
-    cover only the frames before the first merge.
+13. **Not modelled:** exposure changes after the first trigger, a stop of
+   the outputs and a restart with a new geometry (tested at unit level
+   only), and a late output line without a loss. A pix_clk reset is
+   modelled only under the conditions of the specification's Resets
+   section. A pix reset shorter than the last merge of the cut frame loses
+   every camera once (the restarted triggers bring the next sensor frame
+   while the cut one is still in the lane); the model refuses it and no case
+   covers it.
+14. **Full-length runs** take 3.7 hours for the seven frames of full_stops
+   and full_cut_row0, so they run outside CI and cover five cases. The lag
+   is taken on every line of a frame whose header names a live exposure, so
+   the gray lines after a loss inside such a frame count as well; it
+   measures output timing, not merged content. The memory figures of the
+   four-frame cases cover only the frames before the first merge.
+   full_cut_row0 has not run at full size yet (its short form top_cut_row0
+   passes and rejoins in three frames).
 15. **The offline calibration** (least-squares fit of the response from a
     bracketed static burst) loses 5.2 % of reading (a) on wide_range at
     640x480 against the known table. The cause was not traced; the bursts use
     the known table.
 16. **Flash bridge:** MISO is sampled without a synchronizer on the edge that
-    drops SCK, and its hold margin on the board is not known. A host over SPI
-    can never observe busy, because a byte takes 640 ns and an SPI frame at
-    least 4 us. The reconfiguration and fallback are not simulated, and the
-    least PROGRAMN low time was not confirmed. The Icarus flow drops USRMCLK
-    (it has no outputs), so the four-state run takes the flash clock before it.
+   drops SCK, and its hold margin on the board is not known. A host over SPI
+   can never observe busy, because a byte takes 640 ns and an SPI frame at
+   least 4 us. The reconfiguration and fallback are not simulated, and the
+   least PROGRAMN low time was not confirmed. The Icarus flow drops USRMCLK
+   (it has no outputs), so the four-state run takes the flash clock before it.
+   The bridge passes only a listed set of opcodes, so the host cannot reset
+   the flash, suspend an erase or clear block protection, which must be
+   clear when the board is first programmed. It also refuses program and
+   erase above the slot (0x800000 and up), so that a smaller flash that
+   ignores address bit 23 cannot wrap to address 0. A refused command
+   leaves the flash's write enable latch set, and a control-domain reset
+   clears the refusal bit. The flash model is an assumed part with much
+   shorter program and erase times than a real one.
 17. **Response tables** are read without a read-during-write check. The lock
     rule of the table window keeps the host off a copy that a frame in flight
     uses. After a merge reset a camera runs with the reset set until it takes
@@ -219,26 +300,30 @@ expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
 19. **`tests/test_hub.py` skips the full-size vector generation** to keep CI
     short; `make full` generates it.
 20. **A control-domain reset** clears RESET_CONTROL, so a hold that the host
-    set on another domain ends, and it cuts a reload pulse short. hub_reset_n
-    has no glitch filter.
-21. **CI** places without timing drive and routes with router2, so its clock
-    figures are for information only. Router2 did not converge on the
-    netlist of the framer trial (bf87a93), whose overused wires fell to
-    about 100 and then grew, so a small change to the design can make CI
-    fail in routing although the release flow (router1) routes it.
+   set on another domain ends, and it cuts a reload pulse short.
+21. **CI** places without timing drive and routes with router2 and its
+   alternative weights, so its clock figures are for information only. With
+   the default weights router2 diverged on the netlist of the framer trial
+   (bf87a93) and on seed 2 of the 1.1 tree with the reset copies. The
+   alternative weights route the 1.0, bf87a93 and 1.1 netlists on seed 1,
+   but seed 2 of the 1.1 tree needed 1268 s of router2, so a placement can
+   still push CI to about 30 minutes, and a run that never converges fails
+   only at CI's step time-out (5400 s, `runs/pnr/ci_time.rst`). The
+   control unit's reset nets (settings_reset 1578 loads, ctrl_reset 1225,
+   the table FIFO resets about 1217 each) keep single nets.
 22. **Findings of planted changes.** The lane and camera unit testbenches did
-    not catch two planted changes found while tuning the controller (the gate
-    that stops triples in the cycle after a fault, and the flag on an extra
-    SOL); the top-level cases did. A merge refusal tied off, a merge taken
-    with invalid slots, the heartbeat limit moved one cycle either way and a
-    cut row's slot never given back are caught by the controller and framer
-    unit tests (M8 to M12). The read half of the refusal and the check of one
-    stored slot alone cannot be reached while the frame store keeps its
-    protocol (M13 and M14, equivalent). A frame store that returned more read
-    pixels than asked would leave the outstanding count above zero and refuse
-    every later merge until a memory reset; this is outside the specification
-    and not tested. Planted faults M1 and M2 are gone with their lines and M5
-    is equivalent (`flow/mutants.tsv`).
+   not catch two planted changes found while tuning the controller (the gate
+   that stops triples in the cycle after a fault, and the flag on an extra
+   SOL); the top-level cases did. The heartbeat limit moved one cycle either
+   way and a cut row's slot never given back are caught by the controller
+   and framer unit tests (M10 to M12), the framer's close on entry to MERGE
+   and its line buffer halves by the framer test (M15, M16) and the flash
+   bridge's slot check by its unit test (M17). Since a disable leaves MERGE
+   at once, no input reaches the merge refusal (M8, M9), and the read half
+   of the refusal and the check of one stored slot alone cannot be reached
+   while the frame store keeps its protocol (M13, M14), so these are
+   equivalent and the refusal stays only as a guard. Planted faults M1 and
+   M2 are gone with their lines and M5 is equivalent (`flow/mutants.tsv`).
 23. **I2C and output clock margins** depend on the board: tLOW keeps 100 ns
     and tVD;DAT 200 ns at the driver, and the bus clear always sends one SCL
     pulse. The output clock centring check (0.3 ns) cannot see one fine-phase
@@ -254,36 +339,54 @@ expected failures or in `tb/top/listed_misses.txt`, which holds top_cut_row0.
     them.
 26. **Memory bandwidth figures** of the full-size report include the training
     dummy reads.
-27. **SPI slave limits.** MISO is driven while CS# is high, so the hub
-    cannot share a MISO line with another slave. A control-domain reset with
-    CS# held low leaves the slave counting bits from the wrong place, so a
-    burst that goes on after it can write to unintended addresses; only the
-    host rule of the interface note prevents it.
-28. **Register values are not range-checked** (even width, VOTE 1 to 9 and
-    others). The outcome of a value outside the ranges of the interface note
-    is not specified. ACTIVE_WIDTH, ACTIVE_HEIGHT and LINE_LENGTH reach the
-    camera controllers at once, not at a frame start, so the host changes
-    them only while the outputs are stopped.
-29. **EXPOSURE_MISMATCH** also compares sensor headers that failed their CRC
-    or word count, so a corrupted header can count as a mismatch.
+27. **SPI and pin tests are two-state.** Verilator has no high-impedance
+   state, so the released MISO is seen through a pull-up and a pull-down
+   copy of the pin, and contention from the other slave's enable. No
+   four-state run of the chip top was made. A CS# fall in the last control
+   cycle of a reset, where the transfer may go either way, is not tested.
+28. **Register clamps.** A write of a timing register raises the
+   written flag one control cycle before the clamped value appears, so the
+   first crossing after the first timing write can carry the reset values
+   (harmless while the outputs are stopped). After a merge reset the
+   geometry going from 0 to its value counts as a change and releases the
+   cameras for one cycle, while they are in LOST anyway. The chip-top
+   reset filter test allows 5 ns more on each side than the specification's
+   0.66 to 0.70 us.
+29. **EXPOSURE_MISMATCH** is tested with a CRC error and a code error in a
+   header, not with a short header (the model has no word-count fault). The
+   sensor model skips its exposure check of the frames whose headers the
+   case corrupts.
 30. **Derived host timing not simulated:** the age of a status copy
     (under 0.3 us), the return of the commit-pending flag (under 0.5 us) and
     the 0.3 us gap after a RESET_CONTROL [7] write are arithmetic on the RTL.
     CAM_STATUS [5] reads correctly only because the host's SPI clock is at
     most 10 MHz. The sensor's smallest reset pulse is not known.
-31. **A cut row 0 is continued by the next frame's row 0.** The output
-    framer keeps a row open that a loss cut short. When the loss falls near
-    sensor row 2 (the lane then cuts merged row 0), the next frame's row 0
-    is taken as its rest, the first merged frame after the rejoin is sent
-    gray and the camera is lost once more before it rejoins. The framer
-    test's abandon run and the short case top_cut_row0 (59 of 200 lines
-    mismatched on camera 1) keep it as listed misses, and coverage leaves the
-    listed case out. Closing the row when the camera enters MERGE again passed both
-    in a trial (bf87a93), and seeds 1 to 3 met every clock, but it moved the
-    placement so that CI's router2 did not converge, seed 1 took 110 minutes
-    in router1 and seed 4 missed mem_clock at 138.5 MHz on a write FIFO's
-    clock enable path, so it waits for the next release
-    (`runs/pnr/cut_row_fix_bf87a93.rst`).
-32. **A camera disabled between frames** stays in MERGE with live status and
-    every slot cleared until its next frame start, where the merge is
-    refused. The specification does not give the state of a disabled camera.
+31. **HyperRAM pin timing moved in 1.1.** Every controller output passes one
+   more flop before its I/O register and the burst buffer has a flop at
+   each side, so the latency that training finds is 44 instead of 42 half
+   cycles and the gaps between bursts move by -1 to +2 cycles (least gap 10
+   cycles as before). The bursts on the pins are unchanged bit for bit in
+   the memory unit cases, except for a burst cut by a memory reset, which is
+   one cycle shorter.
+32. **Field update figures (model only).** On the reporting seeds at
+   1280x960 (d6a4217, `make accuracy-update`, `runs/flicker`) the flicker
+   rule keeps 93.48 to 100 % of the light's pixels against the 99 % bar,
+   missed on 14 of 20 stationary bursts: lights above about 400 Hz are cut by
+   the rolling shutter into bands of rows with both signs, like a moving
+   lamp, and are not classified, and the 90 to 250 Hz misses were not traced
+   light by light. Moving pulsed lights give 3.6 to 17.3 % ghosts against
+   0.5 %: every such pixel is one that an exposure saw lit with a small
+   share, whose reference lies below twice the background, so the keep bar's
+   split leaves it to the ghost bar. The speed bound is 0 pixels per frame
+   at the defaults. The four pulsed_drift bursts change a static pixel's
+   code, because a light that clips the middle exposure is never classified
+   and sets the range maximum. The unlit background misses the keep bar by
+   at least 0.34 stops, not the 1 stop of the specification's arithmetic,
+   because every bright reading bounds q. The defaults have thin margins
+   (FLICKER_PIXELS 16 equals the quarter of the 8 x 8 light on a tile
+   corner). The dark count takes the 5 x 5 tiles around a tile instead of
+   the eight neighbours of the plan, for the reasons in the specification.
+   The RTL of the update is not on main.
+33. **CI time grows.** top_flash_update takes about 7 minutes and
+   top_disable and top_exposure_echo about 2, so the top-level step sets
+   the CI time beside place and route.
