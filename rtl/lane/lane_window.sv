@@ -71,23 +71,33 @@ module lane_window
     logic                  width_changed;
     logic [LINE_BITS-1:0]  line_pointer [2];
     logic [DELAY_BITS-1:0] delay_pointer [2];
+    logic [LINE_BITS-1:0]  line_last;
     logic [DELAY_BITS-1:0] delay_last;
     logic [DELAY_BITS:0]   steps_done [2];
     logic [DELAY_BITS:0]   prime_last;         // steps before the delay output is valid, less one
 
-    assign delay_last    = DELAY_BITS'({width, 1'b0} - 12'd1);
-    assign prime_last    = {1'b0, delay_last} + (DELAY_BITS + 1)'(2);
-    assign width_changed = active_width != width;
+    // The change is registered, so the clear comes one cycle after the width
+    // and its derived values have taken the new value. The pipeline then runs
+    // one more cycle on the old width, as it would for a later change.
+    always_ff @(posedge clock) begin
+        logic [DELAY_BITS-1:0] delay_next;
+
+        delay_next    = DELAY_BITS'({active_width, 1'b0} - 12'd1);
+        width         <= active_width;
+        width_changed <= active_width != width;
+        line_last     <= LINE_BITS'(active_width - 11'd1);
+        delay_last    <= delay_next;
+        prime_last    <= {1'b0, delay_next} + (DELAY_BITS + 1)'(2);
+    end
 
     always_ff @(posedge clock) begin
-        width <= active_width;
         for (int c = 0; c < 2; c++) begin
             if (reset || width_changed) begin
                 line_pointer[c]  <= '0;
                 delay_pointer[c] <= '0;
                 steps_done[c]    <= '0;
             end else if (in_slot.valid && in_slot.camera == c[0]) begin
-                line_pointer[c]  <= (line_pointer[c] == LINE_BITS'(width - 11'd1)) ? '0 : line_pointer[c] + 1'b1;
+                line_pointer[c]  <= (line_pointer[c] == line_last) ? '0 : line_pointer[c] + 1'b1;
                 delay_pointer[c] <= (delay_pointer[c] == delay_last) ? '0 : delay_pointer[c] + 1'b1;
                 if (steps_done[c] <= prime_last)
                     steps_done[c] <= steps_done[c] + 1'b1;

@@ -46,6 +46,23 @@ module merge_lane
             phase <= !phase;
     end
 
+    // LOCAL GEOMETRY
+    // The width register sits in the control unit, across the die, so each
+    // lane keeps a copy. The copy is kept, or synthesis merges the two lanes'
+    // copies into one. The lane then acts on a new width up to three cycles
+    // after the camera controllers, as if the crossing from pix_clk had been
+    // slower. The width changes only while the outputs are stopped, when no
+    // frame is in the lane.
+    logic [10:0] width;
+    logic [11:0] flush_length;
+
+    (* keep *)
+    always_ff @(posedge clock)
+        width <= active_width;
+
+    always_ff @(posedge clock)
+        flush_length <= {width, 1'b0} + 12'd2;
+
     logic slot_open [2];
 
     always_ff @(posedge clock) begin
@@ -95,7 +112,7 @@ module merge_lane
     // cycle later, and its timer is one higher then unless it has stopped.
     logic [1:0] beyond_two_rows, beyond_one_row, one_interval_done, two_intervals_done;
 
-    assign width_steps = {1'b0, active_width};
+    assign width_steps = {1'b0, width};
 
     always_ff @(posedge clock) begin
         for (int c = 0; c < 2; c++) begin
@@ -138,7 +155,7 @@ module merge_lane
             end
         end else begin
             if (frame_end)
-                flush_count[phase] <= {active_width, 1'b0} + 12'd2;
+                flush_count[phase] <= flush_length;
             else if (accept || flush_step)
                 if (flush_count[phase] != '0) flush_count[phase] <= flush_count[phase] - 1'b1;
 
@@ -227,7 +244,7 @@ module merge_lane
     lane_window window (
         .clock                (clock),
         .reset                (reset),
-        .active_width         (active_width),
+        .active_width         (width),
         .vote_threshold       (vote_threshold),
         .in_slot              (weight_slot),
         .in_flag_long         (weight_flag_long),

@@ -57,11 +57,22 @@ module link_receiver_core
     end
 
     // EYE TRAINING
+    // The trainer can be placed far from the capture cells, so it takes its
+    // samples through one more kept register. It settles one cycle longer
+    // than the default of 8 to make up for it, so after every tap move it
+    // classifies exactly the samples that it would without the register.
     logic train_start, train_done, train_failed;
+    logic [1:0] train_sample0, train_sample1;
 
-    link_eye_trainer #(.DWELL_MAX(DWELL_MAX), .HALF_EYE(HALF_EYE)) trainer (
+    (* keep *)
+    always_ff @(posedge cam_clock) begin
+        train_sample0 <= sample0;
+        train_sample1 <= sample1;
+    end
+
+    link_eye_trainer #(.SETTLE(9), .DWELL_MAX(DWELL_MAX), .HALF_EYE(HALF_EYE)) trainer (
         .clock(cam_clock), .reset(train_reset), .start(train_start),
-        .sample0(sample0), .sample1(sample1),
+        .sample0(train_sample0), .sample1(train_sample1),
         .done(train_done), .failed(train_failed),
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
         .tap0(cam_taps0), .tap1(cam_taps1));
