@@ -18,7 +18,7 @@ SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all lint pinplan synth pnr pack flash-image ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
     test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
-    test-planted test-top test-flow test-pins ram-pins ebr-paths
+    test-planted test-top test-flow test-pins ram-pins geometry-loads ebr-paths
 
 all: lint pinplan synth
 
@@ -59,6 +59,11 @@ pnr: $(BUILD)/synth/gangtok_hdr.json
 # constant, so that no placement can put logic between them.
 ram-pins: $(BUILD)/synth/gangtok_hdr.json
 	python3 flow/ram_pins.py $< | tee $(BUILD)/synth/ram_pins.txt
+
+# The merge_clk geometry crosses the die from the control unit, so it may
+# only load the data input of a flop.
+geometry-loads: $(BUILD)/synth/gangtok_hdr.json
+	python3 flow/geometry_loads.py $< | tee $(BUILD)/synth/geometry_loads.txt
 
 # Routed block RAM pin paths of one seed, for the record. It is not part of a
 # seed's pass, because the flag at 15 % of the period is a margin of ours.

@@ -1035,7 +1035,11 @@ Four kinds of path cross the die, and each is broken as listed:
 * the control unit's quasi-static settings (timing, geometry, staged sets)
   reach every unit; the lane's flush compare against the active width is now
   made a cycle ahead, which brought merge_clock on seed 1 from 89.8 to
-  103.7 MHz and on seed 4 from 84.9 to 94.5 MHz,
+  103.7 MHz and on seed 4 from 84.9 to 94.5 MHz, and every load of the
+  merge_clk geometry is a flop (a kept copy in each camera controller and
+  each lane, the frame store synchronizers), so no logic starts at the
+  control unit (``make geometry-loads`` checks this on the synthesized
+  netlist and is a CI step),
 * lane to tone unit to output framer stays in merge_clk across the right
   half; the framer takes its pixels through an input register.
 

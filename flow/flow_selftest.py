@@ -33,6 +33,9 @@ EXPECTED = {
 # Block RAM control pin check on synthesis alone: verdict of flow/ram_pins.py.
 RAM_PIN_CASES = {"ram_pins_good": "PASS", "ram_pins_bad": "FAIL"}
 
+# Geometry load check on synthesis alone: verdict of flow/geometry_loads.py.
+GEOMETRY_CASES = {"geometry_good": "PASS", "geometry_bad": "FAIL"}
+
 
 def run(command, log):
     with log.open("w") as handle:
@@ -106,6 +109,23 @@ def check_ram_pins(name, expected, build):
     return []
 
 
+def check_geometry(name, expected, build):
+    folder = build / name
+    folder.mkdir(parents=True, exist_ok=True)
+    synth = folder / "synth.json"
+    if run(["yosys", "-q", "-p", f"read_slang --top {name} {CASES / (name + '.sv')}; "
+            f"synth_ecp5 -nowidelut -top {name} -json {synth}"], folder / "yosys.log") != 0:
+        return [f"{name}: synthesis failed"]
+    report = folder / "geometry_loads.txt"
+    code = run(["python3", "flow/geometry_loads.py", str(synth), "--net", "settings"], report)
+    lines = report.read_text().splitlines()
+    verdict = lines[-1] if lines else ""
+    print(f"{name:<18} geometry loads: {verdict}")
+    if verdict != expected or (code == 0) != (expected == "PASS"):
+        return [f"{name}: geometry load check gave '{verdict}' (exit {code}), expected {expected}"]
+    return []
+
+
 # FLASH IMAGE
 # Small bitstreams of crossing_good stand for the two images. Each bad case
 # must fail with its own message.
@@ -170,7 +190,7 @@ def check_flash_image(build):
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "flow_selftest")
-    parser.add_argument("cases", nargs="*", default=[*EXPECTED, *RAM_PIN_CASES, "flash_image"])
+    parser.add_argument("cases", nargs="*", default=[*EXPECTED, *RAM_PIN_CASES, *GEOMETRY_CASES, "flash_image"])
     args = parser.parse_args(argv)
 
     errors = []
@@ -179,6 +199,8 @@ def main(argv=None):
             errors += check_flash_image(args.build)
         elif name in RAM_PIN_CASES:
             errors += check_ram_pins(name, RAM_PIN_CASES[name], args.build)
+        elif name in GEOMETRY_CASES:
+            errors += check_geometry(name, GEOMETRY_CASES[name], args.build)
         elif name in EXPECTED:
             errors += check(name, EXPECTED[name], args.build)
         else:

@@ -16,6 +16,7 @@ BUILD_CHAIN = [
     ("pack", "make pack-ci"),
     ("crossings", "make crossings-ci"),
     ("ram-pins", "make ram-pins"),
+    ("geometry-loads", "make geometry-loads"),
 ]
 TESTS = [
     ("model", "make test-model"),
