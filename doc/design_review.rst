@@ -394,6 +394,17 @@ run does not exist yet.
      - four seeds of make pnr before and after (runs/timing), memory unit
        cases with the pin trace compared burst by burst
        (tb/unit/memory/compare_traces.py, fails on an edited trace)
+   * - R4-15
+     - merge_clock missed at 86.8 and 88.4 MHz on two seeds on paths from
+       the control unit's geometry registers through eight to ten LUTs into
+       the lane window, and cam_clock[3] at 145.9 MHz from the receiver's
+       capture register straight into its eye trainer.
+     - major
+     - Every lane and receiver takes the geometry and the trainer samples
+       through a local register before any logic. A netlist check fails
+       when the geometry loads anything but a flop's data input.
+     - make geometry-loads in CI, lane and receiver unit tests, four seeds
+       of make pnr (merge_clock 90.6 to 106.5 MHz)
    * - FU-1
      - A lamp 40 pixels wide moving 4 pixels per frame at ratio 4 gives 128
        bright and no dark pixels in the tile of its leading edge, because

@@ -45,8 +45,9 @@ a line `N passed, N failed`:
 - synthesis of the whole design, place and route of seed 1 (router2 with its alternative weights and without
   timing-driven placement, so its clock figures are for information only),
   the crossing and hold check on that routing, packing with `ecppack`, and
-  the check that no block RAM control pin of the netlist passes through
-  logic (`make ram-pins`).
+  the checks that no block RAM control pin of the netlist passes through
+  logic (`make ram-pins`) and that the geometry registers load only flops
+  (`make geometry-loads`).
 
 Release runs are outside CI. `make signoff` runs all of them from committed
 files:
@@ -100,7 +101,7 @@ rebuilds from committed files.
 ### Shipping image 1.1 (candidate on main)
 
 The RTL, constraints and flow settings of the 1.1 candidate are those of
-542ba6e. It is not released: the release runs from a clean checkout
+1493117. It is not released: the release runs from a clean checkout
 (`make signoff`, four seeds, full-size cases with full_cut_row0, coverage,
 netlist smoke, four-state run, pack, accuracy) are not yet made. The
 figures so far:
@@ -115,7 +116,7 @@ figures so far:
 | Out-of-context receiver core and frame store with its pins | 200 MHz on three seeds | **partly met**: receiver 226.2, 207.3, 215.2 MHz (a4e64c0); frame store 206.4, 213.5, 203.4 MHz at a4e64c0, **189.9, 200.4, 198.2 MHz at 542ba6e** after the pin stage of the full-design fix (seeds 1 and 3 miss) | `runs/timing/out_of_context.rst` |
 | router1 time | near the other seeds | the domain resets were the cause (963 of 1159 s of slow batches on pix_reset); with a reset copy per unit, seed 1 of the cut-row tree routes in 2108 s against more than 5640 s unfinished | dca933c, `runs/pnr/router1_reset_nets.rst` |
 | CI place and route routes the 1.0, bf87a93 and 1.1 netlists | all three | met with `--router2-alt-weights` (seed 1): 704, 950 and 826 s; the default weights diverged on the bf87a93 netlist | f904e16 on the netlists of 6945adc, bf87a93 and dca933c, `runs/pnr/ci_time.rst` |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1 and 2: seed 1 mem_clock 195.9 MHz (150), merge_clock 90.9 (90), worst cam_clock 189.3 (148.5), pix 87.0, bit 241.0, ctrl 108.9. **Seed 3 misses merge_clock (86.8) and seed 4 merge_clock (88.4) and cam_clock[3] (145.9)**; crossings and hold pass on all four | 6830e29 in a working tree (same RTL as 542ba6e), `make pnr SEED=1..4`, `runs/timing/mem_clock_placement.rst` |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1, 2 and 4: seed 1 mem_clock 179.8 MHz (150), merge_clock 106.5 (90), worst cam_clock 172.8 (148.5), pix 85.1, bit 251.0, ctrl 109.6; thinnest merge_clock 90.6 on seed 4. **Seed 3 misses cam_clock[3] at 138.2 MHz** on the receiver guard's reset through a FIFO reset bridge (6.4 ns of routing); crossings and hold pass on all four. Before the lane and receiver registers (6830e29) seeds 3 and 4 missed merge_clock at 86.8 and 88.4 MHz | d80fb6b in a working tree (the RTL of 1493117), `make pnr SEED=1..4`; 6830e29 in `runs/timing/mem_clock_placement.rst` |
 | CI | about 20 minutes | 20 of 20 steps pass in 27.2 minutes, beside other runs at a load average of 10 to 30 on 15 cores (synthesis 12 minutes, router2 converged at iteration 148, place and route 14 minutes) | clean clone of d0a6bc4, `bash .ci/run` with an empty HOME |
 
 ### Field update 2.0 (model only)
@@ -191,15 +192,14 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    LUTs. The shipping image 1.1 removes the causes that the routed paths
    showed (block RAM pins through logic, the single domain reset nets, far
    frame store block RAMs and reset flops, `runs/timing`, `runs/pnr`).
-   On the 1.1 candidate (6830e29, the RTL of 542ba6e) seeds 1 and 2 meet
-   every clock. Seed 3 misses merge_clock at 86.8 MHz and seed 4 at 88.4 MHz
-   on a path from the control unit's quasi-static geometry registers through
-   eight to ten LUTs into the lane window (about 9 ns of routing), seed 1
-   passes merge_clock by 1 % on a loop through unit 2's receiver token
-   buffer and camera controller, and seed 4 misses cam_clock[3] at
-   145.9 MHz between the receiver's sample register and its eye trainer
-   (5.4 ns of routing). The release runs of 1.1 from a clean checkout are
-   not yet made.
+   On the 1.1 candidate (d80fb6b, the RTL of 1493117) seeds 1, 2 and 4
+   meet every clock, and seed 3 misses cam_clock[3] at 138.2 MHz on the
+   reset of unit 3's receiver, from the guard's reset flop through the
+   reset bridge of the token FIFO (6.4 ns of routing). merge_clock, which
+   missed on seeds 3 and 4 of 6830e29 (86.8 and 88.4 MHz) from the
+   geometry registers into the lane window, now starts at lane registers
+   and reaches 90.6 to 106.5 MHz, so seed 4 keeps only 0.7 %. The release
+   runs of 1.1 from a clean checkout are not yet made.
 4. **Hold is bounded by our own check.** nextpnr 0.11.1 prints hold only for
    failing paths, relates no two PLL outputs, and gets the sign of
    derived-clock offsets wrong (shown on the planted designs of
