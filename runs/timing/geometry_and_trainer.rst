@@ -101,9 +101,9 @@ Tests
    * - ``make geometry-loads`` on ``make synth``
      - d80fb6b
      - 184 loads, 0 not a flop data input, pass
-   * - ``python3 flow/flow_selftest.py geometry_good geometry_bad``
-     - cc20783
-     - PASS and FAIL, as expected
+   * - ``make test-flow``
+     - 1dc82c2
+     - pass, with geometry_good passing and geometry_bad failing as expected
 
 The receiver test prints the trained taps, the frames, the error tokens and
 the highest FIFO level of each case, and none of them changed, which
@@ -336,5 +336,6 @@ Not checked
   generator refuses such a change), and the lane testbench sets the width
   before reset. The window clear after a width change is therefore reached
   only at start-up, and the lane's later reaction is argued, not tested.
-* The full ``make test-flow``, ``make ci``, the planted-fault runner, and
-  the out-of-context run of ``merge_lane`` were not run on this tree.
+* ``make ci``, ``make test-common``, ``make test-camera``, the
+  planted-fault runner and the out-of-context run of ``merge_lane`` were
+  not run on this tree. No common or camera file was changed.
