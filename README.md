@@ -198,8 +198,15 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    reset bridge of the token FIFO (6.4 ns of routing). merge_clock, which
    missed on seeds 3 and 4 of 6830e29 (86.8 and 88.4 MHz) from the
    geometry registers into the lane window, now starts at lane registers
-   and reaches 90.6 to 106.5 MHz, so seed 4 keeps only 0.7 %. The release
-   runs of 1.1 from a clean checkout are not yet made.
+   and reaches 90.6 to 106.5 MHz. Seed 4 keeps only 0.7 % on a path from
+   unit 3's triple FIFO into lane 1's accept logic (the valid and ready of
+   that handshake are decided in one cycle), the loop through unit 2's
+   token buffer and camera controller is still the worst merge_clock path
+   of seeds 2 and 3, and mem_clock keeps 2.4 % on seed 3 on a frame store
+   reset path. No test changes the width while frames are in a lane, so the
+   lane's reaction to the registered width is argued, not tested
+   (`runs/timing/geometry_and_trainer.rst`). The release runs of 1.1 from a
+   clean checkout are not yet made.
 4. **Hold is bounded by our own check.** nextpnr 0.11.1 prints hold only for
    failing paths, relates no two PLL outputs, and gets the sign of
    derived-clock offsets wrong (shown on the planted designs of
