@@ -318,23 +318,26 @@ module frame_store_streams (
     assign command1_ready = !closed && !port_active[1];
 
     // UNPACKER
-    logic        unpack, unpack_port;
-    logic [1:0]  take, held_now;
-    logic [2:0]  unpack_count;
-    logic [15:0] held_word;
-    logic        push;
-    logic [23:0] push_pair;
+    // Each port unpacks from its own held count, and the port select is a
+    // flop. With one multiplexer shared by both ports, the grant, the held
+    // count and the take decision were six LUTs deep in front of the held
+    // word.
+    logic [1:0]       reading;            // granted == READ1, READ0
+    logic [1:0]       unpack_to, complete;
+    logic [1:0][1:0]  take;
+    logic [1:0][2:0]  unpack_count;
+    logic [1:0][23:0] port_pair;
 
     always_comb begin
-        unpack_port  = granted == READ1;
-        unpack       = read_valid && (granted == READ0 || granted == READ1) && !cancelled && !closed;
-        held_now     = port_held_count[unpack_port];
-        held_word    = port_held[unpack_port];
-        take         = port_final_word[unpack_port] && line_odd ? 2'd1 : 2'd2;
-        unpack_count = {1'b0, held_now} + {1'b0, take};
-        push         = unpack && unpack_count >= 3'd3;
-        push_pair    = held_now == 2'd1 ? {read_word[7:0], read_word[15:8], held_word[15:8]}
-                                        : {read_word[15:8], held_word[7:0], held_word[15:8]};
+        for (int p = 0; p < 2; p++) begin
+            unpack_to[p]    = read_valid && reading[p] && !cancelled && !closed;
+            take[p]         = port_final_word[p] && line_odd ? 2'd1 : 2'd2;
+            unpack_count[p] = {1'b0, port_held_count[p]} + {1'b0, take[p]};
+            complete[p]     = unpack_count[p] >= 3'd3;
+            port_pair[p]    = port_held_count[p] == 2'd1
+                            ? {read_word[7:0], read_word[15:8], port_held[p][15:8]}
+                            : {read_word[15:8], port_held[p][7:0], port_held[p][15:8]};
+        end
     end
 
     // The pair is registered on its way to the FIFO.
@@ -343,16 +346,16 @@ module frame_store_streams (
             pair0_valid <= 1'b0;
             pair1_valid <= 1'b0;
         end else begin
-            pair0_valid <= push && !unpack_port;
-            pair1_valid <= push && unpack_port;
+            pair0_valid <= unpack_to[0] && complete[0];
+            pair1_valid <= unpack_to[1] && complete[1];
         end
     end
 
     logic [9:0] level0, level1;
 
     always_ff @(posedge mem_clock) begin
-        pair0_data <= push_pair;
-        pair1_data <= push_pair;
+        pair0_data <= port_pair[0];
+        pair1_data <= port_pair[1];
         level0     <= pair0_level;
         level1     <= pair1_level;
         port_room  <= {level1 <= 10'(FIFO_SPACE), level0 <= 10'(FIFO_SPACE)};
@@ -446,12 +449,13 @@ module frame_store_streams (
 
         // Each port counts down from its own register, so the carry chain
         // does not wait for the port select.
-        for (int p = 0; p < 2; p++)
-            if (unpack && unpack_port == 1'(p)) port_unpack_left[p] <= port_unpack_left[p] - 1'b1;
-
-        if (unpack) begin
-            if (unpack_count >= 3'd3) port_held[unpack_port] <= {read_word[7:0], 8'h00};
-            else port_held[unpack_port] <= held_now == 2'd0 ? read_word : {held_word[15:8], read_word[15:8]};
+        for (int p = 0; p < 2; p++) begin
+            if (unpack_to[p]) begin
+                port_unpack_left[p] <= port_unpack_left[p] - 1'b1;
+                if (complete[p])                  port_held[p] <= {read_word[7:0], 8'h00};
+                else if (port_held_count[p] == 2'd0) port_held[p] <= read_word;
+                else                              port_held[p] <= {port_held[p][15:8], read_word[15:8]};
+            end
         end
 
         if (command0_valid && command0_ready) begin
@@ -472,6 +476,7 @@ module frame_store_streams (
             cancelled       <= 1'b0;
             armed           <= 1'b0;
             granted         <= NONE;
+            reading         <= '0;
             pending         <= NONE;
             last_grant      <= READ1;
             send_half       <= 1'b0;
@@ -496,6 +501,7 @@ module frame_store_streams (
                 pending    <= NONE;
                 busy       <= 1'b1;
                 granted    <= pending;
+                reading    <= {pending == READ1, pending == READ0};
                 last_grant <= pending;
                 send_index <= '0;
                 if (pending != WRITE) port_requesting[chosen_read1] <= more_after;
@@ -505,6 +511,7 @@ module frame_store_streams (
                 busy      <= 1'b0;
                 cancelled <= 1'b0;
                 granted   <= NONE;
+                reading   <= '0;
                 if (granted == WRITE) send_half <= ~send_half;
             end
 
@@ -512,12 +519,12 @@ module frame_store_streams (
             written_gray  <= written_count ^ (written_count >> 1);
 
             // unpacking
-            for (int p = 0; p < 2; p++)
-                if (unpack && unpack_port == 1'(p)) port_final_word[p] <= port_unpack_left[p] == 10'd2;
-
-            if (unpack) begin
-                if (port_final_word[unpack_port]) port_active[unpack_port] <= 1'b0;
-                port_held_count[unpack_port] <= unpack_count >= 3'd3 ? 2'(unpack_count - 3'd3) : unpack_count[1:0];
+            for (int p = 0; p < 2; p++) begin
+                if (unpack_to[p]) begin
+                    port_final_word[p] <= port_unpack_left[p] == 10'd2;
+                    if (port_final_word[p]) port_active[p] <= 1'b0;
+                    port_held_count[p] <= complete[p] ? 2'(unpack_count[p] - 3'd3) : unpack_count[p][1:0];
+                end
             end
 
             // line commands
