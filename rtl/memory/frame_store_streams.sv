@@ -320,7 +320,7 @@ module frame_store_streams (
     // UNPACKER
     // Each port unpacks from its own held count, and the port select is a
     // flop. With one multiplexer shared by both ports, the grant, the held
-    // count and the take decision were six LUTs deep in front of the held
+    // count and the take decision were five LUTs deep in front of the held
     // word.
     logic [1:0]       reading;            // granted == READ1, READ0
     logic [1:0]       unpack_to, complete;
