@@ -101,7 +101,7 @@ rebuilds from committed files.
 ### Shipping image 1.1 (candidate on main)
 
 The RTL, constraints and flow settings of the 1.1 candidate are those of
-1493117. It is not released: the release runs from a clean checkout
+a167d05. It is not released: the release runs from a clean checkout
 (`make signoff`, four seeds, full-size cases with full_cut_row0, coverage,
 netlist smoke, four-state run, pack, accuracy) are not yet made. The
 figures so far:
@@ -113,10 +113,10 @@ figures so far:
 | Flash bridge protects the shipping image | no program or erase below the update slot | met: flash_protect (4610 checks over every opcode and first address byte), top_flash and top_flash_update (a refused erase and program leave the flash model unchanged and set FLASH_CONTROL [1]; the update procedure runs to the reload pulse with four cameras running) | CI on a clean clone of d0a6bc4, `runs/cases/flash_protection.rst` |
 | Top-level testbench, short frames | every case passes | 25 of 25 | CI on a clean clone of d0a6bc4 |
 | Block RAM control pins | from flops | met: no DP16KD clock enable, address or write enable passes a logic cell in the netlist (`make ram-pins`), and no pin group is flagged on four routed seeds (`make ebr-paths`) | 6830e29 seeds 1 to 4, `runs/timing/block_ram_paths.rst`, `runs/timing/mem_clock_placement.rst` |
-| Out-of-context receiver core and frame store with its pins | 200 MHz on three seeds | **partly met**: receiver 226.2, 207.3, 215.2 MHz (a4e64c0); frame store 206.4, 213.5, 203.4 MHz at a4e64c0, **189.9, 200.4, 198.2 MHz at 542ba6e** after the pin stage of the full-design fix (seeds 1 and 3 miss) | `runs/timing/out_of_context.rst` |
+| Out-of-context receiver core and frame store with its pins | 200 MHz on three seeds | met: receiver 226.2, 207.3, 215.2 MHz (a4e64c0, unchanged since); frame store 220.0, 213.5, 213.1 MHz (04a3e05). The pin stage of the full-design fix had brought the frame store to 189.9, 200.4, 198.2 MHz (d0a6bc4) on a six-LUT unpacker path, which now works per port | `make -C tb/unit/memory timing SEED=N`, `tb/unit/link/timing.sh`, `runs/timing/out_of_context.rst` |
 | router1 time | near the other seeds | the domain resets were the cause (963 of 1159 s of slow batches on pix_reset); with a reset copy per unit, seed 1 of the cut-row tree routes in 2108 s against more than 5640 s unfinished | dca933c, `runs/pnr/router1_reset_nets.rst` |
 | CI place and route routes the 1.0, bf87a93 and 1.1 netlists | all three | met with `--router2-alt-weights` (seed 1): 704, 950 and 826 s; the default weights diverged on the bf87a93 netlist | f904e16 on the netlists of 6945adc, bf87a93 and dca933c, `runs/pnr/ci_time.rst` |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1, 2 and 4: seed 1 mem_clock 179.8 MHz (150), merge_clock 106.5 (90), worst cam_clock 172.8 (148.5), pix 85.1, bit 251.0, ctrl 109.6; thinnest merge_clock 90.6 on seed 4. **Seed 3 misses cam_clock[3] at 138.2 MHz** on the receiver guard's reset through a FIFO reset bridge (6.4 ns of routing); crossings and hold pass on all four. Before the lane and receiver registers (6830e29) seeds 3 and 4 missed merge_clock at 86.8 and 88.4 MHz | d80fb6b in a working tree (the RTL of 1493117), `make pnr SEED=1..4`; 6830e29 in `runs/timing/mem_clock_placement.rst` |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1, 2 and 4: seed 1 mem_clock 179.8 MHz (150), merge_clock 106.5 (90), worst cam_clock 172.8 (148.5), pix 85.1, bit 251.0, ctrl 109.6; thinnest merge_clock 90.6 on seed 4. **Seed 3 misses cam_clock[3] at 138.2 MHz** on the receiver guard's reset through a FIFO reset bridge (6.4 ns of routing); crossings and hold pass on all four. Before the lane and receiver registers (6830e29) seeds 3 and 4 missed merge_clock at 86.8 and 88.4 MHz | d80fb6b in a working tree (the RTL of 1493117, before the frame store unpacker change of 04a3e05), `make pnr SEED=1..4`; 6830e29 in `runs/timing/mem_clock_placement.rst` |
 | CI | about 20 minutes | 20 of 20 steps pass in 27.2 minutes, beside other runs at a load average of 10 to 30 on 15 cores (synthesis 12 minutes, router2 converged at iteration 148, place and route 14 minutes) | clean clone of d0a6bc4, `bash .ci/run` with an empty HOME |
 
 ### Field update 2.0 (model only)
@@ -192,7 +192,7 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    LUTs. The shipping image 1.1 removes the causes that the routed paths
    showed (block RAM pins through logic, the single domain reset nets, far
    frame store block RAMs and reset flops, `runs/timing`, `runs/pnr`).
-   On the 1.1 candidate (d80fb6b, the RTL of 1493117) seeds 1, 2 and 4
+   On d80fb6b (the candidate before its frame store unpacker change) seeds 1, 2 and 4
    meet every clock, and seed 3 misses cam_clock[3] at 138.2 MHz on the
    reset of unit 3's receiver, from the guard's reset flop through the
    reset bridge of the token FIFO (6.4 ns of routing). merge_clock, which
@@ -215,15 +215,10 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    insertion, but takes all minimum or all maximum delays with no derate for
    variation across the die, and trusts nextpnr's fixed I/O logic figures.
 5. **Out-of-context margins.** The receiver core reaches 226.2, 207.3 and
-   215.2 MHz and the frame store with its pins 206.4, 213.5 and 203.4 MHz
-   against 200 on seeds 1 to 3 (a4e64c0, `runs/timing/out_of_context.rst`).
-   The frame store has since gained a flop stage in front of its I/O
-   registers and its burst buffer, and a reset flop of its own, which
-   brought the full-design seeds to 166 to 196 MHz on mem_clock but the
-   frame store alone to 189.9, 200.4 and 198.2 MHz (542ba6e,
-   `make -C tb/unit/memory timing SEED=N`), so seeds 1 and 3 miss. Seed 1's
-   worst path is six LUTs of stream logic from the pending flag through the
-   read FIFO's write step to the held port (5.27 ns, 3.97 ns of routing).
+   215.2 MHz (a4e64c0) and the frame store with its pins 220.0, 213.5 and
+   213.1 MHz (04a3e05) against 200 on seeds 1 to 3, but the full device
+   takes back more than a third on some seeds (known issue 3). The receiver
+   core was not rerun after its trainer sample registers (d80fb6b).
    `make ooc` cannot place units whose DELAYF is not on a top-level port.
 6. **Output lag window.** The output line buffer holds eight rows per camera,
    so the lag between a row's arrival and its output line must lie between
