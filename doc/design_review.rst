@@ -310,8 +310,10 @@ run does not exist yet.
        margin back on some seeds.
      - major
      - Frame store write assembler, skid buffer and command address
-       registered.
-     - out-of-context runs on seeds 1 to 3 (runs/timing)
+       registered, and the read unpacker decides per port from its own
+       registers.
+     - out-of-context runs on seeds 1 to 3 (runs/timing), memory unit pin
+       traces equal to those before the unpacker change
    * - R4-5
      - router1 took 77 to 110 minutes on some seeds, most of it rerouting
        the domain resets, whose single nets reach thousands of flops.
