@@ -163,4 +163,6 @@ Open
   stage beside the block RAM and beside the PHY to stand a far placement.
   Both shift the burst timing of the controller by a cycle, which was not
   done here.
-* Only seed 1 of the full design was tabled for this note.
+* Only seed 1 of the full design was tabled for this note. Seeds 2 and 3
+  were started and stopped before routing ended (after 84 and 41 minutes,
+  with 57,181 and 95,592 overused wires left), so they give no figures.
