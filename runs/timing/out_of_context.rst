@@ -130,6 +130,16 @@ Verilator command from the ``rtl``, ``sim``, ``tests`` and
    * - ``compare_traces.py`` and ``cmp`` on basic, delay_step, first_cycle
        and bandwidth
      - 321, 773, 322 and 513 bursts, none differing, no gap moved
+   * - ``make -C tb/unit/memory equivalence REFERENCE=d0a6bc4``
+     - no output differs within 14 cycles of a memory reset
+
+The equivalence target builds a miter of ``frame_store_streams`` in the
+tree and in the reference commit and asks yosys ``sat`` for any output
+difference up to the given depth, from every input sequence that starts
+with a memory reset. The pair data are compared only with their valid
+asserted. The check is bounded, takes registers without reset as zero on
+both sides and treats the asynchronous resets as synchronous. It failed as
+it must with one held-count test of the pair select edited in the tree.
 
 Figures in MHz as ``check_timing.py`` printed them, from
 ``make -C tb/unit/memory timing SEED=N``. Seeds 1 and 3 before ran side by

@@ -9,7 +9,7 @@ SOURCES := $(ROOT)/sim/ecp5/oddrx1f.v $(ROOT)/sim/ecp5/iddrx1f.v $(ROOT)/sim/ecp
            $(ROOT)/rtl/memory/frame_store_streams.sv $(ROOT)/rtl/memory/frame_store.sv \
            hyperram_model.sv frame_store_tb.sv
 
-.PHONY: all test check-fails timing clean
+.PHONY: all test check-fails timing equivalence clean
 
 all: test check-fails
 
@@ -29,6 +29,12 @@ SEED ?= 1
 
 timing:
 	./timing.sh $(BUILD)/timing/seed$(SEED) $(SEED)
+
+# The streams of the tree against those of a commit, cycle for cycle.
+REFERENCE ?= HEAD
+
+equivalence:
+	./streams_equivalence.sh $(REFERENCE) 14 $(BUILD)/equivalence
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/logs
