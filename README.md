@@ -369,7 +369,11 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    cycles and the gaps between bursts move by -1 to +2 cycles (least gap 10
    cycles as before). The bursts on the pins are unchanged bit for bit in
    the memory unit cases, except for a burst cut by a memory reset, which is
-   one cycle shorter.
+   one cycle shorter. The per-port unpacker of the streams was compared with
+   the one before it by a bounded equivalence check
+   (`make -C tb/unit/memory equivalence REFERENCE=d0a6bc4`), 14 cycles after
+   a memory reset only, with the asynchronous resets taken as synchronous; a
+   24-cycle run did not finish in 25 minutes. The check is not in CI.
 32. **Field update figures (model only).** On the reporting seeds at
    1280x960 (d6a4217, `make accuracy-update`, `runs/flicker`) the flicker
    rule keeps 93.48 to 100 % of the light's pixels against the 99 % bar,
