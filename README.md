@@ -108,16 +108,16 @@ figures so far:
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Cut row 0 rejoins within three frames of the first complete frame | every loss | met at short size: top_cut_row0 passes and its camera is live again at the second frame after its first complete frame (084ac8c, the rejoin row of `flow/full_report.py` on its log); the framer's abandon run passes. **Not yet run at full size** (full_cut_row0) | CI on a clean clone of d0a6bc4 |
-| Host interface limits (MISO released with CS# high, SPI restart after a control reset, disable to LOST and rejoin, exposure check of good headers, register clamps, geometry taken at an output start, hub reset filter) | specified and tested | six new short cases and four unit benches pass, each seen to fail on the release 1.0 RTL or a planted fault (`runs/cases/host_limits.md`) | CI on a clean clone of d0a6bc4 |
-| Flash bridge protects the shipping image | no program or erase below the update slot | met: flash_protect (4610 checks over every opcode and first address byte), top_flash and top_flash_update (a refused erase and program leave the flash model unchanged and set FLASH_CONTROL [1]; the update procedure runs to the reload pulse with four cameras running) | CI on a clean clone of d0a6bc4, `runs/cases/flash_protection.rst` |
-| Top-level testbench, short frames | every case passes | 25 of 25 | CI on a clean clone of d0a6bc4 |
+| Cut row 0 rejoins within three frames of the first complete frame | every loss | met at short size: top_cut_row0 passes and its camera is live again at the second frame after its first complete frame (084ac8c, the rejoin row of `flow/full_report.py` on its log); the framer's abandon run passes. **Not yet run at full size** (full_cut_row0) | CI on a clean clone of a167d05 |
+| Host interface limits (MISO released with CS# high, SPI restart after a control reset, disable to LOST and rejoin, exposure check of good headers, register clamps, geometry taken at an output start, hub reset filter) | specified and tested | six new short cases and four unit benches pass, each seen to fail on the release 1.0 RTL or a planted fault (`runs/cases/host_limits.md`) | CI on a clean clone of a167d05 |
+| Flash bridge protects the shipping image | no program or erase below the update slot | met: flash_protect (4610 checks over every opcode and first address byte), top_flash and top_flash_update (a refused erase and program leave the flash model unchanged and set FLASH_CONTROL [1]; the update procedure runs to the reload pulse with four cameras running) | CI on a clean clone of a167d05, `runs/cases/flash_protection.rst` |
+| Top-level testbench, short frames | every case passes | 25 of 25 | CI on a clean clone of a167d05 |
 | Block RAM control pins | from flops | met: no DP16KD clock enable, address or write enable passes a logic cell in the netlist (`make ram-pins`), and no pin group is flagged on four routed seeds (`make ebr-paths`) | 6830e29 seeds 1 to 4, `runs/timing/block_ram_paths.rst`, `runs/timing/mem_clock_placement.rst` |
 | Out-of-context receiver core and frame store with its pins | 200 MHz on three seeds | met: receiver 226.2, 207.3, 215.2 MHz (a4e64c0, unchanged since); frame store 220.0, 213.5, 213.1 MHz (04a3e05). The pin stage of the full-design fix had brought the frame store to 189.9, 200.4, 198.2 MHz (d0a6bc4) on a six-LUT unpacker path, which now works per port | `make -C tb/unit/memory timing SEED=N`, `tb/unit/link/timing.sh`, `runs/timing/out_of_context.rst` |
 | router1 time | near the other seeds | the domain resets were the cause (963 of 1159 s of slow batches on pix_reset); with a reset copy per unit, seed 1 of the cut-row tree routes in 2108 s against more than 5640 s unfinished | dca933c, `runs/pnr/router1_reset_nets.rst` |
 | CI place and route routes the 1.0, bf87a93 and 1.1 netlists | all three | met with `--router2-alt-weights` (seed 1): 704, 950 and 826 s; the default weights diverged on the bf87a93 netlist | f904e16 on the netlists of 6945adc, bf87a93 and dca933c, `runs/pnr/ci_time.rst` |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1, 2 and 4: seed 1 mem_clock 179.8 MHz (150), merge_clock 106.5 (90), worst cam_clock 172.8 (148.5), pix 85.1, bit 251.0, ctrl 109.6; thinnest merge_clock 90.6 on seed 4. **Seed 3 misses cam_clock[3] at 138.2 MHz** on the receiver guard's reset through a FIFO reset bridge (6.4 ns of routing); crossings and hold pass on all four. Before the lane and receiver registers (6830e29) seeds 3 and 4 missed merge_clock at 86.8 and 88.4 MHz | d80fb6b in a working tree (the RTL of 1493117, before the frame store unpacker change of 04a3e05), `make pnr SEED=1..4`; 6830e29 in `runs/timing/mem_clock_placement.rst` |
-| CI | about 20 minutes | 20 of 20 steps pass in 27.2 minutes, beside other runs at a load average of 10 to 30 on 15 cores (synthesis 12 minutes, router2 converged at iteration 148, place and route 14 minutes) | clean clone of d0a6bc4, `bash .ci/run` with an empty HOME |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1 and 2 with crossings and hold: seed 1 mem_clock 188.3 MHz (150), merge_clock 90.8 (90), worst cam_clock 193.3 (148.5), pix 89.8, bit 224.3, ctrl 102.6; seed 2 merge_clock 102.5, mem_clock 185.3, worst cam_clock 183.7. Seed 4's clock table met every clock (merge_clock 99.4) but its crossing table had not ended, and seed 3 was still routing, when this was written. Before the lane and receiver registers (6830e29) seeds 3 and 4 missed merge_clock at 86.8 and 88.4 MHz, and d80fb6b missed cam_clock[3] at 138.2 MHz on seed 3 | clean clone of a167d05, `make synth`, `make pnr SEED=1..4` side by side; `runs/timing/mem_clock_placement.rst`, `runs/timing/geometry_and_trainer.rst` |
+| CI | about 20 minutes | **21 of 21 steps pass in 40.8 minutes**, beside other runs at a load average of 7 to 30 on 15 cores; router2 converged at iteration 483, so place and route set the time (27.2 minutes for d0a6bc4, whose router2 converged at iteration 148) | clean clone of a167d05, `bash .ci/run` with an empty HOME |
 
 ### Field update 2.0 (model only)
 
@@ -133,7 +133,7 @@ RTL, its closure and its release are not on main.
 | Unlit background fails the keep bar | every burst | met, by at least 0.34 stops | as above |
 | Static pixel next to a pulsed light keeps its code | every frame | met on 30 of 34 bursts, **missed** on the four pulsed_drift bursts | d6a4217, as above |
 | Shipping accuracy and ghost figures with the rule on | tabled | identical to the shipping image at the defaults (no flicker tile on the shipping bursts) | 513d577, `runs/flicker/shipping_table.txt` |
-| Rule off gives the shipping output | bit for bit | met on every shipping and pulsed burst at 320x240 and on the hub records | model tests, CI on a clean clone of d0a6bc4 |
+| Rule off gives the shipping output | bit for bit | met on every shipping and pulsed burst at 320x240 and on the hub records | model tests, CI on a clean clone of a167d05 |
 
 ### Release 1.0
 
@@ -192,13 +192,15 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    LUTs. The shipping image 1.1 removes the causes that the routed paths
    showed (block RAM pins through logic, the single domain reset nets, far
    frame store block RAMs and reset flops, `runs/timing`, `runs/pnr`).
-   On d80fb6b (the candidate before its frame store unpacker change) seeds 1, 2 and 4
-   meet every clock, and seed 3 misses cam_clock[3] at 138.2 MHz on the
-   reset of unit 3's receiver, from the guard's reset flop through the
-   reset bridge of the token FIFO (6.4 ns of routing). merge_clock, which
-   missed on seeds 3 and 4 of 6830e29 (86.8 and 88.4 MHz) from the
-   geometry registers into the lane window, now starts at lane registers
-   and reaches 90.6 to 106.5 MHz. Seed 4 keeps only 0.7 % on a path from
+   On a clean clone of the candidate a167d05 seeds 1 and 2 meet every
+   clock, seed 1 with merge_clock at 90.8 MHz (0.9 % to spare); seed 3 had
+   not finished routing at the time of writing, and on d80fb6b (before the
+   unpacker change) it missed cam_clock[3] at 138.2 MHz on the reset of unit
+   3's receiver, from the guard's reset flop through the reset bridge of the
+   token FIFO (6.4 ns of routing). merge_clock, which missed on seeds 3 and
+   4 of 6830e29 (86.8 and 88.4 MHz) from the geometry registers into the
+   lane window, now starts at lane registers
+   (90.6 to 106.5 MHz on d80fb6b). Seed 4 of d80fb6b kept only 0.7 % on a path from
    unit 3's triple FIFO into lane 1's accept logic (the valid and ready of
    that handshake are decided in one cycle), the loop through unit 2's
    token buffer and camera controller is still the worst merge_clock path
@@ -394,5 +396,7 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    the eight neighbours of the plan, for the reasons in the specification.
    The RTL of the update is not on main.
 33. **CI time grows.** top_flash_update takes about 7 minutes and
-   top_disable and top_exposure_echo about 2, so the top-level step sets
-   the CI time beside place and route.
+   top_disable and top_exposure_echo about 2, and router2 needed 483
+   iterations on the a167d05 netlist, so CI took 40.8 minutes beside other
+   runs against the 20-minute aim. Its time on a quiet machine was not
+   measured.
