@@ -88,9 +88,12 @@ placement:
 # update falls back to the shipping image.
 BOOT_ADDRESS := 0x400000
 
+# The bitstream's JTAG usercode carries HUB_VERSION (0x0101).
+USERCODE := 257
+
 pack: $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config
 	mkdir -p $(BUILD)/pack
-	ecppack --compress --spimode fast-read --freq 38.8 --usercode 256 --bootaddr $(BOOT_ADDRESS) \
+	ecppack --compress --spimode fast-read --freq 38.8 --usercode $(USERCODE) --bootaddr $(BOOT_ADDRESS) \
 	    $< $(BUILD)/pack/gangtok_hdr.bit
 	ls -l $(BUILD)/pack/gangtok_hdr.bit
 
@@ -169,7 +172,7 @@ crossings-ci:
 
 pack-ci:
 	mkdir -p $(BUILD)/pack
-	ecppack --compress --spimode fast-read --freq 38.8 --usercode 256 --bootaddr $(BOOT_ADDRESS) \
+	ecppack --compress --spimode fast-read --freq 38.8 --usercode $(USERCODE) --bootaddr $(BOOT_ADDRESS) \
 	    $(CI_PNR)/gangtok_hdr.config $(BUILD)/pack/gangtok_hdr_ci.bit
 	test -s $(BUILD)/pack/gangtok_hdr_ci.bit
 

@@ -354,10 +354,10 @@ domain in reset.
      - ``camera_reset[n].cam_reset_sync`` (top)
      - cam_clock[n]
      - ``hub_running`` low, RESET_CONTROL [n]
-     - ORed with ``guard_reset_sync`` (hub_core, cam_clock[n]) into
-       ``receiver_reset``, then ``local_reset_sync`` and one flop in
+     - ORed with the receiver guard's hold into ``receiver_reset_sync``
+       (hub_core, cam_clock[n]), then ``local_reset_sync`` and one flop in
        ``link_receiver_core``. The receiver logic enters reset on the next
-       cam_clock edge and leaves it seven edges after the source clears.
+       cam_clock edge and leaves it ten edges after the source clears.
    * - sensors and settings
      - ``settings_reset_sync`` (top)
      - ctrl_clock

@@ -116,8 +116,10 @@ module hub_core
     for (genvar camera = 0; camera < 4; camera++) begin : unit
         // RECEIVER GUARD
         // A lost camera's receiver is held in reset until its clock has been
-        // measured good, and the hold is released in cam_clk.
-        logic camera_lost, guard_reset, guard_reset_at_camera, receiver_reset;
+        // measured good, and the hold is released in cam_clk. The camera reset
+        // joins the guard before the synchronizer, so the receiver reset comes
+        // straight from a flop that the placer keeps beside the receiver.
+        logic camera_lost, guard_reset, receiver_reset;
         logic unit_reset, controller_reset;
 
         reset_copy unit_copy       (.clock(merge_clock), .reset_in(merge_reset), .reset_out(unit_reset));
@@ -127,10 +129,9 @@ module hub_core
             .cam_clock(cam_clock[camera]), .merge_clock, .merge_reset(unit_reset),
             .camera_lost, .receiver_reset(guard_reset), .clock_good());
 
-        reset_sync guard_reset_sync (
-            .clock(cam_clock[camera]), .reset_in(guard_reset), .reset_out(guard_reset_at_camera));
-
-        assign receiver_reset = cam_reset[camera] || guard_reset_at_camera;
+        reset_sync receiver_reset_sync (
+            .clock(cam_clock[camera]), .reset_in(cam_reset[camera] || guard_reset),
+            .reset_out(receiver_reset));
 
         // RECEIVER
         logic        rx_valid, rx_ready, rx_locked, rx_heartbeat;
