@@ -121,6 +121,19 @@ module tb_top;
     logic [2:0] allowed_states [CAMERAS];
     logic run_end = 0;
 
+    // CASE OPTIONS
+    // Set from the options of the case in config.txt. A counter expectation
+    // of -1 is not checked.
+    logic shared_miso = 0, reset_pin = 0;
+    int   reset_glitch_frame = -1;
+    int   expect_loss [CAMERAS];
+    int   expect_mismatch [CAMERAS];
+    int   expect_dropped [CAMERAS];
+    int   echo_frames [CAMERAS];
+    int   final_loss [CAMERAS];
+    int   final_mismatch [CAMERAS];
+    int   final_dropped [CAMERAS];
+
     // CAMERA MODELS
     for (genvar n = 0; n < CAMERAS; n++) begin : camera
         pullup (cam_scl[n]);
@@ -255,16 +268,6 @@ module tb_top;
             end
         end
     end
-
-    // CASE OPTIONS
-    // Set from the options of the case in config.txt. A counter expectation
-    // of -1 is not checked.
-    logic shared_miso = 0, reset_pin = 0;
-    int   reset_glitch_frame = -1;
-    int   expect_loss [CAMERAS] = '{default: -1};
-    int   expect_mismatch [CAMERAS] = '{default: -1};
-    int   expect_dropped [CAMERAS] = '{default: -1};
-    int   echo_frames [CAMERAS] = '{default: 0};
 
     // HUB MISO RELEASE
     // With the shared_miso option the hub pin is sampled every 20 ns and 3.5 ns after
@@ -689,9 +692,18 @@ module tb_top;
 
     task automatic read_config();
         int handle, value;
-        string text, key;
+        string text, key, counter;
         logic [6:0] seen;
         seen = 0;
+        for (int n = 0; n < CAMERAS; n++) begin
+            expect_loss[n] = -1;
+            expect_mismatch[n] = -1;
+            expect_dropped[n] = -1;
+            echo_frames[n] = 0;
+            final_loss[n] = -1;
+            final_mismatch[n] = -1;
+            final_dropped[n] = -1;
+        end
         handle = open_vector("config.txt");
         if (handle == 0) begin
             config_errors++;
@@ -722,12 +734,11 @@ module tb_top;
                      key[key.len() - 1] >= "0" && key[key.len() - 1] < "0" + CAMERAS &&
                      (key.substr(0, key.len() - 4) == "loss" || key.substr(0, key.len() - 4) == "mismatch" ||
                       key.substr(0, key.len() - 4) == "dropped" || key.substr(0, key.len() - 4) == "echo_frames")) begin
-                case (key.substr(0, key.len() - 4))
-                    "loss":     expect_loss[key[key.len() - 1] - "0"] = value;
-                    "mismatch": expect_mismatch[key[key.len() - 1] - "0"] = value;
-                    "dropped":  expect_dropped[key[key.len() - 1] - "0"] = value;
-                    default:    echo_frames[key[key.len() - 1] - "0"] = value;
-                endcase
+                counter = key.substr(0, key.len() - 4);
+                if      (counter == "loss")     expect_loss[key[key.len() - 1] - "0"] = value;
+                else if (counter == "mismatch") expect_mismatch[key[key.len() - 1] - "0"] = value;
+                else if (counter == "dropped")  expect_dropped[key[key.len() - 1] - "0"] = value;
+                else                            echo_frames[key[key.len() - 1] - "0"] = value;
             end
             else if (key.len() == 12 && key.substr(0, 10) == "sensor_ppm_" &&
                      key[11] >= "0" && key[11] < "0" + CAMERAS) begin
@@ -1056,8 +1067,8 @@ module tb_top;
     // reset drops cam_reset_n 0.66 to 0.70 us after the pin falls, for the
     // low time of the pin plus 20 to 100 ns.
     localparam int PIN_SETTINGS = 3;
-    localparam logic [15:0] PIN_ADDRESS [PIN_SETTINGS] = '{16'h0005, 16'h0011, 16'h0182};
-    localparam logic [15:0] PIN_VALUE [PIN_SETTINGS]   = '{16'h00C3, 16'h0123, 16'h0155};
+    localparam logic [16*PIN_SETTINGS-1:0] PIN_ADDRESSES = {16'h0182, 16'h0011, 16'h0005};
+    localparam logic [16*PIN_SETTINGS-1:0] PIN_VALUES    = {16'h0155, 16'h0123, 16'h00C3};
     int pin_trials = 0, pin_failures = 0;
     logic [15:0] pin_reset_values [PIN_SETTINGS];
 
@@ -1069,15 +1080,15 @@ module tb_top;
     task automatic pin_settings(logic written, string when);
         logic [15:0] value, expected;
         for (int i = 0; i < PIN_SETTINGS; i++) begin
-            spi_read(PIN_ADDRESS[i], value);
-            expected = written ? PIN_VALUE[i] : pin_reset_values[i];
+            spi_read(PIN_ADDRESSES[16 * i +: 16], value);
+            expected = written ? PIN_VALUES[16 * i +: 16] : pin_reset_values[i];
             if (value != expected)
-                pin_failure($sformatf("register %h reads %h %s, expected %h", PIN_ADDRESS[i], value, when, expected));
+                pin_failure($sformatf("register %h reads %h %s, expected %h", PIN_ADDRESSES[16 * i +: 16], value, when, expected));
         end
     endtask
 
     task automatic pin_write_settings();
-        for (int i = 0; i < PIN_SETTINGS; i++) spi_write(PIN_ADDRESS[i], PIN_VALUE[i]);
+        for (int i = 0; i < PIN_SETTINGS; i++) spi_write(PIN_ADDRESSES[16 * i +: 16], PIN_VALUES[16 * i +: 16]);
         pin_settings(1, "as written");
     endtask
 
@@ -1101,7 +1112,7 @@ module tb_top;
         logic [15:0] value;
         int falls, rises;
         real pin_fall_ns;
-        for (int i = 0; i < PIN_SETTINGS; i++) spi_read(PIN_ADDRESS[i], pin_reset_values[i]);
+        for (int i = 0; i < PIN_SETTINGS; i++) spi_read(PIN_ADDRESSES[16 * i +: 16], pin_reset_values[i]);
 
         // Short pulse
         pin_write_settings();
@@ -1190,7 +1201,7 @@ module tb_top;
     // them afresh from bit 1, 2, 3 or 5 of the second word reads HUB_VERSION
     // (MISO not 0), writes RESET_CONTROL, or writes a camera setting that the
     // read checks of the case see.
-    localparam logic [15:0] CUT_WORDS [4] = '{16'h4000, 16'hA042, 16'h085A, 16'h890B};
+    localparam logic [63:0] CUT_WORDS = {16'h890B, 16'h085A, 16'hA042, 16'h4000};
 
     int control_resets = 0;
     int cut_checks = 0, cut_failures = 0;
@@ -1213,7 +1224,7 @@ module tb_top;
 
     task automatic control_reset_burst();
         burst_words[0] = reset_control_value | 16'h0080;
-        for (int i = 0; i < 4; i++) burst_words[1 + i] = CUT_WORDS[i];
+        for (int i = 0; i < 4; i++) burst_words[1 + i] = CUT_WORDS[16 * i +: 16];
         spi_transaction(0, RESET_CONTROL[14:0], 5);
         check_after_cut("burst cut by the control reset");
     endtask
@@ -1688,9 +1699,6 @@ module tb_top;
     endtask
 
     logic timed_out = 0;
-    int final_loss [CAMERAS] = '{default: -1};
-    int final_mismatch [CAMERAS] = '{default: -1};
-    int final_dropped [CAMERAS] = '{default: -1};
 
     task automatic counter_check(string name, int camera, int expected, int value);
         if (expected >= 0)
