@@ -334,7 +334,10 @@ module tb_top;
     int  sensor_reset_falls = 0, sensor_reset_rises = 0, sensor_reset_splits = 0, sensor_resets_after_bring_up = 0;
     real sensor_reset_fall_ns = 0.0, sensor_reset_rise_ns = 0.0;
 
+    // Icarus updates the four pin drivers one at a time inside a time step,
+    // so the pins are read 0.1 ns after a change, once the step has settled.
     always @(cam_reset_n) begin
+        #0.1;
         if (cam_reset_n !== 4'h0 && cam_reset_n !== 4'hF) begin
             sensor_reset_splits++;
             $display("ERROR: cam_reset_n %b at %0.3f us", cam_reset_n, $realtime / 1000.0);
