@@ -407,6 +407,17 @@ run does not exist yet.
        when the geometry loads anything but a flop's data input.
      - make geometry-loads in CI, lane and receiver unit tests, four seeds
        of make pnr (merge_clock 90.6 to 106.5 MHz)
+   * - R4-16
+     - cam_clock[3] missed at 138.2 MHz on seed 3 of d80fb6b. The receiver
+       guard's synchronized hold and the camera reset met in an OR gate that
+       the placer put across the die, 6.38 ns of routing before the token
+       FIFO reset bridges.
+     - major
+     - One synchronizer per receiver takes the camera reset and the guard
+       hold together, so the receiver reset leaves a flop and reaches the
+       bridges through no logic.
+     - four seeds of make release on the release 1.1 commit (cam_clock
+       174.2 to 205.8 MHz), top_reset_cam, top_loss, top_lane_loss
    * - FU-1
      - A lamp 40 pixels wide moving 4 pixels per frame at ratio 4 gives 128
        bright and no dark pixels in the tile of its leading edge, because

@@ -1012,7 +1012,7 @@ Floorplan
 ---------
 
 The design is placed without region constraints. The placement of the release
-seed (seed 1 of 8b4f353, the same routing as release 1.0 at 6945adc, ``runs/pnr/placement_seed1.png``, one pixel per tile
+seed (seed 1 of release 1.1, ``runs/pnr/placement_seed1.png``, one pixel per tile
 column and row, colours by unit) follows the pins:
 
 * the four receivers (red) sit at the left edge beside banks 6 and 7,

@@ -191,5 +191,5 @@ Resources of 8b4f353, seed 1
 ``make pack`` packed seed 1 into a 1,455,604-byte compressed bitstream with
 the multiboot address 4 MiB. The timing table of seed 1 is in
 ``release_8b4f353_seed1_timing.txt``, and an excerpt of its crossing and hold
-table in ``release_8b4f353_seed1_crossings_excerpt.txt``. The placement
-picture of seed 1 is ``placement_seed1.png``.
+table in ``release_8b4f353_seed1_crossings_excerpt.txt``. Its placement
+picture was replaced by that of release 1.1 seed 1 (``placement_seed1.png``).
