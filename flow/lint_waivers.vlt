@@ -27,3 +27,6 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/link/output_framer.sv" -match "*row_index
 
 // The power-up flag starts at zero in the bitstream and is never reset afterwards
 lint_off -rule PROCASSINIT -file "rtl/memory/hyperram_controller.sv" -match "*powered*"
+
+// The normalization takes the whole bundle and reads no flicker field
+lint_off -rule UNUSEDSIGNAL -file "rtl/lane/lane_normalize.sv" -match "*in_params*"

@@ -7,6 +7,7 @@ package camera_pkg;
     // Everything a commit carries from the register file. The exposure's own
     // log_time is added from its header.
     typedef struct packed {
+        flicker_params_t    flicker;        // leads, so the shipping fields keep their positions
         logic        [11:0] black;
         logic        [11:0] hat_low;
         logic        [11:0] hat_high;
@@ -26,6 +27,7 @@ package camera_pkg;
 
     // Register reset values, used until the first commit arrives.
     localparam camera_params_t DEFAULT_PARAMS = '{
+        FLICKER_RESET,
         12'd168,
         12'd16,
         12'd3900,

@@ -3,7 +3,8 @@ module tone_unit
     import lane_pkg::*;
     import camera_pkg::*;
 #(
-    parameter string LNS_ADD_FILE = "rtl/tables/lns_add.hex"
+    parameter string LNS_ADD_FILE = "rtl/tables/lns_add.hex",
+    parameter bit    FLICKER_UPDATE = 1'b0
 ) (
     input  logic          clock,
     input  logic          reset,
@@ -20,6 +21,9 @@ module tone_unit
     input  logic          q_last_col,
     input  logic          q_first_row,
     input  logic          q_last_row,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic          q_flicker,           // update image only
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // OUTPUT STREAM
     output logic          d_valid,
@@ -64,38 +68,96 @@ module tone_unit
     assign pixel_row = !q_first_col ? current_row
                      : q_first_row  ? 10'd0 : current_row + 10'd1;
 
-    always_ff @(posedge clock or posedge reset) begin
-        if (reset) begin
-            frame_open  <= 1'b0;
-            stats_valid <= 1'b0;
-            current_row <= '0;
-            running_min <= '0;
-            running_max <= '0;
-            stats_min   <= '0;
-            stats_max   <= '0;
-        end else begin
-            if (q_valid) begin
-                current_row <= pixel_row;
-                if (q_first_row && q_first_col) begin
-                    frame_open  <= 1'b1;
-                    running_min <= q;
-                    running_max <= q;
-                end else begin
-                    if ($signed(q) < running_min) running_min <= q;
-                    if ($signed(q) > running_max) running_max <= q;
-                end
-                if (q_last_row && q_last_col && frame_open) begin
-                    frame_open  <= 1'b0;
-                    stats_valid <= 1'b1;
-                    stats_min   <= $signed(q) < running_min ? q : running_min;
-                    stats_max   <= $signed(q) > running_max ? q : running_max;
-                end
-            end
-
-            // A rejoin abandons whatever frame was cut short before the loss.
-            if (frame_setup && frame_info.first_merged) begin
+    if (!FLICKER_UPDATE) begin : statistics
+        always_ff @(posedge clock or posedge reset) begin
+            if (reset) begin
                 frame_open  <= 1'b0;
                 stats_valid <= 1'b0;
+                current_row <= '0;
+                running_min <= '0;
+                running_max <= '0;
+                stats_min   <= '0;
+                stats_max   <= '0;
+            end else begin
+                if (q_valid) begin
+                    current_row <= pixel_row;
+                    if (q_first_row && q_first_col) begin
+                        frame_open  <= 1'b1;
+                        running_min <= q;
+                        running_max <= q;
+                    end else begin
+                        if ($signed(q) < running_min) running_min <= q;
+                        if ($signed(q) > running_max) running_max <= q;
+                    end
+                    if (q_last_row && q_last_col && frame_open) begin
+                        frame_open  <= 1'b0;
+                        stats_valid <= 1'b1;
+                        stats_min   <= $signed(q) < running_min ? q : running_min;
+                        stats_max   <= $signed(q) > running_max ? q : running_max;
+                    end
+                end
+
+                // A rejoin abandons whatever frame was cut short before the loss.
+                if (frame_setup && frame_info.first_merged) begin
+                    frame_open  <= 1'b0;
+                    stats_valid <= 1'b0;
+                end
+            end
+        end
+    end else begin : flicker_statistics
+        // Pixels of flicker tiles are left out of the range. A frame with
+        // fewer than 1/16 of its pixels left passes on the range that it
+        // used itself, which range_min and range_max hold until the next
+        // setup, and that waits for this frame to close.
+        logic [20:0] kept_count, all_count;
+
+        always_ff @(posedge clock or posedge reset) begin
+            if (reset) begin
+                frame_open  <= 1'b0;
+                stats_valid <= 1'b0;
+                current_row <= '0;
+                running_min <= '0;
+                running_max <= '0;
+                stats_min   <= '0;
+                stats_max   <= '0;
+                kept_count  <= '0;
+                all_count   <= '0;
+            end else begin
+                if (q_valid) begin
+                    logic               first, kept;
+                    logic signed [15:0] low, high;
+                    logic [20:0]        kept_total, all_total;
+                    first = q_first_row && q_first_col;
+                    kept  = !q_flicker;
+                    low   = first ? 16'sh7fff : running_min;
+                    high  = first ? 16'sh8000 : running_max;
+                    if (kept && $signed(q) < low)  low  = q;
+                    if (kept && $signed(q) > high) high = q;
+                    kept_total = (first ? 21'd0 : kept_count) + 21'(kept);
+                    all_total  = (first ? 21'd0 : all_count) + 21'd1;
+
+                    current_row <= pixel_row;
+                    running_min <= low;
+                    running_max <= high;
+                    kept_count  <= kept_total;
+                    all_count   <= all_total;
+                    if (first)
+                        frame_open <= 1'b1;
+                    if (q_last_row && q_last_col && frame_open) begin
+                        logic fallback;
+                        fallback = kept_total < (all_total >> 4) || kept_total == '0;
+                        frame_open  <= 1'b0;
+                        stats_valid <= 1'b1;
+                        stats_min   <= fallback ? range_min : low;
+                        stats_max   <= fallback ? range_max : high;
+                    end
+                end
+
+                // A rejoin abandons whatever frame was cut short before the loss.
+                if (frame_setup && frame_info.first_merged) begin
+                    frame_open  <= 1'b0;
+                    stats_valid <= 1'b0;
+                end
             end
         end
     end

@@ -4,6 +4,7 @@ package control_pkg;
     // IDENTIFICATION
     localparam logic [15:0] HUB_ID      = 16'h4844;
     localparam logic [15:0] HUB_VERSION = 16'h0101;
+    localparam logic [15:0] FLICKER_HUB_VERSION = 16'h0200;    // update image
 
     // Writing any other value to RELOAD does nothing
     localparam logic [15:0] RELOAD_KEY = 16'h5244;
@@ -12,7 +13,7 @@ package control_pkg;
     // The pixel path values are shared with the camera controllers, which use
     // them until the first commit.
     // Fields are cut from the packed set by position, most significant first.
-    localparam logic [152:0] PARAMS_RESET          = camera_pkg::DEFAULT_PARAMS;
+    localparam logic [152:0] PARAMS_RESET          = camera_pkg::DEFAULT_PARAMS[152:0];  // below the flicker field
     localparam logic [11:0]  BLACK_LEVEL_RESET      = PARAMS_RESET[152:141];
     localparam logic [11:0]  HAT_LOW_RESET          = PARAMS_RESET[140:129];
     localparam logic [11:0]  HAT_HIGH_RESET         = PARAMS_RESET[128:117];

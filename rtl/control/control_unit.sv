@@ -1,7 +1,9 @@
 // Control unit: host SPI, registers, sensor I2C, flash bridge and their crossings.
 module control_unit
     import control_pkg::*;
-(
+#(
+    parameter bit FLICKER_UPDATE = 1'b0
+) (
     input  logic                  ctrl_clock,
     input  logic                  ctrl_reset,
     input  logic                  settings_reset,    // full reset only, released on ctrl_clock
@@ -84,7 +86,7 @@ module control_unit
     logic                 flash_select, flash_start, flash_busy, reload_request;
     logic [7:0]           flash_transmit, flash_receive;
 
-    register_file registers (
+    register_file #(.FLICKER_UPDATE(FLICKER_UPDATE)) registers (
         .clock(ctrl_clock), .reset(ctrl_reset), .settings_reset,
         .read_strobe, .read_address, .read_data,
         .write_strobe, .write_address, .write_data,

@@ -31,8 +31,25 @@ package lane_pkg;
         logic signed [15:0] tone_max_default;  // Q5.10
     } merge_params_t;
 
-    // FRAME BUNDLE
+    // FLICKER RULE PARAMETERS
+    // Used only by the update image. The shipping image carries the field and
+    // leaves it unread.
     typedef struct packed {
+        logic        enable;
+        logic [14:0] contrast;      // Q5.10 stops
+        logic [10:0] pixels;        // bright pixels of a flicker-like tile
+        logic [4:0]  dark;          // dark fraction in sixteenths
+        logic [3:0]  frames;        // history bits of a flicker tile
+    } flicker_params_t;
+
+    // Reset values: enable, contrast, pixels, dark, frames
+    localparam flicker_params_t FLICKER_RESET = {1'b0, 15'd2048, 11'd8, 5'd4, 4'd2};
+
+    // FRAME BUNDLE
+    // The flicker field leads, so the positions of the other fields are those
+    // of the shipping bundle.
+    typedef struct packed {
+        flicker_params_t  flicker;
         param_set_t [2:0] exposure;  // indexed by age
         ranking_t         ranking;
         merge_params_t    merge;

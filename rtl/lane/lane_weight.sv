@@ -2,7 +2,8 @@
 module lane_weight
     import lane_pkg::*;
 #(
-    parameter TABLE_DIRECTORY = "rtl/tables/"
+    parameter TABLE_DIRECTORY = "rtl/tables/",
+    parameter bit FLICKER_UPDATE = 1'b0
 ) (
     input  logic                clock,
     input  logic                reset,
@@ -16,7 +17,17 @@ module lane_weight
     output logic                out_flag_short,
     output logic [2:0][15:0]    out_x,
     output logic [2:0][18:0]    out_weight,
-    output logic                out_middle_saturated
+    output logic                out_middle_saturated,
+
+    // FLICKER RULE, update image only
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  flicker_params_t     flicker_params [2][2],   // camera, frame tag bit 0
+    /* verilator lint_on UNUSEDSIGNAL */
+    output slot_t               position_slot,           // two stages before out_slot
+    output logic                out_bright,              // bright pixel at the contrast
+    output logic                out_dark,
+    output logic [1:0]          out_positive,            // short, long
+    output logic [1:0]          out_bright_saturated     // short, long
 );
 
     // Values that pass through every stage unchanged
@@ -26,6 +37,8 @@ module lane_weight
         logic [2:0][8:0]    h;
         logic               middle_saturated;
         logic               middle_black;
+        logic [1:0]         bright_allowed;     // short, long: not black, middle not saturated
+        logic [1:0]         saturated;          // short, long
         logic signed [15:0] k2;
     } carry_t;
 
@@ -40,6 +53,9 @@ module lane_weight
         start.h                = {in_exposure[SHORT].h, in_exposure[MIDDLE].h, in_exposure[LONG].h};
         start.middle_saturated = in_exposure[MIDDLE].saturated;
         start.middle_black     = in_exposure[MIDDLE].black;
+        start.bright_allowed   = {!in_exposure[SHORT].black && !in_exposure[MIDDLE].saturated,
+                                  !in_exposure[LONG].black && !in_exposure[MIDDLE].saturated};
+        start.saturated        = {in_exposure[SHORT].saturated, in_exposure[LONG].saturated};
         start.k2               = in_deghost_k2;
         carry[0] = start;
     end
@@ -57,12 +73,14 @@ module lane_weight
     // Whole-word taps of the carry chain, because Icarus cannot select a member
     // of an unpacked array element.
     /* verilator lint_off UNUSEDSIGNAL */
+    carry_t carry_2;
     carry_t carry_5;
     carry_t carry_6;
     carry_t carry_7;
     carry_t carry_last;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    assign carry_2    = carry[2];
     assign carry_5    = carry[5];
     assign carry_6    = carry[6];
     assign carry_7    = carry[7];
@@ -267,11 +285,16 @@ module lane_weight
     // STAGE 7: FLAGS AND WEIGHT PRODUCT
     logic        flag [2];
     logic [24:0] product [3];
+    logic        big_6 [2];
+
+    always_comb
+        for (int j = 0; j < 2; j++)
+            big_6[j] = $signed({1'b0, twice_log[j]}) > threshold_6[j];
 
     always_ff @(posedge clock) begin
         for (int j = 0; j < 2; j++) begin
             logic big;
-            big = $signed({1'b0, twice_log[j]}) > threshold_6[j];
+            big = big_6[j];
             if (h_6[other(j)] == 9'd0 || !(negative_6[j] || positive_6[j]))
                 flag[j] <= 1'b0;
             else if (carry_6.middle_saturated)
@@ -296,5 +319,52 @@ module lane_weight
     end
 
     assign out_slot = carry_last.slot;
+
+    // FLICKER CONTRADICTIONS
+    // A pixel is bright where the long or short exposure lies above the
+    // middle beyond noise and by at least the contrast, and dark where
+    // either one is a raw flag below the middle.
+    if (FLICKER_UPDATE) begin : flicker
+        logic [1:0] contrast_3, contrast_4, contrast_5, contrast_6;
+        logic       bright_7, dark_7;
+        logic [1:0] positive_7, bright_saturated_7;
+
+        always_ff @(posedge clock) begin
+            /* verilator lint_off UNUSEDSIGNAL */
+            flicker_params_t set;
+            /* verilator lint_on UNUSEDSIGNAL */
+            set = flicker_params[carry_2.slot.camera][carry_2.slot.tag[0]];
+            for (int j = 0; j < 2; j++)
+                contrast_3[j] <= positive[j] && magnitude[j] >= {1'b0, set.contrast};
+            contrast_4 <= contrast_3;
+            contrast_5 <= contrast_4;
+            contrast_6 <= contrast_5;
+        end
+
+        always_ff @(posedge clock) begin
+            logic [1:0] bright, dark;
+            for (int j = 0; j < 2; j++) begin
+                bright[j] = big_6[j] && positive_6[j] && carry_6.bright_allowed[j];
+                dark[j]   = big_6[j] && negative_6[j] && h_6[other(j)] != 9'd0 && !carry_6.middle_black;
+            end
+            bright_7           <= carry_6.slot.real_pixel && |(bright & contrast_6);
+            dark_7             <= carry_6.slot.real_pixel && |dark;
+            positive_7         <= {positive_6[1], positive_6[0]};
+            bright_saturated_7 <= bright & carry_6.saturated;
+
+            out_bright           <= bright_7;
+            out_dark             <= dark_7;
+            out_positive         <= positive_7;
+            out_bright_saturated <= bright_saturated_7;
+        end
+
+        assign position_slot = carry_6.slot;
+    end else begin : no_flicker
+        assign out_bright           = 1'b0;
+        assign out_dark             = 1'b0;
+        assign out_positive         = '0;
+        assign out_bright_saturated = '0;
+        assign position_slot        = '0;
+    end
 
 endmodule

@@ -2,7 +2,8 @@
 module lane_window
     import lane_pkg::*;
 #(
-    parameter int MAX_WIDTH = 1280
+    parameter int MAX_WIDTH = 1280,
+    parameter bit FLICKER_UPDATE = 1'b0
 ) (
     input  logic                clock,
     input  logic                reset,
@@ -21,7 +22,15 @@ module lane_window
     output logic                out_mask_short,
     output logic [2:0][15:0]    out_x,
     output logic [2:0][18:0]    out_weight,
-    output logic                out_middle_saturated
+    output logic                out_middle_saturated,
+
+    // FLICKER RULE, update image only
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [1:0]          in_positive,            // short, long
+    input  logic [1:0]          in_bright_saturated,    // short, long
+    input  logic                in_tile_flicker,        // one stage after in_slot
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [2:0]          out_flicker             // tile bit, bound of short, bound of long
 );
 
     localparam int MAX_DELAY  = 2 * MAX_WIDTH;
@@ -49,6 +58,7 @@ module lane_window
         logic [2:0][15:0]   x;
         logic [2:0][18:0]   weight;
         logic               middle_saturated;
+        logic [2:0]         flicker;
     } held_t;
 
     // Flag line word: flags of this line and the line above, markers of this pixel
@@ -148,6 +158,7 @@ module lane_window
         b_held.x                <= in_x;
         b_held.weight           <= in_weight;
         b_held.middle_saturated <= in_middle_saturated;
+        b_held.flicker          <= '0;
 
         if (reset || width_changed)
             b_slot.valid <= 1'b0;
@@ -155,6 +166,32 @@ module lane_window
 
     localparam int FLAG_BITS = $bits(flag_word_t);
     localparam int HELD_BITS = $bits(held_t);
+
+    // FLICKER TILE
+    // The tile bit arrives in stage B. In a flicker tile a raw flag above
+    // the middle is cleared before the vote, and a saturated exposure that
+    // contradicts the middle on the bright side bounds q from below.
+    held_t      b_written;
+    logic [1:0] b_keep;
+
+    if (FLICKER_UPDATE) begin : flicker
+        logic [1:0] b_positive, b_bright_saturated;
+
+        always_ff @(posedge clock) begin
+            b_positive         <= in_positive;
+            b_bright_saturated <= in_bright_saturated;
+        end
+
+        assign b_keep = {2{in_tile_flicker}} & b_positive;
+
+        always_comb begin
+            b_written = b_held;
+            b_written.flicker = {in_tile_flicker, {2{in_tile_flicker}} & b_bright_saturated};
+        end
+    end else begin : no_flicker
+        assign b_keep    = 2'b00;
+        assign b_written = b_held;
+    end
 
     logic [1:0][FLAG_BITS-1:0] flag_read;
     logic [1:0][HELD_BITS-1:0] held_oldest;
@@ -202,7 +239,7 @@ module lane_window
             .clock         (clock),
             .write         (write_here && !b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[DELAY_BITS-2:0]),
-            .write_data    (b_held),
+            .write_data    (b_written),
             .read_address  (delay_pointer[camera_index][DELAY_BITS-2:0]),
             .read_data     (lower_data));
 
@@ -210,7 +247,7 @@ module lane_window
             .clock         (clock),
             .write         (write_here && b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
-            .write_data    (b_held),
+            .write_data    (b_written),
             .read_address  (delay_pointer[camera_index][$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
             .read_data     (upper_data));
 
@@ -235,7 +272,7 @@ module lane_window
     always_ff @(posedge clock) begin
         c_slot         <= b_slot;
         c_primed       <= b_primed;
-        c_flags        <= b_flags;
+        c_flags        <= b_flags & ~{b_keep[0], b_keep[1]};
         c_word         <= flag_word_t'(flag_read[b_slot.camera]);
         c_line_address <= b_line_address;
         if (reset || width_changed)
@@ -406,6 +443,7 @@ module lane_window
         out_x                <= g_held.x;
         out_weight           <= g_held.weight;
         out_middle_saturated <= g_held.middle_saturated;
+        out_flicker          <= g_held.flicker;
     end
 
 endmodule

@@ -2,7 +2,8 @@
 module merge_lane
     import lane_pkg::*;
 #(
-    parameter TABLE_DIRECTORY = "rtl/tables/"
+    parameter TABLE_DIRECTORY = "rtl/tables/",
+    parameter bit FLICKER_UPDATE = 1'b0
 ) (
     input  logic          clock,
     input  logic          reset,
@@ -32,7 +33,13 @@ module merge_lane
     output logic          q_first_col [2],
     output logic          q_last_col [2],
     output logic          q_first_row [2],
-    output logic          q_last_row [2]
+    output logic          q_last_row [2],
+
+    // FLICKER RULE, update image only
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic          map_clear [2],       // held while the camera does not merge
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic          q_flicker [2]        // the pixel lies in a flicker tile
 );
 
     // SLOT RHYTHM
@@ -155,6 +162,20 @@ module merge_lane
             vote_threshold[phase][pixel_tag[0]] <= phase_params.merge.vote;
     end
 
+    // Flicker parameters by camera and frame tag, like the vote threshold
+    flicker_params_t flicker_params [2][2];
+
+    if (FLICKER_UPDATE) begin : flicker_latch
+        always_ff @(posedge clock)
+            if (accept)
+                flicker_params[phase][pixel_tag[0]] <= phase_params.flicker;
+    end else begin : no_flicker_latch
+        always_comb
+            for (int c = 0; c < 2; c++)
+                for (int t = 0; t < 2; t++)
+                    flicker_params[c][t] = FLICKER_RESET;
+    end
+
     // INPUT STAGE
     slot_t            input_slot;
     logic [2:0][11:0] input_z;
@@ -202,8 +223,14 @@ module merge_lane
     logic [2:0][15:0] weight_x;
     logic [2:0][18:0] weight_value;
     logic             weight_middle_saturated;
+    /* verilator lint_off UNUSEDSIGNAL */
+    slot_t            weight_position_slot;    // read by the flicker map only
+    logic             weight_bright, weight_dark;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0]       weight_positive, weight_bright_saturated;
+    logic             tile_flicker;
 
-    lane_weight #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) weight (
+    lane_weight #(.TABLE_DIRECTORY(TABLE_DIRECTORY), .FLICKER_UPDATE(FLICKER_UPDATE)) weight (
         .clock                (clock),
         .reset                (reset),
         .in_slot              (normal_slot),
@@ -214,7 +241,30 @@ module merge_lane
         .out_flag_short       (weight_flag_short),
         .out_x                (weight_x),
         .out_weight           (weight_value),
-        .out_middle_saturated (weight_middle_saturated));
+        .out_middle_saturated (weight_middle_saturated),
+        .flicker_params       (flicker_params),
+        .position_slot        (weight_position_slot),
+        .out_bright           (weight_bright),
+        .out_dark             (weight_dark),
+        .out_positive         (weight_positive),
+        .out_bright_saturated (weight_bright_saturated));
+
+    // FLICKER MAP
+    if (FLICKER_UPDATE) begin : flicker
+        lane_flicker map (
+            .clock         (clock),
+            .reset         (reset),
+            .active_width  (active_width),
+            .params        (flicker_params),
+            .map_clear     (map_clear),
+            .position_slot (weight_position_slot),
+            .count_slot    (weight_slot),
+            .count_bright  (weight_bright),
+            .count_dark    (weight_dark),
+            .tile_flicker  (tile_flicker));
+    end else begin : no_flicker
+        assign tile_flicker = 1'b0;
+    end
 
     // VOTE, DILATION AND DELAY
     slot_t            window_slot;
@@ -223,8 +273,9 @@ module merge_lane
     logic [2:0][15:0] window_x;
     logic [2:0][18:0] window_weight;
     logic             window_middle_saturated;
+    logic [2:0]       window_flicker;
 
-    lane_window window (
+    lane_window #(.FLICKER_UPDATE(FLICKER_UPDATE)) window (
         .clock                (clock),
         .reset                (reset),
         .active_width         (active_width),
@@ -240,15 +291,20 @@ module merge_lane
         .out_mask_short       (window_mask_short),
         .out_x                (window_x),
         .out_weight           (window_weight),
-        .out_middle_saturated (window_middle_saturated));
+        .out_middle_saturated (window_middle_saturated),
+        .in_positive          (weight_positive),
+        .in_bright_saturated  (weight_bright_saturated),
+        .in_tile_flicker      (tile_flicker),
+        .out_flicker          (window_flicker));
 
     // MERGE AND DIVIDE
     /* verilator lint_off UNUSEDSIGNAL */
     slot_t       merged_slot;              // the frame tag is spent in the windows
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] merged_q;
+    logic        merged_flicker;
 
-    lane_merge merge (
+    lane_merge #(.FLICKER_UPDATE(FLICKER_UPDATE)) merge (
         .clock               (clock),
         .reset               (reset),
         .in_slot             (window_slot),
@@ -258,7 +314,9 @@ module merge_lane
         .in_weight           (window_weight),
         .in_middle_saturated (window_middle_saturated),
         .out_slot            (merged_slot),
-        .out_q               (merged_q));
+        .out_q               (merged_q),
+        .in_flicker          (window_flicker),
+        .out_flicker         (merged_flicker));
 
     // OUTPUT
     always_ff @(posedge clock) begin
@@ -267,6 +325,7 @@ module merge_lane
                        && merged_slot.camera == c[0];
             if (merged_slot.valid && merged_slot.camera == c[0]) begin
                 q[c]           <= merged_q;
+                q_flicker[c]   <= merged_flicker;
                 q_first_col[c] <= merged_slot.first_col;
                 q_last_col[c]  <= merged_slot.last_col;
                 q_first_row[c] <= merged_slot.first_row;

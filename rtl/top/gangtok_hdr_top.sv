@@ -1,5 +1,7 @@
 // Chip top: pins, PLLs and reset synchronizers around hub_core.
-module gangtok_hdr_top (
+module gangtok_hdr_top #(
+    parameter bit FLICKER_UPDATE = 1'b0        // 0 shipping image 1.1, 1 field update 2.0
+) (
   input  logic        osc50_clock,
   input  logic        osc49_clock,
   input  logic        hub_reset_n,
@@ -160,7 +162,7 @@ module gangtok_hdr_top (
     USRMCLK flash_clock (.USRMCLKI(flash_sck), .USRMCLKTS(1'b0));
 
     // HUB CORE
-    hub_core core (
+    hub_core #(.FLICKER_UPDATE(FLICKER_UPDATE)) core (
         .cam_clock, .cam_reset,
         .mem_clock, .mem_clock90, .mem_reset,
         .merge_clock, .merge_reset,

@@ -3,7 +3,9 @@ module hub_core
     import lane_pkg::*;
     import camera_pkg::*;
     import control_pkg::*;
-(
+#(
+    parameter bit FLICKER_UPDATE = 1'b0        // 0 shipping image, 1 field update
+) (
     input  logic [3:0]  cam_clock,
     input  logic [3:0]  cam_reset,
     input  logic        mem_clock,
@@ -73,7 +75,7 @@ module hub_core
     logic [1:0]            next_context;
     logic [3:0][15:0]      delay_taps;
 
-    control_unit control (
+    control_unit #(.FLICKER_UPDATE(FLICKER_UPDATE)) control (
         .ctrl_clock, .ctrl_reset, .settings_reset, .merge_clock, .merge_reset, .pix_clock, .pix_reset,
         .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
         .scl_drive_low, .sda_drive_low, .scl_pin, .sda_pin,
@@ -165,7 +167,7 @@ module hub_core
         logic [7:0]  header_context;
         logic [15:0] header_time;
 
-        camera_controller #(.RESET_PARAMS(camera_params_t'(PARAMS_RESET))) controller (
+        camera_controller #(.RESET_PARAMS(DEFAULT_PARAMS)) controller (
             .clock(merge_clock), .reset(merge_reset),
             .enable(camera_enable[camera]),
             .active_width(merge_timing.active_width), .active_height(merge_timing.active_height),
@@ -225,7 +227,7 @@ module hub_core
     end
 
     // MERGE LANES AND TONE UNITS
-    logic [3:0]        q_valid, q_first_col, q_last_col, q_first_row, q_last_row;
+    logic [3:0]        q_valid, q_first_col, q_last_col, q_first_row, q_last_row, q_flicker;
     logic [3:0][15:0]  q;
     logic [3:0]        d_valid, d_last_col;
     logic [3:0][11:0]  d;
@@ -242,6 +244,7 @@ module hub_core
         logic          lane_q_valid [2], lane_q_first_col [2], lane_q_last_col [2];
         logic          lane_q_first_row [2], lane_q_last_row [2];
         logic [15:0]   lane_q [2];
+        logic          lane_map_clear [2], lane_q_flicker [2];
 
         for (genvar side = 0; side < 2; side++) begin : camera_side
             localparam int CAMERA = 2 * lane + side;
@@ -263,9 +266,13 @@ module hub_core
             assign q_last_col[CAMERA]  = lane_q_last_col[side];
             assign q_first_row[CAMERA] = lane_q_first_row[side];
             assign q_last_row[CAMERA]  = lane_q_last_row[side];
+            assign q_flicker[CAMERA]   = lane_q_flicker[side];
+
+            // A camera's flicker map is cleared whenever it leaves MERGE.
+            assign lane_map_clear[side] = camera_state[CAMERA] != STATE_MERGE;
         end
 
-        merge_lane lane_unit (
+        merge_lane #(.FLICKER_UPDATE(FLICKER_UPDATE)) lane_unit (
             .clock(merge_clock), .reset(merge_reset),
             .active_width(merge_timing.active_width),
             .tri_valid(lane_tri_valid), .tri_ready(lane_tri_ready), .tri_z(lane_tri_z),
@@ -277,18 +284,19 @@ module hub_core
             .table_write_index(table_write.index), .table_write_data(table_write.value),
             .q_valid(lane_q_valid), .q(lane_q),
             .q_first_col(lane_q_first_col), .q_last_col(lane_q_last_col),
-            .q_first_row(lane_q_first_row), .q_last_row(lane_q_last_row));
+            .q_first_row(lane_q_first_row), .q_last_row(lane_q_last_row),
+            .map_clear(lane_map_clear), .q_flicker(lane_q_flicker));
     end
 
     for (genvar camera = 0; camera < 4; camera++) begin : tone
-        tone_unit tone_curve (
+        tone_unit #(.FLICKER_UPDATE(FLICKER_UPDATE)) tone_curve (
             .clock(merge_clock), .reset(merge_reset),
             .frame_setup(merge_start[camera]),
             .merge_params(frame_params[camera].merge),
             .frame_info(frame_info[camera]),
             .q_valid(q_valid[camera]), .q(q[camera]),
             .q_first_col(q_first_col[camera]), .q_last_col(q_last_col[camera]),
-            .q_first_row(q_first_row[camera]), .q_last_row(q_last_row[camera]),
+            .q_first_row(q_first_row[camera]), .q_last_row(q_last_row[camera]), .q_flicker(q_flicker[camera]),
             .d_valid(d_valid[camera]), .d(d[camera]), .d_row(d_row[camera]), .d_last_col(d_last_col[camera]),
             .header_tone_min(header_tone_min[camera]), .header_tone_max(header_tone_max[camera]),
             .header_frame_counter(header_frame_counter[camera]),

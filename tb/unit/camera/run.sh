@@ -14,18 +14,28 @@ if [ ! -f "$tables/lns_add.hex" ] || [ ! -f "$tables/log2_mant.hex" ]; then
     exit 1
 fi
 
+# IMAGE=update builds the tone unit with the flicker statistics gate and marks
+# pixels of flicker tiles in its vectors.
+image="${IMAGE:-shipping}"
+case "$image" in
+    shipping) flicker=0; flicker_option="" ;;
+    update)   flicker=1; flicker_option="--flicker" ;;
+    *)        echo "IMAGE must be shipping or update" >&2; exit 2 ;;
+esac
+
 run_tone() {
-    vectors="${VECTORS:-$build/tone_vectors.txt}"
+    vectors="${VECTORS:-$build/tone_vectors_$image.txt}"
     if [ -z "${VECTORS:-}" ]; then
-        python3 tb/unit/camera/tone_vectors.py "$vectors" --seed "${SEED:-1}" --frames 60
+        python3 tb/unit/camera/tone_vectors.py "$vectors" --seed "${SEED:-1}" --frames 60 $flicker_option
     fi
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
-        --top-module tone_unit_tb -Mdir "$build/tone_obj" -o tone_unit_tb \
+        --top-module tone_unit_tb -Mdir "$build/tone_obj_$image" -o tone_unit_tb \
         -GVECTORS="\"$vectors\"" -GLNS_ADD_FILE="\"$tables/lns_add.hex\"" -GSEED="${SEED:-1}" \
+        -GFLICKER_UPDATE=$flicker \
         rtl/lane/lane_pkg.sv rtl/camera/camera_pkg.sv rtl/camera/tone_unit.sv \
         tb/unit/camera/tone_unit_tb.sv > "$build/tone_build.log" 2>&1 \
         || { grep -A3 '%Error' "$build/tone_build.log" >&2; exit 1; }
-    "$build/tone_obj/tone_unit_tb"
+    "$build/tone_obj_$image/tone_unit_tb"
 }
 
 run_controller() {

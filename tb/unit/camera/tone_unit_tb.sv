@@ -8,6 +8,7 @@ module tone_unit_tb;
     parameter string VECTORS      = "build/camera/tone_vectors.txt";
     parameter string LNS_ADD_FILE = "rtl/tables/lns_add.hex";
     parameter int    SEED         = 1;
+    parameter bit    FLICKER_UPDATE = 1'b0;
 
     logic clock = 1'b0;
     logic reset = 1'b1;
@@ -19,6 +20,7 @@ module tone_unit_tb;
     frame_info_t   frame_info;
     logic          q_valid, q_first_col, q_last_col, q_first_row, q_last_row;
     logic [15:0]   q;
+    logic          q_flicker;
     logic          d_valid, d_last_col;
     logic [11:0]   d;
     logic [9:0]    d_row;
@@ -26,7 +28,7 @@ module tone_unit_tb;
     logic [7:0]    header_context;
     logic [1:0]    header_status;
 
-    tone_unit #(.LNS_ADD_FILE(LNS_ADD_FILE)) dut (.*);
+    tone_unit #(.LNS_ADD_FILE(LNS_ADD_FILE), .FLICKER_UPDATE(FLICKER_UPDATE)) dut (.*);
 
     // VECTORS
     typedef struct {
@@ -36,13 +38,13 @@ module tone_unit_tb;
     } frame_t;
 
     frame_t frames[$];
-    int     pixel_q[$], pixel_d[$], pixel_row[$], pixel_last[$], pixel_frame[$];
+    int     pixel_q[$], pixel_d[$], pixel_row[$], pixel_last[$], pixel_frame[$], pixel_flicker[$];
 
     task automatic load_vectors();
         int    file, count;
         string word;
         frame_t frame;
-        int    value_q, value_d;
+        int    value_q, value_d, value_flicker;
         file = $fopen(VECTORS, "r");
         if (file == 0) $fatal(1, "cannot open %s", VECTORS);
         forever begin
@@ -58,8 +60,9 @@ module tone_unit_tb;
             if (count != 15) $fatal(1, "bad frame line in vectors");
             frame.first_pixel = pixel_q.size();
             for (int index = 0; index < frame.sent; index++) begin
-                count = $fscanf(file, "%d %d", value_q, value_d);
-                if (count != 2) $fatal(1, "bad pixel line in vectors");
+                count = $fscanf(file, "%d %d %d", value_q, value_d, value_flicker);
+                if (count != 3) $fatal(1, "bad pixel line in vectors");
+                pixel_flicker.push_back(value_flicker);
                 pixel_q.push_back(value_q);
                 pixel_d.push_back(value_d);
                 pixel_row.push_back(index / frame.width);
@@ -103,6 +106,7 @@ module tone_unit_tb;
             while ($urandom_range(0, 99) < 45) @(negedge clock);
             q_valid     = 1'b1;
             q           = 16'(pixel_q[frame.first_pixel + position]);
+            q_flicker   = pixel_flicker[frame.first_pixel + position] != 0;
             q_first_col = (position % frame.width) == 0;
             q_last_col  = (position % frame.width) == frame.width - 1;
             q_first_row = position < frame.width;
@@ -132,6 +136,7 @@ module tone_unit_tb;
         frame_info   = '0;
         q_valid      = 1'b0;
         q            = '0;
+        q_flicker    = 1'b0;
         q_first_col  = 1'b0;
         q_last_col   = 1'b0;
         q_first_row  = 1'b0;

@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 
-from model import pixel  # noqa: E402
+from model import flicker, pixel  # noqa: E402
 
 
 def random_params(rng):
@@ -36,7 +36,22 @@ def random_q(rng, height, width, kind, tau):
     return np.clip(q, -32768, 32767).astype(np.int64)
 
 
-def build(seed, count):
+def flicker_pixels(rng, height, width):
+    # Pixels of flicker tiles: none, a patch, all but a few, or all of them
+    kind = rng.choice(["none", "patch", "most", "all"], p=[0.3, 0.4, 0.2, 0.1])
+    if kind == "none":
+        return np.zeros((height, width), dtype=bool)
+    if kind == "all":
+        return np.ones((height, width), dtype=bool)
+    if kind == "most":
+        kept = rng.random((height, width)) < rng.choice([0.02, 0.06, 0.07, 0.2])
+        return ~kept
+    top, left = int(rng.integers(0, height)), int(rng.integers(0, width))
+    rows, cols = np.mgrid[0:height, 0:width]
+    return (rows >= top) & (rows < top + int(rng.integers(1, 4))) & (cols >= left) & (cols < left + 8)
+
+
+def build(seed, count, flicker_rule=False):
     rng = np.random.default_rng(seed)
     frames = []
     rejoin = True
@@ -54,6 +69,8 @@ def build(seed, count):
             "counter": int(rng.integers(0, 65536)), "context": index % 3,
             "time": int(rng.integers(1, 65536)), "early_setup": rng.random() < 0.3,
             "sent": int(rng.integers(1, width * height)) if abort else width * height})
+        frames[-1]["flicker"] = flicker_pixels(rng, height, width) if flicker_rule \
+            else np.zeros((height, width), dtype=bool)
         # A frame cut short is always followed by a rejoin.
         rejoin = abort
 
@@ -66,7 +83,8 @@ def build(seed, count):
             frame["range"] = previous
         amin, k = pixel.tone_setup(frame["range"], mp)
         frame["d"] = pixel.tone_pixels(frame["q"], amin, k, mp.log_tau)["code"].reshape(-1)
-        previous = None if frame["abort"] else pixel.frame_stats(frame["q"])
+        stats, _ = flicker.frame_stats(frame["q"], frame["flicker"], frame["range"])
+        previous = None if frame["abort"] else stats
     return frames
 
 
@@ -81,8 +99,9 @@ def write(frames, path):
                   frame["range"][0], frame["range"][1], status)
         lines.append(" ".join(str(v) for v in fields))
         q = frame["q"].reshape(-1)
+        inside = frame["flicker"].reshape(-1)
         for position in range(frame["sent"]):
-            lines.append(f"{int(q[position])} {int(frame['d'][position])}")
+            lines.append(f"{int(q[position])} {int(frame['d'][position])} {int(inside[position])}")
     lines.append("end")
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -92,8 +111,9 @@ def main(argv=None):
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--frames", type=int, default=40)
+    parser.add_argument("--flicker", action="store_true", help="mark pixels of flicker tiles")
     arguments = parser.parse_args(argv)
-    write(build(arguments.seed, arguments.frames), arguments.output)
+    write(build(arguments.seed, arguments.frames, arguments.flicker), arguments.output)
 
 
 if __name__ == "__main__":

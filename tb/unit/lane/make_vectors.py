@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 
-from model import pixel  # noqa: E402
+from model import flicker, pixel  # noqa: E402
 from model.tables import log2u_scalar  # noqa: E402
 
 # PACKING OF THE PARAMETER BUNDLE
@@ -15,7 +15,8 @@ PARAM_SET_FIELDS = [("black", 12), ("hat_low", 12), ("hat_high", 12), ("log_gain
                     ("log_read_var", 16), ("table", 1), ("log_time", 16)]
 MERGE_FIELDS = [("deghost_k2", 16), ("vote", 4), ("log_tau", 16), ("tone_floor", 16),
                 ("tone_min_default", 16), ("tone_max_default", 16)]
-BUNDLE_BITS = 3 * 85 + 6 + 84
+FLICKER_FIELDS = [("enable", 1), ("contrast", 15), ("pixels", 11), ("dark", 5), ("frames", 4)]
+BUNDLE_BITS = 36 + 3 * 85 + 6 + 84
 
 
 def pack_fields(value, fields, source):
@@ -25,7 +26,7 @@ def pack_fields(value, fields, source):
 
 
 def pack_bundle(psets, order, mp):
-    value = 0
+    value = pack_fields(0, FLICKER_FIELDS, flicker.params_of(mp))
     for age in (2, 1, 0):
         value = pack_fields(value, PARAM_SET_FIELDS, psets[age])
     for age in order:
@@ -75,6 +76,17 @@ def random_merge(rng):
         tone_max_default=int(rng.integers(-32768, 32768)))
 
 
+def random_flicker(rng):
+    if rng.random() < 0.15:
+        return None
+    return flicker.FlickerParams(
+        enable=int(rng.random() < 0.85),
+        contrast=int(rng.choice([0, 512, 1024, 2048, 3072, int(rng.integers(0, 1 << 15))])),
+        pixels=int(rng.choice([1, 2, 4, 8, 16, int(rng.integers(1, 80)), int(rng.integers(0, 2048))])),
+        dark=int(rng.choice([0, 1, 4, 8, 16, int(rng.integers(0, 32))])),
+        frames=int(rng.choice([1, 1, 1, 2, 2, 3, 8, int(rng.integers(0, 16))])))
+
+
 def calibrated_table(rng):
     codes = np.arange(4096)
     power = rng.uniform(0.9, 1.2)
@@ -120,11 +132,44 @@ def scene_frame(rng, height, width, times, psets):
     return z
 
 
-def make_frame(rng, height, width, kind):
+def pulsed_frame(rng, height, width, times, psets, lights):
+    # Static scene with lights that some exposures see and others miss
+    rows, cols = np.mgrid[0:height, 0:width]
+    radiance = 2.0 ** rng.uniform(-3, 0) * (1 + 0.5 * np.sin(cols / 5.0 + rows / 7.0))
+    middle = sorted(range(3), key=lambda age: times[age])[1]
+    seen = [rng.random(len(lights)) < (0.2 if age == middle else 0.7) for age in range(3)]
+    z = np.empty((3, height, width), dtype=np.int64)
+    for age in range(3):
+        level = radiance.copy()
+        for index, (top, left, size, power) in enumerate(lights):
+            if seen[age][index]:
+                inside = (rows >= top) & (rows < top + size) & (cols >= left) & (cols < left + size)
+                level = np.where(inside, power, level)
+        signal = level * times[age] + rng.normal(0.0, 2.0, size=level.shape)
+        z[age] = np.clip(np.round(signal) + psets[age].black, 0, 4095)
+    return z
+
+
+def sensor_param_sets(rng):
+    # Register values of the shipping reset, exposures four apart in any order
+    times = [8000, 2000, 500]
+    rng.shuffle(times)
+    return times, [pixel.ParamSet(black=168, hat_low=16, hat_high=3900, log_gain=-1718, log_read_var=659,
+                                  table=0, log_time=log2u_scalar(t)) for t in times]
+
+
+def make_frame(rng, height, width, kind, lights=None, flicker_rule=False):
     times = random_times(rng)
     psets = random_param_sets(rng, times)
     mp = random_merge(rng)
-    if kind == "noise":
+    if kind == "pulsed":
+        times, psets = sensor_param_sets(rng)
+        mp = pixel.MergeParams(**{**mp.__dict__, "deghost_k2": 5179, "vote": int(rng.choice([1, 3, 5]))})
+    if flicker_rule:
+        mp = pixel.MergeParams(**{**mp.__dict__, "flicker": random_flicker(rng)})
+    if kind == "pulsed":
+        z = pulsed_frame(rng, height, width, times, psets, lights)
+    elif kind == "noise":
         z = noise_frame(rng, height, width)
     elif kind == "saturated":
         z = rng.integers(4000, 4096, size=(3, height, width))
@@ -147,7 +192,7 @@ def frame_kind(rng):
 # Paths of the arithmetic that a case should reach
 STATISTICS = ("pixels", "flag_long", "flag_short", "mask_long", "mask_short",
               "zero_sum_saturated", "zero_sum_other", "fallback_middle", "full_weight",
-              "equal_time")
+              "equal_time", "flicker_pixels", "flicker_like", "flicker_changed")
 
 
 def count_paths(counts, result, psets):
@@ -183,7 +228,8 @@ def random_gap(rng):
     return int(rng.integers(100, 400))
 
 
-def write_case(folder, seed, width, height, frames, abandon, reset_after=0):
+def write_case(folder, seed, width, height, frames, abandon, reset_after=0, flicker_rule=False,
+               frame_gap=0):
     rng = np.random.default_rng(seed)
     counts = dict.fromkeys(STATISTICS, 0)
     folder = Path(folder)
@@ -201,19 +247,34 @@ def write_case(folder, seed, width, height, frames, abandon, reset_after=0):
         triples = []
         bundles = []
         expected = []
+        history = None
+        clear = 0
+        lights = [(int(rng.integers(-4, height)), int(rng.integers(-4, width)), int(rng.integers(3, 40)),
+                   float(rng.choice([20.0, 200.0, 2000.0]))) for _ in range(6 if flicker_rule else 0)]
         for frame in range(frames):
             kind = frame_kind(rng)
-            z, psets, mp = make_frame(rng, height, width, kind)
+            if flicker_rule and rng.random() < 0.85:
+                kind = "pulsed"
+            z, psets, mp = make_frame(rng, height, width, kind, lights, flicker_rule)
             order = pixel.rank_exposures(psets)
             bundles.append(f"{pack_bundle(psets, order, mp):0{(BUNDLE_BITS + 3) // 4}x}")
-            result = pixel.merge_frame(z, psets, tables[camera], mp)
+            result = flicker.merge_frame(z, psets, tables[camera], mp, history)
             count_paths(counts, result, psets)
             q = result["q"]
+            inside = result["flicker_pixels"]
+            counts["flicker_pixels"] += int(inside.sum())
+            counts["flicker_like"] += int(result["flicker_like"].sum())
+            if inside.any():
+                shipping = pixel.merge_frame(z, psets, tables[camera], mp)["q"]
+                counts["flicker_changed"] += int((shipping != q).sum())
 
             count = height * width
             if frame in abandon:
                 count = int(rng.integers(1, count))
             kept = max(0, count - (2 * width + 2)) if count < height * width else count
+
+            # A cut frame is followed by a loss, which clears the map.
+            history = result["history"] if count == height * width else None
 
             for index in range(count):
                 row, col = divmod(index, width)
@@ -222,14 +283,18 @@ def write_case(folder, seed, width, height, frames, abandon, reset_after=0):
                 gap = random_gap(rng)
                 if index == 0 and rng.random() < 0.5:
                     gap = 0
+                if index == 0:
+                    gap += frame_gap
                 triples.append(f"{gap} {z[0, row, col]:03x} {z[1, row, col]:03x} "
-                               f"{z[2, row, col]:03x} {markers:x} {frame:x}")
+                               f"{z[2, row, col]:03x} {markers:x} {frame:x} {clear if index == 0 else 0}")
             for index in range(kept):
                 row, col = divmod(index, width)
                 markers = ((col == 0) << 3) | ((col == width - 1) << 2) \
                     | ((row == 0) << 1) | (row == height - 1)
-                expected.append(f"{int(q[row, col]) & 0xffff:04x} {markers:x} {frame:x}")
+                expected.append(f"{int(q[row, col]) & 0xffff:04x} {markers:x} {frame:x} "
+                                f"{int(inside[row, col])}")
             summary.append(f"camera {camera} frame {frame} {kind} sent {count} kept {kept}")
+            clear = 1 if (flicker_rule and count < height * width) else 0
 
         (folder / f"triples_c{camera}.txt").write_text("\n".join(triples) + "\n")
         (folder / f"bundles_c{camera}.txt").write_text("\n".join(bundles) + "\n")
@@ -247,6 +312,18 @@ CASES = {
     "full": dict(seed=37, width=1280, height=4, frames=2, abandon=set()),
     "reset": dict(seed=41, width=16, height=6, frames=8, abandon=set(), reset_after=300),
 }
+
+# Cases of the flicker rule, for the update image. Frame starts are spaced so
+# that the decisions of a frame are written before the next one reads them.
+FLICKER_CASES = {
+    "flicker_tiles": dict(seed=53, width=80, height=70, frames=12, abandon={7}, flicker_rule=True,
+                          frame_gap=1500),
+    "flicker_narrow": dict(seed=59, width=35, height=40, frames=16, abandon={5, 11}, flicker_rule=True,
+                           frame_gap=1500),
+    "flicker_full": dict(seed=61, width=1280, height=34, frames=4, abandon=set(), flicker_rule=True,
+                         frame_gap=6000),
+}
+CASES.update(FLICKER_CASES)
 
 
 def main(argv=None):

@@ -2,11 +2,19 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-BUILD=${BUILD:-build/lane/unit}
+# IMAGE=update builds the lane with the flicker rule and adds its cases.
+IMAGE=${IMAGE:-shipping}
+case "$IMAGE" in
+    shipping) FLICKER=0; DEFAULT_CASES=(small wide full reset) ;;
+    update)   FLICKER=1; DEFAULT_CASES=(small wide full reset flicker_tiles flicker_narrow flicker_full) ;;
+    *)        echo "IMAGE must be shipping or update"; exit 1 ;;
+esac
+
+BUILD=${BUILD:-build/lane/$IMAGE}
 TABLES=${TABLES:-rtl/tables}
 CASES=("$@")
 if [ ${#CASES[@]} -eq 0 ]; then
-    CASES=(small wide full reset)
+    CASES=("${DEFAULT_CASES[@]}")
 fi
 
 python3 -m model.tables --check "$TABLES"
@@ -18,20 +26,24 @@ done
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
     --top-module tb_merge_lane -Mdir "$BUILD/obj" \
-    -GTABLE_DIRECTORY="\"$(realpath "$TABLES")/\"" \
+    -GTABLE_DIRECTORY="\"$(realpath "$TABLES")/\"" -GFLICKER_UPDATE=$FLICKER \
     rtl/lane/lane_pkg.sv rtl/lane/lane_rom.sv rtl/lane/lane_table_ram.sv \
     rtl/lane/lane_delay_ram.sv rtl/lane/lane_normalize.sv rtl/lane/lane_weight.sv \
     rtl/lane/lane_window.sv rtl/lane/lane_divider.sv rtl/lane/lane_merge.sv \
+    rtl/lane/lane_flicker_map.sv rtl/lane/lane_flicker.sv \
     rtl/lane/merge_lane.sv tb/unit/lane/tb_merge_lane.sv > "$BUILD/verilator.log" 2>&1 \
     || { tail -40 "$BUILD/verilator.log"; exit 1; }
 
+# The flicker map reports an order fault with $error, which does not stop
+# the run, so the log is searched for it as well.
 status=0
 for name in "${CASES[@]}"; do
     if "$BUILD/obj/Vtb_merge_lane" +vectors="$BUILD/vectors/$name" > "$BUILD/run_$name.log" 2>&1 \
-            && grep -q "^PASS" "$BUILD/run_$name.log"; then
-        echo "lane $name: $(grep '^PASS' "$BUILD/run_$name.log")"
+            && grep -q "^PASS" "$BUILD/run_$name.log" && ! grep -q "lane_flicker:" "$BUILD/run_$name.log"; then
+        echo "lane $IMAGE $name: $(grep '^PASS' "$BUILD/run_$name.log")"
     else
-        echo "lane $name: FAIL"
+        echo "lane $IMAGE $name: FAIL"
+        grep -m 5 "lane_flicker:" "$BUILD/run_$name.log" || true
         tail -25 "$BUILD/run_$name.log"
         status=1
     fi

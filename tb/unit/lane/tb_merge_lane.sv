@@ -4,10 +4,11 @@
 module tb_merge_lane
     import lane_pkg::*;
 #(
-    parameter TABLE_DIRECTORY = "rtl/tables/"
+    parameter TABLE_DIRECTORY = "rtl/tables/",
+    parameter bit FLICKER_UPDATE = 1'b0
 );
 
-    localparam int MAX_TRIPLES = 65536;
+    localparam int MAX_TRIPLES = 262144;
     localparam int MAX_FRAMES  = 64;
     localparam int MAX_WRITES  = 8192;
 
@@ -39,8 +40,10 @@ module tb_merge_lane
     logic          q_last_col [2];
     logic          q_first_row [2];
     logic          q_last_row [2];
+    logic          map_clear [2] = '{1'b0, 1'b0};
+    logic          q_flicker [2];
 
-    merge_lane #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) dut (.*);
+    merge_lane #(.TABLE_DIRECTORY(TABLE_DIRECTORY), .FLICKER_UPDATE(FLICKER_UPDATE)) dut (.*);
 
     // Inputs change on the falling edge, and a handshake is judged on the
     // ready value held before the rising edge
@@ -60,6 +63,7 @@ module tb_merge_lane
     logic [11:0] triple_z [2][MAX_TRIPLES][3];
     logic [3:0]  triple_markers [2][MAX_TRIPLES];
     int          triple_frame [2][MAX_TRIPLES];
+    logic        triple_clear [2][MAX_TRIPLES];    // a loss clears the map before this triple
 
     int                   bundle_count [2];
     logic [$bits(frame_params_t)-1:0] bundle [2][MAX_FRAMES];
@@ -69,6 +73,7 @@ module tb_merge_lane
     int          expect_count [2];
     logic [15:0] expect_q [2][MAX_TRIPLES];
     logic [3:0]  expect_markers [2][MAX_TRIPLES];
+    logic        expect_flicker [2][MAX_TRIPLES];
 
     int          write_count;
     logic        write_camera [MAX_WRITES];
@@ -103,11 +108,12 @@ module tb_merge_lane
             handle = open_file($sformatf("triples_c%0d.txt", c));
             triple_count[c] = 0;
             while (!$feof(handle)) begin
-                int gap, frame;
+                int gap, frame, clear;
                 logic [11:0] z0, z1, z2;
                 logic [3:0] markers;
-                items = $fscanf(handle, "%d %h %h %h %h %h\n", gap, z0, z1, z2, markers, frame);
-                if (items == 6) begin
+                items = $fscanf(handle, "%d %h %h %h %h %h %d\n", gap, z0, z1, z2, markers, frame, clear);
+                if (items == 7) begin
+                    triple_clear[c][triple_count[c]]   = clear != 0;
                     triple_gap[c][triple_count[c]]     = gap;
                     triple_z[c][triple_count[c]]       = '{z0, z1, z2};
                     triple_markers[c][triple_count[c]] = markers;
@@ -135,10 +141,11 @@ module tb_merge_lane
             while (!$feof(handle)) begin
                 logic [15:0] value;
                 logic [3:0] markers;
-                int frame;
-                items = $fscanf(handle, "%h %h %h\n", value, markers, frame);
-                if (items == 3) begin
+                int frame, tile;
+                items = $fscanf(handle, "%h %h %h %d\n", value, markers, frame, tile);
+                if (items == 4) begin
                     expect_q[c][expect_count[c]]       = value;
+                    expect_flicker[c][expect_count[c]] = tile != 0;
                     expect_markers[c][expect_count[c]] = markers;
                     if (frame_first[c][frame] < 0)
                         frame_first[c][frame] = expect_count[c];
@@ -207,8 +214,8 @@ module tb_merge_lane
     logic [1:0] cameras_done = 2'b00;
 
     function automatic frame_params_t random_bundle();
-        logic [351:0] bits;
-        for (int i = 0; i < 11; i++)
+        logic [383:0] bits;
+        for (int i = 0; i < 12; i++)
             bits[32 * i +: 32] = $urandom;
         return bits[$bits(frame_params_t)-1:0];
     endfunction
@@ -231,6 +238,17 @@ module tb_merge_lane
             i = 0;
             while (i < triple_count[c]) begin
                 interrupted = 1'b0;
+
+                // The loss after a cut frame clears the camera's map, and the
+                // sweep of both maps takes 4096 cycles.
+                if (triple_clear[c][i]) begin
+                    repeat (200) @(negedge clock);
+                    map_clear[c] = 1'b1;
+                    repeat (20) @(negedge clock);
+                    map_clear[c] = 1'b0;
+                    repeat (4500) @(negedge clock);
+                end
+
                 for (int g = 0; g < triple_gap[c][i] && !reset; g++)
                     @(negedge clock);
                 if (!reset) begin
@@ -293,12 +311,14 @@ module tb_merge_lane
                     errors++;
                     if (errors <= 20)
                         $display("camera %0d: extra pixel %0d, q %04h", c, received[c], q[c]);
-                end else if (q[c] !== expect_q[c][received[c]] || markers !== expect_markers[c][received[c]]) begin
+                end else if (q[c] !== expect_q[c][received[c]] || markers !== expect_markers[c][received[c]]
+                             || q_flicker[c] !== expect_flicker[c][received[c]]) begin
                     errors++;
                     if (errors <= 20)
-                        $display("camera %0d pixel %0d: q %04h markers %h, expected %04h markers %h",
-                                 c, received[c], q[c], markers,
-                                 expect_q[c][received[c]], expect_markers[c][received[c]]);
+                        $display("camera %0d pixel %0d: q %04h markers %h tile %b, expected %04h markers %h tile %b",
+                                 c, received[c], q[c], markers, q_flicker[c],
+                                 expect_q[c][received[c]], expect_markers[c][received[c]],
+                                 expect_flicker[c][received[c]]);
                 end
                 received[c]++;
             end
@@ -325,8 +345,18 @@ module tb_merge_lane
                     wait (accepted[0] >= reset_after);
                     @(posedge clock);
                     reset <= 1'b1;
+                    map_clear <= '{1'b1, 1'b1};
                     repeat (7) @(posedge clock);
                     reset <= 1'b0;
+
+                    // In the hub a lane reset comes with a merge reset, after
+                    // which every camera is lost for two frames at least.
+                    fork
+                        begin
+                            repeat (5000) @(posedge clock);
+                            map_clear <= '{1'b0, 1'b0};
+                        end
+                    join_none
                     $display("lane reset after %0d triples of camera 0, resuming at frames %0d and %0d",
                              accepted[0], resume_frame[0], resume_frame[1]);
                 end
@@ -342,8 +372,9 @@ module tb_merge_lane
         join_any
         disable fork;
 
-        // The last frame flushes in 2 * (2W + 2) cycles plus the pipeline
-        drain = 4 * (2 * int'(active_width) + 2) + 400;
+        // The last frame flushes in 2 * (2W + 2) cycles plus the pipeline,
+        // with its last two rows paced like the rows before them
+        drain = 4 * (2 * int'(active_width) + 2) + 400 + 2 * 400 * int'(active_width);
         repeat (drain) @(posedge clock);
         traffic_done = 1'b1;
 
