@@ -2,11 +2,27 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export TMPDIR := /tmp
 
-BUILD := build
 TOP := gangtok_hdr_top
 LPF := constraints/gangtok_hdr.lpf
 DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
+
+# IMAGES
+# The shipping image (FLICKER_UPDATE 0) builds into build/, the field update
+# (IMAGE=update, FLICKER_UPDATE 1) into build/update/. Testbench builds keep
+# their own folders under build/tb with an -update suffix.
+IMAGE ?= shipping
+ifeq ($(IMAGE),shipping)
+FLICKER_UPDATE := 0
+BUILD := build
+IMAGE_SUFFIX :=
+else ifeq ($(IMAGE),update)
+FLICKER_UPDATE := 1
+BUILD := build/update
+IMAGE_SUFFIX := -update
+else
+$(error IMAGE must be shipping or update)
+endif
 
 # SOURCES
 # Packages in the order that they import each other
@@ -17,14 +33,15 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES), $(sort $(wildcard rtl/common/*.sv r
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
-    test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
+    test-top-flicker growth test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
     test-planted test-top test-flow
 
 all: lint pinplan synth
 
 # LINT
 lint:
-	verilator --lint-only -Wall --timing -Irtl/tables --top-module $(TOP) flow/lint_waivers.vlt $(SIM_MODELS) $(RTL)
+	verilator --lint-only -Wall --timing -Irtl/tables --top-module $(TOP) -GFLICKER_UPDATE=$(FLICKER_UPDATE) \
+	    flow/lint_waivers.vlt $(SIM_MODELS) $(RTL)
 
 pinplan:
 	python3 flow/pinplan.py --top rtl/top/$(TOP).sv --lpf $(LPF)
@@ -34,7 +51,7 @@ synth: $(BUILD)/synth/gangtok_hdr.json
 
 $(BUILD)/synth/gangtok_hdr.json: $(RTL) flow/ecp5_cells.sv
 	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang --top $(TOP) flow/ecp5_cells.sv $(RTL); \
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang -G FLICKER_UPDATE=$(FLICKER_UPDATE) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
 	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.txt stat"
 	python3 flow/utilization.py --yosys $(BUILD)/synth/stat.txt
 
@@ -55,9 +72,11 @@ pnr: $(BUILD)/synth/gangtok_hdr.json
 	python3 flow/utilization.py --nextpnr $(SEED_DIR)/report.json | tee $(SEED_DIR)/utilization.txt || status=1; \
 	exit $$status
 
+RELEASE_JOBS ?= 4
+
 release:
 	$(MAKE) synth
-	$(MAKE) -k -j4 release-seed1 release-seed2 release-seed3 release-seed4; \
+	$(MAKE) -k -j$(RELEASE_JOBS) release-seed1 release-seed2 release-seed3 release-seed4; \
 	    python3 flow/seed_summary.py $(BUILD)/pnr/seed1 $(BUILD)/pnr/seed2 $(BUILD)/pnr/seed3 $(BUILD)/pnr/seed4
 
 release-seed%:
@@ -69,12 +88,18 @@ placement:
 # BITSTREAM
 # The shipping image sits at address 0 and names the update slot at 4 MiB as
 # its multiboot address, so a PROGRAMN pulse loads the update and a failed
-# update falls back to the shipping image.
+# update falls back to the shipping image. The update image sits in that
+# slot and names no multiboot address. The user code is HUB_VERSION.
 BOOT_ADDRESS := 0x400000
+ifeq ($(IMAGE),update)
+PACK_OPTIONS := --usercode 512
+else
+PACK_OPTIONS := --usercode 256 --bootaddr $(BOOT_ADDRESS)
+endif
 
 pack: $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config
 	mkdir -p $(BUILD)/pack
-	ecppack --compress --spimode fast-read --freq 38.8 --usercode 256 --bootaddr $(BOOT_ADDRESS) \
+	ecppack --compress --spimode fast-read --freq 38.8 $(PACK_OPTIONS) \
 	    $< $(BUILD)/pack/gangtok_hdr.bit
 	ls -l $(BUILD)/pack/gangtok_hdr.bit
 
@@ -140,7 +165,7 @@ crossings-ci:
 
 pack-ci:
 	mkdir -p $(BUILD)/pack
-	ecppack --compress --spimode fast-read --freq 38.8 --usercode 256 --bootaddr $(BOOT_ADDRESS) \
+	ecppack --compress --spimode fast-read --freq 38.8 $(PACK_OPTIONS) \
 	    $(CI_PNR)/gangtok_hdr.config $(BUILD)/pack/gangtok_hdr_ci.bit
 	test -s $(BUILD)/pack/gangtok_hdr_ci.bit
 
@@ -152,10 +177,10 @@ test-common:
 	bash tb/unit/common/run.sh
 
 test-lane:
-	bash tb/unit/lane/run.sh
+	IMAGE=$(IMAGE) bash tb/unit/lane/run.sh
 
 test-camera:
-	bash tb/unit/camera/run.sh all
+	IMAGE=$(IMAGE) bash tb/unit/camera/run.sh all
 
 test-guard:
 	bash tb/unit/guard/run.sh
@@ -173,7 +198,15 @@ test-planted:
 	python3 flow/mutants.py run
 
 test-top:
-	python3 flow/run_top_cases.py
+	python3 flow/run_top_cases.py --image $(IMAGE)
+
+# Every short case on the update image with the flicker rule enabled
+test-top-flicker:
+	python3 flow/run_top_cases.py --image update --flicker
+
+# Growth of the weighting and deghost unit from the shipping image to the update
+growth:
+	python3 flow/unit_growth.py --out build/growth
 
 test-flow:
 	python3 flow/flow_selftest.py
@@ -207,12 +240,12 @@ NETLIST := $(BUILD)/netlist
 
 $(NETLIST)/gangtok_hdr.v: $(RTL) flow/ecp5_cells.sv
 	mkdir -p $(NETLIST)
-	yosys -q -l $(NETLIST)/yosys.log -p "read_slang --top $(TOP) flow/ecp5_cells.sv $(RTL); \
+	yosys -q -l $(NETLIST)/yosys.log -p "read_slang -G FLICKER_UPDATE=$(FLICKER_UPDATE) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
 	    synth_ecp5 -nowidelut -top $(TOP); write_verilog -noattr $@"
 
 netlist-smoke: $(NETLIST)/gangtok_hdr.v
 	python3 -m model.vectors tests/cases/top_smoke.json $(NETLIST)/cases/top_smoke
-	tb/top/run.sh $(NETLIST)/cases/top_smoke --netlist $<
+	tb/top/run.sh $(NETLIST)/cases/top_smoke --netlist $< --image $(IMAGE)
 
 # RELEASE CHECKS
 # The four-state run and the coverage run use the short cases of CI except
@@ -220,18 +253,20 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 SHORT_CASES := $(shell python3 -c "import sys; sys.path.insert(0, 'flow'); import run_top_cases as r; \
     print(' '.join(c for c in r.CASES if c not in r.read_listed()))")
 CHECKS := $(BUILD)/checks
+COVERAGE_JOBS ?= 8
 
 .PHONY: fourstate coverage accuracy signoff
 
 fourstate:
 	python3 -m model.vectors tests/cases/top_smoke.json $(CHECKS)/fourstate/top_smoke
-	tb/top/run.sh $(CHECKS)/fourstate/top_smoke --sim icarus --out $(CHECKS)/fourstate/runs
+	tb/top/run.sh $(CHECKS)/fourstate/top_smoke --sim icarus --out $(CHECKS)/fourstate/runs --image $(IMAGE)
 
 coverage:
 	for name in $(SHORT_CASES); do python3 -m model.vectors tests/cases/$$name.json $(CHECKS)/coverage/$$name || exit 1; done
-	tb/top/run.sh $(addprefix $(CHECKS)/coverage/,$(SHORT_CASES)) --coverage --jobs 8 --out $(CHECKS)/coverage/runs
+	tb/top/run.sh $(addprefix $(CHECKS)/coverage/,$(SHORT_CASES)) --coverage --jobs $(COVERAGE_JOBS) --out $(CHECKS)/coverage/runs \
+	    --image $(IMAGE)
 	awk '/^RTL line coverage/ { found = 1; if ($$(NF - 1) < 90.0) { print "coverage below 90 %"; exit 1 } } \
-	    END { if (!found) { print "no coverage figure"; exit 1 } }' $(BUILD)/tb/verilator-rtl-coverage/coverage.txt
+	    END { if (!found) { print "no coverage figure"; exit 1 } }' build/tb/verilator-rtl$(IMAGE_SUFFIX)-coverage/coverage.txt
 
 accuracy:
 	python3 -m model.run_accuracy --all --jobs 11 --out $(BUILD)/accuracy

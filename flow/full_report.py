@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
-SUMMARY = re.compile(r"\((?P<case>[^,]+), \w+, \w+, (?P<seconds>\d+) s\)$")
+SUMMARY = re.compile(r"\((?P<case>[^,]+), \w+, \w+(?:, \w+)?, (?P<seconds>\d+) s\)$")
 FIELD = re.compile(r"^(\w+)=(-?[0-9.]+)$")
 
 # Output timing at full size: 1650 x 1000 words at 49.5 MHz.

@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -11,6 +12,23 @@ CASES = ["top_smoke", "top_loss", "top_params", "top_reset_cam", "top_reset_mem"
          "top_flash", "top_drift", "top_cut_row0"]
 LISTED = ROOT / "tb" / "top" / "listed_misses.txt"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+# With --flicker every camera starts with the flicker rule enabled. The
+# values are looser than the reset values, so that the short frames of the
+# cases reach flicker tiles: one frame of history, two bright pixels and a
+# dark count below the bright count.
+FLICKER_SETTINGS = {"FLICKER_ENABLE": 1, "FLICKER_CONTRAST": 1024, "FLICKER_PIXELS": 2,
+                    "FLICKER_DARK": 16, "FLICKER_FRAMES": 1}
+
+
+def with_flicker(settings, folder):
+    case = json.loads(settings.read_text())
+    initial = case.setdefault("initial", {})
+    initial["camera"] = dict(FLICKER_SETTINGS, **initial.get("camera", {}))
+    derived = folder.parent / f"{folder.name}.json"
+    derived.parent.mkdir(parents=True, exist_ok=True)
+    derived.write_text(json.dumps(case, indent=1) + "\n")
+    return derived
 
 
 def read_listed():
@@ -41,7 +59,15 @@ def main(argv=None):
     parser.add_argument("cases", nargs="*", default=CASES)
     parser.add_argument("--sim", default="verilator")
     parser.add_argument("--jobs", type=int, default=0, help="simulations at once, 0 for all")
+    parser.add_argument("--image", choices=["shipping", "update"], default="shipping")
+    parser.add_argument("--flicker", action="store_true", help="enable the flicker rule in every case")
     args = parser.parse_args(argv)
+    if args.flicker and args.image != "update":
+        raise SystemExit("--flicker needs --image update")
+    label = args.image + ("-flicker" if args.flicker else "")
+    cases_folder = ROOT / "build" / ("top-cases" if label == "shipping" else f"top-cases-{label}")
+    runs = ROOT / "build" / "tb" / ("runs" if label == "shipping" else f"runs-{label}")
+    suffix = "-update" if args.image == "update" else ""
 
     listed = read_listed()
     # A case whose file is missing or whose vectors fail fails here, and the
@@ -50,11 +76,13 @@ def main(argv=None):
     bad = 0
     for name in args.cases:
         settings = ROOT / "tests" / "cases" / f"{name}.json"
-        folder = ROOT / "build" / "top-cases" / name
+        folder = cases_folder / name
         if not settings.exists():
             print(f"FAIL {name}: {settings.relative_to(ROOT)} not found")
             bad += 1
             continue
+        if args.flicker:
+            settings = with_flicker(settings, folder)
         made = subprocess.run([sys.executable, "-m", "model.vectors", str(settings.relative_to(ROOT)), str(folder)],
                               cwd=ROOT)
         if made.returncode != 0:
@@ -63,12 +91,12 @@ def main(argv=None):
             continue
         folders.append(folder)
     if folders:
-        subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs)],
-                       cwd=ROOT)
+        subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs),
+                        "--image", args.image, "--out", str(runs)], cwd=ROOT)
 
     good = 0
     for name in [folder.name for folder in folders]:
-        result = closing_line(ROOT / "build" / "tb" / "runs" / f"{name}-{args.sim}-rtl" / "sim.log")
+        result = closing_line(runs / f"{name}-{args.sim}-rtl{suffix}" / "sim.log")
         if result is None:
             print(f"FAIL {name}: no closing line, the run did not finish")
             bad += 1

@@ -5,7 +5,15 @@ module lane_flicker
     input  logic            clock,
     input  logic            reset,
     input  logic [10:0]     active_width,          // quasi-static
-    input  flicker_params_t params [2][2],         // camera, frame tag bit 0
+
+    // Parameters of each accepted triple, kept by camera and frame tag bit 0
+    // like the vote threshold
+    input  logic            latch,
+    input  logic            latch_camera,
+    input  logic            latch_tag,
+    input  flicker_params_t latch_params,
+    output flicker_params_t params [2][2],
+
     input  logic            map_clear [2],         // held while the camera does not merge
 
     // Pixel positions, six stages into the weighting unit
@@ -41,6 +49,10 @@ module lane_flicker
     localparam logic [1:0] JOB_MIDDLE = 2'd0;
     localparam logic [1:0] JOB_LAST2  = 2'd1;
     localparam logic [1:0] JOB_LAST1  = 2'd2;
+
+    always_ff @(posedge clock)
+        if (latch)
+            params[latch_camera][latch_tag] <= latch_params;
 
     // POSITION OF THE PIXEL
     // Every camera keeps the tile position of its last pixel. The count slot

@@ -193,6 +193,7 @@ module lane_window
         assign b_written = b_held;
     end
 
+
     logic [1:0][FLAG_BITS-1:0] flag_read;
     logic [1:0][HELD_BITS-1:0] held_oldest;
     flag_word_t                flag_write;
@@ -443,7 +444,14 @@ module lane_window
         out_x                <= g_held.x;
         out_weight           <= g_held.weight;
         out_middle_saturated <= g_held.middle_saturated;
-        out_flicker          <= g_held.flicker;
+    end
+
+    // The flicker bits leave beside the window output.
+    if (FLICKER_UPDATE) begin : flicker_out
+        always_ff @(posedge clock)
+            out_flicker <= g_held.flicker;
+    end else begin : no_flicker_out
+        assign out_flicker = '0;
     end
 
 endmodule

@@ -162,19 +162,6 @@ module merge_lane
             vote_threshold[phase][pixel_tag[0]] <= phase_params.merge.vote;
     end
 
-    // Flicker parameters by camera and frame tag, like the vote threshold
-    flicker_params_t flicker_params [2][2];
-
-    if (FLICKER_UPDATE) begin : flicker_latch
-        always_ff @(posedge clock)
-            if (accept)
-                flicker_params[phase][pixel_tag[0]] <= phase_params.flicker;
-    end else begin : no_flicker_latch
-        always_comb
-            for (int c = 0; c < 2; c++)
-                for (int t = 0; t < 2; t++)
-                    flicker_params[c][t] = FLICKER_RESET;
-    end
 
     // INPUT STAGE
     slot_t            input_slot;
@@ -229,6 +216,7 @@ module merge_lane
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]       weight_positive, weight_bright_saturated;
     logic             tile_flicker;
+    flicker_params_t  flicker_params [2][2];
 
     lane_weight #(.TABLE_DIRECTORY(TABLE_DIRECTORY), .FLICKER_UPDATE(FLICKER_UPDATE)) weight (
         .clock                (clock),
@@ -255,6 +243,10 @@ module merge_lane
             .clock         (clock),
             .reset         (reset),
             .active_width  (active_width),
+            .latch         (accept),
+            .latch_camera  (phase),
+            .latch_tag     (pixel_tag[0]),
+            .latch_params  (phase_params.flicker),
             .params        (flicker_params),
             .map_clear     (map_clear),
             .position_slot (weight_position_slot),
@@ -264,6 +256,10 @@ module merge_lane
             .tile_flicker  (tile_flicker));
     end else begin : no_flicker
         assign tile_flicker = 1'b0;
+        always_comb
+            for (int c = 0; c < 2; c++)
+                for (int t = 0; t < 2; t++)
+                    flicker_params[c][t] = FLICKER_RESET;
     end
 
     // VOTE, DILATION AND DELAY

@@ -13,6 +13,7 @@ jobs=0
 threads=1
 runs="$root/build/tb/runs"
 build_name=""
+image=shipping
 
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -26,12 +27,13 @@ while [ $# -gt 0 ]; do
         --threads) threads=$2; shift 2 ;;
         --out) runs=$2; shift 2 ;;
         --build) build_name=$2; shift 2 ;;
+        --image) image=$2; shift 2 ;;
         -*) echo "run.sh: unknown option $1" >&2; exit 2 ;;
         *) cases+=("$1"); shift ;;
     esac
 done
 
-[ ${#cases[@]} -gt 0 ] || { echo "usage: run.sh CASE_DIR... [--sim verilator|icarus] [--netlist FILE] [--coverage] [--dump] [--jobs N] [--threads N] [--out DIR] [--build NAME]" >&2; exit 2; }
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run.sh CASE_DIR... [--sim verilator|icarus] [--netlist FILE] [--coverage] [--dump] [--jobs N] [--threads N] [--out DIR] [--build NAME] [--image shipping|update]" >&2; exit 2; }
 [[ "$jobs" =~ ^[0-9]+$ && "$threads" =~ ^[1-9][0-9]*$ ]] || { echo "run.sh: --jobs and --threads take a number" >&2; exit 2; }
 if [ "$threads" != 1 ] && [ "$simulator" != verilator ]; then
     echo "run.sh: --threads needs Verilator" >&2
@@ -44,6 +46,11 @@ for index in "${!cases[@]}"; do
     cases[$index]=$(cd "${cases[$index]}" && pwd)
 done
 case "$simulator" in verilator|icarus) ;; *) echo "run.sh: unknown simulator $simulator" >&2; exit 2 ;; esac
+case "$image" in
+    shipping) flicker_update=0 ;;
+    update)   flicker_update=1 ;;
+    *) echo "run.sh: --image takes shipping or update" >&2; exit 2 ;;
+esac
 if [ "$coverage" = 1 ] && [ "$simulator" != verilator ]; then
     echo "run.sh: coverage needs Verilator" >&2
     exit 2
@@ -74,6 +81,7 @@ for file in "${sources[@]}" "${testbench[@]}"; do
 done
 
 build="$root/build/tb/$simulator-$variant"
+[ "$image" = update ] && build="$build-update"
 [ "$coverage" = 1 ] && build="$build-coverage"
 [ "$threads" != 1 ] && build="$build-threads$threads"
 # A run that lasts hours keeps a build of its own, so that short runs
@@ -105,7 +113,7 @@ fi
 
 if [ "$simulator" = verilator ]; then
     flags=(--binary --timing -j "$jobs" --timescale 1ns/1ps --top-module tb_top -I"$root"/tb/top -I"$root"/rtl/tables
-           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
+           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -GFLICKER_UPDATE=$flicker_update
            --x-assign unique --x-initial unique -Mdir "$build/obj" -o tb_top
            -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2")
     [ "$coverage" = 1 ] && flags+=(--coverage-line)
@@ -127,7 +135,7 @@ else
     if [ "$variant" = rtl ]; then
         rtl_sources=()
         for file in "${sources[@]}"; do case "$file" in *.sv) rtl_sources+=("$file") ;; esac; done
-        (cd "$root" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang --top gangtok_hdr_top \
+        (cd "$root" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang -G FLICKER_UPDATE=$flicker_update --top gangtok_hdr_top \
             $root/flow/ecp5_cells.sv ${rtl_sources[*]}; hierarchy -top gangtok_hdr_top; proc; bwmuxmap; opt_clean; \
             write_verilog -noattr $build/elaborated.v") > "$build/build.log" 2>&1 \
             || { tail -40 "$build/build.log"; echo "run.sh: yosys elaboration failed" >&2; exit 1; }
@@ -138,7 +146,7 @@ else
     defines=()
     [ "$variant" = netlist ] && defines+=(-DNETLIST)
     [ "$variant" = rtl ] && defines+=(-DELABORATED)
-    iverilog -g2012 "${defines[@]}" -o "$build/tb_top.vvp" -s tb_top -I"$root"/tb/top -I"$root"/rtl/tables -I/usr/local/share/yosys/ecp5 \
+    iverilog -g2012 "${defines[@]}" -P tb_top.FLICKER_UPDATE=$flicker_update -o "$build/tb_top.vvp" -s tb_top -I"$root"/tb/top -I"$root"/rtl/tables -I/usr/local/share/yosys/ecp5 \
         "${testbench[@]}" "${sources[@]}" >> "$build/build.log" 2>&1 \
         || { tail -40 "$build/build.log"; echo "run.sh: Icarus build failed" >&2; exit 1; }
     simulation=(vvp -n "$build/tb_top.vvp" "${plusargs[@]}")
@@ -147,6 +155,7 @@ fi
 # RUN
 run_folder() {
     local folder="$runs/$(basename "$1")-$simulator-$variant"
+    [ "$image" = update ] && folder="$folder-update"
     [ "$coverage" = 1 ] && folder="$folder-coverage"
     [ "$threads" != 1 ] && folder="$folder-threads$threads"
     echo "$folder"
@@ -170,7 +179,7 @@ run_case() {
     elif [ "$status" != 0 ]; then
         summary="$summary, simulator exit status $status"
     fi
-    echo "$summary ($(basename "$case_dir"), $simulator, $variant, $(( $(date +%s) - start )) s)" > "$run_dir/summary.txt"
+    echo "$summary ($(basename "$case_dir"), $simulator, $variant, $image, $(( $(date +%s) - start )) s)" > "$run_dir/summary.txt"
 }
 
 # With --jobs 0 every case runs at once, otherwise at most that many.

@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of the four-camera hub.
 `timescale 1ns/1ps
-module tb_top;
+module tb_top #(
+    parameter bit FLICKER_UPDATE = 1'b0         // image under test, also for a netlist
+);
 
     `include "text_tokens.svh"
 
@@ -55,7 +57,11 @@ module tb_top;
     wire         spi_miso, irq;
     wire         flash_cs_n, flash_mosi, flash_miso, reload_n;
 
+`ifdef NETLIST
     gangtok_hdr_top dut (
+`else
+    gangtok_hdr_top #(.FLICKER_UPDATE(FLICKER_UPDATE)) dut (
+`endif
         .osc50_clock(osc50_clock), .osc49_clock(osc49_clock), .hub_reset_n(hub_reset_n),
         .cam_clock(cam_clock), .cam_data0(cam_data0), .cam_data1(cam_data1),
         .cam_trigger(cam_trigger), .cam_reset_n(cam_reset_n), .cam_scl(cam_scl), .cam_sda(cam_sda),
@@ -1030,7 +1036,8 @@ module tb_top;
         check("events.txt", events_errors == 0, $sformatf("%0d events, %0d errors", event_total, events_errors));
         check("run length", !timed_out,
               $sformatf("output frame %0d line %0d reached of frame %0d", frame_number[0], line_number[0], last_frame));
-        check("hub identity", bring_up_failures == 0 && hub_id_value == 16'h4844 && hub_version_value[15:8] == 8'h01,
+        check("hub identity", bring_up_failures == 0 && hub_id_value == 16'h4844
+                              && hub_version_value[15:8] == (FLICKER_UPDATE ? 8'h02 : 8'h01),
               $sformatf("HUB_ID %h HUB_VERSION %h", hub_id_value, hub_version_value));
         check("clocks locked", clock_status_value[1:0] == 2'b11, $sformatf("CLOCK_STATUS %h", clock_status_value));
         if (after_reset_reads > 0)
