@@ -12,7 +12,11 @@ module lane_flicker
     input  logic            latch_camera,
     input  logic            latch_tag,
     input  flicker_params_t latch_params,
-    output flicker_params_t params [2][2],
+
+    // Contrast of the pixel two stages into the weighting unit
+    input  logic            contrast_camera,
+    input  logic            contrast_tag,
+    output logic [14:0]     contrast,
 
     input  logic            map_clear [2],         // held while the camera does not merge
 
@@ -50,9 +54,34 @@ module lane_flicker
     localparam logic [1:0] JOB_LAST2  = 2'd1;
     localparam logic [1:0] JOB_LAST1  = 2'd2;
 
-    always_ff @(posedge clock)
-        if (latch)
-            params[latch_camera][latch_tag] <= latch_params;
+    // PARAMETERS
+    // Each reader has its own copy in distributed RAM, addressed by camera
+    // and frame tag bit 0.
+    typedef struct packed {
+        logic       enable;
+        logic [3:0] frames;
+    } tile_params_t;
+
+    typedef struct packed {
+        logic        enable;
+        logic [10:0] pixels;
+        logic [4:0]  dark;
+    } decision_params_t;
+
+    (* ram_style = "distributed" *) logic [14:0]      contrast_store [4];
+    (* ram_style = "distributed" *) tile_params_t     tile_store [4];
+    (* ram_style = "distributed" *) decision_params_t decision_store [4];
+
+    always_ff @(posedge clock) begin
+        if (latch) begin
+            contrast_store[{latch_camera, latch_tag}] <= latch_params.contrast;
+            tile_store[{latch_camera, latch_tag}]     <= '{latch_params.enable, latch_params.frames};
+            decision_store[{latch_camera, latch_tag}] <= '{latch_params.enable, latch_params.pixels,
+                                                            latch_params.dark};
+        end
+    end
+
+    assign contrast = contrast_store[{contrast_camera, contrast_tag}];
 
     // POSITION OF THE PIXEL
     // Every camera keeps the tile position of its last pixel. The count slot
@@ -182,10 +211,8 @@ module lane_flicker
     logic new_tile_flicker;
 
     always_comb begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        flicker_params_t set;
-        /* verilator lint_on UNUSEDSIGNAL */
-        set = params[camera_9][tag_9];
+        tile_params_t set;
+        set = tile_store[{camera_9, tag_9}];
         new_tile_flicker = set.enable && !sweep_request[camera_9] && count_ones(history_9) >= set.frames;
         tile_flicker     = start_9 ? new_tile_flicker : tile_flicker_held[camera_9];
     end
@@ -295,8 +322,9 @@ module lane_flicker
     logic [2:0]             product_bit;
     logic signed [18:0]     accumulator;
     logic [COUNT_BITS-1:0]  bright_count;
-    logic [2:0]             return_valid, return_centre;
-    counts_t                returned;
+    logic [2:0]             return_valid;
+    logic [1:0]             return_centre;
+    logic [COUNT_BITS-1:0]  returned_dark;
     logic [COLUMN_BITS-1:0] column_count;
     logic                   clear_seen [2];
 
@@ -322,43 +350,38 @@ module lane_flicker
     logic               add_enable, add_subtract;
     logic [18:0]        add_operand;
 
+    decision_params_t decision;
+    assign decision = decision_store[{engine_camera, engine_tag}];
+
     always_comb begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        flicker_params_t set;
-        /* verilator lint_on UNUSEDSIGNAL */
-        set = params[engine_camera][engine_tag];
         add_enable   = 1'b0;
         add_subtract = 1'b0;
         add_operand  = '0;
         if (engine == ENGINE_NEIGHBOURS && return_valid[2]) begin
             add_enable   = 1'b1;
             add_subtract = 1'b1;
-            add_operand  = 19'(returned.dark) << 4;
-        end else if (engine == ENGINE_PRODUCT && set.dark[product_bit]) begin
+            add_operand  = 19'(returned_dark) << 4;
+        end else if (engine == ENGINE_PRODUCT && decision.dark[product_bit]) begin
             add_enable  = 1'b1;
             add_operand = 19'(bright_count) << product_bit;
         end
     end
 
     always_ff @(posedge clock) begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        flicker_params_t set;
-        /* verilator lint_on UNUSEDSIGNAL */
         logic            take_job;
         logic            job_camera;
 
-        set        = params[engine_camera][engine_tag];
         take_job   = engine == ENGINE_IDLE && sweep_request == 2'b00 && (job_pending[0] || job_pending[1]);
         job_camera = !job_pending[0];
 
         return_valid  <= {return_valid[1:0], 1'b0};
-        return_centre <= {return_centre[1:0], 1'b0};
-        returned      <= count_read_data;
+        return_centre <= {return_centre[0], 1'b0};
+        returned_dark <= count_read_data.dark;
 
         if (add_enable)
             accumulator <= accumulator + (add_subtract ? ~add_operand : add_operand) + 19'(add_subtract);
-        if (engine == ENGINE_NEIGHBOURS && return_valid[2] && return_centre[2])
-            bright_count <= returned.bright;
+        if (engine == ENGINE_NEIGHBOURS && return_valid[1] && return_centre[1])
+            bright_count <= count_read_data.bright;
 
         case (engine)
             ENGINE_IDLE: begin
@@ -418,9 +441,9 @@ module lane_flicker
 
             ENGINE_DECIDE: begin
                 map_engine_write <= 1'b1;
-                map_engine_data  <= set.enable ? {map_engine_read[6:0],
-                                                  bright_count >= set.pixels && accumulator > 0}
-                                               : 8'd0;
+                map_engine_data  <= decision.enable ? {map_engine_read[6:0],
+                                                       bright_count >= decision.pixels && accumulator > 0}
+                                                    : 8'd0;
                 engine           <= ENGINE_WRITE;
             end
 
@@ -498,7 +521,7 @@ module lane_flicker
         if (!reset && job_new && job_pending[here_camera] && !map_clear[here_camera])
             $error("lane_flicker: camera %0d queued a job while one was waiting", here_camera);
         if (!reset && here && tile_start && !map_clear[here_camera]
-                && params[here_camera][position_slot.tag[0]].enable) begin
+                && tile_store[{here_camera, position_slot.tag[0]}].enable) begin
             logic busy;
             logic [ROW_BITS-1:0] low;
             logic [1:0] mode;

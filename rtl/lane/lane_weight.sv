@@ -20,8 +20,10 @@ module lane_weight
     output logic                out_middle_saturated,
 
     // FLICKER RULE, update image only
+    output logic                contrast_camera,         // pixel two stages in
+    output logic                contrast_tag,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  flicker_params_t     flicker_params [2][2],   // camera, frame tag bit 0
+    input  logic [14:0]         contrast,
     /* verilator lint_on UNUSEDSIGNAL */
     output slot_t               position_slot,           // two stages before out_slot
     output logic                out_bright,              // bright pixel at the contrast
@@ -37,8 +39,7 @@ module lane_weight
         logic [2:0][8:0]    h;
         logic               middle_saturated;
         logic               middle_black;
-        logic [1:0]         bright_allowed;     // short, long: not black, middle not saturated
-        logic [1:0]         saturated;          // short, long
+        logic [1:0]         black;              // short, long
         logic signed [15:0] k2;
     } carry_t;
 
@@ -53,9 +54,7 @@ module lane_weight
         start.h                = {in_exposure[SHORT].h, in_exposure[MIDDLE].h, in_exposure[LONG].h};
         start.middle_saturated = in_exposure[MIDDLE].saturated;
         start.middle_black     = in_exposure[MIDDLE].black;
-        start.bright_allowed   = {!in_exposure[SHORT].black && !in_exposure[MIDDLE].saturated,
-                                  !in_exposure[LONG].black && !in_exposure[MIDDLE].saturated};
-        start.saturated        = {in_exposure[SHORT].saturated, in_exposure[LONG].saturated};
+        start.black            = {in_exposure[SHORT].black, in_exposure[LONG].black};
         start.k2               = in_deghost_k2;
         carry[0] = start;
     end
@@ -330,27 +329,26 @@ module lane_weight
         logic [1:0] positive_7, bright_saturated_7;
 
         always_ff @(posedge clock) begin
-            /* verilator lint_off UNUSEDSIGNAL */
-            flicker_params_t set;
-            /* verilator lint_on UNUSEDSIGNAL */
-            set = flicker_params[carry_2.slot.camera][carry_2.slot.tag[0]];
             for (int j = 0; j < 2; j++)
-                contrast_3[j] <= positive[j] && magnitude[j] >= {1'b0, set.contrast};
+                contrast_3[j] <= positive[j] && magnitude[j] >= {1'b0, contrast};
             contrast_4 <= contrast_3;
             contrast_5 <= contrast_4;
             contrast_6 <= contrast_5;
         end
 
+        // An exposure that is not black has a zero hat weight exactly where
+        // it is saturated.
         always_ff @(posedge clock) begin
-            logic [1:0] bright, dark;
+            logic [1:0] bright, dark, saturated;
             for (int j = 0; j < 2; j++) begin
-                bright[j] = big_6[j] && positive_6[j] && carry_6.bright_allowed[j];
-                dark[j]   = big_6[j] && negative_6[j] && h_6[other(j)] != 9'd0 && !carry_6.middle_black;
+                bright[j]    = big_6[j] && positive_6[j] && !carry_6.black[j] && !carry_6.middle_saturated;
+                dark[j]      = big_6[j] && negative_6[j] && h_6[other(j)] != 9'd0 && !carry_6.middle_black;
+                saturated[j] = h_6[other(j)] == 9'd0;
             end
             bright_7           <= carry_6.slot.real_pixel && |(bright & contrast_6);
             dark_7             <= carry_6.slot.real_pixel && |dark;
             positive_7         <= {positive_6[1], positive_6[0]};
-            bright_saturated_7 <= bright & carry_6.saturated;
+            bright_saturated_7 <= bright & saturated;
 
             out_bright           <= bright_7;
             out_dark             <= dark_7;
@@ -358,8 +356,12 @@ module lane_weight
             out_bright_saturated <= bright_saturated_7;
         end
 
-        assign position_slot = carry_6.slot;
+        assign position_slot   = carry_6.slot;
+        assign contrast_camera = carry_2.slot.camera;
+        assign contrast_tag    = carry_2.slot.tag[0];
     end else begin : no_flicker
+        assign contrast_camera      = 1'b0;
+        assign contrast_tag         = 1'b0;
         assign out_bright           = 1'b0;
         assign out_dark             = 1'b0;
         assign out_positive         = '0;

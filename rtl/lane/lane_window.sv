@@ -363,7 +363,9 @@ module lane_window
     /* verilator lint_off UNUSEDSIGNAL */
     slot_t                 g_slot;         // only valid and camera are used from here on
     /* verilator lint_on UNUSEDSIGNAL */
-    held_t                 g_held;
+    /* verilator lint_off UNUSEDSIGNAL */
+    held_t                 g_held;         // flicker bits unread in the shipping image
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [LINE_BITS-1:0]  g_line_address;
     logic [1:0]            g_vote;
     logic [3:0]            g_word;

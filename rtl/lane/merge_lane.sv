@@ -216,7 +216,10 @@ module merge_lane
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]       weight_positive, weight_bright_saturated;
     logic             tile_flicker;
-    flicker_params_t  flicker_params [2][2];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic             contrast_camera, contrast_tag;     // read by the flicker map only
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [14:0]      contrast;
 
     lane_weight #(.TABLE_DIRECTORY(TABLE_DIRECTORY), .FLICKER_UPDATE(FLICKER_UPDATE)) weight (
         .clock                (clock),
@@ -230,7 +233,9 @@ module merge_lane
         .out_x                (weight_x),
         .out_weight           (weight_value),
         .out_middle_saturated (weight_middle_saturated),
-        .flicker_params       (flicker_params),
+        .contrast_camera      (contrast_camera),
+        .contrast_tag         (contrast_tag),
+        .contrast             (contrast),
         .position_slot        (weight_position_slot),
         .out_bright           (weight_bright),
         .out_dark             (weight_dark),
@@ -247,7 +252,9 @@ module merge_lane
             .latch_camera  (phase),
             .latch_tag     (pixel_tag[0]),
             .latch_params  (phase_params.flicker),
-            .params        (flicker_params),
+            .contrast_camera (contrast_camera),
+            .contrast_tag  (contrast_tag),
+            .contrast      (contrast),
             .map_clear     (map_clear),
             .position_slot (weight_position_slot),
             .count_slot    (weight_slot),
@@ -256,10 +263,7 @@ module merge_lane
             .tile_flicker  (tile_flicker));
     end else begin : no_flicker
         assign tile_flicker = 1'b0;
-        always_comb
-            for (int c = 0; c < 2; c++)
-                for (int t = 0; t < 2; t++)
-                    flicker_params[c][t] = FLICKER_RESET;
+        assign contrast     = '0;
     end
 
     // VOTE, DILATION AND DELAY
