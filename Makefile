@@ -251,7 +251,7 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 # The four-state run and the coverage run use the short cases of CI except
 # the listed misses. Coverage must reach 90 % of the RTL lines.
 SHORT_CASES := $(shell python3 -c "import sys; sys.path.insert(0, 'flow'); import run_top_cases as r; \
-    print(' '.join(c for c in r.CASES if c not in r.read_listed()))")
+    print(' '.join(c for c in r.cases_for('$(IMAGE)') if c not in r.read_listed()))")
 CHECKS := $(BUILD)/checks
 COVERAGE_JOBS ?= 8
 

@@ -10,6 +10,9 @@ CASES = ["top_smoke", "top_loss", "top_params", "top_reset_cam", "top_reset_mem"
          "top_reset_merge", "top_reset_ctrl", "top_reset_pix", "top_merge_params", "top_ctrl_readback",
          "top_missing_line", "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss",
          "top_flash", "top_drift", "top_cut_row0"]
+# Cases of the flicker rule, run on the update image only
+UPDATE_CASES = ["top_flicker", "top_flicker_fallback", "top_flicker_commit", "top_flicker_loss",
+                "top_flicker_reset"]
 LISTED = ROOT / "tb" / "top" / "listed_misses.txt"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
 
@@ -38,10 +41,14 @@ def read_listed():
         if not line or line.startswith("#"):
             continue
         name, _, reason = line.partition(" ")
-        if name not in CASES or not reason:
+        if name not in CASES + UPDATE_CASES or not reason:
             raise SystemExit(f"{LISTED}:{number}: needs a known case and a reason")
         listed[name] = reason
     return listed
+
+
+def cases_for(image, flicker=False):
+    return CASES + (UPDATE_CASES if image == "update" and not flicker else [])
 
 
 def closing_line(log):
@@ -56,7 +63,7 @@ def closing_line(log):
 
 def main(argv=None):
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=CASES)
+    parser.add_argument("cases", nargs="*")
     parser.add_argument("--sim", default="verilator")
     parser.add_argument("--jobs", type=int, default=0, help="simulations at once, 0 for all")
     parser.add_argument("--image", choices=["shipping", "update"], default="shipping")
@@ -64,6 +71,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     if args.flicker and args.image != "update":
         raise SystemExit("--flicker needs --image update")
+    args.cases = args.cases or cases_for(args.image, args.flicker)
     label = args.image + ("-flicker" if args.flicker else "")
     cases_folder = ROOT / "build" / ("top-cases" if label == "shipping" else f"top-cases-{label}")
     runs = ROOT / "build" / "tb" / ("runs" if label == "shipping" else f"runs-{label}")

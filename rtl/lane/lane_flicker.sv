@@ -327,6 +327,9 @@ module lane_flicker
     logic [COUNT_BITS-1:0]  returned_dark;
     logic [COLUMN_BITS-1:0] column_count;
     logic                   clear_seen [2];
+    logic                   sweep_active;           // started and not finished
+    logic                   sweep_camera;
+    logic [10:0]            sweep_address;          // where a paused sweep goes on
 
     assign column_count = active_width[10:5] + COLUMN_BITS'(active_width[4:0] != 5'd0);
 
@@ -371,8 +374,11 @@ module lane_flicker
         logic            take_job;
         logic            job_camera;
 
-        take_job   = engine == ENGINE_IDLE && sweep_request == 2'b00 && (job_pending[0] || job_pending[1]);
-        job_camera = !job_pending[0];
+        // A camera's job waits for its own sweep, and a job of the other
+        // camera pauses a sweep, so a lost camera never delays the decisions
+        // of the camera that shares its lane.
+        job_camera = !(job_pending[0] && !sweep_request[0]);
+        take_job   = engine == ENGINE_IDLE && job_pending[job_camera] && !sweep_request[job_camera];
 
         return_valid  <= {return_valid[1:0], 1'b0};
         return_centre <= {return_centre[0], 1'b0};
@@ -388,12 +394,7 @@ module lane_flicker
                 map_engine_write <= 1'b0;
                 engine_row       <= '0;
                 engine_column    <= '0;
-                if (sweep_request != 2'b00) begin
-                    engine_camera    <= !sweep_request[0];
-                    map_engine_write <= 1'b1;
-                    map_engine_data  <= '0;
-                    engine           <= ENGINE_SWEEP;
-                end else if (take_job) begin
+                if (take_job) begin
                     engine_camera   <= job_camera;
                     engine_row      <= job_row[job_camera];
                     engine_slot     <= job_slot[job_camera];
@@ -401,15 +402,29 @@ module lane_flicker
                     engine_tag      <= job_tag[job_camera];
                     engine_next_row <= job_mode[job_camera] != JOB_LAST1;
                     engine          <= ENGINE_COLUMN;
+                end else if (sweep_active || sweep_request != 2'b00) begin
+                    engine_camera               <= sweep_active ? sweep_camera : !sweep_request[0];
+                    sweep_camera                <= sweep_active ? sweep_camera : !sweep_request[0];
+                    {engine_row, engine_column} <= sweep_active ? sweep_address : '0;
+                    sweep_active                <= 1'b1;
+                    map_engine_write            <= 1'b1;
+                    map_engine_data             <= '0;
+                    engine                      <= ENGINE_SWEEP;
                 end
             end
 
-            // Every address of the camera, one per cycle
+            // Every address of the camera, one per cycle, until a job waits
             ENGINE_SWEEP: begin
-                map_engine_write <= {engine_row, engine_column} != '1;
                 {engine_row, engine_column} <= {engine_row, engine_column} + 1'b1;
-                if ({engine_row, engine_column} == '1)
-                    engine <= ENGINE_IDLE;
+                if ({engine_row, engine_column} == '1) begin
+                    map_engine_write <= 1'b0;
+                    sweep_active     <= 1'b0;
+                    engine           <= ENGINE_IDLE;
+                end else if ((job_pending[0] && !sweep_request[0]) || (job_pending[1] && !sweep_request[1])) begin
+                    map_engine_write <= 1'b0;
+                    sweep_address    <= {engine_row, engine_column} + 1'b1;
+                    engine           <= ENGINE_IDLE;
+                end
             end
 
             ENGINE_COLUMN: begin
@@ -503,6 +518,7 @@ module lane_flicker
             map_engine_write <= 1'b0;
             return_valid     <= '0;
             sweep_request    <= 2'b11;
+            sweep_active     <= 1'b0;
             for (int c = 0; c < 2; c++) begin
                 clear_seen[c]  <= 1'b0;
                 job_pending[c] <= 1'b0;
