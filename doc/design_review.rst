@@ -265,3 +265,63 @@ run does not exist yet.
        merge or pix reset.
      - argued; a short pix reset loses every camera once on the old and new
        framer, so it is refused by the model and has no top-level case
+   * - FU-1
+     - A steady lamp 40 px wide moving 4 px per frame at ratio 4 leads the
+       middle by 8 and 4 px in the long and short exposures, so the tile
+       of its front edge counts 128 bright pixels and no dark one, and the
+       dark strip lies in the previous tile. With F = 1 to 4 the ghosts
+       were 84, 63, 17 and 0 %.
+     - critical
+     - The dark count is taken over the tile and its eight neighbours. The
+       defaults are chosen on one set of burst seeds and reported on
+       another.
+     - tests/test_flicker.py (dark count of the eight neighbours), moving
+       lamp bursts of tests/cases/flicker through model.run_flicker, lane
+       unit cases flicker_tiles, flicker_narrow and flicker_full (nine-tile
+       sum in the decision engine, tile bit of every pixel bit-exact; a
+       dark rule taken as >= fails flicker_tiles)
+   * - FU-2
+     - At ratio 8 a static lamp clips the short and middle exposures at one
+       code, 3 stops apart, so every pixel is bright and a dark object
+       moving over the clipped area takes the short's clip bound: 4.2 to
+       33.3 % ghosts against 0 % in the shipping image.
+     - critical
+     - No exposure contradicts a saturated middle on the bright side.
+     - tests/test_flicker.py (saturated middle never contradicted), bursts
+       burst_clipped_motion_r8 and burst_saturated through
+       model.run_flicker, lane unit cases (the weighting unit's bright term
+       requires an unsaturated middle, saturated frames included)
+   * - FU-3
+     - At 250 Hz and 10 % duty, ratio 4, a partly lit row puts the short
+       2.0 to 2.6 stops above the middle, under the 3-stop contrast, so the
+       shipping deghost masks it, and a keep bar tied to the brightest
+       reading missed 10 to 64 % of light pixels.
+     - major
+     - The contrast only classifies tiles. In a flicker tile no bright
+       contradiction is masked. The keep bar is referred to the light's
+       radiance averaged over the exposure windows.
+     - tests/test_flicker.py (contrast only classifies, unsaturated light
+       not masked), stationary pulsed bursts through model.run_flicker,
+       lane unit cases (flag gating removed fails flicker_narrow, contrast
+       ignored fails flicker_narrow)
+   * - FU-4
+     - An 8 x 8 px LED at 97 Hz and 25 % duty with F = 1 sets Emax in the
+       merges where the middle caught it and is left out in the others, so
+       a static 0.3 e-/us pixel reads 2259, 1789, 1456 and 2259.
+     - major
+     - Every pixel of a flicker tile is left out of Emin and Emax, with the
+       range in force as the fallback when fewer than 1/16 of the pixels
+       remain.
+     - tests/test_flicker.py (statistics gate and fallback), tone unit
+       vectors of the update image (gate removed and fallback removed both
+       fail), top-level cases top_flicker and top_flicker_fallback
+   * - FU-5
+     - A 16 px light moving 4 px per frame is judged by the keep bar and the
+       ghost bar on the same pixels, and no q passes both on 65 to 69 % of
+       them.
+     - major
+     - The light's footprint at the time of the kept exposure is judged by
+       the keep bar and the rest of the moving region by the ghost bar. The
+       speed up to which a moving light is kept is a stated figure.
+     - moving pulsed bursts through model.run_flicker, which prints both
+       bars on the same pixels; no RTL test beyond bit-exact agreement

@@ -410,7 +410,7 @@ Global registers
      - -
      - [15:8] major and [7:0] minor release of the loaded image (0x0100 is
        release 1.0, 0x0101 the image that adds the output framer's cut-row
-       fix)
+       fix, 0x0200 the field update with the flicker rule)
    * - 0x0002
      - RESET_CONTROL
      - RW
@@ -672,6 +672,40 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
      - 0
      - -
      - [15:0] table writes dropped because the copy was in use, saturates
+   * - 0x20
+     - FLICKER_ENABLE
+     - RW
+     - 0x0000
+     - frame
+     - [0] apply the flicker rule, update image only
+   * - 0x21
+     - FLICKER_CONTRAST
+     - RW
+     - 0x0800
+     - frame
+     - [14:0] contrast of a bright pixel, unsigned Q5.10 stops
+   * - 0x22
+     - FLICKER_PIXELS
+     - RW
+     - 0x0008
+     - frame
+     - [10:0] bright pixels of a flicker-like tile, 1 to 1024
+   * - 0x23
+     - FLICKER_DARK
+     - RW
+     - 0x0004
+     - frame
+     - [4:0] dark fraction in sixteenths, 0 to 16
+   * - 0x24
+     - FLICKER_FRAMES
+     - RW
+     - 0x0002
+     - frame
+     - [3:0] history bits of a flicker tile, 1 to 8
+
+Offsets 0x20 to 0x24 exist in the update image only. The shipping image reads
+them as 0 and ignores writes to them. They are pixel-path registers like
+offsets 0x02 to 0x0C, committed with CAM_CONTROL [1].
 
 The status registers (CAM_STATUS and offsets 0x18 to 0x1C and 0x1F) are a
 copy of the camera's status in merge_clk, sent to ctrl_clk by a handshake

@@ -835,6 +835,118 @@ The frame-level model (``model/hub.py``) holds the map of every camera and
 returns it with every merged frame, so that the top-level vectors can carry
 it.
 
+Images and the flicker logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both images come from one tree. The parameter FLICKER_UPDATE of
+gangtok_hdr_top selects the image and reaches the control unit, both merge
+lanes and the four tone units. With 0 (the shipping image, HUB_VERSION
+0x0101) every flicker block sits in the false branch of a generate, so the
+shipping netlist holds none of it and the registers at offsets 0x20 to 0x24
+read 0. With 1 (the update, HUB_VERSION 0x0200) the lanes carry the map and
+the tone units the statistics gate. The committed parameter set and the lane
+bundle lead with the five flicker fields in both images, so every other
+field keeps its bit position. The shipping image commits their reset values
+and never reads them.
+
+In each lane the rule adds three memories and a decision engine beside the
+weighting unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Address
+     - Ports
+   * - tile map
+     - 4096 x 8 (2 EBR)
+     - camera, tile row (5 bits), tile column (6 bits)
+     - A reads a history at a tile's first pixel in every row, B reads and
+       writes for the engine
+   * - tile counts
+     - 512 x 22 (1 EBR)
+     - camera, count slot (2 bits), tile column
+     - one write port, one read port shared by the counts and the engine
+   * - parameters
+     - three copies of 4 words in distributed RAM
+     - camera, frame tag bit 0
+     - written with every accepted triple, like the vote threshold
+
+The contradictions of a pixel are formed in the weighting unit, where its
+difference, noise test and hat weights already are. The contrast is compared
+with the magnitude of the difference. The pixel's tile bit is read at the
+tile's first pixel of each row and arrives at the window input, where the
+raw flags of bright contradictions in a flicker tile are cleared before they
+are stored and voted. The tile bit and the two bound bits (a saturated long
+or short exposure that contradicts the middle on the bright side, in a
+flicker tile) are written into the two-line delay with the pixel, in bits
+that the block RAM words held spare. The merge unit takes the larger x of
+the bound exposures and folds it into the divider's side value: a zero weight
+sum leaves with the larger of its fallback and the bound, any other sum with
+the larger of its quotient and the bound, and -32768 stands for no bound.
+The lane's latency is unchanged.
+
+We count a segment (the part of a row inside one tile) in two 6-bit
+counters per camera and add it to the tile's 11-bit counts at the segment's
+last pixel. In the first row of a tile row the counts start from the segment
+alone.
+Every tile row takes the next of four count slots, across frame boundaries
+too, so the first rows of a frame never overwrite the counts of the previous
+frame's last rows while those are decided.
+
+Decisions
+~~~~~~~~~
+
+The end of tile row r + 1 queues the decision of row r for the camera, and
+the end of a frame queues its last two rows (one row in a frame of one tile
+row). The engine takes one column at a time. It reads the dark counts of the
+tile and its eight neighbours (tiles outside the frame are skipped) into an
+accumulator as -16 n each, takes the bright count b of the centre, adds
+b << i for each set bit i of FLICKER_DARK, and so ends at dark * b - 16 N.
+The tile is flicker-like when the result is positive and b reaches
+FLICKER_PIXELS. It then shifts the tile's history through port B. A count
+read of the pixel path takes precedence, so a column needs about 20 cycles:
+one to start, nine reads, three for the last read to return, five for the
+product and two to write the history.
+
+The timing rules follow from this:
+
+* A tile row must be decided before a frame with the rule enabled reads it
+  again. The last two rows of a frame wait for the frame end, and in a lane
+  they take at most 2 x 2 x 40 x 20 = 3200 cycles (35.6 us, 1.07 lines) for
+  both cameras. Only a frame of one or two tile rows reads them that soon,
+  so such a frame must leave that much vertical blanking at full width
+  (160 cycles at the 48-pixel width of the short cases, against about 1750
+  in their shortest blanking).
+* A camera has at most one job waiting, because its next tile row ends 32
+  rows later and its next frame a frame later.
+* ACTIVE_WIDTH must be at least 2. A segment's counts are written back two
+  cycles after the block RAM reads them, so the next segment of the same
+  tile column must start at least two pixels later.
+
+The lane simulation reports a violation of the first two rules with
+``$error``. Both hold on every case of the lane and top-level testbenches.
+
+A camera's map is swept to zero when map_clear rises (the camera leaves
+MERGE) and after a merge reset, one word per cycle, 2048 cycles in all. The
+camera reads every tile as clear while its sweep is due, and its own jobs
+wait for the sweep. Jobs of the other camera of the lane pause it. The model
+clears the map on entering LOST, on entering MERGE and by a merge reset. The
+lane receives no triple of a camera between LOST and MERGE, so nothing
+writes the map in between, and one sweep on leaving MERGE leaves the map of
+the model. The camera merges again two frames later at the earliest, long
+after the sweep.
+
+Statistics gate
+~~~~~~~~~~~~~~~
+
+The tone unit of the update image counts the frame's pixels and those
+outside flicker tiles (21 bits each) and takes qmin and qmax over the latter
+only. If fewer than 1/16 of the pixels remain, the frame passes on the range
+that it used itself, which the tone unit holds until the next frame's setup.
+That setup waits for the frame to close.
+
 Sizes
 -----
 
@@ -1555,15 +1667,17 @@ Per camera, a triple stream ``tri_valid``, ``tri_ready``, ``tri_z0[11:0]``
 ``tri_first_col``, ``tri_last_col``, ``tri_first_row``, ``tri_last_row``. The
 frame's parameters arrive beside it as a bundle that is stable from the
 frame's first triple to its last: the three exposures' parameter sets, the
-ranking (index of the long, middle and short exposure by age), and the merge
-parameters.
+ranking (index of the long, middle and short exposure by age), the merge
+parameters and, leading the bundle, the flicker parameters.
 
 Lane to tone unit (merge_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Per camera, ``q_valid``, ``q[15:0]``, ``q_first_col``, ``q_last_col``,
-``q_first_row``, ``q_last_row``. The lane never holds back the tone unit and
-the tone unit never holds back the lane.
+``q_first_row``, ``q_last_row`` and, in the update image, ``q_flicker`` (the
+pixel lies in a flicker tile). The lane never holds back the tone unit and
+the tone unit never holds back the lane. Beside it the lane takes
+``map_clear`` per camera, high while the camera is not in MERGE.
 
 Tone unit to output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~

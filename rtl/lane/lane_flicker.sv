@@ -20,10 +20,10 @@ module lane_flicker
 
     input  logic            map_clear [2],         // held while the camera does not merge
 
-    // Pixel positions, six stages into the weighting unit
+    // Pixel positions, five stages into the weighting unit
     input  slot_t           position_slot,
 
-    // Contradictions of the same pixel two stages later
+    // Contradictions of the same pixel three stages later
     /* verilator lint_off UNUSEDSIGNAL */
     input  slot_t           count_slot,            // markers unused
     /* verilator lint_on UNUSEDSIGNAL */
@@ -182,21 +182,22 @@ module lane_flicker
 
     // TILE BIT OF THE PIXEL
     // The history arrives two cycles after the address and is registered, so
-    // the tile bit is formed in the cycle after count_slot.
-    logic       start_7, start_8, start_9;
-    logic       camera_9, tag_9, real_9;
-    logic [7:0] history_9;
+    // the tile bit is formed beside count_slot and leaves a cycle later.
+    logic       start_6, start_7, start_8;
+    logic       camera_8, tag_8, real_8;
+    logic [7:0] history_8;
     logic       tile_flicker_held [2];
     logic [1:0] sweep_request;
 
+    assign camera_8 = count_slot.camera;
+    assign tag_8    = count_slot.tag[0];
+    assign real_8   = count_slot.valid && count_slot.real_pixel;
+
     always_ff @(posedge clock) begin
-        start_7   <= here && tile_start;
+        start_6   <= here && tile_start;
+        start_7   <= start_6;
         start_8   <= start_7;
-        start_9   <= start_8;
-        camera_9  <= count_slot.camera;
-        tag_9     <= count_slot.tag[0];
-        real_9    <= count_slot.valid && count_slot.real_pixel;
-        history_9 <= map_read_data;
+        history_8 <= map_read_data;
     end
 
     function automatic logic [3:0] count_ones(input logic [7:0] bits);
@@ -212,29 +213,30 @@ module lane_flicker
 
     always_comb begin
         tile_params_t set;
-        set = tile_store[{camera_9, tag_9}];
-        new_tile_flicker = set.enable && !sweep_request[camera_9] && count_ones(history_9) >= set.frames;
-        tile_flicker     = start_9 ? new_tile_flicker : tile_flicker_held[camera_9];
+        set = tile_store[{camera_8, tag_8}];
+        new_tile_flicker = set.enable && !sweep_request[camera_8] && count_ones(history_8) >= set.frames;
     end
 
     always_ff @(posedge clock) begin
-        if (real_9 && start_9)
-            tile_flicker_held[camera_9] <= new_tile_flicker;
+        tile_flicker <= start_8 ? new_tile_flicker : tile_flicker_held[camera_8];
+        if (real_8 && start_8)
+            tile_flicker_held[camera_8] <= new_tile_flicker;
     end
 
     // TILE COUNTS
     // One word per camera, count slot and tile column. A segment is the part
     // of a row inside one tile. Its counts are read at its last pixel and
-    // written back two cycles later. The decision engine takes the read port
-    // in every other cycle.
+    // registered, and the sum is written back a cycle later. The decision
+    // engine takes the read port in every other cycle.
     logic [8:0]             count_read_address;
     counts_t                count_read_data;
     logic                   count_write;
     logic [8:0]             count_write_address;
     counts_t                count_write_data;
-    logic [8:0]             count_address_8;
-    logic                   segment_end_7, segment_end_8;
-    logic                   fresh_7, fresh_8;
+    counts_t                stored;                 // read data, registered
+    logic [8:0]             count_address_7, count_address_8;
+    logic                   segment_end_6, segment_end_7, segment_end_8;
+    logic                   fresh_6, fresh_7, fresh_8;
     logic [5:0]             segment_bright [2];
     logic [5:0]             segment_dark [2];
     logic                   engine_read;
@@ -250,24 +252,28 @@ module lane_flicker
     always_ff @(posedge clock) begin
         count_read_address <= engine_read ? engine_read_address
                                           : {here_camera, now_slot, now_tile_column};
-        segment_end_7   <= here && segment_end;
-        fresh_7         <= tile_first_row;
+        segment_end_6   <= here && segment_end;
+        fresh_6         <= tile_first_row;
+        segment_end_7   <= segment_end_6;
+        fresh_7         <= fresh_6;
         segment_end_8   <= segment_end_7;
         fresh_8         <= fresh_7;
-        count_address_8 <= count_read_address;
+        count_address_7 <= count_read_address;
+        count_address_8 <= count_address_7;
+        stored          <= count_read_data;
     end
 
     // The last pixel's contradictions enter the sums as carries.
     always_ff @(posedge clock) begin
         logic    c;
-        counts_t stored;
+        counts_t base;
         c = count_slot.camera;
-        stored = fresh_8 ? '0 : count_read_data;
+        base = fresh_8 ? '0 : stored;
 
         count_write         <= segment_end_8 && !reset;
         count_write_address <= count_address_8;
-        count_write_data.bright <= stored.bright + COUNT_BITS'(segment_bright[c]) + COUNT_BITS'(count_bright);
-        count_write_data.dark   <= stored.dark + COUNT_BITS'(segment_dark[c]) + COUNT_BITS'(count_dark);
+        count_write_data.bright <= base.bright + COUNT_BITS'(segment_bright[c]) + COUNT_BITS'(count_bright);
+        count_write_data.dark   <= base.dark + COUNT_BITS'(segment_dark[c]) + COUNT_BITS'(count_dark);
 
         if (count_slot.valid && count_slot.real_pixel) begin
             segment_bright[c] <= segment_end_8 ? '0 : segment_bright[c] + 6'(count_bright);
@@ -290,6 +296,7 @@ module lane_flicker
     logic [1:0]          job_slot [2];
     logic                job_tag [2];
     logic                job_new;
+    logic                job_arm, job_arm_camera;
     logic [ROW_BITS-1:0] job_new_row;
     logic [1:0]          job_new_mode;
     logic [1:0]          job_new_slot;
@@ -322,9 +329,7 @@ module lane_flicker
     logic [2:0]             product_bit;
     logic signed [18:0]     accumulator;
     logic [COUNT_BITS-1:0]  bright_count;
-    logic [2:0]             return_valid;
-    logic [1:0]             return_centre;
-    logic [COUNT_BITS-1:0]  returned_dark;
+    logic [2:0]             return_valid, return_centre;
     logic [COLUMN_BITS-1:0] column_count;
     logic                   clear_seen [2];
     logic                   sweep_active;           // started and not finished
@@ -363,7 +368,7 @@ module lane_flicker
         if (engine == ENGINE_NEIGHBOURS && return_valid[2]) begin
             add_enable   = 1'b1;
             add_subtract = 1'b1;
-            add_operand  = 19'(returned_dark) << 4;
+            add_operand  = 19'(stored.dark) << 4;
         end else if (engine == ENGINE_PRODUCT && decision.dark[product_bit]) begin
             add_enable  = 1'b1;
             add_operand = 19'(bright_count) << product_bit;
@@ -381,13 +386,12 @@ module lane_flicker
         take_job   = engine == ENGINE_IDLE && job_pending[job_camera] && !sweep_request[job_camera];
 
         return_valid  <= {return_valid[1:0], 1'b0};
-        return_centre <= {return_centre[0], 1'b0};
-        returned_dark <= count_read_data.dark;
+        return_centre <= {return_centre[1:0], 1'b0};
 
         if (add_enable)
             accumulator <= accumulator + (add_subtract ? ~add_operand : add_operand) + 19'(add_subtract);
-        if (engine == ENGINE_NEIGHBOURS && return_valid[1] && return_centre[1])
-            bright_count <= count_read_data.bright;
+        if (engine == ENGINE_NEIGHBOURS && return_valid[2] && return_centre[2])
+            bright_count <= stored.bright;
 
         case (engine)
             ENGINE_IDLE: begin
@@ -500,12 +504,16 @@ module lane_flicker
 
             if (take_job && job_camera == c[0])
                 job_pending[c] <= 1'b0;
-            if (job_new && here_camera == c[0])
+            if (job_arm && job_arm_camera == c[0])
                 job_pending[c] <= 1'b1;
             if (map_clear[c])
                 job_pending[c] <= 1'b0;
         end
 
+        // A job waits a cycle before the engine may take it, so that its
+        // first count read comes after the last write of the row.
+        job_arm        <= job_new;
+        job_arm_camera <= here_camera;
         if (job_new) begin
             job_row[here_camera]  <= job_new_row;
             job_mode[here_camera] <= job_new_mode;
@@ -519,6 +527,7 @@ module lane_flicker
             return_valid     <= '0;
             sweep_request    <= 2'b11;
             sweep_active     <= 1'b0;
+            job_arm          <= 1'b0;
             for (int c = 0; c < 2; c++) begin
                 clear_seen[c]  <= 1'b0;
                 job_pending[c] <= 1'b0;

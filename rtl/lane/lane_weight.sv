@@ -25,7 +25,7 @@ module lane_weight
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [14:0]         contrast,
     /* verilator lint_on UNUSEDSIGNAL */
-    output slot_t               position_slot,           // two stages before out_slot
+    output slot_t               position_slot,           // three stages before out_slot
     output logic                out_bright,              // bright pixel at the contrast
     output logic                out_dark,
     output logic [1:0]          out_positive,            // short, long
@@ -356,7 +356,7 @@ module lane_weight
             out_bright_saturated <= bright_saturated_7;
         end
 
-        assign position_slot   = carry_6.slot;
+        assign position_slot   = carry_5.slot;
         assign contrast_camera = carry_2.slot.camera;
         assign contrast_tag    = carry_2.slot.tag[0];
     end else begin : no_flicker

@@ -322,6 +322,8 @@ FLICKER_CASES = {
                            frame_gap=1500),
     "flicker_full": dict(seed=61, width=1280, height=34, frames=4, abandon=set(), flicker_rule=True,
                          frame_gap=6000),
+    "flicker_edges": dict(seed=69, width=33, height=65, frames=12, abandon={8}, flicker_rule=True,
+                          frame_gap=1500),
 }
 CASES.update(FLICKER_CASES)
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 IMAGE=${IMAGE:-shipping}
 case "$IMAGE" in
     shipping) FLICKER=0; DEFAULT_CASES=(small wide full reset) ;;
-    update)   FLICKER=1; DEFAULT_CASES=(small wide full reset flicker_tiles flicker_narrow flicker_full) ;;
+    update)   FLICKER=1; DEFAULT_CASES=(small wide full reset flicker_tiles flicker_narrow flicker_full flicker_edges) ;;
     *)        echo "IMAGE must be shipping or update"; exit 1 ;;
 esac
 
