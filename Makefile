@@ -33,7 +33,7 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES), $(sort $(wildcard rtl/common/*.sv r
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
-    test-top-flicker growth test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
+    test-top-flicker test-top-update growth growth-ci test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
     test-planted test-top test-flow
 
 all: lint pinplan synth
@@ -204,9 +204,17 @@ test-top:
 test-top-flicker:
 	python3 flow/run_top_cases.py --image update --flicker
 
-# Growth of the weighting and deghost unit from the shipping image to the update
+# The cases of the flicker rule alone, on the update image
+test-top-update:
+	python3 flow/run_top_cases.py --image update $(UPDATE_CASES)
+
+# Growth of the weighting and deghost unit from the shipping image to the
+# update. CI accepts the listed misses of flow/unit_growth.py and no others.
 growth:
 	python3 flow/unit_growth.py --out build/growth
+
+growth-ci:
+	python3 flow/unit_growth.py --out build/growth --listed
 
 test-flow:
 	python3 flow/flow_selftest.py
@@ -250,6 +258,8 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 # RELEASE CHECKS
 # The four-state run and the coverage run use the short cases of CI except
 # the listed misses. Coverage must reach 90 % of the RTL lines.
+UPDATE_CASES := $(shell python3 -c "import sys; sys.path.insert(0, 'flow'); import run_top_cases as r; \
+    print(' '.join(r.UPDATE_CASES))")
 SHORT_CASES := $(shell python3 -c "import sys; sys.path.insert(0, 'flow'); import run_top_cases as r; \
     print(' '.join(c for c in r.cases_for('$(IMAGE)') if c not in r.read_listed()))")
 CHECKS := $(BUILD)/checks

@@ -29,6 +29,11 @@ TESTS = [
     ("link-output", "make test-link-output"),
     ("control", "make test-control"),
     ("top", "make test-top"),
+    ("lint-update", "make lint IMAGE=update"),
+    ("lane-update", "make test-lane IMAGE=update"),
+    ("camera-update", "make test-camera IMAGE=update"),
+    ("top-update", "make test-top-update"),
+    ("growth", "make growth-ci"),
     ("planted", "make test-planted"),
     ("flow", "make test-flow"),
 ]

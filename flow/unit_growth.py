@@ -25,6 +25,13 @@ IMAGES = {"shipping": 0, "update": 1}
 CELLS = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "PDPW16KD", "MULT18X18D"]
 ROW = re.compile(r"^\s+(\d+)\s+(\S+)\s*$")
 
+# Misses that stay listed until a change meets them. With --listed the check
+# passes when exactly these resources are over and fails otherwise.
+LISTED = {
+    "LUTs": "position, count and decision logic of the tile map, about 560 LUTs against 219 allowed",
+    "flip-flops": "tile positions, counts and engine state, about 12 % against 10 %",
+}
+
 
 def synthesize(unit, takes_image, image, folder):
     folder.mkdir(parents=True, exist_ok=True)
@@ -65,6 +72,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "build" / "growth"))
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--listed", action="store_true", help="accept exactly the listed misses")
     args = parser.parse_args(argv)
     out = Path(args.out)
 
@@ -95,6 +103,17 @@ def main(argv=None):
         if growth > LIMIT:
             failed.append(key)
         print(f"{key:<12} {before:>9} {after:>9} {growth:>7.1f} %  {verdict}")
+    if args.listed:
+        for key in failed:
+            if key in LISTED:
+                print(f"XFAIL {key}: listed, {LISTED[key]}")
+        unlisted = [key for key in failed if key not in LISTED]
+        met = [key for key in LISTED if key not in failed]
+        for key in unlisted:
+            print(f"FAIL {key}: above the limit and not listed")
+        for key in met:
+            print(f"FAIL {key}: within the limit but listed as a miss, update LISTED")
+        return 1 if unlisted or met else 0
     if failed:
         print(f"FAIL: growth above {LIMIT:.0f} % in {', '.join(failed)}")
         return 1

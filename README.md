@@ -58,6 +58,22 @@ files:
 The build folder `build/` can be a link to a cache folder; every stage
 rebuilds from committed files.
 
+### Field update
+
+The field update (release 2.0, LED flicker) is built from the same tree.
+The parameter FLICKER_UPDATE of `gangtok_hdr_top` selects the image, and
+`IMAGE=update` on any make target builds the update into `build/update/`
+(for example `make synth IMAGE=update`, `make release IMAGE=update`,
+`make netlist-smoke IMAGE=update`, `make coverage IMAGE=update`). The
+shipping image is the default and holds none of the flicker logic. Beside
+the shipping steps, CI lints the update, runs the lane and camera unit
+testbenches on it, runs the five top-level cases of the flicker rule
+(`make test-top-update`) and checks the growth of the weighting and deghost
+unit (`make growth`, with its listed misses in `flow/unit_growth.py`).
+`make test-top IMAGE=update` runs every short case on the update image with
+the flicker enable cleared, and `make test-top-flicker` runs them with it
+set. The design of the rule's RTL is in the specification (Field update).
+
 ## Layout
 
 | Folder | Contents |
