@@ -109,10 +109,13 @@ $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config:
 # OUT OF CONTEXT
 UNIT ?= control_unit
 FREQ ?= 67
+# For a unit that takes the image parameter, for example
+# make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G FLICKER_UPDATE=1"
+OOC_PARAMETERS ?=
 
 ooc:
 	mkdir -p $(BUILD)/ooc/$(UNIT)
-	yosys -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -p "read_slang --top $(UNIT) flow/ecp5_cells.sv $(RTL); \
+	yosys -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -p "read_slang $(OOC_PARAMETERS) --top $(UNIT) flow/ecp5_cells.sv $(RTL); \
 	    synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/ooc/$(UNIT)/unit.json; tee -q -o $(BUILD)/ooc/$(UNIT)/stat.txt stat"
 	status=0; nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT)/unit.json --out-of-context --freq $(FREQ) \
 	    --placer static --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)/report.json \

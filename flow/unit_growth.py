@@ -28,8 +28,8 @@ ROW = re.compile(r"^\s+(\d+)\s+(\S+)\s*$")
 # Misses that stay listed until a change meets them. With --listed the check
 # passes when exactly these resources are over and fails otherwise.
 LISTED = {
-    "LUTs": "position, count and decision logic of the tile map, about 560 LUTs against 219 allowed",
-    "flip-flops": "tile positions, counts and engine state, about 12 % against 10 %",
+    "LUTs": "tile positions, counts and decision engine of the map, about three times the tenth",
+    "flip-flops": "tile positions, count pipeline and engine state, about 12 % against 10 %",
 }
 
 
