@@ -11,19 +11,22 @@ module lane_flicker_map (
     output logic [7:0]  b_read_data
 );
 
-    // The engine never writes a tile that port A reads in the same cycle, so
-    // collisions between the ports need no defined result.
+    // A collision between the ports is never used. The engine writes a tile
+    // row before any frame with the rule enabled reads it again, and a
+    // camera reads every tile as clear while its map is swept.
     (* no_rw_check *)
     logic [7:0] storage [4096];
 
     always_ff @(posedge clock)
         a_read_data <= storage[a_address];
 
+    // Port B reads in every cycle, also while it writes, so that no enable
+    // of the block RAM comes from logic. The engine never uses the word read
+    // in a write cycle.
     always_ff @(posedge clock) begin
         if (b_write)
             storage[b_address] <= b_write_data;
-        else
-            b_read_data <= storage[b_address];
+        b_read_data <= storage[b_address];
     end
 
 endmodule
