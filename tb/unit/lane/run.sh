@@ -24,7 +24,7 @@ for name in "${CASES[@]}"; do
     python3 tb/unit/lane/make_vectors.py "$BUILD/vectors" --case "$name" > "$BUILD/vectors_$name.log"
 done
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
     --top-module tb_merge_lane -Mdir "$BUILD/obj" \
     -GTABLE_DIRECTORY="\"$(realpath "$TABLES")/\"" -GFLICKER_UPDATE=$FLICKER \
     rtl/lane/lane_pkg.sv rtl/lane/lane_rom.sv rtl/lane/lane_table_ram.sv \
