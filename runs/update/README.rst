@@ -100,8 +100,8 @@ Top-level testbench
    * - update
      - top_flicker, top_flicker_fallback, top_flicker_commit,
        top_flicker_loss, top_flicker_reset
-     - see below
-     - ``make test-top-update``
+     - 5 of 5 pass
+     - c23518d, ``make test-top-update``
    * - shipping
      - 18 short cases
      - 18 of 18 pass
@@ -110,6 +110,13 @@ Top-level testbench
 Between b81582c and c23518d only the read enable of the map's port B
 changed (it now reads in every cycle), which the engine never observes. The
 lane cases and the five flicker cases ran on c23518d.
+
+With the tone unit's gate planted off (every pixel kept), top_flicker_fallback
+failed 4 of 33 checks. Each output mismatched 36 of its 100 lines, from
+the header of frame 6, whose tone range is the first that a fallback
+decides::
+
+    MISMATCH output 0 frame 6 line 0 mode X: word 22 is 403, expected 4ec (30 words, expected 30)
 
 With ``--flicker`` each case starts with FLICKER_ENABLE 1, FLICKER_CONTRAST
 1024, FLICKER_PIXELS 2, FLICKER_DARK 16 and FLICKER_FRAMES 1, looser than the
