@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LIMIT = 10.0
 SOURCES = ["rtl/lane/lane_pkg.sv", "rtl/lane/lane_rom.sv", "rtl/lane/lane_delay_ram.sv",
-           "rtl/lane/lane_flicker_map.sv", "rtl/lane/lane_flicker.sv", "rtl/lane/lane_weight.sv",
+           "rtl/lane/lane_flicker_map.sv", "rtl/lane/lane_tile_counts.sv", "rtl/lane/lane_flicker.sv", "rtl/lane/lane_weight.sv",
            "rtl/lane/lane_window.sv"]
 
 # Module, whether it takes the image parameter, images that contain it
@@ -29,7 +29,7 @@ ROW = re.compile(r"^\s+(\d+)\s+(\S+)\s*$")
 # passes when exactly these resources are over and fails otherwise.
 LISTED = {
     "LUTs": "tile positions, counts and decision engine of the map, about three times the tenth",
-    "flip-flops": "tile positions, count pipeline and engine state, about 12 % against 10 %",
+    "flip-flops": "two tile position trackers, two count pipelines and engine state, about 17 % against 10 %",
 }
 
 

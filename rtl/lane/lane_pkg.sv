@@ -43,7 +43,7 @@ package lane_pkg;
     } flicker_params_t;
 
     // Reset values: enable, contrast, pixels, dark, frames
-    localparam flicker_params_t FLICKER_RESET = {1'b0, 15'd2048, 11'd8, 5'd4, 4'd2};
+    localparam flicker_params_t FLICKER_RESET = {1'b0, 15'd512, 11'd16, 5'd8, 4'd2};
 
     // FRAME BUNDLE
     // The flicker field leads, so the positions of the other fields are those

@@ -27,9 +27,8 @@ module lane_weight
     /* verilator lint_on UNUSEDSIGNAL */
     output slot_t               position_slot,           // three stages before out_slot
     output logic                out_bright,              // bright pixel at the contrast
-    output logic                out_dark,
     output logic [1:0]          out_positive,            // short, long
-    output logic [1:0]          out_bright_saturated     // short, long
+    output logic [2:0]          out_sides                // see below
 );
 
     // Values that pass through every stage unchanged
@@ -321,12 +320,17 @@ module lane_weight
 
     // FLICKER CONTRADICTIONS
     // A pixel is bright where the long or short exposure lies above the
-    // middle beyond noise and by at least the contrast, and dark where
-    // either one is a raw flag below the middle.
+    // middle beyond noise and by at least the contrast. out_sides holds
+    // whether either contradicts the middle on the bright side, and then
+    // which ones do (they bound q in a flicker tile), or else which ones
+    // contradict it on the dark side (a dark pixel once their vote is known).
+    // The two cases never need their bits at once, so the two-line delay
+    // carries three bits for them.
     if (FLICKER_UPDATE) begin : flicker
         logic [1:0] contrast_3, contrast_4, contrast_5, contrast_6;
-        logic       bright_7, dark_7;
-        logic [1:0] positive_7, bright_saturated_7;
+        logic       bright_7;
+        logic [1:0] positive_7;
+        logic [2:0] sides_7;
 
         always_ff @(posedge clock) begin
             for (int j = 0; j < 2; j++)
@@ -336,24 +340,19 @@ module lane_weight
             contrast_6 <= contrast_5;
         end
 
-        // An exposure that is not black has a zero hat weight exactly where
-        // it is saturated.
         always_ff @(posedge clock) begin
-            logic [1:0] bright, dark, saturated;
+            logic [1:0] bright, dark;
             for (int j = 0; j < 2; j++) begin
-                bright[j]    = big_6[j] && positive_6[j] && !carry_6.black[j] && !carry_6.middle_saturated;
-                dark[j]      = big_6[j] && negative_6[j] && h_6[other(j)] != 9'd0 && !carry_6.middle_black;
-                saturated[j] = h_6[other(j)] == 9'd0;
+                bright[j] = big_6[j] && positive_6[j] && !carry_6.black[j] && !carry_6.middle_saturated;
+                dark[j]   = big_6[j] && negative_6[j] && h_6[other(j)] != 9'd0 && !carry_6.middle_black;
             end
-            bright_7           <= carry_6.slot.real_pixel && |(bright & contrast_6);
-            dark_7             <= carry_6.slot.real_pixel && |dark;
-            positive_7         <= {positive_6[1], positive_6[0]};
-            bright_saturated_7 <= bright & saturated;
+            bright_7   <= carry_6.slot.real_pixel && |(bright & contrast_6);
+            positive_7 <= {positive_6[1], positive_6[0]};
+            sides_7    <= (bright != 2'b00) ? {1'b1, bright} : {1'b0, dark};
 
-            out_bright           <= bright_7;
-            out_dark             <= dark_7;
-            out_positive         <= positive_7;
-            out_bright_saturated <= bright_saturated_7;
+            out_bright   <= bright_7;
+            out_positive <= positive_7;
+            out_sides    <= sides_7;
         end
 
         assign position_slot   = carry_5.slot;
@@ -363,9 +362,8 @@ module lane_weight
         assign contrast_camera      = 1'b0;
         assign contrast_tag         = 1'b0;
         assign out_bright           = 1'b0;
-        assign out_dark             = 1'b0;
         assign out_positive         = '0;
-        assign out_bright_saturated = '0;
+        assign out_sides            = '0;
         assign position_slot        = '0;
     end
 

@@ -27,13 +27,15 @@ module lane_window
     // FLICKER RULE, update image only
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]          in_positive,            // short, long
-    input  logic [1:0]          in_bright_saturated,    // short, long
+    input  logic [2:0]          in_sides,               // bright side seen, then short, long
     input  logic                in_tile_flicker,        // one stage after in_slot
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [2:0]          out_flicker             // tile bit, bound of short, bound of long
+    output logic [2:0]          out_flicker,            // tile bit, bound of short, bound of long
+    output logic                out_dark                // dark pixel of the flicker rule
 );
 
     localparam int MAX_DELAY  = 2 * MAX_WIDTH;
+    localparam int FLICKER_BITS = FLICKER_UPDATE ? 4 : 1;      // one unused bit in the shipping image
     localparam int LINE_BITS  = $clog2(MAX_WIDTH);
     localparam int DELAY_BITS = $clog2(MAX_DELAY);
     localparam int LOWER_BANK = 1 << (DELAY_BITS - 1);
@@ -58,7 +60,7 @@ module lane_window
         logic [2:0][15:0]   x;
         logic [2:0][18:0]   weight;
         logic               middle_saturated;
-        logic [2:0]         flicker;
+        logic [FLICKER_BITS-1:0] flicker;       // tile bit, sides
     } held_t;
 
     // Flag line word: flags of this line and the line above, markers of this pixel
@@ -175,18 +177,19 @@ module lane_window
     logic [1:0] b_keep;
 
     if (FLICKER_UPDATE) begin : flicker
-        logic [1:0] b_positive, b_bright_saturated;
+        logic [1:0] b_positive;
+        logic [2:0] b_sides;
 
         always_ff @(posedge clock) begin
-            b_positive         <= in_positive;
-            b_bright_saturated <= in_bright_saturated;
+            b_positive <= in_positive;
+            b_sides    <= in_sides;
         end
 
         assign b_keep = {2{in_tile_flicker}} & b_positive;
 
         always_comb begin
             b_written = b_held;
-            b_written.flicker = {in_tile_flicker, {2{in_tile_flicker}} & b_bright_saturated};
+            b_written.flicker = {in_tile_flicker, b_sides};
         end
     end else begin : no_flicker
         assign b_keep    = 2'b00;
@@ -448,12 +451,21 @@ module lane_window
         out_middle_saturated <= g_held.middle_saturated;
     end
 
-    // The flicker bits leave beside the window output.
+    // The flicker bits leave beside the window output. A dark contradiction
+    // makes a dark pixel where that exposure's vote is set, and the vote of
+    // the dilation centre is the middle of its window.
     if (FLICKER_UPDATE) begin : flicker_out
-        always_ff @(posedge clock)
-            out_flicker <= g_held.flicker;
+        always_ff @(posedge clock) begin
+            logic       tile, bright_side;
+            logic [1:0] sides, votes;
+            {tile, bright_side, sides} = g_held.flicker;
+            votes = {dilate_middle[g_slot.camera][1][1], dilate_middle[g_slot.camera][0][1]};
+            out_flicker <= {tile, {2{tile && bright_side}} & sides};
+            out_dark    <= g_held.real_pixel && !bright_side && |(sides & votes);
+        end
     end else begin : no_flicker_out
         assign out_flicker = '0;
+        assign out_dark    = 1'b0;
     end
 
 endmodule

@@ -212,9 +212,10 @@ module merge_lane
     logic             weight_middle_saturated;
     /* verilator lint_off UNUSEDSIGNAL */
     slot_t            weight_position_slot;    // read by the flicker map only
-    logic             weight_bright, weight_dark;
+    logic             weight_bright;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [1:0]       weight_positive, weight_bright_saturated;
+    logic [1:0]       weight_positive;
+    logic [2:0]       weight_sides;
     logic             tile_flicker;
     /* verilator lint_off UNUSEDSIGNAL */
     logic             contrast_camera, contrast_tag;     // read by the flicker map only
@@ -238,33 +239,8 @@ module merge_lane
         .contrast             (contrast),
         .position_slot        (weight_position_slot),
         .out_bright           (weight_bright),
-        .out_dark             (weight_dark),
         .out_positive         (weight_positive),
-        .out_bright_saturated (weight_bright_saturated));
-
-    // FLICKER MAP
-    if (FLICKER_UPDATE) begin : flicker
-        lane_flicker map (
-            .clock         (clock),
-            .reset         (reset),
-            .active_width  (active_width),
-            .latch         (accept),
-            .latch_camera  (phase),
-            .latch_tag     (pixel_tag[0]),
-            .latch_params  (phase_params.flicker),
-            .contrast_camera (contrast_camera),
-            .contrast_tag  (contrast_tag),
-            .contrast      (contrast),
-            .map_clear     (map_clear),
-            .position_slot (weight_position_slot),
-            .count_slot    (weight_slot),
-            .count_bright  (weight_bright),
-            .count_dark    (weight_dark),
-            .tile_flicker  (tile_flicker));
-    end else begin : no_flicker
-        assign tile_flicker = 1'b0;
-        assign contrast     = '0;
-    end
+        .out_sides            (weight_sides));
 
     // VOTE, DILATION AND DELAY
     slot_t            window_slot;
@@ -274,6 +250,9 @@ module merge_lane
     logic [2:0][18:0] window_weight;
     logic             window_middle_saturated;
     logic [2:0]       window_flicker;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic             window_dark;             // read by the flicker map only
+    /* verilator lint_on UNUSEDSIGNAL */
 
     lane_window #(.FLICKER_UPDATE(FLICKER_UPDATE)) window (
         .clock                (clock),
@@ -293,9 +272,35 @@ module merge_lane
         .out_weight           (window_weight),
         .out_middle_saturated (window_middle_saturated),
         .in_positive          (weight_positive),
-        .in_bright_saturated  (weight_bright_saturated),
+        .in_sides             (weight_sides),
         .in_tile_flicker      (tile_flicker),
-        .out_flicker          (window_flicker));
+        .out_flicker          (window_flicker),
+        .out_dark             (window_dark));
+
+    // FLICKER MAP
+    if (FLICKER_UPDATE) begin : flicker
+        lane_flicker map (
+            .clock         (clock),
+            .reset         (reset),
+            .active_width  (active_width),
+            .latch         (accept),
+            .latch_camera  (phase),
+            .latch_tag     (pixel_tag[0]),
+            .latch_params  (phase_params.flicker),
+            .contrast_camera (contrast_camera),
+            .contrast_tag  (contrast_tag),
+            .contrast      (contrast),
+            .map_clear     (map_clear),
+            .position_slot (weight_position_slot),
+            .count_slot    (weight_slot),
+            .count_bright  (weight_bright),
+            .tile_flicker  (tile_flicker),
+            .dark_slot     (window_slot),
+            .dark_pixel    (window_dark));
+    end else begin : no_flicker
+        assign tile_flicker = 1'b0;
+        assign contrast     = '0;
+    end
 
     // MERGE AND DIVIDE
     /* verilator lint_off UNUSEDSIGNAL */

@@ -136,15 +136,19 @@ def pulsed_frame(rng, height, width, times, psets, lights):
     # Static scene with lights that some exposures see and others miss
     rows, cols = np.mgrid[0:height, 0:width]
     radiance = 2.0 ** rng.uniform(-3, 0) * (1 + 0.5 * np.sin(cols / 5.0 + rows / 7.0))
+    # Each exposure holds all of a pulse, part of it or none, so that a light
+    # can lie above the middle in one exposure and below it in the other.
     middle = sorted(range(3), key=lambda age: times[age])[1]
-    seen = [rng.random(len(lights)) < (0.2 if age == middle else 0.7) for age in range(3)]
+    shares = [np.where(rng.random(len(lights)) < (0.2 if age == middle else 0.7),
+                       rng.choice([1.0, 1.0, 0.3], size=len(lights)), 0.0) for age in range(3)]
     z = np.empty((3, height, width), dtype=np.int64)
     for age in range(3):
         level = radiance.copy()
         for index, (top, left, size, power) in enumerate(lights):
-            if seen[age][index]:
+            share = shares[age][index]
+            if share > 0:
                 inside = (rows >= top) & (rows < top + size) & (cols >= left) & (cols < left + size)
-                level = np.where(inside, power, level)
+                level = np.where(inside, level * (1 - share) + power * share, level)
         signal = level * times[age] + rng.normal(0.0, 2.0, size=level.shape)
         z[age] = np.clip(np.round(signal) + psets[age].black, 0, 4095)
     return z
@@ -158,15 +162,21 @@ def sensor_param_sets(rng):
                                   table=0, log_time=log2u_scalar(t)) for t in times]
 
 
-def make_frame(rng, height, width, kind, lights=None, flicker_rule=False):
+def make_frame(rng, height, width, kind, lights=None, flicker_rule=False, fixed=None):
     times = random_times(rng)
     psets = random_param_sets(rng, times)
     mp = random_merge(rng)
     if kind == "pulsed":
         times, psets = sensor_param_sets(rng)
-        mp = pixel.MergeParams(**{**mp.__dict__, "deghost_k2": 5179, "vote": int(rng.choice([1, 3, 5]))})
+        # A lower noise threshold leaves isolated dark flags that only the vote removes.
+        mp = pixel.MergeParams(**{**mp.__dict__, "deghost_k2": int(rng.choice([5179, 2000, 1000])),
+                                  "vote": int(rng.choice([1, 3, 5]))})
     if flicker_rule:
         mp = pixel.MergeParams(**{**mp.__dict__, "flicker": random_flicker(rng)})
+    if fixed:
+        rule = fixed.get("flicker")
+        mp = pixel.MergeParams(**{**mp.__dict__, **{k: v for k, v in fixed.items() if k != "flicker"},
+                                  "flicker": flicker.FlickerParams(**rule) if rule else mp.flicker})
     if kind == "pulsed":
         z = pulsed_frame(rng, height, width, times, psets, lights)
     elif kind == "noise":
@@ -229,7 +239,7 @@ def random_gap(rng):
 
 
 def write_case(folder, seed, width, height, frames, abandon, reset_after=0, flicker_rule=False,
-               frame_gap=0):
+               frame_gap=0, fixed=None):
     rng = np.random.default_rng(seed)
     counts = dict.fromkeys(STATISTICS, 0)
     folder = Path(folder)
@@ -253,9 +263,9 @@ def write_case(folder, seed, width, height, frames, abandon, reset_after=0, flic
                    float(rng.choice([20.0, 200.0, 2000.0]))) for _ in range(6 if flicker_rule else 0)]
         for frame in range(frames):
             kind = frame_kind(rng)
-            if flicker_rule and rng.random() < 0.85:
+            if flicker_rule and (fixed or rng.random() < 0.85):
                 kind = "pulsed"
-            z, psets, mp = make_frame(rng, height, width, kind, lights, flicker_rule)
+            z, psets, mp = make_frame(rng, height, width, kind, lights, flicker_rule, fixed)
             order = pixel.rank_exposures(psets)
             bundles.append(f"{pack_bundle(psets, order, mp):0{(BUNDLE_BITS + 3) // 4}x}")
             result = flicker.merge_frame(z, psets, tables[camera], mp, history)
@@ -317,13 +327,21 @@ CASES = {
 # that the decisions of a frame are written before the next one reads them.
 FLICKER_CASES = {
     "flicker_tiles": dict(seed=53, width=80, height=70, frames=12, abandon={7}, flicker_rule=True,
-                          frame_gap=1500),
+                          frame_gap=6000),
     "flicker_narrow": dict(seed=59, width=35, height=40, frames=16, abandon={5, 11}, flicker_rule=True,
-                           frame_gap=1500),
+                           frame_gap=6000),
     "flicker_full": dict(seed=61, width=1280, height=34, frames=4, abandon=set(), flicker_rule=True,
-                         frame_gap=6000),
+                         frame_gap=30000),
     "flicker_edges": dict(seed=69, width=33, height=65, frames=12, abandon={8}, flicker_rule=True,
-                          frame_gap=1500),
+                          frame_gap=6000),
+    "flicker_tall": dict(seed=73, width=72, height=170, frames=8, abandon=set(), flicker_rule=True,
+                         frame_gap=8000),
+    # Noise at a low threshold leaves isolated dark flags that only the vote
+    # removes, and a small dark fraction lets them decide.
+    "flicker_votes": dict(seed=73, width=96, height=96, frames=10, abandon=set(), flicker_rule=True,
+                          frame_gap=6000,
+                          fixed={"deghost_k2": 1000, "vote": 5,
+                                 "flicker": {"enable": 1, "contrast": 0, "pixels": 4, "dark": 2, "frames": 1}}),
 }
 CASES.update(FLICKER_CASES)
 

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../../.."
 IMAGE=${IMAGE:-shipping}
 case "$IMAGE" in
     shipping) FLICKER=0; DEFAULT_CASES=(small wide full reset) ;;
-    update)   FLICKER=1; DEFAULT_CASES=(small wide full reset flicker_tiles flicker_narrow flicker_full flicker_edges) ;;
+    update)   FLICKER=1; DEFAULT_CASES=(small wide full reset flicker_tiles flicker_narrow flicker_full flicker_edges flicker_tall flicker_votes) ;;
     *)        echo "IMAGE must be shipping or update"; exit 1 ;;
 esac
 
@@ -30,7 +30,7 @@ verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDT
     rtl/lane/lane_pkg.sv rtl/lane/lane_rom.sv rtl/lane/lane_table_ram.sv \
     rtl/lane/lane_delay_ram.sv rtl/lane/lane_normalize.sv rtl/lane/lane_weight.sv \
     rtl/lane/lane_window.sv rtl/lane/lane_divider.sv rtl/lane/lane_merge.sv \
-    rtl/lane/lane_flicker_map.sv rtl/lane/lane_flicker.sv \
+    rtl/lane/lane_flicker_map.sv rtl/lane/lane_tile_counts.sv rtl/lane/lane_flicker.sv \
     rtl/lane/merge_lane.sv tb/unit/lane/tb_merge_lane.sv > "$BUILD/verilator.log" 2>&1 \
     || { tail -40 "$BUILD/verilator.log"; exit 1; }
 
