@@ -279,7 +279,10 @@ run does not exist yet.
        flags. Defaults are chosen on tuning seeds and reported on others.
      - lamps_moving and lamps_moving_r8 bursts (24 to 64 pixels at 1, 4 and
        16 pixels per frame, no flicker tile allowed), make accuracy-update,
-       tests/test_flicker.py (dark count two tiles out)
+       tests/test_flicker.py (dark count two tiles out), lane unit cases of
+       the update image bit-exact with every tile bit (a 3 x 3 neighbourhood
+       fails flicker_tiles and flicker_tall, a dark pixel without its vote
+       fails flicker_votes)
    * - FU-2
      - At ratio 8 a static lamp clips the short and the middle exposure at
        the same code, 3 stops apart, so every pixel of it is bright and a
@@ -288,7 +291,9 @@ run does not exist yet.
      - critical
      - Nothing contradicts a saturated middle on the bright side.
      - clipped_motion_r8 and saturated bursts (no history bit allowed),
-       tests/test_flicker.py (saturated middle)
+       tests/test_flicker.py (saturated middle), lane unit cases with
+       saturated frames (the weighting unit's bright term requires an
+       unsaturated middle)
    * - FU-3
      - At 250 Hz and 10 % duty the short holds the whole pulse in some rows
        and is only 2.0 to 2.6 stops above the middle, under the contrast,
@@ -300,8 +305,9 @@ run does not exist yet.
        average over the exposure windows with a derived margin, fixed
        before any burst was run.
      - pulsed_low, pulsed_high and their ratio-8 bursts with every miss
-       counted by cause, tests/test_flicker.py (contrast only classifies).
-       The 99 % bar is missed (flicker run record)
+       counted by cause, tests/test_flicker.py (contrast only classifies),
+       lane unit cases (flag gating removed, contrast ignored and no bound
+       each fail). The 99 % bar is missed (flicker run record)
    * - FU-4
      - An 8 x 8 light at 97 Hz and 25 % duty sets Emax only in the merges
        where the middle caught it, so Emax moves 3.3 stops and a static
@@ -310,7 +316,9 @@ run does not exist yet.
      - Every pixel of a flicker tile is left out of Emin and Emax, with a
        fallback when fewer than 1/16 of the pixels remain.
      - pulsed_single and pulsed_single_r8 bursts (every static code checked
-       in every judged merge), tests/test_flicker.py (statistics)
+       in every judged merge), tests/test_flicker.py (statistics), tone unit
+       vectors of the update image and top-level case top_flicker_fallback
+       (both fail with the gate removed)
    * - FU-5
      - A 16-pixel light moving 4 pixels per frame: where the middle saw it
        off and another exposure on, the keep bar wants the bright reading

@@ -681,19 +681,19 @@ Camera n has its block at 0x0100 + 0x40 * n. Offsets below.
    * - 0x21
      - FLICKER_CONTRAST
      - RW
-     - 0x0800
+     - 0x0200
      - frame
      - [14:0] contrast of a bright pixel, unsigned Q5.10 stops
    * - 0x22
      - FLICKER_PIXELS
      - RW
-     - 0x0008
+     - 0x0010
      - frame
      - [10:0] bright pixels of a flicker-like tile, 1 to 1024
    * - 0x23
      - FLICKER_DARK
      - RW
-     - 0x0004
+     - 0x0008
      - frame
      - [4:0] dark fraction in sixteenths, 0 to 16
    * - 0x24

@@ -869,7 +869,7 @@ bundle lead with the five flicker fields in both images, so every other
 field keeps its bit position. The shipping image commits their reset values
 and never reads them.
 
-In each lane the rule adds three memories and a decision engine beside the
+In each lane the rule adds four memories and a decision engine beside the
 weighting unit:
 
 .. list-table::
@@ -884,10 +884,14 @@ weighting unit:
      - camera, tile row (5 bits), tile column (6 bits)
      - A reads a history at a tile's first pixel in every row, B reads and
        writes for the engine
-   * - tile counts
-     - 512 x 22 (1 EBR)
-     - camera, count slot (2 bits), tile column
+   * - bright counts
+     - 1024 x 11 (1 EBR)
+     - camera, count slot (3 bits), tile column
      - one write port, one read port shared by the counts and the engine
+   * - dark counts
+     - 1024 x 11 (1 EBR)
+     - camera, count slot, tile column
+     - as the bright counts
    * - parameters
      - three copies of 4 words in distributed RAM
      - camera, frame tag bit 0
@@ -895,58 +899,66 @@ weighting unit:
 
 The contradictions of a pixel are formed in the weighting unit, where its
 difference, noise test and hat weights already are. The contrast is compared
-with the magnitude of the difference. The pixel's tile bit is read at the
-tile's first pixel of each row and arrives at the window input, where the
-raw flags of bright contradictions in a flicker tile are cleared before they
-are stored and voted. The tile bit and the two bound bits (a saturated long
-or short exposure that contradicts the middle on the bright side, in a
-flicker tile) are written into the two-line delay with the pixel, in bits
-that the block RAM words held spare. The merge unit takes the larger x of
-the bound exposures and folds it into the divider's side value: a zero weight
-sum leaves with the larger of its fallback and the bound, any other sum with
-the larger of its quotient and the bound, and -32768 stands for no bound.
-The lane's latency is unchanged.
+with the magnitude of the difference, and the bright pixels are counted
+there. The pixel's tile bit is read at the tile's first pixel of each row
+and arrives at the window input, where the raw flags of bright
+contradictions in a flicker tile are cleared before they are stored and
+voted. Four bits go through the two-line delay with the pixel, in bits that
+the block RAM words held spare: the tile bit, whether an exposure
+contradicts the middle on the bright side, and which exposures contradict
+it on that side, or, where none does, which contradict it on the dark side.
+At the window output the first case gives the bound bits of the merge unit
+in a flicker tile, and the second a dark pixel where the vote of that
+exposure at the dilation centre is set. The merge unit takes the larger x
+of the bound exposures and folds it into the divider's side value: a zero
+weight sum leaves with the larger of its fallback and the bound, any other
+sum with the larger of its quotient and the bound, and -32768 stands for no
+bound. The lane's latency is unchanged.
 
 We count a segment (the part of a row inside one tile) in two 6-bit
-counters per camera and add it to the tile's 11-bit counts at the segment's
-last pixel. In the first row of a tile row the counts start from the segment
-alone.
-Every tile row takes the next of four count slots, across frame boundaries
-too, so the first rows of a frame never overwrite the counts of the previous
-frame's last rows while those are decided.
+counters per camera and add it to the tile's 11-bit count at the segment's
+last pixel. In the first row of a tile row the count starts from the segment
+alone. The bright and the dark counts each have their own tile position and
+count, the dark ones two lines and two pixels later. Every tile row takes the
+next of eight count slots, across frame boundaries too, so the first rows of
+a frame never overwrite the counts of the previous frame's last rows while
+those are decided. A camera's slots restart at zero while map_clear is high.
 
 Decisions
 ~~~~~~~~~
 
-The end of tile row r + 1 queues the decision of row r for the camera, and
-the end of a frame queues its last two rows (one row in a frame of one tile
-row). The engine takes one column at a time. It reads the dark counts of the
-tile and its eight neighbours (tiles outside the frame are skipped) into an
-accumulator as -16 n each, takes the bright count b of the centre, adds
-b << i for each set bit i of FLICKER_DARK, and so ends at dark * b - 16 N.
-The tile is flicker-like when the result is positive and b reaches
-FLICKER_PIXELS. It then shifts the tile's history through port B. A count
-read of the pixel path takes precedence, so a column needs about 20 cycles:
-one to start, nine reads, three for the last read to return, five for the
-product and two to write the history.
+Tile row r is decided when the dark counts of row r + 2 are complete, that
+is when the last pixel of that row leaves the window. The end of a frame
+decides the rows that are left, at most three. A job covers a run of rows,
+and one that arrives while the camera's previous job still waits continues
+it (a last tile row of a few rows ends soon after the row before), so the
+two become one. The engine takes one column at a time. It reads the bright
+count b of the tile and the dark counts n of the 5 x 5 tiles around it
+(tiles outside the frame are skipped) into a 20-bit accumulator as -16 n
+each, adds b << i for each set bit i of FLICKER_DARK, and so ends at
+dark * b - 16 N. The tile is flicker-like when the result is positive and b
+reaches FLICKER_PIXELS. It then shifts the tile's history through port B.
+The count reads of the pixel path take precedence, so a column needs about
+36 cycles: one to start, 25 reads, three for the last read to return, five
+for the product and two to write the history.
 
 The timing rules follow from this:
 
 * A tile row must be decided before a frame with the rule enabled reads it
-  again. The last two rows of a frame wait for the frame end, and in a lane
-  they take at most 2 x 2 x 40 x 20 = 3200 cycles (35.6 us, 1.07 lines) for
-  both cameras. Only a frame of one or two tile rows reads them that soon,
-  so such a frame must leave that much vertical blanking at full width
-  (160 cycles at the 48-pixel width of the short cases, against about 1750
-  in their shortest blanking).
-* A camera has at most one job waiting, because its next tile row ends 32
-  rows later and its next frame a frame later.
-* ACTIVE_WIDTH must be at least 2. A segment's counts are written back two
-  cycles after the block RAM reads them, so the next segment of the same
-  tile column must start at least two pixels later.
+  again. The last rows of a frame leave the window up to two row intervals
+  after the frame's last row, and their decisions take at most
+  2 x 3 x 40 x 36 = 8640 cycles (96 us, 2.9 lines) for both cameras of a
+  lane. Only a frame of at most three tile rows reads them that soon, so such
+  a frame must leave 5 lines of vertical blanking at full width (about 1200
+  cycles at the 48-pixel width of the short cases, against about 4360 in
+  their 12 blank lines).
+* ACTIVE_WIDTH must be at least 2. A segment's count is written back two
+  cycles after the block RAM reads it, so the next segment of the same tile
+  column must start at least two pixels later.
 
-The lane simulation reports a violation of the first two rules with
-``$error``. Both hold on every case of the lane and top-level testbenches.
+The lane simulation reports a violation of the first rule, and a job that
+does not continue the one that waits, with ``$error``. Neither occurs on any
+case of the lane and top-level testbenches.
 
 A camera's map is swept to zero when map_clear rises (the camera leaves
 MERGE) and after a merge reset, one word per cycle, 2048 cycles in all. The
