@@ -7,24 +7,35 @@ units and five registers per camera. These runs check it against the model
 (``model/flicker.py`` and the hub model) and measure what it costs. The
 figures name the commit and command that made them.
 
+The rule changed once while the RTL was built. The first RTL followed the
+model of ce0b3a4 (dark count over the tile and its eight neighbours, every
+raw flag below the middle a dark pixel, the bound from saturated exposures
+only). The model then took the dark count over the 5 x 5 tiles around a tile,
+counted a dark pixel only where its vote is set and no exposure contradicts
+the middle on the bright side, bounded q by every bright exposure and moved
+the register defaults (d6a4217). The RTL of 66b11a5 follows that model.
+Figures of the first RTL are kept at the end where they decided something.
+
 Lane unit test
 --------------
 
 ``IMAGE=update bash tb/unit/lane/run.sh`` builds the lane with the flicker
 map and runs the four shipping cases (flicker disabled in every bundle) and
-four cases of the rule. Every q word, its markers and its tile bit are
-compared with the model, and a history carried from frame to frame. A cut
+six cases of the rule. Every q word, its markers and its tile bit are
+compared with the model, with the history carried from frame to frame. A cut
 frame is followed by a map clear and a sweep, as after a loss in the hub.
-Run on b81582c and again on c23518d with the same lines::
+Run on 66b11a5::
 
     lane update small: PASS: 1202 and 1176 pixels match
     lane update wide: PASS: 1400 and 1400 pixels match
     lane update full: PASS: 10240 and 10240 pixels match
     lane update reset: PASS: 768 and 768 pixels match
-    lane update flicker_tiles: PASS: 63285 and 61849 pixels match
-    lane update flicker_narrow: PASS: 21513 and 21017 pixels match
+    lane update flicker_tiles: PASS: 63299 and 63652 pixels match
+    lane update flicker_narrow: PASS: 21322 and 20993 pixels match
     lane update flicker_full: PASS: 174080 and 174080 pixels match
-    lane update flicker_edges: PASS: 24427 and 23595 pixels match
+    lane update flicker_edges: PASS: 25613 and 25492 pixels match
+    lane update flicker_tall: PASS: 97920 and 97920 pixels match
+    lane update flicker_votes: PASS: 92160 and 92160 pixels match
 
 .. list-table::
    :header-rows: 1
@@ -36,47 +47,55 @@ Run on b81582c and again on c23518d with the same lines::
    * - flicker_tiles
      - 80 x 70
      - 12
-     - three tile rows and a partial tile column, one cut frame, 7136
-       pixels in flicker tiles, 652 q values that differ from the shipping
-       merge
+     - three tile rows and a partial tile column, one cut frame
    * - flicker_narrow
      - 35 x 40
      - 16
-     - two cut frames, a 3-pixel last segment
+     - two cut frames, a 3-pixel last segment, dark pixels beside bright
+       ones
    * - flicker_full
      - 1280 x 34
      - 4
-     - 40 tile columns, the last-two-rows decision at full width
+     - 40 tile columns at full width
    * - flicker_edges
      - 33 x 65
      - 12
      - a one-pixel segment at every row end, a one-row last tile row
+   * - flicker_tall
+     - 72 x 170
+     - 8
+     - six tile rows, so every row of the 5 x 5 sum is reached
+   * - flicker_votes
+     - 96 x 96
+     - 10
+     - a noise threshold of 1000 with vote 5 and FLICKER_DARK 2, where the
+       isolated dark flags that the vote removes decide the tiles
 
-The shipping cases also pass on the shipping image
-(``bash tb/unit/lane/run.sh``, c23518d). The rule's frames are pulsed scenes at the
-shipping register values with random flicker settings, and the other frames
-keep the random parameter sets of the shipping cases.
+The rule's frames are static scenes at the shipping register values in which
+each exposure holds all of a light's pulse, part of it or none, with random
+flicker settings. The other frames keep the random parameter sets of the
+shipping cases. Planted faults, each in the working copy and restored after
+its run, and the cases that failed on it:
 
-Planted faults, each in the working copy and restored after its run, and
-the cases that failed on it:
+* a dark pixel without its vote: flicker_votes,
+* a dark pixel counted beside a bright contradiction: flicker_narrow,
+  flicker_votes, flicker_tall,
+* a 3 x 3 neighbourhood: flicker_tiles, flicker_tall,
+* no bound: flicker_narrow, flicker_votes, flicker_tall.
 
-* flag gating in the window removed: flicker_narrow,
-* the bound dropped for nonzero weight sums: flicker_tiles, flicker_narrow,
-* the dark rule taken as >=: flicker_tiles,
-* the contrast ignored: flicker_narrow,
-* the contrast read with the other frame tag: flicker_narrow,
-* counts never restarted at a tile row: flicker_tiles, flicker_edges,
-* jobs never armed: flicker_tiles, flicker_edges.
+On the first RTL these faults also failed its cases: flag gating removed,
+the bound dropped for nonzero weight sums, the dark rule taken as >=, the
+contrast ignored, the contrast read with the other frame tag, counts never
+restarted at a tile row, jobs never armed.
 
 Tone unit
 ---------
 
 ``IMAGE=update bash tb/unit/camera/run.sh tone`` marks pixels of flicker
 tiles in 37 of its 60 frames, 12 of which fall back to the range in force.
-It passes on seeds 1 and 2 (4173 pixels checked on seed 1) and again on
-c23518d (4233 checks passed, and 4178 for the shipping vectors on the
-shipping image). It failed with the fallback removed and with
-the gate removed.
+It passes on seeds 1 and 2 (4233 checks on seed 1, and 4178 for the shipping
+vectors on the shipping image, c23518d, tone unit unchanged since). It
+failed with the fallback removed and with the gate removed.
 
 Top-level testbench
 -------------------
@@ -88,39 +107,24 @@ Top-level testbench
      - Cases
      - Result
      - Commit and command
-   * - update, enable cleared
-     - 18 short cases
-     - 18 of 18 pass
-     - b81582c, ``python3 flow/run_top_cases.py --image update``
+   * - update, enable cleared, and the five flicker cases
+     - 18 short cases, top_flicker, top_flicker_fallback,
+       top_flicker_commit, top_flicker_loss, top_flicker_reset
+     - 23 of 23 pass
+     - 66b11a5, ``python3 flow/run_top_cases.py --image update``
    * - update, enable set in every camera
      - 18 short cases
-     - 18 of 18 pass, and the rule changes the output of three or four
-       cameras in every case
-     - b81582c, ``python3 flow/run_top_cases.py --image update --flicker``
-   * - update
-     - top_flicker, top_flicker_fallback, top_flicker_commit,
-       top_flicker_loss, top_flicker_reset
-     - 5 of 5 pass
-     - c23518d, ``make test-top-update``
+     - running when this record was written
+     - 66b11a5, ``python3 flow/run_top_cases.py --image update --flicker``
    * - shipping
      - 18 short cases
      - 18 of 18 pass
      - c23518d, ``python3 flow/run_top_cases.py``
 
-Between b81582c and c23518d only the read enable of the map's port B
-changed (it now reads in every cycle), which the engine never observes. The
-lane cases and the five flicker cases ran on c23518d.
-
-With the tone unit's gate planted off (every pixel kept), top_flicker_fallback
-failed 4 of 33 checks. Each output mismatched 36 of its 100 lines, from
-the header of frame 6, whose tone range is the first that a fallback
-decides::
-
-    MISMATCH output 0 frame 6 line 0 mode X: word 22 is 403, expected 4ec (30 words, expected 30)
-
 With ``--flicker`` each case starts with FLICKER_ENABLE 1, FLICKER_CONTRAST
-1024, FLICKER_PIXELS 2, FLICKER_DARK 16 and FLICKER_FRAMES 1, looser than the
-reset values, so that frames of 48 x 8 reach flicker tiles.
+1024, FLICKER_PIXELS 2, FLICKER_DARK 16 and FLICKER_FRAMES 1, so that frames
+of 48 x 8 reach flicker tiles. On the first RTL the rule changed the output
+of three or four cameras in every case.
 
 The five flicker cases first used the geometry of the model's hub tests
 (120-word lines, 16-line frames). All five failed (25 to 27 of 33 to 35
@@ -129,7 +133,11 @@ incomplete frame and two losses, and ended LOST. The model does not predict
 this, and the cause was not traced. Eight blank lines of 120 words last
 19.4 us, under the 30 us that the HyperRAM retraining needs, so that geometry
 lies outside the specification's sizes. The cases now use the 200-word lines
-and 20-line frames of the other short cases.
+and 20-line frames of the other short cases. With the tone unit's gate
+planted off (first RTL), top_flicker_fallback failed 4 of 33 checks, from the
+header of frame 6, whose tone range is the first that a fallback decides::
+
+    MISMATCH output 0 frame 6 line 0 mode X: word 22 is 403, expected 4ec (30 words, expected 30)
 
 Growth of the weighting and deghost unit
 ----------------------------------------
@@ -137,63 +145,55 @@ Growth of the weighting and deghost unit
 ``make growth`` synthesizes lane_weight, lane_window and (update only)
 lane_flicker alone for each image (synth_ecp5 -nowidelut) and compares the
 sums. A CCU2C counts as two LUTs and a distributed RAM cell as four. On
-b81582c::
+66b11a5::
 
     module         image       LUTs    FFs  EBR  MULT
-    lane_weight    shipping     882   1578    4     3
-    lane_weight    update       928   1610    4     3
-    lane_window    shipping    1306   1934   38     0
-    lane_window    update      1337   1977   38     0
-    lane_flicker   update       581    351    3     0
+    lane_weight    shipping     883   1578    4     3
+    lane_weight    update       930   1610    4     3
+    lane_window    shipping    1303   1934   38     0
+    lane_window    update      1333   1991   38     0
+    lane_flicker   update       728    504    4     0
 
     resource      shipping    update   growth  limit 10 %
-    LUTs              2188      2846    30.1 %  OVER
-    flip-flops        3512      3938    12.1 %  OVER
-    EBR                 42        45     7.1 %  ok
+    LUTs              2186      2991    36.8 %  OVER
+    flip-flops        3512      4105    16.9 %  OVER
+    EBR                 42        46     9.5 %  ok
     multipliers          3         3     0.0 %  ok
 
-The LUT and flip-flop targets are missed, and CI lists both misses. The
-first version held the flicker parameters in 144 flip-flops (+15.9 %
-flip-flops, +33.0 % LUTs). Moving them to distributed RAM and carrying only
-the black bits of the long and short exposures brought the flip-flops to
-+11.1 %. Moving the tile position one stage earlier, so that both block RAM
-outputs of the map land in flip-flops before any logic, cost 35 flip-flops
-again (+12.1 %). Most of the LUTs sit in lane_flicker: the per-camera tile
-positions and their compares, the count sums, and the decision engine's
-accumulator with its operand selection, its neighbour addressing and its
-state. The weighting unit adds the two contrast compares and the
-contradiction terms, the window the flag gating and three bits through its
-delay registers. The requirements estimate the two lanes' weighting and
-deghost at 14,000 LUTs. A tenth of that (1,400) would hold the growth of
-both lanes (1,316), but the limit is taken against the synthesized shipping
-figures, as the architecture states.
+The LUT and flip-flop targets are missed, and CI lists both misses. On the
+first RTL the figures went from +33.0 % LUTs and +15.9 % flip-flops (flicker
+parameters in 144 flip-flops) to +29.4 % and +11.1 % (parameters in
+distributed RAM, only the black bits of the long and short exposures carried)
+and then to +30.1 % and +12.1 % (tile position one stage earlier, so that
+both block RAM outputs of the map land in flip-flops before any logic). The
+revised rule added the second tile position and count for the dark pixels
+and the 5 x 5 engine. Most of the LUTs sit in lane_flicker: the two tile
+position trackers and their compares, the count sums, and the decision
+engine's accumulator with its operand selection, its neighbour addressing
+and its state. The weighting unit adds the two contrast compares and the
+contradiction terms, the window the flag gating, the dark bit and four bits
+through its delay registers. The requirements estimate the two lanes'
+weighting and deghost at 14,000 LUTs. A tenth of that (1,400) would hold the
+growth of both lanes (1,610), but the limit is taken against the
+synthesized shipping figures, as the architecture states.
 
-The shipping window synthesizes to its count at c03e4c7 (1306 LUTs, 1934
-flip-flops, 38 EBR). The shipping weighting unit has 572 LUT4 against 575
-at c03e4c7, with the same CCU2C, flip-flops and EBR. Its noise test moved
-into a block of its own that the flicker terms share, and we did not trace
-which three LUTs yosys merged.
-
-Whole update image
-------------------
-
-``make synth IMAGE=update`` on c23518d: 30832 LUT4, 4841 CCU2C, 146
-distributed RAM cells, 44251 flip-flops, 186 DP16KD, 20 MULT18X18D, 2 PLLs.
+The shipping units stay within a few LUTs of c03e4c7 (window 1303 against
+1306, weighting 883 against 885) with the same flip-flops and block RAMs.
+The window's flicker field keeps one unused bit in the shipping image, and
+we did not trace which LUTs yosys merges differently.
 
 Timing
 ------
 
-``make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G
-FLICKER_UPDATE=1"`` on c23518d (seed 1)::
+Timing was run on the first RTL only. ``make ooc IMAGE=update UNIT=merge_lane
+FREQ=120 OOC_PARAMETERS="-G FLICKER_UPDATE=1"`` on c23518d (seed 1)::
 
     clock                120.00     141.10    PASS
     hold: no violation reported
 
-The shipping lane's figure in runs/lane is 143.08 MHz. The
-critical path of the update lane is the reference variance selection of the
-existing weighting unit, so the flicker logic is not the limit. The lane
-synthesizes to 4571 LUT4, 894 CCU2C, 11 distributed RAM cells, 8335
-flip-flops, 63 DP16KD and 6 MULT18X18D.
+The shipping lane's figure in runs/lane is 143.08 MHz. The critical path of
+the update lane was the reference variance selection of the existing
+weighting unit.
 
 ``make pnr IMAGE=update SEED=1`` (static placer, router1) on c23518d:
 
@@ -240,18 +240,21 @@ to (35,17), with no logic::
 With the six block RAMs of the maps the placement changed, and that FIFO's
 block RAM landed far from its reader. It is the kind of frame store path
 that release 1.0 already missed on a small change (a block RAM output or
-enable that crosses the die unregistered), not a path of the flicker
-logic. The merge_clock path (10.97 ns, 9.14 ns of it routing) runs from
-camera 2's receiver token head through the camera controller's frame-end
-decode, also outside the flicker logic. Utilization: 44648 logic cells
-(53.4 %), 44251 flip-flops, 146 distributed RAM cells, 186 DP16KD (89.4 %),
-20 MULT18X18D.
+enable that crosses the die unregistered), not a path of the flicker logic.
+The merge_clock path (10.97 ns, 9.14 ns of it routing) runs from camera 2's
+receiver token head through the camera controller's frame-end decode, also
+outside the flicker logic. Utilization: 44648 logic cells (53.4 %), 44251
+flip-flops, 146 distributed RAM cells, 186 DP16KD (89.4 %), 20 MULT18X18D.
+Seed 2 was stopped during placement when the rule changed.
 
 Not run
 -------
 
+* Out-of-context timing and place and route of the revised RTL (66b11a5),
+  which adds one block RAM per lane and a second count path.
 * Place and route of seeds 2 to 4 of the update, so the release criterion
-  (seed 1 and one other) is not judged, and seed 1 fails it on mem_clock.
+  (seed 1 and one other) is not judged, and seed 1 of the first RTL fails it
+  on mem_clock.
 * Netlist smoke, four-state run, coverage and full-size runs of the update.
 * CI as a whole (``make ci``) with its new update steps.
 * A flash image that places both bitstreams at their addresses.
