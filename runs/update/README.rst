@@ -71,6 +71,9 @@ Run on 66b11a5::
      - a noise threshold of 1000 with vote 5 and FLICKER_DARK 2, where the
        isolated dark flags that the vote removes decide the tiles
 
+The shipping cases also pass on the shipping image
+(``bash tb/unit/lane/run.sh``, 66b11a5, 4 of 4).
+
 The rule's frames are static scenes at the shipping register values in which
 each exposure holds all of a light's pulse, part of it or none, with random
 flicker settings. The other frames keep the random parameter sets of the
@@ -114,7 +117,8 @@ Top-level testbench
      - 66b11a5, ``python3 flow/run_top_cases.py --image update``
    * - update, enable set in every camera
      - 18 short cases
-     - running when this record was written
+     - 18 of 18 pass, and the rule changes the output of three or four
+       cameras in every case
      - 66b11a5, ``python3 flow/run_top_cases.py --image update --flicker``
    * - shipping
      - 18 short cases
@@ -185,15 +189,21 @@ we did not trace which LUTs yosys merges differently.
 Timing
 ------
 
-Timing was run on the first RTL only. ``make ooc IMAGE=update UNIT=merge_lane
-FREQ=120 OOC_PARAMETERS="-G FLICKER_UPDATE=1"`` on c23518d (seed 1)::
+``make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G
+FLICKER_UPDATE=1"`` (seed 1)::
 
-    clock                120.00     141.10    PASS
-    hold: no violation reported
+    66b11a5  clock                120.00     132.29    PASS
+    c23518d  clock                120.00     141.10    PASS
+    hold: no violation reported on either
 
 The shipping lane's figure in runs/lane is 143.08 MHz. The critical path of
-the update lane was the reference variance selection of the existing
-weighting unit.
+the revised lane (7.56 ns, 3.21 ns of logic) is the window's priming compare
+on its quasi-static width, and on the first RTL it was the reference
+variance selection of the weighting unit, so in both the flicker logic is
+not the limit. The revised lane synthesizes to 4685 LUT4, 914 CCU2C, 11
+distributed RAM cells, 8498 flip-flops, 64 DP16KD and 6 MULT18X18D.
+
+Place and route of the whole update was run on the first RTL only.
 
 ``make pnr IMAGE=update SEED=1`` (static placer, router1) on c23518d:
 
@@ -250,8 +260,8 @@ Seed 2 was stopped during placement when the rule changed.
 Not run
 -------
 
-* Out-of-context timing and place and route of the revised RTL (66b11a5),
-  which adds one block RAM per lane and a second count path.
+* Place and route of the revised RTL (66b11a5), which adds one block RAM
+  per lane and a second count path.
 * Place and route of seeds 2 to 4 of the update, so the release criterion
   (seed 1 and one other) is not judged, and seed 1 of the first RTL fails it
   on mem_clock.
