@@ -32,9 +32,9 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES), $(sort $(wildcard rtl/common/*.sv r
     rtl/camera/*.sv rtl/lane/*.sv rtl/control/*.sv rtl/top/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: all lint pinplan synth pnr pack ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
-    test-top-flicker test-top-update growth growth-ci test-model test-common test-lane test-camera test-guard test-memory test-link-receiver test-link-output \
-    test-planted test-top test-flow
+.PHONY: all lint pinplan synth pnr pack flash-image ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
+    test-top-flicker test-top-update growth growth-ci test-model test-common test-lane test-camera test-guard test-memory \
+    test-link-receiver test-link-output test-planted test-top test-flow test-pins ram-pins geometry-loads ebr-paths
 
 all: lint pinplan synth
 
@@ -72,6 +72,22 @@ pnr: $(BUILD)/synth/gangtok_hdr.json
 	python3 flow/utilization.py --nextpnr $(SEED_DIR)/report.json | tee $(SEED_DIR)/utilization.txt || status=1; \
 	exit $$status
 
+# Every control pin of every block RAM must come straight from a flop or a
+# constant, so that no placement can put logic between them.
+ram-pins: $(BUILD)/synth/gangtok_hdr.json
+	python3 flow/ram_pins.py $< | tee $(BUILD)/synth/ram_pins.txt
+
+# The merge_clk geometry crosses the die from the control unit, so it may
+# only load the data input of a flop.
+geometry-loads: $(BUILD)/synth/gangtok_hdr.json
+	python3 flow/geometry_loads.py $< | tee $(BUILD)/synth/geometry_loads.txt
+
+# Routed block RAM pin paths of one seed, for the record. It is not part of a
+# seed's pass, because the flag at 15 % of the period is a margin of ours.
+ebr-paths:
+	python3 flow/ebr_paths.py --sdf $(SEED_DIR)/routed.sdf --routed $(SEED_DIR)/routed.json \
+	    --json-out $(SEED_DIR)/block_ram_paths.json | tee $(SEED_DIR)/block_ram_paths.txt
+
 RELEASE_JOBS ?= 4
 
 release:
@@ -89,12 +105,16 @@ placement:
 # The shipping image sits at address 0 and names the update slot at 4 MiB as
 # its multiboot address, so a PROGRAMN pulse loads the update and a failed
 # update falls back to the shipping image. The update image sits in that
-# slot and names no multiboot address. The user code is HUB_VERSION.
+# slot and names no multiboot address.
 BOOT_ADDRESS := 0x400000
+
+# The bitstream's JTAG usercode carries HUB_VERSION (0x0101 or 0x0200).
 ifeq ($(IMAGE),update)
-PACK_OPTIONS := --usercode 512
+USERCODE := 512
+PACK_OPTIONS := --usercode $(USERCODE)
 else
-PACK_OPTIONS := --usercode 256 --bootaddr $(BOOT_ADDRESS)
+USERCODE := 257
+PACK_OPTIONS := --usercode $(USERCODE) --bootaddr $(BOOT_ADDRESS)
 endif
 
 pack: $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config
@@ -105,6 +125,15 @@ pack: $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config
 
 $(BUILD)/pnr/seed$(SEED)/gangtok_hdr.config:
 	$(MAKE) pnr SEED=$(SEED)
+
+# FLASH IMAGE
+# Both bitstreams are taken as packed, so the target builds neither of them.
+SHIPPING_BIT ?= $(BUILD)/pack/gangtok_hdr.bit
+UPDATE_BIT ?= $(BUILD)/update/pack/gangtok_hdr.bit
+
+flash-image:
+	python3 flow/flash_image.py --shipping $(SHIPPING_BIT) --update $(UPDATE_BIT) --boot-address $(BOOT_ADDRESS) \
+	    --out $(BUILD)/flash/gangtok_hdr_flash.bin
 
 # OUT OF CONTEXT
 UNIT ?= control_unit
@@ -129,7 +158,8 @@ CAMERA_PKG ?= rtl/camera/camera_pkg.sv
 CONTROL_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/handshake_sync.sv rtl/common/async_fifo.sv \
     rtl/lane/lane_pkg.sv $(CAMERA_PKG) rtl/control/control_pkg.sv rtl/control/spi_slave.sv rtl/control/register_file.sv rtl/control/i2c_master.sv \
     rtl/control/exposure_sequencer.sv rtl/control/flash_bridge.sv rtl/control/control_unit.sv
-CONTROL_TESTS := spi_read commit i2c_sequence i2c_clear flash_reload domain_reset
+CONTROL_TESTS := spi_read spi_restart commit register_range range_clamps i2c_sequence i2c_clear flash_reload flash_protect \
+    domain_reset
 
 test-control: $(addprefix test-control-, $(CONTROL_TESTS))
 
@@ -140,7 +170,7 @@ test-control-%:
 	grep -q "^PASS" $(BUILD)/control/$*/sim.log
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/ooc $(BUILD)/control
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/flash $(BUILD)/ooc $(BUILD)/control
 
 # CONTINUOUS INTEGRATION
 # CI places and routes seed 1 to prove that the whole design fits, routes and
@@ -148,6 +178,9 @@ clean:
 # and it routes with router2, which together take about a quarter of the
 # release setting's time. Timing is judged by the release runs, so a missed
 # clock is only listed here, and any other nextpnr error fails.
+# router2 runs with its alternative weights, because with the default ones
+# the overuse of some netlists falls for about 30 iterations and then grows
+# without end (see the CI time record).
 CI_PNR := $(BUILD)/pnr/ci
 
 ci:
@@ -155,8 +188,8 @@ ci:
 
 pnr-ci: $(BUILD)/synth/gangtok_hdr.json
 	mkdir -p $(CI_PNR)
-	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --no-tmdriv --router router2 --seed $(SEED) \
-	    --textcfg $(CI_PNR)/gangtok_hdr.config --write $(CI_PNR)/routed.json --sdf $(CI_PNR)/routed.sdf \
+	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --no-tmdriv --router router2 \
+	    --router2-alt-weights --seed $(SEED) --textcfg $(CI_PNR)/gangtok_hdr.config --write $(CI_PNR)/routed.json --sdf $(CI_PNR)/routed.sdf \
 	    --report $(CI_PNR)/report.json -l $(CI_PNR)/nextpnr.log -q || status=$$?; \
 	python3 flow/pnr_status.py --log $(CI_PNR)/nextpnr.log --exit-code $$status --config $(CI_PNR)/gangtok_hdr.config
 	python3 flow/timing_table.py --misses-listed --log $(CI_PNR)/nextpnr.log --report $(CI_PNR)/report.json | tee $(CI_PNR)/timing.txt
@@ -196,9 +229,16 @@ test-link-receiver:
 
 test-link-output:
 	python3 tb/unit/link/output_test.py
+	mkdir -p $(BUILD)/link
+	iverilog -g2012 -o $(BUILD)/link/output_idle.vvp -s output_idle_tb rtl/link/output_timing.sv tb/unit/link/output_idle_tb.sv
+	vvp -n $(BUILD)/link/output_idle.vvp | tee $(BUILD)/link/output_idle.log
+	grep -q "^PASS" $(BUILD)/link/output_idle.log
 
 test-planted:
 	python3 flow/mutants.py run
+
+test-pins:
+	bash tb/unit/top/run.sh
 
 test-top:
 	python3 flow/run_top_cases.py --image $(IMAGE)

@@ -201,10 +201,11 @@ Reset sources
    * - Source
      - Domains reset
      - Wiring
-   * - hub_reset_n pin, low
+   * - hub_reset_n pin, low for 0.66 us
      - every domain, and the sensors through cam_reset_n
-     - ``system_down`` and ``video_down``, and directly into each
-       cam_clock synchronizer
+     - filtered in ctrl_clock to the register ``hub_running`` (chip top),
+       whose low level drives ``system_down`` and ``video_down`` and goes
+       directly into each cam_clock synchronizer
    * - system PLL not locked
      - ctrl, mem, merge, sensors
      - ``system_down``
@@ -231,10 +232,75 @@ Reset sources
      - both sides of that crossing
      - ``any_reset`` inside ``async_fifo`` and ``handshake_sync``
 
-The RESET_CONTROL bits are flop outputs in ctrl_clock, so they are
-glitch-free on the asynchronous inputs that they drive. hub_reset_n has a
-pull-up and no filter. Any low pulse that reaches the synchronizers resets
-them, so the board should keep the pin clean.
+The RESET_CONTROL bits and the filtered hub reset are flop outputs in
+ctrl_clock, so they are glitch-free on the asynchronous inputs that they
+drive.
+
+Hub reset filter
+~~~~~~~~~~~~~~~~
+
+Without a filter, hub_reset_n would set nine domain reset synchronizers
+(ctrl, mem, merge, pix, bit and four cam), the settings synchronizer and
+``control_reset_hold`` asynchronously, each through its own route across the
+die. The plan above defines a full reset as all of
+them together, and its figures leave no room for a part of them:
+
+* A low pulse near the least width that sets a flop can set some
+  synchronizers and miss others. If it sets ``settings_reset_sync`` but not
+  merge_clk or pix_clk, the settings are back at their reset values while the
+  cameras and outputs keep running with the old ones, which contradicts the
+  rule that the other domains run with the settings that the host reads back.
+* Every synchronizer stretches what it sees to three edges of its own clock,
+  so a glitch that sets ``settings_reset_sync`` drives cam_reset_n low for 40
+  to 60 ns, below any likely sensor reset minimum (which is not known, see
+  Triggers and sensor resets).
+* Every internal source of a reset is a flop output for the same reason
+  (RESET_CONTROL, ``control_reset_hold``).
+
+The pin therefore passes a filter in ctrl_clock, and only its output, the
+register ``hub_running``, reaches the synchronizers. The pin goes through a
+two-flop ``sync_bits`` without reset, and a 5-bit counter changes
+``hub_running`` only after 32 consecutive samples that disagree with it, in
+either direction. A low pulse of T ns holds between floor(T / 20) and
+floor(T / 20) + 1 samples, and at most the first and last of them can be
+unresolved, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Control clocks
+     - Time
+   * - Shortest low pulse that always resets the hub
+     - 33
+     - 0.66 us
+   * - Longest low pulse that never resets it
+     - 31
+     - 0.62 us
+   * - Pin low to ``hub_running`` low, so every domain enters reset
+     - 33 to 35
+     - 0.66 to 0.70 us
+   * - Pin high to ``hub_running`` high, after which each domain leaves
+       reset on its own synchronizer
+     - 33 to 35
+     - 0.66 to 0.70 us
+   * - Longest high pulse during a reset that never ends it
+     - 31
+     - 0.62 us
+
+A pulse between 0.62 and 0.66 us may or may not reset the hub. The 50 ppm of
+the oscillator moves these figures by less than 0.1 ns. Board noise on the
+pin is far shorter, and a supervisor or host output holds a reset for much
+longer than 0.66 us.
+
+The filter runs on the system PLL. At configuration it starts with
+``hub_running`` low, so the hub stays in reset until that PLL has locked and
+the pin has read high for 32 samples. The PLL's lock passes the same
+synchronizer as the pin, and while it reads low the counter is held at 0, so
+the pin is not sampled while the system PLL is unlocked, even if its outputs
+already run. ctrl_clk, mem_clk, merge_clk and the sensors are then in
+reset through the lock, but pix_clk and bit_clk are not reset by the pin
+until the PLL has locked again and the pin is still low.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -262,19 +328,23 @@ domain in reset.
      - ``mem_reset_sync`` (top)
      - mem_clock
      - ``system_down``, RESET_CONTROL [4]
-     - ``store_reset_sync`` per camera (hub_core), then the kept
-       ``local_reset`` flop in ``frame_store``, so a frame store leaves
-       reset seven mem_clock edges after the source clears
+     - ``store_reset_sync`` per camera (hub_core), then two kept flops in
+       ``frame_store`` side by side, ``local_reset`` for the FIFOs and
+       crossings and ``burst_reset`` for the streams, controller and PHY,
+       so a frame store leaves reset seven mem_clock edges after the source
+       clears
    * - merge
      - ``merge_reset_sync`` (top)
      - merge_clock
      - ``system_down``, RESET_CONTROL [5]
-     - none
+     - one kept ``reset_copy`` flop per unit (hub_core), so every merge_clock
+       flop leaves reset on the fourth edge after the source clears
    * - pix
      - ``pix_reset_sync`` (top)
      - pix_clock
      - ``video_down``, RESET_CONTROL [6]
-     - none
+     - one kept ``reset_copy`` flop per unit (hub_core), so every pix_clock
+       flop leaves reset on the fourth edge after the source clears
    * - bit
      - ``bit_reset_sync`` (top)
      - bit_clock
@@ -283,17 +353,26 @@ domain in reset.
    * - cam[n]
      - ``camera_reset[n].cam_reset_sync`` (top)
      - cam_clock[n]
-     - hub_reset_n low, RESET_CONTROL [n]
-     - ORed with ``guard_reset_sync`` (hub_core, cam_clock[n]) into
-       ``receiver_reset``, then ``local_reset_sync`` and one flop in
+     - ``hub_running`` low, RESET_CONTROL [n]
+     - ORed with the receiver guard's hold into ``receiver_reset_sync``
+       (hub_core, cam_clock[n]), then ``local_reset_sync`` and one flop in
        ``link_receiver_core``. The receiver logic enters reset on the next
-       cam_clock edge and leaves it seven edges after the source clears.
+       cam_clock edge and leaves it ten edges after the source clears.
    * - sensors and settings
      - ``settings_reset_sync`` (top)
      - ctrl_clock
      - ``system_down`` only
      - drives all four cam_reset_n and the settings reset of the register
        file
+
+The merge and pix resets reach no unit directly. A single net from the
+synchronizer to every flop of the domain (8277 loads for merge_clock, 1703
+for pix_clock) made router1 slow on some seeds (``runs/pnr``), and the
+global network cannot carry a reset with nextpnr 0.11.1, because the clock
+globals take every global that reaches a slice LSR input. Each unit
+therefore has its own copy, set with the domain reset and released one edge
+after it. The placer keeps a copy inside the area of its unit but not at
+its centre.
 
 ``async_fifo`` and ``handshake_sync`` hold one more pair of ``reset_sync``
 bridges, one on each side, both set by either side's reset. Each port
@@ -680,10 +759,12 @@ controller parameters above.
 SPI slave
 ~~~~~~~~~
 
-SCK, CS# and MOSI pass one two-flop ``sync_bits`` in ctrl_clock
-(``spi_slave``). The slave acts in the control clock after it sees SCK high
+SCK, CS# and MOSI pass two-flop ``sync_bits`` in ctrl_clock (``spi_slave``),
+and the one of CS# has no reset, so it keeps sampling the pin through a
+control reset. The slave acts in the control clock after it sees SCK high
 through the synchronizer, takes MOSI from the same synchronizer stage, and
-updates MISO on the next control clock edge.
+updates MISO on the next control clock edge. The MISO output enable is the
+CS# pin itself, inverted in the chip top, with no clock in the path.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +805,15 @@ updates MISO on the next control clock edge.
    * - SCK high and low time
      - needs 20 ns plus the routing difference, 10 MHz gives 50 ns
      - derived
+   * - MISO high impedance after CS# rises
+     - 0.92 to 0.97 ns (CS# pad) + 0.15 to 0.18 ns (the LUT4 that inverts
+       it) + routing + 2.11 to 2.54 ns (PADDT to pad), 3.2 to 3.7 ns plus
+       routing
+     - database, routing not reported
+   * - MISO driven after CS# falls
+     - the same path, 3.2 to 3.7 ns plus routing, with the level of the
+       MISO register (0, see SPI slave in the interface note)
+     - database, routing not reported
 
 The routed delays from the pins to the synchronizer are not reported. The
 spi_read unit testbench runs the slave at 10 MHz with MOSI 5 ns before each
@@ -848,6 +938,11 @@ SCK, so the flash drives each bit from the previous falling edge.
    * - CS# to the first SCK edge
      - set by host register writes, microseconds
      - RTL
+   * - Last SCK edge to CS# high
+     - set by host register writes, microseconds, also when a refused
+       command raises CS#, because that happens at the start of the next
+       byte
+     - RTL
 
 The delay of the USRMCLK path to the configuration clock pin is not in the
 database, so the 80 ns is left for it and for the flash and board. The
@@ -891,15 +986,19 @@ A sensor whose trigger delay differs from the programmed one moves the lag
 by the difference, so the host must know the delay to within about 1.6 lines
 late or 2.7 lines early.
 
-cam_reset_n is low while hub_reset_n is low or the system PLL is unlocked and
-rises three control clocks (60 ns) later. The sensor's least reset pulse is
-not given, so hub_reset_n must be held low at least that long by the host.
+cam_reset_n is low while the filtered hub reset is asserted or the system PLL
+is unlocked and rises three control clocks (60 ns) after both have cleared.
+A pin pulse of T (at least 0.66 us) gives a sensor reset pulse of T + 20 to
+T + 100 ns. The sensor's least reset pulse is not given, so the host must hold
+hub_reset_n low at least that long.
 
 Hub reset input and reload pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-hub_reset_n is asynchronous and needs no setup to any clock. Its low level
-resets every domain at once, and each domain leaves reset on its own clock as
+hub_reset_n is asynchronous and needs no setup to any clock. It is sampled in
+ctrl_clock, and a low level of 0.66 us or more resets every domain at once
+0.66 to 0.70 us after it begins, while a pulse shorter than 0.62 us is
+ignored (Hub reset filter). Each domain leaves reset on its own clock as
 given under Reset plan. reload_n is driven low for exactly 1024 control clocks
 (20.48 us) by a write of 0x5244 to RELOAD and is wired to PROGRAMN on the
 board. Its pull-up keeps PROGRAMN high while the device configures. We did
@@ -936,17 +1035,43 @@ Four kinds of path cross the die, and each is broken as listed:
 * the control unit's quasi-static settings (timing, geometry, staged sets)
   reach every unit; the lane's flush compare against the active width is now
   made a cycle ahead, which brought merge_clock on seed 1 from 89.8 to
-  103.7 MHz and on seed 4 from 84.9 to 94.5 MHz,
+  103.7 MHz and on seed 4 from 84.9 to 94.5 MHz, and every load of the
+  merge_clk geometry is a flop (a kept copy in each camera controller and
+  each lane, the frame store synchronizers), so no logic starts at the
+  control unit (``make geometry-loads`` checks this on the synthesized
+  netlist and is a CI step),
 * lane to tone unit to output framer stays in merge_clk across the right
   half; the framer takes its pixels through an input register.
+
+Every CE, OCE, WE, address, chip select and reset pin of every DP16KD is
+driven straight from a flop or a constant, so a block RAM placed away from
+its logic costs one wire and no logic. FIFOs read their block RAM on every
+edge at a registered address and hold the word in output slots, and tables
+load their address a cycle ahead. ``make ram-pins`` checks the rule on the
+synthesized netlist and is a CI step. ``make ebr-paths SEED=N`` lists the
+routed path into every pin group and out of every block RAM of a release
+seed. Block RAM outputs may still feed logic (the lane tables and the
+framer's line buffer).
+
+The frame stores go one step further, because 184 of the 208 DP16KD are in
+use and the placer can put a burst buffer far from its unit when the sites
+beside the bank are taken. Every input of the burst buffer and its output
+pass a flop of their own in ``burst_ram``, so its read takes four cycles
+from the fetch. Every controller output passes one more flop in
+``hyperram_phy`` before its I/O register, so a flop drives the DQ, RWDS,
+CS# and RESET# registers directly and the DQ register can no longer be
+pulled between the burst buffer and the pin. All HyperRAM pins move by the same mem_clk cycle, and
+training measures the read round trip with it.
 
 We decided against region constraints. Every path that failed a release run
 was a logic-depth or fan-out cause that an RTL register removed, and the
 placer already keeps each unit beside its bank. nextpnr-ecp5 takes regions
 only through its Python interface, not through the LPF, so a constraint
-would live outside the committed constraints file. The decision would be
-revisited if a later tree missed merge_clock or mem_clock on the release
-seeds again.
+would live outside the committed constraints file. a93d33e missed
+mem_clock on two of three seeds because a frame store's burst buffer and
+its reset flop were placed far from the rest of the unit. The frame store
+registers above removed both misses on four seeds without regions (run
+record mem_clock and far frame store placement), so the decision stands.
 
 Clock crossings
 ---------------

@@ -30,3 +30,7 @@ lint_off -rule PROCASSINIT -file "rtl/memory/hyperram_controller.sv" -match "*po
 
 // The normalization takes the whole bundle and reads no flicker field
 lint_off -rule UNUSEDSIGNAL -file "rtl/lane/lane_normalize.sv" -match "*in_params*"
+
+// The block RAM output register of async_fifo is a synthesis choice, and
+// simulation models both read paths with the same two stages
+lint_off -rule UNUSEDPARAM -file "rtl/common/async_fifo.sv" -match "*RAM_OUTPUT_REGISTER*"

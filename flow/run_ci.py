@@ -15,6 +15,8 @@ BUILD_CHAIN = [
     ("pnr", "make pnr-ci"),
     ("pack", "make pack-ci"),
     ("crossings", "make crossings-ci"),
+    ("ram-pins", "make ram-pins"),
+    ("geometry-loads", "make geometry-loads"),
 ]
 TESTS = [
     ("model", "make test-model"),
@@ -28,6 +30,7 @@ TESTS = [
     ("link-receiver", "make test-link-receiver"),
     ("link-output", "make test-link-output"),
     ("control", "make test-control"),
+    ("pins", "make test-pins"),
     ("top", "make test-top"),
     ("lint-update", "make lint IMAGE=update"),
     ("lane-update", "make test-lane IMAGE=update"),

@@ -9,7 +9,8 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ["top_smoke", "top_loss", "top_params", "top_reset_cam", "top_reset_mem",
          "top_reset_merge", "top_reset_ctrl", "top_reset_pix", "top_merge_params", "top_ctrl_readback",
          "top_missing_line", "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss",
-         "top_flash", "top_drift", "top_cut_row0"]
+         "top_flash", "top_flash_update", "top_drift", "top_cut_row0", "top_shared_miso", "top_ctrl_cut",
+         "top_reset_pin", "top_disable", "top_exposure_echo", "top_ranges"]
 # Cases of the flicker rule, run on the update image only
 UPDATE_CASES = ["top_flicker", "top_flicker_fallback", "top_flicker_commit", "top_flicker_loss",
                 "top_flicker_reset"]
@@ -98,6 +99,10 @@ def main(argv=None):
             bad += 1
             continue
         folders.append(folder)
+    # A log left by an earlier run must not stand for this one, whose build
+    # may fail before the simulation starts.
+    for folder in folders:
+        (runs / f"{folder.name}-{args.sim}-rtl{suffix}" / "sim.log").unlink(missing_ok=True)
     if folders:
         subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs),
                         "--image", args.image, "--out", str(runs)], cwd=ROOT)

@@ -2,6 +2,7 @@ import argparse
 import importlib
 import json
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -13,6 +14,11 @@ CONFIG_KEYS = ("active_width", "active_height", "line_length", "frame_lines", "f
                "trigger_lead", "seed")
 GAIN_UNITY = 0x0100
 HEX_WORDS = [f"{value:03x}" for value in range(4096)]
+
+# Host and pin stimulus of the top-level testbench and counters that it
+# checks at the end of the run, none of them used by the model
+TESTBENCH_OPTIONS = ("shared_miso", "reset_pin", "reset_glitch_frame") + tuple(
+    f"{name}_c{camera}" for name in ("loss", "mismatch") for camera in range(4))
 
 SENSOR_PPM_LIMIT = 1000
 MEM_DELAY_RANGE = (2000, 6000)
@@ -226,9 +232,18 @@ def read_value(address, writes, frame, line):
             value = hub.CAMERA_RESET[offset]
 
     # Settings are kept over a control-domain reset, so only writes count.
-    for write in writes:
-        if write.address == address and (write.frame, write.line) <= (frame, line):
-            value = write.data
+    def last_written(target, value):
+        for write in writes:
+            if write.address == target and (write.frame, write.line) <= (frame, line):
+                value = write.data
+        return value
+
+    if address in hub.TIMING_REGISTERS:
+        written = {target: last_written(target, reset) for target, reset in hub.TIMING_RESET.items()}
+        return hub.timing_values(written)[address]
+    value = last_written(address, value)
+    if address >= hub.CAMERA_BASE:
+        value = hub.camera_value(offset, value)
     return value & mask
 
 
@@ -250,11 +265,38 @@ def read_checks(item, writes, cameras):
     return events
 
 
-def hex_digits(text, count, what):
+def hex_digits(text, count, what, kind="flash_check"):
     text = str(text)
     if len(text) != count or any(c not in "0123456789abcdefABCDEF" for c in text):
-        raise CaseError(f"flash_check {what} must be {count} hexadecimal digits, not {text}")
+        raise CaseError(f"{kind} {what} must be {count} hexadecimal digits, not {text}")
     return text.lower()
+
+
+# The update slot and the commands that the flash bridge refuses there
+FLASH_SLOT = (0x400000, 0x800000)
+FLASH_ADDRESSED_WRITES = {0x02, 0x20, 0x52, 0xD8}
+FLASH_REFUSED_ALWAYS = {0x01, 0x60, 0xC7}
+FLASH_UPDATE_MAX = 4096
+
+
+def flash_refused(item):
+    opcode = hex_digits(item.get("opcode"), 2, "opcode", "flash_refused")
+    address = hex_digits(item.get("address"), 6, "address", "flash_refused")
+    inside = FLASH_SLOT[0] <= int(address, 16) < FLASH_SLOT[1]
+    if int(opcode, 16) not in FLASH_REFUSED_ALWAYS | FLASH_ADDRESSED_WRITES or \
+            (int(opcode, 16) in FLASH_ADDRESSED_WRITES and inside):
+        raise CaseError(f"flash_refused of opcode {opcode} at {address}, which the bridge passes")
+    return opcode, address
+
+
+def flash_update(item):
+    address = hex_digits(item.get("address"), 6, "address", "flash_update")
+    length = item.get("length")
+    if not isinstance(length, int) or not 1 <= length <= FLASH_UPDATE_MAX:
+        raise CaseError(f"flash_update takes 1 to {FLASH_UPDATE_MAX} bytes, not {length}")
+    if int(address, 16) < FLASH_SLOT[0] or int(address, 16) + length > FLASH_SLOT[1]:
+        raise CaseError(f"flash_update of {length} bytes at {address} leaves the update slot")
+    return address, f"{length:x}"
 
 
 def camera_argument(item, cameras):
@@ -275,6 +317,12 @@ def build_events(case, writes=(), cameras=4):
 
         if kind == "flash_check":
             args = (hex_digits(item.get("id"), 6, "id"), hex_digits(item.get("status"), 2, "status"))
+        elif kind == "flash_refused":
+            args = flash_refused(item)
+        elif kind == "flash_update":
+            args = flash_update(item)
+        elif kind == "reload":
+            args = ("5244",)
         elif kind == "mem_delay":
             camera = camera_argument(item, cameras)
             delay = item["args"][1] if "args" in item else item.get("picoseconds")
@@ -335,6 +383,13 @@ def build_sensors(case, geometry, cameras, exposures):
                                           context=context, time_us=time_us, gain=GAIN_UNITY,
                                           image=image, fault=faults.get((camera, index))))
         sensors.append(frames)
+
+    # A header that echoes another integration time than the one programmed
+    for item in case.get("echo", []):
+        camera, index = item["camera"], item["frame"]
+        if camera not in range(cameras) or index not in range(min(case["frames"], 31)):
+            raise CaseError(f"echo of camera {camera} frame {index} is outside the case")
+        sensors[camera][index] = replace(sensors[camera][index], time_us=item["time_us"])
     return sensors
 
 
@@ -373,6 +428,16 @@ def write_vectors(case, folder, dump=False):
                   seed=case["seed"])
     config = {key: config[key] for key in CONFIG_KEYS}
     config.update(sensor_ppm(case, cameras))
+    for key, value in case.get("options", {}).items():
+        if key not in TESTBENCH_OPTIONS or not isinstance(value, int):
+            raise CaseError(f"unknown testbench option {key}")
+        config[key] = value
+    for camera in range(cameras):
+        frames = [item["frame"] for item in case.get("echo", []) if item["camera"] == camera]
+        if frames:
+            config[f"echo_frames_c{camera}"] = sum(1 << frame for frame in frames)
+        if case.get("check_dropped"):
+            config[f"dropped_c{camera}"] = traces[camera].dropped_table_writes
     (folder / "config.txt").write_text("".join(f"{key} {value}\n" for key, value in config.items()))
 
     for camera, frames in enumerate(sensors):

@@ -35,7 +35,7 @@ module frame_store_streams (
     output logic        request_write,
     output logic [21:0] request_address,
     output logic [7:0]  request_words,
-    input  logic        write_fetch,          // write_word follows two cycles later
+    input  logic        write_fetch,          // write_word follows four cycles later
     output logic [15:0] write_word,
     input  logic        read_valid,
     input  logic [15:0] read_word,
@@ -47,6 +47,18 @@ module frame_store_streams (
     localparam int FIFO_SPACE = 512 - 96;
 
     typedef enum logic [1:0] {WRITE, READ0, READ1, NONE} grant_t;
+
+    // MERGE SIDE CLOSED
+    // The synchronized merge reset is registered once more next to the
+    // blocks that it stops. The abort then starts a cycle after mem_ready
+    // falls and ends with the edge that raises it again, long before the
+    // merge side reopens its ports.
+    logic closed;
+
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) closed <= 1'b1;
+        else           closed <= merge_closed;
+    end
 
     // LINE SIZE
     logic [10:0] line_bytes;
@@ -80,7 +92,7 @@ module frame_store_streams (
 
     always_ff @(posedge mem_clock or posedge mem_reset) begin
         if (mem_reset)         input_valid <= 1'b0;
-        else if (merge_closed) input_valid <= 1'b0;
+        else if (closed)       input_valid <= 1'b0;
         else if (write_ready)  input_valid <= write_valid;
     end
 
@@ -89,7 +101,7 @@ module frame_store_streams (
     end
 
     skid_buffer #(.WIDTH(26)) write_input (
-        .clock(mem_clock), .reset(mem_reset), .flush(merge_closed),
+        .clock(mem_clock), .reset(mem_reset), .flush(closed),
         .in_valid(input_valid), .in_ready(input_ready), .in_data(input_data),
         .out_valid(word_valid), .out_ready(word_ready), .out_data(word_data));
 
@@ -107,10 +119,10 @@ module frame_store_streams (
     logic             buffer_write;
     logic [15:0]      buffer_word;
 
-    // The assembler output is registered before the RAM, so a word is
-    // written a cycle after the assembler takes it. A half is closed in the
-    // cycle its last word is written, and its burst fetches the first word
-    // many cycles later.
+    // The assembler output is registered here and again at the RAM, so a
+    // word is written two cycles after the assembler takes it. A half is
+    // closed a cycle before its last word is written, and its burst fetches
+    // the first word many cycles later.
     logic        store_valid;
     logic [7:0]  store_address;
     logic [15:0] store_word;
@@ -125,7 +137,7 @@ module frame_store_streams (
         store_word    <= buffer_word;
     end
 
-    // The read runs every cycle and a word arrives two cycles after its
+    // The read runs every cycle and a word arrives four cycles after its
     // fetch. A burst reads only a closed half while the assembler writes the
     // other one, so a read never meets a write of the same address.
     burst_ram buffer (
@@ -172,10 +184,10 @@ module frame_store_streams (
         closing_empty  = 1'b0;
         close_line_end = 1'b0;
 
-        if (!merge_closed && fill_index[7]) begin
+        if (!closed && fill_index[7]) begin
             close_half     = 1'b1;
             close_line_end = line_ending && held_count == 2'd0;
-        end else if (!merge_closed && !fill_full) begin
+        end else if (!closed && !fill_full) begin
             if (held_count == 2'd2) begin
                 buffer_write = 1'b1;
             end else if (line_break) begin
@@ -204,7 +216,10 @@ module frame_store_streams (
         if (word_ready)
             held_bytes <= held_count == 2'd0 ? payload[23:8] : {payload[15:8], payload[23:16]};
 
-        if (word_ready && is_command)
+        // A command waiting between lines loads its address before it is
+        // taken, so the load does not wait for the take decision. Between
+        // lines the half being filled holds no word, and no half closes.
+        if (word_valid && is_command && !line_open)
             burst_address <= {payload[11:0], 10'd0};
         else if (close_half)
             burst_address <= burst_address + 22'd128;
@@ -273,7 +288,7 @@ module frame_store_streams (
             // ABORT
             // Closed halves are dropped, and the assembler restarts on the
             // half that follows a write burst still in flight.
-            if (merge_closed) begin
+            if (closed) begin
                 held_count  <= '0;
                 line_open   <= 1'b0;
                 line_ending <= 1'b0;
@@ -299,27 +314,30 @@ module frame_store_streams (
     logic [1:0][15:0] port_held;
     logic [1:0]       port_room;
 
-    assign command0_ready = !merge_closed && !port_active[0];
-    assign command1_ready = !merge_closed && !port_active[1];
+    assign command0_ready = !closed && !port_active[0];
+    assign command1_ready = !closed && !port_active[1];
 
     // UNPACKER
-    logic        unpack, unpack_port;
-    logic [1:0]  take, held_now;
-    logic [2:0]  unpack_count;
-    logic [15:0] held_word;
-    logic        push;
-    logic [23:0] push_pair;
+    // Each port unpacks from its own held count, and the port select is a
+    // flop. With one multiplexer shared by both ports, the grant, the held
+    // count and the take decision were five LUTs deep in front of the held
+    // word.
+    logic [1:0]       reading;            // granted == READ1, READ0
+    logic [1:0]       unpack_to, complete;
+    logic [1:0][1:0]  take;
+    logic [1:0][2:0]  unpack_count;
+    logic [1:0][23:0] port_pair;
 
     always_comb begin
-        unpack_port  = granted == READ1;
-        unpack       = read_valid && (granted == READ0 || granted == READ1) && !cancelled && !merge_closed;
-        held_now     = port_held_count[unpack_port];
-        held_word    = port_held[unpack_port];
-        take         = port_final_word[unpack_port] && line_odd ? 2'd1 : 2'd2;
-        unpack_count = {1'b0, held_now} + {1'b0, take};
-        push         = unpack && unpack_count >= 3'd3;
-        push_pair    = held_now == 2'd1 ? {read_word[7:0], read_word[15:8], held_word[15:8]}
-                                        : {read_word[15:8], held_word[7:0], held_word[15:8]};
+        for (int p = 0; p < 2; p++) begin
+            unpack_to[p]    = read_valid && reading[p] && !cancelled && !closed;
+            take[p]         = port_final_word[p] && line_odd ? 2'd1 : 2'd2;
+            unpack_count[p] = {1'b0, port_held_count[p]} + {1'b0, take[p]};
+            complete[p]     = unpack_count[p] >= 3'd3;
+            port_pair[p]    = port_held_count[p] == 2'd1
+                            ? {read_word[7:0], read_word[15:8], port_held[p][15:8]}
+                            : {read_word[15:8], port_held[p][7:0], port_held[p][15:8]};
+        end
     end
 
     // The pair is registered on its way to the FIFO.
@@ -328,16 +346,16 @@ module frame_store_streams (
             pair0_valid <= 1'b0;
             pair1_valid <= 1'b0;
         end else begin
-            pair0_valid <= push && !unpack_port;
-            pair1_valid <= push && unpack_port;
+            pair0_valid <= unpack_to[0] && complete[0];
+            pair1_valid <= unpack_to[1] && complete[1];
         end
     end
 
     logic [9:0] level0, level1;
 
     always_ff @(posedge mem_clock) begin
-        pair0_data <= push_pair;
-        pair1_data <= push_pair;
+        pair0_data <= port_pair[0];
+        pair1_data <= port_pair[1];
         level0     <= pair0_level;
         level1     <= pair1_level;
         port_room  <= {level1 <= 10'(FIFO_SPACE), level0 <= 10'(FIFO_SPACE)};
@@ -392,7 +410,7 @@ module frame_store_streams (
         if (mem_reset)
             written_step <= 2'd0;
         else
-            written_step <= merge_closed ? 2'd0
+            written_step <= closed ? 2'd0
                           : 2'(write_burst_done && half_line_end[send_half] && !cancelled)
                           + 2'(close_half && closing_empty);
     end
@@ -431,12 +449,13 @@ module frame_store_streams (
 
         // Each port counts down from its own register, so the carry chain
         // does not wait for the port select.
-        for (int p = 0; p < 2; p++)
-            if (unpack && unpack_port == 1'(p)) port_unpack_left[p] <= port_unpack_left[p] - 1'b1;
-
-        if (unpack) begin
-            if (unpack_count >= 3'd3) port_held[unpack_port] <= {read_word[7:0], 8'h00};
-            else port_held[unpack_port] <= held_now == 2'd0 ? read_word : {held_word[15:8], read_word[15:8]};
+        for (int p = 0; p < 2; p++) begin
+            if (unpack_to[p]) begin
+                port_unpack_left[p] <= port_unpack_left[p] - 1'b1;
+                if (complete[p])                  port_held[p] <= {read_word[7:0], 8'h00};
+                else if (port_held_count[p] == 2'd0) port_held[p] <= read_word;
+                else                              port_held[p] <= {port_held[p][15:8], read_word[15:8]};
+            end
         end
 
         if (command0_valid && command0_ready) begin
@@ -457,6 +476,7 @@ module frame_store_streams (
             cancelled       <= 1'b0;
             armed           <= 1'b0;
             granted         <= NONE;
+            reading         <= '0;
             pending         <= NONE;
             last_grant      <= READ1;
             send_half       <= 1'b0;
@@ -472,7 +492,7 @@ module frame_store_streams (
             if (write_fetch) send_index <= send_index + 1'b1;
 
             // choice, request and grant
-            if (pending == NONE && !busy && !merge_closed) pending <= choice;
+            if (pending == NONE && !busy && !closed) pending <= choice;
 
             if (pending != NONE && !armed) armed <= 1'b1;
 
@@ -481,6 +501,7 @@ module frame_store_streams (
                 pending    <= NONE;
                 busy       <= 1'b1;
                 granted    <= pending;
+                reading    <= {pending == READ1, pending == READ0};
                 last_grant <= pending;
                 send_index <= '0;
                 if (pending != WRITE) port_requesting[chosen_read1] <= more_after;
@@ -490,6 +511,7 @@ module frame_store_streams (
                 busy      <= 1'b0;
                 cancelled <= 1'b0;
                 granted   <= NONE;
+                reading   <= '0;
                 if (granted == WRITE) send_half <= ~send_half;
             end
 
@@ -497,12 +519,12 @@ module frame_store_streams (
             written_gray  <= written_count ^ (written_count >> 1);
 
             // unpacking
-            for (int p = 0; p < 2; p++)
-                if (unpack && unpack_port == 1'(p)) port_final_word[p] <= port_unpack_left[p] == 10'd2;
-
-            if (unpack) begin
-                if (port_final_word[unpack_port]) port_active[unpack_port] <= 1'b0;
-                port_held_count[unpack_port] <= unpack_count >= 3'd3 ? 2'(unpack_count - 3'd3) : unpack_count[1:0];
+            for (int p = 0; p < 2; p++) begin
+                if (unpack_to[p]) begin
+                    port_final_word[p] <= port_unpack_left[p] == 10'd2;
+                    if (port_final_word[p]) port_active[p] <= 1'b0;
+                    port_held_count[p] <= complete[p] ? 2'(unpack_count[p] - 3'd3) : unpack_count[p][1:0];
+                end
             end
 
             // line commands
@@ -521,7 +543,7 @@ module frame_store_streams (
 
             // ABORT
             // The burst in flight runs to its end with its data ignored.
-            if (merge_closed) begin
+            if (closed) begin
                 pending       <= NONE;
                 armed         <= 1'b0;
                 port_active   <= '0;

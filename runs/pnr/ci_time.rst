@@ -86,3 +86,114 @@ CI is about 7 minutes shorter under a heavier load than the earlier records
 had. The top-level cases took 357 s with one test job, so at four jobs the
 build chain still sets the time. Not measured: a run at four test jobs on a
 quiet machine.
+
+Router2 on the 1.1 netlists
+---------------------------
+
+The cut-row fix of bf87a93 is back on main in 1f1ef5b, whose netlist has
+the same MD5 sum as that of bf87a93, and CI's router2 did not converge on
+it. We ran the nextpnr command of ``make pnr-ci`` and ``flow/pnr_status.py``
+on clean clones of 6945adc and bf87a93, and on the working tree of dca933c,
+whose clean-clone synthesis gives the same MD5 sum. The runs went three at
+a time beside other jobs at a load average of 16 to 20 on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Router2
+     - Result
+     - Wall time, s
+   * - 6945adc (release 1.0)
+     - overuse 0 at iteration 37, 236 s
+     - routed, 4 clocks listed, status PASS
+     - 867
+   * - bf87a93 and 1f1ef5b (1.1 before the reset copies)
+     - overuse 104 at iteration 31, 736 at iteration 86
+     - stopped, status FAIL (nextpnr did not finish)
+     - 1009 when stopped
+   * - 1f1ef5b with the reset copies (dca933c)
+     - overuse 10 at iteration 31, 0 at iteration 61, 230 s
+     - routed, 5 clocks listed, status PASS; ``make pack-ci`` and
+       ``make crossings-ci`` PASS
+     - 820
+
+The divergence is the one recorded for bf87a93, with the same overuse at
+every iteration that we compared. A run with ``--router2-heatmap`` (the same
+overuse at iterations 1, 11, 31 and 86, stopped at iteration 95 with 1583
+overused wires) put the overuse in general wiring (H02, V02, V06 and
+tile-local wires) in one block, x 72 to 91 and y 37 to 53 of the CI
+placement. That block holds the control unit's register file, SPI slave and
+I2C masters with parts of two output framers and a camera controller, and
+the nets that were overused most were control-unit logic, settings_reset and
+the register write data. With the reset copies (``router1_reset_nets.rst``
+beside this file) the same settings converge. We did not isolate which
+change in the placement made the difference.
+
+We also tried router1 on the placement without timing drive, on the
+bf87a93 netlist. It was stopped after 825 s, when router1 had routed 11,000
+of 193,816 arcs in 296 s and was 240 s into a batch that had not ended, so
+it is no setting for CI.
+
+Seed 2 of dca933c with the same settings diverged as well: the overuse
+fell to 446 at iteration 21 and grew to 1148 at iteration 41, when it was
+stopped after 1154 s. The reset copies therefore do not make the default
+weights safe.
+
+Alternative router2 weights
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every diverging run the overuse fell for 20 to 40 iterations and then
+grew, while router2's weight on present congestion doubles every iteration
+(in the router2 source it starts at 0.5 and stops at 1e9, which it reaches
+at iteration 31). Late in the run the present
+cost then outweighs the history cost that should settle the contested
+wires. ``--router2-alt-weights`` keeps the present weight fixed and lets the
+history cost do the work, so we ran the same command with that one option
+added, on the same four placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist, seed
+     - Default weights
+     - Alternative weights
+     - Wall time with the alternative weights, s
+   * - 6945adc, 1
+     - routed at iteration 37
+     - routed at iteration 139, router2 220 s
+     - 704
+   * - bf87a93, 1
+     - diverged
+     - routed at iteration 398, router2 461 s
+     - 950
+   * - dca933c, 1
+     - routed at iteration 61
+     - routed at iteration 172, router2 286 s
+     - 826
+   * - dca933c, 2
+     - diverged
+     - routed at iteration 518, router2 1268 s
+     - 1820
+
+With the alternative weights the overuse fell in every run without turning
+back, and ``flow/pnr_status.py`` passed on all four with only missed clocks
+listed. The three seed 1 runs took 704 to 950 s of place and route beside
+four other jobs, against 820 to 867 s with the default weights.
+
+Decision
+~~~~~~~~
+
+``make pnr-ci`` now routes with ``--router2-alt-weights``. It routes the
+release 1.0 netlist, the 1.1 netlist of the cut-row fix and the 1.1 netlist
+with the reset copies on seed 1, where the default weights diverged on the
+netlist of the cut-row fix. Seed 2
+of dca933c shows that a placement can still need 1268 s of router2, which
+would bring CI to about 30 minutes. CI fails on its step time-out (5400 s)
+if router2 never ends, which is slow but never a pass.
+
+``make pnr-ci`` of f904e16 on a clone, with the synthesized netlist of
+dca933c (the RTL is the same), routed at iteration 172 in 712 s, listed six
+missed clocks and passed ``flow/pnr_status.py``; ``make pack-ci`` and
+``make crossings-ci`` passed on its routing. Not run: the whole of
+``flow/run_ci.py`` with the new setting, and the integrated 1.1 commit.
