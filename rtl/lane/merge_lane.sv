@@ -299,7 +299,7 @@ module merge_lane
         lane_flicker map (
             .clock         (clock),
             .reset         (reset),
-            .active_width  (active_width),
+            .active_width  (width),
             .latch         (accept),
             .latch_camera  (phase),
             .latch_tag     (pixel_tag[0]),
