@@ -179,11 +179,19 @@ module lane_window
     localparam int FLAG_BITS = $bits(flag_word_t);
     localparam int HELD_BITS = $bits(held_t);
 
+    // The shipping image's unused flicker bit is the lowest bit of the held
+    // word and is left out of the delay memories. Stored there, it changed
+    // how the memories were mapped and cost LUTs against the released logic.
+    localparam int SPARE_BITS  = FLICKER_UPDATE ? 0 : 1;
+    localparam int STORED_BITS = HELD_BITS - SPARE_BITS;
+
     // FLICKER TILE
     // The tile bit arrives in stage B. In a flicker tile a raw flag above
     // the middle is cleared before the vote, and a saturated exposure that
     // contradicts the middle on the bright side bounds q from below.
-    held_t      b_written;
+    /* verilator lint_off UNUSEDSIGNAL */
+    held_t      b_written;          // spare bit not stored in the shipping image
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0] b_keep;
 
     if (FLICKER_UPDATE) begin : flicker
@@ -242,28 +250,32 @@ module lane_window
 
         // The two-line delay is split into a 2048-deep and a 512-deep bank,
         // which packs into fewer block RAMs than one 2560-deep array.
-        logic  write_here;
-        logic  upper_read;
-        held_t lower_data;
-        held_t upper_data;
+        logic                   write_here;
+        logic                   upper_read;
+        logic [STORED_BITS-1:0] lower_stored, upper_stored;
+        held_t                  lower_data;
+        held_t                  upper_data;
 
         assign write_here = b_slot.valid && b_slot.camera == camera_index;
 
-        lane_delay_ram #(.WIDTH($bits(held_t)), .DEPTH(LOWER_BANK)) data_lower (
+        lane_delay_ram #(.WIDTH(STORED_BITS), .DEPTH(LOWER_BANK)) data_lower (
             .clock         (clock),
             .write         (write_here && !b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[DELAY_BITS-2:0]),
-            .write_data    (b_written),
+            .write_data    (b_written[HELD_BITS-1 -: STORED_BITS]),
             .read_address  (delay_pointer[camera_index][DELAY_BITS-2:0]),
-            .read_data     (lower_data));
+            .read_data     (lower_stored));
 
-        lane_delay_ram #(.WIDTH($bits(held_t)), .DEPTH(MAX_DELAY - LOWER_BANK)) data_upper (
+        lane_delay_ram #(.WIDTH(STORED_BITS), .DEPTH(MAX_DELAY - LOWER_BANK)) data_upper (
             .clock         (clock),
             .write         (write_here && b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
-            .write_data    (b_written),
+            .write_data    (b_written[HELD_BITS-1 -: STORED_BITS]),
             .read_address  (delay_pointer[camera_index][$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
-            .read_data     (upper_data));
+            .read_data     (upper_stored));
+
+        assign lower_data = held_t'(HELD_BITS'(lower_stored) << SPARE_BITS);
+        assign upper_data = held_t'(HELD_BITS'(upper_stored) << SPARE_BITS);
 
         // The bank output is registered once, and the last two pixels of the
         // delay are registers.
