@@ -16,6 +16,77 @@ the middle on the bright side, bounded q by every bright exposure and moved
 the register defaults (d6a4217). The RTL of 66b11a5 follows that model.
 Figures of the first RTL are kept at the end where they decided something.
 
+The RTL was then merged onto the shipping image 1.1 candidate (2bf71bc) in
+f5ea4bb, which brings the reset copies, the register clamps, the lane's
+local width copy and the new short cases. The lane's flicker map now takes
+that width copy (8708bd8), and the shipping image no longer stores the
+window's spare flicker bit (a0116c8). Figures of a0116c8 are from the merged
+tree, and those of 66b11a5 and earlier from the tree before it.
+
+Shipping image on the 1.1 tree
+------------------------------
+
+With FLICKER_UPDATE 0 the image should synthesize to the logic of the 1.1
+candidate. We ran ``make synth`` on main (2bf71bc) and on the merged tree
+and compared the cell counts of yosys ``stat``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - 2bf71bc
+     - f5ea4bb
+     - a0116c8
+   * - LUT4
+     - 30734
+     - 30685
+     - 30683
+   * - CCU2C
+     - 4611
+     - 4611
+     - 4611
+   * - TRELLIS_FF
+     - 45073
+     - 45073
+     - 45073
+   * - DP16KD
+     - 184
+     - 184
+     - 184
+   * - TRELLIS_DPR16X4
+     - 124
+     - 124
+     - 124
+   * - MULT18X18D
+     - 20
+     - 20
+     - 20
+
+Every other cell type (I/O, PLL, DELAYF, IDDRX1F, ODDRX1F, USRMCLK) is equal
+as well. The LUT4 count is not, so the target of identical counts is not met.
+
+One cause was a field that the shipping image kept. The window stored its
+unused flicker bit in the two-line delay memories, and lane_window alone
+came to 1176 LUT4 against 1173 on main. main's lane_window with only that
+bit added came to 1181. a0116c8 leaves the bit out of the memories.
+
+The rest is not a kept register. Stopping synth_ecp5 before LUT mapping
+(``-run begin:map_luts``) gives the same count of every gate and flop on
+both trees except one ``$_AND_`` (9838 against 9837 of about 58,000 gates).
+That gate was not found. The gate counts before LUT mapping equal main's
+for main with the branch's lane files alone (rtl/lane), for main with the
+branch's packages, register file, control unit and camera controller alone,
+and for merge_lane and tone_unit synthesized alone. The branch with main's
+tone unit, or with the map clear tied off in hub_core, still has the extra
+gate, so it comes from the two halves together or from the lane's flicker
+outputs in hub_core. The LUT mapping itself moves with
+netlist changes that leave no logic behind: main's lane_window with one
+dead flip-flop added came to 1182 LUT4 against 1173, with the same gate
+counts before mapping in the whole design. The shipping image of the merged
+tree still builds its own dead copies of the flicker fields (the camera
+parameter set, the frame bundle, the carried black bits and tile bits of
+the lane), which synthesis removes, so its LUT mapping is not that of main.
+
 Lane unit test
 --------------
 
@@ -37,6 +108,7 @@ Run on 66b11a5::
     lane update flicker_tall: PASS: 97920 and 97920 pixels match
     lane update flicker_votes: PASS: 92160 and 92160 pixels match
 
+The same ten lines came from a0116c8 (``make test-lane IMAGE=update``).
 .. list-table::
    :header-rows: 1
 
@@ -72,7 +144,7 @@ Run on 66b11a5::
        isolated dark flags that the vote removes decide the tiles
 
 The shipping cases also pass on the shipping image
-(``bash tb/unit/lane/run.sh``, 66b11a5, 4 of 4).
+(``bash tb/unit/lane/run.sh``, 66b11a5 and a0116c8, 4 of 4).
 
 The rule's frames are static scenes at the shipping register values in which
 each exposure holds all of a light's pulse, part of it or none, with random
