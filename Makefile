@@ -33,7 +33,8 @@ RTL := $(PACKAGES) $(filter-out $(PACKAGES), $(sort $(wildcard rtl/common/*.sv r
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 
 .PHONY: all lint pinplan synth pnr pack flash-image ooc release placement test-control clean ci pnr-ci pack-ci crossings-ci \
-    test-top-flicker test-top-update growth growth-ci test-model test-common test-lane test-camera test-guard test-memory \
+    test-top-flicker test-top-update test-top-update-ci growth growth-ci test-model test-common test-lane test-camera \
+    test-tone test-guard test-memory \
     test-link-receiver test-link-output test-planted test-top test-flow test-pins ram-pins geometry-loads ebr-paths
 
 all: lint pinplan synth
@@ -218,6 +219,9 @@ test-lane:
 test-camera:
 	IMAGE=$(IMAGE) bash tb/unit/camera/run.sh all
 
+test-tone:
+	IMAGE=$(IMAGE) bash tb/unit/camera/run.sh tone
+
 test-guard:
 	bash tb/unit/guard/run.sh
 
@@ -250,6 +254,13 @@ test-top-flicker:
 # The cases of the flicker rule alone, on the update image
 test-top-update:
 	python3 flow/run_top_cases.py --image update $(UPDATE_CASES)
+
+# CI runs three of them: the rule itself, the tone fallback and the map
+# clear after a loss.
+CI_UPDATE_CASES := top_flicker top_flicker_fallback top_flicker_loss
+
+test-top-update-ci:
+	python3 flow/run_top_cases.py --image update $(CI_UPDATE_CASES)
 
 # Growth of the weighting and deghost unit from the shipping image to the
 # update. CI accepts the listed misses of flow/unit_growth.py and no others.

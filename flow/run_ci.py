@@ -18,6 +18,13 @@ BUILD_CHAIN = [
     ("ram-pins", "make ram-pins"),
     ("geometry-loads", "make geometry-loads"),
 ]
+# The update image is synthesized and checked on one test worker, beside the
+# shipping build chain. It is not placed in CI.
+UPDATE_CHAIN = [
+    ("synth-update", "make synth IMAGE=update"),
+    ("ram-pins-update", "make ram-pins IMAGE=update"),
+    ("geometry-loads-update", "make geometry-loads IMAGE=update"),
+]
 TESTS = [
     ("model", "make test-model"),
     ("lint", "make lint"),
@@ -34,8 +41,8 @@ TESTS = [
     ("top", "make test-top"),
     ("lint-update", "make lint IMAGE=update"),
     ("lane-update", "make test-lane IMAGE=update"),
-    ("camera-update", "make test-camera IMAGE=update"),
-    ("top-update", "make test-top-update"),
+    ("tone-update", "make test-tone IMAGE=update"),
+    ("top-update", "make test-top-update-ci"),
     ("growth", "make growth-ci"),
     ("planted", "make test-planted"),
     ("flow", "make test-flow"),
@@ -86,14 +93,15 @@ def main(argv=None):
     logs.mkdir(parents=True, exist_ok=True)
     tests = [step for step in TESTS if not args.only or step[0] in args.only]
     build = [step for step in BUILD_CHAIN if not args.only or step[0] in args.only]
+    update = [step for step in UPDATE_CHAIN if not args.only or step[0] in args.only]
 
     builder = threading.Thread(target=chain, args=(build, logs, args.timeout))
     builder.start()
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        list(pool.map(lambda step: run(step[0], step[1], logs, args.timeout), tests))
+        list(pool.map(lambda steps: chain(steps, logs, args.timeout), [update] + [[step] for step in tests]))
     builder.join()
 
-    expected = len(tests) + len(build)
+    expected = len(tests) + len(build) + len(update)
     passed = sum(1 for code, _ in results.values() if code == 0)
     failed = len(results) - passed
     if len(results) != expected:

@@ -48,16 +48,31 @@ def synthesize(unit, takes_image, image, folder):
 def parse(path, unit):
     if not path.exists():
         raise SystemExit(f"{path}: no statistics written")
-    counts = dict.fromkeys(CELLS, 0)
-    seen = False
-    for line in path.read_text().splitlines():
-        if line.strip().startswith(f"=== {unit} ==="):
-            seen = True
-        found = ROW.match(line)
-        if seen and found and found[2] in counts:
-            counts[found[2]] = int(found[1])
-    if not seen or counts["LUT4"] == 0 or counts["TRELLIS_FF"] == 0:
+    lines = path.read_text().splitlines()
+    start = next((number for number, line in enumerate(lines) if line.strip() == f"=== {unit} ==="), None)
+    if start is None:
         raise SystemExit(f"{path}: no cell table for {unit}")
+
+    # Every row under the cell total must be a known cell, and the rows must
+    # add up to the total, so that no resource can drop out of the table.
+    counts = dict.fromkeys(CELLS, 0)
+    total = None
+    for line in lines[start + 1:]:
+        if line.startswith("==="):
+            break
+        found = ROW.match(line)
+        if not found:
+            continue
+        if found[2] == "cells":
+            total = int(found[1])
+        elif total is not None:
+            if found[2] not in counts:
+                raise SystemExit(f"{path}: cell {found[2]} of {unit} is not counted in any resource")
+            counts[found[2]] = int(found[1])
+    if total is None or counts["LUT4"] == 0 or counts["TRELLIS_FF"] == 0:
+        raise SystemExit(f"{path}: no cell table for {unit}")
+    if sum(counts.values()) != total:
+        raise SystemExit(f"{path}: {unit} has {total} cells, but its rows add up to {sum(counts.values())}")
     return counts
 
 

@@ -33,8 +33,8 @@ run_tone() {
         -GVECTORS="\"$vectors\"" -GLNS_ADD_FILE="\"$tables/lns_add.hex\"" -GSEED="${SEED:-1}" \
         -GFLICKER_UPDATE=$flicker \
         rtl/lane/lane_pkg.sv rtl/camera/camera_pkg.sv rtl/camera/tone_unit.sv \
-        tb/unit/camera/tone_unit_tb.sv > "$build/tone_build.log" 2>&1 \
-        || { grep -A3 '%Error' "$build/tone_build.log" >&2; exit 1; }
+        tb/unit/camera/tone_unit_tb.sv > "$build/tone_build_$image.log" 2>&1 \
+        || { grep -A3 '%Error' "$build/tone_build_$image.log" >&2; exit 1; }
     "$build/tone_obj_$image/tone_unit_tb"
 }
 
