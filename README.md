@@ -8,7 +8,8 @@ and sent on four frame-aligned LVDS output links. A host MCU configures the
 hub over SPI. HUB_VERSION 0x0100 identifies release 1.0 and 0x0101 the
 shipping image 1.1, which main holds as a candidate that is not yet
 released. The LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is
-specified and in the bit-exact model. Its RTL is not on main yet.
+specified and in the bit-exact model, and its RTL is built from the same
+tree (Field update below).
 
 The flash holds both images. The shipping image sits at address 0 and names
 the update slot at 4 MiB (0x400000) as its multiboot address, so a pulse on
@@ -89,14 +90,18 @@ The parameter FLICKER_UPDATE of `gangtok_hdr_top` selects the image, and
 `IMAGE=update` on any make target builds the update into `build/update/`
 (for example `make synth IMAGE=update`, `make release IMAGE=update`,
 `make netlist-smoke IMAGE=update`, `make coverage IMAGE=update`). The
-shipping image is the default and holds none of the flicker logic. Beside
-the shipping steps, CI lints the update, runs the lane and camera unit
-testbenches on it, runs the five top-level cases of the flicker rule
-(`make test-top-update`) and checks the growth of the weighting and deghost
-unit (`make growth`, with its listed misses in `flow/unit_growth.py`).
-`make test-top IMAGE=update` runs every short case on the update image with
-the flicker enable cleared, and `make test-top-flicker` runs them with it
-set. The design of the rule's RTL is in the specification (Field update).
+shipping image is the default and holds none of the flicker logic. The
+update is packed with usercode 512 (HUB_VERSION 0x0200) and no multiboot
+address. Beside the shipping steps, CI synthesizes the update and runs
+`make ram-pins` and `make geometry-loads` on it, lints it, runs the lane unit
+testbench and the tone unit on it, runs three of the five top-level cases of
+the flicker rule (`make test-top-update-ci`) and checks the growth of the
+weighting and deghost unit (`make growth-ci`, with its listed misses in
+`flow/unit_growth.py`). CI does not place the update. `make test-top-update`
+runs all five flicker cases, `make test-top IMAGE=update` runs every short
+case on the update image with the flicker enable cleared, and
+`make test-top-flicker` runs them with it set. The design of the rule's RTL
+is in the specification (Field update).
 
 ## Layout
 
@@ -410,7 +415,6 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    (FLICKER_PIXELS 16 equals the quarter of the 8 x 8 light on a tile
    corner). The dark count takes the 5 x 5 tiles around a tile instead of
    the eight neighbours of the plan, for the reasons in the specification.
-   The RTL of the update is not on main.
 33. **CI time grows.** top_flash_update takes about 7 minutes and
    top_disable and top_exposure_echo about 2, and router2 needed 483
    iterations on the a167d05 netlist, so CI took 40.8 minutes beside other
