@@ -87,6 +87,39 @@ tree still builds its own dead copies of the flicker fields (the camera
 parameter set, the frame bundle, the carried black bits and tile bits of
 the lane), which synthesis removes, so its LUT mapping is not that of main.
 
+Block RAM pins and geometry loads
+---------------------------------
+
+Both checks of the 1.1 tree pass on both images of a0116c8 (``make
+ram-pins`` and ``make geometry-loads``, with ``IMAGE=update`` for the
+update; the shipping figures come from the same scripts on the netlist of
+``make synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Block RAMs
+     - Control pin groups through logic
+     - Loads of core.merge_timing
+     - Loads that are not a flop data input
+   * - shipping
+     - 184
+     - 0 of 114
+     - 184
+     - 0
+   * - update
+     - 192
+     - 0 of 132
+     - 184
+     - 0
+
+The flicker map first took the control unit's ACTIVE_WIDTH itself. With
+that wiring, merge_lane of the update synthesized alone gives 22 loads of
+its active_width port, 11 of them LUT4 inputs in the map's neighbour and
+column logic (``flow/geometry_loads.py --net active_width``, FAIL). With
+the lane's registered copy it gives 11 loads, all that copy (PASS).
+
 Lane unit test
 --------------
 
@@ -183,6 +216,18 @@ Top-level testbench
      - Result
      - Commit and command
    * - update, enable cleared, and the five flicker cases
+     - 25 short cases of the 1.1 tree and the five flicker cases
+     - 30 of 30 pass
+     - a0116c8, ``python3 flow/run_top_cases.py --image update --jobs 2``
+   * - update, the three flicker cases of CI
+     - top_flicker, top_flicker_fallback, top_flicker_loss
+     - 3 of 3 pass in 4.9 minutes
+     - a0116c8, ``make test-top-update-ci``
+   * - shipping
+     - 25 short cases
+     - 25 of 25 pass
+     - a0116c8, ``python3 flow/run_top_cases.py --jobs 2``
+   * - update, enable cleared, and the five flicker cases
      - 18 short cases, top_flicker, top_flicker_fallback,
        top_flicker_commit, top_flicker_loss, top_flicker_reset
      - 23 of 23 pass
@@ -253,10 +298,33 @@ weighting and deghost at 14,000 LUTs. A tenth of that (1,400) would hold the
 growth of both lanes (1,610), but the limit is taken against the
 synthesized shipping figures, as the architecture states.
 
-The shipping units stay within a few LUTs of c03e4c7 (window 1303 against
-1306, weighting 883 against 885) with the same flip-flops and block RAMs.
-The window's flicker field keeps one unused bit in the shipping image, and
-we did not trace which LUTs yosys merges differently.
+On the merged tree (a0116c8, ``python3 flow/unit_growth.py --listed
+--jobs 1``, the command of ``make growth-ci`` with one yosys at a time)::
+
+    module         image       LUTs    FFs  EBR  MULT
+    lane_weight    shipping     883   1578    4     3
+    lane_weight    update       930   1610    4     3
+    lane_window    shipping    1308   1969   38     0
+    lane_window    update      1348   2026   38     0
+    lane_flicker   update       728    504    4     0
+
+    resource      shipping    update   growth  limit 10 %
+    LUTs              2191      3006    37.2 %  OVER
+    flip-flops        3547      4140    16.7 %  OVER
+    EBR                 42        46     9.5 %  ok
+    multipliers          3         3     0.0 %  ok
+
+The window of the 1.1 tree has 35 more flip-flops in both images and 5
+(shipping) and 15 (update) more LUTs than on 66b11a5, so the flip-flop
+growth falls from 16.9 % to 16.7 % and the LUT growth rises from 36.8 % to
+37.2 %. We did not trace which of main's window changes adds them. Both
+misses stay listed. The check now also fails when a cell type of a unit's
+table is not counted in any resource or when the rows do not add up to the
+unit's cell total, so that no figure can drop out of the sums unseen. It
+was seen failing on a statistics file with DP16KD renamed and on one with
+the DP16KD row removed. ``make growth`` prints the same table and fails on
+the LUTs and flip-flops, as it should (a0116c8, run with one yosys at a
+time).
 
 Timing
 ------
@@ -264,9 +332,10 @@ Timing
 ``make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G
 FLICKER_UPDATE=1"`` (seed 1)::
 
+    a0116c8  clock                120.00     128.72    PASS
     66b11a5  clock                120.00     132.29    PASS
     c23518d  clock                120.00     141.10    PASS
-    hold: no violation reported on either
+    hold: no violation reported on any
 
 The shipping lane's figure in runs/lane is 143.08 MHz. The critical path of
 the revised lane (7.56 ns, 3.21 ns of logic) is the window's priming compare
@@ -274,6 +343,18 @@ on its quasi-static width, and on the first RTL it was the reference
 variance selection of the weighting unit, so in both the flicker logic is
 not the limit. The revised lane synthesizes to 4685 LUT4, 914 CCU2C, 11
 distributed RAM cells, 8498 flip-flops, 64 DP16KD and 6 MULT18X18D.
+
+On the merged tree the window works on the lane's registered width copy,
+and the critical path (7.77 ns, 2.41 ns of logic) moves into the flicker
+map. It runs from the dark count's camera flip-flop through the tile row
+tracking of the dark counts to the job slot select::
+
+    clk-to-q  0.40  0.40 Source flicker.map.dark_camera_TRELLIS_FF_Q.Q
+    routing   0.32  7.77 Sink flicker.map.job_slot[0]_TRELLIS_FF_Q_1.M
+
+It meets the out-of-context target of 120 MHz, a third above merge_clock's
+90 MHz, with 7 % to spare. The merged lane synthesizes to 4735 LUT4, 914 CCU2C, 11 distributed
+RAM cells, 8583 flip-flops, 64 DP16KD and 6 MULT18X18D.
 
 Place and route of the whole update was run on the first RTL only.
 
@@ -329,14 +410,61 @@ outside the flicker logic. Utilization: 44648 logic cells (53.4 %), 44251
 flip-flops, 146 distributed RAM cells, 186 DP16KD (89.4 %), 20 MULT18X18D.
 Seed 2 was stopped during placement when the rule changed.
 
+CI steps of the update
+----------------------
+
+CI took 40.8 minutes on the 1.1 candidate against an aim of 20, and place
+and route sets that time, so the update adds only steps that end well
+within it and runs them on the test workers beside the shipping build
+chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - What it checks
+   * - synth-update, ram-pins-update, geometry-loads-update
+     - ``make synth``, ``make ram-pins``, ``make geometry-loads``, each
+       with ``IMAGE=update``
+     - the update synthesizes, every block RAM control pin comes from a
+       flop, and the geometry loads only flop data inputs
+   * - lint-update
+     - ``make lint IMAGE=update``
+     - Verilator lint of the update
+   * - lane-update
+     - ``make test-lane IMAGE=update``
+     - the ten lane cases against the model
+   * - tone-update
+     - ``make test-tone IMAGE=update``
+     - the statistics gate and its fallback (22 s)
+   * - top-update
+     - ``make test-top-update-ci``
+     - top_flicker, top_flicker_fallback and top_flicker_loss
+   * - growth
+     - ``make growth-ci``
+     - the growth table with exactly its listed misses
+
+CI does not place, route or pack the update, and it does not run
+top_flicker_commit, top_flicker_reset, the short cases on the update image
+(``make test-top IMAGE=update``), the cases with the rule enabled
+(``make test-top-flicker``) or the camera controller bench on the update,
+which is the shipping controller's. The branch's earlier CI ran the camera
+bench of both images side by side, and both built the controller into the
+same folder. The tone unit's build log now has one file per image, and the
+update runs only the tone unit.
+
 Not run
 -------
 
-* Place and route of the revised RTL (66b11a5), which adds one block RAM
-  per lane and a second count path.
+* Place and route of the revised RTL (66b11a5 and the merged tree), which
+  adds one block RAM per lane and a second count path.
 * Place and route of seeds 2 to 4 of the update, so the release criterion
   (seed 1 and one other) is not judged, and seed 1 of the first RTL fails it
   on mem_clock.
 * Netlist smoke, four-state run, coverage and full-size runs of the update.
-* CI as a whole (``make ci``) with its new update steps.
+* CI as a whole (``make ci``) with its update steps, so its wall time on
+  the merged tree is not known.
+* ``make test-planted``, ``make test-flow`` and the model tests on the
+  merged tree.
 * A flash image that places both bitstreams at their addresses.
