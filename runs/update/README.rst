@@ -219,6 +219,11 @@ Top-level testbench
      - 25 short cases of the 1.1 tree and the five flicker cases
      - 30 of 30 pass
      - a0116c8, ``python3 flow/run_top_cases.py --image update --jobs 2``
+   * - update, enable set in every camera
+     - 25 short cases of the 1.1 tree
+     - 25 of 25 pass
+     - a0116c8, ``python3 flow/run_top_cases.py --image update --flicker
+       --jobs 3``
    * - update, the three flicker cases of CI
      - top_flicker, top_flicker_fallback, top_flicker_loss
      - 3 of 3 pass in 4.9 minutes
@@ -465,6 +470,8 @@ Not run
 * Netlist smoke, four-state run, coverage and full-size runs of the update.
 * CI as a whole (``make ci``) with its update steps, so its wall time on
   the merged tree is not known.
-* ``make test-planted``, ``make test-flow`` and the model tests on the
-  merged tree.
+* ``make test-planted``, the model tests and the common, camera
+  controller, guard, memory and link benches on the merged tree. Of the
+  other CI steps, ``make test-control`` (all ten benches, domain_reset with
+  337 checks) and ``make test-flow`` pass on a0116c8.
 * A flash image that places both bitstreams at their addresses.
