@@ -907,6 +907,130 @@ The frame-level model (``model/hub.py``) holds the map of every camera and
 returns it with every merged frame, so that the top-level vectors can carry
 it.
 
+Images and the flicker logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both images come from one tree. The parameter FLICKER_UPDATE of
+gangtok_hdr_top selects the image and reaches the control unit, both merge
+lanes and the four tone units. With 0 (the shipping image, HUB_VERSION
+0x0101) every flicker block sits in the false branch of a generate, so the
+shipping netlist holds none of it and the registers at offsets 0x20 to 0x24
+read 0. With 1 (the update, HUB_VERSION 0x0200) the lanes carry the map and
+the tone units the statistics gate. The committed parameter set and the lane
+bundle lead with the five flicker fields in both images, so every other
+field keeps its bit position. The shipping image commits their reset values
+and never reads them.
+
+In each lane the rule adds four memories and a decision engine beside the
+weighting unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Address
+     - Ports
+   * - tile map
+     - 4096 x 8 (2 EBR)
+     - camera, tile row (5 bits), tile column (6 bits)
+     - A reads a history at a tile's first pixel in every row, B reads and
+       writes for the engine
+   * - bright counts
+     - 1024 x 11 (1 EBR)
+     - camera, count slot (3 bits), tile column
+     - one write port, one read port shared by the counts and the engine
+   * - dark counts
+     - 1024 x 11 (1 EBR)
+     - camera, count slot, tile column
+     - as the bright counts
+   * - parameters
+     - three copies of 4 words in distributed RAM
+     - camera, frame tag bit 0
+     - written with every accepted triple, like the vote threshold
+
+The contradictions of a pixel are formed in the weighting unit, where its
+difference, noise test and hat weights already are. The contrast is compared
+with the magnitude of the difference, and the bright pixels are counted
+there. The pixel's tile bit is read at the tile's first pixel of each row
+and arrives at the window input, where the raw flags of bright
+contradictions in a flicker tile are cleared before they are stored and
+voted. Four bits go through the two-line delay with the pixel, in bits that
+the block RAM words held spare: the tile bit, whether an exposure
+contradicts the middle on the bright side, and which exposures contradict
+it on that side, or, where none does, which contradict it on the dark side.
+At the window output the first case gives the bound bits of the merge unit
+in a flicker tile, and the second a dark pixel where the vote of that
+exposure at the dilation centre is set. The merge unit takes the larger x
+of the bound exposures and folds it into the divider's side value: a zero
+weight sum leaves with the larger of its fallback and the bound, any other
+sum with the larger of its quotient and the bound, and -32768 stands for no
+bound. The lane's latency is unchanged.
+
+We count a segment (the part of a row inside one tile) in two 6-bit
+counters per camera and add it to the tile's 11-bit count at the segment's
+last pixel. In the first row of a tile row the count starts from the segment
+alone. The bright and the dark counts each have their own tile position and
+count, the dark ones two lines and two pixels later. Every tile row takes the
+next of eight count slots, across frame boundaries too, so the first rows of
+a frame never overwrite the counts of the previous frame's last rows while
+those are decided. A camera's slots restart at zero while map_clear is high.
+
+Decisions
+~~~~~~~~~
+
+Tile row r is decided when the dark counts of row r + 2 are complete, that
+is when the last pixel of that row leaves the window. The end of a frame
+decides the rows that are left, at most three. A job covers a run of rows,
+and one that arrives while the camera's previous job still waits continues
+it (a last tile row of a few rows ends soon after the row before), so the
+two become one. The engine takes one column at a time. It reads the bright
+count b of the tile and the dark counts n of the 5 x 5 tiles around it
+(tiles outside the frame are skipped) into a 20-bit accumulator as -16 n
+each, adds b << i for each set bit i of FLICKER_DARK, and so ends at
+dark * b - 16 N. The tile is flicker-like when the result is positive and b
+reaches FLICKER_PIXELS. It then shifts the tile's history through port B.
+The count reads of the pixel path take precedence, so a column needs about
+36 cycles: one to start, 25 reads, three for the last read to return, five
+for the product and two to write the history.
+
+The timing rules follow from this:
+
+* A tile row must be decided before a frame with the rule enabled reads it
+  again. The last rows of a frame leave the window up to two row intervals
+  after the frame's last row, and their decisions take at most
+  2 x 3 x 40 x 36 = 8640 cycles (96 us, 2.9 lines) for both cameras of a
+  lane. Only a frame of at most three tile rows reads them that soon, so such
+  a frame must leave 5 lines of vertical blanking at full width (about 1200
+  cycles at the 48-pixel width of the short cases, against about 4360 in
+  their 12 blank lines).
+* ACTIVE_WIDTH must be at least 2. A segment's count is written back two
+  cycles after the block RAM reads it, so the next segment of the same tile
+  column must start at least two pixels later.
+
+The lane simulation reports a violation of the first rule, and a job that
+does not continue the one that waits, with ``$error``. Neither occurs on any
+case of the lane and top-level testbenches.
+
+A camera's map is swept to zero when map_clear rises (the camera leaves
+MERGE) and after a merge reset, one word per cycle, 2048 cycles in all. The
+camera reads every tile as clear while its sweep is due, and its own jobs
+wait for the sweep. Jobs of the other camera of the lane pause it. The model
+clears the map on entering LOST, on entering MERGE and by a merge reset. The
+lane receives no triple of a camera between LOST and MERGE, so nothing
+writes the map in between, and one sweep on leaving MERGE leaves the map of
+the model. The camera merges again two frames later at the earliest, long
+after the sweep.
+
+Statistics gate
+~~~~~~~~~~~~~~~
+
+The tone unit of the update image counts the frame's pixels and those
+outside flicker tiles (21 bits each) and takes qmin and qmax over the latter
+only. If fewer than 1/16 of the pixels remain, the frame passes on the range
+that it used itself, which the tone unit holds until the next frame's setup.
+That setup waits for the frame to close.
+
 Sizes
 -----
 
@@ -1686,15 +1810,17 @@ Per camera, a triple stream ``tri_valid``, ``tri_ready``, ``tri_z0[11:0]``
 ``tri_first_col``, ``tri_last_col``, ``tri_first_row``, ``tri_last_row``. The
 frame's parameters arrive beside it as a bundle that is stable from the
 frame's first triple to its last: the three exposures' parameter sets, the
-ranking (index of the long, middle and short exposure by age), and the merge
-parameters.
+ranking (index of the long, middle and short exposure by age), the merge
+parameters and, leading the bundle, the flicker parameters.
 
 Lane to tone unit (merge_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Per camera, ``q_valid``, ``q[15:0]``, ``q_first_col``, ``q_last_col``,
-``q_first_row``, ``q_last_row``. The lane never holds back the tone unit and
-the tone unit never holds back the lane.
+``q_first_row``, ``q_last_row`` and, in the update image, ``q_flicker`` (the
+pixel lies in a flicker tile). The lane never holds back the tone unit and
+the tone unit never holds back the lane. Beside it the lane takes
+``map_clear`` per camera, high while the camera is not in MERGE.
 
 Tone unit to output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -10,8 +11,28 @@ CASES = ["top_smoke", "top_loss", "top_params", "top_reset_cam", "top_reset_mem"
          "top_missing_line", "top_link_error", "top_i2c_hold", "top_mem_delay", "top_lane_loss",
          "top_flash", "top_flash_update", "top_drift", "top_cut_row0", "top_shared_miso", "top_ctrl_cut",
          "top_reset_pin", "top_disable", "top_exposure_echo", "top_ranges"]
+# Cases of the flicker rule, run on the update image only
+UPDATE_CASES = ["top_flicker", "top_flicker_fallback", "top_flicker_commit", "top_flicker_loss",
+                "top_flicker_reset"]
 LISTED = ROOT / "tb" / "top" / "listed_misses.txt"
 CLOSING = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+# With --flicker every camera starts with the flicker rule enabled. The
+# values are looser than the reset values, so that the short frames of the
+# cases reach flicker tiles: one frame of history, two bright pixels and a
+# dark count below the bright count.
+FLICKER_SETTINGS = {"FLICKER_ENABLE": 1, "FLICKER_CONTRAST": 1024, "FLICKER_PIXELS": 2,
+                    "FLICKER_DARK": 16, "FLICKER_FRAMES": 1}
+
+
+def with_flicker(settings, folder):
+    case = json.loads(settings.read_text())
+    initial = case.setdefault("initial", {})
+    initial["camera"] = dict(FLICKER_SETTINGS, **initial.get("camera", {}))
+    derived = folder.parent / f"{folder.name}.json"
+    derived.parent.mkdir(parents=True, exist_ok=True)
+    derived.write_text(json.dumps(case, indent=1) + "\n")
+    return derived
 
 
 def read_listed():
@@ -21,10 +42,14 @@ def read_listed():
         if not line or line.startswith("#"):
             continue
         name, _, reason = line.partition(" ")
-        if name not in CASES or not reason:
+        if name not in CASES + UPDATE_CASES or not reason:
             raise SystemExit(f"{LISTED}:{number}: needs a known case and a reason")
         listed[name] = reason
     return listed
+
+
+def cases_for(image, flicker=False):
+    return CASES + (UPDATE_CASES if image == "update" and not flicker else [])
 
 
 def closing_line(log):
@@ -39,10 +64,19 @@ def closing_line(log):
 
 def main(argv=None):
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=CASES)
+    parser.add_argument("cases", nargs="*")
     parser.add_argument("--sim", default="verilator")
     parser.add_argument("--jobs", type=int, default=0, help="simulations at once, 0 for all")
+    parser.add_argument("--image", choices=["shipping", "update"], default="shipping")
+    parser.add_argument("--flicker", action="store_true", help="enable the flicker rule in every case")
     args = parser.parse_args(argv)
+    if args.flicker and args.image != "update":
+        raise SystemExit("--flicker needs --image update")
+    args.cases = args.cases or cases_for(args.image, args.flicker)
+    label = args.image + ("-flicker" if args.flicker else "")
+    cases_folder = ROOT / "build" / ("top-cases" if label == "shipping" else f"top-cases-{label}")
+    runs = ROOT / "build" / "tb" / ("runs" if label == "shipping" else f"runs-{label}")
+    suffix = "-update" if args.image == "update" else ""
 
     listed = read_listed()
     # A case whose file is missing or whose vectors fail fails here, and the
@@ -51,11 +85,13 @@ def main(argv=None):
     bad = 0
     for name in args.cases:
         settings = ROOT / "tests" / "cases" / f"{name}.json"
-        folder = ROOT / "build" / "top-cases" / name
+        folder = cases_folder / name
         if not settings.exists():
             print(f"FAIL {name}: {settings.relative_to(ROOT)} not found")
             bad += 1
             continue
+        if args.flicker:
+            settings = with_flicker(settings, folder)
         made = subprocess.run([sys.executable, "-m", "model.vectors", str(settings.relative_to(ROOT)), str(folder)],
                               cwd=ROOT)
         if made.returncode != 0:
@@ -66,14 +102,14 @@ def main(argv=None):
     # A log left by an earlier run must not stand for this one, whose build
     # may fail before the simulation starts.
     for folder in folders:
-        (ROOT / "build" / "tb" / "runs" / f"{folder.name}-{args.sim}-rtl" / "sim.log").unlink(missing_ok=True)
+        (runs / f"{folder.name}-{args.sim}-rtl{suffix}" / "sim.log").unlink(missing_ok=True)
     if folders:
-        subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs)],
-                       cwd=ROOT)
+        subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs),
+                        "--image", args.image, "--out", str(runs)], cwd=ROOT)
 
     good = 0
     for name in [folder.name for folder in folders]:
-        result = closing_line(ROOT / "build" / "tb" / "runs" / f"{name}-{args.sim}-rtl" / "sim.log")
+        result = closing_line(runs / f"{name}-{args.sim}-rtl{suffix}" / "sim.log")
         if result is None:
             print(f"FAIL {name}: no closing line, the run did not finish")
             bad += 1

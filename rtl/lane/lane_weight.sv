@@ -2,7 +2,8 @@
 module lane_weight
     import lane_pkg::*;
 #(
-    parameter TABLE_DIRECTORY = "rtl/tables/"
+    parameter TABLE_DIRECTORY = "rtl/tables/",
+    parameter bit FLICKER_UPDATE = 1'b0
 ) (
     input  logic                clock,
     input  logic                reset,
@@ -16,7 +17,18 @@ module lane_weight
     output logic                out_flag_short,
     output logic [2:0][15:0]    out_x,
     output logic [2:0][18:0]    out_weight,
-    output logic                out_middle_saturated
+    output logic                out_middle_saturated,
+
+    // FLICKER RULE, update image only
+    output logic                contrast_camera,         // pixel two stages in
+    output logic                contrast_tag,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [14:0]         contrast,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output slot_t               position_slot,           // three stages before out_slot
+    output logic                out_bright,              // bright pixel at the contrast
+    output logic [1:0]          out_positive,            // short, long
+    output logic [2:0]          out_sides                // see below
 );
 
     // Values that pass through every stage unchanged
@@ -26,6 +38,7 @@ module lane_weight
         logic [2:0][8:0]    h;
         logic               middle_saturated;
         logic               middle_black;
+        logic [1:0]         black;              // short, long
         logic signed [15:0] k2;
     } carry_t;
 
@@ -40,6 +53,7 @@ module lane_weight
         start.h                = {in_exposure[SHORT].h, in_exposure[MIDDLE].h, in_exposure[LONG].h};
         start.middle_saturated = in_exposure[MIDDLE].saturated;
         start.middle_black     = in_exposure[MIDDLE].black;
+        start.black            = {in_exposure[SHORT].black, in_exposure[LONG].black};
         start.k2               = in_deghost_k2;
         carry[0] = start;
     end
@@ -57,12 +71,14 @@ module lane_weight
     // Whole-word taps of the carry chain, because Icarus cannot select a member
     // of an unpacked array element.
     /* verilator lint_off UNUSEDSIGNAL */
+    carry_t carry_2;
     carry_t carry_5;
     carry_t carry_6;
     carry_t carry_7;
     carry_t carry_last;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    assign carry_2    = carry[2];
     assign carry_5    = carry[5];
     assign carry_6    = carry[6];
     assign carry_7    = carry[7];
@@ -267,11 +283,16 @@ module lane_weight
     // STAGE 7: FLAGS AND WEIGHT PRODUCT
     logic        flag [2];
     logic [24:0] product [3];
+    logic        big_6 [2];
+
+    always_comb
+        for (int j = 0; j < 2; j++)
+            big_6[j] = $signed({1'b0, twice_log[j]}) > threshold_6[j];
 
     always_ff @(posedge clock) begin
         for (int j = 0; j < 2; j++) begin
             logic big;
-            big = $signed({1'b0, twice_log[j]}) > threshold_6[j];
+            big = big_6[j];
             if (h_6[other(j)] == 9'd0 || !(negative_6[j] || positive_6[j]))
                 flag[j] <= 1'b0;
             else if (carry_6.middle_saturated)
@@ -296,5 +317,54 @@ module lane_weight
     end
 
     assign out_slot = carry_last.slot;
+
+    // FLICKER CONTRADICTIONS
+    // A pixel is bright where the long or short exposure lies above the
+    // middle beyond noise and by at least the contrast. out_sides holds
+    // whether either contradicts the middle on the bright side, and then
+    // which ones do (they bound q in a flicker tile), or else which ones
+    // contradict it on the dark side (a dark pixel once their vote is known).
+    // The two cases never need their bits at once, so the two-line delay
+    // carries three bits for them.
+    if (FLICKER_UPDATE) begin : flicker
+        logic [1:0] contrast_3, contrast_4, contrast_5, contrast_6;
+        logic       bright_7;
+        logic [1:0] positive_7;
+        logic [2:0] sides_7;
+
+        always_ff @(posedge clock) begin
+            for (int j = 0; j < 2; j++)
+                contrast_3[j] <= positive[j] && magnitude[j] >= {1'b0, contrast};
+            contrast_4 <= contrast_3;
+            contrast_5 <= contrast_4;
+            contrast_6 <= contrast_5;
+        end
+
+        always_ff @(posedge clock) begin
+            logic [1:0] bright, dark;
+            for (int j = 0; j < 2; j++) begin
+                bright[j] = big_6[j] && positive_6[j] && !carry_6.black[j] && !carry_6.middle_saturated;
+                dark[j]   = big_6[j] && negative_6[j] && h_6[other(j)] != 9'd0 && !carry_6.middle_black;
+            end
+            bright_7   <= carry_6.slot.real_pixel && |(bright & contrast_6);
+            positive_7 <= {positive_6[1], positive_6[0]};
+            sides_7    <= (bright != 2'b00) ? {1'b1, bright} : {1'b0, dark};
+
+            out_bright   <= bright_7;
+            out_positive <= positive_7;
+            out_sides    <= sides_7;
+        end
+
+        assign position_slot   = carry_5.slot;
+        assign contrast_camera = carry_2.slot.camera;
+        assign contrast_tag    = carry_2.slot.tag[0];
+    end else begin : no_flicker
+        assign contrast_camera      = 1'b0;
+        assign contrast_tag         = 1'b0;
+        assign out_bright           = 1'b0;
+        assign out_positive         = '0;
+        assign out_sides            = '0;
+        assign position_slot        = '0;
+    end
 
 endmodule

@@ -2,7 +2,8 @@
 module lane_window
     import lane_pkg::*;
 #(
-    parameter int MAX_WIDTH = 1280
+    parameter int MAX_WIDTH = 1280,
+    parameter bit FLICKER_UPDATE = 1'b0
 ) (
     input  logic                clock,
     input  logic                reset,
@@ -21,10 +22,20 @@ module lane_window
     output logic                out_mask_short,
     output logic [2:0][15:0]    out_x,
     output logic [2:0][18:0]    out_weight,
-    output logic                out_middle_saturated
+    output logic                out_middle_saturated,
+
+    // FLICKER RULE, update image only
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [1:0]          in_positive,            // short, long
+    input  logic [2:0]          in_sides,               // bright side seen, then short, long
+    input  logic                in_tile_flicker,        // one stage after in_slot
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [2:0]          out_flicker,            // tile bit, bound of short, bound of long
+    output logic                out_dark                // dark pixel of the flicker rule
 );
 
     localparam int MAX_DELAY  = 2 * MAX_WIDTH;
+    localparam int FLICKER_BITS = FLICKER_UPDATE ? 4 : 1;      // one unused bit in the shipping image
     localparam int LINE_BITS  = $clog2(MAX_WIDTH);
     localparam int DELAY_BITS = $clog2(MAX_DELAY);
     localparam int LOWER_BANK = 1 << (DELAY_BITS - 1);
@@ -49,6 +60,7 @@ module lane_window
         logic [2:0][15:0]   x;
         logic [2:0][18:0]   weight;
         logic               middle_saturated;
+        logic [FLICKER_BITS-1:0] flicker;       // tile bit, sides
     } held_t;
 
     // Flag line word: flags of this line and the line above, markers of this pixel
@@ -158,6 +170,7 @@ module lane_window
         b_held.x                <= in_x;
         b_held.weight           <= in_weight;
         b_held.middle_saturated <= in_middle_saturated;
+        b_held.flicker          <= '0;
 
         if (reset || width_changed)
             b_slot.valid <= 1'b0;
@@ -165,6 +178,42 @@ module lane_window
 
     localparam int FLAG_BITS = $bits(flag_word_t);
     localparam int HELD_BITS = $bits(held_t);
+
+    // The shipping image's unused flicker bit is the lowest bit of the held
+    // word and is left out of the delay memories. Stored there, it changed
+    // how the memories were mapped and cost LUTs against the released logic.
+    localparam int SPARE_BITS  = FLICKER_UPDATE ? 0 : 1;
+    localparam int STORED_BITS = HELD_BITS - SPARE_BITS;
+
+    // FLICKER TILE
+    // The tile bit arrives in stage B. In a flicker tile a raw flag above
+    // the middle is cleared before the vote, and a saturated exposure that
+    // contradicts the middle on the bright side bounds q from below.
+    /* verilator lint_off UNUSEDSIGNAL */
+    held_t      b_written;          // spare bit not stored in the shipping image
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0] b_keep;
+
+    if (FLICKER_UPDATE) begin : flicker
+        logic [1:0] b_positive;
+        logic [2:0] b_sides;
+
+        always_ff @(posedge clock) begin
+            b_positive <= in_positive;
+            b_sides    <= in_sides;
+        end
+
+        assign b_keep = {2{in_tile_flicker}} & b_positive;
+
+        always_comb begin
+            b_written = b_held;
+            b_written.flicker = {in_tile_flicker, b_sides};
+        end
+    end else begin : no_flicker
+        assign b_keep    = 2'b00;
+        assign b_written = b_held;
+    end
+
 
     logic [1:0][FLAG_BITS-1:0] flag_read;
     logic [1:0][HELD_BITS-1:0] held_oldest;
@@ -201,28 +250,32 @@ module lane_window
 
         // The two-line delay is split into a 2048-deep and a 512-deep bank,
         // which packs into fewer block RAMs than one 2560-deep array.
-        logic  write_here;
-        logic  upper_read;
-        held_t lower_data;
-        held_t upper_data;
+        logic                   write_here;
+        logic                   upper_read;
+        logic [STORED_BITS-1:0] lower_stored, upper_stored;
+        held_t                  lower_data;
+        held_t                  upper_data;
 
         assign write_here = b_slot.valid && b_slot.camera == camera_index;
 
-        lane_delay_ram #(.WIDTH($bits(held_t)), .DEPTH(LOWER_BANK)) data_lower (
+        lane_delay_ram #(.WIDTH(STORED_BITS), .DEPTH(LOWER_BANK)) data_lower (
             .clock         (clock),
             .write         (write_here && !b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[DELAY_BITS-2:0]),
-            .write_data    (b_held),
+            .write_data    (b_written[HELD_BITS-1 -: STORED_BITS]),
             .read_address  (delay_pointer[camera_index][DELAY_BITS-2:0]),
-            .read_data     (lower_data));
+            .read_data     (lower_stored));
 
-        lane_delay_ram #(.WIDTH($bits(held_t)), .DEPTH(MAX_DELAY - LOWER_BANK)) data_upper (
+        lane_delay_ram #(.WIDTH(STORED_BITS), .DEPTH(MAX_DELAY - LOWER_BANK)) data_upper (
             .clock         (clock),
             .write         (write_here && b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
-            .write_data    (b_held),
+            .write_data    (b_written[HELD_BITS-1 -: STORED_BITS]),
             .read_address  (delay_pointer[camera_index][$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
-            .read_data     (upper_data));
+            .read_data     (upper_stored));
+
+        assign lower_data = held_t'(HELD_BITS'(lower_stored) << SPARE_BITS);
+        assign upper_data = held_t'(HELD_BITS'(upper_stored) << SPARE_BITS);
 
         // The bank output is registered once, and the last two pixels of the
         // delay are registers.
@@ -245,7 +298,7 @@ module lane_window
     always_ff @(posedge clock) begin
         c_slot         <= b_slot;
         c_primed       <= b_primed;
-        c_flags        <= b_flags;
+        c_flags        <= b_flags & ~{b_keep[0], b_keep[1]};
         c_word         <= flag_word_t'(flag_read[b_slot.camera]);
         c_line_address <= b_line_address;
         if (reset || width_changed)
@@ -335,7 +388,9 @@ module lane_window
     /* verilator lint_off UNUSEDSIGNAL */
     slot_t                 g_slot;         // only valid and camera are used from here on
     /* verilator lint_on UNUSEDSIGNAL */
-    held_t                 g_held;
+    /* verilator lint_off UNUSEDSIGNAL */
+    held_t                 g_held;         // flicker bits unread in the shipping image
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [LINE_BITS-1:0]  g_line_address;
     logic [1:0]            g_vote;
     logic [3:0]            g_word;
@@ -416,6 +471,23 @@ module lane_window
         out_x                <= g_held.x;
         out_weight           <= g_held.weight;
         out_middle_saturated <= g_held.middle_saturated;
+    end
+
+    // The flicker bits leave beside the window output. A dark contradiction
+    // makes a dark pixel where that exposure's vote is set, and the vote of
+    // the dilation centre is the middle of its window.
+    if (FLICKER_UPDATE) begin : flicker_out
+        always_ff @(posedge clock) begin
+            logic       tile, bright_side;
+            logic [1:0] sides, votes;
+            {tile, bright_side, sides} = g_held.flicker;
+            votes = {dilate_middle[g_slot.camera][1][1], dilate_middle[g_slot.camera][0][1]};
+            out_flicker <= {tile, {2{tile && bright_side}} & sides};
+            out_dark    <= g_held.real_pixel && !bright_side && |(sides & votes);
+        end
+    end else begin : no_flicker_out
+        assign out_flicker = '0;
+        assign out_dark    = 1'b0;
     end
 
 endmodule

@@ -1,0 +1,477 @@
+Field update RTL: tests, growth and timing
+==========================================
+
+The update image (FLICKER_UPDATE 1, HUB_VERSION 0x0200) adds the flicker rule
+of the specification to both merge lanes, the statistics gate to the tone
+units and five registers per camera. These runs check it against the model
+(``model/flicker.py`` and the hub model) and measure what it costs. The
+figures name the commit and command that made them.
+
+The rule changed once while the RTL was built. The first RTL followed the
+model of ce0b3a4 (dark count over the tile and its eight neighbours, every
+raw flag below the middle a dark pixel, the bound from saturated exposures
+only). The model then took the dark count over the 5 x 5 tiles around a tile,
+counted a dark pixel only where its vote is set and no exposure contradicts
+the middle on the bright side, bounded q by every bright exposure and moved
+the register defaults (d6a4217). The RTL of 66b11a5 follows that model.
+Figures of the first RTL are kept at the end where they decided something.
+
+The RTL was then merged onto the shipping image 1.1 candidate (2bf71bc) in
+f5ea4bb, which brings the reset copies, the register clamps, the lane's
+local width copy and the new short cases. The lane's flicker map now takes
+that width copy (8708bd8), and the shipping image no longer stores the
+window's spare flicker bit (a0116c8). Figures of a0116c8 are from the merged
+tree, and those of 66b11a5 and earlier from the tree before it.
+
+Shipping image on the 1.1 tree
+------------------------------
+
+With FLICKER_UPDATE 0 the image should synthesize to the logic of the 1.1
+candidate. We ran ``make synth`` on main (2bf71bc) and on the merged tree
+and compared the cell counts of yosys ``stat``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - 2bf71bc
+     - f5ea4bb
+     - a0116c8
+   * - LUT4
+     - 30734
+     - 30685
+     - 30683
+   * - CCU2C
+     - 4611
+     - 4611
+     - 4611
+   * - TRELLIS_FF
+     - 45073
+     - 45073
+     - 45073
+   * - DP16KD
+     - 184
+     - 184
+     - 184
+   * - TRELLIS_DPR16X4
+     - 124
+     - 124
+     - 124
+   * - MULT18X18D
+     - 20
+     - 20
+     - 20
+
+Every other cell type (I/O, PLL, DELAYF, IDDRX1F, ODDRX1F, USRMCLK) is equal
+as well. The LUT4 count is not, so the target of identical counts is not met.
+
+One cause was a field that the shipping image kept. The window stored its
+unused flicker bit in the two-line delay memories, and lane_window alone
+came to 1176 LUT4 against 1173 on main. main's lane_window with only that
+bit added came to 1181. a0116c8 leaves the bit out of the memories.
+
+The rest is not a kept register. Stopping synth_ecp5 before LUT mapping
+(``-run begin:map_luts``) gives the same count of every gate and flop on
+both trees except one ``$_AND_`` (9838 against 9837 of about 58,000 gates).
+That gate was not found. The gate counts before LUT mapping equal main's
+for main with the branch's lane files alone (rtl/lane), for main with the
+branch's packages, register file, control unit and camera controller alone,
+and for merge_lane and tone_unit synthesized alone. The branch with main's
+tone unit, or with the map clear tied off in hub_core, still has the extra
+gate, so it comes from the two halves together or from the lane's flicker
+outputs in hub_core. The LUT mapping itself moves with
+netlist changes that leave no logic behind: main's lane_window with one
+dead flip-flop added came to 1182 LUT4 against 1173, with the same gate
+counts before mapping in the whole design. The shipping image of the merged
+tree still builds its own dead copies of the flicker fields (the camera
+parameter set, the frame bundle, the carried black bits and tile bits of
+the lane), which synthesis removes, so its LUT mapping is not that of main.
+
+Block RAM pins and geometry loads
+---------------------------------
+
+Both checks of the 1.1 tree pass on both images of a0116c8 (``make
+ram-pins`` and ``make geometry-loads``, with ``IMAGE=update`` for the
+update; the shipping figures come from the same scripts on the netlist of
+``make synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Block RAMs
+     - Control pin groups through logic
+     - Loads of core.merge_timing
+     - Loads that are not a flop data input
+   * - shipping
+     - 184
+     - 0 of 114
+     - 184
+     - 0
+   * - update
+     - 192
+     - 0 of 132
+     - 184
+     - 0
+
+The flicker map first took the control unit's ACTIVE_WIDTH itself. With
+that wiring, merge_lane of the update synthesized alone gives 22 loads of
+its active_width port, 11 of them LUT4 inputs in the map's neighbour and
+column logic (``flow/geometry_loads.py --net active_width``, FAIL). With
+the lane's registered copy it gives 11 loads, all that copy (PASS).
+
+Lane unit test
+--------------
+
+``IMAGE=update bash tb/unit/lane/run.sh`` builds the lane with the flicker
+map and runs the four shipping cases (flicker disabled in every bundle) and
+six cases of the rule. Every q word, its markers and its tile bit are
+compared with the model, with the history carried from frame to frame. A cut
+frame is followed by a map clear and a sweep, as after a loss in the hub.
+Run on 66b11a5::
+
+    lane update small: PASS: 1202 and 1176 pixels match
+    lane update wide: PASS: 1400 and 1400 pixels match
+    lane update full: PASS: 10240 and 10240 pixels match
+    lane update reset: PASS: 768 and 768 pixels match
+    lane update flicker_tiles: PASS: 63299 and 63652 pixels match
+    lane update flicker_narrow: PASS: 21322 and 20993 pixels match
+    lane update flicker_full: PASS: 174080 and 174080 pixels match
+    lane update flicker_edges: PASS: 25613 and 25492 pixels match
+    lane update flicker_tall: PASS: 97920 and 97920 pixels match
+    lane update flicker_votes: PASS: 92160 and 92160 pixels match
+
+The same ten lines came from a0116c8 (``make test-lane IMAGE=update``).
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frame
+     - Frames per camera
+     - What it reaches
+   * - flicker_tiles
+     - 80 x 70
+     - 12
+     - three tile rows and a partial tile column, one cut frame
+   * - flicker_narrow
+     - 35 x 40
+     - 16
+     - two cut frames, a 3-pixel last segment, dark pixels beside bright
+       ones
+   * - flicker_full
+     - 1280 x 34
+     - 4
+     - 40 tile columns at full width
+   * - flicker_edges
+     - 33 x 65
+     - 12
+     - a one-pixel segment at every row end, a one-row last tile row
+   * - flicker_tall
+     - 72 x 170
+     - 8
+     - six tile rows, so every row of the 5 x 5 sum is reached
+   * - flicker_votes
+     - 96 x 96
+     - 10
+     - a noise threshold of 1000 with vote 5 and FLICKER_DARK 2, where the
+       isolated dark flags that the vote removes decide the tiles
+
+The shipping cases also pass on the shipping image
+(``bash tb/unit/lane/run.sh``, 66b11a5 and a0116c8, 4 of 4).
+
+The rule's frames are static scenes at the shipping register values in which
+each exposure holds all of a light's pulse, part of it or none, with random
+flicker settings. The other frames keep the random parameter sets of the
+shipping cases. Planted faults, each in the working copy and restored after
+its run, and the cases that failed on it:
+
+* a dark pixel without its vote: flicker_votes,
+* a dark pixel counted beside a bright contradiction: flicker_narrow,
+  flicker_votes, flicker_tall,
+* a 3 x 3 neighbourhood: flicker_tiles, flicker_tall,
+* no bound: flicker_narrow, flicker_votes, flicker_tall.
+
+On the first RTL these faults also failed its cases: flag gating removed,
+the bound dropped for nonzero weight sums, the dark rule taken as >=, the
+contrast ignored, the contrast read with the other frame tag, counts never
+restarted at a tile row, jobs never armed.
+
+Tone unit
+---------
+
+``IMAGE=update bash tb/unit/camera/run.sh tone`` marks pixels of flicker
+tiles in 37 of its 60 frames, 12 of which fall back to the range in force.
+It passes on seeds 1 and 2 (4233 checks on seed 1, and 4178 for the shipping
+vectors on the shipping image, c23518d, tone unit unchanged since). It
+failed with the fallback removed and with the gate removed.
+
+Top-level testbench
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image and flicker enable
+     - Cases
+     - Result
+     - Commit and command
+   * - update, enable cleared, and the five flicker cases
+     - 25 short cases of the 1.1 tree and the five flicker cases
+     - 30 of 30 pass
+     - a0116c8, ``python3 flow/run_top_cases.py --image update --jobs 2``
+   * - update, enable set in every camera
+     - 25 short cases of the 1.1 tree
+     - 25 of 25 pass
+     - a0116c8, ``python3 flow/run_top_cases.py --image update --flicker
+       --jobs 3``
+   * - update, the three flicker cases of CI
+     - top_flicker, top_flicker_fallback, top_flicker_loss
+     - 3 of 3 pass in 4.9 minutes
+     - a0116c8, ``make test-top-update-ci``
+   * - shipping
+     - 25 short cases
+     - 25 of 25 pass
+     - a0116c8, ``python3 flow/run_top_cases.py --jobs 2``
+   * - update, enable cleared, and the five flicker cases
+     - 18 short cases, top_flicker, top_flicker_fallback,
+       top_flicker_commit, top_flicker_loss, top_flicker_reset
+     - 23 of 23 pass
+     - 66b11a5, ``python3 flow/run_top_cases.py --image update``
+   * - update, enable set in every camera
+     - 18 short cases
+     - 18 of 18 pass, and the rule changes the output of three or four
+       cameras in every case
+     - 66b11a5, ``python3 flow/run_top_cases.py --image update --flicker``
+   * - shipping
+     - 18 short cases
+     - 18 of 18 pass
+     - c23518d, ``python3 flow/run_top_cases.py``
+
+With ``--flicker`` each case starts with FLICKER_ENABLE 1, FLICKER_CONTRAST
+1024, FLICKER_PIXELS 2, FLICKER_DARK 16 and FLICKER_FRAMES 1, so that frames
+of 48 x 8 reach flicker tiles. On the first RTL the rule changed the output
+of three or four cameras in every case.
+
+The five flicker cases first used the geometry of the model's hub tests
+(120-word lines, 16-line frames). All five failed (25 to 27 of 33 to 35
+checks): every camera received four frames, counted a CRC error, an
+incomplete frame and two losses, and ended LOST. The model does not predict
+this, and the cause was not traced. Eight blank lines of 120 words last
+19.4 us, under the 30 us that the HyperRAM retraining needs, so that geometry
+lies outside the specification's sizes. The cases now use the 200-word lines
+and 20-line frames of the other short cases. With the tone unit's gate
+planted off (first RTL), top_flicker_fallback failed 4 of 33 checks, from the
+header of frame 6, whose tone range is the first that a fallback decides::
+
+    MISMATCH output 0 frame 6 line 0 mode X: word 22 is 403, expected 4ec (30 words, expected 30)
+
+Growth of the weighting and deghost unit
+----------------------------------------
+
+``make growth`` synthesizes lane_weight, lane_window and (update only)
+lane_flicker alone for each image (synth_ecp5 -nowidelut) and compares the
+sums. A CCU2C counts as two LUTs and a distributed RAM cell as four. On
+66b11a5::
+
+    module         image       LUTs    FFs  EBR  MULT
+    lane_weight    shipping     883   1578    4     3
+    lane_weight    update       930   1610    4     3
+    lane_window    shipping    1303   1934   38     0
+    lane_window    update      1333   1991   38     0
+    lane_flicker   update       728    504    4     0
+
+    resource      shipping    update   growth  limit 10 %
+    LUTs              2186      2991    36.8 %  OVER
+    flip-flops        3512      4105    16.9 %  OVER
+    EBR                 42        46     9.5 %  ok
+    multipliers          3         3     0.0 %  ok
+
+The LUT and flip-flop targets are missed, and CI lists both misses. On the
+first RTL the figures went from +33.0 % LUTs and +15.9 % flip-flops (flicker
+parameters in 144 flip-flops) to +29.4 % and +11.1 % (parameters in
+distributed RAM, only the black bits of the long and short exposures carried)
+and then to +30.1 % and +12.1 % (tile position one stage earlier, so that
+both block RAM outputs of the map land in flip-flops before any logic). The
+revised rule added the second tile position and count for the dark pixels
+and the 5 x 5 engine. Most of the LUTs sit in lane_flicker: the two tile
+position trackers and their compares, the count sums, and the decision
+engine's accumulator with its operand selection, its neighbour addressing
+and its state. The weighting unit adds the two contrast compares and the
+contradiction terms, the window the flag gating, the dark bit and four bits
+through its delay registers. The requirements estimate the two lanes'
+weighting and deghost at 14,000 LUTs. A tenth of that (1,400) would hold the
+growth of both lanes (1,610), but the limit is taken against the
+synthesized shipping figures, as the architecture states.
+
+On the merged tree (a0116c8, ``python3 flow/unit_growth.py --listed
+--jobs 1``, the command of ``make growth-ci`` with one yosys at a time)::
+
+    module         image       LUTs    FFs  EBR  MULT
+    lane_weight    shipping     883   1578    4     3
+    lane_weight    update       930   1610    4     3
+    lane_window    shipping    1308   1969   38     0
+    lane_window    update      1348   2026   38     0
+    lane_flicker   update       728    504    4     0
+
+    resource      shipping    update   growth  limit 10 %
+    LUTs              2191      3006    37.2 %  OVER
+    flip-flops        3547      4140    16.7 %  OVER
+    EBR                 42        46     9.5 %  ok
+    multipliers          3         3     0.0 %  ok
+
+The window of the 1.1 tree has 35 more flip-flops in both images and 5
+(shipping) and 15 (update) more LUTs than on 66b11a5, so the flip-flop
+growth falls from 16.9 % to 16.7 % and the LUT growth rises from 36.8 % to
+37.2 %. We did not trace which of main's window changes adds them. Both
+misses stay listed. The check now also fails when a cell type of a unit's
+table is not counted in any resource or when the rows do not add up to the
+unit's cell total, so that no figure can drop out of the sums unseen. It
+was seen failing on a statistics file with DP16KD renamed and on one with
+the DP16KD row removed. ``make growth`` prints the same table and fails on
+the LUTs and flip-flops, as it should (a0116c8, run with one yosys at a
+time).
+
+Timing
+------
+
+``make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G
+FLICKER_UPDATE=1"`` (seed 1)::
+
+    a0116c8  clock                120.00     128.72    PASS
+    66b11a5  clock                120.00     132.29    PASS
+    c23518d  clock                120.00     141.10    PASS
+    hold: no violation reported on any
+
+The shipping lane's figure in runs/lane is 143.08 MHz. The critical path of
+the revised lane (7.56 ns, 3.21 ns of logic) is the window's priming compare
+on its quasi-static width, and on the first RTL it was the reference
+variance selection of the weighting unit, so in both the flicker logic is
+not the limit. The revised lane synthesizes to 4685 LUT4, 914 CCU2C, 11
+distributed RAM cells, 8498 flip-flops, 64 DP16KD and 6 MULT18X18D.
+
+On the merged tree the window works on the lane's registered width copy,
+and the critical path (7.77 ns, 2.41 ns of logic) moves into the flicker
+map. It runs from the dark count's camera flip-flop through the tile row
+tracking of the dark counts to the job slot select::
+
+    clk-to-q  0.40  0.40 Source flicker.map.dark_camera_TRELLIS_FF_Q.Q
+    routing   0.32  7.77 Sink flicker.map.job_slot[0]_TRELLIS_FF_Q_1.M
+
+It meets the out-of-context target of 120 MHz, a third above merge_clock's
+90 MHz, with 7 % to spare. The merged lane synthesizes to 4735 LUT4, 914 CCU2C, 11 distributed
+RAM cells, 8583 flip-flops, 64 DP16KD and 6 MULT18X18D.
+
+Place and route of the whole update was run on the first RTL only.
+
+``make pnr IMAGE=update SEED=1`` (static placer, router1) on c23518d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target MHz
+     - Fmax MHz
+     - Result
+   * - cam_clock[0..3]
+     - 148.50
+     - 202.80, 190.11, 201.01, 163.99
+     - pass
+   * - mem_clock
+     - 150.01
+     - 135.10
+     - **fail**
+   * - merge_clock
+     - 90.00
+     - 91.12
+     - pass
+   * - pix_clock
+     - 49.50
+     - 86.51
+     - pass
+   * - bit_clock
+     - 148.50
+     - 261.44
+     - pass
+   * - ctrl_clock
+     - 50.00
+     - 108.97
+     - pass
+
+Hold and the crossing table pass (``flow/crossings.py``, CK enable 4.30 ns
+against 4.50 ns). The mem_clock path is camera 0's frame store write FIFO,
+from its block RAM output (4.26 ns) through 3.14 ns of routing from (69,46)
+to (35,17), with no logic::
+
+    clk-to-q  4.26  4.26 Source core.unit[0].store.write_fifo.storage.0.0.DOB5
+    routing   3.14  7.40 Net core.unit[0].store.write_out_data[23] (69,46) -> (35,17)
+
+With the six block RAMs of the maps the placement changed, and that FIFO's
+block RAM landed far from its reader. It is the kind of frame store path
+that release 1.0 already missed on a small change (a block RAM output or
+enable that crosses the die unregistered), not a path of the flicker logic.
+The merge_clock path (10.97 ns, 9.14 ns of it routing) runs from camera 2's
+receiver token head through the camera controller's frame-end decode, also
+outside the flicker logic. Utilization: 44648 logic cells (53.4 %), 44251
+flip-flops, 146 distributed RAM cells, 186 DP16KD (89.4 %), 20 MULT18X18D.
+Seed 2 was stopped during placement when the rule changed.
+
+CI steps of the update
+----------------------
+
+CI took 40.8 minutes on the 1.1 candidate against an aim of 20, and place
+and route sets that time, so the update adds only steps that end well
+within it and runs them on the test workers beside the shipping build
+chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - What it checks
+   * - synth-update, ram-pins-update, geometry-loads-update
+     - ``make synth``, ``make ram-pins``, ``make geometry-loads``, each
+       with ``IMAGE=update``
+     - the update synthesizes, every block RAM control pin comes from a
+       flop, and the geometry loads only flop data inputs
+   * - lint-update
+     - ``make lint IMAGE=update``
+     - Verilator lint of the update
+   * - lane-update
+     - ``make test-lane IMAGE=update``
+     - the ten lane cases against the model
+   * - tone-update
+     - ``make test-tone IMAGE=update``
+     - the statistics gate and its fallback (22 s)
+   * - top-update
+     - ``make test-top-update-ci``
+     - top_flicker, top_flicker_fallback and top_flicker_loss
+   * - growth
+     - ``make growth-ci``
+     - the growth table with exactly its listed misses
+
+CI does not place, route or pack the update, and it does not run
+top_flicker_commit, top_flicker_reset, the short cases on the update image
+(``make test-top IMAGE=update``), the cases with the rule enabled
+(``make test-top-flicker``) or the camera controller bench on the update,
+which is the shipping controller's. The branch's earlier CI ran the camera
+bench of both images side by side, and both built the controller into the
+same folder. The tone unit's build log now has one file per image, and the
+update runs only the tone unit.
+
+Not run
+-------
+
+* Place and route of the revised RTL (66b11a5 and the merged tree), which
+  adds one block RAM per lane and a second count path.
+* Place and route of seeds 2 to 4 of the update, so the release criterion
+  (seed 1 and one other) is not judged, and seed 1 of the first RTL fails it
+  on mem_clock.
+* Netlist smoke, four-state run, coverage and full-size runs of the update.
+* CI as a whole (``make ci``) with its update steps, so its wall time on
+  the merged tree is not known.
+* ``make test-planted``, the model tests and the common, camera
+  controller, guard, memory and link benches on the merged tree. Of the
+  other CI steps, ``make test-control`` (all ten benches, domain_reset with
+  337 checks) and ``make test-flow`` pass on a0116c8.
+* A flash image that places both bitstreams at their addresses.
