@@ -917,12 +917,18 @@ bound. The lane's latency is unchanged.
 
 We count a segment (the part of a row inside one tile) in two 6-bit
 counters per camera and add it to the tile's 11-bit count at the segment's
-last pixel. In the first row of a tile row the count starts from the segment
-alone. The bright and the dark counts each have their own tile position and
-count, the dark ones two lines and two pixels later. Every tile row takes the
-next of eight count slots, across frame boundaries too, so the first rows of
-a frame never overwrite the counts of the previous frame's last rows while
-those are decided. A camera's slots restart at zero while map_clear is high.
+last pixel. In the first row of a tile row the block RAM's output register
+is reset for the read, so the count starts from the segment alone. The
+bright and the dark counts each have their own tile position and count, the
+dark ones two lines and two pixels later. Every tile row takes the next of
+eight count slots, across frame boundaries too, so the first rows of a frame
+never overwrite the counts of the previous frame's last rows while those are
+decided. A camera's slots restart at zero while map_clear is high.
+
+Each camera's tile position, segment count and current tile bit are held in
+a pair of registers that swap in every cycle, because the two cameras of a
+lane take alternate cycles. The lane simulation reports two cycles of one
+camera in a row with ``$error``.
 
 Decisions
 ~~~~~~~~~
@@ -932,26 +938,29 @@ is when the last pixel of that row leaves the window. The end of a frame
 decides the rows that are left, at most three. A job covers a run of rows,
 and one that arrives while the camera's previous job still waits continues
 it (a last tile row of a few rows ends soon after the row before), so the
-two become one. The engine takes one column at a time. It reads the bright
-count b of the tile and the dark counts n of the 5 x 5 tiles around it
-(tiles outside the frame are skipped) into a 20-bit accumulator as -16 n
-each, adds b << i for each set bit i of FLICKER_DARK, and so ends at
-dark * b - 16 N. The tile is flicker-like when the result is positive and b
-reaches FLICKER_PIXELS. It then shifts the tile's history through port B.
-The count reads of the pixel path take precedence, so a column needs about
-36 cycles: one to start, 25 reads, three for the last read to return, five
-for the product and two to write the history.
+two become one. The engine takes one column at a time. It starts a 16-bit
+accumulator at -1, reads the bright count b of the tile and adds it
+FLICKER_DARK times, then reads the dark counts n of the 5 x 5 tiles around
+it (tiles outside the frame are skipped) and subtracts 16 n each. The
+accumulator ends at dark * b - 16 N - 1 and stops once it is negative, so it
+never wraps (dark * b is at most 31 x 1024). The tile is flicker-like when
+the result is zero or above and b reaches FLICKER_PIXELS. It then shifts the
+tile's history through port B. The count reads of the pixel path take
+precedence, so a column needs about dark + 35 cycles: one to start, three
+for b to return, dark additions and one more, 25 reads, three for the last
+read to return and two to write the history. That is 51 cycles at the
+largest FLICKER_DARK of 16.
 
 The timing rules follow from this:
 
 * A tile row must be decided before a frame with the rule enabled reads it
   again. The last rows of a frame leave the window up to two row intervals
   after the frame's last row, and their decisions take at most
-  2 x 3 x 40 x 36 = 8640 cycles (96 us, 2.9 lines) for both cameras of a
+  2 x 3 x 40 x 51 = 12240 cycles (136 us, 4.1 lines) for both cameras of a
   lane. Only a frame of at most three tile rows reads them that soon, so such
-  a frame must leave 5 lines of vertical blanking at full width (about 1200
-  cycles at the 48-pixel width of the short cases, against about 4360 in
-  their 12 blank lines).
+  a frame must leave 7 lines of vertical blanking at full width (at the
+  48-pixel width of the short cases, two row intervals of about 360 cycles
+  and 204 cycles of decisions, against about 4360 in their 12 blank lines).
 * ACTIVE_WIDTH must be at least 2. A segment's count is written back two
   cycles after the block RAM reads it, so the next segment of the same tile
   column must start at least two pixels later.

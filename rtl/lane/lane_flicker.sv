@@ -38,7 +38,7 @@ module lane_flicker
     localparam int COUNT_BITS = 11;
 
     typedef enum logic [2:0] {
-        ENGINE_IDLE, ENGINE_SWEEP, ENGINE_COLUMN, ENGINE_NEIGHBOURS, ENGINE_PRODUCT,
+        ENGINE_IDLE, ENGINE_SWEEP, ENGINE_COLUMN, ENGINE_PRODUCT, ENGINE_NEIGHBOURS,
         ENGINE_DECIDE, ENGINE_WRITE
     } engine_t;
 
@@ -74,60 +74,50 @@ module lane_flicker
     // BRIGHT COUNTS
     // The bright pixels are known in the weighting unit. Their position
     // also addresses the map.
-    logic        bright_here, bright_camera, tile_start;
-    logic [4:0]  bright_tile_row;
-    logic [5:0]  bright_tile_column;
+    logic        bright_here, bright_camera;
+    logic [9:0]  bright_row;
+    logic [10:0] bright_column;
     logic [9:0]  bright_engine_address;
     logic        bright_granted;
     logic [10:0] bright_stored;
 
     lane_tile_counts bright_counts (
         .clock, .reset, .restart(map_clear),
-        .position_slot, .count_slot, .count_pixel(count_bright),
+        .position_slot, .count_pixel(count_bright),
         .engine_address(bright_engine_address), .engine_granted(bright_granted), .stored(bright_stored),
-        .here(bright_here), .here_camera(bright_camera), .tile_start,
-        .now_row_in_tile(), .now_tile_row(bright_tile_row),
-        .now_tile_column(bright_tile_column), .now_slot());
+        .here(bright_here), .camera(bright_camera), .row(bright_row), .column(bright_column),
+        .slot(), .last_col(), .last_row());
 
     // DARK COUNTS
     // A dark pixel needs its vote, so it is counted at the window output,
     // two lines later. Its bit waits three cycles behind its position like
     // the bright bits.
-    slot_t       dark_slot_1, dark_slot_2, dark_slot_3;
     logic        dark_1, dark_2, dark_3;
-    logic        dark_here, dark_camera;
-    logic [4:0]  dark_row_in_tile, dark_tile_row;
+    logic        dark_here, dark_camera, dark_tag, dark_last_col, dark_last_row;
+    logic [9:0]  dark_row;
     logic [2:0]  dark_slot_number;
     logic [9:0]  dark_engine_address;
     logic        dark_granted;
     logic [10:0] dark_stored;
 
     always_ff @(posedge clock) begin
-        dark_slot_1 <= dark_slot;
-        dark_slot_2 <= dark_slot_1;
-        dark_slot_3 <= dark_slot_2;
-        dark_1      <= dark_pixel;
-        dark_2      <= dark_1;
-        dark_3      <= dark_2;
-        if (reset) begin
-            dark_slot_1.valid <= 1'b0;
-            dark_slot_2.valid <= 1'b0;
-            dark_slot_3.valid <= 1'b0;
-        end
+        dark_1   <= dark_pixel;
+        dark_2   <= dark_1;
+        dark_3   <= dark_2;
+        dark_tag <= dark_slot.tag[0];
     end
 
     lane_tile_counts dark_counts (
         .clock, .reset, .restart(map_clear),
-        .position_slot(dark_slot), .count_slot(dark_slot_3), .count_pixel(dark_3),
+        .position_slot(dark_slot), .count_pixel(dark_3),
         .engine_address(dark_engine_address), .engine_granted(dark_granted), .stored(dark_stored),
-        .here(dark_here), .here_camera(dark_camera), .tile_start(),
-        .now_row_in_tile(dark_row_in_tile), .now_tile_row(dark_tile_row),
-        .now_tile_column(), .now_slot(dark_slot_number));
+        .here(dark_here), .camera(dark_camera), .row(dark_row), .column(),
+        .slot(dark_slot_number), .last_col(dark_last_col), .last_row(dark_last_row));
 
     // MAP
     // Port A reads the history of a tile at its first pixel in every row,
-    // port B belongs to the decision engine.
-    logic [11:0] map_read_address;
+    // straight from the position registers, and port B belongs to the
+    // decision engine.
     logic [7:0]  map_read_data;
     logic [11:0] map_engine_address;
     logic        map_engine_write;
@@ -138,20 +128,18 @@ module lane_flicker
 
     lane_flicker_map map (
         .clock,
-        .a_address (map_read_address), .a_read_data(map_read_data),
+        .a_address (12'({bright_camera, bright_row[9:5], bright_column[10:5]})), .a_read_data(map_read_data),
         .b_write   (map_engine_write), .b_address(map_engine_address),
         .b_write_data(map_engine_data), .b_read_data(map_engine_read));
 
-    always_ff @(posedge clock)
-        map_read_address <= {bright_camera, bright_tile_row, bright_tile_column};
-
     // TILE BIT OF THE PIXEL
     // The history arrives two cycles after the address and is registered, so
-    // the tile bit is formed beside count_slot and leaves a cycle later.
-    logic       start_6, start_7, start_8;
+    // the tile bit is formed beside count_slot and leaves a cycle later. The
+    // bit of each camera's current tile circulates like the positions.
+    logic       start_7, start_8;
     logic       camera_8, tag_8, real_8;
     logic [7:0] history_8;
-    logic       tile_flicker_held [2];
+    logic       tile_held, tile_held_other;
     logic [1:0] sweep_request;
 
     assign camera_8 = count_slot.camera;
@@ -159,8 +147,7 @@ module lane_flicker
     assign real_8   = count_slot.valid && count_slot.real_pixel;
 
     always_ff @(posedge clock) begin
-        start_6   <= bright_here && tile_start;
-        start_7   <= start_6;
+        start_7   <= bright_here && bright_column[4:0] == 5'd0;
         start_8   <= start_7;
         history_8 <= map_read_data;
     end
@@ -183,9 +170,9 @@ module lane_flicker
     end
 
     always_ff @(posedge clock) begin
-        tile_flicker <= start_8 ? new_tile_flicker : tile_flicker_held[camera_8];
-        if (real_8 && start_8)
-            tile_flicker_held[camera_8] <= new_tile_flicker;
+        tile_held_other <= tile_held;
+        tile_held       <= (real_8 && start_8) ? new_tile_flicker : tile_held_other;
+        tile_flicker    <= start_8 ? new_tile_flicker : tile_held_other;
     end
 
     // JOBS
@@ -207,29 +194,32 @@ module lane_flicker
     logic [2:0]          job_new_slot;
 
     always_comb begin
-        logic row_end, frame_end;
-        row_end   = dark_slot.last_col && dark_row_in_tile == 5'd31 && !dark_slot.last_row;
-        frame_end = dark_slot.last_col && dark_slot.last_row;
-        job_new   = dark_here && ((row_end && dark_tile_row >= 5'd2) || frame_end);
+        logic                row_end, frame_end;
+        logic [ROW_BITS-1:0] tile_row;
+        tile_row  = dark_row[9:5];
+        row_end   = dark_last_col && dark_row[4:0] == 5'd31 && !dark_last_row;
+        frame_end = dark_last_col && dark_last_row;
+        job_new   = dark_here && ((row_end && tile_row >= 5'd2) || frame_end);
         if (frame_end) begin
-            job_new_first = (dark_tile_row < 5'd2) ? '0 : dark_tile_row - 5'd2;
-            job_new_last  = dark_tile_row;
-            job_new_limit = dark_tile_row;
-            job_new_slot  = dark_slot_number - 3'(dark_tile_row - job_new_first);
+            job_new_first = (tile_row < 5'd2) ? '0 : tile_row - 5'd2;
+            job_new_last  = tile_row;
+            job_new_limit = tile_row;
+            job_new_slot  = dark_slot_number - 3'(tile_row - job_new_first);
         end else begin
-            job_new_first = dark_tile_row - 5'd2;
-            job_new_last  = dark_tile_row - 5'd2;
-            job_new_limit = dark_tile_row;
+            job_new_first = tile_row - 5'd2;
+            job_new_last  = tile_row - 5'd2;
+            job_new_limit = tile_row;
             job_new_slot  = dark_slot_number - 3'd2;
         end
     end
 
     // DECISION ENGINE
-    // One column at a time: the bright count of the tile and the dark counts
-    // of the 5 x 5 tiles around it are read, the sum is weighed against the
-    // bright count, and the tile's history is shifted with the result. The
-    // accumulator ends at dark * b - 16 * N, so the tile is flicker-like
-    // when it is positive and b reaches the pixel threshold.
+    // One column at a time: the bright count b of the tile is read and added
+    // dark times to an accumulator that starts at -1, then the dark counts
+    // of the 5 x 5 tiles around it are read and subtracted as 16 n each. The
+    // tile is flicker-like when the accumulator stays at zero or above and
+    // b reaches the pixel threshold. The accumulator stops once negative,
+    // so 16 bits hold it.
     engine_t             engine;
     logic                engine_camera;
     logic [ROW_BITS-1:0] engine_row, engine_last, engine_limit;
@@ -237,11 +227,11 @@ module lane_flicker
     logic [2:0]          engine_slot;
     logic                engine_tag;
     logic [2:0]          neighbour_row, neighbour_column;   // 0 to 4, centre at 2
-    logic                bright_issued;
-    logic [2:0]          product_bit;
-    logic signed [19:0]  accumulator;
+    logic                bright_issued, bright_ready;
+    logic [4:0]          product_count;
+    logic signed [15:0]  accumulator;
     logic [COUNT_BITS-1:0] bright_count;
-    logic [2:0]          dark_return, bright_return;
+    logic [1:0]          dark_return, bright_return;
     logic [5:0]          column_count;
     logic                clear_seen [2];
     logic                sweep_active;               // started and not finished
@@ -267,22 +257,14 @@ module lane_flicker
     decision_params_t decision;
     assign decision = decision_store[{engine_camera, engine_tag}];
 
-    // Operand of the accumulator, subtracted as its complement plus one
     logic        add_enable, add_subtract;
-    logic [19:0] add_operand;
+    logic [15:0] add_operand;
 
     always_comb begin
-        add_enable   = 1'b0;
-        add_subtract = 1'b0;
-        add_operand  = '0;
-        if (engine == ENGINE_NEIGHBOURS && dark_return[2]) begin
-            add_enable   = 1'b1;
-            add_subtract = 1'b1;
-            add_operand  = 20'(dark_stored) << 4;
-        end else if (engine == ENGINE_PRODUCT && decision.dark[product_bit]) begin
-            add_enable  = 1'b1;
-            add_operand = 20'(bright_count) << product_bit;
-        end
+        add_subtract = engine == ENGINE_NEIGHBOURS;
+        add_operand  = add_subtract ? ~{1'b0, dark_stored, 4'b0000} : {5'b00000, bright_count};
+        add_enable   = add_subtract ? dark_return[1] && !accumulator[15]
+                                    : engine == ENGINE_PRODUCT && bright_ready && product_count != decision.dark;
     end
 
     always_ff @(posedge clock) begin
@@ -295,13 +277,15 @@ module lane_flicker
         job_camera = !(job_pending[0] && !sweep_request[0]);
         take_job   = engine == ENGINE_IDLE && job_pending[job_camera] && !sweep_request[job_camera];
 
-        dark_return   <= {dark_return[1:0], 1'b0};
-        bright_return <= {bright_return[1:0], 1'b0};
+        dark_return   <= {dark_return[0], 1'b0};
+        bright_return <= {bright_return[0], 1'b0};
 
         if (add_enable)
-            accumulator <= accumulator + (add_subtract ? ~add_operand : add_operand) + 20'(add_subtract);
-        if (bright_return[2])
+            accumulator <= accumulator + add_operand + 16'(add_subtract);
+        if (bright_return[1]) begin
             bright_count <= bright_stored;
+            bright_ready <= 1'b1;
+        end
 
         case (engine)
             ENGINE_IDLE: begin
@@ -345,37 +329,39 @@ module lane_flicker
                 neighbour_row    <= '0;
                 neighbour_column <= '0;
                 bright_issued    <= 1'b0;
-                accumulator      <= '0;
-                engine           <= ENGINE_NEIGHBOURS;
+                bright_ready     <= 1'b0;
+                product_count    <= '0;
+                accumulator      <= '1;
+                engine           <= ENGINE_PRODUCT;
             end
 
-            ENGINE_NEIGHBOURS: begin
+            ENGINE_PRODUCT: begin
                 if (!bright_issued && bright_granted) begin
                     bright_issued    <= 1'b1;
                     bright_return[0] <= 1'b1;
                 end
+                if (bright_ready) begin
+                    product_count <= product_count + 1'b1;
+                    if (product_count == decision.dark)
+                        engine <= ENGINE_NEIGHBOURS;
+                end
+            end
+
+            ENGINE_NEIGHBOURS: begin
                 if (!neighbours_done && (!neighbour_exists || dark_granted)) begin
                     dark_return[0]   <= neighbour_exists;
                     neighbour_column <= (neighbour_column == 3'd4) ? 3'd0 : neighbour_column + 1'b1;
                     if (neighbour_column == 3'd4)
                         neighbour_row <= neighbour_row + 1'b1;
                 end
-                if (neighbours_done && bright_issued && dark_return == '0 && bright_return == '0) begin
-                    product_bit <= '0;
-                    engine      <= ENGINE_PRODUCT;
-                end
-            end
-
-            ENGINE_PRODUCT: begin
-                product_bit <= product_bit + 1'b1;
-                if (product_bit == 3'd4)
+                if (neighbours_done && dark_return == '0)
                     engine <= ENGINE_DECIDE;
             end
 
             ENGINE_DECIDE: begin
                 map_engine_write <= 1'b1;
                 map_engine_data  <= decision.enable ? {map_engine_read[6:0],
-                                                       bright_count >= decision.pixels && accumulator > 0}
+                                                       bright_count >= decision.pixels && !accumulator[15]}
                                                     : 8'd0;
                 engine           <= ENGINE_WRITE;
             end
@@ -432,7 +418,7 @@ module lane_flicker
             if (!(job_pending[dark_camera] && !(take_job && job_camera == dark_camera))) begin
                 job_first[dark_camera] <= job_new_first;
                 job_slot[dark_camera]  <= job_new_slot;
-                job_tag[dark_camera]   <= dark_slot.tag[0];
+                job_tag[dark_camera]   <= dark_tag;
             end
             job_last[dark_camera]  <= job_new_last;
             job_limit[dark_camera] <= job_new_limit;
@@ -457,25 +443,38 @@ module lane_flicker
 
 `ifndef SYNTHESIS
     // ORDER CHECKS
-    // A job must finish before the camera's next one is queued, and a tile
-    // row must be decided before a frame with the rule enabled reads it
-    // again. Both hold with the vertical blanking of the specification.
+    // The position registers rely on the cameras alternating in every
+    // cycle from the first slot after a reset. A job must finish before the
+    // camera's next one is queued, and a tile row must be decided before a
+    // frame with the rule enabled reads it again. Both hold with the
+    // vertical blanking of the specification.
+    logic position_camera_seen, dark_camera_seen, position_tag_6;
+    logic position_started, dark_started;
+
     always_ff @(posedge clock) begin
+        position_tag_6       <= position_slot.tag[0];
+        position_camera_seen <= position_slot.camera;
+        dark_camera_seen     <= dark_slot.camera;
+        position_started     <= !reset && (position_started || position_slot.valid);
+        dark_started         <= !reset && (dark_started || dark_slot.valid);
+        if (!reset && ((position_started && position_slot.camera == position_camera_seen)
+                       || (dark_started && dark_slot.camera == dark_camera_seen)))
+            $error("lane_flicker: a camera has two cycles in a row");
         if (!reset && job_new && job_pending[dark_camera] && !map_clear[dark_camera]
                 && job_new_first != job_last[dark_camera] + 1'b1)
             $error("lane_flicker: camera %0d queued a job that does not continue the waiting one",
                    dark_camera);
-        if (!reset && bright_here && tile_start && !map_clear[bright_camera]
-                && tile_store[{bright_camera, position_slot.tag[0]}].enable) begin
+        if (!reset && bright_here && bright_column[4:0] == 5'd0 && !map_clear[bright_camera]
+                && tile_store[{bright_camera, position_tag_6}].enable) begin
             logic                busy;
             logic [ROW_BITS-1:0] low, high;
             busy = job_pending[bright_camera]
                 || (engine != ENGINE_IDLE && engine != ENGINE_SWEEP && engine_camera == bright_camera);
             low  = job_pending[bright_camera] ? job_first[bright_camera] : engine_row;
             high = job_pending[bright_camera] ? job_last[bright_camera] : engine_last;
-            if (busy && bright_tile_row >= low && bright_tile_row <= high)
+            if (busy && bright_row[9:5] >= low && bright_row[9:5] <= high)
                 $error("lane_flicker: camera %0d read tile row %0d before its decision", bright_camera,
-                       bright_tile_row);
+                       bright_row[9:5]);
         end
     end
 `endif

@@ -1,157 +1,134 @@
-// Per-tile pixel counts of the two cameras of a lane, by count slot and tile column.
+// Tile position and per-tile pixel counts of the two cameras of a lane.
 module lane_tile_counts
     import lane_pkg::*;
 (
     input  logic        clock,
     input  logic        reset,
-    input  logic        restart [2],        // hold the camera's count slot at zero
+    input  logic        restart [2],        // hold the camera's position and count slot at zero
 
-    // Position of a pixel, and the same pixel three cycles later with its bit
     /* verilator lint_off UNUSEDSIGNAL */
-    input  slot_t       position_slot,      // tag and last row unused
+    input  slot_t       position_slot,      // tag unused
     /* verilator lint_on UNUSEDSIGNAL */
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  slot_t       count_slot,         // markers unused
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  logic        count_pixel,
+    input  logic        count_pixel,        // bit of the pixel three cycles after position_slot
 
     // Read port of the decision engine, granted in cycles without a segment end
     input  logic [9:0]  engine_address,     // camera, count slot, tile column
     output logic        engine_granted,
-    output logic [10:0] stored,             // word read three cycles after its address
+    output logic [10:0] stored,             // word read two cycles after its address
 
-    // Tile position of the pixel at position_slot
+    // Position of the pixel one cycle after position_slot
     output logic        here,
-    output logic        here_camera,
-    output logic        tile_start,
-    output logic [4:0]  now_row_in_tile,
-    output logic [4:0]  now_tile_row,
-    output logic [5:0]  now_tile_column,
-    output logic [2:0]  now_slot
+    output logic        camera,
+    output logic [9:0]  row,                // tile row, row in tile
+    output logic [10:0] column,             // tile column, column in tile
+    output logic [2:0]  slot,
+    output logic        last_col,
+    output logic        last_row
 );
 
-    // POSITION OF THE PIXEL
-    // Every camera keeps the tile position of its last pixel. The count slot
-    // advances with every tile row, across frame boundaries too, so the
-    // first rows of a frame never overwrite the counts of the last rows of
-    // the frame before while those are still being decided.
-    logic [4:0] column_in_tile [2];
-    logic [5:0] tile_column [2];
-    logic [4:0] row_in_tile [2];
-    logic [4:0] tile_row [2];
-    logic [2:0] count_row_slot [2];
+    // POSITION RING
+    // The cameras alternate in every cycle, so the position of each camera
+    // circulates through two registers and never needs a select. The entry
+    // of the camera at position_slot is in the second one, and the first
+    // one receives its position after the pixel. A counter adds the pixel
+    // as its carry and a row start clears it.
+    logic [10:0] column_other;
+    logic [9:0]  row_other;
+    logic [2:0]  slot_other;
+    logic        pixel, row_start, clear;
 
-    logic       now_column_start;
-    logic [4:0] now_column_in_tile;
-    logic       segment_end, tile_first_row;
-
-    assign here        = position_slot.valid && position_slot.real_pixel;
-    assign here_camera = position_slot.camera;
-
-    always_comb begin
-        logic c;
-        c = here_camera;
-
-        if (position_slot.first_col) begin
-            now_column_in_tile = '0;
-            now_tile_column    = '0;
-        end else if (column_in_tile[c] == 5'd31) begin
-            now_column_in_tile = '0;
-            now_tile_column    = tile_column[c] + 1'b1;
-        end else begin
-            now_column_in_tile = column_in_tile[c] + 1'b1;
-            now_tile_column    = tile_column[c];
-        end
-
-        now_row_in_tile = row_in_tile[c];
-        now_tile_row    = tile_row[c];
-        if (position_slot.first_col) begin
-            if (position_slot.first_row) begin
-                now_row_in_tile = '0;
-                now_tile_row    = '0;
-            end else if (row_in_tile[c] == 5'd31) begin
-                now_row_in_tile = '0;
-                now_tile_row    = tile_row[c] + 1'b1;
-            end else begin
-                now_row_in_tile = row_in_tile[c] + 1'b1;
-            end
-        end
-
-        now_column_start = now_column_in_tile == '0;
-        segment_end      = now_column_in_tile == 5'd31 || position_slot.last_col;
-        tile_first_row   = now_row_in_tile == '0;
-        now_slot         = (position_slot.first_col && tile_first_row) ? count_row_slot[c] + 1'b1
-                                                                       : count_row_slot[c];
-    end
-
-    assign tile_start = now_column_start;
+    assign pixel     = position_slot.valid && position_slot.real_pixel;
+    assign row_start = pixel && position_slot.first_col;
+    assign clear     = reset || restart[position_slot.camera];
 
     always_ff @(posedge clock) begin
-        if (here) begin
-            column_in_tile[here_camera] <= now_column_in_tile;
-            tile_column[here_camera]    <= now_tile_column;
-            row_in_tile[here_camera]    <= now_row_in_tile;
-            tile_row[here_camera]       <= now_tile_row;
-            count_row_slot[here_camera] <= now_slot;
-        end
-        for (int c = 0; c < 2; c++)
-            if (reset || restart[c]) begin
-                column_in_tile[c] <= '0;
-                tile_column[c]    <= '0;
-                row_in_tile[c]    <= '0;
-                tile_row[c]       <= '0;
-                count_row_slot[c] <= '0;
-            end
+        column_other <= column;
+        row_other    <= row;
+        slot_other   <= slot;
+
+        if (clear || row_start)
+            column <= '0;
+        else
+            column <= column_other + 11'(pixel);
+
+        if (clear || (row_start && position_slot.first_row))
+            row <= '0;
+        else
+            row <= row_other + 10'(row_start);
+
+        if (clear)
+            slot <= '0;
+        else
+            slot <= slot_other + 3'(row_start && (position_slot.first_row || row_other[4:0] == 5'd31));
+
+        here     <= pixel && !reset;
+        camera   <= position_slot.camera;
+        last_col <= position_slot.last_col;
+        last_row <= position_slot.last_row;
     end
 
-    // COUNTS
-    // A segment is the part of a row inside one tile. Its counts are read at
-    // its last pixel and registered, and the sum is written back a cycle
-    // later. In the first row of a tile row the counts start from the
-    // segment alone.
-    logic [9:0]  read_address, address_7, address_8;
-    logic [10:0] read_data;
+    // COUNT MEMORY
+    // A segment is the part of a row inside one tile. Its count is read at
+    // its last pixel, and the sum is written back two cycles later. In the
+    // first row of a tile row the read returns zero, so the count starts
+    // from the segment alone. Reads and writes of one address never meet,
+    // because the next segment of a tile column comes a row later and the
+    // engine reads only rows whose counts are complete.
+    (* no_rw_check *)
+    logic [10:0] storage [1024];
+
+    logic        segment_end, read_clear;
+    logic [9:0]  read_address;
     logic        write;
     logic [9:0]  write_address;
     logic [10:0] write_data;
-    logic        segment_end_6, segment_end_7, segment_end_8;
-    logic        fresh_6, fresh_7, fresh_8;
-    logic [5:0]  segment [2];
 
-    lane_delay_ram #(.WIDTH(11), .DEPTH(1024)) counts (
-        .clock,
-        .write(write), .write_address(write_address), .write_data(write_data),
-        .read_address(read_address), .read_data(read_data));
-
-    assign engine_granted = !(here && segment_end);
+    assign segment_end    = here && (column[4:0] == 5'd31 || last_col);
+    assign engine_granted = !segment_end;
 
     always_ff @(posedge clock) begin
-        read_address  <= engine_granted ? engine_address : {here_camera, now_slot, now_tile_column};
-        segment_end_6 <= here && segment_end;
-        fresh_6       <= tile_first_row;
-        segment_end_7 <= segment_end_6;
-        fresh_7       <= fresh_6;
-        segment_end_8 <= segment_end_7;
-        fresh_8       <= fresh_7;
-        address_7     <= read_address;
-        address_8     <= address_7;
-        stored        <= read_data;
+        read_address <= segment_end ? {camera, slot, column[10:5]} : engine_address;
+        read_clear   <= segment_end && row[4:0] == 5'd0;
     end
 
-    // The pixel's own bit enters the sum as a carry.
     always_ff @(posedge clock) begin
-        logic c;
-        c = count_slot.camera;
+        if (read_clear)
+            stored <= '0;
+        else
+            stored <= storage[read_address];
+        if (write)
+            storage[write_address] <= write_data;
+    end
 
-        write         <= segment_end_8 && !reset;
-        write_address <= address_8;
-        write_data    <= (fresh_8 ? 11'd0 : stored) + 11'(segment[c]) + 11'(count_pixel);
+    // SEGMENT COUNT
+    // The segment count circulates like the position, two cycles behind it.
+    logic       here_2, here_3, end_2, end_3, camera_2, camera_3;
+    logic [9:0] address_3;
+    logic [5:0] segment, segment_other;
+    logic       counted;
 
-        if (count_slot.valid && count_slot.real_pixel)
-            segment[c] <= segment_end_8 ? '0 : segment[c] + 6'(count_pixel);
-        if (reset)
-            for (int i = 0; i < 2; i++)
-                segment[i] <= '0;
+    always_ff @(posedge clock) begin
+        here_2    <= here;
+        here_3    <= here_2;
+        end_2     <= segment_end;
+        end_3     <= end_2;
+        camera_2  <= camera;
+        camera_3  <= camera_2;
+        address_3 <= read_address;
+    end
+
+    assign counted = here_3 && count_pixel;
+
+    always_ff @(posedge clock) begin
+        segment_other <= segment;
+        if (reset || restart[camera_3] || end_3)
+            segment <= '0;
+        else
+            segment <= segment_other + 6'(counted);
+
+        write         <= end_3 && !reset;
+        write_address <= address_3;
+        write_data    <= stored + 11'(segment_other) + 11'(counted);
     end
 
 endmodule

@@ -186,6 +186,113 @@ The shipping units stay within a few LUTs of c03e4c7 (window 1303 against
 The window's flicker field keeps one unused bit in the shipping image, and
 we did not trace which LUTs yosys merges differently.
 
+Where the growth goes
+~~~~~~~~~~~~~~~~~~~~~
+
+The tenth of the shipping figures allows 218 LUTs and 351 flip-flops per
+lane. The weighting and window units take 77 LUTs and 89 flip-flops of that
+(the two contrast compares, the contradiction terms, the flag gating and the
+delayed flicker bits), so lane_flicker may use at most 141 LUTs and 262
+flip-flops. On dba4373 it used 728 and 504.
+
+We synthesized lane_flicker alone (synth_ecp5 -nowidelut), once with the
+hierarchy kept and once flat, and attributed every LUT to the first named
+register or block RAM pin that it feeds. The split is approximate where one
+LUT feeds several registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of lane_flicker on dba4373
+     - LUTs
+     - FFs
+   * - bright tile position and count (one lane_tile_counts)
+     - 201
+     - 155
+   * - dark tile position and count (the other lane_tile_counts)
+     - 173
+     - 142
+   * - engine state, row and column stepping, sweep, map port B
+     - 88
+     - 43
+   * - accumulator, its operand select and the product
+     - 79
+     - 34
+   * - neighbour addresses and the test for tiles outside the frame
+     - 46
+     - 9
+   * - parameter copies (11 distributed RAM cells)
+     - 44
+     - 0
+   * - jobs
+     - 40
+     - 40
+   * - tile bit (history count against FLICKER_FRAMES)
+     - 26
+     - 13
+   * - read-during-write bypass of the two count memories
+     - 23
+     - 65
+   * - other
+     - 8
+     - 3
+
+With the hierarchy kept, each lane_tile_counts is 105 LUT4, 21 CCU2C and
+129 flip-flops, and its count memory adds 22 LUT4 and 34 flip-flops. Those
+come from the read-during-write bypass that yosys builds for lane_delay_ram,
+which the count memory never needs. Each tile position is 24 bits per camera
+with a select by camera on every read, and every count path carries its
+address through three registers.
+
+Attempts
+~~~~~~~~
+
+Each attempt passes the ten lane cases of the update image bit for bit and
+the four shipping cases. ``make growth`` and the out-of-context lane run
+(``make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G
+FLICKER_UPDATE=1"``, seed 1) give the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - lane_flicker LUTs
+     - lane_flicker FFs
+     - LUT growth
+     - FF growth
+     - EBR growth
+     - Merge lane Fmax MHz
+   * - dba4373
+     - 728
+     - 504
+     - 36.8 %
+     - 16.9 %
+     - 9.5 %
+     - 132.29
+   * - attempt 1
+     - 494
+     - 379
+     - 26.1 %
+     - 13.3 %
+     - 9.5 %
+     - 136.82
+
+Attempt 1 keeps the structure and removes what it does not need:
+
+* The count memories are written in lane_tile_counts with no_rw_check, so
+  yosys builds no bypass. In the first row of a tile row the read clears the
+  block RAM's output register through its reset pin (driven by a flip-flop)
+  instead of a select in front of the adder.
+* The tile position, segment count and tile bit of each camera sit in two
+  registers that swap every cycle, because the cameras alternate. The
+  camera select disappears, and a counter takes the pixel as its carry and
+  a row start as its synchronous reset.
+* The engine adds b FLICKER_DARK times to a 16-bit accumulator that starts
+  at -1 and stops once negative, instead of a 20-bit accumulator with a
+  shifted operand for each bit of FLICKER_DARK. A column now takes up to 51
+  cycles instead of 36, which moves the blanking rule of the specification
+  from 5 to 7 lines for frames of at most three tile rows.
+
 Timing
 ------
 
