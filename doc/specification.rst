@@ -972,12 +972,15 @@ case of the lane and top-level testbenches.
 A camera's map is swept to zero when map_clear rises (the camera leaves
 MERGE) and after a merge reset, one word per cycle, 2048 cycles in all. The
 camera reads every tile as clear while its sweep is due, and its own jobs
-wait for the sweep. Jobs of the other camera of the lane pause it. The model
-clears the map on entering LOST, on entering MERGE and by a merge reset. The
-lane receives no triple of a camera between LOST and MERGE, so nothing
-writes the map in between, and one sweep on leaving MERGE leaves the map of
-the model. The camera merges again two frames later at the earliest, long
-after the sweep.
+wait for the sweep. A job of the other camera of the lane stops it, and the
+sweep starts again from the first word once the engine is free. Jobs come at
+most once per tile row of a camera, a few thousand cycles each, so a sweep
+finds 2048 free cycles long before the camera merges again. The model clears
+the map on entering LOST, on entering MERGE and by a merge reset. The lane
+receives no triple of a camera between LOST and MERGE, so nothing writes the
+map in between, and one sweep on leaving MERGE leaves the map of the model.
+The camera merges again two frames later at the earliest, long after the
+sweep.
 
 Statistics gate
 ~~~~~~~~~~~~~~~

@@ -4,7 +4,9 @@ module lane_flicker
 (
     input  logic            clock,
     input  logic            reset,
-    input  logic [10:0]     active_width,          // quasi-static
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [10:0]     active_width,          // unused, the frame's own width decides
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Parameters of each accepted triple, kept by camera and frame tag bit 0
     // like the vote threshold
@@ -23,7 +25,9 @@ module lane_flicker
     // Pixel positions, five stages into the weighting unit, and the bright
     // bit of the same pixel three stages later
     input  slot_t           position_slot,
-    input  slot_t           count_slot,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  slot_t           count_slot,            // markers unused
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic            count_bright,
 
     // Flicker tile bit of the pixel one stage after count_slot
@@ -75,7 +79,9 @@ module lane_flicker
     // The bright pixels are known in the weighting unit. Their position
     // also addresses the map.
     logic        bright_here, bright_camera;
-    logic [9:0]  bright_row;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]  bright_row;                       // row in tile unused
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [10:0] bright_column;
     logic [9:0]  bright_engine_address;
     logic        bright_granted;
@@ -95,6 +101,9 @@ module lane_flicker
     logic        dark_1, dark_2, dark_3;
     logic        dark_here, dark_camera, dark_tag, dark_last_col, dark_last_row;
     logic [9:0]  dark_row;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [10:0] dark_column;                      // column in tile unused
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [2:0]  dark_slot_number;
     logic [9:0]  dark_engine_address;
     logic        dark_granted;
@@ -111,7 +120,7 @@ module lane_flicker
         .clock, .reset, .restart(map_clear),
         .position_slot(dark_slot), .count_pixel(dark_3),
         .engine_address(dark_engine_address), .engine_granted(dark_granted), .stored(dark_stored),
-        .here(dark_here), .camera(dark_camera), .row(dark_row), .column(),
+        .here(dark_here), .camera(dark_camera), .row(dark_row), .column(dark_column),
         .slot(dark_slot_number), .last_col(dark_last_col), .last_row(dark_last_row));
 
     // MAP
@@ -178,39 +187,56 @@ module lane_flicker
     // JOBS
     // The dark counts of a tile row are complete when its last pixel leaves
     // the window. Tile row r is decided when row r + 2 is complete, and the
-    // end of a frame decides its rows that are left. A job covers rows first
-    // to last, and rows beyond limit do not exist. A job that arrives while
-    // the camera's previous one still waits continues it (a last tile row of
-    // a few rows ends soon after the one before), so the two become one.
-    logic                job_pending [2];
-    logic [ROW_BITS-1:0] job_first [2];
-    logic [ROW_BITS-1:0] job_last [2];
-    logic [ROW_BITS-1:0] job_limit [2];
-    logic [2:0]          job_slot [2];
-    logic                job_tag [2];
-    logic                job_new;
-    logic                job_arm, job_arm_camera;
-    logic [ROW_BITS-1:0] job_new_first, job_new_last, job_new_limit;
-    logic [2:0]          job_new_slot;
+    // end of a frame decides its rows that are left. A job covers the row
+    // first and the given number of rows after it, and below the last row
+    // of a final job (the end of a frame) no row exists. A job that arrives
+    // while the camera's previous one still waits continues it (a last tile
+    // row of a few rows ends soon after the one before), so the two become
+    // one. Each camera's job circulates with the dark positions, so the
+    // engine takes it without a select when its camera comes round, two
+    // cycles after it was set, which puts its first count read after the
+    // last write of the row.
+    typedef struct packed {
+        logic                pending;
+        logic [ROW_BITS-1:0] first;
+        logic [1:0]          more;          // rows after the first
+        logic                closing;       // the frame's last row is in the job
+        logic [2:0]          slot;          // count slot of the first row
+        logic                tag;
+    } job_t;
+
+    job_t job, job_other;
+    logic job_new, row_end, frame_end, take_job;
+    logic [ROW_BITS-1:0] tile_row;
+    logic [1:0]          back;              // rows from the new job's first row to this one
 
     always_comb begin
-        logic                row_end, frame_end;
-        logic [ROW_BITS-1:0] tile_row;
         tile_row  = dark_row[9:5];
         row_end   = dark_last_col && dark_row[4:0] == 5'd31 && !dark_last_row;
         frame_end = dark_last_col && dark_last_row;
         job_new   = dark_here && ((row_end && tile_row >= 5'd2) || frame_end);
-        if (frame_end) begin
-            job_new_first = (tile_row < 5'd2) ? '0 : tile_row - 5'd2;
-            job_new_last  = tile_row;
-            job_new_limit = tile_row;
-            job_new_slot  = dark_slot_number - 3'(tile_row - job_new_first);
-        end else begin
-            job_new_first = tile_row - 5'd2;
-            job_new_last  = tile_row - 5'd2;
-            job_new_limit = tile_row;
-            job_new_slot  = dark_slot_number - 3'd2;
+        back      = (frame_end && tile_row < 5'd2) ? tile_row[1:0] : 2'd2;
+    end
+
+    always_ff @(posedge clock) begin
+        job_other <= job;
+
+        job         <= job_other;
+        job.pending <= job_other.pending && !take_job;
+        if (job_new) begin
+            job.pending <= 1'b1;
+            job.closing <= frame_end;
+            if (job_other.pending && !take_job) begin
+                job.more <= job_other.more + (frame_end ? back : 2'd0) + 2'd1;
+            end else begin
+                job.first <= tile_row - 5'(back);
+                job.more  <= frame_end ? back : 2'd0;
+                job.slot  <= dark_slot_number - 3'(back);
+                job.tag   <= dark_tag;
+            end
         end
+        if (reset || map_clear[dark_camera])
+            job.pending <= 1'b0;
     end
 
     // DECISION ENGINE
@@ -222,8 +248,10 @@ module lane_flicker
     // so 16 bits hold it.
     engine_t             engine;
     logic                engine_camera;
-    logic [ROW_BITS-1:0] engine_row, engine_last, engine_limit;
+    logic [ROW_BITS-1:0] engine_row;
     logic [5:0]          engine_column;
+    logic [1:0]          engine_more;
+    logic                engine_closing;
     logic [2:0]          engine_slot;
     logic                engine_tag;
     logic [2:0]          neighbour_row, neighbour_column;   // 0 to 4, centre at 2
@@ -232,25 +260,53 @@ module lane_flicker
     logic signed [15:0]  accumulator;
     logic [COUNT_BITS-1:0] bright_count;
     logic [1:0]          dark_return, bright_return;
-    logic [5:0]          column_count;
+    logic [5:0]          last_column;
     logic                clear_seen [2];
-    logic                sweep_active;               // started and not finished
     logic                sweep_camera;
-    logic [10:0]         sweep_address;              // where a paused sweep goes on
 
-    assign column_count = active_width[10:5] + 6'(active_width[4:0] != 5'd0);
+    // The tile column of the last dark pixel of a row is the frame's last
+    // column. Every job starts at such a pixel, so the engine always finds
+    // the column of its own frame here.
+    always_ff @(posedge clock)
+        if (dark_here && dark_last_col)
+            last_column <= dark_column[10:5];
 
-    logic [ROW_BITS:0] row_reached;
-    logic [6:0]        column_reached;
-    logic              neighbour_exists, neighbours_done;
+    // STEPPING
+    // One incrementer steps the sweep through every word of a camera and
+    // the engine through the columns of its rows. At the last column of a
+    // row the column is forced to all ones, so the step carries into the row.
+    logic        column_is_last;
+    logic [11:0] step;
+
+    assign column_is_last = engine_column == last_column;
+    assign step = {1'b0, engine_row, (engine == ENGINE_WRITE && column_is_last) ? 6'h3f : engine_column} + 12'd1;
+
+    // NEIGHBOURS
+    // Which of the five rows and five columns around the tile exist, set
+    // when a column starts so that no compare sits in front of the reads
+    logic [4:0] rows_present, columns_present;
+    logic       neighbour_exists, neighbours_done;
+
+    always_ff @(posedge clock) begin
+        if (engine == ENGINE_COLUMN) begin
+            rows_present    <= {!engine_closing || engine_more[1],
+                                !engine_closing || engine_more != 2'd0,
+                                1'b1,
+                                engine_row != '0,
+                                engine_row[ROW_BITS-1:1] != '0};
+            columns_present <= {!column_is_last && step[5:0] != last_column,
+                                !column_is_last,
+                                1'b1,
+                                engine_column != '0,
+                                engine_column[5:1] != '0};
+        end
+    end
 
     always_comb begin
-        row_reached      = {1'b0, engine_row} + 6'(neighbour_row) - 6'd2;
-        column_reached   = {1'b0, engine_column} + 7'(neighbour_column) - 7'd2;
         neighbours_done  = neighbour_row == 3'd5;
-        neighbour_exists = !row_reached[ROW_BITS] && row_reached[ROW_BITS-1:0] <= engine_limit
-                        && !column_reached[6] && column_reached[5:0] < column_count;
-        dark_engine_address   = {engine_camera, 3'(engine_slot + neighbour_row - 3'd2), column_reached[5:0]};
+        neighbour_exists = rows_present[neighbour_row] && columns_present[neighbour_column];
+        dark_engine_address   = {engine_camera, 3'(engine_slot + neighbour_row - 3'd2),
+                                 6'(engine_column + 6'(neighbour_column) - 6'd2)};
         bright_engine_address = {engine_camera, engine_slot, engine_column};
     end
 
@@ -267,16 +323,16 @@ module lane_flicker
                                     : engine == ENGINE_PRODUCT && bright_ready && product_count != decision.dark;
     end
 
+    // A camera's job waits for its own sweep, and a job of either camera
+    // stops a sweep, which starts again from the first word later. So a lost
+    // camera never delays the decisions of the camera that shares its lane.
+    logic job_waiting;
+
+    assign take_job    = engine == ENGINE_IDLE && job_other.pending && !sweep_request[dark_camera];
+    assign job_waiting = (job_other.pending && !sweep_request[dark_camera])
+                      || (job.pending && !sweep_request[!dark_camera]);
+
     always_ff @(posedge clock) begin
-        logic take_job;
-        logic job_camera;
-
-        // A camera's job waits for its own sweep, and a job of the other
-        // camera pauses a sweep, so a lost camera never delays the decisions
-        // of the camera that shares its lane.
-        job_camera = !(job_pending[0] && !sweep_request[0]);
-        take_job   = engine == ENGINE_IDLE && job_pending[job_camera] && !sweep_request[job_camera];
-
         dark_return   <= {dark_return[0], 1'b0};
         bright_return <= {bright_return[0], 1'b0};
 
@@ -287,40 +343,34 @@ module lane_flicker
             bright_ready <= 1'b1;
         end
 
+        map_engine_data <= (engine == ENGINE_DECIDE && decision.enable)
+                         ? {map_engine_read[6:0], bright_count >= decision.pixels && !accumulator[15]} : 8'd0;
+
         case (engine)
             ENGINE_IDLE: begin
-                map_engine_write <= 1'b0;
-                engine_row       <= '0;
-                engine_column    <= '0;
+                map_engine_write            <= 1'b0;
+                {engine_row, engine_column} <= '0;
                 if (take_job) begin
-                    engine_camera <= job_camera;
-                    engine_row    <= job_first[job_camera];
-                    engine_last   <= job_last[job_camera];
-                    engine_limit  <= job_limit[job_camera];
-                    engine_slot   <= job_slot[job_camera];
-                    engine_tag    <= job_tag[job_camera];
-                    engine        <= ENGINE_COLUMN;
-                end else if (sweep_active || sweep_request != 2'b00) begin
-                    engine_camera               <= sweep_active ? sweep_camera : !sweep_request[0];
-                    sweep_camera                <= sweep_active ? sweep_camera : !sweep_request[0];
-                    {engine_row, engine_column} <= sweep_active ? sweep_address : '0;
-                    sweep_active                <= 1'b1;
-                    map_engine_write            <= 1'b1;
-                    map_engine_data             <= '0;
-                    engine                      <= ENGINE_SWEEP;
+                    engine_camera  <= dark_camera;
+                    engine_row     <= job_other.first;
+                    engine_more    <= job_other.more;
+                    engine_closing <= job_other.closing;
+                    engine_slot    <= job_other.slot;
+                    engine_tag     <= job_other.tag;
+                    engine         <= ENGINE_COLUMN;
+                end else if (sweep_request != 2'b00) begin
+                    engine_camera    <= !sweep_request[0];
+                    sweep_camera     <= !sweep_request[0];
+                    map_engine_write <= 1'b1;
+                    engine           <= ENGINE_SWEEP;
                 end
             end
 
             // Every address of the camera, one per cycle, until a job waits
             ENGINE_SWEEP: begin
-                {engine_row, engine_column} <= {engine_row, engine_column} + 1'b1;
-                if ({engine_row, engine_column} == '1) begin
+                {engine_row, engine_column} <= step[10:0];
+                if (step[11] || job_waiting) begin
                     map_engine_write <= 1'b0;
-                    sweep_active     <= 1'b0;
-                    engine           <= ENGINE_IDLE;
-                end else if ((job_pending[0] && !sweep_request[0]) || (job_pending[1] && !sweep_request[1])) begin
-                    map_engine_write <= 1'b0;
-                    sweep_address    <= {engine_row, engine_column} + 1'b1;
                     engine           <= ENGINE_IDLE;
                 end
             end
@@ -360,24 +410,18 @@ module lane_flicker
 
             ENGINE_DECIDE: begin
                 map_engine_write <= 1'b1;
-                map_engine_data  <= decision.enable ? {map_engine_read[6:0],
-                                                       bright_count >= decision.pixels && !accumulator[15]}
-                                                    : 8'd0;
                 engine           <= ENGINE_WRITE;
             end
 
             ENGINE_WRITE: begin
-                map_engine_write <= 1'b0;
-                engine_column    <= engine_column + 1'b1;
-                engine           <= ENGINE_COLUMN;
-                if (engine_column + 1'b1 == column_count) begin
-                    engine_column <= '0;
-                    if (engine_row != engine_last) begin
-                        engine_row  <= engine_row + 1'b1;
-                        engine_slot <= engine_slot + 1'b1;
-                    end else begin
+                map_engine_write            <= 1'b0;
+                {engine_row, engine_column} <= step[10:0];
+                engine                      <= ENGINE_COLUMN;
+                if (column_is_last) begin
+                    engine_slot <= engine_slot + 1'b1;
+                    engine_more <= engine_more - 1'b1;
+                    if (engine_more == 2'd0)
                         engine <= ENGINE_IDLE;
-                    end
                 end
             end
 
@@ -389,39 +433,15 @@ module lane_flicker
         if (engine != ENGINE_IDLE && engine != ENGINE_SWEEP && map_clear[engine_camera])
             engine <= ENGINE_IDLE;
 
-        // JOB AND SWEEP REQUESTS
+        // SWEEP REQUESTS
         // A camera that stops merging has its map swept to zero, and so has
-        // every camera after a reset. Its jobs are dropped while map_clear is
-        // held.
+        // every camera after a reset.
         for (int c = 0; c < 2; c++) begin
             clear_seen[c] <= map_clear[c];
             if (map_clear[c] && !clear_seen[c])
                 sweep_request[c] <= 1'b1;
-            else if (engine == ENGINE_SWEEP && engine_camera == c[0] && {engine_row, engine_column} == '1)
+            else if (engine == ENGINE_SWEEP && sweep_camera == c[0] && step[11])
                 sweep_request[c] <= 1'b0;
-
-            if (take_job && job_camera == c[0])
-                job_pending[c] <= 1'b0;
-            if (job_new && dark_camera == c[0])
-                job_pending[c] <= 1'b0;
-            if (job_arm && job_arm_camera == c[0])
-                job_pending[c] <= 1'b1;
-            if (map_clear[c])
-                job_pending[c] <= 1'b0;
-        end
-
-        // A job waits two cycles before the engine may take it, so that its
-        // first count read comes after the last write of the row.
-        job_arm        <= job_new;
-        job_arm_camera <= dark_camera;
-        if (job_new) begin
-            if (!(job_pending[dark_camera] && !(take_job && job_camera == dark_camera))) begin
-                job_first[dark_camera] <= job_new_first;
-                job_slot[dark_camera]  <= job_new_slot;
-                job_tag[dark_camera]   <= dark_tag;
-            end
-            job_last[dark_camera]  <= job_new_last;
-            job_limit[dark_camera] <= job_new_limit;
         end
 
         if (reset) begin
@@ -430,12 +450,8 @@ module lane_flicker
             dark_return      <= '0;
             bright_return    <= '0;
             sweep_request    <= 2'b11;
-            sweep_active     <= 1'b0;
-            job_arm          <= 1'b0;
-            for (int c = 0; c < 2; c++) begin
-                clear_seen[c]  <= 1'b0;
-                job_pending[c] <= 1'b0;
-            end
+            for (int c = 0; c < 2; c++)
+                clear_seen[c] <= 1'b0;
         end
     end
 
@@ -460,18 +476,22 @@ module lane_flicker
         if (!reset && ((position_started && position_slot.camera == position_camera_seen)
                        || (dark_started && dark_slot.camera == dark_camera_seen)))
             $error("lane_flicker: a camera has two cycles in a row");
-        if (!reset && job_new && job_pending[dark_camera] && !map_clear[dark_camera]
-                && job_new_first != job_last[dark_camera] + 1'b1)
+        if (!reset && job_new && job_other.pending && !take_job && !map_clear[dark_camera]
+                && tile_row - 5'(back) != job_other.first + 5'(job_other.more) + 1'b1)
             $error("lane_flicker: camera %0d queued a job that does not continue the waiting one",
                    dark_camera);
         if (!reset && bright_here && bright_column[4:0] == 5'd0 && !map_clear[bright_camera]
                 && tile_store[{bright_camera, position_tag_6}].enable) begin
+            /* verilator lint_off UNUSEDSIGNAL */
+            job_t                entry;
+            /* verilator lint_on UNUSEDSIGNAL */
             logic                busy;
             logic [ROW_BITS-1:0] low, high;
-            busy = job_pending[bright_camera]
-                || (engine != ENGINE_IDLE && engine != ENGINE_SWEEP && engine_camera == bright_camera);
-            low  = job_pending[bright_camera] ? job_first[bright_camera] : engine_row;
-            high = job_pending[bright_camera] ? job_last[bright_camera] : engine_last;
+            entry = (dark_camera == bright_camera) ? job_other : job;
+            busy  = entry.pending
+                 || (engine != ENGINE_IDLE && engine != ENGINE_SWEEP && engine_camera == bright_camera);
+            low   = entry.pending ? entry.first : engine_row;
+            high  = entry.pending ? entry.first + 5'(entry.more) : engine_row + 5'(engine_more);
             if (busy && bright_row[9:5] >= low && bright_row[9:5] <= high)
                 $error("lane_flicker: camera %0d read tile row %0d before its decision", bright_camera,
                        bright_row[9:5]);

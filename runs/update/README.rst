@@ -276,6 +276,13 @@ FLICKER_UPDATE=1"``, seed 1) give the figures.
      - 13.3 %
      - 9.5 %
      - 136.82
+   * - attempt 2
+     - 429
+     - 362
+     - 23.1 %
+     - 12.8 %
+     - 9.5 %
+     - 139.08
 
 Attempt 1 keeps the structure and removes what it does not need:
 
@@ -292,6 +299,32 @@ Attempt 1 keeps the structure and removes what it does not need:
   shifted operand for each bit of FLICKER_DARK. A column now takes up to 51
   cycles instead of 36, which moves the blanking rule of the specification
   from 5 to 7 lines for frames of at most three tile rows.
+
+Attempt 2 takes the engine's selects and stepping apart:
+
+* Each camera's job circulates with the dark positions like the other
+  per-camera state, so the engine loads it without a select by camera when
+  its camera comes round, and the two cycles that a new job used to wait
+  come from the rotation. A job holds its first row, the number of rows
+  after it and whether the frame's last row is among them, instead of first,
+  last and limit rows.
+* Which of the 5 x 5 tiles exist comes from row and column flags (first
+  rows, last rows of a closing job, first and last columns) set when a
+  column starts, instead of two adders and two compares per read. Formed
+  combinationally the flags put the engine's stepping on the critical path
+  (109.30 MHz), registered they cost 7 LUTs and 8 flip-flops and the lane
+  reaches 139.08 MHz, with the critical path in the lane's frame tracking.
+* One incrementer steps the sweep and the engine's columns and rows, and a
+  sweep that a job interrupts starts again from the first word, so the
+  saved sweep address goes.
+* The history word is cleared through the reset of its register, and the
+  frame's last column is taken from the last dark pixel of a row instead of
+  being derived from ACTIVE_WIDTH.
+
+The neighbour flags were first indexed from the wrong end. Five of the ten
+lane cases failed on it (flicker_tiles, flicker_narrow, flicker_edges,
+flicker_tall, flicker_votes), which shows that the cases reach the tiles
+at the frame edges.
 
 Timing
 ------
