@@ -869,7 +869,7 @@ bundle lead with the five flicker fields in both images, so every other
 field keeps its bit position. The shipping image commits their reset values
 and never reads them.
 
-In each lane the rule adds four memories and a decision engine beside the
+In each lane the rule adds three memories and a decision engine beside the
 weighting unit:
 
 .. list-table::
@@ -884,14 +884,10 @@ weighting unit:
      - camera, tile row (5 bits), tile column (6 bits)
      - A reads a history at a tile's first pixel in every row, B reads and
        writes for the engine
-   * - bright counts
-     - 1024 x 11 (1 EBR)
+   * - tile counts
+     - 1024 x 22 (2 EBR), the bright count b above the dark count n
      - camera, count slot (3 bits), tile column
      - one write port, one read port shared by the counts and the engine
-   * - dark counts
-     - 1024 x 11 (1 EBR)
-     - camera, count slot, tile column
-     - as the bright counts
    * - parameters
      - three copies of 4 words in distributed RAM
      - camera, frame tag bit 0
@@ -899,36 +895,43 @@ weighting unit:
 
 The contradictions of a pixel are formed in the weighting unit, where its
 difference, noise test and hat weights already are. The contrast is compared
-with the magnitude of the difference, and the bright pixels are counted
-there. The pixel's tile bit is read at the tile's first pixel of each row
-and arrives at the window input, where the raw flags of bright
-contradictions in a flicker tile are cleared before they are stored and
-voted. Four bits go through the two-line delay with the pixel, in bits that
-the block RAM words held spare: the tile bit, whether an exposure
-contradicts the middle on the bright side, and which exposures contradict
-it on that side, or, where none does, which contradict it on the dark side.
-At the window output the first case gives the bound bits of the merge unit
-in a flicker tile, and the second a dark pixel where the vote of that
-exposure at the dilation centre is set. The merge unit takes the larger x
-of the bound exposures and folds it into the divider's side value: a zero
-weight sum leaves with the larger of its fallback and the bound, any other
-sum with the larger of its quotient and the bound, and -32768 stands for no
-bound. The lane's latency is unchanged.
+there with the magnitude of the difference, which gives the bright pixel.
+The pixel's tile bit is read at the tile's first pixel of each row and
+arrives at the window input, where the raw flags of bright contradictions in
+a flicker tile are cleared before they are stored and voted. Four bits go
+through the two-line delay with the pixel, in bits that the block RAM words
+held spare. The first says whether an exposure contradicts the middle on the
+bright side. If none does, the other three are the tile bit and which
+exposures contradict the middle on the dark side. If one does, they are the
+bright pixel and, in a flicker tile, which exposures contradict on the bright
+side. Outside a flicker tile those two bits are cleared, and in one they are
+never both clear, so they also give the tile bit. At the window output the
+bound bits of the merge unit, the bright pixel and a dark pixel (a dark
+contradiction whose exposure has its vote set at the dilation centre) are
+decoded from them. The merge unit takes the larger x of the bound exposures
+and folds it into the divider's side value: a zero weight sum leaves with
+the larger of its fallback and the bound, any other sum with the larger of
+its quotient and the bound, and -32768 stands for no bound. The lane's
+latency is unchanged.
 
-We count a segment (the part of a row inside one tile) in two 6-bit
-counters per camera and add it to the tile's 11-bit count at the segment's
-last pixel. In the first row of a tile row the block RAM's output register
-is reset for the read, so the count starts from the segment alone. The
-bright and the dark counts each have their own tile position and count, the
-dark ones two lines and two pixels later. Every tile row takes the next of
-eight count slots, across frame boundaries too, so the first rows of a frame
-never overwrite the counts of the previous frame's last rows while those are
-decided. A camera's slots restart at zero while map_clear is high.
+Both counts are taken at the window output, two lines and two pixels after
+the weighting unit, with one tile position. We count a segment (the part of
+a row inside one tile) in two 5-bit counters per camera, which hold the
+pixels before the segment's last one, and add it to the tile's two 11-bit
+counts at the segment's last pixel. In the first row of a tile row the block
+RAM's output register is reset for the read, so the counts start from the
+segment alone. The sums go to the block RAM's data pins in the cycle in
+which the counts return, and the address and write enable come from
+registers. Every tile row takes the next of eight count slots, across frame
+boundaries too, so the first rows of a frame never overwrite the counts of
+the previous frame's last rows while those are decided. A camera's slots
+restart at zero while map_clear is high. A second tile position, in the
+weighting unit, addresses the map.
 
-Each camera's tile position, segment count and current tile bit are held in
-a pair of registers that swap in every cycle, because the two cameras of a
-lane take alternate cycles. The lane simulation reports two cycles of one
-camera in a row with ``$error``.
+Each camera's tile positions, segment counts, job and current tile bit are
+held in a pair of registers that swap in every cycle, because the two
+cameras of a lane take alternate cycles. The lane simulation reports two
+cycles of one camera in a row with ``$error``.
 
 Decisions
 ~~~~~~~~~
@@ -939,31 +942,32 @@ decides the rows that are left, at most three. A job covers a run of rows,
 and one that arrives while the camera's previous job still waits continues
 it (a last tile row of a few rows ends soon after the row before), so the
 two become one. The engine takes one column at a time. It starts a 16-bit
-accumulator at -1, reads the bright count b of the tile and adds it
-FLICKER_DARK times, then reads the dark counts n of the 5 x 5 tiles around
-it (tiles outside the frame are skipped) and subtracts 16 n each. The
-accumulator ends at dark * b - 16 N - 1 and stops once it is negative, so it
-never wraps (dark * b is at most 31 x 1024). The tile is flicker-like when
-the result is zero or above and b reaches FLICKER_PIXELS. It then shifts the
-tile's history through port B. The count reads of the pixel path take
-precedence, so a column needs about dark + 35 cycles: one to start, three
-for b to return, dark additions and one more, 25 reads, three for the last
-read to return and two to write the history. That is 51 cycles at the
-largest FLICKER_DARK of 16.
+accumulator at -1, reads the tile's word and adds its bright count b
+FLICKER_DARK times while the word stays at the memory output (a cycle in
+which a segment end reads the memory in between adds nothing), then reads
+the dark counts n of the 5 x 5 tiles around it (tiles outside the frame are
+skipped) and subtracts 16 n each. The accumulator ends at dark * b - 16 N -
+1 and stops once it is negative, so it never wraps (dark * b is at most 31 x
+1024). The tile is flicker-like when the result is zero or above and b
+reaches FLICKER_PIXELS. It then shifts the tile's history through port B.
+The count reads of the pixel path take precedence, so a column needs about
+dark + 34 cycles: one to start, two for the word to return, dark additions
+and one more, 25 reads, three for the last read to return and two to write
+the history. That is 50 cycles at the largest FLICKER_DARK of 16.
 
 The timing rules follow from this:
 
 * A tile row must be decided before a frame with the rule enabled reads it
   again. The last rows of a frame leave the window up to two row intervals
   after the frame's last row, and their decisions take at most
-  2 x 3 x 40 x 51 = 12240 cycles (136 us, 4.1 lines) for both cameras of a
+  2 x 3 x 40 x 50 = 12000 cycles (133 us, 4.0 lines) for both cameras of a
   lane. Only a frame of at most three tile rows reads them that soon, so such
   a frame must leave 7 lines of vertical blanking at full width (at the
   48-pixel width of the short cases, two row intervals of about 360 cycles
-  and 204 cycles of decisions, against about 4360 in their 12 blank lines).
-* ACTIVE_WIDTH must be at least 2. A segment's count is written back two
-  cycles after the block RAM reads it, so the next segment of the same tile
-  column must start at least two pixels later.
+  and 200 cycles of decisions, against about 4360 in their 12 blank lines).
+* A segment's counts are written back in the cycle after the block RAM
+  reads them, so they are in place before the next segment of the same tile
+  column reads them, at least one pixel (two cycles) later.
 
 The lane simulation reports a violation of the first rule, and a job that
 does not continue the one that waits, with ``$error``. Neither occurs on any

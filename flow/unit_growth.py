@@ -14,7 +14,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LIMIT = 10.0
 SOURCES = ["rtl/lane/lane_pkg.sv", "rtl/lane/lane_rom.sv", "rtl/lane/lane_delay_ram.sv",
-           "rtl/lane/lane_flicker_map.sv", "rtl/lane/lane_tile_counts.sv", "rtl/lane/lane_flicker.sv", "rtl/lane/lane_weight.sv",
+           "rtl/lane/lane_flicker_map.sv", "rtl/lane/lane_tile_position.sv", "rtl/lane/lane_tile_counts.sv",
+           "rtl/lane/lane_flicker.sv", "rtl/lane/lane_weight.sv",
            "rtl/lane/lane_window.sv"]
 
 # Module, whether it takes the image parameter, images that contain it
@@ -28,8 +29,7 @@ ROW = re.compile(r"^\s+(\d+)\s+(\S+)\s*$")
 # Misses that stay listed until a change meets them. With --listed the check
 # passes when exactly these resources are over and fails otherwise.
 LISTED = {
-    "LUTs": "tile positions, counts and decision engine of the map, about three times the tenth",
-    "flip-flops": "two tile position trackers, two count pipelines and engine state, about 17 % against 10 %",
+    "LUTs": "tile positions, counts, decision engine and parameter copies of the map, about 22 % against 10 %",
 }
 
 

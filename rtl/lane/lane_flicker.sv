@@ -22,24 +22,23 @@ module lane_flicker
 
     input  logic            map_clear [2],         // held while the camera does not merge
 
-    // Pixel positions, five stages into the weighting unit, and the bright
-    // bit of the same pixel three stages later
+    // Pixel positions, five stages into the weighting unit, and the same
+    // pixels three stages later
     input  slot_t           position_slot,
     /* verilator lint_off UNUSEDSIGNAL */
     input  slot_t           count_slot,            // markers unused
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic            count_bright,
 
     // Flicker tile bit of the pixel one stage after count_slot
     output logic            tile_flicker,
 
-    // Dark bit of each pixel at the window output
+    // Dark and bright bits of each pixel at the window output
     input  slot_t           dark_slot,
-    input  logic            dark_pixel
+    input  logic            dark_pixel,
+    input  logic            window_bright
 );
 
     localparam int ROW_BITS   = 5;                 // 30 tiles down
-    localparam int COUNT_BITS = 11;
 
     typedef enum logic [2:0] {
         ENGINE_IDLE, ENGINE_SWEEP, ENGINE_COLUMN, ENGINE_PRODUCT, ENGINE_NEIGHBOURS,
@@ -75,53 +74,55 @@ module lane_flicker
 
     assign contrast = contrast_store[{contrast_camera, contrast_tag}];
 
-    // BRIGHT COUNTS
-    // The bright pixels are known in the weighting unit. Their position
-    // also addresses the map.
+    // TILE POSITIONS
+    // The position of each pixel in the weighting unit addresses the map.
+    // Both counts are taken at the window output, where a dark pixel's vote
+    // is known and the bright bit arrives through the two-line delay, so
+    // they share one position and one count memory.
     logic        bright_here, bright_camera;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [9:0]  bright_row;                       // row in tile unused
     /* verilator lint_on UNUSEDSIGNAL */
     logic [10:0] bright_column;
-    logic [9:0]  bright_engine_address;
-    logic        bright_granted;
-    logic [10:0] bright_stored;
 
-    lane_tile_counts bright_counts (
-        .clock, .reset, .restart(map_clear),
-        .position_slot, .count_pixel(count_bright),
-        .engine_address(bright_engine_address), .engine_granted(bright_granted), .stored(bright_stored),
+    lane_tile_position map_position (
+        .clock, .reset, .restart(map_clear), .position_slot,
         .here(bright_here), .camera(bright_camera), .row(bright_row), .column(bright_column),
         .slot(), .last_col(), .last_row());
 
-    // DARK COUNTS
-    // A dark pixel needs its vote, so it is counted at the window output,
-    // two lines later. Its bit waits three cycles behind its position like
-    // the bright bits.
-    logic        dark_1, dark_2, dark_3;
     logic        dark_here, dark_camera, dark_tag, dark_last_col, dark_last_row;
     logic [9:0]  dark_row;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [10:0] dark_column;                      // column in tile unused
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [10:0] dark_column;
     logic [2:0]  dark_slot_number;
-    logic [9:0]  dark_engine_address;
-    logic        dark_granted;
-    logic [10:0] dark_stored;
+
+    lane_tile_position count_position (
+        .clock, .reset, .restart(map_clear), .position_slot(dark_slot),
+        .here(dark_here), .camera(dark_camera), .row(dark_row), .column(dark_column),
+        .slot(dark_slot_number), .last_col(dark_last_col), .last_row(dark_last_row));
+
+    // COUNTS
+    // The bits wait three cycles behind their position for the count read.
+    logic        dark_1, dark_2, dark_3, bright_1, bright_2, bright_3;
+    logic [9:0]  engine_address;
+    logic        engine_granted;
+    logic [10:0] bright_stored, dark_stored;
 
     always_ff @(posedge clock) begin
         dark_1   <= dark_pixel;
         dark_2   <= dark_1;
         dark_3   <= dark_2;
+        bright_1 <= window_bright;
+        bright_2 <= bright_1;
+        bright_3 <= bright_2;
         dark_tag <= dark_slot.tag[0];
     end
 
-    lane_tile_counts dark_counts (
+    lane_tile_counts counts (
         .clock, .reset, .restart(map_clear),
-        .position_slot(dark_slot), .count_pixel(dark_3),
-        .engine_address(dark_engine_address), .engine_granted(dark_granted), .stored(dark_stored),
-        .here(dark_here), .camera(dark_camera), .row(dark_row), .column(dark_column),
-        .slot(dark_slot_number), .last_col(dark_last_col), .last_row(dark_last_row));
+        .here(dark_here), .camera(dark_camera), .row_in_tile(dark_row[4:0]),
+        .tile_column(dark_column[10:5]), .column_in_tile(dark_column[4:0]), .slot(dark_slot_number),
+        .last_col(dark_last_col), .bright_pixel(bright_3), .dark_pixel(dark_3),
+        .engine_address, .engine_granted, .bright_stored, .dark_stored);
 
     // MAP
     // Port A reads the history of a tile at its first pixel in every row,
@@ -130,7 +131,7 @@ module lane_flicker
     logic [7:0]  map_read_data;
     logic [11:0] map_engine_address;
     logic        map_engine_write;
-    logic [7:0]  map_engine_data;
+    logic [7:0]  map_engine_data;                  // through logic, with the address and write from registers
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]  map_engine_read;                  // the oldest bit leaves the history
     /* verilator lint_on UNUSEDSIGNAL */
@@ -255,14 +256,13 @@ module lane_flicker
     logic [2:0]          engine_slot;
     logic                engine_tag;
     logic [2:0]          neighbour_row, neighbour_column;   // 0 to 4, centre at 2
-    logic                bright_issued, bright_ready;
     logic [4:0]          product_count;
     logic signed [15:0]  accumulator;
-    logic [COUNT_BITS-1:0] bright_count;
-    logic [1:0]          dark_return, bright_return;
+    logic                enough;                     // b reaches the pixel threshold
+    logic [1:0]          centre_read;                // the count memory returns the centre word
+    logic [1:0]          read_return;                // neighbour reads on their way, two cycles
     logic [5:0]          last_column;
     logic                clear_seen [2];
-    logic                sweep_camera;
 
     // The tile column of the last dark pixel of a row is the frame's last
     // column. Every job starts at such a pixel, so the engine always finds
@@ -282,32 +282,28 @@ module lane_flicker
     assign step = {1'b0, engine_row, (engine == ENGINE_WRITE && column_is_last) ? 6'h3f : engine_column} + 12'd1;
 
     // NEIGHBOURS
-    // Which of the five rows and five columns around the tile exist, set
-    // when a column starts so that no compare sits in front of the reads
+    // Which of the five rows and five columns around the tile exist. The
+    // second column to the right is set when the column starts, so that the
+    // stepping adder stays out of the path to the reads.
     logic [4:0] rows_present, columns_present;
+    logic       second_right;
     logic       neighbour_exists, neighbours_done;
 
-    always_ff @(posedge clock) begin
-        if (engine == ENGINE_COLUMN) begin
-            rows_present    <= {!engine_closing || engine_more[1],
-                                !engine_closing || engine_more != 2'd0,
-                                1'b1,
-                                engine_row != '0,
-                                engine_row[ROW_BITS-1:1] != '0};
-            columns_present <= {!column_is_last && step[5:0] != last_column,
-                                !column_is_last,
-                                1'b1,
-                                engine_column != '0,
-                                engine_column[5:1] != '0};
-        end
-    end
+    always_ff @(posedge clock)
+        if (engine == ENGINE_COLUMN)
+            second_right <= !column_is_last && step[5:0] != last_column;
 
+    assign rows_present    = {!engine_closing || engine_more[1], !engine_closing || engine_more != 2'd0,
+                              1'b1, engine_row != '0, engine_row[ROW_BITS-1:1] != '0};
+    assign columns_present = {second_right, !column_is_last, 1'b1, engine_column != '0, engine_column[5:1] != '0};
+
+    // The centre read for b and the 25 reads for n share one address, so
+    // the neighbour counters stand at the centre while b is read.
     always_comb begin
         neighbours_done  = neighbour_row == 3'd5;
         neighbour_exists = rows_present[neighbour_row] && columns_present[neighbour_column];
-        dark_engine_address   = {engine_camera, 3'(engine_slot + neighbour_row - 3'd2),
-                                 6'(engine_column + 6'(neighbour_column) - 6'd2)};
-        bright_engine_address = {engine_camera, engine_slot, engine_column};
+        engine_address   = {engine_camera, 3'(engine_slot + neighbour_row - 3'd2),
+                            6'(engine_column + 6'(neighbour_column) - 6'd2)};
     end
 
     decision_params_t decision;
@@ -318,9 +314,9 @@ module lane_flicker
 
     always_comb begin
         add_subtract = engine == ENGINE_NEIGHBOURS;
-        add_operand  = add_subtract ? ~{1'b0, dark_stored, 4'b0000} : {5'b00000, bright_count};
-        add_enable   = add_subtract ? dark_return[1] && !accumulator[15]
-                                    : engine == ENGINE_PRODUCT && bright_ready && product_count != decision.dark;
+        add_operand  = add_subtract ? ~{1'b0, dark_stored, 4'b0000} : {5'b00000, bright_stored};
+        add_enable   = add_subtract ? read_return[1] && !accumulator[15]
+                                    : engine == ENGINE_PRODUCT && centre_read[1] && product_count != decision.dark;
     end
 
     // A camera's job waits for its own sweep, and a job of either camera
@@ -333,18 +329,11 @@ module lane_flicker
                       || (job.pending && !sweep_request[!dark_camera]);
 
     always_ff @(posedge clock) begin
-        dark_return   <= {dark_return[0], 1'b0};
-        bright_return <= {bright_return[0], 1'b0};
+        read_return <= {read_return[0], 1'b0};
+        centre_read <= {centre_read[0], engine == ENGINE_PRODUCT && engine_granted};
 
         if (add_enable)
             accumulator <= accumulator + add_operand + 16'(add_subtract);
-        if (bright_return[1]) begin
-            bright_count <= bright_stored;
-            bright_ready <= 1'b1;
-        end
-
-        map_engine_data <= (engine == ENGINE_DECIDE && decision.enable)
-                         ? {map_engine_read[6:0], bright_count >= decision.pixels && !accumulator[15]} : 8'd0;
 
         case (engine)
             ENGINE_IDLE: begin
@@ -360,7 +349,6 @@ module lane_flicker
                     engine         <= ENGINE_COLUMN;
                 end else if (sweep_request != 2'b00) begin
                     engine_camera    <= !sweep_request[0];
-                    sweep_camera     <= !sweep_request[0];
                     map_engine_write <= 1'b1;
                     engine           <= ENGINE_SWEEP;
                 end
@@ -376,35 +364,35 @@ module lane_flicker
             end
 
             ENGINE_COLUMN: begin
-                neighbour_row    <= '0;
-                neighbour_column <= '0;
-                bright_issued    <= 1'b0;
-                bright_ready     <= 1'b0;
+                neighbour_row    <= 3'd2;
+                neighbour_column <= 3'd2;
                 product_count    <= '0;
                 accumulator      <= '1;
                 engine           <= ENGINE_PRODUCT;
             end
 
+            // The centre word stays at the memory output while no segment
+            // end reads in between, so b is added straight from it.
             ENGINE_PRODUCT: begin
-                if (!bright_issued && bright_granted) begin
-                    bright_issued    <= 1'b1;
-                    bright_return[0] <= 1'b1;
-                end
-                if (bright_ready) begin
+                if (centre_read[1]) begin
                     product_count <= product_count + 1'b1;
-                    if (product_count == decision.dark)
-                        engine <= ENGINE_NEIGHBOURS;
+                    if (product_count == decision.dark) begin
+                        enough           <= bright_stored >= decision.pixels;
+                        neighbour_row    <= '0;
+                        neighbour_column <= '0;
+                        engine           <= ENGINE_NEIGHBOURS;
+                    end
                 end
             end
 
             ENGINE_NEIGHBOURS: begin
-                if (!neighbours_done && (!neighbour_exists || dark_granted)) begin
-                    dark_return[0]   <= neighbour_exists;
+                if (!neighbours_done && (!neighbour_exists || engine_granted)) begin
+                    read_return[0]   <= neighbour_exists;
                     neighbour_column <= (neighbour_column == 3'd4) ? 3'd0 : neighbour_column + 1'b1;
                     if (neighbour_column == 3'd4)
                         neighbour_row <= neighbour_row + 1'b1;
                 end
-                if (neighbours_done && dark_return == '0)
+                if (neighbours_done && read_return == '0)
                     engine <= ENGINE_DECIDE;
             end
 
@@ -440,15 +428,14 @@ module lane_flicker
             clear_seen[c] <= map_clear[c];
             if (map_clear[c] && !clear_seen[c])
                 sweep_request[c] <= 1'b1;
-            else if (engine == ENGINE_SWEEP && sweep_camera == c[0] && step[11])
+            else if (engine == ENGINE_SWEEP && engine_camera == c[0] && step[11])
                 sweep_request[c] <= 1'b0;
         end
 
         if (reset) begin
             engine           <= ENGINE_IDLE;
             map_engine_write <= 1'b0;
-            dark_return      <= '0;
-            bright_return    <= '0;
+            read_return      <= '0;
             sweep_request    <= 2'b11;
             for (int c = 0; c < 2; c++)
                 clear_seen[c] <= 1'b0;
@@ -456,6 +443,8 @@ module lane_flicker
     end
 
     assign map_engine_address = {engine_camera, engine_row, engine_column};
+    assign map_engine_data    = (engine == ENGINE_WRITE && decision.enable)
+                              ? {map_engine_read[6:0], enough && !accumulator[15]} : 8'd0;
 
 `ifndef SYNTHESIS
     // ORDER CHECKS

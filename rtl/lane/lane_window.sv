@@ -28,10 +28,12 @@ module lane_window
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [1:0]          in_positive,            // short, long
     input  logic [2:0]          in_sides,               // bright side seen, then short, long
+    input  logic                in_bright,              // bright pixel of the flicker rule
     input  logic                in_tile_flicker,        // one stage after in_slot
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [2:0]          out_flicker,            // tile bit, bound of short, bound of long
-    output logic                out_dark                // dark pixel of the flicker rule
+    output logic                out_dark,               // dark pixel of the flicker rule
+    output logic                out_bright              // bright pixel of the flicker rule
 );
 
     localparam int MAX_DELAY  = 2 * MAX_WIDTH;
@@ -60,7 +62,7 @@ module lane_window
         logic [2:0][15:0]   x;
         logic [2:0][18:0]   weight;
         logic               middle_saturated;
-        logic [FLICKER_BITS-1:0] flicker;       // tile bit, sides
+        logic [FLICKER_BITS-1:0] flicker;       // bright side, then tile bit or bright pixel, sides
     } held_t;
 
     // Flag line word: flags of this line and the line above, markers of this pixel
@@ -179,17 +181,24 @@ module lane_window
     if (FLICKER_UPDATE) begin : flicker
         logic [1:0] b_positive;
         logic [2:0] b_sides;
+        logic       b_bright;
 
         always_ff @(posedge clock) begin
             b_positive <= in_positive;
             b_sides    <= in_sides;
+            b_bright   <= in_bright;
         end
 
         assign b_keep = {2{in_tile_flicker}} & b_positive;
 
+        // Four bits carry the tile bit, the sides and the bright pixel. With
+        // a bright side the sides are bound bits, needed only in a flicker
+        // tile and never both clear there, so outside one they are cleared
+        // and the tile bit's place holds the bright pixel.
         always_comb begin
             b_written = b_held;
-            b_written.flicker = {in_tile_flicker, b_sides};
+            b_written.flicker = b_sides[2] ? {1'b1, b_bright, in_tile_flicker ? b_sides[1:0] : 2'b00}
+                                           : {1'b0, in_tile_flicker, b_sides[1:0]};
         end
     end else begin : no_flicker
         assign b_keep    = 2'b00;
@@ -456,16 +465,19 @@ module lane_window
     // the dilation centre is the middle of its window.
     if (FLICKER_UPDATE) begin : flicker_out
         always_ff @(posedge clock) begin
-            logic       tile, bright_side;
+            logic       bright_side;
             logic [1:0] sides, votes;
-            {tile, bright_side, sides} = g_held.flicker;
-            votes = {dilate_middle[g_slot.camera][1][1], dilate_middle[g_slot.camera][0][1]};
-            out_flicker <= {tile, {2{tile && bright_side}} & sides};
+            bright_side = g_held.flicker[3];
+            sides       = g_held.flicker[1:0];
+            votes       = {dilate_middle[g_slot.camera][1][1], dilate_middle[g_slot.camera][0][1]};
+            out_flicker <= {bright_side ? sides != 2'b00 : g_held.flicker[2], bright_side ? sides : 2'b00};
             out_dark    <= g_held.real_pixel && !bright_side && |(sides & votes);
+            out_bright  <= g_held.real_pixel && bright_side && g_held.flicker[2];
         end
     end else begin : no_flicker_out
         assign out_flicker = '0;
         assign out_dark    = 1'b0;
+        assign out_bright  = 1'b0;
     end
 
 endmodule

@@ -252,6 +252,7 @@ module merge_lane
     logic [2:0]       window_flicker;
     /* verilator lint_off UNUSEDSIGNAL */
     logic             window_dark;             // read by the flicker map only
+    logic             window_bright;           // read by the flicker map only
     /* verilator lint_on UNUSEDSIGNAL */
 
     lane_window #(.FLICKER_UPDATE(FLICKER_UPDATE)) window (
@@ -273,9 +274,11 @@ module merge_lane
         .out_middle_saturated (window_middle_saturated),
         .in_positive          (weight_positive),
         .in_sides             (weight_sides),
+        .in_bright            (weight_bright),
         .in_tile_flicker      (tile_flicker),
         .out_flicker          (window_flicker),
-        .out_dark             (window_dark));
+        .out_dark             (window_dark),
+        .out_bright           (window_bright));
 
     // FLICKER MAP
     if (FLICKER_UPDATE) begin : flicker
@@ -293,10 +296,10 @@ module merge_lane
             .map_clear     (map_clear),
             .position_slot (weight_position_slot),
             .count_slot    (weight_slot),
-            .count_bright  (weight_bright),
             .tile_flicker  (tile_flicker),
             .dark_slot     (window_slot),
-            .dark_pixel    (window_dark));
+            .dark_pixel    (window_dark),
+            .window_bright (window_bright));
     end else begin : no_flicker
         assign tile_flicker = 1'b0;
         assign contrast     = '0;

@@ -283,6 +283,13 @@ FLICKER_UPDATE=1"``, seed 1) give the figures.
      - 12.8 %
      - 9.5 %
      - 139.08
+   * - attempt 3
+     - 396
+     - 255
+     - 21.6 %
+     - 9.9 %
+     - 9.5 %
+     - 124.88
 
 Attempt 1 keeps the structure and removes what it does not need:
 
@@ -325,6 +332,45 @@ The neighbour flags were first indexed from the wrong end. Five of the ten
 lane cases failed on it (flicker_tiles, flicker_narrow, flicker_edges,
 flicker_tall, flicker_votes), which shows that the cases reach the tiles
 at the frame edges.
+
+Attempt 3 counts both kinds of pixel at the window output, so that one
+tile position and one count memory serve them:
+
+* The bright pixel goes through the two-line delay in the window's four
+  flicker bits. With a bright side the two side bits are needed only in a
+  flicker tile and are never both clear there, so outside one they are
+  cleared and the tile bit's place holds the bright pixel. This changes
+  lane_window (one input, one output, the coding at stage B and its
+  decoding at the output) and three connections in merge_lane.
+* lane_tile_position holds the ring of positions, used once in the
+  weighting unit for the map and once at the window output for the counts.
+  lane_tile_counts keeps the bright and the dark count of a tile in one
+  22-bit word (two block RAMs, as before), with one address path and 5-bit
+  segment counts (the last pixel enters as a carry).
+* The sums go to the block RAM's data pins in the cycle in which the counts
+  return, so the write data, write address and write enable registers go.
+  The history word of the map is formed the same way at port B.
+* The engine adds b straight from the memory output while the centre word
+  stays there, and keeps only whether b reaches FLICKER_PIXELS.
+
+Flip-flops now grow by 9.9 % against 10 %, with 5 to spare, and
+``make growth-ci`` lists only the LUT miss. LUTs still grow by 21.6 %. The shipping lane_window went from 1303 to 1310 LUTs
+(1167 to 1174 LUT4, the same 68 CCU2C and 1934 flip-flops) with the unused
+input and the constant output added; its logic is unchanged, and against
+2186 the LUT growth would be 22.0 %. With the bright pixel taken as any
+bright side at the window output (contrast ignored), flicker_tiles and
+flicker_narrow failed, while flicker_votes, whose contrast is 0, passed as
+it should.
+
+The out-of-context lane reaches 124.88 MHz on seed 1. Its critical path
+(8.01 ns, 3.03 ns of logic) runs from the window's registered width into
+its frame tag and priming logic, the path named above for 66b11a5, so the
+block RAM outputs that now drive the count adders and the map history
+without a register are faster than that. ``flow/ram_pins.py`` of the main
+branch, run on this netlist, finds every control pin of the six flicker
+block RAMs driven by a flip-flop or a constant. It reports four groups
+driven through logic, all in the normalize unit, which this work does not
+touch.
 
 Timing
 ------

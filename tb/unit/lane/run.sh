@@ -30,7 +30,7 @@ verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDT
     rtl/lane/lane_pkg.sv rtl/lane/lane_rom.sv rtl/lane/lane_table_ram.sv \
     rtl/lane/lane_delay_ram.sv rtl/lane/lane_normalize.sv rtl/lane/lane_weight.sv \
     rtl/lane/lane_window.sv rtl/lane/lane_divider.sv rtl/lane/lane_merge.sv \
-    rtl/lane/lane_flicker_map.sv rtl/lane/lane_tile_counts.sv rtl/lane/lane_flicker.sv \
+    rtl/lane/lane_flicker_map.sv rtl/lane/lane_tile_position.sv rtl/lane/lane_tile_counts.sv rtl/lane/lane_flicker.sv \
     rtl/lane/merge_lane.sv tb/unit/lane/tb_merge_lane.sv > "$BUILD/verilator.log" 2>&1 \
     || { tail -40 "$BUILD/verilator.log"; exit 1; }
 
