@@ -372,6 +372,56 @@ block RAMs driven by a flip-flop or a constant. It reports four groups
 driven through logic, all in the normalize unit, which this work does not
 touch.
 
+Why the LUTs stay above the tenth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the three attempts the weighting unit adds 47 LUTs and the window 31,
+so lane_flicker would have to fit in 141 LUTs. It uses 396. Synthesized with
+the hierarchy kept it uses 412 LUTs and 263 flip-flops, split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of lane_flicker after attempt 3
+     - LUTs
+     - FFs
+   * - lane_flicker itself less its parameter copies: decision engine,
+       jobs, tile bit and the delays of the window bits
+     - 245
+     - 112
+   * - count memory path (lane_tile_counts: two 11-bit adders, two segment
+       counts, the read address select)
+     - 55
+     - 47
+   * - tile position for the map, in the weighting unit (lane_tile_position)
+     - 34
+     - 52
+   * - tile position for the counts, at the window output
+     - 34
+     - 52
+   * - parameter copies (contrast for every pixel, tile parameters at every
+       tile start, decision parameters in the engine)
+     - 44
+     - 0
+
+Within the first row the flat netlist attributes about 46 LUTs to the
+accumulator, its operand select and the pixel threshold compare, 35 to the
+jobs, 26 to the neighbour walk, 19 to the tile bit and 44 to the engine's
+states, stepping, sweep and map port B. The attribution is by name and
+approximate.
+
+The parameter copies, the two positions and the count path alone take 167
+LUTs, more than the 141 that remain, before any decision is made. The two
+positions cannot be shared, because the tile bit is needed in the weighting
+unit two lines before the dark pixels are known. Each part above is now
+about as small as its function allows in this structure, so we stopped
+after the third attempt. Reaching the tenth needs a change of what the
+update contains or of how the limit is taken, which is outside this work.
+
+Flip-flops meet the tenth with 5 to spare. A change of yosys or of the
+window's synthesis can take that margin away, so ``make growth-ci`` will
+report it if they go over again.
+
 Timing
 ------
 
