@@ -124,11 +124,28 @@ Top-level testbench
      - 18 short cases
      - 18 of 18 pass
      - c23518d, ``python3 flow/run_top_cases.py``
+   * - update, enable cleared, and the five flicker cases
+     - as above
+     - 23 of 23 pass
+     - 50b2fe2, ``python3 flow/run_top_cases.py --image update --jobs 2``
+   * - update, enable set in every camera
+     - 18 short cases
+     - 18 of 18 pass
+     - 50b2fe2, ``python3 flow/run_top_cases.py --image update --flicker
+       --jobs 2``
+   * - shipping
+     - 18 short cases
+     - 18 of 18 pass
+     - 50b2fe2, ``python3 flow/run_top_cases.py --jobs 2``
 
 With ``--flicker`` each case starts with FLICKER_ENABLE 1, FLICKER_CONTRAST
 1024, FLICKER_PIXELS 2, FLICKER_DARK 16 and FLICKER_FRAMES 1, so that frames
 of 48 x 8 reach flicker tiles. On the first RTL the rule changed the output
 of three or four cameras in every case.
+
+The rows for 50b2fe2 cover the three attempts of the growth work below (no
+RTL changed after it). No log of those runs holds an order fault of the
+flicker map. We did not count on 50b2fe2 how many cameras the rule changes.
 
 The five flicker cases first used the geometry of the model's hub tests
 (120-word lines, 16-line frames). All five failed (25 to 27 of 33 to 35
@@ -495,6 +512,11 @@ Seed 2 was stopped during placement when the rule changed.
 
 Not run
 -------
+
+* Place and route of the whole update for attempts 1 to 3, and the
+  out-of-context lane on any seed but 1.
+* ``make ram-pins`` itself, which this branch does not have. The main
+  branch's script was run on the out-of-context netlists instead.
 
 * Place and route of the revised RTL (66b11a5), which adds one block RAM
   per lane and a second count path.
