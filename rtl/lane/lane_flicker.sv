@@ -4,7 +4,9 @@ module lane_flicker
 (
     input  logic            clock,
     input  logic            reset,
-    input  logic [10:0]     active_width,          // quasi-static
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [10:0]     active_width,          // unused, the frame's own width decides
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Parameters of each accepted triple, kept by camera and frame tag bit 0
     // like the vote threshold
@@ -20,25 +22,26 @@ module lane_flicker
 
     input  logic            map_clear [2],         // held while the camera does not merge
 
-    // Pixel positions, five stages into the weighting unit, and the bright
-    // bit of the same pixel three stages later
+    // Pixel positions, five stages into the weighting unit, and the same
+    // pixels three stages later
     input  slot_t           position_slot,
-    input  slot_t           count_slot,
-    input  logic            count_bright,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  slot_t           count_slot,            // markers unused
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Flicker tile bit of the pixel one stage after count_slot
     output logic            tile_flicker,
 
-    // Dark bit of each pixel at the window output
+    // Dark and bright bits of each pixel at the window output
     input  slot_t           dark_slot,
-    input  logic            dark_pixel
+    input  logic            dark_pixel,
+    input  logic            window_bright
 );
 
     localparam int ROW_BITS   = 5;                 // 30 tiles down
-    localparam int COUNT_BITS = 11;
 
     typedef enum logic [2:0] {
-        ENGINE_IDLE, ENGINE_SWEEP, ENGINE_COLUMN, ENGINE_NEIGHBOURS, ENGINE_PRODUCT,
+        ENGINE_IDLE, ENGINE_SWEEP, ENGINE_COLUMN, ENGINE_PRODUCT, ENGINE_NEIGHBOURS,
         ENGINE_DECIDE, ENGINE_WRITE
     } engine_t;
 
@@ -71,87 +74,82 @@ module lane_flicker
 
     assign contrast = contrast_store[{contrast_camera, contrast_tag}];
 
-    // BRIGHT COUNTS
-    // The bright pixels are known in the weighting unit. Their position
-    // also addresses the map.
-    logic        bright_here, bright_camera, tile_start;
-    logic [4:0]  bright_tile_row;
-    logic [5:0]  bright_tile_column;
-    logic [9:0]  bright_engine_address;
-    logic        bright_granted;
-    logic [10:0] bright_stored;
+    // TILE POSITIONS
+    // The position of each pixel in the weighting unit addresses the map.
+    // Both counts are taken at the window output, where a dark pixel's vote
+    // is known and the bright bit arrives through the two-line delay, so
+    // they share one position and one count memory.
+    logic        bright_here, bright_camera;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [9:0]  bright_row;                       // row in tile unused
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [10:0] bright_column;
 
-    lane_tile_counts bright_counts (
-        .clock, .reset, .restart(map_clear),
-        .position_slot, .count_slot, .count_pixel(count_bright),
-        .engine_address(bright_engine_address), .engine_granted(bright_granted), .stored(bright_stored),
-        .here(bright_here), .here_camera(bright_camera), .tile_start,
-        .now_row_in_tile(), .now_tile_row(bright_tile_row),
-        .now_tile_column(bright_tile_column), .now_slot());
+    lane_tile_position map_position (
+        .clock, .reset, .restart(map_clear), .position_slot,
+        .here(bright_here), .camera(bright_camera), .row(bright_row), .column(bright_column),
+        .slot(), .last_col(), .last_row());
 
-    // DARK COUNTS
-    // A dark pixel needs its vote, so it is counted at the window output,
-    // two lines later. Its bit waits three cycles behind its position like
-    // the bright bits.
-    slot_t       dark_slot_1, dark_slot_2, dark_slot_3;
-    logic        dark_1, dark_2, dark_3;
-    logic        dark_here, dark_camera;
-    logic [4:0]  dark_row_in_tile, dark_tile_row;
+    logic        dark_here, dark_camera, dark_tag, dark_last_col, dark_last_row;
+    logic [9:0]  dark_row;
+    logic [10:0] dark_column;
     logic [2:0]  dark_slot_number;
-    logic [9:0]  dark_engine_address;
-    logic        dark_granted;
-    logic [10:0] dark_stored;
+
+    lane_tile_position count_position (
+        .clock, .reset, .restart(map_clear), .position_slot(dark_slot),
+        .here(dark_here), .camera(dark_camera), .row(dark_row), .column(dark_column),
+        .slot(dark_slot_number), .last_col(dark_last_col), .last_row(dark_last_row));
+
+    // COUNTS
+    // The bits wait three cycles behind their position for the count read.
+    logic        dark_1, dark_2, dark_3, bright_1, bright_2, bright_3;
+    logic [9:0]  engine_address;
+    logic        engine_granted;
+    logic [10:0] bright_stored, dark_stored;
 
     always_ff @(posedge clock) begin
-        dark_slot_1 <= dark_slot;
-        dark_slot_2 <= dark_slot_1;
-        dark_slot_3 <= dark_slot_2;
-        dark_1      <= dark_pixel;
-        dark_2      <= dark_1;
-        dark_3      <= dark_2;
-        if (reset) begin
-            dark_slot_1.valid <= 1'b0;
-            dark_slot_2.valid <= 1'b0;
-            dark_slot_3.valid <= 1'b0;
-        end
+        dark_1   <= dark_pixel;
+        dark_2   <= dark_1;
+        dark_3   <= dark_2;
+        bright_1 <= window_bright;
+        bright_2 <= bright_1;
+        bright_3 <= bright_2;
+        dark_tag <= dark_slot.tag[0];
     end
 
-    lane_tile_counts dark_counts (
+    lane_tile_counts counts (
         .clock, .reset, .restart(map_clear),
-        .position_slot(dark_slot), .count_slot(dark_slot_3), .count_pixel(dark_3),
-        .engine_address(dark_engine_address), .engine_granted(dark_granted), .stored(dark_stored),
-        .here(dark_here), .here_camera(dark_camera), .tile_start(),
-        .now_row_in_tile(dark_row_in_tile), .now_tile_row(dark_tile_row),
-        .now_tile_column(), .now_slot(dark_slot_number));
+        .here(dark_here), .camera(dark_camera), .row_in_tile(dark_row[4:0]),
+        .tile_column(dark_column[10:5]), .column_in_tile(dark_column[4:0]), .slot(dark_slot_number),
+        .last_col(dark_last_col), .bright_pixel(bright_3), .dark_pixel(dark_3),
+        .engine_address, .engine_granted, .bright_stored, .dark_stored);
 
     // MAP
     // Port A reads the history of a tile at its first pixel in every row,
-    // port B belongs to the decision engine.
-    logic [11:0] map_read_address;
+    // straight from the position registers, and port B belongs to the
+    // decision engine.
     logic [7:0]  map_read_data;
     logic [11:0] map_engine_address;
     logic        map_engine_write;
-    logic [7:0]  map_engine_data;
+    logic [7:0]  map_engine_data;                  // through logic, with the address and write from registers
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]  map_engine_read;                  // the oldest bit leaves the history
     /* verilator lint_on UNUSEDSIGNAL */
 
     lane_flicker_map map (
         .clock,
-        .a_address (map_read_address), .a_read_data(map_read_data),
+        .a_address (12'({bright_camera, bright_row[9:5], bright_column[10:5]})), .a_read_data(map_read_data),
         .b_write   (map_engine_write), .b_address(map_engine_address),
         .b_write_data(map_engine_data), .b_read_data(map_engine_read));
 
-    always_ff @(posedge clock)
-        map_read_address <= {bright_camera, bright_tile_row, bright_tile_column};
-
     // TILE BIT OF THE PIXEL
     // The history arrives two cycles after the address and is registered, so
-    // the tile bit is formed beside count_slot and leaves a cycle later.
-    logic       start_6, start_7, start_8;
+    // the tile bit is formed beside count_slot and leaves a cycle later. The
+    // bit of each camera's current tile circulates like the positions.
+    logic       start_7, start_8;
     logic       camera_8, tag_8, real_8;
     logic [7:0] history_8;
-    logic       tile_flicker_held [2];
+    logic       tile_held, tile_held_other;
     logic [1:0] sweep_request;
 
     assign camera_8 = count_slot.camera;
@@ -159,8 +157,7 @@ module lane_flicker
     assign real_8   = count_slot.valid && count_slot.real_pixel;
 
     always_ff @(posedge clock) begin
-        start_6   <= bright_here && tile_start;
-        start_7   <= start_6;
+        start_7   <= bright_here && bright_column[4:0] == 5'd0;
         start_8   <= start_7;
         history_8 <= map_read_data;
     end
@@ -183,215 +180,236 @@ module lane_flicker
     end
 
     always_ff @(posedge clock) begin
-        tile_flicker <= start_8 ? new_tile_flicker : tile_flicker_held[camera_8];
-        if (real_8 && start_8)
-            tile_flicker_held[camera_8] <= new_tile_flicker;
+        tile_held_other <= tile_held;
+        tile_held       <= (real_8 && start_8) ? new_tile_flicker : tile_held_other;
+        tile_flicker    <= start_8 ? new_tile_flicker : tile_held_other;
     end
 
     // JOBS
     // The dark counts of a tile row are complete when its last pixel leaves
     // the window. Tile row r is decided when row r + 2 is complete, and the
-    // end of a frame decides its rows that are left. A job covers rows first
-    // to last, and rows beyond limit do not exist. A job that arrives while
-    // the camera's previous one still waits continues it (a last tile row of
-    // a few rows ends soon after the one before), so the two become one.
-    logic                job_pending [2];
-    logic [ROW_BITS-1:0] job_first [2];
-    logic [ROW_BITS-1:0] job_last [2];
-    logic [ROW_BITS-1:0] job_limit [2];
-    logic [2:0]          job_slot [2];
-    logic                job_tag [2];
-    logic                job_new;
-    logic                job_arm, job_arm_camera;
-    logic [ROW_BITS-1:0] job_new_first, job_new_last, job_new_limit;
-    logic [2:0]          job_new_slot;
+    // end of a frame decides its rows that are left. A job covers the row
+    // first and the given number of rows after it, and below the last row
+    // of a final job (the end of a frame) no row exists. A job that arrives
+    // while the camera's previous one still waits continues it (a last tile
+    // row of a few rows ends soon after the one before), so the two become
+    // one. Each camera's job circulates with the dark positions, so the
+    // engine takes it without a select when its camera comes round, two
+    // cycles after it was set, which puts its first count read after the
+    // last write of the row.
+    typedef struct packed {
+        logic                pending;
+        logic [ROW_BITS-1:0] first;
+        logic [1:0]          more;          // rows after the first
+        logic                closing;       // the frame's last row is in the job
+        logic [2:0]          slot;          // count slot of the first row
+        logic                tag;
+    } job_t;
+
+    job_t job, job_other;
+    logic job_new, row_end, frame_end, take_job;
+    logic [ROW_BITS-1:0] tile_row;
+    logic [1:0]          back;              // rows from the new job's first row to this one
 
     always_comb begin
-        logic row_end, frame_end;
-        row_end   = dark_slot.last_col && dark_row_in_tile == 5'd31 && !dark_slot.last_row;
-        frame_end = dark_slot.last_col && dark_slot.last_row;
-        job_new   = dark_here && ((row_end && dark_tile_row >= 5'd2) || frame_end);
-        if (frame_end) begin
-            job_new_first = (dark_tile_row < 5'd2) ? '0 : dark_tile_row - 5'd2;
-            job_new_last  = dark_tile_row;
-            job_new_limit = dark_tile_row;
-            job_new_slot  = dark_slot_number - 3'(dark_tile_row - job_new_first);
-        end else begin
-            job_new_first = dark_tile_row - 5'd2;
-            job_new_last  = dark_tile_row - 5'd2;
-            job_new_limit = dark_tile_row;
-            job_new_slot  = dark_slot_number - 3'd2;
+        tile_row  = dark_row[9:5];
+        row_end   = dark_last_col && dark_row[4:0] == 5'd31 && !dark_last_row;
+        frame_end = dark_last_col && dark_last_row;
+        job_new   = dark_here && ((row_end && tile_row >= 5'd2) || frame_end);
+        back      = (frame_end && tile_row < 5'd2) ? tile_row[1:0] : 2'd2;
+    end
+
+    always_ff @(posedge clock) begin
+        job_other <= job;
+
+        job         <= job_other;
+        job.pending <= job_other.pending && !take_job;
+        if (job_new) begin
+            job.pending <= 1'b1;
+            job.closing <= frame_end;
+            if (job_other.pending && !take_job) begin
+                job.more <= job_other.more + (frame_end ? back : 2'd0) + 2'd1;
+            end else begin
+                job.first <= tile_row - 5'(back);
+                job.more  <= frame_end ? back : 2'd0;
+                job.slot  <= dark_slot_number - 3'(back);
+                job.tag   <= dark_tag;
+            end
         end
+        if (reset || map_clear[dark_camera])
+            job.pending <= 1'b0;
     end
 
     // DECISION ENGINE
-    // One column at a time: the bright count of the tile and the dark counts
-    // of the 5 x 5 tiles around it are read, the sum is weighed against the
-    // bright count, and the tile's history is shifted with the result. The
-    // accumulator ends at dark * b - 16 * N, so the tile is flicker-like
-    // when it is positive and b reaches the pixel threshold.
+    // One column at a time: the bright count b of the tile is read and added
+    // dark times to an accumulator that starts at -1, then the dark counts
+    // of the 5 x 5 tiles around it are read and subtracted as 16 n each. The
+    // tile is flicker-like when the accumulator stays at zero or above and
+    // b reaches the pixel threshold. The accumulator stops once negative,
+    // so 16 bits hold it.
     engine_t             engine;
     logic                engine_camera;
-    logic [ROW_BITS-1:0] engine_row, engine_last, engine_limit;
+    logic [ROW_BITS-1:0] engine_row;
     logic [5:0]          engine_column;
+    logic [1:0]          engine_more;
+    logic                engine_closing;
     logic [2:0]          engine_slot;
     logic                engine_tag;
     logic [2:0]          neighbour_row, neighbour_column;   // 0 to 4, centre at 2
-    logic                bright_issued;
-    logic [2:0]          product_bit;
-    logic signed [19:0]  accumulator;
-    logic [COUNT_BITS-1:0] bright_count;
-    logic [2:0]          dark_return, bright_return;
-    logic [5:0]          column_count;
+    logic [4:0]          product_count;
+    logic signed [15:0]  accumulator;
+    logic                enough;                     // b reaches the pixel threshold
+    logic [1:0]          centre_read;                // the count memory returns the centre word
+    logic [1:0]          read_return;                // neighbour reads on their way, two cycles
+    logic [5:0]          last_column;
     logic                clear_seen [2];
-    logic                sweep_active;               // started and not finished
-    logic                sweep_camera;
-    logic [10:0]         sweep_address;              // where a paused sweep goes on
 
-    assign column_count = active_width[10:5] + 6'(active_width[4:0] != 5'd0);
+    // The tile column of the last dark pixel of a row is the frame's last
+    // column. Every job starts at such a pixel, so the engine always finds
+    // the column of its own frame here.
+    always_ff @(posedge clock)
+        if (dark_here && dark_last_col)
+            last_column <= dark_column[10:5];
 
-    logic [ROW_BITS:0] row_reached;
-    logic [6:0]        column_reached;
-    logic              neighbour_exists, neighbours_done;
+    // STEPPING
+    // One incrementer steps the sweep through every word of a camera and
+    // the engine through the columns of its rows. At the last column of a
+    // row the column is forced to all ones, so the step carries into the row.
+    logic        column_is_last;
+    logic [11:0] step;
 
+    assign column_is_last = engine_column == last_column;
+    assign step = {1'b0, engine_row, (engine == ENGINE_WRITE && column_is_last) ? 6'h3f : engine_column} + 12'd1;
+
+    // NEIGHBOURS
+    // Which of the five rows and five columns around the tile exist. The
+    // second column to the right is set when the column starts, so that the
+    // stepping adder stays out of the path to the reads.
+    logic [4:0] rows_present, columns_present;
+    logic       second_right;
+    logic       neighbour_exists, neighbours_done;
+
+    always_ff @(posedge clock)
+        if (engine == ENGINE_COLUMN)
+            second_right <= !column_is_last && step[5:0] != last_column;
+
+    assign rows_present    = {!engine_closing || engine_more[1], !engine_closing || engine_more != 2'd0,
+                              1'b1, engine_row != '0, engine_row[ROW_BITS-1:1] != '0};
+    assign columns_present = {second_right, !column_is_last, 1'b1, engine_column != '0, engine_column[5:1] != '0};
+
+    // The centre read for b and the 25 reads for n share one address, so
+    // the neighbour counters stand at the centre while b is read.
     always_comb begin
-        row_reached      = {1'b0, engine_row} + 6'(neighbour_row) - 6'd2;
-        column_reached   = {1'b0, engine_column} + 7'(neighbour_column) - 7'd2;
         neighbours_done  = neighbour_row == 3'd5;
-        neighbour_exists = !row_reached[ROW_BITS] && row_reached[ROW_BITS-1:0] <= engine_limit
-                        && !column_reached[6] && column_reached[5:0] < column_count;
-        dark_engine_address   = {engine_camera, 3'(engine_slot + neighbour_row - 3'd2), column_reached[5:0]};
-        bright_engine_address = {engine_camera, engine_slot, engine_column};
+        neighbour_exists = rows_present[neighbour_row] && columns_present[neighbour_column];
+        engine_address   = {engine_camera, 3'(engine_slot + neighbour_row - 3'd2),
+                            6'(engine_column + 6'(neighbour_column) - 6'd2)};
     end
 
     decision_params_t decision;
     assign decision = decision_store[{engine_camera, engine_tag}];
 
-    // Operand of the accumulator, subtracted as its complement plus one
     logic        add_enable, add_subtract;
-    logic [19:0] add_operand;
+    logic [15:0] add_operand;
 
     always_comb begin
-        add_enable   = 1'b0;
-        add_subtract = 1'b0;
-        add_operand  = '0;
-        if (engine == ENGINE_NEIGHBOURS && dark_return[2]) begin
-            add_enable   = 1'b1;
-            add_subtract = 1'b1;
-            add_operand  = 20'(dark_stored) << 4;
-        end else if (engine == ENGINE_PRODUCT && decision.dark[product_bit]) begin
-            add_enable  = 1'b1;
-            add_operand = 20'(bright_count) << product_bit;
-        end
+        add_subtract = engine == ENGINE_NEIGHBOURS;
+        add_operand  = add_subtract ? ~{1'b0, dark_stored, 4'b0000} : {5'b00000, bright_stored};
+        add_enable   = add_subtract ? read_return[1] && !accumulator[15]
+                                    : engine == ENGINE_PRODUCT && centre_read[1] && product_count != decision.dark;
     end
 
+    // A camera's job waits for its own sweep, and a job of either camera
+    // stops a sweep, which starts again from the first word later. So a lost
+    // camera never delays the decisions of the camera that shares its lane.
+    logic job_waiting;
+
+    assign take_job    = engine == ENGINE_IDLE && job_other.pending && !sweep_request[dark_camera];
+    assign job_waiting = (job_other.pending && !sweep_request[dark_camera])
+                      || (job.pending && !sweep_request[!dark_camera]);
+
     always_ff @(posedge clock) begin
-        logic take_job;
-        logic job_camera;
-
-        // A camera's job waits for its own sweep, and a job of the other
-        // camera pauses a sweep, so a lost camera never delays the decisions
-        // of the camera that shares its lane.
-        job_camera = !(job_pending[0] && !sweep_request[0]);
-        take_job   = engine == ENGINE_IDLE && job_pending[job_camera] && !sweep_request[job_camera];
-
-        dark_return   <= {dark_return[1:0], 1'b0};
-        bright_return <= {bright_return[1:0], 1'b0};
+        read_return <= {read_return[0], 1'b0};
+        centre_read <= {centre_read[0], engine == ENGINE_PRODUCT && engine_granted};
 
         if (add_enable)
-            accumulator <= accumulator + (add_subtract ? ~add_operand : add_operand) + 20'(add_subtract);
-        if (bright_return[2])
-            bright_count <= bright_stored;
+            accumulator <= accumulator + add_operand + 16'(add_subtract);
 
         case (engine)
             ENGINE_IDLE: begin
-                map_engine_write <= 1'b0;
-                engine_row       <= '0;
-                engine_column    <= '0;
+                map_engine_write            <= 1'b0;
+                {engine_row, engine_column} <= '0;
                 if (take_job) begin
-                    engine_camera <= job_camera;
-                    engine_row    <= job_first[job_camera];
-                    engine_last   <= job_last[job_camera];
-                    engine_limit  <= job_limit[job_camera];
-                    engine_slot   <= job_slot[job_camera];
-                    engine_tag    <= job_tag[job_camera];
-                    engine        <= ENGINE_COLUMN;
-                end else if (sweep_active || sweep_request != 2'b00) begin
-                    engine_camera               <= sweep_active ? sweep_camera : !sweep_request[0];
-                    sweep_camera                <= sweep_active ? sweep_camera : !sweep_request[0];
-                    {engine_row, engine_column} <= sweep_active ? sweep_address : '0;
-                    sweep_active                <= 1'b1;
-                    map_engine_write            <= 1'b1;
-                    map_engine_data             <= '0;
-                    engine                      <= ENGINE_SWEEP;
+                    engine_camera  <= dark_camera;
+                    engine_row     <= job_other.first;
+                    engine_more    <= job_other.more;
+                    engine_closing <= job_other.closing;
+                    engine_slot    <= job_other.slot;
+                    engine_tag     <= job_other.tag;
+                    engine         <= ENGINE_COLUMN;
+                end else if (sweep_request != 2'b00) begin
+                    engine_camera    <= !sweep_request[0];
+                    map_engine_write <= 1'b1;
+                    engine           <= ENGINE_SWEEP;
                 end
             end
 
             // Every address of the camera, one per cycle, until a job waits
             ENGINE_SWEEP: begin
-                {engine_row, engine_column} <= {engine_row, engine_column} + 1'b1;
-                if ({engine_row, engine_column} == '1) begin
+                {engine_row, engine_column} <= step[10:0];
+                if (step[11] || job_waiting) begin
                     map_engine_write <= 1'b0;
-                    sweep_active     <= 1'b0;
-                    engine           <= ENGINE_IDLE;
-                end else if ((job_pending[0] && !sweep_request[0]) || (job_pending[1] && !sweep_request[1])) begin
-                    map_engine_write <= 1'b0;
-                    sweep_address    <= {engine_row, engine_column} + 1'b1;
                     engine           <= ENGINE_IDLE;
                 end
             end
 
             ENGINE_COLUMN: begin
-                neighbour_row    <= '0;
-                neighbour_column <= '0;
-                bright_issued    <= 1'b0;
-                accumulator      <= '0;
-                engine           <= ENGINE_NEIGHBOURS;
+                neighbour_row    <= 3'd2;
+                neighbour_column <= 3'd2;
+                product_count    <= '0;
+                accumulator      <= '1;
+                engine           <= ENGINE_PRODUCT;
+            end
+
+            // The centre word stays at the memory output while no segment
+            // end reads in between, so b is added straight from it.
+            ENGINE_PRODUCT: begin
+                if (centre_read[1]) begin
+                    product_count <= product_count + 1'b1;
+                    if (product_count == decision.dark) begin
+                        enough           <= bright_stored >= decision.pixels;
+                        neighbour_row    <= '0;
+                        neighbour_column <= '0;
+                        engine           <= ENGINE_NEIGHBOURS;
+                    end
+                end
             end
 
             ENGINE_NEIGHBOURS: begin
-                if (!bright_issued && bright_granted) begin
-                    bright_issued    <= 1'b1;
-                    bright_return[0] <= 1'b1;
-                end
-                if (!neighbours_done && (!neighbour_exists || dark_granted)) begin
-                    dark_return[0]   <= neighbour_exists;
+                if (!neighbours_done && (!neighbour_exists || engine_granted)) begin
+                    read_return[0]   <= neighbour_exists;
                     neighbour_column <= (neighbour_column == 3'd4) ? 3'd0 : neighbour_column + 1'b1;
                     if (neighbour_column == 3'd4)
                         neighbour_row <= neighbour_row + 1'b1;
                 end
-                if (neighbours_done && bright_issued && dark_return == '0 && bright_return == '0) begin
-                    product_bit <= '0;
-                    engine      <= ENGINE_PRODUCT;
-                end
-            end
-
-            ENGINE_PRODUCT: begin
-                product_bit <= product_bit + 1'b1;
-                if (product_bit == 3'd4)
+                if (neighbours_done && read_return == '0)
                     engine <= ENGINE_DECIDE;
             end
 
             ENGINE_DECIDE: begin
                 map_engine_write <= 1'b1;
-                map_engine_data  <= decision.enable ? {map_engine_read[6:0],
-                                                       bright_count >= decision.pixels && accumulator > 0}
-                                                    : 8'd0;
                 engine           <= ENGINE_WRITE;
             end
 
             ENGINE_WRITE: begin
-                map_engine_write <= 1'b0;
-                engine_column    <= engine_column + 1'b1;
-                engine           <= ENGINE_COLUMN;
-                if (engine_column + 1'b1 == column_count) begin
-                    engine_column <= '0;
-                    if (engine_row != engine_last) begin
-                        engine_row  <= engine_row + 1'b1;
-                        engine_slot <= engine_slot + 1'b1;
-                    end else begin
+                map_engine_write            <= 1'b0;
+                {engine_row, engine_column} <= step[10:0];
+                engine                      <= ENGINE_COLUMN;
+                if (column_is_last) begin
+                    engine_slot <= engine_slot + 1'b1;
+                    engine_more <= engine_more - 1'b1;
+                    if (engine_more == 2'd0)
                         engine <= ENGINE_IDLE;
-                    end
                 end
             end
 
@@ -403,79 +421,69 @@ module lane_flicker
         if (engine != ENGINE_IDLE && engine != ENGINE_SWEEP && map_clear[engine_camera])
             engine <= ENGINE_IDLE;
 
-        // JOB AND SWEEP REQUESTS
+        // SWEEP REQUESTS
         // A camera that stops merging has its map swept to zero, and so has
-        // every camera after a reset. Its jobs are dropped while map_clear is
-        // held.
+        // every camera after a reset.
         for (int c = 0; c < 2; c++) begin
             clear_seen[c] <= map_clear[c];
             if (map_clear[c] && !clear_seen[c])
                 sweep_request[c] <= 1'b1;
-            else if (engine == ENGINE_SWEEP && engine_camera == c[0] && {engine_row, engine_column} == '1)
+            else if (engine == ENGINE_SWEEP && engine_camera == c[0] && step[11])
                 sweep_request[c] <= 1'b0;
-
-            if (take_job && job_camera == c[0])
-                job_pending[c] <= 1'b0;
-            if (job_new && dark_camera == c[0])
-                job_pending[c] <= 1'b0;
-            if (job_arm && job_arm_camera == c[0])
-                job_pending[c] <= 1'b1;
-            if (map_clear[c])
-                job_pending[c] <= 1'b0;
-        end
-
-        // A job waits two cycles before the engine may take it, so that its
-        // first count read comes after the last write of the row.
-        job_arm        <= job_new;
-        job_arm_camera <= dark_camera;
-        if (job_new) begin
-            if (!(job_pending[dark_camera] && !(take_job && job_camera == dark_camera))) begin
-                job_first[dark_camera] <= job_new_first;
-                job_slot[dark_camera]  <= job_new_slot;
-                job_tag[dark_camera]   <= dark_slot.tag[0];
-            end
-            job_last[dark_camera]  <= job_new_last;
-            job_limit[dark_camera] <= job_new_limit;
         end
 
         if (reset) begin
             engine           <= ENGINE_IDLE;
             map_engine_write <= 1'b0;
-            dark_return      <= '0;
-            bright_return    <= '0;
+            read_return      <= '0;
             sweep_request    <= 2'b11;
-            sweep_active     <= 1'b0;
-            job_arm          <= 1'b0;
-            for (int c = 0; c < 2; c++) begin
-                clear_seen[c]  <= 1'b0;
-                job_pending[c] <= 1'b0;
-            end
+            for (int c = 0; c < 2; c++)
+                clear_seen[c] <= 1'b0;
         end
     end
 
     assign map_engine_address = {engine_camera, engine_row, engine_column};
+    assign map_engine_data    = (engine == ENGINE_WRITE && decision.enable)
+                              ? {map_engine_read[6:0], enough && !accumulator[15]} : 8'd0;
 
 `ifndef SYNTHESIS
     // ORDER CHECKS
-    // A job must finish before the camera's next one is queued, and a tile
-    // row must be decided before a frame with the rule enabled reads it
-    // again. Both hold with the vertical blanking of the specification.
+    // The position registers rely on the cameras alternating in every
+    // cycle from the first slot after a reset. A job must finish before the
+    // camera's next one is queued, and a tile row must be decided before a
+    // frame with the rule enabled reads it again. Both hold with the
+    // vertical blanking of the specification.
+    logic position_camera_seen, dark_camera_seen, position_tag_6;
+    logic position_started, dark_started;
+
     always_ff @(posedge clock) begin
-        if (!reset && job_new && job_pending[dark_camera] && !map_clear[dark_camera]
-                && job_new_first != job_last[dark_camera] + 1'b1)
+        position_tag_6       <= position_slot.tag[0];
+        position_camera_seen <= position_slot.camera;
+        dark_camera_seen     <= dark_slot.camera;
+        position_started     <= !reset && (position_started || position_slot.valid);
+        dark_started         <= !reset && (dark_started || dark_slot.valid);
+        if (!reset && ((position_started && position_slot.camera == position_camera_seen)
+                       || (dark_started && dark_slot.camera == dark_camera_seen)))
+            $error("lane_flicker: a camera has two cycles in a row");
+        if (!reset && job_new && job_other.pending && !take_job && !map_clear[dark_camera]
+                && tile_row - 5'(back) != job_other.first + 5'(job_other.more) + 1'b1)
             $error("lane_flicker: camera %0d queued a job that does not continue the waiting one",
                    dark_camera);
-        if (!reset && bright_here && tile_start && !map_clear[bright_camera]
-                && tile_store[{bright_camera, position_slot.tag[0]}].enable) begin
+        if (!reset && bright_here && bright_column[4:0] == 5'd0 && !map_clear[bright_camera]
+                && tile_store[{bright_camera, position_tag_6}].enable) begin
+            /* verilator lint_off UNUSEDSIGNAL */
+            job_t                entry;
+            /* verilator lint_on UNUSEDSIGNAL */
             logic                busy;
             logic [ROW_BITS-1:0] low, high;
-            busy = job_pending[bright_camera]
-                || (engine != ENGINE_IDLE && engine != ENGINE_SWEEP && engine_camera == bright_camera);
-            low  = job_pending[bright_camera] ? job_first[bright_camera] : engine_row;
-            high = job_pending[bright_camera] ? job_last[bright_camera] : engine_last;
-            if (busy && bright_tile_row >= low && bright_tile_row <= high)
+            entry = (dark_camera == bright_camera) ? job_other : job;
+            busy  = entry.pending
+                 || (engine != ENGINE_IDLE && engine != ENGINE_SWEEP && engine_camera == bright_camera);
+            low   = entry.pending ? entry.first : engine_row;
+            high  = entry.pending ? entry.first + 5'(entry.more) : engine_row + 5'(engine_more);
+            if (busy && bright_row[9:5] >= low && bright_row[9:5] <= high)
                 $error("lane_flicker: camera %0d read tile row %0d before its decision", bright_camera,
-                       bright_tile_row);
+                       bright_row[9:5]);
         end
     end
 `endif

@@ -246,11 +246,28 @@ Top-level testbench
      - 18 short cases
      - 18 of 18 pass
      - c23518d, ``python3 flow/run_top_cases.py``
+   * - update, enable cleared, and the five flicker cases
+     - as above
+     - 23 of 23 pass
+     - 50b2fe2, ``python3 flow/run_top_cases.py --image update --jobs 2``
+   * - update, enable set in every camera
+     - 18 short cases
+     - 18 of 18 pass
+     - 50b2fe2, ``python3 flow/run_top_cases.py --image update --flicker
+       --jobs 2``
+   * - shipping
+     - 18 short cases
+     - 18 of 18 pass
+     - 50b2fe2, ``python3 flow/run_top_cases.py --jobs 2``
 
 With ``--flicker`` each case starts with FLICKER_ENABLE 1, FLICKER_CONTRAST
 1024, FLICKER_PIXELS 2, FLICKER_DARK 16 and FLICKER_FRAMES 1, so that frames
 of 48 x 8 reach flicker tiles. On the first RTL the rule changed the output
 of three or four cameras in every case.
+
+The rows for 50b2fe2 cover the three attempts of the growth work below (no
+RTL changed after it). No log of those runs holds an order fault of the
+flicker map. We did not count on 50b2fe2 how many cameras the rule changes.
 
 The five flicker cases first used the geometry of the model's hub tests
 (120-word lines, 16-line frames). All five failed (25 to 27 of 33 to 35
@@ -330,6 +347,242 @@ was seen failing on a statistics file with DP16KD renamed and on one with
 the DP16KD row removed. ``make growth`` prints the same table and fails on
 the LUTs and flip-flops, as it should (a0116c8, run with one yosys at a
 time).
+
+Where the growth goes
+~~~~~~~~~~~~~~~~~~~~~
+
+The tenth of the shipping figures allows 218 LUTs and 351 flip-flops per
+lane. The weighting and window units take 77 LUTs and 89 flip-flops of that
+(the two contrast compares, the contradiction terms, the flag gating and the
+delayed flicker bits), so lane_flicker may use at most 141 LUTs and 262
+flip-flops. On dba4373 it used 728 and 504.
+
+We synthesized lane_flicker alone (synth_ecp5 -nowidelut), once with the
+hierarchy kept and once flat, and attributed every LUT to the first named
+register or block RAM pin that it feeds. The split is approximate where one
+LUT feeds several registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of lane_flicker on dba4373
+     - LUTs
+     - FFs
+   * - bright tile position and count (one lane_tile_counts)
+     - 201
+     - 155
+   * - dark tile position and count (the other lane_tile_counts)
+     - 173
+     - 142
+   * - engine state, row and column stepping, sweep, map port B
+     - 88
+     - 43
+   * - accumulator, its operand select and the product
+     - 79
+     - 34
+   * - neighbour addresses and the test for tiles outside the frame
+     - 46
+     - 9
+   * - parameter copies (11 distributed RAM cells)
+     - 44
+     - 0
+   * - jobs
+     - 40
+     - 40
+   * - tile bit (history count against FLICKER_FRAMES)
+     - 26
+     - 13
+   * - read-during-write bypass of the two count memories
+     - 23
+     - 65
+   * - other
+     - 8
+     - 3
+
+With the hierarchy kept, each lane_tile_counts is 105 LUT4, 21 CCU2C and
+129 flip-flops, and its count memory adds 22 LUT4 and 34 flip-flops. Those
+come from the read-during-write bypass that yosys builds for lane_delay_ram,
+which the count memory never needs. Each tile position is 24 bits per camera
+with a select by camera on every read, and every count path carries its
+address through three registers.
+
+Attempts
+~~~~~~~~
+
+Each attempt passes the ten lane cases of the update image bit for bit and
+the four shipping cases. ``make growth`` and the out-of-context lane run
+(``make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G
+FLICKER_UPDATE=1"``, seed 1) give the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - lane_flicker LUTs
+     - lane_flicker FFs
+     - LUT growth
+     - FF growth
+     - EBR growth
+     - Merge lane Fmax MHz
+   * - dba4373
+     - 728
+     - 504
+     - 36.8 %
+     - 16.9 %
+     - 9.5 %
+     - 132.29
+   * - attempt 1
+     - 494
+     - 379
+     - 26.1 %
+     - 13.3 %
+     - 9.5 %
+     - 136.82
+   * - attempt 2
+     - 429
+     - 362
+     - 23.1 %
+     - 12.8 %
+     - 9.5 %
+     - 139.08
+   * - attempt 3
+     - 396
+     - 255
+     - 21.6 %
+     - 9.9 %
+     - 9.5 %
+     - 124.88
+
+Attempt 1 keeps the structure and removes what it does not need:
+
+* The count memories are written in lane_tile_counts with no_rw_check, so
+  yosys builds no bypass. In the first row of a tile row the read clears the
+  block RAM's output register through its reset pin (driven by a flip-flop)
+  instead of a select in front of the adder.
+* The tile position, segment count and tile bit of each camera sit in two
+  registers that swap every cycle, because the cameras alternate. The
+  camera select disappears, and a counter takes the pixel as its carry and
+  a row start as its synchronous reset.
+* The engine adds b FLICKER_DARK times to a 16-bit accumulator that starts
+  at -1 and stops once negative, instead of a 20-bit accumulator with a
+  shifted operand for each bit of FLICKER_DARK. A column now takes up to 51
+  cycles instead of 36, which moves the blanking rule of the specification
+  from 5 to 7 lines for frames of at most three tile rows.
+
+Attempt 2 takes the engine's selects and stepping apart:
+
+* Each camera's job circulates with the dark positions like the other
+  per-camera state, so the engine loads it without a select by camera when
+  its camera comes round, and the two cycles that a new job used to wait
+  come from the rotation. A job holds its first row, the number of rows
+  after it and whether the frame's last row is among them, instead of first,
+  last and limit rows.
+* Which of the 5 x 5 tiles exist comes from row and column flags (first
+  rows, last rows of a closing job, first and last columns) set when a
+  column starts, instead of two adders and two compares per read. Formed
+  combinationally the flags put the engine's stepping on the critical path
+  (109.30 MHz), registered they cost 7 LUTs and 8 flip-flops and the lane
+  reaches 139.08 MHz, with the critical path in the lane's frame tracking.
+* One incrementer steps the sweep and the engine's columns and rows, and a
+  sweep that a job interrupts starts again from the first word, so the
+  saved sweep address goes.
+* The history word is cleared through the reset of its register, and the
+  frame's last column is taken from the last dark pixel of a row instead of
+  being derived from ACTIVE_WIDTH.
+
+The neighbour flags were first indexed from the wrong end. Five of the ten
+lane cases failed on it (flicker_tiles, flicker_narrow, flicker_edges,
+flicker_tall, flicker_votes), which shows that the cases reach the tiles
+at the frame edges.
+
+Attempt 3 counts both kinds of pixel at the window output, so that one
+tile position and one count memory serve them:
+
+* The bright pixel goes through the two-line delay in the window's four
+  flicker bits. With a bright side the two side bits are needed only in a
+  flicker tile and are never both clear there, so outside one they are
+  cleared and the tile bit's place holds the bright pixel. This changes
+  lane_window (one input, one output, the coding at stage B and its
+  decoding at the output) and three connections in merge_lane.
+* lane_tile_position holds the ring of positions, used once in the
+  weighting unit for the map and once at the window output for the counts.
+  lane_tile_counts keeps the bright and the dark count of a tile in one
+  22-bit word (two block RAMs, as before), with one address path and 5-bit
+  segment counts (the last pixel enters as a carry).
+* The sums go to the block RAM's data pins in the cycle in which the counts
+  return, so the write data, write address and write enable registers go.
+  The history word of the map is formed the same way at port B.
+* The engine adds b straight from the memory output while the centre word
+  stays there, and keeps only whether b reaches FLICKER_PIXELS.
+
+Flip-flops now grow by 9.9 % against 10 %, with 5 to spare, and
+``make growth-ci`` lists only the LUT miss. LUTs still grow by 21.6 %. The shipping lane_window went from 1303 to 1310 LUTs
+(1167 to 1174 LUT4, the same 68 CCU2C and 1934 flip-flops) with the unused
+input and the constant output added; its logic is unchanged, and against
+2186 the LUT growth would be 22.0 %. With the bright pixel taken as any
+bright side at the window output (contrast ignored), flicker_tiles and
+flicker_narrow failed, while flicker_votes, whose contrast is 0, passed as
+it should.
+
+The out-of-context lane reaches 124.88 MHz on seed 1. Its critical path
+(8.01 ns, 3.03 ns of logic) runs from the window's registered width into
+its frame tag and priming logic, the path named above for 66b11a5, so the
+block RAM outputs that now drive the count adders and the map history
+without a register are faster than that. ``flow/ram_pins.py`` of the main
+branch, run on this netlist, finds every control pin of the six flicker
+block RAMs driven by a flip-flop or a constant. It reports four groups
+driven through logic, all in the normalize unit, which this work does not
+touch.
+
+Why the LUTs stay above the tenth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the three attempts the weighting unit adds 47 LUTs and the window 31,
+so lane_flicker would have to fit in 141 LUTs. It uses 396. Synthesized with
+the hierarchy kept it uses 412 LUTs and 263 flip-flops, split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of lane_flicker after attempt 3
+     - LUTs
+     - FFs
+   * - lane_flicker itself less its parameter copies: decision engine,
+       jobs, tile bit and the delays of the window bits
+     - 245
+     - 112
+   * - count memory path (lane_tile_counts: two 11-bit adders, two segment
+       counts, the read address select)
+     - 55
+     - 47
+   * - tile position for the map, in the weighting unit (lane_tile_position)
+     - 34
+     - 52
+   * - tile position for the counts, at the window output
+     - 34
+     - 52
+   * - parameter copies (contrast for every pixel, tile parameters at every
+       tile start, decision parameters in the engine)
+     - 44
+     - 0
+
+Within the first row the flat netlist attributes about 46 LUTs to the
+accumulator, its operand select and the pixel threshold compare, 35 to the
+jobs, 26 to the neighbour walk, 19 to the tile bit and 44 to the engine's
+states, stepping, sweep and map port B. The attribution is by name and
+approximate.
+
+The parameter copies, the two positions and the count path alone take 167
+LUTs, more than the 141 that remain, before any decision is made. The two
+positions cannot be shared, because the tile bit is needed in the weighting
+unit two lines before the dark pixels are known. Each part above is now
+about as small as its function allows in this structure, so we stopped
+after the third attempt. Reaching the tenth needs a change of what the
+update contains or of how the limit is taken, which is outside this work.
+
+Flip-flops meet the tenth with 5 to spare. A change of yosys or of the
+window's synthesis can take that margin away, so ``make growth-ci`` will
+report it if they go over again.
 
 Timing
 ------
@@ -462,8 +715,8 @@ update runs only the tone unit.
 Not run
 -------
 
-* Place and route of the revised RTL (66b11a5 and the merged tree), which
-  adds one block RAM per lane and a second count path.
+* Place and route of the whole update for the growth attempts 1 to 3, and
+  the out-of-context lane on any seed but 1.
 * Place and route of seeds 2 to 4 of the update, so the release criterion
   (seed 1 and one other) is not judged, and seed 1 of the first RTL fails it
   on mem_clock.
