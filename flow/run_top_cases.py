@@ -42,6 +42,7 @@ def main(argv=None):
     parser.add_argument("cases", nargs="*", default=CASES)
     parser.add_argument("--sim", default="verilator")
     parser.add_argument("--jobs", type=int, default=0, help="simulations at once, 0 for all")
+    parser.add_argument("--memory-trace", type=Path, help="write each case's HyperRAM command trace into this folder")
     args = parser.parse_args(argv)
 
     listed = read_listed()
@@ -68,8 +69,9 @@ def main(argv=None):
     for folder in folders:
         (ROOT / "build" / "tb" / "runs" / f"{folder.name}-{args.sim}-rtl" / "sim.log").unlink(missing_ok=True)
     if folders:
-        subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs)],
-                       cwd=ROOT)
+        trace = ["--memory-trace", str(args.memory_trace.resolve())] if args.memory_trace else []
+        subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs),
+                        *trace], cwd=ROOT)
 
     good = 0
     for name in [folder.name for folder in folders]:

@@ -15,6 +15,7 @@ module hyperram_model #(
     inout  wire  rwds,
     inout  wire  [7:0] dq,
     input  int   round_trip_ps,
+    input  int   trace_file,           // descriptor of the command trace, 0 for none
 
     output int   errors,
     output int   reads,
@@ -122,6 +123,7 @@ module hyperram_model #(
         if (active) begin
             if (edge_count < CA_EDGES && !abort_allowed)
                 report($sformatf("transaction ended after %0d CA edges", edge_count));
+            write_trace("");
             active = 0;
             drive(0, 8'h00, 0, 0);
         end
@@ -139,6 +141,22 @@ module hyperram_model #(
             edge_count++;
         end
     end
+
+    // COMMAND TRACE
+    // One line per transaction, written when CS# rises. A transaction cut
+    // before its sixth CA edge is marked cut, and one still open when the
+    // run ends is written with the mark open.
+    task automatic write_trace(string mark);
+        int data_edges;
+        string kind;
+        if (trace_file == 0) return;
+        data_edges = edge_count > DATA_EDGE ? edge_count - DATA_EDGE : 0;
+        kind = edge_count < CA_EDGES ? "cut" : command[47] ? "read" : "write";
+        $fdisplay(trace_file, "%0d %s %h %0d %0d%s", CAMERA, kind, command, (data_edges + 1) / 2,
+                  longint'(select_time * 1000.0), mark);
+    endtask
+
+    final if (active) write_trace(" open");
 
     task automatic decode_command();
         is_read = command[47];

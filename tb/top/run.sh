@@ -13,6 +13,7 @@ jobs=0
 threads=1
 runs="$root/build/tb/runs"
 build_name=""
+traces=""
 
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -26,12 +27,13 @@ while [ $# -gt 0 ]; do
         --threads) threads=$2; shift 2 ;;
         --out) runs=$2; shift 2 ;;
         --build) build_name=$2; shift 2 ;;
+        --memory-trace) traces=$2; shift 2 ;;
         -*) echo "run.sh: unknown option $1" >&2; exit 2 ;;
         *) cases+=("$1"); shift ;;
     esac
 done
 
-[ ${#cases[@]} -gt 0 ] || { echo "usage: run.sh CASE_DIR... [--sim verilator|icarus] [--netlist FILE] [--coverage] [--dump] [--jobs N] [--threads N] [--out DIR] [--build NAME]" >&2; exit 2; }
+[ ${#cases[@]} -gt 0 ] || { echo "usage: run.sh CASE_DIR... [--sim verilator|icarus] [--netlist FILE] [--coverage] [--dump] [--jobs N] [--threads N] [--out DIR] [--build NAME] [--memory-trace DIR]" >&2; exit 2; }
 [[ "$jobs" =~ ^[0-9]+$ && "$threads" =~ ^[1-9][0-9]*$ ]] || { echo "run.sh: --jobs and --threads take a number" >&2; exit 2; }
 if [ "$threads" != 1 ] && [ "$simulator" != verilator ]; then
     echo "run.sh: --threads needs Verilator" >&2
@@ -39,6 +41,10 @@ if [ "$threads" != 1 ] && [ "$simulator" != verilator ]; then
 fi
 mkdir -p "$runs"
 runs=$(cd "$runs" && pwd)
+if [ -n "$traces" ]; then
+    mkdir -p "$traces"
+    traces=$(cd "$traces" && pwd)
+fi
 for index in "${!cases[@]}"; do
     [ -d "${cases[$index]}" ] || { echo "run.sh: case folder '${cases[$index]}' not found" >&2; exit 2; }
     cases[$index]=$(cd "${cases[$index]}" && pwd)
@@ -159,6 +165,10 @@ run_case() {
     mkdir -p "$run_dir"
     local command=("${simulation[@]}" +case="$case_dir")
     [ "$dump" = 1 ] && command+=(+dump="$run_dir")
+    if [ -n "$traces" ]; then
+        rm -f "$traces/$(basename "$case_dir").txt"
+        command+=(+memory_trace="$traces/$(basename "$case_dir").txt")
+    fi
     [ "$coverage" = 1 ] && command+=(+verilator+coverage+file+"$run_dir/coverage.dat")
     local start status summary
     start=$(date +%s)

@@ -121,6 +121,17 @@ module tb_top;
     logic [2:0] allowed_states [CAMERAS];
     logic run_end = 0;
 
+    // MEMORY COMMAND TRACE
+    int memory_trace = 0;
+
+    initial begin
+        string trace_name;
+        if ($value$plusargs("memory_trace=%s", trace_name)) begin
+            memory_trace = $fopen(trace_name, "w");
+            if (memory_trace == 0) $fatal(1, "cannot open the memory trace %s", trace_name);
+        end
+    end
+
     // CAMERA MODELS
     for (genvar n = 0; n < CAMERAS; n++) begin : camera
         pullup (cam_scl[n]);
@@ -147,6 +158,7 @@ module tb_top;
             .ck(ram_ck[n]), .ck_n(ram_ck_n[n]), .cs_n(ram_cs_n[n]), .reset_n(ram_reset_n[n]),
             .abort_allowed(memory_reset_window),
             .rwds(ram_rwds[n]), .dq(ram_dq[8 * n +: 8]), .round_trip_ps(round_trip_ps[n]),
+            .trace_file(memory_trace),
             .errors(memory_errors[n]), .reads(memory_reads[n]), .writes(memory_writes[n]),
             .bytes_written(memory_bytes_written[n]), .bytes_read(memory_bytes_read[n])
         );
