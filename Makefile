@@ -239,6 +239,75 @@ full:
 full-report:
 	python3 flow/full_report.py --runs $(FULL)/runs $(FULL_CASES) | tee $(FULL)/report.txt
 
+# SHIPPING AND UPDATE IMAGES
+# Both images must set every pin, I/O cell and PLL alike and make the same
+# HyperRAM traffic. compare-images takes two routed configurations, by
+# default seed 1 of each image.
+SHIPPING_CONFIG ?= build/pnr/seed$(SEED)/gangtok_hdr.config
+UPDATE_CONFIG ?= build/update/pnr/seed$(SEED)/gangtok_hdr.config
+IMAGES := $(BUILD)/images
+
+.PHONY: compare-images compare-images-planted trace trace-compare trace-planted
+
+compare-images:
+	python3 flow/compare_images.py $(SHIPPING_CONFIG) $(UPDATE_CONFIG)
+
+# One PIO setting and one bit of a PLL divider are changed in copies of a
+# configuration, and a third copy names a setting that no kind covers. Each
+# copy must fail against the original.
+compare-images-planted:
+	mkdir -p $(IMAGES)
+	sed '0,/^enum: PIO\([A-D]\)\.PULLMODE UP$$/s//enum: PIO\1.PULLMODE DOWN/' $(SHIPPING_CONFIG) > $(IMAGES)/pio_changed.config
+	sed '0,/^word: CLKFB_DIV \([01]*\)0$$/s//word: CLKFB_DIV \11/' $(SHIPPING_CONFIG) > $(IMAGES)/pll_changed.config
+	sed '0,/^enum: PIOA\./s//enum: PIOX./' $(SHIPPING_CONFIG) > $(IMAGES)/unknown_setting.config
+	! cmp -s $(SHIPPING_CONFIG) $(IMAGES)/pio_changed.config
+	! cmp -s $(SHIPPING_CONFIG) $(IMAGES)/pll_changed.config
+	python3 flow/compare_images.py $(SHIPPING_CONFIG) $(SHIPPING_CONFIG)
+	! python3 flow/compare_images.py $(SHIPPING_CONFIG) $(IMAGES)/pio_changed.config > $(IMAGES)/pio_changed.txt
+	grep "^DIFF pio" $(IMAGES)/pio_changed.txt
+	! python3 flow/compare_images.py $(SHIPPING_CONFIG) $(IMAGES)/pll_changed.config > $(IMAGES)/pll_changed.txt
+	grep "^DIFF pll" $(IMAGES)/pll_changed.txt
+	! python3 flow/compare_images.py $(SHIPPING_CONFIG) $(IMAGES)/unknown_setting.config > $(IMAGES)/unknown_setting.txt
+	grep "no kind for enum PIOX" $(IMAGES)/unknown_setting.txt
+
+# The trace of one case in one image. The update image runs the case with
+# the flicker rule enabled in every camera.
+CASE ?= top_smoke
+IMAGE ?= shipping
+TRACES := build/traces
+TRACE_JOBS ?= 1
+
+trace:
+	@grep -q FLICKER_UPDATE rtl/top/$(TOP).sv || [ "$(IMAGE)" = shipping ] || \
+	    { echo "trace: no update image in this tree (FLICKER_UPDATE of $(TOP))"; exit 1; }
+	if [ "$(IMAGE)" = shipping ]; then \
+	    python3 flow/run_top_cases.py $(CASE) --jobs $(TRACE_JOBS) --memory-trace $(TRACES)/shipping; \
+	else \
+	    python3 flow/run_top_cases.py $(CASE) --jobs $(TRACE_JOBS) --image update --flicker --memory-trace $(TRACES)/update; \
+	fi
+
+trace-compare:
+	@grep -q FLICKER_UPDATE rtl/top/$(TOP).sv || \
+	    { echo "trace-compare: no update image in this tree (FLICKER_UPDATE of $(TOP))"; exit 1; }
+	status=0; \
+	$(MAKE) trace IMAGE=shipping || status=1; \
+	$(MAKE) trace IMAGE=update || status=1; \
+	python3 flow/compare_traces.py $(TRACES)/shipping/$(CASE).txt $(TRACES)/update/$(CASE).txt || status=1; \
+	exit $$status
+
+# Two runs of one case must give equal traces, and a copy of the trace with
+# one address changed must fail.
+trace-planted:
+	python3 flow/run_top_cases.py $(CASE) --jobs $(TRACE_JOBS) --memory-trace $(TRACES)/first
+	python3 flow/run_top_cases.py $(CASE) --jobs $(TRACE_JOBS) --memory-trace $(TRACES)/second
+	python3 flow/compare_traces.py $(TRACES)/first/$(CASE).txt $(TRACES)/second/$(CASE).txt
+	mkdir -p $(TRACES)/changed
+	awk 'NR == 5 { digit = substr($$3, 12, 1); $$3 = substr($$3, 1, 11) (digit == "0" ? "1" : "0") } { print }' \
+	    $(TRACES)/first/$(CASE).txt > $(TRACES)/changed/$(CASE).txt
+	! cmp -s $(TRACES)/first/$(CASE).txt $(TRACES)/changed/$(CASE).txt
+	! python3 flow/compare_traces.py $(TRACES)/first/$(CASE).txt $(TRACES)/changed/$(CASE).txt > $(TRACES)/changed/report.txt
+	grep "DIFF port .* command" $(TRACES)/changed/report.txt
+
 # NETLIST SIMULATION
 NETLIST := $(BUILD)/netlist
 
