@@ -907,6 +907,102 @@ The frame-level model (``model/hub.py``) holds the map of every camera and
 returns it with every merged frame, so that the top-level vectors can carry
 it.
 
+What both images share
+~~~~~~~~~~~~~~~~~~~~~~
+
+The update image must load into the board of the shipping image and run
+beside the same HyperRAM, so both images use the same LPF and must agree in
+every setting that reaches a pin and in their memory traffic. Two checks
+compare builds of the two images. Neither needs the other image to be of the
+same seed, and both can be run on any two builds.
+
+``flow/compare_images.py`` reads the text configurations that nextpnr writes
+(``--textcfg``) and sorts every entry of every tile into a kind. The tile
+types come from the tile grid of the LFE5U-85F in the Trellis database, and
+the kind of a setting from the site that its name starts with. Every setting
+and every mux of every tile type of the device must fall into a kind, which
+is checked against the database on each run, so a setting that the table
+does not know fails the comparison rather than being skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Contents
+     - Compared
+   * - pio, iologic, dqs
+     - I/O buffer type and standard, pull, drive, slew, termination, I/O
+       registers and DDR cells, DQS blocks
+     - yes
+   * - io arcs
+     - the muxes inside an I/O tile (input data from the pad or from IOLOGIC,
+       edge clock of the IOLOGIC)
+     - yes
+   * - bank
+     - bank VCCIO and reference settings
+     - yes
+   * - edge clock, edge clock arcs
+     - DDRDLL, DLLDEL, ECLKSYNC, CLKDIV and the input clock selects of the
+       edge clock tiles
+     - yes
+   * - pll, pll arcs
+     - every EHXPLLL setting, its feedback select and the input of its
+       reference select
+     - yes
+   * - config
+     - SYSCONFIG, JTAG, GSR, OSC, CCLK, boot address and SED settings of the
+       configuration tiles, and the ``.sysconfig`` lines
+     - yes
+   * - unknown bits
+     - bits that the database does not name
+     - yes
+   * - logic, routing, clock network, block ram, dsp
+     - placement and routing
+     - counted only
+
+The muxes of an I/O tile are the cell's own selects, because general routing
+reaches the cell through the CIB tiles beside it. Seeds 1 and 2 of one
+netlist agree in every compared kind except one arc of the video PLL. Its
+reference select has two branches (REFCLK0 and REFCLK1) that carry the same
+pad, and the router takes either. The check therefore compares the input
+that feeds the branch, not the branch. The JTAG user code and the multiboot
+address are set by ``ecppack`` and are not in the text configuration, and
+they differ between the images on purpose.
+
+A HyperRAM command trace is written by the top-level testbench when it is
+given ``+memory_trace=FILE`` (``run.sh --memory-trace DIR``). It has one line
+per transaction with the port, the kind, the 48-bit CA word, the burst length
+in words and the time of the CS# fall. ``flow/compare_traces.py`` compares two
+traces port by port and fails on any difference in the number, order, kind,
+CA word or length of the transactions. The order between ports is not
+compared, because each port has its own controller.
+
+The time of the CS# fall is printed as the largest shift but is not compared
+by default. The update adds pipeline stages to the lanes, and nothing in the
+design ties the cycle of a request to the depth of the lane, so an equal time
+cannot be argued in advance. ``--times`` compares it as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Effect
+   * - ``make compare-images``
+     - compares ``SHIPPING_CONFIG`` with ``UPDATE_CONFIG`` (seed 1 of each
+       image by default)
+   * - ``make compare-images-planted``
+     - a copy of ``SHIPPING_CONFIG`` with one PIO pull mode changed, one with
+       one bit of a PLL divider changed and one with an unknown setting must
+       each fail, and the configuration must pass against itself
+   * - ``make trace-compare CASE=top_smoke``
+     - runs the case in the shipping image and, with the flicker rule
+       enabled, in the update image, and compares the traces
+   * - ``make trace IMAGE=shipping|update CASE=...``
+     - the trace of one image, in ``build/traces/<image>/<case>.txt``
+   * - ``make trace-planted CASE=...``
+     - two runs of the case must give equal traces, and a copy with one CA
+       word changed must fail
+
 Sizes
 -----
 

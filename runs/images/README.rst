@@ -1,0 +1,115 @@
+Image comparison records
+========================
+
+Pins, I/O and PLL settings
+--------------------------
+
+We ran ``make synth`` and the CI place and route twice on 2bf71bc, seed 1
+and seed 2 (``make pnr-ci SEED=1 CI_PNR=build/pnr/ci1`` and the same with
+``SEED=2 CI_PNR=build/pnr/ci2``), and compared the two text configurations
+with ``flow/compare_images.py``. Both seeds are the shipping image, so every
+difference that the check reports between them is one that placement and
+routing alone can make.
+
+The first version compared every arc of a PLL tile and failed on the video
+PLL:
+
+::
+
+    DIFF pll arcs: MIB_R95C124:PLL0_LR arc N1_REFCLK0: N1_JREFCLK0_3 | -
+    DIFF pll arcs: MIB_R95C124:PLL0_LR arc N1_REFCLK1: - | N1_JREFCLK1_3
+    FAIL: 2 differences in pins, I/O or PLL settings
+
+The routed nets show why. The pad of osc49_clock (``JPADDIC_PIO`` of
+X126/Y92) reaches CLKI through the reference select of the PLL, whose two
+branches REFCLK0 and REFCLK1 both take that pad at input 3. Seed 1 routes it
+through REFCLK0 and seed 2 through REFCLK1. The check now compares the input
+that feeds the branch (``N1_JREFCLK_3`` on both seeds) and not the branch.
+Every other compared entry was already equal. The muxes of the I/O tiles
+hold no general routing. They only select the input data path and the edge
+clock of each cell, and they were equal on both seeds.
+
+::
+
+    $ python3 flow/compare_images.py build/pnr/ci1/gangtok_hdr.config build/pnr/ci2/gangtok_hdr.config
+    kind                tiles  entries  differences
+    pio                   157      454            0
+    iologic                72      944            0
+    dqs                     0        0            0
+    io arcs                46       47            0
+    bank                    8       12            0
+    edge clock              0        0            0
+    edge clock arcs         1        4            0
+    pll                     2      112            0
+    pll arcs                2        4            0
+    config                  1        1            0
+    sysconfig               0        0            0
+    unknown bits           26       33            0
+    not compared (placement and routing):
+      block ram           202     4647         1550
+      clock network       393     1006          539
+      dsp                  31     1234          948
+      logic              9585   555107       379331
+      routing           11017   798753       743683
+      block ram init      184      184
+    PASS: pins, I/O and PLL settings equal
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Before
+     - After
+   * - seed 1 against seed 1
+     - pass
+     - pass
+   * - seed 1 against seed 2
+     - fail, 2 PLL reference arcs
+     - pass
+   * - PIO pull mode of one pin changed (PICR1 PIOC, UP to DOWN)
+     - not run
+     - fail, 1 pio difference
+   * - one bit of CLKFB_DIV of the system PLL changed (0000010 to 0000011)
+     - not run
+     - fail, 1 pll difference
+   * - a setting named PIOX.BASE_TYPE
+     - not run
+     - fail, no kind
+   * - a missing file, no ``.device`` line, a tile off the grid, an unparsed
+       line, a configuration without PLL settings
+     - not run
+     - fail each
+
+The planted copies are made by ``make compare-images-planted
+SHIPPING_CONFIG=build/pnr/ci1/gangtok_hdr.config`` (commit 0a37415), which
+passed. The text configuration holds no ``.sysconfig`` line, because the flow
+gives the bitstream options to ``ecppack``. The user code and the multiboot
+address therefore lie outside this check. The 33 unknown bits are the same
+on both seeds and sit in the bottom I/O tiles, the EFB tile and the
+PVT_COUNT2 tile. The update image was not built, so ``make compare-images``
+has not yet compared the two images.
+
+HyperRAM traffic
+----------------
+
+``make trace-planted`` (commit 0a37415) ran top_smoke twice with
+``--memory-trace`` and compared the traces. Each port made 1168
+transactions: 1032 training reads of 5 words at word address 0x300000, 80
+reads of 37 words and 56 writes of 36 words. The two runs agree in every
+transaction and in every CS# time, and a copy with the CA word of the fifth
+line changed failed:
+
+::
+
+    DIFF port 0 transaction 1 command: a00600000000 | a00600000001
+    FAIL: HyperRAM traces differ or could not be read (order, kind, command and address, length compared)
+
+A copy of top_smoke with the scene ``blinking_square`` in place of
+``gradient_square`` changes every pixel but no setting of the hub. Its trace
+equals that of top_smoke, CS# times included (``--times``). A trace cut to
+its first 4000 lines, an unparsed line and a missing file each failed.
+
+The Icarus build of the top-level testbench fails on 2bf71bc before and after
+this change (syntax errors at the ``'{default: -1}`` initializers of
+``tb_top``), so the trace was not run in Icarus. ``make trace-compare`` stops
+with ``no update image in this tree`` until the update RTL is in the tree.
