@@ -946,8 +946,10 @@ does not know fails the comparison rather than being skipped.
        edge clock tiles
      - yes
    * - pll, pll arcs
-     - every EHXPLLL setting, its feedback select and the input of its
-       reference select
+     - every EHXPLLL setting and its feedback select
+     - yes
+   * - pll reference
+     - the pad or fabric wire that reaches CLKI of each PLL
      - yes
    * - config
      - SYSCONFIG, JTAG, GSR, OSC, CCLK, boot address and SED settings of the
@@ -961,13 +963,15 @@ does not know fails the comparison rather than being skipped.
      - counted only
 
 The muxes of an I/O tile are the cell's own selects, because general routing
-reaches the cell through the CIB tiles beside it. Seeds 1 and 2 of one
-netlist agree in every compared kind except one arc of the video PLL. Its
-reference select has two branches (REFCLK0 and REFCLK1) that carry the same
-pad, and the router takes either. The check therefore compares the input
-that feeds the branch, not the branch. The JTAG user code and the multiboot
-address are set by ``ecppack`` and are not in the text configuration, and
-they differ between the images on purpose.
+reaches the cell through the CIB tiles beside it. The reference of a PLL
+passes one of two branches (REFCLK0 and REFCLK1), each with its own input
+mux, and a static select in the CIB tile beside the PLL takes one of them.
+Both branches can reach the same pad, and the router takes either, so seeds
+of one netlist differ here. The check follows the select to its branch and
+that branch's input to the wire that drives it in the database, and compares
+that wire. The branches themselves are counted but not compared. The JTAG
+user code and the multiboot address are set by ``ecppack`` and are not in
+the text configuration, and they differ between the images on purpose.
 
 A HyperRAM command trace is written by the top-level testbench when it is
 given ``+memory_trace=FILE`` (``run.sh --memory-trace DIR``). It has one line

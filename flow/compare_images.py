@@ -25,14 +25,17 @@ SETTING_KINDS = [
     (r"DCC_[LRTB]\d+|DCS\d", "clock network"),
 ]
 PLL_TILE_TYPES = re.compile(r"PLL[01]_(LL|LR|UL|UR)$")
-REFERENCE_SINK = re.compile(r"(\w+_)?REFCLK[01]$")
-REFERENCE_SOURCE = re.compile(r"(\w+_)?JREFCLK[01]_(\d)$")
+BRANCH_SINK = re.compile(r"((?:[NSEW]\d+)*)_?REFCLK([01])$")
+BRANCH_SOURCE = re.compile(r"(?:[NSEW]\d+)*_?JREFCLK([01])_(\d+)$")
+SELECT_SINK = "PLLCSOUT_PLLREFCS"
+SELECT_SOURCE = re.compile(r"CLK([01])_PLLREFCS$")
+LOCATION = re.compile(r"R(\d+)C(\d+)")
 
 # Settings of these kinds fix the pins, the I/O cells and the PLLs, so they
 # must be equal in both images. Placement and routing may differ.
 COMPARED = ["pio", "iologic", "dqs", "io arcs", "bank", "edge clock", "edge clock arcs", "pll", "pll arcs",
-            "config", "sysconfig", "unknown bits"]
-REQUIRED = ["pio", "iologic", "bank", "pll", "pll arcs"]
+            "pll reference", "config", "sysconfig", "unknown bits"]
+REQUIRED = ["pio", "iologic", "bank", "pll", "pll arcs", "pll reference"]
 SHOWN = 20
 
 
@@ -42,7 +45,7 @@ class ConfigError(Exception):
 
 # DATABASE
 def read_bits(path):
-    settings, sinks = set(), set()
+    settings, sinks, fixed = set(), set(), defaultdict(list)
     for line in path.read_text().splitlines():
         fields = line.split()
         if not fields:
@@ -51,7 +54,9 @@ def read_bits(path):
             settings.add(fields[1])
         elif fields[0] == ".mux":
             sinks.add(fields[1])
-    return settings, sinks
+        elif fields[0] == ".fixed_conn" and len(fields) == 3:
+            fixed[fields[1]].append(fields[2])
+    return settings, sinks, fixed
 
 
 def load_database(device):
@@ -68,7 +73,7 @@ def load_database(device):
         bits[tile_type] = read_bits(path)
 
     pll_settings = set()
-    for tile_type, (settings, _) in bits.items():
+    for tile_type, (settings, _, _) in bits.items():
         if PLL_TILE_TYPES.match(tile_type):
             pll_settings |= settings
     if not pll_settings:
@@ -79,11 +84,13 @@ def load_database(device):
 class Classifier:
     def __init__(self, device):
         self.tile_types, bits, self.pll_settings = load_database(device)
+        self.fixed = {tile_type: entry[2] for tile_type, entry in bits.items()}
+        self.size_prefix = re.search(r"-(\d+)F", device)[1] + "K_"
 
         # Every setting of the database must have a kind.
         unknown = set()
         self.roles = {}
-        for tile_type, (settings, sinks) in bits.items():
+        for tile_type, (settings, sinks, _) in bits.items():
             kinds = set()
             for name in settings:
                 kind = self.setting_kind(name)
@@ -126,6 +133,17 @@ class Classifier:
             return "clock network"
         return None
 
+    def branch_input(self, tile, wire):
+        # The wire that drives a reference input, from the fixed connections
+        # of the database. Where the database lists one per device size,
+        # that of this device is taken.
+        sources = self.fixed[self.tile_type(tile)].get(wire, [])
+        sources = [source for source in sources if not re.match(r"\d+K_", source)] + \
+                  [source[len(self.size_prefix):] for source in sources if source.startswith(self.size_prefix)]
+        if len(sources) != 1:
+            raise ConfigError(f"tile {tile}: the database gives {len(sources)} drivers for {wire}")
+        return sources[0]
+
     def tile_type(self, tile):
         # A tile group (the DSP blocks) is named by all of its tiles and takes
         # the type of the first.
@@ -137,12 +155,14 @@ class Classifier:
 
     def entry_kind(self, tile, entry):
         tile_type = self.tile_type(tile)
+        role = self.roles[tile_type]
         what, name = entry
         if what in ("word", "enum"):
             return self.setting_kind(name)
         if what == "unknown":
             return "unknown bits"
-        role = self.roles[tile_type]
+        if what == "arc" and (name == SELECT_SINK or (role == "pll arcs" and BRANCH_SINK.fullmatch(name))):
+            return "reference branch"
         # The DDR delay select of a middle tile belongs to the edge clocks,
         # the rest of the tile to the global clock network.
         if what == "arc" and role == "clock network" and name.endswith("DDRDEL"):
@@ -205,14 +225,44 @@ def read_config(path):
     return device, sysconfig, tiles, brams
 
 
-def reference_input(entry, value):
-    # The reference select of a PLL has two equal branches, REFCLK0 and
-    # REFCLK1, and the router takes either (seeds 1 and 2 of one netlist
-    # differ here). Only the input that feeds them is compared.
-    sink, source = REFERENCE_SINK.fullmatch(entry[1]), REFERENCE_SOURCE.fullmatch(value)
-    if entry[0] != "arc" or not sink or not source:
-        return entry, value
-    return ("arc", f"{sink[1] or ''}REFCLK"), f"{source[1] or ''}JREFCLK_{source[2]}"
+def location(tile, moves=""):
+    row, column = map(int, LOCATION.search(tile).groups())
+    for direction, steps in re.findall(r"([NSEW])(\d+)", moves):
+        steps = int(steps)
+        row += {"N": -steps, "S": steps}.get(direction, 0)
+        column += {"W": -steps, "E": steps}.get(direction, 0)
+    return row, column
+
+
+def pll_references(classifier, branches):
+    # The reference of a PLL passes one of two branches, REFCLK0 or
+    # REFCLK1, each with its own input mux, and a static select in the CIB
+    # tile beside the PLL takes one of them. The router uses either branch
+    # for the same pad (seeds 1 and 2 of one netlist differ), so only the
+    # pad or fabric wire on the selected branch is compared.
+    selects = {}
+    for (tile, _, name), source in branches.items():
+        if name == SELECT_SINK:
+            found = SELECT_SOURCE.fullmatch(source)
+            if not found:
+                raise ConfigError(f"tile {tile}: unparsed reference select {source}")
+            selects[location(tile)] = found[1]
+    inputs = defaultdict(dict)
+    for (tile, _, name), source in branches.items():
+        sink = BRANCH_SINK.fullmatch(name)
+        if not sink:
+            continue
+        found = BRANCH_SOURCE.fullmatch(source)
+        if not found or found[1] != sink[2]:
+            raise ConfigError(f"tile {tile}: unparsed reference branch {name} {source}")
+        inputs[(tile, location(tile, sink[1]))][sink[2]] = classifier.branch_input(tile, source)
+    references = {}
+    for (tile, select_location), by_branch in inputs.items():
+        branch = selects.get(select_location)
+        if branch is None or branch not in by_branch:
+            raise ConfigError(f"tile {tile}: the reference select does not name a routed branch")
+        references[(tile, "reference", "CLKI")] = by_branch[branch]
+    return references
 
 
 def sort_entries(classifier, tiles, sysconfig):
@@ -222,12 +272,8 @@ def sort_entries(classifier, tiles, sysconfig):
             kind = classifier.entry_kind(tile, entry)
             if kind is None:
                 raise ConfigError(f"tile {tile} ({classifier.tile_type(tile)}): no kind for {entry[0]} {entry[1]}")
-            if kind == "pll arcs":
-                entry, value = reference_input(entry, value)
-            key = (tile, *entry)
-            if key in by_kind[kind]:
-                value = " ".join(sorted([by_kind[kind][key], value]))
-            by_kind[kind][key] = value
+            by_kind[kind][(tile, *entry)] = value
+    by_kind["pll reference"] = pll_references(classifier, by_kind["reference branch"])
     for name, value in sysconfig.items():
         by_kind["sysconfig"][(".sysconfig", "option", name)] = value
     return by_kind

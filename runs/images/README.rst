@@ -21,13 +21,18 @@ PLL:
     FAIL: 2 differences in pins, I/O or PLL settings
 
 The routed nets show why. The pad of osc49_clock (``JPADDIC_PIO`` of
-X126/Y92) reaches CLKI through the reference select of the PLL, whose two
-branches REFCLK0 and REFCLK1 both take that pad at input 3. Seed 1 routes it
-through REFCLK0 and seed 2 through REFCLK1. The check now compares the input
-that feeds the branch (``N1_JREFCLK_3`` on both seeds) and not the branch.
-Every other compared entry was already equal. The muxes of the I/O tiles
-hold no general routing. They only select the input data path and the edge
-clock of each cell, and they were equal on both seeds.
+X126/Y92) reaches CLKI through the PLLREFCS of the PLL, whose two branches
+REFCLK0 and REFCLK1 both take that pad at input 3. Seed 1 routes it through
+REFCLK0 and seed 2 through REFCLK1, and the static select
+``PLLCSOUT_PLLREFCS`` in CIB_R94C124 (a routing tile, so not compared at
+first) follows with CLK0 or CLK1. The release configurations of the same
+commit flip the branch of the system PLL as well. The check now follows the
+select to its branch and the branch's input to its driver in the database,
+and compares that driver (``N3E2_JPADDIC_PIO`` for the video PLL and
+``S7_JPADDIA_PIO`` for the system PLL on every configuration below). Every
+other compared entry was already equal. The muxes of the I/O tiles hold no
+general routing. They only select the input data path and the edge clock of
+each cell, and they were equal on both seeds.
 
 ::
 
@@ -41,7 +46,8 @@ clock of each cell, and they were equal on both seeds.
     edge clock              0        0            0
     edge clock arcs         1        4            0
     pll                     2      112            0
-    pll arcs                2        4            0
+    pll arcs                2        2            0
+    pll reference           2        2            0
     config                  1        1            0
     sysconfig               0        0            0
     unknown bits           26       33            0
@@ -50,7 +56,8 @@ clock of each cell, and they were equal on both seeds.
       clock network       393     1006          539
       dsp                  31     1234          948
       logic              9585   555107       379331
-      routing           11017   798753       743683
+      reference branch      4        5            3
+      routing           11017   798751       743682
       block ram init      184      184
     PASS: pins, I/O and PLL settings equal
 
@@ -75,12 +82,25 @@ clock of each cell, and they were equal on both seeds.
    * - a setting named PIOX.BASE_TYPE
      - not run
      - fail, no kind
+   * - video PLL branch input moved from input 3 to input 1 (another pad)
+     - not run
+     - fail, 1 pll reference difference
+   * - system PLL select moved to a branch that is not routed
+     - not run
+     - fail, no routed branch
    * - a missing file, no ``.device`` line, a tile off the grid, an unparsed
        line, a configuration without PLL settings
      - not run
      - fail each
 
-The planted copies are made by ``make compare-images-planted
+The release run of the same commit (``make release``, router1, timing
+driven) left its four seeds beside ours, and we read them without writing
+there. Release seed 1 against seeds 2, 3 and 4, release seed 1 against CI
+seed 1 and release seed 2 against CI seed 2 pass as well, so the CI flow and
+the release flow set the pins, I/O cells and PLLs alike. Seed 4 takes the
+other branch of the system PLL than seed 1, seed 3 the same ones.
+
+The PIO, PLL and unclassified copies are made by ``make compare-images-planted
 SHIPPING_CONFIG=build/pnr/ci1/gangtok_hdr.config`` (commit 0a37415), which
 passed. The text configuration holds no ``.sysconfig`` line, because the flow
 gives the bitstream options to ``ecppack``. The user code and the multiboot
