@@ -247,10 +247,19 @@ SHIPPING_CONFIG ?= build/pnr/seed$(SEED)/gangtok_hdr.config
 UPDATE_CONFIG ?= build/update/pnr/seed$(SEED)/gangtok_hdr.config
 IMAGES := $(BUILD)/images
 
-.PHONY: compare-images compare-images-planted trace trace-compare trace-planted
+.PHONY: compare-images compare-packed compare-images-planted trace trace-compare trace-planted
 
 compare-images:
 	python3 flow/compare_images.py $(SHIPPING_CONFIG) $(UPDATE_CONFIG)
+
+# The same comparison on two packed bitstreams, as ecpunpack reads them back.
+# Compare unpacked with unpacked only, because the unpacker writes default
+# settings that nextpnr leaves out.
+compare-packed:
+	mkdir -p $(IMAGES)
+	ecpunpack $(SHIPPING_BIT) $(IMAGES)/shipping_unpacked.config
+	ecpunpack $(UPDATE_BIT) $(IMAGES)/update_unpacked.config
+	python3 flow/compare_images.py $(IMAGES)/shipping_unpacked.config $(IMAGES)/update_unpacked.config
 
 # One PIO setting and one bit of a PLL divider are changed in copies of a
 # configuration, and a third copy names a setting that no kind covers. Each

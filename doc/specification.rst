@@ -956,7 +956,8 @@ does not know fails the comparison rather than being skipped.
        configuration tiles, and the ``.sysconfig`` lines
      - yes
    * - unknown bits
-     - bits that the database does not name
+     - bits that the database does not name, except in tiles that hold only
+       placement and routing
      - yes
    * - logic, routing, clock network, block ram, dsp
      - placement and routing
@@ -972,6 +973,11 @@ that branch's input to the wire that drives it in the database, and compares
 that wire. The branches themselves are counted but not compared. The JTAG
 user code and the multiboot address are set by ``ecppack`` and are not in
 the text configuration, and they differ between the images on purpose.
+
+A packed bitstream can be compared as well, once ``ecpunpack`` has turned it
+back into a text configuration. The unpacker writes settings at their
+default values that nextpnr leaves out, so an unpacked bitstream is only
+compared with another unpacked bitstream.
 
 A HyperRAM command trace is written by the top-level testbench when it is
 given ``+memory_trace=FILE`` (``run.sh --memory-trace DIR``). It has one line
@@ -994,6 +1000,9 @@ cannot be argued in advance. ``--times`` compares it as well.
    * - ``make compare-images``
      - compares ``SHIPPING_CONFIG`` with ``UPDATE_CONFIG`` (seed 1 of each
        image by default)
+   * - ``make compare-packed``
+     - unpacks ``SHIPPING_BIT`` and ``UPDATE_BIT`` with ``ecpunpack`` and
+       compares them the same way
    * - ``make compare-images-planted``
      - a copy of ``SHIPPING_CONFIG`` with one PIO pull mode changed, one with
        one bit of a PLL divider changed and one with an unknown setting must

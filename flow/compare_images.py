@@ -90,6 +90,7 @@ class Classifier:
         # Every setting of the database must have a kind.
         unknown = set()
         self.roles = {}
+        self.compared_tiles = set()
         for tile_type, (settings, sinks, _) in bits.items():
             kinds = set()
             for name in settings:
@@ -98,6 +99,8 @@ class Classifier:
                     unknown.add(f"{tile_type} {name}")
                 kinds.add(kind)
             self.roles[tile_type] = self.arc_role(kinds, sinks)
+            if kinds & set(COMPARED) or self.roles[tile_type] in COMPARED or not (kinds or sinks):
+                self.compared_tiles.add(tile_type)
             if sinks and self.roles[tile_type] is None:
                 unknown.add(f"{tile_type} muxes {sorted(sinks)[:3]}")
         if unknown:
@@ -159,8 +162,10 @@ class Classifier:
         what, name = entry
         if what in ("word", "enum"):
             return self.setting_kind(name)
+        # A bit that the database does not name is compared unless its tile
+        # holds only placement and routing (block RAM tiles have some).
         if what == "unknown":
-            return "unknown bits"
+            return "unknown bits" if tile_type in self.compared_tiles else "unknown bits, placed"
         if what == "arc" and (name == SELECT_SINK or (role == "pll arcs" and BRANCH_SINK.fullmatch(name))):
             return "reference branch"
         # The DDR delay select of a middle tile belongs to the edge clocks,

@@ -100,6 +100,18 @@ seed 1 and release seed 2 against CI seed 2 pass as well, so the CI flow and
 the release flow set the pins, I/O cells and PLLs alike. Seed 4 takes the
 other branch of the system PLL than seed 1, seed 3 the same ones.
 
+We packed CI seeds 1 and 2 with the flow's ``ecppack`` options, read both
+back with ``ecpunpack`` and compared them (``make compare-packed`` with
+``SHIPPING_BIT`` and ``UPDATE_BIT`` set to the two files). The first run
+failed on 12 bits of block RAM tiles that the database does not name
+(``MIB_EBR0`` F73B0, ``MIB_EBR2`` F99B0), which move with the placement of
+the block RAMs. Unknown bits in tiles that hold only placement and routing
+are now counted and not compared, and the comparison passes. A copy of the
+unpacked seed 1 with one pull mode changed fails. An unpacked bitstream
+against the text configuration it came from fails on 1184 entries, because
+the unpacker writes default settings (``PIOA.CLAMP OFF`` and the like) that
+nextpnr leaves out, so the two forms are never mixed.
+
 The PIO, PLL and unclassified copies are made by ``make compare-images-planted
 SHIPPING_CONFIG=build/pnr/ci1/gangtok_hdr.config`` (commit 0a37415), which
 passed. The text configuration holds no ``.sysconfig`` line, because the flow
