@@ -165,7 +165,7 @@ class Classifier:
         # A bit that the database does not name is compared unless its tile
         # holds only placement and routing (block RAM tiles have some).
         if what == "unknown":
-            return "unknown bits" if tile_type in self.compared_tiles else "unknown bits, placed"
+            return "unknown bits" if tile_type in self.compared_tiles else "other unknown bits"
         if what == "arc" and (name == SELECT_SINK or (role == "pll arcs" and BRANCH_SINK.fullmatch(name))):
             return "reference branch"
         # The DDR delay select of a middle tile belongs to the edge clocks,
