@@ -254,12 +254,13 @@ compare-images:
 
 # The same comparison on two packed bitstreams, as ecpunpack reads them back.
 # Compare unpacked with unpacked only, because the unpacker writes default
-# settings that nextpnr leaves out.
+# settings that nextpnr leaves out. The boot address is allowed to differ,
+# because only the shipping image names the update slot.
 compare-packed:
 	mkdir -p $(IMAGES)
 	ecpunpack $(SHIPPING_BIT) $(IMAGES)/shipping_unpacked.config
 	ecpunpack $(UPDATE_BIT) $(IMAGES)/update_unpacked.config
-	python3 flow/compare_images.py $(IMAGES)/shipping_unpacked.config $(IMAGES)/update_unpacked.config
+	python3 flow/compare_images.py --allow BOOTADDR $(IMAGES)/shipping_unpacked.config $(IMAGES)/update_unpacked.config
 
 # One PIO setting and one bit of a PLL divider are changed in copies of a
 # configuration, and a third copy names a setting that no kind covers. Each

@@ -977,7 +977,11 @@ the text configuration, and they differ between the images on purpose.
 A packed bitstream can be compared as well, once ``ecpunpack`` has turned it
 back into a text configuration. The unpacker writes settings at their
 default values that nextpnr leaves out, so an unpacked bitstream is only
-compared with another unpacked bitstream.
+compared with another unpacked bitstream. The multiboot address does appear
+in a packed bitstream, as the BOOTADDR word of the configuration tile, and
+``make compare-packed`` passes ``--allow BOOTADDR`` because only the
+shipping image names the update slot. An allowed difference is printed but
+does not fail the comparison.
 
 A HyperRAM command trace is written by the top-level testbench when it is
 given ``+memory_trace=FILE`` (``run.sh --memory-trace DIR``). It has one line
@@ -1002,7 +1006,7 @@ cannot be argued in advance. ``--times`` compares it as well.
        image by default)
    * - ``make compare-packed``
      - unpacks ``SHIPPING_BIT`` and ``UPDATE_BIT`` with ``ecpunpack`` and
-       compares them the same way
+       compares them the same way, with the boot address allowed to differ
    * - ``make compare-images-planted``
      - a copy of ``SHIPPING_CONFIG`` with one PIO pull mode changed, one with
        one bit of a PLL divider changed and one with an unknown setting must

@@ -288,6 +288,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("first", type=Path, help="text configuration (nextpnr --textcfg)")
     parser.add_argument("second", type=Path)
+    parser.add_argument("--allow", action="append", default=[], metavar="SETTING",
+                        help="a setting that may differ, reported but not failed (repeatable)")
     args = parser.parse_args(argv)
 
     try:
@@ -330,6 +332,10 @@ def main(argv=None):
         print(f"  {kind:<16}{len({key[0] for key in keys}):>7}{len(keys):>9}{differing:>13}")
     print(f"  {'block ram init':<16}{first[3]:>7}{second[3]:>9}")
 
+    allowed = [difference for difference in differences if difference[1][2] in args.allow]
+    differences = [difference for difference in differences if difference[1][2] not in args.allow]
+    for kind, (tile, what, name), value_first, value_second in allowed:
+        print(f"ALLOWED {kind}: {tile} {what} {name}: {value_first} | {value_second}")
     for kind, (tile, what, name), value_first, value_second in differences[:SHOWN]:
         print(f"DIFF {kind}: {tile} {what} {name}: {value_first} | {value_second}")
     if len(differences) > SHOWN:

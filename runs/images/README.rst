@@ -112,6 +112,13 @@ against the text configuration it came from fails on 1184 entries, because
 the unpacker writes default settings (``PIOA.CLAMP OFF`` and the like) that
 nextpnr leaves out, so the two forms are never mixed.
 
+A packed bitstream carries the multiboot address as the BOOTADDR word of the
+EFB1_PICB1 tile. Seed 1 packed once with the shipping options and once with
+those of the update image (user code 512, no ``--bootaddr``) fails on that
+word alone (``01000000 | -``). ``make compare-packed`` therefore passes
+``--allow BOOTADDR``, with which the same pair passes and prints the word as
+allowed.
+
 The PIO, PLL and unclassified copies are made by ``make compare-images-planted
 SHIPPING_CONFIG=build/pnr/ci1/gangtok_hdr.config`` (commit 0a37415), which
 passed. The text configuration holds no ``.sysconfig`` line, because the flow
