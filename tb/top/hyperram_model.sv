@@ -145,8 +145,9 @@ module hyperram_model #(
     // COMMAND TRACE
     // One line per transaction, written when CS# rises. A transaction cut
     // before its sixth CA edge is marked cut, and one still open when the
-    // run ends is written with the mark open.
-    task automatic write_trace(string mark);
+    // run ends is written with the mark open. This is a function because
+    // Icarus calls no task from a final block.
+    function automatic void write_trace(string mark);
         int data_edges;
         string kind;
         if (trace_file == 0) return;
@@ -154,7 +155,7 @@ module hyperram_model #(
         kind = edge_count < CA_EDGES ? "cut" : command[47] ? "read" : "write";
         $fdisplay(trace_file, "%0d %s %h %0d %0d%s", CAMERA, kind, command, (data_edges + 1) / 2,
                   longint'(select_time * 1000.0), mark);
-    endtask
+    endfunction
 
     final if (active) write_trace(" open");
 
