@@ -148,7 +148,15 @@ A copy of top_smoke with the scene ``blinking_square`` in place of
 equals that of top_smoke, CS# times included (``--times``). A trace cut to
 its first 4000 lines, an unparsed line and a missing file each failed.
 
-The Icarus build of the top-level testbench fails on 2bf71bc before and after
-this change (syntax errors at the ``'{default: -1}`` initializers of
-``tb_top``), so the trace was not run in Icarus. ``make trace-compare`` stops
-with ``no update image in this tree`` until the update RTL is in the tree.
+The first Icarus build of the traced testbench (on 7f59c4e, whose testbench
+builds under Icarus again) stopped at elaboration, because Icarus calls no
+task from a final block, and the trace line is now written by a function.
+With that, the four-state run of top_smoke (``tb/top/run.sh --sim icarus
+--memory-trace``, 2148 s) passed 35 of 35 checks, and its trace equals the
+Verilator trace in every command and length, with CS# falls up to 673 ns
+apart between the two simulators. ``top_reset_mem`` passed 37 of 37 in
+Verilator with the trace on, and its trace held no cut transaction, so the
+``cut`` and ``open`` marks were only tried on hand-written lines.
+
+``make trace-compare`` stops with ``no update image in this tree`` until the
+update RTL is in the tree.
