@@ -69,6 +69,7 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=0, help="simulations at once, 0 for all")
     parser.add_argument("--image", choices=["shipping", "update"], default="shipping")
     parser.add_argument("--flicker", action="store_true", help="enable the flicker rule in every case")
+    parser.add_argument("--memory-trace", type=Path, help="write each case's HyperRAM command trace into this folder")
     args = parser.parse_args(argv)
     if args.flicker and args.image != "update":
         raise SystemExit("--flicker needs --image update")
@@ -104,8 +105,9 @@ def main(argv=None):
     for folder in folders:
         (runs / f"{folder.name}-{args.sim}-rtl{suffix}" / "sim.log").unlink(missing_ok=True)
     if folders:
+        trace = ["--memory-trace", str(args.memory_trace.resolve())] if args.memory_trace else []
         subprocess.run(["bash", "tb/top/run.sh", *map(str, folders), "--sim", args.sim, "--jobs", str(args.jobs),
-                        "--image", args.image, "--out", str(runs)], cwd=ROOT)
+                        "--image", args.image, "--out", str(runs), *trace], cwd=ROOT)
 
     good = 0
     for name in [folder.name for folder in folders]:
