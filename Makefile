@@ -339,7 +339,6 @@ compare-images-planted:
 # The trace of one case in one image. The update image runs the case with
 # the flicker rule enabled in every camera.
 CASE ?= top_smoke
-IMAGE ?= shipping
 TRACES := build/traces
 TRACE_JOBS ?= 1
 

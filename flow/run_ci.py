@@ -15,6 +15,7 @@ BUILD_CHAIN = [
     ("pnr", "make pnr-ci"),
     ("pack", "make pack-ci"),
     ("crossings", "make crossings-ci"),
+    ("images-planted", "make compare-images-planted SHIPPING_CONFIG=build/pnr/ci/gangtok_hdr.config"),
     ("ram-pins", "make ram-pins"),
     ("geometry-loads", "make geometry-loads"),
 ]
