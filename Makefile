@@ -160,9 +160,17 @@ CONTROL_RTL := rtl/common/sync_bits.sv rtl/common/reset_sync.sv rtl/common/hands
     rtl/lane/lane_pkg.sv $(CAMERA_PKG) rtl/control/control_pkg.sv rtl/control/spi_slave.sv rtl/control/register_file.sv rtl/control/i2c_master.sv \
     rtl/control/exposure_sequencer.sv rtl/control/flash_bridge.sv rtl/control/control_unit.sv
 CONTROL_TESTS := spi_read spi_restart commit register_range range_clamps i2c_sequence i2c_clear flash_reload flash_protect \
-    domain_reset
+    domain_reset flicker_range
 
 test-control: $(addprefix test-control-, $(CONTROL_TESTS))
+
+# The flicker registers exist in the update image only and are tested alone.
+test-control-flicker_range:
+	mkdir -p $(BUILD)/control/flicker_range
+	iverilog -g2012 -o $(BUILD)/control/flicker_range/sim -s flicker_range_tb rtl/lane/lane_pkg.sv \
+	    rtl/control/flicker_registers.sv tb/unit/control/flicker_range_tb.sv 2> $(BUILD)/control/flicker_range/build.log
+	vvp -n $(BUILD)/control/flicker_range/sim | tee $(BUILD)/control/flicker_range/sim.log
+	grep -q "^PASS" $(BUILD)/control/flicker_range/sim.log
 
 test-control-%:
 	mkdir -p $(BUILD)/control/$*

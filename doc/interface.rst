@@ -852,6 +852,19 @@ it, and reads 200 again once ACTIVE_WIDTH is 48.
      - raised to 64
      - the tone unit has always used 64 for such a value, and the register
        now shows it
+   * - FLICKER_PIXELS (update image)
+     - 1 to 1024
+     - 0 reads 1, and 1025 to 2047 read 1024
+     - a tile holds 1024 pixels, and a threshold of 0 would pass the bright
+       count of every tile
+   * - FLICKER_DARK (update image)
+     - 0 to 16
+     - 17 to 31 read 16
+     - the fraction is in sixteenths
+   * - FLICKER_FRAMES (update image)
+     - 1 to 8
+     - 0 reads 1, and 9 to 15 read 8
+     - the map keeps eight frames of history
 
 The values are those of the registers as read, so the clamp of ACTIVE_WIDTH
 comes before the bound of LINE_LENGTH, and the bound of FRAME_LINES before

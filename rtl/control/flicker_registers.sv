@@ -19,19 +19,29 @@ module flicker_registers
 );
 
     // REGISTERS
+    // Out-of-range values are clamped as they are written, as for VOTE.
+    flicker_params_t written;
+
+    always_comb begin
+        written = flicker_set[write_camera];
+        case (write_offset)
+            6'h20: written.enable   = write_data[0];
+            6'h21: written.contrast = write_data[14:0];
+            6'h22: written.pixels   = write_data[10:0] == 11'd0    ? 11'd1 :
+                                      write_data[10:0] > 11'd1024 ? 11'd1024 : write_data[10:0];
+            6'h23: written.dark     = write_data[4:0] > 5'd16 ? 5'd16 : write_data[4:0];
+            6'h24: written.frames   = write_data[3:0] == 4'd0 ? 4'd1 :
+                                      write_data[3:0] > 4'd8  ? 4'd8 : write_data[3:0];
+            default: ;
+        endcase
+    end
+
     always_ff @(posedge clock or posedge settings_reset) begin
         if (settings_reset) begin
             for (int camera = 0; camera < 4; camera++)
                 flicker_set[camera] <= FLICKER_RESET;
         end else if (write_strobe && write_camera_block) begin
-            case (write_offset)
-                6'h20: flicker_set[write_camera].enable   <= write_data[0];
-                6'h21: flicker_set[write_camera].contrast <= write_data[14:0];
-                6'h22: flicker_set[write_camera].pixels   <= write_data[10:0];
-                6'h23: flicker_set[write_camera].dark     <= write_data[4:0];
-                6'h24: flicker_set[write_camera].frames   <= write_data[3:0];
-                default: ;
-            endcase
+            flicker_set[write_camera] <= written;
         end
     end
 
