@@ -67,7 +67,7 @@ def expected_bank(port):
 
 def read_top_ports(path):
     text = path.read_text()
-    header = re.search(r"module\s+gangtok_hdr_top\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+gangtok_hdr_top\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         raise SystemExit(f"FAIL: no gangtok_hdr_top header in {path}")
     ports = {}
