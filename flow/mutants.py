@@ -197,7 +197,9 @@ def main(argv=None):
     draw_parser.add_argument("files", nargs="+")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", type=Path, default=ROOT / "build" / "mutants")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    # The output framer's check of M16 took 732 s beside the full-size runs
+    # and over 900 s in a CI run at low priority, so each check gets 30 minutes.
+    run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args(argv)
 

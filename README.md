@@ -6,10 +6,10 @@ in CABGA554. Four 1280x960 sensors cycle long, middle and short exposures at
 own HyperRAM, every new frame is merged with them as it arrives, tone-mapped,
 and sent on four frame-aligned LVDS output links. A host MCU configures the
 hub over SPI. HUB_VERSION 0x0100 identifies release 1.0 and 0x0101 the
-shipping image 1.1, which main holds as a candidate that is not yet
-released. The LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is
-specified and in the bit-exact model, and its RTL is built from the same
-tree (Field update below).
+shipping image 1.1 (commit 1c05c60), whose release runs are made except two
+full-size cases. The LED-flicker field update (release 2.0, HUB_VERSION
+0x0200) is specified, in the bit-exact model, and built from the same tree
+(Field update below), but not closed or released.
 
 The flash holds both images. The shipping image sits at address 0 and names
 the update slot at 4 MiB (0x400000) as its multiboot address, so a pulse on
@@ -119,33 +119,46 @@ is in the specification (Field update).
 
 ## Status
 
-### Shipping image 1.1 (candidate on main)
+### Release 1.1 (shipping image, 1c05c60)
 
-The RTL, constraints and flow settings of the 1.1 candidate are those of
-a167d05. It is not released: the release runs from a clean checkout
-(`make signoff`, four seeds, full-size cases with full_cut_row0, coverage,
-netlist smoke, four-state run, pack, accuracy) are not yet made. The
-figures so far:
+The shipping image 1.1 is 1c05c60 (HUB_VERSION 0x0101, usercode 257). Its
+RTL, constraints and flow settings are those of 2bf71bc, and every figure in
+this table was run on a clean clone of it (`runs/release_1_1.rst`), except
+where the Run column names another commit. **The release is not complete**:
+the two seven-frame full-size cases (full_stops and full_cut_row0) were still
+running when this was written. Main has since taken in the field update,
+which changes the shipping netlist slightly (known issue 34), so the 1.1
+bitstream is built from 1c05c60.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Cut row 0 rejoins within three frames of the first complete frame | every loss | met at short size: top_cut_row0 passes and its camera is live again at the second frame after its first complete frame (084ac8c, the rejoin row of `flow/full_report.py` on its log); the framer's abandon run passes. **Not yet run at full size** (full_cut_row0) | CI on a clean clone of a167d05 |
-| Host interface limits (MISO released with CS# high, SPI restart after a control reset, disable to LOST and rejoin, exposure check of good headers, register clamps, geometry taken at an output start, hub reset filter) | specified and tested | six new short cases and four unit benches pass, each seen to fail on the release 1.0 RTL or a planted fault (`runs/cases/host_limits.md`) | CI on a clean clone of a167d05 |
-| Flash bridge protects the shipping image | no program or erase below the update slot | met: flash_protect (4610 checks over every opcode and first address byte), top_flash and top_flash_update (a refused erase and program leave the flash model unchanged and set FLASH_CONTROL [1]; the update procedure runs to the reload pulse with four cameras running) | CI on a clean clone of a167d05, `runs/cases/flash_protection.rst` |
-| Top-level testbench, short frames | every case passes | 25 of 25 | CI on a clean clone of a167d05 |
-| Block RAM control pins | from flops | met: no DP16KD clock enable, address or write enable passes a logic cell in the netlist (`make ram-pins`), and no pin group is flagged on four routed seeds (`make ebr-paths`) | 6830e29 seeds 1 to 4, `runs/timing/block_ram_paths.rst`, `runs/timing/mem_clock_placement.rst` |
-| Out-of-context receiver core and frame store with its pins | 200 MHz on three seeds | met: receiver 226.2, 207.3, 215.2 MHz (a4e64c0, unchanged since); frame store 220.0, 213.5, 213.1 MHz (04a3e05). The pin stage of the full-design fix had brought the frame store to 189.9, 200.4, 198.2 MHz (d0a6bc4) on a six-LUT unpacker path, which now works per port | `make -C tb/unit/memory timing SEED=N`, `tb/unit/link/timing.sh`, `runs/timing/out_of_context.rst` |
-| router1 time | near the other seeds | the domain resets were the cause (963 of 1159 s of slow batches on pix_reset); with a reset copy per unit, seed 1 of the cut-row tree routes in 2108 s against more than 5640 s unfinished | dca933c, `runs/pnr/router1_reset_nets.rst` |
-| CI place and route routes the 1.0, bf87a93 and 1.1 netlists | all three | met with `--router2-alt-weights` (seed 1): 704, 950 and 826 s; the default weights diverged on the bf87a93 netlist | f904e16 on the netlists of 6945adc, bf87a93 and dca933c, `runs/pnr/ci_time.rst` |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1 and 2 with crossings and hold: seed 1 mem_clock 188.3 MHz (150), merge_clock 90.8 (90), worst cam_clock 193.3 (148.5), pix 89.8, bit 224.3, ctrl 102.6; seed 2 merge_clock 102.5, mem_clock 185.3, worst cam_clock 183.7. Seed 4's clock table met every clock (merge_clock 99.4) but its crossing table had not ended, and seed 3 was still routing, when this was written. Before the lane and receiver registers (6830e29) seeds 3 and 4 missed merge_clock at 86.8 and 88.4 MHz, and d80fb6b missed cam_clock[3] at 138.2 MHz on seed 3 | clean clone of a167d05, `make synth`, `make pnr SEED=1..4` side by side; `runs/timing/mem_clock_placement.rst`, `runs/timing/geometry_and_trainer.rst` |
-| CI | about 20 minutes | **21 of 21 steps pass in 40.8 minutes**, beside other runs at a load average of 7 to 30 on 15 cores; router2 converged at iteration 483, so place and route set the time (27.2 minutes for d0a6bc4, whose router2 converged at iteration 148) | clean clone of a167d05, `bash .ci/run` with an empty HOME |
+| Cut row 0 rejoins within three frames of the first complete frame | every loss | met at short size: top_cut_row0 passes and its camera is live again at the second frame after its first complete frame; the framer's abandon run passes. **Not yet shown at full size** (full_cut_row0 unfinished) | clean clone of 1c05c60, `make coverage` (25 of 25 short cases) |
+| Host interface limits (MISO released with CS# high, SPI restart after a control reset, disable to LOST and rejoin, exposure check of good headers, register clamps, geometry taken at an output start, hub reset filter) | specified and tested | six short cases and four unit benches pass, each seen to fail on the release 1.0 RTL or a planted fault (`runs/cases/host_limits.md`) | clean clone of 1c05c60, `make coverage`; CI |
+| Flash bridge protects the shipping image | no program or erase below the update slot | met: flash_protect (4610 checks over every opcode and first address byte), top_flash and top_flash_update (`runs/cases/flash_protection.rst`) | as above |
+| Timing, every clock on seed 1 and one other seed, router1, no allow-fail option | every clock | met on all four seeds; seed 1: cam_clock 198.8 to 205.8 MHz (148.5), mem_clock 193.7 (150), merge_clock 100.8 (90), pix 87.5, bit 167.0, ctrl 108.0; thinnest: merge_clock 96.4 on seed 4; before and after table against 1.0 in `runs/release_1_1.rst` | clean clone of 2bf71bc, `make release` |
+| Hold | no violation | met: worst slack +0.317 ns over 98,490 endpoints in fast and slow corners from the routed delays, on every seed | as above |
+| Clock crossings | every crossing listed, synchronized and bounded | met on every seed: 270 groups, 2326 bits; CK enable 1.85 to 2.29 ns against 4.5 ns | as above |
+| Block RAM control pins | from flops | met: no DP16KD clock enable, address or write enable passes a logic cell (`make ram-pins`), and no pin group was flagged on four routed seeds of 6830e29 (`make ebr-paths`) | CI; `runs/timing/block_ram_paths.rst` |
+| Out-of-context receiver core and frame store with its pins | 200 MHz on three seeds | met: receiver 215.8, 219.1, 209.8 MHz (1c05c60); frame store 220.0, 213.5, 213.1 MHz (04a3e05, its RTL unchanged since) | `tb/unit/link/timing.sh`, `make -C tb/unit/memory timing`, `runs/timing/out_of_context.rst` |
+| router1 time | near the other seeds | 668 to 1161 s on the four release seeds, against 77 minutes for seed 3 of 1.0; the cause was the single domain reset nets (`runs/pnr/router1_reset_nets.rst`) | clean clone of 2bf71bc |
+| CI place and route routes the 1.0, bf87a93 and 1.1 netlists | all three | met with `--router2-alt-weights` (seed 1): 704, 950 and 826 s | f904e16, `runs/pnr/ci_time.rst` |
+| Bitstream | packs | 1,500,002 bytes, compressed, multiboot address 4 MiB, usercode 257 | clean clone of 1c05c60, `make pack` |
+| Line coverage of the RTL by the top-level testbench | 90 % | 97.1 % (3258 of 3357 lines, 25 short cases, all pass) | clean clone of 1c05c60, `make coverage` |
+| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | clean clone of 1c05c60, `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown | clean clone of 1c05c60, `make fourstate` |
+| Accuracy and ghost figures | as release 1.0 | every figure equals release 1.0 (reading (a) missed as listed, ghost bar met) | clean clone of 1c05c60, `make accuracy` |
+| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | FULL_ROW | clean clone of 1c05c60, `make full` |
+| Resources | estimates of the requirements | 43,853 logic cells (52.4 %), 45,073 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | clean clone of 2bf71bc, seed 1 |
 
-### Field update 2.0 (model only)
+### Field update 2.0 (RTL on main, not released)
 
 The flicker rule, its registers and the keep and ghost bars are in the
 specification and the bit-exact model, with the register defaults chosen on
-the tuning seeds of the pulsed-light bursts (`runs/flicker`). The update's
-RTL, its closure and its release are not on main.
+the tuning seeds of the pulsed-light bursts (`runs/flicker`). The RTL of the
+update is built from the same tree (`IMAGE=update`) and follows the model
+bit for bit. It is not closed or released: the growth limit is missed, the
+model's keep and ghost bars are missed, and the release runs of the update
+are not made.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -155,6 +168,12 @@ RTL, its closure and its release are not on main.
 | Static pixel next to a pulsed light keeps its code | every frame | met on 30 of 34 bursts, **missed** on the four pulsed_drift bursts | d6a4217, as above |
 | Shipping accuracy and ghost figures with the rule on | tabled | identical to the shipping image at the defaults (no flicker tile on the shipping bursts) | 513d577, `runs/flicker/shipping_table.txt` |
 | Rule off gives the shipping output | bit for bit | met on every shipping and pulsed burst at 320x240 and on the hub records | model tests, CI on a clean clone of a167d05 |
+| RTL against the model | bit for bit | UPDATE_TOP_ROW | UPDATE_TOP_RUN |
+| Growth of the weighting and deghost unit (LUTs, flip-flops, EBR, multipliers) | at most 10 % each | **LUTs missed, +21.6 %**; flip-flops +9.9 %, EBR +9.5 %, multipliers 0 % (known issue 35) | 50b2fe2, `make growth` |
+| Flicker register ranges | clamped as the interface note's range rule | FLICKER_PIXELS, FLICKER_DARK and FLICKER_FRAMES clamp and read back as used (flicker_range, 21 checks) | 9121556, `make test-control` |
+| Pins, I/O settings and PLL settings | identical in both images | UPDATE_IMAGES_ROW | UPDATE_IMAGES_RUN |
+| HyperRAM traffic | identical command and address trace with the enable set | UPDATE_TRACE_ROW | UPDATE_TRACE_RUN |
+| Timing of the update, every clock on seed 1 and one other seed | every clock | UPDATE_TIMING_ROW | UPDATE_TIMING_RUN |
 
 ### Release 1.0
 
@@ -206,30 +225,22 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    only the short exposure unsaturated, where any reading allows exactly 2
    sigma. Reading (b) is printed for information only.
 3. **Timing margins move with placement.** On release 1.0 merge_clock had
-   93.0 MHz on seed 2 and 94.5 MHz on seed 4 against 90, and cam_clock[3]
-   153.3 MHz on seed 2 against 148.5. A one-line change in the output framer
-   (bf87a93) moved the placement enough for seed 4 to miss mem_clock at
-   138.5 MHz on a write FIFO whose block RAM clock enable came through three
-   LUTs. The shipping image 1.1 removes the causes that the routed paths
-   showed (block RAM pins through logic, the single domain reset nets, far
-   frame store block RAMs and reset flops, `runs/timing`, `runs/pnr`).
-   On a clean clone of the candidate a167d05 seeds 1 and 2 meet every
-   clock, seed 1 with merge_clock at 90.8 MHz (0.9 % to spare); seed 3 had
-   not finished routing at the time of writing, and on d80fb6b (before the
-   unpacker change) it missed cam_clock[3] at 138.2 MHz on the reset of unit
-   3's receiver, from the guard's reset flop through the reset bridge of the
-   token FIFO (6.4 ns of routing). merge_clock, which missed on seeds 3 and
-   4 of 6830e29 (86.8 and 88.4 MHz) from the geometry registers into the
-   lane window, now starts at lane registers
-   (90.6 to 106.5 MHz on d80fb6b). Seed 4 of d80fb6b kept only 0.7 % on a path from
+   93.0 MHz on seed 2 and 94.5 MHz on seed 4 against 90, and a one-line
+   change in the output framer (bf87a93) moved the placement enough for seed
+   4 to miss mem_clock at 138.5 MHz. Release 1.1 removes the causes that the
+   routed paths showed (block RAM pins through logic, the single domain reset
+   nets, far frame store block RAMs and reset flops, geometry and trainer
+   samples into logic, the receiver reset through an OR gate; `runs/timing`,
+   `runs/pnr`, review rows R4-2 to R4-16), and all four release seeds meet
+   every clock with at least 7.1 % to spare (merge_clock 96.4 MHz on seed 4).
+   The margins still move from seed to seed by up to 12 % on merge_clock and
+   cam_clock. On the earlier candidates, the worst merge_clock paths ran from
    unit 3's triple FIFO into lane 1's accept logic (the valid and ready of
-   that handshake are decided in one cycle), the loop through unit 2's
-   token buffer and camera controller is still the worst merge_clock path
-   of seeds 2 and 3, and mem_clock keeps 2.4 % on seed 3 on a frame store
-   reset path. No test changes the width while frames are in a lane, so the
-   lane's reaction to the registered width is argued, not tested
-   (`runs/timing/geometry_and_trainer.rst`). The release runs of 1.1 from a
-   clean checkout are not yet made.
+   that handshake are decided in one cycle) and through unit 2's token
+   buffer and camera controller; these were not restructured. No test
+   changes the width while frames are in a lane, so the lane's reaction to
+   the registered width is argued, not tested
+   (`runs/timing/geometry_and_trainer.rst`).
 4. **Hold is bounded by our own check.** nextpnr 0.11.1 prints hold only for
    failing paths, relates no two PLL outputs, and gets the sign of
    derived-clock offsets wrong (shown on the planted designs of
@@ -237,23 +248,23 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    endpoint from the routed delay file in a fast and a slow corner with clock
    insertion, but takes all minimum or all maximum delays with no derate for
    variation across the die, and trusts nextpnr's fixed I/O logic figures.
-5. **Out-of-context margins.** The receiver core reaches 226.2, 207.3 and
-   215.2 MHz (a4e64c0) and the frame store with its pins 220.0, 213.5 and
+5. **Out-of-context margins.** The receiver core reaches 215.8, 219.1 and
+   209.8 MHz (1c05c60) and the frame store with its pins 220.0, 213.5 and
    213.1 MHz (04a3e05) against 200 on seeds 1 to 3, but the full device
-   takes back more than a third on some seeds (known issue 3). The receiver
-   core was not rerun after its trainer sample registers (d80fb6b).
-   `make ooc` cannot place units whose DELAYF is not on a top-level port.
+   takes back up to a fifth on some seeds (worst cam_clock 174.2 MHz and
+   mem_clock 179.8 MHz on the release seeds). `make ooc` cannot place units
+   whose DELAYF is not on a top-level port.
 6. **Output lag window.** The output line buffer holds eight rows per camera,
    so the lag between a row's arrival and its output line must lie between
    3.032 and 10.017 lines. TRIGGER_LEAD is the sensor's trigger delay plus 6
    (8 at reset). A sensor within 0.1 % drifts by up to 1.31 lines over a
    frame, which leaves 1.66 lines of margin below and 2.70 above. The bounds
    were derived from delays measured on short frames.
-7. **Block RAM above the estimate:** 184 DP16KD in the 1.1 candidate
+7. **Block RAM above the estimate:** 184 DP16KD in release 1.1
    against 146 estimated (180 at release 1.0). The two lanes take 120 and the
    output line buffers 32 (eight rows per camera). The write FIFOs of the
    frame stores use the block RAM output register, one more EBR each. The
-   flicker map of the update adds about four.
+   flicker map and counts of the update add eight (192 of 208).
 8. **A missing line is found by its gap.** The camera controller loses the
    camera 1.5 lines after the SOL before the gap. The margins (0.186 lines
    against a false loss, 0.184 lines against merging the wrong row) rest on
@@ -294,8 +305,7 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    the gray lines after a loss inside such a frame count as well; it
    measures output timing, not merged content. The memory figures of the
    four-frame cases cover only the frames before the first merge.
-   full_cut_row0 has not run at full size yet (its short form top_cut_row0
-   passes and rejoins in three frames).
+   FULL_ISSUE
 15. **The offline calibration** (least-squares fit of the response from a
     bracketed static burst) loses 5.2 % of reading (a) on wide_range at
     640x480 against the known table. The cause was not traced; the bursts use
@@ -397,7 +407,7 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    (`make -C tb/unit/memory equivalence REFERENCE=d0a6bc4`), 14 cycles after
    a memory reset only, with the asynchronous resets taken as synchronous; a
    24-cycle run did not finish in 25 minutes. The check is not in CI.
-32. **Field update figures (model only).** On the reporting seeds at
+32. **Field update accuracy figures (model).** On the reporting seeds at
    1280x960 (d6a4217, `make accuracy-update`, `runs/flicker`) the flicker
    rule keeps 93.48 to 100 % of the light's pixels against the 99 % bar,
    missed on 14 of 20 stationary bursts: lights above about 400 Hz are cut by
@@ -415,8 +425,46 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    (FLICKER_PIXELS 16 equals the quarter of the 8 x 8 light on a tile
    corner). The dark count takes the 5 x 5 tiles around a tile instead of
    the eight neighbours of the plan, for the reasons in the specification.
+   The RTL follows the model bit for bit, so it keeps these misses.
 33. **CI time grows.** top_flash_update takes about 7 minutes and
    top_disable and top_exposure_echo about 2, and router2 needed 483
    iterations on the a167d05 netlist, so CI took 40.8 minutes beside other
    runs against the 20-minute aim. Its time on a quiet machine was not
    measured.
+34. **The shipping image of main is not the 1.1 netlist.** The update's
+    fields (the flicker parameters in the committed set and the lane bundle)
+    stay in the shipping image's structures, and synthesis maps the shipping
+    image of the merged tree to 30,683 LUT4 against 30,734 for 1c05c60, with
+    every other cell count equal (`runs/update/README.rst`). One extra gate
+    before LUT mapping was not traced. The 25 short cases pass on both, but
+    the shipping bitstream of the flash must be built from 1c05c60, and the
+    release figures of 1.1 do not carry over to a shipping build of main.
+35. **Growth of the weighting and deghost unit: LUTs missed.** Against
+    lane_weight and lane_window of the shipping image (`make growth`,
+    synth_ecp5 -nowidelut, a CCU2C counted as two LUTs and a distributed RAM
+    cell as four), the update grows LUTs by 21.6 % against the tenth allowed,
+    flip-flops by 9.9 %, EBR by 9.5 % and multipliers by 0 %. Three
+    redesigns of the flicker unit took it from 728 to 396 LUTs
+    (`runs/update/README.rst`). Of the 219 LUTs that a tenth allows, the
+    weighting and window units take 78, and the parameter copies, the two
+    tile positions and the count path alone take 167 before any decision
+    logic. The two positions cannot be shared, because the tile bit is
+    needed in the weighting unit two lines before the dark pixels are known.
+    The flip-flop margin is 5 and the EBR margin one block.
+36. **Field update RTL limits.** The engine takes a frame's last tile column
+    from the last dark pixel of a row, so both cameras of a lane must have
+    the same width. Its job rings assume that the two cameras of a lane
+    alternate on every cycle after a reset, guarded only by a simulation
+    `$error`. An interrupted sweep restarts from its first word and relies
+    on 2048 free engine cycles between the other camera's jobs, which the
+    specification argues and no test targets. Frames of at most three tile
+    rows need 7 blank lines at full width. The update lane reaches 124.9 MHz
+    out of context against 120 on seed 1 only (50b2fe2).
+37. **Image comparison limits.** `flow/compare_images.py` compares every
+    I/O, bank and PLL setting of two routed configurations, but not the
+    JTAG usercode or other ecppack options, and a PLL reference driven from
+    the fabric would be flagged whenever its branch differs. The HyperRAM
+    trace check compares command, address, kind and length port by port and
+    reports CS# times without comparing them, and it suits only cases that
+    both images pass (top_flicker fails its output checks on the shipping
+    image by design).
