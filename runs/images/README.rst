@@ -158,5 +158,45 @@ apart between the two simulators. ``top_reset_mem`` passed 37 of 37 in
 Verilator with the trace on, and its trace held no cut transaction, so the
 ``cut`` and ``open`` marks were only tried on hand-written lines.
 
-``make trace-compare`` stops with ``no update image in this tree`` until the
-update RTL is in the tree.
+``make trace-compare`` stopped with ``no update image in this tree`` until the
+update RTL was in the tree.
+
+Shipping against update
+-----------------------
+
+With the update RTL merged (9121556, whose RTL the later commits keep),
+``make trace-compare CASE=top_smoke`` ran top_smoke on the shipping image
+and on the update image with the flicker rule enabled in every camera. Both
+passed 35 of 35 checks, and the traces are equal in every transaction::
+
+      port    first   second  differences  largest CS# shift ns
+         0     1168     1168            0                 0.000
+         1     1168     1168            0                 0.000
+         2     1168     1168            0                 0.000
+         3     1168     1168            0                 0.000
+    PASS: HyperRAM traces equal (order, kind, command and address, length compared)
+
+``make trace-compare`` passed in the same way on top_lane_loss (two losses
+in one lane) and top_reset_mem (a memory reset in mid-traffic), each with
+every order, kind, command, address and length equal.
+
+``make compare-images`` compared seed 1 of release 1.1 (clean clone of
+1c05c60) with seed 1 of ``make release IMAGE=update`` (clean clone of
+00e5d95). Every pin, I/O, bank, edge clock and PLL entry is equal::
+
+    pio                   157      454            0
+    iologic                72      944            0
+    bank                    8       12            0
+    pll                     2      112            0
+    pll reference           2        2            0
+    PASS: pins, I/O and PLL settings equal
+
+``make compare-packed`` on the two packed bitstreams (``make pack`` and
+``make pack IMAGE=update``) passed with only the allowed difference::
+
+    ALLOWED config: MIB_R95C5:EFB1_PICB1 word BOOTADDR: 01000000 | -
+    PASS: pins, I/O and PLL settings equal
+
+``make flash-image`` placed both: the shipping image (1,500,002 bytes) at 0
+and the update (1,577,407 bytes) at 0x400000.
+
