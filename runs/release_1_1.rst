@@ -126,7 +126,40 @@ worst cam_clock over the four seeds is 174.2 MHz.
 Full-size runs
 --------------
 
-FULL_RESULTS
+``make full`` runs five cases side by side, one core each. Three had
+finished when this record was written, all passing with every line of every
+camera matched (``runs/full/report_1c05c60_partial.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - Result
+   * - top_full
+     - 4
+     - every camera 3848 of 3848 lines matched; 30.0000 frames per second;
+       lag 5.919 to 6.140 lines; SOF skew 0 over 12 frames; 132.9 ms
+       simulated in 9787 s
+   * - full_tolerance (sensors at +1000, -1000, +1000 and -1000 ppm)
+     - 4
+     - every camera 3848 of 3848 lines matched; 30.0000 frames per second;
+       lag 5.044 to 6.968 lines; SOF skew 0
+   * - full_restart (camera 2 stopped in the vertical blanking, camera 1 in
+       the active rows)
+     - 5
+     - every camera 4810 of 4810 lines matched; a merging camera moves
+       166.8 MB/s with CS# low 63.0 % of the frame; lag 5.862 to 6.031
+       lines; SOF skew 0 over 15 frames; 166.2 ms simulated in 12,139 s
+
+The two seven-frame cases, full_stops and full_cut_row0, were at their
+sixth output frame at the time of writing. They simulate at 1.22 to 1.23
+minutes per millisecond (0.90 to 0.96 for release 1.0, whose design was
+smaller and whose runs shared the machine with less), so each needs about
+4.8 hours, which did not fit beside the rest of the release. **The
+full-size cut-row rejoin of the release is therefore not shown yet**, and
+release 1.1 is not complete until ``make full FULL_CASES="full_stops
+full_cut_row0"`` has passed on a clean clone of 1c05c60.
 
 Found on the way
 ----------------

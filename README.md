@@ -48,7 +48,8 @@ a line `N passed, N failed`:
   the crossing and hold check on that routing, packing with `ecppack`, and
   the checks that no block RAM control pin of the netlist passes through
   logic (`make ram-pins`) and that the geometry registers load only flops
-  (`make geometry-loads`).
+  (`make geometry-loads`), and the image comparison's own check on that
+  routing (`make compare-images-planted`).
 
 Release runs are outside CI. `make signoff` runs all of them from committed
 files:
@@ -71,8 +72,8 @@ files:
 - `make full` runs the full-size cases (top_full, full_tolerance,
   full_stops, full_restart, full_cut_row0) side by side in Verilator and writes the rate,
   memory, lag and alignment table (`flow/full_report.py`). A simulated
-  millisecond takes about 0.9 minutes, so full_stops needs about three and a
-  half hours.
+  millisecond takes about 1.2 minutes on release 1.1, so full_stops and
+  full_cut_row0 need about 4.8 hours. `FULL_CASES="..."` runs a subset.
 - `make accuracy` runs the accuracy and ghost checkers on every burst at
   1280x960.
 - `make accuracy-update` runs the flicker rule's keep, ghost and static-code
@@ -102,6 +103,14 @@ runs all five flicker cases, `make test-top IMAGE=update` runs every short
 case on the update image with the flicker enable cleared, and
 `make test-top-flicker` runs them with it set. The design of the rule's RTL
 is in the specification (Field update).
+
+Two checks compare the images. `make compare-images` compares every pin,
+I/O, bank and PLL setting of two routed configurations (by default seed 1 of
+each image) and `make compare-packed` the same settings of two packed
+bitstreams. `make trace-compare CASE=NAME` runs a short case on both images,
+the update with the rule enabled, and compares the HyperRAM command and
+address trace of every port. Both are described in the specification (What
+both images share).
 
 ## Layout
 
@@ -147,7 +156,7 @@ bitstream is built from 1c05c60.
 | Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | clean clone of 1c05c60, `make netlist-smoke` |
 | Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown | clean clone of 1c05c60, `make fourstate` |
 | Accuracy and ghost figures | as release 1.0 | every figure equals release 1.0 (reading (a) missed as listed, ghost bar met) | clean clone of 1c05c60, `make accuracy` |
-| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | FULL_ROW | clean clone of 1c05c60, `make full` |
+| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | top_full, full_tolerance (sensors at +-1000 ppm) and full_restart pass every check and match every line of every camera; 30.0000 frames per second on every output; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame (usable 210 MB/s); lag 5.04 to 6.97 lines (limit 32); SOF skew 0. **full_stops and full_cut_row0 had not finished** (about 4.8 hours each) | clean clone of 1c05c60, `make full`, `runs/release_1_1.rst` | clean clone of 1c05c60, `make full` |
 | Resources | estimates of the requirements | 43,853 logic cells (52.4 %), 45,073 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | clean clone of 2bf71bc, seed 1 |
 
 ### Field update 2.0 (RTL on main, not released)
@@ -168,12 +177,13 @@ are not made.
 | Static pixel next to a pulsed light keeps its code | every frame | met on 30 of 34 bursts, **missed** on the four pulsed_drift bursts | d6a4217, as above |
 | Shipping accuracy and ghost figures with the rule on | tabled | identical to the shipping image at the defaults (no flicker tile on the shipping bursts) | 513d577, `runs/flicker/shipping_table.txt` |
 | Rule off gives the shipping output | bit for bit | met on every shipping and pulsed burst at 320x240 and on the hub records | model tests, CI on a clean clone of a167d05 |
-| RTL against the model | bit for bit | UPDATE_TOP_ROW | UPDATE_TOP_RUN |
+| RTL against the model | bit for bit | met: lane cases 10 of 10 on the update and 4 of 4 on the shipping image; top level 30 of 30 on the update with the enable cleared (25 short cases and the five flicker cases) and 25 of 25 with the rule enabled in every camera | 9121556, `flow/run_top_cases.py --image update [--flicker]`; CI on a clean clone of 269b212; `runs/update/README.rst` |
 | Growth of the weighting and deghost unit (LUTs, flip-flops, EBR, multipliers) | at most 10 % each | **LUTs missed, +21.6 %**; flip-flops +9.9 %, EBR +9.5 %, multipliers 0 % (known issue 35) | 50b2fe2, `make growth` |
 | Flicker register ranges | clamped as the interface note's range rule | FLICKER_PIXELS, FLICKER_DARK and FLICKER_FRAMES clamp and read back as used (flicker_range, 21 checks) | 9121556, `make test-control` |
-| Pins, I/O settings and PLL settings | identical in both images | UPDATE_IMAGES_ROW | UPDATE_IMAGES_RUN |
-| HyperRAM traffic | identical command and address trace with the enable set | UPDATE_TRACE_ROW | UPDATE_TRACE_RUN |
-| Timing of the update, every clock on seed 1 and one other seed | every clock | UPDATE_TIMING_ROW | UPDATE_TIMING_RUN |
+| Pins, I/O settings and PLL settings | identical in both images | met: every pin, I/O, bank and PLL setting of update seed 1 equals release 1.1 seed 1 (`make compare-images`), and the packed bitstreams differ only in the boot address, which only the shipping image names (`make compare-packed`); both images fit their flash slots (`make flash-image`); the comparison fails on a changed PIO setting, PLL divider bit and unknown setting (a CI step) | 1c05c60 seed 1 against 00e5d95 seed 1, `runs/images/README.rst` |
+| HyperRAM traffic | identical command and address trace with the enable set | met on top_smoke, top_lane_loss and top_reset_mem: every port's order, kind, command, address and length equal between the shipping image and the update with the rule enabled in every camera; CS# times are reported, not compared | 9121556, `make trace-compare CASE=...`, `runs/images/README.rst` |
+| Timing of the update, every clock on seed 1 and one other seed | every clock | met on seeds 1 and 4 with crossings and hold (seed 1: merge_clock 93.5 MHz, mem_clock 181.5, worst cam_clock 176.9; hold slack at least +0.317 ns); **seeds 2 and 3 miss merge_clock** at 81.0 and 86.9 MHz (an output framer register and a control status path into a response table port, both placed across the die) and seed 2 cam_clock[2] at 146.6 MHz; 46,599 logic cells (55.7 %), 192 DP16KD (92.3 %) | clean clone of 00e5d95 (before the register clamps), `make release IMAGE=update`, `runs/update/release_seeds_00e5d95.txt` |
+| CI of main (both images) | about 20 minutes | **30 of 30 steps in 36.4 minutes**, run at low priority beside the full-size runs and the update release run; router2 took 1110 s | clean clone of 269b212, `bash .ci/run` with an empty HOME |
 
 ### Release 1.0
 
@@ -305,7 +315,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    the gray lines after a loss inside such a frame count as well; it
    measures output timing, not merged content. The memory figures of the
    four-frame cases cover only the frames before the first merge.
-   FULL_ISSUE
+   On 1c05c60 the simulation runs at 1.22 minutes per simulated
+   millisecond, so the seven-frame cases need about 4.8 hours. top_full,
+   full_tolerance and full_restart passed on a clean clone of 1c05c60, and
+   full_stops and full_cut_row0 had not finished when this was written, so
+   the full-size rejoin after a cut row 0 is not shown yet (its short form
+   top_cut_row0 passes and rejoins in three frames).
 15. **The offline calibration** (least-squares fit of the response from a
     bracketed static burst) loses 5.2 % of reading (a) on wide_range at
     640x480 against the known table. The cause was not traced; the bursts use
@@ -427,9 +442,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    the eight neighbours of the plan, for the reasons in the specification.
    The RTL follows the model bit for bit, so it keeps these misses.
 33. **CI time grows.** top_flash_update takes about 7 minutes and
-   top_disable and top_exposure_echo about 2, and router2 needed 483
-   iterations on the a167d05 netlist, so CI took 40.8 minutes beside other
-   runs against the 20-minute aim. Its time on a quiet machine was not
+   top_disable and top_exposure_echo about 2, the update adds its synthesis
+   (14 to 17 minutes beside the shipping chain), and router2 took 1110 s on
+   the 269b212 netlist, so CI took 36.4 minutes at low priority beside other
+   runs (40.8 minutes on a167d05) against the 20-minute aim. The planted
+   faults get 30 minutes each, because M16's check timed out at 15 minutes
+   in a CI run at low priority. Its time on a quiet machine was not
    measured.
 34. **The shipping image of main is not the 1.1 netlist.** The update's
     fields (the flicker parameters in the committed set and the lane bundle)
@@ -468,3 +486,13 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
+38. **Update closure is thin.** `make release IMAGE=update` on 00e5d95 met
+    every clock on seeds 1 and 4 only. Seeds 2 and 3 missed merge_clock at
+    81.0 and 86.9 MHz on paths that are not flicker logic: the output
+    framer's pack register of camera 0 with 11.8 ns of routing between its
+    two ends, and a control status synchronizer into a response table's
+    write port with 9.9 ns of routing. The update fills 55.7 % of the logic
+    cells and 92.3 % of the block RAMs, and the placer spreads these units
+    further than in the shipping image. The register clamps of 9121556 were
+    not placed. The netlist smoke test, four-state run, coverage and
+    full-size runs of the update were not made, and CI does not place it.
