@@ -156,7 +156,7 @@ bitstream is built from 1c05c60.
 | Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | clean clone of 1c05c60, `make netlist-smoke` |
 | Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown | clean clone of 1c05c60, `make fourstate` |
 | Accuracy and ghost figures | as release 1.0 | every figure equals release 1.0 (reading (a) missed as listed, ghost bar met) | clean clone of 1c05c60, `make accuracy` |
-| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | top_full, full_tolerance (sensors at +-1000 ppm) and full_restart pass every check and match every line of every camera; 30.0000 frames per second on every output; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame (usable 210 MB/s); lag 5.04 to 6.97 lines (limit 32); SOF skew 0. **full_stops and full_cut_row0 had not finished** (about 4.8 hours each) | clean clone of 1c05c60, `make full`, `runs/release_1_1.rst` | clean clone of 1c05c60, `make full` |
+| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | top_full, full_tolerance (sensors at +-1000 ppm) and full_restart pass every check and match every line of every camera; 30.0000 frames per second on every output; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame (usable 210 MB/s); lag 5.04 to 6.97 lines (limit 32); SOF skew 0. **full_stops and full_cut_row0 had not finished** (about 4.8 hours each) | clean clone of 1c05c60, `make full`, `runs/release_1_1.rst` |
 | Resources | estimates of the requirements | 43,853 logic cells (52.4 %), 45,073 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | clean clone of 2bf71bc, seed 1 |
 
 ### Field update 2.0 (RTL on main, not released)
