@@ -19,10 +19,13 @@ BUILD_CHAIN = [
     ("ram-pins", "make ram-pins"),
     ("geometry-loads", "make geometry-loads"),
 ]
-# The update image is synthesized and checked on one test worker, beside the
-# shipping build chain. It is not placed in CI.
+# The update image is built on one test worker, beside the shipping build
+# chain, with the same place and route settings.
 UPDATE_CHAIN = [
     ("synth-update", "make synth IMAGE=update"),
+    ("pnr-update", "make pnr-ci IMAGE=update"),
+    ("pack-update", "make pack-ci IMAGE=update"),
+    ("crossings-update", "make crossings-ci IMAGE=update"),
     ("ram-pins-update", "make ram-pins IMAGE=update"),
     ("geometry-loads-update", "make geometry-loads IMAGE=update"),
 ]

@@ -197,3 +197,38 @@ dca933c (the RTL is the same), routed at iteration 172 in 712 s, listed six
 missed clocks and passed ``flow/pnr_status.py``; ``make pack-ci`` and
 ``make crossings-ci`` passed on its routing. Not run: the whole of
 ``flow/run_ci.py`` with the new setting, and the integrated 1.1 commit.
+
+Update image
+------------
+
+CI now places, routes and packs the update as well. We ran ``make synth
+IMAGE=update`` and ``make pnr-ci IMAGE=update`` on a clone of e00e78c at
+nice 5, with a load average of 12 to 17 on 15 cores, and then tried the
+two other routers on the same netlist and seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting (static placer, ``--no-tmdriv``, seed 1)
+     - Placement, s
+     - Routing
+     - Wall time, s
+   * - router2, ``--router2-alt-weights`` (CI setting)
+     - 236
+     - routed at iteration 763, router2 1443 s
+     - 1948
+   * - router1
+     - 537
+     - routed, router1 1943 s
+     - 2963
+   * - router2, default weights
+     - 538
+     - 4037 wires overused at iteration 38 after about 40 minutes, stopped
+     - not finished
+
+The update routes far harder than the shipping image (763 router2
+iterations against 61 to 518), so we keep the CI setting for both images.
+Synthesis of the update took 456 s and packing 6 s, so the update chain
+needs about 40 minutes under this load, which sets the CI time above the
+shipping chain. ``make crossings-ci IMAGE=update`` passed on that routing
+in 52 s.

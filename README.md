@@ -98,7 +98,7 @@ address. Beside the shipping steps, CI synthesizes the update and runs
 testbench and the tone unit on it, runs three of the five top-level cases of
 the flicker rule (`make test-top-update-ci`) and checks the growth of the
 weighting and deghost unit (`make growth-ci`, with its listed misses in
-`flow/unit_growth.py`). CI does not place the update. `make test-top-update`
+`flow/unit_growth.py`). CI also places, routes and packs the update with the settings of its shipping build and checks its crossings. `make test-top-update`
 runs all five flicker cases, `make test-top IMAGE=update` runs every short
 case on the update image with the flicker enable cleared, and
 `make test-top-flicker` runs them with it set. The design of the rule's RTL
