@@ -8,16 +8,16 @@ DEVICE := --85k --package CABGA554 --speed 8
 SEED ?= 1
 
 # IMAGES
-# The shipping image (FLICKER_UPDATE 0) builds into build/, the field update
-# (IMAGE=update, FLICKER_UPDATE 1) into build/update/. Testbench builds keep
-# their own folders under build/tb with an -update suffix.
+# The shipping image builds into build/, the field update (IMAGE=update,
+# FLICKER_UPDATE defined) into build/update/. Testbench builds keep their own
+# folders under build/tb with an -update suffix.
 IMAGE ?= shipping
 ifeq ($(IMAGE),shipping)
-FLICKER_UPDATE := 0
+IMAGE_DEFINES :=
 BUILD := build
 IMAGE_SUFFIX :=
 else ifeq ($(IMAGE),update)
-FLICKER_UPDATE := 1
+IMAGE_DEFINES := -DFLICKER_UPDATE
 BUILD := build/update
 IMAGE_SUFFIX := -update
 else
@@ -41,7 +41,7 @@ all: lint pinplan synth
 
 # LINT
 lint:
-	verilator --lint-only -Wall --timing -Irtl/tables --top-module $(TOP) -GFLICKER_UPDATE=$(FLICKER_UPDATE) \
+	verilator --lint-only -Wall --timing -Irtl/tables --top-module $(TOP) $(IMAGE_DEFINES) \
 	    flow/lint_waivers.vlt $(SIM_MODELS) $(RTL)
 
 pinplan:
@@ -52,7 +52,7 @@ synth: $(BUILD)/synth/gangtok_hdr.json
 
 $(BUILD)/synth/gangtok_hdr.json: $(RTL) flow/ecp5_cells.sv
 	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang -G FLICKER_UPDATE=$(FLICKER_UPDATE) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(IMAGE_DEFINES) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
 	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.txt stat"
 	python3 flow/utilization.py --yosys $(BUILD)/synth/stat.txt
 
@@ -139,13 +139,13 @@ flash-image:
 # OUT OF CONTEXT
 UNIT ?= control_unit
 FREQ ?= 67
-# For a unit that takes the image parameter, for example
-# make ooc IMAGE=update UNIT=merge_lane FREQ=120 OOC_PARAMETERS="-G FLICKER_UPDATE=1"
+# IMAGE=update builds the unit of the update, for example
+# make ooc IMAGE=update UNIT=merge_lane FREQ=120
 OOC_PARAMETERS ?=
 
 ooc:
 	mkdir -p $(BUILD)/ooc/$(UNIT)
-	yosys -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -p "read_slang $(OOC_PARAMETERS) --top $(UNIT) flow/ecp5_cells.sv $(RTL); \
+	yosys -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -p "read_slang $(IMAGE_DEFINES) $(OOC_PARAMETERS) --top $(UNIT) flow/ecp5_cells.sv $(RTL); \
 	    synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/ooc/$(UNIT)/unit.json; tee -q -o $(BUILD)/ooc/$(UNIT)/stat.txt stat"
 	status=0; nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT)/unit.json --out-of-context --freq $(FREQ) \
 	    --placer static --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)/report.json \
@@ -351,8 +351,8 @@ TRACES := build/traces
 TRACE_JOBS ?= 1
 
 trace:
-	@grep -q FLICKER_UPDATE rtl/top/$(TOP).sv || [ "$(IMAGE)" = shipping ] || \
-	    { echo "trace: no update image in this tree (FLICKER_UPDATE of $(TOP))"; exit 1; }
+	@grep -q FLICKER_UPDATE rtl/lane/lane_pkg.sv || [ "$(IMAGE)" = shipping ] || \
+	    { echo "trace: no update image in this tree (FLICKER_UPDATE of lane_pkg)"; exit 1; }
 	if [ "$(IMAGE)" = shipping ]; then \
 	    python3 flow/run_top_cases.py $(CASE) --jobs $(TRACE_JOBS) --memory-trace $(TRACES)/shipping; \
 	else \
@@ -360,8 +360,8 @@ trace:
 	fi
 
 trace-compare:
-	@grep -q FLICKER_UPDATE rtl/top/$(TOP).sv || \
-	    { echo "trace-compare: no update image in this tree (FLICKER_UPDATE of $(TOP))"; exit 1; }
+	@grep -q FLICKER_UPDATE rtl/lane/lane_pkg.sv || \
+	    { echo "trace-compare: no update image in this tree (FLICKER_UPDATE of lane_pkg)"; exit 1; }
 	status=0; \
 	$(MAKE) trace IMAGE=shipping || status=1; \
 	$(MAKE) trace IMAGE=update || status=1; \
@@ -388,7 +388,7 @@ NETLIST := $(BUILD)/netlist
 
 $(NETLIST)/gangtok_hdr.v: $(RTL) flow/ecp5_cells.sv
 	mkdir -p $(NETLIST)
-	yosys -q -l $(NETLIST)/yosys.log -p "read_slang -G FLICKER_UPDATE=$(FLICKER_UPDATE) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
+	yosys -q -l $(NETLIST)/yosys.log -p "read_slang $(IMAGE_DEFINES) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
 	    synth_ecp5 -nowidelut -top $(TOP); write_verilog -noattr $@"
 
 netlist-smoke: $(NETLIST)/gangtok_hdr.v

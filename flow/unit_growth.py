@@ -18,7 +18,7 @@ SOURCES = ["rtl/lane/lane_pkg.sv", "rtl/lane/lane_rom.sv", "rtl/lane/lane_delay_
            "rtl/lane/lane_flicker.sv", "rtl/lane/lane_weight.sv",
            "rtl/lane/lane_window.sv"]
 
-# Module, whether it takes the image parameter, images that contain it
+# Module, whether it depends on the image define, images that contain it
 UNITS = [("lane_weight", True, ("shipping", "update")),
          ("lane_window", True, ("shipping", "update")),
          ("lane_flicker", False, ("update",))]
@@ -35,7 +35,7 @@ LISTED = {
 
 def synthesize(unit, takes_image, image, folder):
     folder.mkdir(parents=True, exist_ok=True)
-    option = f"-G FLICKER_UPDATE={IMAGES[image]} " if takes_image else ""
+    option = "-D FLICKER_UPDATE " if takes_image and image == "update" else ""
     stat = folder / "stat.txt"
     script = (f"read_slang {option}--top {unit} {' '.join(SOURCES)}; "
               f"synth_ecp5 -nowidelut -top {unit}; tee -q -o {stat} stat")

@@ -656,7 +656,9 @@ module camera_controller
                     frame_params.exposure[2] <= slot_params[age2_slot];
                     frame_params.ranking     <= ranking;
                     frame_params.merge       <= current_params.merge;
+`ifdef FLICKER_UPDATE
                     frame_params.flicker     <= current_params.flicker;
+`endif
                     frame_info.frame_counter    <= {header_bytes[0], header_bytes[1]};
                     frame_info.exposure_context          <= header_bytes[2];
                     frame_info.integration_time <= integration_time;

@@ -7,7 +7,9 @@ package camera_pkg;
     // Everything a commit carries from the register file. The exposure's own
     // log_time is added from its header.
     typedef struct packed {
+`ifdef FLICKER_UPDATE
         flicker_params_t    flicker;        // leads, so the shipping fields keep their positions
+`endif
         logic        [11:0] black;
         logic        [11:0] hat_low;
         logic        [11:0] hat_high;
@@ -27,7 +29,9 @@ package camera_pkg;
 
     // Register reset values, used until the first commit arrives.
     localparam camera_params_t DEFAULT_PARAMS = '{
+`ifdef FLICKER_UPDATE
         FLICKER_RESET,
+`endif
         12'd168,
         12'd16,
         12'd3900,

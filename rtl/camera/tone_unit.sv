@@ -3,8 +3,7 @@ module tone_unit
     import lane_pkg::*;
     import camera_pkg::*;
 #(
-    parameter string LNS_ADD_FILE = "rtl/tables/lns_add.hex",
-    parameter bit    FLICKER_UPDATE = 1'b0
+    parameter string LNS_ADD_FILE = "rtl/tables/lns_add.hex"
 ) (
     input  logic          clock,
     input  logic          reset,
@@ -21,9 +20,9 @@ module tone_unit
     input  logic          q_last_col,
     input  logic          q_first_row,
     input  logic          q_last_row,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic          q_flicker,           // update image only
-    /* verilator lint_on UNUSEDSIGNAL */
+`ifdef FLICKER_UPDATE
+    input  logic          q_flicker,           // the pixel lies in a flicker tile
+`endif
 
     // OUTPUT STREAM
     output logic          d_valid,
@@ -68,43 +67,8 @@ module tone_unit
     assign pixel_row = !q_first_col ? current_row
                      : q_first_row  ? 10'd0 : current_row + 10'd1;
 
-    if (!FLICKER_UPDATE) begin : statistics
-        always_ff @(posedge clock or posedge reset) begin
-            if (reset) begin
-                frame_open  <= 1'b0;
-                stats_valid <= 1'b0;
-                current_row <= '0;
-                running_min <= '0;
-                running_max <= '0;
-                stats_min   <= '0;
-                stats_max   <= '0;
-            end else begin
-                if (q_valid) begin
-                    current_row <= pixel_row;
-                    if (q_first_row && q_first_col) begin
-                        frame_open  <= 1'b1;
-                        running_min <= q;
-                        running_max <= q;
-                    end else begin
-                        if ($signed(q) < running_min) running_min <= q;
-                        if ($signed(q) > running_max) running_max <= q;
-                    end
-                    if (q_last_row && q_last_col && frame_open) begin
-                        frame_open  <= 1'b0;
-                        stats_valid <= 1'b1;
-                        stats_min   <= $signed(q) < running_min ? q : running_min;
-                        stats_max   <= $signed(q) > running_max ? q : running_max;
-                    end
-                end
-
-                // A rejoin abandons whatever frame was cut short before the loss.
-                if (frame_setup && frame_info.first_merged) begin
-                    frame_open  <= 1'b0;
-                    stats_valid <= 1'b0;
-                end
-            end
-        end
-    end else begin : flicker_statistics
+`ifdef FLICKER_UPDATE
+    if (FLICKER_UPDATE) begin : flicker_statistics
         // Pixels of flicker tiles are left out of the range. A frame with
         // fewer than 1/16 of its pixels left passes on the range that it
         // used itself, which range_min and range_max hold until the next
@@ -161,6 +125,43 @@ module tone_unit
             end
         end
     end
+`else
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            frame_open  <= 1'b0;
+            stats_valid <= 1'b0;
+            current_row <= '0;
+            running_min <= '0;
+            running_max <= '0;
+            stats_min   <= '0;
+            stats_max   <= '0;
+        end else begin
+            if (q_valid) begin
+                current_row <= pixel_row;
+                if (q_first_row && q_first_col) begin
+                    frame_open  <= 1'b1;
+                    running_min <= q;
+                    running_max <= q;
+                end else begin
+                    if ($signed(q) < running_min) running_min <= q;
+                    if ($signed(q) > running_max) running_max <= q;
+                end
+                if (q_last_row && q_last_col && frame_open) begin
+                    frame_open  <= 1'b0;
+                    stats_valid <= 1'b1;
+                    stats_min   <= $signed(q) < running_min ? q : running_min;
+                    stats_max   <= $signed(q) > running_max ? q : running_max;
+                end
+            end
+
+            // A rejoin abandons whatever frame was cut short before the loss.
+            if (frame_setup && frame_info.first_merged) begin
+                frame_open  <= 1'b0;
+                stats_valid <= 1'b0;
+            end
+        end
+    end
+`endif
 
     // PIXEL PIPELINE
     // Stage 0 takes a pixel, or a probe from the setup when no pixel arrives,

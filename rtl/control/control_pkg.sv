@@ -3,8 +3,11 @@ package control_pkg;
 
     // IDENTIFICATION
     localparam logic [15:0] HUB_ID      = 16'h4844;
+`ifdef FLICKER_UPDATE
+    localparam logic [15:0] HUB_VERSION = 16'h0200;
+`else
     localparam logic [15:0] HUB_VERSION = 16'h0101;
-    localparam logic [15:0] FLICKER_HUB_VERSION = 16'h0200;    // update image
+`endif
 
     // Writing any other value to RELOAD does nothing
     localparam logic [15:0] RELOAD_KEY = 16'h5244;

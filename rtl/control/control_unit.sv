@@ -1,9 +1,7 @@
 // Control unit: host SPI, registers, sensor I2C, flash bridge and their crossings.
 module control_unit
     import control_pkg::*;
-#(
-    parameter bit FLICKER_UPDATE = 1'b0
-) (
+(
     input  logic                  ctrl_clock,
     input  logic                  ctrl_reset,
     input  logic                  settings_reset,    // full reset only, released on ctrl_clock
@@ -88,7 +86,7 @@ module control_unit
     logic                 flash_refused, flash_refused_clear;
     logic [7:0]           flash_transmit, flash_receive;
 
-    register_file #(.FLICKER_UPDATE(FLICKER_UPDATE)) registers (
+    register_file registers (
         .clock(ctrl_clock), .reset(ctrl_reset), .settings_reset,
         .read_strobe, .read_address, .read_data,
         .write_strobe, .write_address, .write_data,

@@ -1,9 +1,7 @@
 // Host register file in the control clock domain.
 module register_file
     import control_pkg::*;
-#(
-    parameter bit FLICKER_UPDATE = 1'b0
-) (
+(
     input  logic                  clock,
     input  logic                  reset,
     input  logic                  settings_reset,          // full reset only
@@ -195,22 +193,20 @@ module register_file
         end
     end
 
+`ifdef FLICKER_UPDATE
     // FLICKER REGISTERS
-    // The shipping image has none, so it reads 0 there and ignores writes.
     lane_pkg::flicker_params_t [3:0] flicker_set;
     logic [15:0]                     flicker_word;
 
-    if (FLICKER_UPDATE) begin : flicker
+    if (lane_pkg::FLICKER_UPDATE) begin : flicker
         flicker_registers registers (
             .clock, .settings_reset,
             .write_strobe, .write_camera_block(is_camera_block(write_address[14:8])),
             .write_camera, .write_offset, .write_data(write_data[14:0]),
             .read_camera(read_address[7:6]), .read_offset(read_address[5:0]), .read_word(flicker_word),
             .flicker_set);
-    end else begin : no_flicker
-        assign flicker_set  = {4{lane_pkg::FLICKER_RESET}};
-        assign flicker_word = '0;
     end
+`endif
 
     // CAMERA SHADOW REGISTERS
     logic [11:0] black_level [4];
@@ -287,7 +283,9 @@ module register_file
                         if (write_data[1]) begin
                             committed[write_camera] <= 1'b1;
                             staged[write_camera] <= {
+`ifdef FLICKER_UPDATE
                                 flicker_set[write_camera],
+`endif
                                 black_level[write_camera], hat_low[write_camera], hat_high[write_camera],
                                 log_gain[write_camera], log_read_var[write_camera], write_data[2],
                                 deghost_k2[write_camera], vote[write_camera], log_tau[write_camera],
@@ -389,7 +387,11 @@ module register_file
             6'h1D: camera_word = exposure_mismatch[read_camera];
             6'h1E: camera_word = rx_delay_taps[read_camera];
             6'h1F: camera_word = status.table_writes_dropped;
+`ifdef FLICKER_UPDATE
             default: camera_word = flicker_word;
+`else
+            default: camera_word = '0;
+`endif
         endcase
     end
 
@@ -403,7 +405,7 @@ module register_file
             end else begin
                 case (read_address)
                     15'h0000:              read_data <= HUB_ID;
-                    15'h0001:              read_data <= FLICKER_UPDATE ? FLICKER_HUB_VERSION : HUB_VERSION;
+                    15'h0001:              read_data <= HUB_VERSION;
                     RESET_CONTROL_ADDRESS: read_data <= {9'd0, reset_control};
                     CLOCK_STATUS_ADDRESS:  read_data <= {8'd0, camera_clock_present, 2'd0, pll_locked};
                     IRQ_STATUS_ADDRESS:    read_data <= {8'd0, irq_status};

@@ -1,9 +1,7 @@
 // Masked weighted sum of the log radiances and its rounded quotient.
 module lane_merge
     import lane_pkg::*;
-#(
-    parameter bit FLICKER_UPDATE = 1'b0
-) (
+(
     input  logic                clock,
     input  logic                reset,
 
@@ -15,13 +13,14 @@ module lane_merge
     input  logic                in_middle_saturated,
 
     output slot_t               out_slot,
-    output logic [15:0]         out_q,
+    output logic [15:0]         out_q
+`ifdef FLICKER_UPDATE
+    ,
 
-    // FLICKER RULE, update image only
-    /* verilator lint_off UNUSEDSIGNAL */
+    // FLICKER RULE
     input  logic [2:0]          in_flicker,     // tile bit, bound of short, bound of long
-    /* verilator lint_on UNUSEDSIGNAL */
     output logic                out_flicker
+`endif
 );
 
     // MASKING
@@ -78,15 +77,14 @@ module lane_merge
             product_slot.valid <= 1'b0;
     end
 
+`ifdef FLICKER_UPDATE
     // FLICKER BOUND
     // q = max(q, bound). A zero weight sum takes the larger of the fallback
     // and the bound, any other sum the larger of its quotient and the bound,
     // so only one 16-bit value passes the divider. Without a bound it is
     // -32768, which never wins.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [15:0] mask_bound, product_bound;
     logic               mask_tile, product_tile;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [15:0] product_side;
 
     if (FLICKER_UPDATE) begin : flicker_bound
@@ -108,17 +106,14 @@ module lane_merge
             else
                 product_side = (fallback > product_bound) ? fallback : product_bound;
         end
-    end else begin : no_flicker_bound
-        assign mask_bound    = '0;
-        assign product_bound = '0;
-        assign mask_tile     = 1'b0;
-        assign product_tile  = 1'b0;
-        assign product_side  = product_fallback;
     end
+`endif
 
     // NUMERATOR
     slot_t              pair_slot;
+`ifdef FLICKER_UPDATE
     logic               pair_tile;
+`endif
     logic [35:0]        pair_sum;
     logic [34:0]        pair_short;
     logic [19:0]        pair_weight_sum;
@@ -129,26 +124,34 @@ module lane_merge
         for (int k = 0; k < 3; k++)
             term[k] = product_top[k] ? 35'({product_u[k], 18'd0}) : 35'(product[k]);
         pair_slot       <= product_slot;
+`ifdef FLICKER_UPDATE
         pair_tile       <= product_tile;
+`endif
         pair_sum        <= 36'(term[LONG]) + 36'(term[MIDDLE]);
         pair_short      <= term[SHORT];
         pair_weight_sum <= product_sum;
+`ifdef FLICKER_UPDATE
         pair_fallback   <= product_side;
+`else
+        pair_fallback   <= product_fallback;
+`endif
         if (reset)
             pair_slot.valid <= 1'b0;
     end
 
     slot_t              total_slot;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic               total_tile;                // unread in the shipping image
-    /* verilator lint_on UNUSEDSIGNAL */
+`ifdef FLICKER_UPDATE
+    logic               total_tile;
+`endif
     logic [35:0]        total;
     logic [19:0]        total_weight_sum;
     logic signed [15:0] total_fallback;
 
     always_ff @(posedge clock) begin
         total_slot       <= pair_slot;
+`ifdef FLICKER_UPDATE
         total_tile       <= pair_tile;
+`endif
         total            <= pair_sum + 36'(pair_short);
         total_weight_sum <= pair_weight_sum;
         total_fallback   <= pair_fallback;
@@ -159,26 +162,33 @@ module lane_merge
     // DIVIDE
     // The quotient is floor((2N + D) / (2D)). A zero weight sum never
     // reaches the divider and takes the fallback value instead.
-    localparam int TILE_BITS = FLICKER_UPDATE ? 1 : 0;
-    localparam int SIDE_BITS = $bits(slot_t) + 17 + TILE_BITS;
+`ifdef FLICKER_UPDATE
+    localparam int SIDE_BITS = $bits(slot_t) + 18;      // with the tile bit
+`else
+    localparam int SIDE_BITS = $bits(slot_t) + 17;
+`endif
 
     logic [36:0]          divide_numerator;
     logic [20:0]          divide_denominator;
     logic [SIDE_BITS-1:0] divide_side;
+`ifdef FLICKER_UPDATE
     logic [SIDE_BITS-1:0] side_next;
 
     if (FLICKER_UPDATE) begin : side_with_tile
         assign side_next = {total_slot, total_weight_sum == 20'd0, total_fallback, total_tile};
-    end else begin : side_without_tile
-        assign side_next = {total_slot, total_weight_sum == 20'd0, total_fallback};
     end
+`endif
     logic                 divide_valid;
 
     always_ff @(posedge clock) begin
         divide_valid       <= total_slot.valid && !reset;
         divide_numerator   <= {total, 1'b0} + 37'(total_weight_sum);
         divide_denominator <= {total_weight_sum, 1'b0};
+`ifdef FLICKER_UPDATE
         divide_side        <= side_next;
+`else
+        divide_side        <= {total_slot, total_weight_sum == 20'd0, total_fallback};
+`endif
     end
 
     logic                 quotient_valid;
@@ -204,13 +214,11 @@ module lane_merge
     slot_t       result_slot;
     logic        result_zero;
     logic [15:0] result_fallback;
+`ifdef FLICKER_UPDATE
     logic        result_tile;
 
     if (FLICKER_UPDATE) begin : with_tile
         assign {result_slot, result_zero, result_fallback, result_tile} = quotient_side;
-    end else begin : without_tile
-        assign {result_slot, result_zero, result_fallback} = quotient_side;
-        assign result_tile = 1'b0;
     end
 
     always_ff @(posedge clock) begin
@@ -221,10 +229,19 @@ module lane_merge
         out_flicker    <= result_tile;
         if (result_zero)
             out_q <= result_fallback;
-        else if (FLICKER_UPDATE && $signed(result_fallback) > shifted)
+        else if ($signed(result_fallback) > shifted)
             out_q <= result_fallback;
         else
             out_q <= shifted;
     end
+`else
+    assign {result_slot, result_zero, result_fallback} = quotient_side;
+
+    always_ff @(posedge clock) begin
+        out_slot       <= result_slot;
+        out_slot.valid <= quotient_valid && !reset;
+        out_q          <= result_zero ? result_fallback : {!quotient[15], quotient[14:0]};
+    end
+`endif
 
 endmodule

@@ -1,6 +1,16 @@
 // Parameter bundle types shared by the camera controllers and the merge lanes.
 package lane_pkg;
 
+    // IMAGE
+    // The field update is built with FLICKER_UPDATE defined. A define, not a
+    // parameter, selects the image, because the update's ports and struct
+    // members must be absent from the shipping image.
+`ifdef FLICKER_UPDATE
+    localparam bit FLICKER_UPDATE = 1'b1;
+`else
+    localparam bit FLICKER_UPDATE = 1'b0;
+`endif
+
     // PER-EXPOSURE PARAMETER SET
     typedef struct packed {
         logic        [11:0] black;
@@ -32,8 +42,6 @@ package lane_pkg;
     } merge_params_t;
 
     // FLICKER RULE PARAMETERS
-    // Used only by the update image. The shipping image carries the field and
-    // leaves it unread.
     typedef struct packed {
         logic        enable;
         logic [14:0] contrast;      // Q5.10 stops
@@ -46,10 +54,12 @@ package lane_pkg;
     localparam flicker_params_t FLICKER_RESET = {1'b0, 15'd512, 11'd16, 5'd8, 4'd2};
 
     // FRAME BUNDLE
-    // The flicker field leads, so the positions of the other fields are those
+    // The update's flicker field leads, so the other fields keep the positions
     // of the shipping bundle.
     typedef struct packed {
+`ifdef FLICKER_UPDATE
         flicker_params_t  flicker;
+`endif
         param_set_t [2:0] exposure;  // indexed by age
         ranking_t         ranking;
         merge_params_t    merge;

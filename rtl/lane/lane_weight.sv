@@ -2,8 +2,7 @@
 module lane_weight
     import lane_pkg::*;
 #(
-    parameter TABLE_DIRECTORY = "rtl/tables/",
-    parameter bit FLICKER_UPDATE = 1'b0
+    parameter TABLE_DIRECTORY = "rtl/tables/"
 ) (
     input  logic                clock,
     input  logic                reset,
@@ -17,18 +16,19 @@ module lane_weight
     output logic                out_flag_short,
     output logic [2:0][15:0]    out_x,
     output logic [2:0][18:0]    out_weight,
-    output logic                out_middle_saturated,
+    output logic                out_middle_saturated
+`ifdef FLICKER_UPDATE
+    ,
 
-    // FLICKER RULE, update image only
+    // FLICKER RULE
     output logic                contrast_camera,         // pixel two stages in
     output logic                contrast_tag,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [14:0]         contrast,
-    /* verilator lint_on UNUSEDSIGNAL */
     output slot_t               position_slot,           // three stages before out_slot
     output logic                out_bright,              // bright pixel at the contrast
     output logic [1:0]          out_positive,            // short, long
     output logic [2:0]          out_sides                // see below
+`endif
 );
 
     // Values that pass through every stage unchanged
@@ -38,7 +38,9 @@ module lane_weight
         logic [2:0][8:0]    h;
         logic               middle_saturated;
         logic               middle_black;
+`ifdef FLICKER_UPDATE
         logic [1:0]         black;              // short, long
+`endif
         logic signed [15:0] k2;
     } carry_t;
 
@@ -53,7 +55,9 @@ module lane_weight
         start.h                = {in_exposure[SHORT].h, in_exposure[MIDDLE].h, in_exposure[LONG].h};
         start.middle_saturated = in_exposure[MIDDLE].saturated;
         start.middle_black     = in_exposure[MIDDLE].black;
+`ifdef FLICKER_UPDATE
         start.black            = {in_exposure[SHORT].black, in_exposure[LONG].black};
+`endif
         start.k2               = in_deghost_k2;
         carry[0] = start;
     end
@@ -71,14 +75,18 @@ module lane_weight
     // Whole-word taps of the carry chain, because Icarus cannot select a member
     // of an unpacked array element.
     /* verilator lint_off UNUSEDSIGNAL */
+`ifdef FLICKER_UPDATE
     carry_t carry_2;
+`endif
     carry_t carry_5;
     carry_t carry_6;
     carry_t carry_7;
     carry_t carry_last;
     /* verilator lint_on UNUSEDSIGNAL */
 
+`ifdef FLICKER_UPDATE
     assign carry_2    = carry[2];
+`endif
     assign carry_5    = carry[5];
     assign carry_6    = carry[6];
     assign carry_7    = carry[7];
@@ -283,16 +291,22 @@ module lane_weight
     // STAGE 7: FLAGS AND WEIGHT PRODUCT
     logic        flag [2];
     logic [24:0] product [3];
+`ifdef FLICKER_UPDATE
     logic        big_6 [2];
 
     always_comb
         for (int j = 0; j < 2; j++)
             big_6[j] = $signed({1'b0, twice_log[j]}) > threshold_6[j];
+`endif
 
     always_ff @(posedge clock) begin
         for (int j = 0; j < 2; j++) begin
             logic big;
+`ifdef FLICKER_UPDATE
             big = big_6[j];
+`else
+            big = $signed({1'b0, twice_log[j]}) > threshold_6[j];
+`endif
             if (h_6[other(j)] == 9'd0 || !(negative_6[j] || positive_6[j]))
                 flag[j] <= 1'b0;
             else if (carry_6.middle_saturated)
@@ -318,6 +332,7 @@ module lane_weight
 
     assign out_slot = carry_last.slot;
 
+`ifdef FLICKER_UPDATE
     // FLICKER CONTRADICTIONS
     // A pixel is bright where the long or short exposure lies above the
     // middle beyond noise and by at least the contrast. out_sides holds
@@ -358,13 +373,7 @@ module lane_weight
         assign position_slot   = carry_5.slot;
         assign contrast_camera = carry_2.slot.camera;
         assign contrast_tag    = carry_2.slot.tag[0];
-    end else begin : no_flicker
-        assign contrast_camera      = 1'b0;
-        assign contrast_tag         = 1'b0;
-        assign out_bright           = 1'b0;
-        assign out_positive         = '0;
-        assign out_sides            = '0;
-        assign position_slot        = '0;
     end
+`endif
 
 endmodule

@@ -2,8 +2,7 @@
 module lane_window
     import lane_pkg::*;
 #(
-    parameter int MAX_WIDTH = 1280,
-    parameter bit FLICKER_UPDATE = 1'b0
+    parameter int MAX_WIDTH = 1280
 ) (
     input  logic                clock,
     input  logic                reset,
@@ -22,22 +21,22 @@ module lane_window
     output logic                out_mask_short,
     output logic [2:0][15:0]    out_x,
     output logic [2:0][18:0]    out_weight,
-    output logic                out_middle_saturated,
+    output logic                out_middle_saturated
+`ifdef FLICKER_UPDATE
+    ,
 
-    // FLICKER RULE, update image only
-    /* verilator lint_off UNUSEDSIGNAL */
+    // FLICKER RULE
     input  logic [1:0]          in_positive,            // short, long
     input  logic [2:0]          in_sides,               // bright side seen, then short, long
     input  logic                in_bright,              // bright pixel of the flicker rule
     input  logic                in_tile_flicker,        // one stage after in_slot
-    /* verilator lint_on UNUSEDSIGNAL */
     output logic [2:0]          out_flicker,            // tile bit, bound of short, bound of long
     output logic                out_dark,               // dark pixel of the flicker rule
     output logic                out_bright              // bright pixel of the flicker rule
+`endif
 );
 
     localparam int MAX_DELAY  = 2 * MAX_WIDTH;
-    localparam int FLICKER_BITS = FLICKER_UPDATE ? 4 : 1;      // one unused bit in the shipping image
     localparam int LINE_BITS  = $clog2(MAX_WIDTH);
     localparam int DELAY_BITS = $clog2(MAX_DELAY);
     localparam int LOWER_BANK = 1 << (DELAY_BITS - 1);
@@ -62,7 +61,9 @@ module lane_window
         logic [2:0][15:0]   x;
         logic [2:0][18:0]   weight;
         logic               middle_saturated;
-        logic [FLICKER_BITS-1:0] flicker;       // bright side, then tile bit or bright pixel, sides
+`ifdef FLICKER_UPDATE
+        logic [3:0]         flicker;            // bright side, then tile bit or bright pixel, sides
+`endif
     } held_t;
 
     // Flag line word: flags of this line and the line above, markers of this pixel
@@ -172,7 +173,9 @@ module lane_window
         b_held.x                <= in_x;
         b_held.weight           <= in_weight;
         b_held.middle_saturated <= in_middle_saturated;
+`ifdef FLICKER_UPDATE
         b_held.flicker          <= '0;
+`endif
 
         if (reset || width_changed)
             b_slot.valid <= 1'b0;
@@ -181,19 +184,12 @@ module lane_window
     localparam int FLAG_BITS = $bits(flag_word_t);
     localparam int HELD_BITS = $bits(held_t);
 
-    // The shipping image's unused flicker bit is the lowest bit of the held
-    // word and is left out of the delay memories. Stored there, it changed
-    // how the memories were mapped and cost LUTs against the released logic.
-    localparam int SPARE_BITS  = FLICKER_UPDATE ? 0 : 1;
-    localparam int STORED_BITS = HELD_BITS - SPARE_BITS;
-
+`ifdef FLICKER_UPDATE
     // FLICKER TILE
     // The tile bit arrives in stage B. In a flicker tile a raw flag above
     // the middle is cleared before the vote, and a saturated exposure that
     // contradicts the middle on the bright side bounds q from below.
-    /* verilator lint_off UNUSEDSIGNAL */
-    held_t      b_written;          // spare bit not stored in the shipping image
-    /* verilator lint_on UNUSEDSIGNAL */
+    held_t      b_written;
     logic [1:0] b_keep;
 
     if (FLICKER_UPDATE) begin : flicker
@@ -218,11 +214,8 @@ module lane_window
             b_written.flicker = b_sides[2] ? {1'b1, b_bright, in_tile_flicker ? b_sides[1:0] : 2'b00}
                                            : {1'b0, in_tile_flicker, b_sides[1:0]};
         end
-    end else begin : no_flicker
-        assign b_keep    = 2'b00;
-        assign b_written = b_held;
     end
-
+`endif
 
     logic [1:0][FLAG_BITS-1:0] flag_read;
     logic [1:0][HELD_BITS-1:0] held_oldest;
@@ -259,32 +252,36 @@ module lane_window
 
         // The two-line delay is split into a 2048-deep and a 512-deep bank,
         // which packs into fewer block RAMs than one 2560-deep array.
-        logic                   write_here;
-        logic                   upper_read;
-        logic [STORED_BITS-1:0] lower_stored, upper_stored;
-        held_t                  lower_data;
-        held_t                  upper_data;
+        logic  write_here;
+        logic  upper_read;
+        held_t lower_data;
+        held_t upper_data;
 
         assign write_here = b_slot.valid && b_slot.camera == camera_index;
 
-        lane_delay_ram #(.WIDTH(STORED_BITS), .DEPTH(LOWER_BANK)) data_lower (
+        lane_delay_ram #(.WIDTH($bits(held_t)), .DEPTH(LOWER_BANK)) data_lower (
             .clock         (clock),
             .write         (write_here && !b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[DELAY_BITS-2:0]),
-            .write_data    (b_written[HELD_BITS-1 -: STORED_BITS]),
+`ifdef FLICKER_UPDATE
+            .write_data    (b_written),
+`else
+            .write_data    (b_held),
+`endif
             .read_address  (delay_pointer[camera_index][DELAY_BITS-2:0]),
-            .read_data     (lower_stored));
+            .read_data     (lower_data));
 
-        lane_delay_ram #(.WIDTH(STORED_BITS), .DEPTH(MAX_DELAY - LOWER_BANK)) data_upper (
+        lane_delay_ram #(.WIDTH($bits(held_t)), .DEPTH(MAX_DELAY - LOWER_BANK)) data_upper (
             .clock         (clock),
             .write         (write_here && b_delay_address[DELAY_BITS-1]),
             .write_address (b_delay_address[$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
-            .write_data    (b_written[HELD_BITS-1 -: STORED_BITS]),
+`ifdef FLICKER_UPDATE
+            .write_data    (b_written),
+`else
+            .write_data    (b_held),
+`endif
             .read_address  (delay_pointer[camera_index][$clog2(MAX_DELAY - LOWER_BANK)-1:0]),
-            .read_data     (upper_stored));
-
-        assign lower_data = held_t'(HELD_BITS'(lower_stored) << SPARE_BITS);
-        assign upper_data = held_t'(HELD_BITS'(upper_stored) << SPARE_BITS);
+            .read_data     (upper_data));
 
         // The bank output is registered once, and the last two pixels of the
         // delay are registers.
@@ -307,7 +304,11 @@ module lane_window
     always_ff @(posedge clock) begin
         c_slot         <= b_slot;
         c_primed       <= b_primed;
+`ifdef FLICKER_UPDATE
         c_flags        <= b_flags & ~{b_keep[0], b_keep[1]};
+`else
+        c_flags        <= b_flags;
+`endif
         c_word         <= flag_word_t'(flag_read[b_slot.camera]);
         c_line_address <= b_line_address;
         if (reset || width_changed)
@@ -397,9 +398,7 @@ module lane_window
     /* verilator lint_off UNUSEDSIGNAL */
     slot_t                 g_slot;         // only valid and camera are used from here on
     /* verilator lint_on UNUSEDSIGNAL */
-    /* verilator lint_off UNUSEDSIGNAL */
-    held_t                 g_held;         // flicker bits unread in the shipping image
-    /* verilator lint_on UNUSEDSIGNAL */
+    held_t                 g_held;
     logic [LINE_BITS-1:0]  g_line_address;
     logic [1:0]            g_vote;
     logic [3:0]            g_word;
@@ -482,6 +481,7 @@ module lane_window
         out_middle_saturated <= g_held.middle_saturated;
     end
 
+`ifdef FLICKER_UPDATE
     // The flicker bits leave beside the window output. A dark contradiction
     // makes a dark pixel where that exposure's vote is set, and the vote of
     // the dilation centre is the middle of its window.
@@ -496,10 +496,7 @@ module lane_window
             out_dark    <= g_held.real_pixel && !bright_side && |(sides & votes);
             out_bright  <= g_held.real_pixel && bright_side && g_held.flicker[2];
         end
-    end else begin : no_flicker_out
-        assign out_flicker = '0;
-        assign out_dark    = 1'b0;
-        assign out_bright  = 1'b0;
     end
+`endif
 
 endmodule

@@ -2,8 +2,7 @@
 module merge_lane
     import lane_pkg::*;
 #(
-    parameter TABLE_DIRECTORY = "rtl/tables/",
-    parameter bit FLICKER_UPDATE = 1'b0
+    parameter TABLE_DIRECTORY = "rtl/tables/"
 ) (
     input  logic          clock,
     input  logic          reset,
@@ -33,13 +32,14 @@ module merge_lane
     output logic          q_first_col [2],
     output logic          q_last_col [2],
     output logic          q_first_row [2],
-    output logic          q_last_row [2],
+    output logic          q_last_row [2]
+`ifdef FLICKER_UPDATE
+    ,
 
-    // FLICKER RULE, update image only
-    /* verilator lint_off UNUSEDSIGNAL */
+    // FLICKER RULE
     input  logic          map_clear [2],       // held while the camera does not merge
-    /* verilator lint_on UNUSEDSIGNAL */
     output logic          q_flicker [2]        // the pixel lies in a flicker tile
+`endif
 );
 
     // SLOT RHYTHM
@@ -179,7 +179,6 @@ module merge_lane
             vote_threshold[phase][pixel_tag[0]] <= phase_params.merge.vote;
     end
 
-
     // INPUT STAGE
     slot_t            input_slot;
     logic [2:0][11:0] input_z;
@@ -227,19 +226,17 @@ module merge_lane
     logic [2:0][15:0] weight_x;
     logic [2:0][18:0] weight_value;
     logic             weight_middle_saturated;
-    /* verilator lint_off UNUSEDSIGNAL */
-    slot_t            weight_position_slot;    // read by the flicker map only
+`ifdef FLICKER_UPDATE
+    slot_t            weight_position_slot;
     logic             weight_bright;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]       weight_positive;
     logic [2:0]       weight_sides;
     logic             tile_flicker;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic             contrast_camera, contrast_tag;     // read by the flicker map only
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic             contrast_camera, contrast_tag;
     logic [14:0]      contrast;
+`endif
 
-    lane_weight #(.TABLE_DIRECTORY(TABLE_DIRECTORY), .FLICKER_UPDATE(FLICKER_UPDATE)) weight (
+    lane_weight #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) weight (
         .clock                (clock),
         .reset                (reset),
         .in_slot              (normal_slot),
@@ -250,14 +247,16 @@ module merge_lane
         .out_flag_short       (weight_flag_short),
         .out_x                (weight_x),
         .out_weight           (weight_value),
-        .out_middle_saturated (weight_middle_saturated),
+`ifdef FLICKER_UPDATE
         .contrast_camera      (contrast_camera),
         .contrast_tag         (contrast_tag),
         .contrast             (contrast),
         .position_slot        (weight_position_slot),
         .out_bright           (weight_bright),
         .out_positive         (weight_positive),
-        .out_sides            (weight_sides));
+        .out_sides            (weight_sides),
+`endif
+        .out_middle_saturated (weight_middle_saturated));
 
     // VOTE, DILATION AND DELAY
     slot_t            window_slot;
@@ -266,13 +265,13 @@ module merge_lane
     logic [2:0][15:0] window_x;
     logic [2:0][18:0] window_weight;
     logic             window_middle_saturated;
+`ifdef FLICKER_UPDATE
     logic [2:0]       window_flicker;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic             window_dark;             // read by the flicker map only
-    logic             window_bright;           // read by the flicker map only
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic             window_dark;
+    logic             window_bright;
+`endif
 
-    lane_window #(.FLICKER_UPDATE(FLICKER_UPDATE)) window (
+    lane_window window (
         .clock                (clock),
         .reset                (reset),
         .active_width         (width),
@@ -288,15 +287,18 @@ module merge_lane
         .out_mask_short       (window_mask_short),
         .out_x                (window_x),
         .out_weight           (window_weight),
-        .out_middle_saturated (window_middle_saturated),
+`ifdef FLICKER_UPDATE
         .in_positive          (weight_positive),
         .in_sides             (weight_sides),
         .in_bright            (weight_bright),
         .in_tile_flicker      (tile_flicker),
         .out_flicker          (window_flicker),
         .out_dark             (window_dark),
-        .out_bright           (window_bright));
+        .out_bright           (window_bright),
+`endif
+        .out_middle_saturated (window_middle_saturated));
 
+`ifdef FLICKER_UPDATE
     // FLICKER MAP
     if (FLICKER_UPDATE) begin : flicker
         lane_flicker map (
@@ -317,19 +319,19 @@ module merge_lane
             .dark_slot     (window_slot),
             .dark_pixel    (window_dark),
             .window_bright (window_bright));
-    end else begin : no_flicker
-        assign tile_flicker = 1'b0;
-        assign contrast     = '0;
     end
+`endif
 
     // MERGE AND DIVIDE
     /* verilator lint_off UNUSEDSIGNAL */
     slot_t       merged_slot;              // the frame tag is spent in the windows
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] merged_q;
+`ifdef FLICKER_UPDATE
     logic        merged_flicker;
+`endif
 
-    lane_merge #(.FLICKER_UPDATE(FLICKER_UPDATE)) merge (
+    lane_merge merge (
         .clock               (clock),
         .reset               (reset),
         .in_slot             (window_slot),
@@ -338,10 +340,12 @@ module merge_lane
         .in_x                (window_x),
         .in_weight           (window_weight),
         .in_middle_saturated (window_middle_saturated),
-        .out_slot            (merged_slot),
-        .out_q               (merged_q),
+`ifdef FLICKER_UPDATE
         .in_flicker          (window_flicker),
-        .out_flicker         (merged_flicker));
+        .out_flicker         (merged_flicker),
+`endif
+        .out_slot            (merged_slot),
+        .out_q               (merged_q));
 
     // OUTPUT
     always_ff @(posedge clock) begin
@@ -350,7 +354,9 @@ module merge_lane
                        && merged_slot.camera == c[0];
             if (merged_slot.valid && merged_slot.camera == c[0]) begin
                 q[c]           <= merged_q;
+`ifdef FLICKER_UPDATE
                 q_flicker[c]   <= merged_flicker;
+`endif
                 q_first_col[c] <= merged_slot.first_col;
                 q_last_col[c]  <= merged_slot.last_col;
                 q_first_row[c] <= merged_slot.first_row;

@@ -1,7 +1,5 @@
 // Chip top: pins, PLLs and reset synchronizers around hub_core.
-module gangtok_hdr_top #(
-    parameter bit FLICKER_UPDATE = 1'b0        // 0 shipping image 1.1, 1 field update 2.0
-) (
+module gangtok_hdr_top (
   input  logic        osc50_clock,
   input  logic        osc49_clock,
   input  logic        hub_reset_n,
@@ -199,7 +197,7 @@ module gangtok_hdr_top #(
     assign spi_miso = spi_cs_n ? 1'bz : miso_data;
 
     // HUB CORE
-    hub_core #(.FLICKER_UPDATE(FLICKER_UPDATE)) core (
+    hub_core core (
         .cam_clock, .cam_reset,
         .mem_clock, .mem_clock90, .mem_reset,
         .merge_clock, .merge_reset,

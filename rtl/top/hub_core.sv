@@ -3,9 +3,7 @@ module hub_core
     import lane_pkg::*;
     import camera_pkg::*;
     import control_pkg::*;
-#(
-    parameter bit FLICKER_UPDATE = 1'b0        // 0 shipping image, 1 field update
-) (
+(
     input  logic [3:0]  cam_clock,
     input  logic [3:0]  cam_reset,
     input  logic        mem_clock,
@@ -88,7 +86,7 @@ module hub_core
     logic [1:0]            next_context;
     logic [3:0][15:0]      delay_taps;
 
-    control_unit #(.FLICKER_UPDATE(FLICKER_UPDATE)) control (
+    control_unit control (
         .ctrl_clock, .ctrl_reset, .settings_reset, .merge_clock, .merge_reset(control_merge_reset),
         .pix_clock, .pix_reset(control_pix_reset),
         .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .irq,
@@ -246,7 +244,10 @@ module hub_core
     end
 
     // MERGE LANES AND TONE UNITS
-    logic [3:0]        q_valid, q_first_col, q_last_col, q_first_row, q_last_row, q_flicker;
+    logic [3:0]        q_valid, q_first_col, q_last_col, q_first_row, q_last_row;
+`ifdef FLICKER_UPDATE
+    logic [3:0]        q_flicker;
+`endif
     logic [3:0][15:0]  q;
     logic [3:0]        d_valid, d_last_col;
     logic [3:0][11:0]  d;
@@ -263,7 +264,9 @@ module hub_core
         logic          lane_q_valid [2], lane_q_first_col [2], lane_q_last_col [2];
         logic          lane_q_first_row [2], lane_q_last_row [2];
         logic [15:0]   lane_q [2];
+`ifdef FLICKER_UPDATE
         logic          lane_map_clear [2], lane_q_flicker [2];
+`endif
 
         for (genvar side = 0; side < 2; side++) begin : camera_side
             localparam int CAMERA = 2 * lane + side;
@@ -285,17 +288,19 @@ module hub_core
             assign q_last_col[CAMERA]  = lane_q_last_col[side];
             assign q_first_row[CAMERA] = lane_q_first_row[side];
             assign q_last_row[CAMERA]  = lane_q_last_row[side];
+`ifdef FLICKER_UPDATE
             assign q_flicker[CAMERA]   = lane_q_flicker[side];
 
             // A camera's flicker map is cleared whenever it leaves MERGE.
             assign lane_map_clear[side] = camera_state[CAMERA] != STATE_MERGE;
+`endif
         end
 
         logic lane_reset;
 
         reset_copy lane_copy (.clock(merge_clock), .reset_in(merge_reset), .reset_out(lane_reset));
 
-        merge_lane #(.FLICKER_UPDATE(FLICKER_UPDATE)) lane_unit (
+        merge_lane lane_unit (
             .clock(merge_clock), .reset(lane_reset),
             .active_width(merge_timing.active_width),
             .tri_valid(lane_tri_valid), .tri_ready(lane_tri_ready), .tri_z(lane_tri_z),
@@ -307,8 +312,10 @@ module hub_core
             .table_write_index(table_write.index), .table_write_data(table_write.value),
             .q_valid(lane_q_valid), .q(lane_q),
             .q_first_col(lane_q_first_col), .q_last_col(lane_q_last_col),
-            .q_first_row(lane_q_first_row), .q_last_row(lane_q_last_row),
-            .map_clear(lane_map_clear), .q_flicker(lane_q_flicker));
+`ifdef FLICKER_UPDATE
+            .map_clear(lane_map_clear), .q_flicker(lane_q_flicker),
+`endif
+            .q_first_row(lane_q_first_row), .q_last_row(lane_q_last_row));
     end
 
     for (genvar camera = 0; camera < 4; camera++) begin : tone
@@ -316,14 +323,17 @@ module hub_core
 
         reset_copy tone_copy (.clock(merge_clock), .reset_in(merge_reset), .reset_out(tone_reset));
 
-        tone_unit #(.FLICKER_UPDATE(FLICKER_UPDATE)) tone_curve (
+        tone_unit tone_curve (
             .clock(merge_clock), .reset(tone_reset),
             .frame_setup(merge_start[camera]),
             .merge_params(frame_params[camera].merge),
             .frame_info(frame_info[camera]),
             .q_valid(q_valid[camera]), .q(q[camera]),
             .q_first_col(q_first_col[camera]), .q_last_col(q_last_col[camera]),
-            .q_first_row(q_first_row[camera]), .q_last_row(q_last_row[camera]), .q_flicker(q_flicker[camera]),
+            .q_first_row(q_first_row[camera]), .q_last_row(q_last_row[camera]),
+`ifdef FLICKER_UPDATE
+            .q_flicker(q_flicker[camera]),
+`endif
             .d_valid(d_valid[camera]), .d(d[camera]), .d_row(d_row[camera]), .d_last_col(d_last_col[camera]),
             .header_tone_min(header_tone_min[camera]), .header_tone_max(header_tone_max[camera]),
             .header_frame_counter(header_frame_counter[camera]),

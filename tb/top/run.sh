@@ -52,9 +52,10 @@ for index in "${!cases[@]}"; do
     cases[$index]=$(cd "${cases[$index]}" && pwd)
 done
 case "$simulator" in verilator|icarus) ;; *) echo "run.sh: unknown simulator $simulator" >&2; exit 2 ;; esac
+# The update image is built with FLICKER_UPDATE defined, the testbench too.
 case "$image" in
-    shipping) flicker_update=0 ;;
-    update)   flicker_update=1 ;;
+    shipping) image_defines=() ;;
+    update)   image_defines=(-DFLICKER_UPDATE) ;;
     *) echo "run.sh: --image takes shipping or update" >&2; exit 2 ;;
 esac
 if [ "$coverage" = 1 ] && [ "$simulator" != verilator ]; then
@@ -119,7 +120,7 @@ fi
 
 if [ "$simulator" = verilator ]; then
     flags=(--binary --timing -j "$jobs" --timescale 1ns/1ps --top-module tb_top -I"$root"/tb/top -I"$root"/rtl/tables
-           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -GFLICKER_UPDATE=$flicker_update
+           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN "${image_defines[@]}"
            --x-assign unique --x-initial unique -Mdir "$build/obj" -o tb_top
            -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2")
     [ "$coverage" = 1 ] && flags+=(--coverage-line)
@@ -141,7 +142,7 @@ else
     if [ "$variant" = rtl ]; then
         rtl_sources=()
         for file in "${sources[@]}"; do case "$file" in *.sv) rtl_sources+=("$file") ;; esac; done
-        (cd "$root" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang -G FLICKER_UPDATE=$flicker_update --top gangtok_hdr_top \
+        (cd "$root" && TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "read_slang ${image_defines[*]} --top gangtok_hdr_top \
             $root/flow/ecp5_cells.sv ${rtl_sources[*]}; hierarchy -top gangtok_hdr_top; proc; bwmuxmap; opt_clean; \
             write_verilog -noattr $build/elaborated.v") > "$build/build.log" 2>&1 \
             || { tail -40 "$build/build.log"; echo "run.sh: yosys elaboration failed" >&2; exit 1; }
@@ -149,10 +150,10 @@ else
         # yosys defines here too, so the block RAM model comes along.
         sources=("$build/elaborated.v" "$root"/tb/top/netlist_cells.v $(ls "$root"/sim/ecp5/*.v))
     fi
-    defines=()
+    defines=("${image_defines[@]}")
     [ "$variant" = netlist ] && defines+=(-DNETLIST)
     [ "$variant" = rtl ] && defines+=(-DELABORATED)
-    iverilog -g2012 "${defines[@]}" -P tb_top.FLICKER_UPDATE=$flicker_update -o "$build/tb_top.vvp" -s tb_top -I"$root"/tb/top -I"$root"/rtl/tables -I/usr/local/share/yosys/ecp5 \
+    iverilog -g2012 "${defines[@]}" -o "$build/tb_top.vvp" -s tb_top -I"$root"/tb/top -I"$root"/rtl/tables -I/usr/local/share/yosys/ecp5 \
         "${testbench[@]}" "${sources[@]}" >> "$build/build.log" 2>&1 \
         || { tail -40 "$build/build.log"; echo "run.sh: Icarus build failed" >&2; exit 1; }
     simulation=(vvp -n "$build/tb_top.vvp" "${plusargs[@]}")

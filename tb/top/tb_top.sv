@@ -1,8 +1,13 @@
 // Self-checking top-level testbench of the four-camera hub.
 `timescale 1ns/1ps
-module tb_top #(
-    parameter bit FLICKER_UPDATE = 1'b0         // image under test, also for a netlist
-);
+module tb_top;
+
+    // Image under test, also for a netlist
+`ifdef FLICKER_UPDATE
+    localparam bit FLICKER_UPDATE = 1'b1;
+`else
+    localparam bit FLICKER_UPDATE = 1'b0;
+`endif
 
     `include "text_tokens.svh"
 
@@ -59,11 +64,7 @@ module tb_top #(
     wire         hub_miso, irq;
     wire         flash_cs_n, flash_mosi, flash_miso, reload_n;
 
-`ifdef NETLIST
     gangtok_hdr_top dut (
-`else
-    gangtok_hdr_top #(.FLICKER_UPDATE(FLICKER_UPDATE)) dut (
-`endif
         .osc50_clock(osc50_clock), .osc49_clock(osc49_clock), .hub_reset_n(hub_reset_n),
         .cam_clock(cam_clock), .cam_data0(cam_data0), .cam_data1(cam_data1),
         .cam_trigger(cam_trigger), .cam_reset_n(cam_reset_n), .cam_scl(cam_scl), .cam_sda(cam_sda),

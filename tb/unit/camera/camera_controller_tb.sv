@@ -289,7 +289,9 @@ module camera_controller_tb;
             "commit": begin
                 commit_valid <= 1'b1;
                 commit_params <= '{
+`ifdef FLICKER_UPDATE
                     flicker: lane_pkg::FLICKER_RESET,
+`endif
                     black: 12'(entry.values[0]), hat_low: 12'(entry.values[1]),
                     hat_high: 12'(entry.values[2]), log_gain: 16'(entry.values[3]),
                     log_read_var: 16'(entry.values[4]), table_copy: entry.values[5][0],

@@ -18,8 +18,8 @@ fi
 # pixels of flicker tiles in its vectors.
 image="${IMAGE:-shipping}"
 case "$image" in
-    shipping) flicker=0; flicker_option="" ;;
-    update)   flicker=1; flicker_option="--flicker" ;;
+    shipping) defines=(); flicker_option="" ;;
+    update)   defines=(-DFLICKER_UPDATE); flicker_option="--flicker" ;;
     *)        echo "IMAGE must be shipping or update" >&2; exit 2 ;;
 esac
 
@@ -31,7 +31,7 @@ run_tone() {
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
         --top-module tone_unit_tb -Mdir "$build/tone_obj_$image" -o tone_unit_tb \
         -GVECTORS="\"$vectors\"" -GLNS_ADD_FILE="\"$tables/lns_add.hex\"" -GSEED="${SEED:-1}" \
-        -GFLICKER_UPDATE=$flicker \
+        "${defines[@]}" \
         rtl/lane/lane_pkg.sv rtl/camera/camera_pkg.sv rtl/camera/tone_unit.sv \
         tb/unit/camera/tone_unit_tb.sv > "$build/tone_build_$image.log" 2>&1 \
         || { grep -A3 '%Error' "$build/tone_build_$image.log" >&2; exit 1; }

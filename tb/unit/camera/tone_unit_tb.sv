@@ -8,7 +8,6 @@ module tone_unit_tb;
     parameter string VECTORS      = "build/camera/tone_vectors.txt";
     parameter string LNS_ADD_FILE = "rtl/tables/lns_add.hex";
     parameter int    SEED         = 1;
-    parameter bit    FLICKER_UPDATE = 1'b0;
 
     logic clock = 1'b0;
     logic reset = 1'b1;
@@ -28,7 +27,7 @@ module tone_unit_tb;
     logic [7:0]    header_context;
     logic [1:0]    header_status;
 
-    tone_unit #(.LNS_ADD_FILE(LNS_ADD_FILE), .FLICKER_UPDATE(FLICKER_UPDATE)) dut (.*);
+    tone_unit #(.LNS_ADD_FILE(LNS_ADD_FILE)) dut (.*);
 
     // VECTORS
     typedef struct {

@@ -115,10 +115,9 @@ module domain_reset_tb;
         return value & camera_mask[index];
     endfunction
 
-    // Value of offset 0x02 + index in the order of the packed set, behind
-    // the flicker field that the shipping image holds at its reset value
+    // Value of offset 0x02 + index in the order of the packed set
     function automatic camera_pkg::camera_params_t expected_set(input integer camera, input bit table_copy);
-        return {lane_pkg::FLICKER_RESET, camera_value[camera][0][11:0], camera_value[camera][1][11:0], camera_value[camera][2][11:0],
+        return {camera_value[camera][0][11:0], camera_value[camera][1][11:0], camera_value[camera][2][11:0],
                 camera_value[camera][3], camera_value[camera][4], table_copy,
                 camera_value[camera][5], camera_value[camera][6][3:0], camera_value[camera][7],
                 camera_value[camera][8], camera_value[camera][9], camera_value[camera][10]};

@@ -5,8 +5,8 @@ cd "$(dirname "$0")/../../.."
 # IMAGE=update builds the lane with the flicker rule and adds its cases.
 IMAGE=${IMAGE:-shipping}
 case "$IMAGE" in
-    shipping) FLICKER=0; DEFAULT_CASES=(small wide full reset) ;;
-    update)   FLICKER=1; DEFAULT_CASES=(small wide full reset flicker_tiles flicker_narrow flicker_full flicker_edges flicker_tall flicker_votes) ;;
+    shipping) DEFINES=(); DEFAULT_CASES=(small wide full reset) ;;
+    update)   DEFINES=(-DFLICKER_UPDATE); DEFAULT_CASES=(small wide full reset flicker_tiles flicker_narrow flicker_full flicker_edges flicker_tall flicker_votes) ;;
     *)        echo "IMAGE must be shipping or update"; exit 1 ;;
 esac
 
@@ -26,7 +26,7 @@ done
 
 verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
     --top-module tb_merge_lane -Mdir "$BUILD/obj" \
-    -GTABLE_DIRECTORY="\"$(realpath "$TABLES")/\"" -GFLICKER_UPDATE=$FLICKER \
+    -GTABLE_DIRECTORY="\"$(realpath "$TABLES")/\"" "${DEFINES[@]}" \
     rtl/lane/lane_pkg.sv rtl/lane/lane_rom.sv rtl/lane/lane_table_ram.sv \
     rtl/lane/lane_delay_ram.sv rtl/lane/lane_normalize.sv rtl/lane/lane_weight.sv \
     rtl/lane/lane_window.sv rtl/lane/lane_divider.sv rtl/lane/lane_merge.sv \

@@ -4,8 +4,7 @@
 module tb_merge_lane
     import lane_pkg::*;
 #(
-    parameter TABLE_DIRECTORY = "rtl/tables/",
-    parameter bit FLICKER_UPDATE = 1'b0
+    parameter TABLE_DIRECTORY = "rtl/tables/"
 );
 
     localparam int MAX_TRIPLES = 262144;
@@ -43,7 +42,7 @@ module tb_merge_lane
     logic          map_clear [2] = '{1'b0, 1'b0};
     logic          q_flicker [2];
 
-    merge_lane #(.TABLE_DIRECTORY(TABLE_DIRECTORY), .FLICKER_UPDATE(FLICKER_UPDATE)) dut (.*);
+    merge_lane #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) dut (.*);
 
     // Inputs change on the falling edge, and a handshake is judged on the
     // ready value held before the rising edge
