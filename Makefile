@@ -395,6 +395,19 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 	python3 -m model.vectors tests/cases/top_smoke.json $(NETLIST)/cases/top_smoke
 	tb/top/run.sh $(NETLIST)/cases/top_smoke --netlist $< --image $(IMAGE)
 
+# SHIPPING NETLIST IDENTITY
+# The shipping netlist of the working tree and that of a reference commit,
+# both written by write_verilog -noattr, must have the same MD5. The
+# reference is exported into the build folder and synthesized there.
+REFERENCE ?= 1c05c60
+IDENTITY_JOBS ?= 2
+
+.PHONY: netlist-identity
+
+netlist-identity:
+	mkdir -p build
+	bash flow/netlist_identity.sh $(REFERENCE) build/identity $(IDENTITY_JOBS) | tee build/identity.txt
+
 # RELEASE CHECKS
 # The four-state run and the coverage run use the short cases of CI except
 # the listed misses. Coverage must reach 90 % of the RTL lines.

@@ -910,16 +910,68 @@ it.
 Images and the flicker logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both images come from one tree. The parameter FLICKER_UPDATE of
-gangtok_hdr_top selects the image and reaches the control unit, both merge
-lanes and the four tone units. With 0 (the shipping image, HUB_VERSION
-0x0101) every flicker block sits in the false branch of a generate, so the
-shipping netlist holds none of it and the registers at offsets 0x20 to 0x24
-read 0. With 1 (the update, HUB_VERSION 0x0200) the lanes carry the map and
-the tone units the statistics gate. The committed parameter set and the lane
-bundle lead with the five flicker fields in both images, so every other
-field keeps its bit position. The shipping image commits their reset values
-and never reads them.
+Both images come from one tree. The define FLICKER_UPDATE selects the
+image, and ``IMAGE=update`` passes it to every tool of the flow (lint,
+synthesis, both simulators and the unit benches). Without it (the shipping
+image, HUB_VERSION 0x0101) the preprocessor leaves out the flicker ports of
+the lane units and tone units, the flicker fields of the committed parameter
+set, the lane bundle and the lane's internal words, and every statement that
+reads them. The shipping sources then elaborate to exactly the design of
+release 1.1 (1c05c60), and the registers at offsets 0x20 to 0x24 read 0.
+With the define (the update, HUB_VERSION 0x0200) the lanes carry the map and
+the tone units the statistics gate, and the committed parameter set and the
+lane bundle lead with the five flicker fields, so every other field keeps
+its bit position of the shipping image.
+
+The architecture named a top-level parameter for the choice. We use a
+define instead for two reasons. SystemVerilog cannot make a port or a
+struct member depend on a parameter, so with a parameter the shipping image
+kept dead copies of the flicker fields and ports, which synthesis removed
+but which still moved the LUT mapping. And yosys-slang names an unnamed block by its place among the
+module's members, so one more parameter or generate block renames every
+unnamed block after it. Inside the update's own code the flicker blocks
+still sit under ``if (FLICKER_UPDATE)``, which reads the constant that
+lane_pkg derives from the define.
+
+Shipping netlist identity
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shipping netlist must be that of release 1.1. We compare it in the form
+of the netlist flow, write_verilog -noattr after synth_ecp5 -nowidelut, by
+its MD5 (``make netlist-identity``, reference 1c05c60 unless REFERENCE names
+another commit). This form leaves out every attribute, so no source line
+number enters it, and it renames the internal $ names in the order of the
+netlist. Two syntheses of 1c05c60 and one with a blank line inserted into
+lane_weight.sv gave these sums (yosys 0.69, read_slang and synth_ecp5
+-nowidelut, then write_verilog -noattr, write_json, and write_json again
+after ``setattr -unset src`` on cells, wires and modules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis of 1c05c60
+     - Netlist, no attributes
+     - JSON
+     - JSON without src
+   * - first
+     - d55ac559
+     - 415de807
+     - 605dd70a
+   * - second
+     - d55ac559
+     - 415de807
+     - 605dd70a
+   * - blank line in lane_weight.sv
+     - d55ac559
+     - 72e7ed2b
+     - 605dd70a
+
+Both runs agree in every form, so synthesis is deterministic. The JSON
+keeps src attributes and changes with a line number. The JSON without src
+still carries a cell_src attribute: a working state of this branch with one
+blank line more in gangtok_hdr_top.sv gave the netlist sum of 1c05c60 but a
+JSON without src that differed in that attribute alone. So the netlist
+without attributes is the form we compare.
 
 In each lane the rule adds three memories and a decision engine beside the
 weighting unit:
@@ -1940,7 +1992,8 @@ Per camera, a triple stream ``tri_valid``, ``tri_ready``, ``tri_z0[11:0]``
 frame's parameters arrive beside it as a bundle that is stable from the
 frame's first triple to its last: the three exposures' parameter sets, the
 ranking (index of the long, middle and short exposure by age), the merge
-parameters and, leading the bundle, the flicker parameters.
+parameters and, in the update image, leading the bundle, the flicker
+parameters.
 
 Lane to tone unit (merge_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1948,8 +2001,8 @@ Lane to tone unit (merge_clk)
 Per camera, ``q_valid``, ``q[15:0]``, ``q_first_col``, ``q_last_col``,
 ``q_first_row``, ``q_last_row`` and, in the update image, ``q_flicker`` (the
 pixel lies in a flicker tile). The lane never holds back the tone unit and
-the tone unit never holds back the lane. Beside it the lane takes
-``map_clear`` per camera, high while the camera is not in MERGE.
+the tone unit never holds back the lane. In the update image the lane also
+takes ``map_clear`` per camera, high while the camera is not in MERGE.
 
 Tone unit to output FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~
