@@ -87,6 +87,99 @@ tree still builds its own dead copies of the flicker fields (the camera
 parameter set, the frame bundle, the carried black bits and tile bits of
 the lane), which synthesis removes, so its LUT mapping is not that of main.
 
+Identity with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On e00e78c the shipping image still came to 30,668 LUT4. We compared the
+elaborated RTLIL of the shipping image with that of 1c05c60 (read_slang,
+``setattr -unset src`` on cells, wires and modules, write_rtlil) and found
+two kinds of difference. The first were the dead copies above, together
+with the update's ports of the lane units and the tone units, which no
+parameter can remove. The second were names. yosys-slang names an unnamed
+block (an always_ff with local variables) by its index among the module's
+members, and the image parameter and the generate blocks of the update
+renumbered the blocks of merge_lane, lane_weight, lane_window and lane_merge
+(``merge[0].lane_unit.weight.$19.start`` became ``$22.start``).
+
+From 95d86cf the define FLICKER_UPDATE selects the image. Without it the
+update's ports, struct members and the statements that read them are not
+compiled, and no module takes an image parameter. The elaborated RTLIL of
+the shipping image then has the MD5 of 1c05c60 (378a0011), and so has the
+netlist. ``make netlist-identity`` on b540aa6 (reference 1c05c60)::
+
+    cell                     tree    1c05c60
+    CCU2C                    4611       4611
+    DP16KD                    184        184
+    LUT4                    30734      30734
+    TRELLIS_DPR16X4           124        124
+    TRELLIS_FF              45073      45073
+    cells                   80955      80955
+    netlist MD5 tree       d55ac5598cb9d62118c72062f92fdfb2
+    netlist MD5 1c05c60  d55ac5598cb9d62118c72062f92fdfb2
+    PASS: the shipping netlist of the working tree is that of 1c05c60
+
+The other cell rows (I/O, PLL, DELAYF, MULT18X18D, USRMCLK and the
+$scopeinfo and $_TBUF_ cells) are equal as well. The same target with
+REFERENCE=a167d05, an earlier 1.1 candidate, fails (LUT4 30734 against
+30671, MD5 01dd00bb).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shipping image
+     - LUT4
+     - Other cells
+     - Netlist MD5 (write_verilog -noattr)
+   * - e00e78c (image parameter 0)
+     - 30668
+     - equal
+     - d14c2782
+   * - b540aa6 (no define)
+     - 30734
+     - equal
+     - d55ac559
+   * - 1c05c60 (release 1.1)
+     - 30734
+     - 
+     - d55ac559
+
+With the define, the elaborated update of 95d86cf equals that of e00e78c
+once the numbers of unnamed blocks and internal names are set aside, except
+for eight identity buffers of the spare-bit path of the delay memories,
+which the update never used, and two AND terms with a constant 1. The lane
+units of the update moved in LUT mapping all the same (``make growth``, with
+``--jobs 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module, image
+     - LUTs on e00e78c
+     - LUTs on b540aa6
+   * - lane_weight, shipping
+     - 883
+     - 885
+   * - lane_weight, update
+     - 930
+     - 930
+   * - lane_window, shipping
+     - 1316
+     - 1309
+   * - lane_window, update
+     - 1334
+     - 1345
+   * - lane_flicker
+     - 396
+     - 396
+   * - growth of LUTs
+     - 21.0 %
+     - 21.7 %
+
+Flip-flops (9.8 %), EBR (9.5 %) and multipliers (0 %) are unchanged, and
+LUTs stay the one listed miss. From 95d86cf an out-of-context run of the
+update lane is ``make ooc IMAGE=update UNIT=merge_lane FREQ=120``, without
+OOC_PARAMETERS.
+
 Block RAM pins and geometry loads
 ---------------------------------
 
