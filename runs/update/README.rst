@@ -180,6 +180,35 @@ LUTs stay the one listed miss. From 95d86cf an out-of-context run of the
 update lane is ``make ooc IMAGE=update UNIT=merge_lane FREQ=120``, without
 OOC_PARAMETERS.
 
+The tests of both images were run on the RTL of 95d86cf, which is that of
+b540aa6 and 20cedb2 (Verilator, one to three jobs at once):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``run_top_cases.py --image update`` (flicker enable cleared)
+     - 30 of 30 pass
+   * - ``run_top_cases.py --image update --flicker``
+     - 25 of 25 pass
+   * - ``run_top_cases.py`` (shipping)
+     - 25 of 25 pass
+   * - ``make test-lane IMAGE=update`` and ``make test-lane``
+     - 10 and 4 cases pass
+   * - ``make test-tone IMAGE=update`` and ``make test-camera``
+     - 4233, 4178 and 7011 checks pass
+   * - ``make test-control``
+     - 11 benches pass
+   * - ``make lint`` and ``make lint IMAGE=update``
+     - clean
+   * - ``make synth``, ``ram-pins`` and ``geometry-loads``, ``IMAGE=update``
+     - 32,184 LUT4, 0 of 126 pin groups through logic, 0 of 184 loads
+
+No top-level log holds an order fault of the flicker map. The Icarus
+four-state run, the netlist runs and place and route of either image were
+not run on this tree.
+
 Block RAM pins and geometry loads
 ---------------------------------
 
