@@ -53,7 +53,8 @@ synth: $(BUILD)/synth/gangtok_hdr.json
 $(BUILD)/synth/gangtok_hdr.json: $(RTL) flow/ecp5_cells.sv
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(IMAGE_DEFINES) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
-	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.txt stat"
+	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.txt stat; \
+	    write_verilog -noattr $(BUILD)/synth/gangtok_hdr.v"
 	python3 flow/utilization.py --yosys $(BUILD)/synth/stat.txt
 
 # PLACE AND ROUTE
@@ -402,11 +403,22 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 REFERENCE ?= 1c05c60
 IDENTITY_JOBS ?= 2
 
-.PHONY: netlist-identity
+.PHONY: netlist-identity identity-ci
 
 netlist-identity:
 	mkdir -p build
 	bash flow/netlist_identity.sh $(REFERENCE) build/identity $(IDENTITY_JOBS) | tee build/identity.txt
+
+# CI compares the netlist of make synth with the sum of the 1.1 netlist, so
+# that it needs no history. The sum was written by make netlist-identity.
+RELEASE_NETLIST_MD5 ?= $(shell cut -d ' ' -f 1 flow/release_netlist.md5)
+
+identity-ci: $(BUILD)/synth/gangtok_hdr.json
+	@[ "$(IMAGE)" = shipping ] || { echo "identity-ci: the shipping image only"; exit 1; }
+	@[ -n "$(RELEASE_NETLIST_MD5)" ] || { echo "identity-ci: no release sum"; exit 1; }
+	@sum=$$(md5sum < $(BUILD)/synth/gangtok_hdr.v | cut -d ' ' -f 1); \
+	echo "shipping netlist $$sum, release 1.1 $(RELEASE_NETLIST_MD5)"; \
+	[ "$$sum" = "$(RELEASE_NETLIST_MD5)" ]
 
 # RELEASE CHECKS
 # The four-state run and the coverage run use the short cases of CI except

@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # The build chain runs on its own thread because place and route takes longest.
 BUILD_CHAIN = [
     ("synth", "make synth"),
+    ("identity", "make identity-ci"),
     ("pnr", "make pnr-ci"),
     ("pack", "make pack-ci"),
     ("crossings", "make crossings-ci"),
