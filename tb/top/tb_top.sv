@@ -59,7 +59,11 @@ module tb_top #(
     wire         hub_miso, irq;
     wire         flash_cs_n, flash_mosi, flash_miso, reload_n;
 
+    // A netlist and the yosys elaboration for Icarus have the image built in
+    // and no parameter left to set.
 `ifdef NETLIST
+    gangtok_hdr_top dut (
+`elsif ELABORATED
     gangtok_hdr_top dut (
 `else
     gangtok_hdr_top #(.FLICKER_UPDATE(FLICKER_UPDATE)) dut (
