@@ -282,11 +282,22 @@ test-flow:
 	python3 flow/flow_selftest.py
 
 # FULL-SIZE RUNS
-# Each case is one Verilator process on one core, all five side by side.
-# FULL_THREADS builds the simulation with that many threads per case.
+# Each case is one Verilator process on one core, FULL_JOBS side by side.
+# FULL_THREADS builds the simulation with that many threads per case. The
+# update image also runs full_flicker, whose settings set the flicker enable,
+# and starts it first because it is the only case of the rule at full size.
 FULL := $(BUILD)/full
 FULL_CASES := top_full full_tolerance full_stops full_restart full_cut_row0
+ifeq ($(IMAGE),update)
+FULL_CASES := full_flicker $(FULL_CASES)
+endif
 FULL_THREADS ?= 1
+FULL_JOBS ?= 5
+FULL_REPORT_OPTIONS := --vectors $(FULL) $(if $(filter full_flicker,$(FULL_CASES)),--flicker full_flicker)
+
+# A threaded build keeps a folder of its own, so that it never relinks the
+# binary of a single-threaded run still going.
+FULL_BUILD := full$(IMAGE_SUFFIX)$(if $(filter-out 1,$(FULL_THREADS)),-threads$(FULL_THREADS))
 
 .PHONY: full full-report
 
@@ -296,12 +307,12 @@ full:
 	done
 	mkdir -p $(FULL)
 	for name in $(FULL_CASES); do python3 -m model.vectors tests/cases/$$name.json $(FULL)/$$name || exit 1; done
-	status=0; tb/top/run.sh $(addprefix $(FULL)/,$(FULL_CASES)) --out $(FULL)/runs --build full --jobs 5 \
-	    --threads $(FULL_THREADS) --plusarg +progress || status=$$?; \
-	python3 flow/full_report.py --runs $(FULL)/runs $(FULL_CASES) | tee $(FULL)/report.txt && exit $$status
+	status=0; tb/top/run.sh $(addprefix $(FULL)/,$(FULL_CASES)) --out $(FULL)/runs --build $(FULL_BUILD) --jobs $(FULL_JOBS) \
+	    --threads $(FULL_THREADS) --image $(IMAGE) --plusarg +progress || status=$$?; \
+	python3 flow/full_report.py --runs $(FULL)/runs $(FULL_REPORT_OPTIONS) $(FULL_CASES) | tee $(FULL)/report.txt && exit $$status
 
 full-report:
-	python3 flow/full_report.py --runs $(FULL)/runs $(FULL_CASES) | tee $(FULL)/report.txt
+	python3 flow/full_report.py --runs $(FULL)/runs $(FULL_REPORT_OPTIONS) $(FULL_CASES) | tee $(FULL)/report.txt
 
 # SHIPPING AND UPDATE IMAGES
 # Both images must set every pin, I/O cell and PLL alike and make the same
@@ -383,6 +394,8 @@ trace-planted:
 
 # NETLIST SIMULATION
 NETLIST := $(BUILD)/netlist
+# Verilator builds with this many jobs, 0 for every core
+NETLIST_JOBS ?= 0
 
 .PHONY: netlist-smoke
 
@@ -393,7 +406,7 @@ $(NETLIST)/gangtok_hdr.v: $(RTL) flow/ecp5_cells.sv
 
 netlist-smoke: $(NETLIST)/gangtok_hdr.v
 	python3 -m model.vectors tests/cases/top_smoke.json $(NETLIST)/cases/top_smoke
-	tb/top/run.sh $(NETLIST)/cases/top_smoke --netlist $< --image $(IMAGE)
+	tb/top/run.sh $(NETLIST)/cases/top_smoke --netlist $< --image $(IMAGE) --jobs $(NETLIST_JOBS)
 
 # RELEASE CHECKS
 # The four-state run and the coverage run use the short cases of CI except

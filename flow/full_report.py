@@ -114,6 +114,35 @@ def rejoin_rows(case, camera, states):
     return problems, rows
 
 
+def flicker_rows(cases, case, required):
+    """Flicker tiles of the model's merged frames, which the bit-exact lines then confirm."""
+    path = cases / case / "flicker.txt"
+    if not path.exists():
+        return ([f"{case}: {path} is missing, the tiles are not known"] if required else []), []
+    frames = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        fields = dict(FIELD.match(word).groups() if FIELD.match(word) else (word, None) for word in line.split())
+        if set(fields) != {"camera", "frame", "tiles", "like", "pixels", "fallback"} or None in fields.values():
+            return [f"{case}: {path}:{number}: unparsed line"], []
+        camera = int(fields["camera"])
+        frames.setdefault(camera, []).append({key: int(value) for key, value in fields.items()})
+    problems, rows = [], []
+    for camera in range(4):
+        judged = [frame for frame in frames.get(camera, []) if frame["tiles"] > 0]
+        if required and len(judged) < 2:
+            problems.append(f"{case}: camera {camera} has {len(judged)} merged frames with flicker tiles, "
+                            "at least two are needed")
+        if not judged:
+            continue
+        fallback = [str(frame["frame"]) for frame in judged if frame["fallback"]]
+        rows.append((case, f"flicker {camera}",
+                     "frames " + ", ".join(str(frame["frame"]) for frame in judged) + " with "
+                     + ", ".join(str(frame["tiles"]) for frame in judged) + " flicker tiles ("
+                     + ", ".join(str(frame["pixels"]) for frame in judged) + " pixels)"
+                     + (f", tone fallback in frames {', '.join(fallback)}" if fallback else ""), ""))
+    return problems, rows
+
+
 def report_case(runs, case, window):
     problems = []
     folder = newest_run(runs, case)
@@ -208,13 +237,24 @@ def main(argv=None):
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--runs", type=Path, required=True)
     parser.add_argument("--window", type=float, nargs=2, default=(3.03, 10.01), metavar=("LOW", "HIGH"))
+    parser.add_argument("--vectors", type=Path, help="folder of the case vectors, for the flicker tiles")
+    parser.add_argument("--flicker", action="append", default=[], metavar="CASE",
+                        help="a case that needs two merged frames with flicker tiles on every camera")
     args = parser.parse_args(argv)
+    if args.flicker and not args.vectors:
+        parser.error("--flicker needs --vectors")
+    if set(args.flicker) - set(args.cases):
+        parser.error("a case named with --flicker must be reported")
 
     problems, rows = [], []
     for case in args.cases:
         case_problems, case_rows = report_case(args.runs, case, args.window)
         problems += case_problems
         rows += case_rows
+        if args.vectors:
+            case_problems, case_rows = flicker_rows(args.vectors, case, case in args.flicker)
+            problems += case_problems
+            rows += case_rows
 
     widths = [max([len(row[i]) for row in rows] + [len(title)])
               for i, title in enumerate(("Case", "Item", "Result", "Note"))]

@@ -1,4 +1,5 @@
 import argparse
+import functools
 import importlib
 import json
 import sys
@@ -7,7 +8,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import hub, link
+from model import hub, link, pulsed
 from model.tables import DEFAULT_RESPONSE
 
 CONFIG_KEYS = ("active_width", "active_height", "line_length", "frame_lines", "frames",
@@ -115,7 +116,27 @@ def expose(radiance, time_us, key):
     return np.clip(np.rint(codes), 0x001, 0xFFE).astype(np.uint16)
 
 
-SCENES = {"gradient_square": gradient_square, "blinking_square": blinking_square}
+def pulsed_lights(geometry, camera, index, time_us, seed, options):
+    """A scene of the pulsed-light generator, seen alike by every camera with its own noise."""
+    burst = pulsed_burst(json.dumps(options["burst"], sort_keys=True), seed, geometry.active_width,
+                         geometry.active_height)
+    if index >= burst.frames or burst.times[index] != time_us:
+        raise CaseError(f"frame {index} of the pulsed-light scene does not take {time_us} us")
+    return expose(burst.exposure(index).radiance, time_us, [seed, camera, index])
+
+
+@functools.lru_cache(maxsize=4)
+def pulsed_burst(text, seed, width, height):
+    # The generator's case check wants both of its seed sets, and only the case's own seed is drawn.
+    burst = dict(json.loads(text), seeds={"tuning": [seed + 1], "reporting": [seed]})
+    try:
+        return pulsed.render(burst, seed, width, height)
+    except pulsed.CaseError as error:
+        raise CaseError(f"pulsed-light scene: {error}") from error
+
+
+SCENES = {"gradient_square": gradient_square, "blinking_square": blinking_square,
+          "pulsed_lights": pulsed_lights}
 
 
 def scene_function(spec):
@@ -460,6 +481,15 @@ def write_vectors(case, folder, dump=False):
                              + " ".join(map(HEX_WORDS.__getitem__, record.words)) + "\n")
         if dump:
             write_dump(folder / f"dump_c{camera}.txt", trace)
+
+    # Flicker tiles of every merged frame, for the full-size report
+    with open(folder / "flicker.txt", "w") as handle:
+        for camera, trace in enumerate(traces):
+            for index, merged in sorted(trace.merged.items()):
+                handle.write(f"camera={camera} frame={index} tiles={int(merged['flicker_tiles'].sum())} "
+                             f"like={int(merged['flicker_like'].sum())} "
+                             f"pixels={int(merged['flicker_pixels'].sum())} "
+                             f"fallback={int(merged['stats_fallback'])}\n")
     return traces
 
 

@@ -344,3 +344,35 @@ def test_case_file_notes_are_plain_text():
     for name in NEW_CASES:
         text = json.loads((CASES / f"{name}.json").read_text())["notes"]
         assert isinstance(text, str) and text.endswith(".")
+
+
+# PULSED LIGHTS
+
+def pulsed_case(**extra):
+    burst = {"name": "small", "exposures_us": [8000, 2000, 500], "frames": 6,
+             "background": {"kind": "uniform", "radiance": 0.2},
+             "lights": [{"center": [0.5, 0.5], "size": [6, 6], "radiance": 30.0,
+                         "pulse": {"frequency_hz": 97, "duty": 0.25}}]}
+    return make_case(frames=6, scene={"kind": "pulsed_lights", "burst": burst}, **extra)
+
+
+def test_pulsed_lights_scene_is_alike_in_every_camera():
+    geometry = link.Geometry(**SHORT)
+    frames = [vectors.pulsed_lights(geometry, camera, 2, 500, 11, pulsed_case()["scene"]) for camera in range(2)]
+    assert frames[0].shape == (8, 48) and not np.array_equal(frames[0], frames[1])
+    assert abs(float(frames[0].mean()) - float(frames[1].mean())) < 2.0
+    with pytest.raises(CaseError, match="does not take 2000 us"):
+        vectors.pulsed_lights(geometry, 0, 2, 2000, 11, pulsed_case()["scene"])
+
+
+def test_flicker_tiles_are_written_for_every_merged_frame(tmp_path):
+    case = load("top_flicker")
+    traces = vectors.write_vectors(case, tmp_path)
+    lines = (tmp_path / "flicker.txt").read_text().splitlines()
+    assert len(lines) == sum(len(trace.merged) for trace in traces)
+    assert "camera=0 frame=3 tiles=0 like=1 pixels=0 fallback=0" in lines
+    for line in lines:
+        fields = dict(word.split("=") for word in line.split())
+        merged = traces[int(fields["camera"])].merged[int(fields["frame"])]
+        assert int(fields["tiles"]) == int(merged["flicker_tiles"].sum())
+        assert int(fields["like"]) == int(merged["flicker_like"].sum())
