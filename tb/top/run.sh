@@ -118,10 +118,15 @@ if [ "$variant" = netlist ]; then
 fi
 
 if [ "$simulator" = verilator ]; then
+    # The netlist is compiled at -O1, because gcc at -O2 takes far longer on
+    # its code (one 7.6 MB unit took 121 s at -O1 and had not finished after
+    # 14 minutes at -O2).
+    fast=-O2
+    [ "$variant" = netlist ] && fast=-O1
     flags=(--binary --timing -j "$jobs" --timescale 1ns/1ps --top-module tb_top -I"$root"/tb/top -I"$root"/rtl/tables
            -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -GFLICKER_UPDATE=$flicker_update
            --x-assign unique --x-initial unique -Mdir "$build/obj" -o tb_top
-           -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2")
+           -MAKEFLAGS "OPT_FAST=$fast OPT_SLOW=-O1 OPT_GLOBAL=-O2")
     [ "$coverage" = 1 ] && flags+=(--coverage-line)
     [ "$threads" != 1 ] && flags+=(--threads "$threads")
     [ "$variant" = netlist ] && flags+=(-I/usr/local/share/yosys/ecp5 -DNETLIST)
