@@ -750,10 +750,199 @@ a fix in this run.
 
 CI on a clean clone of 269b212 passed 30 of 30 steps with the update steps.
 
+Netlist, four-state, coverage and full-size runs
+------------------------------------------------
+
+These are the release checks of the update image, run on main's RTL
+(e00e78c) with the testbench and flow fixes below. The update's RTL
+structures were being reworked at the same time, so the figures stand for
+e00e78c and are to be repeated on the release commit. Every command ran at
+``nice -n 5`` on a shared machine with at most five of our jobs at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result
+     - Commit and command
+   * - netlist smoke
+     - top_smoke passes on the synthesized update netlist
+     - 35 of 35 checks, HUB_VERSION 0200, 80 of 80 lines matched on every
+       output (265 s of simulation after a 27-minute build)
+     - 792acb0, ``make netlist-smoke IMAGE=update NETLIST_JOBS=2``
+   * - four-state run
+     - no unknown control output after reset
+     - 35 of 35 checks, 0 of 1115 control output samples unknown, HUB_VERSION
+       0200 (1676 s)
+     - 7e6d317, ``make fourstate IMAGE=update``
+   * - coverage
+     - 90 % of the update image's RTL lines
+     - 97.3 % (3575 of 3676 lines), all 30 cases pass
+     - 792acb0, ``make coverage IMAGE=update COVERAGE_JOBS=2``
+   * - full-size set, flicker enable cleared
+     - as for release 1.1
+     - top_full and full_tolerance pass (35 of 35 checks, 3848 of 3848
+       lines matched on every camera, 30.0000 fps, lag 5.044 to 6.968
+       lines, SOF skew 0). full_restart, full_stops and full_cut_row0 had
+       not finished (below)
+     - 034dcc9, ``make full IMAGE=update FULL_JOBS=3``
+   * - full_flicker, flicker enable set
+     - every line bit-exact, at least two merged frames judged with flicker
+       tiles
+     - pass: 35 of 35 checks, 5772 of 5772 lines matched on every camera,
+       71 and 83 flicker tiles in merged frames 4 and 5
+     - 034dcc9, the same run
+
+All three short checks build the update. The netlist comes from
+``read_slang -G FLICKER_UPDATE=1`` into ``build/update/netlist``, the Icarus
+run elaborates the RTL with the same parameter, and the testbench's hub
+identity check fails unless HUB_VERSION reads 0x02xx in the update. The
+coverage run takes ``cases_for('update')``, the 25 short cases with the
+enable cleared and the five flicker cases, none of them listed as a miss.
+Release 1.1 reached 97.1 % (3258 of 3357) on the shipping image. The
+flicker files are covered in full except three lines of lane_flicker (a
+job's carry at a frame end and two returns of the decision engine to idle).
+The least covered file is camera_controller.sv (376 of 410 lines).
+
+Two faults stopped the short checks. The yosys elaboration for Icarus has
+no FLICKER_UPDATE parameter, so Icarus refused the testbench's parameter on
+the hub (``parameter `FLICKER_UPDATE` not found in `tb_top.dut```). The
+testbench now sets it on the RTL only, as it already did for a netlist
+(7e6d317). The shipping image's four-state run had the same fault, and with
+the fix it passes as well (35 of 35 checks, 0 of 1115 samples unknown,
+HUB_VERSION 0101, 1860 s, 792acb0, ``make fourstate``). The netlist build at -O2 had compiled none of the update
+netlist's 7.6 MB units after 14 minutes with one job, while one unit took
+121 s at -O1, so the netlist is now compiled at -O1 (792acb0).
+
+full_flicker
+~~~~~~~~~~~~
+
+full_flicker is written from the model's burst generator. A grid of 60
+pulsed lights (10 x 6 squares of 24 pixels at 90, 97 and 110 Hz with duties
+of 5 and 10 %) lies on a textured background, the same scene for every
+camera with its own noise. Every camera has FLICKER_ENABLE 1 and
+FLICKER_FRAMES 1, with the other flicker registers at their reset values.
+Frame 3 is the first merged frame, and it fills the map. With one frame of
+history frames 4 and 5 are merged with flicker tiles, so six frames is the
+shortest case that judges two frames with the rule. The model gives these
+tiles on every camera:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merged frame
+     - Flicker tiles used
+     - Tiles that look like flicker
+     - Expected lines that the rule changes
+   * - 3
+     - 0
+     - 71
+     - 0
+   * - 4
+     - 71
+     - 75 or 76
+     - 169 (170 on camera 2)
+   * - 5
+     - 83
+     - 75 or 76
+     - 961 of 961
+
+The last column compares the expected lines with those of the same case
+with the enable cleared (``python3 -m model.vectors``). In frame 5 every line
+changes, because frame 5 takes its tone range from the statistics of frame
+4, which leave out the flicker tiles. A bit-exact frame 5 therefore checks
+the statistics gate as well as the tiles. ``flow/full_report.py`` lists the tiles from
+``flicker.txt`` and fails full_flicker unless every camera has two merged
+frames with tiles.
+
+The run passed (``full_report_034dcc9_partial.txt``, printed by
+``flow/full_report.py`` from the logs)::
+
+    full_flicker  run           199.54 ms simulated, 11741 s wall, 0.98 min per simulated ms
+    full_flicker  bit-exact 0   5772 lines matched, 0 mismatched, 0 missing
+    full_flicker  lag 0         6.008 to 6.081 lines over 2880 merged lines (0 unpaired)
+    full_flicker  memory 0      0.3 to 166.8 MB/s per frame, CS# low 0.1 to 63.0 % of a frame, ...
+    full_flicker  alignment     worst SOF skew 0.000 ns over 18 frames
+    full_flicker  flicker 0     frames 4, 5 with 71, 83 flicker tiles (72704, 84992 pixels)
+
+Cameras 1 to 3 give the same lines, with lags of 5.915 to 6.174 lines.
+Every output runs at 30.0000 fps, and every camera is live from frame 3 as
+the model predicts. Because the 169 and 961 lines per camera that the rule
+changes match as well, the hub applied the rule on the model's tiles
+wherever a tile changes an output word. The tiles themselves are not read
+from the hub, so a tile whose flag changes no word would not be seen.
+
+Status of ``make full IMAGE=update``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run started at 00:40 with three cases side by side, full_flicker first.
+top_full and full_tolerance passed after 7240 and 7159 s (0.91 and 0.90
+minutes per simulated millisecond), and full_flicker after 11741 s.
+full_stops and full_restart started at 02:45 and 02:47, and full_cut_row0
+when full_flicker ended. At 04:02, when this was written, full_stops and
+full_restart had reached output frame 2 (67.38 ms) and full_cut_row0 had
+just started, all three without a mismatched line so far. At about 0.95
+minutes per simulated millisecond full_restart will end near 05:25,
+full_stops near 06:30 and full_cut_row0 near 07:40. ``make full-report
+IMAGE=update`` prints the table from the logs at any time, and the target
+exits with the report's status once the last case ends.
+
+Full-size speed and threads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We built top_full with two Verilator threads and ran it beside the
+``make full`` run (034dcc9, ``tb/top/run.sh build/update/full/top_full
+--threads 2 --jobs 2 --image update --build full-update-threads2 --out
+build/update/threads --plusarg +progress``) until its first progress line
+at 34.05 ms simulated. The wall times to that line come from a poll of the
+logs every 20 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Minutes to 34.05 ms
+     - Minutes per simulated ms
+     - Load average (15 cores)
+   * - top_full, two threads, from 02:40
+     - 2
+     - 38.1
+     - 1.12
+     - 10 to 12, rising to 38 in the last minutes
+   * - full_stops of ``make full``, from 02:45
+     - 1
+     - 30.6
+     - 0.90
+     - the same span
+   * - full_restart of ``make full``, from 02:47
+     - 1
+     - 30.9
+     - 0.91
+     - the same span
+   * - top_full of ``make full``, from 00:47
+     - 1
+     - 27.4
+     - 0.80
+     - about 16
+
+Two threads took a quarter longer on two cores than one thread on one core
+in the same hours, so FULL_THREADS stays 1. Four threads were not tried,
+because they need four of the five jobs that we could use while three
+full-size cases ran. The whole top_full run on one thread took 0.91 minutes
+per simulated millisecond (7240 s for 132.88 ms).
+
 Not run
 -------
 
 * Place and route of the whole update for the growth attempts 1 to 3, and
   the out-of-context lane on any seed but 1.
 * Place and route of the register clamps (9121556).
-* Netlist smoke, four-state run, coverage and full-size runs of the update.
+* full_restart, full_stops and full_cut_row0 of ``make full IMAGE=update``
+  had not finished when this was written.
+* Verilator with four threads for the full-size runs.
+* The netlist smoke and the four-state run take top_smoke with the flicker
+  enable cleared, so no case with the rule enabled ran on the netlist or in
+  Icarus. At full size the rule ran only with FLICKER_FRAMES 1 and the other
+  flicker registers at their reset values.
