@@ -87,18 +87,25 @@ rebuilds from committed files.
 ### Field update
 
 The field update (release 2.0, LED flicker) is built from the same tree.
-The parameter FLICKER_UPDATE of `gangtok_hdr_top` selects the image, and
-`IMAGE=update` on any make target builds the update into `build/update/`
+The define FLICKER_UPDATE selects the image, and `IMAGE=update` on any make
+target passes it and builds the update into `build/update/`
 (for example `make synth IMAGE=update`, `make release IMAGE=update`,
 `make netlist-smoke IMAGE=update`, `make coverage IMAGE=update`). The
-shipping image is the default and holds none of the flicker logic. The
-update is packed with usercode 512 (HUB_VERSION 0x0200) and no multiboot
+shipping image is the default and holds none of the flicker logic. Its
+source text is that of release 1.1 once the update's blocks are left out,
+and `make netlist-identity` checks that its netlist (`write_verilog
+-noattr` after `synth_ecp5`) has the same MD5 as that of 1c05c60; the
+specification (Images and the flicker logic) gives the reasons. The update is
+packed with usercode 512 (HUB_VERSION 0x0200) and no multiboot
 address. Beside the shipping steps, CI synthesizes the update and runs
 `make ram-pins` and `make geometry-loads` on it, lints it, runs the lane unit
 testbench and the tone unit on it, runs three of the five top-level cases of
 the flicker rule (`make test-top-update-ci`) and checks the growth of the
 weighting and deghost unit (`make growth-ci`, with its listed misses in
-`flow/unit_growth.py`). CI also places, routes and packs the update with the settings of its shipping build and checks its crossings. `make test-top-update`
+`flow/unit_growth.py`). CI also places, routes and packs the update with
+the settings of its shipping build and checks its crossings, and compares
+the MD5 of the shipping netlist with that of 1.1 (`make identity-ci`,
+against `flow/release_netlist.md5`). `make test-top-update`
 runs all five flicker cases, `make test-top IMAGE=update` runs every short
 case on the update image with the flicker enable cleared, and
 `make test-top-flicker` runs them with it set. The design of the rule's RTL
@@ -136,8 +143,9 @@ this table was run on a clean clone of it (`runs/release_1_1.rst`), except
 where the Run column names another commit. **The release is not complete**:
 the two seven-frame full-size cases (full_stops and full_cut_row0) were still
 running when this was written. Main has since taken in the field update,
-which changes the shipping netlist slightly (known issue 34), so the 1.1
-bitstream is built from 1c05c60.
+and its shipping image synthesizes to the netlist of 1c05c60 (same MD5,
+`make netlist-identity` on df0bcad), but the 1.1 bitstream is built from
+1c05c60.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -178,12 +186,17 @@ are not made.
 | Shipping accuracy and ghost figures with the rule on | tabled | identical to the shipping image at the defaults (no flicker tile on the shipping bursts) | 513d577, `runs/flicker/shipping_table.txt` |
 | Rule off gives the shipping output | bit for bit | met on every shipping and pulsed burst at 320x240 and on the hub records | model tests, CI on a clean clone of a167d05 |
 | RTL against the model | bit for bit | met: lane cases 10 of 10 on the update and 4 of 4 on the shipping image; top level 30 of 30 on the update with the enable cleared (25 short cases and the five flicker cases) and 25 of 25 with the rule enabled in every camera | 9121556, `flow/run_top_cases.py --image update [--flicker]`; CI on a clean clone of 269b212; `runs/update/README.rst` |
-| Growth of the weighting and deghost unit (LUTs, flip-flops, EBR, multipliers) | at most 10 % each | **LUTs missed, +21.6 %**; flip-flops +9.9 %, EBR +9.5 %, multipliers 0 % (known issue 35) | 50b2fe2, `make growth` |
+| Growth of the weighting and deghost unit (LUTs, flip-flops, EBR, multipliers) | at most 10 % each | **LUTs missed, +21.7 %**; flip-flops +9.8 %, EBR +9.5 %, multipliers 0 % (known issue 35) | b540aa6, `make growth` |
 | Flicker register ranges | clamped as the interface note's range rule | FLICKER_PIXELS, FLICKER_DARK and FLICKER_FRAMES clamp and read back as used (flicker_range, 21 checks) | 9121556, `make test-control` |
 | Pins, I/O settings and PLL settings | identical in both images | met: every pin, I/O, bank and PLL setting of update seed 1 equals release 1.1 seed 1 (`make compare-images`), and the packed bitstreams differ only in the boot address, which only the shipping image names (`make compare-packed`); both images fit their flash slots (`make flash-image`); the comparison fails on a changed PIO setting, PLL divider bit and unknown setting (a CI step) | 1c05c60 seed 1 against 00e5d95 seed 1, `runs/images/README.rst` |
 | HyperRAM traffic | identical command and address trace with the enable set | met on top_smoke, top_lane_loss and top_reset_mem: every port's order, kind, command, address and length equal between the shipping image and the update with the rule enabled in every camera; CS# times are reported, not compared | 9121556, `make trace-compare CASE=...`, `runs/images/README.rst` |
 | Timing of the update, every clock on seed 1 and one other seed | every clock | met on seeds 1 and 4 with crossings and hold (seed 1: merge_clock 93.5 MHz, mem_clock 181.5, worst cam_clock 176.9; hold slack at least +0.317 ns); **seeds 2 and 3 miss merge_clock** at 81.0 and 86.9 MHz (an output framer register and a control status path into a response table port, both placed across the die) and seed 2 cam_clock[2] at 146.6 MHz; 46,599 logic cells (55.7 %), 192 DP16KD (92.3 %) | clean clone of 00e5d95 (before the register clamps), `make release IMAGE=update`, `runs/update/release_seeds_00e5d95.txt` |
-| CI of main (both images) | about 20 minutes | **30 of 30 steps in 36.4 minutes**, run at low priority beside the full-size runs and the update release run; router2 took 1110 s | clean clone of 269b212, `bash .ci/run` with an empty HOME |
+| Netlist smoke test of the update | passes | top_smoke 35 of 35 checks on the update's `synth_ecp5` netlist (HUB_VERSION 0x0200, 80 of 80 lines per output), flicker enable cleared | 792acb0 (RTL of e00e78c), `make netlist-smoke IMAGE=update` |
+| Four-state Icarus run of the update | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown, flicker enable cleared | 7e6d317 (RTL of e00e78c), `make fourstate IMAGE=update` |
+| Line coverage of the update's RTL | 90 % | 97.3 % (3575 of 3676 lines, 30 short cases, all pass) | 792acb0 (RTL of e00e78c), `make coverage IMAGE=update` |
+| Full-size update runs, the pulsed-light case with the rule enabled included | bit-exact, rates, lag and alignment as the shipping image | top_full, full_tolerance and full_flicker pass: every line of every camera matched (full_flicker 5772 of 5772, with 71 and 83 flicker tiles in its frames 4 and 5), 30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0. **full_restart, full_stops and full_cut_row0 had not finished** | 034dcc9 (RTL of e00e78c), `make full IMAGE=update`, `runs/update/full_report_034dcc9_partial.txt` |
+| Shipping image of the tree is the 1.1 netlist | same MD5 | met: d55ac5598cb9d62118c72062f92fdfb2 of `write_verilog -noattr` on both, LUT4 30,734 and every other cell count equal (30,668 LUT4 on e00e78c before); the check failed on a167d05, a planted syntax error and a missing commit | b540aa6, `make netlist-identity`; CI `make identity-ci` on a clean clone of 2015582 |
+| CI of main (both images placed, routed and packed) | about 20 minutes | **34 of 34 steps in 46 minutes**, at low priority beside the full-size runs and update place and route; update place and route 1338 s | clean clone of 2015582, `bash .ci/run` with an empty HOME |
 
 ### Release 1.0
 
@@ -441,27 +454,31 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    corner). The dark count takes the 5 x 5 tiles around a tile instead of
    the eight neighbours of the plan, for the reasons in the specification.
    The RTL follows the model bit for bit, so it keeps these misses.
-33. **CI time grows.** top_flash_update takes about 7 minutes and
-   top_disable and top_exposure_echo about 2, the update adds its synthesis
-   (14 to 17 minutes beside the shipping chain), and router2 took 1110 s on
-   the 269b212 netlist, so CI took 36.4 minutes at low priority beside other
-   runs (40.8 minutes on a167d05) against the 20-minute aim. The planted
-   faults get 30 minutes each, because M16's check timed out at 15 minutes
-   in a CI run at low priority. Its time on a quiet machine was not
-   measured.
-34. **The shipping image of main is not the 1.1 netlist.** The update's
-    fields (the flicker parameters in the committed set and the lane bundle)
-    stay in the shipping image's structures, and synthesis maps the shipping
-    image of the merged tree to 30,683 LUT4 against 30,734 for 1c05c60, with
-    every other cell count equal (`runs/update/README.rst`). One extra gate
-    before LUT mapping was not traced. The 25 short cases pass on both, but
-    the shipping bitstream of the flash must be built from 1c05c60, and the
-    release figures of 1.1 do not carry over to a shipping build of main.
+33. **CI time grows.** CI builds both images, and the update's chain of
+   synthesis (456 to 1103 s) and place and route (1338 to 1948 s, router2
+   needs hundreds of iterations on the update) sets its length. CI took 46
+   minutes on a clean clone of 2015582 at low priority beside other runs
+   (34 of 34 steps), against the 20-minute aim. top_flash_update takes
+   about 7 minutes, and the planted faults get 30 minutes each because M16's
+   check timed out at 15 minutes under load. A run on a quiet machine was
+   not measured.
+34. **Shipping netlist identity rests on the define.** The shipping image
+    of the tree synthesizes to the netlist of 1c05c60 (MD5
+    d55ac5598cb9d62118c72062f92fdfb2 of `write_verilog -noattr`, every cell
+    count equal, `make netlist-identity` on b540aa6, and CI's
+    `make identity-ci`). The identity holds only while every update block
+    sits under `ifdef FLICKER_UPDATE` with the shipping text unchanged, and
+    only for yosys 0.69. Trials showed that a constant condition inside a
+    process, a moved assignment or an unconnected signal changes the LUT
+    mapping without changing the logic. Run records written before b540aa6
+    name `make ooc ... OOC_PARAMETERS="-G FLICKER_UPDATE=1"`, which is now
+    `make ooc IMAGE=update`.
 35. **Growth of the weighting and deghost unit: LUTs missed.** Against
     lane_weight and lane_window of the shipping image (`make growth`,
     synth_ecp5 -nowidelut, a CCU2C counted as two LUTs and a distributed RAM
-    cell as four), the update grows LUTs by 21.6 % against the tenth allowed,
-    flip-flops by 9.9 %, EBR by 9.5 % and multipliers by 0 %. Three
+    cell as four), the update grows LUTs by 21.7 % against the tenth allowed
+    (b540aa6, 21.6 % on 50b2fe2), flip-flops by 9.8 %, EBR by 9.5 % and
+    multipliers by 0 %. Three
     redesigns of the flicker unit took it from 728 to 396 LUTs
     (`runs/update/README.rst`). Of the 219 LUTs that a tenth allows, the
     weighting and window units take 78, and the parameter copies, the two
