@@ -84,10 +84,24 @@ def rejoin_rows(case, camera, states):
         gray_from = frames[index][0]
         start = index
         while index < len(frames) and not live[index]:
+            # A lost frame after a rejoining one is a new loss, and the stretch
+            # before it ends without a live frame.
+            if index > start and frames[index - 1][1] == STATUS_REJOINING and frames[index][1] != STATUS_REJOINING:
+                break
             index += 1
         rejoining = [frame for frame, status, merged in frames[start:index] if status == STATUS_REJOINING]
         first_complete = rejoining[0] - 1 if rejoining else None
         cause = "start" if start == 0 else "loss"
+        if index < len(frames) and not live[index]:
+            lost_again = frames[index][0]
+            late = lost_again > first_complete + 2
+            rows.append((case, f"rejoin {camera}", f"{cause}, gray from frame {gray_from}, first complete frame "
+                         f"{first_complete}, lost again in frame {lost_again} before it was live",
+                         "later than three frames" if late else ""))
+            if late:
+                problems.append(f"{case}: camera {camera} not live by frame {first_complete + 2}, first complete "
+                                f"frame {first_complete}")
+            continue
         if index == len(frames):
             last = frames[-1][0]
             if first_complete is not None and last >= first_complete + 2:
