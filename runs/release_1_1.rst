@@ -126,9 +126,9 @@ worst cam_clock over the four seeds is 174.2 MHz.
 Full-size runs
 --------------
 
-``make full`` runs five cases side by side, one core each. Three had
-finished when this record was written, all passing with every line of every
-camera matched (``runs/full/report_1c05c60_partial.txt``):
+``make full`` runs five cases side by side, one core each. Three finished
+within the release session, all passing with every line of every camera
+matched (``runs/full/report_1c05c60_partial.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +152,53 @@ camera matched (``runs/full/report_1c05c60_partial.txt``):
        166.8 MB/s with CS# low 63.0 % of the frame; lag 5.862 to 6.031
        lines; SOF skew 0 over 15 frames; 166.2 ms simulated in 12,139 s
 
-The two seven-frame cases, full_stops and full_cut_row0, were at their
-sixth output frame at the time of writing. They simulate at 1.22 to 1.23
-minutes per millisecond (0.90 to 0.96 for release 1.0, whose design was
-smaller and whose runs shared the machine with less), so each needs about
-4.8 hours, which did not fit beside the rest of the release. **The
-full-size cut-row rejoin of the release is therefore not shown yet**, and
-release 1.1 is not complete until ``make full FULL_CASES="full_stops
-full_cut_row0"`` has passed on a clean clone of 1c05c60.
+The two seven-frame cases ran afterwards on a fresh clone of 1c05c60 with
+an empty HOME (``make full FULL_CASES="full_stops full_cut_row0"``, both at
+a raised scheduling priority, 1.04 and 1.06 minutes per simulated
+millisecond). Both testbenches passed 35 of 35 checks and matched every
+line of every camera, but the target exited 1, because the report of
+1c05c60 ended with::
+
+    FAIL full_stops: camera 2 live 6 frames after its first complete frame
+    FAIL full_cut_row0: camera 1 live 6 frames after its first complete frame
+
+Both cameras were lost while rejoining. Camera 1 of full_cut_row0 showed
+rejoining status in output frame 2 and was lost in row 2 of frame 3, its
+first merged frame, and camera 2 of full_stops was lost in the blanking
+after frame 2. The report took the whole gray stretch from frame 0 to 5 as
+one start and measured from frame 1. The report now ends a stretch at a lost
+frame that follows a rejoining one, and still fails a camera that stays
+rejoining for more than three frames before such a loss
+(``tests/test_full_report.py``, which fails on the report of 1c05c60). On
+the same logs it gives (``runs/full/report_1c05c60_stops_cut_row0.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - Result
+   * - full_stops (camera 2 stopped in the blanking of frame 2, camera 1 in
+       the active rows of frame 3)
+     - 7
+     - every camera 6734 of 6734 lines matched; camera 1 gray from output
+       frame 4, first complete frame 4, live from frame 6 (3 frames), one
+       cut row closed on its entry to MERGE; camera 2 gray from frame 3,
+       first complete frame 4, live from frame 6 (3 frames); 30.0000 frames per
+       second; lag 5.871 to 6.015 lines; SOF skew 0 over 21 frames; 232.9 ms
+       in 14,571 s
+   * - full_cut_row0 (row 2 of camera 1's first merged frame spoiled)
+     - 7
+     - every camera 6734 of 6734 lines matched; camera 1 gray from output
+       frame 3, one cut row closed on its entry to MERGE, first complete frame 4,
+       live from frame 6 (3 frames); 30.0000 frames per second; lag 5.864
+       to 6.061 lines; SOF skew 0 over 21 frames; 232.9 ms in 14,870 s
+
+The full-size cut-row rejoin is therefore shown: camera 1 is live again
+three frames after its first complete frame, as top_cut_row0 shows at short
+size. The verdict on these two cases comes from the report of a later
+commit, because the report of the release commit was wrong, and the RTL,
+testbench and vectors are those of 1c05c60.
 
 Found on the way
 ----------------

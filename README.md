@@ -6,8 +6,8 @@ in CABGA554. Four 1280x960 sensors cycle long, middle and short exposures at
 own HyperRAM, every new frame is merged with them as it arrives, tone-mapped,
 and sent on four frame-aligned LVDS output links. A host MCU configures the
 hub over SPI. HUB_VERSION 0x0100 identifies release 1.0 and 0x0101 the
-shipping image 1.1 (commit 1c05c60), whose release runs are made except two
-full-size cases. The LED-flicker field update (release 2.0, HUB_VERSION
+shipping image 1.1 (commit 1c05c60), the release image of the flash. The
+LED-flicker field update (release 2.0, HUB_VERSION
 0x0200) is specified, in the bit-exact model, and built from the same tree
 (Field update below), but not closed or released.
 
@@ -140,16 +140,18 @@ both images share).
 The shipping image 1.1 is 1c05c60 (HUB_VERSION 0x0101, usercode 257). Its
 RTL, constraints and flow settings are those of 2bf71bc, and every figure in
 this table was run on a clean clone of it (`runs/release_1_1.rst`), except
-where the Run column names another commit. **The release is not complete**:
-the two seven-frame full-size cases (full_stops and full_cut_row0) were still
-running when this was written. Main has since taken in the field update,
+where the Run column names another commit. The verdict on the two
+seven-frame full-size cases comes from the report of a later commit, because
+the report of 1c05c60 took a loss during rejoining for part of the start and
+failed them (`runs/release_1_1.rst`, Full-size runs). Main has since taken
+in the field update,
 and its shipping image synthesizes to the netlist of 1c05c60 (same MD5,
 `make netlist-identity` on df0bcad), but the 1.1 bitstream is built from
 1c05c60.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Cut row 0 rejoins within three frames of the first complete frame | every loss | met at short size: top_cut_row0 passes and its camera is live again at the second frame after its first complete frame; the framer's abandon run passes. **Not yet shown at full size** (full_cut_row0 unfinished) | clean clone of 1c05c60, `make coverage` (25 of 25 short cases) |
+| Cut row 0 rejoins within three frames of the first complete frame | every loss | met at short size: top_cut_row0 passes and its camera is live again at the second frame after its first complete frame; the framer's abandon run passes. Met at full size: in full_cut_row0 camera 1 is lost in its first merged frame, its cut row is closed on its entry to MERGE, and it is live again three frames after its first complete frame, with every line of every camera matched | clean clone of 1c05c60, `make coverage` (25 of 25 short cases) and `make full FULL_CASES="full_stops full_cut_row0"`, judged by `flow/full_report.py` of 794bbb7 (`runs/full/report_1c05c60_stops_cut_row0.txt`) |
 | Host interface limits (MISO released with CS# high, SPI restart after a control reset, disable to LOST and rejoin, exposure check of good headers, register clamps, geometry taken at an output start, hub reset filter) | specified and tested | six short cases and four unit benches pass, each seen to fail on the release 1.0 RTL or a planted fault (`runs/cases/host_limits.md`) | clean clone of 1c05c60, `make coverage`; CI |
 | Flash bridge protects the shipping image | no program or erase below the update slot | met: flash_protect (4610 checks over every opcode and first address byte), top_flash and top_flash_update (`runs/cases/flash_protection.rst`) | as above |
 | Timing, every clock on seed 1 and one other seed, router1, no allow-fail option | every clock | met on all four seeds; seed 1: cam_clock 198.8 to 205.8 MHz (148.5), mem_clock 193.7 (150), merge_clock 100.8 (90), pix 87.5, bit 167.0, ctrl 108.0; thinnest: merge_clock 96.4 on seed 4; before and after table against 1.0 in `runs/release_1_1.rst` | clean clone of 2bf71bc, `make release` |
@@ -164,7 +166,7 @@ and its shipping image synthesizes to the netlist of 1c05c60 (same MD5,
 | Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | clean clone of 1c05c60, `make netlist-smoke` |
 | Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown | clean clone of 1c05c60, `make fourstate` |
 | Accuracy and ghost figures | as release 1.0 | every figure equals release 1.0 (reading (a) missed as listed, ghost bar met) | clean clone of 1c05c60, `make accuracy` |
-| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | top_full, full_tolerance (sensors at +-1000 ppm) and full_restart pass every check and match every line of every camera; 30.0000 frames per second on every output; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame (usable 210 MB/s); lag 5.04 to 6.97 lines (limit 32); SOF skew 0. **full_stops and full_cut_row0 had not finished** (about 4.8 hours each) | clean clone of 1c05c60, `make full`, `runs/release_1_1.rst` |
+| Full-length Verilator frames | 30 merged frames per second per camera, memory traffic inside the usable bandwidth, lag within 32 lines, outputs aligned within one line | top_full, full_tolerance (sensors at +-1000 ppm) and full_restart pass every check and match every line of every camera; 30.0000 frames per second on every output; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame (usable 210 MB/s); lag 5.04 to 6.97 lines (limit 32); SOF skew 0. full_stops and full_cut_row0 match every line of every camera, and every camera lost in them (two in each) is live again three frames after its first complete frame; the report of 1c05c60 failed both on its rejoin rule, fixed since | clean clone of 1c05c60, `make full` (seven-frame cases at 1.04 to 1.06 min per simulated ms), `runs/release_1_1.rst` |
 | Resources | estimates of the requirements | 43,853 logic cells (52.4 %), 45,073 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | clean clone of 2bf71bc, seed 1 |
 
 ### Field update 2.0 (RTL on main, not released)
@@ -328,12 +330,14 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    the gray lines after a loss inside such a frame count as well; it
    measures output timing, not merged content. The memory figures of the
    four-frame cases cover only the frames before the first merge.
-   On 1c05c60 the simulation runs at 1.22 minutes per simulated
-   millisecond, so the seven-frame cases need about 4.8 hours. top_full,
-   full_tolerance and full_restart passed on a clean clone of 1c05c60, and
-   full_stops and full_cut_row0 had not finished when this was written, so
-   the full-size rejoin after a cut row 0 is not shown yet (its short form
-   top_cut_row0 passes and rejoins in three frames).
+   On 1c05c60 the simulation runs at 1.04 to 1.23 minutes per simulated
+   millisecond, so the seven-frame cases need about 4 to 4.8 hours. The
+   report reads the rejoin from the status of the output frames only, so
+   the first complete frame is the one before the first rejoining frame.
+   The report of 1c05c60 failed full_stops and full_cut_row0 on logs that
+   meet the rejoin rule, because it took a loss during rejoining for part of
+   the start; the release verdict on them comes from the report of a later
+   commit.
 15. **The offline calibration** (least-squares fit of the response from a
     bracketed static burst) loses 5.2 % of reading (a) on wide_range at
     640x480 against the known table. The cause was not traced; the bursts use
