@@ -280,7 +280,7 @@ run does not exist yet.
      - top_cut_row0 (59 of 200 lines mismatched before), the framer test's
        abandon run, full-size case full_cut_row0 with its rejoin row in the
        full-size report (fails above three frames from the first complete
-       frame)
+       frame; live again in three frames on 1c05c60)
    * - R4-2
      - The read side of ``async_fifo`` sent its block RAM clock enable from
        the empty test and the consumer's ready, up to six cells. A one-line
