@@ -193,6 +193,7 @@ are not made.
 | Pins, I/O settings and PLL settings | identical in both images | met: every pin, I/O, bank and PLL setting of update seed 1 equals release 1.1 seed 1 (`make compare-images`), and the packed bitstreams differ only in the boot address, which only the shipping image names (`make compare-packed`); both images fit their flash slots (`make flash-image`); the comparison fails on a changed PIO setting, PLL divider bit and unknown setting (a CI step) | 1c05c60 seed 1 against 00e5d95 seed 1, `runs/images/README.rst` |
 | HyperRAM traffic | identical command and address trace with the enable set | met on top_smoke, top_lane_loss and top_reset_mem: every port's order, kind, command, address and length equal between the shipping image and the update with the rule enabled in every camera; CS# times are reported, not compared | 9121556, `make trace-compare CASE=...`, `runs/images/README.rst` |
 | Timing of the update, every clock on seed 1 and one other seed | every clock | met on seeds 1 and 4 with crossings and hold (seed 1: merge_clock 93.5 MHz, mem_clock 181.5, worst cam_clock 176.9; hold slack at least +0.317 ns); **seeds 2 and 3 miss merge_clock** at 81.0 and 86.9 MHz (an output framer register and a control status path into a response table port, both placed across the die) and seed 2 cam_clock[2] at 146.6 MHz; 46,599 logic cells (55.7 %), 192 DP16KD (92.3 %) | clean clone of 00e5d95 (before the register clamps), `make release IMAGE=update`, `runs/update/release_seeds_00e5d95.txt` |
+| Timing of the update with the register clamps | every clock on seed 1 and one other seed | **missed**: merge_clock 75.5, 87.0 and 87.4 MHz on seeds 1, 3 and 4 (90), seed 2 stopped in router1 after 2504 s; the causes are in known issue 38 | e00e78c, nextpnr with the release settings on four seeds |
 | Netlist smoke test of the update | passes | top_smoke 35 of 35 checks on the update's `synth_ecp5` netlist (HUB_VERSION 0x0200, 80 of 80 lines per output), flicker enable cleared | 792acb0 (RTL of e00e78c), `make netlist-smoke IMAGE=update` |
 | Four-state Icarus run of the update | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown, flicker enable cleared | 7e6d317 (RTL of e00e78c), `make fourstate IMAGE=update` |
 | Line coverage of the update's RTL | 90 % | 97.3 % (3575 of 3676 lines, 30 short cases, all pass) | 792acb0 (RTL of e00e78c), `make coverage IMAGE=update` |
@@ -507,13 +508,21 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
-38. **Update closure is thin.** `make release IMAGE=update` on 00e5d95 met
-    every clock on seeds 1 and 4 only. Seeds 2 and 3 missed merge_clock at
-    81.0 and 86.9 MHz on paths that are not flicker logic: the output
-    framer's pack register of camera 0 with 11.8 ns of routing between its
-    two ends, and a control status synchronizer into a response table's
-    write port with 9.9 ns of routing. The update fills 55.7 % of the logic
-    cells and 92.3 % of the block RAMs, and the placer spreads these units
-    further than in the shipping image. The register clamps of 9121556 were
-    not placed. The netlist smoke test, four-state run, coverage and
-    full-size runs of the update were not made, and CI does not place it.
+38. **Update closure missed.** `make release IMAGE=update` on 00e5d95
+    (before the register clamps) met every clock on seeds 1 and 4 and missed
+    merge_clock on seeds 2 and 3 (81.0 and 86.9 MHz). With the clamps
+    (e00e78c) the update missed merge_clock on the three seeds that
+    finished (75.5, 87.0 and 87.4 MHz against 90) and seed 2 stopped in
+    router1 after 2504 s with about 81,000 arcs left, so the update does
+    not meet the release criterion on main.
+    The paths are wire across the die: a reset copy of each lane with about
+    170 loads into the slot accept, the frame tag and the flicker map's
+    stores, the update's tone statistics, the receiver token head into the
+    camera controller, the output framer's pack register and the response
+    table write enables, and on cam_clock and bit_clock the camera and bit
+    resets reaching their synchronizers. The update fills 55.7 % of the
+    logic cells and 192 of 208 block RAMs, and 141 to 185 flops per seed sit
+    more than 60 tiles from the cells they share a small net with, against
+    54 to 80 in the shipping image. Register stages for these paths, in the
+    update only, are not yet placed on main. The full-size runs full_restart,
+    full_stops and full_cut_row0 of the update had not finished.
