@@ -199,7 +199,7 @@ are not made.
 | Line coverage of the update's RTL | 90 % | 97.3 % (3575 of 3676 lines, 30 short cases, all pass) | 792acb0 (RTL of e00e78c), `make coverage IMAGE=update` |
 | Full-size update runs, the pulsed-light case with the rule enabled included | bit-exact, rates, lag and alignment as the shipping image | top_full, full_tolerance and full_flicker pass: every line of every camera matched (full_flicker 5772 of 5772, with 71 and 83 flicker tiles in its frames 4 and 5), 30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0. **full_restart, full_stops and full_cut_row0 had not finished** | 034dcc9 (RTL of e00e78c), `make full IMAGE=update`, `runs/update/full_report_034dcc9_partial.txt` |
 | Shipping image of the tree is the 1.1 netlist | same MD5 | met: d55ac5598cb9d62118c72062f92fdfb2 of `write_verilog -noattr` on both, LUT4 30,734 and every other cell count equal (30,668 LUT4 on e00e78c before); the check failed on a167d05, a planted syntax error and a missing commit | b540aa6, `make netlist-identity`; CI `make identity-ci` on a clean clone of 2015582 |
-| CI of main (both images placed, routed and packed) | about 20 minutes | **34 of 34 steps in 46 minutes**, at low priority beside the full-size runs and update place and route; update place and route 1338 s | clean clone of 2015582, `bash .ci/run` with an empty HOME |
+| CI of main (both images placed, routed and packed) | about 20 minutes | **34 of 34 steps in 38.5 minutes**, at low priority beside update place and route; shipping and update place and route 1214 and 1210 s (46 minutes on 2015582) | clean clone of a4072e5, `bash .ci/run` with an empty HOME |
 
 ### Release 1.0
 
@@ -462,8 +462,9 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
 33. **CI time grows.** CI builds both images, and the update's chain of
    synthesis (456 to 1103 s) and place and route (1338 to 1948 s, router2
    needs hundreds of iterations on the update) sets its length. CI took 46
-   minutes on a clean clone of 2015582 at low priority beside other runs
-   (34 of 34 steps), against the 20-minute aim. top_flash_update takes
+   minutes on a clean clone of 2015582 and 38.5 minutes on a clean clone of
+   a4072e5, each at low priority beside other runs (34 of 34 steps), against
+   the 20-minute aim. top_flash_update takes
    about 7 minutes, and the planted faults get 30 minutes each because M16's
    check timed out at 15 minutes under load. A run on a quiet machine was
    not measured.
