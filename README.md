@@ -527,3 +527,9 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     54 to 80 in the shipping image. Register stages for these paths, in the
     update only, are not yet placed on main. The full-size runs full_restart,
     full_stops and full_cut_row0 of the update had not finished.
+39. **Update release checks are partial.** The netlist smoke test and the
+    four-state run of the update use top_smoke with the flicker enable
+    cleared, so no case with the rule enabled has run on a netlist or in
+    Icarus. At full size the rule has run only in full_flicker, with
+    FLICKER_FRAMES 1. These runs used the RTL of e00e78c and are to be made
+    again on the release commit of 2.0.
