@@ -910,6 +910,10 @@ the sensor held before, so its context is not programmed.
   the write counts as failed.
 * The master starts a message only while SDA reads high, and it waits for a
   sensor that holds SCL low (clock stretching).
+* A message takes about 136 us at the bit timing of the Timing note (2.84 us
+  a bit). With a frame period shorter than one message, the request of a
+  later trigger replaces the one that has not started, and the integration
+  times of the frames and EXPOSURE_MISMATCH are then not specified.
 * After every ctrl_clk reset, and whenever SDA reads low for eight quarter
   bits (5.6 us) while the master is idle, the master clears the bus. It sends
   SCL pulses until SDA reads high at the end of a pulse, at least one and at

@@ -299,7 +299,8 @@ For exposure k (long or short):
    side is formed at 17 bits, the right side at 18 bits. The constant 20480
    removes the Q5.10 scaling of d.
 4. If the middle is saturated, f_k = big and d < 0. If the middle is black,
-   f_k = big and d > 0. Otherwise f_k = big.
+   f_k = big and d > 0. Where the middle is both, the saturated rule applies.
+   Otherwise f_k = big.
 
 A clipped middle exposure is only a bound on the radiance, so an exposure is
 flagged only where it lies on the wrong side of that bound by more than its
@@ -482,8 +483,9 @@ Frame store and slots
 Each camera's HyperRAM holds three slots of 2 MiB. Line y of slot s starts at
 byte address s * 2 MiB + y * 2 KiB. Pixels are packed two to three bytes:
 byte 0 = p0[7:0], byte 1 = {p1[3:0], p0[11:8]}, byte 2 = p1[11:4], where p0
-is the pixel with the even column index. A line is written in bursts of 256
-bytes, the last one shorter (7.5 bursts at full width). Slots are used in
+is the pixel with the even column index. Byte 2i of a line is D[15:8] of
+word i, the byte that the rising CK edge carries, and byte 2i + 1 is D[7:0].
+A line is written in bursts of 256 bytes, the last one shorter (7.5 bursts at full width). Slots are used in
 rotation: the frame received after a frame in slot s is written to slot
 (s + 1) mod 3, whether the earlier frame was complete or not.
 
@@ -554,7 +556,11 @@ A camera in MERGE is lost when any of these holds:
 
 Every later frame until rejoin is gray. In the output frame in which the
 loss is seen, the rows that were merged before it are still in the output
-line buffer and are sent as usual. The first row that is not complete when
+line buffer and are sent as usual. A fault in row y (a code error, a CRC
+error, a wrong pixel count or a missing row, the last row included) leaves
+merged rows 0 to y - 3 and gray lines from row y - 2 on. After a fault that
+follows the last row (a wrong line count or a missing EOF), rows 0 to H - 3
+are merged and rows H - 2 and H - 1 may be either. The first row that is not complete when
 its line starts is gray, and so is every further line of that frame. This
 holds for a merge reset too, because the rows already handed to pix_clk stay
 in the buffer. The model expects either form for each line whose row may have
@@ -600,8 +606,13 @@ Output timing and latency
 One timing generator in pix_clk drives all four outputs, so they are
 frame-aligned exactly. Output frame n starts at word 0 of its line 0 (SOF).
 Trigger n is a pulse of 16 pix_clk cycles on every camera's trigger pin,
-TRIGGER_LEAD lines before output frame n starts. Output active row y is sent
-in output line y + 1, the same position as on the sensor link.
+TRIGGER_LEAD lines before output frame n starts, counted at the timing
+generator. On the pins, the first bit of the SOF follows the rising edge of
+the trigger by TRIGGER_LEAD lines plus the serializer's fixed delay of 13 1/3
+pix_clk cycles (40 bit_clk cycles), which can change by one bit_clk cycle
+after a reset of pix_clk and bit_clk, because their synchronizers release
+the two sides of the word FIFO independently. Output active row y is sent in
+output line y + 1, the same position as on the sensor link.
 
 Output line y + 1 sends merged row y only if all ACTIVE_WIDTH pixels of that
 row are in the output FIFO when the line starts. Otherwise it sends a gray
@@ -1369,9 +1380,8 @@ Camera controller
   expiry acts as a code error one cycle later. The open frame is incomplete,
   a camera in MERGE is lost (its state is LOST 4503 cycles, 1.501 lines,
   after the SOL before the gap was taken), no further triple of that frame
-  reaches the lane, and the camera rejoins as after any other loss. For a
-  missing row y the output carries merged rows 0 to y - 3 and gray from row
-  y - 2 on, as for a code error in row y.
+  reaches the lane, and the camera rejoins as after any other loss. The
+  output rows of that frame are those of a fault in row y (Camera state).
 * The sensor line must last LINE_LENGTH words, as the output line does. At
   full size a sensor line longer than 1.19 LINE_LENGTH can already cause a
   false loss.

@@ -405,8 +405,8 @@ expect:
   are out.
 
 The tests of a reset of one domain are the top-level cases top_reset_cam,
-top_reset_mem, top_reset_merge and top_reset_ctrl (``tb/top/README.rst``).
-No top-level case resets pix_clk alone, because the model does not cover it.
+top_reset_mem, top_reset_merge, top_reset_pix and top_reset_ctrl
+(``tb/top/README.rst``).
 
 Interface budgets
 -----------------
