@@ -1839,7 +1839,7 @@ sends it without knowing of it.
    * - crc
      - bit 0 of the line's first CRC word (header line: of the sixth payload
        word from its end) inverted
-     - 0 to row
+     - 0 to row - 1
    * - code
      - bit 0 of the line's SOL code word inverted
      - 0 to row - 1

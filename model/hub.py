@@ -267,9 +267,7 @@ def intact_rows(fault, geometry):
     kind, row = fault
     if not -1 <= row < geometry.active_height:
         raise ModelError(f"fault row {row} is outside the frame")
-    if kind == "crc":
-        return max(row + 1, 0), row >= 0
-    if kind == "code":
+    if kind in ("crc", "code"):
         return max(row, 0), row >= 0
     if kind == "short":
         return row, True

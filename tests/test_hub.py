@@ -176,7 +176,7 @@ def test_lost_camera_does_not_disturb_others():
 # With an 8-line trigger lead the sensor is far enough ahead that a fault in row 4 may be
 # seen before the output header of the same frame is sent.
 @pytest.mark.parametrize("kind,row,expect", [
-    ("crc", 4, "E" * 4 + "G" * 6),
+    ("crc", 4, "E" * 3 + "G" * 7),
     ("code", 4, "E" * 3 + "G" * 7),
     ("short", 5, "E" * 4 + "G" * 6),
     ("crc", -1, "G" * 10),
