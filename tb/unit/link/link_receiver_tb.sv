@@ -10,6 +10,7 @@ module link_receiver_tb;
     int    reset_word, reset_ns;
     string reset_domain;
     int    timeout_us;
+    bit    wait_training;
 
     // DUT
     logic        cam_clock = 1'b0;
@@ -56,6 +57,7 @@ module link_receiver_tb;
         if (!$value$plusargs("reset_ns=%d", reset_ns)) reset_ns = 1000;
         if (!$value$plusargs("reset_domain=%s", reset_domain)) reset_domain = "cam";
         if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 5000;
+        wait_training = $test$plusargs("wait_training");
     end
 
     // MERGE CLOCK AND CONSUMER
@@ -83,6 +85,34 @@ module link_receiver_tb;
             locked_seen <= rx_locked;
             $display("%0d ns: rx_locked %0d, taps %0d %0d", $time, rx_locked, cam_taps0, cam_taps1);
         end
+
+    // LOCK TRACE
+    // Lock states 0 to 3 are TRAIN, HUNT, VERIFY and LOCKED. Values are read
+    // before the edge, so a code is reported in the state that counts it.
+    int lock_state_seen = 0;
+
+    function automatic string code_name(input logic second_valid, input logic [15:0] second_token);
+        if (!second_valid) return "SOH";
+        case (second_token[15:12])
+            4'd1:       return "SOL";
+            4'd2, 4'd3: return "EOL";
+            4'd4:       return "SOF";
+            4'd6:       return "EOF";
+            default:    return "unknown";
+        endcase
+    endfunction
+
+    always @(posedge cam_clock) begin
+        if (dut.core.code_good && dut.core.lock_state == 2)
+            $display("%0d ns: good code %s in VERIFY", $time,
+                     code_name(dut.core.second_valid, dut.core.second_token));
+        if (dut.core.code_error && dut.core.lock_state >= 2)
+            $display("%0d ns: code error in lock state %0d", $time, dut.core.lock_state);
+        if (dut.core.lock_state != lock_state_seen) begin
+            lock_state_seen = dut.core.lock_state;
+            $display("%0d ns: lock state %0d", $time, lock_state_seen);
+        end
+    end
 
     // TOKEN FIFO WATCH
     // The core judges room from a late copy of the FIFO level, so a token it
@@ -176,6 +206,15 @@ module link_receiver_tb;
         repeat (20) clock_cycle(2'b10, 2'b10);
         cam_reset = 1'b0;
         merge_reset = 1'b0;
+
+        // IDLE UNTIL TRAINED
+        // With +wait_training the word file starts once the eye is trained, so
+        // the case itself picks the sync code that the aligner takes.
+        if (wait_training) begin
+            while (dut.core.lock_state == 0) repeat (3) clock_cycle(2'b10, 2'b10);
+            $display("%0d ns: trained, word file starts", $time);
+        end
+
         for (word_index = 0; word_index < words.size(); word_index++) begin
             current = words[word_index];
             for (int bit_index = 11; bit_index >= 6; bit_index--) stream0.push_back(current[bit_index]);

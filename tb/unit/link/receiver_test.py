@@ -33,6 +33,8 @@ HALF_BIT = 1000.0 / 148.5 / 2.0
 EYE_MARGIN = 0.5
 
 TAG_PIXEL, TAG_SOL, TAG_EOL_GOOD, TAG_EOL_BAD, TAG_SOF, TAG_HEADER, TAG_EOF, TAG_ERROR = range(8)
+CODE_TAGS = (TAG_SOL, TAG_EOL_GOOD, TAG_EOL_BAD, TAG_SOF, TAG_EOF)
+ERROR_LOCK = 2
 
 
 def token(tag, data=0):
@@ -66,7 +68,18 @@ SCENARIOS = {
     "eye_high_cut": dict(frames=3, preamble=32000, phase=1.465, skew=0.1, jitter=0.0, eye=True, required=[1, 2]),
     "eye_inside": dict(frames=3, preamble=32000, phase=2.365, skew=0.8, jitter=0.0, eye=True, required=[1, 2]),
     "eye_short_run": dict(frames=3, preamble=32000, phase=0.798, skew=0.3, jitter=0.0, eye=True, required=[1, 2]),
+    # Lock completed on a code that another code follows at once. The stream
+    # starts after training, just before the code that the aligner takes, so
+    # VERIFY counts the next four and the last of them declares lock. Framed
+    # lines leave only SOF and SOH adjacent. Packed lines carry no idle words,
+    # so every EOL and EOF meets the next code.
+    "lock_sof_soh": dict(frames=4, phase=1.3, jitter=0.05, lock=("framed", "SOF", "SOH")),
+    "lock_eol_sol": dict(frames=8, phase=1.3, jitter=0.05, lock=("packed", "EOL", "SOL")),
+    "lock_eol_eof": dict(frames=8, phase=1.3, jitter=0.05, lock=("packed", "EOL", "EOF")),
+    "lock_eof_sof": dict(frames=8, phase=1.3, jitter=0.05, lock=("packed", "EOF", "SOF")),
 }
+LOCK_LEAD_WORDS = 64
+LOCK_TAIL_WORDS = 200
 
 
 def eye_margins(settings, taps):
@@ -138,7 +151,60 @@ def build_case(name, settings, seed):
     return words, expected, starts
 
 
+def build_lock_case(settings, seed):
+    packing, first, second = settings["lock"]
+    intact = {row: True for row in range(-1, GEOMETRY.active_height)}
+    words, reference, frames = [], [], {}
+    for index, (header, image) in enumerate(make_frames(settings["frames"], seed)):
+        lines = link.frame_lines(header, image, GEOMETRY)
+        if packing == "framed":
+            words += [int(w) for w in link.frame_words(lines, GEOMETRY)]
+        else:
+            words += [word for line in sorted(lines) for word in lines[line]]
+        frames[100 + index] = expected_tokens(header, image, intact)
+        reference += frames[100 + index]
+
+    # Reference tokens up to and including each code, SOH giving none
+    codes = [(name, position) for name, position, _ in link.tokens(words) if name != "DATA"]
+    ends, count = [], 0
+    for name, _ in codes:
+        if name != "SOH":
+            while reference[count] >> 12 not in CODE_TAGS:
+                count += 1
+            count += 1
+        ends.append(count)
+
+    lock = next(index for index in range(5, len(codes) - 1)
+                if codes[index][0] == first and codes[index + 1][0] == second
+                and codes[index + 1][1] == codes[index][1] + 4)
+    start = max(codes[lock - 4][1] - 8, codes[lock - 5][1] + 4)
+    stream = [link.IDLE] * LOCK_LEAD_WORDS + words[start:] + [link.IDLE] * LOCK_TAIL_WORDS
+    counted = [name for name, _ in codes[lock - 3:lock + 1]]
+    return stream, [token(TAG_ERROR, ERROR_LOCK)] + reference[ends[lock]:], counted, frames
+
+
 # CHECK
+def check_lock(tokens, log, expected, counted):
+    problems = []
+    seen = re.findall(r"good code (\w+) in VERIFY", log)
+    if seen[:4] != counted:
+        problems.append(f"VERIFY counted {seen[:4]}, the case needs {counted}")
+    states = [int(state) for state in re.findall(r"ns: lock state (\d)$", log, re.MULTILINE)]
+    if states != [1, 2, 3]:
+        problems.append(f"lock states {states} after training, expected HUNT, VERIFY and LOCKED once each")
+    errors = re.findall(r"code error in lock state \d", log)
+    if errors:
+        problems.append(f"code errors after alignment: {len(errors)}")
+    if tokens != expected:
+        first = next((i for i, (a, b) in enumerate(zip(tokens, expected)) if a != b),
+                     min(len(tokens), len(expected)))
+        seen_token = f"{tokens[first]:04x}" if first < len(tokens) else "nothing"
+        wanted_token = f"{expected[first]:04x}" if first < len(expected) else "nothing"
+        problems.append(f"token {first} of {len(tokens)} is {seen_token}, expected {wanted_token} "
+                        f"of {len(expected)}")
+    return problems
+
+
 def check(tokens, expected, settings):
     problems = []
     errors = [t & 0xFFF for t in tokens if t >> 12 == TAG_ERROR]
@@ -217,9 +283,13 @@ def compile_bench(simulator):
 
 
 def run_case(command, name, settings, seed, break_expectation):
-    words, expected, starts = build_case(name, settings, seed)
-    if break_expectation:
+    if "lock" in settings:
+        words, reference, counted, expected = build_lock_case(settings, seed)
+        starts = []
+    else:
+        words, expected, starts = build_case(name, settings, seed)
         reference = expected[100 + settings["required"][-1]]
+    if break_expectation:
         reference[30] ^= 0x001
     words_file = BUILD / f"{name}_words.hex"
     tokens_file = BUILD / f"{name}_tokens.hex"
@@ -232,6 +302,8 @@ def run_case(command, name, settings, seed, break_expectation):
                  f"+jitter={settings.get('jitter', 0.0)}", f"+ppm={settings.get('ppm', 200)}"]
     if settings.get("eye"):
         arguments.append(f"+stable={STABLE:.3f}")
+    if "lock" in settings:
+        arguments.append("+wait_training")
     if "stop" in settings:
         frame, line = settings["stop"]
         word = starts[frame] + line * GEOMETRY.line_length + 9
@@ -259,7 +331,11 @@ def run_case(command, name, settings, seed, break_expectation):
     else:
         tokens = [int(line, 16) for line in tokens_file.read_text().split()]
     found, errors = [], []
-    if tokens or not problems:
+    if "lock" in settings:
+        # Frames seen whole are only listed, the lock check judges the stream.
+        problems += check_lock(tokens, log, reference, counted)
+        _, found, errors = check(tokens, expected, dict(required=[]))
+    elif tokens or not problems:
         more, found, errors = check(tokens, expected, settings)
         problems += more
     taps = [line for line in log.splitlines() if "rx_locked 1" in line][:1]
