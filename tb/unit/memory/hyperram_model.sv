@@ -19,7 +19,8 @@ module hyperram_model #(
     inout  wire [7:0] dq
 );
 
-    // Clock to output delay of DQ and RWDS, changed by the testbench between frames.
+    // Round trip from a CK edge to DQ and RWDS, both at the hub's pins, since
+    // the testbench puts no board between them. Changed between frames.
     real output_delay_ns = 2.0;
 
     // STATISTICS
@@ -53,12 +54,21 @@ module hyperram_model #(
 
     // OUTPUT DELAY
     // Every change is carried to the pins by its own process, so that a delay
-    // longer than half a clock keeps every edge.
+    // longer than half a clock keeps every edge. A change is timed from the
+    // event that launched it (launch_time), and not from the moment that the
+    // model handled it, because CK edges are handled 1 ps late.
+    realtime launch_time;
+
     task automatic drive_later(input logic [7:0] dq_value, input logic dq_enable_value,
                                input logic rwds_value, input logic rwds_enable_value);
+        realtime wait_ns;
+        wait_ns = launch_time + output_delay_ns - $realtime;
+        if (wait_ns < 0.0) wait_ns = 0.0;
         fork
             begin
-                #(output_delay_ns);
+                // verilator lint_off ZERODLY
+                #(wait_ns);
+                // verilator lint_on ZERODLY
                 dq_pin          = dq_value;
                 dq_enable_pin   = dq_enable_value;
                 rwds_pin        = rwds_value;
@@ -112,6 +122,7 @@ module hyperram_model #(
         reset_fall_time = $realtime;
         reset_low_seen  = reset_n === 1'b0;
         if (!cs_n) fail("RESET# asserted with CS# low");
+        launch_time = $realtime;
         release_bus();
     end
 
@@ -133,6 +144,7 @@ module hyperram_model #(
         sampling        = 1'b1;
         data_edges      = 0;
         // fixed latency is signalled by RWDS high during the command
+        launch_time          = $realtime;
         rwds_enable_internal = 1'b1;
         rwds_internal        = 1'b1;
         update_outputs();
@@ -150,6 +162,7 @@ module hyperram_model #(
         if (edge_count >= 6 && !reading && data_edges == 0) fail("write ended before its data");
         if (edge_count >= 6 && data_edges % 2 != 0) fail("transaction ended after half a word");
         sampling = 1'b0;
+        launch_time = $realtime;
         release_bus();
     end
 
@@ -164,9 +177,11 @@ module hyperram_model #(
     // An edge counts only if CK still holds its new level 1 ps later, which
     // ignores the zero-width pulses of a behavioral ODDRX1F.
     always @(ck) begin
-        automatic logic level = ck;
+        automatic logic    level = ck;
+        automatic realtime edge_time = $realtime;
         #0.001;
         if (ck === level && (level === 1'b1 || level === 1'b0) && !cs_n && reset_n === 1'b1) begin
+            launch_time = edge_time;
             if (level && !first_rise_seen) begin
                 first_rise_seen = 1'b1;
                 if ($realtime - 0.001 - cs_fall_time < CS_SETUP_NS) fail("CS# setup to CK shorter than tCSS");
@@ -199,7 +214,9 @@ module hyperram_model #(
                     write_count++;
                 end
                 if (verbose) $display("%t hyperram_model: %s at %h", $realtime, reading ? "read" : "write", word_address);
-                // RWDS is held low until read data, and released for a write
+                // RWDS leaves the latency level a round trip after the last
+                // CA edge, as late as a device may, and is then held low
+                // until read data or released for a write.
                 rwds_internal        = 1'b0;
                 rwds_enable_internal = reading;
             end
