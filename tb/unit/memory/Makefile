@@ -1,7 +1,8 @@
 ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/memory
 BINARY  := $(BUILD)/sim/Vframe_store_tb
-CASES   := basic basic_narrow delay_step eye mem_reset merge_reset first_cycle bandwidth train_overflow
+CASES   := basic basic_narrow delay_step eye mem_reset merge_reset first_cycle bandwidth train_overflow \
+           round_trip
 
 SOURCES := $(ROOT)/sim/ecp5/oddrx1f.v $(ROOT)/sim/ecp5/iddrx1f.v $(ROOT)/sim/ecp5/delayf.v \
            $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/async_fifo.sv \
@@ -9,7 +10,7 @@ SOURCES := $(ROOT)/sim/ecp5/oddrx1f.v $(ROOT)/sim/ecp5/iddrx1f.v $(ROOT)/sim/ecp
            $(ROOT)/rtl/memory/frame_store_streams.sv $(ROOT)/rtl/memory/frame_store.sv \
            hyperram_model.sv frame_store_tb.sv
 
-.PHONY: all test check-fails timing equivalence clean
+.PHONY: all test check-fails sweep timing equivalence clean
 
 all: test check-fails
 
@@ -24,6 +25,13 @@ test: $(BINARY)
 # A corrupted stored byte and a missing case file must both fail.
 check-fails: $(BINARY)
 	./run_cases.sh --expect-fail $(BINARY) $(BUILD)/logs bad_corrupt missing_case
+
+# Every round trip from 2.00 to 8.15 ns in steps of 0.05 ns, each from power-up.
+# Kept out of CI for its length.
+JOBS ?= 4
+
+sweep: $(BINARY)
+	JOBS=$(JOBS) ./round_trip_sweep.sh $(BINARY) $(BUILD)/sweep 2.00 8.15 0.05
 
 SEED ?= 1
 

@@ -69,6 +69,14 @@ module frame_store_tb;
         end
         $fclose(file);
         if (test_name == "") $fatal(1, "RESULT FAIL %s names no test", path);
+
+        // one round trip from the command line, in place of the case's own
+        if ($value$plusargs("round_trip=%s", text)) begin
+            number = text.atoreal();
+            if (number <= 0.0) $fatal(1, "RESULT FAIL round trip %s is not a delay in ns", text);
+            delays.delete();
+            delays.push_back(number);
+        end
         if (delays.size() == 0) delays.push_back(2.0);
         $display("case %s: test %s width %0d lines %0d seed %0d delays %p", path, test_name, width, lines, seed, delays);
     endtask
@@ -170,6 +178,43 @@ module frame_store_tb;
         end
         delayed_before = now;
     end
+
+    // SWEEP STARTS
+    int sweep_starts = 0;
+    bit sweep_loading = 1'b0;
+
+    always @(posedge mem_clock) begin
+        if (dut.controller.state == dut.controller.SWEEP_LOAD && !sweep_loading) sweep_starts++;
+        sweep_loading = dut.controller.state == dut.controller.SWEEP_LOAD;
+    end
+
+    // SWEEP RECORD
+    // The latency that each tap of the latest sweep found, and the check
+    // reads that failed the pattern.
+    int sweep_latency_of [128];
+    int failed_checks = 0;
+
+    always @(posedge mem_clock) begin
+        if (dut.controller.state == dut.controller.SWEEP_READ)
+            sweep_latency_of[dut.controller.taps] = dut.controller.sweep_latency;
+        if (dut.controller.state == dut.controller.CHECK_READ && !(dut.controller.found && dut.controller.pattern_good))
+            failed_checks++;
+    end
+
+    // Runs of equal latency over the taps, as "45 at taps 0 to 53, 20 at taps 54 to 127".
+    function automatic string sweep_runs();
+        string text;
+        int    first;
+        text  = "";
+        first = 0;
+        for (int tap = 1; tap <= 128; tap++) begin
+            if (tap == 128 || sweep_latency_of[tap] != sweep_latency_of[first]) begin
+                text  = {text, text == "" ? "" : ", ", $sformatf("%0d at taps %0d to %0d", sweep_latency_of[first], first, tap - 1)};
+                first = tap;
+            end
+        end
+        return text;
+    endfunction
 
     // PIN TRACE
     // With +trace=<file> every CS# low period is written as one line: its
@@ -518,6 +563,93 @@ module frame_store_tb;
         end
     endtask
 
+    // Training at each round trip of the case, from power-up for the first
+    // and from a memory reset for every later one. Once the port opens a
+    // slot is written and read back, a refresh training follows as in a
+    // vertical blanking, and the slot is read again. Each round trip is
+    // judged on its own, so the later ones still run after a failure.
+    localparam real MEM_PERIOD_NS = 6.667;
+    localparam int TRAIN_LIMIT_CYCLES = 15000;      // 100 us, over three training passes
+
+    task automatic test_round_trip();
+        int  cycles, training_cycles, refresh_cycles, sweeps_before, checks_before, errors_before, capture_before, failed;
+        bit  passed;
+        real setup_ps, hold_ps, floor_ps;
+        string failures;
+        floor_ps = 1000.0 * 3.333 / 2.0 - 4.0 * TAP_PS;
+        failed = 0;
+        failures = "";
+        $display("round_trip_ns  trained  sweeps  training_us  taps  latency  edge_tap  setup_ps  hold_ps  refresh_us  errors  result");
+        for (int index = 0; index < delays.size(); index++) begin
+            errors_before  = errors + ram.errors;
+            capture_before = capture_errors;
+            sweeps_before  = sweep_starts;
+            checks_before  = failed_checks;
+            setup_ps       = -1.0;
+            hold_ps        = -1.0;
+            refresh_cycles = 0;
+
+            // memory reset with CS# high, so that no burst is cut
+            if (index > 0) begin
+                @(negedge mem_clock iff dut.phy.cs_n_held === 1'b1 && ram_cs_n === 1'b1);
+                mem_reset = 1'b1;
+                ram.output_delay_ns = delays[index];
+                repeat (4) @(posedge mem_clock);
+                #1 mem_reset = 1'b0;
+            end
+
+            // training
+            cycles = 0;
+            training_cycles = 0;
+            while (!dut.controller.trained && cycles < TRAIN_LIMIT_CYCLES) begin
+                @(posedge mem_clock);
+                cycles++;
+                if (dut.controller.training) training_cycles++;
+            end
+            if (!dut.controller.trained) begin
+                error($sformatf("round trip %0.2f ns: training did not complete in %0.0f us, %0d sweeps started, %0d check reads failed the pattern",
+                                delays[index], cycles * MEM_PERIOD_NS / 1000.0, sweep_starts - sweeps_before,
+                                failed_checks - checks_before));
+                $display("round trip %0.2f ns: latest sweep found latency %s, edge at tap %0d, check read at tap %0d",
+                         delays[index], sweep_runs(), dut.controller.edge_position, dut.controller.target_taps);
+            end else begin
+                wait_open(2000);
+
+                // user traffic
+                eye_clear();
+                fill_slot(index % 3, 0, lines);
+                wait_drained(200000);
+                read_back(index % 3, 0, lines);
+                setup_ps = 1000.0 * setup_min_ns;
+                hold_ps  = 1000.0 * hold_min_ns;
+                if (eye_changes == 0) error($sformatf("round trip %0.2f ns: no pin change timed", delays[index]));
+                else if (setup_ps < floor_ps || hold_ps < floor_ps)
+                    error($sformatf("round trip %0.2f ns: capture keeps setup %0.0f ps and hold %0.0f ps, below %0.0f ps",
+                                    delays[index], setup_ps, hold_ps, floor_ps));
+
+                // refresh training, the taps must stay usable
+                pulse_train_request();
+                wait_training(refresh_cycles);
+                if (!mem_open) error($sformatf("round trip %0.2f ns: port closed after the refresh training", delays[index]));
+                read_back(index % 3, 0, lines);
+                if (capture_errors != capture_before)
+                    error($sformatf("round trip %0.2f ns: %0d capture errors", delays[index], capture_errors - capture_before));
+            end
+
+            passed = errors + ram.errors == errors_before;
+            if (!passed) begin
+                failed++;
+                failures = {failures, $sformatf(" %0.2f", delays[index])};
+            end
+            $display("%13.2f  %7d  %6d  %11.2f  %4d  %7d  %8d  %8.0f  %7.0f  %10.2f  %6d  %s", delays[index],
+                     dut.controller.trained, sweep_starts - sweeps_before, training_cycles * MEM_PERIOD_NS / 1000.0,
+                     dut.controller.taps, dut.controller.read_latency, dut.controller.edge_position, setup_ps, hold_ps,
+                     refresh_cycles * MEM_PERIOD_NS / 1000.0, errors + ram.errors - errors_before, passed ? "PASS" : "FAIL");
+        end
+        $display("round trips passed %0d of %0d%s%s", delays.size() - failed, delays.size(),
+                 failed != 0 ? ", failed at" : "", failures);
+    endtask
+
     // Traffic for the reset tests: lines of slot 0 are written at the sensor
     // rate while lines of slot 1 are read on both ports. An interrupted line
     // is done again once the port reopens.
@@ -735,8 +867,11 @@ module frame_store_tb;
         #100 mem_reset = 1'b0;
         @(posedge merge_clock);
         #1 merge_reset = 1'b0;
-        wait_open(100000);
-        $display("%t port open, taps %0d latency %0d", $realtime, dut.controller.taps, dut.controller.read_latency);
+        // the round trip test times the first training itself
+        if (test_name != "round_trip") begin
+            wait_open(100000);
+            $display("%t port open, taps %0d latency %0d", $realtime, dut.controller.taps, dut.controller.read_latency);
+        end
 
         case (test_name)
             "basic":       test_basic();
@@ -747,6 +882,7 @@ module frame_store_tb;
             "first_cycle": test_first_cycle();
             "bandwidth":   test_bandwidth();
             "train_overflow": test_train_overflow();
+            "round_trip":  test_round_trip();
             default:       $fatal(1, "RESULT FAIL unknown test %s", test_name);
         endcase
 
