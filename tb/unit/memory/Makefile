@@ -2,7 +2,7 @@ ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/memory
 BINARY  := $(BUILD)/sim/Vframe_store_tb
 CASES   := basic basic_narrow delay_step eye mem_reset merge_reset first_cycle bandwidth train_overflow \
-           round_trip
+           round_trip reset_width
 
 SOURCES := $(ROOT)/sim/ecp5/oddrx1f.v $(ROOT)/sim/ecp5/iddrx1f.v $(ROOT)/sim/ecp5/delayf.v \
            $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/async_fifo.sv \

@@ -179,6 +179,30 @@ module frame_store_tb;
         delayed_before = now;
     end
 
+    // RESET# PULSES
+    // Every low level of RESET# after the first release of mem_reset is
+    // timed. The behavioral ODDRX1F starts at 0, so the pin also reads low in
+    // the first cycles under reset, and that level is not counted.
+    realtime reset_fall_at = -1.0, reset_rise_at = -1.0, first_select_at = -1.0;
+    real     reset_low_ns = 0.0;
+    int      reset_pulses = 0;
+    bit      mem_released = 1'b0;
+
+    always @(negedge mem_reset) mem_released = 1'b1;
+
+    always @(negedge ram_reset_n) if (mem_released) reset_fall_at = $realtime;
+
+    always @(posedge ram_reset_n) begin
+        if (reset_fall_at >= 0.0) begin
+            reset_pulses++;
+            reset_low_ns  = $realtime - reset_fall_at;
+            reset_rise_at = $realtime;
+            reset_fall_at = -1.0;
+        end
+    end
+
+    always @(negedge ram_cs_n) if (mem_released && first_select_at < 0.0) first_select_at = $realtime;
+
     // SWEEP STARTS
     int sweep_starts = 0;
     bit sweep_loading = 1'b0;
@@ -650,6 +674,38 @@ module frame_store_tb;
                  failed != 0 ? ", failed at" : "", failures);
     endtask
 
+    // RESET# is low for exactly 32 mem_clk cycles once after configuration,
+    // and the first CS# falls no earlier than 64 cycles after it rises. A
+    // memory reset later must not pulse it again.
+    task automatic test_reset_width();
+        real low_cycles, wake_cycles;
+        int  whole_cycles;
+        fill_slot(0, 0, lines);
+        wait_drained(200000);
+        read_back(0, 0, lines);
+
+        @(negedge mem_clock iff dut.phy.cs_n_held === 1'b1 && ram_cs_n === 1'b1);
+        mem_reset = 1'b1;
+        repeat (10) @(posedge mem_clock);
+        #1 mem_reset = 1'b0;
+        wait_open(100000);
+        read_back(0, 0, lines);
+
+        low_cycles   = reset_low_ns / MEM_PERIOD_NS;
+        whole_cycles = $rtoi(low_cycles + 0.5);
+        wake_cycles  = (first_select_at - reset_rise_at) / MEM_PERIOD_NS;
+        $display("RESET# pulses %0d, last low for %0.3f ns (%0.2f mem_clk cycles), first CS# %0.2f cycles after the rise",
+                 reset_pulses, reset_low_ns, low_cycles, wake_cycles);
+        if (reset_pulses != 1)
+            error($sformatf("RESET# pulsed %0d times, not once", reset_pulses));
+        else if (low_cycles - whole_cycles > 0.05 || whole_cycles - low_cycles > 0.05)
+            error($sformatf("RESET# low for %0.3f ns, not a whole number of mem_clk cycles", reset_low_ns));
+        else if (whole_cycles != 32)
+            error($sformatf("RESET# low for %0d mem_clk cycles, not 32", whole_cycles));
+        if (reset_pulses > 0 && (first_select_at < 0.0 || wake_cycles < 64.0 - 0.05))
+            error($sformatf("first CS# %0.2f mem_clk cycles after RESET# rises, below 64", wake_cycles));
+    endtask
+
     // Traffic for the reset tests: lines of slot 0 are written at the sensor
     // rate while lines of slot 1 are read on both ports. An interrupted line
     // is done again once the port reopens.
@@ -883,6 +939,7 @@ module frame_store_tb;
             "bandwidth":   test_bandwidth();
             "train_overflow": test_train_overflow();
             "round_trip":  test_round_trip();
+            "reset_width": test_reset_width();
             default:       $fatal(1, "RESULT FAIL unknown test %s", test_name);
         endcase
 
