@@ -670,8 +670,8 @@ module frame_store_tb;
                      dut.controller.taps, dut.controller.read_latency, dut.controller.edge_position, setup_ps, hold_ps,
                      refresh_cycles * MEM_PERIOD_NS / 1000.0, errors + ram.errors - errors_before, passed ? "PASS" : "FAIL");
         end
-        $display("round trips passed %0d of %0d%s%s", delays.size() - failed, delays.size(),
-                 failed != 0 ? ", failed at" : "", failures);
+        if (failed != 0) failures = {", failed at", failures};
+        $display("round trips passed %0d of %0d%s", delays.size() - failed, delays.size(), failures);
     endtask
 
     // RESET# is low for exactly 32 mem_clk cycles once after configuration,
