@@ -235,7 +235,7 @@ test-guard:
 	bash tb/unit/guard/run.sh
 
 test-memory:
-	$(MAKE) -C tb/unit/memory test check-fails
+	$(MAKE) -k -C tb/unit/memory test check-fails
 
 test-link-receiver:
 	python3 tb/unit/link/receiver_test.py
