@@ -154,7 +154,7 @@ module hyperram_controller #(
                          || (state == MOVE && at_target && wait_count[0]));
 
     always_ff @(posedge mem_clock) begin
-        if (state == WAKE_RESET && wait_count == 8'(RESET_CYCLES - 1)) powered <= 1'b1;
+        if (state == WAKE_RESET && wait_count == 8'(RESET_CYCLES)) powered <= 1'b1;
     end
 
     // The controller offers to take a burst from the cycle after it becomes
@@ -238,10 +238,12 @@ module hyperram_controller #(
                 // WAKE-UP
                 // The wait does not depend on the power-up flag, which a
                 // four-state simulation sees unknown until the first pulse ends.
+                // RESET# is asserted from the first count, so the state lasts
+                // RESET_CYCLES + 1 cycles to hold it for RESET_CYCLES.
                 WAKE_RESET: begin
                     ram_reset_active <= !powered;
                     wait_count       <= wait_count + 1'b1;
-                    if (wait_count == 8'(RESET_CYCLES - 1)) begin
+                    if (wait_count == 8'(RESET_CYCLES)) begin
                         ram_reset_active <= 1'b0;
                         wait_count       <= '0;
                         state            <= WAKE_WAIT;
