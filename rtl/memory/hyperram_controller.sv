@@ -52,7 +52,13 @@ module hyperram_controller #(
 );
 
     localparam int DATA_STEP    = 4 + 2 * LATENCY_CLOCKS;   // first data clock
-    localparam int SEARCH_FIRST = 10;
+
+    // The latency level on RWDS ends 12.5 cycles or more before the first
+    // strobe at any round trip, so the strobe search opens about halfway
+    // between them. From 2 to 12 ns at any tap both stay five cycles or more
+    // away from the opening, and the end of the level is never taken for the
+    // strobe.
+    localparam int SEARCH_FIRST = DATA_STEP + 1;
     localparam int SEARCH_LAST  = DATA_STEP + 24;
     localparam logic [21:0] TRAIN_ADDRESS = 22'h30_0000;    // outside the three slots
 
