@@ -1456,7 +1456,7 @@ Frame store
   room, clamped to 0 or 127. Where no edge is found it is tap 64. Read data
   must therefore keep at least 1.567 ns of setup and of hold at the IDDRX1F
   (half a bit less four taps, three for the clamp and one for the edge
-  resolution) at every round trip from 2 to 6 ns.
+  resolution) at every round trip from 2 to 12 ns.
 
 Merge lane
 ~~~~~~~~~~

@@ -667,6 +667,20 @@ half a bit) away from that edge, clamped to taps 0 to 127. Without an edge it
 uses tap 64. Training runs after every memory reset and in every vertical
 blanking.
 
+Each dummy read takes as its latency the first half cycle at which RWDS is
+sampled high, searching from half cycle 34 of the burst (mem_clk cycle 17).
+During the command the memory holds RWDS at its latency level. Because the
+level ends no later than a round trip after the sixth CA edge, it ends at
+least 25 CK edges (83.3 ns) before the first strobe at every round trip. The
+search opens roughly halfway between the two, so the end of the level is
+never taken for the strobe at any tap.
+
+The round trip of the testbenches is the whole loop outside the I/O cells,
+because their models have no delay. Training must cover tCKD, the device's
+own CK output and RWDS input paths and the board traces out and back. We
+take 12 ns as the longest round trip, which is 7 ns of tCKD, 3.72 ns inside
+the device and 1.28 ns left for the board.
+
 .. list-table::
    :header-rows: 1
 
@@ -697,12 +711,24 @@ blanking.
    * - Hold margin
      - 0.991 - 0.2 - 0.092 = 0.699 ns
      - derived
-   * - Round trip at the memory pins (tCKD and board)
-     - 2 to 6 ns in the testbenches, tCKD up to 7 ns (assumed)
-     - specification
+   * - Round trip that training covers
+     - 2 to 12 ns
+     - specification, derived above
    * - Round trip inside the device
      - CK out 2.18 to 2.48 ns, RWDS in 1.15 to 1.24 ns
      - database
+   * - End of the RWDS latency level
+     - at most a round trip after the sixth CA edge (assumed)
+     - HyperBus specification
+   * - Search opening against the latency level
+     - half cycle 34, while the last sample of the level at 12 ns and
+       tap 127 is half cycle 22, so the level can end 11 half cycles
+       (36.7 ns) later than assumed before the search sees it
+     - derived
+   * - Search opening against the first strobe
+     - the first strobe is sampled at half cycle 44 at 2 ns and tap 0,
+       10 half cycles (33.3 ns) after the search opens
+     - derived
    * - Trained margins at a 2 ns and a 6 ns round trip
      - 1.674 ns setup and 1.659 ns hold at 2 ns, 1.657 and 1.676 ns at
        6 ns, worst 1.599 ns at 3.4 ns where the tap is clamped at the end of
@@ -717,9 +743,11 @@ so tap 64 is used and the next edge comes 1.576 ns later. The worst hold case
 is an edge at tap 63.5, whose sample point (tap 130) is clamped to tap 127,
 1.588 ns after the edge. The rule offset is 67 taps, so the setup margin falls to 0.14 ns with an
 18 ps tap and is gone at 35 ps. The round trip only sets which half cycle the
-first word falls in, but the testbench range of 2 to 6 ns stops short of the
-assumed tCKD of 7 ns, so the longest latencies are not simulated. Drift between two trainings (33.3 ms apart)
-and PLL jitter are not budgeted.
+first word falls in, from 44 at 2 ns to 47 at 12 ns after training. A read
+burst ends after a fixed number of steps, which leaves room for a latency of
+at most 48 half cycles. From a round trip of 16.8 ns every read burst
+therefore loses its last word without a capture error. Drift between two
+trainings (33.3 ms apart) and PLL jitter are not budgeted.
 
 HyperRAM burst timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -752,9 +780,10 @@ HyperRAM burst timing
      - 12 clocks
      - -
 
-The HyperRAM model reports CS# low longer than 1 us and CS# asserted while
-RESET# is low. It does not check tRWR, tRP or tRH, which rest on the
-controller parameters above.
+The top-level HyperRAM model reports CS# low longer than 1 us and CS#
+asserted while RESET# is low. The memory unit model also checks tRWR, tRP and
+tRH against the assumed figures. Neither counts the RESET# width in clocks,
+which rests on RESET_CYCLES.
 
 SPI slave
 ~~~~~~~~~
@@ -1168,6 +1197,14 @@ Assumed figures
      - up to 7 ns
      - HyperRAM read
      - specification
+   * - HyperRAM RWDS latency level
+     - ends at most a round trip after the sixth CA edge
+     - HyperRAM read, strobe search
+     - HyperBus specification
+   * - HyperRAM board delay, CK out and RWDS back together
+     - up to 1.28 ns
+     - HyperRAM read, round trip
+     - the 12 ns round trip of the specification
    * - HyperRAM RWDS to DQ skew
      - 0.4 ns
      - HyperRAM read
