@@ -17,6 +17,7 @@ module merge_lane
     input  logic          tri_first_row [2],
     input  logic          tri_last_row [2],
     input  frame_params_t frame_params [2],
+    input  logic          camera_loss [2],     // pulse, the camera is lost (a disable is not a loss)
 
     // RESPONSE TABLE WRITES
     input  logic          table_write_valid,
@@ -177,6 +178,29 @@ module merge_lane
 
         if (accept)
             vote_threshold[phase][pixel_tag[0]] <= phase_params.merge.vote;
+    end
+
+    // LOSS AFTER THE LAST TRIPLE
+    // The camera controller sees a fault of the last row, such as its CRC,
+    // only after the lane has taken the row's last triple and loaded the
+    // flush. The flush steps still run, so that the windows are emptied, but
+    // once the camera is lost the pixels that leave for a closed frame are
+    // dropped. The rows that the flush completes rest on the failed row.
+    logic lost_in_frame [2];           // a loss since the camera's last frame start
+    logic drop_output [2];
+
+    always_ff @(posedge clock) begin
+        for (int c = 0; c < 2; c++) begin
+            if (reset || (frame_start && phase == c[0]))
+                lost_in_frame[c] <= 1'b0;
+            else if (camera_loss[c])
+                lost_in_frame[c] <= 1'b1;
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 2; c++)
+            drop_output[c] = lost_in_frame[c] && !frame_open[c];
     end
 
     // INPUT STAGE
@@ -351,7 +375,7 @@ module merge_lane
     always_ff @(posedge clock) begin
         for (int c = 0; c < 2; c++) begin
             q_valid[c] <= !reset && merged_slot.valid && merged_slot.real_pixel
-                       && merged_slot.camera == c[0];
+                       && merged_slot.camera == c[0] && !drop_output[c];
             if (merged_slot.valid && merged_slot.camera == c[0]) begin
                 q[c]           <= merged_q;
 `ifdef FLICKER_UPDATE

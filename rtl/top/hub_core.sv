@@ -112,6 +112,7 @@ module hub_core
     logic [3:0][1:0]       table_locked;
     logic [3:0][15:0]      table_dropped;
     logic [3:0][1:0]       camera_state;
+    logic [3:0]            camera_loss;
 
     for (genvar camera = 0; camera < 4; camera++) begin : unit
         // RECEIVER GUARD
@@ -218,6 +219,24 @@ module hub_core
             state, rx_locked, table_current[camera], !table_locked[camera][!table_current[camera]],
             commit_waiting, mem_open, frames_received, frames_incomplete, crc_errors, code_errors,
             loss_count, table_dropped[camera]};
+
+        // LOSS PULSE
+        // The low bit of the loss count flips at every loss, so the lane gets
+        // a pulse that, like LOSS_COUNT, leaves out disables and geometry
+        // changes. It leaves a flop because the lane is across the die.
+        logic loss_parity, loss_pulse;
+
+        always_ff @(posedge merge_clock or posedge unit_reset) begin
+            if (unit_reset) begin
+                loss_parity <= 1'b0;
+                loss_pulse  <= 1'b0;
+            end else begin
+                loss_parity <= loss_count[0];
+                loss_pulse  <= loss_count[0] != loss_parity;
+            end
+        end
+
+        assign camera_loss[camera] = loss_pulse;
     end
 
     // RESPONSE TABLE WRITES
@@ -261,6 +280,7 @@ module hub_core
         logic [11:0]   lane_tri_z [2][3];
         logic          lane_first_col [2], lane_last_col [2], lane_first_row [2], lane_last_row [2];
         frame_params_t lane_params [2];
+        logic          lane_camera_loss [2];
         logic          lane_q_valid [2], lane_q_first_col [2], lane_q_last_col [2];
         logic          lane_q_first_row [2], lane_q_last_row [2];
         logic [15:0]   lane_q [2];
@@ -278,6 +298,7 @@ module hub_core
             assign lane_first_row[side]  = tri_first_row[CAMERA];
             assign lane_last_row[side]   = tri_last_row[CAMERA];
             assign lane_params[side]     = frame_params[CAMERA];
+            assign lane_camera_loss[side] = camera_loss[CAMERA];
             for (genvar age = 0; age < 3; age++) begin : by_age
                 assign lane_tri_z[side][age] = tri_z[CAMERA][age];
             end
@@ -306,7 +327,7 @@ module hub_core
             .tri_valid(lane_tri_valid), .tri_ready(lane_tri_ready), .tri_z(lane_tri_z),
             .tri_first_col(lane_first_col), .tri_last_col(lane_last_col),
             .tri_first_row(lane_first_row), .tri_last_row(lane_last_row),
-            .frame_params(lane_params),
+            .frame_params(lane_params), .camera_loss(lane_camera_loss),
             .table_write_valid(lane_table_valid[lane]), .table_write_ready(lane_table_ready[lane]),
             .table_write_camera(table_write.camera[0]), .table_write_copy(table_copy),
             .table_write_index(table_write.index), .table_write_data(table_write.value),

@@ -25,6 +25,7 @@ module tb_merge_lane
     logic          tri_first_row [2];
     logic          tri_last_row [2];
     frame_params_t frame_params [2];
+    logic          camera_loss [2] = '{1'b0, 1'b0};
 
     logic          table_write_valid;
     logic          table_write_ready;
