@@ -579,7 +579,9 @@ Resets). Where the disable arrives decides what the output shows:
   would a loss at the same moment: rows merged before it are sent, and the
   first row that is not complete when its line starts is gray, with every
   later line of the frame. A disable that arrives before output frame k
-  starts makes the whole of it gray.
+  starts makes the whole of it gray. The lane drops the rows of its flush
+  after a loss but not after a disable, so a disable that comes after the
+  lane has taken the frame's last triple leaves the last three rows merged.
 
 When the enable is set again, the camera takes the first SOF that reaches the
 controller after the bit and rejoins as a lost camera does. The first
@@ -1470,6 +1472,12 @@ Merge lane
   frame and do not reach the output FIFO ahead of their slots.
 * A frame start while the camera's previous frame is still open abandons that
   frame. The lane emits its first n - (2W + 2) pixels and drops the rest.
+* A loss after the frame's last triple does not stop the flush steps, which
+  still empty the windows. From the loss to the camera's next frame start the
+  lane drops every q of the closed frame, so no row that the flush completes
+  after the loss is sent. The camera controller finds a CRC error or an extra
+  pixel in the last row only after the lane has taken the row, and the rows
+  that the flush completes rest on it.
 * The response tables are read without a read-during-write check, so the
   host must never write a copy that a frame in flight uses. The lock rule of
   the table window ensures this.
@@ -1993,7 +2001,9 @@ frame's parameters arrive beside it as a bundle that is stable from the
 frame's first triple to its last: the three exposures' parameter sets, the
 ranking (index of the long, middle and short exposure by age), the merge
 parameters and, in the update image, leading the bundle, the flicker
-parameters.
+parameters. Beside the stream the lane takes ``camera_loss``, a pulse for
+every loss that LOSS_COUNT counts, so a disable or a geometry change gives
+none.
 
 Lane to tone unit (merge_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
