@@ -124,6 +124,7 @@ module gangtok_hdr_top (
     logic       control_reset_request;
     logic       system_down, video_down;
     logic       ctrl_reset, mem_reset, merge_reset, pix_reset, bit_reset;
+    logic       pix_hub_reset;              // pix_clk reset without RESET_CONTROL
     logic [3:0] cam_reset;
 
     assign system_down = !hub_running || !system_locked;
@@ -145,6 +146,10 @@ module gangtok_hdr_top (
     reset_sync merge_reset_sync (.clock(merge_clock), .reset_in(system_down || reset_control[5]), .reset_out(merge_reset));
     reset_sync pix_reset_sync   (.clock(pix_clock),   .reset_in(video_down || reset_control[6]),  .reset_out(pix_reset));
     reset_sync bit_reset_sync   (.clock(bit_clock),   .reset_in(video_down || reset_control[6]),  .reset_out(bit_reset));
+
+    // The output timing keeps the age of its last trigger through a reset from
+    // RESET_CONTROL, so that age has a reset of its own.
+    reset_sync pix_hub_reset_sync (.clock(pix_clock), .reset_in(video_down), .reset_out(pix_hub_reset));
 
     for (genvar camera = 0; camera < 4; camera++) begin : camera_reset
         reset_sync cam_reset_sync (
@@ -201,7 +206,7 @@ module gangtok_hdr_top (
         .cam_clock, .cam_reset,
         .mem_clock, .mem_clock90, .mem_reset,
         .merge_clock, .merge_reset,
-        .pix_clock, .pix_reset,
+        .pix_clock, .pix_reset, .pix_hub_reset,
         .bit_clock, .bit_reset, .bit_clock90,
         .ctrl_clock, .ctrl_reset, .settings_reset,
         .cam_data0, .cam_data1, .cam_trigger,

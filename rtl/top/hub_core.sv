@@ -13,6 +13,7 @@ module hub_core
     input  logic        merge_reset,
     input  logic        pix_clock,
     input  logic        pix_reset,
+    input  logic        pix_hub_reset,
     input  logic        bit_clock,
     input  logic        bit_clock90,
     input  logic        bit_reset,
@@ -347,7 +348,7 @@ module hub_core
     logic [15:0] line_number, word_number, frame_number, frame_width, frame_height;
 
     output_timing timing (
-        .pix_clock, .pix_reset(timing_reset),
+        .pix_clock, .pix_reset(timing_reset), .hub_reset(pix_hub_reset),
         .active_width({5'd0, pix_timing.active_width}), .active_height({6'd0, pix_timing.active_height}),
         .line_length({5'd0, pix_timing.line_length}), .frame_lines({6'd0, pix_timing.frame_lines}),
         .trigger_lead(pix_timing.trigger_lead), .output_enable(pix_timing.output_enable),

@@ -66,7 +66,7 @@ module link_output_tb #(
     logic [15:0] line_number, word_number, frame_number, frame_width, frame_height;
 
     output_timing timing (
-        .pix_clock(pix_clock), .pix_reset(pix_reset),
+        .pix_clock(pix_clock), .pix_reset(pix_reset), .hub_reset(pix_reset),
         .active_width(16'(width)), .active_height(16'(height)), .line_length(16'(line_length)),
         .frame_lines(16'(frame_lines)), .trigger_lead(5'(lead)), .output_enable(output_enable),
         .trigger(trigger), .running(running), .frame_start(frame_start), .line_start(line_start),

@@ -3,7 +3,7 @@
 
 module output_idle_tb;
 
-    logic pix_clock = 1'b0, pix_reset = 1'b1;
+    logic pix_clock = 1'b0, pix_reset = 1'b1, hub_reset = 1'b1;
     always #10.101 pix_clock = ~pix_clock;
 
     logic        output_enable = 1'b0;
@@ -13,7 +13,7 @@ module output_idle_tb;
     logic [15:0] line_number, word_number, frame_number, frame_width, frame_height;
 
     output_timing timing (
-        .pix_clock, .pix_reset,
+        .pix_clock, .pix_reset, .hub_reset,
         .active_width(16'd16), .active_height(16'd4), .line_length, .frame_lines, .trigger_lead,
         .output_enable, .trigger, .running, .idle_next, .frame_start, .line_start,
         .line_number, .word_number, .frame_number, .frame_width, .frame_height);
@@ -45,6 +45,47 @@ module output_idle_tb;
         reset_previous   <= pix_reset;
     end
 
+    // Trigger starts, counted in pix_clk cycles
+    longint cycle = 0, last_trigger = -1, previous_trigger = -1;
+    logic   trigger_previous = 1'b0;
+
+    always @(posedge pix_clock) begin
+        cycle++;
+        if (trigger && !trigger_previous) begin
+            previous_trigger = last_trigger;
+            last_trigger     = cycle;
+        end
+        trigger_previous <= trigger;
+    end
+
+    task automatic expect_gap(input string what, input longint low, input longint high);
+        longint gap;
+        gap = last_trigger - previous_trigger;
+        if (gap < low || gap > high) begin
+            errors++;
+            $display("MISS: %s, trigger %0d cycles after the one before, expected %0d to %0d", what, gap, low,
+                     high);
+        end else begin
+            $display("%s: trigger %0d cycles after the one before", what, gap);
+        end
+    endtask
+
+    task automatic wait_trigger_line();
+        do @(posedge pix_clock);
+        while (!(running && line_number == frame_lines - trigger_lead && word_number == 16'd2));
+    endtask
+
+    // The first trigger start after a reset, or a miss after three frame periods
+    task automatic wait_restart();
+        longint waited;
+        waited = 0;
+        do begin
+            @(posedge pix_clock);
+            waited++;
+        end while (!(trigger && !trigger_previous) && waited < 3 * frame_lines * line_length);
+        @(posedge pix_clock);
+    endtask
+
     task automatic wait_lines(input int lines);
         repeat (lines * line_length) @(posedge pix_clock);
     endtask
@@ -52,6 +93,7 @@ module output_idle_tb;
     initial begin
         repeat (4) @(posedge pix_clock);
         pix_reset <= 1'b0;
+        hub_reset <= 1'b0;
         repeat (10) @(posedge pix_clock);
 
         // Two frames, a stop, and a restart with a new line length
@@ -81,6 +123,43 @@ module output_idle_tb;
         repeat (3) @(posedge pix_clock);
         pix_reset <= 1'b0;
         wait_lines(20);
+
+        // A pix reset of a few cycles just after a trigger, one released
+        // three lines before the next trigger and one longer than a frame
+        // period. Only the last may bring a trigger early, and only to its
+        // release.
+        wait_trigger_line();
+        pix_reset <= 1'b1;
+        repeat (3) @(posedge pix_clock);
+        pix_reset <= 1'b0;
+        wait_restart();
+        expect_gap("short pix reset", frame_lines * line_length, frame_lines * line_length);
+
+        wait_trigger_line();
+        pix_reset <= 1'b1;
+        wait_lines(frame_lines - 3);
+        pix_reset <= 1'b0;
+        wait_restart();
+        expect_gap("pix reset to three lines before the trigger", frame_lines * line_length,
+                   frame_lines * line_length);
+
+        wait_trigger_line();
+        pix_reset <= 1'b1;
+        wait_lines(frame_lines + 5);
+        pix_reset <= 1'b0;
+        wait_restart();
+        expect_gap("pix reset longer than a frame", (frame_lines + 5) * line_length,
+                   (frame_lines + 5) * line_length + 8);
+
+        // A hub reset clears the age, so the restart leaves at once.
+        wait_trigger_line();
+        pix_reset <= 1'b1;
+        hub_reset <= 1'b1;
+        repeat (3) @(posedge pix_clock);
+        pix_reset <= 1'b0;
+        hub_reset <= 1'b0;
+        wait_restart();
+        expect_gap("short hub reset", 4, 8);
 
         $display("%0d cycles checked, %0d with idle_next, %0d starts, %0d stops", cycles_checked, idle_cycles,
                  starts, stops);
