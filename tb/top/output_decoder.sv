@@ -167,8 +167,10 @@ module output_decoder #(
     endtask
 
     // FRAME AND LINE SPLIT
-    // A line is closed three words late, so that the first three words of a
-    // start-of-frame code at its end can still be moved to the new frame.
+    // A line is closed four words late, so that the first three words of a
+    // start-of-frame code at its end can still be moved to the new frame, and
+    // the four words taken at the old bit phase before a realignment can
+    // still be dropped when the restarted frame begins on a line boundary.
     logic [11:0] history [3];
     logic [11:0] line_words [2][MAX_WORDS];
     longint word_index;
@@ -236,7 +238,7 @@ module output_decoder #(
         // time) are zero in a gray frame and not in a merged one.
         if (word_index >= 12 && word_index <= 15 && word[11:10] == 2'b01 && word[7:0] != 8'd0) frame_merged = 1;
         word_index++;
-        if (word_index >= longint'(lines_closed + 1) * line_length + 3) begin
+        if (word_index >= longint'(lines_closed + 1) * line_length + 4) begin
             close_line(lines_closed, line_length);
             lines_closed++;
         end
