@@ -760,7 +760,9 @@ Output start and geometry
 
 The timing generator in pix_clk reads OUTPUT_ENABLE at two points. While it
 is stopped, a 1 sends the first trigger at once and starts output frame 0
-TRIGGER_LEAD lines later. At the trigger line of every running frame, a 0
+TRIGGER_LEAD lines later. After a pix_clk reset the first trigger waits, if
+need be, until one frame period has passed since the last trigger before the
+reset (specification, Resets). At the trigger line of every running frame, a 0
 sends no trigger, and the outputs stop once that frame has ended, at most two
 frame periods after the write. Stopped outputs carry the idle word 0xAAA.
 

@@ -751,13 +751,16 @@ ports only after both sides are released.
    * - pix_clk and bit_clk
      - The outputs and the triggers stop during the reset, and the output
        line buffers are emptied. The timing settings arrive again within a
-       few cycles. On release the first trigger leaves as soon as
-       OUTPUT_ENABLE arrives, and the next output frame starts TRIGGER_LEAD
-       lines later with frame counter 0 and the exposure cycle from its
-       start. This restart takes the timing registers as they are then. The
+       few cycles. On release the first trigger leaves once OUTPUT_ENABLE
+       has arrived and one frame period of the run before the reset
+       (FRAME_LINES x LINE_LENGTH pix_clk cycles) has passed since the last
+       trigger, and the next output frame starts TRIGGER_LEAD lines later
+       with frame counter 0 and the exposure cycle from its start. A reset
+       that ends before the next trigger was due therefore keeps the frame
+       timing. This restart takes the timing registers as they are then. The
        cameras keep their states, so a merged camera sends its next frame
        merged, unless the restart changes the geometry.
-     - top_reset_pix; trigger and output pairs driven at the first pix_clk and bit_clk edges (reset probes)
+     - top_reset_pix, top_reset_pix_short; trigger and output pairs driven at the first pix_clk and bit_clk edges (reset probes)
    * - ctrl_clk
      - The SPI slave, IRQ status, RESET_CONTROL, clock monitors, I2C
        masters, sequencers, flash bridge and reload timer restart, and every
@@ -797,25 +800,33 @@ incomplete, and also the next frame when that bound falls less than two lines
 before the end of a frame or between frames. The first complete frame after a
 loss is the first one to start after the receiver has locked.
 
+The age of the last trigger is kept in pix_clk through a reset from
+RESET_CONTROL and cleared, to a full period, only by the filtered hub reset
+and the loss of video PLL lock. The wait keeps the sensor frames at least
+their normal spacing, so the HyperRAM retraining requested at the end of the
+cut frame's sensor frame (Sizes) and the last merge of the cut frame end
+before the next sensor frame arrives, whatever the length and position of
+the reset. The rows of the cut frame that are merged after the release are
+dropped, because the writer of every output line buffer opens only at the
+next row 0 after a merge_clk or pix_clk reset. A reset that starts after the
+trigger of the next frame drops that trigger's sensor frame in the same way,
+and the first trigger after the release waits a frame period from it.
+
 A pix_clk reset is modelled as the testbench makes it. Output frame R is cut
 after the line at which the reset is written, and frame R + 1 is the first
 frame that the testbench sees after the release, although its header counts
-from 0. The model accepts such a reset only when all of these hold, and
-refuses the case otherwise:
+from 0. Frame R + 1 starts at its own time or TRIGGER_LEAD lines after the
+release, whichever is later. The model accepts such a reset only when all of
+these hold, and refuses the case otherwise:
 
 * the write lands in the idle tail of its line, 198 to 272 words after the
   line starts (4 to 5 us of SPI write and 24 words of host lag), so the line
   is sent whole and no later line is begun,
-* the reset starts before the trigger of frame R + 1,
+* the reset starts before the trigger of frame R + 1, because the model does
+  not predict the sensor frame that a later reset drops,
 * R + 1 is a multiple of three, because the sequencer restarts its exposure
   cycle with the first trigger and the sensor frames of a case follow their
   frame index,
-* the reset ends after the last row of frame R can have been merged. After
-  a shorter reset the restarted triggers bring the next sensor frame while
-  the cut one is still in the lane, and every camera is lost once, which the
-  model does not predict. The rows of frame R merged after the release are
-  dropped, because the writer of every output line buffer opens only at the
-  next row 0 after a merge_clk or pix_clk reset,
 * the sensor links stay idle for less than 2^17 words, the receivers' lock
   timeout.
 

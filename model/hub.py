@@ -405,16 +405,10 @@ class Hub:
             if cut + 1 >= geometry.frame_lines - self.lead:
                 raise ModelError("a pix reset must start before the trigger of the next frame")
 
-            # Rows of the cut frame that are merged after the release would be taken into
-            # the output line buffer, so the release waits for the last of them.
-            release = self.time_of(frame, end.line) + WRITE_MIN_US / self.line_us
-            last_row = self.eof_window(frame)[1] + 2        # two flushed rows
-            if release < last_row:
-                raise ModelError("a pix reset must end after the last row of the cut frame "
-                                 "is merged")
-
-            restart = self.time_of(frame, end.line) + (WRITE_US + CROSSING_US) / self.line_us \
-                + self.lead
+            # The first trigger after the release waits for a frame period since the trigger
+            # of the cut frame, so a short reset keeps the next frame where it was.
+            release = self.time_of(frame, end.line) + (WRITE_US + CROSSING_US) / self.line_us
+            restart = max(release + self.lead, self.frame_start(frame) + geometry.frame_lines)
             idle_lines = restart - LAG_MIN_LINES - self.eof_window(frame)[0]
             if idle_lines * geometry.line_length >= LINK_TIMEOUT_WORDS:
                 raise ModelError("a pix reset this long would let the receivers lose lock")

@@ -468,14 +468,38 @@ def test_pix_reset_restarts_output_timing():
         low, high = header_fields(trace, 6)["tone_min"], header_fields(trace, 6)["tone_max"]
         assert (low, high) == trace.merged[5]["stats"]
 
-    # Frame 6 starts TRIGGER_LEAD lines after the write that ends the reset.
-    write_lines = (hub.WRITE_US + hub.CROSSING_US) / model.line_us
-    assert model.frame_start(6) == pytest.approx(5 * 20 + 10 + write_lines + 8)
+    # The release comes before the trigger of frame 6 would have left, so frame 6 keeps
+    # its time.
+    assert model.frame_start(6) == pytest.approx(6 * 20)
     assert model.frame_start(7) - model.frame_start(6) == pytest.approx(20)
 
 
+@pytest.mark.parametrize("end", [11, 14])
+def test_pix_reset_past_the_trigger_line_delays_the_restart(end):
+    # A release after the trigger line starts frame 6 TRIGGER_LEAD lines after the write
+    # that ends the reset.
+    model = timing_model(pix_case(end=end))
+    write_lines = (hub.WRITE_US + hub.CROSSING_US) / model.line_us
+    assert model.frame_start(6) == pytest.approx(max(6 * 20, 5 * 20 + end + write_lines + 8))
+    assert model.frame_start(7) - model.frame_start(6) == pytest.approx(20)
+
+
+@pytest.mark.parametrize("start,end", [(0, 1), (2, 3), (2, 7)])
+def test_short_pix_reset_keeps_every_camera(start, end):
+    # The restart waits for the frame period, so the cut frame's last rows and the
+    # retraining of its blanking end before the next sensor frame, however short the reset.
+    case = pix_case(start=start, end=end)
+    traces = run(case)
+    for trace in traces:
+        assert trace.states[3:] == ["MERGE"] * (case["frames"] - 3)
+        assert modes(trace, 5) == "X" * (start + 1)
+        assert all(modes(trace, frame) == "X" * 10 for frame in range(6, case["frames"]))
+        assert header_fields(trace, 6)["frame"] == 0
+        assert header_fields(trace, 6)["state"] == 0
+    assert timing_model(case).frame_start(6) == pytest.approx(6 * 20)
+
+
 @pytest.mark.parametrize("changes,message", [
-    ({"end": 7}, "last row"),
     ({"line_length": 200}, "idle tail"),
     ({"frame": 4}, "multiple of three"),
     ({"start": 11, "end": 19}, "trigger"),
