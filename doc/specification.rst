@@ -808,9 +808,17 @@ cut frame's sensor frame (Sizes) and the last merge of the cut frame end
 before the next sensor frame arrives, whatever the length and position of
 the reset. The rows of the cut frame that are merged after the release are
 dropped, because the writer of every output line buffer opens only at the
-next row 0 after a merge_clk or pix_clk reset. A reset that starts after the
-trigger of the next frame drops that trigger's sensor frame in the same way,
-and the first trigger after the release waits a frame period from it.
+next row 0 after a merge_clk or pix_clk reset.
+
+A reset that starts after the trigger of frame R + 1 measures the wait from
+that trigger, and no output frame carries its sensor frame. The cameras
+merge that frame and keep their states. When the release comes after its
+row 0 has reached the output framers, its rows are dropped as above, and
+the first output frame after the restart carries the next sensor frame.
+When the release comes earlier, the framers take its rows from row 0 on and
+hold them until the restart, so the first output frame sends them under the
+header of the next sensor frame, whose own rows are dropped because their
+line buffer slots are still taken.
 
 A pix_clk reset is modelled as the testbench makes it. Output frame R is cut
 after the line at which the reset is written, and frame R + 1 is the first

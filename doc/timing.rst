@@ -350,6 +350,11 @@ domain in reset.
      - bit_clock
      - ``video_down``, RESET_CONTROL [6]
      - none
+   * - pix, trigger age
+     - ``pix_hub_reset_sync`` (top)
+     - pix_clock
+     - ``video_down`` only
+     - none, it clears only the age of the last trigger in ``output_timing``
    * - cam[n]
      - ``camera_reset[n].cam_reset_sync`` (top)
      - cam_clock[n]

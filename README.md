@@ -321,10 +321,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    the outputs and a restart with a new geometry (tested at unit level
    only), and a late output line without a loss. A pix_clk reset is
    modelled only under the conditions of the specification's Resets
-   section. A pix reset shorter than the last merge of the cut frame loses
-   every camera once (the restarted triggers bring the next sensor frame
-   while the cut one is still in the lane); the model refuses it and no case
-   covers it.
+   section. A pix reset that starts after a trigger drops that trigger's
+   sensor frame, which the model does not predict, so it refuses the reset
+   and no committed case covers it. If such a reset is released before the
+   dropped frame's row 0 reaches the output framers, the first output frame
+   after the restart sends the dropped frame's rows under the next frame's
+   header (seen in a testbench run, not mended).
 14. **Full-length runs** take 3.7 hours for the seven frames of full_stops
    and full_cut_row0, so they run outside CI and cover five cases. The lag
    is taken on every line of a frame whose header names a live exposure, so
