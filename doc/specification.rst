@@ -485,9 +485,10 @@ byte address s * 2 MiB + y * 2 KiB. Pixels are packed two to three bytes:
 byte 0 = p0[7:0], byte 1 = {p1[3:0], p0[11:8]}, byte 2 = p1[11:4], where p0
 is the pixel with the even column index. Byte 2i of a line is D[15:8] of
 word i, the byte that the rising CK edge carries, and byte 2i + 1 is D[7:0].
-A line is written in bursts of 256 bytes, the last one shorter (7.5 bursts at full width). Slots are used in
-rotation: the frame received after a frame in slot s is written to slot
-(s + 1) mod 3, whether the earlier frame was complete or not.
+A line is written in bursts of 256 bytes, the last one shorter (7.5 bursts
+at full width). Slots are used in rotation: the frame received after a frame
+in slot s is written to slot (s + 1) mod 3, whether the earlier frame was
+complete or not.
 
 The slot table in merge_clk holds, per slot: valid (the frame was complete
 and every write burst reached memory), sensor frame counter, exposure
@@ -558,9 +559,13 @@ Every later frame until rejoin is gray. In the output frame in which the
 loss is seen, the rows that were merged before it are still in the output
 line buffer and are sent as usual. A fault in row y (a code error, a CRC
 error, a wrong pixel count or a missing row, the last row included) leaves
-merged rows 0 to y - 3 and gray lines from row y - 2 on. After a fault that
-follows the last row (a wrong line count or a missing EOF), rows 0 to H - 3
-are merged and rows H - 2 and H - 1 may be either. The first row that is not complete when
+merged rows 0 to y - 3 and gray lines from row y - 2 on when row y has
+reached the lane. Where it has not (a code error in the SOL of row y or a
+missing row y), row y - 3 is gray as well, because the last pixels of a row
+leave the lane only with the first triples of the row three below it. After
+a fault that follows the last
+row (a wrong line count or a missing EOF), rows 0 to H - 3 are merged and
+rows H - 2 and H - 1 may be either. The first row that is not complete when
 its line starts is gray, and so is every further line of that frame. This
 holds for a merge reset too, because the rows already handed to pix_clk stay
 in the buffer. The model expects either form for each line whose row may have
@@ -1267,7 +1272,7 @@ Sizes
   architecture planned two rows in 2 EBR. We deepened it because two rows
   leave a lag window of only 3.03 to 4.02 lines, narrower than the drift of
   a sensor within its clock tolerance (below).
-* The HyperRAM retraining in every vertical blanking takes 27 to 28 us, so
+* The HyperRAM retraining in every vertical blanking takes 27 to 29 us, so
   the blanking must last at least 30 us. At full size it lasts 1.3 ms.
 
 Lag window
@@ -1476,7 +1481,7 @@ Frame store
   pulses once at the end of that line, and once when mem_open falls with an
   accepted line not yet in memory.
 * Each read port queues up to four line commands beside the one in progress.
-* Training takes 27 to 28 us of dummy reads at word address 0x300000,
+* Training takes 27 to 29 us of dummy reads at word address 0x300000,
   outside the three slots. It is requested only in vertical blanking. RESET#
   is pulsed once after configuration, and a memory-domain reset leaves it
   high.
