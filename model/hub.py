@@ -614,8 +614,8 @@ class Hub:
         open_at = {}
         for event in sorted(self.events, key=lambda e: (e.frame, e.line)):
             time = self.time_of(event.frame, event.line)
-            if event.kind in ("mem_delay", "i2c_hold", "read_check", "flash_check", "flash_refused",
-                              "flash_update", "reload"):
+            if event.kind in ("mem_delay", "i2c_hold", "read_check", "counter_check", "flash_check",
+                              "flash_refused", "flash_update", "reload"):
                 continue
             if event.kind in ("clock_stop", "clock_start"):
                 if event.args[0] != camera:

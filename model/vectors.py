@@ -64,6 +64,11 @@ READ_NAMES = dict(hub.GLOBAL_REGISTERS, IRQ_ENABLE=IRQ_ENABLE)
 CAMERA_READ_NAMES = dict(hub.CAMERA_REGISTERS, SENSOR_ADDRESS=SENSOR_ADDRESS,
                          SENSOR_EXPOSURE_REGISTER=SENSOR_EXPOSURE_REGISTER)
 
+# Status counters that a case can expect at a point of its own choosing
+COUNTER_REGISTERS = {"FRAMES_RECEIVED": 0x18, "FRAMES_INCOMPLETE": 0x19, "CRC_ERRORS": 0x1A,
+                     "CODE_ERRORS": 0x1B, "LOSS_COUNT": 0x1C, "EXPOSURE_MISMATCH": 0x1D,
+                     "TABLE_WRITES_DROPPED": 0x1F}
+
 
 class CaseError(ValueError):
     pass
@@ -286,6 +291,35 @@ def read_checks(item, writes, cameras):
     return events
 
 
+def counter_checks(item, cameras, frames):
+    """One read per camera of a status counter, with the value that the case expects."""
+    frame, line = item["frame"], item["line"]
+    name = item.get("register")
+    if name not in COUNTER_REGISTERS:
+        raise CaseError(f"counter_check of unknown counter {name}")
+
+    # The host reads CAM_STATUS at line 1 of the last frame and takes no event after it.
+    if (frame, line) >= (frames - 1, 1) or frame < 0:
+        raise CaseError(f"counter_check at frame {frame} line {line} comes after the host's last "
+                        f"read at frame {frames - 1} line 1")
+    values = item.get("data")
+    if isinstance(values, int) and "camera" in item:
+        values = [values if camera == item["camera"] else None for camera in range(cameras)]
+    if not isinstance(values, list) or len(values) != cameras:
+        raise CaseError(f"counter_check of {name} needs one value per camera or a camera and a value")
+    events = []
+    for camera, value in enumerate(values):
+        if value is None:
+            continue
+        if not isinstance(value, int) or not 0 <= value <= 0xFFFF:
+            raise CaseError(f"counter_check of {name} expects {value}, not a 16-bit count")
+        address = hub.camera_address(camera, COUNTER_REGISTERS[name])
+        events.append(hub.Event(frame, line, "counter_check", (address, value)))
+    if not events:
+        raise CaseError(f"counter_check of {name} expects no value")
+    return events
+
+
 def hex_digits(text, count, what, kind="flash_check"):
     text = str(text)
     if len(text) != count or any(c not in "0123456789abcdefABCDEF" for c in text):
@@ -334,6 +368,9 @@ def build_events(case, writes=(), cameras=4):
         frame, line = item["frame"], item["line"]
         if kind == "read_check":
             events += read_checks(item, writes, cameras)
+            continue
+        if kind == "counter_check":
+            events += counter_checks(item, cameras, case["frames"])
             continue
 
         if kind == "flash_check":

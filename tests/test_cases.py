@@ -217,6 +217,33 @@ def test_read_check_refuses_what_it_cannot_predict(item, message):
         read_checks(case)
 
 
+# COUNTER CHECKS
+
+def test_counter_check_lines(tmp_path):
+    case = make_case(events=[
+        {"frame": 6, "line": 2, "kind": "counter_check", "register": "CODE_ERRORS", "data": [0, 1, None, 0]},
+        {"frame": 6, "line": 3, "kind": "counter_check", "register": "LOSS_COUNT", "camera": 2, "data": 17}])
+    vectors.write_vectors(case, tmp_path)
+    assert (tmp_path / "events.txt").read_text().splitlines() == [
+        "6 2 counter_check 11b 0", "6 2 counter_check 15b 1", "6 2 counter_check 1db 0",
+        "6 3 counter_check 19c 11"]
+    assert [outputs(t) for t in run(case)] == [outputs(t) for t in run(make_case())]
+
+
+@pytest.mark.parametrize("item,message", [
+    ({"register": "CAM_STATUS", "data": [0, 0, 0, 0]}, "unknown counter"),
+    ({"register": "CODE_ERRORS", "data": [0, 0, 0]}, "one value per camera"),
+    ({"register": "CODE_ERRORS", "data": 1}, "one value per camera"),
+    ({"register": "CODE_ERRORS", "data": [None] * 4}, "expects no value"),
+    ({"register": "CODE_ERRORS", "data": [0, 0, 0x10000, 0]}, "16-bit"),
+    ({"register": "CODE_ERRORS", "data": [0, 0, 0, 0], "frame": 7, "line": 1}, "host's last read"),
+    ({"register": "CODE_ERRORS", "data": [0, 0, 0, 0], "frame": -1, "line": 0}, "host's last read"),
+])
+def test_counter_check_refuses_what_the_host_cannot_read(item, message):
+    with pytest.raises(CaseError, match=message):
+        run(make_case(events=[dict({"frame": 4, "line": 2, "kind": "counter_check"}, **item)]))
+
+
 # EVENTS WITHOUT EFFECT ON THE OUTPUTS
 
 @pytest.mark.parametrize("name", ["top_flash", "top_flash_update", "top_i2c_hold", "top_mem_delay"])

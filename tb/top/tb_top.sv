@@ -33,6 +33,7 @@ module tb_top;
     localparam int LINK_ERROR = 4, MEM_DELAY = 5, I2C_HOLD = 6;
     localparam int READ_CHECK = 7, FLASH_CHECK = 8;
     localparam int FLASH_REFUSED = 9, FLASH_UPDATE = 10, RELOAD_PULSE = 11;
+    localparam int COUNTER_CHECK = 12;
     localparam int CONTROL_DOMAIN = 7;
     localparam int MEMORY_DOMAIN  = 4;
 
@@ -704,6 +705,7 @@ module tb_top;
     int write_frame [$], write_line [$], write_address [$], write_data [$];
     int event_total;
     int event_frame [$], event_line [$], event_kind [$], event_target [$], event_value [$];
+    int event_reading [$];    // value read by a counter check, -1 until it has run
 
     function automatic int open_vector(string name);
         int handle;
@@ -812,6 +814,21 @@ module tb_top;
         $fclose(handle);
     endtask
 
+    // Status counters of a camera block, by offset
+    function automatic string counter_name(int address);
+        if (address < int'(CAM_BLOCK) || address >= int'(CAM_BLOCK) + 'h40 * CAMERAS) return "";
+        case (address % 'h40)
+            'h18: return "FRAMES_RECEIVED";
+            'h19: return "FRAMES_INCOMPLETE";
+            'h1A: return "CRC_ERRORS";
+            'h1B: return "CODE_ERRORS";
+            'h1C: return "LOSS_COUNT";
+            'h1D: return "EXPOSURE_MISMATCH";
+            'h1F: return "TABLE_WRITES_DROPPED";
+            default: return "";
+        endcase
+    endfunction
+
     function automatic int camera_argument(string text);
         if (!is_hex(text) || hex_value(text) >= CAMERAS) return -1;
         return int'(hex_value(text));
@@ -858,6 +875,11 @@ module tb_top;
                 else if (key == "mem_delay")   begin kind = MEM_DELAY;   target = camera_argument(tokens[3]); ok = arguments == 2; end
                 else if (key == "i2c_hold")    begin kind = I2C_HOLD;    target = camera_argument(tokens[3]); ok = arguments <= 2; value = 3; end
                 else if (key == "read_check")  begin kind = READ_CHECK;  ok = arguments == 2 && is_hex(tokens[3]) && hex_value(tokens[3]) <= 32'h7FFF; end
+                else if (key == "counter_check") begin
+                    kind = COUNTER_CHECK;
+                    ok = arguments == 2 && is_hex(tokens[3]) && hex_value(tokens[3]) <= 32'h7FFF &&
+                         counter_name(int'(hex_value(tokens[3]))) != "";
+                end
                 else if (key == "flash_check") begin kind = FLASH_CHECK; ok = arguments == 2 && is_hex(tokens[3]) && hex_value(tokens[3]) <= 32'hFFFFFF; end
                 else if (key == "flash_refused" || key == "flash_update") begin
                     kind = key == "flash_refused" ? FLASH_REFUSED : FLASH_UPDATE;
@@ -871,7 +893,8 @@ module tb_top;
                 end
                 else if (key == "reload") begin kind = RELOAD_PULSE; target = 0; ok = arguments == 1 && tokens[3] == "5244"; end
                 else ok = 0;
-                if (ok && (kind == READ_CHECK || kind == FLASH_CHECK)) target = int'(hex_value(tokens[3]));
+                if (ok && (kind == READ_CHECK || kind == COUNTER_CHECK || kind == FLASH_CHECK))
+                    target = int'(hex_value(tokens[3]));
                 if (ok && arguments == 2 && kind != FLASH_REFUSED && kind != FLASH_UPDATE) begin
                     ok = is_hex(tokens[4]) && hex_value(tokens[4]) <= (kind == FLASH_CHECK ? 32'hFF : 32'hFFFF);
                     value = int'(hex_value(tokens[4]));
@@ -888,6 +911,7 @@ module tb_top;
             event_kind.push_back(kind);
             event_target.push_back(target);
             event_value.push_back(value);
+            event_reading.push_back(-1);
             event_total++;
         end
         $fclose(handle);
@@ -1202,7 +1226,8 @@ module tb_top;
 
     function automatic logic spi_event(int index);
         return event_kind[index] == RESET_START || event_kind[index] == RESET_END ||
-               event_kind[index] == READ_CHECK || event_kind[index] == FLASH_CHECK ||
+               event_kind[index] == READ_CHECK || event_kind[index] == COUNTER_CHECK ||
+               event_kind[index] == FLASH_CHECK ||
                event_kind[index] == FLASH_REFUSED || event_kind[index] == FLASH_UPDATE ||
                event_kind[index] == RELOAD_PULSE;
     endfunction
@@ -1387,6 +1412,16 @@ module tb_top;
         end else begin
             $display("read back: register %h reads %h", 16'(address), value);
         end
+    endtask
+
+    // The value is judged in finish_run, so that a check that never ran fails there.
+    task automatic counter_read(int index);
+        logic [15:0] value;
+        spi_read(16'(event_target[index]), value);
+        event_reading[index] = value;
+        $display("counter read at %0.3f us: camera %0d %s reads %0d, expected %0d", $realtime / 1000.0,
+                 (event_target[index] - int'(CAM_BLOCK)) / 'h40, counter_name(event_target[index]), value,
+                 event_value[index]);
     endtask
 
     // A byte takes 640 ns and an SPI frame at least 4 us, so busy should
@@ -1623,6 +1658,7 @@ module tb_top;
     task automatic apply_host_event(int index);
         case (event_kind[index])
             READ_CHECK:    read_check(event_target[index], event_value[index]);
+            COUNTER_CHECK: counter_read(index);
             FLASH_CHECK:   flash_check(event_target[index], event_value[index]);
             FLASH_REFUSED: flash_refused(event_target[index], event_value[index]);
             FLASH_UPDATE:  flash_update(event_target[index], event_value[index]);
@@ -1841,6 +1877,14 @@ module tb_top;
             if (hold_requests[n] > 0)
                 check($sformatf("bus clear %0d", n), holds_released[n] == hold_requests[n],
                       $sformatf("%0d of %0d holds released", holds_released[n], hold_requests[n]));
+            for (int index = 0; index < event_total; index++)
+                if (event_kind[index] == COUNTER_CHECK && (event_target[index] - int'(CAM_BLOCK)) / 'h40 == n)
+                    check($sformatf("%s %0d at frame %0d line %0d", counter_name(event_target[index]), n,
+                                    event_frame[index], event_line[index]),
+                          event_reading[index] == event_value[index],
+                          event_reading[index] < 0 ? $sformatf("not read, expected %0d", event_value[index])
+                                                   : $sformatf("reads %0d, expected %0d", event_reading[index],
+                                                               event_value[index]));
             counter_check("LOSS_COUNT", n, expect_loss[n], final_loss[n]);
             counter_check("EXPOSURE_MISMATCH", n, expect_mismatch[n], final_mismatch[n]);
             counter_check("TABLE_WRITES_DROPPED", n, expect_dropped[n], final_dropped[n]);
