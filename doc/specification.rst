@@ -1325,7 +1325,9 @@ Receiver
 * Lock is declared after 4 consecutive valid sync codes. It is lost on a code
   error, on a slip (the sync pattern seen at another bit phase on both pairs
   within 3 words) and after 2^17 words without a valid code. Every loss of
-  lock retrains.
+  lock retrains. The decoder keeps every word when lock is declared, so a
+  code that directly follows the fourth (the SOH after a SOF) is decoded as
+  usual.
 * Tokens start at the first sync code after lock, and after every reset the
   stream opens with ERROR 2. A code error gives ERROR 1 then ERROR 2. ERROR 3
   follows any dropped tokens, and tokens are discarded until it is written.

@@ -107,12 +107,18 @@ module link_receiver_core
     logic [SYNC_TIMEOUT_LOG2:0] quiet_words;   // starts at 1, so the top bit marks the timeout
     logic                       quiet_over;
     logic                       lock_lost;
+    logic                       streaming;     // a code has been decoded since lock
 
     assign quiet_over = quiet_words[SYNC_TIMEOUT_LOG2];
     assign cam_locked = (lock_state == LOCKED);
 
     // The reset comes last and covers only the state and the pulses. The word
     // counters are cleared in TRAIN and on entry to VERIFY, before they are read.
+    // The flush on entry to VERIFY falls on the first aligned word, the code
+    // word of the pattern that aligned, whose prefix the decoder never saw.
+    // Lock does not flush, because the word after the fourth code can already
+    // open the next code (SOF then SOH), so the token gate opens at the next
+    // code instead.
     always_ff @(posedge cam_clock) begin
         train_start <= 1'b0;
         realign     <= 1'b0;
@@ -153,7 +159,7 @@ module link_receiver_core
                     good_codes <= good_codes + 1'b1;
                     if (good_codes == 3'(LOCK_CODES - 1)) begin
                         lock_state <= LOCKED;
-                        flush      <= 1'b1;
+                        streaming  <= 1'b0;
                     end
                 end
 
@@ -162,6 +168,8 @@ module link_receiver_core
                     lock_state <= TRAIN;
                     lock_lost  <= 1'b1;
                     flush      <= 1'b1;
+                end else if (code_good) begin
+                    streaming <= 1'b1;
                 end
 
             default: lock_state <= TRAIN;
@@ -205,7 +213,7 @@ module link_receiver_core
         space      <= write_ready && level_held < LEVEL_LIMIT;
     end
 
-    assign emit = (lock_state == LOCKED) && !flush;
+    assign emit = (lock_state == LOCKED) && (streaming || code_good || code_error);
 
     always_comb begin
         want_write = 1'b0;
