@@ -1342,6 +1342,8 @@ Receiver
   check the pixel count, the camera controller does.
 * Inside a line every word is payload, 0xAAA included.
 * rx_heartbeat toggles every 8 cam_clk cycles.
+* rx_code_error toggles once for every code error while locked, whether or
+  not its ERROR 1 token is ever read.
 
 Camera controller
 ~~~~~~~~~~~~~~~~~
@@ -1388,6 +1390,10 @@ Camera controller
   ACTIVE_HEIGHT or LINE_LENGTH) acts for one cycle as a low enable.
 * Only a header line of exactly 16 payload words that passes its CRC is sent
   to ctrl_clk for the exposure check.
+* CODE_ERRORS counts the edges of rx_code_error while the camera is enabled.
+  An ERROR 1 token fails the open frame but is not counted, because a code
+  error in STORE1 or MERGE loses the camera at once, and the receiver guard
+  then resets the receiver and its FIFO before the token can be read.
 
 The line timeout must not fire between two lines that both arrive, and must
 fire before the row after the gap is taken as the missing one. Both limits
@@ -1947,8 +1953,10 @@ token is {tag[3:0], data[11:0]}.
      - ERROR
      - 1 code error, 2 lock lost, 3 FIFO overflow
 
-Beside the stream, ``rx_locked`` and ``rx_heartbeat`` (a toggle) are brought
-into merge_clk by two-flop synchronizers.
+Beside the stream, ``rx_locked`` and the toggles ``rx_heartbeat`` and
+``rx_code_error`` are brought into merge_clk by two-flop synchronizers. The
+flop of ``rx_code_error`` and its synchronizer have no reset, so that no reset
+makes an edge.
 
 Frame store port (merge_clk side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,7 @@ module camera_controller
     input  logic [15:0]    rx_token,
     input  logic           rx_locked,       // synchronized into merge_clk
     input  logic           rx_heartbeat,    // synchronized toggle
+    input  logic           rx_code_error,   // synchronized toggle, one edge per code error
     input  logic           line_missed,
 
     // PARAMETER COMMIT
@@ -118,6 +119,16 @@ module camera_controller
                 heartbeat_dead <= quiet_cycles == $bits(quiet_cycles)'(HEARTBEAT_LIMIT - 1);
             end
         end
+    end
+
+    // CODE ERRORS
+    // The toggle is followed without a reset, so that no reset release shows
+    // an edge. A disabled camera counts nothing.
+    logic code_error_seen, code_error_edge;
+
+    always_ff @(posedge clock) begin
+        code_error_seen <= rx_code_error;
+        code_error_edge <= code_error_seen != rx_code_error && enable;
     end
 
     // LOCAL GEOMETRY
@@ -723,7 +734,7 @@ module camera_controller
             if (released && (frame_open || start_frame)) frame_bad <= 1'b1;
             if (late_drop) slot_valid[write_slot] <= 1'b0;
             if (crc_bad && crc_errors != 16'hffff) crc_errors <= crc_errors + 16'd1;
-            if (error_token && tag_data == 12'd1 && code_errors != 16'hffff)
+            if (code_error_edge && code_errors != 16'hffff)
                 code_errors <= code_errors + 16'd1;
 
             // Loss and release override every other state change.

@@ -19,7 +19,8 @@ module link_receiver #(
     input  logic        rx_ready,
     output logic [15:0] rx_token,
     output logic        rx_locked,
-    output logic        rx_heartbeat
+    output logic        rx_heartbeat,
+    output logic        rx_code_error
 );
 
     // CAPTURE
@@ -49,6 +50,6 @@ module link_receiver #(
         .cam_locked(cam_locked), .cam_taps0(cam_taps0), .cam_taps1(cam_taps1),
         .merge_clock(merge_clock), .merge_reset(merge_reset),
         .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_token(rx_token),
-        .rx_locked(rx_locked), .rx_heartbeat(rx_heartbeat));
+        .rx_locked(rx_locked), .rx_heartbeat(rx_heartbeat), .rx_code_error(rx_code_error));
 
 endmodule

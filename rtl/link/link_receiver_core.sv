@@ -24,7 +24,8 @@ module link_receiver_core
     input  logic        rx_ready,
     output logic [15:0] rx_token,
     output logic        rx_locked,
-    output logic        rx_heartbeat
+    output logic        rx_heartbeat,
+    output logic        rx_code_error        // toggles once for every code error while locked
 );
 
     // LOCAL RESET
@@ -335,5 +336,19 @@ module link_receiver_core
     sync_bits #(.WIDTH(2), .STAGES(2)) status_sync (
         .clock(merge_clock), .reset(merge_reset),
         .in({cam_locked, beat[3]}), .out({rx_locked, rx_heartbeat}));
+
+    // CODE ERROR TOGGLE
+    // The camera controller counts code errors from this toggle and not from
+    // the ERROR 1 token, because the loss that follows the error puts the
+    // receiver and its FIFO in reset before the token is read. Neither the
+    // toggle nor its synchronizer has a reset, so no reset makes an edge.
+    logic error_toggle;
+    initial error_toggle = 1'b0;
+
+    always_ff @(posedge cam_clock)
+        if (code_error && lock_state == LOCKED) error_toggle <= !error_toggle;
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) error_sync (
+        .clock(merge_clock), .reset(1'b0), .in(error_toggle), .out(rx_code_error));
 
 endmodule

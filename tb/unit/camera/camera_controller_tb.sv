@@ -23,7 +23,7 @@ module camera_controller_tb;
     logic [10:0]    line_length;
     logic           rx_valid = 1'b0, rx_ready;
     logic [15:0]    rx_token = '0;
-    logic           rx_locked = 1'b1, rx_heartbeat = 1'b0, line_missed = 1'b0;
+    logic           rx_locked = 1'b1, rx_heartbeat = 1'b0, rx_code_error = 1'b0, line_missed = 1'b0;
     logic           commit_valid = 1'b0, commit_waiting, table_current;
     camera_params_t commit_params = '0;
     logic [1:0]     table_locked;
@@ -207,9 +207,11 @@ module camera_controller_tb;
         wr_dropped   <= 1'b0;
         commit_valid <= 1'b0;
         if (running) begin
+            // The receiver toggles rx_code_error with every ERROR 1 that it writes.
             if (rx_valid && rx_ready) begin
                 token_index++;
                 watch_token(rx_token[15:12]);
+                if (rx_token == 16'h7001) rx_code_error <= !rx_code_error;
             end
             if (reset && (rx_ready || rdat0_ready || rdat1_ready)) fail("a port is ready in reset");
 
