@@ -1391,7 +1391,7 @@ Camera controller
 * Only a header line of exactly 16 payload words that passes its CRC is sent
   to ctrl_clk for the exposure check.
 * CODE_ERRORS counts the edges of rx_code_error while the camera is enabled.
-  An ERROR 1 token fails the open frame but is not counted, because a code
+  An ERROR 1 token still acts as a fault but is not counted, because a code
   error in STORE1 or MERGE loses the camera at once, and the receiver guard
   then resets the receiver and its FIFO before the token can be read.
 
