@@ -58,39 +58,110 @@ module async_fifo #(
     logic [DEPTH_LOG2:0] write_pointer, write_gray;
     logic [DEPTH_LOG2:0] read_gray;
 
-    // RESET CROSSING
-    // A reset on either side clears both pointer sets at once, and each side
-    // is released on its own clock. A port reopens only after it has seen the
-    // other side released, so no transfer is accepted while either side is in
-    // reset.
-    logic any_reset, write_side_reset, read_side_reset;
-    assign any_reset = write_reset | read_reset;
+    // RESET EXCHANGE
+    // A side's own reset closes its port at once and raises its restart
+    // level. The other side sees that level through a synchronizer, closes
+    // and clears on its own clock, and returns it. The resetting side clears
+    // once it sees the level returned, and drops it a cycle later. Either
+    // port reopens only when neither level is up or returned, so both pointer sets
+    // restart from zero together. No flop here is set or cleared by the
+    // other side's reset, because such a flop would change at any phase of
+    // its own clock and could tear a word in the registers that it feeds.
+    logic write_reset_seen, write_restart, write_restart_set, write_busy, write_clear, write_closed, write_open;
+    logic read_restart_at_write, write_restart_returned;
+    logic read_reset_seen, read_restart, read_restart_set, read_busy, read_clear, read_closed, read_open;
+    logic write_restart_at_read, read_restart_returned;
 
-    reset_sync write_reset_bridge (.clock(write_clock), .reset_in(any_reset), .reset_out(write_side_reset));
-    reset_sync read_reset_bridge  (.clock(read_clock),  .reset_in(any_reset), .reset_out(read_side_reset));
+    // A reset raises the restart level at once only when the last exchange
+    // has ended. A level dropped and raised again before the other side saw
+    // it drop would never come back low, and a stale returned level would
+    // let this side clear while the other side is open. A reset that comes
+    // earlier raises the level when the last one is back.
+    initial begin
+        write_busy = 1'b0;
+        read_busy  = 1'b0;
+    end
 
-    logic write_open, read_open;
+    sync_bits #(.WIDTH(1), .STAGES(2)) read_restart_sync (
+        .clock(write_clock), .reset(1'b0), .in(read_restart), .out(read_restart_at_write));
 
-    sync_bits #(.WIDTH(1), .STAGES(2)) read_release_sync (
-        .clock(write_clock), .reset(write_side_reset), .in(~read_side_reset), .out(write_open));
+    sync_bits #(.WIDTH(1), .STAGES(2)) write_return_sync (
+        .clock(write_clock), .reset(1'b0), .in(write_restart_at_read), .out(write_restart_returned));
 
-    sync_bits #(.WIDTH(1), .STAGES(2)) write_release_sync (
-        .clock(read_clock), .reset(read_side_reset), .in(~write_side_reset), .out(read_open));
+    assign write_closed      = write_reset_seen || write_restart || write_restart_returned || read_restart_at_write;
+    assign write_restart_set = write_reset && !write_busy;
+
+    always_ff @(posedge write_clock or posedge write_reset) begin
+        if (write_reset) begin
+            write_reset_seen <= 1'b1;
+            write_open       <= 1'b0;
+        end else begin
+            if (write_clear && write_restart) write_reset_seen <= 1'b0;
+            write_open <= !write_closed;
+        end
+    end
+
+    always_ff @(posedge write_clock or posedge write_restart_set) begin
+        if (write_restart_set)
+            write_restart <= 1'b1;
+        else if (write_reset_seen && !write_restart && !write_restart_returned)
+            write_restart <= 1'b1;
+        else if (!write_reset_seen && write_restart_returned)
+            write_restart <= 1'b0;
+    end
+
+    always_ff @(posedge write_clock) begin
+        write_busy  <= write_restart || write_restart_returned;
+        write_clear <= (write_restart && write_restart_returned) || read_restart_at_write;
+    end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) write_restart_sync (
+        .clock(read_clock), .reset(1'b0), .in(write_restart), .out(write_restart_at_read));
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) read_return_sync (
+        .clock(read_clock), .reset(1'b0), .in(read_restart_at_write), .out(read_restart_returned));
+
+    assign read_closed      = read_reset_seen || read_restart || read_restart_returned || write_restart_at_read;
+    assign read_restart_set = read_reset && !read_busy;
+
+    always_ff @(posedge read_clock or posedge read_reset) begin
+        if (read_reset) begin
+            read_reset_seen <= 1'b1;
+            read_open       <= 1'b0;
+        end else begin
+            if (read_clear && read_restart) read_reset_seen <= 1'b0;
+            read_open <= !read_closed;
+        end
+    end
+
+    always_ff @(posedge read_clock or posedge read_restart_set) begin
+        if (read_restart_set)
+            read_restart <= 1'b1;
+        else if (read_reset_seen && !read_restart && !read_restart_returned)
+            read_restart <= 1'b1;
+        else if (!read_reset_seen && read_restart_returned)
+            read_restart <= 1'b0;
+    end
+
+    always_ff @(posedge read_clock) begin
+        read_busy  <= read_restart || read_restart_returned;
+        read_clear <= (read_restart && read_restart_returned) || write_restart_at_read;
+    end
 
     // WRITE SIDE
     logic [DEPTH_LOG2:0] read_gray_at_write, read_pointer_at_write;
 
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(2)) read_pointer_sync (
-        .clock(write_clock), .reset(write_side_reset), .in(read_gray), .out(read_gray_at_write));
+        .clock(write_clock), .reset(1'b0), .in(read_gray), .out(read_gray_at_write));
 
     // The decoded pointer is registered to keep the gray decode out of the
     // ready path. It serves only the write level.
     (* keep *) logic [NIBBLES-1:0] read_gray_parity;
     assign read_gray_parity = nibble_parity(read_gray_at_write);
 
-    always_ff @(posedge write_clock or posedge write_side_reset) begin
-        if (write_side_reset) read_pointer_at_write <= '0;
-        else                  read_pointer_at_write <= from_gray(read_gray_at_write, read_gray_parity);
+    always_ff @(posedge write_clock) begin
+        if (write_clear)       read_pointer_at_write <= '0;
+        else if (!write_closed) read_pointer_at_write <= from_gray(read_gray_at_write, read_gray_parity);
     end
 
     // The room flag is the full test of the next cycle, taken on the gray
@@ -105,8 +176,8 @@ module async_fifo #(
     assign write_ready    = write_open && write_room;
     assign write_step     = write_valid && write_ready;
 
-    always_ff @(posedge write_clock or posedge write_side_reset) begin
-        if (write_side_reset) begin
+    always_ff @(posedge write_clock) begin
+        if (write_clear) begin
             write_pointer    <= '0;
             write_gray       <= '0;
             write_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
@@ -126,15 +197,15 @@ module async_fifo #(
     logic [DEPTH_LOG2:0] write_gray_at_read, write_pointer_at_read;
 
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1), .STAGES(2)) write_pointer_sync (
-        .clock(read_clock), .reset(read_side_reset), .in(write_gray), .out(write_gray_at_read));
+        .clock(read_clock), .reset(1'b0), .in(write_gray), .out(write_gray_at_read));
 
     // The decoded pointer serves only the read level.
     (* keep *) logic [NIBBLES-1:0] write_gray_parity;
     assign write_gray_parity = nibble_parity(write_gray_at_read);
 
-    always_ff @(posedge read_clock or posedge read_side_reset) begin
-        if (read_side_reset) write_pointer_at_read <= '0;
-        else                 write_pointer_at_read <= from_gray(write_gray_at_read, write_gray_parity);
+    always_ff @(posedge read_clock) begin
+        if (read_clear)        write_pointer_at_read <= '0;
+        else if (!read_closed) write_pointer_at_read <= from_gray(write_gray_at_read, write_gray_parity);
     end
 
     // READ PIPELINE
@@ -249,8 +320,8 @@ module async_fifo #(
     assign arrive     = in_flight[READ_STAGES-1];
     assign fetch      = read_open && waiting && (outstanding != 2'(SLOTS) || take);
 
-    always_ff @(posedge read_clock or posedge read_side_reset) begin
-        if (read_side_reset) begin
+    always_ff @(posedge read_clock) begin
+        if (read_clear) begin
             fetch_pointer    <= '0;
             fetch_gray       <= '0;
             fetch_gray_ahead <= to_gray((DEPTH_LOG2 + 1)'(1));
@@ -258,7 +329,6 @@ module async_fifo #(
             in_flight        <= '0;
             held             <= '0;
             outstanding      <= '0;
-            output_valid     <= 1'b0;
             consumed_pointer <= '0;
             read_gray        <= '0;
         end else begin
@@ -271,12 +341,18 @@ module async_fifo #(
             in_flight    <= READ_STAGES'({in_flight, fetch});
             held         <= held + 2'(arrive) - 2'(take);
             outstanding  <= outstanding + 2'(fetch) - 2'(take);
-            output_valid <= held + 2'(arrive) - 2'(take) != 2'd0;
             if (take) begin
                 consumed_pointer <= consumed_pointer + 1'b1;
                 read_gray        <= to_gray(consumed_pointer + 1'b1);
             end
         end
+    end
+
+    // The head is hidden as soon as the port closes, and by the own reset at
+    // once. The slots keep their words until the side clears.
+    always_ff @(posedge read_clock or posedge read_reset) begin
+        if (read_reset) output_valid <= 1'b0;
+        else            output_valid <= !read_closed && held + 2'(arrive) - 2'(take) != 2'd0;
     end
 
     // An arriving word lands in the first slot left free after this edge's

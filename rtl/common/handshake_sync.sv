@@ -14,34 +14,118 @@ module handshake_sync #(
     output logic [WIDTH-1:0] destination_data
 );
 
-    // RESET BRIDGE
-    // Both sides restart together so that the request and acknowledge toggles
-    // never disagree after a reset of one side.
-    logic any_reset, source_side_reset, destination_side_reset;
-    assign any_reset = source_reset | destination_reset;
+    // RESET EXCHANGE
+    // A side's own reset closes its port at once and raises its restart
+    // level. The other side sees that level through a synchronizer, closes
+    // and clears on its own clock, and returns it. The resetting side clears
+    // once it sees the level returned, and drops it a cycle later. Either
+    // port reopens only when neither level is up or returned, so both sides
+    // restart from zero together. No flop here is set or cleared by the
+    // other side's reset, because such a flop would change at any phase of
+    // its own clock and could tear a word in the registers that it feeds.
+    logic source_reset_seen, source_restart, source_restart_set, source_busy;
+    logic source_clear, source_closed, source_open;
+    logic destination_restart_at_source, source_restart_returned;
+    logic destination_reset_seen, destination_restart, destination_restart_set, destination_busy;
+    logic destination_clear, destination_closed, destination_open;
+    logic source_restart_at_destination, destination_restart_returned;
 
-    reset_sync source_bridge      (.clock(source_clock),      .reset_in(any_reset), .reset_out(source_side_reset));
-    reset_sync destination_bridge (.clock(destination_clock), .reset_in(any_reset), .reset_out(destination_side_reset));
+    // A reset raises the restart level at once only when the last exchange
+    // has ended. A level dropped and raised again before the other side saw
+    // it drop would never come back low, and a stale returned level would
+    // let this side clear while the other side is open. A reset that comes
+    // earlier raises the level when the last one is back.
+    initial begin
+        source_busy      = 1'b0;
+        destination_busy = 1'b0;
+    end
 
-    logic source_open;
-    sync_bits #(.WIDTH(1), .STAGES(2)) release_sync (
-        .clock(source_clock), .reset(source_side_reset), .in(~destination_side_reset), .out(source_open));
+    sync_bits #(.WIDTH(1), .STAGES(2)) destination_restart_sync (
+        .clock(source_clock), .reset(1'b0), .in(destination_restart), .out(destination_restart_at_source));
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) source_return_sync (
+        .clock(source_clock), .reset(1'b0), .in(source_restart_at_destination), .out(source_restart_returned));
+
+    assign source_closed      = source_reset_seen || source_restart || source_restart_returned
+                                || destination_restart_at_source;
+    assign source_restart_set = source_reset && !source_busy;
+
+    always_ff @(posedge source_clock or posedge source_reset) begin
+        if (source_reset) begin
+            source_reset_seen <= 1'b1;
+            source_open       <= 1'b0;
+        end else begin
+            if (source_clear && source_restart) source_reset_seen <= 1'b0;
+            source_open <= !source_closed;
+        end
+    end
+
+    always_ff @(posedge source_clock or posedge source_restart_set) begin
+        if (source_restart_set)
+            source_restart <= 1'b1;
+        else if (source_reset_seen && !source_restart && !source_restart_returned)
+            source_restart <= 1'b1;
+        else if (!source_reset_seen && source_restart_returned)
+            source_restart <= 1'b0;
+    end
+
+    always_ff @(posedge source_clock) begin
+        source_busy  <= source_restart || source_restart_returned;
+        source_clear <= (source_restart && source_restart_returned) || destination_restart_at_source;
+    end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) source_restart_sync (
+        .clock(destination_clock), .reset(1'b0), .in(source_restart), .out(source_restart_at_destination));
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) destination_return_sync (
+        .clock(destination_clock), .reset(1'b0), .in(destination_restart_at_source),
+        .out(destination_restart_returned));
+
+    assign destination_closed      = destination_reset_seen || destination_restart || destination_restart_returned
+                                     || source_restart_at_destination;
+    assign destination_restart_set = destination_reset && !destination_busy;
+
+    always_ff @(posedge destination_clock or posedge destination_reset) begin
+        if (destination_reset) begin
+            destination_reset_seen <= 1'b1;
+            destination_open       <= 1'b0;
+        end else begin
+            if (destination_clear && destination_restart) destination_reset_seen <= 1'b0;
+            destination_open <= !destination_closed;
+        end
+    end
+
+    always_ff @(posedge destination_clock or posedge destination_restart_set) begin
+        if (destination_restart_set)
+            destination_restart <= 1'b1;
+        else if (destination_reset_seen && !destination_restart && !destination_restart_returned)
+            destination_restart <= 1'b1;
+        else if (!destination_reset_seen && destination_restart_returned)
+            destination_restart <= 1'b0;
+    end
+
+    always_ff @(posedge destination_clock) begin
+        destination_busy  <= destination_restart || destination_restart_returned;
+        destination_clear <= (destination_restart && destination_restart_returned)
+                             || source_restart_at_destination;
+    end
 
     // SOURCE SIDE
+    // held_data has no reset. It changes only with the request toggle, so a
+    // destination that takes a word during a source reset takes it whole.
     logic             request;
     logic             acknowledge;
     logic             acknowledge_at_source;
     logic [WIDTH-1:0] held_data;
 
     sync_bits #(.WIDTH(1), .STAGES(2)) acknowledge_sync (
-        .clock(source_clock), .reset(source_side_reset), .in(acknowledge), .out(acknowledge_at_source));
+        .clock(source_clock), .reset(1'b0), .in(acknowledge), .out(acknowledge_at_source));
 
     assign source_ready = source_open && (request == acknowledge_at_source);
 
-    always_ff @(posedge source_clock or posedge source_side_reset) begin
-        if (source_side_reset) begin
-            request   <= 1'b0;
-            held_data <= '0;
+    always_ff @(posedge source_clock) begin
+        if (source_clear) begin
+            request <= 1'b0;
         end else if (source_valid && source_ready) begin
             request   <= ~request;
             held_data <= source_data;
@@ -54,20 +138,20 @@ module handshake_sync #(
     logic request_at_destination;
 
     sync_bits #(.WIDTH(1), .STAGES(2)) request_sync (
-        .clock(destination_clock), .reset(destination_side_reset), .in(request), .out(request_at_destination));
+        .clock(destination_clock), .reset(1'b0), .in(request), .out(request_at_destination));
 
-    always_ff @(posedge destination_clock or posedge destination_side_reset) begin
-        if (destination_side_reset) begin
-            acknowledge       <= 1'b0;
-            destination_valid <= 1'b0;
-            destination_data  <= '0;
-        end else begin
-            destination_valid <= 1'b0;
-            if (request_at_destination != acknowledge) begin
-                acknowledge       <= request_at_destination;
-                destination_valid <= 1'b1;
-                destination_data  <= held_data;
-            end
+    always_ff @(posedge destination_clock or posedge destination_reset) begin
+        if (destination_reset) destination_valid <= 1'b0;
+        else                   destination_valid <= destination_open && request_at_destination != acknowledge;
+    end
+
+    always_ff @(posedge destination_clock) begin
+        if (destination_clear) begin
+            acknowledge      <= 1'b0;
+            destination_data <= '0;
+        end else if (destination_open && request_at_destination != acknowledge) begin
+            acknowledge      <= request_at_destination;
+            destination_data <= held_data;
         end
     end
 

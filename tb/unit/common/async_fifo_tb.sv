@@ -41,8 +41,10 @@ module async_fifo_tb;
   int full_seen = 0, empty_seen = 0;
   int streaming_edges = 0, gaps = 0, ready_run = 0, level_before = 0;
 
-  // far-side edge counts since each reset was asserted
+  // far-side edge counts since each reset was asserted, while it lasts and
+  // after it ends
   int write_edges_since_read_reset = 1000, read_edges_since_write_reset = 1000;
+  int write_edges_after_read_reset = 1000;
   bit write_waiting = 0, read_waiting = 0;
   int write_waiting_edges = 0, read_waiting_edges = 0;
 
@@ -100,7 +102,10 @@ module async_fifo_tb;
   end
 
   always @(posedge write_reset) read_edges_since_write_reset = 0;
-  always @(posedge read_reset) write_edges_since_read_reset = 0;
+  always @(posedge read_reset) begin
+    write_edges_since_read_reset = 0;
+    write_edges_after_read_reset = 0;
+  end
 
   // WRITE SIDE
   always @(posedge write_clock) begin
@@ -113,6 +118,7 @@ module async_fifo_tb;
     if (read_reset && write_edges_since_read_reset > CLOSE_EDGES && write_ready)
       fail($sformatf("write_ready high %0d write edges into read reset", write_edges_since_read_reset));
     if (read_reset) write_edges_since_read_reset++;
+    if (write_edges_after_read_reset < 1000) write_edges_after_read_reset++;
 
     // reopen watch
     if (!either_reset && write_ready && write_waiting) begin
@@ -126,8 +132,10 @@ module async_fifo_tb;
     end else write_waiting_edges = 0;
 
     // accept
+    // A word taken before the write side can see a read reset is dropped
+    // with the words before it.
     if (write_valid && write_ready) begin
-      if (either_reset) words_dropped++;
+      if (either_reset || write_edges_after_read_reset <= CLOSE_EDGES) words_dropped++;
       else expected.push_back(write_data);
       words_written++;
       next_word = next_word + 1;
@@ -199,6 +207,30 @@ module async_fifo_tb;
     else if (read_hold > 0) read_hold--;
     read_random = $random(read_random);
     read_ready <= read_hold > 0 || (read_enable && ((read_random >>> 8) % 100 + 100) % 100 < read_percent);
+  end
+
+  // CHANGES ON OWN EDGES
+  // The other side's reset reaches each side only through a synchronizer,
+  // so the ports change only at an edge of their own clock, except at the
+  // assertion of their own reset.
+  realtime write_edge_time = -1.0, read_edge_time = -1.0;
+  int write_changes = 0, read_changes = 0;
+
+  always @(posedge write_clock) write_edge_time = $realtime;
+  always @(posedge read_clock) read_edge_time = $realtime;
+
+  always @(write_ready or write_level) begin
+    if ($realtime > 0 && !write_reset) begin
+      write_changes++;
+      if ($realtime != write_edge_time) fail("write port changed between write edges");
+    end
+  end
+
+  always @(read_valid or read_data or read_level) begin
+    if ($realtime > 0 && !read_reset) begin
+      read_changes++;
+      if ($realtime != read_edge_time) fail("read port changed between read edges");
+    end
   end
 
   // FIRST CYCLE AFTER RESET
@@ -367,6 +399,7 @@ module async_fifo_tb;
     $display("write resets %0d, read resets %0d, reopens %0d/%0d, first-cycle accesses %0d/%0d",
              write_resets, read_resets, write_reopens, read_reopens, first_cycle_writes, first_cycle_reads);
     $display("streaming edges %0d, gaps %0d", streaming_edges, gaps);
+    $display("port changes on own edges: write %0d, read %0d", write_changes, read_changes);
     $display("first cycle after own reset: writes offered %0d of %0d, reads offered %0d of %0d",
              write_first_offers, write_releases, read_first_offers, read_releases);
     if (write_releases < 14 || read_releases < 14) fail("fewer releases than resets");

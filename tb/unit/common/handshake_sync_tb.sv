@@ -26,8 +26,10 @@ module handshake_sync_tb;
   handshake_sync #(.WIDTH(WIDTH)) dut (.*);
 
   // SCOREBOARD
-  // Words accepted before a reset are marked at risk and can be lost, but
-  // never duplicated or reordered. Every other word must arrive.
+  // Words accepted before a reset, during it, or before the source can see
+  // a destination reset (CLOSE_EDGES source edges) are marked at risk and
+  // can be lost, but never duplicated or reordered. Every other word must
+  // arrive.
   logic [WIDTH-1:0] pending_word[$];
   bit pending_at_risk[$];
   logic [WIDTH-1:0] next_word = 16'h1000;
@@ -117,7 +119,7 @@ module handshake_sync_tb;
     // accept
     if (source_valid && source_ready) begin
       pending_word.push_back(source_data);
-      pending_at_risk.push_back(either_reset);
+      pending_at_risk.push_back(either_reset || source_edges_since_destination_reset <= CLOSE_EDGES);
       words_sent++;
       next_word = next_word + 1;
     end
@@ -163,6 +165,30 @@ module handshake_sync_tb;
       end
     end
     valid_last = destination_valid;
+  end
+
+  // CHANGES ON OWN EDGES
+  // The other side's reset reaches each side only through a synchronizer,
+  // so the ports change only at an edge of their own clock, except at the
+  // assertion of their own reset.
+  realtime source_edge_time = -1.0, destination_edge_time = -1.0;
+  int source_changes = 0, destination_changes = 0;
+
+  always @(posedge source_clock) source_edge_time = $realtime;
+  always @(posedge destination_clock) destination_edge_time = $realtime;
+
+  always @(source_ready) begin
+    if ($realtime > 0 && !source_reset) begin
+      source_changes++;
+      if ($realtime != source_edge_time) fail("source_ready changed between source edges");
+    end
+  end
+
+  always @(destination_valid or destination_data) begin
+    if ($realtime > 0 && !destination_reset) begin
+      destination_changes++;
+      if ($realtime != destination_edge_time) fail("destination output changed between destination edges");
+    end
   end
 
   // FIRST CYCLE AFTER RESET
@@ -267,6 +293,7 @@ module handshake_sync_tb;
     $display("sent %0d, received %0d, lost at reset %0d", words_sent, words_received, words_lost);
     $display("source resets %0d, destination resets %0d, reopens %0d, first-cycle sends %0d",
              source_resets, destination_resets, reopens, first_cycle_sends);
+    $display("port changes on own edges: source %0d, destination %0d", source_changes, destination_changes);
     $display("first cycle after source reset: words offered %0d of %0d", source_first_offers, source_releases);
     if (source_releases < 12) fail("fewer releases than resets");
     if (words_received < 500) fail("too little traffic");
