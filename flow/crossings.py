@@ -290,7 +290,7 @@ def classify(destination, sources, files, cell_q, fanout, group_of):
                            for sink, _ in fanout.get((destination, "Q"), ()))
         if not second_stage:
             return "single-flop sync_bits", instance
-        if "async_fifo.sv" in source_files:
+        if "async_fifo.sv" in source_files and "pointer_sync" in instance:
             return "gray pointer", instance
         if "handshake_sync.sv" in source_files:
             return "handshake control", instance
@@ -315,6 +315,71 @@ def source_registers(pin, domain, driver, arcs_back, arrival, launch_of, limit=6
             stack.append(driver[current][0])
         stack.extend(arcs_back.get(current, ()))
     return sorted(sources)
+
+
+# RESETS FROM ANOTHER DOMAIN
+# A flop whose set or clear can be asserted through the set or clear of a flop
+# in another clock domain changes at any phase of its own clock. Only flops
+# asserted by that same reset, and synchronizers, may take its output.
+SYNCHRONIZER_FILES = {"sync_bits.sv", "reset_sync.sv"}
+
+
+def lut_polarity(params, input_port):
+    """Directions in which a change at one LUT4 input can move its output (+1 same, -1 inverted)."""
+    text = str(params.get("INITVAL", ""))
+    if len(text) == 16 and set(text) <= {"0", "1"}:
+        init = int(text, 2)
+    else:
+        try:
+            init = int(text, 0)
+        except ValueError:
+            return {1, -1}
+    bit = "ABCD".index(input_port)
+    found = set()
+    for index in range(16):
+        if index >> bit & 1:
+            continue
+        low, high = init >> index & 1, init >> (index | 1 << bit) & 1
+        if low != high:
+            found.add(1 if high else -1)
+    return found
+
+
+def async_flop(params):
+    return params.get("SRMODE") == "ASYNC"
+
+
+def assertion_sources(pin, direction, driver, arcs_back, routed_cells, memo):
+    """Flops whose asynchronous set or clear can move a pin in the given direction (+1 rising)."""
+    key = (pin, direction)
+    if key in memo:
+        return memo[key]
+    found, seen, stack = set(), set(), [key]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        (cell, port), want = current
+        if (cell, port) in driver:
+            stack.append((driver[(cell, port)][0], want))
+            continue
+        routed = routed_cells.get(cell, {})
+        params = routed.get("parameters", {})
+        if routed.get("type") == "TRELLIS_FF":
+            if async_flop(params) and want == (1 if params.get("REGSET") == "SET" else -1):
+                found.add(cell)
+                stack.append(((cell, "LSR"), 1 if params.get("LSRMUX", "LSR") == "LSR" else -1))
+            continue
+        for source in arcs_back.get((cell, port), ()):
+            if routed.get("type") == "TRELLIS_COMB" and params.get("MODE", "LOGIC") == "LOGIC" and source[1] in "ABCD":
+                polarities = lut_polarity(params, source[1])
+            else:
+                polarities = {1, -1}
+            for polarity in polarities:
+                stack.append((source, want * polarity))
+    memo[key] = frozenset(found)
+    return memo[key]
 
 
 def main(argv=None):
@@ -467,6 +532,67 @@ def main(argv=None):
                           + (f" (skew {skew:.2f} ns above {bound:.2f} ns)" if bound else f" from {', '.join(sources[:3])}"))
         rows.append((kind, launch, capture, instance, len(members), delay, skew, bound, verdict))
 
+    # RESETS FROM ANOTHER DOMAIN
+    routed_cells = routed["cells"]
+    memo, domains = {}, {}
+
+    def domain(cell):
+        if cell not in domains:
+            root = clocks.trace(cell, "CLK")
+            domains[cell] = root[0] if root else None
+        return domains[cell]
+
+    def reset_sources(cell):
+        params = routed_cells[cell].get("parameters", {})
+        if not async_flop(params) or (cell, "LSR") not in driver:
+            return frozenset()
+        return assertion_sources((cell, "LSR"), 1 if params.get("LSRMUX", "LSR") == "LSR" else -1,
+                                 driver, arcs_back, routed_cells, memo)
+
+    flops = [cell for cell, routed_cell in routed_cells.items() if routed_cell.get("type") == "TRELLIS_FF"]
+    if flops and not any("REGSET" in routed_cells[cell].get("parameters", {}) for cell in flops):
+        errors.append("the routed netlist gives no set or clear mode for its flops")
+
+    foreign = {}
+    for cell, routed_cell in routed_cells.items():
+        if routed_cell.get("type") != "TRELLIS_FF" or cell not in cells:
+            continue
+        others = frozenset(source for source in reset_sources(cell) if domain(source) != domain(cell))
+        if others:
+            foreign[cell] = others
+
+    checked_pins = {(cell, check[0]) for cell, record in cells.items() for check in record["checks"]}
+    reset_groups = defaultdict(lambda: {"flops": set(), "outside": [], "inside": 0, "synchronizers": 0, "unjudged": 0})
+    for cell, others in foreign.items():
+        lsr_driver = driver[(cell, "LSR")][0][0]
+        group = reset_groups[(lsr_driver, domain(cell), others)]
+        group["flops"].add(cell)
+        reached, stack = set(), [(cell, "Q")]
+        while stack:
+            pin = stack.pop()
+            if pin in reached:
+                continue
+            reached.add(pin)
+            for sink, _ in fanout.get(pin, ()):
+                stack.append(sink)
+            for sink, _ in arcs.get(pin, ()):
+                stack.append(sink)
+            if pin not in checked_pins:
+                continue
+            load, port = pin
+            load_type = routed_cells.get(load, {}).get("type")
+            load_params = routed_cells.get(load, {}).get("parameters", {})
+            if load_type == "TRELLIS_FF" and port == "LSR" and async_flop(load_params):
+                continue
+            if files.get(load) in SYNCHRONIZER_FILES:
+                group["synchronizers"] += 1
+            elif load_type == "TRELLIS_FF" and not async_flop(load_params):
+                group["unjudged"] += 1
+            elif load_type == "TRELLIS_FF" and others <= reset_sources(load):
+                group["inside"] += 1
+            else:
+                group["outside"].append((cell, f"{load}.{port}"))
+
     # REPORT
     counts = defaultdict(lambda: [0, 0])
     for kind, _, _, _, bits, _, _, _, _ in rows:
@@ -497,6 +623,20 @@ def main(argv=None):
             errors.append(f"CK enable at {cell_name}.{port}: data {data:.2f} ns, setup slack {setup_slack:.2f} ns, "
                           f"hold slack {hold_slack:.2f} ns")
 
+    print("\nFlops set or cleared through the reset of another clock domain")
+    print(f"{'Clock':<14} {'From':<14} {'Flops':>5} {'Inside':>6} {'Sync':>5} {'Other':>5} {'Outside':>7} "
+          f"{'Result':<6} Reset")
+    for (lsr_driver, clock, others), group in sorted(reset_groups.items(), key=lambda item: (str(item[0][1]), item[0][0])):
+        origins = ", ".join(sorted({str(domain(source)) for source in others}))
+        verdict = "FAIL" if group["outside"] else "PASS"
+        print(f"{str(clock):<14} {origins:<14} {len(group['flops']):>5} {group['inside']:>6} "
+              f"{group['synchronizers']:>5} {group['unjudged']:>5} {len(group['outside']):>7} {verdict:<6} {lsr_driver}")
+        if group["outside"]:
+            source, load = sorted(group["outside"])[0]
+            errors.append(f"reset from {origins} at {lsr_driver}: {source} ({clock}) feeds {load} outside that reset"
+                          + (f" and {len(group['outside']) - 1} more loads" if len(group["outside"]) > 1 else ""))
+    print(f"{len(foreign)} flops in {len(reset_groups)} resets; Other counts loads without a set or clear, "
+          f"which are not judged")
     print(f"\nHold from routed delays, fast and slow corners, clock insertion included ({checked} endpoints)")
     print(f"{'Clock':<26} {'Endpoint type':<14} {'Paths':>7} {'Worst ns':>9}  Worst endpoint")
     for (clock, kind), (slack, endpoint, number) in sorted(hold.items()):
@@ -511,6 +651,11 @@ def main(argv=None):
             "crossings": [{key: crossing[key] for key in ("kind", "instance", "launch", "capture", "destination", "sources")}
                           for crossing in crossings],
             "ck_enable": ck_enable, "hold": {f"{clock} {kind}": value for (clock, kind), value in hold.items()},
+            "resets": [{"reset": lsr_driver, "clock": clock, "from": sorted({str(domain(source)) for source in others}),
+                        "flops": len(group["flops"]), "inside": group["inside"],
+                        "synchronizers": group["synchronizers"], "unjudged": group["unjudged"],
+                        "outside": sorted(group["outside"])}
+                       for (lsr_driver, clock, others), group in reset_groups.items()],
             "errors": errors}, indent=1))
 
     for error in errors:
