@@ -170,7 +170,10 @@ module control_unit
     end
 
     // MERGE RESET SEEN IN CTRL_CLK
-    reset_sync merge_reset_seen (.clock(ctrl_clock), .reset_in(merge_reset), .reset_out(merge_restarted));
+    // A level synchronizer and not a reset synchronizer, because the register
+    // file takes it as data and must see it change on a ctrl_clk edge.
+    sync_bits #(.WIDTH(1), .STAGES(2)) merge_reset_seen (
+        .clock(ctrl_clock), .reset(ctrl_reset), .in(merge_reset), .out(merge_restarted));
 
     // PER-CAMERA CROSSINGS
     logic [3:0] echo_pending, echo_ready, echo_arrived;

@@ -284,15 +284,19 @@ module link_receiver_core
     // TOKEN OUTPUT BUFFER
     // The FIFO data comes straight from the block RAM output, late in the cycle
     // and at the left edge. Two registers give the camera controller a flop
-    // source and keep its ready off the FIFO pointers. Their reset is built
-    // like the FIFO read side reset, so both empty and reopen together.
-    logic        output_reset;
+    // source and keep its ready off the FIFO pointers. A receiver reset
+    // empties them through a synchronizer, at about the cycle in which the
+    // FIFO read side closes, so that they change only on merge_clk edges.
+    logic        output_reset, cam_reset_at_merge;
     logic [1:0]  held_tokens;
     logic [15:0] token_head, token_tail;
     logic        token_in, token_out;
 
+    sync_bits #(.WIDTH(1), .STAGES(2)) cam_reset_sync (
+        .clock(merge_clock), .reset(merge_reset), .in(cam_reset), .out(cam_reset_at_merge));
+
     reset_sync output_reset_sync (
-        .clock(merge_clock), .reset_in(cam_reset || merge_reset), .reset_out(output_reset));
+        .clock(merge_clock), .reset_in(cam_reset_at_merge || merge_reset), .reset_out(output_reset));
 
     assign fifo_ready = held_tokens != 2'd2;
     assign rx_valid   = held_tokens != 2'd0;
