@@ -721,8 +721,15 @@ while the loss of system PLL lock reaches them only through the merge reset,
 which holds every receiver in its guard reset for at least 182 us. The
 filtered hub reset and the loss of video PLL lock reset pix_clk and bit_clk.
 RESET_CONTROL holds single domains in reset. Every FIFO and handshake across a
-boundary resets both of its sides when either side is reset and reopens its
-ports only after both sides are released.
+boundary clears both of its sides when either side is reset and reopens its
+ports only after both sides are released and cleared. Each side is set and
+cleared asynchronously by its own domain's reset alone and sees the other
+side's reset through a synchronizer on its own clock, so its outputs change
+only on its own clock edges outside its own reset. A port closes at once on
+its own side's reset and within four of its own clock edges after the other
+side's reset begins. A word that it takes before it closes is dropped with
+the words in flight, and a read port can still hand out words written before
+the reset in those edges.
 
 .. list-table::
    :header-rows: 1

@@ -230,7 +230,9 @@ Reset sources
      - merge_clock register ``receiver_reset``, reset value 1
    * - reset of either side of a FIFO or handshake
      - both sides of that crossing
-     - ``any_reset`` inside ``async_fifo`` and ``handshake_sync``
+     - the side's own reset at once, the other side through a restart
+       level and a two-flop ``sync_bits`` on its own clock, inside
+       ``async_fifo`` and ``handshake_sync``
 
 The RESET_CONTROL bits and the filtered hub reset are flop outputs in
 ctrl_clock, so they are glitch-free on the asynchronous inputs that they
@@ -374,12 +376,23 @@ therefore has its own copy, set with the domain reset and released one edge
 after it. The placer keeps a copy inside the area of its unit but not at
 its centre.
 
-``async_fifo`` and ``handshake_sync`` hold one more pair of ``reset_sync``
-bridges, one on each side, both set by either side's reset. Each port
-reopens only after it has seen, through a two-flop ``sync_bits``, that the
-other side has left reset. The receiver's token output buffer
-(``output_reset_sync``, merge_clock) is set by the camera and the merge reset
-alike, so it empties and reopens with the FIFO read side.
+``async_fifo`` and ``handshake_sync`` have no reset bridge. A side's own
+reset closes its port at once and raises its restart level. The other side
+takes that level through a two-flop ``sync_bits``, closes and clears on its
+own clock, and returns the level through a second ``sync_bits``. The
+resetting side clears when the level comes back and drops it a cycle later,
+and either port reopens only when no level is up or returned. The pointers,
+toggles and held words have no asynchronous reset, so a word that the other
+side takes while a reset begins is whole. A reset that comes before the last
+exchange has ended raises its level only when the last one is back, because
+a level dropped and raised before the other side saw it drop would never
+return low.
+
+The receiver's token output buffer (``output_reset_sync``, merge_clock) is
+set by the merge reset and by the camera reset taken through a two-flop
+``sync_bits``, so it empties within a cycle of the FIFO read side closing.
+``merge_reset_seen`` in the control unit, which the register file reads as
+data, is a two-flop ``sync_bits`` for the same reason.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -1128,6 +1141,55 @@ nextpnr reports hold only for failing paths, so the same script also bounds
 hold for every timed endpoint (92,884 on seed 1) in a fast and a slow corner
 with clock insertion: the worst slack is +0.317 ns at a block RAM address
 input in merge_clk on seeds 1 and 4.
+
+The script also follows every flop whose set or clear can be asserted
+through the set or clear of a flop clocked in another domain. Such a flop
+changes at any phase of its own clock, so a register that loads from it can
+take a torn word (valid set with some data bits already cleared). The script
+walks each set and clear pin back through the LUTs with their polarity, so a
+settings clear that can only release a domain reset does not count. Every
+load of such a flop must then be one of these, or the check fails:
+
+* a flop asserted by the same reset of the other domain,
+* a synchronizer (``sync_bits`` or ``reset_sync``),
+* a flop without a set or clear, which is counted but not judged.
+
+Block RAM and LUT RAM ports count as outside every reset, because their
+contents outlive it. The receiver resets are the only ones left after the
+restart exchange of the FIFOs and handshakes. The guard sets them from
+merge_clk, and their loads are the receiver's own flops, its kept reset
+flops and the token FIFO's restart synchronizers.
+
+.. list-table:: Resets from another domain on the CI place and route (seed 1)
+   :header-rows: 1
+
+   * - Commit
+     - Resets
+     - Flops
+     - Loads outside
+     - Failing resets
+   * - f1afbc4 (reset bridges)
+     - 73
+     - 6171
+     - 9192
+     - 26
+   * - 6e50b80 (restart exchange)
+     - 12
+     - 36
+     - 0
+     - 0
+
+On f1afbc4 the failing loads include all 35 flops of the control unit's
+merge_clk block (``merge_timing`` and ``merge_camera_enable``), the 48 flops
+of its pix_clk block that load ``pix_latest``, the loads of every commit,
+status and echo handshake and of the framer crossings, every FIFO's storage
+and the register file behind ``merge_reset_seen``. The self-test designs ``reset_tear_bad`` (a
+word register behind an old-style bridge) and ``reset_tear_good`` (a setting
+loaded from ``handshake_sync``) fail and pass. ``reset_tear_good`` fails
+with the ``handshake_sync`` of f1afbc4. The crossing table above was not
+made again for the exchange. On the CI run the exchange raises handshake
+control from 62 to 124 groups and two-flop ``sync_bits`` from 71 to 212,
+and lowers ``reset_sync`` from 50 to 16.
 
 Assumed figures
 ---------------
