@@ -59,28 +59,31 @@ module async_fifo #(
     logic [DEPTH_LOG2:0] read_gray;
 
     // RESET EXCHANGE
-    // A side's own reset closes its port at once and raises its restart
-    // level. The other side sees that level through a synchronizer, closes
-    // and clears on its own clock, and returns it. The resetting side clears
-    // once it sees the level returned, and drops it a cycle later. Either
-    // port reopens only when neither level is up or returned, so both pointer sets
-    // restart from zero together. No flop here is set or cleared by the
-    // other side's reset, because such a flop would change at any phase of
-    // its own clock and could tear a word in the registers that it feeds.
-    logic write_reset_seen, write_restart, write_restart_set, write_busy, write_clear, write_closed, write_open;
-    logic read_restart_at_write, write_restart_returned;
-    logic read_reset_seen, read_restart, read_restart_set, read_busy, read_clear, read_closed, read_open;
-    logic write_restart_at_read, read_restart_returned;
+    // A side's own reset closes its port at once and sets its reset_seen
+    // level, which closes the other port through a synchronizer. The side
+    // then raises its restart level. The other side sees that level, clears
+    // on its own clock and returns it. The resetting side clears once the
+    // level comes back, drops reset_seen, and drops the restart a cycle
+    // later. Either port reopens only when none of these levels is up, so
+    // both pointer sets restart from zero together. No flop here is set or cleared by
+    // the other side's reset, because such a flop would change at any phase
+    // of its own clock and could tear a word in the registers that it feeds.
+    logic write_reset_seen, write_restart, write_clear, write_closed, write_open;
+    logic read_reset_at_write, read_restart_at_write, write_restart_returned;
+    logic read_reset_seen, read_restart, read_clear, read_closed, read_open;
+    logic write_reset_at_read, write_restart_at_read, read_restart_returned;
 
-    // A reset raises the restart level at once only when the last exchange
-    // has ended. A level dropped and raised again before the other side saw
-    // it drop would never come back low, and a stale returned level would
-    // let this side clear while the other side is open. A reset that comes
-    // earlier raises the level when the last one is back.
+    // A restart is raised only after the last one has come back low. A level
+    // dropped and raised again before the other side saw it drop would never
+    // return low, and a returned level left from the last exchange would let
+    // this side clear while the other side is open.
     initial begin
-        write_busy = 1'b0;
-        read_busy  = 1'b0;
+        write_restart = 1'b0;
+        read_restart  = 1'b0;
     end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) read_hold_sync (
+        .clock(write_clock), .reset(1'b0), .in(read_reset_seen), .out(read_reset_at_write));
 
     sync_bits #(.WIDTH(1), .STAGES(2)) read_restart_sync (
         .clock(write_clock), .reset(1'b0), .in(read_restart), .out(read_restart_at_write));
@@ -88,8 +91,8 @@ module async_fifo #(
     sync_bits #(.WIDTH(1), .STAGES(2)) write_return_sync (
         .clock(write_clock), .reset(1'b0), .in(write_restart_at_read), .out(write_restart_returned));
 
-    assign write_closed      = write_reset_seen || write_restart || write_restart_returned || read_restart_at_write;
-    assign write_restart_set = write_reset && !write_busy;
+    assign write_closed = write_reset_seen || write_restart || write_restart_returned
+                          || read_reset_at_write || read_restart_at_write;
 
     always_ff @(posedge write_clock or posedge write_reset) begin
         if (write_reset) begin
@@ -101,19 +104,16 @@ module async_fifo #(
         end
     end
 
-    always_ff @(posedge write_clock or posedge write_restart_set) begin
-        if (write_restart_set)
-            write_restart <= 1'b1;
-        else if (write_reset_seen && !write_restart && !write_restart_returned)
+    always_ff @(posedge write_clock) begin
+        if (write_reset_seen && !write_restart && !write_restart_returned)
             write_restart <= 1'b1;
         else if (!write_reset_seen && write_restart_returned)
             write_restart <= 1'b0;
-    end
-
-    always_ff @(posedge write_clock) begin
-        write_busy  <= write_restart || write_restart_returned;
         write_clear <= (write_restart && write_restart_returned) || read_restart_at_write;
     end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) write_hold_sync (
+        .clock(read_clock), .reset(1'b0), .in(write_reset_seen), .out(write_reset_at_read));
 
     sync_bits #(.WIDTH(1), .STAGES(2)) write_restart_sync (
         .clock(read_clock), .reset(1'b0), .in(write_restart), .out(write_restart_at_read));
@@ -121,8 +121,8 @@ module async_fifo #(
     sync_bits #(.WIDTH(1), .STAGES(2)) read_return_sync (
         .clock(read_clock), .reset(1'b0), .in(read_restart_at_write), .out(read_restart_returned));
 
-    assign read_closed      = read_reset_seen || read_restart || read_restart_returned || write_restart_at_read;
-    assign read_restart_set = read_reset && !read_busy;
+    assign read_closed = read_reset_seen || read_restart || read_restart_returned
+                         || write_reset_at_read || write_restart_at_read;
 
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
@@ -134,17 +134,11 @@ module async_fifo #(
         end
     end
 
-    always_ff @(posedge read_clock or posedge read_restart_set) begin
-        if (read_restart_set)
-            read_restart <= 1'b1;
-        else if (read_reset_seen && !read_restart && !read_restart_returned)
+    always_ff @(posedge read_clock) begin
+        if (read_reset_seen && !read_restart && !read_restart_returned)
             read_restart <= 1'b1;
         else if (!read_reset_seen && read_restart_returned)
             read_restart <= 1'b0;
-    end
-
-    always_ff @(posedge read_clock) begin
-        read_busy  <= read_restart || read_restart_returned;
         read_clear <= (read_restart && read_restart_returned) || write_restart_at_read;
     end
 

@@ -15,30 +15,31 @@ module handshake_sync #(
 );
 
     // RESET EXCHANGE
-    // A side's own reset closes its port at once and raises its restart
-    // level. The other side sees that level through a synchronizer, closes
-    // and clears on its own clock, and returns it. The resetting side clears
-    // once it sees the level returned, and drops it a cycle later. Either
-    // port reopens only when neither level is up or returned, so both sides
-    // restart from zero together. No flop here is set or cleared by the
-    // other side's reset, because such a flop would change at any phase of
-    // its own clock and could tear a word in the registers that it feeds.
-    logic source_reset_seen, source_restart, source_restart_set, source_busy;
-    logic source_clear, source_closed, source_open;
-    logic destination_restart_at_source, source_restart_returned;
-    logic destination_reset_seen, destination_restart, destination_restart_set, destination_busy;
-    logic destination_clear, destination_closed, destination_open;
-    logic source_restart_at_destination, destination_restart_returned;
+    // A side's own reset closes its port at once and sets its reset_seen
+    // level, which closes the other port through a synchronizer. The side
+    // then raises its restart level. The other side sees that level, clears
+    // on its own clock and returns it. The resetting side clears once the
+    // level comes back, drops reset_seen, and drops the restart a cycle
+    // later. Either port reopens only when none of these levels is up, so
+    // both sides restart from zero together. No flop here is set or cleared by
+    // the other side's reset, because such a flop would change at any phase
+    // of its own clock and could tear a word in the registers that it feeds.
+    logic source_reset_seen, source_restart, source_clear, source_closed, source_open;
+    logic destination_reset_at_source, destination_restart_at_source, source_restart_returned;
+    logic destination_reset_seen, destination_restart, destination_clear, destination_closed, destination_open;
+    logic source_reset_at_destination, source_restart_at_destination, destination_restart_returned;
 
-    // A reset raises the restart level at once only when the last exchange
-    // has ended. A level dropped and raised again before the other side saw
-    // it drop would never come back low, and a stale returned level would
-    // let this side clear while the other side is open. A reset that comes
-    // earlier raises the level when the last one is back.
+    // A restart is raised only after the last one has come back low. A level
+    // dropped and raised again before the other side saw it drop would never
+    // return low, and a returned level left from the last exchange would let
+    // this side clear while the other side is open.
     initial begin
-        source_busy      = 1'b0;
-        destination_busy = 1'b0;
+        source_restart      = 1'b0;
+        destination_restart = 1'b0;
     end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) destination_hold_sync (
+        .clock(source_clock), .reset(1'b0), .in(destination_reset_seen), .out(destination_reset_at_source));
 
     sync_bits #(.WIDTH(1), .STAGES(2)) destination_restart_sync (
         .clock(source_clock), .reset(1'b0), .in(destination_restart), .out(destination_restart_at_source));
@@ -46,9 +47,8 @@ module handshake_sync #(
     sync_bits #(.WIDTH(1), .STAGES(2)) source_return_sync (
         .clock(source_clock), .reset(1'b0), .in(source_restart_at_destination), .out(source_restart_returned));
 
-    assign source_closed      = source_reset_seen || source_restart || source_restart_returned
-                                || destination_restart_at_source;
-    assign source_restart_set = source_reset && !source_busy;
+    assign source_closed = source_reset_seen || source_restart || source_restart_returned
+                           || destination_reset_at_source || destination_restart_at_source;
 
     always_ff @(posedge source_clock or posedge source_reset) begin
         if (source_reset) begin
@@ -60,19 +60,16 @@ module handshake_sync #(
         end
     end
 
-    always_ff @(posedge source_clock or posedge source_restart_set) begin
-        if (source_restart_set)
-            source_restart <= 1'b1;
-        else if (source_reset_seen && !source_restart && !source_restart_returned)
+    always_ff @(posedge source_clock) begin
+        if (source_reset_seen && !source_restart && !source_restart_returned)
             source_restart <= 1'b1;
         else if (!source_reset_seen && source_restart_returned)
             source_restart <= 1'b0;
-    end
-
-    always_ff @(posedge source_clock) begin
-        source_busy  <= source_restart || source_restart_returned;
         source_clear <= (source_restart && source_restart_returned) || destination_restart_at_source;
     end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) source_hold_sync (
+        .clock(destination_clock), .reset(1'b0), .in(source_reset_seen), .out(source_reset_at_destination));
 
     sync_bits #(.WIDTH(1), .STAGES(2)) source_restart_sync (
         .clock(destination_clock), .reset(1'b0), .in(source_restart), .out(source_restart_at_destination));
@@ -81,9 +78,8 @@ module handshake_sync #(
         .clock(destination_clock), .reset(1'b0), .in(destination_restart_at_source),
         .out(destination_restart_returned));
 
-    assign destination_closed      = destination_reset_seen || destination_restart || destination_restart_returned
-                                     || source_restart_at_destination;
-    assign destination_restart_set = destination_reset && !destination_busy;
+    assign destination_closed = destination_reset_seen || destination_restart || destination_restart_returned
+                                || source_reset_at_destination || source_restart_at_destination;
 
     always_ff @(posedge destination_clock or posedge destination_reset) begin
         if (destination_reset) begin
@@ -95,19 +91,12 @@ module handshake_sync #(
         end
     end
 
-    always_ff @(posedge destination_clock or posedge destination_restart_set) begin
-        if (destination_restart_set)
-            destination_restart <= 1'b1;
-        else if (destination_reset_seen && !destination_restart && !destination_restart_returned)
+    always_ff @(posedge destination_clock) begin
+        if (destination_reset_seen && !destination_restart && !destination_restart_returned)
             destination_restart <= 1'b1;
         else if (!destination_reset_seen && destination_restart_returned)
             destination_restart <= 1'b0;
-    end
-
-    always_ff @(posedge destination_clock) begin
-        destination_busy  <= destination_restart || destination_restart_returned;
-        destination_clear <= (destination_restart && destination_restart_returned)
-                             || source_restart_at_destination;
+        destination_clear <= (destination_restart && destination_restart_returned) || source_restart_at_destination;
     end
 
     // SOURCE SIDE

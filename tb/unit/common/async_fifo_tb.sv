@@ -32,6 +32,7 @@ module async_fifo_tb;
 
   // SCOREBOARD
   logic [WIDTH-1:0] expected[$];   // accepted while both sides were up
+  bit expected_maybe[$];           // taken before the write side can see a read reset
   logic [WIDTH-1:0] stale[$];      // accepted before the latest reset
   logic [WIDTH-1:0] next_word = 0;
   int errors = 0;
@@ -95,8 +96,14 @@ module async_fifo_tb;
   end
 
   // RESET ASSERTION
+  // Words that were stale at an earlier reset are gone once both sides have
+  // taken new words.
   always @(posedge write_reset or posedge read_reset) begin
-    while (expected.size() > 0) stale.push_back(expected.pop_front());
+    if (expected.size() > 0) stale.delete();
+    while (expected.size() > 0) begin
+      stale.push_back(expected.pop_front());
+      void'(expected_maybe.pop_front());
+    end
     write_waiting = 1;
     read_waiting = 1;
   end
@@ -132,11 +139,15 @@ module async_fifo_tb;
     end else write_waiting_edges = 0;
 
     // accept
-    // A word taken before the write side can see a read reset is dropped
-    // with the words before it.
+    // A word taken during a reset is dropped. One taken after a read reset
+    // but before the write side can see it is dropped with the words before
+    // it, unless the restart has already ended, so it may arrive or not.
     if (write_valid && write_ready) begin
-      if (either_reset || write_edges_after_read_reset <= CLOSE_EDGES) words_dropped++;
-      else expected.push_back(write_data);
+      if (either_reset) words_dropped++;
+      else begin
+        expected.push_back(write_data);
+        expected_maybe.push_back(write_edges_after_read_reset <= CLOSE_EDGES);
+      end
       words_written++;
       next_word = next_word + 1;
     end
@@ -189,8 +200,14 @@ module async_fifo_tb;
     // accept and compare
     if (read_valid && read_ready && !read_reset) begin
       words_read++;
+      while (expected.size() > 0 && expected_maybe[0] && read_data != expected[0]) begin
+        void'(expected.pop_front());
+        void'(expected_maybe.pop_front());
+        words_dropped++;
+      end
       if (expected.size() > 0 && read_data == expected[0]) begin
         void'(expected.pop_front());
+        void'(expected_maybe.pop_front());
         stale.delete();
       end else if (stale.size() > 0 && read_data == stale[0]
                    && read_edges_since_write_reset <= CLOSE_EDGES + 1) begin
@@ -316,6 +333,11 @@ module async_fifo_tb;
       limit++;
     end
     wait_slow(20);
+    while (expected.size() > 0 && expected_maybe[0]) begin
+      void'(expected.pop_front());
+      void'(expected_maybe.pop_front());
+      words_dropped++;
+    end
     if (expected.size() != 0) fail($sformatf("%0d words never read", expected.size()));
     if (read_valid) fail("read_valid still high after drain");
     if (write_level != 0 || read_level != 0)
@@ -391,6 +413,16 @@ module async_fifo_tb;
       join
     end
     traffic(500);
+
+    // one side reset again while the exchange of its last reset may still run
+    for (int round = 0; round < 8; round++) begin
+      traffic(pick(100, 300));
+      if (round % 2 == 0) pulse_write_reset(); else pulse_read_reset();
+      wait_slow(pick(0, 12));
+      if (round % 2 == 0) pulse_write_reset(); else pulse_read_reset();
+    end
+    traffic(500);
+
     drain();
 
     // SUMMARY

@@ -283,6 +283,15 @@ module handshake_sync_tb;
     end
     traffic(500);
 
+    // one side reset again while the exchange of its last reset may still run
+    for (int round = 0; round < 8; round++) begin
+      traffic(pick(100, 300));
+      if (round % 2 == 0) pulse_source_reset(); else pulse_destination_reset();
+      wait_slow(pick(0, 12));
+      if (round % 2 == 0) pulse_source_reset(); else pulse_destination_reset();
+    end
+    traffic(500);
+
     // drain
     send_enable = 0;
     wait_slow(100);
