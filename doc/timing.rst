@@ -230,9 +230,10 @@ Reset sources
      - merge_clock register ``receiver_reset``, reset value 1
    * - reset of either side of a FIFO or handshake
      - both sides of that crossing
-     - the side's own reset at once, the other side through a restart
-       level and a two-flop ``sync_bits`` on its own clock, inside
-       ``async_fifo`` and ``handshake_sync``
+     - the side's own reset at once, the other side through the
+       ``reset_seen`` and restart levels, each through a two-flop
+       ``sync_bits`` on its own clock, inside ``async_fifo`` and
+       ``handshake_sync``
 
 The RESET_CONTROL bits and the filtered hub reset are flop outputs in
 ctrl_clock, so they are glitch-free on the asynchronous inputs that they
@@ -377,16 +378,16 @@ after it. The placer keeps a copy inside the area of its unit but not at
 its centre.
 
 ``async_fifo`` and ``handshake_sync`` have no reset bridge. A side's own
-reset closes its port at once and raises its restart level. The other side
-takes that level through a two-flop ``sync_bits``, closes and clears on its
-own clock, and returns the level through a second ``sync_bits``. The
-resetting side clears when the level comes back and drops it a cycle later,
-and either port reopens only when no level is up or returned. The pointers,
-toggles and held words have no asynchronous reset, so a word that the other
-side takes while a reset begins is whole. A reset that comes before the last
-exchange has ended raises its level only when the last one is back, because
-a level dropped and raised before the other side saw it drop would never
-return low.
+reset closes its port at once and sets its ``reset_seen`` flop, which closes
+the other port through a two-flop ``sync_bits``. The side then raises its
+restart level on its clock. The other side takes that level through a second
+``sync_bits``, clears on its own clock and returns the level through a third.
+The resetting side clears when the level comes back, drops ``reset_seen`` and
+then the restart, and either port reopens only when none of these levels is
+up. The pointers, toggles and held words have no asynchronous reset, so a
+word that the other side takes while a reset begins is whole. A restart is
+raised only after the last one has come back low, because a level dropped
+and raised before the other side saw it drop would never return low.
 
 The receiver's token output buffer (``output_reset_sync``, merge_clock) is
 set by the merge reset and by the camera reset taken through a two-flop
@@ -1157,8 +1158,8 @@ load of such a flop must then be one of these, or the check fails:
 Block RAM and LUT RAM ports count as outside every reset, because their
 contents outlive it. The receiver resets are the only ones left after the
 restart exchange of the FIFOs and handshakes. The guard sets them from
-merge_clk, and their loads are the receiver's own flops, its kept reset
-flops and the token FIFO's restart synchronizers.
+merge_clk, and their loads are the receiver's own reset flops, flops without
+a set or clear, and the token FIFO's synchronizers.
 
 .. list-table:: Resets from another domain on the CI place and route (seed 1)
    :header-rows: 1
@@ -1173,9 +1174,9 @@ flops and the token FIFO's restart synchronizers.
      - 6171
      - 9192
      - 26
-   * - 6e50b80 (restart exchange)
-     - 12
-     - 36
+   * - a960935 (restart exchange)
+     - 8
+     - 32
      - 0
      - 0
 
@@ -1188,7 +1189,7 @@ word register behind an old-style bridge) and ``reset_tear_good`` (a setting
 loaded from ``handshake_sync``) fail and pass. ``reset_tear_good`` fails
 with the ``handshake_sync`` of f1afbc4. The crossing table above was not
 made again for the exchange. On the CI run the exchange raises handshake
-control from 62 to 124 groups and two-flop ``sync_bits`` from 71 to 212,
+control from 62 to 186 groups and two-flop ``sync_bits`` from 71 to 264,
 and lowers ``reset_sync`` from 50 to 16.
 
 Assumed figures

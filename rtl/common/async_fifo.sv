@@ -59,15 +59,15 @@ module async_fifo #(
     logic [DEPTH_LOG2:0] read_gray;
 
     // RESET EXCHANGE
-    // A side's own reset closes its port at once and sets its reset_seen
-    // level, which closes the other port through a synchronizer. The side
-    // then raises its restart level. The other side sees that level, clears
-    // on its own clock and returns it. The resetting side clears once the
-    // level comes back, drops reset_seen, and drops the restart a cycle
-    // later. Either port reopens only when none of these levels is up, so
-    // both pointer sets restart from zero together. No flop here is set or cleared by
-    // the other side's reset, because such a flop would change at any phase
-    // of its own clock and could tear a word in the registers that it feeds.
+    // A side's own reset closes its port at once and sets its reset_seen level,
+    // which closes the other port through a synchronizer. The side then raises
+    // its restart level. The other side sees that level, clears on its own clock
+    // and returns it. The resetting side clears once the level comes back, drops
+    // reset_seen, and drops the restart a cycle later. Either port reopens only
+    // when none of these levels is up, so both pointer sets restart from zero
+    // together. No flop here is set or cleared by the other side's reset,
+    // because such a flop would change at any phase of its own clock and could
+    // tear a word in the registers that it feeds.
     logic write_reset_seen, write_restart, write_clear, write_closed, write_open;
     logic read_reset_at_write, read_restart_at_write, write_restart_returned;
     logic read_reset_seen, read_restart, read_clear, read_closed, read_open;
@@ -154,7 +154,7 @@ module async_fifo #(
     assign read_gray_parity = nibble_parity(read_gray_at_write);
 
     always_ff @(posedge write_clock) begin
-        if (write_clear)       read_pointer_at_write <= '0;
+        if (write_clear)        read_pointer_at_write <= '0;
         else if (!write_closed) read_pointer_at_write <= from_gray(read_gray_at_write, read_gray_parity);
     end
 

@@ -15,15 +15,15 @@ module handshake_sync #(
 );
 
     // RESET EXCHANGE
-    // A side's own reset closes its port at once and sets its reset_seen
-    // level, which closes the other port through a synchronizer. The side
-    // then raises its restart level. The other side sees that level, clears
-    // on its own clock and returns it. The resetting side clears once the
-    // level comes back, drops reset_seen, and drops the restart a cycle
-    // later. Either port reopens only when none of these levels is up, so
-    // both sides restart from zero together. No flop here is set or cleared by
-    // the other side's reset, because such a flop would change at any phase
-    // of its own clock and could tear a word in the registers that it feeds.
+    // A side's own reset closes its port at once and sets its reset_seen level,
+    // which closes the other port through a synchronizer. The side then raises
+    // its restart level. The other side sees that level, clears on its own clock
+    // and returns it. The resetting side clears once the level comes back, drops
+    // reset_seen, and drops the restart a cycle later. Either port reopens only
+    // when none of these levels is up, so both sides restart from zero together.
+    // No flop here is set or cleared by the other side's reset, because such a
+    // flop would change at any phase of its own clock and could tear a word in
+    // the registers that it feeds.
     logic source_reset_seen, source_restart, source_clear, source_closed, source_open;
     logic destination_reset_at_source, destination_restart_at_source, source_restart_returned;
     logic destination_reset_seen, destination_restart, destination_clear, destination_closed, destination_open;
