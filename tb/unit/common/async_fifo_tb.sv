@@ -32,6 +32,7 @@ module async_fifo_tb;
 
   // SCOREBOARD
   logic [WIDTH-1:0] expected[$];   // accepted while both sides were up
+  bit expected_maybe[$];           // taken before the write side can see a read reset
   logic [WIDTH-1:0] stale[$];      // accepted before the latest reset
   logic [WIDTH-1:0] next_word = 0;
   int errors = 0;
@@ -41,8 +42,10 @@ module async_fifo_tb;
   int full_seen = 0, empty_seen = 0;
   int streaming_edges = 0, gaps = 0, ready_run = 0, level_before = 0;
 
-  // far-side edge counts since each reset was asserted
+  // far-side edge counts since each reset was asserted, while it lasts and
+  // after it ends
   int write_edges_since_read_reset = 1000, read_edges_since_write_reset = 1000;
+  int write_edges_after_read_reset = 1000;
   bit write_waiting = 0, read_waiting = 0;
   int write_waiting_edges = 0, read_waiting_edges = 0;
 
@@ -93,14 +96,23 @@ module async_fifo_tb;
   end
 
   // RESET ASSERTION
+  // Words that were stale at an earlier reset are gone once both sides have
+  // taken new words.
   always @(posedge write_reset or posedge read_reset) begin
-    while (expected.size() > 0) stale.push_back(expected.pop_front());
+    if (expected.size() > 0) stale.delete();
+    while (expected.size() > 0) begin
+      stale.push_back(expected.pop_front());
+      void'(expected_maybe.pop_front());
+    end
     write_waiting = 1;
     read_waiting = 1;
   end
 
   always @(posedge write_reset) read_edges_since_write_reset = 0;
-  always @(posedge read_reset) write_edges_since_read_reset = 0;
+  always @(posedge read_reset) begin
+    write_edges_since_read_reset = 0;
+    write_edges_after_read_reset = 0;
+  end
 
   // WRITE SIDE
   always @(posedge write_clock) begin
@@ -113,6 +125,7 @@ module async_fifo_tb;
     if (read_reset && write_edges_since_read_reset > CLOSE_EDGES && write_ready)
       fail($sformatf("write_ready high %0d write edges into read reset", write_edges_since_read_reset));
     if (read_reset) write_edges_since_read_reset++;
+    if (write_edges_after_read_reset < 1000) write_edges_after_read_reset++;
 
     // reopen watch
     if (!either_reset && write_ready && write_waiting) begin
@@ -126,9 +139,15 @@ module async_fifo_tb;
     end else write_waiting_edges = 0;
 
     // accept
+    // A word taken during a reset is dropped. One taken after a read reset
+    // but before the write side can see it is dropped with the words before
+    // it, unless the restart has already ended, so it may arrive or not.
     if (write_valid && write_ready) begin
       if (either_reset) words_dropped++;
-      else expected.push_back(write_data);
+      else begin
+        expected.push_back(write_data);
+        expected_maybe.push_back(write_edges_after_read_reset <= CLOSE_EDGES);
+      end
       words_written++;
       next_word = next_word + 1;
     end
@@ -181,8 +200,14 @@ module async_fifo_tb;
     // accept and compare
     if (read_valid && read_ready && !read_reset) begin
       words_read++;
+      while (expected.size() > 0 && expected_maybe[0] && read_data != expected[0]) begin
+        void'(expected.pop_front());
+        void'(expected_maybe.pop_front());
+        words_dropped++;
+      end
       if (expected.size() > 0 && read_data == expected[0]) begin
         void'(expected.pop_front());
+        void'(expected_maybe.pop_front());
         stale.delete();
       end else if (stale.size() > 0 && read_data == stale[0]
                    && read_edges_since_write_reset <= CLOSE_EDGES + 1) begin
@@ -199,6 +224,30 @@ module async_fifo_tb;
     else if (read_hold > 0) read_hold--;
     read_random = $random(read_random);
     read_ready <= read_hold > 0 || (read_enable && ((read_random >>> 8) % 100 + 100) % 100 < read_percent);
+  end
+
+  // CHANGES ON OWN EDGES
+  // The other side's reset reaches each side only through a synchronizer,
+  // so the ports change only at an edge of their own clock, except at the
+  // assertion of their own reset.
+  realtime write_edge_time = -1.0, read_edge_time = -1.0;
+  int write_changes = 0, read_changes = 0;
+
+  always @(posedge write_clock) write_edge_time = $realtime;
+  always @(posedge read_clock) read_edge_time = $realtime;
+
+  always @(write_ready or write_level) begin
+    if ($realtime > 0 && !write_reset) begin
+      write_changes++;
+      if ($realtime != write_edge_time) fail("write port changed between write edges");
+    end
+  end
+
+  always @(read_valid or read_data or read_level) begin
+    if ($realtime > 0 && !read_reset) begin
+      read_changes++;
+      if ($realtime != read_edge_time) fail("read port changed between read edges");
+    end
   end
 
   // FIRST CYCLE AFTER RESET
@@ -284,6 +333,11 @@ module async_fifo_tb;
       limit++;
     end
     wait_slow(20);
+    while (expected.size() > 0 && expected_maybe[0]) begin
+      void'(expected.pop_front());
+      void'(expected_maybe.pop_front());
+      words_dropped++;
+    end
     if (expected.size() != 0) fail($sformatf("%0d words never read", expected.size()));
     if (read_valid) fail("read_valid still high after drain");
     if (write_level != 0 || read_level != 0)
@@ -359,6 +413,16 @@ module async_fifo_tb;
       join
     end
     traffic(500);
+
+    // one side reset again while the exchange of its last reset may still run
+    for (int round = 0; round < 8; round++) begin
+      traffic(pick(100, 300));
+      if (round % 2 == 0) pulse_write_reset(); else pulse_read_reset();
+      wait_slow(pick(0, 12));
+      if (round % 2 == 0) pulse_write_reset(); else pulse_read_reset();
+    end
+    traffic(500);
+
     drain();
 
     // SUMMARY
@@ -367,6 +431,7 @@ module async_fifo_tb;
     $display("write resets %0d, read resets %0d, reopens %0d/%0d, first-cycle accesses %0d/%0d",
              write_resets, read_resets, write_reopens, read_reopens, first_cycle_writes, first_cycle_reads);
     $display("streaming edges %0d, gaps %0d", streaming_edges, gaps);
+    $display("port changes on own edges: write %0d, read %0d", write_changes, read_changes);
     $display("first cycle after own reset: writes offered %0d of %0d, reads offered %0d of %0d",
              write_first_offers, write_releases, read_first_offers, read_releases);
     if (write_releases < 14 || read_releases < 14) fail("fewer releases than resets");
