@@ -25,6 +25,7 @@ module output_decoder #(
     output int     matched,
     output int     mismatched,
     output int     missing,
+    output int     cut_lines,           // lines of a frame cut by a pix_clk reset, not compared
     output int     expected_lines,
     output int     realigns,
     output int     preframe_words,
@@ -286,7 +287,7 @@ module output_decoder #(
             split_tokens(text);
             if (token_count == 0) continue;
             ok = token_count >= 4 && token_count - 3 <= MAX_WORDS && is_signed_hex(tokens[0]) &&
-                 is_hex(tokens[1]) && (tokens[2] == "X" || tokens[2] == "G" || tokens[2] == "E");
+                 is_hex(tokens[1]) && (tokens[2] == "X" || tokens[2] == "G" || tokens[2] == "E" || tokens[2] == "C");
             for (int i = 3; ok && i < token_count; i++) ok = is_hex(tokens[i]) && hex_value(tokens[i]) <= 32'hFFF;
             if (!ok) begin
                 parse_errors++;
@@ -295,7 +296,7 @@ module output_decoder #(
             end
             next_frame = signed_hex_value(tokens[0]);
             next_line  = signed_hex_value(tokens[1]);
-            next_mode  = tokens[2] == "X" ? "X" : tokens[2] == "G" ? "G" : "E";
+            next_mode  = tokens[2] == "X" ? "X" : tokens[2] == "G" ? "G" : tokens[2] == "C" ? "C" : "E";
             next_count = token_count - 3;
             for (int i = 0; i < next_count; i++) next_words[i] = hex_value(tokens[i + 3]);
             have_next = 1;
@@ -366,6 +367,10 @@ module output_decoder #(
     endfunction
 
     // LINE COMPARISON
+    // A record of mode C is a line that a pix_clk reset can cut. It may be
+    // missing or end early, and its words are not compared, because the
+    // word in the serializer at the reset goes out torn. It must not run
+    // past the words that the record gives.
     int reports;
 
     function automatic int first_difference(int half, int count, logic use_gray);
@@ -381,11 +386,23 @@ module output_decoder #(
         if (frame > last_frame) return;
 
         while (have_next && (next_frame < frame || (next_frame == frame && next_line < line))) begin
-            if (next_frame <= last_frame) record_missing();
+            if (next_frame <= last_frame && next_mode != "C") record_missing();
             read_next();
         end
 
-        if (have_next && next_frame == frame && next_line == line) begin
+        if (have_next && next_frame == frame && next_line == line && next_mode == "C") begin
+            if (count <= next_count) begin
+                cut_lines++;
+                $display("NOTE output %0d frame %0d line %0d: cut line of %0d words, at most %0d allowed",
+                         CAMERA, frame, line, count, next_count);
+            end else begin
+                mismatched++;
+                if (mismatched <= 10)
+                    $display("MISMATCH output %0d frame %0d line %0d mode C: cut line of %0d words, at most %0d allowed",
+                             CAMERA, frame, line, count, next_count);
+            end
+            read_next();
+        end else if (have_next && next_frame == frame && next_line == line) begin
             difference = first_difference(half, count, 0);
             if (difference >= 0 && next_mode == "E") begin
                 gray_count = build_gray();
@@ -451,7 +468,7 @@ module output_decoder #(
 
         wait (run_end);
         while (have_next) begin
-            if (next_frame <= last_frame) record_missing();
+            if (next_frame <= last_frame && next_mode != "C") record_missing();
             read_next();
         end
         allowed_states = states_from_header(last_header_state, last_line_seen && last_line_gray);

@@ -124,7 +124,7 @@ module tb_top;
     logic [1:0] frame_status [CAMERAS];
     logic       frame_merged [CAMERAS];
     logic [3:0] decoder_done, decoder_finished;
-    int matched [CAMERAS], mismatched [CAMERAS], missing [CAMERAS], expected_lines [CAMERAS];
+    int matched [CAMERAS], mismatched [CAMERAS], missing [CAMERAS], cut_lines [CAMERAS], expected_lines [CAMERAS];
     int realigns [CAMERAS], preframe_words [CAMERAS], expect_errors [CAMERAS];
     logic [2:0] allowed_states [CAMERAS];
     logic run_end = 0;
@@ -191,7 +191,7 @@ module tb_top;
             .frame_number(frame_number[n]), .line_number(line_number[n]), .sof_time_ps(sof_time_ps[n]),
             .frame_status(frame_status[n]), .frame_merged(frame_merged[n]),
             .done(decoder_done[n]), .finished(decoder_finished[n]),
-            .matched(matched[n]), .mismatched(mismatched[n]), .missing(missing[n]),
+            .matched(matched[n]), .mismatched(mismatched[n]), .missing(missing[n]), .cut_lines(cut_lines[n]),
             .expected_lines(expected_lines[n]), .realigns(realigns[n]), .preframe_words(preframe_words[n]),
             .parse_errors(expect_errors[n]), .allowed_states(allowed_states[n])
         );
@@ -1865,8 +1865,8 @@ module tb_top;
                   $sformatf("%0d lines, %0d errors", expected_lines[n], expect_errors[n]));
             check($sformatf("output %0d", n), matched[n] > 0 && mismatched[n] == 0 && missing[n] == 0 &&
                   preframe_words[n] == 0,
-                  $sformatf("%0d matched, %0d mismatched, %0d missing, %0d words before the first frame, %0d realignments",
-                            matched[n], mismatched[n], missing[n], preframe_words[n], realigns[n]));
+                  $sformatf("%0d matched, %0d mismatched, %0d missing, %0d cut, %0d words before the first frame, %0d realignments",
+                            matched[n], mismatched[n], missing[n], cut_lines[n], preframe_words[n], realigns[n]));
             check($sformatf("memory %0d", n), memory_errors[n] == 0,
                   $sformatf("%0d errors, %0d writes (%0d bytes), %0d reads (%0d bytes)", memory_errors[n],
                             memory_writes[n], memory_bytes_written[n], memory_reads[n], memory_bytes_read[n]));
