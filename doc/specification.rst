@@ -838,17 +838,26 @@ hold them until the restart, so the first output frame sends them under the
 header of the next sensor frame, whose own rows are dropped because their
 line buffer slots are still taken.
 
-A pix_clk reset is modelled as the testbench makes it. Output frame R is cut
-after the line at which the reset is written, and frame R + 1 is the first
-frame that the testbench sees after the release, although its header counts
-from 0. Frame R + 1 starts at its own time or TRIGGER_LEAD lines after the
-release, whichever is later. The model accepts such a reset only when all of
-these hold, and refuses the case otherwise:
+A pix_clk reset is modelled as the testbench makes it. The write that sets
+the reset lands 198 to 272 words after the start of the line at which it is
+written (4 to 5 us of SPI write and 24 words of host lag), and the outputs of
+frame R stop there. Every line of frame R that ends before the earliest
+landing is sent whole and compared. A line that starts before the latest
+landing can end early or be missing, so it is not compared, but it must not
+carry more words than the line holds up to the latest landing. No later line
+of frame R is begun. At a LINE_LENGTH of 160, for example, a reset written at
+line 0 leaves the header whole and can cut line 1, which ends 218 words into
+the frame.
 
-* the write lands in the idle tail of its line, 198 to 272 words after the
-  line starts (4 to 5 us of SPI write and 24 words of host lag), so the line
-  is sent whole and no later line is begun,
-* the reset starts before the trigger of frame R + 1, because the model does
+Frame R + 1 is the first frame that the testbench sees after the release,
+although its header counts from 0. It starts at its own time or
+TRIGGER_LEAD lines after the release, whichever is later. The write that
+ends the reset starts at its own line or when the write that set it is done,
+whichever is later. The model accepts such a reset only when all of these
+hold, and refuses the case otherwise:
+
+* the reset is written at least one line before the trigger of frame R + 1
+  and its latest landing comes before that trigger, because the model does
   not predict the sensor frame that a later reset drops,
 * R + 1 is a multiple of three, because the sequencer restarts its exposure
   cycle with the first trigger and the sensor frames of a case follow their

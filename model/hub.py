@@ -328,6 +328,7 @@ class Hub:
         if len(sensors) != cameras:
             raise ModelError("one list of sensor frames per camera is needed")
         self.restarts = []
+        self.cut_lines = {}
         self._output_restarts()
         self._check_timing()
 
@@ -345,10 +346,10 @@ class Hub:
         return (index - first) & 0xFFFF
 
     def last_line(self, index):
-        """Last output line sent in frame index, which a pix_clk reset may cut."""
+        """Last output line that frame index may begin, which a pix_clk reset may cut."""
         for first, line, _ in self.restarts:
             if index == first - 1:
-                return line
+                return max(self.cut_lines[index], default=line)
         return self.geometry.eof_line
 
     def sensor_start(self, index):
@@ -370,8 +371,9 @@ class Hub:
     # OUTPUT TIMING RESTARTS
 
     def _output_restarts(self):
-        """Frames that follow a pix_clk reset: (first frame, last line sent before, delay)."""
+        """Frames that follow a pix_clk reset: (first frame, last whole line before, delay)."""
         geometry = self.geometry
+        length = geometry.line_length
         timed = sorted((e for e in self.events
                         if e.kind in ("reset_start", "reset_end") and e.args[0] == "pix"),
                        key=lambda e: (e.frame, e.line))
@@ -386,31 +388,48 @@ class Hub:
             if frame < 0 or frame + 1 >= self.frames:
                 raise ModelError("a pix reset needs an output frame after it")
 
-            # The reset must land in the idle tail of the line at which it is written, so
-            # that this line is whole and no later line of the frame is begun.
-            used = {0: link.HEADER_LINE_WORDS, geometry.eof_line: 4}.get(
-                cut, geometry.active_width + 10 if cut < geometry.eof_line else 0)
-            earliest = WRITE_MIN_US * PIXEL_MHZ
-            latest = WRITE_US * PIXEL_MHZ + HOST_LAG_WORDS
-            if used >= earliest or latest >= geometry.line_length:
-                raise ModelError("a pix reset must start in an output line whose idle tail "
-                                 f"spans {earliest:.0f} to {latest:.0f} words")
+            # The outputs stop where the setting write lands, 198 to 272 words after the
+            # start of its line (4 to 5 us of SPI and the host's lag). A line that ends
+            # before the earliest landing is sent whole. One that starts before the latest
+            # can end at any word or be left out, and its record keeps only the words that
+            # can go out.
+            earliest = cut * length + WRITE_MIN_US * PIXEL_MHZ
+            latest = cut * length + WRITE_US * PIXEL_MHZ + HOST_LAG_WORDS
+            whole, cut_lines = -1, {}
+            for line, used in self._line_words().items():
+                if line * length + used <= earliest:
+                    whole = line
+                elif line * length < latest:
+                    cut_lines[line] = min(used, math.ceil(latest - line * length))
 
             # Triggers restart at trigger 0, whose sensor frame takes the middle exposure.
             if (frame + 1) % 3:
                 raise ModelError("the output frame after a pix reset must be a multiple of "
                                  "three, so that the exposure cycle restarts in step")
-            if cut + 1 >= geometry.frame_lines - self.lead:
+            trigger = geometry.frame_lines - self.lead
+            if cut + 1 >= trigger or latest >= trigger * length:
                 raise ModelError("a pix reset must start before the trigger of the next frame")
 
             # The first trigger after the release waits for a frame period since the trigger
-            # of the cut frame, so a short reset keeps the next frame where it was.
-            release = self.time_of(frame, end.line) + (WRITE_US + CROSSING_US) / self.line_us
+            # of the cut frame, so a short reset keeps the next frame where it was. The write
+            # that ends the reset waits for the one that set it.
+            request = max(self.time_of(frame, end.line),
+                          self.time_of(frame, cut) + WRITE_US / self.line_us)
+            release = request + (WRITE_US + CROSSING_US) / self.line_us
             restart = max(release + self.lead, self.frame_start(frame) + geometry.frame_lines)
             idle_lines = restart - LAG_MIN_LINES - self.eof_window(frame)[0]
-            if idle_lines * geometry.line_length >= LINK_TIMEOUT_WORDS:
+            if idle_lines * length >= LINK_TIMEOUT_WORDS:
                 raise ModelError("a pix reset this long would let the receivers lose lock")
-            self.restarts.append((frame + 1, cut, restart - self.frame_start(frame + 1)))
+            self.restarts.append((frame + 1, whole, restart - self.frame_start(frame + 1)))
+            self.cut_lines[frame] = cut_lines
+
+    def _line_words(self):
+        """Words in use at the start of each output line that carries a code."""
+        geometry = self.geometry
+        words = {0: link.HEADER_LINE_WORDS}
+        words.update({row + 1: geometry.active_width + 10 for row in range(geometry.active_height)})
+        words[geometry.eof_line] = 4
+        return words
 
     # REGISTER WRITES
 
@@ -926,7 +945,10 @@ class Hub:
                     mode = max(mode, band_mode, key=rank.get)
                 if not ready or words == gray:
                     mode = "G"
-                records.append(Record(index, line, mode, gray if mode == "G" else words))
+                words = gray if mode == "G" else words
+                if line in self.cut_lines.get(index, {}):
+                    mode, words = "C", words[:self.cut_lines[index][line]]
+                records.append(Record(index, line, mode, words))
         return records
 
     def _merge_window(self, index, line):

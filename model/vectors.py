@@ -556,7 +556,7 @@ def read_expect(path):
     records = []
     for number, text in enumerate(path.read_text().splitlines(), 1):
         parts = text.split()
-        if len(parts) < 4 or parts[2] not in ("X", "G", "E"):
+        if len(parts) < 4 or parts[2] not in ("X", "G", "E", "C"):
             raise CaseError(f"{path}:{number}: unparsed record")
         try:
             words = [int(w, 16) for w in parts[3:]]
@@ -574,6 +574,8 @@ def compare_output(expected, frame, line, words, geometry):
     if expected.frame != frame or expected.line != line:
         raise CaseError(f"record for frame {expected.frame} line {expected.line} "
                         f"compared with frame {frame} line {line}")
+    if expected.mode == "C":
+        return len(words) <= len(expected.words)
     if words == expected.words:
         return True
     if expected.mode == "E":

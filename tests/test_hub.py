@@ -499,10 +499,49 @@ def test_short_pix_reset_keeps_every_camera(start, end):
     assert timing_model(case).frame_start(6) == pytest.approx(6 * 20)
 
 
+@pytest.mark.parametrize("start,end,line_length,cut", [(0, 1, 160, {1: 58}), (0, 1, 120, {2: 32}),
+                                                       (2, 10, 300, {})])
+def test_pix_reset_write_cuts_the_lines_where_it_can_land(start, end, line_length, cut):
+    # The write lands 198 to 272 words after the start of its line. A line that ends
+    # before 198 is whole, and one that starts before 272 keeps at most the words up to
+    # there and is not compared.
+    case = pix_case(start=start, end=end, line_length=line_length)
+    whole = max(line for line in range(10) if line * line_length + (30 if line == 0 else 58)
+                <= start * line_length + 198)
+    assert timing_model(case).cut_lines == {5: cut}
+    late = run(pix_case(start=9, end=10, line_length=line_length))
+    for trace, nominal in zip(run(case), late):
+        assert trace.states[3:] == ["MERGE"] * (case["frames"] - 3)
+        assert modes(trace, 5) == "X" * (whole + 1) + "C" * len(cut)
+        for line, count in cut.items():
+            record = next(r for r in trace.records if r.frame == 5 and r.line == line)
+            full = next(r for r in nominal.records if r.frame == 5 and r.line == line)
+            assert record.words == full.words[:count]
+        assert all(modes(trace, frame) == "X" * 10 for frame in range(6, case["frames"]))
+
+
+def test_pix_reset_cuts_its_own_line_when_the_line_is_long():
+    # 240 pixels run past the earliest landing, so the line at which the reset is
+    # written is cut itself and no later line is begun.
+    case = pix_case(active_width=240, line_length=400)
+    assert timing_model(case).cut_lines == {5: {2: 250}}
+    assert modes(run(case)[0], 5) == "XXC"
+
+
+def test_pix_reset_release_waits_for_the_write_that_sets_it():
+    # At 160 words a write takes 1.55 lines, so the write that ends the reset leaves
+    # 0.55 lines after its own line, and the release then comes past the trigger line.
+    model = timing_model(pix_case(start=9, end=10, line_length=160))
+    write_lines = hub.WRITE_US / model.line_us
+    release = 5 * 20 + 9 + write_lines + (hub.WRITE_US + hub.CROSSING_US) / model.line_us
+    assert model.frame_start(6) == pytest.approx(release + 8)
+    assert model.frame_start(6) > 6 * 20
+
+
 @pytest.mark.parametrize("changes,message", [
-    ({"line_length": 200}, "idle tail"),
     ({"frame": 4}, "multiple of three"),
     ({"start": 11, "end": 19}, "trigger"),
+    ({"line_length": 120, "start": 10, "end": 11}, "trigger"),
     ({"end": 600}, "lose lock"),
 ])
 def test_pix_reset_outside_the_rules_is_refused(changes, message):
@@ -707,6 +746,23 @@ def test_checker_takes_gray_for_either_mode(tmp_path):
         gray = hub.state_line(geometry, record.frame, record.line, hub.LOST)
         assert vectors.compare_output(record, record.frame, record.line, gray, geometry)
         assert vectors.compare_output(record, record.frame, record.line, record.words, geometry)
+
+
+def test_checker_takes_a_cut_line_no_longer_than_its_record(tmp_path):
+    vectors.write_vectors(pix_case(start=0, end=1, line_length=120), tmp_path)
+    geometry = link.Geometry(**dict(pix_case()["geometry"], line_length=120))
+    cut = [r for r in vectors.read_expect(tmp_path / "expect_c0.txt") if r.mode == "C"]
+    assert [(r.frame, r.line, len(r.words)) for r in cut] == [(5, 2, 32)]
+    record = cut[0]
+    assert vectors.compare_output(record, 5, 2, record.words, geometry)
+    assert vectors.compare_output(record, 5, 2, [0x123] * 5, geometry)
+    assert not vectors.compare_output(record, 5, 2, record.words + [0xFFF], geometry)
+
+    # A short line is a mismatch anywhere else.
+    whole = next(r for r in vectors.read_expect(tmp_path / "expect_c0.txt")
+                 if r.frame == 5 and r.line == 1)
+    assert whole.mode == "X"
+    assert not vectors.compare_output(whole, 5, 1, whole.words[:32], geometry)
 
 
 def test_missing_or_unparsed_inputs_fail(tmp_path):
