@@ -309,8 +309,15 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     per-pin deskew), and the path that restores the old taps after a failed
     periodic training is never exercised. The trained margins (about 1.6 ns
     each side, 1.2 ns after the assumed RWDS to DQ skew) are ideal-simulation
-    figures without the IDDRX1F window, jitter and duty cycle. The testbench
-    round trip of 2 to 6 ns stops short of the assumed tCKD of 7 ns.
+    figures without the IDDRX1F window, jitter and duty cycle. The memory
+    unit testbench trains and reads back at every round trip from 2.00 to
+    8.15 ns in 0.05 ns steps (`make -C tb/unit/memory sweep`), and the
+    controller was swept to 12 ns, the specification's bound for tCKD and
+    the board. The top-level HyperRAM model runs only 2 and 6 ns, and both
+    models end the RWDS latency level at its latest, a round trip after the
+    last CA edge. Above 16.8 ns of round trip, far beyond the assumed
+    figures, every read burst would lose its last word without a capture
+    error.
 12. **Assumed figures.** The HyperRAM latency, tCSM, tRWR, tRP, tRH, tIS/tIH,
     tCKD and RWDS skew, the sensor data window and trigger delay, the ECU
     receiver setup and hold, board skews, the host SPI and flash timing, the
@@ -402,11 +409,20 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
 24. **Crossing check** recognizes synchronizers by their source file, groups
     handshake words by their enable net, repeats the clock frequencies of the
     constraints, and does not cover input and output pins (the interface
-    budgets do).
+    budgets do). It follows every flop whose set or clear can be asserted
+    from another clock domain and fails a load of it outside that reset, but
+    loads of flops with no set or clear are only counted, a domain's own
+    reset held from RESET_CONTROL counts as that domain's own, and polarity
+    is traced through plain LUT4s only.
 25. **Counters read at the end of a short case** can include the loss at the
     end of the file (the frame after the last one is missing), and the taps of
     a receiver held in its guard reset read 0. The testbench does not check
-    them.
+    them. A case can instead name counter values read over SPI at a point of
+    its own (`counter_check`), which top_link_error_count,
+    top_reset_merge_count and top_reset_pix_eof0 to eof2 do. The lock on a
+    SOF that top_reset_merge_count catches happens there only in camera 0,
+    within about 0.5 us of the reset's position at 217-word lines, so a
+    change of the receiver's training time can move it out of the case.
 26. **Memory bandwidth figures** of the full-size report include the training
     dummy reads.
 27. **SPI and pin tests are two-state.** Verilator has no high-impedance
@@ -470,16 +486,17 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    about 7 minutes, and the planted faults get 30 minutes each because M16's
    check timed out at 15 minutes under load. A run on a quiet machine was
    not measured.
-34. **Shipping netlist identity rests on the define.** The shipping image
-    of the tree synthesizes to the netlist of 1c05c60 (MD5
-    d55ac5598cb9d62118c72062f92fdfb2 of `write_verilog -noattr`, every cell
-    count equal, `make netlist-identity` on b540aa6, and CI's
-    `make identity-ci`). The identity holds only while every update block
-    sits under `ifdef FLICKER_UPDATE` with the shipping text unchanged, and
-    only for yosys 0.69. Trials showed that a constant condition inside a
-    process, a moved assignment or an unconnected signal changes the LUT
-    mapping without changing the logic. Run records written before b540aa6
-    name `make ooc ... OOC_PARAMETERS="-G FLICKER_UPDATE=1"`, which is now
+34. **Shipping netlist identity rests on the define.** CI's
+    `make identity-ci` checks that the shipping image of the tree
+    synthesizes to the netlist of the 1.2 candidate 4aa5203 (MD5
+    e299a633390962aa5806bbf3458ed102 of `write_verilog -noattr`), and
+    `make netlist-identity` compares with any commit (by default 4aa5203).
+    The identity holds only while every update block sits under
+    `ifdef FLICKER_UPDATE`, and only for yosys 0.69. Trials showed that a
+    constant condition inside a process, a moved assignment or an
+    unconnected signal changes the LUT mapping without changing the logic.
+    Run records written before b540aa6 name
+    `make ooc ... OOC_PARAMETERS="-G FLICKER_UPDATE=1"`, which is now
     `make ooc IMAGE=update`.
 35. **Growth of the weighting and deghost unit: LUTs missed.** Against
     lane_weight and lane_window of the shipping image (`make growth`,
@@ -535,3 +552,41 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     Icarus. At full size the rule has run only in full_flicker, with
     FLICKER_FRAMES 1. These runs used the RTL of e00e78c and are to be made
     again on the release commit of 2.0.
+40. **Restart of a handshake or FIFO after a reset of the other side.**
+    Each side is cleared only by its own reset and learns of the other
+    side's through a synchronizer, so a port closes at once on its own
+    reset but up to about four of its own clock edges after the other
+    side's reset begins. A word taken in that window is dropped. Reopening
+    takes about ten edges of the slower clock. No unit case shows that the
+    rule that a new restart waits for the last one to come back is needed,
+    and the FIFO testbench has no case with a slow write clock and a short
+    reset. The change cost 573 LUT4 and 1003 flip-flops on CI seed 1
+    (`runs/timing/reset_crossings.rst`).
+41. **Code error count.** CODE_ERRORS counts edges of a toggle that the
+    receiver flips at every code error while locked, so the count no longer
+    depends on the ERROR 1 token outliving the loss. The toggle and its
+    synchronizer have no reset and take their power-up value from their
+    initial value, and the controller's edge detector is cleared only by a
+    merge reset of at least four cycles. Counting is gated by the camera
+    enable, so an error in the cycle of a geometry release now counts, and
+    so does one whose token a full FIFO dropped. Errors in VERIFY never
+    count. The camera unit bench flips the toggle with every token, so a
+    toggle without a token is tested only at the top level.
+42. **Lane after a loss.** After a loss that LOSS_COUNT counts, the lane
+    drops every pixel of its closed frame until the camera's next frame
+    start, so the rows that its flush completes after a fault in or after
+    the last row are gray. A disable gives no such pulse, so a disable after
+    the frame's last triple leaves the last three rows merged (specified).
+    The pulse is made from the low bit of LOSS_COUNT, which wraps. The loss
+    reaches the lane about 20 merge_clk cycles after the last triple and the
+    first flushed pixel leaves it about 50 cycles after, a margin argued
+    from the RTL, not measured. The lane unit bench never drives a loss.
+43. **Acceptance tests of the receiver lock and the pix_clk restart.** The
+    receiver lock cases pack lines without idle words, which a sensor line
+    of the specified length never does, and a SOL or SOH followed directly
+    by another code is not tested. top_reset_pix_eof0 and eof1 restart at
+    the same time on the mended RTL, because the setting write holds the
+    host until about 1.3 lines into the frame. A line cut by a pix_clk
+    reset is checked only for its length (at most the words that it can
+    carry before the reset lands), not its words, and a cut line that
+    arrives whole is accepted.
