@@ -53,8 +53,8 @@ synth: $(BUILD)/synth/gangtok_hdr.json
 $(BUILD)/synth/gangtok_hdr.json: $(RTL) flow/ecp5_cells.sv
 	mkdir -p $(BUILD)/synth
 	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(IMAGE_DEFINES) --top $(TOP) flow/ecp5_cells.sv $(RTL); \
-	    synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.txt stat; \
-	    write_verilog -noattr $(BUILD)/synth/gangtok_hdr.v"
+	    synth_ecp5 -nowidelut -top $(TOP); attrmvcp -copy -attr BEL; write_json $@; \
+	    tee -q -o $(BUILD)/synth/stat.txt stat; write_verilog -noattr $(BUILD)/synth/gangtok_hdr.v"
 	python3 flow/utilization.py --yosys $(BUILD)/synth/stat.txt
 
 # PLACE AND ROUTE

@@ -1,5 +1,11 @@
 // Frame store of one camera: merge_clk ports, HyperRAM controller and PHY.
-module frame_store (
+module frame_store
+`ifdef FLICKER_UPDATE
+#(
+    parameter string CK_ENABLE_BEL = ""
+)
+`endif
+(
     // MERGE SIDE
     input  logic        merge_clock,
     input  logic        merge_reset,
@@ -373,7 +379,11 @@ module frame_store (
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step));
 
-    hyperram_phy phy (
+    hyperram_phy
+`ifdef FLICKER_UPDATE
+        #(.CK_ENABLE_BEL(CK_ENABLE_BEL))
+`endif
+        phy (
         .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(burst_reset),
         .ck_enable(ck_enable), .cs_active(cs_active), .ram_reset_active(ram_reset_active),
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),

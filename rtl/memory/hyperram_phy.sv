@@ -1,5 +1,11 @@
 // HyperRAM pins driven and sampled through ECP5 DDR I/O cells.
-module hyperram_phy (
+module hyperram_phy
+`ifdef FLICKER_UPDATE
+#(
+    parameter string CK_ENABLE_BEL = ""   // slice beside the CK pins for the falling-edge enable flop
+)
+`endif
+(
     input  logic        mem_clock,
     input  logic        mem_clock90,
     input  logic        mem_reset,
@@ -61,7 +67,14 @@ module hyperram_phy (
     // the routed timing report. The flop has no reset, because a reset from a
     // rising-edge flop would get half a cycle across the port. The pin stage
     // clears its enable at once, so CK stops half a cycle into a memory reset.
+`ifdef FLICKER_UPDATE
+    // A lone falling-edge flop needs a slice of its own clock polarity, and in
+    // the fuller update image the placer found one up to 60 tiles from the
+    // pins, which used up the half cycle. The slice is fixed beside the pins.
+    (* keep, BEL = CK_ENABLE_BEL *) logic ck_enable_fall;
+`else
     (* keep *) logic ck_enable_fall;
+`endif
 
     always_ff @(negedge mem_clock)
         ck_enable_fall <= ck_enable_held;

@@ -115,6 +115,12 @@ module hub_core
     logic [3:0][1:0]       camera_state;
     logic [3:0]            camera_loss;
 
+`ifdef FLICKER_UPDATE
+    // Slices beside ram_ck[n] and ram_ck_n[n] (pins A2, E8, E13 and AA22)
+    localparam string CK_ENABLE_BELS [4] = '{"X4/Y2/SLICED.FF0", "X49/Y2/SLICED.FF0",
+                                             "X69/Y2/SLICED.FF0", "X107/Y93/SLICED.FF0"};
+`endif
+
     for (genvar camera = 0; camera < 4; camera++) begin : unit
         // RECEIVER GUARD
         // A lost camera's receiver is held in reset until its clock has been
@@ -164,7 +170,11 @@ module hub_core
         logic        rdat0_valid, rdat0_ready, rdat1_valid, rdat1_ready;
         logic        mem_open, wr_dropped, train_request;
 
-        frame_store store (
+        frame_store
+`ifdef FLICKER_UPDATE
+            #(.CK_ENABLE_BEL(CK_ENABLE_BELS[camera]))
+`endif
+            store (
             .merge_clock, .merge_reset(unit_reset),
             .active_width(merge_timing.active_width), .train_request,
             .wcmd_valid, .wcmd_ready, .wcmd_slot, .wcmd_line,

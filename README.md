@@ -7,9 +7,12 @@ own HyperRAM, every new frame is merged with them as it arrives, tone-mapped,
 and sent on four frame-aligned LVDS output links. A host MCU configures the
 hub over SPI. HUB_VERSION 0x0100 identifies release 1.0 and 0x0101 the
 shipping image 1.1 (commit 1c05c60), the release image of the flash. The
-LED-flicker field update (release 2.0, HUB_VERSION
-0x0200) is specified, in the bit-exact model, and built from the same tree
-(Field update below), but not closed or released.
+tree builds the shipping image 1.2 (HUB_VERSION 0x0102), which mends seven
+defects of 1.1 in resets, the receiver, the lane and the HyperRAM
+controller. Its candidate 4aa5203 meets the timing criterion but is not
+yet released (Status below). The LED-flicker field update (release 2.0,
+HUB_VERSION 0x0200) is specified, in the bit-exact model, and built from
+the same tree (Field update below), but not closed or released.
 
 The flash holds both images. The shipping image sits at address 0 and names
 the update slot at 4 MiB (0x400000) as its multiboot address, so a pulse on
@@ -38,7 +41,7 @@ a line `N passed, N failed`:
   Trellis database,
 - the unit testbenches of every RTL unit (`tb/unit/*`),
 - the chip-top pin testbench (MISO release, hub reset filter),
-- the top-level testbench on 25 short-frame cases (`flow/run_top_cases.py`),
+- the top-level testbench on 33 short-frame cases (`flow/run_top_cases.py`),
 - the planted faults of `flow/mutants.tsv`, each of which its check must catch,
 - the self-test of the crossing and hold check on small planted designs,
   and of the flash image check on small bitstreams of one of them
