@@ -11,6 +11,12 @@ module sync_bits #(
 
     (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES];
 
+    // The stages power up at 0, as every flop does at configuration, so that a
+    // synchronizer without a reset gives a known level from its first edges.
+    initial begin
+        for (int i = 0; i < STAGES; i++) stage[i] = '0;
+    end
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             for (int i = 0; i < STAGES; i++) stage[i] <= '0;
