@@ -75,8 +75,9 @@ files:
 - `make full` runs the full-size cases (top_full, full_tolerance,
   full_stops, full_restart, full_cut_row0) side by side in Verilator and writes the rate,
   memory, lag and alignment table (`flow/full_report.py`). A simulated
-  millisecond takes about 1.2 minutes on release 1.1, so full_stops and
-  full_cut_row0 need about 4.8 hours. `FULL_CASES="..."` runs a subset.
+  millisecond took 0.42 to 0.44 minutes on the 1.2 candidate (1.04 to 1.23
+  on release 1.1 in an earlier session), so full_stops and full_cut_row0
+  need about 1.7 hours. `FULL_CASES="..."` runs a subset.
 - `make accuracy` runs the accuracy and ghost checkers on every burst at
   1280x960.
 - `make accuracy-update` runs the flicker rule's keep, ghost and static-code
@@ -137,6 +138,36 @@ both images share).
 | `runs/` | records of the runs that decided something |
 
 ## Status
+
+### Shipping image 1.2 (candidate 4aa5203, not released)
+
+The 1.2 candidate mends seven defects of 1.1: the restart after a pix_clk
+reset waits a frame period since the last trigger, each side of a handshake
+or FIFO is cleared only by its own reset, the receiver keeps every word when
+it declares lock, CODE_ERRORS counts a code error that loses the camera, the
+lane sends no row that its flush completes after a loss, HyperRAM training
+covers round trips up to 12 ns, and RESET# lasts 32 mem_clk cycles. Its
+synthesized netlist (MD5 e299a633 of `write_verilog -noattr`, every cell,
+parameter and connection the same) is also that of the tree at f0b0aad,
+which adds only power-up values to the synchronizer stages for simulation
+and a placement attribute that the shipping image does not use. The record
+is `runs/release_1_2.rst`.
+
+| Item | Target | Result | Run |
+|---|---|---|---|
+| Defects of 1.1 | a case that fails on 1.1 and passes | met for all seven: the pix_clk reset cases top_reset_pix_eof0 to eof2 and top_reset_pix_short, four receiver lock cases, top_link_error_count, top_reset_merge_count, top_crc_last_row, the memory cases round_trip and reset_width and the round-trip sweep (124 of 124), and the crossing check's reset rule (26 failing resets on 1.1, none after) | worktree of f1afbc4 RTL with the tree's testbench; main; `runs/release_1_2.rst` |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1 and 2; seed 1: cam_clock 170.0 to 195.7 MHz, mem_clock 198.1, merge_clock 100.2, pix 84.7, bit 262.1, ctrl 98.2. **Seeds 3 and 4 miss merge_clock** (83.7 and 86.2 MHz) on the token loop and the lane's loss flag | fresh worktree of 4aa5203, `make release` |
+| Hold | no violation | met: worst slack +0.317 ns over 97,475 endpoints, every seed | as above |
+| Clock crossings | listed, synchronized and bounded | met on every seed: 558 groups, 2551 bits, no flop set or cleared from another domain's reset loaded outside it; CK enable 2.10 to 3.49 ns against 4.5 ns | as above |
+| Bitstream | packs | 1,530,398 bytes, compressed, multiboot address 4 MiB, usercode 258 | as above, `make pack` |
+| Pins | every port on its pin | 104 port bits on 128 pins | as above, `make pinplan` |
+| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | 1b79075 (RTL of 4aa5203), `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | FOURSTATE_SHIPPING | FOURSTATE_RUN |
+| Line coverage | 90 % | 97.1 % (3359 of 3458 lines, 33 short cases, all pass) | 1b79075 (RTL of 4aa5203), `make coverage` |
+| Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera; 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame | fresh worktree of 4aa5203, `make full` at 0.42 to 0.44 min per simulated ms (`runs/full/report_4aa5203.txt`) |
+| Accuracy and ghost figures | as 1.1 | not run: the pixel path and its model are unchanged | - |
+| CI | about 20 minutes | CI_RESULT | CI_RUN |
+| Resources | estimates of the requirements | 44,582 logic cells (53.3 %), 46,158 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | seed 1 |
 
 ### Release 1.1 (shipping image, 1c05c60)
 
@@ -337,14 +368,16 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    dropped frame's row 0 reaches the output framers, the first output frame
    after the restart sends the dropped frame's rows under the next frame's
    header (seen in a testbench run, not mended).
-14. **Full-length runs** take 3.7 hours for the seven frames of full_stops
-   and full_cut_row0, so they run outside CI and cover five cases. The lag
+14. **Full-length runs** take 1.7 hours for the seven frames of full_stops
+   and full_cut_row0 (4aa5203), so they run outside CI and cover five cases
+   of the shipping image and six of the update. The lag
    is taken on every line of a frame whose header names a live exposure, so
    the gray lines after a loss inside such a frame count as well; it
    measures output timing, not merged content. The memory figures of the
    four-frame cases cover only the frames before the first merge.
-   On 1c05c60 the simulation runs at 1.04 to 1.23 minutes per simulated
-   millisecond, so the seven-frame cases need about 4 to 4.8 hours. The
+   On 1c05c60 the simulation ran at 1.04 to 1.23 minutes per simulated
+   millisecond and on 4aa5203 at 0.42 to 0.44, the machine being less
+   loaded, so the rate says little about the design. The
    report reads the rejoin from the status of the output frames only, so
    the first complete frame is the one before the first rejoining frame.
    The report of 1c05c60 failed full_stops and full_cut_row0 on logs that
