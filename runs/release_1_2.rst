@@ -24,10 +24,15 @@ share:
 * RESET# of the HyperRAM is held low for 32 mem_clk cycles (it was 31).
 
 The runs below were made in a fresh worktree of 4aa5203 with an empty build
-folder, and those marked main on later commits whose RTL is that of 4aa5203
+folder, and those marked main on 1b79075, whose RTL is that of 4aa5203
 (only the testbench, model, documents and flow scripts differ). No run here
 was made on a fresh clone with an empty HOME, as release 1.1's were, except
-CI.
+CI. The tree then took two more changes, in f0b0aad: the synchronizer stages
+got a power-up value for simulation, because the four-state run failed
+(below), and the update image fixes the slice of its CK enable flops. The
+shipping netlist of f0b0aad has every cell, parameter and connection of
+that of 4aa5203 (same MD5 of ``write_verilog -noattr``), so the layout,
+full-size and netlist results of 4aa5203 hold for it.
 
 Results
 -------
@@ -65,7 +70,7 @@ Results
      - 33 of 33, among them the new cases that failed on 1.1 (below)
    * - ``make full``
      - rates, memory, lag and alignment as 1.1, bit-exact
-     - see Full-size runs below
+     - all five cases pass (Full-size runs below)
    * - ``make accuracy``
      - as 1.1
      - not run: the pixel path and its model are unchanged since 1.1
@@ -198,9 +203,40 @@ and mem_clock at 146.46 MHz, and seed 4 merge_clock at 87.50 MHz
 * seed 4: the update's tone statistics, 28 logic steps from the first-row
   flag to the range minimum.
 
-The update packs at 1,578,865 bytes (seed 2, usercode 512), and its pins,
+The CI layout of the update (seed 1, no timing drive, router2) then failed
+the crossing check: the falling-edge CK enable flop of port 3 was placed 60
+tiles from its pins, and its half-cycle path took 4.50 ns against the 4.5 ns
+bound. Such a flop needs a slice of its own clock polarity, and the placer
+found none near the pins. f0b0aad fixes the four flops in the slices beside
+their CK pins, in the update image only (a BEL attribute that the synthesis
+step now copies from the wire to its flop). On f0b0aad the CK enable takes
+1.71 to 2.05 ns on the four update seeds, and CI passes, but the update
+still meets every clock on seed 2 only: merge_clock 72.76, 86.84 and 81.06
+MHz on seeds 1, 3 and 4, and mem_clock 146.48 MHz on seed 1
+(``runs/update/release_seeds_f0b0aad.txt``). On every failing seed the
+worst merge_clock path is the acknowledge loop of an output framer's release
+or miss handshake, laid across the die as on 4aa5203, and the mem_clock miss
+of seed 1 is a frame store's burst reset over 139 tiles. The acknowledge
+enable reads the request synchronizer and the restart levels, whose flops
+the placer keeps beside their pix_clk sources, so the loop is one logic
+step with 11 to 13 ns of wire. A register between the synchronizers and
+that enable is the next change, and it was not made.
+
+The update packs at 1,578,865 bytes (seed 2 of 4aa5203, usercode 512), and its pins,
 I/O and PLL settings equal those of shipping seed 1 in the routed and the
 packed configurations (``make compare-images``, ``make compare-packed``).
 ``make flash-image`` writes both images (shipping 0x0 to 0x175a1e, update
 0x400000 to 0x581771). Netlist smoke 35 of 35 (main). 38 of 38 short cases
 pass on the update with the flicker enable cleared (main).
+
+Full-size runs
+--------------
+
+``make full`` ran the five cases side by side at 0.42 to 0.44 minutes per
+simulated millisecond (full_stops and full_cut_row0 in 101 and 102
+minutes). Every case passed all 35 checks and matched every line of every
+camera (``runs/full/report_4aa5203.txt``): 30.0000 frames per second on
+every output, a merging camera moves 166.8 MB/s with CS# low 63.0 % of the
+frame, lag 5.04 to 6.97 lines, SOF skew 0. In full_stops and full_cut_row0
+each lost camera is live again three frames after its first complete
+frame, and the cut row is closed on entry to MERGE.

@@ -166,7 +166,7 @@ is `runs/release_1_2.rst`.
 | Line coverage | 90 % | 97.1 % (3359 of 3458 lines, 33 short cases, all pass) | 1b79075 (RTL of 4aa5203), `make coverage` |
 | Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera; 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame | fresh worktree of 4aa5203, `make full` at 0.42 to 0.44 min per simulated ms (`runs/full/report_4aa5203.txt`) |
 | Accuracy and ghost figures | as 1.1 | not run: the pixel path and its model are unchanged | - |
-| CI | about 20 minutes | CI_RESULT | CI_RUN |
+| CI (both images placed, routed and packed) | about 20 minutes | **34 of 34 steps in 31.5 minutes**, at low priority beside the release runs | clean clone of f0b0aad, `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 44,582 logic cells (53.3 %), 46,158 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | seed 1 |
 
 ### Release 1.1 (shipping image, 1c05c60)
@@ -228,6 +228,11 @@ are not made.
 | HyperRAM traffic | identical command and address trace with the enable set | met on top_smoke, top_lane_loss and top_reset_mem: every port's order, kind, command, address and length equal between the shipping image and the update with the rule enabled in every camera; CS# times are reported, not compared | 9121556, `make trace-compare CASE=...`, `runs/images/README.rst` |
 | Timing of the update, every clock on seed 1 and one other seed | every clock | met on seeds 1 and 4 with crossings and hold (seed 1: merge_clock 93.5 MHz, mem_clock 181.5, worst cam_clock 176.9; hold slack at least +0.317 ns); **seeds 2 and 3 miss merge_clock** at 81.0 and 86.9 MHz (an output framer register and a control status path into a response table port, both placed across the die) and seed 2 cam_clock[2] at 146.6 MHz; 46,599 logic cells (55.7 %), 192 DP16KD (92.3 %) | clean clone of 00e5d95 (before the register clamps), `make release IMAGE=update`, `runs/update/release_seeds_00e5d95.txt` |
 | Timing of the update with the register clamps | every clock on seed 1 and one other seed | **missed**: merge_clock 75.5, 87.0 and 87.4 MHz on seeds 1, 3 and 4 (90), seed 2 stopped in router1 after 2504 s; the causes are in known issue 38 | e00e78c, nextpnr with the release settings on four seeds |
+| Timing of the update on the 1.2 RTL | every clock on seed 1 and one other seed | **missed**: every clock met on seed 2 only, on 4aa5203 (merge_clock 89.49, 89.68 and 87.50 MHz on seeds 1, 3 and 4) and on f0b0aad with the CK enable flops fixed beside their pins (merge_clock 72.76, 86.84 and 81.06 MHz, seed 1 also mem_clock 146.48); crossings and hold met on every seed; causes in known issue 38 | fresh worktrees of 4aa5203 and f0b0aad, `make release IMAGE=update`, `runs/update/release_seeds_4aa5203.txt`, `runs/update/release_seeds_f0b0aad.txt` |
+| Update on the 1.2 RTL, short cases | bit for bit | 38 of 38 with the flicker enable cleared (33 short cases and the five flicker cases), 33 of 33 with the rule enabled in every camera | 1b79075 (RTL of 4aa5203), `flow/run_top_cases.py --image update [--flicker]` |
+| Update on the 1.2 RTL, netlist smoke, coverage | pass, 90 % | top_smoke 35 of 35 on the netlist; coverage 97.3 % (3676 of 3777 lines, 38 cases) | 1b79075 and 1ec0174 (RTL of 4aa5203), `make netlist-smoke IMAGE=update`, `make coverage IMAGE=update` |
+| Update on the 1.2 RTL, full size | bit-exact, rates, lag and alignment as the shipping image | met: top_full, full_tolerance, full_stops, full_restart, full_cut_row0 and full_flicker pass every check and match every line of every camera (full_flicker with 71 and 83 flicker tiles in frames 4 and 5); 30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0, every lost camera live again three frames after its first complete frame | fresh worktree of 4aa5203, `make full IMAGE=update` (`runs/update/full_report_4aa5203.txt`); the netlist of f0b0aad is the same (MD5 b6536516 of `write_verilog -noattr`) |
+| Update on the 1.2 RTL, images and traces | identical pins, I/O and PLL settings; identical HyperRAM traces | met: routed (shipping seed 1 against update seed 2) and packed configurations equal apart from the boot address; the flash image holds both (shipping 0x0 to 0x175a1e, update 0x400000 to 0x581771); the traces of top_smoke are equal TRACE_MORE | fresh worktree of 4aa5203, `make compare-images`, `make compare-packed`, `make flash-image`; main, `make trace-compare` |
 | Netlist smoke test of the update | passes | top_smoke 35 of 35 checks on the update's `synth_ecp5` netlist (HUB_VERSION 0x0200, 80 of 80 lines per output), flicker enable cleared | 792acb0 (RTL of e00e78c), `make netlist-smoke IMAGE=update` |
 | Four-state Icarus run of the update | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown, flicker enable cleared | 7e6d317 (RTL of e00e78c), `make fourstate IMAGE=update` |
 | Line coverage of the update's RTL | 90 % | 97.3 % (3575 of 3676 lines, 30 short cases, all pass) | 792acb0 (RTL of e00e78c), `make coverage IMAGE=update` |
@@ -564,30 +569,33 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
-38. **Update closure missed.** `make release IMAGE=update` on 00e5d95
-    (before the register clamps) met every clock on seeds 1 and 4 and missed
-    merge_clock on seeds 2 and 3 (81.0 and 86.9 MHz). With the clamps
-    (e00e78c) the update missed merge_clock on the three seeds that
-    finished (75.5, 87.0 and 87.4 MHz against 90) and seed 2 stopped in
-    router1 after 2504 s with about 81,000 arcs left, so the update does
-    not meet the release criterion on main.
-    The paths are wire across the die: a reset copy of each lane with about
-    170 loads into the slot accept, the frame tag and the flicker map's
-    stores, the update's tone statistics, the receiver token head into the
-    camera controller, the output framer's pack register and the response
-    table write enables, and on cam_clock and bit_clock the camera and bit
-    resets reaching their synchronizers. The update fills 55.7 % of the
-    logic cells and 192 of 208 block RAMs, and 141 to 185 flops per seed sit
-    more than 60 tiles from the cells they share a small net with, against
-    54 to 80 in the shipping image. Register stages for these paths, in the
-    update only, are not yet placed on main. The full-size runs full_restart,
-    full_stops and full_cut_row0 of the update had not finished.
+38. **Update closure missed.** `make release IMAGE=update` met every clock
+    on seeds 1 and 4 of 00e5d95 (before the register clamps), on no seed of
+    e00e78c (merge_clock 75.5 to 87.4 MHz), on seed 2 only of 4aa5203 (the
+    1.2 RTL; seeds 1, 3 and 4 miss merge_clock at 89.49, 89.68 and 87.50
+    MHz, seed 3 also mem_clock at 146.46) and on seed 2 only of f0b0aad
+    (merge_clock 72.76, 86.84 and 81.06 MHz on seeds 1, 3 and 4, mem_clock
+    146.48 on seed 1). So the update does not meet the release criterion.
+    On every failing seed of the 1.2 RTL the worst merge_clock path is the
+    acknowledge loop of an output framer's release or miss handshake: the
+    LUT that enables the acknowledge sits beside the request synchronizer
+    and restart levels near the pix_clk side, up to 161 tiles from the
+    flop, one logic step with 11 to 13 ns of wire. Other families are the
+    update's tone statistics (28 logic steps), a frame store's burst reset
+    over 139 tiles (mem_clock), and on e00e78c also the lane reset copies,
+    the receiver token head, the framer's pack register and the response
+    table write enables. A register between the synchronizers and the
+    acknowledge enable is the next change and was not made. The CK enable
+    flops of the update are fixed beside their pins since f0b0aad (1.71 to
+    2.05 ns against 4.5), after the CI layout of 4aa5203 reached 4.50 ns
+    (`runs/release_1_2.rst`).
 39. **Update release checks are partial.** The netlist smoke test and the
     four-state run of the update use top_smoke with the flicker enable
     cleared, so no case with the rule enabled has run on a netlist or in
     Icarus. At full size the rule has run only in full_flicker, with
-    FLICKER_FRAMES 1. These runs used the RTL of e00e78c and are to be made
-    again on the release commit of 2.0.
+    FLICKER_FRAMES 1. The update's short, netlist, coverage and full-size
+    runs were made on the RTL of 4aa5203, not on a release commit of 2.0,
+    which does not exist while the closure is missed.
 40. **Restart of a handshake or FIFO after a reset of the other side.**
     Each side is cleared only by its own reset and learns of the other
     side's through a synchronizer, so a port closes at once on its own
