@@ -232,7 +232,7 @@ are not made.
 | Update on the 1.2 RTL, short cases | bit for bit | 38 of 38 with the flicker enable cleared (33 short cases and the five flicker cases), 33 of 33 with the rule enabled in every camera | 1b79075 (RTL of 4aa5203), `flow/run_top_cases.py --image update [--flicker]` |
 | Update on the 1.2 RTL, netlist smoke, coverage | pass, 90 % | top_smoke 35 of 35 on the netlist; coverage 97.3 % (3676 of 3777 lines, 38 cases) | 1b79075 and 1ec0174 (RTL of 4aa5203), `make netlist-smoke IMAGE=update`, `make coverage IMAGE=update` |
 | Update on the 1.2 RTL, full size | bit-exact, rates, lag and alignment as the shipping image | met: top_full, full_tolerance, full_stops, full_restart, full_cut_row0 and full_flicker pass every check and match every line of every camera (full_flicker with 71 and 83 flicker tiles in frames 4 and 5); 30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0, every lost camera live again three frames after its first complete frame | fresh worktree of 4aa5203, `make full IMAGE=update` (`runs/update/full_report_4aa5203.txt`); the netlist of f0b0aad is the same (MD5 b6536516 of `write_verilog -noattr`) |
-| Update on the 1.2 RTL, images and traces | identical pins, I/O and PLL settings; identical HyperRAM traces | met: routed (shipping seed 1 against update seed 2) and packed configurations equal apart from the boot address; the flash image holds both (shipping 0x0 to 0x175a1e, update 0x400000 to 0x581771); the traces of top_smoke are equal TRACE_MORE | fresh worktree of 4aa5203, `make compare-images`, `make compare-packed`, `make flash-image`; main, `make trace-compare` |
+| Update on the 1.2 RTL, images and traces | identical pins, I/O and PLL settings; identical HyperRAM traces | met: routed (shipping seed 1 against update seed 2) and packed configurations equal apart from the boot address; the flash image holds both (shipping 0x0 to 0x175a1e, update 0x400000 to 0x581771); the traces of top_smoke, top_lane_loss and top_reset_mem are equal port by port | fresh worktree of 4aa5203, `make compare-images`, `make compare-packed`, `make flash-image`; main, `make trace-compare` |
 | Netlist smoke test of the update | passes | top_smoke 35 of 35 checks on the update's `synth_ecp5` netlist (HUB_VERSION 0x0200, 80 of 80 lines per output), flicker enable cleared | 792acb0 (RTL of e00e78c), `make netlist-smoke IMAGE=update` |
 | Four-state Icarus run of the update | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown, flicker enable cleared | 7e6d317 (RTL of e00e78c), `make fourstate IMAGE=update` |
 | Line coverage of the update's RTL | 90 % | 97.3 % (3575 of 3676 lines, 30 short cases, all pass) | 792acb0 (RTL of e00e78c), `make coverage IMAGE=update` |
