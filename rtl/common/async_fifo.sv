@@ -77,9 +77,13 @@ module async_fifo #(
     // dropped and raised again before the other side saw it drop would never
     // return low, and a returned level left from the last exchange would let
     // this side clear while the other side is open.
+    // Both sides also power up as if just reset, so that an unknown reset
+    // level before the first reset cannot leave the restart flops unknown.
     initial begin
-        write_restart = 1'b0;
-        read_restart  = 1'b0;
+        write_restart    = 1'b0;
+        read_restart     = 1'b0;
+        write_reset_seen = 1'b1;
+        read_reset_seen  = 1'b1;
     end
 
     sync_bits #(.WIDTH(1), .STAGES(2)) read_hold_sync (
