@@ -61,7 +61,7 @@ Results
      - 35 of 35 checks (146 s)
    * - ``make fourstate`` (main)
      - no unknown control output after reset
-     - see below
+     - **failed**, 20 of 35 checks (Four-state run below)
    * - ``make coverage`` (main)
      - 90 % of the RTL lines
      - 97.1 % (3359 of 3458), all 33 short cases pass
@@ -240,3 +240,38 @@ every output, a merging camera moves 166.8 MB/s with CS# low 63.0 % of the
 frame, lag 5.04 to 6.97 lines, SOF skew 0. In full_stops and full_cut_row0
 each lost camera is live again three frames after its first complete
 frame, and the cut row is closed on entry to MERGE.
+
+Four-state run
+--------------
+
+``make fourstate`` failed on 1b79075 (the RTL of 4aa5203) with 20 of 35
+checks: every frame store held CS# low for over 1000 ns from about 29 us,
+and from 37 us CS#, CK and the triggers were unknown::
+
+    ERROR memory 3 at 29173884: CS# low longer than 1000 ns
+    ERROR: unknown control output at 37.157 us: trigger xxxx reset 1111 cs xxxx ...
+    FAIL known outputs: 4030 of 4030 samples unknown
+
+A probe of the elaborated RTL showed every FIFO's clear flops unknown from
+the start. The restart exchange of the handshakes and FIFOs has flops
+without a reset, and before the first reset their inputs are unknown: the
+synchronizer stages, and the reset_seen flops, whose reset level is itself
+unknown until the reset synchronizers have clocked. yosys turns the
+exchange's if-else into multiplexers, so the unknown select reached the
+restart flops, which hold their own value, and never cleared. f0b0aad gave
+the synchronizer stages a power-up value of 0 and failed the same way
+(3765 s); 6d4ea8f also starts each side's reset_seen at 1, as its
+asynchronous set leaves it, and a run of it showed known triggers, CS# and
+CK and an empty command FIFO at 30 to 60 us. Both changes are power-up
+values only, as the device's flops take them at configuration.
+
+CI
+--
+
+CI on a clean clone with an empty HOME failed on 1ec0174 with 31 of 34
+steps: crossings-update found the CK enable of port 3 at 4.50 ns against
+the 4.5 ns bound on the update's CI layout, and the two steps after it did
+not run. f0b0aad fixed the update's CK enable flops beside their pins, and
+CI passed 34 of 34 on f0b0aad (31.5 minutes) and on 6d4ea8f (18.7
+minutes), both at low priority beside other runs. The four-state runs of
+6d4ea8f were still running when this record was written.

@@ -9,8 +9,8 @@ hub over SPI. HUB_VERSION 0x0100 identifies release 1.0 and 0x0101 the
 shipping image 1.1 (commit 1c05c60), the release image of the flash. The
 tree builds the shipping image 1.2 (HUB_VERSION 0x0102), which mends seven
 defects of 1.1 in resets, the receiver, the lane and the HyperRAM
-controller. Its candidate 4aa5203 meets the timing criterion but is not
-yet released (Status below). The LED-flicker field update (release 2.0,
+controller. Its candidate 4aa5203 meets the timing criterion and passes the
+full-size runs, but is not yet released (Status below). The LED-flicker field update (release 2.0,
 HUB_VERSION 0x0200) is specified, in the bit-exact model, and built from
 the same tree (Field update below), but not closed or released.
 
@@ -148,10 +148,14 @@ it declares lock, CODE_ERRORS counts a code error that loses the camera, the
 lane sends no row that its flush completes after a loss, HyperRAM training
 covers round trips up to 12 ns, and RESET# lasts 32 mem_clk cycles. Its
 synthesized netlist (MD5 e299a633 of `write_verilog -noattr`, every cell,
-parameter and connection the same) is also that of the tree at f0b0aad,
-which adds only power-up values to the synchronizer stages for simulation
-and a placement attribute that the shipping image does not use. The record
-is `runs/release_1_2.rst`.
+parameter and connection the same) is also that of the tree at f0b0aad and
+6d4ea8f, which add power-up values to the synchronizer stages and the
+handshake and FIFO restart flops, so that the four-state run sees them
+known, and a placement attribute that the shipping image does not use. The
+layouts of f0b0aad equal those of 4aa5203 on all four seeds. The record is
+`runs/release_1_2.rst`. The candidate is not released because the
+four-state run of its tree has not passed yet and the update image on the
+same RTL misses its timing criterion.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -162,11 +166,11 @@ is `runs/release_1_2.rst`.
 | Bitstream | packs | 1,530,398 bytes, compressed, multiboot address 4 MiB, usercode 258 | as above, `make pack` |
 | Pins | every port on its pin | 104 port bits on 128 pins | as above, `make pinplan` |
 | Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | 1b79075 (RTL of 4aa5203), `make netlist-smoke` |
-| Four-state Icarus run | no unknown control output after reset | FOURSTATE_SHIPPING | FOURSTATE_RUN |
+| Four-state Icarus run | no unknown control output after reset | **failed on 1b79075 and f0b0aad** (20 of 35 checks, CS#, CK and the triggers unknown from 37 us, every FIFO unknown from 29 us); mended in 6d4ea8f, whose run shows known control outputs to 60 us; its full runs (shipping and update) had not finished when this was written | `make fourstate` on 1b79075 (RTL of 4aa5203), on a worktree of f0b0aad and of 6d4ea8f |
 | Line coverage | 90 % | 97.1 % (3359 of 3458 lines, 33 short cases, all pass) | 1b79075 (RTL of 4aa5203), `make coverage` |
 | Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera; 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame | fresh worktree of 4aa5203, `make full` at 0.42 to 0.44 min per simulated ms (`runs/full/report_4aa5203.txt`) |
 | Accuracy and ghost figures | as 1.1 | not run: the pixel path and its model are unchanged | - |
-| CI (both images placed, routed and packed) | about 20 minutes | **34 of 34 steps in 31.5 minutes**, at low priority beside the release runs | clean clone of f0b0aad, `bash .ci/run` with an empty HOME |
+| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 18.7 minutes on 6d4ea8f and in 31.5 minutes on f0b0aad, each at low priority beside other runs; on 1ec0174 crossings-update failed (CK enable of port 3 at 4.50 ns against 4.5 ns on the CI layout of the update), mended in f0b0aad | clean clones of 6d4ea8f, f0b0aad and 1ec0174, `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 44,582 logic cells (53.3 %), 46,158 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | seed 1 |
 
 ### Release 1.1 (shipping image, 1c05c60)
@@ -521,9 +525,10 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
 33. **CI time grows.** CI builds both images, and the update's chain of
    synthesis (456 to 1103 s) and place and route (1338 to 1948 s, router2
    needs hundreds of iterations on the update) sets its length. CI took 46
-   minutes on a clean clone of 2015582 and 38.5 minutes on a clean clone of
-   a4072e5, each at low priority beside other runs (34 of 34 steps), against
-   the 20-minute aim. top_flash_update takes
+   minutes on a clean clone of 2015582, 38.5 minutes on a4072e5, 31.5
+   minutes on f0b0aad and 18.7 minutes on 6d4ea8f, each at low priority
+   beside other runs (34 of 34 steps), against the 20-minute aim, so the
+   length depends on the load and the placement. top_flash_update takes
    about 7 minutes, and the planted faults get 30 minutes each because M16's
    check timed out at 15 minutes under load. A run on a quiet machine was
    not measured.
@@ -634,3 +639,11 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reset is checked only for its length (at most the words that it can
     carry before the reset lands), not its words, and a cut line that
     arrives whole is accepted.
+44. **Four-state run of the 1.2 tree.** `make fourstate` failed on the RTL
+    of 4aa5203 and on f0b0aad (20 of 35 checks, every FIFO unknown from
+    29 us), because the restart flops of the handshakes and FIFOs, which
+    have no reset, took unknown inputs before the first reset and held
+    them. 6d4ea8f gives those flops and the synchronizer stages their
+    power-up values. A run of 6d4ea8f showed known control outputs from 30
+    to 60 us, and its full runs had not finished when this was written. The design relies on the configuration
+    values of these flops, which the device sets.
