@@ -72,13 +72,17 @@ module tone_unit
         // Pixels of flicker tiles are left out of the range. A frame with
         // fewer than 1/16 of its pixels left passes on the range that it
         // used itself, which range_min and range_max hold until the next
-        // setup, and that waits for this frame to close.
+        // setup, and that waits for this frame to close. The frame closes a
+        // cycle after its last pixel, from the registered counts, to keep the
+        // count compare out of the pixel's own cycle.
         logic [20:0] kept_count, all_count;
+        logic        closing;
 
         always_ff @(posedge clock or posedge reset) begin
             if (reset) begin
                 frame_open  <= 1'b0;
                 stats_valid <= 1'b0;
+                closing     <= 1'b0;
                 current_row <= '0;
                 running_min <= '0;
                 running_max <= '0;
@@ -87,6 +91,16 @@ module tone_unit
                 kept_count  <= '0;
                 all_count   <= '0;
             end else begin
+                if (closing) begin
+                    logic fallback;
+                    fallback = kept_count < (all_count >> 4) || kept_count == '0;
+                    closing     <= 1'b0;
+                    frame_open  <= 1'b0;
+                    stats_valid <= 1'b1;
+                    stats_min   <= fallback ? range_min : running_min;
+                    stats_max   <= fallback ? range_max : running_max;
+                end
+
                 if (q_valid) begin
                     logic               first, kept;
                     logic signed [15:0] low, high;
@@ -107,20 +121,15 @@ module tone_unit
                     all_count   <= all_total;
                     if (first)
                         frame_open <= 1'b1;
-                    if (q_last_row && q_last_col && frame_open) begin
-                        logic fallback;
-                        fallback = kept_total < (all_total >> 4) || kept_total == '0;
-                        frame_open  <= 1'b0;
-                        stats_valid <= 1'b1;
-                        stats_min   <= fallback ? range_min : low;
-                        stats_max   <= fallback ? range_max : high;
-                    end
+                    if (q_last_row && q_last_col && frame_open)
+                        closing <= 1'b1;
                 end
 
                 // A rejoin abandons whatever frame was cut short before the loss.
                 if (frame_setup && frame_info.first_merged) begin
                     frame_open  <= 1'b0;
                     stats_valid <= 1'b0;
+                    closing     <= 1'b0;
                 end
             end
         end

@@ -1,6 +1,7 @@
 // Request and acknowledge crossing of one data word.
 module handshake_sync #(
-    parameter int WIDTH = 16
+    parameter int WIDTH          = 16,
+    parameter int REQUEST_STAGES = 2     // a third stage lets the placer move the last one to the acknowledge
 ) (
     input  logic             source_clock,
     input  logic             source_reset,
@@ -130,7 +131,7 @@ module handshake_sync #(
     // returns, so it is sampled without its own synchronizer.
     logic request_at_destination;
 
-    sync_bits #(.WIDTH(1), .STAGES(2)) request_sync (
+    sync_bits #(.WIDTH(1), .STAGES(REQUEST_STAGES)) request_sync (
         .clock(destination_clock), .reset(1'b0), .in(request), .out(request_at_destination));
 
     always_ff @(posedge destination_clock or posedge destination_reset) begin

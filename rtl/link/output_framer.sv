@@ -254,13 +254,22 @@ module output_framer
         .destination_clock(pix_clock), .destination_reset(pix_reset),
         .destination_valid(bundle_valid), .destination_data(bundle_received));
 
-    handshake_sync #(.WIDTH(3)) release_crossing (
+    // The update image gives the two pix_clk to merge_clk requests a third
+    // stage. Their acknowledge loop otherwise spanned the die, from the
+    // request synchronizer beside its pix_clk source to the merge side.
+`ifdef FLICKER_UPDATE
+    localparam int REQUEST_STAGES = 3;
+`else
+    localparam int REQUEST_STAGES = 2;
+`endif
+
+    handshake_sync #(.WIDTH(3), .REQUEST_STAGES(REQUEST_STAGES)) release_crossing (
         .source_clock(pix_clock), .source_reset(pix_reset),
         .source_valid(release_request), .source_ready(release_ready), .source_data(release_data),
         .destination_clock(merge_clock), .destination_reset(merge_reset),
         .destination_valid(release_valid), .destination_data(release_slot));
 
-    handshake_sync #(.WIDTH(1)) miss_crossing (
+    handshake_sync #(.WIDTH(1), .REQUEST_STAGES(REQUEST_STAGES)) miss_crossing (
         .source_clock(pix_clock), .source_reset(pix_reset),
         .source_valid(miss_request), .source_ready(miss_ready), .source_data(1'b0),
         .destination_clock(merge_clock), .destination_reset(merge_reset),

@@ -77,6 +77,18 @@ module frame_store
         else           burst_reset <= 1'b0;
     end
 
+    // The update image gives the controller and the PHY a third copy, because
+    // the streams pulled the second one up to 139 tiles from the controller.
+`ifdef FLICKER_UPDATE
+    logic controller_reset;
+
+    (* keep *)
+    always_ff @(posedge mem_clock or posedge mem_reset) begin
+        if (mem_reset) controller_reset <= 1'b1;
+        else           controller_reset <= 1'b0;
+    end
+`endif
+
     // STATUS CROSSINGS
     // The written-line count passes through more stages than the ready flag,
     // so the merge side sees a memory reset close the port before it sees the
@@ -368,7 +380,11 @@ module frame_store
     logic [1:0]  rwds_out, rwds_in;
 
     hyperram_controller controller (
+`ifdef FLICKER_UPDATE
+        .mem_clock(mem_clock), .mem_reset(controller_reset),
+`else
         .mem_clock(mem_clock), .mem_reset(burst_reset),
+`endif
         .train_request(train_toggle_at_mem != train_toggle_seen), .write_waiting(write_waiting),
         .trained(trained), .training(), .taps(), .read_latency(), .capture_error(),
         .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
@@ -384,7 +400,11 @@ module frame_store
         #(.CK_ENABLE_BEL(CK_ENABLE_BEL))
 `endif
         phy (
+`ifdef FLICKER_UPDATE
+        .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(controller_reset),
+`else
         .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(burst_reset),
+`endif
         .ck_enable(ck_enable), .cs_active(cs_active), .ram_reset_active(ram_reset_active),
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step),
