@@ -61,10 +61,11 @@ $(BUILD)/synth/gangtok_hdr.json: $(RTL) flow/ecp5_cells.sv
 # Every check runs even when an earlier one fails, so that each seed folder
 # holds its full set of tables; the target then fails if any of them did.
 SEED_DIR = $(BUILD)/pnr/seed$(SEED)
+PLACER ?= static
 
 pnr: $(BUILD)/synth/gangtok_hdr.json
 	mkdir -p $(SEED_DIR)
-	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
+	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer $(PLACER) --seed $(SEED) \
 	    --textcfg $(SEED_DIR)/gangtok_hdr.config --write $(SEED_DIR)/routed.json --sdf $(SEED_DIR)/routed.sdf \
 	    --report $(SEED_DIR)/report.json -l $(SEED_DIR)/nextpnr.log -q || status=$$?; \
 	python3 flow/timing_table.py --log $(SEED_DIR)/nextpnr.log --report $(SEED_DIR)/report.json \
