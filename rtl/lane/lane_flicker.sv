@@ -424,19 +424,20 @@ module lane_flicker
         // SWEEP REQUESTS
         // A camera that stops merging has its map swept to zero, and so has
         // every camera after a reset.
+        // The requests are written as gates, not as a set and a clear, so that
+        // synthesis gives their flops no enable or set of their own. A flop
+        // with its own control set needs a slice to itself, and the placer
+        // put one 110 tiles from its logic.
         for (int c = 0; c < 2; c++) begin
-            clear_seen[c] <= map_clear[c];
-            if (map_clear[c] && !clear_seen[c])
-                sweep_request[c] <= 1'b1;
-            else if (engine == ENGINE_SWEEP && engine_camera == c[0] && step[11])
-                sweep_request[c] <= 1'b0;
+            clear_seen[c]    <= map_clear[c];
+            sweep_request[c] <= reset || (map_clear[c] && !clear_seen[c])
+                             || (sweep_request[c] && !(engine == ENGINE_SWEEP && engine_camera == c[0] && step[11]));
         end
 
         if (reset) begin
             engine           <= ENGINE_IDLE;
             map_engine_write <= 1'b0;
             read_return      <= '0;
-            sweep_request    <= 2'b11;
             for (int c = 0; c < 2; c++)
                 clear_seen[c] <= 1'b0;
         end

@@ -337,7 +337,15 @@ module link_receiver_core
             beat <= beat + 1'b1;
     end
 
-    sync_bits #(.WIDTH(2), .STAGES(2)) status_sync (
+    // The update gives the lock and heartbeat levels a third stage, which the
+    // placer can move next to the camera controller's fault logic.
+`ifdef FLICKER_UPDATE
+    localparam int STATUS_STAGES = 3;
+`else
+    localparam int STATUS_STAGES = 2;
+`endif
+
+    sync_bits #(.WIDTH(2), .STAGES(STATUS_STAGES)) status_sync (
         .clock(merge_clock), .reset(merge_reset),
         .in({cam_locked, beat[3]}), .out({rx_locked, rx_heartbeat}));
 

@@ -196,9 +196,23 @@ module hub_core
         logic [7:0]  header_context;
         logic [15:0] header_time;
 
+`ifdef FLICKER_UPDATE
+        // The update registers the camera enable beside its controller. The
+        // control unit's flop otherwise drove the fault logic of a camera
+        // across the die.
+        logic enable_near;
+
+        always_ff @(posedge merge_clock)
+            enable_near <= camera_enable[camera];
+`endif
+
         camera_controller #(.RESET_PARAMS(DEFAULT_PARAMS)) controller (
             .clock(merge_clock), .reset(controller_reset),
+`ifdef FLICKER_UPDATE
+            .enable(enable_near),
+`else
             .enable(camera_enable[camera]),
+`endif
             .active_width(merge_timing.active_width), .active_height(merge_timing.active_height),
             .line_length(merge_timing.line_length),
             .rx_valid, .rx_ready, .rx_token, .rx_locked, .rx_heartbeat, .rx_code_error,
