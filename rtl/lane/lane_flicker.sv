@@ -426,8 +426,8 @@ module lane_flicker
         // every camera after a reset.
         // The requests are written as gates, not as a set and a clear, so that
         // synthesis gives their flops no enable or set of their own. A flop
-        // with its own control set needs a slice to itself, and the placer
-        // put one 110 tiles from its logic.
+        // with its own control set needs a slice to itself, which the placer
+        // may find only far from its logic.
         for (int c = 0; c < 2; c++) begin
             clear_seen[c]    <= map_clear[c];
             sweep_request[c] <= reset || (map_clear[c] && !clear_seen[c])

@@ -255,8 +255,8 @@ module output_framer
         .destination_valid(bundle_valid), .destination_data(bundle_received));
 
     // The update image gives the two pix_clk to merge_clk requests a third
-    // stage. Their acknowledge loop otherwise spanned the die, from the
-    // request synchronizer beside its pix_clk source to the merge side.
+    // stage, which the placer can move beside the acknowledge. Otherwise the
+    // acknowledge loop runs to the synchronizer beside its pix_clk source.
 `ifdef FLICKER_UPDATE
     localparam int REQUEST_STAGES = 3;
 `else

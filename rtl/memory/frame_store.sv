@@ -78,7 +78,7 @@ module frame_store
     end
 
     // The update image gives the controller and the PHY a third copy, because
-    // the streams pulled the second one up to 139 tiles from the controller.
+    // the streams can pull the second one far from the controller.
 `ifdef FLICKER_UPDATE
     logic controller_reset;
 

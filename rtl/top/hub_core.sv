@@ -197,9 +197,8 @@ module hub_core
         logic [15:0] header_time;
 
 `ifdef FLICKER_UPDATE
-        // The update registers the camera enable beside its controller. The
-        // control unit's flop otherwise drove the fault logic of a camera
-        // across the die.
+        // The update registers the camera enable beside its controller, so that
+        // the control unit's flop does not drive the fault logic across the die.
         logic enable_near;
 
         always_ff @(posedge merge_clock)
