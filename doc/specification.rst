@@ -966,15 +966,29 @@ Images and the flicker logic
 Both images come from one tree. The define FLICKER_UPDATE selects the
 image, and ``IMAGE=update`` passes it to every tool of the flow (lint,
 synthesis, both simulators and the unit benches). Without it (the shipping
-image, HUB_VERSION 0x0101) the preprocessor leaves out the flicker ports of
+image, HUB_VERSION 0x0102) the preprocessor leaves out the flicker ports of
 the lane units and tone units, the flicker fields of the committed parameter
 set, the lane bundle and the lane's internal words, and every statement that
 reads them. The shipping sources then elaborate to exactly the design of
-release 1.1 (1c05c60), and the registers at offsets 0x20 to 0x24 read 0.
+release 1.2 (184a5eb), and the registers at offsets 0x20 to 0x24 read 0.
 With the define (the update, HUB_VERSION 0x0200) the lanes carry the map and
 the tone units the statistics gate, and the committed parameter set and the
 lane bundle lead with the five flicker fields, so every other field keeps
 its bit position of the shipping image.
+
+The update also differs from the shipping image in a few registers that
+only its layout needs, because its lanes fill the die more densely. None
+changes what a frame carries:
+
+* the release and miss requests of each output framer and the lock and
+  heartbeat levels of each receiver pass three synchronizer flops instead
+  of two,
+* each camera controller takes the camera enable from a flop of its own,
+  one merge_clk cycle after the control unit's,
+* the controller and PHY of each frame store have a reset copy of their own,
+* the lane clears its loss flag one cycle after the frame start, when the
+  frame is already open, so the same outputs are dropped,
+* the tone unit closes a frame's statistics one cycle after its last pixel.
 
 The architecture named a top-level parameter for the choice. We use a
 define instead for two reasons. SystemVerilog cannot make a port or a
@@ -989,10 +1003,10 @@ lane_pkg derives from the define.
 Shipping netlist identity
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shipping netlist must be that of release 1.1. We compare it in the form
-of the netlist flow, write_verilog -noattr after synth_ecp5 -nowidelut, by
-its MD5 (``make netlist-identity``, reference 1c05c60 unless REFERENCE names
-another commit). This form leaves out every attribute, so no source line
+The shipping netlist must be that of the shipping release, 1.2. We compare
+it in the form of the netlist flow, write_verilog -noattr after synth_ecp5
+-nowidelut, by its MD5 (``make netlist-identity``, reference 184a5eb unless
+REFERENCE names another commit). This form leaves out every attribute, so no source line
 number enters it, and it renames the internal $ names in the order of the
 netlist. Two syntheses of 1c05c60 and one with a blank line inserted into
 lane_weight.sv gave these sums (yosys 0.69, read_slang and synth_ecp5

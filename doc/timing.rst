@@ -1177,6 +1177,11 @@ hold for every timed endpoint (92,884 on seed 1) in a fast and a slow corner
 with clock insertion: the worst slack is +0.317 ns at a block RAM address
 input in merge_clk on seeds 1 and 4.
 
+In the update image the release and miss requests of the output framers
+and the receivers' lock and heartbeat levels pass three flops. The check
+takes them as the same kinds, because it asks only that the capturing flop
+and the one after it belong to a synchronizer.
+
 The script also follows every flop whose set or clear can be asserted
 through the set or clear of a flop clocked in another domain. Such a flop
 changes at any phase of its own clock, so a register that loads from it can

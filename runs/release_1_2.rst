@@ -1,9 +1,9 @@
-Shipping image 1.2 candidate
-============================
+Release 1.2
+===========
 
-The candidate of the shipping image 1.2 is 4aa5203 (HUB_VERSION 0x0102,
-usercode 258). It mends seven defects of 1.1 in the RTL that both images
-share:
+The release commit of the shipping image 1.2 is 184a5eb (HUB_VERSION
+0x0102, usercode 258). It mends seven defects of 1.1 in the RTL that both
+images share:
 
 * the first trigger after a pix_clk reset waits one frame period since the
   last trigger, so the HyperRAM retraining of the blanking and the last
@@ -23,16 +23,25 @@ share:
   trip from 2 to 12 ns (it failed from 6.8 ns),
 * RESET# of the HyperRAM is held low for 32 mem_clk cycles (it was 31).
 
-The runs below were made in a fresh worktree of 4aa5203 with an empty build
-folder, and those marked main on 1b79075, whose RTL is that of 4aa5203
-(only the testbench, model, documents and flow scripts differ). No run here
-was made on a fresh clone with an empty HOME, as release 1.1's were, except
-CI. The tree then took two more changes, in f0b0aad: the synchronizer stages
-got a power-up value for simulation, because the four-state run failed
-(below), and the update image fixes the slice of its CK enable flops. The
-shipping netlist of f0b0aad has every cell, parameter and connection of
-that of 4aa5203 (same MD5 of ``write_verilog -noattr``), so the layout,
-full-size and netlist results of 4aa5203 hold for it.
+The release runs were made on a fresh clone of 184a5eb with an empty HOME,
+the first three commands side by side and ``make pack`` after
+``make release``::
+
+    git clone <repository> rel12 && cd rel12
+    env -i PATH="$PATH" HOME=/tmp/empty make release
+    env -i PATH="$PATH" HOME=/tmp/empty make -k netlist-smoke fourstate coverage pinplan
+    env -i PATH="$PATH" HOME=/tmp/empty make full
+    env -i PATH="$PATH" HOME=/tmp/empty make pack
+
+The shipping netlist of 184a5eb is that of the candidate 4aa5203 (MD5
+e299a633 of ``write_verilog -noattr``), and the routed configurations of the
+clean clone equal those of the 4aa5203 worktree on all four seeds (``cmp``
+of the text configurations), so the figures of both agree. Between the two,
+the tree gave the synchronizer stages and the restart flops of the
+handshakes and FIFOs power-up values, because the four-state run failed
+(Four-state run below). The tools were yosys 0.69, nextpnr-ecp5 0.11.1,
+Trellis 1.4, Verilator 5.046 and Icarus 13. No earlier release was changed
+by an ECO or by hand, so there are no such scripts or patches to keep.
 
 Results
 -------
@@ -45,38 +54,40 @@ Results
      - Result
    * - ``make release``, seeds 1 to 4
      - every clock, hold and crossing bound on seed 1 and one other seed
-     - **met on seeds 1 and 2**, merge_clock missed on seeds 3 and 4 (83.7
-       and 86.2 MHz). 558 crossing groups with 2551 bits within their bounds
-       on every seed, no flop set or cleared from another domain's reset
-       loaded outside it, hold over 97,475 endpoints with worst slack
-       +0.317 ns. Router1 393 to 689 s
+     - met on seeds 1 and 2, merge_clock missed on seeds 3 and 4 (83.72
+       and 86.22 MHz). 558 crossing groups with 2551 bits within their
+       bounds on every seed, no flop set or cleared from another domain's
+       reset loaded outside it, hold over 97,475 endpoints with worst slack
+       +0.317 ns. 37 minutes, router1 493 to 1260 s
    * - ``make pack``
      - the bitstream packs with the multiboot address
      - 1,530,398 bytes, compressed, boot address 0x400000, usercode 258
    * - ``make pinplan``
      - every port on its pin and I/O standard
      - 104 port bits on 128 pins in banks 0, 1, 2, 3, 4, 6, 7 and 8
-   * - ``make netlist-smoke`` (main)
+   * - ``make netlist-smoke``
      - top_smoke passes on the synthesized netlist
-     - 35 of 35 checks (146 s)
-   * - ``make fourstate`` (main)
+     - 35 of 35 checks (173 s)
+   * - ``make fourstate``
      - no unknown control output after reset
-     - **failed**, 20 of 35 checks (Four-state run below)
-   * - ``make coverage`` (main)
+     - 35 of 35 checks, 0 of 1115 control output samples unknown (1425 s)
+   * - ``make coverage``
      - 90 % of the RTL lines
-     - 97.1 % (3359 of 3458), all 33 short cases pass
-   * - short cases (main)
-     - every case passes
-     - 33 of 33, among them the new cases that failed on 1.1 (below)
+     - 97.1 % (3365 of 3464), all 33 short cases pass, among them the new
+       cases that fail on 1.1 (below)
    * - ``make full``
      - rates, memory, lag and alignment as 1.1, bit-exact
      - all five cases pass (Full-size runs below)
    * - ``make accuracy``
      - as 1.1
-     - not run: the pixel path and its model are unchanged since 1.1
+     - every binding, information and ghost line equals
+       ``runs/accuracy/full_size.txt``: reading (a) missed in the lit bursts
+       (95.33 to 98.01 %), ghost bar met, so the run exits 1 as for 1.0 and
+       1.1. Run as ``python3 -m model.run_accuracy --all --jobs 4``, the
+       command of ``make accuracy`` at four jobs instead of eleven (14 s)
 
-Clock figures in MHz, release 1.1 (2bf71bc) before and the 1.2 candidate
-(4aa5203, MD5 e299a633 of the ``write_verilog -noattr`` netlist) after.
+Clock figures in MHz, release 1.1 (2bf71bc) before and release 1.2
+(184a5eb, MD5 e299a633 of the ``write_verilog -noattr`` netlist) after.
 Each cell gives 1.1 / 1.2.
 
 .. list-table::
@@ -142,15 +153,15 @@ reset copy into its flush counter (3.65 ns over 75 tiles), so the margins
 move with placement as much as with the crossing mend. The timing excerpts of every seed are in
 ``runs/pnr/release_1_2_seeds.txt``.
 
-Cases that fail on 1.1 and pass on 4aa5203
-------------------------------------------
+Cases that fail on 1.1 and pass on 1.2
+--------------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - On the RTL of 1.1
-     - On 4aa5203
+     - On 1.2
    * - top_reset_pix_eof0, eof1, eof2 (pix_clk reset released 0.4 to 2 lines
        after the sensors' EOF at 160-word lines)
      - 33 of 45 checks: every camera lost once (LOSS_COUNT 1), gray from
@@ -189,57 +200,124 @@ intact, as a code error does.
 Field update on the same RTL
 ----------------------------
 
-``make release IMAGE=update`` on 4aa5203 met every clock on seed 2 only.
-Seed 1 missed merge_clock at 89.49 MHz, seed 3 merge_clock at 89.68 MHz
-and mem_clock at 146.46 MHz, and seed 4 merge_clock at 87.50 MHz
-(``runs/update/release_seeds_4aa5203.txt``). The worst paths:
+The update image is built from the same RTL with FLICKER_UPDATE. Its
+layouts needed five changes of their own, each under the define, so the
+shipping netlist stays that of 184a5eb (``make identity-ci`` after each).
+Every round below is ``make release IMAGE=update`` on four seeds in a
+worktree with an empty build folder.
 
-* seeds 1 and 3: the acknowledge flop of an output framer's release or miss
-  handshake and the LUT that enables it, placed 125 tiles apart beside the
-  request synchronizer at the pix_clk side (10.6 ns of routing, one logic
-  step),
-* seed 3, mem_clock: the half-cycle transfer into a frame store's CK enable
-  flop, placed 69 tiles from its driver and its CK pin,
-* seed 4: the update's tone statistics, 28 logic steps from the first-row
-  flag to the range minimum.
+.. list-table::
+   :header-rows: 1
 
-The CI layout of the update (seed 1, no timing drive, router2) then failed
-the crossing check: the falling-edge CK enable flop of port 3 was placed 60
-tiles from its pins, and its half-cycle path took 4.50 ns against the 4.5 ns
-bound. Such a flop needs a slice of its own clock polarity, and the placer
-found none near the pins. f0b0aad fixes the four flops in the slices beside
-their CK pins, in the update image only (a BEL attribute that the synthesis
-step now copies from the wire to its flop). On f0b0aad the CK enable takes
-1.71 to 2.05 ns on the four update seeds, and CI passes, but the update
-still meets every clock on seed 2 only: merge_clock 72.76, 86.84 and 81.06
-MHz on seeds 1, 3 and 4, and mem_clock 146.48 MHz on seed 1
-(``runs/update/release_seeds_f0b0aad.txt``). On every failing seed the
-worst merge_clock path is the acknowledge loop of an output framer's release
-or miss handshake, laid across the die as on 4aa5203, and the mem_clock miss
-of seed 1 is a frame store's burst reset over 139 tiles. The acknowledge
-enable reads the request synchronizer and the restart levels, whose flops
-the placer keeps beside their pix_clk sources, so the loop is one logic
-step with 11 to 13 ns of wire. A register between the synchronizers and
-that enable is the next change, and it was not made.
+   * - Commit
+     - Change
+     - Seeds meeting every clock
+     - Misses
+   * - 4aa5203
+     - the 1.2 RTL
+     - 2
+     - merge_clock 89.49, 89.68, 87.50 MHz on seeds 1, 3, 4, mem_clock 146.46
+       on seed 3
+   * - f0b0aad
+     - CK enable flops fixed beside their pins
+     - 2
+     - merge_clock 72.76, 86.84, 81.06 on seeds 1, 3, 4, mem_clock 146.48 on
+       seed 1
+   * - a071720
+     - third stage on the framers' release and miss requests, a reset copy
+       for each frame store's controller and PHY, tone statistics closed a
+       cycle after the last pixel
+     - 3
+     - merge_clock 88.82 and 86.92 on seeds 1 and 2, cam_clock[2] 147.91 and
+       bit_clock 140.31 on seed 4
+   * - e03d5f5
+     - the lane's loss flag cleared from a registered frame start
+     - 3
+     - merge_clock 83.70 on seed 1, cam_clock[3] 140.57 and bit_clock 138.72
+       on seed 2, mem_clock 142.73 on seed 4
+   * - e03d5f5, analytic placer
+     - ``PLACER=heap``
+     - none
+     - merge_clock 73.94 to 83.08 on every seed
+   * - 2f1f9be
+     - camera enable registered beside each controller, third stage on the
+       receiver status levels, sweep requests without their own set and
+       enable
+     - **1 and 3**
+     - cam_clock[1] 121.42 on seed 2, mem_clock 130.24 and merge_clock 82.35
+       on seed 4
 
-The update packs at 1,578,865 bytes (seed 2 of 4aa5203, usercode 512), and its pins,
-I/O and PLL settings equal those of shipping seed 1 in the routed and the
-packed configurations (``make compare-images``, ``make compare-packed``).
-``make flash-image`` writes both images (shipping 0x0 to 0x175a1e, update
-0x400000 to 0x581771). Netlist smoke 35 of 35 (main). 38 of 38 short cases
-pass on the update with the flicker enable cleared (main).
+The acknowledge loop of the framer handshakes had been the worst path on
+every failing seed of 4aa5203 and f0b0aad: the LUT that enables the
+acknowledge sat beside the request synchronizer near the pix_clk side, up to
+161 tiles from the flop. With a third request stage that the placer can move,
+it left the worst paths of a071720. The next worst families were each
+changed where the routed paths showed them: the lane's loss flag, whose
+clear came through the accept logic to its reset pin in seven logic steps
+(the worst path of seeds 1, 3 and 4 of a071720), the control unit's camera
+enable and the receiver lock into a controller's fault logic across the die
+(the analytic placements), and a sweep request of the flicker map, whose
+own set and enable put its flop in a slice of its own 94 to 110 tiles from
+its logic (seed 2 of a071720, seed 1 of e03d5f5).
+
+Most of the remaining misses are single flops that the static placer's
+legalizer put far from every load: a reset synchronizer stage 113 to 152
+tiles from the next (cam_clock[1] and cam_clock[3]), ``bit_reset`` 132 to
+146 tiles from the serializer, a receiver's realign flop 111 tiles from its
+three loads. Such flops have a set, reset or enable of their own, so they
+need a slice to themselves, and the legalizer raised the wire length by
+about 55 % in one step (``HPWL after legalise`` in the logs), after which
+the refinement runs at zero temperature. The analytic placer keeps control
+sets in view and removed those misses, but its placements used about 20 %
+more wire and every seed missed merge_clock, so the update stays with the
+static placer. On seed 4 of 2f1f9be the miss handshake's acknowledge loop
+came back (12.14 ns, 132 tiles), this time through the LUT that reads the
+port's open level.
+
+2f1f9be meets the criterion on seeds 1 and 3 with crossings and hold on
+every seed (558 groups with 2695 bits, hold over 102,555 endpoints with worst
+slack +0.317 ns, CK enable 1.71 to 1.87 ns against 4.5). Seed 1 has thin
+margins: merge_clock 90.65 MHz (the triple FIFO of camera 1 into lane 0's
+flush counter, 9 logic steps) and bit_clock 150.69 MHz (a serializer flop
+placed 141 tiles from its source). Its other figures are cam_clock 172.09 to
+201.05, mem_clock 188.61, pix_clock 80.52 and ctrl_clock 93.47 MHz. It uses
+47,064 logic cells (56.3 %), 48,192 flip-flops and 192 DP16KD (92.3 %).
+Router1 took 351 to 559 s. The seed tables are in
+``runs/update/release_seeds_<commit>.txt``.
+
+On 2f1f9be the update packs at 1,596,203 bytes (seed 1, usercode 512), its
+pins, I/O and PLL settings equal those of shipping seed 1 of 184a5eb in the
+routed and the packed configurations (``make compare-images``,
+``make compare-packed``), and ``make flash-image`` writes both images
+(shipping 0x0 to 0x175a1e, update 0x400000 to 0x585b2b). The short cases
+pass on 2f1f9be: 38 of 38 with the flicker enable cleared and 33 of 33 with
+it set in every camera, and the lane, tone, camera and receiver unit
+benches pass.
+On 2f1f9be the netlist smoke test passes (35 of 35 checks), the four-state
+run passes (35 of 35 checks, 0 of 1115 control output samples unknown, 881
+s), coverage reaches 97.3 % (3691 of 3792 lines, all 38 cases pass), and
+``make trace-compare`` finds equal HyperRAM traces on top_smoke,
+top_lane_loss and top_reset_mem. 09fe304 changes only comments of the RTL,
+and its update netlist has the MD5 of that of 2f1f9be (3927e84e of
+``write_verilog -noattr``).
+
+``make full IMAGE=update`` on 2f1f9be: top_full and full_tolerance passed
+35 of 35 checks (3395 and 3473 s). The other four cases were still running
+when this was written.
 
 Full-size runs
 --------------
 
-``make full`` ran the five cases side by side at 0.42 to 0.44 minutes per
-simulated millisecond (full_stops and full_cut_row0 in 101 and 102
-minutes). Every case passed all 35 checks and matched every line of every
-camera (``runs/full/report_4aa5203.txt``): 30.0000 frames per second on
-every output, a merging camera moves 166.8 MB/s with CS# low 63.0 % of the
-frame, lag 5.04 to 6.97 lines, SOF skew 0. In full_stops and full_cut_row0
-each lost camera is live again three frames after its first complete
-frame, and the cut row is closed on entry to MERGE.
+``make full`` ran the five cases side by side at 0.52 to 0.53 minutes per
+simulated millisecond beside the other release runs (full_stops and
+full_cut_row0 in 7300 and 7257 s). Every case passed all 35 checks and
+matched every line of every camera (``runs/full/report_184a5eb.txt``), and
+the report equals that of the 4aa5203 worktree in every line but the wall
+times: 30.0000 frames per second on every output, a merging camera moves
+166.8 MB/s with CS# low 63.0 % of the frame, lag 5.04 to 6.97 lines, SOF
+skew 0. In full_stops and full_cut_row0 each lost camera is live again
+three frames after its first complete frame, and the cut row is closed on
+entry to MERGE.
 
 Four-state run
 --------------
@@ -265,6 +343,14 @@ asynchronous set leaves it, and a run of it showed known triggers, CS# and
 CK and an empty command FIFO at 30 to 60 us. Both changes are power-up
 values only, as the device's flops take them at configuration.
 
+On the clean clone of 184a5eb (the RTL of 6d4ea8f) the run passes::
+
+    PASS known outputs: 0 of 1115 samples unknown
+    35 passed, 0 failed (top_smoke, icarus, rtl, shipping, 1425 s)
+
+The update's run passes as well on a071720 (35 of 35 checks, 0 of 1115
+samples unknown, 1395 s).
+
 CI
 --
 
@@ -273,5 +359,6 @@ steps: crossings-update found the CK enable of port 3 at 4.50 ns against
 the 4.5 ns bound on the update's CI layout, and the two steps after it did
 not run. f0b0aad fixed the update's CK enable flops beside their pins, and
 CI passed 34 of 34 on f0b0aad (31.5 minutes) and on 6d4ea8f (18.7
-minutes), both at low priority beside other runs. The four-state runs of
-6d4ea8f were still running when this record was written.
+minutes), both at low priority beside other runs. The later commits change
+the update image, the documents and the records, and CI ran again on them
+(README).

@@ -5,14 +5,13 @@ in CABGA554. Four 1280x960 sensors cycle long, middle and short exposures at
 30 frames per second. Each camera's two previous exposures are held in its
 own HyperRAM, every new frame is merged with them as it arrives, tone-mapped,
 and sent on four frame-aligned LVDS output links. A host MCU configures the
-hub over SPI. HUB_VERSION 0x0100 identifies release 1.0 and 0x0101 the
-shipping image 1.1 (commit 1c05c60), the release image of the flash. The
-tree builds the shipping image 1.2 (HUB_VERSION 0x0102), which mends seven
-defects of 1.1 in resets, the receiver, the lane and the HyperRAM
-controller. Its candidate 4aa5203 meets the timing criterion and passes the
-full-size runs, but is not yet released (Status below). The LED-flicker field update (release 2.0,
-HUB_VERSION 0x0200) is specified, in the bit-exact model, and built from
-the same tree (Field update below), but not closed or released.
+hub over SPI. HUB_VERSION 0x0100 identifies release 1.0, 0x0101 release
+1.1 (commit 1c05c60) and 0x0102 release 1.2 (commit 184a5eb), the release
+image of the flash. Release 1.2 mends seven defects of 1.1 in resets, the
+receiver, the lane and the HyperRAM controller (Status below). The
+LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is specified, in
+the bit-exact model, and built from the same tree (Field update below), but
+not closed or released.
 
 The flash holds both images. The shipping image sits at address 0 and names
 the update slot at 4 MiB (0x400000) as its multiboot address, so a pulse on
@@ -61,6 +60,7 @@ files:
   (static placer, router1) on seeds 1 to 4 side by side, and judges every
   clock and the crossing and hold table of each seed (`flow/crossings.py` on
   the routed delay file). It fails unless seed 1 and one other seed pass.
+  `PLACER=heap` swaps in the analytic placer, for comparison runs only.
 - `make pack` packs seed 1 with the multiboot address.
 - `make flash-image` writes `build/flash/gangtok_hdr_flash.bin` with the
   shipping bitstream at address 0 and the update bitstream at 0x400000
@@ -75,9 +75,9 @@ files:
 - `make full` runs the full-size cases (top_full, full_tolerance,
   full_stops, full_restart, full_cut_row0) side by side in Verilator and writes the rate,
   memory, lag and alignment table (`flow/full_report.py`). A simulated
-  millisecond took 0.42 to 0.44 minutes on the 1.2 candidate (1.04 to 1.23
-  on release 1.1 in an earlier session), so full_stops and full_cut_row0
-  need about 1.7 hours. `FULL_CASES="..."` runs a subset.
+  millisecond took 0.52 to 0.53 minutes on release 1.2 beside other runs
+  (0.42 to 0.44 on its candidate, 1.04 to 1.23 on release 1.1 in an
+  earlier session), so full_stops and full_cut_row0 need about two hours. `FULL_CASES="..."` runs a subset.
 - `make accuracy` runs the accuracy and ghost checkers on every burst at
   1280x960.
 - `make accuracy-update` runs the flicker rule's keep, ghost and static-code
@@ -96,9 +96,9 @@ target passes it and builds the update into `build/update/`
 (for example `make synth IMAGE=update`, `make release IMAGE=update`,
 `make netlist-smoke IMAGE=update`, `make coverage IMAGE=update`). The
 shipping image is the default and holds none of the flicker logic. Its
-source text is that of release 1.1 once the update's blocks are left out,
+source text is that of release 1.2 once the update's blocks are left out,
 and `make netlist-identity` checks that its netlist (`write_verilog
--noattr` after `synth_ecp5`) has the same MD5 as that of 1c05c60; the
+-noattr` after `synth_ecp5`) has the same MD5 as that of 184a5eb; the
 specification (Images and the flicker logic) gives the reasons. The update is
 packed with usercode 512 (HUB_VERSION 0x0200) and no multiboot
 address. Beside the shipping steps, CI synthesizes the update and runs
@@ -108,7 +108,7 @@ the flicker rule (`make test-top-update-ci`) and checks the growth of the
 weighting and deghost unit (`make growth-ci`, with its listed misses in
 `flow/unit_growth.py`). CI also places, routes and packs the update with
 the settings of its shipping build and checks its crossings, and compares
-the MD5 of the shipping netlist with that of 1.1 (`make identity-ci`,
+the MD5 of the shipping netlist with that of 1.2 (`make identity-ci`,
 against `flow/release_netlist.md5`). `make test-top-update`
 runs all five flicker cases, `make test-top IMAGE=update` runs every short
 case on the update image with the flicker enable cleared, and
@@ -139,53 +139,50 @@ both images share).
 
 ## Status
 
-### Shipping image 1.2 (candidate 4aa5203, not released)
+### Release 1.2 (shipping image, 184a5eb)
 
-The 1.2 candidate mends seven defects of 1.1: the restart after a pix_clk
-reset waits a frame period since the last trigger, each side of a handshake
-or FIFO is cleared only by its own reset, the receiver keeps every word when
-it declares lock, CODE_ERRORS counts a code error that loses the camera, the
-lane sends no row that its flush completes after a loss, HyperRAM training
-covers round trips up to 12 ns, and RESET# lasts 32 mem_clk cycles. Its
-synthesized netlist (MD5 e299a633 of `write_verilog -noattr`, every cell,
-parameter and connection the same) is also that of the tree at f0b0aad and
-6d4ea8f, which add power-up values to the synchronizer stages and the
-handshake and FIFO restart flops, so that the four-state run sees them
-known, and a placement attribute that the shipping image does not use. The
-layouts of f0b0aad equal those of 4aa5203 on all four seeds. The record is
-`runs/release_1_2.rst`. The candidate is not released because the
-four-state run of its tree has not passed yet and the update image on the
-same RTL misses its timing criterion.
+Release 1.2 is 184a5eb (HUB_VERSION 0x0102, usercode 258). It mends seven
+defects of 1.1: the restart after a pix_clk reset waits a frame period since
+the last trigger, each side of a handshake or FIFO is cleared only by its
+own reset, the receiver keeps every word when it declares lock, CODE_ERRORS
+counts a code error that loses the camera, the lane sends no row that its
+flush completes after a loss, HyperRAM training covers round trips up to
+12 ns, and RESET# lasts 32 mem_clk cycles. Every figure in this table was
+run on a clean clone of 184a5eb, except where the Run column names another
+commit. Its synthesized netlist (MD5 e299a633 of `write_verilog -noattr`)
+is that of the candidate 4aa5203, and the routed configurations of the
+four release seeds equal those of 4aa5203. Later commits change the update
+image only and leave this netlist as it is (`make identity-ci` in CI). The
+record is `runs/release_1_2.rst`.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Defects of 1.1 | a case that fails on 1.1 and passes | met for all seven: the pix_clk reset cases top_reset_pix_eof0 to eof2 and top_reset_pix_short, four receiver lock cases, top_link_error_count, top_reset_merge_count, top_crc_last_row, the memory cases round_trip and reset_width and the round-trip sweep (124 of 124), and the crossing check's reset rule (26 failing resets on 1.1, none after) | worktree of f1afbc4 RTL with the tree's testbench; main; `runs/release_1_2.rst` |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1 and 2; seed 1: cam_clock 170.0 to 195.7 MHz, mem_clock 198.1, merge_clock 100.2, pix 84.7, bit 262.1, ctrl 98.2. **Seeds 3 and 4 miss merge_clock** (83.7 and 86.2 MHz) on the token loop and the lane's loss flag | fresh worktree of 4aa5203, `make release` |
+| Defects of 1.1 | a case that fails on 1.1 and passes | met for all seven: the pix_clk reset cases top_reset_pix_eof0 to eof2 and top_reset_pix_short, four receiver lock cases, top_link_error_count, top_reset_merge_count, top_crc_last_row, the memory cases round_trip and reset_width and the round-trip sweep (124 of 124), and the crossing check's reset rule (26 failing resets on 1.1, none after) | worktree of f1afbc4 RTL with the tree's testbench; 4aa5203 and later; `runs/release_1_2.rst` |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met on seeds 1 and 2; seed 1: cam_clock 170.0 to 195.7 MHz, mem_clock 198.1, merge_clock 100.2, pix 84.7, bit 262.1, ctrl 98.2. **Seeds 3 and 4 miss merge_clock** (83.72 and 86.22 MHz) on the token loop and the lane's loss flag | clean clone of 184a5eb, `make release` |
 | Hold | no violation | met: worst slack +0.317 ns over 97,475 endpoints, every seed | as above |
 | Clock crossings | listed, synchronized and bounded | met on every seed: 558 groups, 2551 bits, no flop set or cleared from another domain's reset loaded outside it; CK enable 2.10 to 3.49 ns against 4.5 ns | as above |
-| Bitstream | packs | 1,530,398 bytes, compressed, multiboot address 4 MiB, usercode 258 | as above, `make pack` |
-| Pins | every port on its pin | 104 port bits on 128 pins | as above, `make pinplan` |
-| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | 1b79075 (RTL of 4aa5203), `make netlist-smoke` |
-| Four-state Icarus run | no unknown control output after reset | **failed on 1b79075 and f0b0aad** (20 of 35 checks, CS#, CK and the triggers unknown from 37 us, every FIFO unknown from 29 us); mended in 6d4ea8f, whose run shows known control outputs to 60 us; its full runs (shipping and update) had not finished when this was written | `make fourstate` on 1b79075 (RTL of 4aa5203), on a worktree of f0b0aad and of 6d4ea8f |
-| Line coverage | 90 % | 97.1 % (3359 of 3458 lines, 33 short cases, all pass) | 1b79075 (RTL of 4aa5203), `make coverage` |
-| Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera; 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame | fresh worktree of 4aa5203, `make full` at 0.42 to 0.44 min per simulated ms (`runs/full/report_4aa5203.txt`) |
-| Accuracy and ghost figures | as 1.1 | not run: the pixel path and its model are unchanged | - |
-| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 18.7 minutes on 6d4ea8f and in 31.5 minutes on f0b0aad, each at low priority beside other runs; on 1ec0174 crossings-update failed (CK enable of port 3 at 4.50 ns against 4.5 ns on the CI layout of the update), mended in f0b0aad | clean clones of 6d4ea8f, f0b0aad and 1ec0174, `bash .ci/run` with an empty HOME |
+| Bitstream | packs | 1,530,398 bytes, compressed, multiboot address 4 MiB, usercode 258 | clean clone of 184a5eb, `make pack` |
+| Pins | every port on its pin | 104 port bits on 128 pins | clean clone of 184a5eb, `make pinplan` |
+| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist | clean clone of 184a5eb, `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown (it failed on 4aa5203 and f0b0aad, mended in 6d4ea8f) | clean clone of 184a5eb, `make fourstate` |
+| Line coverage | 90 % | 97.1 % (3365 of 3464 lines, 33 short cases, all pass) | clean clone of 184a5eb, `make coverage` |
+| Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera, with every figure equal to the run of 4aa5203; 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame; 0.52 to 0.53 min per simulated ms | clean clone of 184a5eb, `make full` (`runs/full/report_184a5eb.txt`) |
+| Accuracy and ghost figures | as 1.1 | every binding, information and ghost line equals `runs/accuracy/full_size.txt` (reading (a) missed as listed, ghost bar met), so the run exits 1 as for 1.0 and 1.1 | clean clone of 184a5eb, `model.run_accuracy --all` at four jobs |
+| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 18.7 minutes on 6d4ea8f (the RTL of 184a5eb) and in 31.5 minutes on f0b0aad, each at low priority beside other runs; on 1ec0174 crossings-update failed (CK enable of port 3 at 4.50 ns against 4.5 ns on the CI layout of the update), mended in f0b0aad | clean clones of 6d4ea8f, f0b0aad and 1ec0174, `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 44,582 logic cells (53.3 %), 46,158 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | seed 1 |
 
 ### Release 1.1 (shipping image, 1c05c60)
 
-The shipping image 1.1 is 1c05c60 (HUB_VERSION 0x0101, usercode 257). Its
+The shipping image 1.1 is 1c05c60 (HUB_VERSION 0x0101, usercode 257),
+replaced in the flash by release 1.2. Its
 RTL, constraints and flow settings are those of 2bf71bc, and every figure in
 this table was run on a clean clone of it (`runs/release_1_1.rst`), except
 where the Run column names another commit. The verdict on the two
 seven-frame full-size cases comes from the report of a later commit, because
 the report of 1c05c60 took a loss during rejoining for part of the start and
-failed them (`runs/release_1_1.rst`, Full-size runs). Main has since taken
-in the field update,
-and its shipping image synthesizes to the netlist of 1c05c60 (same MD5,
-`make netlist-identity` on df0bcad), but the 1.1 bitstream is built from
-1c05c60.
+failed them (`runs/release_1_1.rst`, Full-size runs). Main then took in
+the field update and kept the shipping netlist of 1c05c60 (same MD5,
+`make netlist-identity` on df0bcad) until the mends of 1.2.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -213,9 +210,11 @@ The flicker rule, its registers and the keep and ghost bars are in the
 specification and the bit-exact model, with the register defaults chosen on
 the tuning seeds of the pulsed-light bursts (`runs/flicker`). The RTL of the
 update is built from the same tree (`IMAGE=update`) and follows the model
-bit for bit. It is not closed or released: the growth limit is missed, the
-model's keep and ghost bars are missed, and the release runs of the update
-are not made.
+bit for bit. On the RTL of release 1.2 the update meets its timing
+criterion on 2f1f9be and passes its short, netlist, four-state, image and
+trace checks there (rows below). It is not released: the growth limit is
+missed, the model's keep and ghost bars are missed, and no release commit
+of 2.0 exists.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -232,11 +231,11 @@ are not made.
 | HyperRAM traffic | identical command and address trace with the enable set | met on top_smoke, top_lane_loss and top_reset_mem: every port's order, kind, command, address and length equal between the shipping image and the update with the rule enabled in every camera; CS# times are reported, not compared | 9121556, `make trace-compare CASE=...`, `runs/images/README.rst` |
 | Timing of the update, every clock on seed 1 and one other seed | every clock | met on seeds 1 and 4 with crossings and hold (seed 1: merge_clock 93.5 MHz, mem_clock 181.5, worst cam_clock 176.9; hold slack at least +0.317 ns); **seeds 2 and 3 miss merge_clock** at 81.0 and 86.9 MHz (an output framer register and a control status path into a response table port, both placed across the die) and seed 2 cam_clock[2] at 146.6 MHz; 46,599 logic cells (55.7 %), 192 DP16KD (92.3 %) | clean clone of 00e5d95 (before the register clamps), `make release IMAGE=update`, `runs/update/release_seeds_00e5d95.txt` |
 | Timing of the update with the register clamps | every clock on seed 1 and one other seed | **missed**: merge_clock 75.5, 87.0 and 87.4 MHz on seeds 1, 3 and 4 (90), seed 2 stopped in router1 after 2504 s; the causes are in known issue 38 | e00e78c, nextpnr with the release settings on four seeds |
-| Timing of the update on the 1.2 RTL | every clock on seed 1 and one other seed | **missed**: every clock met on seed 2 only, on 4aa5203 (merge_clock 89.49, 89.68 and 87.50 MHz on seeds 1, 3 and 4) and on f0b0aad with the CK enable flops fixed beside their pins (merge_clock 72.76, 86.84 and 81.06 MHz, seed 1 also mem_clock 146.48); crossings and hold met on every seed; causes in known issue 38 | fresh worktrees of 4aa5203 and f0b0aad, `make release IMAGE=update`, `runs/update/release_seeds_4aa5203.txt`, `runs/update/release_seeds_f0b0aad.txt` |
-| Update on the 1.2 RTL, short cases | bit for bit | 38 of 38 with the flicker enable cleared (33 short cases and the five flicker cases), 33 of 33 with the rule enabled in every camera | 1b79075 (RTL of 4aa5203), `flow/run_top_cases.py --image update [--flicker]` |
-| Update on the 1.2 RTL, netlist smoke, coverage | pass, 90 % | top_smoke 35 of 35 on the netlist; coverage 97.3 % (3676 of 3777 lines, 38 cases) | 1b79075 and 1ec0174 (RTL of 4aa5203), `make netlist-smoke IMAGE=update`, `make coverage IMAGE=update` |
-| Update on the 1.2 RTL, full size | bit-exact, rates, lag and alignment as the shipping image | met: top_full, full_tolerance, full_stops, full_restart, full_cut_row0 and full_flicker pass every check and match every line of every camera (full_flicker with 71 and 83 flicker tiles in frames 4 and 5); 30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0, every lost camera live again three frames after its first complete frame | fresh worktree of 4aa5203, `make full IMAGE=update` (`runs/update/full_report_4aa5203.txt`); the netlist of f0b0aad is the same (MD5 b6536516 of `write_verilog -noattr`) |
-| Update on the 1.2 RTL, images and traces | identical pins, I/O and PLL settings; identical HyperRAM traces | met: routed (shipping seed 1 against update seed 2) and packed configurations equal apart from the boot address; the flash image holds both (shipping 0x0 to 0x175a1e, update 0x400000 to 0x581771); the traces of top_smoke, top_lane_loss and top_reset_mem are equal port by port | fresh worktree of 4aa5203, `make compare-images`, `make compare-packed`, `make flash-image`; main, `make trace-compare` |
+| Timing of the update on the 1.2 RTL | every clock on seed 1 and one other seed | met on 2f1f9be: seeds 1 and 3 meet every clock with crossings and hold (seed 1: merge_clock 90.65 MHz, bit_clock 150.69, mem_clock 188.61, worst cam_clock 172.09; hold slack at least +0.317 ns over 102,555 endpoints; CK enable 1.71 ns); **seeds 2 and 4 miss** cam_clock[1] at 121.42 MHz and mem_clock 130.24 with merge_clock 82.35; 47,064 logic cells (56.3 %), 192 DP16KD (92.3 %). It took five update-only changes after 4aa5203 (seed 2 only) and f0b0aad (seed 2 only); the analytic placer missed merge_clock on every seed; causes in known issue 38 | fresh worktree of 2f1f9be, `make release IMAGE=update`, `runs/release_1_2.rst`, `runs/update/release_seeds_<commit>.txt` |
+| Update on the 1.2 RTL, short cases | bit for bit | 38 of 38 with the flicker enable cleared (33 short cases and the five flicker cases), 33 of 33 with the rule enabled in every camera; lane, tone, camera and receiver unit benches pass | 2f1f9be, `flow/run_top_cases.py --image update [--flicker]` |
+| Update on the 1.2 RTL, netlist smoke, four-state, coverage | pass, no unknown output, 90 % | met: top_smoke 35 of 35 on the update's netlist (146 s); four-state run 35 of 35 with 0 of 1115 control output samples unknown; coverage 97.3 % (3691 of 3792 lines, 38 cases, all pass); flicker enable cleared in all three | 2f1f9be, `make netlist-smoke IMAGE=update`, `make fourstate IMAGE=update`, `make coverage IMAGE=update` |
+| Update on the 1.2 RTL, full size | bit-exact, rates, lag and alignment as the shipping image | running at this commit: top_full and full_tolerance pass 35 of 35 checks; full_stops, full_restart, full_cut_row0 and full_flicker had not finished | 2f1f9be, `make full IMAGE=update` (`runs/update/full_report_2f1f9be.txt`); earlier run on 4aa5203 in `runs/update/full_report_4aa5203.txt` |
+| Update on the 1.2 RTL, images and traces | identical pins, I/O and PLL settings; identical HyperRAM traces | met: routed (shipping seed 1 of 184a5eb against update seed 1 of 2f1f9be) and packed configurations equal apart from the boot address; the update packs at 1,596,203 bytes; the flash image holds both (shipping 0x0 to 0x175a1e, update 0x400000 to 0x585b2b); the HyperRAM traces of top_smoke, top_lane_loss and top_reset_mem are equal port by port | 2f1f9be, `make compare-images`, `make compare-packed`, `make flash-image`, `make trace-compare` |
 | Netlist smoke test of the update | passes | top_smoke 35 of 35 checks on the update's `synth_ecp5` netlist (HUB_VERSION 0x0200, 80 of 80 lines per output), flicker enable cleared | 792acb0 (RTL of e00e78c), `make netlist-smoke IMAGE=update` |
 | Four-state Icarus run of the update | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown, flicker enable cleared | 7e6d317 (RTL of e00e78c), `make fourstate IMAGE=update` |
 | Line coverage of the update's RTL | 90 % | 97.3 % (3575 of 3676 lines, 30 short cases, all pass) | 792acb0 (RTL of e00e78c), `make coverage IMAGE=update` |
@@ -303,7 +302,10 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    `runs/pnr`, review rows R4-2 to R4-16), and all four release seeds meet
    every clock with at least 7.1 % to spare (merge_clock 96.4 MHz on seed 4).
    The margins still move from seed to seed by up to 12 % on merge_clock and
-   cam_clock. On the earlier candidates, the worst merge_clock paths ran from
+   cam_clock. Release 1.2 meets every clock on seeds 1 and 2 only: seeds 3
+   and 4 miss merge_clock at 83.72 and 86.22 MHz, on the token loop of
+   camera 2 and on the lane's loss flag, whose clear passes the accept
+   logic, and seed 2's merge_clock has 3.8 % to spare. On the earlier candidates, the worst merge_clock paths ran from
    unit 3's triple FIFO into lane 1's accept logic (the valid and ready of
    that handshake are decided in one cycle) and through unit 2's token
    buffer and camera controller; these were not restructured. No test
@@ -534,9 +536,10 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    not measured.
 34. **Shipping netlist identity rests on the define.** CI's
     `make identity-ci` checks that the shipping image of the tree
-    synthesizes to the netlist of the 1.2 candidate 4aa5203 (MD5
-    e299a633390962aa5806bbf3458ed102 of `write_verilog -noattr`), and
-    `make netlist-identity` compares with any commit (by default 4aa5203).
+    synthesizes to the netlist of release 1.2 (184a5eb, MD5
+    e299a633390962aa5806bbf3458ed102 of `write_verilog -noattr`, the same
+    as the candidate 4aa5203), and `make netlist-identity` compares with any
+    commit (by default 184a5eb).
     The identity holds only while every update block sits under
     `ifdef FLICKER_UPDATE`, and only for yosys 0.69. Trials showed that a
     constant condition inside a process, a moved assignment or an
@@ -574,33 +577,30 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
-38. **Update closure missed.** `make release IMAGE=update` met every clock
-    on seeds 1 and 4 of 00e5d95 (before the register clamps), on no seed of
-    e00e78c (merge_clock 75.5 to 87.4 MHz), on seed 2 only of 4aa5203 (the
-    1.2 RTL; seeds 1, 3 and 4 miss merge_clock at 89.49, 89.68 and 87.50
-    MHz, seed 3 also mem_clock at 146.46) and on seed 2 only of f0b0aad
-    (merge_clock 72.76, 86.84 and 81.06 MHz on seeds 1, 3 and 4, mem_clock
-    146.48 on seed 1). So the update does not meet the release criterion.
-    On every failing seed of the 1.2 RTL the worst merge_clock path is the
-    acknowledge loop of an output framer's release or miss handshake: the
-    LUT that enables the acknowledge sits beside the request synchronizer
-    and restart levels near the pix_clk side, up to 161 tiles from the
-    flop, one logic step with 11 to 13 ns of wire. Other families are the
-    update's tone statistics (28 logic steps), a frame store's burst reset
-    over 139 tiles (mem_clock), and on e00e78c also the lane reset copies,
-    the receiver token head, the framer's pack register and the response
-    table write enables. A register between the synchronizers and the
-    acknowledge enable is the next change and was not made. The CK enable
-    flops of the update are fixed beside their pins since f0b0aad (1.71 to
-    2.05 ns against 4.5), after the CI layout of 4aa5203 reached 4.50 ns
-    (`runs/release_1_2.rst`).
+38. **Update closure rests on two seeds with thin margins.** `make release
+    IMAGE=update` meets every clock on seeds 1 and 3 of 2f1f9be, seed 1 with
+    merge_clock at 90.65 MHz (0.7 %) and bit_clock at 150.69 MHz (1.5 %),
+    and misses on seeds 2 and 4 (cam_clock[1] 121.42, mem_clock 130.24,
+    merge_clock 82.35). The earlier rounds met the criterion on no commit
+    after 00e5d95 (`runs/release_1_2.rst`, Field update). Most remaining
+    misses are single flops with a set, reset or enable of their own, such
+    as reset synchronizer stages, `bit_reset` and a receiver's realign flop,
+    which the static placer's legalizer put 100 to 150 tiles from every load
+    and its zero-temperature refinement did not bring back. The analytic
+    placer avoided those but missed merge_clock on every seed. The miss
+    handshake's acknowledge loop still reached 12.14 ns on seed 4 through
+    the LUT that reads the port's open level. The update differs from the
+    shipping image in five registers or stages that only its layout needs
+    (specification, Images and the flicker logic), each one merge_clk cycle
+    of latency and argued to leave every frame the same, and tested only by
+    the short and full-size cases. Any change to the update's RTL places
+    every seed anew, so the criterion has to be checked again after it.
 39. **Update release checks are partial.** The netlist smoke test and the
     four-state run of the update use top_smoke with the flicker enable
     cleared, so no case with the rule enabled has run on a netlist or in
     Icarus. At full size the rule has run only in full_flicker, with
-    FLICKER_FRAMES 1. The update's short, netlist, coverage and full-size
-    runs were made on the RTL of 4aa5203, not on a release commit of 2.0,
-    which does not exist while the closure is missed.
+    FLICKER_FRAMES 1. The update's checks ran on 2f1f9be, which is not a
+    release commit of 2.0.
 40. **Restart of a handshake or FIFO after a reset of the other side.**
     Each side is cleared only by its own reset and learns of the other
     side's through a synchronizer, so a port closes at once on its own
@@ -639,11 +639,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reset is checked only for its length (at most the words that it can
     carry before the reset lands), not its words, and a cut line that
     arrives whole is accepted.
-44. **Four-state run of the 1.2 tree.** `make fourstate` failed on the RTL
-    of 4aa5203 and on f0b0aad (20 of 35 checks, every FIFO unknown from
-    29 us), because the restart flops of the handshakes and FIFOs, which
-    have no reset, took unknown inputs before the first reset and held
-    them. 6d4ea8f gives those flops and the synchronizer stages their
-    power-up values. A run of 6d4ea8f showed known control outputs from 30
-    to 60 us, and its full runs had not finished when this was written. The design relies on the configuration
-    values of these flops, which the device sets.
+44. **Power-up values of the restart flops.** The restart exchange of the
+    handshakes and FIFOs has flops without a reset, and the design relies
+    on the values that the device gives them at configuration: 0 for the
+    synchronizer stages and the restart levels, 1 for each side's
+    reset_seen. The four-state run failed on 4aa5203 and f0b0aad (20 of 35
+    checks, every FIFO unknown from 29 us) until 6d4ea8f gave those flops
+    their power-up values in the RTL, and it passes since (0 of 1115
+    samples unknown on 184a5eb). A simulator that starts flops unknown, or
+    a device state other than configuration, is not covered.
