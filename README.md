@@ -168,7 +168,7 @@ record is `runs/release_1_2.rst`.
 | Line coverage | 90 % | 97.1 % (3365 of 3464 lines, 33 short cases, all pass) | clean clone of 184a5eb, `make coverage` |
 | Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera, with every figure equal to the run of 4aa5203; 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame; 0.52 to 0.53 min per simulated ms | clean clone of 184a5eb, `make full` (`runs/full/report_184a5eb.txt`) |
 | Accuracy and ghost figures | as 1.1 | every binding, information and ghost line equals `runs/accuracy/full_size.txt` (reading (a) missed as listed, ghost bar met), so the run exits 1 as for 1.0 and 1.1 | clean clone of 184a5eb, `model.run_accuracy --all` at four jobs |
-| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 18.7 minutes on 6d4ea8f (the RTL of 184a5eb) and in 31.5 minutes on f0b0aad, each at low priority beside other runs; on 1ec0174 crossings-update failed (CK enable of port 3 at 4.50 ns against 4.5 ns on the CI layout of the update), mended in f0b0aad | clean clones of 6d4ea8f, f0b0aad and 1ec0174, `bash .ci/run` with an empty HOME |
+| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 17.5 minutes on d5db18c (the update RTL of 2f1f9be, the identity reference of 184a5eb) beside the update's full-size runs, and in 18.7 minutes on 6d4ea8f (the RTL of 184a5eb) and 31.5 minutes on f0b0aad at low priority beside other runs; on 1ec0174 crossings-update failed (CK enable of port 3 at 4.50 ns against 4.5 ns on the CI layout of the update), mended in f0b0aad | clean clones of d5db18c, 6d4ea8f, f0b0aad and 1ec0174, `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 44,582 logic cells (53.3 %), 46,158 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | seed 1 |
 
 ### Release 1.1 (shipping image, 1c05c60)
