@@ -201,7 +201,8 @@ Field update on the same RTL
 ----------------------------
 
 The update image is built from the same RTL with FLICKER_UPDATE. Its
-layouts needed five changes of their own, each under the define, so the
+layouts needed changes of their own, each under the define or in the
+update's own flicker unit, so the
 shipping netlist stays that of 184a5eb (``make identity-ci`` after each).
 Every round below is ``make release IMAGE=update`` on four seeds in a
 worktree with an empty build folder.
@@ -291,9 +292,11 @@ routed and the packed configurations (``make compare-images``,
 ``make compare-packed``), and ``make flash-image`` writes both images
 (shipping 0x0 to 0x175a1e, update 0x400000 to 0x585b2b). The short cases
 pass on 2f1f9be: 38 of 38 with the flicker enable cleared and 33 of 33 with
-it set in every camera, and the lane, tone, camera and receiver unit
-benches pass.
-On 2f1f9be the netlist smoke test passes (35 of 35 checks), the four-state
+it set in every camera, and the lane, tone and camera unit benches pass on
+the update. The receiver bench builds the shipping image only, so the third
+status stage is run only in the top-level cases.
+
+The netlist smoke test passes (35 of 35 checks), the four-state
 run passes (35 of 35 checks, 0 of 1115 control output samples unknown, 881
 s), coverage reaches 97.3 % (3691 of 3792 lines, all 38 cases pass), and
 ``make trace-compare`` finds equal HyperRAM traces on top_smoke,
