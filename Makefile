@@ -239,7 +239,7 @@ test-memory:
 	$(MAKE) -k -C tb/unit/memory test check-fails
 
 test-link-receiver:
-	python3 tb/unit/link/receiver_test.py
+	python3 tb/unit/link/receiver_test.py --image $(IMAGE)
 
 test-link-output:
 	python3 tb/unit/link/output_test.py

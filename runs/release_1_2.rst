@@ -292,9 +292,9 @@ routed and the packed configurations (``make compare-images``,
 ``make compare-packed``), and ``make flash-image`` writes both images
 (shipping 0x0 to 0x175a1e, update 0x400000 to 0x585b2b). The short cases
 pass on 2f1f9be: 38 of 38 with the flicker enable cleared and 33 of 33 with
-it set in every camera, and the lane, tone and camera unit benches pass on
-the update. The receiver bench builds the shipping image only, so the third
-status stage is run only in the top-level cases.
+it set in every camera, and the lane, tone, camera and receiver unit
+benches pass on the update (the receiver bench 18 of 18 with
+``make test-link-receiver IMAGE=update``).
 
 The netlist smoke test passes (35 of 35 checks), the four-state
 run passes (35 of 35 checks, 0 of 1115 control output samples unknown, 881

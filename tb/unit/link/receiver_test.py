@@ -268,18 +268,19 @@ def check(tokens, expected, settings):
 
 
 # RUN
-def compile_bench(simulator):
+def compile_bench(simulator, image):
     BUILD.mkdir(parents=True, exist_ok=True)
     sources = [str(ROOT / s) for s in SOURCES]
+    defines = ["-DFLICKER_UPDATE"] if image == "update" else []
     if simulator == "icarus":
-        binary = BUILD / "receiver.vvp"
-        subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "link_receiver_tb"] + sources,
+        binary = BUILD / f"receiver_{image}.vvp"
+        subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", "link_receiver_tb"] + defines + sources,
                        check=True)
         return ["vvp", "-n", str(binary)]
     subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                    "--top-module", "link_receiver_tb", "-Mdir", str(BUILD / "verilator"),
-                    "-o", "receiver_tb"] + sources, check=True, stdout=subprocess.DEVNULL)
-    return [str(BUILD / "verilator" / "receiver_tb")]
+                    "--top-module", "link_receiver_tb", "-Mdir", str(BUILD / f"verilator_{image}"),
+                    "-o", "receiver_tb"] + defines + sources, check=True, stdout=subprocess.DEVNULL)
+    return [str(BUILD / f"verilator_{image}" / "receiver_tb")]
 
 
 def run_case(command, name, settings, seed, break_expectation):
@@ -359,12 +360,13 @@ def main():
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--scenario", action="append")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--image", choices=["shipping", "update"], default="shipping")
     parser.add_argument("--break-expectation", action="store_true",
                         help="alter one expected token, so that the check must fail")
     options = parser.parse_args()
 
     names = options.scenario or list(SCENARIOS)
-    command = compile_bench(options.simulator)
+    command = compile_bench(options.simulator, options.image)
     failures = 0
     for name in names:
         problems, found, errors, taps, peak = run_case(command, name, SCENARIOS[name], options.seed,
