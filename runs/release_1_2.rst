@@ -304,9 +304,14 @@ top_lane_loss and top_reset_mem. 09fe304 changes only comments of the RTL,
 and its update netlist has the MD5 of that of 2f1f9be (3927e84e of
 ``write_verilog -noattr``).
 
-``make full IMAGE=update`` on 2f1f9be: top_full and full_tolerance passed
-35 of 35 checks (3395 and 3473 s). The other four cases were still running
-when this was written.
+``make full IMAGE=update`` on 2f1f9be passes all six cases, each with 35
+of 35 checks and every line of every camera matched
+(``runs/update/full_report_2f1f9be.txt``, 10,019 s, 0.43 to 0.46 minutes per
+simulated millisecond). Every line of the report but the wall times equals
+the update run on 4aa5203, so the layout registers left every frame, rate,
+lag and rejoin figure as it was. Because ``make full`` runs five cases at a
+time, full_cut_row0 also ran on its own beside them from a second build of
+the same sources, and passed 35 of 35 checks as well (6058 s).
 
 Full-size runs
 --------------

@@ -234,7 +234,7 @@ of 2.0 exists.
 | Timing of the update on the 1.2 RTL | every clock on seed 1 and one other seed | met on 2f1f9be: seeds 1 and 3 meet every clock with crossings and hold (seed 1: merge_clock 90.65 MHz, bit_clock 150.69, mem_clock 188.61, worst cam_clock 172.09; hold slack at least +0.317 ns over 102,555 endpoints; CK enable 1.71 ns); **seeds 2 and 4 miss** cam_clock[1] at 121.42 MHz and mem_clock 130.24 with merge_clock 82.35; 47,064 logic cells (56.3 %), 192 DP16KD (92.3 %). It took five update-only changes after 4aa5203 (seed 2 only) and f0b0aad (seed 2 only); the analytic placer missed merge_clock on every seed; causes in known issue 38 | fresh worktree of 2f1f9be, `make release IMAGE=update`, `runs/release_1_2.rst`, `runs/update/release_seeds_<commit>.txt` |
 | Update on the 1.2 RTL, short cases | bit for bit | 38 of 38 with the flicker enable cleared (33 short cases and the five flicker cases), 33 of 33 with the rule enabled in every camera; the lane, tone, camera and receiver unit benches pass on the update (receiver 18 of 18 with `make test-link-receiver IMAGE=update`) | 2f1f9be, `flow/run_top_cases.py --image update [--flicker]` |
 | Update on the 1.2 RTL, netlist smoke, four-state, coverage | pass, no unknown output, 90 % | met: top_smoke 35 of 35 on the update's netlist (146 s); four-state run 35 of 35 with 0 of 1115 control output samples unknown; coverage 97.3 % (3691 of 3792 lines, 38 cases, all pass); flicker enable cleared in all three | 2f1f9be, `make netlist-smoke IMAGE=update`, `make fourstate IMAGE=update`, `make coverage IMAGE=update` |
-| Update on the 1.2 RTL, full size | bit-exact, rates, lag and alignment as the shipping image | running at this commit: top_full and full_tolerance pass 35 of 35 checks; full_stops, full_restart, full_cut_row0 and full_flicker had not finished | 2f1f9be, `make full IMAGE=update` (`runs/update/full_report_2f1f9be.txt`); earlier run on 4aa5203 in `runs/update/full_report_4aa5203.txt` |
+| Update on the 1.2 RTL, full size | bit-exact, rates, lag and alignment as the shipping image | met: top_full, full_tolerance, full_stops, full_restart, full_cut_row0 and full_flicker pass every check and match every line of every camera, and every line of the report but the wall times equals the run on 4aa5203 (full_flicker with 71 and 83 flicker tiles in frames 4 and 5); 30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0, every lost camera live again three frames after its first complete frame; 0.43 to 0.46 min per simulated ms | 2f1f9be, `make full IMAGE=update` (`runs/update/full_report_2f1f9be.txt`); earlier run on 4aa5203 in `runs/update/full_report_4aa5203.txt` |
 | Update on the 1.2 RTL, images and traces | identical pins, I/O and PLL settings; identical HyperRAM traces | met: routed (shipping seed 1 of 184a5eb against update seed 1 of 2f1f9be) and packed configurations equal apart from the boot address; the update packs at 1,596,203 bytes; the flash image holds both (shipping 0x0 to 0x175a1e, update 0x400000 to 0x585b2b); the HyperRAM traces of top_smoke, top_lane_loss and top_reset_mem are equal port by port | 2f1f9be, `make compare-images`, `make compare-packed`, `make flash-image`, `make trace-compare` |
 | Netlist smoke test of the update | passes | top_smoke 35 of 35 checks on the update's `synth_ecp5` netlist (HUB_VERSION 0x0200, 80 of 80 lines per output), flicker enable cleared | 792acb0 (RTL of e00e78c), `make netlist-smoke IMAGE=update` |
 | Four-state Icarus run of the update | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown, flicker enable cleared | 7e6d317 (RTL of e00e78c), `make fourstate IMAGE=update` |
@@ -600,7 +600,8 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     cleared, so no case with the rule enabled has run on a netlist or in
     Icarus. At full size the rule has run only in full_flicker, with
     FLICKER_FRAMES 1. The update's checks ran on 2f1f9be, which is not a
-    release commit of 2.0.
+    release commit of 2.0, and the accuracy of the update was not run again
+    on the 1.2 RTL (its pixel path and model are unchanged).
 40. **Restart of a handshake or FIFO after a reset of the other side.**
     Each side is cleared only by its own reset and learns of the other
     side's through a synchronizer, so a port closes at once on its own
