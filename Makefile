@@ -111,12 +111,12 @@ placement:
 # slot and names no multiboot address.
 BOOT_ADDRESS := 0x400000
 
-# The bitstream's JTAG usercode carries HUB_VERSION (0x0102 or 0x0200).
+# The bitstream's JTAG usercode carries HUB_VERSION (0x0103 or 0x0200).
 ifeq ($(IMAGE),update)
 USERCODE := 512
 PACK_OPTIONS := --usercode $(USERCODE)
 else
-USERCODE := 258
+USERCODE := 259
 PACK_OPTIONS := --usercode $(USERCODE) --bootaddr $(BOOT_ADDRESS)
 endif
 

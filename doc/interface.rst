@@ -437,12 +437,13 @@ Global registers
    * - 0x0001
      - HUB_VERSION
      - RO
-     - 0x0102
+     - 0x0103
      - -
      - [15:8] major and [7:0] minor release of the loaded image (0x0100 is
        release 1.0, 0x0101 the image that adds the output framer's cut-row
        fix, 0x0102 the shipping image with the reset, receiver, lane and
-       HyperRAM mends, 0x0200 the field update with the flicker rule)
+       HyperRAM mends, 0x0103 the shipping image with the restart and eye
+       edge mends, 0x0200 the field update with the flicker rule)
    * - 0x0002
      - RESET_CONTROL
      - RW
@@ -1067,7 +1068,7 @@ bitstream from address 0x400000 on as follows:
 6. With the flash deselected and not busy, write 0x5244 to RELOAD. The
    device reconfigures from 0x400000, and it falls back to the shipping
    image if the update does not load. HUB_VERSION then tells which image
-   runs (0x0102 shipping, 0x0200 update).
+   runs (0x0103 shipping, 0x0200 update).
 
 Each FLASH_DATA write costs one 40-bit SPI frame, so at 10 MHz a byte takes
 about 4 us to program and about 8 us to read back (a write and a read). The

@@ -966,7 +966,7 @@ Images and the flicker logic
 Both images come from one tree. The define FLICKER_UPDATE selects the
 image, and ``IMAGE=update`` passes it to every tool of the flow (lint,
 synthesis, both simulators and the unit benches). Without it (the shipping
-image, HUB_VERSION 0x0102) the preprocessor leaves out the flicker ports of
+image, HUB_VERSION 0x0103) the preprocessor leaves out the flicker ports of
 the lane units and tone units, the flicker fields of the committed parameter
 set, the lane bundle and the lane's internal words, and every statement that
 reads them. The shipping sources then elaborate to exactly the design of

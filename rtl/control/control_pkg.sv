@@ -6,7 +6,7 @@ package control_pkg;
 `ifdef FLICKER_UPDATE
     localparam logic [15:0] HUB_VERSION = 16'h0200;
 `else
-    localparam logic [15:0] HUB_VERSION = 16'h0102;
+    localparam logic [15:0] HUB_VERSION = 16'h0103;
 `endif
 
     // Writing any other value to RELOAD does nothing

@@ -20,6 +20,7 @@ module output_framer
     input  logic        pix_clock,
     input  logic        pix_reset,
     input  logic        running,
+    input  logic        trigger,
     input  logic        frame_start,
     input  logic        line_start,
     input  logic [15:0] line_number,
@@ -72,6 +73,19 @@ module output_framer
     sync_bits #(.WIDTH(1), .STAGES(2)) pix_reset_sync (
         .clock(merge_clock), .reset(1'b0), .in(pix_reset), .out(pix_in_reset));
 
+    // The sensor frame of a trigger sent before a pix_clk reset gets no output
+    // frame, and its row 0 can still come after the release. The writer stays
+    // closed until the first trigger after the release has left.
+    logic restart_waiting, restart_waiting_merge;
+
+    always_ff @(posedge pix_clock) begin
+        if (pix_reset)    restart_waiting <= 1'b1;
+        else if (trigger) restart_waiting <= 1'b0;
+    end
+
+    sync_bits #(.WIDTH(1), .STAGES(2)) restart_sync (
+        .clock(merge_clock), .reset(1'b0), .in(restart_waiting), .out(restart_waiting_merge));
+
     // INPUT STAGE
     // Whether a pixel starts a new row is found as it enters, so the row
     // writer picks the slot and its free flag from registers.
@@ -122,6 +136,9 @@ module output_framer
     logic        publish_request, publish_ready;
     logic [20:0] publish_data;
     logic        writer_closed;        // rows of a frame cut by a reset are dropped
+    logic        row_zero_open;
+
+    assign row_zero_open = pixel_row == 10'd0 && !restart_waiting_merge;
 
     always_ff @(posedge merge_clock) begin
         if (merge_reset || pix_in_reset) begin
@@ -172,13 +189,13 @@ module output_framer
                         slot_free[row_slot]    <= 1'b1;
                         release_late[row_slot] <= 1'b0;
                     end
-                    // After a reset the writer opens at the next row 0. The rows of the
-                    // frame in flight would otherwise sit in their slots until the same
-                    // row numbers of a later frame, since no output line empties them.
+                    // After a reset the writer opens at the next row 0 of a frame that
+                    // has an output frame. The rows of any other frame would sit in their
+                    // slots until the same row numbers of a later frame.
                     slot    = pixel_row[2:0];
                     writing = (slot_free[slot] || (row_open && row_writing && row_slot == slot))
-                           && (!writer_closed || pixel_row == 10'd0);
-                    if (pixel_row == 10'd0)
+                           && (!writer_closed || row_zero_open);
+                    if (row_zero_open)
                         writer_closed <= 1'b0;
                     count   = 2'd0;
                     address = '0;

@@ -113,7 +113,7 @@ module hyperram_controller #(
     // SWEEP RECORD
     logic [8:0] reference_latency, sweep_latency;
     logic       pattern_good, edge_seen;
-    logic [6:0] first_change, last_same, target_taps, saved_taps;
+    logic [6:0] first_change, target_taps, saved_taps;
     logic [7:0] edge_position;
     logic       refresh;                  // periodic training, the old setting is kept on failure
     logic       train_pending;
@@ -224,7 +224,6 @@ module hyperram_controller #(
             edge_seen         <= 1'b0;
             edge_position     <= '0;
             first_change      <= '0;
-            last_same         <= '0;
             refresh           <= 1'b0;
             train_pending     <= 1'b0;
             burst_done        <= 1'b0;
@@ -321,15 +320,12 @@ module hyperram_controller #(
                     taps          <= '0;
                     edge_seen     <= 1'b0;
                     first_change  <= '0;
-                    last_same     <= '0;
                 end
 
                 SWEEP_READ: begin
                     if (taps_zero) begin
                         reference_latency <= sweep_latency;
-                    end else if (latency_same) begin
-                        last_same <= taps;
-                    end else if (!edge_seen) begin
+                    end else if (!latency_same && !edge_seen) begin
                         edge_seen    <= 1'b1;
                         first_change <= taps;
                     end
@@ -345,8 +341,10 @@ module hyperram_controller #(
                 end
 
                 EDGE: begin
-                    // (first + last + 1) / 2 as one sum, the rounding one rides in the low bits
-                    edge_position <= 8'(({1'b0, first_change, 1'b1} + {1'b0, last_same, 1'b1}) >> 2);
+                    // The first tap that differs from tap 0 is the edge. A later return to
+                    // the latency of tap 0 comes from a tap-0 sample on the far side of a
+                    // noisy edge near tap 0, or from the next edge near tap 127.
+                    edge_position <= {1'b0, first_change};
                     wait_count    <= '0;
                     state         <= CENTRE;
                 end

@@ -450,7 +450,7 @@ module hub_core
             .header_time(header_integration_time[camera]),
             .header_tone_min(header_tone_min[camera]), .header_tone_max(header_tone_max[camera]),
             .line_missed(line_missed[camera]),
-            .pix_clock, .pix_reset(framer_pix_reset), .running, .frame_start, .line_start,
+            .pix_clock, .pix_reset(framer_pix_reset), .running, .trigger, .frame_start, .line_start,
             .line_number, .word_number, .frame_number, .frame_width, .frame_height,
             .out_word(out_word[camera]));
     end

@@ -30,7 +30,7 @@ module spi_read_tb;
         // KNOWN VALUES AT RANDOM PHASES
         for (round = 0; round < 20; round = round + 1) begin
             expect_register(15'h0000, 16'h4844);
-            expect_register(15'h0001, 16'h0102);
+            expect_register(15'h0001, 16'h0103);
             expect_register(15'h0003, 16'h00A3);
         end
 

@@ -93,7 +93,7 @@ module link_output_tb #(
             .header_context(header_context[camera]), .header_sensor_frame(header_sensor_frame[camera]),
             .header_time(header_time[camera]), .header_tone_min(header_tone_min[camera]),
             .header_tone_max(header_tone_max[camera]), .line_missed(line_missed[camera]),
-            .pix_clock(pix_clock), .pix_reset(pix_reset), .running(running), .frame_start(frame_start),
+            .pix_clock(pix_clock), .pix_reset(pix_reset), .running(running), .trigger(trigger), .frame_start(frame_start),
             .line_start(line_start), .line_number(line_number), .word_number(word_number),
             .frame_number(frame_number), .frame_width(frame_width), .frame_height(frame_height),
             .out_word(pix_words[12 * camera +: 12]));

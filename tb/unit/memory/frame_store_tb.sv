@@ -564,7 +564,7 @@ module frame_store_tb;
         int  length, edge_tap, chosen;
         real tap_side_ps, setup_ps, hold_ps, floor_ps;
         floor_ps = 1000.0 * 3.333 / 2.0 - 4.0 * TAP_PS;
-        $display("eye  delay_ns  edge_seen  first_change  last_same  edge_tap  chosen_tap  edge_to_tap_ps  setup_ps  hold_ps  changes");
+        $display("eye  delay_ns  edge_seen  first_change  edge_tap  chosen_tap  edge_to_tap_ps  setup_ps  hold_ps  changes");
         for (int frame = 0; frame < delays.size(); frame++) begin
             ram.output_delay_ns = delays[frame];
             pulse_train_request();
@@ -577,8 +577,8 @@ module frame_store_tb;
             tap_side_ps = dut.controller.edge_seen ? TAP_PS * (chosen > edge_tap ? chosen - edge_tap : edge_tap - chosen) : -1.0;
             setup_ps    = 1000.0 * setup_min_ns;
             hold_ps     = 1000.0 * hold_min_ns;
-            $display("eye  %8.2f  %9d  %12d  %9d  %8d  %10d  %14.0f  %8.0f  %7.0f  %7d", delays[frame],
-                     dut.controller.edge_seen, dut.controller.first_change, dut.controller.last_same,
+            $display("eye  %8.2f  %9d  %12d  %8d  %10d  %14.0f  %8.0f  %7.0f  %7d", delays[frame],
+                     dut.controller.edge_seen, dut.controller.first_change,
                      edge_tap, chosen, tap_side_ps, setup_ps, hold_ps, eye_changes);
             if (eye_changes == 0) error($sformatf("no pin change timed at %0.2f ns", delays[frame]));
             else if (setup_ps < floor_ps || hold_ps < floor_ps)
