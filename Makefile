@@ -236,7 +236,7 @@ test-guard:
 	bash tb/unit/guard/run.sh
 
 test-memory:
-	$(MAKE) -k -C tb/unit/memory test check-fails
+	$(MAKE) -k -C tb/unit/memory test check-fails listed-misses
 
 test-link-receiver:
 	python3 tb/unit/link/receiver_test.py --image $(IMAGE)

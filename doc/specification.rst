@@ -833,17 +833,19 @@ cut frame's sensor frame (Sizes) and the last merge of the cut frame end
 before the next sensor frame arrives, whatever the length and position of
 the reset. The rows of the cut frame that are merged after the release are
 dropped, because the writer of every output line buffer opens only at the
-next row 0 after a merge_clk or pix_clk reset.
+next row 0 after a merge_clk reset, and after a pix_clk reset only at the
+first row 0 that arrives once the first trigger of the restart has left.
+Each framer keeps a pix_clk flag that its reset sets and a trigger clears,
+and takes it through two merge_clk flops. A sensor frame starts at least
+its trigger delay after its trigger, so its row 0 always finds the flag
+clear, and the row 0 of any earlier sensor frame arrives a frame period
+before the trigger.
 
 A reset that starts after the trigger of frame R + 1 measures the wait from
 that trigger, and no output frame carries its sensor frame. The cameras
-merge that frame and keep their states. When the release comes after its
-row 0 has reached the output framers, its rows are dropped as above, and
-the first output frame after the restart carries the next sensor frame.
-When the release comes earlier, the framers take its rows from row 0 on and
-hold them until the restart, so the first output frame sends them under the
-header of the next sensor frame, whose own rows are dropped because their
-line buffer slots are still taken.
+merge that frame and keep their states, and the framers drop its rows
+wherever the release falls. The first output frame after the restart
+carries the next sensor frame.
 
 A pix_clk reset is modelled as the testbench makes it. The write that sets
 the reset lands 198 to 272 words after the start of the line at which it is
@@ -1527,10 +1529,15 @@ Frame store
   to 127 with one dummy read per tap. The eye edge is the tap at which the
   strobe search first returns another latency than at tap 0. The sampling
   tap is 67 taps (half a 3.33 ns bit) from that edge, on the side that has
-  room, clamped to 0 or 127. Where no edge is found it is tap 64. Read data
-  must therefore keep at least 1.567 ns of setup and of hold at the IDDRX1F
-  (half a bit less four taps, three for the clamp and one for the edge
-  resolution) at every round trip from 2 to 12 ns.
+  room, clamped to 0 or 127. Where no edge is found it is tap 64. A later
+  tap that returns the latency of tap 0 again does not move the edge, since
+  it comes from a tap-0 sample beyond a noisy edge near tap 0 or from the
+  next edge near tap 127. Read data must therefore keep at least 1.567 ns
+  of setup and of hold at the IDDRX1F (half a bit less four taps, three for
+  the clamp and one for the edge resolution) at every round trip from 2 to
+  12 ns, as long as the memory answers every burst at the same time. An
+  answer that moves from burst to burst moves the edge that the sweep finds
+  by as much, and that is not in this floor.
 
 Merge lane
 ~~~~~~~~~~

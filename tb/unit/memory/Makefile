@@ -2,7 +2,7 @@ ROOT    := $(abspath ../../..)
 BUILD   := $(ROOT)/build/memory
 BINARY  := $(BUILD)/sim/Vframe_store_tb
 CASES   := basic basic_narrow delay_step eye mem_reset merge_reset first_cycle bandwidth train_overflow \
-           round_trip reset_width
+           round_trip reset_width eye_noisy_edge
 
 SOURCES := $(ROOT)/sim/ecp5/oddrx1f.v $(ROOT)/sim/ecp5/iddrx1f.v $(ROOT)/sim/ecp5/delayf.v \
            $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/async_fifo.sv \
@@ -10,9 +10,9 @@ SOURCES := $(ROOT)/sim/ecp5/oddrx1f.v $(ROOT)/sim/ecp5/iddrx1f.v $(ROOT)/sim/ecp
            $(ROOT)/rtl/memory/frame_store_streams.sv $(ROOT)/rtl/memory/frame_store.sv \
            hyperram_model.sv frame_store_tb.sv
 
-.PHONY: all test check-fails sweep timing equivalence clean
+.PHONY: all test check-fails listed-misses sweep timing equivalence clean
 
-all: test check-fails
+all: test check-fails listed-misses
 
 $(BINARY): $(SOURCES)
 	mkdir -p $(BUILD)/sim
@@ -25,6 +25,13 @@ test: $(BINARY)
 # A corrupted stored byte and a missing case file must both fail.
 check-fails: $(BINARY)
 	./run_cases.sh --expect-fail $(BINARY) $(BUILD)/logs bad_corrupt missing_case
+
+# With burst jitter the sampling rule itself leaves less than the setup and
+# hold floor at some round trips near either end of the chain. The case must
+# fail on that floor alone, with every sampling tap on the rule.
+listed-misses: $(BINARY)
+	./run_cases.sh --listed-miss 'capture keeps setup [0-9]+ ps and hold [0-9]+ ps, below [0-9]+ ps$$' \
+	    $(BINARY) $(BUILD)/logs eye_noisy_edge_floor
 
 # Every round trip from 2.00 to 8.15 ns in steps of 0.05 ns, each from power-up.
 # Kept out of CI for its length.

@@ -37,6 +37,7 @@ module frame_store_tb;
     // CASE FILE
     string   test_name = "";
     int      width = 1280, lines = 4, seed = 1, corrupt = 0;
+    int      jitter_ps = 0, refreshes = 1, far_side_min = 1;
     real     delays [$];
     int      errors = 0;
 
@@ -64,6 +65,9 @@ module frame_store_tb;
                 "seed":    seed      = int'(number);
                 "corrupt": corrupt   = int'(number);
                 "delay":   delays.push_back(number);
+                "jitter_ps": jitter_ps = int'(number);
+                "refreshes": refreshes = int'(number);
+                "far_side_min": far_side_min = int'(number);
                 default:   $fatal(1, "RESULT FAIL unknown key %s in %s", key, path);
             endcase
         end
@@ -78,7 +82,9 @@ module frame_store_tb;
             delays.push_back(number);
         end
         if (delays.size() == 0) delays.push_back(2.0);
+        if (jitter_ps < 0 || jitter_ps > 1000) $fatal(1, "RESULT FAIL jitter_ps %0d outside 0 to 1000", jitter_ps);
         $display("case %s: test %s width %0d lines %0d seed %0d delays %p", path, test_name, width, lines, seed, delays);
+        if (jitter_ps != 0) $display("burst jitter +-%0d ps, %0d refresh trainings per round trip", jitter_ps, refreshes);
     endtask
 
     // REFERENCE
@@ -145,20 +151,24 @@ module frame_store_tb;
     // of the bit that it leaves, the next edge the setup time of the bit
     // that it starts.
     localparam real TAP_PS = 25.0;
-    realtime    last_clock_edge = 0.0, pending_change = -1.0;
+    realtime    last_clock_edge = 0.0, pending_change = -1.0, pending_nominal = 0.0;
     real        setup_min_ns, hold_min_ns;
+    real        setup_nominal_ns, hold_nominal_ns;     // with the burst jitter taken out
     int         eye_changes;
     logic [8:0] delayed_before = '0;
 
     task automatic eye_clear();
         setup_min_ns = 1.0e9;
         hold_min_ns  = 1.0e9;
+        setup_nominal_ns = 1.0e9;
+        hold_nominal_ns  = 1.0e9;
         eye_changes  = 0;
     endtask
 
     always @(mem_clock) begin
         if (pending_change >= 0.0) begin
             if ($realtime - pending_change < setup_min_ns) setup_min_ns = $realtime - pending_change;
+            if ($realtime - pending_nominal < setup_nominal_ns) setup_nominal_ns = $realtime - pending_nominal;
             pending_change = -1.0;
         end
         last_clock_edge = $realtime;
@@ -174,7 +184,10 @@ module frame_store_tb;
         if (changed && ram.dq_enable_pin && dut.controller.in_burst && !dut.controller.burst_dummy) begin
             eye_changes++;
             if ($realtime - last_clock_edge < hold_min_ns) hold_min_ns = $realtime - last_clock_edge;
-            pending_change = $realtime;
+            if ($realtime - ram.burst_offset_ns - last_clock_edge < hold_nominal_ns)
+                hold_nominal_ns = $realtime - ram.burst_offset_ns - last_clock_edge;
+            pending_change  = $realtime;
+            pending_nominal = $realtime - ram.burst_offset_ns;
         end
         delayed_before = now;
     end
@@ -239,6 +252,152 @@ module frame_store_tb;
         end
         return text;
     endfunction
+
+    // STROBE RECORD
+    // Every training read is followed at the I/O cells, apart from the
+    // controller. Its tap is the DELAYF setting when CS# falls, and its
+    // latency the first high strobe sample after the latency level, counted
+    // in mem_clk edges from CS# falling. The reads of a sweep come at taps 0
+    // to 127 in order and the next one is the check read, which must sit at
+    // the tap that the sweep gives by the sampling rule.
+    typedef struct {
+        string runs;
+        int    first_change;        // first tap whose latency differs from tap 0, -1 for none
+        int    expected_tap;
+        int    check_tap;
+        bit    far_side;            // tap 0 beyond an edge near tap 0
+    } sweep_t;
+
+    sweep_t     sweeps_seen [$];
+    int         observed_latency [128];
+    int         sweep_next = 0, sweep_order_errors = 0, tap_split_errors = 0;
+    bit         check_due = 1'b0;
+    sweep_t     sweep_pending;
+    bit         strobe_open = 1'b0;
+    int         strobe_tap, strobe_edges, strobe_phase, strobe_latency;
+    int         record_serial = 0;
+
+    function automatic int delay_taps();
+        return dut.phy.pin[8].in_delay.tap;
+    endfunction
+
+    function automatic bit delay_taps_equal();
+        int t;
+        t = dut.phy.pin[8].in_delay.tap;
+        return dut.phy.pin[0].in_delay.tap == t && dut.phy.pin[1].in_delay.tap == t
+            && dut.phy.pin[2].in_delay.tap == t && dut.phy.pin[3].in_delay.tap == t
+            && dut.phy.pin[4].in_delay.tap == t && dut.phy.pin[5].in_delay.tap == t
+            && dut.phy.pin[6].in_delay.tap == t && dut.phy.pin[7].in_delay.tap == t;
+    endfunction
+
+    // Sampling tap of the specification's rule, from a sweep record.
+    function automatic int rule_tap(input int first_change);
+        if (first_change < 0)                  return 64;
+        else if (first_change > 127 - first_change) return first_change >= 67 ? first_change - 67 : 0;
+        else                                   return first_change + 67 <= 127 ? first_change + 67 : 127;
+    endfunction
+
+    function automatic string observed_runs();
+        string text;
+        int    first;
+        text  = "";
+        first = 0;
+        for (int tap = 1; tap <= 128; tap++) begin
+            if (tap == 128 || observed_latency[tap] != observed_latency[first]) begin
+                text  = {text, text == "" ? "" : ", ", first == tap - 1 ? $sformatf("%0d at tap %0d", observed_latency[first], first)
+                         : $sformatf("%0d at taps %0d to %0d", observed_latency[first], first, tap - 1)};
+                first = tap;
+            end
+        end
+        return text;
+    endfunction
+
+    function automatic void close_sweep();
+        int span, last_same;
+        span = (2 * ram.jitter_ps + int'(TAP_PS) - 1) / int'(TAP_PS);
+        sweep_pending.runs = observed_runs();
+        sweep_pending.first_change = -1;
+        for (int tap = 1; tap < 128; tap++)
+            if (sweep_pending.first_change < 0 && observed_latency[tap] != observed_latency[0]) sweep_pending.first_change = tap;
+        last_same = 0;
+        for (int tap = 1; tap < 128; tap++) if (observed_latency[tap] == observed_latency[0]) last_same = tap;
+        sweep_pending.expected_tap = rule_tap(sweep_pending.first_change);
+        sweep_pending.far_side = sweep_pending.first_change >= 1 && sweep_pending.first_change <= span
+                              && last_same > sweep_pending.first_change + span;
+        sweep_pending.check_tap = -1;
+    endfunction
+
+    always @(negedge ram_cs_n) begin
+        strobe_open  = 1'b1;
+        strobe_tap   = delay_taps();
+        strobe_edges = 0;
+        strobe_phase = 0;
+        strobe_latency = -1;
+        if (!delay_taps_equal()) tap_split_errors++;
+    end
+
+    always @(mem_clock) begin
+        automatic logic rose = mem_clock;
+        #0.001;
+        if (strobe_open) begin
+            automatic logic sample = rose ? dut.phy.pin[8].in_register.rise_sample : dut.phy.pin[8].in_register.fall_sample;
+            if (strobe_phase == 0 && sample === 1'b1) strobe_phase = 1;
+            else if (strobe_phase == 1 && sample === 1'b0) strobe_phase = 2;
+            else if (strobe_phase == 2 && sample === 1'b1) begin
+                strobe_latency = strobe_edges;
+                strobe_phase   = 3;
+            end
+            strobe_edges++;
+        end
+    end
+
+    // The last strobe of a read reaches the IDDRX1F up to about 16 ns after
+    // CS# rises, so the record is closed 30 ns later, before the next CS#.
+    always @(posedge ram_cs_n) begin
+        automatic bit training = ram.training_burst;
+        automatic int serial;
+        record_serial++;
+        serial = record_serial;
+        #30;
+        if (serial == record_serial && strobe_open) begin
+            strobe_open = 1'b0;
+            if (training) begin
+                if (check_due) begin
+                    sweep_pending.check_tap = strobe_tap;
+                    sweeps_seen.push_back(sweep_pending);
+                    check_due = 1'b0;
+                end else if (strobe_tap == sweep_next) begin
+                    observed_latency[strobe_tap] = strobe_latency;
+                    sweep_next++;
+                    if (sweep_next == 128) begin
+                        close_sweep();
+                        sweep_next = 0;
+                        check_due  = 1'b1;
+                    end
+                end else begin
+                    sweep_order_errors++;
+                    sweep_next = 0;
+                end
+            end
+        end
+    end
+
+    // length of the latest training pass
+    int training_run = 0, training_last = 0;
+
+    always @(posedge mem_clock) begin
+        if (dut.controller.training) training_run++;
+        else if (training_run != 0) begin
+            training_last = training_run;
+            training_run  = 0;
+        end
+    end
+
+    // a memory reset abandons the sweep in progress
+    always @(posedge mem_reset) begin
+        sweep_next = 0;
+        check_due  = 1'b0;
+    end
 
     // PIN TRACE
     // With +trace=<file> every CS# low period is written as one line: its
@@ -674,6 +833,120 @@ module frame_store_tb;
         $display("round trips passed %0d of %0d%s", delays.size() - failed, delays.size(), failures);
     endtask
 
+    // Training with jittered answers at round trips that put a strobe edge
+    // within a few taps of either end of the chain. Each round trip trains
+    // cold, from power-up or a memory reset, and then on refresh requests as
+    // in a vertical blanking. Every sweep that the I/O cells saw must lead to
+    // the sampling tap of the rule, and after each training the slot must
+    // read back right with the floor of the eye test, timed against each
+    // burst's own offset.
+    int far_side_count = 0, rule_misses = 0, floor_misses = 0;
+
+    task automatic check_trainings(input string kind, input real delay_ns,
+                                   input int errors_before, input int capture_before, inout int far_side_here);
+        sweep_t sweep;
+        int     final_tap, sweep_count;
+        real    floor_ps, setup_ps, hold_ps;
+        bit     passed, off_rule;
+        floor_ps = 1000.0 * 3.333 / 2.0 - 4.0 * TAP_PS;
+        off_rule = 1'b0;
+
+        // the record of the check read closes 30 ns after its CS# rises
+        cycle(10);
+        final_tap = delay_taps();
+        sweep_count = sweeps_seen.size();
+        if (sweep_count == 0) begin
+            error($sformatf("%s training at %0.2f ns: no complete sweep and check read seen", kind, delay_ns));
+            sweep = '{"none", -1, -1, -1, 1'b0};
+        end
+        while (sweeps_seen.size() > 0) begin
+            sweep = sweeps_seen.pop_front();
+            $display("sweep  %s  %0.2f ns: %s", kind, delay_ns, sweep.runs);
+            if (sweep.far_side) begin
+                far_side_count++;
+                far_side_here++;
+            end
+            if (sweep.check_tap != sweep.expected_tap) begin
+                off_rule = 1'b1;
+                error($sformatf("%s training at %0.2f ns: check read at tap %0d, the sweep gives edge %0d and tap %0d",
+                                kind, delay_ns, sweep.check_tap, sweep.first_change, sweep.expected_tap));
+            end
+        end
+        if (final_tap != sweep.expected_tap) begin
+            off_rule = 1'b1;
+            error($sformatf("%s training at %0.2f ns: trained at tap %0d, the last sweep gives edge %0d and tap %0d",
+                            kind, delay_ns, final_tap, sweep.first_change, sweep.expected_tap));
+        end
+        if (off_rule) rule_misses++;
+
+        eye_clear();
+        read_back(0, 0, lines);
+        setup_ps = 1000.0 * setup_nominal_ns;
+        hold_ps  = 1000.0 * hold_nominal_ns;
+        if (eye_changes == 0) error($sformatf("%s training at %0.2f ns: no pin change timed", kind, delay_ns));
+        else if (setup_ps < floor_ps || hold_ps < floor_ps) begin
+            floor_misses++;
+            error($sformatf("%s training at %0.2f ns: capture keeps setup %0.0f ps and hold %0.0f ps, below %0.0f ps",
+                            kind, delay_ns, setup_ps, hold_ps, floor_ps));
+        end
+        if (capture_errors != capture_before)
+            error($sformatf("%s training at %0.2f ns: %0d capture errors", kind, delay_ns, capture_errors - capture_before));
+        passed = errors + ram.errors == errors_before;
+        $display("train  %-7s  %8.2f  %6d  %11.2f  %12d  %12d  %9d  %8b  %8.0f  %7.0f  %8.0f  %7.0f  %6d  %s",
+                 kind, delay_ns, sweep_count, training_last * MEM_PERIOD_NS / 1000.0, sweep.first_change,
+                 sweep.expected_tap, final_tap, sweep.far_side, setup_ps, hold_ps,
+                 1000.0 * setup_min_ns, 1000.0 * hold_min_ns, errors + ram.errors - errors_before, passed ? "PASS" : "FAIL");
+    endtask
+
+    task automatic test_noisy_edge();
+        int length, errors_before, capture_before, far_side_here, trainings;
+        string counts;
+        if (jitter_ps == 0) error("the noisy edge test needs jitter_ps");
+        counts = "";
+        trainings = 0;
+        $display("train  kind     delay_ns  sweeps  training_us  first_change  expected_tap  final_tap  far_side  setup_ps  hold_ps  raw_setup  raw_hold  errors  result");
+        for (int index = 0; index < delays.size(); index++) begin
+            far_side_here  = 0;
+            errors_before  = errors + ram.errors;
+            capture_before = capture_errors;
+
+            // cold training, after a memory reset with CS# high for every round trip but the first
+            if (index > 0) begin
+                @(negedge mem_clock iff dut.phy.cs_n_held === 1'b1 && ram_cs_n === 1'b1);
+                mem_reset = 1'b1;
+                ram.output_delay_ns = delays[index];
+                repeat (4) @(posedge mem_clock);
+                #1 mem_reset = 1'b0;
+                wait_training(length);
+                wait_open(2000);
+            end
+            fill_slot(0, 0, lines);
+            wait_drained(200000);
+            check_trainings("cold", delays[index], errors_before, capture_before, far_side_here);
+            trainings++;
+
+            // refresh trainings in vertical blanking
+            for (int refresh = 0; refresh < refreshes; refresh++) begin
+                errors_before  = errors + ram.errors;
+                capture_before = capture_errors;
+                pulse_train_request();
+                wait_training(length);
+                if (!mem_open) error($sformatf("port closed after a refresh training at %0.2f ns", delays[index]));
+                check_trainings("refresh", delays[index], errors_before, capture_before, far_side_here);
+                trainings++;
+            end
+            counts = {counts, $sformatf(" %0d at %0.2f ns", far_side_here, delays[index])};
+        end
+        if (sweep_order_errors != 0) error($sformatf("%0d training reads out of tap order", sweep_order_errors));
+        if (tap_split_errors != 0) error($sformatf("%0d bursts with the nine DELAYF settings apart", tap_split_errors));
+        $display("trainings with tap 0 beyond an edge near tap 0: %0d (%s )", far_side_count, counts);
+        $display("%0d trainings, %0d with a sampling tap off the rule, %0d below the setup and hold floor",
+                 trainings, rule_misses, floor_misses);
+        if (far_side_count < far_side_min)
+            error($sformatf("%0d sweeps had tap 0 beyond an edge near tap 0, below the %0d that the case needs",
+                            far_side_count, far_side_min));
+    endtask
+
     // RESET# is low for exactly 32 mem_clk cycles once after configuration,
     // and the first CS# falls no earlier than 64 cycles after it rises. A
     // memory reset later must not pulse it again.
@@ -918,6 +1191,8 @@ module frame_store_tb;
         read_case();
         active_width = 11'(width);
         ram.output_delay_ns = delays[0];
+        ram.jitter_ps       = jitter_ps;
+        ram.jitter_seed     = seed;
         traffic_stop = 1'b0;
 
         #100 mem_reset = 1'b0;
@@ -940,6 +1215,7 @@ module frame_store_tb;
             "train_overflow": test_train_overflow();
             "round_trip":  test_round_trip();
             "reset_width": test_reset_width();
+            "noisy_edge":  test_noisy_edge();
             default:       $fatal(1, "RESULT FAIL unknown test %s", test_name);
         endcase
 

@@ -23,6 +23,27 @@ module hyperram_model #(
     // the testbench puts no board between them. Changed between frames.
     real output_delay_ns = 2.0;
 
+    // BURST JITTER
+    // With jitter_ps set, every answer of a burst (DQ and RWDS together) is
+    // moved by one offset of up to +-jitter_ps, drawn at CS# fall from the
+    // seed and the burst count. Left at zero, the timing is that of the
+    // plain delay.
+    int  jitter_ps = 0;
+    int  jitter_seed = 0;
+    int  bursts_drawn = 0;
+    real burst_offset_ns = 0.0;
+
+    function automatic real draw_offset();
+        int unsigned h;
+        h = 32'(jitter_seed) * 32'h9E3779B1 ^ 32'(bursts_drawn) * 32'h85EBCA77;
+        h = h ^ (h >> 15);
+        h = h * 32'h2C1B3C6D;
+        h = h ^ (h >> 12);
+        h = h * 32'h297A2D39;
+        h = h ^ (h >> 15);
+        return real'(int'(h % 32'(2 * jitter_ps + 1)) - jitter_ps) / 1000.0;
+    endfunction
+
     // STATISTICS
     int  errors;
     int  read_count, write_count, training_reads;
@@ -41,6 +62,7 @@ module hyperram_model #(
     realtime   dq_change_time, last_sample_time;
     bit        first_rise_seen;
     bit        sampling;
+    bit        training_burst;            // a read of the training address
 
     localparam int DATA_EDGE = 2 * (3 + 2 * LATENCY_CLOCKS);
 
@@ -62,7 +84,7 @@ module hyperram_model #(
     task automatic drive_later(input logic [7:0] dq_value, input logic dq_enable_value,
                                input logic rwds_value, input logic rwds_enable_value);
         realtime wait_ns;
-        wait_ns = launch_time + output_delay_ns - $realtime;
+        wait_ns = launch_time + output_delay_ns + burst_offset_ns - $realtime;
         if (wait_ns < 0.0) wait_ns = 0.0;
         fork
             begin
@@ -143,6 +165,11 @@ module hyperram_model #(
         first_rise_seen = 1'b0;
         sampling        = 1'b1;
         data_edges      = 0;
+        training_burst  = 1'b0;
+        if (jitter_ps > 0) begin
+            burst_offset_ns = draw_offset();
+            bursts_drawn++;
+        end
         // fixed latency is signalled by RWDS high during the command
         launch_time          = $realtime;
         rwds_enable_internal = 1'b1;
@@ -209,7 +236,10 @@ module hyperram_model #(
                 if (command[44:35] != 0 || command[15:3] != 0) fail("reserved CA bits set");
                 if (reading) begin
                     read_count++;
-                    if (word_address >= 22'h30_0000) training_reads++;
+                    if (word_address >= 22'h30_0000) begin
+                        training_reads++;
+                        training_burst = 1'b1;
+                    end
                 end else begin
                     write_count++;
                 end

@@ -649,3 +649,18 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     their power-up values in the RTL, and it passes since (0 of 1115
     samples unknown on 184a5eb). A simulator that starts flops unknown, or
     a device state other than configuration, is not covered.
+45. **HyperRAM training under burst-to-burst jitter.** The sweep makes one
+    dummy read per tap, so an answer that moves by up to 100 ps from one
+    burst to the next moves the first tap that differs from tap 0 by up to
+    four or five taps, and the specification's floor budgets one. The
+    memory unit case eye_noisy_edge_floor (seed 25, six round trips near
+    the ends of the chain, eight trainings each) keeps every sampling tap on
+    the rule but falls below 1.567 ns of nominal setup or hold in 7
+    trainings, and runs in CI as a strict expected failure. A map of 2.00
+    to 12.00 ns in 0.01 ns steps with eight trainings each on a014bde fell
+    below the floor in 139 of 8008 trainings at 86 round trips, worst
+    1508 ps nominal at 10.00 ns, where the clamp adds to the noise. With the
+    jitter counted as well the capture kept down to about 1430 ps. The
+    passing case eye_noisy_edge holds on its seed (24); of seeds 1 to 28,
+    seed 20 falls below the floor once (8.32 ns, 1547 ps). Several reads per
+    tap or a larger floor would be needed, and neither is specified.
