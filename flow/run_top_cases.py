@@ -12,7 +12,8 @@ CASES = ["top_smoke", "top_loss", "top_params", "top_reset_cam", "top_reset_mem"
          "top_flash", "top_flash_update", "top_drift", "top_cut_row0", "top_shared_miso", "top_ctrl_cut",
          "top_reset_pin", "top_disable", "top_exposure_echo", "top_ranges", "top_crc_last_row",
          "top_crc_mid_row", "top_link_error_count", "top_reset_merge_count", "top_reset_pix_eof0",
-         "top_reset_pix_eof1", "top_reset_pix_eof2"]
+         "top_reset_pix_eof1", "top_reset_pix_eof2", "top_reset_pix_after_trigger",
+         "top_reset_pix_after_row0"]
 # Cases of the flicker rule, run on the update image only
 UPDATE_CASES = ["top_flicker", "top_flicker_fallback", "top_flicker_commit", "top_flicker_loss",
                 "top_flicker_reset"]

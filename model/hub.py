@@ -144,6 +144,7 @@ MONITOR_US = 64 * 256 / 90.0
 RECOVERY_US = 250.0        # receiver training after its reset is released
 LOCK_LINES = 2             # four sync codes of a frame in progress
 LINK_TIMEOUT_WORDS = 2 ** 17
+TRIGGER_WORDS = 16         # trigger pulse in pix_clk cycles
 SENSOR_DRIFT = 0.00125     # accepted sensor clock against pix_clk, both tolerances
 
 # Lag between a row's arrival and its output line, and the testbench sensor's own delay.
@@ -218,6 +219,7 @@ class CameraTrace:
     exposures: list = field(default_factory=list)
     guards: list = field(default_factory=list)
     disables: list = field(default_factory=list)
+    output_frames: int = 0
 
 
 @dataclass
@@ -329,28 +331,48 @@ class Hub:
             raise ModelError("one list of sensor frames per camera is needed")
         self.restarts = []
         self.cut_lines = {}
+        self.skipped = set()
         self._output_restarts()
+        self.output_frames = frames - len(self.skipped)
         self._check_timing()
 
     # ABSOLUTE TIME IN OUTPUT LINES
 
     def frame_start(self, index):
-        shift = sum(offset for first, _, offset in self.restarts if index >= first)
+        shift = sum(offset for first, _, _, offset in self.restarts if index >= first)
         return index * self.geometry.frame_lines + shift
 
     def time_of(self, frame, line):
         return self.frame_start(frame) + line
 
     def frame_counter(self, index):
-        first = max([first for first, _, _ in self.restarts if index >= first] + [0])
+        first = max([first for first, _, _, _ in self.restarts if index >= first] + [0])
         return (index - first) & 0xFFFF
 
     def last_line(self, index):
         """Last output line that frame index may begin, which a pix_clk reset may cut."""
-        for first, line, _ in self.restarts:
-            if index == first - 1:
+        if index in self.skipped:
+            return -1
+        for _, cut, line, _ in self.restarts:
+            if index == cut:
                 return max(self.cut_lines[index], default=line)
         return self.geometry.eof_line
+
+    # FRAME NUMBERS
+    # Sensor frames follow the triggers, and the frame of a record, a write or an event
+    # is the one that the testbench counts from the output SOFs. The two differ after an
+    # output frame that a pix reset has kept from starting.
+
+    def output_number(self, index):
+        return index - sum(1 for skipped in self.skipped if skipped < index)
+
+    def sensor_index(self, frame):
+        if frame < 0:
+            return frame
+        for skipped in sorted(self.skipped):
+            if skipped <= frame:
+                frame += 1
+        return frame
 
     def sensor_start(self, index):
         return self.frame_start(index) - self.lead
@@ -371,7 +393,7 @@ class Hub:
     # OUTPUT TIMING RESTARTS
 
     def _output_restarts(self):
-        """Frames that follow a pix_clk reset: (first frame, last whole line before, delay)."""
+        """Output frames that follow a pix_clk reset and those that it keeps from starting."""
         geometry = self.geometry
         length = geometry.line_length
         timed = sorted((e for e in self.events
@@ -382,11 +404,11 @@ class Hub:
         for start, end in zip(timed[::2], timed[1::2]):
             if start.kind != "reset_start" or end.kind != "reset_end":
                 raise ModelError("pix reset events must come in start and end pairs")
-            frame, cut = start.frame, start.line
-            if end.frame != frame or not 0 <= cut < end.line:
+            frame, cut = self.sensor_index(start.frame), start.line
+            if end.frame != start.frame or not 0 <= cut < end.line:
                 raise ModelError("a pix reset must start and end inside one output frame")
-            if frame < 0 or frame + 1 >= self.frames:
-                raise ModelError("a pix reset needs an output frame after it")
+            if frame < 0 or frame in self.skipped:
+                raise ModelError("a pix reset must start inside an output frame")
 
             # The outputs stop where the setting write lands, 198 to 272 words after the
             # start of its line (4 to 5 us of SPI and the host's lag). A line that ends
@@ -402,26 +424,50 @@ class Hub:
                 elif line * length < latest:
                     cut_lines[line] = min(used, math.ceil(latest - line * length))
 
-            # Triggers restart at trigger 0, whose sensor frame takes the middle exposure.
-            if (frame + 1) % 3:
-                raise ModelError("the output frame after a pix reset must be a multiple of "
-                                 "three, so that the exposure cycle restarts in step")
+            # A reset that lands after the trigger of the next frame, and before that frame
+            # starts, keeps it from starting. Its sensor frame is merged and dropped, and the
+            # next trigger waits for a frame period since that trigger.
             trigger = geometry.frame_lines - self.lead
-            if cut + 1 >= trigger or latest >= trigger * length:
-                raise ModelError("a pix reset must start before the trigger of the next frame")
+            if latest < trigger * length:
+                if cut + 1 >= trigger:
+                    raise ModelError("a pix reset that lands before the trigger of the next "
+                                     "frame must be written at least one line before it")
+                late = False
+            elif earliest >= trigger * length + TRIGGER_WORDS:
+                if latest >= geometry.frame_lines * length:
+                    raise ModelError("a pix reset after the trigger must land before the next "
+                                     "output frame would start, or that frame may start")
+                late = True
+            else:
+                raise ModelError("a pix reset must land either before the trigger of the next "
+                                 "frame or after its trigger pulse")
+            first = frame + 2 if late else frame + 1
+            if first >= self.frames:
+                raise ModelError("a pix reset needs an output frame after it")
 
-            # The first trigger after the release waits for a frame period since the trigger
-            # of the cut frame, so a short reset keeps the next frame where it was. The write
-            # that ends the reset waits for the one that set it.
+            # Triggers restart at trigger 0, whose sensor frame takes the middle exposure.
+            if first % 3:
+                raise ModelError("the first sensor frame after a pix reset must be a multiple "
+                                 "of three, so that the exposure cycle restarts in step")
+
+            # The first trigger after the release waits for a frame period since the last
+            # trigger, so a short reset keeps the next frame where it was. The write that
+            # ends the reset waits for the one that set it.
             request = max(self.time_of(frame, end.line),
                           self.time_of(frame, cut) + WRITE_US / self.line_us)
             release = request + (WRITE_US + CROSSING_US) / self.line_us
-            restart = max(release + self.lead, self.frame_start(frame) + geometry.frame_lines)
-            idle_lines = restart - LAG_MIN_LINES - self.eof_window(frame)[0]
+            restart = max(release + self.lead, self.frame_start(first - 1) + geometry.frame_lines)
+            idle_lines = restart - LAG_MIN_LINES - self.eof_window(first - 1)[0]
             if idle_lines * length >= LINK_TIMEOUT_WORDS:
                 raise ModelError("a pix reset this long would let the receivers lose lock")
-            self.restarts.append((frame + 1, whole, restart - self.frame_start(frame + 1)))
+            self.restarts.append((first, frame, whole, restart - self.frame_start(first)))
             self.cut_lines[frame] = cut_lines
+            if late:
+                self.skipped.add(frame + 1)
+
+        # Writes and events name the frames that the testbench counts.
+        self.writes = [replace(w, frame=self.sensor_index(w.frame)) for w in self.writes]
+        self.events = [replace(e, frame=self.sensor_index(e.frame)) for e in self.events]
 
     def _line_words(self):
         """Words in use at the start of each output line that carries a code."""
@@ -839,7 +885,7 @@ class Hub:
                                                          enable.windows)
 
         trace = CameraTrace(dropped_table_writes=dropped, guards=sorted(guards),
-                            disables=list(enable.windows))
+                            disables=list(enable.windows), output_frames=self.output_frames)
         state, first, tone_range, history = LOST, False, None, None
         stored = []
         plans = []
@@ -948,7 +994,7 @@ class Hub:
                 words = gray if mode == "G" else words
                 if line in self.cut_lines.get(index, {}):
                     mode, words = "C", words[:self.cut_lines[index][line]]
-                records.append(Record(index, line, mode, words))
+                records.append(Record(self.output_number(index), line, mode, words))
         return records
 
     def _merge_window(self, index, line):

@@ -469,8 +469,16 @@ def run_case(case):
     writes = build_writes(case, geometry, cameras)
     sensors = build_sensors(case, geometry, cameras, exposure_times(writes, cameras))
     sensor_ppm(case, cameras)
-    model = hub.Hub(geometry, case["frames"], case["trigger_lead"], sensors, writes,
-                    build_events(case, writes, cameras), cameras)
+    events = build_events(case, writes, cameras)
+    model = hub.Hub(geometry, case["frames"], case["trigger_lead"], sensors, writes, events,
+                    cameras)
+
+    # An output frame that a pix reset keeps from starting moves the host's last read.
+    last = model.output_frames - 1
+    for event in events:
+        if event.kind == "counter_check" and (event.frame, event.line) >= (last, 1):
+            raise CaseError(f"counter_check at frame {event.frame} line {event.line} comes after "
+                            f"the host's last read at frame {last} line 1")
     return geometry, sensors, writes, model.run()
 
 
@@ -482,8 +490,8 @@ def write_vectors(case, folder, dump=False):
     geometry, sensors, writes, traces = run_case(case)
 
     cameras = case.get("cameras", 4)
-    config = dict(case["geometry"], frames=case["frames"], trigger_lead=case["trigger_lead"],
-                  seed=case["seed"])
+    config = dict(case["geometry"], frames=traces[0].output_frames,
+                  trigger_lead=case["trigger_lead"], seed=case["seed"])
     config = {key: config[key] for key in CONFIG_KEYS}
     config.update(sensor_ppm(case, cameras))
     for key, value in case.get("options", {}).items():

@@ -549,6 +549,81 @@ def test_pix_reset_outside_the_rules_is_refused(changes, message):
         run(pix_case(**changes))
 
 
+def late_pix_case(**changes):
+    case = vectors.load_case(CASES / "top_reset_pix_after_trigger.json")
+    case["events"] = [e for e in case["events"] if e["kind"] != "counter_check"]
+    for key, value in changes.items():
+        if key in ("start", "end"):
+            case["events"][0 if key == "start" else 1]["line"] = value
+        elif key == "frame":
+            for event in case["events"]:
+                event["frame"] = value
+        else:
+            case["geometry"][key] = value
+    return case
+
+
+@pytest.mark.parametrize("end", [13, 19, 34])
+def test_pix_reset_after_the_trigger_drops_that_frame(end):
+    # Trigger 5 leaves at line 12 of frame 4, before the reset lands. Output frame 5 never
+    # starts, sensor frame 5 is merged and dropped, and the testbench sees sensor frame 6
+    # in its output frame 5, under counter 0 and with the tone range of sensor frame 5.
+    case = late_pix_case(end=end)
+    traces = run(case)
+    model = timing_model(case)
+    assert model.skipped == {5} and model.output_frames == case["frames"] - 1
+    for trace in traces:
+        assert trace.states[3:] == ["MERGE"] * (case["frames"] - 3)
+        assert trace.output_frames == case["frames"] - 1
+        assert {r.frame for r in trace.records} == set(range(case["frames"] - 1))
+        assert modes(trace, 4) == "X" * 8
+        assert all(modes(trace, frame) == "X" * 8 for frame in range(5, case["frames"] - 1))
+        header = header_fields(trace, 5)
+        assert (header["frame"], header["state"]) == (0, 0)
+        assert header["sensor_counter"] == trace.merged[6]["live"].counter
+        assert (header["tone_min"], header["tone_max"]) == trace.merged[5]["stats"]
+        assert trace.merged[6]["tone_range"] == trace.merged[5]["stats"]
+        rows = [r.words for r in trace.records if r.frame == 5 and 1 <= r.line <= 6]
+        codes = trace.merged[6]["code"]
+        checks = link.crc16_rows(codes)
+        assert rows == [link.active_line(codes[row], link.LIVE, int(checks[row]))
+                        for row in range(6)]
+
+    # The next trigger waits for a frame period since trigger 5, or leaves when the reset
+    # is over, and the restarted frame follows it by TRIGGER_LEAD lines.
+    write_lines = hub.WRITE_US / model.line_us
+    release = max(4 * 20 + end, 4 * 20 + 12 + write_lines) + \
+        (hub.WRITE_US + hub.CROSSING_US) / model.line_us
+    assert model.frame_start(6) == pytest.approx(max(6 * 20, release + 8))
+    assert model.frame_counter(6) == 0
+
+
+def test_writes_after_a_dropped_frame_follow_the_testbench_count():
+    # The testbench counts the restarted frame as frame 5, so an event there is taken in
+    # sensor frame 6, and the host's last read moves one frame earlier.
+    case = late_pix_case()
+    model = timing_model(dict(case, events=case["events"] + [
+        {"frame": 5, "line": 3, "kind": "counter_check", "register": "LOSS_COUNT",
+         "data": [0, 0, 0, 0]}]))
+    check = next(e for e in model.events if e.kind == "counter_check")
+    assert (check.frame, check.line) == (6, 3)
+    case["events"].append({"frame": case["frames"] - 2, "line": 1, "kind": "counter_check",
+                           "register": "LOSS_COUNT", "data": [0, 0, 0, 0]})
+    with pytest.raises(vectors.CaseError, match="last read"):
+        run(case)
+
+
+@pytest.mark.parametrize("changes,message", [
+    ({"frame": 3}, "multiple of three"),
+    ({"start": 19, "end": 21}, "may start"),
+    ({"start": 11, "line_length": 200}, "trigger pulse"),
+    ({"end": 900}, "lose lock"),
+])
+def test_pix_reset_after_the_trigger_outside_the_rules_is_refused(changes, message):
+    with pytest.raises(ModelError, match=message):
+        run(late_pix_case(**changes))
+
+
 @pytest.mark.parametrize("lead,accepted", [(4, False), (5, True), (8, True), (12, True),
                                            (13, False)])
 def test_trigger_lead_must_keep_the_lag_window(lead, accepted):

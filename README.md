@@ -40,7 +40,7 @@ a line `N passed, N failed`:
   Trellis database,
 - the unit testbenches of every RTL unit (`tb/unit/*`),
 - the chip-top pin testbench (MISO release, hub reset filter),
-- the top-level testbench on 33 short-frame cases (`flow/run_top_cases.py`),
+- the top-level testbench on 35 short-frame cases (`flow/run_top_cases.py`),
 - the planted faults of `flow/mutants.tsv`, each of which its check must catch,
 - the self-test of the crossing and hold check on small planted designs,
   and of the flash image check on small bitstreams of one of them
