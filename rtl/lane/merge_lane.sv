@@ -189,11 +189,10 @@ module merge_lane
     logic lost_in_frame [2];           // a loss since the camera's last frame start
     logic drop_output [2];
 
-`ifdef FLICKER_UPDATE
-    // The update clears the flag a cycle after the frame start, from a
-    // register, to keep the accept logic off its reset pin. frame_open is set
-    // by then, so no output is dropped for the extra cycle, and a loss in
-    // that cycle still sets the flag.
+    // The flag clears a cycle after the frame start, from a register, to keep
+    // the accept logic off its reset pin. frame_open is set by then, so no
+    // output is dropped for the extra cycle, and a loss in that cycle still
+    // sets the flag.
     logic started [2];
 
     always_ff @(posedge clock) begin
@@ -205,16 +204,6 @@ module merge_lane
                 lost_in_frame[c] <= 1'b1;
         end
     end
-`else
-    always_ff @(posedge clock) begin
-        for (int c = 0; c < 2; c++) begin
-            if (reset || (frame_start && phase == c[0]))
-                lost_in_frame[c] <= 1'b0;
-            else if (camera_loss[c])
-                lost_in_frame[c] <= 1'b1;
-        end
-    end
-`endif
 
     always_comb begin
         for (int c = 0; c < 2; c++)

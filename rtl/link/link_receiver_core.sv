@@ -337,13 +337,9 @@ module link_receiver_core
             beat <= beat + 1'b1;
     end
 
-    // The update gives the lock and heartbeat levels a third stage, which the
-    // placer can move next to the camera controller's fault logic.
-`ifdef FLICKER_UPDATE
+    // The lock and heartbeat levels get a third stage, which the placer can
+    // move next to the camera controller's fault logic.
     localparam int STATUS_STAGES = 3;
-`else
-    localparam int STATUS_STAGES = 2;
-`endif
 
     sync_bits #(.WIDTH(2), .STAGES(STATUS_STAGES)) status_sync (
         .clock(merge_clock), .reset(merge_reset),

@@ -271,14 +271,10 @@ module output_framer
         .destination_clock(pix_clock), .destination_reset(pix_reset),
         .destination_valid(bundle_valid), .destination_data(bundle_received));
 
-    // The update image gives the two pix_clk to merge_clk requests a third
-    // stage, which the placer can move beside the acknowledge. Otherwise the
-    // acknowledge loop runs to the synchronizer beside its pix_clk source.
-`ifdef FLICKER_UPDATE
+    // The two pix_clk to merge_clk requests get a third stage, which the
+    // placer can move beside the acknowledge. Otherwise the acknowledge loop
+    // runs to the synchronizer beside its pix_clk source.
     localparam int REQUEST_STAGES = 3;
-`else
-    localparam int REQUEST_STAGES = 2;
-`endif
 
     handshake_sync #(.WIDTH(3), .REQUEST_STAGES(REQUEST_STAGES)) release_crossing (
         .source_clock(pix_clock), .source_reset(pix_reset),

@@ -1,11 +1,7 @@
 // Frame store of one camera: merge_clk ports, HyperRAM controller and PHY.
-module frame_store
-`ifdef FLICKER_UPDATE
-#(
-    parameter string CK_ENABLE_BEL = ""
-)
-`endif
-(
+module frame_store #(
+    parameter string CK_ENABLE_TILE = ""    // tile beside the CK pins
+) (
     // MERGE SIDE
     input  logic        merge_clock,
     input  logic        merge_reset,
@@ -77,9 +73,8 @@ module frame_store
         else           burst_reset <= 1'b0;
     end
 
-    // The update image gives the controller and the PHY a third copy, because
-    // the streams can pull the second one far from the controller.
-`ifdef FLICKER_UPDATE
+    // The controller and the PHY get a third copy, because the streams can
+    // pull the second one far from the controller.
     logic controller_reset;
 
     (* keep *)
@@ -87,7 +82,6 @@ module frame_store
         if (mem_reset) controller_reset <= 1'b1;
         else           controller_reset <= 1'b0;
     end
-`endif
 
     // STATUS CROSSINGS
     // The written-line count passes through more stages than the ready flag,
@@ -380,11 +374,7 @@ module frame_store
     logic [1:0]  rwds_out, rwds_in;
 
     hyperram_controller controller (
-`ifdef FLICKER_UPDATE
         .mem_clock(mem_clock), .mem_reset(controller_reset),
-`else
-        .mem_clock(mem_clock), .mem_reset(burst_reset),
-`endif
         .train_request(train_toggle_at_mem != train_toggle_seen), .write_waiting(write_waiting),
         .trained(trained), .training(), .taps(), .read_latency(), .capture_error(),
         .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
@@ -395,16 +385,8 @@ module frame_store
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step));
 
-    hyperram_phy
-`ifdef FLICKER_UPDATE
-        #(.CK_ENABLE_BEL(CK_ENABLE_BEL))
-`endif
-        phy (
-`ifdef FLICKER_UPDATE
+    hyperram_phy #(.CK_ENABLE_TILE(CK_ENABLE_TILE)) phy (
         .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(controller_reset),
-`else
-        .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(burst_reset),
-`endif
         .ck_enable(ck_enable), .cs_active(cs_active), .ram_reset_active(ram_reset_active),
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step),

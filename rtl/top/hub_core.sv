@@ -115,11 +115,8 @@ module hub_core
     logic [3:0][1:0]       camera_state;
     logic [3:0]            camera_loss;
 
-`ifdef FLICKER_UPDATE
-    // Slices beside ram_ck[n] and ram_ck_n[n] (pins A2, E8, E13 and AA22)
-    localparam string CK_ENABLE_BELS [4] = '{"X4/Y2/SLICED.FF0", "X49/Y2/SLICED.FF0",
-                                             "X69/Y2/SLICED.FF0", "X107/Y93/SLICED.FF0"};
-`endif
+    // Tiles beside ram_ck[n] and ram_ck_n[n] (pins A2, E8, E13 and AA22)
+    localparam string CK_ENABLE_TILES [4] = '{"X4/Y2", "X49/Y2", "X69/Y2", "X107/Y93"};
 
     for (genvar camera = 0; camera < 4; camera++) begin : unit
         // RECEIVER GUARD
@@ -170,11 +167,7 @@ module hub_core
         logic        rdat0_valid, rdat0_ready, rdat1_valid, rdat1_ready;
         logic        mem_open, wr_dropped, train_request;
 
-        frame_store
-`ifdef FLICKER_UPDATE
-            #(.CK_ENABLE_BEL(CK_ENABLE_BELS[camera]))
-`endif
-            store (
+        frame_store #(.CK_ENABLE_TILE(CK_ENABLE_TILES[camera])) store (
             .merge_clock, .merge_reset(unit_reset),
             .active_width(merge_timing.active_width), .train_request,
             .wcmd_valid, .wcmd_ready, .wcmd_slot, .wcmd_line,
@@ -196,22 +189,16 @@ module hub_core
         logic [7:0]  header_context;
         logic [15:0] header_time;
 
-`ifdef FLICKER_UPDATE
-        // The update registers the camera enable beside its controller, so that
-        // the control unit's flop does not drive the fault logic across the die.
+        // The camera enable is registered beside its controller, so that the
+        // control unit's flop does not drive the fault logic across the die.
         logic enable_near;
 
         always_ff @(posedge merge_clock)
             enable_near <= camera_enable[camera];
-`endif
 
         camera_controller #(.RESET_PARAMS(DEFAULT_PARAMS)) controller (
             .clock(merge_clock), .reset(controller_reset),
-`ifdef FLICKER_UPDATE
             .enable(enable_near),
-`else
-            .enable(camera_enable[camera]),
-`endif
             .active_width(merge_timing.active_width), .active_height(merge_timing.active_height),
             .line_length(merge_timing.line_length),
             .rx_valid, .rx_ready, .rx_token, .rx_locked, .rx_heartbeat, .rx_code_error,
