@@ -414,7 +414,7 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 # The shipping netlist of the working tree and that of a reference commit,
 # both written by write_verilog -noattr, must have the same MD5. The
 # reference is exported into the build folder and synthesized there.
-REFERENCE ?= 184a5eb
+REFERENCE ?= 946c65f
 IDENTITY_JOBS ?= 2
 
 .PHONY: netlist-identity identity-ci
@@ -423,16 +423,16 @@ netlist-identity:
 	mkdir -p build
 	bash flow/netlist_identity.sh $(REFERENCE) build/identity $(IDENTITY_JOBS) | tee build/identity.txt
 
-# CI compares the netlist of make synth with the sum of the netlist of
-# release 1.2, so that it needs no history. The sum was taken from make synth
-# of that commit.
+# CI compares the netlist of make synth with the sum of the shipping
+# reference netlist, so that it needs no history. The sum was taken from
+# make synth of the reference commit.
 RELEASE_NETLIST_MD5 ?= $(shell cut -d ' ' -f 1 flow/release_netlist.md5)
 
 identity-ci: $(BUILD)/synth/gangtok_hdr.json
 	@[ "$(IMAGE)" = shipping ] || { echo "identity-ci: the shipping image only"; exit 1; }
 	@[ -n "$(RELEASE_NETLIST_MD5)" ] || { echo "identity-ci: no release sum"; exit 1; }
 	@sum=$$(md5sum < $(BUILD)/synth/gangtok_hdr.v | cut -d ' ' -f 1); \
-	echo "shipping netlist $$sum, release 1.2 $(RELEASE_NETLIST_MD5)"; \
+	echo "shipping netlist $$sum, reference $(RELEASE_NETLIST_MD5)"; \
 	[ "$$sum" = "$(RELEASE_NETLIST_MD5)" ]
 
 # RELEASE CHECKS

@@ -267,9 +267,13 @@ run does not exist yet.
        of a later frame.
      - minor
      - The output line buffer writer opens only at the next row 0 after a
-       merge or pix reset.
-     - argued; a short pix reset loses every camera once on the old and new
-       framer, so it is refused by the model and has no top-level case
+       merge reset, and after a pix reset only at the first row 0 after the
+       restart's first trigger, so the rows of a sensor frame that gets no
+       output frame are never taken.
+     - top_reset_pix_short (a short pix reset, model and RTL agree since
+       release 1.2), top_reset_pix_after_trigger (a reset after a trigger,
+       released before that frame's row 0 reaches the framers; it fails on
+       the writer that opened at the next row 0), top_reset_pix_after_row0
    * - R4-1
      - A loss near sensor row 2 cut merged row 0. The output framer kept the
        row open, continued it with the next frame's row 0, sent the first

@@ -785,7 +785,7 @@ the reset in those edges.
        timing. This restart takes the timing registers as they are then. The
        cameras keep their states, so a merged camera sends its next frame
        merged, unless the restart changes the geometry.
-     - top_reset_pix, top_reset_pix_short; trigger and output pairs driven at the first pix_clk and bit_clk edges (reset probes)
+     - top_reset_pix, top_reset_pix_short, top_reset_pix_after_trigger, top_reset_pix_after_row0; trigger and output pairs driven at the first pix_clk and bit_clk edges (reset probes)
    * - ctrl_clk
      - The SPI slave, IRQ status, RESET_CONTROL, clock monitors, I2C
        masters, sequencers, flash bridge and reload timer restart, and every
@@ -862,15 +862,21 @@ Frame R + 1 is the first frame that the testbench sees after the release,
 although its header counts from 0. It starts at its own time or
 TRIGGER_LEAD lines after the release, whichever is later. The write that
 ends the reset starts at its own line or when the write that set it is done,
-whichever is later. The model accepts such a reset only when all of these
-hold, and refuses the case otherwise:
+whichever is later. A reset whose write lands after the trigger pulse of
+frame R + 1 and before that frame would start keeps it from starting. Its
+sensor frame is merged and dropped, and frame R + 2 is then the first frame
+after the release, with the same timing rule and header counter 0. The
+testbench counts output frames by their SOF, so it numbers every later
+output frame one lower than its sensor frame. The model accepts a reset only
+when all of these hold, and refuses the case otherwise:
 
-* the reset is written at least one line before the trigger of frame R + 1
-  and its latest landing comes before that trigger, because the model does
-  not predict the sensor frame that a later reset drops,
-* R + 1 is a multiple of three, because the sequencer restarts its exposure
-  cycle with the first trigger and the sensor frames of a case follow their
-  frame index,
+* the landing window lies wholly before the trigger of frame R + 1, with the
+  write at least one line before that trigger, or wholly between the end of
+  its 16-cycle pulse and the start of frame R + 1, because a window across
+  either point leaves open whether that frame starts,
+* the first sensor frame after the restart is a multiple of three, because
+  the sequencer restarts its exposure cycle with the first trigger and the
+  sensor frames of a case follow their frame index,
 * the sensor links stay idle for less than 2^17 words, the receivers' lock
   timeout.
 
@@ -971,26 +977,24 @@ synthesis, both simulators and the unit benches). Without it (the shipping
 image, HUB_VERSION 0x0103) the preprocessor leaves out the flicker ports of
 the lane units and tone units, the flicker fields of the committed parameter
 set, the lane bundle and the lane's internal words, and every statement that
-reads them. The shipping sources then elaborate to exactly the design of
-release 1.2 (184a5eb), and the registers at offsets 0x20 to 0x24 read 0.
+reads them. The shipping sources then elaborate to exactly the shipping
+design without the flicker logic, and the registers at offsets 0x20 to 0x24
+read 0.
 With the define (the update, HUB_VERSION 0x0200) the lanes carry the map and
 the tone units the statistics gate, and the committed parameter set and the
 lane bundle lead with the five flicker fields, so every other field keeps
 its bit position of the shipping image.
 
-The update also differs from the shipping image in a few registers that
-only its layout needs, because its lanes fill the die more densely. None
-changes what a frame carries:
-
-* the release and miss requests of each output framer and the lock and
-  heartbeat levels of each receiver pass three synchronizer flops instead
-  of two,
-* each camera controller takes the camera enable from a flop of its own,
-  one merge_clk cycle after the control unit's,
-* the controller and PHY of each frame store have a reset copy of their own,
-* the lane clears its loss flag one cycle after the frame start, when the
-  frame is already open, so the same outputs are dropped,
-* the tone unit closes a frame's statistics one cycle after its last pixel.
+The update's tone unit closes a frame's statistics one cycle after its last
+pixel, so that the count compare of the statistics gate stays out of the
+pixel's own cycle. This changes no frame. Both images have the registers
+that the denser layout of the update needed first: a third synchronizer
+flop on the release and miss requests of each output framer and on the lock
+and heartbeat levels of each receiver, the camera enable registered beside
+each camera controller, a reset copy of its own for the controller and PHY
+of each frame store, a loss flag that the lane clears one cycle after the
+frame start, when the frame is already open, and the two CK enable flops of
+each frame store fixed beside its CK pins.
 
 The architecture named a top-level parameter for the choice. We use a
 define instead for two reasons. SystemVerilog cannot make a port or a
@@ -1005,10 +1009,11 @@ lane_pkg derives from the define.
 Shipping netlist identity
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shipping netlist must be that of the shipping release, 1.2. We compare
-it in the form of the netlist flow, write_verilog -noattr after synth_ecp5
--nowidelut, by its MD5 (``make netlist-identity``, reference 184a5eb unless
-REFERENCE names another commit). This form leaves out every attribute, so no source line
+Once laid out, the shipping netlist must stay that of its reference commit
+(946c65f), so that later commits of tests, records and the update cannot
+move it. We compare it in the form of the netlist flow, write_verilog
+-noattr after synth_ecp5 -nowidelut, by its MD5 (``make netlist-identity``,
+reference 946c65f unless REFERENCE names another commit). This form leaves out every attribute, so no source line
 number enters it, and it renames the internal $ names in the order of the
 netlist. Two syntheses of 1c05c60 and one with a blank line inserted into
 lane_weight.sv gave these sums (yosys 0.69, read_slang and synth_ecp5

@@ -175,7 +175,10 @@ rather than reported.
 
 Within one clock the only half-cycle paths are into and out of the
 falling-edge CK enable flop, and nextpnr times them as such. No multicycle
-path is declared anywhere.
+path is declared anywhere. The flop and the rising-edge flop before it are
+fixed by BEL attributes in slices D and C of the tile beside each pair of
+CK pins, because the placer put one or the other of them up to 131 tiles
+away on some seeds, and the half cycle between them then failed.
 
 Frequency checks in the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1177,10 +1180,10 @@ hold for every timed endpoint (92,884 on seed 1) in a fast and a slow corner
 with clock insertion: the worst slack is +0.317 ns at a block RAM address
 input in merge_clk on seeds 1 and 4.
 
-In the update image the release and miss requests of the output framers
-and the receivers' lock and heartbeat levels pass three flops. The check
-takes them as the same kinds, because it asks only that the capturing flop
-and the one after it belong to a synchronizer.
+The release and miss requests of the output framers and the receivers'
+lock and heartbeat levels pass three flops. The check takes them as the
+same kinds, because it asks only that the capturing flop and the one after
+it belong to a synchronizer.
 
 The script also follows every flop whose set or clear can be asserted
 through the set or clear of a flop clocked in another domain. Such a flop

@@ -8,7 +8,11 @@ and sent on four frame-aligned LVDS output links. A host MCU configures the
 hub over SPI. HUB_VERSION 0x0100 identifies release 1.0, 0x0101 release
 1.1 (commit 1c05c60) and 0x0102 release 1.2 (commit 184a5eb), the release
 image of the flash. Release 1.2 mends seven defects of 1.1 in resets, the
-receiver, the lane and the HyperRAM controller (Status below). The
+receiver, the lane and the HyperRAM controller (Status below). The tree
+holds two further mends, of the line buffer writer after a pix_clk reset
+and of the HyperRAM eye edge rule (HUB_VERSION 0x0103, commit 946c65f), but
+their layout meets every clock on one release seed only, so 1.3 is not
+released and the flash image stays 1.2. The
 LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is specified, in
 the bit-exact model, and built from the same tree (Field update below), but
 not closed or released.
@@ -305,7 +309,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    cam_clock. Release 1.2 meets every clock on seeds 1 and 2 only: seeds 3
    and 4 miss merge_clock at 83.72 and 86.22 MHz, on the token loop of
    camera 2 and on the lane's loss flag, whose clear passes the accept
-   logic, and seed 2's merge_clock has 3.8 % to spare. On the earlier candidates, the worst merge_clock paths ran from
+   logic, and seed 2's merge_clock has 3.8 % to spare. The 1.3 mends
+   (946c65f) meet every clock on seed 3 only: seed 1 misses merge_clock at
+   88.90 MHz on the token loop of camera 2, and seeds 2 and 4 miss
+   cam_clock[2], mem_clock and bit_clock on single reset flops placed 97 to
+   125 tiles from their sources (`runs/shipping_1_3.rst`). The token loop
+   needs a restructured consumer, which is not done. On the earlier candidates, the worst merge_clock paths ran from
    unit 3's triple FIFO into lane 1's accept logic (the valid and ready of
    that handshake are decided in one cycle) and through unit 2's token
    buffer and camera controller; these were not restructured. No test
@@ -373,12 +382,15 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    the outputs and a restart with a new geometry (tested at unit level
    only), and a late output line without a loss. A pix_clk reset is
    modelled only under the conditions of the specification's Resets
-   section. A pix reset that starts after a trigger drops that trigger's
-   sensor frame, which the model does not predict, so it refuses the reset
-   and no committed case covers it. If such a reset is released before the
-   dropped frame's row 0 reaches the output framers, the first output frame
-   after the restart sends the dropped frame's rows under the next frame's
-   header (seen in a testbench run, not mended).
+   section, so a reset whose write lands across a trigger, its pulse or an
+   output frame start is refused. A reset after a trigger runs in two
+   cases, both with every camera merging and one reset per case. No case
+   has such a reset while a camera is lost or rejoining, two of them in one
+   case, one that cuts the coded lines of the frame before (which the model
+   accepts when the trigger line falls on or before the EOF line), or one
+   long enough to come near the lock timeout. The exposure-cycle rule of
+   the model is carried over to the late reset without a case that breaks
+   it.
 14. **Full-length runs** take 1.7 hours for the seven frames of full_stops
    and full_cut_row0 (4aa5203), so they run outside CI and cover five cases
    of the shipping image and six of the update. The lag
@@ -536,10 +548,11 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    not measured.
 34. **Shipping netlist identity rests on the define.** CI's
     `make identity-ci` checks that the shipping image of the tree
-    synthesizes to the netlist of release 1.2 (184a5eb, MD5
-    e299a633390962aa5806bbf3458ed102 of `write_verilog -noattr`, the same
-    as the candidate 4aa5203), and `make netlist-identity` compares with any
-    commit (by default 184a5eb).
+    synthesizes to the netlist of 946c65f (MD5
+    2aaf528f7098171d5e57805b92fc816d of `write_verilog -noattr`), the
+    layout of the 1.3 mends, which is not a release; release 1.2 (184a5eb)
+    gave e299a633390962aa5806bbf3458ed102. `make netlist-identity` compares
+    with any commit (by default 946c65f).
     The identity holds only while every update block sits under
     `ifdef FLICKER_UPDATE`, and only for yosys 0.69. Trials showed that a
     constant condition inside a process, a moved assignment or an
@@ -577,24 +590,23 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
-38. **Update closure rests on two seeds with thin margins.** `make release
-    IMAGE=update` meets every clock on seeds 1 and 3 of 2f1f9be, seed 1 with
-    merge_clock at 90.65 MHz (0.7 %) and bit_clock at 150.69 MHz (1.5 %),
-    and misses on seeds 2 and 4 (cam_clock[1] 121.42, mem_clock 130.24,
-    merge_clock 82.35). The earlier rounds met the criterion on no commit
-    after 00e5d95 (`runs/release_1_2.rst`, Field update). Most remaining
-    misses are single flops with a set, reset or enable of their own, such
-    as reset synchronizer stages, `bit_reset` and a receiver's realign flop,
-    which the static placer's legalizer put 100 to 150 tiles from every load
-    and its zero-temperature refinement did not bring back. The analytic
-    placer avoided those but missed merge_clock on every seed. The miss
-    handshake's acknowledge loop still reached 12.14 ns on seed 4 through
-    the LUT that reads the port's open level. The update differs from the
-    shipping image in five registers or stages that only its layout needs
-    (specification, Images and the flicker logic), each one merge_clk cycle
-    of latency and argued to leave every frame the same, and tested only by
-    the short and full-size cases. Any change to the update's RTL places
-    every seed anew, so the criterion has to be checked again after it.
+38. **Update closure is not met on the 1.3 RTL.** `make release
+    IMAGE=update` on 946c65f meets every clock on seeds 2 and 3 and misses
+    on seed 1 (mem_clock 142.86 MHz, a frame store's local reset over 153
+    tiles) and seed 4 (cam_clock[2] 136.31, merge_clock 83.37), so the
+    criterion of seed 1 and one other is missed. On the 1.2 RTL it was met
+    on 2f1f9be (seeds 1 and 3, merge_clock 90.65 MHz on seed 1). Most
+    misses of every round are single flops with a set, reset or enable of
+    their own, such as reset synchronizer stages, `bit_reset`, a frame
+    store's local reset and a receiver's realign flop, which the static
+    placer's legalizer put 100 to 150 tiles from every load and its
+    zero-temperature refinement did not bring back. The analytic placer
+    avoided those but missed merge_clock on every seed (e03d5f5). The
+    registers that the update added for its layout are in both images since
+    946c65f (specification, Images and the flicker logic), each a cycle of
+    latency argued to leave every frame the same and tested by the short
+    and full-size cases. Any change to the RTL places every seed anew, so
+    the criterion has to be checked again after it.
 39. **Update release checks are partial.** The netlist smoke test and the
     four-state run of the update use top_smoke with the flicker enable
     cleared, so no case with the rule enabled has run on a netlist or in
