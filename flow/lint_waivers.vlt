@@ -35,5 +35,5 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/lane/lane_normalize.sv" -match "*in_param
 // simulation models both read paths with the same two stages
 lint_off -rule UNUSEDPARAM -file "rtl/common/async_fifo.sv" -match "*RAM_OUTPUT_REGISTER*"
 
-// The CK enable slices are read only by place and route, through attributes
-lint_off -rule UNUSEDPARAM -file "rtl/memory/hyperram_phy.sv" -match "*_BEL*"
+// The CK enable slice is read only by place and route, through an attribute
+lint_off -rule UNUSEDPARAM -file "rtl/memory/hyperram_phy.sv" -match "*CK_ENABLE_BEL*"

@@ -81,6 +81,12 @@ def main():
         print(f"FAIL: cannot read fmax from {arguments.report}: {error}")
         return 1
 
+    # Any error of nextpnr other than a missed clock, such as a failed
+    # placement validity check, fails the table.
+    for line in arguments.log.read_text(errors="replace").splitlines():
+        if line.startswith("ERROR") and not FMAX.match(line):
+            errors.append(f"nextpnr: {line}")
+
     clocks = sorted(fmax) if arguments.out_of_context else CLOCKS
     if arguments.out_of_context and not clocks:
         errors.append("no clock in the report")

@@ -1,6 +1,6 @@
 // Frame store of one camera: merge_clk ports, HyperRAM controller and PHY.
 module frame_store #(
-    parameter string CK_ENABLE_TILE = ""    // tile beside the CK pins
+    parameter string CK_ENABLE_BEL = ""
 ) (
     // MERGE SIDE
     input  logic        merge_clock,
@@ -385,7 +385,7 @@ module frame_store #(
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),
         .dq_in(dq_in), .rwds_in(rwds_in), .delay_load(delay_load), .delay_step(delay_step));
 
-    hyperram_phy #(.CK_ENABLE_TILE(CK_ENABLE_TILE)) phy (
+    hyperram_phy #(.CK_ENABLE_BEL(CK_ENABLE_BEL)) phy (
         .mem_clock(mem_clock), .mem_clock90(mem_clock90), .mem_reset(controller_reset),
         .ck_enable(ck_enable), .cs_active(cs_active), .ram_reset_active(ram_reset_active),
         .dq_out(dq_out), .dq_drive(dq_drive), .rwds_out(rwds_out), .rwds_drive(rwds_drive),

@@ -1,6 +1,6 @@
 // HyperRAM pins driven and sampled through ECP5 DDR I/O cells.
 module hyperram_phy #(
-    parameter string CK_ENABLE_TILE = ""   // tile beside the CK pins for the two enable flops
+    parameter string CK_ENABLE_BEL = ""   // slice beside the CK pins for the falling-edge enable flop
 ) (
     input  logic        mem_clock,
     input  logic        mem_clock90,
@@ -31,17 +31,19 @@ module hyperram_phy #(
     // beside the pin drives each I/O register and the controller can sit away
     // from its bank. All pins lag the controller by the same extra cycle, and
     // training measures the longer read round trip with it.
-    logic        cs_n_held, ram_reset_n_held, dq_drive_held, rwds_drive_held;
+    logic        ck_enable_held, cs_n_held, ram_reset_n_held, dq_drive_held, rwds_drive_held;
     logic [15:0] dq_held;
     logic [1:0]  rwds_held;
 
     always_ff @(posedge mem_clock or posedge mem_reset) begin
         if (mem_reset) begin
+            ck_enable_held   <= 1'b0;
             cs_n_held        <= 1'b1;
             ram_reset_n_held <= 1'b1;
             dq_drive_held    <= 1'b0;
             rwds_drive_held  <= 1'b0;
         end else begin
+            ck_enable_held   <= ck_enable;
             cs_n_held        <= ~cs_active;
             ram_reset_n_held <= ~ram_reset_active;
             dq_drive_held    <= dq_drive;
@@ -62,39 +64,13 @@ module hyperram_phy #(
     // rising-edge flop would get half a cycle across the port. The pin stage
     // clears its enable at once, so CK stops half a cycle into a memory reset.
     //
-    // The placer put the lone falling-edge flop, and on other seeds the
-    // rising-edge flop before it, up to 131 tiles from the pins, which used up
-    // the half cycle between them. Both are fixed in two slices of the tile
-    // beside the CK pins. A unit build without the tile leaves them free.
-    logic ck_enable_fall;
+    // A lone falling-edge flop needs a slice of its own clock polarity, and
+    // the placer found one up to 131 tiles from the pins, which used up the
+    // half cycle. The slice is fixed beside the pins.
+    (* keep, BEL = CK_ENABLE_BEL *) logic ck_enable_fall;
 
-    if (CK_ENABLE_TILE != "") begin : placed_enable
-        localparam string HELD_BEL = {CK_ENABLE_TILE, "/SLICEC.FF0"};
-        localparam string FALL_BEL = {CK_ENABLE_TILE, "/SLICED.FF0"};
-        (* keep, BEL = HELD_BEL *) logic held;
-        (* keep, BEL = FALL_BEL *) logic fall;
-
-        always_ff @(posedge mem_clock or posedge mem_reset)
-            if (mem_reset) held <= 1'b0;
-            else           held <= ck_enable;
-
-        always_ff @(negedge mem_clock)
-            fall <= held;
-
-        assign ck_enable_fall = fall;
-    end else begin : free_enable
-        (* keep *) logic held;
-        (* keep *) logic fall;
-
-        always_ff @(posedge mem_clock or posedge mem_reset)
-            if (mem_reset) held <= 1'b0;
-            else           held <= ck_enable;
-
-        always_ff @(negedge mem_clock)
-            fall <= held;
-
-        assign ck_enable_fall = fall;
-    end
+    always_ff @(negedge mem_clock)
+        ck_enable_fall <= ck_enable_held;
 
     ODDRX1F ck_register (
         .SCLK(mem_clock90), .RST(1'b0), .D0(ck_enable_fall), .D1(1'b0), .Q(ram_ck));

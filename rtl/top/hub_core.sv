@@ -115,8 +115,9 @@ module hub_core
     logic [3:0][1:0]       camera_state;
     logic [3:0]            camera_loss;
 
-    // Tiles beside ram_ck[n] and ram_ck_n[n] (pins A2, E8, E13 and AA22)
-    localparam string CK_ENABLE_TILES [4] = '{"X4/Y2", "X49/Y2", "X69/Y2", "X107/Y93"};
+    // Slices beside ram_ck[n] and ram_ck_n[n] (pins A2, E8, E13 and AA22)
+    localparam string CK_ENABLE_BELS [4] = '{"X4/Y2/SLICED.FF0", "X49/Y2/SLICED.FF0",
+                                             "X69/Y2/SLICED.FF0", "X107/Y93/SLICED.FF0"};
 
     for (genvar camera = 0; camera < 4; camera++) begin : unit
         // RECEIVER GUARD
@@ -167,7 +168,7 @@ module hub_core
         logic        rdat0_valid, rdat0_ready, rdat1_valid, rdat1_ready;
         logic        mem_open, wr_dropped, train_request;
 
-        frame_store #(.CK_ENABLE_TILE(CK_ENABLE_TILES[camera])) store (
+        frame_store #(.CK_ENABLE_BEL(CK_ENABLE_BELS[camera])) store (
             .merge_clock, .merge_reset(unit_reset),
             .active_width(merge_timing.active_width), .train_request,
             .wcmd_valid, .wcmd_ready, .wcmd_slot, .wcmd_line,
