@@ -993,8 +993,8 @@ flop on the release and miss requests of each output framer and on the lock
 and heartbeat levels of each receiver, the camera enable registered beside
 each camera controller, a reset copy of its own for the controller and PHY
 of each frame store, a loss flag that the lane clears one cycle after the
-frame start, when the frame is already open, and the two CK enable flops of
-each frame store fixed beside its CK pins.
+frame start, when the frame is already open, and the falling-edge CK
+enable flop of each frame store fixed beside its CK pins.
 
 The architecture named a top-level parameter for the choice. We use a
 define instead for two reasons. SystemVerilog cannot make a port or a
@@ -1010,10 +1010,10 @@ Shipping netlist identity
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Once laid out, the shipping netlist must stay that of its reference commit
-(946c65f), so that later commits of tests, records and the update cannot
+(1919ea1), so that later commits of tests, records and the update cannot
 move it. We compare it in the form of the netlist flow, write_verilog
 -noattr after synth_ecp5 -nowidelut, by its MD5 (``make netlist-identity``,
-reference 946c65f unless REFERENCE names another commit). This form leaves out every attribute, so no source line
+reference 1919ea1 unless REFERENCE names another commit). This form leaves out every attribute, so no source line
 number enters it, and it renames the internal $ names in the order of the
 netlist. Two syntheses of 1c05c60 and one with a blank line inserted into
 lane_weight.sv gave these sums (yosys 0.69, read_slang and synth_ecp5

@@ -175,10 +175,12 @@ rather than reported.
 
 Within one clock the only half-cycle paths are into and out of the
 falling-edge CK enable flop, and nextpnr times them as such. No multicycle
-path is declared anywhere. The flop and the rising-edge flop before it are
-fixed by BEL attributes in slices D and C of the tile beside each pair of
-CK pins, because the placer put one or the other of them up to 131 tiles
-away on some seeds, and the half cycle between them then failed.
+path is declared anywhere. The falling-edge flop is fixed by a BEL
+attribute in slice D of the tile beside each pair of CK pins, because the
+placer put it up to 131 tiles away on some seeds, and the half cycle then
+failed. The rising-edge flop before it was also fixed, in slice C of the
+same tile, on 946c65f, but nextpnr then failed its placement validity check
+in the tile of camera 0 on every seed, so it is placed freely again.
 
 Frequency checks in the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

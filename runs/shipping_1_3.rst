@@ -2,9 +2,10 @@ Shipping image 1.3 (not released)
 =================================
 
 The tree mends two defects of release 1.2 in the RTL that both images share
-and identifies itself as HUB_VERSION 0x0103 (usercode 259). Its layout was
-run as release 1.2 was, but meets every clock on one release seed only, so
-it is not released, and the flash keeps release 1.2.
+and identifies itself as HUB_VERSION 0x0103 (usercode 259). Two layouts
+were run as release 1.2 was. Neither meets the release criterion, and the
+second is void because nextpnr failed a placement validity check on every
+seed, so 1.3 is not released, and the flash keeps release 1.2.
 
 Defects
 -------
@@ -79,8 +80,9 @@ and 3, with the registers that it already had for its layout, and its seed
 1 missed mem_clock at 82.84 MHz because the rising-edge flop before the
 falling-edge one sat 131 tiles from the pins of frame store 2. 946c65f
 therefore gives both images those registers and fixes both CK enable flops
-of every frame store in the tile beside its CK pins. The CK enable paths
-are then 1.91 to 1.98 ns on every seed.
+of every frame store in the tile beside its CK pins (the falling-edge flop
+in slice D, the rising-edge flop in slice C). The CK enable paths are then
+1.91 to 1.98 ns on every seed.
 
 ``make release`` on a fresh clone of 946c65f with an empty HOME, clock
 figures in MHz (targets in the header):
@@ -131,7 +133,24 @@ figures in MHz (targets in the header):
 
 Every seed meets its crossing table (562 groups, 2555 bits, four more than
 1.2 for the framers' restart flag) and hold (97,443 endpoints, worst
-+0.317 ns). The causes of the misses (``flow/worst_paths.py``, excerpts in
++0.317 ns).
+
+The CI place and route of the same netlist then stopped on a line that the
+release check had not read::
+
+    ERROR: post-placement validity check failed for Bel 'X4/Y2/SLICEA.K0' (no cell)
+
+Every release seed of both images carries it as well, in the tile of
+camera 0's CK pins, where the two fixed flops left the placer a tile whose
+shared slice resources it could not fill validly. ``flow/timing_table.py``
+read only the clock lines of the log, so the seed tables above said PASS
+for seed 3. It now fails on any other nextpnr error, and it fails on the
+seed 3 log of 946c65f (``FAIL: nextpnr: ERROR: post-placement validity
+check failed``). The layout of 946c65f is therefore void, whatever its
+clock figures. The tree goes back to fixing the falling-edge flop alone,
+as the update had since eb2cb7d and as CI placed it without error on
+dc60597, and keeps the other shared registers. That layout was not run by
+``make release``. The causes of the misses (``flow/worst_paths.py``, excerpts in
 ``runs/pnr/release_1_3_seeds.txt``):
 
 * seed 1, merge_clock 11.25 ns with 82 % routing and 9 logic steps: the
@@ -153,7 +172,33 @@ or the output buffer placed with the controller), and that was not done.
 Other runs on 946c65f
 ---------------------
 
-PENDING
+Fresh clone of 946c65f with an empty HOME. The RTL of the tree differs from
+it only in the placement of the rising-edge CK enable flop, so the
+simulations below are of the same logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make coverage``
+     - 97.1 % (3372 of 3471 lines), all 35 short cases pass
+   * - ``make netlist-smoke``
+     - top_smoke 35 of 35 checks on the synthesized netlist (686 s)
+   * - ``make fourstate``
+     - 35 of 35 checks, 0 of 1115 control output samples unknown (2876 s)
+   * - ``make pinplan``
+     - 104 port bits on 128 pins in banks 0 to 4 and 6 to 8
+   * - ``make pack``
+     - 1,522,069 bytes from seed 1 (void layout), boot address 0x400000
+   * - ``model.run_accuracy --all --jobs 4``
+     - every line but the wall times equals ``runs/accuracy/full_size.txt``
+   * - ``make full`` and ``make full IMAGE=update FULL_JOBS=6``
+     - top_full, full_tolerance and full_restart pass every check in both images; the seven-frame cases had not finished
+
+CI on a clean clone of f432c92 (the 946c65f netlist) passed 23 of 34
+steps, and pnr and pnr-update failed on the validity error above (the other
+nine steps depend on them).
 
 Nothing was changed by an ECO or by hand in any release, so there are no
 such scripts or patches to keep.

@@ -10,9 +10,9 @@ hub over SPI. HUB_VERSION 0x0100 identifies release 1.0, 0x0101 release
 image of the flash. Release 1.2 mends seven defects of 1.1 in resets, the
 receiver, the lane and the HyperRAM controller (Status below). The tree
 holds two further mends, of the line buffer writer after a pix_clk reset
-and of the HyperRAM eye edge rule (HUB_VERSION 0x0103, commit 946c65f), but
-their layout meets every clock on one release seed only, so 1.3 is not
-released and the flash image stays 1.2. The
+and of the HyperRAM eye edge rule (HUB_VERSION 0x0103), but their layout
+has not met the release criterion, so 1.3 is not released and the flash
+image stays 1.2. The
 LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is specified, in
 the bit-exact model, and built from the same tree (Field update below), but
 not closed or released.
@@ -100,10 +100,11 @@ target passes it and builds the update into `build/update/`
 (for example `make synth IMAGE=update`, `make release IMAGE=update`,
 `make netlist-smoke IMAGE=update`, `make coverage IMAGE=update`). The
 shipping image is the default and holds none of the flicker logic. Its
-source text is that of release 1.2 once the update's blocks are left out,
-and `make netlist-identity` checks that its netlist (`write_verilog
--noattr` after `synth_ecp5`) has the same MD5 as that of 184a5eb; the
-specification (Images and the flicker logic) gives the reasons. The update is
+source text is that of the update with the update's blocks left out, and
+`make netlist-identity` checks that its netlist (`write_verilog -noattr`
+after `synth_ecp5`) has the same MD5 as that of 1919ea1, the tree of
+the 1.3 mends; the specification (Images and the flicker logic) gives the
+reasons. The update is
 packed with usercode 512 (HUB_VERSION 0x0200) and no multiboot
 address. Beside the shipping steps, CI synthesizes the update and runs
 `make ram-pins` and `make geometry-loads` on it, lints it, runs the lane unit
@@ -112,7 +113,7 @@ the flicker rule (`make test-top-update-ci`) and checks the growth of the
 weighting and deghost unit (`make growth-ci`, with its listed misses in
 `flow/unit_growth.py`). CI also places, routes and packs the update with
 the settings of its shipping build and checks its crossings, and compares
-the MD5 of the shipping netlist with that of 1.2 (`make identity-ci`,
+the MD5 of the shipping netlist with that of 1919ea1 (`make identity-ci`,
 against `flow/release_netlist.md5`). `make test-top-update`
 runs all five flicker cases, `make test-top IMAGE=update` runs every short
 case on the update image with the flicker enable cleared, and
@@ -143,6 +144,45 @@ both images share).
 
 ## Status
 
+### Shipping image 1.3 (946c65f, not released)
+
+The tree mends two defects of release 1.2: after a pix_clk reset the line
+buffer writer opens only at a row 0 that follows the first trigger of the
+restart, so a sensor frame without an output frame is never sent under the
+next frame's header, and HyperRAM training takes the first tap that differs
+from tap 0 as the eye edge, so a noisy edge near tap 0 no longer puts the
+sampling tap on the edge. Both images also take the update's layout
+registers and fix the falling-edge CK enable flop beside the CK pins. The
+layout was run on 946c65f, which also fixed the rising-edge flop before it
+in the same tile. There every seed of both images failed nextpnr's
+placement validity check in the tile of camera 0, an error that the
+release check did not read then, so the 946c65f layout is void, and its
+clock figures alone miss the criterion as well. The tree fixes only the
+falling-edge flop, as the update did on 2f1f9be, and the release check now
+fails on any nextpnr error. Its layout was not run by `make release`, so
+1.3 is not released and the flash image stays 1.2. The figures below come
+from a fresh clone of 946c65f with an empty HOME unless the Run column
+names another commit; the simulations are of the same logic as the tree,
+whose RTL differs only in the placement attribute. The record is
+`runs/shipping_1_3.rst`.
+
+| Item | Target | Result | Run |
+|---|---|---|---|
+| Defects of 1.2 | a case that fails on 1.2 and passes | met for both: top_reset_pix_after_trigger fails on dc60597 in both images (45 of 49, the restarted frame carries the dropped sensor frame's rows) and passes (49 of 49); the memory case eye_noisy_edge fails on dc60597 (21919 errors, trainings ended at tap 0) and passes | scratch copies with `rtl/` or the controller of dc60597 and the tree's testbench; a014bde and later |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | **open**: not run on the tree's layout. On 946c65f every seed failed nextpnr's placement validity check (tile X4/Y2), and by clock figures only seed 3 met every clock (merge_clock 105.78 MHz); seed 1 missed merge_clock at 88.90 MHz (token loop), seed 2 cam_clock[2] at 139.86, seed 4 mem_clock 131.86 and bit_clock 100.86 (reset flops placed far from their sources). On a014bde (the mends alone) only seed 4 met every clock | 946c65f and a014bde, `make release`, `runs/pnr/release_1_3_seeds.txt` |
+| Hold | no violation | on 946c65f: worst slack +0.317 ns over 97,443 endpoints, every seed (void with the layout) | as above |
+| Clock crossings | listed, synchronized and bounded | on 946c65f: 562 groups, 2555 bits on every seed, no flop set or cleared from another domain's reset loaded outside it; CK enable 1.91 to 1.98 ns against 4.5 ns (void with the layout) | as above |
+| Bitstream | packs | 1,522,069 bytes from seed 1 of 946c65f (void layout), multiboot address 4 MiB, usercode 259 | `make pack` |
+| Pins | every port on its pin | 104 port bits on 128 pins in banks 0 to 4 and 6 to 8 | `make pinplan` |
+| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist (686 s beside other runs) | `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown (2876 s beside other runs) | `make fourstate` |
+| Line coverage | 90 % | 97.1 % (3372 of 3471 lines, 35 short cases, all pass, among them the two new pix_clk reset cases) | `make coverage` |
+| Full-length Verilator frames | as release 1.2 | top_full, full_tolerance and full_restart pass every check; full_stops and full_cut_row0 had not finished | 946c65f, `make full` |
+| Accuracy and ghost figures | as 1.2 | every line but the wall times equals `runs/accuracy/full_size.txt` (reading (a) missed as listed, ghost bar met) | `model.run_accuracy --all` at four jobs |
+| Update on the same RTL | every clock on seed 1 and one other seed | **open**: not run on the tree's layout. On 946c65f every seed failed the same validity check, and by clock figures seeds 2 and 3 met every clock, seed 1 missed mem_clock at 142.86 MHz and seed 4 cam_clock[2] at 136.31 and merge_clock at 83.37 (known issue 38) | 946c65f, `make release IMAGE=update` |
+| Update on the same RTL, full size | bit-exact, rates, lag and alignment | top_full, full_tolerance and full_restart pass every check; full_stops, full_cut_row0 and full_flicker had not finished | 946c65f, `make full IMAGE=update FULL_JOBS=6` |
+| CI | about 20 minutes | **failed on f432c92**: 23 of 34 steps passed in 75 minutes beside the full-size runs, pnr and pnr-update failed on the placement validity error and the nine steps after them did not run; the tree's CI was not run before this commit | clean clone of f432c92, `bash .ci/run` with an empty HOME |
+
 ### Release 1.2 (shipping image, 184a5eb)
 
 Release 1.2 is 184a5eb (HUB_VERSION 0x0102, usercode 258). It mends seven
@@ -155,9 +195,10 @@ flush completes after a loss, HyperRAM training covers round trips up to
 run on a clean clone of 184a5eb, except where the Run column names another
 commit. Its synthesized netlist (MD5 e299a633 of `write_verilog -noattr`)
 is that of the candidate 4aa5203, and the routed configurations of the
-four release seeds equal those of 4aa5203. Later commits change the update
-image only and leave this netlist as it is (`make identity-ci` in CI). The
-record is `runs/release_1_2.rst`.
+four release seeds equal those of 4aa5203. Commits up to dc60597 change
+the update image only and leave this netlist as it is (`make identity-ci`
+in CI), and a014bde and later hold the 1.3 mends. The record is
+`runs/release_1_2.rst`.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -216,7 +257,8 @@ the tuning seeds of the pulsed-light bursts (`runs/flicker`). The RTL of the
 update is built from the same tree (`IMAGE=update`) and follows the model
 bit for bit. On the RTL of release 1.2 the update meets its timing
 criterion on 2f1f9be and passes its short, netlist, four-state, image and
-trace checks there (rows below). It is not released: the growth limit is
+trace checks there (rows below). On the RTL of the 1.3 mends (946c65f) it
+misses the criterion (Shipping image 1.3 above). It is not released: the growth limit is
 missed, the model's keep and ghost bars are missed, and no release commit
 of 2.0 exists.
 
@@ -309,12 +351,13 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    cam_clock. Release 1.2 meets every clock on seeds 1 and 2 only: seeds 3
    and 4 miss merge_clock at 83.72 and 86.22 MHz, on the token loop of
    camera 2 and on the lane's loss flag, whose clear passes the accept
-   logic, and seed 2's merge_clock has 3.8 % to spare. The 1.3 mends
-   (946c65f) meet every clock on seed 3 only: seed 1 misses merge_clock at
-   88.90 MHz on the token loop of camera 2, and seeds 2 and 4 miss
-   cam_clock[2], mem_clock and bit_clock on single reset flops placed 97 to
-   125 tiles from their sources (`runs/shipping_1_3.rst`). The token loop
-   needs a restructured consumer, which is not done. On the earlier candidates, the worst merge_clock paths ran from
+   logic, and seed 2's merge_clock has 3.8 % to spare. The void layout of
+   the 1.3 mends (946c65f, a placement validity error on every seed) met
+   every clock on seed 3 only: seed 1 missed merge_clock at 88.90 MHz on the
+   token loop of camera 2, and seeds 2 and 4 missed cam_clock[2], mem_clock
+   and bit_clock on single reset flops placed 97 to 125 tiles from their
+   sources (`runs/shipping_1_3.rst`). The token loop needs a restructured
+   consumer, which is not done, and the tree's own layout was not run. On the earlier candidates, the worst merge_clock paths ran from
    unit 3's triple FIFO into lane 1's accept logic (the valid and ready of
    that handshake are decided in one cycle) and through unit 2's token
    buffer and camera controller; these were not restructured. No test
@@ -548,11 +591,11 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    not measured.
 34. **Shipping netlist identity rests on the define.** CI's
     `make identity-ci` checks that the shipping image of the tree
-    synthesizes to the netlist of 946c65f (MD5
-    2aaf528f7098171d5e57805b92fc816d of `write_verilog -noattr`), the
-    layout of the 1.3 mends, which is not a release; release 1.2 (184a5eb)
-    gave e299a633390962aa5806bbf3458ed102. `make netlist-identity` compares
-    with any commit (by default 946c65f).
+    synthesizes to the netlist of 1919ea1 (MD5 155f4ffac0fd6e4cf7161fbfc1cc5fac of
+    `write_verilog -noattr`), the tree of the 1.3 mends, which is not a
+    release; release 1.2 (184a5eb) gave e299a633390962aa5806bbf3458ed102.
+    `make netlist-identity` compares with any commit (by default
+    1919ea1).
     The identity holds only while every update block sits under
     `ifdef FLICKER_UPDATE`, and only for yosys 0.69. Trials showed that a
     constant condition inside a process, a moved assignment or an
@@ -591,10 +634,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
 38. **Update closure is not met on the 1.3 RTL.** `make release
-    IMAGE=update` on 946c65f meets every clock on seeds 2 and 3 and misses
-    on seed 1 (mem_clock 142.86 MHz, a frame store's local reset over 153
+    IMAGE=update` on 946c65f, whose layout is void (a placement validity
+    error on every seed), met every clock on seeds 2 and 3 and missed on
+    seed 1 (mem_clock 142.86 MHz, a frame store's local reset over 153
     tiles) and seed 4 (cam_clock[2] 136.31, merge_clock 83.37), so the
-    criterion of seed 1 and one other is missed. On the 1.2 RTL it was met
+    criterion of seed 1 and one other was missed too. The tree's own layout
+    was not run. On the 1.2 RTL it was met
     on 2f1f9be (seeds 1 and 3, merge_clock 90.65 MHz on seed 1). Most
     misses of every round are single flops with a set, reset or enable of
     their own, such as reset synchronizer stages, `bit_reset`, a frame
@@ -611,9 +656,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     four-state run of the update use top_smoke with the flicker enable
     cleared, so no case with the rule enabled has run on a netlist or in
     Icarus. At full size the rule has run only in full_flicker, with
-    FLICKER_FRAMES 1. The update's checks ran on 2f1f9be, which is not a
-    release commit of 2.0, and the accuracy of the update was not run again
-    on the 1.2 RTL (its pixel path and model are unchanged).
+    FLICKER_FRAMES 1. The update's netlist smoke, four-state, coverage,
+    image and trace checks ran on 2f1f9be, which is not a release commit of
+    2.0, and were not run again on 946c65f, where only its release layout,
+    its full-size runs, the short cases (on a014bde) and the CI steps ran.
+    The accuracy of the update was not run again on the 1.2 RTL (its pixel
+    path and model are unchanged).
 40. **Restart of a handshake or FIFO after a reset of the other side.**
     Each side is cleared only by its own reset and learns of the other
     side's through a synchronizer, so a port closes at once on its own
