@@ -194,11 +194,17 @@ simulations below are of the same logic.
    * - ``model.run_accuracy --all --jobs 4``
      - every line but the wall times equals ``runs/accuracy/full_size.txt``
    * - ``make full`` and ``make full IMAGE=update FULL_JOBS=6``
-     - top_full, full_tolerance and full_restart pass every check in both images; the seven-frame cases had not finished
+     - shipping: all five cases pass, and every line of the report but the
+       wall times equals that of 184a5eb (``runs/full/report_946c65f.txt``);
+       update: all six cases pass, and every line of the report but the
+       wall times equals that of 2f1f9be
+       (``runs/update/full_report_946c65f.txt``)
 
 CI on a clean clone of f432c92 (the 946c65f netlist) passed 23 of 34
 steps, and pnr and pnr-update failed on the validity error above (the other
-nine steps depend on them).
+nine steps depend on them). CI on a clean clone of 2bfab7d (the netlist of
+1919ea1) passed 34 of 34 steps in 43 minutes beside the full-size runs,
+with no validity error in either place and route.
 
 Nothing was changed by an ECO or by hand in any release, so there are no
 such scripts or patches to keep.

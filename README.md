@@ -177,11 +177,11 @@ whose RTL differs only in the placement attribute. The record is
 | Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist (686 s beside other runs) | `make netlist-smoke` |
 | Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown (2876 s beside other runs) | `make fourstate` |
 | Line coverage | 90 % | 97.1 % (3372 of 3471 lines, 35 short cases, all pass, among them the two new pix_clk reset cases) | `make coverage` |
-| Full-length Verilator frames | as release 1.2 | top_full, full_tolerance and full_restart pass every check; full_stops and full_cut_row0 had not finished | 946c65f, `make full` |
+| Full-length Verilator frames | as release 1.2 | met: all five cases pass every check and match every line of every camera, and every line of the report but the wall times equals the run of 184a5eb (30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0, every lost camera live again three frames after its first complete frame); 0.97 to 1.08 min per simulated ms beside other runs | 946c65f, `make full` (`runs/full/report_946c65f.txt`) |
 | Accuracy and ghost figures | as 1.2 | every line but the wall times equals `runs/accuracy/full_size.txt` (reading (a) missed as listed, ghost bar met) | `model.run_accuracy --all` at four jobs |
 | Update on the same RTL | every clock on seed 1 and one other seed | **open**: not run on the tree's layout. On 946c65f every seed failed the same validity check, and by clock figures seeds 2 and 3 met every clock, seed 1 missed mem_clock at 142.86 MHz and seed 4 cam_clock[2] at 136.31 and merge_clock at 83.37 (known issue 38) | 946c65f, `make release IMAGE=update` |
-| Update on the same RTL, full size | bit-exact, rates, lag and alignment | top_full, full_tolerance and full_restart pass every check; full_stops, full_cut_row0 and full_flicker had not finished | 946c65f, `make full IMAGE=update FULL_JOBS=6` |
-| CI | about 20 minutes | **failed on f432c92**: 23 of 34 steps passed in 75 minutes beside the full-size runs, pnr and pnr-update failed on the placement validity error and the nine steps after them did not run; the tree's CI was not run before this commit | clean clone of f432c92, `bash .ci/run` with an empty HOME |
+| Update on the same RTL, full size | bit-exact, rates, lag and alignment | met: all six cases pass every check and match every line of every camera, and every line of the report but the wall times equals the run of 2f1f9be; 0.97 to 1.09 min per simulated ms beside other runs | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
+| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 43 minutes on 2bfab7d (the netlist of 1919ea1) beside the full-size runs; on f432c92 (the 946c65f netlist) 23 of 34 passed, and pnr and pnr-update failed on the placement validity error | clean clones of 2bfab7d and f432c92, `bash .ci/run` with an empty HOME |
 
 ### Release 1.2 (shipping image, 184a5eb)
 
