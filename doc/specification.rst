@@ -838,8 +838,13 @@ first row 0 that arrives once the first trigger of the restart has left.
 Each framer keeps a pix_clk flag that its reset sets and a trigger clears,
 and takes it through two merge_clk flops. A sensor frame starts at least
 its trigger delay after its trigger, so its row 0 always finds the flag
-clear, and the row 0 of any earlier sensor frame arrives a frame period
-before the trigger.
+clear. The whole of the row 0 of an earlier sensor frame is in the output
+FIFO before its own output line 1 would start (Output timing and latency),
+TRIGGER_LEAD + 1 lines after its trigger, and TRIGGER_LEAD is at most
+FRAME_LINES - 1 (interface note, Register ranges). That row therefore
+arrives no later than the first trigger of the restart, which leaves at
+least a frame period after the earlier frame's trigger, and finds the flag
+set.
 
 A reset that starts after the trigger of frame R + 1 measures the wait from
 that trigger, and no output frame carries its sensor frame. The cameras

@@ -175,12 +175,11 @@ rather than reported.
 
 Within one clock the only half-cycle paths are into and out of the
 falling-edge CK enable flop, and nextpnr times them as such. No multicycle
-path is declared anywhere. The falling-edge flop is fixed by a BEL
-attribute in slice D of the tile beside each pair of CK pins, because the
-placer put it up to 131 tiles away on some seeds, and the half cycle then
-failed. The rising-edge flop before it was also fixed, in slice C of the
-same tile, on 946c65f, but nextpnr then failed its placement validity check
-in the tile of camera 0 on every seed, so it is placed freely again.
+path is declared anywhere. The falling-edge flop of each frame store is
+fixed by a BEL attribute in flop 0 of slice D of the tile beside its pair of
+CK pins (``CK_ENABLE_BELS`` in ``hub_core``), so that its half cycle to the
+output register does not depend on the placer. The rising-edge flop that
+feeds it has no attribute and is placed by the tool.
 
 Frequency checks in the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
