@@ -19,6 +19,7 @@ module camera_controller
     input  logic           rx_valid,
     output logic           rx_ready,
     input  logic [15:0]    rx_token,
+    input  logic           rx_flush,        // the receiver empties its output on a receiver reset
     input  logic           rx_locked,       // synchronized into merge_clk
     input  logic           rx_heartbeat,    // synchronized toggle
     input  logic           rx_code_error,   // synchronized toggle, one edge per code error
@@ -232,6 +233,21 @@ module camera_controller
     logic [13:0] outstanding0, outstanding1;
     logic        prefetch_allowed;
 
+    // TOKEN BUFFER
+    // The parser decodes its token from a two-entry buffer of its own, whose
+    // ready to the receiver is a register. The loop from the token through
+    // the parse decision back to the buffer's pop then stays within the
+    // controller and does not run to the receiver's output registers and
+    // back. A receiver reset empties this buffer with the receiver's own.
+    logic        token_valid, token_room;
+    logic [15:0] token;
+    logic        take;
+
+    skid_buffer #(.WIDTH(16)) token_buffer (
+        .clock(clock), .reset(reset), .flush(rx_flush),
+        .in_valid(rx_valid), .in_ready(token_room), .in_data(rx_token),
+        .out_valid(token_valid), .out_ready(take), .out_data(token));
+
     // TOKEN DECODE
     logic [3:0]  tag;
     logic [11:0] tag_data;
@@ -239,14 +255,14 @@ module camera_controller
 
     logic        merge_active, token_fault;
 
-    assign tag          = rx_token[15:12];
-    assign tag_data     = rx_token[11:0];
+    assign tag          = token[15:12];
+    assign tag_data     = token[11:0];
     assign line_short   = line_write && pixel_in_range;
     assign write_space  = !wcmd_valid && !write_full;
     assign merge_space  = !triple_full && !read0_empty && !read1_empty;
     assign merge_active = merging && !token_fault;
 
-    logic   take, header_byte, header_close, start_line, end_of_frame;
+    logic   header_byte, header_close, start_line, end_of_frame;
     logic   pixel_write, pad_push, parser_fault, error_token, crc_bad;
     parse_t parse_next;
 
@@ -267,8 +283,8 @@ module camera_controller
             // Tokens outside a frame are drained, so a disabled or lost camera
             // never backs up its receiver FIFO.
             PARSE_IDLE: begin
-                take = rx_valid;
-                if (rx_valid && !released) begin
+                take = token_valid;
+                if (token_valid && !released) begin
                     if (tag == TAG_SOF) begin
                         parse_next = PARSE_START;
                     end else if (tag == TAG_ERROR) begin
@@ -283,7 +299,7 @@ module camera_controller
                 if (released) begin
                     parser_fault = 1'b1;
                     parse_next   = PARSE_END;
-                end else if (rx_valid) begin
+                end else if (token_valid) begin
                     case (tag)
                         TAG_HEADER: begin
                             take        = 1'b1;
@@ -325,7 +341,7 @@ module camera_controller
                 if (released) begin
                     parser_fault = 1'b1;
                     parse_next   = PARSE_END;
-                end else if (rx_valid) begin
+                end else if (token_valid) begin
                     case (tag)
                         TAG_SOL: begin
                             if (!wcmd_valid) begin
@@ -361,7 +377,7 @@ module camera_controller
                 if (released) begin
                     parser_fault = 1'b1;
                     parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
-                end else if (rx_valid) begin
+                end else if (token_valid) begin
                     case (tag)
                         TAG_PIXEL: begin
                             if (!pixel_in_range) begin
@@ -420,8 +436,8 @@ module camera_controller
     logic start_frame;
     assign start_frame = parse == PARSE_START;
 
-    // Nothing is taken while the merge domain is in reset.
-    assign rx_ready = take && !reset;
+    // Nothing is taken from the receiver while the merge domain is in reset.
+    assign rx_ready = token_room && !reset;
 
     // LINE TIMEOUT
     // SOL carries no line number, so a missing line is found by the gap it

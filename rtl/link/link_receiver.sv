@@ -18,6 +18,7 @@ module link_receiver #(
     output logic        rx_valid,
     input  logic        rx_ready,
     output logic [15:0] rx_token,
+    output logic        rx_flush,            // the output registers are being emptied
     output logic        rx_locked,
     output logic        rx_heartbeat,
     output logic        rx_code_error
@@ -49,7 +50,7 @@ module link_receiver #(
         .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
         .cam_locked(cam_locked), .cam_taps0(cam_taps0), .cam_taps1(cam_taps1),
         .merge_clock(merge_clock), .merge_reset(merge_reset),
-        .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_token(rx_token),
+        .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_token(rx_token), .rx_flush(rx_flush),
         .rx_locked(rx_locked), .rx_heartbeat(rx_heartbeat), .rx_code_error(rx_code_error));
 
 endmodule

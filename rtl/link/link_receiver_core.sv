@@ -23,6 +23,7 @@ module link_receiver_core
     output logic        rx_valid,
     input  logic        rx_ready,
     output logic [15:0] rx_token,
+    output logic        rx_flush,            // the output registers are being emptied
     output logic        rx_locked,
     output logic        rx_heartbeat,
     output logic        rx_code_error        // toggles once for every code error while locked
@@ -310,6 +311,7 @@ module link_receiver_core
     assign fifo_ready = held_tokens != 2'd2;
     assign rx_valid   = held_tokens != 2'd0;
     assign rx_token   = token_head;
+    assign rx_flush   = output_reset;
     assign token_in   = fifo_valid && fifo_ready;
     assign token_out  = rx_valid && rx_ready;
 

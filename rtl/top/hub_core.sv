@@ -140,7 +140,7 @@ module hub_core
             .reset_out(receiver_reset));
 
         // RECEIVER
-        logic        rx_valid, rx_ready, rx_locked, rx_heartbeat, rx_code_error;
+        logic        rx_valid, rx_ready, rx_flush, rx_locked, rx_heartbeat, rx_code_error;
         logic [15:0] rx_token;
         logic [6:0]  taps0, taps1;
 
@@ -149,7 +149,7 @@ module hub_core
             .cam_data0(cam_data0[camera]), .cam_data1(cam_data1[camera]),
             .cam_locked(), .cam_taps0(taps0), .cam_taps1(taps1),
             .merge_clock, .merge_reset(unit_reset),
-            .rx_valid, .rx_ready, .rx_token, .rx_locked, .rx_heartbeat, .rx_code_error);
+            .rx_valid, .rx_ready, .rx_token, .rx_flush, .rx_locked, .rx_heartbeat, .rx_code_error);
 
         assign delay_taps[camera] = {1'b0, taps1, 1'b0, taps0};
 
@@ -202,7 +202,7 @@ module hub_core
             .enable(enable_near),
             .active_width(merge_timing.active_width), .active_height(merge_timing.active_height),
             .line_length(merge_timing.line_length),
-            .rx_valid, .rx_ready, .rx_token, .rx_locked, .rx_heartbeat, .rx_code_error,
+            .rx_valid, .rx_ready, .rx_token, .rx_flush, .rx_locked, .rx_heartbeat, .rx_code_error,
             .line_missed(line_missed[camera]),
             .commit_valid(commit_valid[camera]), .commit_params(commit_params[camera]),
             .commit_waiting, .table_current(table_current[camera]), .table_locked(table_locked[camera]),

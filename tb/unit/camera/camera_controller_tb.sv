@@ -23,6 +23,7 @@ module camera_controller_tb;
     logic [10:0]    line_length;
     logic           rx_valid = 1'b0, rx_ready;
     logic [15:0]    rx_token = '0;
+    logic           rx_flush = 1'b0;
     logic           rx_locked = 1'b1, rx_heartbeat = 1'b0, rx_code_error = 1'b0, line_missed = 1'b0;
     logic           commit_valid = 1'b0, commit_waiting, table_current;
     camera_params_t commit_params = '0;

@@ -47,7 +47,7 @@ run_controller() {
         --top-module camera_controller_tb -Mdir "$build/controller_obj" -o camera_controller_tb \
         -GVECTORS="\"$vectors\"" -GLOG2_MANT_FILE="\"$tables/log2_mant.hex\"" -GSTALLS="${STALLS:-1}" -GSEED="${SEED:-1}" \
         rtl/lane/lane_pkg.sv rtl/camera/camera_pkg.sv \
-        rtl/camera/small_fifo.sv "$controller" \
+        rtl/camera/small_fifo.sv rtl/memory/skid_buffer.sv "$controller" \
         tb/unit/camera/camera_controller_tb.sv > "$build/controller_build.log" 2>&1 \
         || { grep -A3 '%Error' "$build/controller_build.log" >&2; exit 1; }
     "$build/controller_obj/camera_controller_tb"

@@ -27,7 +27,7 @@ module link_receiver_tb;
         .cam_clock(cam_clock), .cam_reset(cam_reset), .cam_data0(cam_data0), .cam_data1(cam_data1),
         .cam_locked(cam_locked), .cam_taps0(cam_taps0), .cam_taps1(cam_taps1),
         .merge_clock(merge_clock), .merge_reset(merge_reset),
-        .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_token(rx_token),
+        .rx_valid(rx_valid), .rx_ready(rx_ready), .rx_token(rx_token), .rx_flush(),
         .rx_locked(rx_locked), .rx_heartbeat(rx_heartbeat));
 
     // WORDS
