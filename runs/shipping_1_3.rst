@@ -20,8 +20,10 @@ of the next sensor frame, whose own rows were dropped. Each framer now keeps
 a pix_clk flag that its reset sets and a trigger clears, takes it through
 two merge_clk flops, and opens the writer only at a row 0 seen while the
 flag is clear (a014bde). A sensor frame starts at least its trigger delay
-after its trigger, and the row 0 of any earlier frame comes a frame period
-before it.
+after its trigger, so its row 0 finds the flag clear, and the row 0 of an
+earlier sensor frame is in the output FIFO before its own output line 1,
+TRIGGER_LEAD + 1 lines after its trigger, so no later than the first
+trigger of the restart.
 
 **HyperRAM eye edge.** The EDGE step took the mean of the first tap that
 differed from tap 0 and the last tap equal to tap 0. When the tap-0 sample
