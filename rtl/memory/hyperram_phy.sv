@@ -64,9 +64,9 @@ module hyperram_phy #(
     // rising-edge flop would get half a cycle across the port. The pin stage
     // clears its enable at once, so CK stops half a cycle into a memory reset.
     //
-    // A lone falling-edge flop needs a slice of its own clock polarity, and
-    // the placer found one up to 131 tiles from the pins, which used up the
-    // half cycle. The slice is fixed beside the pins.
+    // A lone falling-edge flop needs a slice of its own clock polarity, which
+    // the placer may find far from the pins. The slice is fixed beside the
+    // pins so that the half cycle does not depend on the placement.
     (* keep, BEL = CK_ENABLE_BEL *) logic ck_enable_fall;
 
     always_ff @(negedge mem_clock)
