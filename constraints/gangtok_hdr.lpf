@@ -10,12 +10,6 @@ FREQUENCY PORT "osc49_clock" 49.5 MHz;
 # FORWARDED OUTPUT CLOCK, VIDEO PLL CLKOS2
 FREQUENCY NET "bit_clock90" 148.5 MHz;
 
-# MERGE CLOCK, SYSTEM PLL CLKOS2
-# The PLL makes 90 MHz. The placer and router work to 100 MHz, so that the
-# merge_clock paths near the limit count as critical while cells are placed;
-# the clock table judges the routed Fmax against the plan's 90 MHz.
-FREQUENCY NET "merge_clock" 100.0 MHz;
-
 # SENSOR LINKS, CAMERA 0 AND 1 (BANK 7)
 # The true pin of each pair is located and the complement follows it.
 LOCATE COMP "cam_clock[0]" SITE "K4";

@@ -2009,12 +2009,7 @@ Receiver output (merge_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rx_valid``, ``rx_ready``, ``rx_token[15:0]`` from the receiver FIFO. The
-token is {tag[3:0], data[11:0]}. Both ends hold two tokens in registers:
-``rx_valid`` comes from the receiver's count and ``rx_ready`` from the
-controller's, so no path runs from the receiver's output registers through
-the parser's decision and back. ``rx_flush`` is high while the receiver's
-output registers are held empty by a receiver or merge_clk reset, and empties
-the controller's two registers too.
+token is {tag[3:0], data[11:0]}.
 
 .. list-table::
    :header-rows: 1

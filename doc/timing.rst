@@ -401,8 +401,6 @@ and raised before the other side saw it drop would never return low.
 The receiver's token output buffer (``output_reset_sync``, merge_clock) is
 set by the merge reset and by the camera reset taken through a two-flop
 ``sync_bits``, so it empties within a cycle of the FIFO read side closing.
-Its output, ``rx_flush``, empties the camera controller's token buffer as a
-synchronous clear in the same merge_clock domain.
 ``merge_reset_seen`` in the control unit, which the register file reads as
 data, is a two-flop ``sync_bits`` for the same reason.
 
@@ -1126,15 +1124,6 @@ mem_clock on two of three seeds because a frame store's burst buffer and
 its reset flop were placed far from the rest of the unit. The frame store
 registers above removed both misses on four seeds without regions (run
 record mem_clock and far frame store placement), so the decision stands.
-
-The constraints give merge_clock a target of 100 MHz for the placer and the
-router, above the 90 MHz that the PLL makes. nextpnr weights a connection by
-the criticality of its paths, measured against the constraint, so the
-longest merge_clock paths (the camera controller's token decision into its
-port FIFOs, the triple FIFO into the lane's accept logic) count as critical
-while cells are placed even when they would meet 90 MHz. The clock table
-judges every clock against the plan's frequency, the 90 MHz here, prints the
-tool's target beside it, and fails a constraint below the plan.
 
 Clock crossings
 ---------------

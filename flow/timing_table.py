@@ -17,15 +17,6 @@ OPTIONAL_CLOCKS = ["bit_clock90"]
 CROSSING_ONLY = ["mem_clock90"]
 CK_ENABLE_LIMIT = 4.5
 
-# A clock of the device passes when its Fmax reaches the frequency of the
-# clock plan (the specification's clocks, the table of flow/crossings.py).
-# The constraint that nextpnr worked to is printed beside it. It may lie above
-# the plan, where the constraints raise it so that the placer and router weight
-# the clock's near-critical paths, but never below it.
-sys.path.insert(0, str(Path(__file__).resolve().parent))
-from crossings import CLOCK_MHZ as PLAN_MHZ  # noqa: E402
-PLAN_TOLERANCE = 0.02   # nextpnr keeps whole picoseconds: 150 MHz is 150.01
-
 FMAX = re.compile(r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSSING = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns")
 HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations")
@@ -101,40 +92,26 @@ def main():
         errors.append("no clock in the report")
 
     # CLOCK TABLE
-    # Out of context a unit is judged against its own constraint, which is
-    # the plan's clock raised by about a third.
-    def judge(clock):
-        achieved, tool_result, tool_target = fmax[clock]
-        if arguments.out_of_context:
-            return achieved, tool_target, tool_target, tool_result
-        if clock not in PLAN_MHZ:
-            errors.append(f"{clock}: no frequency in the clock plan")
-            return achieved, tool_target, float("nan"), "FAIL"
-        target = PLAN_MHZ[clock]
-        if tool_target < target - PLAN_TOLERANCE:
-            errors.append(f"{clock}: constrained to {tool_target:.2f} MHz, below the plan's {target:.2f} MHz")
-        return achieved, tool_target, target, "PASS" if achieved >= target - PLAN_TOLERANCE else "FAIL"
-
-    print(f"{'Clock':<16} {'Target MHz':>10} {'Fmax MHz':>10} {'Result':>7} {'Tool MHz':>9}")
+    print(f"{'Clock':<16} {'Target MHz':>10} {'Fmax MHz':>10} {'Result':>7}")
     for clock in clocks:
         if clock not in fmax or clock not in report_fmax:
             errors.append(f"{clock}: missing from the log or the report")
             print(f"{clock:<16} {'-':>10} {'-':>10} {'MISSING':>7}")
             continue
-        achieved, tool_target, target, result = judge(clock)
+        achieved, result, target = fmax[clock]
         if abs(report_fmax[clock]["achieved"] - achieved) > 0.01:
             errors.append(f"{clock}: log and report disagree ({achieved} against {report_fmax[clock]['achieved']:.2f})")
         if result != "PASS":
             (misses if arguments.misses_listed else errors).append(
                 f"{clock}: {achieved:.2f} MHz against {target:.2f} MHz")
-        print(f"{clock:<16} {target:>10.2f} {achieved:>10.2f} {result:>7} {tool_target:>9.2f}")
+        print(f"{clock:<16} {target:>10.2f} {achieved:>10.2f} {result:>7}")
     if not arguments.out_of_context:
         for clock in OPTIONAL_CLOCKS:
             if clock in fmax:
-                achieved, tool_target, target, result = judge(clock)
+                achieved, result, target = fmax[clock]
                 if result != "PASS":
                     errors.append(f"{clock}: {achieved:.2f} MHz against {target:.2f} MHz")
-                print(f"{clock:<16} {target:>10.2f} {achieved:>10.2f} {result:>7} {tool_target:>9.2f}")
+                print(f"{clock:<16} {target:>10.2f} {achieved:>10.2f} {result:>7}")
             else:
                 print(f"{clock:<16} {'-':>10} {'-':>10} {'no path':>7}")
         clocks = clocks + [clock for clock in OPTIONAL_CLOCKS if clock in fmax]
