@@ -218,13 +218,17 @@ module camera_controller
     logic           staged_pending;
 
     // LOCAL FIFOS
-    logic        write_push, write_full, write_empty;
+    logic        write_push, write_room, write_full, write_empty;
     logic [12:0] write_in, write_out;
-    logic        triple_push, triple_full, triple_empty;
+    logic        write_move, write_held;
+    logic [12:0] write_held_word;
+    logic        triple_push, triple_room, triple_held;
     logic [39:0] triple_in, triple_out;
-    logic        read0_push, read0_pop, read0_full, read0_empty;
-    logic        read1_push, read1_pop, read1_full, read1_empty;
-    logic [11:0] read0_out, read1_out;
+    logic        read0_push, read0_full, read0_empty, read0_move;
+    logic        read1_push, read1_full, read1_empty, read1_move;
+    logic        read0_pop, read0_held, read0_room;
+    logic        read1_pop, read1_held, read1_room;
+    logic [11:0] read0_fifo_out, read1_fifo_out, read0_out, read1_out;
     logic        port_flush;
 
     // PREFETCH STATE
@@ -258,8 +262,8 @@ module camera_controller
     assign tag          = token[15:12];
     assign tag_data     = token[11:0];
     assign line_short   = line_write && pixel_in_range;
-    assign write_space  = !wcmd_valid && !write_full;
-    assign merge_space  = !triple_full && !read0_empty && !read1_empty;
+    assign write_space  = !wcmd_valid && write_room;
+    assign merge_space  = triple_room && read0_held && read1_held;
     assign merge_active = merging && !token_fault;
 
     logic   header_byte, header_close, start_line, end_of_frame;
@@ -334,7 +338,7 @@ module camera_controller
 
             // The previous frame's triples must have left before the bundle changes.
             PARSE_SETUP: begin
-                if (setup_step == 2'd3 && triple_empty) parse_next = PARSE_GAP;
+                if (setup_step == 2'd3 && !triple_held) parse_next = PARSE_GAP;
             end
 
             PARSE_GAP: begin
@@ -486,6 +490,7 @@ module camera_controller
 
     assign slots_ready   = slot_valid[write_slot] && slot_valid[age1_slot];
     assign reads_idle    = !rcmd_valid && read0_empty && read1_empty
+                        && !read0_held && !read1_held
                         && outstanding0 == '0 && outstanding1 == '0;
     // The slot and read checks are taken in the SOF cycle. Slots lose their
     // valid flag only through a loss, a disable or a geometry change, each of
@@ -839,6 +844,15 @@ module camera_controller
     // PORT FIFOS
     // Read data that no merged frame is waiting for is dropped, which also
     // drains the prefetch of a frame that was lost in mid-line.
+    //
+    // The parser sees each port through a two-entry buffer whose room and
+    // fill flags are registers (skid_buffer): the pixels it writes, the
+    // triples it sends the lane, and the head of each read FIFO. Its pixel
+    // decision and the pushes and pops that follow from it therefore stay
+    // among the controller's own registers, and the port FIFOs, whose other
+    // sides lie at the frame store and the lane, are moved by the buffers
+    // from registers. The buffers pass a word on every cycle, so the rates
+    // are unchanged; each adds a cycle of latency.
     assign port_flush  = !mem_open;
     assign rdat0_ready = mem_open && !read0_full && !reset;
     assign rdat1_ready = mem_open && !read1_full && !reset;
@@ -855,31 +869,54 @@ module camera_controller
                         pixel_count == '0, pixel_last,
                         line_number == '0, line_number == height_minus_one};
 
+    // Pixels to the frame store: parser -> buffer -> FIFO
+    skid_buffer #(.WIDTH(13)) write_buffer (
+        .clock(clock), .reset(reset), .flush(port_flush),
+        .in_valid(write_push), .in_ready(write_room), .in_data(write_in),
+        .out_valid(write_held), .out_ready(!write_full), .out_data(write_held_word));
+
+    assign write_move = write_held && !write_full;
+
     small_fifo #(.WIDTH(13), .DEPTH_LOG2(2)) write_fifo (
         .clock(clock), .reset(reset), .flush(port_flush),
-        .push(write_push), .push_data(write_in), .full(write_full),
+        .push(write_move), .push_data(write_held_word), .full(write_full),
         .pop(wdat_ready), .pop_data(write_out), .empty(write_empty));
 
+    // Stored exposures from the frame store: FIFO -> buffer -> parser
     small_fifo #(.WIDTH(12), .DEPTH_LOG2(2)) read0_fifo (
         .clock(clock), .reset(reset), .flush(port_flush),
         .push(read0_push), .push_data(rdat0_pixel), .full(read0_full),
-        .pop(read0_pop), .pop_data(read0_out), .empty(read0_empty));
+        .pop(read0_move), .pop_data(read0_fifo_out), .empty(read0_empty));
 
     small_fifo #(.WIDTH(12), .DEPTH_LOG2(2)) read1_fifo (
         .clock(clock), .reset(reset), .flush(port_flush),
         .push(read1_push), .push_data(rdat1_pixel), .full(read1_full),
-        .pop(read1_pop), .pop_data(read1_out), .empty(read1_empty));
+        .pop(read1_move), .pop_data(read1_fifo_out), .empty(read1_empty));
 
-    small_fifo #(.WIDTH(40), .DEPTH_LOG2(1)) triple_fifo (
+    assign read0_move = !read0_empty && read0_room;
+    assign read1_move = !read1_empty && read1_room;
+
+    skid_buffer #(.WIDTH(12)) read0_buffer (
+        .clock(clock), .reset(reset), .flush(port_flush),
+        .in_valid(!read0_empty), .in_ready(read0_room), .in_data(read0_fifo_out),
+        .out_valid(read0_held), .out_ready(read0_pop), .out_data(read0_out));
+
+    skid_buffer #(.WIDTH(12)) read1_buffer (
+        .clock(clock), .reset(reset), .flush(port_flush),
+        .in_valid(!read1_empty), .in_ready(read1_room), .in_data(read1_fifo_out),
+        .out_valid(read1_held), .out_ready(read1_pop), .out_data(read1_out));
+
+    // Triples to the lane: parser -> buffer, whose flags face the lane
+    skid_buffer #(.WIDTH(40)) triple_buffer (
         .clock(clock), .reset(reset), .flush(1'b0),
-        .push(triple_push), .push_data(triple_in), .full(triple_full),
-        .pop(tri_ready), .pop_data(triple_out), .empty(triple_empty));
+        .in_valid(triple_push), .in_ready(triple_room), .in_data(triple_in),
+        .out_valid(triple_held), .out_ready(tri_ready), .out_data(triple_out));
 
     assign wdat_valid = !write_empty;
     assign wdat_last  = write_out[12];
     assign wdat_pixel = write_out[11:0];
 
-    assign tri_valid = !triple_empty;
+    assign tri_valid = triple_held;
     assign {tri_z0, tri_z1, tri_z2, tri_first_col, tri_last_col, tri_first_row, tri_last_row} = triple_out;
 
     // TABLE LOCK
