@@ -1459,6 +1459,13 @@ Camera controller
   false loss.
 * Reads of the two stored frames are issued up to two lines ahead of the live
   line (read port 0 for age 1, port 1 for age 2).
+* The parser takes tokens from a two-entry buffer of its own, and sends
+  pixels to the frame store, triples to the lane and takes the stored pixels
+  through two-entry buffers whose room and fill flags are registers. Each
+  buffer passes a word on every cycle and adds one merge_clk cycle of
+  latency, so the pixel decision and the pushes and pops that follow from
+  it stay among the controller's registers while the port FIFOs on the far
+  side move from registers.
 * A low CAM_CONTROL enable aborts the open frame, drains the receiver FIFO,
   clears every slot and holds the camera in LOST, with no count in
   LOSS_COUNT. The parser acts on the enable of the current cycle, so an
