@@ -231,6 +231,14 @@ module camera_controller
     logic [11:0] read0_fifo_out, read1_fifo_out, read0_out, read1_out;
     logic        port_flush;
 
+    // LINE WRITE COMMAND
+    // The parser writes the command of a line into registers of its own,
+    // and a two-entry buffer hands it to the frame store. A line's pixels
+    // wait until the frame store has taken its command.
+    logic        command_valid, command_room, command_held, command_idle;
+    logic [1:0]  command_slot;
+    logic [9:0]  command_line;
+
     // PREFETCH STATE
     logic [9:0]  prefetch_line;
     logic        prefetch_port, prefetch_in_height;
@@ -262,7 +270,7 @@ module camera_controller
     assign tag          = token[15:12];
     assign tag_data     = token[11:0];
     assign line_short   = line_write && pixel_in_range;
-    assign write_space  = !wcmd_valid && write_room;
+    assign write_space  = command_idle && write_room;
     assign merge_space  = triple_room && read0_held && read1_held;
     assign merge_active = merging && !token_fault;
 
@@ -348,7 +356,7 @@ module camera_controller
                 end else if (token_valid) begin
                     case (tag)
                         TAG_SOL: begin
-                            if (!wcmd_valid) begin
+                            if (command_idle) begin
                                 take         = 1'b1;
                                 start_line   = 1'b1;
                                 parser_fault = line_beyond;
@@ -612,9 +620,9 @@ module camera_controller
             echo_gain          <= '0;
             frame_params       <= '0;
             frame_info         <= '0;
-            wcmd_valid         <= 1'b0;
-            wcmd_slot          <= '0;
-            wcmd_line          <= '0;
+            command_valid      <= 1'b0;
+            command_slot       <= '0;
+            command_line       <= '0;
             for (int slot = 0; slot < 3; slot++) begin
                 slot_valid[slot]  <= 1'b0;
                 slot_params[slot] <= '0;
@@ -711,10 +719,10 @@ module camera_controller
                     prefetch_limit <= prefetch_limit + 11'd1;
                 end
                 if (!line_beyond && mem_open) begin
-                    line_write <= 1'b1;
-                    wcmd_valid <= 1'b1;
-                    wcmd_slot  <= write_slot;
-                    wcmd_line  <= line_count[9:0];
+                    line_write    <= 1'b1;
+                    command_valid <= 1'b1;
+                    command_slot  <= write_slot;
+                    command_line  <= line_count[9:0];
                 end else begin
                     line_write <= 1'b0;
                 end
@@ -723,13 +731,13 @@ module camera_controller
                 pixel_in_range <= !pixel_last;
                 pixel_last     <= pixel_count == width_minus_two;
             end
-            if (wcmd_valid && wcmd_ready) wcmd_valid <= 1'b0;
+            if (command_valid && command_room) command_valid <= 1'b0;
             if (end_of_frame) eof_seen <= 1'b1;
 
             // Memory port closed
             if (!mem_open) begin
-                wcmd_valid <= 1'b0;
-                line_write <= 1'b0;
+                command_valid <= 1'b0;
+                line_write    <= 1'b0;
             end
 
             // Frame end
@@ -911,6 +919,14 @@ module camera_controller
         .clock(clock), .reset(reset), .flush(1'b0),
         .in_valid(triple_push), .in_ready(triple_room), .in_data(triple_in),
         .out_valid(triple_held), .out_ready(tri_ready), .out_data(triple_out));
+
+    skid_buffer #(.WIDTH(12)) command_buffer (
+        .clock(clock), .reset(reset), .flush(port_flush),
+        .in_valid(command_valid), .in_ready(command_room), .in_data({command_slot, command_line}),
+        .out_valid(command_held), .out_ready(wcmd_ready), .out_data({wcmd_slot, wcmd_line}));
+
+    assign wcmd_valid   = command_held;
+    assign command_idle = !command_valid && !command_held;
 
     assign wdat_valid = !write_empty;
     assign wdat_last  = write_out[12];
