@@ -102,8 +102,8 @@ target passes it and builds the update into `build/update/`
 shipping image is the default and holds none of the flicker logic. Its
 source text is that of the update with the update's blocks left out, and
 `make netlist-identity` checks that its netlist (`write_verilog -noattr`
-after `synth_ecp5`) has the same MD5 as that of 1919ea1, the tree of
-the 1.3 mends; the specification (Images and the flicker logic) gives the
+after `synth_ecp5`) has the same MD5 as that of 7248d7a, the tree of
+the 1.3 mends and the camera controller's port buffers; the specification (Images and the flicker logic) gives the
 reasons. The update is
 packed with usercode 512 (HUB_VERSION 0x0200) and no multiboot
 address. Beside the shipping steps, CI synthesizes the update and runs
@@ -113,7 +113,7 @@ the flicker rule (`make test-top-update-ci`) and checks the growth of the
 weighting and deghost unit (`make growth-ci`, with its listed misses in
 `flow/unit_growth.py`). CI also places, routes and packs the update with
 the settings of its shipping build and checks its crossings, and compares
-the MD5 of the shipping netlist with that of 1919ea1 (`make identity-ci`,
+the MD5 of the shipping netlist with that of 7248d7a (`make identity-ci`,
 against `flow/release_netlist.md5`). `make test-top-update`
 runs all five flicker cases, `make test-top IMAGE=update` runs every short
 case on the update image with the flicker enable cleared, and
@@ -591,11 +591,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    not measured.
 34. **Shipping netlist identity rests on the define.** CI's
     `make identity-ci` checks that the shipping image of the tree
-    synthesizes to the netlist of 1919ea1 (MD5 155f4ffac0fd6e4cf7161fbfc1cc5fac of
-    `write_verilog -noattr`), the tree of the 1.3 mends, which is not a
-    release; release 1.2 (184a5eb) gave e299a633390962aa5806bbf3458ed102.
+    synthesizes to the netlist of 7248d7a (MD5 8f08bb2bfcf02fe0c0478b643554ebb2 of
+    `write_verilog -noattr`), the tree of the 1.3 mends and the camera
+    controller's port buffers, which is not a release; release 1.2
+    (184a5eb) gave e299a633390962aa5806bbf3458ed102.
     `make netlist-identity` compares with any commit (by default
-    1919ea1).
+    7248d7a).
     The identity holds only while every update block sits under
     `ifdef FLICKER_UPDATE`, and only for yosys 0.69. Trials showed that a
     constant condition inside a process, a moved assignment or an
