@@ -6,7 +6,8 @@ working concrete cases through it: rates, buffer depths, clock crossings,
 resources and pins. A second review of the plan added the R2 cases, and a review of the
 landed tree at full size and at the limits of its inputs added the R3
 cases. The R4 cases come from the runs of release 1.0 and from the limits of
-its host interface, and are fixed in the shipping image 1.1. A review of the
+its host interface, and are fixed in the shipping image 1.1, except R4-17,
+which comes from the layout runs of the 1.3 mends. A review of the
 plan of the LED-flicker update added the FU cases. Every
 fault that could be shown with a failing case is listed below with its fix
 and the test or run that covers it. A row says "open" where that test or
@@ -422,6 +423,24 @@ run does not exist yet.
        bridges through no logic.
      - four seeds of make release on the release 1.1 commit (cam_clock
        174.2 to 205.8 MHz), top_reset_cam, top_loss, top_lane_loss
+   * - R4-17
+     - merge_clock missed on seed 1 of 946c65f at 88.90 MHz, 11.25 ns with
+       82 % routing: the receiver's token output register through the
+       camera controller's parse decision back to that register's pop,
+       across 42 tiles. With the loop cut at the receiver (25845de) the
+       misses ran from the decision into the read FIFO pointers beside the
+       frame store, the pixel flags and the line command registers, and
+       from the triple FIFO into the lane's accept logic.
+     - major
+     - The controller parses from a two-entry token buffer of its own and
+       meets its write, triple, read and command ports through two-entry
+       buffers whose room and fill flags are registers; a receiver reset
+       flushes the token buffer.
+     - camera unit bench, all short cases of both images; make release on
+       7248d7a: seed 1 of the shipping image meets merge_clock at 103.63
+       MHz, and the criterion is still missed (open, on single displaced
+       flops and, in the update, the decision's distance from its token
+       buffer)
    * - FU-1
      - A lamp 40 pixels wide moving 4 pixels per frame at ratio 4 gives 128
        bright and no dark pixels in the tile of its leading edge, because

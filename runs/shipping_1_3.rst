@@ -2,10 +2,10 @@ Shipping image 1.3 (not released)
 =================================
 
 The tree mends two defects of release 1.2 in the RTL that both images share
-and identifies itself as HUB_VERSION 0x0103 (usercode 259). Two layouts
-were run as release 1.2 was. Neither meets the release criterion, and the
-second is void because nextpnr failed a placement validity check on every
-seed, so 1.3 is not released, and the flash keeps release 1.2.
+and identifies itself as HUB_VERSION 0x0103 (usercode 259). Six layouts of
+the mends were run as release 1.2 was. None meets the release criterion
+(seed 1 and one other seed meet every clock) in either image, so 1.3 is not
+released, and the flash keeps release 1.2.
 
 Defects
 -------
@@ -67,146 +67,123 @@ known issue 45).
 Layout
 ------
 
-The first layout of the mends (a014bde) met every clock on seed 4 only:
-
-* seed 1 missed mem_clock at 81.01 MHz and the CK enable bound (7.21 ns
-  against 4.5 ns), because the falling-edge CK enable flop of frame store
-  3 was placed 131 tiles from its pins, and merge_clock at 89.21 MHz on the
-  receiver token loop of camera 3,
-* seed 2 missed merge_clock at 87.58 MHz on the lane's loss flag, whose
-  clear reached its reset pin through logic over 80 tiles,
-* seed 3 missed merge_clock at 83.71 MHz on the token loop of camera 3.
-
-The update on the same RTL met merge_clock at 97.6 and 100.4 MHz on seeds 1
-and 3, with the registers that it already had for its layout, and its seed
-1 missed mem_clock at 82.84 MHz because the rising-edge flop before the
-falling-edge one sat 131 tiles from the pins of frame store 2. 946c65f
-therefore gives both images those registers and fixes both CK enable flops
-of every frame store in the tile beside its CK pins (the falling-edge flop
-in slice D, the rising-edge flop in slice C). The CK enable paths are then
-1.91 to 1.98 ns on every seed.
-
-``make release`` on a fresh clone of 946c65f with an empty HOME, clock
-figures in MHz (targets in the header):
+``make release`` and ``make release IMAGE=update`` on fresh clones with an
+empty HOME, static placer and router1. Pass means every clock, the crossing
+table and the hold bound; the figure after a miss is its Fmax in MHz.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - worst cam_clock (148.5)
-     - mem_clock (150)
-     - merge_clock (90)
-     - pix_clock (49.5)
-     - bit_clock (148.5)
-     - ctrl_clock (50)
-     - Result
-   * - 1
-     - 176.83
-     - 182.58
-     - **88.90**
-     - 88.94
-     - 223.51
-     - 100.53
-     - fail
-   * - 2
-     - **139.86**
-     - 172.65
-     - 91.50
-     - 93.53
-     - 226.91
-     - 102.88
-     - fail
-   * - 3
-     - 179.89
-     - 194.17
-     - 105.78
-     - 90.29
-     - 237.93
-     - 108.54
-     - pass
-   * - 4
-     - 157.53
-     - **131.86**
-     - 107.04
-     - 93.42
-     - **100.86**
-     - 103.95
-     - fail
+   * - Commit
+     - Change for the layout
+     - Shipping seeds 1 to 4
+     - Update seeds 1 to 4
+   * - a014bde
+     - the mends alone
+     - seed 4 only; seed 1 mem_clock 81.01 (CK enable flop 131 tiles from
+       its pins) and merge_clock 89.21, seed 2 merge_clock 87.58, seed 3
+       merge_clock 83.71
+     - seeds 1 and 3 met merge_clock; seed 1 missed mem_clock at 82.84
+   * - 946c65f
+     - the update's layout registers in both images, both CK enable flops
+       fixed
+     - void: nextpnr's placement validity check failed on every seed (tile
+       X4/Y2). By clock figures seed 3 only
+     - void, as shipping. By clock figures seeds 2 and 3
+   * - 25845de
+     - the camera controller parses from a two-entry token buffer of its
+       own (only the falling-edge CK enable flop fixed, as since 1919ea1)
+     - seeds 2 and 4; seed 1 merge_clock 85.96, seed 3 merge_clock 87.05
+     - seeds 3 and 4; seed 1 merge_clock 89.30, seed 2 merge_clock 83.70
+       and bit_clock 138.72
+   * - dfb4f83
+     - merge_clock constrained to 100 MHz for the placer and router, judged
+       at 90 MHz
+     - seeds 2 and 4 gave the same Fmax on every clock to the last digit as
+       25845de, so the run was stopped and the constraint taken out
+       (6cc1b19)
+     - seed 4 passed (merge_clock 101.32), not compared; the run was
+       stopped with the shipping one
+   * - f3d9a4c
+     - the controller's write, triple and read ports through two-entry
+       buffers with registered flags
+     - seed 1 only (merge_clock 93.02); seed 2 cam_clock[1] 126.52, seed 3
+       merge_clock 89.46, seed 4 merge_clock 81.51
+     - seeds 2 and 4; seed 1 cam_clock[3] 140.00 and merge_clock 81.00,
+       seed 3 merge_clock 85.03
+   * - 7248d7a
+     - the line write command through a two-entry buffer as well
+     - seed 1 only (merge_clock 103.63); seed 2 merge_clock 86.13, seed 3
+       bit_clock 138.08, seed 4 merge_clock 80.26
+     - seed 1 merge_clock 75.40, seed 2 merge_clock 87.73, seed 3 bit_clock
+       133.23; seed 4 SEED4_UPDATE
 
-Every seed meets its crossing table (562 groups, 2555 bits, four more than
-1.2 for the framers' restart flag) and hold (97,443 endpoints, worst
-+0.317 ns).
+On 7248d7a every shipping seed has 562 crossing groups (2555 bits) with no
+flop set or cleared from another domain's reset loaded outside it, hold
++0.317 ns at worst over 98,367 endpoints, and the CK enable at 1.71 to 1.94
+ns against 4.5 ns. Seed 1 of the shipping image: cam_clock 186.3 to 194.7
+MHz, mem_clock 177.21, merge_clock 103.63, pix_clock 83.00, bit_clock
+240.04, ctrl_clock 103.23.
 
-The CI place and route of the same netlist then stopped on a line that the
-release check had not read::
-
-    ERROR: post-placement validity check failed for Bel 'X4/Y2/SLICEA.K0' (no cell)
-
-Every release seed of both images carries it as well, in the tile of
-camera 0's CK pins, where the two fixed flops left the placer a tile whose
-shared slice resources it could not fill validly. ``flow/timing_table.py``
-read only the clock lines of the log, so the seed tables above said PASS
-for seed 3. It now fails on any other nextpnr error, and it fails on the
-seed 3 log of 946c65f (``FAIL: nextpnr: ERROR: post-placement validity
-check failed``). The layout of 946c65f is therefore void, whatever its
-clock figures. The tree goes back to fixing the falling-edge flop alone,
-as the update had since eb2cb7d and as CI placed it without error on
-dc60597, and keeps the other shared registers. That layout was not run by
-``make release``. The causes of the misses (``flow/worst_paths.py``, excerpts in
+What the misses are (``flow/worst_paths.py``, excerpts in
 ``runs/pnr/release_1_3_seeds.txt``):
 
-* seed 1, merge_clock 11.25 ns with 82 % routing and 9 logic steps: the
-  receiver token head of camera 2 through the camera controller's take
-  decision back to the output buffer, the loop that 1.1 and 1.2 listed,
-* seed 2, cam_clock[2] 7.15 ns: the camera reset synchronizer's last stage
-  at the control unit and the receiver's reset flop 97 tiles away,
-* seed 4, mem_clock 7.58 ns and bit_clock 9.91 ns: a stream flop of frame
-  store 3 and a serializer shift flop whose reset nets run 123 and 125
-  tiles.
+* The token loop of 1.1 and 1.2 is gone with 25845de: the receiver's output
+  registers no longer lie on a path through the parser's decision. On
+  25845de the worst merge_clock paths ran from the controller's token buffer
+  through the decision to the read FIFO pointers beside the frame store
+  (61 tiles), to the pixel flags, and from the triple FIFO into the lane's
+  accept logic. f3d9a4c and 7248d7a put each of those ports behind a
+  buffer with registered flags. On 7248d7a the merge_clock misses are of
+  two kinds. In the update (seeds 1 and 2) the parser's decision sits 46 to
+  59 tiles from its token buffer, which its 16 data inputs pull towards
+  the receiver, and the loop from the buffer through the
+  decision back to its pop takes 8 or 9 logic steps. In the shipping image
+  (seeds 2 and 4) the acknowledge flop of an output framer's line-miss
+  handshake feeds itself back through a LUT placed 129 and 139 tiles away.
+* The bit_clock misses are a serializer DDR bit flop placed at the far
+  edge of the die from its output pin (a 158-tile net, shipping seed 3) and
+  serializer shift flops whose reset nets run 76 tiles (update seed 3) and
+  77 to 125 tiles on earlier commits; the cam_clock misses of f3d9a4c and
+  earlier are single receiver flops displaced 71 to 97
+  tiles (a trainer sample, a decoder flag, the camera reset synchronizer's
+  last stage). These are the pattern of known issue 38: single flops with a
+  set, reset or enable of their own that the static placer's legalizer puts
+  far from every load.
 
-Seeds 2 and 4 fail on single flops with a reset of their own that the
-static placer's legalizer put far from their sources, the pattern of known
-issue 38. Seed 1 fails on logic depth and distance in a loop that no
-register can cut without changing when tokens are taken. The token loop
-needs a restructured consumer (a pre-decoded token kind from the receiver,
-or the output buffer placed with the controller), and that was not done.
+A merge_clock target of 100 MHz left placement and routing unchanged: the
+placer's refinement printed the same timing cost at each of the iterations
+compared (seed 2), so nextpnr's weights did not follow the constraint.
 
-Other runs on 946c65f
+Other runs on 7248d7a
 ---------------------
 
-Fresh clone of 946c65f with an empty HOME. The RTL of the tree differs from
-it only in the placement of the rising-edge CK enable flop, so the
-simulations below are of the same logic.
+Fresh clone of 7248d7a (or the identity commit cbb8465 after it, whose RTL is
+the same) with an empty HOME, beside the release runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
+   * - short cases, unit benches, planted faults (CI steps)
+     - camera unit bench 7001 of 7001; all 35 short cases pass in both
+       images; lint of both images clean; every planted fault caught
    * - ``make coverage``
-     - 97.1 % (3372 of 3471 lines), all 35 short cases pass
-   * - ``make netlist-smoke``
-     - top_smoke 35 of 35 checks on the synthesized netlist (686 s)
-   * - ``make fourstate``
-     - 35 of 35 checks, 0 of 1115 control output samples unknown (2876 s)
-   * - ``make pinplan``
-     - 104 port bits on 128 pins in banks 0 to 4 and 6 to 8
-   * - ``make pack``
-     - 1,522,069 bytes from seed 1 (void layout), boot address 0x400000
-   * - ``model.run_accuracy --all --jobs 4``
-     - every line but the wall times equals ``runs/accuracy/full_size.txt``
-   * - ``make full`` and ``make full IMAGE=update FULL_JOBS=6``
-     - shipping: all five cases pass, and every line of the report but the
-       wall times equals that of 184a5eb (``runs/full/report_946c65f.txt``);
-       update: all six cases pass, and every line of the report but the
-       wall times equals that of 2f1f9be
-       (``runs/update/full_report_946c65f.txt``)
-
-CI on a clean clone of f432c92 (the 946c65f netlist) passed 23 of 34
-steps, and pnr and pnr-update failed on the validity error above (the other
-nine steps depend on them). CI on a clean clone of 2bfab7d (the netlist of
-1919ea1) passed 34 of 34 steps in 43 minutes beside the full-size runs,
-with no validity error in either place and route.
+     - COVERAGE_RESULT
+   * - ``make netlist-smoke`` and ``make fourstate``
+     - NETLIST_RESULT
+   * - ``make full``
+     - FULL_RESULT
+   * - ``make full IMAGE=update``
+     - started beside the release runs and stopped unfinished, to leave the
+       cores to the shipping runs and CI
+   * - accuracy
+     - not run again: the model and the pixel path are those of 946c65f,
+       where every line but the wall times equalled
+       ``runs/accuracy/full_size.txt``
+   * - CI
+     - CI_RESULT
 
 Nothing was changed by an ECO or by hand in any release, so there are no
 such scripts or patches to keep.

@@ -10,8 +10,8 @@ hub over SPI. HUB_VERSION 0x0100 identifies release 1.0, 0x0101 release
 image of the flash. Release 1.2 mends seven defects of 1.1 in resets, the
 receiver, the lane and the HyperRAM controller (Status below). The tree
 holds two further mends, of the line buffer writer after a pix_clk reset
-and of the HyperRAM eye edge rule (HUB_VERSION 0x0103), but their layout
-has not met the release criterion, so 1.3 is not released and the flash
+and of the HyperRAM eye edge rule (HUB_VERSION 0x0103), but no layout of
+them has met the release criterion, so 1.3 is not released and the flash
 image stays 1.2. The
 LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is specified, in
 the bit-exact model, and built from the same tree (Field update below), but
@@ -144,44 +144,43 @@ both images share).
 
 ## Status
 
-### Shipping image 1.3 (946c65f, not released)
+### Shipping image 1.3 (7248d7a, not released)
 
 The tree mends two defects of release 1.2: after a pix_clk reset the line
 buffer writer opens only at a row 0 that follows the first trigger of the
 restart, so a sensor frame without an output frame is never sent under the
 next frame's header, and HyperRAM training takes the first tap that differs
 from tap 0 as the eye edge, so a noisy edge near tap 0 no longer puts the
-sampling tap on the edge. Both images also take the update's layout
-registers and fix the falling-edge CK enable flop beside the CK pins. The
-layout was run on 946c65f, which also fixed the rising-edge flop before it
-in the same tile. There every seed of both images failed nextpnr's
-placement validity check in the tile of camera 0, an error that the
-release check did not read then, so the 946c65f layout is void, and its
-clock figures alone miss the criterion as well. The tree fixes only the
-falling-edge flop, as the update did on 2f1f9be, and the release check now
-fails on any nextpnr error. Its layout was not run by `make release`, so
+sampling tap on the edge. For the layout, both images take the update's
+layout registers, fix the falling-edge CK enable flop beside the CK pins,
+and the camera controller parses from a token buffer of its own and meets
+its write, triple, read and command ports through two-entry buffers with
+registered flags (specification, Camera controller). On 7248d7a the layout
+meets every clock on seed 1 of the shipping image only and on no seed of
+the update but seed 4 (TBD), so neither image meets the release criterion,
 1.3 is not released and the flash image stays 1.2. The figures below come
-from a fresh clone of 946c65f with an empty HOME unless the Run column
-names another commit; the simulations are of the same logic as the tree,
-whose RTL differs only in the placement attribute. The record is
+from fresh clones of 7248d7a (or cbb8465, the same RTL) with an empty HOME
+unless the Run column names another commit. The record is
 `runs/shipping_1_3.rst`.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Defects of 1.2 | a case that fails on 1.2 and passes | met for both: top_reset_pix_after_trigger fails on dc60597 in both images (45 of 49, the restarted frame carries the dropped sensor frame's rows) and passes (49 of 49); the memory case eye_noisy_edge fails on dc60597 (21919 errors, trainings ended at tap 0) and passes | scratch copies with `rtl/` or the controller of dc60597 and the tree's testbench; a014bde and later |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | **open**: not run on the tree's layout. On 946c65f every seed failed nextpnr's placement validity check (tile X4/Y2), and by clock figures only seed 3 met every clock (merge_clock 105.78 MHz); seed 1 missed merge_clock at 88.90 MHz (token loop), seed 2 cam_clock[2] at 139.86, seed 4 mem_clock 131.86 and bit_clock 100.86 (reset flops placed far from their sources). On a014bde (the mends alone) only seed 4 met every clock | 946c65f and a014bde, `make release`, `runs/pnr/release_1_3_seeds.txt` |
-| Hold | no violation | on 946c65f: worst slack +0.317 ns over 97,443 endpoints, every seed (void with the layout) | as above |
-| Clock crossings | listed, synchronized and bounded | on 946c65f: 562 groups, 2555 bits on every seed, no flop set or cleared from another domain's reset loaded outside it; CK enable 1.91 to 1.98 ns against 4.5 ns (void with the layout) | as above |
-| Bitstream | packs | 1,522,069 bytes from seed 1 of 946c65f (void layout), multiboot address 4 MiB, usercode 259 | `make pack` |
-| Pins | every port on its pin | 104 port bits on 128 pins in banks 0 to 4 and 6 to 8 | `make pinplan` |
-| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist (686 s beside other runs) | `make netlist-smoke` |
-| Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown (2876 s beside other runs) | `make fourstate` |
-| Line coverage | 90 % | 97.1 % (3372 of 3471 lines, 35 short cases, all pass, among them the two new pix_clk reset cases) | `make coverage` |
-| Full-length Verilator frames | as release 1.2 | met: all five cases pass every check and match every line of every camera, and every line of the report but the wall times equals the run of 184a5eb (30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0, every lost camera live again three frames after its first complete frame); 0.97 to 1.08 min per simulated ms beside other runs | 946c65f, `make full` (`runs/full/report_946c65f.txt`) |
-| Accuracy and ghost figures | as 1.2 | every line but the wall times equals `runs/accuracy/full_size.txt` (reading (a) missed as listed, ghost bar met) | `model.run_accuracy --all` at four jobs |
-| Update on the same RTL | every clock on seed 1 and one other seed | **open**: not run on the tree's layout. On 946c65f every seed failed the same validity check, and by clock figures seeds 2 and 3 met every clock, seed 1 missed mem_clock at 142.86 MHz and seed 4 cam_clock[2] at 136.31 and merge_clock at 83.37 (known issue 38) | 946c65f, `make release IMAGE=update` |
-| Update on the same RTL, full size | bit-exact, rates, lag and alignment | met: all six cases pass every check and match every line of every camera, and every line of the report but the wall times equals the run of 2f1f9be; 0.97 to 1.09 min per simulated ms beside other runs | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
-| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 43 minutes on 2bfab7d (the netlist of 1919ea1) beside the full-size runs; on f432c92 (the 946c65f netlist) 23 of 34 passed, and pnr and pnr-update failed on the placement validity error | clean clones of 2bfab7d and f432c92, `bash .ci/run` with an empty HOME |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | **open**: seed 1 only. Seed 1: cam_clock 186.3 to 194.7 MHz, mem_clock 177.21, merge_clock 103.63, pix 83.00, bit 240.04, ctrl 103.23. Seed 2 misses merge_clock at 86.13 and seed 4 at 80.26 (an output framer's handshake acknowledge fed back through a LUT 129 and 139 tiles away), seed 3 bit_clock at 138.08 (a serializer DDR bit flop at the far edge of the die) | 7248d7a, `make release`, `runs/pnr/release_1_3_seeds.txt` |
+| Hold | no violation | met: worst slack +0.317 ns over 98,367 endpoints, every seed | as above |
+| Clock crossings | listed, synchronized and bounded | met on every seed: 562 groups, 2555 bits, no flop set or cleared from another domain's reset loaded outside it; CK enable 1.71 to 1.94 ns against 4.5 ns | as above |
+| Bitstream | packs | not packed: no layout meets the criterion | |
+| Pins | every port on its pin | 104 port bits on 128 pins in banks 0 to 4 and 6 to 8 | 7248d7a tree (cbb8465 and later), `make pinplan` |
+| Netlist smoke test | passes | NETLIST_ROW | `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | FOURSTATE_ROW | `make fourstate` |
+| Line coverage | 90 % | COVERAGE_ROW | `make coverage` |
+| Short cases, unit benches, planted faults | pass | all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, every planted fault is caught | CI steps on 7248d7a |
+| Full-length Verilator frames | as release 1.2 | FULL_ROW | `make full` |
+| Accuracy and ghost figures | as 1.2 | not run again: the model and the pixel path are those of 946c65f, where every line but the wall times equalled `runs/accuracy/full_size.txt` | 946c65f, `model.run_accuracy --all` at four jobs |
+| Update on the same RTL | every clock on seed 1 and one other seed | **open**: UPDATE_ROW (known issue 38) | 7248d7a, `make release IMAGE=update` |
+| Update on the same RTL, full size | bit-exact, rates, lag and alignment | not run on 7248d7a (started beside the release runs and stopped unfinished); on 946c65f, whose pixel path is the same but for the controller's buffers, all six cases passed and every line of the report but the wall times equalled the run of 2f1f9be | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
+| CI (both images placed, routed and packed) | about 20 minutes | CI_ROW | clean clone of cbb8465, `bash .ci/run` with an empty HOME |
+| Resources | estimates of the requirements | 45,267 logic cells (54.1 %), 47,090 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | 7248d7a, seed 1 |
 
 ### Release 1.2 (shipping image, 184a5eb)
 
@@ -257,7 +256,7 @@ the tuning seeds of the pulsed-light bursts (`runs/flicker`). The RTL of the
 update is built from the same tree (`IMAGE=update`) and follows the model
 bit for bit. On the RTL of release 1.2 the update meets its timing
 criterion on 2f1f9be and passes its short, netlist, four-state, image and
-trace checks there (rows below). On the RTL of the 1.3 mends (946c65f) it
+trace checks there (rows below). On the RTL of the 1.3 mends (7248d7a) it
 misses the criterion (Shipping image 1.3 above). It is not released: the growth limit is
 missed, the model's keep and ghost bars are missed, and no release commit
 of 2.0 exists.
@@ -351,16 +350,12 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    cam_clock. Release 1.2 meets every clock on seeds 1 and 2 only: seeds 3
    and 4 miss merge_clock at 83.72 and 86.22 MHz, on the token loop of
    camera 2 and on the lane's loss flag, whose clear passes the accept
-   logic, and seed 2's merge_clock has 3.8 % to spare. The void layout of
-   the 1.3 mends (946c65f, a placement validity error on every seed) met
-   every clock on seed 3 only: seed 1 missed merge_clock at 88.90 MHz on the
-   token loop of camera 2, and seeds 2 and 4 missed cam_clock[2], mem_clock
-   and bit_clock on single reset flops placed 97 to 125 tiles from their
-   sources (`runs/shipping_1_3.rst`). The token loop needs a restructured
-   consumer, which is not done, and the tree's own layout was not run. On the earlier candidates, the worst merge_clock paths ran from
-   unit 3's triple FIFO into lane 1's accept logic (the valid and ready of
-   that handshake are decided in one cycle) and through unit 2's token
-   buffer and camera controller; these were not restructured. No test
+   logic, and seed 2's merge_clock has 3.8 % to spare. On the tree
+   (7248d7a) the camera controller meets the receiver, the lane and the
+   frame store through buffers with registered flags, so that token loop is
+   gone and the lane's accept logic takes the triple stream's valid from a
+   flop, and every clock is met on seed 1 of the shipping image only (known issue 38 gives
+   the misses). No test
    changes the width while frames are in a lane, so the lane's reaction to
    the registered width is argued, not tested
    (`runs/timing/geometry_and_trainer.rst`).
@@ -634,35 +629,38 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
-38. **Update closure is not met on the 1.3 RTL.** `make release
-    IMAGE=update` on 946c65f, whose layout is void (a placement validity
-    error on every seed), met every clock on seeds 2 and 3 and missed on
-    seed 1 (mem_clock 142.86 MHz, a frame store's local reset over 153
-    tiles) and seed 4 (cam_clock[2] 136.31, merge_clock 83.37), so the
-    criterion of seed 1 and one other was missed too. The tree's own layout
-    was not run. On the 1.2 RTL it was met
-    on 2f1f9be (seeds 1 and 3, merge_clock 90.65 MHz on seed 1). Most
-    misses of every round are single flops with a set, reset or enable of
-    their own, such as reset synchronizer stages, `bit_reset`, a frame
-    store's local reset and a receiver's realign flop, which the static
-    placer's legalizer put 100 to 150 tiles from every load and its
-    zero-temperature refinement did not bring back. The analytic placer
-    avoided those but missed merge_clock on every seed (e03d5f5). The
-    registers that the update added for its layout are in both images since
-    946c65f (specification, Images and the flicker logic), each a cycle of
-    latency argued to leave every frame the same and tested by the short
-    and full-size cases. Any change to the RTL places every seed anew, so
-    the criterion has to be checked again after it.
+38. **Closure is not met on the 1.3 RTL, in either image.** On 7248d7a
+    `make release` meets every clock on seed 1 only and `make release
+    IMAGE=update` on UPDATE_SEEDS, so neither meets the criterion of seed 1
+    and one other (`runs/shipping_1_3.rst`). On the 1.2 RTL the update met
+    it on 2f1f9be (seeds 1 and 3). Two kinds of miss remain. Single flops
+    with a set, reset, enable or pin of their own are placed 70 to 160 tiles
+    from every load by the static placer's legalizer and not brought back
+    by its zero-temperature refinement: reset synchronizer stages, a frame
+    store's local reset, serializer shift flops with a reset net of their
+    own, a serializer DDR bit flop, receiver trainer and decoder flops, and
+    the acknowledge flop of an output framer's line-miss handshake, whose
+    feedback passes a LUT placed across the die. And the camera
+    controller's decision, 8 or 9 logic steps from its token buffer back to
+    the buffer's pop, is placed up to 59 tiles from that buffer in the
+    update. The analytic placer avoided the displaced flops but missed
+    merge_clock on every seed (e03d5f5), and a higher merge_clock
+    constraint does not change nextpnr's placement (dfb4f83). The registers
+    that the update added for its layout are in both images since 946c65f
+    (specification, Images and the flicker logic), each a cycle of latency
+    argued to leave every frame the same and tested by the short and
+    full-size cases. Any change to the RTL places every seed anew, so the
+    criterion has to be checked again after it.
 39. **Update release checks are partial.** The netlist smoke test and the
     four-state run of the update use top_smoke with the flicker enable
     cleared, so no case with the rule enabled has run on a netlist or in
     Icarus. At full size the rule has run only in full_flicker, with
     FLICKER_FRAMES 1. The update's netlist smoke, four-state, coverage,
     image and trace checks ran on 2f1f9be, which is not a release commit of
-    2.0, and were not run again on 946c65f, where only its release layout,
-    its full-size runs, the short cases (on a014bde) and the CI steps ran.
-    The accuracy of the update was not run again on the 1.2 RTL (its pixel
-    path and model are unchanged).
+    2.0. On the RTL of 7248d7a only its release layout, the short cases and
+    the CI steps ran; its full-size runs last ran on 946c65f, before the
+    camera controller's buffers. The accuracy of the update was not run
+    again on the 1.2 RTL (its pixel path and model are unchanged).
 40. **Restart of a handshake or FIFO after a reset of the other side.**
     Each side is cleared only by its own reset and learns of the other
     side's through a synchronizer, so a port closes at once on its own
@@ -725,3 +723,16 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     passing case eye_noisy_edge holds on its seed (24); of seeds 1 to 28,
     seed 20 falls below the floor once (8.32 ns, 1547 ps). Several reads per
     tap or a larger floor would be needed, and neither is specified.
+46. **Camera controller buffers.** The controller meets the receiver and
+    each of its ports through a two-entry buffer (specification, Camera
+    controller). The camera unit bench holds `rx_flush` low, so the flush
+    of the token buffer on a receiver reset is exercised only by the
+    top-level cases with camera resets and losses (top_reset_cam, top_loss,
+    top_lane_loss, top_disable and others), which check the frames and
+    counters that follow, not the buffer itself. Each buffer adds a
+    merge_clk cycle of latency; the unit bench's widest gap between the
+    triples of one line moved from 12 cycles (release 1.2 RTL) to 10 cycles
+    on 7248d7a with the same stimulus, and its figure for the latest loss
+    after a missing line from 1.530 to 1.538 lines; its timing check of
+    that loss passes. No formal check compares the buffered controller with
+    the one before.
