@@ -140,7 +140,8 @@ What the misses are (``flow/worst_paths.py``, excerpts in
   the receiver, and the loop from the buffer through the
   decision back to its pop takes 8 or 9 logic steps. In the shipping image
   (seeds 2 and 4) the acknowledge flop of an output framer's line-miss
-  handshake feeds itself back through a LUT placed 129 and 139 tiles away.
+  handshake is placed 129 and 139 tiles from the LUT that drives its clock
+  enable.
 * The bit_clock misses are a serializer DDR bit flop placed at the far
   edge of the die from its output pin (a 158-tile net, shipping seed 3) and
   serializer shift flops whose reset nets run 76 tiles (update seed 3) and

@@ -166,7 +166,7 @@ unless the Run column names another commit. The record is
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Defects of 1.2 | a case that fails on 1.2 and passes | met for both: top_reset_pix_after_trigger fails on dc60597 in both images (45 of 49, the restarted frame carries the dropped sensor frame's rows) and passes (49 of 49); the memory case eye_noisy_edge fails on dc60597 (21919 errors, trainings ended at tap 0) and passes | scratch copies with `rtl/` or the controller of dc60597 and the tree's testbench; a014bde and later |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | **open**: seed 1 only. Seed 1: cam_clock 186.3 to 194.7 MHz, mem_clock 177.21, merge_clock 103.63, pix 83.00, bit 240.04, ctrl 103.23. Seed 2 misses merge_clock at 86.13 and seed 4 at 80.26 (an output framer's handshake acknowledge fed back through a LUT 129 and 139 tiles away), seed 3 bit_clock at 138.08 (a serializer DDR bit flop at the far edge of the die) | 7248d7a, `make release`, `runs/pnr/release_1_3_seeds.txt` |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | **open**: seed 1 only. Seed 1: cam_clock 186.3 to 194.7 MHz, mem_clock 177.21, merge_clock 103.63, pix 83.00, bit 240.04, ctrl 103.23. Seed 2 misses merge_clock at 86.13 and seed 4 at 80.26 (an output framer's handshake acknowledge flop placed 129 and 139 tiles from the LUT that drives its enable), seed 3 bit_clock at 138.08 (a serializer DDR bit flop at the far edge of the die) | 7248d7a, `make release`, `runs/pnr/release_1_3_seeds.txt` |
 | Hold | no violation | met: worst slack +0.317 ns over 98,367 endpoints, every seed | as above |
 | Clock crossings | listed, synchronized and bounded | met on every seed: 562 groups, 2555 bits, no flop set or cleared from another domain's reset loaded outside it; CK enable 1.71 to 1.94 ns against 4.5 ns | as above |
 | Bitstream | packs | not packed: no layout meets the criterion | |
@@ -639,9 +639,8 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     by its zero-temperature refinement: reset synchronizer stages, a frame
     store's local reset, serializer shift flops with a reset net of their
     own, a serializer DDR bit flop, receiver trainer and decoder flops, and
-    the acknowledge flop of an output framer's line-miss handshake, whose
-    feedback passes a LUT placed across the die. And the camera
-    controller's decision, 8 or 9 logic steps from its token buffer back to
+    the acknowledge flop of an output framer's line-miss handshake. And the
+    camera controller's decision, 8 or 9 logic steps from its token buffer back to
     the buffer's pop, is placed up to 59 tiles from that buffer in the
     update. The analytic placer avoided the displaced flops but missed
     merge_clock on every seed (e03d5f5), and a higher merge_clock
