@@ -116,7 +116,7 @@ table and the hold bound; the figure after a miss is its Fmax in MHz.
      - seed 1 only (merge_clock 103.63); seed 2 merge_clock 86.13, seed 3
        bit_clock 138.08, seed 4 merge_clock 80.26
      - seed 1 merge_clock 75.40, seed 2 merge_clock 87.73, seed 3 bit_clock
-       133.23; seed 4 SEED4_UPDATE
+       133.23; seed 4 passes (merge_clock 100.94)
 
 On 7248d7a every shipping seed has 562 crossing groups (2555 bits) with no
 flop set or cleared from another domain's reset loaded outside it, hold

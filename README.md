@@ -156,8 +156,8 @@ layout registers, fix the falling-edge CK enable flop beside the CK pins,
 and the camera controller parses from a token buffer of its own and meets
 its write, triple, read and command ports through two-entry buffers with
 registered flags (specification, Camera controller). On 7248d7a the layout
-meets every clock on seed 1 of the shipping image only and on no seed of
-the update but seed 4 (TBD), so neither image meets the release criterion,
+meets every clock on seed 1 of the shipping image only and on seed 4 of
+the update only, so neither image meets the release criterion,
 1.3 is not released and the flash image stays 1.2. The figures below come
 from fresh clones of 7248d7a (or cbb8465, the same RTL) with an empty HOME
 unless the Run column names another commit. The record is
@@ -177,7 +177,7 @@ unless the Run column names another commit. The record is
 | Short cases, unit benches, planted faults | pass | all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, every planted fault is caught | CI steps on 7248d7a |
 | Full-length Verilator frames | as release 1.2 | FULL_ROW | `make full` |
 | Accuracy and ghost figures | as 1.2 | not run again: the model and the pixel path are those of 946c65f, where every line but the wall times equalled `runs/accuracy/full_size.txt` | 946c65f, `model.run_accuracy --all` at four jobs |
-| Update on the same RTL | every clock on seed 1 and one other seed | **open**: UPDATE_ROW (known issue 38) | 7248d7a, `make release IMAGE=update` |
+| Update on the same RTL | every clock on seed 1 and one other seed | **open**: seed 4 only (merge_clock 100.94 MHz). Seed 1 misses merge_clock at 75.40 and seed 2 at 87.73 (the controller's decision 46 to 59 tiles from its token buffer), seed 3 bit_clock at 133.23 (a serializer shift flop's reset net over 76 tiles); crossings 562 groups, 2699 bits (known issue 38) | 7248d7a, `make release IMAGE=update` |
 | Update on the same RTL, full size | bit-exact, rates, lag and alignment | not run on 7248d7a (started beside the release runs and stopped unfinished); on 946c65f, whose pixel path is the same but for the controller's buffers, all six cases passed and every line of the report but the wall times equalled the run of 2f1f9be | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
 | CI (both images placed, routed and packed) | about 20 minutes | CI_ROW | clean clone of cbb8465, `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 45,267 logic cells (54.1 %), 47,090 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | 7248d7a, seed 1 |
@@ -631,7 +631,7 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     image by design).
 38. **Closure is not met on the 1.3 RTL, in either image.** On 7248d7a
     `make release` meets every clock on seed 1 only and `make release
-    IMAGE=update` on UPDATE_SEEDS, so neither meets the criterion of seed 1
+    IMAGE=update` on seed 4 only, so neither meets the criterion of seed 1
     and one other (`runs/shipping_1_3.rst`). On the 1.2 RTL the update met
     it on 2f1f9be (seeds 1 and 3). Two kinds of miss remain. Single flops
     with a set, reset, enable or pin of their own are placed 70 to 160 tiles
