@@ -152,6 +152,14 @@ What the misses are (``flow/worst_paths.py``, excerpts in
   set, reset or enable of their own that the static placer's legalizer puts
   far from every load.
 
+The analytic placer (``make release PLACER=heap``, for comparison) on
+7248d7a met every clock on seed 1 of the shipping image only (merge_clock
+95.03 MHz); seeds 2 to 4 missed merge_clock at 86.76, 87.05 and 84.93 MHz,
+each on a status flag that enters the controller's decision from across the
+die (the frame store's ``mem_open`` 56 to 64 tiles away, the receiver's
+lock 75 tiles away); none of those worst paths was a displaced flop. The
+update's heap runs were not finished at the end of the session.
+
 A merge_clock target of 100 MHz left placement and routing unchanged: the
 placer's refinement printed the same timing cost at each of the iterations
 compared (seed 2), so nextpnr's weights did not follow the constraint.
@@ -171,11 +179,15 @@ the same) with an empty HOME, beside the release runs.
      - camera unit bench 7001 of 7001; all 35 short cases pass in both
        images; lint of both images clean; every planted fault caught
    * - ``make coverage``
-     - COVERAGE_RESULT
+     - 97.1 % (3371 of 3470 lines), all 35 short cases pass
    * - ``make netlist-smoke`` and ``make fourstate``
-     - NETLIST_RESULT
+     - netlist smoke: top_smoke 35 of 35 checks on the synthesized netlist
+       (416 s); four-state: started after it and stopped unfinished at the
+       end of the session
    * - ``make full``
-     - FULL_RESULT
+     - started beside the release, coverage and CI runs; the five cases
+       had reached output frame 1 of their runs when they were stopped, so
+       the buffered controller has no full-size result
    * - ``make full IMAGE=update``
      - started beside the release runs and stopped unfinished, to leave the
        cores to the shipping runs and CI
@@ -184,7 +196,8 @@ the same) with an empty HOME, beside the release runs.
        where every line but the wall times equalled
        ``runs/accuracy/full_size.txt``
    * - CI
-     - CI_RESULT
+     - 34 of 34 steps in 53 minutes on a clean clone of cbb8465 (the
+       identity commit after 7248d7a, same RTL), beside the other runs
 
 Nothing was changed by an ECO or by hand in any release, so there are no
 such scripts or patches to keep.

@@ -171,15 +171,15 @@ unless the Run column names another commit. The record is
 | Clock crossings | listed, synchronized and bounded | met on every seed: 562 groups, 2555 bits, no flop set or cleared from another domain's reset loaded outside it; CK enable 1.71 to 1.94 ns against 4.5 ns | as above |
 | Bitstream | packs | not packed: no layout meets the criterion | |
 | Pins | every port on its pin | 104 port bits on 128 pins in banks 0 to 4 and 6 to 8 | 7248d7a tree (cbb8465 and later), `make pinplan` |
-| Netlist smoke test | passes | NETLIST_ROW | `make netlist-smoke` |
-| Four-state Icarus run | no unknown control output after reset | FOURSTATE_ROW | `make fourstate` |
-| Line coverage | 90 % | COVERAGE_ROW | `make coverage` |
+| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist (416 s beside other runs) | `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | **not run to the end** on 7248d7a (started after the netlist smoke test and stopped at the end of the session); it passed on 946c65f (35 of 35 checks, 0 of 1115 samples unknown), before the controller's buffers | `make fourstate` |
+| Line coverage | 90 % | 97.1 % (3371 of 3470 lines, 35 short cases, all pass) | `make coverage` |
 | Short cases, unit benches, planted faults | pass | all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, every planted fault is caught | CI steps on 7248d7a |
-| Full-length Verilator frames | as release 1.2 | FULL_ROW | `make full` |
+| Full-length Verilator frames | as release 1.2 | **not run to the end** on 7248d7a: started beside the release, coverage and CI runs, the five cases had reached output frame 1 when they were stopped; on 946c65f, before the controller's buffers, all five passed and every line of the report but the wall times equalled the run of 184a5eb (`runs/full/report_946c65f.txt`) | 7248d7a, `make full` |
 | Accuracy and ghost figures | as 1.2 | not run again: the model and the pixel path are those of 946c65f, where every line but the wall times equalled `runs/accuracy/full_size.txt` | 946c65f, `model.run_accuracy --all` at four jobs |
 | Update on the same RTL | every clock on seed 1 and one other seed | **open**: seed 4 only (merge_clock 100.94 MHz). Seed 1 misses merge_clock at 75.40 and seed 2 at 87.73 (the controller's decision 46 to 59 tiles from its token buffer), seed 3 bit_clock at 133.23 (a serializer shift flop's reset net over 76 tiles); crossings 562 groups, 2699 bits (known issue 38) | 7248d7a, `make release IMAGE=update` |
 | Update on the same RTL, full size | bit-exact, rates, lag and alignment | not run on 7248d7a (started beside the release runs and stopped unfinished); on 946c65f, whose pixel path is the same but for the controller's buffers, all six cases passed and every line of the report but the wall times equalled the run of 2f1f9be | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
-| CI (both images placed, routed and packed) | about 20 minutes | CI_ROW | clean clone of cbb8465, `bash .ci/run` with an empty HOME |
+| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 53 minutes beside the release, coverage and full-size runs | clean clone of cbb8465, `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 45,267 logic cells (54.1 %), 47,090 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | 7248d7a, seed 1 |
 
 ### Release 1.2 (shipping image, 184a5eb)
@@ -643,7 +643,9 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     camera controller's decision, 8 or 9 logic steps from its token buffer back to
     the buffer's pop, is placed up to 59 tiles from that buffer in the
     update. The analytic placer avoided the displaced flops but missed
-    merge_clock on every seed (e03d5f5), and a higher merge_clock
+    merge_clock on every seed of e03d5f5 and on seeds 2 to 4 of 7248d7a,
+    where status flags (the frame store's `mem_open`, the receiver's lock)
+    enter the controller's decision from 56 to 75 tiles away, and a higher merge_clock
     constraint does not change nextpnr's placement (dfb4f83). The registers
     that the update added for its layout are in both images since 946c65f
     (specification, Images and the flicker logic), each a cycle of latency
