@@ -177,7 +177,7 @@ the same) with an empty HOME, beside the release runs.
      - Result
    * - short cases, unit benches, planted faults (CI steps)
      - camera unit bench 7001 of 7001; all 35 short cases pass in both
-       images; lint of both images clean; every planted fault caught
+       images; lint of both images clean; the planted-fault step passes
    * - ``make coverage``
      - 97.1 % (3371 of 3470 lines), all 35 short cases pass
    * - ``make netlist-smoke`` and ``make fourstate``

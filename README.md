@@ -174,7 +174,7 @@ unless the Run column names another commit. The record is
 | Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist (416 s beside other runs) | `make netlist-smoke` |
 | Four-state Icarus run | no unknown control output after reset | **not run to the end** on 7248d7a (started after the netlist smoke test and stopped at the end of the session); it passed on 946c65f (35 of 35 checks, 0 of 1115 samples unknown), before the controller's buffers | `make fourstate` |
 | Line coverage | 90 % | 97.1 % (3371 of 3470 lines, 35 short cases, all pass) | `make coverage` |
-| Short cases, unit benches, planted faults | pass | all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, every planted fault is caught | CI steps on 7248d7a |
+| Short cases, unit benches, planted faults | pass | all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, and the planted-fault step passes (every live planted fault caught) | CI steps on 7248d7a |
 | Full-length Verilator frames | as release 1.2 | **not run to the end** on 7248d7a: started beside the release, coverage and CI runs, the five cases had reached output frame 1 when they were stopped; on 946c65f, before the controller's buffers, all five passed and every line of the report but the wall times equalled the run of 184a5eb (`runs/full/report_946c65f.txt`) | 7248d7a, `make full` |
 | Accuracy and ghost figures | as 1.2 | not run again: the model and the pixel path are those of 946c65f, where every line but the wall times equalled `runs/accuracy/full_size.txt` | 946c65f, `model.run_accuracy --all` at four jobs |
 | Update on the same RTL | every clock on seed 1 and one other seed | **open**: seed 4 only (merge_clock 100.94 MHz). Seed 1 misses merge_clock at 75.40 and seed 2 at 87.73 (the controller's decision 46 to 59 tiles from its token buffer), seed 3 bit_clock at 133.23 (a serializer shift flop's reset net over 76 tiles); crossings 562 groups, 2699 bits (known issue 38) | 7248d7a, `make release IMAGE=update` |
