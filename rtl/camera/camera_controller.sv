@@ -251,24 +251,38 @@ module camera_controller
     // the parse decision back to the buffer's pop then stays within the
     // controller and does not run to the receiver's output registers and
     // back. A receiver reset empties this buffer with the receiver's own.
+    // The tag is decoded into one flag per kind on its way in, so that the
+    // decision reads single flags from the buffer instead of comparing tags.
+    typedef struct packed {
+        logic pixel, sol, eol, eol_bad, sof, header, eof, error;   // tags 8 to 15 set none
+    } token_kind_t;
+
+    token_kind_t rx_kind, kind;
     logic        token_valid, token_room;
-    logic [15:0] token;
     logic        take;
 
-    skid_buffer #(.WIDTH(16)) token_buffer (
-        .clock(clock), .reset(reset), .flush(rx_flush),
-        .in_valid(rx_valid), .in_ready(token_room), .in_data(rx_token),
-        .out_valid(token_valid), .out_ready(take), .out_data(token));
+    always_comb begin
+        rx_kind.pixel   = rx_token[15:12] == TAG_PIXEL;
+        rx_kind.sol     = rx_token[15:12] == TAG_SOL;
+        rx_kind.eol     = rx_token[15:12] == TAG_EOL_GOOD || rx_token[15:12] == TAG_EOL_BAD;
+        rx_kind.eol_bad = rx_token[15:12] == TAG_EOL_BAD;
+        rx_kind.sof     = rx_token[15:12] == TAG_SOF;
+        rx_kind.header  = rx_token[15:12] == TAG_HEADER;
+        rx_kind.eof     = rx_token[15:12] == TAG_EOF;
+        rx_kind.error   = rx_token[15:12] == TAG_ERROR;
+    end
 
     // TOKEN DECODE
-    logic [3:0]  tag;
     logic [11:0] tag_data;
+
+    skid_buffer #(.WIDTH(20)) token_buffer (
+        .clock(clock), .reset(reset), .flush(rx_flush),
+        .in_valid(rx_valid), .in_ready(token_room), .in_data({rx_kind, rx_token[11:0]}),
+        .out_valid(token_valid), .out_ready(take), .out_data({kind, tag_data}));
     logic        line_short, write_space, merge_space;
 
     logic        merge_active, token_fault;
 
-    assign tag          = token[15:12];
-    assign tag_data     = token[11:0];
     assign line_short   = line_write && pixel_in_range;
     assign write_space  = command_idle && write_room;
     assign merge_space  = triple_room && read0_held && read1_held;
@@ -297,9 +311,9 @@ module camera_controller
             PARSE_IDLE: begin
                 take = token_valid;
                 if (token_valid && !released) begin
-                    if (tag == TAG_SOF) begin
+                    if (kind.sof) begin
                         parse_next = PARSE_START;
-                    end else if (tag == TAG_ERROR) begin
+                    end else if (kind.error) begin
                         error_token = 1'b1;
                     end
                 end
@@ -312,35 +326,28 @@ module camera_controller
                     parser_fault = 1'b1;
                     parse_next   = PARSE_END;
                 end else if (token_valid) begin
-                    case (tag)
-                        TAG_HEADER: begin
-                            take        = 1'b1;
-                            header_byte = 1'b1;
-                        end
-                        TAG_EOL_GOOD, TAG_EOL_BAD: begin
-                            take         = 1'b1;
-                            header_close = 1'b1;
-                            crc_bad      = tag == TAG_EOL_BAD;
-                            parser_fault = tag == TAG_EOL_BAD || header_count != 5'd16;
-                            parse_next   = PARSE_SETUP;
-                        end
-                        TAG_SOF: begin
-                            parser_fault = 1'b1;
-                            parse_next   = PARSE_END;
-                        end
-                        TAG_SOL, TAG_EOF, TAG_PIXEL: begin
-                            parser_fault = 1'b1;
-                            parse_next   = PARSE_SETUP;
-                        end
-                        TAG_ERROR: begin
-                            take        = 1'b1;
-                            error_token = 1'b1;
-                        end
-                        default: begin
-                            take         = 1'b1;
-                            parser_fault = 1'b1;
-                        end
-                    endcase
+                    if (kind.header) begin
+                        take        = 1'b1;
+                        header_byte = 1'b1;
+                    end else if (kind.eol) begin
+                        take         = 1'b1;
+                        header_close = 1'b1;
+                        crc_bad      = kind.eol_bad;
+                        parser_fault = kind.eol_bad || header_count != 5'd16;
+                        parse_next   = PARSE_SETUP;
+                    end else if (kind.sof) begin
+                        parser_fault = 1'b1;
+                        parse_next   = PARSE_END;
+                    end else if (kind.sol || kind.eof || kind.pixel) begin
+                        parser_fault = 1'b1;
+                        parse_next   = PARSE_SETUP;
+                    end else if (kind.error) begin
+                        take        = 1'b1;
+                        error_token = 1'b1;
+                    end else begin
+                        take         = 1'b1;
+                        parser_fault = 1'b1;
+                    end
                 end
             end
 
@@ -354,34 +361,28 @@ module camera_controller
                     parser_fault = 1'b1;
                     parse_next   = PARSE_END;
                 end else if (token_valid) begin
-                    case (tag)
-                        TAG_SOL: begin
-                            if (command_idle) begin
-                                take         = 1'b1;
-                                start_line   = 1'b1;
-                                parser_fault = line_beyond;
-                                parse_next   = PARSE_LINE;
-                            end
-                        end
-                        TAG_EOF: begin
+                    if (kind.sol) begin
+                        if (command_idle) begin
                             take         = 1'b1;
-                            end_of_frame = 1'b1;
-                            parser_fault = !line_exact;
-                            parse_next   = PARSE_END;
+                            start_line   = 1'b1;
+                            parser_fault = line_beyond;
+                            parse_next   = PARSE_LINE;
                         end
-                        TAG_SOF: begin
-                            parser_fault = 1'b1;
-                            parse_next   = PARSE_END;
-                        end
-                        TAG_ERROR: begin
-                            take        = 1'b1;
-                            error_token = 1'b1;
-                        end
-                        default: begin
-                            take         = 1'b1;
-                            parser_fault = 1'b1;
-                        end
-                    endcase
+                    end else if (kind.eof) begin
+                        take         = 1'b1;
+                        end_of_frame = 1'b1;
+                        parser_fault = !line_exact;
+                        parse_next   = PARSE_END;
+                    end else if (kind.sof) begin
+                        parser_fault = 1'b1;
+                        parse_next   = PARSE_END;
+                    end else if (kind.error) begin
+                        take        = 1'b1;
+                        error_token = 1'b1;
+                    end else begin
+                        take         = 1'b1;
+                        parser_fault = 1'b1;
+                    end
                 end
             end
 
@@ -390,37 +391,31 @@ module camera_controller
                     parser_fault = 1'b1;
                     parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
                 end else if (token_valid) begin
-                    case (tag)
-                        TAG_PIXEL: begin
-                            if (!pixel_in_range) begin
-                                take         = 1'b1;
-                                parser_fault = 1'b1;
-                            end else if (!line_write) begin
-                                take = 1'b1;
-                            end else if (write_space && (!merge_active || merge_space)) begin
-                                take        = 1'b1;
-                                pixel_write = 1'b1;
-                            end
-                        end
-                        TAG_EOL_GOOD, TAG_EOL_BAD: begin
+                    if (kind.pixel) begin
+                        if (!pixel_in_range) begin
                             take         = 1'b1;
-                            crc_bad      = tag == TAG_EOL_BAD;
-                            parser_fault = tag == TAG_EOL_BAD || pixel_in_range;
-                            parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
-                        end
-                        TAG_SOL, TAG_SOF, TAG_EOF: begin
                             parser_fault = 1'b1;
-                            parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
-                        end
-                        TAG_ERROR: begin
+                        end else if (!line_write) begin
+                            take = 1'b1;
+                        end else if (write_space && (!merge_active || merge_space)) begin
                             take        = 1'b1;
-                            error_token = 1'b1;
+                            pixel_write = 1'b1;
                         end
-                        default: begin
-                            take         = 1'b1;
-                            parser_fault = 1'b1;
-                        end
-                    endcase
+                    end else if (kind.eol) begin
+                        take         = 1'b1;
+                        crc_bad      = kind.eol_bad;
+                        parser_fault = kind.eol_bad || pixel_in_range;
+                        parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
+                    end else if (kind.sol || kind.sof || kind.eof) begin
+                        parser_fault = 1'b1;
+                        parse_next   = parse_t'(line_short ? PARSE_PAD : PARSE_GAP);
+                    end else if (kind.error) begin
+                        take        = 1'b1;
+                        error_token = 1'b1;
+                    end else begin
+                        take         = 1'b1;
+                        parser_fault = 1'b1;
+                    end
                 end
             end
 
@@ -726,7 +721,7 @@ module camera_controller
                 end else begin
                     line_write <= 1'b0;
                 end
-            end else if ((take && tag == TAG_PIXEL && parse == PARSE_LINE && pixel_in_range) || pad_push) begin
+            end else if ((take && kind.pixel && parse == PARSE_LINE && pixel_in_range) || pad_push) begin
                 pixel_count    <= pixel_count + 11'd1;
                 pixel_in_range <= !pixel_last;
                 pixel_last     <= pixel_count == width_minus_two;

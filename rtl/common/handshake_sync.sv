@@ -139,14 +139,23 @@ module handshake_sync #(
         else                   destination_valid <= destination_open && request_at_destination != acknowledge;
     end
 
+    // The acknowledge follows the request whenever the port is open, which is
+    // the same as taking it only when the two differ. It is written as one
+    // function of four flops without an enable or a set/reset, so that it
+    // shares its slice with any flop of the destination clock and sits beside its LUT
+    // instead of in a control set of its own.
+    logic acknowledge_next;
+
+    assign acknowledge_next = (!destination_clear && destination_open && request_at_destination)
+                            | (!destination_clear && !destination_open && acknowledge);
+
+    always_ff @(posedge destination_clock) acknowledge <= acknowledge_next;
+
     always_ff @(posedge destination_clock) begin
-        if (destination_clear) begin
-            acknowledge      <= 1'b0;
+        if (destination_clear)
             destination_data <= '0;
-        end else if (destination_open && request_at_destination != acknowledge) begin
-            acknowledge      <= request_at_destination;
+        else if (destination_open && request_at_destination != acknowledge)
             destination_data <= held_data;
-        end
     end
 
 endmodule
