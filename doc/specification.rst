@@ -1015,10 +1015,10 @@ Shipping netlist identity
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Once laid out, the shipping netlist must stay that of its reference commit
-(7248d7a), so that later commits of tests, records and the update cannot
+(cf7ff2c), so that later commits of tests, records and the update cannot
 move it. We compare it in the form of the netlist flow, write_verilog
 -noattr after synth_ecp5 -nowidelut, by its MD5 (``make netlist-identity``,
-reference 7248d7a unless REFERENCE names another commit). This form leaves out every attribute, so no source line
+reference cf7ff2c unless REFERENCE names another commit). This form leaves out every attribute, so no source line
 number enters it, and it renames the internal $ names in the order of the
 netlist. Two syntheses of 1c05c60 and one with a blank line inserted into
 lane_weight.sv gave these sums (yosys 0.69, read_slang and synth_ecp5
@@ -1459,7 +1459,9 @@ Camera controller
   false loss.
 * Reads of the two stored frames are issued up to two lines ahead of the live
   line (read port 0 for age 1, port 1 for age 2).
-* The parser takes tokens from a two-entry buffer of its own, and sends
+* The parser takes tokens from a two-entry buffer of its own, which holds
+  each token's twelve data bits and one flag per tag kind, decoded as the
+  token enters, and sends
   pixels to the frame store, triples to the lane and takes the stored pixels
   through two-entry buffers whose room and fill flags are registers. Each
   buffer passes a word on every cycle and adds one merge_clk cycle of

@@ -179,7 +179,11 @@ path is declared anywhere. The falling-edge flop of each frame store is
 fixed by a BEL attribute in flop 0 of slice D of the tile beside its pair of
 CK pins (``CK_ENABLE_BELS`` in ``hub_core``), so that its half cycle to the
 output register does not depend on the placer. The rising-edge flop that
-feeds it has no attribute and is placed by the tool.
+feeds it has no attribute and is placed by the tool. In the same way the two
+DDR bit flops of each output data pair are fixed in flops 0 and 1 of slice D
+of the tile beside its pin (``DDR_BELS`` in ``link_serializer_core``, used
+by synthesis only), and each output's shift register takes its load flag
+from a flop of its own.
 
 Frequency checks in the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
