@@ -339,13 +339,19 @@ module link_receiver_core
             beat <= beat + 1'b1;
     end
 
-    // The lock and heartbeat levels get a third stage, which the placer can
-    // move next to the camera controller's fault logic.
-    localparam int STATUS_STAGES = 3;
+    // The lock and heartbeat levels get a third stage without a reset. With
+    // no set/reset of its own it shares a slice with any merge_clk flop, so
+    // the placer can move it next to the camera controller's fault logic
+    // (a third synchronizer stage on the receiver's reset stayed among the
+    // receiver's flops). It follows the reset of the first two stages one
+    // edge later.
+    logic [1:0] status_synced;
 
-    sync_bits #(.WIDTH(2), .STAGES(STATUS_STAGES)) status_sync (
+    sync_bits #(.WIDTH(2), .STAGES(2)) status_sync (
         .clock(merge_clock), .reset(merge_reset),
-        .in({cam_locked, beat[3]}), .out({rx_locked, rx_heartbeat}));
+        .in({cam_locked, beat[3]}), .out(status_synced));
+
+    always_ff @(posedge merge_clock) {rx_locked, rx_heartbeat} <= status_synced;
 
     // CODE ERROR TOGGLE
     // The camera controller counts code errors from this toggle and not from

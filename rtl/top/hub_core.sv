@@ -135,8 +135,16 @@ module hub_core
             .cam_clock(cam_clock[camera]), .merge_clock, .merge_reset(unit_reset),
             .camera_lost, .receiver_reset(guard_reset), .clock_good());
 
+        // The camera reset comes from a synchronizer in the top, which the
+        // placer keeps beside the control unit that drives it. A plain flop of
+        // the same clock, which the placer is free to put anywhere, splits the
+        // way to the receiver into two hops.
+        logic cam_reset_near;
+
+        always_ff @(posedge cam_clock[camera]) cam_reset_near <= cam_reset[camera];
+
         reset_sync receiver_reset_sync (
-            .clock(cam_clock[camera]), .reset_in(cam_reset[camera] || guard_reset),
+            .clock(cam_clock[camera]), .reset_in(cam_reset_near || guard_reset),
             .reset_out(receiver_reset));
 
         // RECEIVER
