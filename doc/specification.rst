@@ -994,8 +994,9 @@ The update's tone unit closes a frame's statistics one cycle after its last
 pixel, so that the count compare of the statistics gate stays out of the
 pixel's own cycle. This changes no frame. Both images have the registers
 that the denser layout of the update needed first: a third synchronizer
-flop on the release and miss requests of each output framer and on the lock
-and heartbeat levels of each receiver, the camera enable registered beside
+flop on the release and miss requests of each output framer, a third flop
+without a reset on the lock and heartbeat levels of each receiver, the
+camera enable registered beside
 each camera controller, a reset copy of its own for the controller and PHY
 of each frame store, a loss flag that the lane clears one cycle after the
 frame start, when the frame is already open, and the falling-edge CK

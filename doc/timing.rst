@@ -370,10 +370,12 @@ domain in reset.
      - ``camera_reset[n].cam_reset_sync`` (top)
      - cam_clock[n]
      - ``hub_running`` low, RESET_CONTROL [n]
-     - ORed with the receiver guard's hold into ``receiver_reset_sync``
-       (hub_core, cam_clock[n]), then ``local_reset_sync`` and one flop in
-       ``link_receiver_core``. The receiver logic enters reset on the next
-       cam_clock edge and leaves it ten edges after the source clears.
+     - one plain flop (``cam_reset_near``, hub_core), then ORed with the
+       receiver guard's hold into ``receiver_reset_sync`` (hub_core,
+       cam_clock[n]), then ``local_reset_sync`` and one flop in
+       ``link_receiver_core``. The receiver logic enters reset on the
+       second cam_clock edge and leaves it eleven edges after the source
+       clears.
    * - sensors and settings
      - ``settings_reset_sync`` (top)
      - ctrl_clock

@@ -117,6 +117,14 @@ table and the hold bound; the figure after a miss is its Fmax in MHz.
        bit_clock 138.08, seed 4 merge_clock 80.26
      - seed 1 merge_clock 75.40, seed 2 merge_clock 87.73, seed 3 bit_clock
        133.23; seed 4 passes (merge_clock 100.94)
+   * - cf7ff2c
+     - the token kind decoded into the controller's token buffer, the
+       handshake acknowledge without an enable, the serializer's DDR bit
+       flops fixed beside their pins and a load flag per output
+     - seeds 2, 3 and 4 (merge_clock 104.25, 93.09, 95.78); seed 1
+       merge_clock 89.36
+     - seeds 2 and 3 (merge_clock 100.78, 104.68); seed 1 cam_clock[2]
+       131.03, seed 4 merge_clock 85.95
 
 On 7248d7a every shipping seed has 562 crossing groups (2555 bits) with no
 flop set or cleared from another domain's reset loaded outside it, hold
@@ -163,6 +171,18 @@ update's heap runs were not finished at the end of the session.
 A merge_clock target of 100 MHz left placement and routing unchanged: the
 placer's refinement printed the same timing cost at each of the iterations
 compared (seed 2), so nextpnr's weights did not follow the constraint.
+
+On cf7ff2c every seed has 562 crossing groups (2555 bits shipping, 2699
+update) and hold +0.317 ns at worst (98,355 endpoints shipping, 103,399
+update). The misses: shipping seed 1 from the receiver lock level's third
+synchronizer stage, placed among the receiver's flops by its reset 101
+tiles from the controller's fault logic (11.19 ns, 6 logic steps); update
+seed 1 from the top's camera reset synchronizer, placed beside the control
+unit, to the receiver's reset synchronizer 125 tiles away (7.63 ns); update
+seed 4 from a lane's reset copy to the flicker map's contrast store, 78
+tiles (11.64 ns, 7 logic steps). None of the misses runs through a framer
+acknowledge, the serializer or the token buffer, and bit_clock reaches
+223.96 MHz or more on every seed (148.50 MHz needed).
 
 Other runs on 7248d7a
 ---------------------
