@@ -125,6 +125,14 @@ table and the hold bound; the figure after a miss is its Fmax in MHz.
        merge_clock 89.36
      - seeds 2 and 3 (merge_clock 100.78, 104.68); seed 1 cam_clock[2]
        131.03, seed 4 merge_clock 85.95
+   * - 86a48ab
+     - the receiver's lock and heartbeat third stage without a reset, a
+       plain cam_clk flop between the top's camera reset synchronizer and
+       the receiver's
+     - **seeds 1 and 3** (merge_clock 106.67, 91.10); seed 2 mem_clock
+       146.11, seed 4 merge_clock 76.68
+     - **seeds 1 and 4** (merge_clock 107.55, 99.02); seed 2 cam_clock[0]
+       128.97, seed 3 cam_clock[1] 140.31
 
 On 7248d7a every shipping seed has 562 crossing groups (2555 bits) with no
 flop set or cleared from another domain's reset loaded outside it, hold
@@ -183,6 +191,21 @@ seed 4 from a lane's reset copy to the flicker map's contrast store, 78
 tiles (11.64 ns, 7 logic steps). None of the misses runs through a framer
 acknowledge, the serializer or the token buffer, and bit_clock reaches
 223.96 MHz or more on every seed (148.50 MHz needed).
+
+86a48ab meets the release criterion in both images. Every seed has 558
+crossing groups (2555 bits shipping, 2699 update) and hold +0.317 ns at
+worst (98,351 endpoints shipping, 103,395 update). Shipping seed 1: cam_clock
+165.59 to 196.46 MHz, mem_clock 181.69, merge_clock 106.67, pix_clock 84.45,
+bit_clock 265.32, ctrl_clock 105.25. Update seed 1: cam_clock 176.90 to
+191.79, mem_clock 186.25, merge_clock 107.55, pix_clock 85.22, bit_clock
+247.59, ctrl_clock 103.06. The worst paths of the failing seeds 2 to 4 were
+not read.
+
+``make full`` on a clean clone of b754632 (the RTL of 86a48ab) with an empty
+HOME: 5 of 5 cases pass, every line of every camera bit-exact, 0.75 to 0.80
+min per simulated ms (``runs/full/report_86a48ab.txt``). Not run on 86a48ab
+before the end of the session: make full IMAGE=update, the four-state run,
+the netlist smoke test, coverage, pack and CI.
 
 Other runs on 7248d7a
 ---------------------

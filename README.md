@@ -11,8 +11,9 @@ image of the flash. Release 1.2 mends seven defects of 1.1 in resets, the
 receiver, the lane and the HyperRAM controller (Status below). The tree
 holds two further mends, of the line buffer writer after a pix_clk reset
 and of the HyperRAM eye edge rule (HUB_VERSION 0x0103), but no layout of
-them has met the release criterion, so 1.3 is not released and the flash
-image stays 1.2. The
+them is released yet: 86a48ab meets the release criterion in both images,
+but its remaining release checks have not run, so the flash image stays
+1.2. The
 LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is specified, in
 the bit-exact model, and built from the same tree (Field update below), but
 not closed or released.
@@ -144,7 +145,7 @@ both images share).
 
 ## Status
 
-### Shipping image 1.3 (7248d7a, not released)
+### Shipping image 1.3 (86a48ab, not released)
 
 The tree mends two defects of release 1.2: after a pix_clk reset the line
 buffer writer opens only at a row 0 that follows the first trigger of the
@@ -155,31 +156,36 @@ sampling tap on the edge. For the layout, both images take the update's
 layout registers, fix the falling-edge CK enable flop beside the CK pins,
 and the camera controller parses from a token buffer of its own and meets
 its write, triple, read and command ports through two-entry buffers with
-registered flags (specification, Camera controller). On 7248d7a the layout
-meets every clock on seed 1 of the shipping image only and on seed 4 of
-the update only, so neither image meets the release criterion,
-1.3 is not released and the flash image stays 1.2. The figures below come
-from fresh clones of 7248d7a (or cbb8465, the same RTL) with an empty HOME
-unless the Run column names another commit. The record is
-`runs/shipping_1_3.rst`.
+registered flags (specification, Camera controller). cf7ff2c and 86a48ab
+change the layout only: decoded token kinds in the token buffer, the
+handshake acknowledge without an enable, the serializer's DDR flops fixed
+beside their pins, the receiver lock stage without a reset and a flop on
+the receiver's camera reset. On 86a48ab the layout meets every clock on
+seeds 1 and 3 of the shipping image and seeds 1 and 4 of the update, which
+is the release criterion, and make full passes. The four-state run, the
+netlist smoke test, coverage, pack and the update's full-size runs have not
+run on 86a48ab, so 1.3 is not released and the flash image stays 1.2.
+Rows that name 7248d7a come from fresh clones of 7248d7a (or cbb8465, the
+same RTL but for the layout changes above) with an empty HOME. The record
+is `runs/shipping_1_3.rst`.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
 | Defects of 1.2 | a case that fails on 1.2 and passes | met for both: top_reset_pix_after_trigger fails on dc60597 in both images (45 of 49, the restarted frame carries the dropped sensor frame's rows) and passes (49 of 49); the memory case eye_noisy_edge fails on dc60597 (21919 errors, trainings ended at tap 0) and passes | scratch copies with `rtl/` or the controller of dc60597 and the tree's testbench; a014bde and later |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | **open**: seed 1 only. Seed 1: cam_clock 186.3 to 194.7 MHz, mem_clock 177.21, merge_clock 103.63, pix 83.00, bit 240.04, ctrl 103.23. Seed 2 misses merge_clock at 86.13 and seed 4 at 80.26 (an output framer's handshake acknowledge flop placed 129 and 139 tiles from the LUT that drives its enable), seed 3 bit_clock at 138.08 (a serializer DDR bit flop at the far edge of the die) | 7248d7a, `make release`, `runs/pnr/release_1_3_seeds.txt` |
-| Hold | no violation | met: worst slack +0.317 ns over 98,367 endpoints, every seed | as above |
-| Clock crossings | listed, synchronized and bounded | met on every seed: 562 groups, 2555 bits, no flop set or cleared from another domain's reset loaded outside it; CK enable 1.71 to 1.94 ns against 4.5 ns | as above |
-| Bitstream | packs | not packed: no layout meets the criterion | |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met: seeds 1 and 3. Seed 1: cam_clock 165.59 to 196.46 MHz, mem_clock 181.69, merge_clock 106.67, pix 84.45, bit 265.32, ctrl 105.25. Seed 2 misses mem_clock at 146.11, seed 4 merge_clock at 76.68 (paths not read) | 86a48ab, `make release`, `runs/pnr/release_1_3_seeds.txt` |
+| Hold | no violation | met: worst slack +0.317 ns over 98,351 endpoints, every seed | as above |
+| Clock crossings | listed, synchronized and bounded | met on every seed: 558 groups, 2555 bits | as above |
+| Bitstream | packs | **not run** on 86a48ab | |
 | Pins | every port on its pin | 104 port bits on 128 pins in banks 0 to 4 and 6 to 8 | 7248d7a tree (cbb8465 and later), `make pinplan` |
-| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist (416 s beside other runs) | `make netlist-smoke` |
-| Four-state Icarus run | no unknown control output after reset | **not run to the end** on 7248d7a (started after the netlist smoke test and stopped at the end of the session); it passed on 946c65f (35 of 35 checks, 0 of 1115 samples unknown), before the controller's buffers | `make fourstate` |
-| Line coverage | 90 % | 97.1 % (3371 of 3470 lines, 35 short cases, all pass) | `make coverage` |
-| Short cases, unit benches, planted faults | pass | all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, and the planted-fault step passes (every live planted fault caught) | CI steps on 7248d7a |
-| Full-length Verilator frames | as release 1.2 | **not run to the end** on 7248d7a: started beside the release, coverage and CI runs, the five cases had reached output frame 1 when they were stopped; on 946c65f, before the controller's buffers, all five passed and every line of the report but the wall times equalled the run of 184a5eb (`runs/full/report_946c65f.txt`) | 7248d7a, `make full` |
+| Netlist smoke test | passes | **not run** on 86a48ab; on 7248d7a top_smoke 35 of 35 checks on the `synth_ecp5` netlist (416 s beside other runs) | 7248d7a, `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | **not run** on 86a48ab, and not to the end on 7248d7a (started after the netlist smoke test and stopped at the end of the session); it passed on 946c65f (35 of 35 checks, 0 of 1115 samples unknown), before the controller's buffers | `make fourstate` |
+| Line coverage | 90 % | **not run** on 86a48ab; 97.1 % on 7248d7a (3371 of 3470 lines, 35 short cases, all pass) | 7248d7a, `make coverage` |
+| Short cases, unit benches, planted faults | pass | on 86a48ab the short cases of both images (CI steps top and top-update), lint and the camera, receiver, guard and common unit benches pass, and the planted-fault step passes on cf7ff2c; on 7248d7a all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, and the planted-fault step passes (every live planted fault caught) | the main checkout at 86a48ab and cf7ff2c (no clean clone), CI steps on 7248d7a |
+| Full-length Verilator frames | as release 1.2 | met: 5 of 5 cases, every line of every camera bit-exact (`runs/full/report_86a48ab.txt`) | clean clone of b754632 (RTL of 86a48ab), `make full` |
 | Accuracy and ghost figures | as 1.2 | not run again: the model and the pixel path are those of 946c65f, where every line but the wall times equalled `runs/accuracy/full_size.txt` | 946c65f, `model.run_accuracy --all` at four jobs |
-| Update on the same RTL | every clock on seed 1 and one other seed | **open**: seed 4 only (merge_clock 100.94 MHz). Seed 1 misses merge_clock at 75.40 and seed 2 at 87.73 (the controller's decision 46 to 59 tiles from its token buffer), seed 3 bit_clock at 133.23 (a serializer shift flop's reset net over 76 tiles); crossings 562 groups, 2699 bits (known issue 38) | 7248d7a, `make release IMAGE=update` |
-| Update on the same RTL, full size | bit-exact, rates, lag and alignment | not run on 7248d7a (started beside the release runs and stopped unfinished); on 946c65f, whose pixel path is the same but for the controller's buffers, all six cases passed and every line of the report but the wall times equalled the run of 2f1f9be | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
-| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 53 minutes beside the release, coverage and full-size runs | clean clone of cbb8465, `bash .ci/run` with an empty HOME |
+| Update on the same RTL | every clock on seed 1 and one other seed | met: seeds 1 and 4 (seed 1 merge_clock 107.55 MHz, cam_clock 176.90 to 191.79, mem 186.25, bit 247.59). Seed 2 misses cam_clock[0] at 128.97, seed 3 cam_clock[1] at 140.31; crossings 558 groups, 2699 bits, hold +0.317 ns | 86a48ab, `make release IMAGE=update` |
+| Update on the same RTL, full size | bit-exact, rates, lag and alignment | **not run** on 86a48ab or 7248d7a (started beside the release runs and stopped unfinished); on 946c65f, whose pixel path is the same but for the controller's buffers, all six cases passed and every line of the report but the wall times equalled the run of 2f1f9be | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
+| CI (both images placed, routed and packed) | about 20 minutes | not run on 86a48ab before landing; 34 of 34 steps in 53 minutes on cbb8465 beside the release, coverage and full-size runs | clean clone of cbb8465, `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 45,267 logic cells (54.1 %), 47,090 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | 7248d7a, seed 1 |
 
 ### Release 1.2 (shipping image, 184a5eb)
@@ -629,10 +635,14 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
-38. **Closure is not met on the 1.3 RTL, in either image.** On 7248d7a
-    `make release` meets every clock on seed 1 only and `make release
-    IMAGE=update` on seed 4 only, so neither meets the criterion of seed 1
-    and one other (`runs/shipping_1_3.rst`). On the 1.2 RTL the update met
+38. **Closure of the 1.3 RTL holds on two seeds per image.** 86a48ab meets
+    the criterion of seed 1 and one other in both images (shipping seeds 1
+    and 3, update seeds 1 and 4); shipping seed 3 has 1.2 % to spare on
+    merge_clock, and the worst paths of its failing seeds (mem_clock
+    146.11, merge_clock 76.68, cam_clock 128.97 and 140.31 MHz) were not
+    read. Before it, on 7248d7a,
+    `make release` met every clock on seed 1 only and `make release
+    IMAGE=update` on seed 4 only (`runs/shipping_1_3.rst`). On the 1.2 RTL the update met
     it on 2f1f9be (seeds 1 and 3). Two kinds of miss remain. Single flops
     with a set, reset, enable or pin of their own are placed 70 to 160 tiles
     from every load by the static placer's legalizer and not brought back
