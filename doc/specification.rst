@@ -1491,12 +1491,14 @@ SOL before it (call it D). We take L = LINE_LENGTH x 20/11 merge_clk cycles,
 
 * A line lasts L x (1 +- 0.0013), from the 0.127 % that the receiver guard
   accepts and 50 ppm (assumed) for the 50 MHz oscillator of merge_clk.
-* A SOL that has waited 514 words (512 in the FIFO and 2 in its output
-  register) has a full FIFO behind it, and the next pixel overflows it, which
-  is a fault in its own right. A SOL taken without a fault has therefore
-  waited less than 514 words, 935 cycles or 0.311 lines, whatever held it up
-  (the growth of 116 words per active line, memory or lane stalls). With 3
-  cycles for the synchronizers, D is at most 938 cycles.
+* A SOL that has waited 516 words (512 in the FIFO, 2 in its output
+  register and 2 in the parser's token buffer) has a full FIFO behind it,
+  and the next pixel overflows it, which is a fault in its own right. A SOL
+  taken without a fault has therefore waited less than 516 words, 939 cycles
+  or 0.313 lines, whatever held it up (the growth of 116 words per active
+  line, memory or lane stalls). The token buffer's cycle of latency is the
+  same for every SOL and does not add to D. With 3 cycles for the
+  synchronizers, D is at most 942 cycles.
 * No false loss needs L x 1.0013 + D < 1.5 L, so D < 0.4987 L.
 * The row after the gap is never merged if the pixel path is closed (4502
   cycles) before its SOL can be taken, 2 L x 0.9987 - D after the SOL before
@@ -1509,27 +1511,27 @@ SOL before it (call it D). We take L = LINE_LENGTH x 20/11 merge_clk cycles,
      - Cycles
      - Lines
    * - Longest interval between two lines that arrive, L x 1.0013 + D
-     - 3942
-     - 1.314
+     - 3946
+     - 1.315
    * - Timer expiry
      - 4501
      - 1.500
    * - Shortest interval to the SOL after a gap, 2 L x 0.9987 - D
-     - 5054
-     - 1.685
+     - 5050
+     - 1.683
 
-This leaves 559 cycles (0.186 lines) against a false loss and 552 cycles
-(0.184 lines) against merging the wrong row. The loss is taken 0.50 to 0.81
+This leaves 555 cycles (0.185 lines) against a false loss and 548 cycles
+(0.183 lines) against merging the wrong row. The loss is taken 0.50 to 0.81
 lines after the missing line starts on the link, plus the fixed delay of the
 receiver. The output line of row y - 2 starts 2.03 lines after the SOL of row
-y - 1 at the smallest lag of 3.03 lines. The loss comes at most 0.311 +
-1.501 = 1.812 lines after that SOL, plus the fixed receiver delay, so it is
+y - 1 at the smallest lag of 3.03 lines. The loss comes at most 0.313 +
+1.501 = 1.814 lines after that SOL, plus the fixed receiver delay, so it is
 also taken before the first row that cannot be sent starts. A missing row 0 is timed from the header EOL, which is
 taken about 26 words later in its line than a SOL, so it is found 26 words
 later and the first interval is shorter.
 
-The FIFO bound needs at least 514 pixels behind a SOL, so it covers
-ACTIVE_WIDTH from 514 up. A narrower frame can hold whole lines in the FIFO,
+The FIFO bound needs at least 516 pixels behind a SOL, so it covers
+ACTIVE_WIDTH from 516 up. A narrower frame can hold whole lines in the FIFO,
 and there the check is only correct while D stays below 0.49 lines.
 
 Frame store

@@ -390,10 +390,10 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    frame stores use the block RAM output register, one more EBR each. The
    flicker map and counts of the update add eight (192 of 208).
 8. **A missing line is found by its gap.** The camera controller loses the
-   camera 1.5 lines after the SOL before the gap. The margins (0.186 lines
-   against a false loss, 0.184 lines against merging the wrong row) rest on
+   camera 1.5 lines after the SOL before the gap. The margins (0.185 lines
+   against a false loss, 0.183 lines against merging the wrong row) rest on
    the receiver FIFO depth, which bounds a SOL's wait only for ACTIVE_WIDTH of
-   514 and more. LINE_LENGTH must equal the sensor's line length: a sensor
+   516 and more. LINE_LENGTH must equal the sensor's line length: a sensor
    line longer than 1.19 x LINE_LENGTH can give a false loss at full size.
 9. **Receiver eye training** samples 28 taps from a lone edge (worst margin
    0.60 ns over every eye position at 25 ps taps, 0.28 ns at 20 ps taps). The
