@@ -1070,7 +1070,7 @@ Floorplan
 ---------
 
 The design is placed without region constraints. The placement of the release
-seed (seed 1 of release 1.1, ``runs/pnr/placement_seed1.png``, one pixel per tile
+seed (seed 1 of release 1.3, ``runs/pnr/placement_seed1.png``, one pixel per tile
 column and row, colours by unit) follows the pins:
 
 * the four receivers (red) sit at the left edge beside banks 6 and 7,
@@ -1079,7 +1079,8 @@ column and row, colours by unit) follows the pins:
 * the two merge lanes (green) fill the left half and the middle, with the
   camera controllers (orange) between them and the receivers,
 * the tone units (purple), output framers and serializer (cyan) sit at the
-  right beside bank 3, and the control unit (dark gray) in the upper middle.
+  right beside bank 3, and the control unit (dark gray) in the middle among
+  the top-level logic (light gray).
 
 Four kinds of path cross the die, and each is broken as listed:
 

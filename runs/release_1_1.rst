@@ -115,7 +115,8 @@ The thinnest margin of 1.1 is merge_clock on seed 4 (7.1 %), against
 merge_clock on seed 2 (3.3 %) in 1.0. The excerpts of every seed's timing
 and crossing summary are in ``runs/pnr/release_1_1_seeds.txt``. Seed 1 uses
 43,853 logic cells (52.4 %), 45,073 flip-flops, 184 DP16KD (88.5 %) and 20
-MULT18X18D, and its placement is ``runs/pnr/placement_seed1.png``.
+MULT18X18D, and its placement was drawn as ``runs/pnr/placement_seed1.png``
+(now the picture of release 1.3).
 
 The candidate a167d05 had met every clock on seeds 1, 2 and 4, seed 1 with
 merge_clock at 90.8 MHz, and d80fb6b had missed cam_clock[3] at 138.2 MHz

@@ -136,7 +136,8 @@ Each cell gives 1.1 / 1.2.
 
 The margins shrank. Seed 1 uses 44,582 logic cells (53.3 %, 43,853 in
 1.1), 46,158 flip-flops (45,073), 184 DP16KD and 20 MULT18X18D, and its
-placement is ``runs/pnr/placement_seed1.png``. The worst merge_clock paths
+placement was drawn as ``runs/pnr/placement_seed1.png`` (now the picture
+of release 1.3). The worst merge_clock paths
 of the two failing seeds (``flow/worst_paths.py`` on their reports):
 
 * seed 3, 11.94 ns with 83 % routing: the receiver token head of camera 2

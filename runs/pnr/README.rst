@@ -11,7 +11,7 @@ against 2484 s for the first run on the working tree before the commit (see
 ``first_full_run.md``), because each frame store now has its own reset
 synchronizer. ``ecppack`` with the flow's options packed the result into a
 1,334,614-byte compressed bitstream. The placement picture of
-that run was later replaced by that of release 1.1 (``placement_seed1.png``).
+that run was later replaced by that of release 1.3 (``placement_seed1.png``).
 
 .. list-table::
    :header-rows: 1

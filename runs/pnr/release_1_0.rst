@@ -192,4 +192,4 @@ Resources of 8b4f353, seed 1
 the multiboot address 4 MiB. The timing table of seed 1 is in
 ``release_8b4f353_seed1_timing.txt``, and an excerpt of its crossing and hold
 table in ``release_8b4f353_seed1_crossings_excerpt.txt``. Its placement
-picture was replaced by that of release 1.1 seed 1 (``placement_seed1.png``).
+picture was replaced by that of release 1.3 seed 1 (``placement_seed1.png``).

@@ -83,6 +83,6 @@ The rerun with the memory reset fix was started on seed 1 but had not
 finished when this record was written. Seeds 2 to 4 were not run.
 
 The placement picture `placement_seed1.png` was drawn from the routed netlist
-of this run by `flow/placement_png.py` and now holds that of release 1.1 (receivers red, frame stores blue,
+of this run by `flow/placement_png.py` and now holds that of release 1.3 (receivers red, frame stores blue,
 camera controllers orange, merge lanes green, tone units purple, output
 framers and serializer cyan, control dark gray, other logic light gray).
