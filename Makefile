@@ -414,7 +414,7 @@ netlist-smoke: $(NETLIST)/gangtok_hdr.v
 # The shipping netlist of the working tree and that of a reference commit,
 # both written by write_verilog -noattr, must have the same MD5. The
 # reference is exported into the build folder and synthesized there.
-REFERENCE ?= 86a48ab
+REFERENCE ?= 742da17
 IDENTITY_JOBS ?= 2
 
 .PHONY: netlist-identity identity-ci

@@ -7,7 +7,8 @@ resources and pins. A second review of the plan added the R2 cases, and a review
 landed tree at full size and at the limits of its inputs added the R3
 cases. The R4 cases come from the runs of release 1.0 and from the limits of
 its host interface, and are fixed in the shipping image 1.1, except R4-17,
-which comes from the layout runs of the 1.3 mends. A review of the
+which comes from the layout runs of the 1.3 mends and is fixed in release
+1.3. A review of the
 plan of the LED-flicker update added the FU cases. Every
 fault that could be shown with a failing case is listed below with its fix
 and the test or run that covers it. A row says "open" where that test or
@@ -435,12 +436,15 @@ run does not exist yet.
      - The controller parses from a two-entry token buffer of its own and
        meets its write, triple, read and command ports through two-entry
        buffers whose room and fill flags are registers; a receiver reset
-       flushes the token buffer.
-     - camera unit bench, all short cases of both images; make release on
-       7248d7a: seed 1 of the shipping image meets merge_clock at 103.63
-       MHz, and the criterion is still missed (open, on single displaced
-       flops and, in the update, the decision's distance from its token
-       buffer)
+       flushes the token buffer. The token buffer holds decoded tag kinds,
+       and single flops that the placer put far from their loads were
+       given plain copies or fixed sites (specification, Camera controller;
+       timing note, Related and unrelated clocks and Reset plan).
+     - camera unit bench, all short cases of both images; make release of
+       release 1.3 (742da17) in both images: every clock met on shipping
+       seeds 1 and 3 (seed 1 merge_clock 106.67 MHz) and update seeds 1
+       and 4 (seed 1 merge_clock 107.55 MHz); the other seeds miss (README,
+       known issue 38)
    * - FU-1
      - A lamp 40 pixels wide moving 4 pixels per frame at ratio 4 gives 128
        bright and no dark pixels in the tile of its leading edge, because

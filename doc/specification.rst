@@ -1015,11 +1015,11 @@ lane_pkg derives from the define.
 Shipping netlist identity
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once laid out, the shipping netlist must stay that of its reference commit
-(86a48ab), so that later commits of tests, records and the update cannot
+Once laid out, the shipping netlist must stay that of its reference commit,
+release 1.3 (742da17), so that later commits of tests, records and the update cannot
 move it. We compare it in the form of the netlist flow, write_verilog
 -noattr after synth_ecp5 -nowidelut, by its MD5 (``make netlist-identity``,
-reference 86a48ab unless REFERENCE names another commit). This form leaves out every attribute, so no source line
+reference 742da17 unless REFERENCE names another commit). This form leaves out every attribute, so no source line
 number enters it, and it renames the internal $ names in the order of the
 netlist. Two syntheses of 1c05c60 and one with a blank line inserted into
 lane_weight.sv gave these sums (yosys 0.69, read_slang and synth_ecp5

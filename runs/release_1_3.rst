@@ -269,9 +269,16 @@ image from ``make release`` and ``make release IMAGE=update`` on that clone.
      - 97.2 % (3383 of 3482 lines, 35 short cases) and 97.3 % (3702 of
        3803 lines, 40 short cases); every case passes
    * - ``make full IMAGE=update FULL_JOBS=6``
-     - @@UPD_FULL_RECORD@@
+     - 6 of 6 cases pass (``runs/update/full_report_742da17.txt``): every
+       line of every camera matched, full_flicker with 71 and 83 flicker
+       tiles in frames 4 and 5; every line but the wall times equals the
+       run of 946c65f except the worst active-line occupancy of cameras 1
+       and 3 in full_stops (84.0 % and 65.7 %, 83.4 % and 65.6 % before);
+       0.52 to 0.54 min per simulated ms
    * - ``make accuracy``
-     - @@ACCURACY_RECORD@@
+     - every line but the wall times equals ``runs/accuracy/full_size.txt``
+       (reading (a) missed as listed, ghost bar met), so the run exits 1
+       as for the earlier releases
    * - ``bash .ci/run``
      - 34 of 34 steps in 29.8 minutes, beside the update's full-size runs
        and both coverage runs; ``make identity-ci`` matched 2391706e

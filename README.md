@@ -6,14 +6,10 @@ in CABGA554. Four 1280x960 sensors cycle long, middle and short exposures at
 own HyperRAM, every new frame is merged with them as it arrives, tone-mapped,
 and sent on four frame-aligned LVDS output links. A host MCU configures the
 hub over SPI. HUB_VERSION 0x0100 identifies release 1.0, 0x0101 release
-1.1 (commit 1c05c60) and 0x0102 release 1.2 (commit 184a5eb), the release
-image of the flash. Release 1.2 mends seven defects of 1.1 in resets, the
-receiver, the lane and the HyperRAM controller (Status below). The tree
-holds two further mends, of the line buffer writer after a pix_clk reset
-and of the HyperRAM eye edge rule (HUB_VERSION 0x0103), but no layout of
-them is released yet: 86a48ab meets the release criterion in both images,
-but its remaining release checks have not run, so the flash image stays
-1.2. The
+1.1 (commit 1c05c60), 0x0102 release 1.2 (commit 184a5eb) and 0x0103
+release 1.3 (commit 742da17), the shipping image of the flash. Release 1.3
+mends two defects of 1.2, in the output line buffer writer after a pix_clk
+reset and in the HyperRAM eye edge rule (Status below). The
 LED-flicker field update (release 2.0, HUB_VERSION 0x0200) is specified, in
 the bit-exact model, and built from the same tree (Field update below), but
 not closed or released.
@@ -80,9 +76,9 @@ files:
 - `make full` runs the full-size cases (top_full, full_tolerance,
   full_stops, full_restart, full_cut_row0) side by side in Verilator and writes the rate,
   memory, lag and alignment table (`flow/full_report.py`). A simulated
-  millisecond took 0.52 to 0.53 minutes on release 1.2 beside other runs
-  (0.42 to 0.44 on its candidate, 1.04 to 1.23 on release 1.1 in an
-  earlier session), so full_stops and full_cut_row0 need about two hours. `FULL_CASES="..."` runs a subset.
+  millisecond took 0.75 to 0.80 minutes on release 1.3 and 0.52 to 0.53 on
+  release 1.2, beside other runs each time, so full_stops and
+  full_cut_row0 need about three hours. `FULL_CASES="..."` runs a subset.
 - `make accuracy` runs the accuracy and ghost checkers on every burst at
   1280x960.
 - `make accuracy-update` runs the flicker rule's keep, ghost and static-code
@@ -103,9 +99,8 @@ target passes it and builds the update into `build/update/`
 shipping image is the default and holds none of the flicker logic. Its
 source text is that of the update with the update's blocks left out, and
 `make netlist-identity` checks that its netlist (`write_verilog -noattr`
-after `synth_ecp5`) has the same MD5 as that of 7248d7a, the tree of
-the 1.3 mends and the camera controller's port buffers; the specification (Images and the flicker logic) gives the
-reasons. The update is
+after `synth_ecp5`) has the same MD5 as that of release 1.3 (742da17); the
+specification (Images and the flicker logic) gives the reasons. The update is
 packed with usercode 512 (HUB_VERSION 0x0200) and no multiboot
 address. Beside the shipping steps, CI synthesizes the update and runs
 `make ram-pins` and `make geometry-loads` on it, lints it, runs the lane unit
@@ -114,7 +109,7 @@ the flicker rule (`make test-top-update-ci`) and checks the growth of the
 weighting and deghost unit (`make growth-ci`, with its listed misses in
 `flow/unit_growth.py`). CI also places, routes and packs the update with
 the settings of its shipping build and checks its crossings, and compares
-the MD5 of the shipping netlist with that of 7248d7a (`make identity-ci`,
+the MD5 of the shipping netlist with that of release 1.3 (`make identity-ci`,
 against `flow/release_netlist.md5`). `make test-top-update`
 runs all five flicker cases, `make test-top IMAGE=update` runs every short
 case on the update image with the flicker enable cleared, and
@@ -145,52 +140,50 @@ both images share).
 
 ## Status
 
-### Shipping image 1.3 (86a48ab, not released)
+### Release 1.3 (shipping image, 742da17)
 
-The tree mends two defects of release 1.2: after a pix_clk reset the line
-buffer writer opens only at a row 0 that follows the first trigger of the
-restart, so a sensor frame without an output frame is never sent under the
-next frame's header, and HyperRAM training takes the first tap that differs
-from tap 0 as the eye edge, so a noisy edge near tap 0 no longer puts the
-sampling tap on the edge. For the layout, both images take the update's
-layout registers, fix the falling-edge CK enable flop beside the CK pins,
-and the camera controller parses from a token buffer of its own and meets
-its write, triple, read and command ports through two-entry buffers with
-registered flags (specification, Camera controller). cf7ff2c and 86a48ab
-change the layout only: decoded token kinds in the token buffer, the
-handshake acknowledge without an enable, the serializer's DDR flops fixed
-beside their pins, the receiver lock stage without a reset and a flop on
-the receiver's camera reset. On 86a48ab the layout meets every clock on
-seeds 1 and 3 of the shipping image and seeds 1 and 4 of the update, which
-is the release criterion, and make full passes. The four-state run, the
-netlist smoke test, coverage, pack and the update's full-size runs have not
-run on 86a48ab, so 1.3 is not released and the flash image stays 1.2.
-Rows that name 7248d7a come from fresh clones of 7248d7a (or cbb8465, the
-same RTL but for the layout changes above) with an empty HOME. The record
-is `runs/shipping_1_3.rst`.
+Release 1.3 is 742da17 (HUB_VERSION 0x0103, usercode 259), the shipping
+image of the flash. It mends two defects of 1.2: after a pix_clk reset the
+line buffer writer opens only at a row 0 that follows the first trigger of
+the restart, so a sensor frame without an output frame is never sent under
+the next frame's header, and HyperRAM training takes the first tap that
+differs from tap 0 as the eye edge, so a noisy edge near tap 0 no longer
+puts the sampling tap on the edge. For the layout, the camera controller
+parses from a token buffer of its own that holds decoded tag kinds and
+meets its write, triple, read and command ports through two-entry buffers
+with registered flags (specification, Camera controller), and single flops
+that the placer put far from their loads have plain copies or fixed sites.
+Its RTL, constraints and flow settings are those of 86a48ab. Every figure
+in this table was run on a clean clone of 742da17 with an empty HOME,
+except where the Run column names another commit. Its synthesized netlist
+has MD5 2391706e of `write_verilog -noattr`. The record is
+`runs/release_1_3.rst`.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Defects of 1.2 | a case that fails on 1.2 and passes | met for both: top_reset_pix_after_trigger fails on dc60597 in both images (45 of 49, the restarted frame carries the dropped sensor frame's rows) and passes (49 of 49); the memory case eye_noisy_edge fails on dc60597 (21919 errors, trainings ended at tap 0) and passes | scratch copies with `rtl/` or the controller of dc60597 and the tree's testbench; a014bde and later |
-| Timing, every clock on seed 1 and one other seed, router1 | every clock | met: seeds 1 and 3. Seed 1: cam_clock 165.59 to 196.46 MHz, mem_clock 181.69, merge_clock 106.67, pix 84.45, bit 265.32, ctrl 105.25. Seed 2 misses mem_clock at 146.11, seed 4 merge_clock at 76.68 (paths not read) | 86a48ab, `make release`, `runs/pnr/release_1_3_seeds.txt` |
+| Defects of 1.2 | a case that fails on 1.2 and passes | met for both: top_reset_pix_after_trigger fails on dc60597 in both images (45 of 49, the restarted frame carries the dropped sensor frame's rows) and passes (49 of 49); the memory case eye_noisy_edge fails on dc60597 (21919 errors, trainings ended at tap 0) and passes | scratch copies with `rtl/` or the controller of dc60597 and the tree's testbench; a014bde and later, and CI below |
+| Timing, every clock on seed 1 and one other seed, router1 | every clock | met: seeds 1 and 3. Seed 1: cam_clock 165.59 to 196.46 MHz, mem_clock 181.69, merge_clock 106.67, pix 84.45, bit 265.32, ctrl 105.25; seed 3 merge_clock 91.10. Seed 2 misses mem_clock at 146.11, seed 4 merge_clock at 76.68 (known issue 38) | `make release`, `runs/pnr/release_1_3_seeds.txt` (the same figures on 86a48ab) |
 | Hold | no violation | met: worst slack +0.317 ns over 98,351 endpoints, every seed | as above |
-| Clock crossings | listed, synchronized and bounded | met on every seed: 558 groups, 2555 bits | as above |
-| Bitstream | packs | **not run** on 86a48ab | |
-| Pins | every port on its pin | 104 port bits on 128 pins in banks 0 to 4 and 6 to 8 | 7248d7a tree (cbb8465 and later), `make pinplan` |
-| Netlist smoke test | passes | **not run** on 86a48ab; on 7248d7a top_smoke 35 of 35 checks on the `synth_ecp5` netlist (416 s beside other runs) | 7248d7a, `make netlist-smoke` |
-| Four-state Icarus run | no unknown control output after reset | **not run** on 86a48ab, and not to the end on 7248d7a (started after the netlist smoke test and stopped at the end of the session); it passed on 946c65f (35 of 35 checks, 0 of 1115 samples unknown), before the controller's buffers | `make fourstate` |
-| Line coverage | 90 % | **not run** on 86a48ab; 97.1 % on 7248d7a (3371 of 3470 lines, 35 short cases, all pass) | 7248d7a, `make coverage` |
-| Short cases, unit benches, planted faults | pass | on 86a48ab the short cases of both images (CI steps top and top-update), lint and the camera, receiver, guard and common unit benches pass, and the planted-fault step passes on cf7ff2c; on 7248d7a all 35 short cases pass in both images, the camera unit bench passes 7001 of 7001 checks, and the planted-fault step passes (every live planted fault caught) | the main checkout at 86a48ab and cf7ff2c (no clean clone), CI steps on 7248d7a |
-| Full-length Verilator frames | as release 1.2 | met: 5 of 5 cases, every line of every camera bit-exact (`runs/full/report_86a48ab.txt`) | clean clone of b754632 (RTL of 86a48ab), `make full` |
-| Accuracy and ghost figures | as 1.2 | not run again: the model and the pixel path are those of 946c65f, where every line but the wall times equalled `runs/accuracy/full_size.txt` | 946c65f, `model.run_accuracy --all` at four jobs |
-| Update on the same RTL | every clock on seed 1 and one other seed | met: seeds 1 and 4 (seed 1 merge_clock 107.55 MHz, cam_clock 176.90 to 191.79, mem 186.25, bit 247.59). Seed 2 misses cam_clock[0] at 128.97, seed 3 cam_clock[1] at 140.31; crossings 558 groups, 2699 bits, hold +0.317 ns | 86a48ab, `make release IMAGE=update` |
-| Update on the same RTL, full size | bit-exact, rates, lag and alignment | **not run** on 86a48ab or 7248d7a (started beside the release runs and stopped unfinished); on 946c65f, whose pixel path is the same but for the controller's buffers, all six cases passed and every line of the report but the wall times equalled the run of 2f1f9be | 946c65f, `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_946c65f.txt`) |
-| CI (both images placed, routed and packed) | about 20 minutes | not run on 86a48ab before landing; 34 of 34 steps in 53 minutes on cbb8465 beside the release, coverage and full-size runs | clean clone of cbb8465, `bash .ci/run` with an empty HOME |
-| Resources | estimates of the requirements | 45,267 logic cells (54.1 %), 47,090 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | 7248d7a, seed 1 |
+| Clock crossings | listed, synchronized and bounded | met on every seed: 558 groups, 2555 bits; CK enable 1.71 to 1.92 ns against 4.5 ns | as above |
+| Bitstream | packs | 1,535,472 bytes, compressed, multiboot address 4 MiB, usercode 259 (seed 1) | `make pack` |
+| Flash image | both images in their slots | shipping 0x0 to 0x176df0, update 0x400000 to 0x5870e1, 5,796,065 bytes; the shipping bitstream names 0x400000 | `make flash-image` |
+| Pins | every port on its pin | 104 port bits on 128 pins in banks 0 to 4 and 6 to 8 | `make pinplan` |
+| Netlist smoke test | passes | top_smoke 35 of 35 checks on the `synth_ecp5` netlist (HUB_VERSION 0x0103, 80 of 80 lines per output) | `make netlist-smoke` |
+| Four-state Icarus run | no unknown control output after reset | top_smoke 35 of 35 checks, 0 of 1115 control output samples unknown | `make fourstate` |
+| Line coverage | 90 % | 97.2 % (3383 of 3482 lines, 35 short cases, all pass, top_reset_pix_after_trigger among them) | `make coverage` |
+| Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera (`runs/full/report_86a48ab.txt`); 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame; 0.75 to 0.80 min per simulated ms | clean clone of b754632 (RTL of 86a48ab), `make full` |
+| Accuracy and ghost figures | as 1.2 | every line but the wall times equals `runs/accuracy/full_size.txt` (reading (a) missed as listed, ghost bar met), so the run exits 1 as for the earlier releases | `make accuracy` |
+| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 29.8 minutes beside the update's full-size runs and both images' coverage runs; the steps (lint, every unit bench, the 35 short cases, the planted faults, both images placed, routed and packed) include top_reset_pix_after_trigger on the shipping image (49 of 49), eye_noisy_edge, eye_noisy_edge_floor as its listed expected failure, and `make identity-ci` (2391706e) | `bash .ci/run` with an empty HOME |
+| Resources | estimates of the requirements | 45,382 logic cells (54.3 %), 47,127 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | seed 1 |
+| Update on the same RTL, timing | every clock on seed 1 and one other seed | met: seeds 1 and 4 (seed 1 merge_clock 107.55 MHz, cam_clock 176.90 to 191.79, mem 186.25, pix 85.22, bit 247.59, ctrl 103.06). Seed 2 misses cam_clock[0] at 128.97, seed 3 cam_clock[1] at 140.31; crossings 558 groups, 2699 bits, hold +0.317 ns over 103,395 endpoints; 47,888 logic cells (57.3 %), 192 DP16KD (92.3 %) | `make release IMAGE=update` |
+| Update on the same RTL, netlist smoke, four-state, coverage | pass, no unknown output, 90 % | met: top_smoke 35 of 35 checks on the update's netlist (HUB_VERSION 0x0200, 80 of 80 lines per output, 141 s); four-state run 35 of 35 with 0 of 1115 control output samples unknown; coverage 97.3 % (3702 of 3803 lines, 40 short cases, all pass); flicker enable cleared in top_smoke | `make netlist-smoke IMAGE=update`, `make fourstate IMAGE=update`, `make coverage IMAGE=update` |
+| Update on the same RTL, full size | bit-exact, rates, lag and alignment as the shipping image | met: full_flicker, top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera (full_flicker 5772 of 5772, with 71 and 83 flicker tiles in its frames 4 and 5); 30.0000 frames per second, lag 5.04 to 6.97 lines, SOF skew 0, every lost camera live again three frames after its first complete frame; every line but the wall times equals the run of 946c65f except the worst active-line occupancy of two cameras in full_stops (84.0 % against 83.4 %, 65.7 % against 65.6 %); 0.52 to 0.54 min per simulated ms | `make full IMAGE=update FULL_JOBS=6` (`runs/update/full_report_742da17.txt`) |
+| Update on the same RTL, images and traces | identical pins, I/O and PLL settings; identical HyperRAM traces | met: the routed configurations of seed 1 of both images are equal in every pin, I/O, bank and PLL setting, and the packed bitstreams differ only in the boot address; the update packs at 1,601,761 bytes (usercode 512); the comparison fails on a changed PIO setting, PLL divider bit and unknown setting; the HyperRAM traces of top_smoke, top_lane_loss and top_reset_mem are equal port by port between the shipping image and the update with the rule enabled in every camera | `make compare-images`, `make compare-packed`, `make compare-images-planted`, `make trace-compare` |
 
 ### Release 1.2 (shipping image, 184a5eb)
 
-Release 1.2 is 184a5eb (HUB_VERSION 0x0102, usercode 258). It mends seven
+Release 1.2 is 184a5eb (HUB_VERSION 0x0102, usercode 258), replaced in the
+flash by release 1.3. It mends seven
 defects of 1.1: the restart after a pix_clk reset waits a frame period since
 the last trigger, each side of a handshake or FIFO is cleared only by its
 own reset, the receiver keeps every word when it declares lock, CODE_ERRORS
@@ -260,10 +253,10 @@ The flicker rule, its registers and the keep and ghost bars are in the
 specification and the bit-exact model, with the register defaults chosen on
 the tuning seeds of the pulsed-light bursts (`runs/flicker`). The RTL of the
 update is built from the same tree (`IMAGE=update`) and follows the model
-bit for bit. On the RTL of release 1.2 the update meets its timing
-criterion on 2f1f9be and passes its short, netlist, four-state, image and
-trace checks there (rows below). On the RTL of the 1.3 mends (7248d7a) it
-misses the criterion (Shipping image 1.3 above). It is not released: the growth limit is
+bit for bit. On the RTL of release 1.3 the update meets its timing
+criterion and passes its short, netlist, four-state, coverage, full-size,
+image and trace checks (Release 1.3 above); the rows below come from
+earlier RTL. It is not released: the growth limit is
 missed, the model's keep and ghost bars are missed, and no release commit
 of 2.0 exists.
 
@@ -356,12 +349,13 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    cam_clock. Release 1.2 meets every clock on seeds 1 and 2 only: seeds 3
    and 4 miss merge_clock at 83.72 and 86.22 MHz, on the token loop of
    camera 2 and on the lane's loss flag, whose clear passes the accept
-   logic, and seed 2's merge_clock has 3.8 % to spare. On the tree
-   (7248d7a) the camera controller meets the receiver, the lane and the
-   frame store through buffers with registered flags, so that token loop is
-   gone and the lane's accept logic takes the triple stream's valid from a
-   flop, and every clock is met on seed 1 of the shipping image only (known issue 38 gives
-   the misses). No test
+   logic, and seed 2's merge_clock has 3.8 % to spare. In release 1.3 the
+   camera controller meets the receiver, the lane and the frame store
+   through buffers with registered flags, so that token loop is gone and
+   the lane's accept logic takes the triple stream's valid from a flop;
+   every clock is met on seeds 1 and 3 of the shipping image, seed 3 with
+   1.2 % to spare on merge_clock (known issue 38 gives the misses of seeds
+   2 and 4). No test
    changes the width while frames are in a lane, so the lane's reaction to
    the registered width is argued, not tested
    (`runs/timing/geometry_and_trainer.rst`).
@@ -592,12 +586,10 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
    not measured.
 34. **Shipping netlist identity rests on the define.** CI's
     `make identity-ci` checks that the shipping image of the tree
-    synthesizes to the netlist of 7248d7a (MD5 8f08bb2bfcf02fe0c0478b643554ebb2 of
-    `write_verilog -noattr`), the tree of the 1.3 mends and the camera
-    controller's port buffers, which is not a release; release 1.2
-    (184a5eb) gave e299a633390962aa5806bbf3458ed102.
+    synthesizes to the netlist of release 1.3, 742da17 (MD5
+    2391706e124d2e8361932ad76fb8d283 of `write_verilog -noattr`).
     `make netlist-identity` compares with any commit (by default
-    7248d7a).
+    742da17).
     The identity holds only while every update block sits under
     `ifdef FLICKER_UPDATE`, and only for yosys 0.69. Trials showed that a
     constant condition inside a process, a moved assignment or an
@@ -635,43 +627,40 @@ expected failures or in `tb/top/listed_misses.txt`, which is empty.
     reports CS# times without comparing them, and it suits only cases that
     both images pass (top_flicker fails its output checks on the shipping
     image by design).
-38. **Closure of the 1.3 RTL holds on two seeds per image.** 86a48ab meets
-    the criterion of seed 1 and one other in both images (shipping seeds 1
-    and 3, update seeds 1 and 4); shipping seed 3 has 1.2 % to spare on
-    merge_clock, and the worst paths of its failing seeds (mem_clock
-    146.11, merge_clock 76.68, cam_clock 128.97 and 140.31 MHz) were not
-    read. Before it, on 7248d7a,
-    `make release` met every clock on seed 1 only and `make release
-    IMAGE=update` on seed 4 only (`runs/shipping_1_3.rst`). On the 1.2 RTL the update met
-    it on 2f1f9be (seeds 1 and 3). Two kinds of miss remain. Single flops
-    with a set, reset, enable or pin of their own are placed 70 to 160 tiles
-    from every load by the static placer's legalizer and not brought back
-    by its zero-temperature refinement: reset synchronizer stages, a frame
-    store's local reset, serializer shift flops with a reset net of their
-    own, a serializer DDR bit flop, receiver trainer and decoder flops, and
-    the acknowledge flop of an output framer's line-miss handshake. And the
-    camera controller's decision, 8 or 9 logic steps from its token buffer back to
-    the buffer's pop, is placed up to 59 tiles from that buffer in the
-    update. The analytic placer avoided the displaced flops but missed
-    merge_clock on every seed of e03d5f5 and on seeds 2 to 4 of 7248d7a,
-    where status flags (the frame store's `mem_open`, the receiver's lock)
-    enter the controller's decision from 56 to 75 tiles away, and a higher merge_clock
-    constraint does not change nextpnr's placement (dfb4f83). The registers
-    that the update added for its layout are in both images since 946c65f
-    (specification, Images and the flicker logic), each a cycle of latency
-    argued to leave every frame the same and tested by the short and
-    full-size cases. Any change to the RTL places every seed anew, so the
-    criterion has to be checked again after it.
+38. **Release 1.3 meets every clock on two seeds per image.** Release 1.3
+    (layout of 86a48ab) meets the criterion of seed 1 and one other in both
+    images (shipping seeds 1 and 3, update seeds 1 and 4); shipping seed 3
+    has 1.2 % to spare on merge_clock. The failing seeds show the two kinds
+    of miss that every layout of the 1.3 mends showed
+    (`runs/release_1_3.rst`, `runs/pnr/release_1_3_seeds.txt`). Single
+    flops with a set, reset, enable or pin of their own are placed 70 to
+    175 tiles from their loads by the static placer's legalizer and not
+    brought back by its zero-temperature refinement: on 742da17 a frame
+    store's command FIFO pointer (shipping seed 2, mem_clock 146.11 MHz),
+    the plain flop before a receiver's reset synchronizer (update seed 2,
+    cam_clock[0] 128.97 MHz) and a receiver's code error flag (update seed
+    3, cam_clock[1] 140.31 MHz). And the camera controller's decision, 7
+    to 9 logic steps from its token buffer, is placed up to 67 tiles from
+    that buffer (shipping seed 4, merge_clock 76.68 MHz). The analytic
+    placer avoided the displaced flops but missed merge_clock on every seed
+    of e03d5f5 and on seeds 2 to 4 of 7248d7a, where status flags (the
+    frame store's `mem_open`, the receiver's lock) enter the controller's
+    decision from 56 to 75 tiles away, and a higher merge_clock constraint
+    does not change nextpnr's placement (dfb4f83). The registers that the
+    update added for its layout are in both images (specification, Images
+    and the flicker logic), each a cycle of latency argued to leave every
+    frame the same and tested by the short and full-size cases. Any change
+    to the RTL places every seed anew, so the criterion has to be checked
+    again after it.
 39. **Update release checks are partial.** The netlist smoke test and the
     four-state run of the update use top_smoke with the flicker enable
     cleared, so no case with the rule enabled has run on a netlist or in
     Icarus. At full size the rule has run only in full_flicker, with
-    FLICKER_FRAMES 1. The update's netlist smoke, four-state, coverage,
-    image and trace checks ran on 2f1f9be, which is not a release commit of
-    2.0. On the RTL of 7248d7a only its release layout, the short cases and
-    the CI steps ran; its full-size runs last ran on 946c65f, before the
-    camera controller's buffers. The accuracy of the update was not run
-    again on the 1.2 RTL (its pixel path and model are unchanged).
+    FLICKER_FRAMES 1. The update's release checks ran on the RTL of release
+    1.3 (742da17), which is not a release commit of 2.0. The accuracy of
+    the update (`make accuracy-update`) last ran on 513d577 and was not
+    run on the tree of release 1.3; the later model commits, by their
+    messages, change resets and faults only.
 40. **Restart of a handshake or FIFO after a reset of the other side.**
     Each side is cleared only by its own reset and learns of the other
     side's through a synchronizer, so a port closes at once on its own
