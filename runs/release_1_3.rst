@@ -281,7 +281,11 @@ image from ``make release`` and ``make release IMAGE=update`` on that clone.
        as for the earlier releases
    * - ``bash .ci/run``
      - 34 of 34 steps in 29.8 minutes, beside the update's full-size runs
-       and both coverage runs; ``make identity-ci`` matched 2391706e
+       and both coverage runs; ``make identity-ci`` matched 2391706e. On a
+       clean clone of 853e28a, the commit that moved the identity
+       reference to 742da17: 34 of 34 steps in 23.0 minutes, and ``make
+       netlist-identity`` found the shipping netlist of the tree equal to
+       that of 742da17 (2391706e)
 
 The synthesized shipping netlist of the clone has MD5 2391706e, that of
 86a48ab, and the identity reference and CI sum name 742da17 from the

@@ -173,7 +173,7 @@ has MD5 2391706e of `write_verilog -noattr`. The record is
 | Line coverage | 90 % | 97.2 % (3383 of 3482 lines, 35 short cases, all pass, top_reset_pix_after_trigger among them) | `make coverage` |
 | Full-length Verilator frames | 30 merged frames per second, memory inside the usable bandwidth, lag within 32 lines, aligned outputs, rejoin within three frames | met: top_full, full_tolerance, full_stops, full_restart and full_cut_row0 pass every check and match every line of every camera (`runs/full/report_86a48ab.txt`); 30.0000 frames per second; a merging camera moves 166.8 MB/s with CS# low 63.0 % of the frame; lag 5.04 to 6.97 lines; SOF skew 0; every lost camera live again three frames after its first complete frame; 0.75 to 0.80 min per simulated ms | clean clone of b754632 (RTL of 86a48ab), `make full` |
 | Accuracy and ghost figures | as 1.2 | every line but the wall times equals `runs/accuracy/full_size.txt` (reading (a) missed as listed, ghost bar met), so the run exits 1 as for the earlier releases | `make accuracy` |
-| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 29.8 minutes beside the update's full-size runs and both images' coverage runs; the steps (lint, every unit bench, the 35 short cases, the planted faults, both images placed, routed and packed) include top_reset_pix_after_trigger on the shipping image (49 of 49), eye_noisy_edge, eye_noisy_edge_floor as its listed expected failure, and `make identity-ci` (2391706e) | `bash .ci/run` with an empty HOME |
+| CI (both images placed, routed and packed) | about 20 minutes | 34 of 34 steps in 29.8 minutes beside the update's full-size runs and both images' coverage runs; the steps (lint, every unit bench, the 35 short cases, the planted faults, both images placed, routed and packed) include top_reset_pix_after_trigger on the shipping image (49 of 49), eye_noisy_edge, eye_noisy_edge_floor as its listed expected failure, and `make identity-ci` (2391706e); 34 of 34 in 23.0 minutes on a clean clone of 853e28a (the records of this release, with the identity reference on 742da17), where `make netlist-identity` also found the shipping netlist equal to that of 742da17 | `bash .ci/run` with an empty HOME |
 | Resources | estimates of the requirements | 45,382 logic cells (54.3 %), 47,127 flip-flops, 184 DP16KD (88.5 %), 20 MULT18X18D | seed 1 |
 | Update on the same RTL, timing | every clock on seed 1 and one other seed | met: seeds 1 and 4 (seed 1 merge_clock 107.55 MHz, cam_clock 176.90 to 191.79, mem 186.25, pix 85.22, bit 247.59, ctrl 103.06). Seed 2 misses cam_clock[0] at 128.97, seed 3 cam_clock[1] at 140.31; crossings 558 groups, 2699 bits, hold +0.317 ns over 103,395 endpoints; 47,888 logic cells (57.3 %), 192 DP16KD (92.3 %) | `make release IMAGE=update` |
 | Update on the same RTL, netlist smoke, four-state, coverage | pass, no unknown output, 90 % | met: top_smoke 35 of 35 checks on the update's netlist (HUB_VERSION 0x0200, 80 of 80 lines per output, 141 s); four-state run 35 of 35 with 0 of 1115 control output samples unknown; coverage 97.3 % (3702 of 3803 lines, 40 short cases, all pass); flicker enable cleared in top_smoke | `make netlist-smoke IMAGE=update`, `make fourstate IMAGE=update`, `make coverage IMAGE=update` |
